@@ -1,0 +1,162 @@
+Fulmar-DAE block specification
+==============================
+
+Fulmar-DAE is the delay and angle estimator of a Wi-Fi 7 location access
+point. It takes one set of eight 160 MHz channel-estimate hops, aligns them
+into one 1.14 GHz aperture, and returns up to four path delays and
+antenna-to-antenna phases. It is one flat block, ``fulmar_dae``, in ASAP7 at
+960 MHz, with ten ``fakeram_256x128`` SRAM macros.
+
+This document is the specification. Port-level behaviour that a testbench
+checks is in the interface specification (``doc/interface.rst``). The detail
+of each unit is in the included sections at the end.
+
+Data flow
+---------
+
+A set is eight hops of 256 tones. Hop k starts 140 MHz (224 tones) above hop
+k-1, so its tones 0 to 31 overlap tones 224 to 255 of hop k-1. Tones are
+625 kHz apart and the 5 MHz aperture grid is every eighth tone.
+
+1. ``hop_ingest`` accepts one tone per cycle, checks its indices and writes
+   hop k into hop SRAM k. It also decides when a new set is admitted.
+2. ``aligner`` correlates the overlap of hop k with the aligned hop k-1,
+   finds the carrier phase and the delay slope with a CORDIC in vectoring
+   mode, and derotates hop k with the same CORDIC in rotation mode.
+3. ``stitcher`` keeps grid points 0 to 27 of hops 0 to 6 and grid points 0
+   to 31 of hop 7, and writes the 228 points into the aperture SRAM that the
+   set was given at admission.
+4. ``cov_engine`` builds the 8x8 smoothed covariance of the aperture with
+   ``LANES`` complex multiply-accumulate lanes.
+5. ``pencil_solver`` loads the covariance, diagonalizes it by cyclic complex
+   Jacobi rotations, picks the signal eigenvalues, takes the path delays from
+   the shift invariance of the signal subspace, and measures each path's
+   antenna phases from the aperture projected on its delay.
+6. ``result_tx`` sends a header word and one word per path.
+
+Word formats
+------------
+
+Hop stream word (``hop_data[111:0]``)
+  ========== ===========================================================
+  bits       content
+  ========== ===========================================================
+  24a+11:24a antenna a (0 to 3) in-phase sample, signed 12 bit
+  24a+23:24a+12 antenna a quadrature sample, signed 12 bit
+  103:96     tone index, 0 to 255
+  106:104    hop index, 0 to 7
+  107        set start, 1 on hop 0 tone 0 only
+  111:108    unused, ignored
+  ========== ===========================================================
+
+Hop SRAM word (128 bits, address = tone index)
+  Bits 107:0 are the stream word's bits 107:0 as received. Bit 108 is set
+  when that word failed the index check. Bits 127:109 are written as zero.
+
+Aligned tone and aperture word (128 bits)
+  Antenna a in-phase at bits 32a+15:32a, quadrature at 32a+31:32a+16, signed
+  16 bit. An aligned tone is the raw tone scaled by 4 and by the CORDIC gain
+  K (about 1.6468) and rotated. The aperture word at address 28k+g holds
+  grid point g (tone 8g) of hop k.
+
+Covariance entry
+  The 36 upper-triangle entries R(i,j), i <= j, are numbered row by row:
+  e = 0 is (0,0), e = 7 is (0,7), e = 8 is (1,1), e = 35 is (7,7).
+  R(i,j) = sum over antennas a and offsets m = 0..220 of
+  X_a(m+i) * conj(X_a(m+j)). Real and imaginary parts are signed 44 bit.
+
+Result words (``res_data[63:0]``)
+  ======== ===================== =============================================
+  word     bits                  content
+  ======== ===================== =============================================
+  header   63:62                 2'b10
+  header   61:59                 number of path words that follow, 0 to 4
+  header   58                    index error seen in this set
+  header   57                    set skipped (covariance or solver switched off)
+  header   56:48                 zero
+  header   47:32                 set sequence number (counts admitted sets from
+                                 core reset, from 0, wraps)
+  header   31:0                  largest eigenvalue, format in the solver section
+  path     63:62                 2'b01
+  path     61:60                 path number, 0 to 3, strongest first
+  path     59:44                 delay, unsigned, one turn of 200 ns in 2^16 steps
+                                 (3.05 ps per step)
+  path     43:32                 phase of antenna 1 minus antenna 0, 12-bit
+                                 binary angle (4096 steps a turn)
+  path     31:20                 phase of antenna 2 minus antenna 0
+  path     19:8                  phase of antenna 3 minus antenna 0
+  path     7:0                   path amplitude, format in the solver section
+  ======== ===================== =============================================
+
+Angles inside the block are binary angles: a signed or unsigned 16-bit value
+is one turn in 2^16 steps unless a section says otherwise.
+
+Registers
+---------
+
+The register port is clocked by ``clk_reg``. Addresses are byte addresses of
+32-bit registers. Unmapped addresses read as zero and ignore writes.
+
+======= ========== ====== ============ ========================================
+address name       access reset        fields
+======= ========== ====== ============ ========================================
+0x00    ID         RO     0x46444145   block identifier
+0x04    CTRL       RW     0x00000533   [0] cov_enable, [1] solve_enable (reset
+                                       1 each), [5:4] max_paths - 1 (reset 3),
+                                       [10:8] sweeps - 1 (reset 5)
+0x08    THRESHOLD  RW     0x00000400   [15:0] signal eigenvalue threshold, a
+                                       fraction of the trace in 2^-16 steps
+0x0C    STATUS     RO     0            [0] config_loaded, [1] core_in_reset,
+                                       [2] mbist_done, [3] mbist_fail,
+                                       [4] busy
+0x10    ERRORS     W1C    0            [0] index_error
+0x14    SET_COUNT  RO     0            [15:0] result sets sent since core reset
+======= ========== ====== ============ ========================================
+
+Configuration (CTRL and THRESHOLD) is always written into the ``clk_reg``
+copy. It crosses to ``clk_core`` by a toggle handshake with the data held
+stable, and the core captures it into each set's descriptor when that set's
+first tone is admitted. A set keeps the configuration it was admitted with
+through covariance and solve.
+
+Schedule
+--------
+
+At two lanes the covariance engine is the bottleneck and the sustained set
+period is 15,912 cycles. A set's first tone is admitted only when all of
+these hold:
+
+* the core is out of reset and has loaded the configuration since its last
+  reset,
+* the aperture buffer that the set will use (sets alternate between buffer 0
+  and buffer 1) has been released,
+* every set admitted before it has started its covariance, and the
+  covariance engine reports at most ``ADMIT_LEAD`` cycles of work left.
+
+``ADMIT_LEAD`` is the number of cycles from an admitted first tone to the
+end of that set's stitch when the hop stream runs at one tone per cycle.
+
+A hop SRAM is written only when the aligner has released the hop it held. An
+aperture buffer is released when the solver's angle step for its set ends,
+or, for a skipped set, when the solver passes over it.
+
+Clocks and resets
+-----------------
+
+========= ============ =========================== ==========================
+clock     period       domain                      reset pin
+========= ============ =========================== ==========================
+clk_core  1.0416 ns    every unit but the two below rst_core_n
+clk_byp   1.25 ns      bypass_pipe                 rst_byp_n
+clk_reg   10 ns        reg_block                   rst_reg_n
+========= ============ =========================== ==========================
+
+Each reset pin enters a two-stage synchronizer in its own domain (bypassed in
+test_mode). The synchronized reset is active high, asserted and released on
+a clock edge, and registered again at each unit. Registers use synchronous
+reset or none. Every clock gate is held open while its domain is in reset.
+
+Unit sections
+-------------
+
+.. include:: plan/units.rst
