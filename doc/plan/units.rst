@@ -160,6 +160,26 @@ bits      field
      output logic         byp_out_valid, output logic [575:0] byp_out_data
    );
 
+
+Inside ``pencil_solver`` the delay and angle step is its own module:
+
+.. code-block:: systemverilog
+
+   module path_estimator (
+     input  logic         clk, rst, test_se,
+     input  logic         start,            // pulse: signal eigenvectors ready
+     input  logic [2:0]   num_paths,        // L, 1 to 4
+     output logic [1:0]   ev_col,           // eigenvector read: signal rank, strongest first
+     output logic [2:0]   ev_row,
+     input  logic [35:0]  ev_data,          // next cycle: [17:0] real, [35:18] imaginary, 1.0 = 2^16
+     output logic         sr_en, output logic [7:0] sr_addr,
+     input  logic [127:0] sr_data,          // two cycles after sr_en
+     output logic         done,             // pulse: results valid until the next start
+     output logic [63:0]  path_delay,       // path p at [16p+15:16p], strongest path first
+     output logic [143:0] path_phase,       // path p, antenna a (1 to 3) at [36p+12(a-1)+11 : 36p+12(a-1)]
+     output logic [31:0]  path_amp          // path p at [8p+7:8p]
+   );
+
 The register block has a ``clk_reg`` side (``reg_block``) and a ``clk_core``
 side (``reg_core_port``), joined only by the crossing signals of the
 handshakes. The core side provides ``cfg_loaded`` and ``cfg_desc`` to
