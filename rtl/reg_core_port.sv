@@ -1,0 +1,154 @@
+// clk_core side of the configuration and status handshakes
+// A new configuration toggle from the register side loads the 23-bit word
+// into cfg_desc and raises cfg_loaded. cfg_loaded stays low from a core reset
+// until a word arrives, and the register side resends while it sees it low.
+// While either reset is seen, the toggle is taken as it stands and nothing is
+// loaded, so a stale toggle never looks like a new word. Status (set count,
+// index error count, busy, BIST result) is sent back whenever it changes.
+module reg_core_port (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_se,
+  input  logic        reg_rst,
+  input  logic        cfg_toggle,
+  input  logic [22:0] cfg_word,
+  output logic        cfg_echo,
+  output logic        cfg_loaded,
+  output logic [39:0] cfg_desc,
+  input  logic        busy,
+  input  logic        set_sent,
+  input  logic        set_index_error,
+  input  logic        mbist_done,
+  input  logic        mbist_fail,
+  output logic        status_toggle,
+  output logic [23:0] status_word,
+  input  logic        status_echo
+);
+
+  logic        reg_in_reset;
+  logic        cfg_toggle_sync;
+  logic        status_echo_sync;
+  logic        link_rst;
+  logic        cfg_arrival;
+
+  logic [22:0] cfg_fields;
+  logic [15:0] set_count;
+  logic [3:0]  error_count;
+  logic [22:0] status_live;
+  logic        status_idle;
+  logic        status_changed;
+  logic        status_pending;
+  logic        status_send;
+  logic        fresh;
+
+  logic        unit_enable;
+  logic        gated_clk;
+
+  // Crossings from the register side, free of this side's reset
+  sync_bit u_reg_rst_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (reg_rst),
+    .sync_out (reg_in_reset)
+  );
+
+  sync_bit u_cfg_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (cfg_toggle),
+    .sync_out (cfg_toggle_sync)
+  );
+
+  sync_bit u_status_echo_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (status_echo),
+    .sync_out (status_echo_sync)
+  );
+
+  assign link_rst    = rst | reg_in_reset;
+  assign cfg_arrival = ~link_rst & (cfg_toggle_sync != cfg_echo);
+
+  // Status snapshot
+  assign status_live    = {mbist_fail, mbist_done, busy, error_count, set_count};
+  assign status_idle    = status_echo_sync == status_toggle;
+  assign status_changed = status_live != status_word[22:0];
+  assign status_send    = ~link_rst & status_idle & (status_changed | status_pending);
+
+  // Unit clock
+  assign unit_enable = link_rst | (cfg_toggle_sync != cfg_echo) | set_sent | set_index_error | status_send;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .test_se   (test_se),
+    .gated_clk (gated_clk)
+  );
+
+  // Configuration receive
+  always_ff @(posedge gated_clk) begin
+    cfg_echo <= cfg_toggle_sync;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      cfg_loaded <= 1'b0;
+    end else if (cfg_arrival) begin
+      cfg_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      cfg_fields <= {16'h0400, 3'd5, 2'd3, 1'b1, 1'b1};
+    end else if (cfg_arrival) begin
+      cfg_fields <= cfg_word;
+    end
+  end
+
+  assign cfg_desc = {1'b0, cfg_fields, 16'd0};
+
+  // Counters. Index errors between two status words count once, so the
+  // count is never more than one ahead of the last word sent and the
+  // register side can never miss a change by wrap-around.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      set_count <= '0;
+    end else if (set_sent) begin
+      set_count <= set_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      error_count <= '0;
+    end else if (set_index_error && error_count == status_word[19:16]) begin
+      error_count <= error_count + 4'd1;
+    end
+  end
+
+  // Status send
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      status_toggle  <= 1'b0;
+      status_pending <= 1'b1;
+      fresh          <= 1'b1;
+    end else if (reg_in_reset) begin
+      status_toggle  <= 1'b0;
+      status_pending <= 1'b1;
+    end else if (status_send) begin
+      status_toggle  <= ~status_toggle;
+      status_pending <= 1'b0;
+      fresh          <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      status_word <= {1'b1, 23'd0};
+    end else if (status_send) begin
+      status_word <= {fresh, status_live};
+    end
+  end
+
+endmodule
