@@ -1,0 +1,762 @@
+// Self-checking top-level testbench of fulmar_dae, one run per +test=NAME
+module fulmar_tb;
+
+  localparam int SET_WORDS    = 2048;
+  localparam int VECTOR_SETS  = 8;
+  localparam int EXPECT_DEPTH = 256;
+  localparam int SET_PERIOD   = 15912;
+  localparam int CLOSED_AFTER = 4;
+
+  localparam logic [7:0] ID        = 8'h00;
+  localparam logic [7:0] CTRL      = 8'h04;
+  localparam logic [7:0] THRESHOLD = 8'h08;
+  localparam logic [7:0] STATUS    = 8'h0C;
+  localparam logic [7:0] ERRORS    = 8'h10;
+  localparam logic [7:0] SET_COUNT = 8'h14;
+
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0533;
+  localparam logic [31:0] CTRL_SKIP  = 32'h0000_0530;
+
+  string test = "workload";
+
+  // Clocks with their own start phases
+  real  core_period = 1.0416;
+  logic clk_core    = 1'b0;
+  logic clk_byp     = 1'b0;
+  logic clk_reg     = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.37;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.11;
+    forever #0.625 clk_byp = ~clk_byp;
+  end
+
+  initial begin
+    #2.9;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  // Design ports
+  logic         rst_core_n = 1'b0;
+  logic         rst_byp_n  = 1'b0;
+  logic         rst_reg_n  = 1'b0;
+  logic         hop_valid  = 1'b0;
+  logic         hop_ready;
+  logic [111:0] hop_data   = '0;
+  logic         res_valid;
+  logic         res_ready  = 1'b0;
+  logic [63:0]  res_data;
+  logic         reg_req    = 1'b0;
+  logic         reg_write  = 1'b0;
+  logic [7:0]   reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         byp_in_valid = 1'b0;
+  logic [575:0] byp_in_data  = '0;
+  logic         byp_out_valid;
+  logic [575:0] byp_out_data;
+  logic         test_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
+  logic [15:0]  scan_in    = '0;
+  logic [15:0]  scan_out;
+  logic         mbist_en   = 1'b0;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  fulmar_dae dut (
+    .clk_core      (clk_core),
+    .clk_byp       (clk_byp),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_byp_n     (rst_byp_n),
+    .rst_reg_n     (rst_reg_n),
+    .hop_valid     (hop_valid),
+    .hop_ready     (hop_ready),
+    .hop_data      (hop_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .byp_in_valid  (byp_in_valid),
+    .byp_in_data   (byp_in_data),
+    .byp_out_valid (byp_out_valid),
+    .byp_out_data  (byp_out_data),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_en      (mbist_en),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // Verdict
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  longint core_cycle = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // Vectors
+  logic [111:0] hop_mem [VECTOR_SETS * SET_WORDS];
+  logic [63:0]  expect_mem [EXPECT_DEPTH];
+  int           expect_count = 0;
+
+  task automatic load_expected(string name);
+    foreach (expect_mem[i]) expect_mem[i] = '0;
+    $readmemh({"tests/cases/expect_", name, ".hex"}, expect_mem);
+    expect_count = 0;
+    while (expect_count < EXPECT_DEPTH && expect_mem[expect_count][63:62] != 2'b00) expect_count++;
+    if (expect_count == 0) fail($sformatf("no expected results for run %s", name));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hop stream driver
+  // ---------------------------------------------------------------------------
+  int     offer_set [$];
+  longint offer_cycle [$];
+  int     gap_percent   = 0;
+  int     stall_after   = -1;
+  int     stall_cycles  = 0;
+  bit     hop_abort     = 1'b0;
+  int     hop_word      = 0;
+  int     hop_hold      = 0;
+  int     sets_sent     = 0;
+  longint first_tone_cycle [$];
+  real    first_tone_ns [$];
+  longint last_tone_cycle [$];
+
+  always @(posedge clk_core) begin : hop_driver
+    if (hop_valid && hop_ready) begin
+      if (hop_word == 0) begin
+        first_tone_cycle.push_back(core_cycle);
+        first_tone_ns.push_back($realtime);
+      end
+      if (hop_word == SET_WORDS - 1) begin
+        last_tone_cycle.push_back(core_cycle);
+        sets_sent++;
+        void'(offer_set.pop_front());
+        void'(offer_cycle.pop_front());
+        hop_word = 0;
+      end else begin
+        if (hop_word == stall_after) hop_hold = stall_cycles;
+        hop_word++;
+      end
+    end
+
+    // a core reset drops the set in progress
+    if (hop_abort) begin
+      if (hop_word != 0) begin
+        void'(offer_set.pop_front());
+        void'(offer_cycle.pop_front());
+      end
+      hop_word  = 0;
+      hop_hold  = 0;
+      hop_abort = 1'b0;
+      hop_valid <= 1'b0;
+    end else if (hop_valid && !hop_ready) begin
+      // a word once offered stays until it is taken
+    end else if (hop_hold > 0) begin
+      hop_hold--;
+      hop_valid <= 1'b0;
+    end else if (offer_set.size() > 0 && core_cycle >= offer_cycle[0]
+                 && $urandom_range(99) >= gap_percent) begin
+      hop_valid <= 1'b1;
+      hop_data  <= hop_mem[offer_set[0] * SET_WORDS + hop_word];
+    end else begin
+      hop_valid <= 1'b0;
+    end
+  end
+
+  task automatic offer(int set, longint at = 0);
+    offer_set.push_back(set);
+    offer_cycle.push_back(at);
+  endtask
+
+  task automatic wait_hop_word(int word);
+    while (hop_word < word) @(posedge clk_core);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Result stream: backpressure, comparison with the model, latency
+  // ---------------------------------------------------------------------------
+  int     ready_low_percent = 0;
+  int     ready_long_percent = 0;
+  int     ready_left = 0;
+  int     expect_index = 0;
+  int     result_word = 0;
+  int     result_length = 1;
+  int     result_sets = 0;
+  longint worst_latency = 0;
+  bit     res_waiting = 1'b0;
+  logic [63:0] res_waiting_data;
+
+  function automatic string describe(logic [63:0] word);
+    if (word[63:62] == 2'b10) begin
+      return $sformatf("header paths %0d index_error %0d skipped %0d seq %0d largest 0x%08h",
+                       word[61:59], word[58], word[57], word[47:32], word[31:0]);
+    end
+    return $sformatf("path tag %0d number %0d delay %0d phases %0d %0d %0d amplitude %0d",
+                     word[63:62], word[61:60], word[59:44], word[43:32], word[31:20],
+                     word[19:8], word[7:0]);
+  endfunction
+
+  function automatic void check_result(logic [63:0] got);
+    logic [63:0] want;
+    if (expect_index >= expect_count) begin
+      fail($sformatf("unexpected result word %016h (%s)", got, describe(got)));
+      return;
+    end
+    want = expect_mem[expect_index];
+    if (got !== want) begin
+      fail($sformatf("result set %0d word %0d: got %016h (%s), expected %016h (%s)",
+                     result_sets, result_word, got, describe(got), want, describe(want)));
+    end
+    expect_index++;
+
+    // framing follows the expected words, so one bad word does not shift the rest
+    if (result_word == 0) result_length = int'(want[61:59]) + 1;
+    if (result_word == result_length - 1) begin
+      if (last_tone_cycle.size() > 0) begin
+        longint latency = core_cycle - last_tone_cycle.pop_front();
+        $display("result set %0d complete, %0d cycles after its last tone", result_sets, latency);
+        if (latency > worst_latency) worst_latency = latency;
+      end else begin
+        fail($sformatf("result set %0d complete before its last tone was sent", result_sets));
+      end
+      result_sets++;
+      result_word = 0;
+    end else begin
+      result_word++;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : result_monitor
+    if (res_valid === 1'b1 && res_ready) check_result(res_data);
+
+    // a presented word stays, unchanged, until it is taken
+    if (res_waiting && rst_core_n) begin
+      if (res_valid !== 1'b1) fail("res_valid fell before its word was taken");
+      else if (res_data !== res_waiting_data) fail("res_data changed while res_ready was low");
+    end
+    res_waiting      = rst_core_n && res_valid === 1'b1 && !res_ready;
+    res_waiting_data = res_data;
+
+    if (ready_left > 0) begin
+      ready_left--;
+    end else if ($urandom_range(99) < ready_long_percent) begin
+      res_ready  <= 1'b0;
+      ready_left = $urandom_range(3000, 800);
+    end else begin
+      res_ready  <= $urandom_range(99) >= ready_low_percent;
+      ready_left = $urandom_range(6, 0);
+    end
+  end
+
+  task automatic wait_results(int sets, int limit_cycles);
+    longint deadline = core_cycle + limit_cycles;
+    while (result_sets < sets) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline) begin
+        fail($sformatf("time-out waiting for result set %0d (%0d of %0d result words seen)",
+                       result_sets, expect_index, expect_count));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bypass bus: random traffic, every word out two clk_byp cycles later
+  // ---------------------------------------------------------------------------
+  int           byp_percent = 0;
+  logic         byp_valid_1 = 1'b0;
+  logic         byp_valid_2 = 1'b0;
+  logic [575:0] byp_data_1  = '0;
+  logic [575:0] byp_data_2  = '0;
+  int           byp_words   = 0;
+
+  function automatic logic [575:0] random_bus();
+    logic [575:0] value;
+    for (int i = 0; i < 18; i++) value[32 * i +: 32] = $urandom();
+    return value;
+  endfunction
+
+  int byp_low  = 0;
+  int byp_high = 0;
+
+  always @(posedge clk_byp) begin : bypass_checker
+    if (byp_high >= CLOSED_AFTER + 3) begin
+      if (byp_out_valid !== byp_valid_2) begin
+        fail($sformatf("byp_out_valid %b, expected %b two cycles after the input", byp_out_valid, byp_valid_2));
+      end else if (byp_out_valid && byp_out_data !== byp_data_2) begin
+        fail("byp_out_data differs from the word taken two cycles before");
+      end
+      if (byp_out_valid === 1'b1) byp_words++;
+    end else if (byp_out_valid === 1'b1 && rst_byp_n) begin
+      // leaving reset the pipe may start late, never wrong
+      if (!byp_valid_2 || byp_out_data !== byp_data_2) fail("bypass word out of order after reset");
+    end
+    byp_valid_2 <= byp_valid_1;
+    byp_data_2  <= byp_data_1;
+    byp_valid_1 <= byp_in_valid;
+    byp_data_1  <= byp_in_data;
+
+    if (byp_percent > 0) begin
+      byp_in_valid <= $urandom_range(99) < byp_percent;
+      byp_in_data  <= random_bus();
+    end else begin
+      byp_in_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset pins, closed ports and known outputs
+  // ---------------------------------------------------------------------------
+  int core_low  = 0;
+  int core_high = 0;
+  int reg_low   = 0;
+  int reg_high  = 0;
+
+  always @(posedge clk_core) begin : core_ports
+    core_low  <= rst_core_n ? 0 : core_low + 1;
+    core_high <= rst_core_n ? core_high + 1 : 0;
+    if (core_low >= CLOSED_AFTER) begin
+      if (hop_ready !== 1'b0) fail("hop_ready is not low while the core is in reset");
+      if (res_valid !== 1'b0) fail("res_valid is not low while the core is in reset");
+    end
+    if (core_high >= CLOSED_AFTER) begin
+      if ($isunknown({hop_ready, res_valid, mbist_done, mbist_fail})) fail("unknown core control output");
+      if (res_valid === 1'b1 && $isunknown(res_data)) fail("unknown res_data with res_valid");
+    end
+  end
+
+  always @(posedge clk_byp) begin : bypass_ports
+    byp_low  <= rst_byp_n ? 0 : byp_low + 1;
+    byp_high <= rst_byp_n ? byp_high + 1 : 0;
+    if (byp_low >= CLOSED_AFTER && byp_out_valid !== 1'b0) fail("byp_out_valid is not low while the bypass is in reset");
+    if (byp_high >= CLOSED_AFTER) begin
+      if ($isunknown(byp_out_valid)) fail("unknown byp_out_valid");
+      if (byp_out_valid === 1'b1 && $isunknown(byp_out_data)) fail("unknown byp_out_data with byp_out_valid");
+    end
+  end
+
+  always @(posedge clk_reg) begin : register_ports
+    reg_low  <= rst_reg_n ? 0 : reg_low + 1;
+    reg_high <= rst_reg_n ? reg_high + 1 : 0;
+    if (reg_low >= CLOSED_AFTER && reg_ack !== 1'b0) fail("reg_ack is not low while the register block is in reset");
+    if (reg_high >= CLOSED_AFTER) begin
+      if ($isunknown(reg_ack)) fail("unknown reg_ack");
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata)) fail("unknown reg_rdata with reg_ack");
+      if (reg_ack === 1'b1 && !reg_req) fail("reg_ack without a request");
+    end
+  end
+
+  // The pin changes offset ns after a rising edge of its clock.
+  task automatic core_reset_pin(logic level, real offset);
+    @(posedge clk_core);
+    #(offset);
+    rst_core_n = level;
+    if (!level) hop_abort = 1'b1;
+  endtask
+
+  task automatic byp_reset_pin(logic level, real offset);
+    @(posedge clk_byp);
+    #(offset);
+    rst_byp_n = level;
+  endtask
+
+  task automatic reg_reset_pin(logic level, real offset);
+    @(posedge clk_reg);
+    #(offset);
+    rst_reg_n = level;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------------------
+  // Inputs change on the falling edge, away from the sampling edge. With
+  // hold_request the next access follows in the cycle after the acknowledge.
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, input bit hold_request = 1'b0);
+    int    waited = 0;
+    string kind = write ? "write" : "read";
+    @(negedge clk_reg);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = data;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("no reg_ack for %s of 0x%02h", kind, addr));
+        break;
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    if (!hold_request) begin
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+    end
+  endtask
+
+  task automatic reg_wr(logic [7:0] addr, logic [31:0] data, bit hold_request = 1'b0);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused, hold_request);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] want, logic [31:0] mask = '1,
+                            bit hold_request = 1'b0);
+    logic [31:0] got;
+    reg_access(1'b0, addr, '0, got, hold_request);
+    if ((got & mask) !== (want & mask)) begin
+      fail($sformatf("register 0x%02h read 0x%08h, expected 0x%08h (mask 0x%08h)", addr, got, want, mask));
+    end
+  endtask
+
+  task automatic reg_idle(int cycles);
+    repeat (cycles) @(posedge clk_reg);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+  task automatic start_up();
+    #40.0;
+    reg_reset_pin(1'b1, 3.1);
+    byp_reset_pin(1'b1, 0.4);
+    core_reset_pin(1'b1, 0.3);
+    // configuration reaches the core after the register side resends it
+    reg_expect(ID, 32'h4644_4145);
+    wait_config_loaded();
+  endtask
+
+  task automatic wait_config_loaded();
+    logic [31:0] status;
+    for (int tries = 0; tries < 50; tries++) begin
+      reg_access(1'b0, STATUS, '0, status);
+      if (status[0]) return;
+    end
+    fail("STATUS.config_loaded never set");
+  endtask
+
+  task automatic end_checks(int sets);
+    reg_expect(SET_COUNT, sets, 32'h0000_FFFF);
+    reg_expect(STATUS, 32'h0000_0001, 32'h0000_001F);
+  endtask
+
+  task automatic print_window(real start_ns, real end_ns);
+    $display("FIGURE window_start_ns %0.3f", start_ns);
+    $display("FIGURE window_end_ns %0.3f", end_ns);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  // Four sets back to back at full load. Power is taken over the two whole
+  // set periods from the admission of set 1 to that of set 3.
+  task automatic run_workload();
+    load_expected("workload");
+    start_up();
+    for (int set = 0; set < 4; set++) offer(set);
+    wait_results(4, 4 * SET_PERIOD + 40000);
+    $display("FIGURE fix_latency_cycles %0d", worst_latency);
+    if (first_tone_cycle.size() >= 4) begin
+      $display("FIGURE set_period_cycles %0d", (first_tone_cycle[3] - first_tone_cycle[1]) / 2);
+      print_window(first_tone_ns[1], first_tone_ns[3]);
+    end
+    if (worst_latency > 26000) fail($sformatf("fix latency %0d cycles, over 26000", worst_latency));
+    end_checks(4);
+    reg_expect(ERRORS, 32'h0);
+  endtask
+
+  // Clocks running and no hops, over the same length as the workload window
+  task automatic run_idle();
+    real start_ns;
+    start_up();
+    repeat (2000) @(posedge clk_core);
+    start_ns = $realtime;
+    repeat (2 * SET_PERIOD) @(posedge clk_core);
+    print_window(start_ns, $realtime);
+    end_checks(0);
+  endtask
+
+  // Sets at the full-load rate with covariance and solver switched off
+  task automatic run_ingest();
+    longint base;
+    load_expected("ingest");
+    start_up();
+    reg_wr(CTRL, CTRL_SKIP);
+    reg_expect(CTRL, CTRL_SKIP);
+    reg_idle(20);
+    base = core_cycle + 10;
+    for (int set = 0; set < 4; set++) offer(set, base + set * SET_PERIOD);
+    wait_results(4, 4 * SET_PERIOD + 10000);
+    if (first_tone_cycle.size() >= 4) print_window(first_tone_ns[1], first_tone_ns[3]);
+    $display("FIGURE ingest_latency_cycles %0d", worst_latency);
+    end_checks(4);
+  endtask
+
+  // res_ready toggled at random, sometimes low for thousands of cycles
+  task automatic run_backpressure();
+    load_expected("backpressure");
+    start_up();
+    ready_low_percent  = 50;
+    ready_long_percent = 2;
+    offer(4);
+    offer(7);
+    wait_results(2, 2 * SET_PERIOD + 80000);
+    end_checks(2);
+  endtask
+
+  // Bubbles in the hop stream, a long stall after tone 99 of hop 1, and a
+  // corrupted tone index in the second set
+  task automatic run_stalls();
+    load_expected("stalls");
+    start_up();
+    gap_percent  = 25;
+    stall_after  = 256 + 99;
+    stall_cycles = 700;
+    offer(1);
+    offer(6);
+    wait_results(2, 2 * SET_PERIOD + 50000);
+    end_checks(2);
+    reg_expect(ERRORS, 32'h1);
+    reg_wr(ERRORS, 32'h0);
+    reg_expect(ERRORS, 32'h1);
+    reg_wr(ERRORS, 32'h1);
+    reg_expect(ERRORS, 32'h0);
+  endtask
+
+  // Register port ordering: back-to-back requests, reads after writes,
+  // unmapped addresses, read-only registers and write-one-to-clear
+  task automatic run_regport();
+    logic [7:0] unmapped [5] = '{8'h18, 8'h1C, 8'h40, 8'h80, 8'hFC};
+    load_expected("regport");
+    start_up();
+    reg_expect(CTRL, CTRL_RESET);
+    reg_expect(THRESHOLD, 32'h0000_0400);
+    reg_expect(ERRORS, 32'h0);
+    reg_expect(SET_COUNT, 32'h0);
+    reg_expect(STATUS, 32'h0000_0001, 32'h0000_001F);
+
+    // read-only registers ignore writes
+    reg_wr(ID, 32'hFFFF_FFFF);
+    reg_expect(ID, 32'h4644_4145);
+    reg_wr(STATUS, 32'hFFFF_FFFF);
+    reg_expect(STATUS, 32'h0000_0001, 32'h0000_001F);
+    reg_wr(SET_COUNT, 32'hFFFF_FFFF);
+    reg_expect(SET_COUNT, 32'h0, 32'h0000_FFFF);
+
+    // back to back, each read right after its write
+    reg_wr(CTRL, 32'h0000_0412, 1'b1);
+    reg_expect(CTRL, 32'h0000_0412, '1, 1'b1);
+    reg_wr(THRESHOLD, 32'h0000_1234, 1'b1);
+    reg_wr(CTRL, 32'h0000_0721, 1'b1);
+    reg_expect(THRESHOLD, 32'h0000_1234, '1, 1'b1);
+    reg_expect(CTRL, 32'h0000_0721, '1, 1'b1);
+    reg_wr(THRESHOLD, 32'hABCD_8765, 1'b1);
+    reg_expect(THRESHOLD, 32'h0000_8765, 32'h0000_FFFF, 1'b1);
+    reg_wr(CTRL, 32'hFFFF_FFFF, 1'b1);
+    reg_expect(CTRL, 32'h0000_0733, 32'h0000_0733, 1'b1);
+    reg_expect(ID, 32'h4644_4145);
+
+    // unmapped addresses read zero and change nothing
+    foreach (unmapped[i]) begin
+      reg_wr(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+      reg_expect(unmapped[i], 32'h0, '1, 1'b1);
+    end
+    reg_expect(CTRL, 32'h0000_0733, 32'h0000_0733);
+    reg_expect(THRESHOLD, 32'h0000_8765, 32'h0000_FFFF);
+
+    // one set with a bad tone index, skipped
+    reg_wr(CTRL, CTRL_SKIP);
+    reg_wr(THRESHOLD, 32'h0000_0400);
+    reg_idle(20);
+    offer(6);
+    wait_results(1, 10000);
+    reg_expect(ERRORS, 32'h1);
+    reg_wr(ERRORS, 32'h0, 1'b1);
+    reg_expect(ERRORS, 32'h1, '1, 1'b1);
+    reg_wr(ERRORS, 32'hFFFF_FFFE, 1'b1);
+    reg_expect(ERRORS, 32'h1, '1, 1'b1);
+    reg_wr(ERRORS, 32'h1, 1'b1);
+    reg_expect(ERRORS, 32'h0);
+    end_checks(1);
+  endtask
+
+  // Core reset alone in mid-set, after an odd and after an even number of
+  // configuration writes. The next set must use the programmed configuration.
+  task automatic run_reset_core();
+    load_expected("reset_core");
+    start_up();
+
+    // one write
+    reg_wr(CTRL, CTRL_SKIP);
+    reg_idle(20);
+    offer(0);
+    wait_results(1, 10000);
+    offer(1);
+    wait_hop_word(700);
+    core_reset_pin(1'b0, 0.05);
+    repeat (10) @(posedge clk_core);
+    // the restarted set waits at the closed port and goes in as the reset ends
+    offer(1);
+    repeat (50) @(posedge clk_core);
+    reg_expect(STATUS, 32'h0000_0002, 32'h0000_0002);
+    repeat (20) @(posedge clk_core);
+    core_reset_pin(1'b1, 0.52);
+    wait_results(2, 10000);
+    reg_expect(CTRL, CTRL_SKIP);
+
+    // two writes
+    reg_wr(THRESHOLD, 32'h0000_0300);
+    reg_wr(CTRL, 32'h0000_0003);
+    reg_idle(20);
+    offer(2);
+    wait_hop_word(1200);
+    core_reset_pin(1'b0, 1.0);
+    repeat (30) @(posedge clk_core);
+    offer(2);
+    core_reset_pin(1'b1, 0.0);
+    wait_results(3, SET_PERIOD + 20000);
+    end_checks(1);
+  endtask
+
+  // Register reset alone while a set is ingested. Sets admitted later must
+  // use the reset configuration.
+  task automatic run_reset_reg();
+    load_expected("reset_reg");
+    start_up();
+    reg_wr(THRESHOLD, 32'h0000_0200);
+    reg_wr(CTRL, CTRL_SKIP);
+    reg_idle(20);
+    offer(3);
+    wait_hop_word(1000);
+    reg_reset_pin(1'b0, 7.3);
+    // a read waits at the closed port and is served in the first cycle after reset
+    @(negedge clk_reg);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = CTRL;
+    repeat (6) @(posedge clk_reg);
+    reg_reset_pin(1'b1, 1.9);
+    reg_expect(CTRL, CTRL_RESET);
+    reg_expect(THRESHOLD, 32'h0000_0400);
+    reg_expect(ERRORS, 32'h0);
+    wait_results(1, 10000);
+    reg_idle(20);
+    offer(5);
+    wait_results(2, SET_PERIOD + 30000);
+    end_checks(2);
+  endtask
+
+  // Random bypass traffic with two bypass resets alone, while the core runs a set
+  task automatic run_bypass();
+    load_expected("bypass");
+    start_up();
+    byp_percent = 70;
+    reg_wr(CTRL, CTRL_SKIP);
+    reg_idle(10);
+    offer(0);
+    wait_hop_word(500);
+    byp_reset_pin(1'b0, 0.3);
+    reg_expect(ID, 32'h4644_4145);
+    repeat (12) @(posedge clk_byp);
+    byp_reset_pin(1'b1, 0.9);
+    wait_results(1, 10000);
+    repeat (300) @(posedge clk_byp);
+    byp_reset_pin(1'b0, 0.0);
+    repeat (5) @(posedge clk_byp);
+    byp_reset_pin(1'b1, 0.62);
+    repeat (400) @(posedge clk_byp);
+    byp_percent = 0;
+    repeat (10) @(posedge clk_byp);
+    $display("bypass words checked: %0d", byp_words);
+    if (byp_words < 500) fail($sformatf("only %0d bypass words checked", byp_words));
+    end_checks(1);
+  endtask
+
+  // Memory BIST with mbist_en held high; +sram_stuck=NAME expects a failure
+  task automatic run_bist();
+    string stuck;
+    bit    expect_fail;
+    longint start;
+    expect_fail = $value$plusargs("sram_stuck=%s", stuck);
+    start_up();
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    start = core_cycle;
+    while (mbist_done !== 1'b1 && core_cycle - start < 200000) @(posedge clk_core);
+    if (mbist_done !== 1'b1) begin
+      fail("mbist_done never rose");
+      return;
+    end
+    $display("FIGURE bist_cycles %0d", core_cycle - start);
+    if (mbist_fail !== expect_fail) fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, expect_fail));
+    reg_expect(STATUS, {28'd0, expect_fail, 1'b1, 2'b00}, 32'h0000_000E);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence, watchdog and verdict
+  // ---------------------------------------------------------------------------
+  initial begin : main
+    real limit_us;
+    void'($value$plusargs("test=%s", test));
+    $readmemh("tests/cases/hops.hex", hop_mem);
+    $display("run %s, clk_core period %0.4f ns", test, core_period);
+
+    limit_us = 400.0;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail("watchdog: the run did not finish");
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload":     run_workload();
+      "idle":         run_idle();
+      "ingest":       run_ingest();
+      "backpressure": run_backpressure();
+      "stalls":       run_stalls();
+      "regport":      run_regport();
+      "reset_core":   run_reset_core();
+      "reset_reg":    run_reset_reg();
+      "bypass":       run_bypass();
+      "bist":         run_bist();
+      default:        fail($sformatf("unknown run %s", test));
+    endcase
+
+    repeat (20) @(posedge clk_core);
+    if (expect_index != expect_count) begin
+      fail($sformatf("%0d of %0d expected result words arrived", expect_index, expect_count));
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
