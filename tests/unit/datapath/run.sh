@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# Unit tests of hop_ingest, hop_store, stitcher and aperture_store.
+# Run from the repository root: tests/unit/datapath/run.sh [test ...]
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/datapath
+build=${FULMAR_BUILD:-$root/build}/unit_datapath
+mkdir -p "$build"
+cd "$root"
+
+for tool in verilator python3; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "FAIL: $tool not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+python3 "$here/make_vectors.py" "$build/vectors" --sets 3 --seed 7 || {
+  echo "FAIL: vector generation"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+common=(rtl/clock_gate.sv rtl/sram_256x128.sv tb/fakeram_256x128.sv "$here/ICGx1_ASAP7_75t_R.sv")
+
+declare -A sources=(
+  [tb_stitcher]="rtl/stitcher.sv"
+  [tb_hop_ingest]="rtl/hop_ingest.sv rtl/hop_store.sv"
+  [tb_aperture_store]="rtl/aperture_store.sv"
+  [tb_datapath]="rtl/hop_ingest.sv rtl/hop_store.sv rtl/stitcher.sv rtl/aperture_store.sv"
+)
+
+# Each run is: name testbench expectation plusargs. A "fail" run injects a
+# protocol violation and passes only when an assertion stops the simulation.
+runs=(
+  "stitcher tb_stitcher pass"
+  "hop_ingest tb_hop_ingest pass"
+  "hop_ingest_conflict tb_hop_ingest fail +inject=sram_conflict"
+  "hop_ingest_release_empty tb_hop_ingest fail +inject=early_release"
+  "aperture_store tb_aperture_store pass"
+  "aperture_early_write tb_aperture_store fail +inject=early_write"
+  "aperture_shared_read tb_aperture_store fail +inject=shared_read"
+  "aperture_early_admit tb_aperture_store fail +inject=early_admit"
+  "datapath tb_datapath pass"
+)
+
+selected=("$@")
+passed=0
+failed=0
+
+build_tb() {
+  local tb=$1
+  local dir=$build/$tb
+  [[ -x $dir/V$tb ]] && [[ -z ${rebuilt[$tb]:-} ]] || true
+  if [[ -n ${rebuilt[$tb]:-} ]]; then
+    return 0
+  fi
+  verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-DECLFILENAME \
+    -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL --top-module "$tb" -Mdir "$dir" \
+    "${common[@]}" ${sources[$tb]} "$here/$tb.sv" >"$dir.build.log" 2>&1 || {
+    echo "FAIL: $tb does not build (see $dir.build.log)"
+    return 1
+  }
+  rebuilt[$tb]=1
+}
+
+declare -A rebuilt=()
+for entry in "${runs[@]}"; do
+  read -r name tb expect args <<<"$entry"
+  if [[ ${#selected[@]} -gt 0 ]] && [[ ! " ${selected[*]} " == *" $name "* ]]; then
+    continue
+  fi
+  if ! build_tb "$tb"; then
+    failed=$((failed + 1))
+    continue
+  fi
+  log=$build/$name.log
+  timeout 600 "$build/$tb/V$tb" +vectors="$build/vectors" ${args:-} >"$log" 2>&1
+  status=$?
+  if [[ $expect == pass ]]; then
+    if [[ $status -eq 0 ]] && grep -q "^PASS $tb" "$log" && ! grep -q "Assertion failed" "$log"; then
+      echo "PASS $name"
+      grep -E "^[a-z_]+: " "$log" | sed 's/^/  /'
+
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name (see $log)"
+      grep -m5 -E "ERROR|Assertion|FAIL" "$log"
+      failed=$((failed + 1))
+    fi
+  else
+    if grep -q "Assertion failed" "$log"; then
+      echo "PASS $name: stopped by the assertion at $(grep -m1 -o "[a-z_]*\.sv:[0-9]*: Assertion failed" "$log" | cut -d: -f1,2)"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name: the injected violation was not caught (see $log)"
+      failed=$((failed + 1))
+    fi
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
