@@ -1,0 +1,98 @@
+{
+  "top": "fulmar_dae",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/hop_ingest.sv",
+    "rtl/hop_store.sv",
+    "rtl/aligner.sv",
+    "rtl/stitcher.sv",
+    "rtl/aperture_store.sv",
+    "rtl/cov_engine.sv",
+    "rtl/pencil_solver.sv",
+    "rtl/path_estimator.sv",
+    "rtl/result_tx.sv",
+    "rtl/mbist.sv",
+    "rtl/reg_block.sv",
+    "rtl/reg_core_port.sv",
+    "rtl/bypass_pipe.sv",
+    "rtl/fulmar_dae.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    },
+    {
+      "port": "clk_byp",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_byp_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fulmar_tb",
+    "files": [
+      "tb/fulmar_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ps/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fulmar.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "fix_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of Autocorrelation and CORDIC Algorithm for OFDM Based WLAN",
+      "CORDIC time and frequency offset estimation for OFDM"
+    ]
+  }
+}
