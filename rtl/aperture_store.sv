@@ -222,6 +222,7 @@ module aperture_store (
       assert (!set_admit || state[set_buf] == FREE);
       assert (!aw_en || state[stitch_ptr] == FILL);
       assert (!stitch_done || state[stitch_ptr] == FILL);
+      assert (!(aw_en && stitch_done));
       assert (!cov_start || cov_ready);
       assert (!cr_en || state[cov_buf] == COVARIANCE);
       assert (!sr_en || state[sol_ptr] == COVARIANCE || state[sol_ptr] == SOLVE);

@@ -41,6 +41,7 @@ runs=(
   "hop_ingest_release_empty tb_hop_ingest fail +inject=early_release"
   "aperture_store tb_aperture_store pass"
   "aperture_early_write tb_aperture_store fail +inject=early_write"
+  "aperture_done_write tb_aperture_store fail +inject=done_write"
   "aperture_shared_read tb_aperture_store fail +inject=shared_read"
   "aperture_early_admit tb_aperture_store fail +inject=early_admit"
   "datapath tb_datapath pass"
