@@ -17,7 +17,7 @@ for tool in verilator python3; do
   fi
 done
 
-python3 "$here/make_vectors.py" "$build/vectors" --sets 3 --seed 7 || {
+python3 "$here/make_vectors.py" "$build/vectors" --sets 4 --seed 7 || {
   echo "FAIL: vector generation"
   echo "0 passed, 1 failed"
   exit 1

@@ -3,7 +3,7 @@
 
 module tb_stitcher;
 
-  localparam int SETS = 3;
+  localparam int SETS = 4;
   localparam int WRITES = 228;
 
   logic         clk = 1'b0;
@@ -111,8 +111,9 @@ module tb_stitcher;
     send_set(1, -1);
     repeat (3) tick();
 
-    // Set 2 back to back with an idle line
+    // Sets 2 and 3 back to back
     send_set(2, -1);
+    send_set(3, -1);
     repeat (5) tick();
 
     checks++;
