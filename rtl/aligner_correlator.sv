@@ -1,0 +1,359 @@
+// Overlap correlator of the aligner. Each overlap tone pair gives
+// p = sum over antennas of ref x conj(cur), computed over two cycles (real
+// part, then imaginary part). C0 sums p, C1 sums q(t) x conj(q(t-1)) with q a
+// rounded p. After the last pair both sums are normalized in place and sent
+// to the CORDIC for vectoring, C0 first.
+module aligner_correlator (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             ref_load,         // overlap tone leaves the CORDIC
+  input  logic [3:0][19:0] ref_x,
+  input  logic [3:0][19:0] ref_y,
+  input  logic             cur_load,         // raw tone of the next hop arrives
+  input  logic [95:0]      cur_tone,
+  output logic             vector,
+  output logic             vector_tag,       // 0 for C0, 1 for C1
+  output logic [17:0]      vector_x,
+  output logic [17:0]      vector_y,
+  output logic             busy
+);
+
+  localparam int PAIRS = 32;
+
+  // Reference rounded twice, as the 16-bit output and then to 12 bits
+  logic [3:0][1:0][11:0] ref_round;
+  logic [3:0][1:0][11:0] ref_q;
+  logic [95:0]           cur_q;
+
+  always_comb begin
+    logic [15:0] out_i;
+    logic [15:0] out_q;
+    for (int a = 0; a < 4; a++) begin
+      out_i = ref_x[a][19:4] + 16'(ref_x[a][3]);
+      out_q = ref_y[a][19:4] + 16'(ref_y[a][3]);
+      ref_round[a][0] = out_i[15:4] + 12'(out_i[3]);
+      ref_round[a][1] = out_q[15:4] + 12'(out_q[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ref_load) begin
+      ref_q <= ref_round;
+    end
+    if (cur_load) begin
+      cur_q <= cur_tone;
+    end
+  end
+
+  // pair phase: 0 real part, 1 imaginary part
+  logic pair_real;
+  logic pair_imag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_real <= 1'b0;
+      pair_imag <= 1'b0;
+    end else begin
+      pair_real <= ref_load;
+      pair_imag <= pair_real;
+    end
+  end
+
+  // Half products: the raw sample is split into a signed high and an unsigned low half.
+  logic                  mul_valid;
+  logic                  mul_imag;
+  logic [3:0][1:0][17:0] half_high;
+  logic [3:0][1:0][17:0] half_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mul_valid <= 1'b0;
+    end else begin
+      mul_valid <= pair_real | pair_imag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_real | pair_imag) begin
+      mul_imag <= pair_imag;
+      for (int a = 0; a < 4; a++) begin
+        for (int k = 0; k < 2; k++) begin
+          logic signed [17:0] ref_operand;
+          logic signed [17:0] cur_high;
+          logic signed [17:0] cur_low;
+          ref_operand = $signed(ref_q[a][k ^ int'(pair_imag)]);
+          cur_high    = $signed(cur_q[24*a+12*k+6 +: 6]);
+          cur_low     = $signed({1'b0, cur_q[24*a+12*k +: 6]});
+          half_high[a][k] <= ref_operand * cur_high;
+          half_low[a][k]  <= ref_operand * cur_low;
+        end
+      end
+    end
+  end
+
+  // Antenna terms: real rI cI + rQ cQ, imaginary rQ cI - rI cQ
+  logic             term_valid;
+  logic             term_imag;
+  logic [3:0][23:0] term;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= mul_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mul_valid) begin
+      term_imag <= mul_imag;
+      for (int a = 0; a < 4; a++) begin
+        logic signed [23:0] with_i;
+        logic signed [23:0] with_q;
+        with_i = ($signed({{6{half_high[a][0][17]}}, half_high[a][0]}) <<< 6)
+               + $signed({{6{half_low[a][0][17]}}, half_low[a][0]});
+        with_q = ($signed({{6{half_high[a][1][17]}}, half_high[a][1]}) <<< 6)
+               + $signed({{6{half_low[a][1][17]}}, half_low[a][1]});
+        term[a] <= mul_imag ? with_i - with_q : with_i + with_q;
+      end
+    end
+  end
+
+  // p(t), real then imaginary
+  logic        p_valid;
+  logic        p_imag;
+  logic [25:0] p;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= term_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      p_imag <= term_imag;
+      p      <= 26'($signed(term[0])) + 26'($signed(term[1])) + 26'($signed(term[2])) + 26'($signed(term[3]));
+    end
+  end
+
+  // q = (p + 32) >> 6; the pair (q(t), q(t-1)) changes only when q(t) is complete
+  logic [20:0] p_rounded;
+  logic [19:0] q_real_new;
+  logic [19:0] q_real;
+  logic [19:0] q_imag;
+  logic [19:0] q_last_real;
+  logic [19:0] q_last_imag;
+  logic        have_last;
+  logic        cross_start;
+
+  assign p_rounded = p[25:5] + 21'd1;
+
+  always_ff @(posedge clk) begin
+    if (p_valid & ~p_imag) begin
+      q_real_new <= p_rounded[20:1];
+    end
+    if (p_valid & p_imag) begin
+      q_last_real <= q_real;
+      q_last_imag <= q_imag;
+      q_real      <= q_real_new;
+      q_imag      <= p_rounded[20:1];
+    end
+  end
+
+  // C1 products over two cycles: real a c + b d, imaginary b c - a d
+  logic             cross_real;
+  logic             cross_imag;
+  logic             cross_valid;
+  logic             cross_is_imag;
+  logic [1:0][29:0] cross_high;
+  logic [1:0][29:0] cross_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cross_real  <= 1'b0;
+      cross_imag  <= 1'b0;
+      cross_valid <= 1'b0;
+    end else begin
+      cross_real  <= cross_start;
+      cross_imag  <= cross_real;
+      cross_valid <= cross_real | cross_imag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cross_real | cross_imag) begin
+      logic signed [29:0] first;
+      logic signed [29:0] second;
+      logic signed [29:0] last_real_high;
+      logic signed [29:0] last_real_low;
+      logic signed [29:0] last_imag_high;
+      logic signed [29:0] last_imag_low;
+      first          = $signed(cross_imag ? q_imag : q_real);
+      second         = $signed(cross_imag ? q_real : q_imag);
+      last_real_high = $signed(q_last_real[19:10]);
+      last_real_low  = $signed({1'b0, q_last_real[9:0]});
+      last_imag_high = $signed(q_last_imag[19:10]);
+      last_imag_low  = $signed({1'b0, q_last_imag[9:0]});
+      cross_is_imag <= cross_imag;
+      cross_high[0] <= first * last_real_high;
+      cross_low[0]  <= first * last_real_low;
+      cross_high[1] <= second * last_imag_high;
+      cross_low[1]  <= second * last_imag_low;
+    end
+  end
+
+  logic        cross_term_valid;
+  logic        cross_term_imag;
+  logic [39:0] cross_term;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cross_term_valid <= 1'b0;
+    end else begin
+      cross_term_valid <= cross_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cross_valid) begin
+      logic signed [39:0] with_real;
+      logic signed [39:0] with_imag;
+      with_real = ($signed({{10{cross_high[0][29]}}, cross_high[0]}) <<< 10)
+                + $signed({{10{cross_low[0][29]}}, cross_low[0]});
+      with_imag = ($signed({{10{cross_high[1][29]}}, cross_high[1]}) <<< 10)
+                + $signed({{10{cross_low[1][29]}}, cross_low[1]});
+      cross_term_imag <= cross_is_imag;
+      cross_term      <= cross_is_imag ? with_real - with_imag : with_real + with_imag;
+    end
+  end
+
+  // Accumulation, normalization and vectoring requests
+  typedef enum logic [1:0] {
+    ACCUMULATE,
+    NORMALIZE,
+    SEND_C0,
+    SEND_C1
+  } phase_t;
+
+  phase_t      phase;
+  logic [2:0]  normalize_step;
+  logic [4:0]  cross_count;
+  logic [31:0] c0_real;
+  logic [31:0] c0_imag;
+  logic [43:0] c1_real;
+  logic [43:0] c1_imag;
+  logic        c0_by8;
+  logic        c0_by4;
+  logic        c0_by1;
+  logic        c1_by8;
+  logic        c1_by4;
+  logic        c1_by1;
+
+  function automatic logic same_bits(input logic [8:0] bits, input int count);
+    logic ones;
+    logic zeros;
+    ones  = 1'b1;
+    zeros = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      if (i < count) begin
+        ones  = ones & bits[8-i];
+        zeros = zeros & ~bits[8-i];
+      end
+    end
+    return ones | zeros;
+  endfunction
+
+  assign c0_by8 = same_bits(c0_real[31:23], 9) & same_bits(c0_imag[31:23], 9);
+  assign c0_by4 = same_bits(c0_real[31:23], 5) & same_bits(c0_imag[31:23], 5);
+  assign c0_by1 = same_bits(c0_real[31:23], 2) & same_bits(c0_imag[31:23], 2);
+  assign c1_by8 = same_bits(c1_real[43:35], 9) & same_bits(c1_imag[43:35], 9);
+  assign c1_by4 = same_bits(c1_real[43:35], 5) & same_bits(c1_imag[43:35], 5);
+  assign c1_by1 = same_bits(c1_real[43:35], 2) & same_bits(c1_imag[43:35], 2);
+
+  assign cross_start = p_valid & p_imag & have_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase          <= ACCUMULATE;
+      normalize_step <= '0;
+      cross_count    <= '0;
+      have_last      <= 1'b0;
+      c0_real        <= '0;
+      c0_imag        <= '0;
+      c1_real        <= '0;
+      c1_imag        <= '0;
+    end else begin
+      case (phase)
+        ACCUMULATE: begin
+          if (p_valid & ~p_imag) begin
+            c0_real <= c0_real + 32'($signed(p));
+          end
+          if (p_valid & p_imag) begin
+            c0_imag   <= c0_imag + 32'($signed(p));
+            have_last <= 1'b1;
+          end
+          if (cross_term_valid & ~cross_term_imag) begin
+            c1_real <= c1_real + 44'($signed(cross_term));
+          end
+          if (cross_term_valid & cross_term_imag) begin
+            c1_imag     <= c1_imag + 44'($signed(cross_term));
+            cross_count <= cross_count + 5'd1;
+            if (cross_count == 5'(PAIRS - 2)) begin
+              phase <= NORMALIZE;
+            end
+          end
+        end
+        NORMALIZE: begin
+          normalize_step <= normalize_step + 3'd1;
+          if (normalize_step == 3'd7) begin
+            phase <= SEND_C0;
+          end
+          if (c0_by8) begin
+            c0_real <= c0_real << 8;
+            c0_imag <= c0_imag << 8;
+          end else if (c0_by4) begin
+            c0_real <= c0_real << 4;
+            c0_imag <= c0_imag << 4;
+          end else if (c0_by1) begin
+            c0_real <= c0_real << 1;
+            c0_imag <= c0_imag << 1;
+          end
+          if (c1_by8) begin
+            c1_real <= c1_real << 8;
+            c1_imag <= c1_imag << 8;
+          end else if (c1_by4) begin
+            c1_real <= c1_real << 4;
+            c1_imag <= c1_imag << 4;
+          end else if (c1_by1) begin
+            c1_real <= c1_real << 1;
+            c1_imag <= c1_imag << 1;
+          end
+        end
+        SEND_C0: begin
+          phase <= SEND_C1;
+        end
+        default: begin
+          phase       <= ACCUMULATE;
+          cross_count <= '0;
+          have_last   <= 1'b0;
+          c0_real     <= '0;
+          c0_imag     <= '0;
+          c1_real     <= '0;
+          c1_imag     <= '0;
+        end
+      endcase
+    end
+  end
+
+  assign vector     = (phase == SEND_C0) | (phase == SEND_C1);
+  assign vector_tag = (phase == SEND_C1);
+  assign vector_x   = vector_tag ? c1_real[43:26] : c0_real[31:14];
+  assign vector_y   = vector_tag ? c1_imag[43:26] : c0_imag[31:14];
+
+  assign busy = pair_real | pair_imag | mul_valid | term_valid | p_valid | cross_real | cross_imag
+              | cross_valid | cross_term_valid | (phase != ACCUMULATE);
+
+endmodule

@@ -1,0 +1,84 @@
+// Sixteen-iteration CORDIC, two micro-rotations a stage, shared by rotation and vectoring
+module cordic_pipeline (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             rotate,
+  input  logic [95:0]      tone,
+  input  logic [21:0]      angle,
+  input  logic             vector,
+  input  logic             vector_tag,
+  input  logic [17:0]      vector_x,
+  input  logic [17:0]      vector_y,
+  output logic             busy,
+  output logic             out_rotate,
+  output logic             out_vector,
+  output logic             out_tag,
+  output logic [3:0][19:0] out_x,
+  output logic [3:0][19:0] out_y,
+  output logic [21:0]      out_z
+);
+
+  // round(2^22 atan(2^-i) / 2 pi)
+  localparam logic [21:0] ATAN [16] = '{
+    22'd524288, 22'd309505, 22'd163534, 22'd83012, 22'd41667, 22'd20854, 22'd10430, 22'd5215,
+    22'd2608,   22'd1304,   22'd652,    22'd326,   22'd163,   22'd81,    22'd41,    22'd20
+  };
+
+  logic [8:0]            stage_rotate;
+  logic [8:0]            stage_vector;
+  logic [8:0]            stage_tag;
+  logic [8:0][3:0][19:0] stage_x;
+  logic [8:0][3:0][19:0] stage_y;
+  logic [8:0][21:0]      stage_z;
+
+  cordic_prerotate u_prerotate (
+    .clk        (clk),
+    .rst        (rst),
+    .rotate     (rotate),
+    .tone       (tone),
+    .angle      (angle),
+    .vector     (vector),
+    .vector_tag (vector_tag),
+    .vector_x   (vector_x),
+    .vector_y   (vector_y),
+    .out_rotate (stage_rotate[0]),
+    .out_vector (stage_vector[0]),
+    .out_tag    (stage_tag[0]),
+    .out_x      (stage_x[0]),
+    .out_y      (stage_y[0]),
+    .out_z      (stage_z[0])
+  );
+
+  for (genvar s = 0; s < 8; s++) begin : g_stage
+    cordic_stage #(
+      .SHIFT       (2 * s),
+      .ATAN_FIRST  (ATAN[2 * s]),
+      .ATAN_SECOND (ATAN[2 * s + 1])
+    ) u_stage (
+      .clk        (clk),
+      .rst        (rst),
+      .in_rotate  (stage_rotate[s]),
+      .in_vector  (stage_vector[s]),
+      .in_tag     (stage_tag[s]),
+      .in_x       (stage_x[s]),
+      .in_y       (stage_y[s]),
+      .in_z       (stage_z[s]),
+      .out_rotate (stage_rotate[s + 1]),
+      .out_vector (stage_vector[s + 1]),
+      .out_tag    (stage_tag[s + 1]),
+      .out_x      (stage_x[s + 1]),
+      .out_y      (stage_y[s + 1]),
+      .out_z      (stage_z[s + 1])
+    );
+  end
+
+  assign busy = rotate | vector | (|stage_rotate) | (|stage_vector);
+
+  assign out_rotate = stage_rotate[8];
+  assign out_vector = stage_vector[8];
+  assign out_tag    = stage_tag[8];
+  assign out_x      = stage_x[8];
+  assign out_y      = stage_y[8];
+  assign out_z      = stage_z[8];
+
+endmodule

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Aligner unit test vectors: raw tones, hop delays and the model's aligned tones."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+from model import aligner  # noqa: E402
+from model.formats import pack_wide_word  # noqa: E402
+
+
+def tone_word(samples):
+    word = 0
+    for antenna in range(aligner.ANTENNAS):
+        word |= (int(samples[antenna][0]) & 0xFFF) << (24 * antenna)
+        word |= (int(samples[antenna][1]) & 0xFFF) << (24 * antenna + 12)
+    return word
+
+
+def make_sets(seed):
+    """Each case is (name, samples, idle cycles of the ingest before each hop).
+
+    The aligner needs about 2,600 cycles a set against 2,048 of ingest, so a
+    set that follows the previous one back to back starts with a backlog."""
+    rng = np.random.default_rng(seed)
+    idle = [0] * aligner.HOPS
+    idle[0] = 1500
+    back_to_back = [0] * aligner.HOPS
+    late_hop = list(idle)
+    late_hop[3] = 1500
+    cases = []
+    samples, _ = aligner.make_set(rng, [20.0], [1.0])
+    cases.append(("one_path", samples, idle))
+    samples, _ = aligner.make_set(rng, [20.0, 32.0], [1.0, 0.7])
+    cases.append(("two_paths_hop3_late", samples, late_hop))
+    samples, _ = aligner.make_set(rng, [12.0, 45.0], [1.0, 0.5], snr_db=25.0, timing_ns=20.0)
+    cases.append(("two_paths_noisy", samples, idle))
+    samples = rng.integers(-2048, 2048, (aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2))
+    samples[:, ::7] = -2048
+    cases.append(("full_scale_random", samples, back_to_back))
+    samples = np.zeros((aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2), dtype=np.int64)
+    samples[2:5, :, :, 0] = -1
+    cases.append(("zero_and_minus_one", samples, idle))
+    samples, _ = aligner.make_set(rng, [30.0], [1.0], peak=40)
+    cases.append(("weak_one_path", samples, idle))
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--seed", type=int, default=11)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    cases = make_sets(args.seed)
+    with open(os.path.join(args.out, "tones.hex"), "w") as tones, \
+         open(os.path.join(args.out, "expected.hex"), "w") as expected, \
+         open(os.path.join(args.out, "delays.hex"), "w") as delays, \
+         open(os.path.join(args.out, "cases.txt"), "w") as names:
+        for name, samples, hop_delays in cases:
+            aligned = aligner.align_set(samples)
+            names.write(name + "\n")
+            for hop in range(aligner.HOPS):
+                delays.write("%04x\n" % hop_delays[hop])
+                for tone in range(aligner.TONES):
+                    tones.write("%024x\n" % tone_word(samples[hop, tone]))
+                    expected.write("%032x\n" % pack_wide_word(aligned[hop, tone]))
+    print("sets: %d" % len(cases))
+
+
+if __name__ == "__main__":
+    main()
