@@ -47,6 +47,9 @@ module tb_aligner;
   int           sets;
   int           errors;
   longint       cycle;
+  longint       reset_at;
+  int           restart_set;
+  logic         restarted;
 
   // Hop SRAMs: request registered at the end of cycle c, data valid in c+2
   logic [95:0] read_stage;
@@ -72,10 +75,10 @@ module tb_aligner;
   always_ff @(posedge clk) begin
     if (rst) begin
       hop_full   <= '0;
-      write_set  <= 0;
+      write_set  <= restart_set;
       write_hop  <= 0;
       write_tone <= 0;
-      write_wait <= int'(delays[0]);
+      write_wait <= int'(delays[restart_set * 8]);
     end else begin
       if (hop_release) begin
         if (!hop_full[hop_release_sel]) begin
@@ -115,7 +118,9 @@ module tb_aligner;
   longint last_cycle [MAX_SETS];
 
   always_ff @(posedge clk) begin
-    if (!rst && aln_valid) begin
+    if (rst) begin
+      out_count <= restart_set * 2048;
+    end else if (aln_valid) begin
       int set_index;
       int hop_index;
       int tone_index;
@@ -138,12 +143,25 @@ module tb_aligner;
       if (hop_index == 7 && tone_index == 255) begin
         last_cycle[set_index] = cycle;
       end
-      out_count++;
+      out_count <= out_count + 1;
     end
   end
 
   // Gated clock activity
   longint gated_cycles;
+
+  // Reset in mid-traffic: the set being written is dropped and ingest
+  // restarts with the next one in the first cycle after the reset.
+  always @(posedge clk) begin
+    if (cycle == reset_at) begin
+      rst         <= 1'b1;
+      restart_set <= write_set + 1;
+      restarted   <= 1'b1;
+      $display("reset at cycle %0d, in set %0d; set %0d follows", cycle, write_set, write_set + 1);
+    end else if (cycle == reset_at + 4) begin
+      rst <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -159,10 +177,14 @@ module tb_aligner;
     longint latency;
     longint worst;
     errors       = 0;
-    out_count    = 0;
+    restart_set  = 0;
+    restarted    = 1'b0;
     mismatches   = 0;
     cycle        = 0;
     gated_cycles = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = -1;
+    end
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "vectors";
     end
@@ -189,7 +211,7 @@ module tb_aligner;
     repeat (20) @(posedge clk);
 
     worst = 0;
-    for (int s = 0; s < sets; s++) begin
+    for (int s = restarted ? restart_set : 0; s < sets; s++) begin
       latency = last_cycle[s] - full_cycle[s];
       $display("set %0d: hop 7 full at cycle %0d, last aligned tone at %0d, %0d cycles", s,
                full_cycle[s], last_cycle[s], latency);
@@ -197,7 +219,7 @@ module tb_aligner;
         worst = latency;
       end
     end
-    $display("aligned_tones: %0d of %0d", out_count, sets * 2048);
+    $display("aligned_tones: %0d of %0d", out_count - restart_set * 2048, (sets - restart_set) * 2048);
     $display("mismatches: %0d", mismatches);
     $display("worst_latency_cycles: %0d", worst);
     $display("gated_clock_on: %0d of %0d cycles", gated_cycles, cycle);
