@@ -1,0 +1,75 @@
+// Angle path of the Jacobi core. It sums the angle of the second vectoring
+// from the directions that rotator 0 reports, halves it to theta, and then
+// generates the rotation directions for theta two micro-rotations a cycle,
+// one cycle ahead of the first angle-pass datum in each rotator stage.
+module jacobi_angle (
+  input  logic        clk,
+  input  logic        vector_active,
+  input  logic        vector_theta,
+  input  logic [2:0]  vector_stage,
+  input  logic [1:0]  vector_dirs,
+  input  logic        ascending,
+  input  logic        zero_magnitude,
+  input  logic        generate_en,
+  input  logic [2:0]  generate_stage,
+  output logic [15:0] theta_dirs
+);
+
+  // arctan(2^-i) in 2^20 steps a turn
+  localparam logic [19:0] ATAN [16] = '{
+    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607, 20'd1304,
+    20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20, 20'd10, 20'd5
+  };
+
+  logic        step_valid;
+  logic [2:0]  step_stage;
+  logic [1:0]  step_dirs;
+  logic [19:0] angle;
+  logic [19:0] atan_even;
+  logic [19:0] atan_odd;
+  logic [19:0] summed;
+  logic [19:0] half;
+  logic [19:0] generated_mid;
+  logic [19:0] generated;
+  logic        clockwise_even;
+  logic        clockwise_odd;
+
+  // Vectoring directions, one cycle late
+  always_ff @(posedge clk) begin
+    step_valid <= vector_active & vector_theta;
+    step_stage <= vector_stage;
+    step_dirs  <= vector_dirs;
+  end
+
+  always_comb begin
+    atan_even = ATAN[{generate_en ? generate_stage : step_stage, 1'b0}];
+    atan_odd  = ATAN[{generate_en ? generate_stage : step_stage, 1'b1}];
+  end
+
+  // Accumulate; stage 0 starts from zero, stage 7 halves
+  always_comb begin
+    logic [19:0] base;
+    logic [19:0] partial;
+    base    = (step_stage == 3'd0) ? '0 : angle;
+    partial = (step_dirs[0] == ascending) ? base + atan_even : base - atan_even;
+    summed  = (step_dirs[1] == ascending) ? partial + atan_odd : partial - atan_odd;
+    half    = zero_magnitude ? '0 : 20'($signed(summed) >>> 1);
+  end
+
+  // Generate directions for theta
+  assign clockwise_even = angle[19];
+  assign generated_mid  = clockwise_even ? angle + atan_even : angle - atan_even;
+  assign clockwise_odd  = generated_mid[19];
+  assign generated      = clockwise_odd ? generated_mid + atan_odd : generated_mid - atan_odd;
+
+  always_ff @(posedge clk) begin
+    if (generate_en) begin
+      angle <= generated;
+      theta_dirs[{generate_stage, 1'b0}] <= clockwise_even;
+      theta_dirs[{generate_stage, 1'b1}] <= clockwise_odd;
+    end else if (step_valid) begin
+      angle <= (step_stage == 3'd7) ? half : summed;
+    end
+  end
+
+endmodule

@@ -1,0 +1,76 @@
+"""Writes the solver unit-test vectors from the model into a build folder."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, HERE)
+
+from model import solver  # noqa: E402
+from model.formats import pack_descriptor, pack_wide_word  # noqa: E402
+import cases  # noqa: E402
+
+SCENARIOS = ["one", "two", "four", "noise"]
+
+
+def jacobi_cases(count, seed):
+    """Covariances with their sweep counts, including corner matrices."""
+    rng = np.random.default_rng(seed)
+    out = []
+    for n in range(count):
+        name = SCENARIOS[n % len(SCENARIOS)]
+        entries = cases.covariance(cases.scenario(name, rng))
+        out.append((entries, int(rng.integers(1, 9)) if n >= len(SCENARIOS) else 6))
+    # identity times a constant, and a matrix with a zero diagonal block
+    out.append(([(1 << 30 if i == j else 0, 0) for i, j in _entries()], 2))
+    out.append(([(5 << 20 if i == j else (i - j) << 16, (i + j) << 15) for i, j in _entries()], 3))
+    return out
+
+
+def _entries():
+    from model.formats import covariance_entries
+    return covariance_entries()
+
+
+def hex_word(value, bits):
+    return format(value & ((1 << bits) - 1), "x")
+
+
+def write_jacobi(path, count, seed):
+    lines = []
+    items = jacobi_cases(count, seed)
+    lines.append(hex_word(len(items), 64))
+    for entries, sweeps in items:
+        state = solver.load(entries)
+        lines.append(hex_word(sweeps - 1, 64))
+        for e, (i, j) in enumerate(_entries()):
+            lines.append(hex_word(state.a_im[i][j] << 22 | (state.a_re[i][j] & 0x3FFFFF), 64))
+        solver.run_jacobi(state, sweeps)
+        for value in state.diagonal():
+            lines.append(hex_word(value, 64))
+        for k in range(solver.SIZE):
+            for j in range(solver.SIZE):
+                lines.append(hex_word((state.v_im[k][j] & 0x3FFFF) << 18
+                                      | (state.v_re[k][j] & 0x3FFFF), 64))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(items)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jacobi-cases", type=int, default=8)
+    parser.add_argument("--seed", type=int, default=7)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    n = write_jacobi(os.path.join(args.out, "jacobi_cases.hex"), args.jacobi_cases, args.seed)
+    print(f"jacobi cases: {n}")
+
+
+if __name__ == "__main__":
+    main()
