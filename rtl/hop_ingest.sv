@@ -39,8 +39,12 @@ module hop_ingest (
   logic         accept;
   logic         ready_q;
   logic         admit_ok;
-  logic [10:0]  position;
-  logic [10:0]  position_next;
+  logic [7:0]   tone;
+  logic [2:0]   hop;
+  logic [2:0]   hop_next;
+  logic         last_tone;
+  logic         full_now;
+  logic         full_next;
   logic         ready_stay;
   logic         ready_advance;
 
@@ -60,14 +64,19 @@ module hop_ingest (
   assign hop_ready = ready_q & ~rst;
   assign accept    = hop_valid & hop_ready;
 
-  // Position {hop, tone} of the next tone
-  assign position_next = position + 11'd1;
+  // Position of the next tone
+  assign last_tone = &tone;
+  assign hop_next  = hop + 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      position <= '0;
+      tone <= '0;
+      hop  <= '0;
     end else if (accept) begin
-      position <= position_next;
+      tone <= tone + 8'd1;
+      if (last_tone) begin
+        hop <= hop_next;
+      end
     end
   end
 
@@ -81,9 +90,11 @@ module hop_ingest (
     end
   end
 
-  // Ready one tone ahead
-  assign ready_stay    = ~hop_full[position[10:8]] & ((|position) | admit_ok);
-  assign ready_advance = ~hop_full[position_next[10:8]] & ((|position_next) | admit_ok);
+  // Ready one tone ahead. Only tone 0 of hop 0 waits for admission.
+  assign full_now      = hop_full[hop];
+  assign full_next     = hop_full[hop_next];
+  assign ready_stay    = ~full_now & ((|tone) | (|hop) | admit_ok);
+  assign ready_advance = last_tone ? ~full_next & ((hop != 3'd7) | admit_ok) : ~full_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -93,7 +104,8 @@ module hop_ingest (
     end
   end
 
-  // Stream front
+  // Stream front. The word is taken on hop_valid alone, which keeps hop_ready
+  // off the wide enable. A word offered while ready is low is offered again.
   always_ff @(posedge clk) begin
     if (rst) begin
       tone_valid <= 1'b0;
@@ -103,9 +115,9 @@ module hop_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (hop_valid) begin
       tone_word     <= hop_data[107:0];
-      tone_position <= position;
+      tone_position <= {hop, tone};
     end
   end
 
