@@ -34,6 +34,8 @@ SV
 for unit in hop_ingest hop_store stitcher aperture_store; do
   yosys -q -l "$build/$unit.log" -p "
     read_slang $build/black_boxes.sv rtl/clock_gate.sv rtl/sram_256x128.sv rtl/$unit.sv --top $unit
+    hierarchy -top $unit
+    chformal -remove
     synth -top $unit -flatten
     tee -o $build/$unit.stat stat
   " >/dev/null

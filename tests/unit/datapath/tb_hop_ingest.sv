@@ -391,6 +391,7 @@ module tb_hop_ingest;
         cov_start_at = -1;
         release_at = '{-1, -1};
         admit_seen = 1'b0;
+        idle_left = 0;
       end
 
       if (cycle > 400000) begin
