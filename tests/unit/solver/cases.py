@@ -2,15 +2,15 @@
 
 import numpy as np
 
+from model import cov
 from model.formats import ANTENNAS, APERTURE_POINTS, covariance_entries
 
 GRID_HZ = 5e6
 WINDOW = 8
-OFFSETS = APERTURE_POINTS - WINDOW + 1
 
 
 def aperture(paths, noise, rng, peak=12000):
-    """paths: (delay_ns, power, antenna phase step in radians); 16-bit I and Q."""
+    """paths: (delay_ns, power, antenna phase step in radians); (228, 4, 2) I and Q."""
     n = np.arange(APERTURE_POINTS)
     x = np.zeros((ANTENNAS, APERTURE_POINTS), dtype=complex)
     for delay, power, step in paths:
@@ -20,27 +20,15 @@ def aperture(paths, noise, rng, peak=12000):
             x[a] += np.sqrt(power) * np.exp(1j * (start + a * step)) * ramp
     x += noise * (rng.standard_normal(x.shape) + 1j * rng.standard_normal(x.shape)) / np.sqrt(2)
     x *= peak / np.max(np.abs(np.concatenate([x.real, x.imag])))
-    samples = np.zeros((ANTENNAS, APERTURE_POINTS, 2), dtype=np.int64)
-    samples[..., 0] = np.clip(np.round(x.real), -32768, 32767)
-    samples[..., 1] = np.clip(np.round(x.imag), -32768, 32767)
+    samples = np.zeros((APERTURE_POINTS, ANTENNAS, 2), dtype=np.int64)
+    samples[..., 0] = np.clip(np.round(x.real.T), -32768, 32767)
+    samples[..., 1] = np.clip(np.round(x.imag.T), -32768, 32767)
     return samples
 
 
 def covariance(samples):
-    """36 (re, im) integer entries, R(i,j) = sum X(m+i) conj(X(m+j))."""
-    x = samples[..., 0].astype(object) + 0  # exact integers
-    y = samples[..., 1].astype(object) + 0
-    entries = []
-    for i, j in covariance_entries():
-        re = 0
-        im = 0
-        for a in range(ANTENNAS):
-            xi, yi = x[a, i:i + OFFSETS], y[a, i:i + OFFSETS]
-            xj, yj = x[a, j:j + OFFSETS], y[a, j:j + OFFSETS]
-            re += int(np.sum(xi * xj + yi * yj))
-            im += int(np.sum(yi * xj - xi * yj))
-        entries.append((re, im))
-    return entries
+    """36 (re, im) integer entries of the covariance engine's model."""
+    return cov.covariance(samples)
 
 
 def full_matrix(entries):

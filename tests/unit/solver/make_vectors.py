@@ -61,15 +61,74 @@ def write_jacobi(path, count, seed):
     return len(items)
 
 
+def solver_sets(seed):
+    """(descriptor, covariance, aperture) of each set of the solver run."""
+    rng = np.random.default_rng(seed)
+    sets = []
+    configs = [
+        # seq, cov_enable, solve_enable, max_paths, sweeps, threshold, index_error
+        (0, 1, 1, 4, 6, 0x0400, 0, "four"),
+        (1, 1, 1, 4, 6, 0x0400, 1, "two"),
+        (2, 0, 1, 4, 6, 0x0400, 0, "one"),
+        (3, 1, 1, 2, 4, 0x0100, 0, "four"),
+        (4, 1, 0, 4, 6, 0x0400, 0, "two"),
+        (5, 1, 1, 4, 6, 0xFFFF, 0, "four"),
+        (6, 1, 1, 1, 8, 0x0400, 0, "one"),
+        (7, 1, 1, 3, 1, 0x0001, 1, "noise"),
+        (65535, 1, 1, 4, 6, 0x0400, 0, "four"),
+    ]
+    for seq, cov_on, solve_on, paths, sweeps, threshold, error, name in configs:
+        desc = pack_descriptor(seq, cov_on, solve_on, paths, sweeps, threshold, error)
+        samples = cases.scenario(name, rng)
+        sets.append((desc, cases.covariance(samples), samples))
+    return sets
+
+
+def write_solver(path, seed, estimate):
+    lines = []
+    items = solver_sets(seed)
+    lines.append(hex_word(len(items), 128))
+    for desc, entries, samples in items:
+        lines.append(hex_word(desc, 128))
+        for re, im in entries:
+            lines.append(hex_word((im & ((1 << 44) - 1)) << 44 | (re & ((1 << 44) - 1)), 128))
+        for point in range(samples.shape[0]):
+            lines.append(hex_word(pack_wide_word(samples[point]), 128))
+        fields = solver.descriptor_fields(desc)
+        values, vectors, _ = solver.eigen(entries, fields["sweeps"])
+        for value in values:
+            lines.append(hex_word(value, 128))
+        for k in range(solver.SIZE):
+            for j in range(solver.SIZE):
+                lines.append(hex_word((int(vectors[k, j, 1]) & 0x3FFFF) << 18
+                                      | (int(vectors[k, j, 0]) & 0x3FFFF), 128))
+        words = solver.solve(entries, samples, desc, estimate)
+        lines.append(hex_word(len(words), 128))
+        lines.extend(hex_word(word, 128) for word in words)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(items)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--jacobi-cases", type=int, default=8)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--paths-model", default=None,
+                        help="folder holding a module paths.py with estimate_paths; "
+                             "the default is model.paths")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     n = write_jacobi(os.path.join(args.out, "jacobi_cases.hex"), args.jacobi_cases, args.seed)
     print(f"jacobi cases: {n}")
+    if args.paths_model:
+        sys.path.insert(0, args.paths_model)
+        from paths import estimate_paths
+    else:
+        from model.paths import estimate_paths
+    n = write_solver(os.path.join(args.out, "solver_sets.hex"), args.seed, estimate_paths)
+    print(f"solver sets: {n}")
 
 
 if __name__ == "__main__":
