@@ -241,19 +241,20 @@ def gauss_jordan(count, rhs):
 def delay_ops(count):
     ops = []
 
-    # covariance of the shifted subspaces
+    # covariance of the shifted subspaces, column k against every column
     for k in range(count):
         for i in range(8):
             ops.append(op_mac(V + i, const(ONE), ev(k, i)))
         for i in range(8):
-            for m in range(count):
-                if i <= 6 and m >= k:
-                    ops.append(op_mac(8 * k + m, reg(V + i), ev(m, i), None if i == 0 else reg(8 * k + m),
-                                      conj_a=True))
-                if i >= 1:
+            if i >= 1:
+                for m in range(count):
                     ops.append(op_mac(8 * k + 4 + m, reg(V + i - 1), ev(m, i),
                                       None if i == 1 else reg(8 * k + 4 + m), conj_a=True))
-    for k in range(count):
+            if i <= 6:
+                for m in range(k, count):
+                    ops.append(op_mac(8 * k + m, reg(V + i), ev(m, i), None if i == 0 else reg(8 * k + m),
+                                      conj_a=True))
+    for k in range(1, count):
         for m in range(k):
             ops.append(op_mac(8 * k + m, reg(8 * m + k), const(ONE), conj_a=True))
 
@@ -269,67 +270,68 @@ def delay_ops(count):
         for i in range(count):
             for j in range(count):
                 ops.append(op_mac(8 * i + j, reg(8 * i + 4 + k), reg(8 * k + 4 + j), None if k == 0 else reg(8 * i + j)))
-    s1, s2, s3, s4 = 32, 33, 34, 35
+    s = [None, 32, 33, 34, 35]
     for i in range(count):
-        ops.append(op_mac(s1, reg(8 * i + 4 + i), const(ONE), None if i == 0 else reg(s1)))
-        ops.append(op_mac(s2, reg(8 * i + i), const(ONE), None if i == 0 else reg(s2)))
-    first = True
+        ops.append(op_mac(s[1], reg(8 * i + 4 + i), const(ONE), None if i == 0 else reg(s[1])))
+        ops.append(op_mac(s[2], reg(8 * i + i), const(ONE), None if i == 0 else reg(s[2])))
     for i in range(count):
         for j in range(count):
-            if count >= 3:
-                ops.append(op_mac(s3, reg(8 * i + j), reg(8 * j + 4 + i), None if first else reg(s3)))
-            if count >= 4:
-                ops.append(op_mac(s4, reg(8 * i + j), reg(8 * j + i), None if first else reg(s4)))
-            first = False
+            for w in range(count - 2):
+                first = i == 0 and j == 0
+                if w == 0:
+                    ops.append(op_mac(s[3], reg(8 * i + j), reg(8 * j + 4 + i), None if first else reg(s[3])))
+                else:
+                    ops.append(op_mac(s[4], reg(8 * i + j), reg(8 * j + i), None if first else reg(s[4])))
 
     # characteristic polynomial by Newton's identities
-    c1, c2, c3, c4 = 36, 37, 38, 39
+    c = [None, 36, 37, 38, 39]
     scale = [None, None, MINUS_HALF, MINUS_THIRD, MINUS_QUARTER]
-    sums = [None, s1, s2, s3, s4]
-    coefficients = [None, c1, c2, c3, c4]
-    ops.append(op_mac(c1, reg(s1), const(ONE), negate=True))
+    total = 30
+    ops.append(op_mac(c[1], reg(s[1]), const(ONE), negate=True))
     for k in range(2, count + 1):
-        ops.append(op_mac(30, reg(coefficients[1]), reg(sums[k - 1]), reg(sums[k])))
-        for m in range(2, k):
-            ops.append(op_mac(30, reg(coefficients[m]), reg(sums[k - m]), reg(30)))
-        ops.append(op_mac(coefficients[k], reg(30), const(scale[k])))
+        for m in range(1, k + 1):
+            if m == 1:
+                ops.append(op_mac(total, reg(c[1]), reg(s[k - 1]), reg(s[k])))
+            elif m < k:
+                ops.append(op_mac(total, reg(c[m]), reg(s[k - m]), reg(total)))
+            else:
+                ops.append(op_mac(c[k], reg(total), const(scale[k])))
 
     # Durand-Kerner on the characteristic polynomial, roots z at 0..3
     z = [0, 1, 2, 3]
     value = [4, 5, 6, 7]
-    den = [8, 9, 10, 11]
     norm = [12, 13, 14, 15]
     step = [16, 17, 18, 19]
+
+    def diff(i, j):
+        return 20 + 3 * i + (j if j < i else j - 1)
+
+    den = [8 + i if count > 2 else diff(i, 1 - i) for i in range(4)]
     for k in range(count):
         ops.append(op_mac(z[k], const(ONE), const(start_constant(count, k))))
     for _ in range(DK_ITERATIONS):
-        diff = {}
         for i in range(count):
             for j in range(count):
                 if j != i:
-                    diff[i, j] = 20 + 3 * i + len([q for q in diff if q[0] == i])
-                    ops.append(op_mac(diff[i, j], reg(z[j]), const(ONE), reg(z[i]), negate=True))
-        den_reg = []
-        for i in range(count):
-            others = [diff[i, j] for j in range(count) if j != i]
-            if count == 2:
-                den_reg.append(others[0])
-                continue
-            ops.append(op_mac(den[i], reg(others[0]), reg(others[1])))
-            if count == 4:
-                ops.append(op_mac(den[i], reg(den[i]), reg(others[2])))
-            den_reg.append(den[i])
-        for i in range(count):
-            ops.append(op_mac(value[i], reg(z[i]), const(ONE), reg(coefficients[1])))
-        for k in range(2, count + 1):
+                    ops.append(op_mac(diff(i, j), reg(z[j]), const(ONE), reg(z[i]), negate=True))
+        if count > 2:
             for i in range(count):
-                ops.append(op_mac(value[i], reg(value[i]), reg(z[i]), reg(coefficients[k])))
+                others = [diff(i, j) for j in range(count) if j != i]
+                ops.append(op_mac(den[i], reg(others[0]), reg(others[1])))
+                if count == 4:
+                    ops.append(op_mac(den[i], reg(den[i]), reg(others[2])))
+        for k in range(1, count + 1):
+            for i in range(count):
+                if k == 1:
+                    ops.append(op_mac(value[i], reg(z[i]), const(ONE), reg(c[1])))
+                else:
+                    ops.append(op_mac(value[i], reg(value[i]), reg(z[i]), reg(c[k])))
         for i in range(count):
-            ops.append(op_mac(norm[i], reg(den_reg[i]), reg(den_reg[i]), conj_b=True))
+            ops.append(op_mac(norm[i], reg(den[i]), reg(den[i]), conj_b=True))
         for i in range(count):
             ops.append(dict(kind='rcp', d=norm[i], a=reg(norm[i])))
         for i in range(count):
-            ops.append(op_mac(step[i], reg(value[i]), reg(den_reg[i]), conj_b=True))
+            ops.append(op_mac(step[i], reg(value[i]), reg(den[i]), conj_b=True))
         for i in range(count):
             ops.append(op_mac(z[i], reg(step[i]), reg(norm[i]), reg(z[i]), negate=True))
     for k in range(count):
@@ -447,3 +449,42 @@ def estimate_paths(eigvecs, L, aperture, remedy=True, engine=None):
     engine = engine or Engine(eigvecs, aperture)
     engine.run(operations(L, remedy))
     return [(engine.delay[p], tuple(engine.phase[p]), engine.amp[p]) for p in strongest_first(engine.amp, L)]
+
+
+def pack(number):
+    real, imag, exponent = number
+    return (exponent & 0xFF) << 44 | (imag & 0x3FFFFF) << 22 | (real & 0x3FFFFF)
+
+
+def write_rtl(folder='rtl'):
+    """Writes the constant and reciprocal tables that the RTL takes from this model."""
+    lines = ['// Generated by model/paths.py (write_rtl); engine constants',
+             'module path_constants (',
+             '  input  logic [4:0]  index,',
+             '  output logic [51:0] value',
+             ');',
+             '',
+             '  always_comb begin',
+             '    case (index)']
+    for index, number in enumerate(CONSTANTS):
+        lines.append(f"      5'd{index}: value = 52'h{pack(number):013x};")
+    lines += ["      default: value = 52'h0;", '    endcase', '  end', '', 'endmodule', '']
+    with open(f'{folder}/path_constants.sv', 'w') as handle:
+        handle.write('\n'.join(lines))
+    lines = ['// Generated by model/paths.py (write_rtl); reciprocal seeds over [1, 2)',
+             'module path_reciprocal_table (',
+             '  input  logic [5:0] index,',
+             '  output logic [8:0] seed',
+             ');',
+             '',
+             '  always_comb begin',
+             '    case (index)']
+    for index, seed in enumerate(RECIPROCAL_TABLE):
+        lines.append(f"      6'd{index}: seed = 9'd{seed};")
+    lines += ["      default: seed = 9'd0;", '    endcase', '  end', '', 'endmodule', '']
+    with open(f'{folder}/path_reciprocal_table.sv', 'w') as handle:
+        handle.write('\n'.join(lines))
+
+
+if __name__ == '__main__':
+    write_rtl()

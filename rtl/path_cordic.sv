@@ -1,0 +1,164 @@
+// Iterative CORDIC of the engine: vectoring of a register, or the sine of a
+// delay difference (times one or times the point count) in rotation mode.
+// One micro-rotation a cycle, because the shifts are variable here; two in
+// series with barrel shifters would need about 24 logic levels. The result
+// leaves through the MAC's normalizing stages 20 cycles after issue.
+module path_cordic (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        issue,
+  input  logic        sine,              // 0 vectoring, 1 sine
+  input  logic        wide,              // sine of the spread times 228
+  input  logic [51:0] operand,
+  input  logic [15:0] delay_first,
+  input  logic [15:0] delay_second,
+  input  logic [5:0]  dest,
+
+  output logic        busy,
+  output logic        finish,            // result cycle, angle valid
+  output logic [19:0] angle,
+  output logic [5:0]  finish_dest,
+  output logic [46:0] result,
+  output logic signed [11:0] result_exponent
+);
+
+  localparam int STEPS = 20;
+
+  logic [4:0]         step;
+  logic               mode_sine;
+  logic               mode_wide;
+  logic [5:0]         target;
+  logic signed [21:0] operand_real, operand_imag;
+  logic signed [7:0]  operand_exponent;
+  logic [15:0]        first, second;
+  logic [15:0]        spread;
+  logic [16:0]        phase;
+  logic signed [24:0] x, y;
+  logic signed [20:0] z;
+
+  logic [19:0] atan_value;
+
+  always_comb begin
+    case (step - 5'd4)
+      5'd0:    atan_value = 20'd131072;
+      5'd1:    atan_value = 20'd77376;
+      5'd2:    atan_value = 20'd40884;
+      5'd3:    atan_value = 20'd20753;
+      5'd4:    atan_value = 20'd10417;
+      5'd5:    atan_value = 20'd5213;
+      5'd6:    atan_value = 20'd2607;
+      5'd7:    atan_value = 20'd1304;
+      5'd8:    atan_value = 20'd652;
+      5'd9:    atan_value = 20'd326;
+      5'd10:   atan_value = 20'd163;
+      5'd11:   atan_value = 20'd81;
+      5'd12:   atan_value = 20'd41;
+      5'd13:   atan_value = 20'd20;
+      5'd14:   atan_value = 20'd10;
+      5'd15:   atan_value = 20'd5;
+      default: atan_value = 20'd0;
+    endcase
+  end
+
+  // quadrant of the sine phase, residual in 2^20 to a turn
+  logic [19:0]        full_phase;
+  logic [1:0]         quarter;
+  logic [19:0]        residual;
+  logic signed [24:0] start;
+
+  always_comb begin
+    full_phase = {phase, 3'b000};
+    quarter    = 2'((full_phase + 20'h20000) >> 18);
+    residual   = full_phase - {quarter, 18'd0};
+    start      = 25'sd1273502;
+  end
+
+  // micro-rotation
+  logic [3:0]         shift;
+  logic               clockwise;
+  logic signed [24:0] x_shifted, y_shifted;
+
+  always_comb begin
+    shift     = 4'(step - 5'd4);
+    clockwise = mode_sine ? z[20] : ~y[24];
+    x_shifted = x >>> shift;
+    y_shifted = y >>> shift;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      step <= 5'd0;
+    end else if (issue) begin
+      busy <= 1'b1;
+      step <= 5'd1;
+    end else if (busy) begin
+      if (step == 5'(STEPS)) begin
+        busy <= 1'b0;
+        step <= 5'd0;
+      end else begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      mode_sine        <= sine;
+      mode_wide        <= wide;
+      target           <= dest;
+      operand_real     <= operand[21:0];
+      operand_imag     <= operand[43:22];
+      operand_exponent <= operand[51:44];
+      first            <= delay_first;
+      second           <= delay_second;
+    end else if (busy) begin
+      case (step)
+        5'd1: spread <= (first >= second) ? first - second : second - first;
+        5'd2: phase  <= mode_wide ? 17'({spread, 8'd0}) - 17'({spread, 5'd0}) + 17'({spread, 2'd0}) : 17'(spread);
+        5'd3: begin
+          if (mode_sine) begin
+            z <= 21'(signed'(residual));
+            case (quarter)
+              2'd0: begin x <= start; y <= 25'sd0; end
+              2'd1: begin x <= 25'sd0; y <= start; end
+              2'd2: begin x <= -start; y <= 25'sd0; end
+              default: begin x <= 25'sd0; y <= -start; end
+            endcase
+          end else if (operand_real < 0) begin
+            x <= -(25'(operand_real) <<< 2);
+            y <= -(25'(operand_imag) <<< 2);
+            z <= 21'sh80000;
+          end else begin
+            x <= 25'(operand_real) <<< 2;
+            y <= 25'(operand_imag) <<< 2;
+            z <= 21'sd0;
+          end
+        end
+        default: begin
+          if (step >= 5'd4 && step < 5'd20) begin
+            if (clockwise) begin
+              x <= x + y_shifted;
+              y <= y - x_shifted;
+              z <= z + 21'(atan_value);
+            end else begin
+              x <= x - y_shifted;
+              y <= y + x_shifted;
+              z <= z - 21'(atan_value);
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    finish          = busy && step == 5'(STEPS);
+    angle           = z[19:0];
+    finish_dest     = target;
+    result          = mode_sine ? 47'(y) : 47'(x);
+    result_exponent = mode_sine ? -12'sd21 : 12'(operand_exponent) - 12'sd2;
+  end
+
+endmodule

@@ -1,0 +1,207 @@
+// Projection of the four antennas' aperture on one path delay. Point n is
+// read from the aperture SRAM, turned by (n - 113.5) times the delay on four
+// rotator lanes that share one angle pipeline, and summed; the phase origin at
+// the middle point makes the mutual projections of two paths real.
+module path_projector (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         start,
+  input  logic [15:0]  delay,
+  output logic         busy,
+
+  output logic         sr_en,
+  output logic [7:0]   sr_addr,
+  input  logic [127:0] sr_data,
+
+  input  logic [1:0]   sum_select,
+  output logic [25:0]  sum_real,
+  output logic [25:0]  sum_imag
+);
+
+  localparam int POINTS = 228;
+
+  // read requests and their phases, 2^17 to a turn
+  logic [16:0] step, phase;
+  logic        reading;
+  logic [16:0] phase_read, phase_wait;
+  logic        valid_read, valid_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+      sr_en   <= 1'b0;
+    end else if (start) begin
+      reading <= 1'b1;
+      sr_en   <= 1'b0;
+    end else if (reading) begin
+      sr_en <= 1'b1;
+      if (sr_en && sr_addr == 8'(POINTS - 1)) begin
+        reading <= 1'b0;
+        sr_en   <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step    <= {delay, 1'b0};
+      phase   <= 17'(({1'b0, delay} << 5) - ({1'b0, delay} << 8) - ({1'b0, delay} << 2) + {1'b0, delay});
+      sr_addr <= 8'd0;
+    end else if (sr_en) begin
+      phase   <= phase + step;
+      sr_addr <= sr_addr + 8'd1;
+    end
+  end
+
+  // SRAM data arrives two cycles after the request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_read <= 1'b0;
+      valid_wait <= 1'b0;
+    end else begin
+      valid_read <= sr_en;
+      valid_wait <= valid_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sr_en)
+      phase_read <= phase;
+    if (valid_read)
+      phase_wait <= phase_read;
+  end
+
+  // quarter turn and residual, 2^20 to a turn
+  logic [19:0] full_phase;
+  logic [1:0]  quarter;
+  logic [19:0] residual;
+
+  always_comb begin
+    full_phase = {phase_wait, 3'b000};
+    quarter    = 2'((full_phase + 20'h20000) >> 18);
+    residual   = full_phase - {quarter, 18'd0};
+  end
+
+  logic signed [17:0] lane_x [4];
+  logic signed [17:0] lane_y [4];
+  logic signed [20:0] angle_stage [9];
+  logic [8:0]         valid_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid_stage[0] <= 1'b0;
+    else
+      valid_stage[0] <= valid_wait;
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_wait) begin
+      angle_stage[0] <= 21'(signed'(residual));
+      for (int a = 0; a < 4; a++) begin
+        case (quarter)
+          2'd0: begin
+            lane_x[a] <= 18'(signed'(sr_data[32 * a +: 16]));
+            lane_y[a] <= 18'(signed'(sr_data[32 * a + 16 +: 16]));
+          end
+          2'd1: begin
+            lane_x[a] <= -18'(signed'(sr_data[32 * a + 16 +: 16]));
+            lane_y[a] <= 18'(signed'(sr_data[32 * a +: 16]));
+          end
+          2'd2: begin
+            lane_x[a] <= -18'(signed'(sr_data[32 * a +: 16]));
+            lane_y[a] <= -18'(signed'(sr_data[32 * a + 16 +: 16]));
+          end
+          default: begin
+            lane_x[a] <= 18'(signed'(sr_data[32 * a + 16 +: 16]));
+            lane_y[a] <= -18'(signed'(sr_data[32 * a +: 16]));
+          end
+        endcase
+      end
+    end
+  end
+
+  // shared angle pipeline, a counterclockwise turn wherever the residual is not negative
+  logic [15:0] direction;
+
+  for (genvar s = 0; s < 8; s++) begin : g_angle
+    localparam logic [20:0] ATAN_EVEN = 21'(path_atan(2 * s));
+    localparam logic [20:0] ATAN_ODD  = 21'(path_atan(2 * s + 1));
+    logic signed [20:0] half, next;
+
+    always_comb begin
+      direction[2 * s]     = ~angle_stage[s][20];
+      half                 = direction[2 * s] ? angle_stage[s] - ATAN_EVEN : angle_stage[s] + ATAN_EVEN;
+      direction[2 * s + 1] = ~half[20];
+      next                 = direction[2 * s + 1] ? half - ATAN_ODD : half + ATAN_ODD;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        valid_stage[s + 1] <= 1'b0;
+      else
+        valid_stage[s + 1] <= valid_stage[s];
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid_stage[s])
+        angle_stage[s + 1] <= next;
+    end
+  end
+
+  function automatic int path_atan(input int index);
+    case (index)
+      0:  return 131072;
+      1:  return 77376;
+      2:  return 40884;
+      3:  return 20753;
+      4:  return 10417;
+      5:  return 5213;
+      6:  return 2607;
+      7:  return 1304;
+      8:  return 652;
+      9:  return 326;
+      10: return 163;
+      11: return 81;
+      12: return 41;
+      13: return 20;
+      14: return 10;
+      default: return 5;
+    endcase
+  endfunction
+
+  // four lanes and their sums
+  logic signed [17:0] out_x [4];
+  logic signed [17:0] out_y [4];
+  logic signed [25:0] acc_real [4];
+  logic signed [25:0] acc_imag [4];
+
+  for (genvar a = 0; a < 4; a++) begin : g_lane
+    path_rotator u_lane (
+      .clk         (clk),
+      .stage_valid (valid_stage[7:0]),
+      .direction   (direction),
+      .x_in        (lane_x[a]),
+      .y_in        (lane_y[a]),
+      .x_out       (out_x[a]),
+      .y_out       (out_y[a])
+    );
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        acc_real[a] <= 26'sd0;
+        acc_imag[a] <= 26'sd0;
+      end else if (valid_stage[8]) begin
+        acc_real[a] <= acc_real[a] + 26'(out_x[a]);
+        acc_imag[a] <= acc_imag[a] + 26'(out_y[a]);
+      end
+    end
+  end
+
+  always_comb begin
+    busy     = reading | sr_en | valid_read | valid_wait | (|valid_stage);
+    sum_real = acc_real[sum_select];
+    sum_imag = acc_imag[sum_select];
+  end
+
+endmodule
