@@ -37,6 +37,7 @@ declare -A sources=(
 runs=(
   "stitcher tb_stitcher pass"
   "hop_ingest tb_hop_ingest pass"
+  "hop_ingest_seed2 tb_hop_ingest pass +verilator+seed+2"
   "hop_ingest_conflict tb_hop_ingest fail +inject=sram_conflict"
   "hop_ingest_release_empty tb_hop_ingest fail +inject=early_release"
   "aperture_store tb_aperture_store pass"

@@ -78,6 +78,7 @@ module tb_hop_ingest;
   int           reads_checked = 0;
   int           ready_stalls = 0;
   int           full_stalls = 0;
+  int           full_stalls_inside = 0;
   int           admit_waits = 0;
   int           lead_bound = 0;
 
@@ -120,6 +121,7 @@ module tb_hop_ingest;
   int  cov_start_at = -1;
   int  release_at [2] = '{-1, -1};
   bit  admit_seen = 1'b0;
+  bit  fast_set = 1'b0;
   logic admit_buffer;
 
   // Injections
@@ -239,12 +241,20 @@ module tb_hop_ingest;
         admit_seen = 1'b0;
         buf_free[admit_buffer] = 1'b0;
         cov_pending = 1'b1;
-        cov_start_at = cycle + $urandom_range(2100, 5000);
+        // Every other set or so is let through at once, so that ingest runs
+        // into hops the aligner still holds.
+        fast_set = $urandom_range(0, 1) == 1;
+        cov_start_at = cycle + (fast_set ? $urandom_range(2100, 2300) : $urandom_range(2100, 5000));
       end
       if (cov_start_at == cycle) begin
         cov_pending = 1'b0;
-        cov_remaining = 16'($urandom_range(0, 3) == 0 ? $urandom_range(0, 2000) : $urandom_range(2500, 9000));
-        release_at[admit_buffer] = cycle + $urandom_range(0, 14000);
+        if (fast_set) begin
+          cov_remaining = 16'($urandom_range(0, 2000));
+          release_at[admit_buffer] = cycle + $urandom_range(0, 500);
+        end else begin
+          cov_remaining = 16'($urandom_range(0, 3) == 0 ? $urandom_range(0, 2000) : $urandom_range(2500, 9000));
+          release_at[admit_buffer] = cycle + $urandom_range(0, 14000);
+        end
       end
       for (int b = 0; b < 2; b++) begin
         if (release_at[b] == cycle) buf_free[b] = 1'b1;
@@ -253,7 +263,7 @@ module tb_hop_ingest;
       // Aligner stand-in
       hr_en = 1'b0;
       hop_release = 1'b0;
-      case (aligner_state)
+      if (!rst) case (aligner_state)
         A_WAIT: begin
           if (full_model[aligner_hop]) begin
             if (aligner_delay == 0) begin
@@ -286,7 +296,7 @@ module tb_hop_ingest;
           aligner_hop = aligner_hop + 3'd1;
           aligner_state = A_WAIT;
           // Now and then the aligner falls far behind, so ingest meets a full hop.
-          aligner_delay = $urandom_range(0, 9) == 0 ? $urandom_range(1800, 2600) : $urandom_range(0, 60);
+          aligner_delay = $urandom_range(0, 9) == 0 ? $urandom_range(1800, 6000) : $urandom_range(0, 60);
         end
       endcase
 
@@ -331,6 +341,7 @@ module tb_hop_ingest;
       if (hop_valid && !hop_ready) begin
         ready_stalls++;
         if (full_d1[position[10:8]]) full_stalls++;
+        if (full_d1[position[10:8]] && position[10:8] != 0) full_stalls_inside++;
         else if (position == 0) admit_waits++;
       end
       if (accepted) begin
@@ -355,7 +366,7 @@ module tb_hop_ingest;
       // Read pipeline
       read_valid_d2 = read_valid_d1;
       read_expect_d2 = read_expect_d1;
-      read_valid_d1 = hr_en;
+      read_valid_d1 = hr_en && !rst;
       read_expect_d1 = hop_memory[hr_sel][hr_addr];
 
       // Hop occupancy after this cycle
@@ -404,11 +415,12 @@ module tb_hop_ingest;
       check(errors_sent[s] == errors_seen[s],
             $sformatf("set %0d: %0d index errors sent, %0d reported", s, errors_sent[s], errors_seen[s]));
     end
-    check(reads_checked > 0 && full_stalls > 0 && admit_waits > 0 && lead_bound > 0, "every stall kind seen");
+    check(reads_checked > 0 && full_stalls_inside > 0 && admit_waits > 0 && lead_bound > 0, "every stall kind seen");
     $display("hop_ingest: %0d sets admitted, %0d tones, %0d writes, %0d reads checked, %0d cycles",
              sets_admitted, tones_accepted, words_written, reads_checked, cycle);
-    $display("hop_ingest: %0d stalled cycles (%0d on a full hop, %0d waiting for admission), %0d sets admitted on the lead",
-             ready_stalls, full_stalls, admit_waits, lead_bound);
+    $display("hop_ingest: %0d stalled cycles (%0d on a full hop, %0d of them inside a set, %0d waiting for admission)",
+             ready_stalls, full_stalls, full_stalls_inside, admit_waits);
+    $display("hop_ingest: %0d sets admitted on the lead", lead_bound);
     $display("hop_ingest: %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS tb_hop_ingest");
     else $display("FAIL tb_hop_ingest");
