@@ -217,7 +217,7 @@ module aperture_store (
   end
 
   // Ownership checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && !bist_sel) begin
       assert (!set_admit || state[set_buf] == FREE);
       assert (!aw_en || state[stitch_ptr] == FILL);

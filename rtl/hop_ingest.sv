@@ -196,7 +196,7 @@ module hop_ingest (
   assign set_desc   = {1'b0, cfg_desc[38:16], set_number};
 
   // Checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!(hw_en && hop_full[hw_sel]));
       assert (!(hop_release && !hop_full[hop_release_sel]));

@@ -100,7 +100,7 @@ module hop_store (
   end
 
   // One requester per SRAM
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && !bist_sel) begin
       assert (!(hw_en && hr_en && hw_sel == hr_sel));
     end

@@ -9,7 +9,7 @@ build=${FULMAR_BUILD:-$root/build}/unit_datapath
 mkdir -p "$build"
 cd "$root"
 
-for tool in verilator python3; do
+for tool in verilator iverilog vvp python3; do
   if ! command -v "$tool" >/dev/null; then
     echo "FAIL: $tool not found"
     echo "0 passed, 1 failed"
@@ -34,6 +34,7 @@ declare -A sources=(
 
 # Each run is: name testbench expectation plusargs. A "fail" run injects a
 # protocol violation and passes only when an assertion stops the simulation.
+# Names ending in _icarus run the four-state simulator instead of Verilator.
 runs=(
   "stitcher tb_stitcher pass"
   "hop_ingest tb_hop_ingest pass"
@@ -46,16 +47,25 @@ runs=(
   "aperture_shared_read tb_aperture_store fail +inject=shared_read"
   "aperture_early_admit tb_aperture_store fail +inject=early_admit"
   "datapath tb_datapath pass"
+  "datapath_icarus tb_datapath pass"
 )
 
 selected=("$@")
 passed=0
 failed=0
 
+build_icarus() {
+  local tb=$1
+  iverilog -g2012 -o "$build/$tb.vvp" -s "$tb" "${common[@]}" ${sources[$tb]} "$here/$tb.sv" \
+    >"$build/$tb.icarus.log" 2>&1 || {
+    echo "FAIL: $tb does not build in Icarus (see $build/$tb.icarus.log)"
+    return 1
+  }
+}
+
 build_tb() {
   local tb=$1
   local dir=$build/$tb
-  [[ -x $dir/V$tb ]] && [[ -z ${rebuilt[$tb]:-} ]] || true
   if [[ -n ${rebuilt[$tb]:-} ]]; then
     return 0
   fi
@@ -74,13 +84,22 @@ for entry in "${runs[@]}"; do
   if [[ ${#selected[@]} -gt 0 ]] && [[ ! " ${selected[*]} " == *" $name "* ]]; then
     continue
   fi
-  if ! build_tb "$tb"; then
-    failed=$((failed + 1))
-    continue
-  fi
   log=$build/$name.log
-  timeout 600 "$build/$tb/V$tb" +vectors="$build/vectors" ${args:-} >"$log" 2>&1
-  status=$?
+  if [[ $name == *_icarus ]]; then
+    if ! build_icarus "$tb"; then
+      failed=$((failed + 1))
+      continue
+    fi
+    timeout 600 vvp -n "$build/$tb.vvp" +vectors="$build/vectors" ${args:-} >"$log" 2>&1
+    status=$?
+  else
+    if ! build_tb "$tb"; then
+      failed=$((failed + 1))
+      continue
+    fi
+    timeout 600 "$build/$tb/V$tb" +vectors="$build/vectors" ${args:-} >"$log" 2>&1
+    status=$?
+  fi
   if [[ $expect == pass ]]; then
     if [[ $status -eq 0 ]] && grep -q "^PASS $tb" "$log" && ! grep -q "Assertion failed" "$log"; then
       echo "PASS $name"

@@ -224,6 +224,17 @@ module tb_datapath;
         check(sr_data === sol_expect_d2, $sformatf("solver word %h, expected %h", sr_data, sol_expect_d2));
       end
 
+      // Four-state runs: no control output unknown once the reset has been seen.
+      // The XOR reduction is unknown exactly when a bit is, and works in Icarus.
+      if (cycle > 4) begin
+        check((^{hop_ready, hw_en, hop_full, set_admit, set_index_error, aw_en, stitch_done,
+                 buf_free, cov_pending, cov_ready}) !== 1'bx, "control output unknown");
+        if (hw_en) check((^{hw_sel, hw_addr}) !== 1'bx, "hop write address unknown");
+        if (aw_en) check((^aw_addr) !== 1'bx, "aperture write address unknown");
+        if (set_admit) check((^{set_buf, set_desc}) !== 1'bx, "admission unknown");
+        if (set_index_error) check(ingest_buf !== 1'bx, "ingest_buf unknown");
+      end
+
       rst = cycle < 4;
       cfg_loaded = cycle > 8;
 
