@@ -1,23 +1,52 @@
 {
   "top": "fulmar_dae",
   "files": [
+    "rtl/aligner.sv",
+    "rtl/aligner_correlator.sv",
+    "rtl/aperture_store.sv",
+    "rtl/bypass_pipe.sv",
     "rtl/clock_gate.sv",
-    "rtl/sync_bit.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sram_256x128.sv",
+    "rtl/cordic_pipeline.sv",
+    "rtl/cordic_prerotate.sv",
+    "rtl/cordic_stage.sv",
+    "rtl/cov_accumulate.sv",
+    "rtl/cov_bank.sv",
+    "rtl/cov_booth.sv",
+    "rtl/cov_control.sv",
+    "rtl/cov_engine.sv",
+    "rtl/cov_lane.sv",
+    "rtl/cov_product.sv",
+    "rtl/cov_window.sv",
     "rtl/hop_ingest.sv",
     "rtl/hop_store.sv",
-    "rtl/aligner.sv",
-    "rtl/stitcher.sv",
-    "rtl/aperture_store.sv",
-    "rtl/cov_engine.sv",
-    "rtl/pencil_solver.sv",
-    "rtl/path_estimator.sv",
-    "rtl/result_tx.sv",
+    "rtl/jacobi_angle.sv",
+    "rtl/jacobi_core.sv",
+    "rtl/jacobi_matrix.sv",
+    "rtl/jacobi_rotator.sv",
+    "rtl/jacobi_scale.sv",
+    "rtl/jacobi_vectors.sv",
+    "rtl/jacobi_writeback.sv",
     "rtl/mbist.sv",
+    "rtl/path_constants.sv",
+    "rtl/path_cordic.sv",
+    "rtl/path_estimator.sv",
+    "rtl/path_mac.sv",
+    "rtl/path_projector.sv",
+    "rtl/path_reciprocal.sv",
+    "rtl/path_reciprocal_table.sv",
+    "rtl/path_regfile.sv",
+    "rtl/path_rotator.sv",
+    "rtl/path_sequencer.sv",
+    "rtl/pencil_solver.sv",
     "rtl/reg_block.sv",
     "rtl/reg_core_port.sv",
-    "rtl/bypass_pipe.sv",
+    "rtl/reset_sync.sv",
+    "rtl/result_tx.sv",
+    "rtl/solver_load.sv",
+    "rtl/solver_select.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/stitcher.sv",
+    "rtl/sync_bit.sv",
     "rtl/fulmar_dae.sv"
   ],
   "inc": [],
