@@ -309,31 +309,35 @@ def delay_ops(count):
     den = [8 + i if count > 2 else diff(i, 1 - i) for i in range(4)]
     for k in range(count):
         ops.append(op_mac(z[k], const(ONE), const(start_constant(count, k))))
+    # Horner steps are interleaved with the denominators to keep the MAC busy
     for _ in range(DK_ITERATIONS):
-        for i in range(count):
-            for j in range(count):
-                if j != i:
-                    ops.append(op_mac(diff(i, j), reg(z[j]), const(ONE), reg(z[i]), negate=True))
-        if count > 2:
+        for phase in range(11):
+            if phase in (3, 4) and count < 3 or phase in (5, 6) and count < 4:
+                continue
             for i in range(count):
-                others = [diff(i, j) for j in range(count) if j != i]
-                ops.append(op_mac(den[i], reg(others[0]), reg(others[1])))
-                if count == 4:
-                    ops.append(op_mac(den[i], reg(den[i]), reg(others[2])))
-        for k in range(1, count + 1):
-            for i in range(count):
-                if k == 1:
-                    ops.append(op_mac(value[i], reg(z[i]), const(ONE), reg(c[1])))
+                if phase in (0, 2, 4, 6):
+                    k = phase // 2 + 1
+                    if k == 1:
+                        ops.append(op_mac(value[i], reg(z[i]), const(ONE), reg(c[1])))
+                    else:
+                        ops.append(op_mac(value[i], reg(value[i]), reg(z[i]), reg(c[k])))
+                elif phase == 1:
+                    for j in range(count):
+                        if j != i:
+                            ops.append(op_mac(diff(i, j), reg(z[j]), const(ONE), reg(z[i]), negate=True))
+                elif phase == 3:
+                    ops.append(op_mac(den[i], reg(diff(i, [q for q in range(count) if q != i][0])),
+                                      reg(diff(i, [q for q in range(count) if q != i][1]))))
+                elif phase == 5:
+                    ops.append(op_mac(den[i], reg(den[i]), reg(diff(i, [q for q in range(count) if q != i][2]))))
+                elif phase == 7:
+                    ops.append(op_mac(norm[i], reg(den[i]), reg(den[i]), conj_b=True))
+                elif phase == 8:
+                    ops.append(op_mac(step[i], reg(value[i]), reg(den[i]), conj_b=True))
+                elif phase == 9:
+                    ops.append(dict(kind='rcp', d=norm[i], a=reg(norm[i])))
                 else:
-                    ops.append(op_mac(value[i], reg(value[i]), reg(z[i]), reg(c[k])))
-        for i in range(count):
-            ops.append(op_mac(norm[i], reg(den[i]), reg(den[i]), conj_b=True))
-        for i in range(count):
-            ops.append(dict(kind='rcp', d=norm[i], a=reg(norm[i])))
-        for i in range(count):
-            ops.append(op_mac(step[i], reg(value[i]), reg(den[i]), conj_b=True))
-        for i in range(count):
-            ops.append(op_mac(z[i], reg(step[i]), reg(norm[i]), reg(z[i]), negate=True))
+                    ops.append(op_mac(z[i], reg(step[i]), reg(norm[i]), reg(z[i]), negate=True))
     for k in range(count):
         ops.append(dict(kind='vec', a=z[k], d=None, sink=('delay', k)))
     return ops
@@ -342,19 +346,31 @@ def delay_ops(count):
 def angle_ops(count, remedy=True):
     ops = [dict(kind='proj', path=0)]
 
-    # Dirichlet kernel of each pair of delays, normalized to the point count
-    s_wide, s_narrow, den, rec, tmp = 32, 33, 34, 35, 36
-    for l in range(count):
-        for m in range(l + 1, count):
-            ops.append(dict(kind='sin', d=s_wide, pair=(l, m), wide=True))
-            ops.append(dict(kind='sin', d=s_narrow, pair=(l, m), wide=False))
-            ops.append(op_mac(den, reg(s_narrow), const(POINTS)))
-            ops.append(dict(kind='rcp', d=rec, a=reg(den)))
-            for _ in range(2):
-                ops.append(op_mac(tmp, reg(den), reg(rec), const(TWO), negate=True))
+    # Dirichlet kernel of each pair of delays, normalized to the point count.
+    # Step by step over the pairs, each pair with its own four temporaries.
+    def temp(t):
+        return 8 * (t // 4) + 4 + t % 4 if t < 16 else 32 + t - 16
+
+    pairs = [(l, m) for l in range(count) for m in range(l + 1, count)]
+    for step in range(10):
+        for q, (l, m) in enumerate(pairs):
+            wide, narrow, rec, tmp = (temp(4 * q + t) for t in range(4))
+            if step == 0:
+                ops.append(dict(kind='sin', d=wide, pair=(l, m), wide=True))
+            elif step == 1:
+                ops.append(dict(kind='sin', d=narrow, pair=(l, m), wide=False))
+            elif step == 2:
+                ops.append(op_mac(narrow, reg(narrow), const(POINTS)))
+            elif step == 3:
+                ops.append(dict(kind='rcp', d=rec, a=reg(narrow)))
+            elif step in (4, 6):
+                ops.append(op_mac(tmp, reg(narrow), reg(rec), const(TWO), negate=True))
+            elif step in (5, 7):
                 ops.append(op_mac(rec, reg(rec), reg(tmp)))
-            ops.append(op_mac(8 * l + m, reg(s_wide), reg(rec)))
-            ops.append(op_mac(8 * m + l, reg(s_wide), reg(rec)))
+            elif step == 8:
+                ops.append(op_mac(8 * l + m, reg(wide), reg(rec)))
+            else:
+                ops.append(op_mac(8 * m + l, reg(wide), reg(rec)))
     for l in range(count):
         ops.append(op_mac(8 * l + l, const(ONE), const(LOADED)))
 
@@ -371,8 +387,9 @@ def angle_ops(count, remedy=True):
         for a in range(1, 4):
             ops.append(op_mac(32 + a - 1, reg(8 * l + 4 + a), reg(8 * l + 4), conj_b=True))
             ops.append(dict(kind='vec', a=32 + a - 1, d=None, sink=('phase', l, a - 1)))
-        ops.append(dict(kind='vec', a=8 * l + 4, d=35, sink=None))
-        ops.append(dict(kind='amp', path=l, a=35))
+        ops.append(dict(kind='vec', a=8 * l + 4, d=36 + l, sink=None))
+    for l in range(count):
+        ops.append(dict(kind='amp', path=l, a=36 + l))
     return ops
 
 

@@ -69,8 +69,8 @@ module path_sequencer (
 
   typedef enum logic [4:0] {
     S_IDLE, S_LOADV, S_COV, S_MIRROR, S_PIVOT, S_SCALE, S_ELIM, S_POW, S_TRACE,
-    S_SUMS, S_NEWTON, S_DKINIT, S_DIFF, S_DEN, S_HORNER, S_NORM, S_RCP, S_STEP,
-    S_UPDATE, S_VECD, S_PROJ0, S_KERNEL, S_DIAG, S_LDP, S_OUT, S_END
+    S_SUMS, S_NEWTON, S_DKINIT, S_DK, S_VECD, S_PROJ0, S_KERNEL, S_DIAG, S_LDP,
+    S_OUT, S_AMP, S_END
   } section_t;
 
   section_t   section;
@@ -79,6 +79,7 @@ module path_sequencer (
   logic [2:0] k, i, j, m;
   logic [3:0] w;
   logic [4:0] iteration;
+  logic [2:0] q;
   logic       advance_counters;
   logic       presented;
 
@@ -115,6 +116,23 @@ module path_sequencer (
     den_of_i       = (paths > 3'd2) ? 6'(8 + i) : 6'(20 + 3 * i);
     denominator    = den_of_i;
     next_j_diff    = (j + 3'd1 == i) ? j + 3'd2 : j + 3'd1;
+  end
+
+  // kernel temporaries of pair q: the right block rows, then registers 32 to 39
+  logic [5:0] kernel_wide, kernel_narrow, kernel_reciprocal, kernel_newton;
+
+  always_comb begin
+    if (q < 3'd4) begin
+      kernel_wide       = {1'b0, q[1:0], 3'd4};
+      kernel_narrow     = {1'b0, q[1:0], 3'd5};
+      kernel_reciprocal = {1'b0, q[1:0], 3'd6};
+      kernel_newton     = {1'b0, q[1:0], 3'd7};
+    end else begin
+      kernel_wide       = {3'b100, q[0], 2'd0};
+      kernel_narrow     = {3'b100, q[0], 2'd1};
+      kernel_reciprocal = {3'b100, q[0], 2'd2};
+      kernel_newton     = {3'b100, q[0], 2'd3};
+    end
   end
 
   logic [3:0] kind;
@@ -289,70 +307,63 @@ module path_sequencer (
         b       = 6'(C_START + ((paths == 3'd2) ? 0 : (paths == 3'd3) ? 2 : 5) + k);
         b_sel   = SEL_CONST;
       end
-      S_DIFF: begin
+      S_DK: begin
         kind    = OP_MAC;
-        d       = difference_reg;
         write_d = 1'b1;
-        a       = 6'(j);
-        b       = 6'(C_ONE);
-        b_sel   = SEL_CONST;
-        c       = 6'(i);
-        c_sel   = SEL_REG;
-        negate  = 1'b1;
-      end
-      S_DEN: begin
-        kind    = OP_MAC;
-        d       = 6'(8 + i);
-        write_d = 1'b1;
-        a       = (w == 4'd0) ? 6'(20 + 3 * i) : 6'(8 + i);
-        b       = (w == 4'd0) ? 6'(21 + 3 * i) : 6'(22 + 3 * i);
-      end
-      S_HORNER: begin
-        kind    = OP_MAC;
-        d       = 6'(4 + i);
-        write_d = 1'b1;
-        c       = 6'(REG_COEFFICIENT + k - 3'd1);
-        c_sel   = SEL_REG;
-        if (k == 3'd1) begin
-          a     = 6'(i);
-          b     = 6'(C_ONE);
-          b_sel = SEL_CONST;
-        end else begin
-          a     = 6'(4 + i);
-          b     = 6'(i);
-        end
-      end
-      S_NORM: begin
-        kind    = OP_MAC;
-        d       = 6'(12 + i);
-        write_d = 1'b1;
-        a       = denominator;
-        b       = denominator;
-        conj_b  = 1'b1;
-      end
-      S_RCP: begin
-        kind    = OP_RCP;
-        d       = 6'(12 + i);
-        write_d = 1'b1;
-        a       = 6'(12 + i);
-      end
-      S_STEP: begin
-        kind    = OP_MAC;
-        d       = 6'(16 + i);
-        write_d = 1'b1;
-        a       = 6'(4 + i);
-        b       = denominator;
-        conj_b  = 1'b1;
-      end
-      S_UPDATE: begin
-        kind    = OP_MAC;
-        d       = 6'(i);
-        write_d = 1'b1;
-        a       = 6'(16 + i);
-        b       = 6'(12 + i);
-        c       = 6'(i);
-        c_sel   = SEL_REG;
-        negate  = 1'b1;
+        case (w)
+          4'd0, 4'd2, 4'd4, 4'd6: begin
+            d     = 6'(4 + i);
+            c     = 6'(REG_COEFFICIENT) + 6'(w[2:1]);
+            c_sel = SEL_REG;
+            if (w == 4'd0) begin
+              a     = 6'(i);
+              b     = 6'(C_ONE);
+              b_sel = SEL_CONST;
+            end else begin
+              a     = 6'(4 + i);
+              b     = 6'(i);
+            end
+          end
+          4'd1: begin
+            d      = difference_reg;
+            a      = 6'(j);
+            b      = 6'(C_ONE);
+            b_sel  = SEL_CONST;
+            c      = 6'(i);
+            c_sel  = SEL_REG;
+            negate = 1'b1;
+          end
+          4'd3, 4'd5: begin
+            d = 6'(8 + i);
+            a = (w == 4'd3) ? 6'(20 + 3 * i) : 6'(8 + i);
+            b = (w == 4'd3) ? 6'(21 + 3 * i) : 6'(22 + 3 * i);
+          end
+          4'd7: begin
+            d      = 6'(12 + i);
+            a      = denominator;
+            b      = denominator;
+            conj_b = 1'b1;
+          end
+          4'd8: begin
+            d      = 6'(16 + i);
+            a      = 6'(4 + i);
+            b      = denominator;
+            conj_b = 1'b1;
+          end
+          4'd9: begin
+            kind = OP_RCP;
+            d    = 6'(12 + i);
+            a    = 6'(12 + i);
+          end
+          default: begin
+            d      = 6'(i);
+            a      = 6'(16 + i);
+            b      = 6'(12 + i);
+            c      = 6'(i);
+            c_sel  = SEL_REG;
+            negate = 1'b1;
+          end
+        endcase
       end
       S_VECD: begin
         kind = OP_VEC;
@@ -371,45 +382,45 @@ module path_sequencer (
         case (w)
           4'd0: begin
             kind = OP_SIN;
-            d    = 6'(REG_KERNEL);
+            d    = kernel_wide;
             wide = 1'b1;
           end
           4'd1: begin
             kind = OP_SIN;
-            d    = 6'(REG_KERNEL + 1);
+            d    = kernel_narrow;
           end
           4'd2: begin
             kind  = OP_MAC;
-            d     = 6'(REG_KERNEL + 2);
-            a     = 6'(REG_KERNEL + 1);
+            d     = kernel_narrow;
+            a     = kernel_narrow;
             b     = 6'(C_POINTS);
             b_sel = SEL_CONST;
           end
           4'd3: begin
             kind = OP_RCP;
-            d    = 6'(REG_KERNEL + 3);
-            a    = 6'(REG_KERNEL + 2);
+            d    = kernel_reciprocal;
+            a    = kernel_narrow;
           end
           4'd4, 4'd6: begin
             kind   = OP_MAC;
-            d      = 6'(REG_KERNEL + 4);
-            a      = 6'(REG_KERNEL + 2);
-            b      = 6'(REG_KERNEL + 3);
+            d      = kernel_newton;
+            a      = kernel_narrow;
+            b      = kernel_reciprocal;
             c      = 6'(C_TWO);
             c_sel  = SEL_CONST;
             negate = 1'b1;
           end
           4'd5, 4'd7: begin
             kind = OP_MAC;
-            d    = 6'(REG_KERNEL + 3);
-            a    = 6'(REG_KERNEL + 3);
-            b    = 6'(REG_KERNEL + 4);
+            d    = kernel_reciprocal;
+            a    = kernel_reciprocal;
+            b    = kernel_newton;
           end
           default: begin
             kind = OP_MAC;
             d    = (w == 4'd8) ? {1'b0, i[1:0], j} : {1'b0, j[1:0], i};
-            a    = 6'(REG_KERNEL);
-            b    = 6'(REG_KERNEL + 3);
+            a    = kernel_wide;
+            b    = kernel_reciprocal;
           end
         endcase
       end
@@ -450,17 +461,18 @@ module path_sequencer (
             sink   = SINK_PHASE;
             second = w[2:1];
           end
-          4'd6: begin
+          default: begin
             kind    = OP_VEC;
             a       = {1'b0, i[1:0], 3'd4};
-            d       = 6'(REG_KERNEL + 3);
+            d       = 6'(REG_COEFFICIENT + i);
             write_d = 1'b1;
           end
-          default: begin
-            kind = OP_AMP;
-            a    = 6'(REG_KERNEL + 3);
-          end
         endcase
+      end
+      S_AMP: begin
+        kind = OP_AMP;
+        path = i[1:0];
+        a    = 6'(REG_COEFFICIENT + i);
       end
       S_END: begin
         kind = OP_END;
@@ -639,70 +651,34 @@ module path_sequencer (
           if (k + 3'd1 < paths) begin
             k <= k + 3'd1;
           end else begin
-            section   <= S_DIFF;
+            section   <= S_DK;
             iteration <= 5'd0;
+            w         <= 4'd0;
             i         <= 3'd0;
-            j         <= 3'd1;
           end
         end
-        S_DIFF: begin
-          if (next_j_diff < paths) begin
+        S_DK: begin
+          if (w == 4'd1 && next_j_diff < paths) begin
             j <= next_j_diff;
           end else if (i + 3'd1 < paths) begin
             i <= i + 3'd1;
             j <= 3'd0;
-          end else if (paths > 3'd2) begin
-            section <= S_DEN;
-            i       <= 3'd0;
-            w       <= 4'd0;
           end else begin
-            section <= S_HORNER;
-            k       <= 3'd1;
-            i       <= 3'd0;
-          end
-        end
-        S_DEN: begin
-          if (w == 4'd0 && paths == 3'd4) begin
-            w <= 4'd1;
-          end else if (i + 3'd1 < paths) begin
-            i <= i + 3'd1;
-            w <= 4'd0;
-          end else begin
-            section <= S_HORNER;
-            k       <= 3'd1;
-            i       <= 3'd0;
-          end
-        end
-        S_HORNER: begin
-          if (i + 3'd1 < paths) begin
-            i <= i + 3'd1;
-          end else if (k < paths) begin
-            k <= k + 3'd1;
             i <= 3'd0;
-          end else begin
-            section <= S_NORM;
-            i       <= 3'd0;
-          end
-        end
-        S_NORM, S_RCP, S_STEP: begin
-          if (i + 3'd1 < paths) begin
-            i <= i + 3'd1;
-          end else begin
-            section <= section_t'(section + 5'd1);
-            i       <= 3'd0;
-          end
-        end
-        S_UPDATE: begin
-          if (i + 3'd1 < paths) begin
-            i <= i + 3'd1;
-          end else if (iteration != 5'(DK_ITERATIONS - 1)) begin
-            section   <= S_DIFF;
-            iteration <= iteration + 5'd1;
-            i         <= 3'd0;
-            j         <= 3'd1;
-          end else begin
-            section <= S_VECD;
-            k       <= 3'd0;
+            j <= 3'd1;
+            if (w == 4'd2 && paths < 3'd3)
+              w <= 4'd7;
+            else if (w == 4'd4 && paths < 3'd4)
+              w <= 4'd7;
+            else if (w != 4'd10)
+              w <= w + 4'd1;
+            else if (iteration != 5'(DK_ITERATIONS - 1)) begin
+              w         <= 4'd0;
+              iteration <= iteration + 5'd1;
+            end else begin
+              section <= S_VECD;
+              k       <= 3'd0;
+            end
           end
         end
         S_VECD: begin
@@ -717,6 +693,7 @@ module path_sequencer (
             section <= S_KERNEL;
             i       <= 3'd0;
             j       <= 3'd1;
+            q       <= 3'd0;
             w       <= 4'd0;
           end else begin
             section <= S_DIAG;
@@ -724,15 +701,18 @@ module path_sequencer (
           end
         end
         S_KERNEL: begin
-          if (w != 4'd9) begin
-            w <= w + 4'd1;
-          end else if (j + 3'd1 < paths) begin
+          if (j + 3'd1 < paths) begin
             j <= j + 3'd1;
-            w <= 4'd0;
+            q <= q + 3'd1;
           end else if (i + 3'd2 < paths) begin
             i <= i + 3'd1;
             j <= i + 3'd2;
-            w <= 4'd0;
+            q <= q + 3'd1;
+          end else if (w != 4'd9) begin
+            w <= w + 4'd1;
+            i <= 3'd0;
+            j <= 3'd1;
+            q <= 3'd0;
           end else begin
             section <= S_DIAG;
             i       <= 3'd0;
@@ -761,14 +741,21 @@ module path_sequencer (
           end
         end
         S_OUT: begin
-          if (w != 4'd7) begin
+          if (w != 4'd6) begin
             w <= w + 4'd1;
           end else if (i + 3'd1 < paths) begin
             i <= i + 3'd1;
             w <= 4'd0;
           end else begin
-            section <= S_END;
+            section <= S_AMP;
+            i       <= 3'd0;
           end
+        end
+        S_AMP: begin
+          if (i + 3'd1 < paths)
+            i <= i + 3'd1;
+          else
+            section <= S_END;
         end
         S_END: begin
           section <= S_IDLE;
