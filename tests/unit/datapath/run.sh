@@ -46,6 +46,11 @@ runs=(
   "aperture_done_write tb_aperture_store fail +inject=done_write"
   "aperture_shared_read tb_aperture_store fail +inject=shared_read"
   "aperture_early_admit tb_aperture_store fail +inject=early_admit"
+  "aperture_early_done tb_aperture_store fail +inject=early_done"
+  "aperture_start_unready tb_aperture_store fail +inject=start_unready"
+  "aperture_late_cov_read tb_aperture_store fail +inject=late_cov_read"
+  "aperture_early_release tb_aperture_store fail +inject=early_release"
+  "aperture_early_solver_read tb_aperture_store fail +inject=early_solver_read"
   "datapath tb_datapath pass"
   "datapath_icarus tb_datapath pass"
 )

@@ -93,6 +93,7 @@ module tb_aperture_store;
   int sol_set = 0;
   int sol_wait = 0;
   int sol_reads_left = 0;
+  bit sol_has_read = 1'b0;
 
   // Read pipelines
   bit           cov_read_d1 = 1'b0;
@@ -268,12 +269,14 @@ module tb_aperture_store;
             if ($urandom_range(0, 1) == 0) begin
               sr_en = 1'b1;
               sr_addr = 8'($urandom_range(0, 227));
+              sol_has_read = 1'b1;
               sol_reads_left--;
               if (sol_reads_left == 0) sol_state = S_RELEASE;
             end
           end
           S_RELEASE: begin
             sol_release = 1'b1;
+            sol_has_read = 1'b0;
             next_solve++;
             sets_done++;
             total_done++;
@@ -297,6 +300,32 @@ module tb_aperture_store;
         if (inject == "shared_read" && !injected && cr_en && sol_state == S_IDLE && next_solve == cov_set) begin
           sr_en = 1'b1;
           sr_addr = 8'd1;
+          injected = 1'b1;
+        end
+        if (inject == "early_done" && !injected && next_stitch >= 2 && next_stitch == next_admit
+            && !aw_en && !stitch_done) begin
+          stitch_done = 1'b1;
+          injected = 1'b1;
+        end
+        if (inject == "start_unready" && !injected && cov_state == C_READ && cov_set == 1 && !cov_ready) begin
+          cov_start = 1'b1;
+          injected = 1'b1;
+        end
+        if (inject == "late_cov_read" && !injected && sol_has_read && !sr_en && cov_state == C_IDLE
+            && next_cov == sol_set + 1) begin
+          cr_en = 1'b1;
+          cr_addr = 8'd3;
+          injected = 1'b1;
+        end
+        if (inject == "early_solver_read" && !injected && sol_state == S_IDLE && !cr_en
+            && next_solve == next_cov && next_solve < next_admit) begin
+          sr_en = 1'b1;
+          sr_addr = 8'd4;
+          injected = 1'b1;
+        end
+        if (inject == "early_release" && !injected && sol_state == S_IDLE && next_solve < next_stitch
+            && cov_state == C_IDLE && cov_ready && next_cov == next_solve) begin
+          sol_release = 1'b1;
           injected = 1'b1;
         end
         if (inject == "early_admit" && !injected && next_admit == 3 && !set_admit && !expect_free[1]) begin
@@ -338,6 +367,7 @@ module tb_aperture_store;
         done_pending = 1'b0;
         cov_state = C_IDLE;
         sol_state = S_IDLE;
+        sol_has_read = 1'b0;
         cov_start_d1 = 1'b0;
         cov_read_d1 = 1'b0;
         sol_read_d1 = 1'b0;
