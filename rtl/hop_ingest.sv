@@ -1,11 +1,9 @@
 // Hop stream ingest and set admission
-// Each accepted tone is captured in the always-on front, checked against the
-// position that ingest expects next and written one cycle later into the hop
-// SRAM of that position, flagged when its own indices disagree. hop_ready is a
-// flop that looks one tone ahead, so it never depends on hop_valid in the same
-// cycle. A set's first tone is admitted only when its aperture buffer is free,
-// no earlier set waits for covariance and the covariance engine will be free
-// by the end of this set's stitch.
+// Each accepted tone is checked against the position that ingest expects next
+// and written into the hop SRAM of that position, flagged when its own indices
+// disagree. hop_ready is a flop that looks one tone ahead, so it never depends
+// on hop_valid in the same cycle. A set's first tone waits until its aperture
+// buffer is free and the covariance engine will be free when its stitch ends.
 module hop_ingest (
   input  logic         clk,
   input  logic         rst,

@@ -277,9 +277,15 @@ as soon as hop_ready rises.
 Verification
 ^^^^^^^^^^^^
 
-``tests/unit/datapath/run.sh`` runs five Verilator testbenches with the
-project's SRAM model and a behavioral model of the ICG cell, plus six runs
-that inject a protocol violation and pass only when an assertion stops them.
+``tests/unit/datapath/run.sh`` runs four testbenches in Verilator with the
+project's SRAM model and a behavioral model of the ICG cell. The chain test
+also runs in Icarus, where it checks that no control output of the four units
+is unknown after reset. Eleven more runs each inject one protocol violation
+and pass only when the assertion for it stops the simulation; together they
+show every assertion of the aperture store and the hop store, and the ingest
+check on ``hop_release``, failing once.
+The ingest assertion against a write into a full hop can only fire on a
+faulty ingest, and was seen to fire with the ready look-ahead mutated.
 
 =================== ================================================================
 testbench           what it checks

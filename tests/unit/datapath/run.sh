@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests of hop_ingest, hop_store, stitcher and aperture_store.
-# Run from the repository root: tests/unit/datapath/run.sh [test ...]
+# Datapath unit tests: tests/unit/datapath/run.sh [run name ...]
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

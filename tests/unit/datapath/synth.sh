@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Generic yosys synthesis of each datapath unit, for cell counts.
-# Run from the repository root: tests/unit/datapath/synth.sh
+# Generic yosys cell counts of each datapath unit, run from the repository root
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

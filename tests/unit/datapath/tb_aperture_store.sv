@@ -1,8 +1,4 @@
 // aperture_store unit test
-// Stand-ins for ingest, the stitcher, the covariance engine and the solver
-// take sets through both buffers with random timing. The testbench keeps each
-// set's data and descriptor and checks every read, the buffer status outputs
-// and the descriptor handed to the covariance engine.
 `timescale 1ns / 1ps
 
 module tb_aperture_store;

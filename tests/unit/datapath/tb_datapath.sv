@@ -1,10 +1,4 @@
-// Datapath chain test: hop stream to aperture reads
-// The four datapath units run together with stand-ins for the aligner, the
-// covariance engine and the solver that keep the read schedule, hand-over
-// and timing of those units. The stand-in aligner scales every raw sample by
-// 4 and does not rotate, so each aperture word can be checked against the
-// stitch model. Sets are offered back to back at one tone per cycle, and the
-// run reports the admission lead and the set period that follow.
+// Datapath chain test, hop stream to aperture reads
 `timescale 1ns / 1ps
 
 module tb_datapath;
@@ -121,7 +115,8 @@ module tb_datapath;
   // Stream
   int tone_index = 0;
 
-  // Aligner stand-in
+  // Aligner stand-in. It keeps the aligner's read schedule but only scales
+  // each raw sample by 4, so every aperture word follows from the stitch model.
   typedef enum {A_WAIT_FIRST, A_BODY, A_WAIT_NEXT, A_OVERLAP, A_VECTOR} aligner_state_t;
   aligner_state_t aligner_state = A_WAIT_FIRST;
   int aligner_hop = 0;

@@ -1,7 +1,4 @@
 // hop_ingest and hop_store unit test
-// One cycle loop drives the stream, a stand-in aligner and the aperture and
-// covariance status, and predicts hop_ready cycle by cycle from the
-// admission rule. Every hop is read back through the aligner port.
 `timescale 1ns / 1ps
 
 module tb_hop_ingest;

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Slow-corner timing estimate of each datapath unit on its own: ASAP7 RVT SS
-# mapping in yosys, fanout repair in OpenROAD, ideal clocks, no placement.
-# Unit inputs arrive and outputs leave 300 ps into the 1041.6 ps cycle.
-# Run from the repository root: tests/unit/datapath/timing.sh
+# Slow-corner timing estimate of each datapath unit, run from the repository root
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -76,6 +73,7 @@ link_design $unit
 create_clock -name clk_core -period 1041.6 [get_ports clk]
 set_clock_uncertainty -setup 31.3 [all_clocks]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
+# Neighbouring units launch and capture about 300 ps into the cycle.
 set_input_delay 300 -clock clk_core \$inputs
 set_output_delay 300 -clock clk_core [all_outputs]
 set_load 5 [all_outputs]
