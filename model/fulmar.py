@@ -27,12 +27,17 @@ def descriptor(seq, config, index_error=0):
 
 def run_set(samples, desc):
     """samples: (8, 256, 4, 2) signed 12-bit; returns the set's result words."""
-    from model import aligner, cov, solver, stitcher
+    from model import solver
+
+    # a set with covariance or solver switched off gives its header alone
+    if not (desc >> 16 & 1 and desc >> 17 & 1):
+        return solver.solve(None, None, desc)
+
+    from model import aligner, cov, stitcher
 
     aligned = aligner.align_set(samples)
     aperture = stitcher.stitch(aligned)
-    covariance = cov.covariance(aperture) if desc >> 16 & 1 else None
-    return solver.solve(covariance, aperture, desc)
+    return solver.solve(cov.covariance(aperture), aperture, desc)
 
 
 def decode(words):

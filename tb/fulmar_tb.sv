@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of fulmar_dae, one run per +test=NAME
 module fulmar_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int SET_WORDS    = 2048;
   localparam int VECTOR_SETS  = 8;
   localparam int EXPECT_DEPTH = 256;
@@ -278,8 +281,8 @@ module fulmar_tb;
     while (result_sets < sets) begin
       @(posedge clk_core);
       if (core_cycle > deadline) begin
-        fail($sformatf("time-out waiting for result set %0d (%0d of %0d result words seen)",
-                       result_sets, expect_index, expect_count));
+        fail($sformatf("time-out waiting for result set %0d (%0d of %0d result words seen, %0d sets and %0d words sent)",
+                       result_sets, expect_index, expect_count, sets_sent, hop_word));
         return;
       end
     end
@@ -460,7 +463,10 @@ module fulmar_tb;
     fail("STATUS.config_loaded never set");
   endtask
 
+  // Status crosses from the core by a handshake, so it is read a few clk_reg
+  // cycles after the last result word.
   task automatic end_checks(int sets);
+    reg_idle(8);
     reg_expect(SET_COUNT, sets, 32'h0000_FFFF);
     reg_expect(STATUS, 32'h0000_0001, 32'h0000_001F);
   endtask
@@ -473,20 +479,22 @@ module fulmar_tb;
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
-  // Four sets back to back at full load. Power is taken over the two whole
-  // set periods from the admission of set 1 to that of set 3.
+  // Five sets back to back at full load. Power is taken over the three whole
+  // set periods from the admission of set 1 to that of set 4.
   task automatic run_workload();
     load_expected("workload");
     start_up();
-    for (int set = 0; set < 4; set++) offer(set);
-    wait_results(4, 4 * SET_PERIOD + 40000);
+    for (int set = 0; set < 5; set++) offer(set);
+    repeat (6000) @(posedge clk_core);
+    reg_expect(STATUS, 32'h0000_0011, 32'h0000_0013);
+    wait_results(5, 5 * SET_PERIOD + 40000);
     $display("FIGURE fix_latency_cycles %0d", worst_latency);
-    if (first_tone_cycle.size() >= 4) begin
-      $display("FIGURE set_period_cycles %0d", (first_tone_cycle[3] - first_tone_cycle[1]) / 2);
-      print_window(first_tone_ns[1], first_tone_ns[3]);
+    if (first_tone_cycle.size() >= 5) begin
+      $display("FIGURE set_period_cycles %0d", (first_tone_cycle[4] - first_tone_cycle[1]) / 3);
+      print_window(first_tone_ns[1], first_tone_ns[4]);
     end
     if (worst_latency > 26000) fail($sformatf("fix latency %0d cycles, over 26000", worst_latency));
-    end_checks(4);
+    end_checks(5);
     reg_expect(ERRORS, 32'h0);
   endtask
 
@@ -496,7 +504,7 @@ module fulmar_tb;
     start_up();
     repeat (2000) @(posedge clk_core);
     start_ns = $realtime;
-    repeat (2 * SET_PERIOD) @(posedge clk_core);
+    repeat (3 * SET_PERIOD) @(posedge clk_core);
     print_window(start_ns, $realtime);
     end_checks(0);
   endtask
@@ -510,11 +518,11 @@ module fulmar_tb;
     reg_expect(CTRL, CTRL_SKIP);
     reg_idle(20);
     base = core_cycle + 10;
-    for (int set = 0; set < 4; set++) offer(set, base + set * SET_PERIOD);
-    wait_results(4, 4 * SET_PERIOD + 10000);
-    if (first_tone_cycle.size() >= 4) print_window(first_tone_ns[1], first_tone_ns[3]);
+    for (int set = 0; set < 5; set++) offer(set, base + set * SET_PERIOD);
+    wait_results(5, 5 * SET_PERIOD + 10000);
+    if (first_tone_cycle.size() >= 5) print_window(first_tone_ns[1], first_tone_ns[4]);
     $display("FIGURE ingest_latency_cycles %0d", worst_latency);
-    end_checks(4);
+    end_checks(5);
   endtask
 
   // res_ready toggled at random, sometimes low for thousands of cycles
@@ -713,6 +721,7 @@ module fulmar_tb;
       return;
     end
     $display("FIGURE bist_cycles %0d", core_cycle - start);
+    reg_idle(20);
     if (mbist_fail !== expect_fail) fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, expect_fail));
     reg_expect(STATUS, {28'd0, expect_fail, 1'b1, 2'b00}, 32'h0000_000E);
   endtask

@@ -25,8 +25,8 @@ ONE_PATH = dict(fulmar.DEFAULT_CONFIG, max_paths=1, sweeps=1, threshold=0x0300)
 # Each run's result stream: (vector set, sequence number, configuration, index error).
 # The order and the configurations mirror the sequences in tb/fulmar_tb.sv.
 RUNS = {
-    "workload": [(s, s, fulmar.DEFAULT_CONFIG, 0) for s in range(4)],
-    "ingest": [(s, s, SKIP, 0) for s in range(4)],
+    "workload": [(s, s, fulmar.DEFAULT_CONFIG, 0) for s in range(5)],
+    "ingest": [(s, s, SKIP, 0) for s in range(5)],
     "backpressure": [(4, 0, fulmar.DEFAULT_CONFIG, 0), (7, 1, fulmar.DEFAULT_CONFIG, 0)],
     "stalls": [(1, 0, fulmar.DEFAULT_CONFIG, 0), (6, 1, fulmar.DEFAULT_CONFIG, 1)],
     "regport": [(6, 0, SKIP, 1)],
