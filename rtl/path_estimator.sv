@@ -141,6 +141,7 @@ module path_estimator (
   logic [REGISTERS-1:0] busy;
   logic [SLOTS-1:0]     reserved;
   logic                 cordic_busy, delays_pending, projector_busy, amp_pending, finishing;
+  logic [1:0]           cordic_busy_unit;
   logic                 reads_a, reads_b, reads_c;
   logic [4:0]           latency;
   logic                 unit_ready, operands_ready;
@@ -208,7 +209,7 @@ module path_estimator (
   logic [7:0]  amp [4];
 
   // two CORDICs; an operation goes to the first free one
-  logic [1:0]  cordic_busy_unit, cordic_finish, cordic_write, cordic_delay_sink;
+  logic [1:0]  cordic_finish, cordic_write, cordic_delay_sink;
   logic [19:0] cordic_angle [2];
   logic [5:0]  cordic_dest [2];
   logic [46:0] cordic_result [2];
