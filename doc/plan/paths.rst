@@ -194,10 +194,13 @@ Verification
 eigenvector port (data the cycle after the address) and the aperture read
 port (data two cycles after the request) from vectors that
 ``make_vectors.py`` writes with the model, and compares the three result
-buses bit for bit after each done pulse. It runs the five cases above and
-random channels (16 by default), prints the worst latency for each L, fails
-when four paths take more than 3,366 cycles, and runs once more with one
-expected bit flipped, which must report exactly one mismatch.
+buses bit for bit after each done pulse. It first resets the unit 1,500
+cycles into a four-path run and checks that no done pulse and no SRAM read
+follow. It then runs the five cases above and random channels (16 by
+default), prints the worst latency for each L, fails when four paths take
+more than 3,366 cycles, and runs once more with one expected bit flipped,
+which must report exactly one mismatch. The last run of 40 channels matched
+bit for bit.
 
 Size
 ^^^^

@@ -35,7 +35,7 @@ fi
 
 # the corrupted run must report exactly one mismatch
 corrupt=$(grep -E "^paths: [0-9]+ passed, [0-9]+ failed$" "$build/corrupt.log" | tail -1 || true)
-if [[ "$corrupt" == "paths: 2 passed, 1 failed" ]]; then
+if [[ "$corrupt" == "paths: 3 passed, 1 failed" ]]; then
   echo "corrupted expectation detected"
   passed=$((passed + 1))
 else

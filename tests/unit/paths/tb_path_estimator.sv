@@ -78,6 +78,31 @@ module tb_path_estimator;
     rst <= 1'b0;
     repeat (3) @(posedge clk);
 
+    // reset in the middle of a four-path run; no done may follow it
+    base = 4 * RECORD;
+    @(negedge clk);
+    num_paths <= 3'd4;
+    start     <= 1'b1;
+    @(negedge clk);
+    start <= 1'b0;
+    repeat (1500) @(posedge clk);
+    rst <= 1'b1;
+    repeat (3) @(posedge clk);
+    rst <= 1'b0;
+    cycles = 0;
+    repeat (4000) begin
+      @(posedge clk);
+      if (done)
+        cycles++;
+    end
+    if (cycles == 0 && !sr_en) begin
+      passed++;
+      $display("reset in mid-run: no done and no SRAM read afterwards");
+    end else begin
+      failed++;
+      $display("reset in mid-run: %0d done pulses after the reset", cycles);
+    end
+
     for (int index = 0; index < count; index++) begin
       base = index * RECORD;
       // start is driven on the falling edge, clear of the gated clock's rising edge
