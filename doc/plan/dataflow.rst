@@ -314,6 +314,15 @@ latency. With a stand-in covariance engine of 15,927 cycles and a 40-cycle
 copy, the set period is 15,968 cycles and a stitched set waits 35 cycles for
 covariance. The real aligner and covariance engine are not in this run.
 
+As a probe of the tests, 24 single-line mutations of the four units were
+each run against the tests of their unit: the admission threshold and terms,
+the buffer choice, the ready look-ahead, each field of the index check, the
+full-hop flag, reset values, the capture timing of the hop select, stitch
+addresses and ``stitch_done``, and the buffer pointers and descriptors of the
+aperture store. All 24 fail. One of them (ready ignoring a full hop while the
+stream waits) first survived, because ingest only met full hops at set starts,
+and the ingest test now also runs sets back to back against a slow aligner.
+
 ``tests/unit/datapath/synth.sh`` gives the generic yosys counts and
 ``tests/unit/datapath/timing.sh`` a slow-corner estimate (ASAP7 RVT SS, ideal
 clocks, no wires, inputs and outputs at 300 ps). The SRAM figures rest on the
