@@ -238,24 +238,29 @@ def pivot(state):
     state.a_im[0][1] = 0
 
 
-def sweep_steps():
-    """(shift, pivot) steps of one sweep; slots return to their start order."""
+def sweep_steps(first):
+    """(shift, pivot) steps of one sweep. A shift that opens a row of pivots
+    is made in the first cycle of its first pivot."""
     steps = []
     for p in range(SIZE - 1):
-        for n in range(SIZE - 1):
-            steps.append((SHIFT_NONE if n == 0 else SHIFT_INNER, n < SIZE - 1 - p))
-        steps.append((SHIFT_INNER, False))
-        steps.append((SHIFT_ALL, False))
-    steps.append((SHIFT_ALL, False))
+        opening = SHIFT_NONE if first and p == 0 else SHIFT_ALL
+        for n in range(SIZE - 1 - p):
+            steps.append((opening if n == 0 else SHIFT_INNER, True))
+        if p < SIZE - 2:
+            steps.extend([(SHIFT_INNER, False)] * (p + 1))
+        else:
+            steps.append((SHIFT_ALL, False))
     return steps
 
 
 def run_jacobi(state, sweeps):
-    for _ in range(sweeps):
-        for shift, rotate_now in sweep_steps():
+    for sweep in range(sweeps):
+        for shift, rotate_now in sweep_steps(sweep == 0):
             state.shift(shift)
             if rotate_now:
                 pivot(state)
+    # back to the starting slot order
+    state.shift(SHIFT_ALL)
     return state
 
 

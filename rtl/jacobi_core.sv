@@ -1,8 +1,10 @@
 // Cyclic complex Jacobi on the normalized covariance. Each pivot works on
 // slots 0 and 1: rotator 0 vectors a_pq for its phase and then
-// (K|a_qq - a_pp|, 2K|a_pq|) for 2 theta, while the six rotators apply the
-// phase to rows p and q and to columns p and q of V, and then theta. A pivot
-// takes 32 cycles from the read of a_pq to the last write-back.
+// (K|a_qq - a_pp|, 2K|a_pq|) for 2 theta, while the two rotators apply the
+// phase and then theta to rows p and q, p sides on rotator 0 and q sides on
+// rotator 1. Columns p and q of V use the free issue slots in between, and
+// their last write-backs land in the first cycles of the next pivot. A pivot
+// takes 33 cycles from the read of a_pq to the last matrix write-back.
 module jacobi_core (
   input  logic        clk,
   input  logic        rst,
@@ -26,52 +28,70 @@ module jacobi_core (
 
   // Sequencer
   logic       active;
+  logic       finishing;
   logic       in_pivot;
-  logic [4:0] cycle;
+  logic [5:0] cycle;
   logic [2:0] sweep;
   logic [2:0] pivot_row;
-  logic [3:0] step;
+  logic [2:0] step;
   logic       stepping;
   logic       pivot_now;
   logic       pivot_start;
   logic       step_last;
   logic       advance;
+  logic       final_shift;
   logic [1:0] shift_op;
+  logic [7:0] vector_pending;
 
-  assign stepping    = active & ~in_pivot;
-  assign pivot_now   = ({1'b0, step} + {1'b0, pivot_row}) < 5'd7;
+  assign stepping    = active & ~in_pivot & ~finishing;
+  assign pivot_now   = ({1'b0, step} + {1'b0, pivot_row}) < 4'd7;
   assign pivot_start = stepping & pivot_now;
-  assign step_last   = step == ((pivot_row == 3'd6) ? 4'd9 : 4'd8);
-  assign advance     = (stepping & ~pivot_now) | (in_pivot & cycle == 5'd31);
+  assign step_last   = (pivot_row == 3'd6) ? step == 3'd1 : step == 3'd7;
+  assign advance     = (stepping & ~pivot_now) | (in_pivot & cycle == 6'd32);
 
+  // A row of pivots opens with the whole-slot shift in its first cycle
   always_comb begin
-    if (!stepping || step == 4'd0) begin
-      shift_op = SHIFT_NONE;
-    end else if (step <= 4'd7) begin
-      shift_op = SHIFT_INNER;
-    end else begin
+    shift_op = SHIFT_NONE;
+    if (final_shift) begin
       shift_op = SHIFT_ALL;
+    end else if (stepping && pivot_now) begin
+      if (step != 3'd0) begin
+        shift_op = SHIFT_INNER;
+      end else if (sweep != 3'd0 || pivot_row != 3'd0) begin
+        shift_op = SHIFT_ALL;
+      end
+    end else if (stepping) begin
+      shift_op = (pivot_row == 3'd6) ? SHIFT_ALL : SHIFT_INNER;
     end
   end
 
   always_ff @(posedge clk) begin
-    done <= 1'b0;
+    done        <= 1'b0;
+    final_shift <= 1'b0;
     if (rst) begin
-      active   <= 1'b0;
-      in_pivot <= 1'b0;
-      cycle    <= '0;
+      active    <= 1'b0;
+      finishing <= 1'b0;
+      in_pivot  <= 1'b0;
+      cycle     <= '0;
     end else if (start) begin
       active    <= 1'b1;
+      finishing <= 1'b0;
       in_pivot  <= 1'b0;
       sweep     <= '0;
       pivot_row <= '0;
       step      <= '0;
+    end else if (finishing) begin
+      if (!final_shift && vector_pending == '0) begin
+        active    <= 1'b0;
+        finishing <= 1'b0;
+        done      <= 1'b1;
+      end
     end else if (active) begin
       if (pivot_start) begin
         in_pivot <= 1'b1;
-        cycle    <= 5'd1;
+        cycle    <= 6'd1;
       end else if (in_pivot) begin
-        cycle <= cycle + 5'd1;
+        cycle <= cycle + 6'd1;
       end
       if (advance) begin
         in_pivot <= 1'b0;
@@ -81,28 +101,65 @@ module jacobi_core (
             pivot_row <= '0;
             sweep     <= sweep + 3'd1;
             if (sweep == sweeps_minus_one) begin
-              active <= 1'b0;
-              done   <= 1'b1;
+              finishing   <= 1'b1;
+              final_shift <= 1'b1;
             end
           end else begin
             pivot_row <= pivot_row + 3'd1;
           end
         end else begin
-          step <= step + 4'd1;
+          step <= step + 3'd1;
         end
       end
     end
   end
 
+  // Index held by each slot, for the columns of V
+  logic [2:0] slot_index [8];
+  logic [2:0] next_index [8];
+  logic [2:0] read_p;
+  logic [2:0] read_q;
+  logic [2:0] write_p;
+  logic [2:0] write_q;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      next_index[s] = slot_index[s];
+      if (shift_op == SHIFT_ALL) begin
+        next_index[s] = slot_index[(s + 1) % 8];
+      end else if (shift_op == SHIFT_INNER && s != 0) begin
+        next_index[s] = slot_index[(s == 7) ? 1 : s + 1];
+      end
+    end
+  end
+
+  // The write columns follow the read columns once the previous pivot's
+  // last V write-back (cycle 7) is done.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int s = 0; s < 8; s++) slot_index[s] <= 3'(s);
+    end else begin
+      slot_index <= next_index;
+    end
+    if (pivot_start) begin
+      read_p <= next_index[0];
+      read_q <= next_index[1];
+    end
+    if (in_pivot && cycle == 6'd8) begin
+      write_p <= read_p;
+      write_q <= read_q;
+    end
+  end
+
   // Stores
-  logic        wb_valid  [6];
-  logic        wb_theta  [6];
-  logic        wb_matrix [6];
-  logic [2:0]  wb_item   [6];
-  logic [21:0] wb_matrix_x [6];
-  logic [21:0] wb_matrix_y [6];
-  logic [17:0] wb_vector_x [6];
-  logic [17:0] wb_vector_y [6];
+  logic        wb_valid  [2];
+  logic        wb_theta  [2];
+  logic        wb_matrix [2];
+  logic [2:0]  wb_item   [2];
+  logic [21:0] wb_matrix_x [2];
+  logic [21:0] wb_matrix_y [2];
+  logic [17:0] wb_vector_x [2];
+  logic [17:0] wb_vector_y [2];
   logic [21:0] pivot_pp;
   logic [21:0] pivot_qq;
   logic [21:0] pivot_re;
@@ -111,10 +168,6 @@ module jacobi_core (
   logic [21:0] row_p_im [2:7];
   logic [21:0] row_q_re [2:7];
   logic [21:0] row_q_im [2:7];
-  logic [17:0] column_p_re [8];
-  logic [17:0] column_p_im [8];
-  logic [17:0] column_q_re [8];
-  logic [17:0] column_q_im [8];
   logic        diagonal_en;
   logic [21:0] diagonal_pp;
   logic [21:0] diagonal_qq;
@@ -146,24 +199,32 @@ module jacobi_core (
     .diagonal    (diagonal)
   );
 
+  logic [2:0]  vector_row;
+  logic [17:0] vector_p_re;
+  logic [17:0] vector_p_im;
+  logic [17:0] vector_q_re;
+  logic [17:0] vector_q_im;
+
   jacobi_vectors u_vectors (
-    .clk         (clk),
-    .init        (start),
-    .shift_op    (shift_op),
-    .wb_valid    (wb_valid),
-    .wb_theta    (wb_theta),
-    .wb_matrix   (wb_matrix),
-    .wb_item     (wb_item),
-    .wb_x        (wb_vector_x),
-    .wb_y        (wb_vector_y),
-    .column_p_re (column_p_re),
-    .column_p_im (column_p_im),
-    .column_q_re (column_q_re),
-    .column_q_im (column_q_im),
-    .read_en     (read_en),
-    .read_row    (read_row),
-    .read_slot   (read_slot),
-    .read_data   (read_data)
+    .clk       (clk),
+    .init      (start),
+    .read_row  (active ? vector_row : read_row),
+    .read_p    (active ? read_p : read_slot),
+    .read_q    (read_q),
+    .p_re      (vector_p_re),
+    .p_im      (vector_p_im),
+    .q_re      (vector_q_re),
+    .q_im      (vector_q_im),
+    .write_p   (write_p),
+    .write_q   (write_q),
+    .wb_valid  (wb_valid),
+    .wb_theta  (wb_theta),
+    .wb_matrix (wb_matrix),
+    .wb_item   (wb_item),
+    .wb_x      (wb_vector_x),
+    .wb_y      (wb_vector_y),
+    .port_en   (read_en),
+    .port_data (read_data)
   );
 
   // Pivot front end
@@ -221,44 +282,44 @@ module jacobi_core (
   assign gain_total = gain_sum_q + gain_carry_q;
 
   always_ff @(posedge clk) begin
-    if (in_pivot && cycle == 5'd1) begin
+    if (in_pivot && cycle == 6'd1) begin
       magnitude_difference <= ascending ? difference : -difference;
     end
-    if (in_pivot && cycle == 5'd2) begin
+    if (in_pivot && cycle == 6'd2) begin
       gain_sum_q   <= gain_sum;
       gain_carry_q <= gain_carry;
     end
-    if (in_pivot && cycle == 5'd3) begin
+    if (in_pivot && cycle == 6'd3) begin
       scaled_difference <= gain_total[26:3];
     end
   end
 
   // Rotators
-  logic        rot_in_valid  [6];
-  logic        rot_in_theta  [6];
-  logic        rot_in_invert [6];
-  logic        rot_in_vector [6];
-  logic        rot_in_matrix [6];
-  logic [2:0]  rot_in_item   [6];
-  logic [23:0] rot_in_x      [6];
-  logic [23:0] rot_in_y      [6];
-  logic        rot_valid     [6];
-  logic        rot_theta     [6];
-  logic        rot_matrix    [6];
-  logic        rot_vector    [6];
-  logic [2:0]  rot_item      [6];
-  logic [23:0] rot_x         [6];
-  logic [23:0] rot_y         [6];
-  logic        vector_active [6];
-  logic        vector_theta  [6];
-  logic [2:0]  vector_stage  [6];
-  logic [1:0]  vector_dirs   [6];
+  logic        rot_in_valid  [2];
+  logic        rot_in_theta  [2];
+  logic        rot_in_invert [2];
+  logic        rot_in_vector [2];
+  logic        rot_in_matrix [2];
+  logic [2:0]  rot_in_item   [2];
+  logic [23:0] rot_in_x      [2];
+  logic [23:0] rot_in_y      [2];
+  logic        rot_valid     [2];
+  logic        rot_theta     [2];
+  logic        rot_matrix    [2];
+  logic        rot_vector    [2];
+  logic [2:0]  rot_item      [2];
+  logic [23:0] rot_x         [2];
+  logic [23:0] rot_y         [2];
+  logic        vector_active [2];
+  logic        vector_theta  [2];
+  logic [2:0]  vector_stage  [2];
+  logic [1:0]  vector_dirs   [2];
   logic [15:0] phase_dirs;
   logic [15:0] theta_dirs;
 
-  for (genvar r = 0; r < 6; r++) begin : g_rotator
+  for (genvar r = 0; r < 2; r++) begin : g_rotator
     jacobi_rotator #(
-      .PSIDE     (r % 2 == 0),
+      .PSIDE     (r == 0),
       .VECTORING (r == 0)
     ) u_rotator (
       .clk           (clk),
@@ -339,8 +400,8 @@ module jacobi_core (
     .vector_dirs    (vector_dirs[0]),
     .ascending      (ascending),
     .zero_magnitude (zero_magnitude),
-    .generate_en    (in_pivot && cycle >= 5'd18 && cycle <= 5'd25),
-    .generate_stage (3'(cycle - 5'd18)),
+    .generate_en    (in_pivot && cycle >= 6'd18 && cycle <= 6'd25),
+    .generate_stage (3'(cycle - 6'd18)),
     .theta_dirs     (theta_dirs)
   );
 
@@ -366,159 +427,160 @@ module jacobi_core (
   assign qq_total     = {{2{twice_sum[23]}}, twice_sum} + {{2{signed_radius[23]}}, signed_radius} + 26'd2;
 
   always_ff @(posedge clk) begin
-    if (in_pivot && cycle == 5'd17) begin
+    if (in_pivot && cycle == 6'd17) begin
       radius_sum_q   <= radius_sum;
       radius_carry_q <= radius_carry;
     end
-    if (in_pivot && cycle == 5'd18) begin
+    if (in_pivot && cycle == 6'd18) begin
       signed_radius <= ascending ? radius_total[26:3] : -radius_total[26:3];
     end
   end
 
-  assign diagonal_en = in_pivot && cycle == 5'd19;
+  assign diagonal_en = in_pivot && cycle == 6'd19;
   assign diagonal_pp = pp_total[23:2];
   assign diagonal_qq = qq_total[23:2];
 
-  // Issue: pair j takes item 5j + c in cycle c of each pass
-  logic       phase_issue;
-  logic       theta_issue;
-  logic [2:0] issue_item;
+  // Issue schedule: A rows in cycles 1-6 (phase) and 18-23 (theta), V rows
+  // in cycles 7 and 9-15 (phase) and 24-31 (theta). Cycle 8 belongs to the
+  // second vectoring on rotator 0.
+  logic        matrix_phase;
+  logic        vector_phase;
+  logic        matrix_theta;
+  logic        vector_theta_issue;
+  logic        issue;
+  logic        issue_theta;
+  logic        issue_matrix;
+  logic [2:0]  issue_row;
+  logic [23:0] p_re;
+  logic [23:0] p_im;
+  logic [23:0] q_re;
+  logic [23:0] q_im;
+  logic        turn_cw;
+  logic [23:0] turned_x;
+  logic [23:0] turned_y;
 
-  assign phase_issue = in_pivot && cycle >= 5'd1 && cycle <= 5'd5;
-  assign theta_issue = in_pivot && cycle >= 5'd18 && cycle <= 5'd22;
-  assign issue_item  = phase_issue ? 3'(cycle - 5'd1) : 3'(cycle - 5'd18);
+  assign matrix_phase       = in_pivot && cycle >= 6'd1 && cycle <= 6'd6;
+  assign vector_phase       = in_pivot && (cycle == 6'd7 || (cycle >= 6'd9 && cycle <= 6'd15));
+  assign matrix_theta       = in_pivot && cycle >= 6'd18 && cycle <= 6'd23;
+  assign vector_theta_issue = in_pivot && cycle >= 6'd24 && cycle <= 6'd31;
+  assign issue              = matrix_phase | vector_phase | matrix_theta | vector_theta_issue;
+  assign issue_theta        = matrix_theta | vector_theta_issue;
+  assign issue_matrix       = matrix_phase | matrix_theta;
 
-  for (genvar j = 0; j < 3; j++) begin : g_pair
-    localparam int P = 2 * j;
-    localparam int Q = 2 * j + 1;
+  always_comb begin
+    issue_row = '0;
+    if (matrix_phase) issue_row = 3'(cycle + 6'd1);
+    if (matrix_theta) issue_row = 3'(cycle - 6'd16);
+    if (vector_phase) issue_row = (cycle == 6'd7) ? 3'd0 : 3'(cycle - 6'd8);
+    if (vector_theta_issue) issue_row = 3'(cycle - 6'd24);
+  end
 
-    logic        item_valid;
-    logic        item_matrix;
-    logic [23:0] p_re;
-    logic [23:0] p_im;
-    logic [23:0] q_re;
-    logic [23:0] q_im;
-    logic        turn_cw;
-    logic [23:0] turned_x;
-    logic [23:0] turned_y;
+  assign vector_row = issue_row;
 
-    always_comb begin
-      int m;
-      m           = 5 * j + int'(issue_item);
-      item_valid  = m < 14;
-      item_matrix = m < 6;
-      p_re = '0;
-      p_im = '0;
-      q_re = '0;
-      q_im = '0;
+  always_comb begin
+    p_re = {{2{vector_p_re[17]}}, vector_p_re, 4'b0000};
+    p_im = {{2{vector_p_im[17]}}, vector_p_im, 4'b0000};
+    q_re = {{2{vector_q_re[17]}}, vector_q_re, 4'b0000};
+    q_im = {{2{vector_q_im[17]}}, vector_q_im, 4'b0000};
+    if (issue_matrix) begin
       for (int k = 2; k < 8; k++) begin
-        if (m == k - 2) begin
+        if (issue_row == 3'(k)) begin
           p_re = {row_p_re[k][21], row_p_re[k], 1'b0};
           p_im = {row_p_im[k][21], row_p_im[k], 1'b0};
           q_re = {row_q_re[k][21], row_q_re[k], 1'b0};
           q_im = {row_q_im[k][21], row_q_im[k], 1'b0};
         end
       end
+    end
+  end
+
+  // Rows of the matrix turn the opposite way to the columns of V
+  assign turn_cw = quarter_cw ^ issue_matrix;
+
+  always_comb begin
+    turned_x = q_re;
+    turned_y = q_im;
+    if (quarter) begin
+      turned_x = turn_cw ? q_im : -q_im;
+      turned_y = turn_cw ? -q_re : q_re;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      rot_in_valid[r]  = issue;
+      rot_in_theta[r]  = issue_theta;
+      rot_in_invert[r] = issue_matrix;
+      rot_in_vector[r] = 1'b0;
+      rot_in_matrix[r] = issue_matrix;
+      rot_in_item[r]   = issue_row;
+    end
+    if (issue_theta) begin
+      rot_in_x[0] = p_re;
+      rot_in_y[0] = q_re;
+      rot_in_x[1] = p_im;
+      rot_in_y[1] = q_im;
+    end else begin
+      rot_in_x[0] = p_re;
+      rot_in_y[0] = p_im;
+      rot_in_x[1] = turned_x;
+      rot_in_y[1] = turned_y;
+    end
+    // Rotator 0 also carries the two vectorings
+    if (pivot_start) begin
+      rot_in_valid[0]  = 1'b1;
+      rot_in_theta[0]  = 1'b0;
+      rot_in_vector[0] = 1'b1;
+      rot_in_x[0]      = vector_x;
+      rot_in_y[0]      = vector_y;
+    end else if (magnitude_ready) begin
+      rot_in_valid[0]  = 1'b1;
+      rot_in_theta[0]  = 1'b1;
+      rot_in_vector[0] = 1'b1;
+      rot_in_x[0]      = scaled_difference;
+      rot_in_y[0]      = {rot_x[0][22:0], 1'b0};
+    end
+  end
+
+  // Write-back bookkeeping and timing checks
+  logic [5:0] pivot_age;
+  logic [2:0] matrix_outstanding;
+  logic       matrix_written;
+  logic       vector_written;
+
+  assign matrix_written = wb_valid[0] && wb_theta[0] && wb_matrix[0];
+  assign vector_written = wb_valid[0] && wb_theta[0] && !wb_matrix[0];
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      pivot_age          <= '0;
+      matrix_outstanding <= '0;
+      vector_pending     <= '0;
+    end else begin
+      pivot_age          <= pivot_start ? 6'd1 : (pivot_age == 6'd63 ? pivot_age : pivot_age + 6'd1);
+      matrix_outstanding <= matrix_outstanding + 3'(matrix_theta) - 3'(matrix_written);
       for (int k = 0; k < 8; k++) begin
-        if (m == k + 6) begin
-          p_re = {{2{column_p_re[k][17]}}, column_p_re[k], 4'b0000};
-          p_im = {{2{column_p_im[k][17]}}, column_p_im[k], 4'b0000};
-          q_re = {{2{column_q_re[k][17]}}, column_q_re[k], 4'b0000};
-          q_im = {{2{column_q_im[k][17]}}, column_q_im[k], 4'b0000};
+        if (vector_theta_issue && issue_row == 3'(k)) begin
+          vector_pending[k] <= 1'b1;
+        end else if (vector_written && wb_item[0] == 3'(k)) begin
+          vector_pending[k] <= 1'b0;
         end
       end
     end
-
-    // Rows of the matrix turn the opposite way to the columns of V
-    assign turn_cw = quarter_cw ^ item_matrix;
-
-    always_comb begin
-      turned_x = q_re;
-      turned_y = q_im;
-      if (quarter) begin
-        turned_x = turn_cw ? q_im : -q_im;
-        turned_y = turn_cw ? -q_re : q_re;
-      end
-    end
-
-    always_comb begin
-      rot_in_valid[P]  = (phase_issue | theta_issue) & item_valid;
-      rot_in_valid[Q]  = (phase_issue | theta_issue) & item_valid;
-      rot_in_theta[P]  = theta_issue;
-      rot_in_theta[Q]  = theta_issue;
-      rot_in_invert[P] = item_matrix;
-      rot_in_invert[Q] = item_matrix;
-      rot_in_vector[P] = 1'b0;
-      rot_in_vector[Q] = 1'b0;
-      rot_in_matrix[P] = item_matrix;
-      rot_in_matrix[Q] = item_matrix;
-      rot_in_item[P]   = issue_item;
-      rot_in_item[Q]   = issue_item;
-      if (theta_issue) begin
-        rot_in_x[P] = p_re;
-        rot_in_y[P] = q_re;
-        rot_in_x[Q] = p_im;
-        rot_in_y[Q] = q_im;
-      end else begin
-        rot_in_x[P] = p_re;
-        rot_in_y[P] = p_im;
-        rot_in_x[Q] = turned_x;
-        rot_in_y[Q] = turned_y;
-      end
-      // Rotator 0 also carries the two vectorings
-      if (P == 0 && pivot_start) begin
-        rot_in_valid[P]  = 1'b1;
-        rot_in_theta[P]  = 1'b0;
-        rot_in_vector[P] = 1'b1;
-        rot_in_x[P]      = vector_x;
-        rot_in_y[P]      = vector_y;
-      end else if (P == 0 && magnitude_ready) begin
-        rot_in_valid[P]  = 1'b1;
-        rot_in_theta[P]  = 1'b1;
-        rot_in_vector[P] = 1'b1;
-        rot_in_x[P]      = scaled_difference;
-        rot_in_y[P]      = {rot_x[0][22:0], 1'b0};
-      end
-    end
   end
 
-  // Pivot timing check
-  logic [5:0] pivot_age;
-  logic [4:0] theta_outstanding;
-  logic [1:0] theta_issued;
-  logic [1:0] theta_written;
-
-  always_comb begin
-    theta_issued  = '0;
-    theta_written = '0;
-    for (int j = 0; j < 3; j++) begin
-      if (rot_in_valid[2 * j] && rot_in_theta[2 * j] && !rot_in_vector[2 * j]) begin
-        theta_issued = theta_issued + 2'd1;
-      end
-      if (wb_valid[2 * j] && wb_theta[2 * j]) begin
-        theta_written = theta_written + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pivot_age         <= '0;
-      theta_outstanding <= '0;
-    end else begin
-      pivot_age         <= pivot_start ? 6'd1 : (pivot_age == 6'd63 ? pivot_age : pivot_age + 6'd1);
-      theta_outstanding <= theta_outstanding + 5'(theta_issued) - 5'(theta_written);
-    end
-  end
-
-  // Every angle-pass write-back lands within 34 cycles of its pivot's read,
-  // and no pivot reads the matrix while write-backs are outstanding.
+  // Every matrix write-back lands within 34 cycles of its pivot's read, no
+  // pivot reads the matrix while write-backs are outstanding, and no V row
+  // is read for a phase pass before its previous angle-pass write-back.
   always @(posedge clk) begin
-    if (!rst && theta_written != 2'd0) begin
+    if (!rst && matrix_written) begin
       assert (pivot_age <= 6'd33);
     end
     if (!rst && pivot_start) begin
-      assert (theta_outstanding == 5'd0 && theta_issued == 2'd0);
+      assert (matrix_outstanding == 3'd0);
+    end
+    if (!rst && vector_phase) begin
+      assert (!vector_pending[issue_row]);
     end
   end
 

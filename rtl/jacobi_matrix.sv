@@ -13,12 +13,12 @@ module jacobi_matrix (
   input  logic        diagonal_en,
   input  logic [21:0] diagonal_pp,
   input  logic [21:0] diagonal_qq,
-  input  logic        wb_valid  [6],
-  input  logic        wb_theta  [6],
-  input  logic        wb_matrix [6],
-  input  logic [2:0]  wb_item   [6],
-  input  logic [21:0] wb_x      [6],
-  input  logic [21:0] wb_y      [6],
+  input  logic        wb_valid  [2],
+  input  logic        wb_theta  [2],
+  input  logic        wb_matrix [2],
+  input  logic [2:0]  wb_item   [2],
+  input  logic [21:0] wb_x      [2],
+  input  logic [21:0] wb_y      [2],
   output logic [21:0] pivot_pp,
   output logic [21:0] pivot_qq,
   output logic [21:0] pivot_re,
@@ -94,25 +94,21 @@ module jacobi_matrix (
         end
         assign diagonal[i] = re[E];
       end else if (i < 2 && j >= 2) begin : g_pivot_row
-        // Rows p and q take the write-back of the pair that owns column j
-        localparam int PAIR = (j - 2) / 5;
-        localparam int ITEM = (j - 2) % 5;
-        localparam int P    = 2 * PAIR;
-        localparam int Q    = 2 * PAIR + 1;
-
+        // Rows p and q take the write-back of item j: p side from rotator 0,
+        // q side from rotator 1
         logic        write;
         logic [21:0] write_re;
         logic [21:0] write_im;
 
-        assign write = wb_valid[P] && wb_matrix[P] && wb_item[P] == 3'(ITEM);
+        assign write = wb_valid[0] && wb_matrix[0] && wb_item[0] == 3'(j);
 
         always_comb begin
           if (i == 0) begin
-            write_re = wb_x[P];
-            write_im = wb_theta[P] ? wb_x[Q] : wb_y[P];
+            write_re = wb_x[0];
+            write_im = wb_theta[0] ? wb_x[1] : wb_y[0];
           end else begin
-            write_re = wb_theta[P] ? wb_y[P] : wb_x[Q];
-            write_im = wb_y[Q];
+            write_re = wb_theta[0] ? wb_y[0] : wb_x[1];
+            write_im = wb_y[1];
           end
         end
 

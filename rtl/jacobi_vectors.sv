@@ -1,93 +1,81 @@
-// Eigenvector matrix V, one column per slot, shifted with the matrix slots
+// Eigenvector matrix V in index order. Columns p and q of the pivot are
+// read a row at a time for the rotators and written back from them; the
+// eigenvector port shares the row select when the Jacobi core is idle.
 module jacobi_vectors (
   input  logic        clk,
   input  logic        init,
-  input  logic [1:0]  shift_op,
-  input  logic        wb_valid  [6],
-  input  logic        wb_theta  [6],
-  input  logic        wb_matrix [6],
-  input  logic [2:0]  wb_item   [6],
-  input  logic [17:0] wb_x      [6],
-  input  logic [17:0] wb_y      [6],
-  output logic [17:0] column_p_re [8],
-  output logic [17:0] column_p_im [8],
-  output logic [17:0] column_q_re [8],
-  output logic [17:0] column_q_im [8],
-  input  logic        read_en,
   input  logic [2:0]  read_row,
-  input  logic [2:0]  read_slot,
-  output logic [35:0] read_data
+  input  logic [2:0]  read_p,
+  input  logic [2:0]  read_q,
+  output logic [17:0] p_re,
+  output logic [17:0] p_im,
+  output logic [17:0] q_re,
+  output logic [17:0] q_im,
+  input  logic [2:0]  write_p,
+  input  logic [2:0]  write_q,
+  input  logic        wb_valid  [2],
+  input  logic        wb_theta  [2],
+  input  logic        wb_matrix [2],
+  input  logic [2:0]  wb_item   [2],
+  input  logic [17:0] wb_x      [2],
+  input  logic [17:0] wb_y      [2],
+  input  logic        port_en,
+  output logic [35:0] port_data
 );
 
-  localparam logic [1:0]  SHIFT_NONE  = 2'd0;
-  localparam logic [1:0]  SHIFT_INNER = 2'd1;
-  localparam logic [17:0] ONE         = 18'd65536;
-
-  function automatic int source(input int slot, input bit inner);
-    if (!inner) return (slot + 1) % 8;
-    if (slot == 0) return 0;
-    if (slot == 7) return 1;
-    return slot + 1;
-  endfunction
+  localparam logic [17:0] ONE = 18'd65536;
 
   logic [17:0] re [8][8];
   logic [17:0] im [8][8];
+  logic [17:0] row_re [8];
+  logic [17:0] row_im [8];
+  logic        write;
+  logic [17:0] write_p_re;
+  logic [17:0] write_p_im;
+  logic [17:0] write_q_re;
+  logic [17:0] write_q_im;
+
+  // Write-back fields: p side from rotator 0, q side from rotator 1
+  assign write      = wb_valid[0] & ~wb_matrix[0];
+  assign write_p_re = wb_x[0];
+  assign write_p_im = wb_theta[0] ? wb_x[1] : wb_y[0];
+  assign write_q_re = wb_theta[0] ? wb_y[0] : wb_x[1];
+  assign write_q_im = wb_y[1];
 
   for (genvar k = 0; k < 8; k++) begin : g_row
-    // Row k is item k + 6 of the rotator pairs
-    localparam int PAIR = (k + 6) / 5;
-    localparam int ITEM = (k + 6) % 5;
-    localparam int P    = 2 * PAIR;
-    localparam int Q    = 2 * PAIR + 1;
-
-    logic write;
-
-    assign write = wb_valid[P] && !wb_matrix[P] && wb_item[P] == 3'(ITEM);
-
     for (genvar j = 0; j < 8; j++) begin : g_column
-      localparam int IN  = source(j, 1'b1);
-      localparam int ALL = source(j, 1'b0);
-
-      logic        take;
-      logic [17:0] next_re;
-      logic [17:0] next_im;
-
-      always_comb begin
-        take    = shift_op != SHIFT_NONE;
-        next_re = (shift_op == SHIFT_INNER) ? re[k][IN] : re[k][ALL];
-        next_im = (shift_op == SHIFT_INNER) ? im[k][IN] : im[k][ALL];
-        if (j == 0 && write) begin
-          take    = 1'b1;
-          next_re = wb_x[P];
-          next_im = wb_theta[P] ? wb_x[Q] : wb_y[P];
-        end else if (j == 1 && write) begin
-          take    = 1'b1;
-          next_re = wb_theta[P] ? wb_y[P] : wb_x[Q];
-          next_im = wb_y[Q];
-        end
-      end
-
       always_ff @(posedge clk) begin
         if (init) begin
           re[k][j] <= (j == k) ? ONE : '0;
           im[k][j] <= '0;
-        end else if (take) begin
-          re[k][j] <= next_re;
-          im[k][j] <= next_im;
+        end else if (write && wb_item[0] == 3'(k) && write_p == 3'(j)) begin
+          re[k][j] <= write_p_re;
+          im[k][j] <= write_p_im;
+        end else if (write && wb_item[0] == 3'(k) && write_q == 3'(j)) begin
+          re[k][j] <= write_q_re;
+          im[k][j] <= write_q_im;
         end
       end
     end
-
-    assign column_p_re[k] = re[k][0];
-    assign column_p_im[k] = im[k][0];
-    assign column_q_re[k] = re[k][1];
-    assign column_q_im[k] = im[k][1];
   end
 
-  // Eigenvector read, data in the next cycle
+  // Row select, then the two columns
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      row_re[j] = re[read_row][j];
+      row_im[j] = im[read_row][j];
+    end
+  end
+
+  assign p_re = row_re[read_p];
+  assign p_im = row_im[read_p];
+  assign q_re = row_re[read_q];
+  assign q_im = row_im[read_q];
+
+  // Eigenvector port, data in the next cycle
   always_ff @(posedge clk) begin
-    if (read_en) begin
-      read_data <= {im[read_row][read_slot], re[read_row][read_slot]};
+    if (port_en) begin
+      port_data <= {p_im, p_re};
     end
   end
 

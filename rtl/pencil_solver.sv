@@ -62,6 +62,13 @@ module pencil_solver (
   logic [2:0]  rank_slot [4];
   logic [21:0] largest;
   logic [7:0]  exponent;
+  logic [63:0]  header;
+  logic [63:0]  path_word;
+  logic [31:0]  largest_word;
+  logic [1:0]   path;
+  logic [63:0]  path_delay;
+  logic [143:0] path_phase;
+  logic [31:0]  path_amp;
 
   // Set sequence
   always_ff @(posedge gated_clk) begin
@@ -147,13 +154,6 @@ module pencil_solver (
   assign sol_release = state == RELEASE;
 
   // Result words
-  logic [63:0]  header;
-  logic [63:0]  path_word;
-  logic [31:0]  largest_word;
-  logic [1:0]   path;
-  logic [63:0]  path_delay;
-  logic [143:0] path_phase;
-  logic [31:0]  path_amp;
 
   assign largest_word = skipped ? 32'd0
                                 : {exponent, 2'b00, largest[21] ? 22'd0 : largest};
