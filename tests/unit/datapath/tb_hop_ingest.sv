@@ -35,6 +35,11 @@ module tb_hop_ingest;
   logic [7:0]   hr_addr = '0;
   logic [127:0] hr_data;
   logic [7:0]   bist_mismatch;
+  logic         bist_sel = 1'b0;
+  logic [7:0]   bist_ce = '0;
+  logic         bist_we = 1'b0;
+  logic [1:0]   bist_pattern = '0;
+  logic         bist_check = 1'b0;
 
   hop_ingest u_ingest (.*);
 
@@ -42,8 +47,8 @@ module tb_hop_ingest;
     .clk, .rst, .test_se,
     .hw_en, .hw_sel, .hw_addr, .hw_data,
     .hr_en, .hr_sel, .hr_addr, .hr_data,
-    .bist_sel (1'b0), .bist_ce ('0), .bist_we (1'b0), .bist_addr ('0),
-    .bist_pattern ('0), .bist_check (1'b0), .bist_mismatch
+    .bist_sel, .bist_ce, .bist_we, .bist_addr (8'd9),
+    .bist_pattern, .bist_check, .bist_mismatch
   );
 
   always #0.5 clk = ~clk;
@@ -407,6 +412,30 @@ module tb_hop_ingest;
         break;
       end
     end
+
+    // BIST port: ones into one SRAM at a time, then every SRAM read against zeros
+    check(bist_mismatch == '0, "bist_mismatch outside BIST");
+    for (int k = 0; k < 8; k++) begin
+      tick();
+      bist_sel = 1'b1;
+      bist_ce = '1;
+      bist_we = 1'b1;
+      bist_pattern = 2'd0;
+      tick();
+      bist_ce = 8'(1 << k);
+      bist_pattern = 2'd1;
+      tick();
+      bist_ce = '1;
+      bist_we = 1'b0;
+      bist_pattern = 2'd0;
+      bist_check = 1'b1;
+      tick();
+      bist_ce = '0;
+      bist_check = 1'b0;
+      tick();
+      check(bist_mismatch == 8'(1 << k), $sformatf("BIST mismatch %b after ones into SRAM %0d", bist_mismatch, k));
+    end
+    bist_sel = 1'b0;
 
     for (int s = 0; s < SETS; s++) begin
       check(errors_sent[s] == errors_seen[s],
