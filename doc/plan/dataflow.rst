@@ -297,7 +297,7 @@ tb_hop_ingest       hop_ingest with hop_store: hop_ready cycle by cycle against 
                     rule above, every write's place, word and flag, every hop read
                     back through the aligner port, admission descriptors, index
                     errors per set, a reset in mid-set with a tone offered in the
-                    first cycle after it
+                    first cycle after it, the BIST port of each hop SRAM
 tb_aperture_store   twelve sets through both buffers with random stitcher,
                     covariance and solver timing and a reset in mid-traffic, every
                     read, ``buf_free``, ``cov_pending``, ``cov_ready``,
