@@ -34,15 +34,16 @@ def compare(name, seed):
         vector_error = max(vector_error, np.max(np.abs(v - u * phase / abs(phase))))
     noise = [abs(values[order[r]] * 2.0 ** exponent - reference[-1 - r]) / top
              for r in range(SIGNAL[name], solver.MAX_PATHS)]
-    return value_error, vector_error, max(noise) if noise else 0.0
+    return value_error, vector_error, max(noise) if noise else float("nan")
 
 
 def main():
     print("scenario  seeds  eigenvalue_error  eigenvector_error  noise_eigenvalue_error")
     for name in SIGNAL:
         rows = np.array([compare(name, seed) for seed in range(SEEDS)])
+        noise = "n/a" if np.isnan(rows[0, 2]) else f"{rows[:, 2].max():.2e}"
         print(f"{name:8s}  {SEEDS:5d}  {rows[:, 0].max():16.2e}  {rows[:, 1].max():17.2e}"
-              f"  {rows[:, 2].max():22.2e}")
+              f"  {noise:>22s}")
 
 
 if __name__ == "__main__":

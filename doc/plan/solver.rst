@@ -1,0 +1,312 @@
+Pencil solver
+~~~~~~~~~~~~~
+
+``pencil_solver`` takes a finished covariance from ``cov_engine``, copies it
+into its own registers so that the next set's covariance can start, and
+diagonalizes it by cyclic complex Jacobi rotations built on CORDICs. It then
+ranks the eigenvalues, hands the signal eigenvectors to ``path_estimator``
+(the delay and angle step, described in its own section) and sends a header
+word and one word per path to ``result_tx``. The bit-accurate model is
+``model/solver.py``; the RTL matches it bit for bit.
+
+A set passes these steps:
+
+1. Load: 48 cycles of covariance reads and normalization, then
+   ``cv_load_done``.
+2. Jacobi: 946 cycles a sweep, ``sweeps`` sweeps from the set descriptor.
+3. Selection: 61 cycles.
+4. Delay and angle step, when at least one eigenvalue is above the threshold.
+5. Result words: the header and L path words on consecutive cycles once
+   ``tx_free`` is at least L + 1, then ``sol_release`` for one cycle.
+
+Number formats
+^^^^^^^^^^^^^^
+
+=================== ====== ==================================================
+quantity            bits   format
+=================== ====== ==================================================
+matrix entry        22     signed, covariance units times 2^-e (e the block
+                           exponent), real and imaginary parts
+eigenvector entry   18     signed, 1.0 = 2^16, real and imaginary parts
+rotator x and y     24     signed; matrix entries enter shifted left by 1,
+                           eigenvector entries by 4
+angle               20     signed, one turn in 2^20 steps
+block exponent e    8      signed, -16 to 26
+=================== ====== ==================================================
+
+Covariance load
+^^^^^^^^^^^^^^^
+
+The solver first reads the eight diagonal entries (e = 0, 8, 15, 21, 26, 30,
+33, 35). With m the bit position of the most significant one of the largest
+of them (m = 0 if that value is zero or negative) the block exponent is
+e = m - 16, so the largest diagonal entry lands in [2^16, 2^17). All 36
+entries are then read again in entry order. Each real and imaginary part v
+becomes ``(v + 2^(e-1)) >> e`` for e > 0 and ``v << -e`` otherwise, saturated
+to 22 bits. Diagonal imaginary parts are taken as zero.
+
+Because every eigenvalue of a covariance is at most its trace, which is at
+most eight times the largest diagonal entry, no matrix entry can exceed 2^20
+during the sweeps. That leaves a factor of two in the 22-bit registers for the
+CORDIC gain K = 1.6468 that an entry carries between the two passes of a
+pivot.
+
+``cv_index`` is driven the cycle before its data is taken, as
+``cov_engine`` returns ``cv_data`` one cycle after the index. The set
+descriptor ``cv_desc`` is captured with the first cycle of the load.
+``cv_load_done`` pulses for one cycle after the last entry has been read.
+
+Jacobi rotation
+^^^^^^^^^^^^^^^
+
+The working matrix A is held as its upper triangle in slot order: slot s
+holds one index of the covariance, and the pivot always works on slots 0 (p)
+and 1 (q). A pivot makes a_pq real with a phase rotation and then
+annihilates it with a real plane rotation:
+
+1. Phase: a_pq = |a_pq| e^(j phi). Column q of A and of V is multiplied by
+   e^(-j phi), row q of A by e^(j phi).
+2. Angle: with a_pq now real, 2 theta = atan2(2 |a_pq|, a_qq - a_pp), taken
+   in [-90, 90] degrees. Rows p and q of A and columns p and q of V are
+   rotated by theta in the (p, q) plane, real and imaginary parts alike.
+3. Diagonal: with r = sqrt((a_qq - a_pp)^2 + 4 |a_pq|^2) and s = +1 when
+   a_qq >= a_pp (else -1), a_pp = (a_pp + a_qq - s r) / 2 and
+   a_qq = (a_pp + a_qq + s r) / 2; a_pq is set to zero.
+
+Only rows p and q are stored (the columns follow as conjugates), so the
+matrix rotations act on row entries a_pk and a_qk, k = slots 2 to 7, which
+turn the opposite way to the columns of V.
+
+On the CORDICs this is done as follows. Rotator 0 vectors a_pq (after a
+quarter turn into the right half-plane) and records its 16 direction bits;
+the result is K |a_pq|. Meanwhile a_qq - a_pp is scaled by K with a shift-add
+network (nine terms, 1.6e-7 relative error). Rotator 0 then vectors
+(K |a_qq - a_pp|, 2 K |a_pq|); the angle path sums the angle of this
+vectoring, with the sign s, and halves it to theta, or sets theta to zero
+when |a_pq| is zero. The same angle path then generates the 16 direction
+bits of a rotation by theta, two a cycle, one cycle ahead of the first
+datum in each rotator stage. The phase rotation replays the recorded
+direction bits (inverted for the rows of A). Only the angle rotation uses
+generated bits, because replaying the bits of the second vectoring would
+rotate by 2 theta.
+
+Each row and column value passes exactly two CORDIC rotations, so every one
+carries K^2 and one correction serves both. The p side passes a rotation by
+zero in the phase pass, with the fixed direction bits that the angle path
+produces from angle zero (16'b1100111100101110, micro-rotation 0 in bit 0).
+Its residual angle, 4.9e-6 turn, is a diagonal unitary factor on slot p and
+leaves the eigenvalues unchanged. The phase-pass results are multiplied by
+1/K^2 (a ten-term shift-add network, 1.3e-7 relative error) on their way back
+to the registers, so the angle pass needs no correction. The new diagonal
+takes r from the second vectoring, K^2 r times the same 1/K^2.
+
+Every micro-rotation rounds its shifted operand half up, through the
+carry-in of its adder. The shift-add networks keep three guard bits and round
+once at the end. Results are written back rounded.
+
+Pivot schedule
+^^^^^^^^^^^^^^
+
+Two pipelined rotators of eight stages, two micro-rotations a stage, do all
+the work. Rotator 0 takes the p sides (and both vectorings), rotator 1 the q
+sides. In the angle pass rotator 0 takes the real parts and rotator 1 the
+imaginary parts. The table gives the cycle in which a datum is in stage 0; it
+leaves stage 7 seven cycles later.
+
+======= ===================================== =============================
+cycle   rotator stage 0                       elsewhere
+======= ===================================== =============================
+0                                             slot shift, read a_pp, a_qq,
+                                              a_pq, quarter turn of a_pq
+1       first vectoring (a_pq)                a_qq - a_pp
+2 - 7   A rows, phase pass (slots 2 to 7)     phase bits stored as the
+                                              vectoring passes stages 0 to 7
+8       V row 0, phase pass                   K |a_pq| leaves rotator 0
+9       second vectoring                      
+10 - 16 V rows 1 to 7, phase pass             A phase results written
+                                              (cycles 11 to 16)
+17                                            angle halved to theta
+18                                            theta bits, stage 0
+19 - 24 A rows, angle pass                    theta bits, stages 1 to 6;
+                                              new a_pp, a_qq written (19)
+25 - 32 V rows, angle pass                    A angle results written
+                                              (cycles 27 to 32)
+33 - 40                                       V angle results written, in
+                                              cycles 0 to 7 of the next pivot
+======= ===================================== =============================
+
+The critical chain is 1 (read) + 8 (first vectoring) + 8 (second vectoring)
++ 1 (halving) + 1 (first theta bits) + 6 (issue of six A rows) + 7 (rest of
+the pipeline) + 1 (write-back) = 33 cycles from the read of a_pq to the last
+matrix write. V is off that chain, because no later pivot reads it before
+cycle 7. A phase-pass result takes two cycles from the last stage to its
+register (carry-save tree, then carry-propagate add); an angle-pass result
+takes one.
+
+The RTL asserts three things in simulation: every matrix write-back of the
+angle pass lands at most 34 cycles after its pivot's read (33 by design), no
+pivot starts while matrix write-backs are outstanding, and no V row is read
+for a phase pass before its previous angle-pass write-back.
+
+Pivot order and slot shifts
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pivots run cyclic by rows, (0,1), (0,2) to (0,7), (1,2) to (6,7), 28 a
+sweep. Between pivots the slots are renumbered by one of two shifts, so that
+the next pivot's indices are in slots 0 and 1:
+
+* inner: slots 1 to 7 rotate down by one (slot s takes slot s+1, slot 7 takes
+  slot 1), slot 0 keeps its index;
+* all: all eight slots rotate down by one (slot 7 takes slot 0).
+
+An entry that a shift moves below the diagonal is stored conjugated. Within
+row p of the pivots, inner shifts bring q = p+1 to 7 into slot 1. After the
+last q, p+1 more inner shifts restore the row's starting order, and an all
+shift opens row p+1. That all shift is made in the first cycle of the row's
+first pivot. After row 6 an all shift ends the sweep, and the all shift that
+completes the return to the starting order is made in the first pivot of the
+next sweep, or on its own after the last sweep. A sweep therefore takes
+28 x 33 + 22 = 946 cycles, and six sweeps end 5,684 cycles after the start
+(measured, including the final shift and the last V write-backs), against the
+budget of 6 x 28 x 34 = 5,712. Eight sweeps take 7,576 cycles.
+
+V is kept in index order: its columns are read and written by the indices
+that slots 0 and 1 hold, which a small table of slot indices tracks. At the
+end the slots are back in index order, so eigenvalue slot i belongs to
+column i of V.
+
+Selection
+^^^^^^^^^
+
+The eigenvalues are the final diagonal entries. The solver sums the trace,
+forms threshold x trace bit-serially (threshold from descriptor bits 38:23),
+and finds the four largest eigenvalues by four scans of the diagonal; on a
+tie the lower index ranks first. L is the number of leading ranks, at most
+max_paths (descriptor bits 19:18, plus 1), whose eigenvalue lambda satisfies
+lambda x 2^16 > threshold x trace. With the reset threshold (0x0400) a path
+must carry more than 1/64 of the trace.
+
+Eigenvector port
+^^^^^^^^^^^^^^^^
+
+``path_estimator`` reads eigenvector entries through ``ev_col`` (rank, 0 is
+the largest eigenvalue) and ``ev_row``; ``ev_data`` holds the entry in the
+next cycle, real part in bits 17:0 and imaginary part in bits 35:18. Its
+aperture read port (``sr_en``, ``sr_addr``, ``sr_data``) is passed straight to
+the solver's ports.
+
+Result words
+^^^^^^^^^^^^
+
+The word formats are those of the result stream. The solver fills the
+header's low 32 bits with the largest eigenvalue:
+
+======= ===================================================================
+bits    content
+======= ===================================================================
+31:24   block exponent e, signed
+23:22   zero
+21:0    largest eigenvalue in matrix units, unsigned (a negative value is
+        sent as zero)
+======= ===================================================================
+
+The eigenvalue of the covariance is the mantissa times 2^e in covariance
+units. For example, a one-path set whose covariance has a largest diagonal
+entry of 1.2 x 10^11 (bit 36) gets e = 20, and its largest eigenvalue,
+9.63 x 10^11, is sent as 917,973 x 2^20.
+
+The path words carry the delay, phases and amplitude of ``path_estimator``
+(path_delay, path_phase, path_amp; the amplitude format is in the path
+estimator section), path 0 strongest.
+
+A set whose descriptor has cov_enable or solve_enable clear is skipped: the
+solver pulses ``cv_load_done`` without reading, and sends only a header with
+the skipped flag set, zero paths and bits 31:0 zero. A set with L = 0 sends
+its header with zero paths and no path words, and ``path_estimator`` is not
+started. In every case the header keeps the descriptor's sequence number and
+index-error flag, and ``sol_release`` follows the last word.
+
+Control and clocking
+^^^^^^^^^^^^^^^^^^^^
+
+``busy`` is set by ``cv_valid`` and cleared by ``sol_release``, so it covers
+a set from the first load cycle to its release. The unit clock gate is open
+while ``busy``, ``cv_valid`` or ``rst`` is high; only ``busy`` stays on the
+root clock. A new ``cv_valid`` is taken only in the cycle after
+``sol_release``. The solver relies on ``cov_engine`` lowering ``cv_valid``
+the cycle after ``cv_load_done``, because after a skipped set it looks at
+``cv_valid`` again three cycles after that set's ``cv_load_done``.
+
+Accuracy
+^^^^^^^^
+
+``tests/unit/solver/accuracy.py`` compares six sweeps of the model with
+``numpy.linalg.eigh`` on synthetic apertures (20 random seeds each, paths of
+-2 to -7 dB relative power, noise 34 dB below the strongest path). Errors
+are relative to the largest eigenvalue; an eigenvector's error is its largest
+entry error after the best common phase, with 1.0 = 2^16.
+
+========= =================== ==================== ========================
+channel   signal eigenvalues  signal eigenvectors  noise eigenvalues, ranks
+                                                   L to 3
+========= =================== ==================== ========================
+one path  5.9e-6              1.4e-4               3.3e-5
+two paths 3.0e-5              1.8e-4               4.7e-5
+four      5.5e-5              4.0e-4               none ranked
+========= =================== ==================== ========================
+
+Eigenvector errors of 1e-4 are about six steps of the 18-bit format. They
+come mostly from the 16-micro-rotation angle resolution and follow the usual
+1/(eigenvalue gap) sensitivity. Noise eigenvalues carry about 3e-5 of the
+largest eigenvalue from the off-diagonal residue that the CORDIC rounding
+leaves; at the reset threshold (1/64 of the trace) this is three orders of
+magnitude below the decision.
+
+Verification
+^^^^^^^^^^^^
+
+``tests/unit/solver/run.sh`` (from the repository root) writes test vectors
+from the model, builds two Verilator testbenches and runs them:
+
+* ``tb_jacobi`` loads ten normalized matrices (one, two and four paths,
+  noise only, a scaled identity and a non-positive matrix; 1 to 8 sweeps)
+  into ``jacobi_core`` and compares all eigenvalues and eigenvector entries
+  with the model (720 words).
+* ``tb_solver`` runs nine sets through ``pencil_solver`` with a
+  covariance-engine model, an aperture buffer with two-cycle reads and a
+  result buffer of eight words drained at random. It compares the eigen
+  results at the end of Jacobi and every result word with the model, and
+  checks that no word is pushed without room and that every set is released.
+  The sets cover both kinds of skipped set, L = 0, max_paths of 1 to 4, an
+  index error and sequence number 65535.
+* A corrupted eigenvector expectation must make ``tb_jacobi`` report one
+  failure.
+
+The three assertions were each seen to fire on an altered copy of the RTL (a
+30-cycle bound, and an extra angle-pass issue of a V row in cycle 5), and an
+altered zero-rotation constant made 707 of 720 Jacobi comparisons fail.
+Simulation runs the assertions with ``--assert``. The testbenches use a
+behavioral model of the ASAP7 clock gate (``tests/unit/solver``).
+
+Reset in mid-set and scan are not exercised by these unit runs.
+
+Size
+^^^^
+
+``tests/unit/solver/synth.sh`` synthesizes the solver without
+``path_estimator`` (a black box there) with yosys, generic and mapped to
+ASAP7 RVT cells at the slow corner:
+
+==================== ======================= ===============================
+design                generic cells (flops)   ASAP7 cells
+==================== ======================= ===============================
+first version, six    69,722 (7,873)          64,593
+rotators
+two rotators          43,631 (5,814)          38,355
+==================== ======================= ===============================
+
+The plan estimates 25,000 cells for the whole solver, delay and angle step
+included, so this part alone is 1.5 times over. The two rotators with their
+write-back units are about 14,000 generic cells, the matrix and eigenvector
+registers with their shift and select logic about 11,000, and the load about
+3,100. Timing at the slow corner has not been run.
