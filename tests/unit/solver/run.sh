@@ -10,6 +10,10 @@ build=${BUILD_DIR:-build/unit_solver}
 mkdir -p "$build"
 
 estimator=${PATH_ESTIMATOR_RTL:-rtl/path_estimator.sv}
+estimator_rtl=("$estimator")
+if [[ -z "${PATH_ESTIMATOR_RTL:-}" ]]; then
+  estimator_rtl=(rtl/path_*.sv)
+fi
 paths_args=()
 if [[ -n "${PATHS_MODEL:-}" ]]; then
   paths_args=(--paths-model "$PATHS_MODEL")
@@ -30,12 +34,21 @@ flags=(--binary -j 2 --threads 1 -O2 --assert -Wno-fatal -Wno-DECLFILENAME -Wno-
        -Wno-INITIALDLY -Wno-WIDTHEXPAND)
 jacobi_rtl=(rtl/jacobi_*.sv)
 solver_rtl=(rtl/pencil_solver.sv rtl/solver_*.sv "${jacobi_rtl[@]}" rtl/clock_gate.sv
-            "$here/ICGx1_ASAP7_75t_R.sv" "$estimator")
+            "$here/ICGx1_ASAP7_75t_R.sv" "${estimator_rtl[@]}")
 
-verilator "${flags[@]}" --top-module tb_jacobi -Mdir "$build/obj_jacobi" \
-  "$here/tb_jacobi.sv" "${jacobi_rtl[@]}" > "$build/jacobi_build.log" 2>&1
-verilator "${flags[@]}" --top-module tb_solver -Mdir "$build/obj_solver" \
-  "$here/tb_solver.sv" "${solver_rtl[@]}" > "$build/solver_build.log" 2>&1
+build_bench() {
+  local name=$1
+  shift
+  if ! verilator "${flags[@]}" --top-module "tb_$name" -Mdir "$build/obj_$name" "$@" \
+       > "$build/${name}_build.log" 2>&1; then
+    echo "$name: testbench build failed, see $build/${name}_build.log"
+    echo "solver unit: 0 passed, 1 failed"
+    exit 1
+  fi
+}
+
+build_bench jacobi "$here/tb_jacobi.sv" "${jacobi_rtl[@]}"
+build_bench solver "$here/tb_solver.sv" "${solver_rtl[@]}"
 
 status=0
 passed=0
