@@ -8,7 +8,9 @@ module fulmar_tb;
   localparam int VECTOR_SETS  = 8;
   localparam int EXPECT_DEPTH = 256;
   localparam int SET_PERIOD   = 15912;
-  localparam int CLOSED_AFTER = 4;
+  // Two synchronizer stages and the unit's reset register: a port must be
+  // closed from the fourth edge after its reset pin falls.
+  localparam int CLOSED_AFTER = 3;
 
   localparam logic [7:0] ID        = 8'h00;
   localparam logic [7:0] CTRL      = 8'h04;
@@ -308,7 +310,7 @@ module fulmar_tb;
   int byp_high = 0;
 
   always @(posedge clk_byp) begin : bypass_checker
-    if (byp_high >= CLOSED_AFTER + 3) begin
+    if (byp_high >= CLOSED_AFTER + 4) begin
       if (byp_out_valid !== byp_valid_2) begin
         fail($sformatf("byp_out_valid %b, expected %b two cycles after the input", byp_out_valid, byp_valid_2));
       end else if (byp_out_valid && byp_out_data !== byp_data_2) begin
