@@ -78,6 +78,7 @@ run() {
 
 run jacobi "$build/obj_jacobi/Vtb_jacobi" "+vectors=$build/jacobi_cases.hex"
 run solver "$build/obj_solver/Vtb_solver" "+vectors=$build/solver_sets.hex"
+run solver_reset "$build/obj_solver/Vtb_solver" "+vectors=$build/solver_sets.hex" "+reset_set=3"
 
 # A corrupted eigenvector expectation must be caught
 python3 - "$build/jacobi_cases.hex" "$build/jacobi_bad.hex" <<'PY'

@@ -1,5 +1,8 @@
 // pencil_solver against the model: eigen results at the end of Jacobi,
-// result words, load handshake, room check, release and busy
+// result words, load handshake, room check, release and busy. With
+// +reset_set=N the solver is reset in the middle of set N's Jacobi sweeps
+// while set N+1 waits; set N then sends nothing and set N+1 is taken in the
+// first cycle after the reset.
 module tb_solver;
 
   logic         clk = 1'b0;
@@ -38,6 +41,7 @@ module tb_solver;
   int           fifo = 0;
   int           jacobi_cycles = 0;
   int           jacobi_longest = 0;
+  int           reset_set = -1;
   logic [63:0]  received [MAX_SETS][8];
   int           received_count [MAX_SETS];
 
@@ -116,6 +120,10 @@ module tb_solver;
       solved++;
       released <= released + 1;
     end
+    if (rst && (cv_load_done || tx_push || sol_release)) begin
+      errors++;
+      $display("handshake output during reset");
+    end
     if (!rst && cv_load_done && !busy) begin
       errors++;
       $display("load done while not busy");
@@ -150,6 +158,26 @@ module tb_solver;
     end
   end
 
+  // Reset in the middle of a set's sweeps
+  initial begin
+    if (!$value$plusargs("reset_set=%d", reset_set)) reset_set = -1;
+    if (reset_set >= 0) begin
+      wait (released == reset_set && dut.u_jacobi.active);
+      repeat (1000) @(posedge clk);
+      rst = 1'b1;
+      repeat (3) @(posedge clk);
+      #1;
+      rst = 1'b0;
+      released = released + 1;
+      solved++;
+      checks++;
+      if (busy) begin
+        errors++;
+        $display("busy after reset");
+      end
+    end
+  end
+
   // Word check after each release, then the end of the run
   initial begin
     int timeout;
@@ -162,7 +190,7 @@ module tb_solver;
     repeat (4) @(posedge clk);
     for (int s = 0; s < sets; s++) begin
       int expected;
-      expected = int'(vectors[set_words(s)]);
+      expected = (s == reset_set) ? 0 : int'(vectors[set_words(s)]);
       checks++;
       if (received_count[s] != expected) begin
         errors++;
