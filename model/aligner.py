@@ -40,14 +40,22 @@ def wrap(value, bits):
 
 
 def micro_rotations(x, y, z, vectoring, iterations):
-    """x, y, z: int64 arrays. Rotation drives z to zero, vectoring drives y to zero."""
-    for i, step in enumerate(atan_table(iterations)):
+    """x, y, z: int64 arrays. Rotation drives z to zero, vectoring drives y to zero.
+
+    Micro-rotations i and i+1 are fused into one four-term sum per output, as
+    one pipeline stage computes them. The direction of step i+1 follows the
+    angle after step i (rotation) or the sign of y after step i (vectoring)."""
+    table = atan_table(iterations)
+    for i in range(0, iterations, 2):
         if vectoring:
-            d = np.where(y < 0, 1, -1)
+            d1 = np.where(y < 0, 1, -1)
+            d2 = np.where(y + d1 * (x >> i) < 0, 1, -1)
         else:
-            d = np.where(z < 0, -1, 1)
-        x, y = x - d * (y >> i), y + d * (x >> i)
-        z = z - d * step
+            d1 = np.where(z < 0, -1, 1)
+            d2 = np.where(z - d1 * table[i] < 0, -1, 1)
+        x, y = (x - d1 * (y >> i) - d2 * (y >> (i + 1)) - d1 * d2 * (x >> (2 * i + 1)),
+                y + d1 * (x >> i) + d2 * (x >> (i + 1)) - d1 * d2 * (y >> (2 * i + 1)))
+        z = z - d1 * table[i] - d2 * table[i + 1]
     return x, y, z
 
 

@@ -18,20 +18,25 @@ module cordic_pipeline (
   output logic [21:0]      out_z
 );
 
-  // round(2^22 atan(2^-i) / 2 pi)
-  localparam logic [21:0] ATAN [16] = '{
+  // round(2^22 atan(2^-i) / 2 pi), padded for the last stage's look-ahead
+  localparam logic [21:0] ATAN [18] = '{
     22'd524288, 22'd309505, 22'd163534, 22'd83012, 22'd41667, 22'd20854, 22'd10430, 22'd5215,
-    22'd2608,   22'd1304,   22'd652,    22'd326,   22'd163,   22'd81,    22'd41,    22'd20
+    22'd2608,   22'd1304,   22'd652,    22'd326,   22'd163,   22'd81,    22'd41,    22'd20,
+    22'd0,      22'd0
   };
 
   logic [8:0]            stage_rotate;
   logic [8:0]            stage_vector;
   logic [8:0]            stage_tag;
+  logic [8:0][1:0]       stage_up;
   logic [8:0][3:0][19:0] stage_x;
   logic [8:0][3:0][19:0] stage_y;
   logic [8:0][21:0]      stage_z;
 
-  cordic_prerotate u_prerotate (
+  cordic_prerotate #(
+    .ATAN_FIRST  (ATAN[0]),
+    .ATAN_SECOND (ATAN[1])
+  ) u_prerotate (
     .clk        (clk),
     .rst        (rst),
     .rotate     (rotate),
@@ -44,6 +49,7 @@ module cordic_pipeline (
     .out_rotate (stage_rotate[0]),
     .out_vector (stage_vector[0]),
     .out_tag    (stage_tag[0]),
+    .out_up     (stage_up[0]),
     .out_x      (stage_x[0]),
     .out_y      (stage_y[0]),
     .out_z      (stage_z[0])
@@ -53,19 +59,23 @@ module cordic_pipeline (
     cordic_stage #(
       .SHIFT       (2 * s),
       .ATAN_FIRST  (ATAN[2 * s]),
-      .ATAN_SECOND (ATAN[2 * s + 1])
+      .ATAN_SECOND (ATAN[2 * s + 1]),
+      .ATAN_THIRD  (ATAN[2 * s + 2]),
+      .ATAN_FOURTH (ATAN[2 * s + 3])
     ) u_stage (
       .clk        (clk),
       .rst        (rst),
       .in_rotate  (stage_rotate[s]),
       .in_vector  (stage_vector[s]),
       .in_tag     (stage_tag[s]),
+      .in_up      (stage_up[s]),
       .in_x       (stage_x[s]),
       .in_y       (stage_y[s]),
       .in_z       (stage_z[s]),
       .out_rotate (stage_rotate[s + 1]),
       .out_vector (stage_vector[s + 1]),
       .out_tag    (stage_tag[s + 1]),
+      .out_up     (stage_up[s + 1]),
       .out_x      (stage_x[s + 1]),
       .out_y      (stage_y[s + 1]),
       .out_z      (stage_z[s + 1])

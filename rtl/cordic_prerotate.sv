@@ -1,5 +1,9 @@
-// CORDIC entry stage: exact quarter-turn pre-rotation and the start angle
-module cordic_prerotate (
+// CORDIC entry stage: exact quarter-turn pre-rotation, the start angle and,
+// in rotation, the directions of the first two micro-rotations
+module cordic_prerotate #(
+  parameter logic [21:0] ATAN_FIRST  = 22'd0,
+  parameter logic [21:0] ATAN_SECOND = 22'd0
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             rotate,           // raw tone at angle
@@ -12,6 +16,7 @@ module cordic_prerotate (
   output logic             out_rotate,
   output logic             out_vector,
   output logic             out_tag,
+  output logic [1:0]       out_up,
   output logic [3:0][19:0] out_x,
   output logic [3:0][19:0] out_y,
   output logic [21:0]      out_z
@@ -24,6 +29,10 @@ module cordic_prerotate (
   logic [2:0]       angle_top;
   logic [1:0]       quadrant;
   logic [21:0]      start_z;
+  logic             first_up;
+  logic             second_up;
+  logic [21:0]      mid_z;
+  logic [21:0]      next_z;
   logic [3:0][19:0] next_x;
   logic [3:0][19:0] next_y;
 
@@ -54,6 +63,12 @@ module cordic_prerotate (
       start_z  = {{3{~angle_top[0]}}, angle[18:0]};
     end
   end
+
+  // Rotation directions one stage ahead of the x/y paths
+  assign first_up  = ~start_z[21];
+  assign mid_z     = first_up ? start_z - ATAN_FIRST : start_z + ATAN_FIRST;
+  assign second_up = ~mid_z[21];
+  assign next_z    = second_up ? mid_z - ATAN_SECOND : mid_z + ATAN_SECOND;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -93,9 +108,10 @@ module cordic_prerotate (
   always_ff @(posedge clk) begin
     if (rotate | vector) begin
       out_tag <= vector_tag;
+      out_up  <= {second_up, first_up};
       out_x   <= next_x;
       out_y   <= next_y;
-      out_z   <= start_z;
+      out_z   <= vector ? start_z : next_z;
     end
   end
 

@@ -1,64 +1,105 @@
-// One CORDIC pipeline stage: two micro-rotations on four x/y paths and one angle path
+// CORDIC pipeline stage: two micro-rotations on four x/y paths and one angle
+// path, fused into one four-term sum per output so that each output needs a
+// single carry-propagate adder. In rotation the directions arrive registered,
+// because the angle path runs one stage ahead and decides them for the next
+// stage. In vectoring the directions come from path 0 y in this stage, and
+// path 0 computes both outcomes of the second step and picks one at the end.
 module cordic_stage #(
   parameter int          SHIFT       = 0,
   parameter logic [21:0] ATAN_FIRST  = 22'd0,
-  parameter logic [21:0] ATAN_SECOND = 22'd0
+  parameter logic [21:0] ATAN_SECOND = 22'd0,
+  parameter logic [21:0] ATAN_THIRD  = 22'd0,
+  parameter logic [21:0] ATAN_FOURTH = 22'd0
 ) (
   input  logic             clk,
   input  logic             rst,
   input  logic             in_rotate,
   input  logic             in_vector,
   input  logic             in_tag,
+  input  logic [1:0]       in_up,            // rotation directions, 1 counterclockwise
   input  logic [3:0][19:0] in_x,
   input  logic [3:0][19:0] in_y,
   input  logic [21:0]      in_z,
   output logic             out_rotate,
   output logic             out_vector,
   output logic             out_tag,
+  output logic [1:0]       out_up,
   output logic [3:0][19:0] out_x,
   output logic [3:0][19:0] out_y,
   output logic [21:0]      out_z
 );
 
-  logic             first_up;
-  logic             second_up;
-  logic [3:0][19:0] mid_x;
-  logic [3:0][19:0] mid_y;
+  localparam int CROSS = 2 * SHIFT + 1;
+
+  // x - d1 (y >> i) - d2 (y >> i+1) - d1 d2 (x >> 2i+1) and
+  // y + d1 (x >> i) + d2 (x >> i+1) - d1 d2 (y >> 2i+1), d = +1 when up
+  function automatic logic [39:0] fused(input logic [19:0] x, input logic [19:0] y,
+                                        input logic first_up, input logic second_up);
+    logic [19:0] x_first;
+    logic [19:0] x_second;
+    logic [19:0] x_cross;
+    logic [19:0] y_first;
+    logic [19:0] y_second;
+    logic [19:0] y_cross;
+    logic        same;
+    logic [19:0] next_x;
+    logic [19:0] next_y;
+    same     = first_up ~^ second_up;
+    x_first  = 20'($signed(x) >>> SHIFT);
+    x_second = 20'($signed(x) >>> (SHIFT + 1));
+    x_cross  = 20'($signed(x) >>> CROSS);
+    y_first  = 20'($signed(y) >>> SHIFT);
+    y_second = 20'($signed(y) >>> (SHIFT + 1));
+    y_cross  = 20'($signed(y) >>> CROSS);
+    next_x = x + (y_first ^ {20{first_up}}) + (y_second ^ {20{second_up}}) + (x_cross ^ {20{same}})
+           + 20'(first_up) + 20'(second_up) + 20'(same);
+    next_y = y + (x_first ^ {20{~first_up}}) + (x_second ^ {20{~second_up}}) + (y_cross ^ {20{same}})
+           + {19'd0, ~first_up} + {19'd0, ~second_up} + 20'(same);
+    return {next_y, next_x};
+  endfunction
+
+  logic             vector_first_up;
+  logic [19:0]      vector_mid_y;
+  logic             vector_second_up;
+  logic [39:0]      path0_up;
+  logic [39:0]      path0_down;
   logic [3:0][19:0] next_x;
   logic [3:0][19:0] next_y;
-  logic [21:0]      mid_z;
-  logic [21:0]      next_z;
 
-  // Rotation steers by the residual angle, vectoring by the sign of path 0 y.
-  assign first_up = in_vector ? in_y[0][19] : ~in_z[21];
-  assign mid_z    = first_up ? in_z - ATAN_FIRST : in_z + ATAN_FIRST;
+  // Vectoring directions, path 0 only
+  assign vector_first_up  = in_vector ? in_y[0][19] : in_up[0];
+  assign vector_mid_y     = in_y[0] + (20'($signed(in_x[0]) >>> SHIFT) ^ {20{~vector_first_up}})
+                          + {19'd0, ~vector_first_up};
+  assign vector_second_up = in_vector ? vector_mid_y[19] : in_up[1];
+
+  assign path0_up   = fused(in_x[0], in_y[0], vector_first_up, 1'b1);
+  assign path0_down = fused(in_x[0], in_y[0], vector_first_up, 1'b0);
 
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      if (first_up) begin
-        mid_x[a] = in_x[a] - 20'($signed(in_y[a]) >>> SHIFT);
-        mid_y[a] = in_y[a] + 20'($signed(in_x[a]) >>> SHIFT);
-      end else begin
-        mid_x[a] = in_x[a] + 20'($signed(in_y[a]) >>> SHIFT);
-        mid_y[a] = in_y[a] - 20'($signed(in_x[a]) >>> SHIFT);
-      end
+    {next_y[0], next_x[0]} = ({40{vector_second_up}} & path0_up) | ({40{~vector_second_up}} & path0_down);
+    for (int a = 1; a < 4; a++) begin
+      {next_y[a], next_x[a]} = fused(in_x[a], in_y[a], in_up[0], in_up[1]);
     end
   end
 
-  assign second_up = in_vector ? mid_y[0][19] : ~mid_z[21];
-  assign next_z    = second_up ? mid_z - ATAN_SECOND : mid_z + ATAN_SECOND;
+  // Angle path. Vectoring accumulates this stage's two steps, rotation
+  // decides the next stage's two directions. Every sum is one adder on a
+  // constant, and the second direction only picks among them.
+  logic [21:0] step_first;
+  logic [21:0] step_second;
+  logic        angle_first_up;
+  logic [21:0] mid_z;
+  logic        angle_second_up;
+  logic [21:0] next_z_up;
+  logic [21:0] next_z_down;
 
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      if (second_up) begin
-        next_x[a] = mid_x[a] - 20'($signed(mid_y[a]) >>> (SHIFT + 1));
-        next_y[a] = mid_y[a] + 20'($signed(mid_x[a]) >>> (SHIFT + 1));
-      end else begin
-        next_x[a] = mid_x[a] + 20'($signed(mid_y[a]) >>> (SHIFT + 1));
-        next_y[a] = mid_y[a] - 20'($signed(mid_x[a]) >>> (SHIFT + 1));
-      end
-    end
-  end
+  assign step_first      = in_vector ? ATAN_FIRST : ATAN_THIRD;
+  assign step_second     = in_vector ? ATAN_SECOND : ATAN_FOURTH;
+  assign angle_first_up  = in_vector ? vector_first_up : ~in_z[21];
+  assign mid_z           = angle_first_up ? in_z - step_first : in_z + step_first;
+  assign next_z_up       = angle_first_up ? in_z - (step_first + step_second) : in_z + (step_first - step_second);
+  assign next_z_down     = angle_first_up ? in_z - (step_first - step_second) : in_z + (step_first + step_second);
+  assign angle_second_up = in_vector ? vector_second_up : ~mid_z[21];
 
   // control
   always_ff @(posedge clk) begin
@@ -75,9 +116,10 @@ module cordic_stage #(
   always_ff @(posedge clk) begin
     if (in_rotate | in_vector) begin
       out_tag <= in_tag;
+      out_up  <= {angle_second_up, angle_first_up};
       out_x   <= next_x;
       out_y   <= next_y;
-      out_z   <= next_z;
+      out_z   <= ({22{angle_second_up}} & next_z_up) | ({22{~angle_second_up}} & next_z_down);
     end
   end
 

@@ -16,7 +16,7 @@ CHANNELS = {
 }
 SNRS = [40.0, 60.0, None]
 ITERATIONS = [12, 14, 16, 18]
-SEEDS = 20
+SEEDS = 100
 FREQ = (aligner.HOP_STEP * np.arange(aligner.HOPS)[:, None]
         + np.arange(aligner.TONES)[None, :]).astype(float)
 
@@ -54,29 +54,28 @@ def first_alignment():
 
 
 def seven_alignments():
-    print("aperture phase error after seven alignments, mrad rms (all hops / hop 7), %d sets each" % SEEDS)
-    header = "  %-9s %-6s %-13s" % ("channel", "SNR", "float")
-    print(header + "".join("%-13s" % ("N = %d" % n) for n in ITERATIONS))
+    """Residual aperture phase of floating point, and the extra phase error of
+    the fixed-point model with N iterations: its rms and the degradation
+    10 log10(1 + extra power / floating-point power) it causes."""
+    print("aperture phase after seven alignments, %d sets a case, mrad rms over all hops" % SEEDS)
+    header = "  %-9s %-6s %-7s" % ("channel", "SNR", "float")
+    print(header + "".join("%-15s" % ("N = %d" % n) for n in ITERATIONS))
     for name, (delays, gains) in CHANNELS.items():
         for snr in SNRS:
-            errors = {"float": []}
+            exact_all, fixed_all = [], {n: [] for n in ITERATIONS}
             for seed in range(SEEDS):
                 samples, channel = aligner.make_set(np.random.default_rng(seed), delays, gains, snr_db=snr)
                 exact, _ = aligner.align_set_float(samples)
-                errors["float"].append(residual_phase(exact, channel))
+                exact_all.append(residual_phase(exact, channel))
                 for n in ITERATIONS:
                     fixed = as_complex(aligner.align_set(samples, iterations=n))
-                    errors.setdefault(n, []).append(residual_phase(fixed, channel))
-            line = "  %-9s %-6s" % (name, "none" if snr is None else "%.0f dB" % snr)
-            reference = rms(errors["float"])
-            for key in ["float"] + ITERATIONS:
-                values = np.array(errors[key])
-                cell = "%.1f/%.1f" % (rms(values) * 1e3, rms(values[:, 7]) * 1e3)
-                if key != "float":
-                    cell += " %+.2f" % (20 * math.log10(rms(values) / reference))
-                line += " %-13s" % cell
+                    fixed_all[n].append(residual_phase(fixed, channel) - exact_all[-1])
+            reference = rms(exact_all)
+            line = "  %-9s %-6s %-7.1f" % (name, "none" if snr is None else "%.0f dB" % snr, reference * 1e3)
+            for n in ITERATIONS:
+                extra = rms(fixed_all[n])
+                line += " %-14s" % ("%.1f %.2f dB" % (extra * 1e3, 10 * math.log10(1 + (extra / reference) ** 2)))
             print(line)
-    print("  the signed figure is the change against floating point in dB")
 
 
 if __name__ == "__main__":
