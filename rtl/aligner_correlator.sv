@@ -163,13 +163,13 @@ module aligner_correlator (
     end
   end
 
-  // C1 products over two cycles: real a c + b d, imaginary b c - a d
-  logic             cross_real;
-  logic             cross_imag;
-  logic             cross_valid;
-  logic             cross_is_imag;
-  logic [1:0][29:0] cross_high;
-  logic [1:0][29:0] cross_low;
+  // C1 products over two cycles: real a c + b d, imaginary b c - a d. Each
+  // product is formed from four 20 x 5 slices to keep the adder tree short.
+  logic                  cross_real;
+  logic                  cross_imag;
+  logic                  cross_valid;
+  logic                  cross_is_imag;
+  logic [1:0][3:0][24:0] cross_slice;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,48 +185,50 @@ module aligner_correlator (
 
   always_ff @(posedge clk) begin
     if (cross_real | cross_imag) begin
-      logic signed [29:0] first;
-      logic signed [29:0] second;
-      logic signed [29:0] last_real_high;
-      logic signed [29:0] last_real_low;
-      logic signed [29:0] last_imag_high;
-      logic signed [29:0] last_imag_low;
-      first          = $signed(cross_imag ? q_imag : q_real);
-      second         = $signed(cross_imag ? q_real : q_imag);
-      last_real_high = $signed(q_last_real[19:10]);
-      last_real_low  = $signed({1'b0, q_last_real[9:0]});
-      last_imag_high = $signed(q_last_imag[19:10]);
-      last_imag_low  = $signed({1'b0, q_last_imag[9:0]});
+      logic signed [24:0] first;
+      logic signed [24:0] second;
+      logic signed [24:0] real_slice;
+      logic signed [24:0] imag_slice;
+      first  = $signed(cross_imag ? q_imag : q_real);
+      second = $signed(cross_imag ? q_real : q_imag);
       cross_is_imag <= cross_imag;
-      cross_high[0] <= first * last_real_high;
-      cross_low[0]  <= first * last_real_low;
-      cross_high[1] <= second * last_imag_high;
-      cross_low[1]  <= second * last_imag_low;
+      for (int j = 0; j < 4; j++) begin
+        if (j == 3) begin
+          real_slice = $signed(q_last_real[19:15]);
+          imag_slice = $signed(q_last_imag[19:15]);
+        end else begin
+          real_slice = $signed({1'b0, q_last_real[5*j +: 5]});
+          imag_slice = $signed({1'b0, q_last_imag[5*j +: 5]});
+        end
+        cross_slice[0][j] <= first * real_slice;
+        cross_slice[1][j] <= second * imag_slice;
+      end
     end
   end
 
-  logic        cross_term_valid;
-  logic        cross_term_imag;
-  logic [39:0] cross_term;
+  logic             cross_product_valid;
+  logic             cross_product_imag;
+  logic [1:0][39:0] cross_product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cross_term_valid <= 1'b0;
+      cross_product_valid <= 1'b0;
     end else begin
-      cross_term_valid <= cross_valid;
+      cross_product_valid <= cross_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cross_valid) begin
-      logic signed [39:0] with_real;
-      logic signed [39:0] with_imag;
-      with_real = ($signed({{10{cross_high[0][29]}}, cross_high[0]}) <<< 10)
-                + $signed({{10{cross_low[0][29]}}, cross_low[0]});
-      with_imag = ($signed({{10{cross_high[1][29]}}, cross_high[1]}) <<< 10)
-                + $signed({{10{cross_low[1][29]}}, cross_low[1]});
-      cross_term_imag <= cross_is_imag;
-      cross_term      <= cross_is_imag ? with_real - with_imag : with_real + with_imag;
+      cross_product_imag <= cross_is_imag;
+      for (int m = 0; m < 2; m++) begin
+        logic signed [39:0] sum;
+        sum = 40'(signed'(cross_slice[m][0]));
+        for (int j = 1; j < 4; j++) begin
+          sum = sum + (40'(signed'(cross_slice[m][j])) <<< (5 * j));
+        end
+        cross_product[m] <= sum;
+      end
     end
   end
 
@@ -295,11 +297,11 @@ module aligner_correlator (
             c0_imag   <= c0_imag + 32'($signed(p));
             have_last <= 1'b1;
           end
-          if (cross_term_valid & ~cross_term_imag) begin
-            c1_real <= c1_real + 44'($signed(cross_term));
+          if (cross_product_valid & ~cross_product_imag) begin
+            c1_real <= c1_real + 44'($signed(cross_product[0])) + 44'($signed(cross_product[1]));
           end
-          if (cross_term_valid & cross_term_imag) begin
-            c1_imag     <= c1_imag + 44'($signed(cross_term));
+          if (cross_product_valid & cross_product_imag) begin
+            c1_imag     <= c1_imag + 44'($signed(cross_product[0])) - 44'($signed(cross_product[1]));
             cross_count <= cross_count + 5'd1;
             if (cross_count == 5'(PAIRS - 2)) begin
               phase <= NORMALIZE;
@@ -354,6 +356,6 @@ module aligner_correlator (
   assign vector_y   = vector_tag ? c1_imag[43:26] : c0_imag[31:14];
 
   assign busy = pair_real | pair_imag | mul_valid | term_valid | p_valid | cross_real | cross_imag
-              | cross_valid | cross_term_valid | (phase != ACCUMULATE);
+              | cross_valid | cross_product_valid | (phase != ACCUMULATE);
 
 endmodule
