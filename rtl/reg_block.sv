@@ -67,6 +67,7 @@ module reg_block (
   logic [3:0]  error_base;
   logic        index_event;
   logic        index_error;
+  logic [18:0] core_status;
 
   // Crossings from the core side. They run free of this side's reset, so
   // their outputs are already valid in the first cycle after it.
@@ -98,7 +99,7 @@ module reg_block (
     .sync_out (status_toggle_sync)
   );
 
-  // Either reset clears both handshakes.
+  // A core reset clears the configuration handshake on this side too.
   assign link_rst = rst | core_in_reset;
 
   // Host request
@@ -120,12 +121,15 @@ module reg_block (
       ADDR_ID:        read_value = ID_VALUE;
       ADDR_CTRL:      read_value = {21'd0, sweeps, 2'd0, max_paths, 2'd0, solve_enable, cov_enable};
       ADDR_THRESHOLD: read_value = {16'd0, threshold};
-      ADDR_STATUS:    read_value = {27'd0, busy, mbist_fail, mbist_done, core_in_reset, core_loaded};
+      ADDR_STATUS:    read_value = {27'd0, core_status[2:0], core_in_reset, core_loaded};
       ADDR_ERRORS:    read_value = {31'd0, index_error};
-      ADDR_SET_COUNT: read_value = {16'd0, set_count};
+      ADDR_SET_COUNT: read_value = {16'd0, core_status[18:3]};
       default:        read_value = '0;
     endcase
   end
+
+  // The core side's status reads as zero while the core is in reset.
+  assign core_status = core_in_reset ? '0 : {set_count, busy, mbist_fail, mbist_done};
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -191,15 +195,17 @@ module reg_block (
     end
   end
 
-  // Status receive
-  assign status_arrival = ~link_rst & (status_toggle_sync != status_echo);
+  // Status receive. Only this side's own reset stops a word from being taken,
+  // because the core side sends as soon as it leaves reset, before the
+  // core_in_reset synchronizer here has seen the end of it.
+  assign status_arrival = ~rst & (status_toggle_sync != status_echo);
 
   always_ff @(posedge clk) begin
     status_echo <= status_toggle_sync;
   end
 
   always_ff @(posedge clk) begin
-    if (link_rst) begin
+    if (rst) begin
       set_count   <= '0;
       error_count <= '0;
       busy        <= 1'b0;

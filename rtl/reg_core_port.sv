@@ -2,9 +2,10 @@
 // A new configuration toggle from the register side loads the 23-bit word
 // into cfg_desc and raises cfg_loaded. cfg_loaded stays low from a core reset
 // until a word arrives, and the register side resends while it sees it low.
-// While either reset is seen, the toggle is taken as it stands and nothing is
-// loaded, so a stale toggle never looks like a new word. Status (set count,
-// index error count, busy, BIST result) is sent back whenever it changes.
+// During a core reset the toggle is taken as it stands and nothing is loaded,
+// so a stale toggle never looks like a new word. Status (set count, index
+// error count, busy, BIST result) is sent back whenever it changes, and again
+// after either side leaves reset.
 module reg_core_port (
   input  logic        clk,
   input  logic        rst,
@@ -66,8 +67,9 @@ module reg_core_port (
     .sync_out (status_echo_sync)
   );
 
+  // A register-side reset clears the status handshake on this side too.
   assign link_rst    = rst | reg_in_reset;
-  assign cfg_arrival = ~link_rst & (cfg_toggle_sync != cfg_echo);
+  assign cfg_arrival = cfg_toggle_sync != cfg_echo;
 
   // Status snapshot
   assign status_live    = {mbist_fail, mbist_done, busy, error_count, set_count};
@@ -76,7 +78,7 @@ module reg_core_port (
   assign status_send    = ~link_rst & status_idle & (status_changed | status_pending);
 
   // Unit clock
-  assign unit_enable = link_rst | (cfg_toggle_sync != cfg_echo) | set_sent | set_index_error | status_send;
+  assign unit_enable = link_rst | cfg_arrival | set_sent | set_index_error | status_send;
 
   clock_gate u_gate (
     .clk       (clk),
@@ -85,7 +87,8 @@ module reg_core_port (
     .gated_clk (gated_clk)
   );
 
-  // Configuration receive
+  // Configuration receive. The echo follows the toggle in reset too, and reset
+  // only keeps the word from being loaded.
   always_ff @(posedge gated_clk) begin
     cfg_echo <= cfg_toggle_sync;
   end

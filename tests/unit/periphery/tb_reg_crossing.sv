@@ -1,0 +1,617 @@
+// reg_block and reg_core_port testbench: register port, configuration and
+// status handshakes, resets of each side alone in mid-traffic.
+// clk_reg runs at 100 MHz and clk_core at 960 MHz; +reg_period_ps=N and
+// +soak=N change the register clock and the length of the random part.
+`timescale 1ps/1fs
+module tb_reg_crossing;
+
+  localparam realtime CORE_HALF = 520.833;
+  localparam realtime WINDOW    = 400_000.0;
+  localparam logic [22:0] CFG_DEFAULT = {16'h0400, 3'd5, 2'd3, 1'b1, 1'b1};
+
+  realtime reg_half = 5000.0;
+
+  logic clk_reg = 1'b0;
+  logic clk_core = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_sync;
+  logic rst_core_sync;
+  logic rst_reg = 1'b1;
+  logic rst_core = 1'b1;
+
+  always #(reg_half) clk_reg = ~clk_reg;
+  always #(CORE_HALF) clk_core = ~clk_core;
+
+  // Reset pins through the synchronizers and one unit register
+  reset_sync u_reg_reset (
+    .clk       (clk_reg),
+    .rst_n_pin (rst_reg_n),
+    .test_mode (1'b0),
+    .rst       (rst_reg_sync)
+  );
+
+  reset_sync u_core_reset (
+    .clk       (clk_core),
+    .rst_n_pin (rst_core_n),
+    .test_mode (1'b0),
+    .rst       (rst_core_sync)
+  );
+
+  always @(posedge clk_reg) rst_reg <= rst_reg_sync;
+  always @(posedge clk_core) rst_core <= rst_core_sync;
+
+  // Host port
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  // Crossing
+  logic        cfg_toggle;
+  logic [22:0] cfg_word;
+  logic        cfg_echo;
+  logic        cfg_loaded;
+  logic [39:0] cfg_desc;
+  logic        status_toggle;
+  logic [23:0] status_word;
+  logic        status_echo;
+
+  // Core side status sources
+  logic busy = 1'b0;
+  logic set_sent = 1'b0;
+  logic set_index_error = 1'b0;
+  logic mbist_done = 1'b0;
+  logic mbist_fail = 1'b0;
+
+  reg_block u_reg (
+    .clk           (clk_reg),
+    .rst           (rst_reg),
+    .core_rst      (rst_core),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .cfg_toggle    (cfg_toggle),
+    .cfg_word      (cfg_word),
+    .cfg_echo      (cfg_echo),
+    .cfg_loaded    (cfg_loaded),
+    .status_toggle (status_toggle),
+    .status_word   (status_word),
+    .status_echo   (status_echo)
+  );
+
+  reg_core_port u_core (
+    .clk             (clk_core),
+    .rst             (rst_core),
+    .test_se         (1'b0),
+    .reg_rst         (rst_reg),
+    .cfg_toggle      (cfg_toggle),
+    .cfg_word        (cfg_word),
+    .cfg_echo        (cfg_echo),
+    .cfg_loaded      (cfg_loaded),
+    .cfg_desc        (cfg_desc),
+    .busy            (busy),
+    .set_sent        (set_sent),
+    .set_index_error (set_index_error),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail),
+    .status_toggle   (status_toggle),
+    .status_word     (status_word),
+    .status_echo     (status_echo)
+  );
+
+  int errors = 0;
+  int checks = 0;
+
+  task automatic error(string message);
+    errors++;
+    $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Register model
+
+  logic        model_cov;
+  logic        model_solve;
+  logic [1:0]  model_paths;
+  logic [2:0]  model_sweeps;
+  logic [15:0] model_threshold;
+
+  function automatic logic [22:0] model_word();
+    return {model_threshold, model_sweeps, model_paths, model_solve, model_cov};
+  endfunction
+
+  function automatic logic [31:0] model_ctrl();
+    return {21'd0, model_sweeps, 2'd0, model_paths, 2'd0, model_solve, model_cov};
+  endfunction
+
+  task automatic model_defaults();
+    model_cov       = 1'b1;
+    model_solve     = 1'b1;
+    model_paths     = 2'd3;
+    model_sweeps    = 3'd5;
+    model_threshold = 16'h0400;
+  endtask
+
+  // Every word the copy held recently, so a load on the core side can be
+  // checked against what the host could have programmed by then.
+  logic [22:0] legit_value [$];
+  realtime     legit_end [$];
+
+  task automatic legit_push(logic [22:0] value);
+    for (int i = 0; i < legit_value.size(); i++) begin
+      if (legit_end[i] == 0.0) legit_end[i] = $realtime;
+    end
+    legit_value.push_back(value);
+    legit_end.push_back(0.0);
+    while (legit_end.size() > 1 && legit_end[0] != 0.0 && legit_end[0] < $realtime - WINDOW) begin
+      void'(legit_value.pop_front());
+      void'(legit_end.pop_front());
+    end
+  endtask
+
+  function automatic bit legit_has(logic [22:0] value);
+    for (int i = 0; i < legit_value.size(); i++) begin
+      if (legit_value[i] == value && (legit_end[i] == 0.0 || legit_end[i] >= $realtime - WINDOW)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Core side truth
+
+  int      sets_since_reset = 0;
+  realtime error_times [$];
+  realtime last_rreset_start = 0.0;
+  realtime last_rreset_end = 0.0;
+  realtime last_creset_start = 0.0;
+  realtime last_clear = 0.0;
+  bit      traffic = 1'b0;
+  int      traffic_percent = 100;
+  int      burst_left = 0;
+
+  // Directed pulses are requested here and driven by the process below.
+  bit request_set = 1'b0;
+  bit request_error = 1'b0;
+
+  always @(posedge clk_core) begin
+    #100;
+    set_sent = 1'b0;
+    set_index_error = 1'b0;
+    if (rst_core) begin
+      sets_since_reset = 0;
+      burst_left = 0;
+    end else begin
+      if (request_set || (traffic && $urandom_range(999) < 5 * traffic_percent / 100)) begin
+        set_sent = 1'b1;
+        sets_since_reset++;
+      end
+      if (request_error) begin
+        set_index_error = 1'b1;
+      end else if (traffic && burst_left > 0) begin
+        set_index_error = 1'b1;
+        burst_left--;
+      end else if (traffic && $urandom_range(9999) < 20 * traffic_percent / 100) begin
+        set_index_error = 1'b1;
+        if ($urandom_range(9) == 0) burst_left = $urandom_range(1, 60);
+      end
+      if (set_index_error) error_times.push_back($realtime);
+      if (traffic && $urandom_range(999) < 3) busy = ~busy;
+      if (traffic && $urandom_range(9999) < 5) mbist_done = ~mbist_done;
+      if (traffic && $urandom_range(9999) < 5) mbist_fail = ~mbist_fail;
+    end
+    request_set = 1'b0;
+    request_error = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------
+  // Monitors
+
+  // Register port rules, sampled in the middle of each clk_reg cycle
+  logic    last_reg_ack = 1'b0;
+  logic    pending_answer = 1'b0;
+  logic    last_rst_reg = 1'b1;
+
+  always @(negedge clk_reg) begin
+    checks++;
+    if (reg_ack && rst_reg) error("reg_ack while the register side is in reset");
+    if (reg_ack && !reg_req) error("reg_ack without a request");
+    if (reg_ack && last_reg_ack) error("reg_ack longer than one cycle");
+    if (pending_answer && !rst_reg && !reg_ack) error("no reg_ack in the cycle after the request was taken");
+    pending_answer = reg_req & ~reg_ack & ~rst_reg;
+    last_reg_ack = reg_ack;
+    if (rst_reg && !last_rst_reg) begin
+      last_rreset_start = $realtime;
+      model_defaults();
+      legit_push(model_word());
+    end
+    if (!rst_reg && last_rst_reg) last_rreset_end = $realtime;
+    last_rst_reg = rst_reg;
+  end
+
+  // Core side: every load carries a word the host had programmed recently,
+  // and nothing is loaded in reset or in the first cycle after it.
+  logic        last_loaded = 1'b0;
+  logic [39:0] last_desc = '0;
+  logic        last_rst_core = 1'b1;
+  int          loads = 0;
+  logic        core_rst_toggle = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (last_rst_core && cfg_loaded) error("cfg_loaded high in the cycle after a core reset cycle");
+    if (cfg_desc[15:0] != 16'd0 || cfg_desc[39]) error("cfg_desc sequence or error bits not zero");
+    if (cfg_loaded && (!last_loaded || cfg_desc != last_desc)) begin
+      loads++;
+      if (!legit_has(cfg_desc[38:16])) begin
+        error($sformatf("core loaded %h, never programmed recently", cfg_desc[38:16]));
+      end
+    end
+    if (rst_core && !last_rst_core) last_creset_start = $realtime;
+    last_loaded   = cfg_loaded;
+    last_desc     = cfg_desc;
+    last_rst_core = rst_core;
+  end
+
+  // The register side starts no configuration transfer while it sees the
+  // core in reset: from the second cycle on, cfg_toggle stays cleared.
+  logic seen_core_reset = 1'b0;
+
+  always @(negedge clk_reg) begin
+    if (seen_core_reset && u_reg.core_in_reset && cfg_toggle !== 1'b0) begin
+      error("configuration transfer while the core is in reset");
+    end
+    seen_core_reset = u_reg.core_in_reset;
+  end
+
+  // Unit clock activity of the core side
+  int gated_edges = 0;
+  always @(posedge u_core.gated_clk) gated_edges++;
+
+  // ---------------------------------------------------------------------
+  // Host
+
+  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata);
+    int waited = 0;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    forever begin
+      @(negedge clk_reg);
+      waited++;
+      if (reg_ack) break;
+      if (waited > 2000) begin
+        error("no reg_ack");
+        break;
+      end
+    end
+    rdata = reg_rdata;
+    if (write) begin
+      case (addr)
+        8'h04: begin
+          model_cov    = wdata[0];
+          model_solve  = wdata[1];
+          model_paths  = wdata[5:4];
+          model_sweeps = wdata[10:8];
+          legit_push(model_word());
+        end
+        8'h08: begin
+          model_threshold = wdata[15:0];
+          legit_push(model_word());
+        end
+        8'h10: if (wdata[0]) last_clear = $realtime;
+        default: ;
+      endcase
+    end
+    @(posedge clk_reg);
+    #2000;
+    reg_req = 1'b0;
+  endtask
+
+  task automatic host_idle_align();
+    @(posedge clk_reg);
+    #2000;
+  endtask
+
+  task automatic write_reg(logic [7:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    access(1'b1, addr, wdata, unused);
+    if (unused !== 32'd0) error("write returned nonzero read data");
+  endtask
+
+  task automatic read_reg(logic [7:0] addr, output logic [31:0] rdata);
+    access(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic expect_reg(logic [7:0] addr, logic [31:0] value, string name);
+    logic [31:0] rdata;
+    read_reg(addr, rdata);
+    checks++;
+    if (rdata !== value) error($sformatf("%s read %h, expected %h", name, rdata, value));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  int core_resets_parity [2][2];   // [short][toggle]
+  int reg_resets = 0;
+
+  task automatic core_reset(realtime low_time);
+    core_rst_toggle = cfg_toggle;
+    core_resets_parity[low_time < 20_000.0][cfg_toggle]++;
+    rst_core_n = 1'b0;
+    #(low_time);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(realtime low_time);
+    reg_resets++;
+    rst_reg_n = 1'b0;
+    #(low_time);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Settled state: traffic stopped, both sides out of reset
+
+  int errors_checked = 0;
+  int errors_undecided = 0;
+
+  task automatic settle_and_check(string label);
+    logic [31:0] rdata;
+    int edges;
+    bit must_set;
+    bit may_set;
+
+    traffic = 1'b0;
+    #1_500_000;
+    host_idle_align();
+    checks++;
+    if (!cfg_loaded) error({label, ": cfg_loaded low after settling"});
+    if (cfg_desc[38:16] !== model_word()) begin
+      error($sformatf("%s: core holds %h, copy is %h", label, cfg_desc[38:16], model_word()));
+    end
+    expect_reg(8'h00, 32'h4644_4145, {label, ": ID"});
+    expect_reg(8'h04, model_ctrl(), {label, ": CTRL"});
+    expect_reg(8'h08, {16'd0, model_threshold}, {label, ": THRESHOLD"});
+    expect_reg(8'h0C, {27'd0, busy, mbist_fail, mbist_done, 1'b0, 1'b1}, {label, ": STATUS"});
+    expect_reg(8'h14, {16'd0, 16'(sets_since_reset)}, {label, ": SET_COUNT"});
+
+    // ERRORS is decided only where no clear or reset came close to an error.
+    must_set = 1'b0;
+    may_set  = 1'b0;
+    foreach (error_times[i]) begin
+      realtime t = error_times[i];
+      if (t > last_clear && t > last_rreset_end + WINDOW && t > last_rreset_start
+          && !(last_creset_start > t && last_creset_start < t + WINDOW)) begin
+        must_set = 1'b1;
+      end else if (t > last_rreset_start - WINDOW && t > last_clear - WINDOW) begin
+        may_set = 1'b1;
+      end
+    end
+    read_reg(8'h10, rdata);
+    if (must_set || !may_set) begin
+      errors_checked++;
+      checks++;
+      if (rdata !== {31'd0, must_set}) error($sformatf("%s: ERRORS %h, expected %0d", label, rdata, must_set));
+    end else begin
+      errors_undecided++;
+    end
+    write_reg(8'h10, 32'd1);
+    error_times.delete();
+    expect_reg(8'h10, 32'd0, {label, ": ERRORS after clear"});
+
+    // The core side's unit clock stays closed when nothing moves.
+    edges = gated_edges;
+    #500_000;
+    if (gated_edges != edges) error($sformatf("%s: core side clock ran %0d edges while idle", label, gated_edges - edges));
+    host_idle_align();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Latency figures
+
+  realtime worst_cfg_latency = 0.0;
+  realtime worst_status_latency = 0.0;
+  realtime worst_reset_reload = 0.0;
+
+  // From the clk_reg edge that ends the reg_ack cycle to the new cfg_desc
+  task automatic measure_cfg_latency(logic [15:0] value);
+    realtime start;
+    write_reg(8'h08, {16'd0, value});
+    start = $realtime - 2000.0;
+    while (cfg_desc[38:23] !== value && $realtime - start < 2_000_000.0) @(negedge clk_core);
+    if (cfg_desc[38:23] !== value) error("configuration write never reached the core side");
+    if ($realtime - start > worst_cfg_latency) worst_cfg_latency = $realtime - start;
+  endtask
+
+  // From the set_sent pulse to the register side's copy of the count
+  task automatic measure_status_latency();
+    realtime start;
+    int expected;
+    @(posedge clk_core);
+    expected = sets_since_reset + 1;
+    request_set = 1'b1;
+    @(posedge clk_core);
+    start = $realtime;
+    while (u_reg.set_count !== 16'(expected) && $realtime - start < 2_000_000.0) @(negedge clk_reg);
+    if (u_reg.set_count !== 16'(expected)) error("set count never reached the register side");
+    if ($realtime - start > worst_status_latency) worst_status_latency = $realtime - start;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sequence
+
+  initial begin
+    logic [31:0] rdata;
+    int soak = 300;
+
+    int reg_period_ps;
+    realtime start;
+
+    $timeformat(-9, 3, " ns", 0);
+    if ($value$plusargs("reg_period_ps=%d", reg_period_ps)) reg_half = reg_period_ps / 2.0;
+    void'($value$plusargs("soak=%d", soak));
+    model_defaults();
+    legit_push(model_word());
+
+    // Power-up, core side first. The request waits in reset and is taken in
+    // the first cycle after the register side leaves it.
+    #30_000 rst_core_n = 1'b1;
+    #20_000;
+    host_idle_align();
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = 8'h0C;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    while (rst_reg) begin
+      @(negedge clk_reg);
+      if (reg_ack) error("ack in reset");
+    end
+    @(negedge clk_reg);
+    if (!reg_ack) error("request waiting in reset not answered in the second cycle after it");
+    else if (reg_rdata[1] !== 1'b0) error("STATUS.core_in_reset wrong in the first cycle after reset");
+    @(posedge clk_reg);
+    #2000 reg_req = 1'b0;
+    traffic = 1'b1;
+    settle_and_check("power-up");
+
+    // Host writes 5 then 7: even number of transfers, then a core reset alone
+    traffic = 1'b1;
+    write_reg(8'h08, 32'd5);
+    write_reg(8'h08, 32'd7);
+    #300_000;
+    fork
+      core_reset(1_000_000.0);
+      begin
+        #400_000;
+        host_idle_align();
+        expect_reg(8'h0C, {27'd0, 5'b00010}, "STATUS in core reset");
+        expect_reg(8'h08, 32'd7, "THRESHOLD in core reset");
+        expect_reg(8'h04, model_ctrl(), "CTRL in core reset");
+        expect_reg(8'h14, 32'd0, "SET_COUNT in core reset");
+      end
+    join
+    start = $realtime;
+    @(negedge clk_core);
+    while (!cfg_loaded) @(negedge clk_core);
+    worst_reset_reload = $realtime - start;
+    settle_and_check("even writes, long core reset");
+
+    // One more write: odd parity, then a core reset alone
+    traffic = 1'b1;
+    write_reg(8'h08, 32'd9);
+    #300_000;
+    core_reset(200_000.0);
+    settle_and_check("odd writes, long core reset");
+
+    // Short core reset pulses at every phase of clk_reg, both parities
+    for (int phase = 0; phase < 20; phase++) begin
+      traffic = 1'b1;
+      write_reg(8'h08, 32'(100 + phase));
+      if (phase % 2 == 1) write_reg(8'h04, 32'h0000_0421 + 32'(phase & 2));
+      #200_000;
+      host_idle_align();
+      #(phase * reg_half / 10.0);
+      core_reset(5_000.0);
+      settle_and_check($sformatf("short core reset, phase %0d", phase));
+    end
+
+    // Index errors just after a short core reset must still be reported.
+    for (int n = 0; n < 4; n++) begin
+      #200_000;
+      fork
+        core_reset(3_000.0);
+        begin
+          @(negedge rst_core);
+          repeat (n * 7) @(posedge clk_core);
+          request_error = 1'b1;
+        end
+      join
+      settle_and_check($sformatf("index error after a short core reset %0d", n));
+    end
+
+    // Register side reset alone, in mid-traffic
+    traffic = 1'b1;
+    write_reg(8'h04, 32'h0000_0210);
+    write_reg(8'h08, 32'h0000_1234);
+    #300_000;
+    reg_reset(50_000.0);
+    settle_and_check("register reset alone");
+
+    // Latency figures from an idle link
+    for (int n = 0; n < 20; n++) begin
+      measure_cfg_latency(16'(n * 997));
+      #($urandom_range(1000, 30000));
+      measure_status_latency();
+      #($urandom_range(1000, 30000));
+    end
+    settle_and_check("latency");
+
+    // Random soak
+    for (int n = 0; n < soak; n++) begin
+      int action;
+      traffic = 1'b1;
+      traffic_percent = $urandom_range(0, 3) == 0 ? 1000 : 100;
+      action = $urandom_range(0, 9);
+      fork
+        begin
+          repeat ($urandom_range(1, 4)) begin
+            case ($urandom_range(0, 3))
+              0: write_reg(8'h04, $urandom);
+              1: write_reg(8'h08, $urandom);
+              2: begin
+                read_reg(8'($urandom_range(0, 6) * 4), rdata);
+              end
+              default: write_reg(8'h10, 32'd1);
+            endcase
+          end
+        end
+        begin
+          #($urandom_range(0, 120_000));
+          case (action)
+            0, 1: core_reset($urandom_range(1_000, 8_000));
+            2:    core_reset($urandom_range(20_000, 400_000));
+            3:    reg_reset($urandom_range(1_000, 60_000));
+            4:    begin
+              fork
+                core_reset($urandom_range(1_000, 100_000));
+                begin
+                  #($urandom_range(0, 30_000));
+                  reg_reset($urandom_range(1_000, 60_000));
+                end
+              join
+            end
+            default: ;
+          endcase
+        end
+      join
+      if (n % 3 == 2) settle_and_check($sformatf("soak %0d", n));
+    end
+    settle_and_check("end");
+
+    $display("FIGURE cfg_write_to_core_ns %0.1f", worst_cfg_latency / 1000.0);
+    $display("FIGURE set_sent_to_register_ns %0.1f", worst_status_latency / 1000.0);
+    $display("FIGURE core_reset_release_to_cfg_loaded_ns %0.1f", worst_reset_reload / 1000.0);
+    $display("core resets: long with toggle 0/1 %0d/%0d, short with toggle 0/1 %0d/%0d; register resets %0d",
+             core_resets_parity[0][0], core_resets_parity[0][1],
+             core_resets_parity[1][0], core_resets_parity[1][1], reg_resets);
+    $display("core loads %0d, index error reads decided %0d, undecided %0d", loads, errors_checked, errors_undecided);
+    if (core_resets_parity[0][0] == 0 || core_resets_parity[0][1] == 0
+        || core_resets_parity[1][0] == 0 || core_resets_parity[1][1] == 0) begin
+      error("a reset parity case was never reached");
+    end
+    $display("tb_reg_crossing: %0d checks, %0d errors", checks, errors);
+    if (errors == 0) $display("PASS tb_reg_crossing");
+    else $display("FAIL tb_reg_crossing");
+    $finish;
+  end
+
+endmodule
