@@ -31,8 +31,7 @@ module cov_control #(
   output logic                 read_first,
   output logic                 write_valid,
   output logic [SLOT_BITS-1:0] write_slot,
-  output logic                 hold_read,
-  output logic [LANE_BITS-1:0] hold_lane
+  output logic [LANE_BITS-1:0] result_lane
 );
 
   localparam int OFFSETS = 221;
@@ -192,7 +191,8 @@ module cov_control #(
     end
   end
 
-  // Product pipeline: operands, rows, accumulator read, low half, write
+  // Product pipeline: operands, rows, carry-save pair and slot read, low
+  // half, high half and write
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       stage_valid <= 4'd0;
@@ -210,9 +210,7 @@ module cov_control #(
     stage_first[1] <= stage_first[0];
   end
 
-  // Reads of a held result reuse the accumulator read port.
-  assign hold_read = held;
-
+  // Reads of a held result reuse the slot read registers.
   always_comb begin
     if (held) begin
       read_slot = SLOT_BITS'(cv_index / 6'(LANES));
@@ -221,7 +219,12 @@ module cov_control #(
     end
   end
 
-  assign hold_lane   = LANE_BITS'(cv_index % 6'(LANES));
+  always_ff @(posedge gated_clk) begin
+    if (held) begin
+      result_lane <= LANE_BITS'(cv_index % 6'(LANES));
+    end
+  end
+
   assign read_first  = stage_valid[1] & stage_first[1];
   assign write_valid = stage_valid[3];
   assign write_slot  = stage_slot[3];

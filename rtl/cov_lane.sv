@@ -2,8 +2,9 @@
 // Lane l owns entries e = k * LANES + l (slot k). Each cycle it takes
 // X(m+i) and X(m+j) of one antenna from the window, forms X(m+i) * conj(X(m+j))
 // as real and imaginary sums of two products, and adds them to slot k four
-// cycles later: operands, product rows, accumulator read with carry-save add,
-// low half, high half and write.
+// cycles later: operands, product rows, carry-save pair beside the slot read,
+// low half, high half and write. The slot read register also serves result
+// reads.
 module cov_lane #(
   parameter int LANE = 0,
   parameter int LANES = 2,
@@ -68,8 +69,10 @@ module cov_lane #(
   logic [7:0]        one_imag_q;
   logic [7:0]        two_imag_q;
   logic [7:0]        minus_imag_q;
-  logic [32:0]       real_rows [4];
-  logic [32:0]       imag_rows [4];
+  logic [32:0]       real_sum;
+  logic [32:0]       real_carry;
+  logic [32:0]       imag_sum;
+  logic [32:0]       imag_carry;
   logic [43:0]       bank_real;
   logic [43:0]       bank_imag;
   logic [43:0]       real_start;
@@ -133,7 +136,8 @@ module cov_lane #(
     .negative_b     (negative_imag_q),
     .one_b          (one_imag_q),
     .two_b          (two_imag_q),
-    .rows           (real_rows)
+    .sum            (real_sum),
+    .carry          (real_carry)
   );
 
   cov_product u_product_imag (
@@ -146,23 +150,29 @@ module cov_lane #(
     .negative_b     (minus_imag_q),
     .one_b          (one_imag_q),
     .two_b          (two_imag_q),
-    .rows           (imag_rows)
+    .sum            (imag_sum),
+    .carry          (imag_carry)
   );
 
-  // Accumulate
-  assign real_start = read_first ? ACCUMULATOR_START : bank_real;
-  assign imag_start = read_first ? ACCUMULATOR_START : bank_imag;
+  // Slot read
+  always_ff @(posedge clk) begin
+    real_start <= read_first ? ACCUMULATOR_START : bank_real;
+    imag_start <= read_first ? ACCUMULATOR_START : bank_imag;
+  end
 
+  // Accumulate
   cov_accumulate u_accumulate_real (
     .clk         (clk),
-    .rows        (real_rows),
+    .sum         (real_sum),
+    .carry       (real_carry),
     .accumulator (real_start),
     .total       (real_total)
   );
 
   cov_accumulate u_accumulate_imag (
     .clk         (clk),
-    .rows        (imag_rows),
+    .sum         (imag_sum),
+    .carry       (imag_carry),
     .accumulator (imag_start),
     .total       (imag_total)
   );
@@ -182,7 +192,7 @@ module cov_lane #(
     .read_imag   (bank_imag)
   );
 
-  assign read_real = bank_real;
-  assign read_imag = bank_imag;
+  assign read_real = real_start;
+  assign read_imag = imag_start;
 
 endmodule

@@ -1,9 +1,9 @@
-// Sum of two signed 16x16 products, reduced to four carry-save rows.
+// Sum of two signed 16x16 products as two carry-save rows, in two stages.
 // Each multiplier comes Booth-encoded (radix 4, eight digits). A partial
 // product is kept as 17 bits with its sign bit inverted, which adds 2^16 to
-// it, so every row is non-negative and needs no sign extension. The rows
-// therefore sum to the true result plus BIAS, always within 0 to 2^33, and
-// the accumulator starts from minus the bias of all its products.
+// it, so every row is non-negative and needs no sign extension. The two rows
+// therefore sum to the true result plus 2^17 x 21845, always within 0 to
+// 2^33, and the accumulator starts from minus the bias of all its products.
 module cov_product (
   input  logic              clk,
   input  logic signed [15:0] multiplicand_a,
@@ -14,7 +14,8 @@ module cov_product (
   input  logic [7:0]        negative_b,
   input  logic [7:0]        one_b,
   input  logic [7:0]        two_b,
-  output logic [32:0]       rows [4]
+  output logic [32:0]       sum,
+  output logic [32:0]       carry
 );
 
   logic [32:0] level0 [18];
@@ -22,6 +23,8 @@ module cov_product (
   logic [32:0] level2 [8];
   logic [32:0] level3 [6];
   logic [32:0] level4 [4];
+  logic [32:0] rows [4];
+  logic [32:0] level5 [3];
 
   function automatic logic [32:0] partial_row(
     input logic signed [15:0] multiplicand,
@@ -82,6 +85,18 @@ module cov_product (
 
   always_ff @(posedge clk) begin
     rows <= level4;
+  end
+
+  // Second stage, four rows down to two
+  always_comb begin
+    level5[0] = carry_save_sum(rows[0], rows[1], rows[2]);
+    level5[1] = carry_save_carry(rows[0], rows[1], rows[2]);
+    level5[2] = rows[3];
+  end
+
+  always_ff @(posedge clk) begin
+    sum   <= carry_save_sum(level5[0], level5[1], level5[2]);
+    carry <= carry_save_carry(level5[0], level5[1], level5[2]);
   end
 
 endmodule
