@@ -57,30 +57,40 @@ def constant_multiply(value, terms, out_shift):
     return (total + (1 << (drop - 1))) >> drop
 
 
-def micro_rotate(x, y, i, clockwise):
-    dx = round_shift(y, i)
-    dy = round_shift(x, i)
-    if clockwise:
-        return wrap(x + dx, ROTATOR_BITS), wrap(y - dy, ROTATOR_BITS)
-    return wrap(x - dx, ROTATOR_BITS), wrap(y + dy, ROTATOR_BITS)
+def sign_of(clockwise):
+    return -1 if clockwise else 1
+
+
+def double_rotate(x, y, i, first, second):
+    """Micro-rotations i and i+1 merged into one sum per output, as in one
+    rotator stage; every shifted term is rounded on its own."""
+    s0 = sign_of(first)
+    s1 = sign_of(second)
+    x2 = x - s0 * round_shift(y, i) - s1 * round_shift(y, i + 1) - s0 * s1 * round_shift(x, 2 * i + 1)
+    y2 = y + s0 * round_shift(x, i) + s1 * round_shift(x, i + 1) - s0 * s1 * round_shift(y, 2 * i + 1)
+    return wrap(x2, ROTATOR_BITS), wrap(y2, ROTATOR_BITS)
 
 
 def rotate(x, y, bits, pre=None):
     """Rotation by stored directions; pre = (enable, clockwise) quarter turn."""
     if pre is not None and pre[0]:
         x, y = (y, wrap(-x, ROTATOR_BITS)) if pre[1] else (wrap(-y, ROTATOR_BITS), x)
-    for i in range(MICRO_ROTATIONS):
-        x, y = micro_rotate(x, y, i, bits[i])
+    for i in range(0, MICRO_ROTATIONS, 2):
+        x, y = double_rotate(x, y, i, bits[i], bits[i + 1])
     return x, y
 
 
 def vector(x, y):
-    """Vectoring without quarter turn; returns x, y, directions (1 = clockwise)."""
+    """Vectoring without quarter turn; returns x, y, directions (1 = clockwise).
+    The second direction of a stage comes from y after the first
+    micro-rotation alone."""
     bits = []
-    for i in range(MICRO_ROTATIONS):
-        clockwise = y >= 0
-        bits.append(clockwise)
-        x, y = micro_rotate(x, y, i, clockwise)
+    for i in range(0, MICRO_ROTATIONS, 2):
+        first = y >= 0
+        middle = wrap(y + sign_of(first) * round_shift(x, i), ROTATOR_BITS)
+        second = middle >= 0
+        bits.extend([first, second])
+        x, y = double_rotate(x, y, i, first, second)
     return x, y, bits
 
 

@@ -25,11 +25,15 @@ module jacobi_angle (
   logic [2:0]  step_stage;
   logic [1:0]  step_dirs;
   logic [19:0] angle;
+  logic [2:0]  stage;
   logic [19:0] atan_even;
-  logic [19:0] atan_odd;
+  logic [19:0] pair_sum;
+  logic [19:0] pair_difference;
   logic [19:0] summed;
   logic [19:0] half;
   logic [19:0] generated_mid;
+  logic [19:0] generated_cw;
+  logic [19:0] generated_ccw;
   logic [19:0] generated;
   logic        clockwise_even;
   logic        clockwise_odd;
@@ -41,26 +45,36 @@ module jacobi_angle (
     step_dirs  <= vector_dirs;
   end
 
-  always_comb begin
-    atan_even = ATAN[{generate_en ? generate_stage : step_stage, 1'b0}];
-    atan_odd  = ATAN[{generate_en ? generate_stage : step_stage, 1'b1}];
-  end
+  // Both micro-rotations of a stage are summed in one adder: the two angle
+  // steps are combined first, as constants of the stage.
+  assign stage           = generate_en ? generate_stage : step_stage;
+  assign atan_even       = ATAN[{stage, 1'b0}];
+  assign pair_sum        = ATAN[{stage, 1'b0}] + ATAN[{stage, 1'b1}];
+  assign pair_difference = ATAN[{stage, 1'b0}] - ATAN[{stage, 1'b1}];
 
   // Accumulate; stage 0 starts from zero, stage 7 halves
   always_comb begin
     logic [19:0] base;
-    logic [19:0] partial;
-    base    = (step_stage == 3'd0) ? '0 : angle;
-    partial = (step_dirs[0] == ascending) ? base + atan_even : base - atan_even;
-    summed  = (step_dirs[1] == ascending) ? partial + atan_odd : partial - atan_odd;
-    half    = zero_magnitude ? '0 : 20'($signed(summed) >>> 1);
+    logic [19:0] step;
+    base = (step_stage == 3'd0) ? '0 : angle;
+    case ({step_dirs[1] == ascending, step_dirs[0] == ascending})
+      2'b11:   step = pair_sum;
+      2'b01:   step = pair_difference;
+      2'b10:   step = -pair_difference;
+      default: step = -pair_sum;
+    endcase
+    summed = base + step;
+    half   = zero_magnitude ? '0 : 20'($signed(summed) >>> 1);
   end
 
-  // Generate directions for theta
+  // Generate directions for theta; the second direction selects between two
+  // sums formed beside the first step.
   assign clockwise_even = angle[19];
   assign generated_mid  = clockwise_even ? angle + atan_even : angle - atan_even;
+  assign generated_cw   = clockwise_even ? angle + pair_sum : angle - pair_difference;
+  assign generated_ccw  = clockwise_even ? angle + pair_difference : angle - pair_sum;
   assign clockwise_odd  = generated_mid[19];
-  assign generated      = clockwise_odd ? generated_mid + atan_odd : generated_mid - atan_odd;
+  assign generated      = clockwise_odd ? generated_cw : generated_ccw;
 
   always_ff @(posedge clk) begin
     if (generate_en) begin
