@@ -2,8 +2,9 @@
 // A new configuration toggle from the register side loads the 23-bit word
 // into cfg_desc and raises cfg_loaded. cfg_loaded stays low from a core reset
 // until a word arrives, and the register side resends while it sees it low.
-// During a core reset the toggle is taken as it stands and nothing is loaded,
-// so a stale toggle never looks like a new word. Status (set count, index
+// During a core reset, and for the three cycles a toggle needs to cross, the
+// toggle is taken as it stands and nothing is loaded, so the first word after
+// a reset is always one that the register side sent after it. Status (set count, index
 // error count, busy, BIST result) is sent back whenever it changes, and again
 // after either side leaves reset.
 module reg_core_port (
@@ -30,6 +31,8 @@ module reg_core_port (
   logic        cfg_toggle_sync;
   logic        status_echo_sync;
   logic        link_rst;
+  logic [2:0]  reset_tail;
+  logic        cfg_hold;
   logic        cfg_arrival;
 
   logic [22:0] cfg_fields;
@@ -69,7 +72,8 @@ module reg_core_port (
 
   // A register-side reset clears the status handshake on this side too.
   assign link_rst    = rst | reg_in_reset;
-  assign cfg_arrival = cfg_toggle_sync != cfg_echo;
+  assign cfg_hold    = rst | (|reset_tail);
+  assign cfg_arrival = ~cfg_hold & (cfg_toggle_sync != cfg_echo);
 
   // Status snapshot
   assign status_live    = {mbist_fail, mbist_done, busy, error_count, set_count};
@@ -78,7 +82,8 @@ module reg_core_port (
   assign status_send    = ~link_rst & status_idle & (status_changed | status_pending);
 
   // Unit clock
-  assign unit_enable = link_rst | cfg_arrival | set_sent | set_index_error | status_send;
+  assign unit_enable = link_rst | (|reset_tail) | (cfg_toggle_sync != cfg_echo) | set_sent | set_index_error
+                     | status_send;
 
   clock_gate u_gate (
     .clk       (clk),
@@ -87,10 +92,11 @@ module reg_core_port (
     .gated_clk (gated_clk)
   );
 
-  // Configuration receive. The echo follows the toggle in reset too, and reset
-  // only keeps the word from being loaded.
+  // Configuration receive. The echo follows the toggle while the word is held
+  // off too, so a toggle that moved before the reset ended never loads.
   always_ff @(posedge gated_clk) begin
-    cfg_echo <= cfg_toggle_sync;
+    reset_tail <= {reset_tail[1:0], rst};
+    cfg_echo   <= cfg_toggle_sync;
   end
 
   always_ff @(posedge gated_clk) begin

@@ -242,8 +242,29 @@ module tb_reg_crossing;
   int          loads = 0;
   logic        core_rst_toggle = 1'b0;
 
+  // The first word loaded after a core reset must have been sent after it.
+  realtime last_toggle_change = 0.0;
+  realtime last_core_release = 0.0;
+  bit      reload_pending = 1'b0;
+
+  logic    last_toggle = 1'b0;
+
+  always @(posedge clk_reg) begin
+    #1;
+    if (cfg_toggle !== last_toggle) last_toggle_change = $realtime - 1.0;
+    last_toggle = cfg_toggle;
+  end
+
   always @(negedge clk_core) begin
     if (last_rst_core && cfg_loaded) error("cfg_loaded high in the cycle after a core reset cycle");
+    if (!rst_core && last_rst_core) begin
+      last_core_release = $realtime;
+      reload_pending = 1'b1;
+    end
+    if (reload_pending && cfg_loaded) begin
+      reload_pending = 1'b0;
+      if (last_toggle_change < last_core_release) error($sformatf("core loaded a word sent before its reset ended (toggle %0.3f ns, release %0.3f ns)", last_toggle_change / 1000.0, last_core_release / 1000.0));
+    end
     if (cfg_desc[15:0] != 16'd0 || cfg_desc[39]) error("cfg_desc sequence or error bits not zero");
     if (cfg_loaded && (!last_loaded || cfg_desc != last_desc)) begin
       loads++;
@@ -422,13 +443,24 @@ module tb_reg_crossing;
   realtime worst_reset_reload = 0.0;
 
   // From the clk_reg edge that ends the reg_ack cycle to the new cfg_desc
+  // On an idle link one write gives exactly one transfer.
   task automatic measure_cfg_latency(logic [15:0] value);
     realtime start;
+    int transfers = 0;
+    logic toggle;
     write_reg(8'h08, {16'd0, value});
     start = $realtime - 2000.0;
     while (cfg_desc[38:23] !== value && $realtime - start < 2_000_000.0) @(negedge clk_core);
     if (cfg_desc[38:23] !== value) error("configuration write never reached the core side");
     if ($realtime - start > worst_cfg_latency) worst_cfg_latency = $realtime - start;
+    toggle = cfg_toggle;
+    repeat (20) begin
+      @(negedge clk_reg);
+      if (cfg_toggle !== toggle) transfers++;
+      toggle = cfg_toggle;
+    end
+    checks++;
+    if (transfers != 0) error($sformatf("%0d further transfers after one write", transfers));
   endtask
 
   // From the set_sent pulse to the register side's copy of the count
