@@ -100,9 +100,21 @@ leaves the eigenvalues unchanged. The phase-pass results are multiplied by
 to the registers, so the angle pass needs no correction. The new diagonal
 takes r from the second vectoring, K^2 r times the same 1/K^2.
 
-Every micro-rotation rounds its shifted operand half up, through the
-carry-in of its adder. The shift-add networks keep three guard bits and round
-once at the end. Results are written back rounded.
+A rotator stage makes micro-rotations i and i+1 (i = 2 x stage) in one sum
+per output, which is the product of the two micro-rotations written out:
+
+* x' = x - s0 y/2^i - s1 y/2^(i+1) - s0 s1 x/2^(2i+1)
+* y' = y + s0 x/2^i + s1 x/2^(i+1) - s0 s1 y/2^(2i+1)
+
+with s0, s1 = +1 for a counterclockwise and -1 for a clockwise step. Each
+shifted term is rounded half up on its own (its first dropped bit is added),
+and the sum wraps at 24 bits. In hardware the four terms pass two carry-save
+levels and one carry-propagate adder, and the three rounding bits take the
+free low carry positions and the adder's carry-in. A vectoring stage takes s0
+from the sign of y and s1 from the sign of y + s0 x/2^i; rotator 0 forms both
+possible results beside that sign and selects one. The shift-add networks keep
+three guard bits and round once at the end. Results are written back
+rounded.
 
 Pivot schedule
 ^^^^^^^^^^^^^^
@@ -290,23 +302,52 @@ behavioral model of the ASAP7 clock gate (``tests/unit/solver``).
 
 Reset in mid-set and scan are not exercised by these unit runs.
 
-Size
-^^^^
+Size and timing
+^^^^^^^^^^^^^^^
 
 ``tests/unit/solver/synth.sh`` synthesizes the solver without
 ``path_estimator`` (a black box there) with yosys, generic and mapped to
-ASAP7 RVT cells at the slow corner:
+ASAP7 RVT cells at the slow corner with a plain ABC pass:
 
 ==================== ======================= ===============================
-design                generic cells (flops)   ASAP7 cells
+design                generic cells (flops)   ASAP7 cells (plain mapping)
 ==================== ======================= ===============================
-first version, six    69,722 (7,873)          64,593
-rotators
+six rotators          69,722 (7,873)          64,593
 two rotators          43,631 (5,814)          38,355
+two rotators, merged  52,876 (5,813)          45,382
+stages
 ==================== ======================= ===============================
 
 The plan estimates 25,000 cells for the whole solver, delay and angle step
-included, so this part alone is 1.5 times over. The two rotators with their
-write-back units are about 14,000 generic cells, the matrix and eigenvector
-registers with their shift and select logic about 11,000, and the load about
-3,100. Timing at the slow corner has not been run.
+included, so this part alone is 1.8 times over it. Merging the micro-rotations
+of a stage, which the slow-corner timing needed, cost about 7,000 cells, most
+of them in the vectoring rotator that forms two results a stage. In the
+two-rotator version before that change the rotators with their write-back
+units were about 14,000 generic cells, the matrix and eigenvector registers
+with their shift and select logic about 11,000, and the load about 3,100. The flow's speed mapping (ABC speed script at 1,041.6 ps) makes the
+rotators about twice as large as the plain mapping: 11,493 LVT cells for
+rotator 1 and 20,033 for the vectoring rotator 0.
+
+``tests/unit/solver/timing.sh`` maps single modules the way
+``flow/synth.tcl`` does (Kogge-Stone carries, ABC speed script), repairs them
+in OpenROAD without placement or wires, and reports slow-corner setup slack
+at 960 MHz with ideal clocks:
+
+====================== ===== ============================ =================
+module                 VT    register to register (ps)    before the change
+====================== ===== ============================ =================
+rotator, rotation      LVT   +37                          -266 (two adders a
+                                                          stage)
+rotator 0, vectoring   LVT   -58
+rotator 0, vectoring   SLVT  +149
+angle path             SLVT  +312                         +57 (LVT, chained)
+write-back             LVT   +482
+covariance load        LVT   +341
+selection              LVT   +309
+====================== ===== ============================ =================
+
+The vectoring rotator therefore needs SLVT cells on the fan-out of its first
+direction bit, and every estimate still lacks wires, placement and clock
+skew. Slack with the module ports at 300 ps is worse where a port feeds a
+stage directly (the direction bits), but in the core those come from
+registers.
