@@ -16,10 +16,26 @@ module jacobi_angle (
 );
 
   // arctan(2^-i) in 2^20 steps a turn
-  localparam logic [19:0] ATAN [16] = '{
-    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607, 20'd1304,
-    20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20, 20'd10, 20'd5
-  };
+  function automatic logic [19:0] atan(input logic [3:0] i);
+    case (i)
+      4'd0:    return 20'd131072;
+      4'd1:    return 20'd77376;
+      4'd2:    return 20'd40884;
+      4'd3:    return 20'd20753;
+      4'd4:    return 20'd10417;
+      4'd5:    return 20'd5213;
+      4'd6:    return 20'd2607;
+      4'd7:    return 20'd1304;
+      4'd8:    return 20'd652;
+      4'd9:    return 20'd326;
+      4'd10:   return 20'd163;
+      4'd11:   return 20'd81;
+      4'd12:   return 20'd41;
+      4'd13:   return 20'd20;
+      4'd14:   return 20'd10;
+      default: return 20'd5;
+    endcase
+  endfunction
 
   logic        step_valid;
   logic [2:0]  step_stage;
@@ -48,9 +64,9 @@ module jacobi_angle (
   // Both micro-rotations of a stage are summed in one adder: the two angle
   // steps are combined first, as constants of the stage.
   assign stage           = generate_en ? generate_stage : step_stage;
-  assign atan_even       = ATAN[{stage, 1'b0}];
-  assign pair_sum        = ATAN[{stage, 1'b0}] + ATAN[{stage, 1'b1}];
-  assign pair_difference = ATAN[{stage, 1'b0}] - ATAN[{stage, 1'b1}];
+  assign atan_even       = atan({stage, 1'b0});
+  assign pair_sum        = atan({stage, 1'b0}) + atan({stage, 1'b1});
+  assign pair_difference = atan({stage, 1'b0}) - atan({stage, 1'b1});
 
   // Accumulate; stage 0 starts from zero, stage 7 halves
   always_comb begin

@@ -139,7 +139,7 @@ module jacobi_core (
     if (start) begin
       for (int s = 0; s < 8; s++) slot_index[s] <= 3'(s);
     end else begin
-      slot_index <= next_index;
+      for (int s = 0; s < 8; s++) slot_index[s] <= next_index[s];
     end
     if (pivot_start) begin
       read_p <= next_index[0];
