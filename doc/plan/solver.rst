@@ -284,13 +284,20 @@ from the model, builds two Verilator testbenches and runs them:
   noise only, a scaled identity and a non-positive matrix; 1 to 8 sweeps)
   into ``jacobi_core`` and compares all eigenvalues and eigenvector entries
   with the model (720 words).
-* ``tb_solver`` runs nine sets through ``pencil_solver`` with a
-  covariance-engine model, an aperture buffer with two-cycle reads and a
-  result buffer of eight words drained at random. It compares the eigen
-  results at the end of Jacobi and every result word with the model, and
-  checks that no word is pushed without room and that every set is released.
-  The sets cover both kinds of skipped set, L = 0, max_paths of 1 to 4, an
-  index error and sequence number 65535.
+* ``tb_solver`` runs thirteen sets through ``pencil_solver`` and the real
+  ``path_estimator``, with a covariance-engine model, an aperture buffer with
+  two-cycle reads and a result buffer of eight words drained at random. It
+  compares the eigen results at the end of Jacobi and every result word with
+  the model, and checks that no word is pushed without room and that every
+  set is released. The sets cover both kinds of skipped set, L = 0,
+  max_paths of 1 to 4, an index error, sequence number 65535, and the load
+  corners: a negative block exponent (-4), a full-scale aperture (e = 23), an
+  all-zero aperture (e = -16, no path) and a matrix that saturates both
+  ways. The last one is no covariance and overflows the rotators, which the
+  model reproduces bit for bit.
+* The same sets run again with a reset in the middle of set 3's sweeps while
+  set 4 waits: set 3 sends nothing, no handshake output is seen during the
+  reset, and set 4 is taken in the first cycle after it.
 * A corrupted eigenvector expectation must make ``tb_jacobi`` report one
   failure.
 
@@ -300,7 +307,8 @@ altered zero-rotation constant made 707 of 720 Jacobi comparisons fail.
 Simulation runs the assertions with ``--assert``. The testbenches use a
 behavioral model of the ASAP7 clock gate (``tests/unit/solver``).
 
-Reset in mid-set and scan are not exercised by these unit runs.
+The Jacobi testbench also passes under Icarus. Scan is not exercised by
+these unit runs.
 
 Size and timing
 ^^^^^^^^^^^^^^^

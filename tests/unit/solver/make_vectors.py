@@ -76,11 +76,27 @@ def solver_sets(seed):
         (6, 1, 1, 1, 8, 0x0400, 0, "one"),
         (7, 1, 1, 3, 1, 0x0001, 1, "noise"),
         (65535, 1, 1, 4, 6, 0x0400, 0, "four"),
+        # load corners: negative exponent, near full scale, all zero, saturation
+        (9, 1, 1, 4, 3, 0x0400, 0, "tiny"),
+        (10, 1, 1, 4, 3, 0x0400, 0, "full"),
+        (11, 1, 1, 4, 2, 0x0400, 0, "zero"),
+        (12, 1, 1, 4, 2, 0x0400, 0, "saturate"),
     ]
     for seq, cov_on, solve_on, paths, sweeps, threshold, error, name in configs:
         desc = pack_descriptor(seq, cov_on, solve_on, paths, sweeps, threshold, error)
-        samples = cases.scenario(name, rng)
-        sets.append((desc, cases.covariance(samples), samples))
+        if name == "tiny":
+            samples = cases.aperture([(30.0, 1.0, 0.7), (52.0, 0.5, -1.3)], 0.02, rng, peak=3)
+        elif name == "full":
+            samples = cases.aperture([(25.0, 1.0, 0.3)], 0.0, rng, peak=32767)
+        elif name == "zero":
+            samples = np.zeros_like(cases.scenario("one", rng))
+        else:
+            samples = cases.scenario("two", rng)
+        entries = cases.covariance(samples)
+        if name == "saturate":
+            # not a covariance: an off-diagonal entry far above the diagonal
+            entries[7] = (entries[0][0] * 40, -entries[0][0] * 40)
+        sets.append((desc, entries, samples))
     return sets
 
 
