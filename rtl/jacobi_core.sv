@@ -8,6 +8,7 @@
 module jacobi_core (
   input  logic        clk,
   input  logic        rst,
+  input  logic        prepare,
   input  logic        start,
   input  logic [2:0]  sweeps_minus_one,
   output logic        done,
@@ -205,9 +206,36 @@ module jacobi_core (
   logic [17:0] vector_q_re;
   logic [17:0] vector_q_im;
 
+  // V is set to the identity in the 32 cycles after prepare, which must
+  // come at least 32 cycles before start.
+  logic       filling;
+  logic [4:0] fill_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filling <= 1'b0;
+    end else if (prepare) begin
+      filling    <= 1'b1;
+      fill_count <= '0;
+    end else if (filling) begin
+      fill_count <= fill_count + 5'd1;
+      if (fill_count == 5'd31) begin
+        filling <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && start) begin
+      assert (!filling && !prepare);
+    end
+  end
+
   jacobi_vectors u_vectors (
     .clk       (clk),
-    .init      (start),
+    .fill      (filling),
+    .fill_row  (fill_count[2:0]),
+    .fill_p    ({fill_count[4:3], 1'b0}),
     .read_row  (active ? vector_row : read_row),
     .read_p    (active ? read_p : read_slot),
     .read_q    (read_q),

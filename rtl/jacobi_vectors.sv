@@ -1,9 +1,12 @@
 // Eigenvector matrix V in index order. Columns p and q of the pivot are
 // read a row at a time for the rotators and written back from them; the
-// eigenvector port shares the row select when the Jacobi core is idle.
+// eigenvector port shares the row select when the Jacobi core is idle. The
+// identity is written through the same port, two columns of a row a cycle.
 module jacobi_vectors (
   input  logic        clk,
-  input  logic        init,
+  input  logic        fill,
+  input  logic [2:0]  fill_row,
+  input  logic [2:0]  fill_p,
   input  logic [2:0]  read_row,
   input  logic [2:0]  read_p,
   input  logic [2:0]  read_q,
@@ -30,28 +33,32 @@ module jacobi_vectors (
   logic [17:0] row_re [8];
   logic [17:0] row_im [8];
   logic        write;
+  logic [2:0]  write_row;
+  logic [2:0]  column_p;
+  logic [2:0]  column_q;
   logic [17:0] write_p_re;
   logic [17:0] write_p_im;
   logic [17:0] write_q_re;
   logic [17:0] write_q_im;
 
   // Write-back fields: p side from rotator 0, q side from rotator 1
-  assign write      = wb_valid[0] & ~wb_matrix[0];
-  assign write_p_re = wb_x[0];
-  assign write_p_im = wb_theta[0] ? wb_x[1] : wb_y[0];
-  assign write_q_re = wb_theta[0] ? wb_y[0] : wb_x[1];
-  assign write_q_im = wb_y[1];
+  assign write      = (wb_valid[0] & ~wb_matrix[0]) | fill;
+  assign write_row  = fill ? fill_row : wb_item[0];
+  assign column_p   = fill ? fill_p : write_p;
+  assign column_q   = fill ? fill_p + 3'd1 : write_q;
+  assign write_p_re = fill ? ((fill_row == fill_p) ? ONE : '0) : wb_x[0];
+  assign write_p_im = fill ? '0 : (wb_theta[0] ? wb_x[1] : wb_y[0]);
+  assign write_q_re = fill ? ((fill_row == fill_p + 3'd1) ? ONE : '0)
+                           : (wb_theta[0] ? wb_y[0] : wb_x[1]);
+  assign write_q_im = fill ? '0 : wb_y[1];
 
   for (genvar k = 0; k < 8; k++) begin : g_row
     for (genvar j = 0; j < 8; j++) begin : g_column
       always_ff @(posedge clk) begin
-        if (init) begin
-          re[k][j] <= (j == k) ? ONE : '0;
-          im[k][j] <= '0;
-        end else if (write && wb_item[0] == 3'(k) && write_p == 3'(j)) begin
+        if (write && write_row == 3'(k) && column_p == 3'(j)) begin
           re[k][j] <= write_p_re;
           im[k][j] <= write_p_im;
-        end else if (write && wb_item[0] == 3'(k) && write_q == 3'(j)) begin
+        end else if (write && write_row == 3'(k) && column_q == 3'(j)) begin
           re[k][j] <= write_q_re;
           im[k][j] <= write_q_im;
         end

@@ -190,6 +190,7 @@ module pencil_solver (
   jacobi_core u_jacobi (
     .clk              (gated_clk),
     .rst              (rst),
+    .prepare          (load_start),
     .start            (jacobi_start),
     .sweeps_minus_one (desc[22:20]),
     .done             (jacobi_done),

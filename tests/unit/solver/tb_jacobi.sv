@@ -3,6 +3,7 @@ module tb_jacobi;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        prepare = 1'b0;
   logic        start = 1'b0;
   logic [2:0]  sweeps_minus_one = '0;
   logic        done;
@@ -47,6 +48,10 @@ module tb_jacobi;
     for (int c = 0; c < cases; c++) begin
       logic [63:0] word;
       sweeps_minus_one <= 3'(next_word());
+      @(posedge clk);
+      prepare <= 1'b1;
+      @(posedge clk);
+      prepare <= 1'b0;
       for (int e = 0; e < 36; e++) begin
         word = next_word();
         @(posedge clk);
