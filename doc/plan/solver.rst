@@ -51,6 +51,9 @@ during the sweeps. That leaves a factor of two in the 22-bit registers for the
 CORDIC gain K = 1.6468 that an entry carries between the two passes of a
 pivot.
 
+During the load, V is set to the identity through the rotator write port,
+two columns of one row a cycle, in 32 cycles.
+
 ``cv_index`` is driven the cycle before its data is taken, as
 ``cov_engine`` returns ``cv_data`` one cycle after the index. The set
 descriptor ``cv_desc`` is captured with the first cycle of the load.
