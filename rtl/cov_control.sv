@@ -31,7 +31,8 @@ module cov_control #(
   output logic                 read_first,
   output logic                 write_valid,
   output logic [SLOT_BITS-1:0] write_slot,
-  output logic [LANE_BITS-1:0] result_lane
+  output logic                 hold_read,
+  output logic [LANE_BITS-1:0] hold_lane
 );
 
   localparam int OFFSETS = 221;
@@ -191,8 +192,7 @@ module cov_control #(
     end
   end
 
-  // Product pipeline: operands, rows, carry-save pair and slot read, low
-  // half, high half and write
+  // Product pipeline: operands, rows, accumulator read, low half, write
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       stage_valid <= 4'd0;
@@ -210,7 +210,9 @@ module cov_control #(
     stage_first[1] <= stage_first[0];
   end
 
-  // Reads of a held result reuse the slot read registers.
+  // Reads of a held result reuse the accumulator read port.
+  assign hold_read = held;
+
   always_comb begin
     if (held) begin
       read_slot = SLOT_BITS'(cv_index / 6'(LANES));
@@ -219,12 +221,7 @@ module cov_control #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (held) begin
-      result_lane <= LANE_BITS'(cv_index % 6'(LANES));
-    end
-  end
-
+  assign hold_lane   = LANE_BITS'(cv_index % 6'(LANES));
   assign read_first  = stage_valid[1] & stage_first[1];
   assign write_valid = stage_valid[3];
   assign write_slot  = stage_slot[3];

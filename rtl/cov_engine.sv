@@ -35,7 +35,8 @@ module cov_engine #(parameter int LANES = 2) (
   logic                 read_first;
   logic                 write_valid;
   logic [SLOT_BITS-1:0] write_slot;
-  logic [LANE_BITS-1:0] result_lane;
+  logic                 hold_read;
+  logic [LANE_BITS-1:0] hold_lane;
   logic [31:0]          sample [8];
   logic [87:0]          lane_data [2**LANE_BITS];
 
@@ -73,7 +74,8 @@ module cov_engine #(parameter int LANES = 2) (
     .read_first    (read_first),
     .write_valid   (write_valid),
     .write_slot    (write_slot),
-    .result_lane   (result_lane)
+    .hold_read     (hold_read),
+    .hold_lane     (hold_lane)
   );
 
   cov_window u_window (
@@ -107,7 +109,11 @@ module cov_engine #(parameter int LANES = 2) (
     assign lane_data[l] = '0;
   end
 
-  // Result read port, from the slot read registers
-  assign cv_data = lane_data[result_lane];
+  // Result read port
+  always_ff @(posedge gated_clk) begin
+    if (hold_read) begin
+      cv_data <= lane_data[hold_lane];
+    end
+  end
 
 endmodule

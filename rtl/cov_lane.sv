@@ -2,9 +2,8 @@
 // Lane l owns entries e = k * LANES + l (slot k). Each cycle it takes
 // X(m+i) and X(m+j) of one antenna from the window, forms X(m+i) * conj(X(m+j))
 // as real and imaginary sums of two products, and adds them to slot k four
-// cycles later: operands, product rows, carry-save pair beside the slot read,
-// low half, high half and write. The slot read register also serves result
-// reads.
+// cycles later: operands, product rows, accumulator read with carry-save add,
+// low half, high half and write.
 module cov_lane #(
   parameter int LANE = 0,
   parameter int LANES = 2,
@@ -69,10 +68,8 @@ module cov_lane #(
   logic [7:0]        one_imag_q;
   logic [7:0]        two_imag_q;
   logic [7:0]        minus_imag_q;
-  logic [32:0]       real_sum;
-  logic [32:0]       real_carry;
-  logic [32:0]       imag_sum;
-  logic [32:0]       imag_carry;
+  logic [32:0]       real_rows [3];
+  logic [32:0]       imag_rows [3];
   logic [43:0]       bank_real;
   logic [43:0]       bank_imag;
   logic [43:0]       real_start;
@@ -136,8 +133,7 @@ module cov_lane #(
     .negative_b     (negative_imag_q),
     .one_b          (one_imag_q),
     .two_b          (two_imag_q),
-    .sum            (real_sum),
-    .carry          (real_carry)
+    .rows           (real_rows)
   );
 
   cov_product u_product_imag (
@@ -150,29 +146,23 @@ module cov_lane #(
     .negative_b     (minus_imag_q),
     .one_b          (one_imag_q),
     .two_b          (two_imag_q),
-    .sum            (imag_sum),
-    .carry          (imag_carry)
+    .rows           (imag_rows)
   );
 
-  // Slot read
-  always_ff @(posedge clk) begin
-    real_start <= read_first ? ACCUMULATOR_START : bank_real;
-    imag_start <= read_first ? ACCUMULATOR_START : bank_imag;
-  end
-
   // Accumulate
+  assign real_start = read_first ? ACCUMULATOR_START : bank_real;
+  assign imag_start = read_first ? ACCUMULATOR_START : bank_imag;
+
   cov_accumulate u_accumulate_real (
     .clk         (clk),
-    .sum         (real_sum),
-    .carry       (real_carry),
+    .rows        (real_rows),
     .accumulator (real_start),
     .total       (real_total)
   );
 
   cov_accumulate u_accumulate_imag (
     .clk         (clk),
-    .sum         (imag_sum),
-    .carry       (imag_carry),
+    .rows        (imag_rows),
     .accumulator (imag_start),
     .total       (imag_total)
   );
@@ -192,7 +182,7 @@ module cov_lane #(
     .read_imag   (bank_imag)
   );
 
-  assign read_real = real_start;
-  assign read_imag = imag_start;
+  assign read_real = bank_real;
+  assign read_imag = bank_imag;
 
 endmodule

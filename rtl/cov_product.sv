@@ -1,7 +1,7 @@
-// Sum of two signed 16x16 products as two carry-save rows, in two stages.
+// Sum of two signed 16x16 products, reduced to three carry-save rows.
 // Each multiplier comes Booth-encoded (radix 4, eight digits). A partial
 // product is kept as 17 bits with its sign bit inverted, which adds 2^16 to
-// it, so every row is non-negative and needs no sign extension. The two rows
+// it, so every row is non-negative and needs no sign extension. The rows
 // therefore sum to the true result plus 2^17 x 21845, always within 0 to
 // 2^33, and the accumulator starts from minus the bias of all its products.
 module cov_product (
@@ -14,8 +14,7 @@ module cov_product (
   input  logic [7:0]        negative_b,
   input  logic [7:0]        one_b,
   input  logic [7:0]        two_b,
-  output logic [32:0]       sum,
-  output logic [32:0]       carry
+  output logic [32:0]       rows [3]
 );
 
   logic [32:0] level0 [18];
@@ -23,7 +22,6 @@ module cov_product (
   logic [32:0] level2 [8];
   logic [32:0] level3 [6];
   logic [32:0] level4 [4];
-  logic [32:0] rows [4];
   logic [32:0] level5 [3];
 
   function automatic logic [32:0] partial_row(
@@ -61,7 +59,7 @@ module cov_product (
     end
   end
 
-  // Four carry-save levels, 18 rows down to 4
+  // Five carry-save levels, 18 rows down to 3
   always_comb begin
     for (int g = 0; g < 6; g++) begin
       level1[2 * g]     = carry_save_sum(level0[3 * g], level0[3 * g + 1], level0[3 * g + 2]);
@@ -81,22 +79,13 @@ module cov_product (
       level4[2 * g]     = carry_save_sum(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
       level4[2 * g + 1] = carry_save_carry(level3[3 * g], level3[3 * g + 1], level3[3 * g + 2]);
     end
+    level5[0] = carry_save_sum(level4[0], level4[1], level4[2]);
+    level5[1] = carry_save_carry(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
   end
 
   always_ff @(posedge clk) begin
-    rows <= level4;
-  end
-
-  // Second stage, four rows down to two
-  always_comb begin
-    level5[0] = carry_save_sum(rows[0], rows[1], rows[2]);
-    level5[1] = carry_save_carry(rows[0], rows[1], rows[2]);
-    level5[2] = rows[3];
-  end
-
-  always_ff @(posedge clk) begin
-    sum   <= carry_save_sum(level5[0], level5[1], level5[2]);
-    carry <= carry_save_carry(level5[0], level5[1], level5[2]);
+    rows <= level5;
   end
 
 endmodule

@@ -54,7 +54,7 @@ mutants=(
   "remaining|cov_control.sv|s/16'(TOTAL - 1)/16'(TOTAL - 2)/"
   "booth_one|cov_booth.sv|s/one\\[k\\]      = bits\\[2 \\* k + 1\\] ^/one[k]      = bits[2 * k + 1] |/"
   "carry_drop|cov_accumulate.sv|s/ + 22'(low_carry_q)//"
-  "imag_no_restart|cov_lane.sv|s/imag_start <= read_first ? ACCUMULATOR_START : bank_imag/imag_start <= bank_imag/"
+  "imag_no_restart|cov_lane.sv|s/imag_start = read_first ? ACCUMULATOR_START : bank_imag/imag_start = bank_imag/"
 )
 for entry in "${mutants[@]}"; do
   IFS='|' read -r name file edit <<< "$entry"
