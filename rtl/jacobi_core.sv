@@ -200,6 +200,7 @@ module jacobi_core (
     .diagonal    (diagonal)
   );
 
+  logic        vector_read;
   logic [2:0]  vector_row;
   logic [17:0] vector_p_re;
   logic [17:0] vector_p_im;
@@ -236,6 +237,7 @@ module jacobi_core (
     .fill      (filling),
     .fill_row  (fill_count[2:0]),
     .fill_p    ({fill_count[4:3], 1'b0}),
+    .read_en   (vector_read | read_en),
     .read_row  (active ? vector_row : read_row),
     .read_p    (active ? read_p : read_slot),
     .read_q    (read_q),
@@ -251,7 +253,6 @@ module jacobi_core (
     .wb_item   (wb_item),
     .wb_x      (wb_vector_x),
     .wb_y      (wb_vector_y),
-    .port_en   (read_en),
     .port_data (read_data)
   );
 
@@ -503,7 +504,15 @@ module jacobi_core (
     if (vector_theta_issue) issue_row = 3'(cycle - 6'd24);
   end
 
-  assign vector_row = issue_row;
+  // V rows are read into a register one cycle before their issue
+  assign vector_read = in_pivot && ((cycle >= 6'd6 && cycle <= 6'd14 && cycle != 6'd7) ||
+                                    (cycle >= 6'd23 && cycle <= 6'd30));
+
+  always_comb begin
+    vector_row = 3'(cycle - 6'd23);
+    if (cycle == 6'd6) vector_row = 3'd0;
+    if (cycle >= 6'd8 && cycle <= 6'd14) vector_row = 3'(cycle - 6'd7);
+  end
 
   always_comb begin
     p_re = {{2{vector_p_re[17]}}, vector_p_re, 4'b0000};
@@ -607,8 +616,8 @@ module jacobi_core (
     if (!rst && pivot_start) begin
       assert (matrix_outstanding == 3'd0);
     end
-    if (!rst && vector_phase) begin
-      assert (!vector_pending[issue_row]);
+    if (!rst && vector_read && cycle <= 6'd14) begin
+      assert (!vector_pending[vector_row]);
     end
   end
 

@@ -1,12 +1,13 @@
 // Eigenvector matrix V in index order. Columns p and q of the pivot are
-// read a row at a time for the rotators and written back from them; the
-// eigenvector port shares the row select when the Jacobi core is idle. The
-// identity is written through the same port, two columns of a row a cycle.
+// read a row at a time into a register for the rotators, and written back
+// from them; the eigenvector port shares that read. The identity is written
+// through the write port, two columns of a row a cycle.
 module jacobi_vectors (
   input  logic        clk,
   input  logic        fill,
   input  logic [2:0]  fill_row,
   input  logic [2:0]  fill_p,
+  input  logic        read_en,
   input  logic [2:0]  read_row,
   input  logic [2:0]  read_p,
   input  logic [2:0]  read_q,
@@ -22,7 +23,6 @@ module jacobi_vectors (
   input  logic [2:0]  wb_item   [2],
   input  logic [17:0] wb_x      [2],
   input  logic [17:0] wb_y      [2],
-  input  logic        port_en,
   output logic [35:0] port_data
 );
 
@@ -74,16 +74,16 @@ module jacobi_vectors (
     end
   end
 
-  assign p_re = row_re[read_p];
-  assign p_im = row_im[read_p];
-  assign q_re = row_re[read_q];
-  assign q_im = row_im[read_q];
-
-  // Eigenvector port, data in the next cycle
+  // Read register, data in the next cycle
   always_ff @(posedge clk) begin
-    if (port_en) begin
-      port_data <= {p_im, p_re};
+    if (read_en) begin
+      p_re <= row_re[read_p];
+      p_im <= row_im[read_p];
+      q_re <= row_re[read_q];
+      q_im <= row_im[read_q];
     end
   end
+
+  assign port_data = {p_im, p_re};
 
 endmodule
