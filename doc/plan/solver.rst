@@ -47,9 +47,10 @@ to 22 bits. Diagonal imaginary parts are taken as zero.
 
 Because every eigenvalue of a covariance is at most its trace, which is at
 most eight times the largest diagonal entry, no matrix entry can exceed 2^20
-during the sweeps. That leaves a factor of two in the 22-bit registers for the
-CORDIC gain K = 1.6468 that an entry carries between the two passes of a
-pivot.
+during the sweeps, half the range of the 22-bit registers. Inside a rotator
+an entry is doubled and grows by at most the CORDIC gain K = 1.6468 in a
+pass, which fits 24 bits; between the two passes of a pivot it is held
+scaled by 1/K.
 
 During the load, V is set to the identity through the rotator write port,
 two columns of one row a cycle, in 32 cycles.
@@ -144,17 +145,23 @@ cycle   rotator stage 0                       elsewhere
 18                                            theta bits, stage 0
 19 - 24 A rows, angle pass                    theta bits, stages 1 to 6;
                                               new a_pp, a_qq written (19)
-25 - 32 V rows, angle pass                    A angle results written
-                                              (cycles 27 to 32)
+25 - 32 V rows, angle pass                    theta bits, stage 7 (25); A
+                                              angle results written (27 to
+                                              32)
 33 - 40                                       V angle results written, in
                                               cycles 0 to 7 of the next pivot
 ======= ===================================== =============================
 
+V rows are read into a register in the cycle before their issue (cycles 6,
+8 to 14 and 23 to 30), which keeps the 288-bit row select out of the
+rotator input path.
+
 The critical chain is 1 (read) + 8 (first vectoring) + 8 (second vectoring)
 + 1 (halving) + 1 (first theta bits) + 6 (issue of six A rows) + 7 (rest of
 the pipeline) + 1 (write-back) = 33 cycles from the read of a_pq to the last
-matrix write. V is off that chain, because no later pivot reads it before
-cycle 7. A phase-pass result takes two cycles from the last stage to its
+matrix write. V is off that chain: row k of V gets its last write-back in
+cycle k of the next pivot, which reads that row in cycle 6 + k at the
+earliest. A phase-pass result takes two cycles from the last stage to its
 register (carry-save tree, then carry-propagate add); an angle-pass result
 takes one.
 
