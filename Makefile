@@ -1,0 +1,82 @@
+# Fulmar-DAE build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SHELLFLAGS := -eo pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 8
+
+FLOW := build/flow
+STAMPS := $(FLOW)/stamps
+OPENROAD := openroad -no_init -exit
+
+# Synthesis runs in ORFS, with its work folder under ours.
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+ORFS_WORK := $(CURDIR)/$(FLOW)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/fulmar_dae/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/fulmar_dae/base
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+# Each stage restarts when the content of its inputs changes, not their dates.
+SOURCES_synth := $(RTL_FILES) flow/config.mk flow/synth.tcl flow/sync_reset_enable.v
+SOURCES_floorplan := $(FLOW)/1_synth.v flow/floorplan.tcl flow/settings.tcl
+SOURCES_pdn := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
+SOURCES_scan := $(FLOW)/3_pdn.odb flow/scan_swap.tcl flow/settings.tcl
+SOURCES_place := $(FLOW)/4_scan.odb flow/place.tcl flow/settings.tcl flow/timing.tcl flow/area.tcl \
+  $(wildcard constraints/*.sdc constraints/*.tcl)
+
+.PHONY: FORCE synth floorplan pdn scan place flow-ci check-floorplan check-flow clean-flow
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(STAMPS)/floorplan.sum: $(FLOW)/1_synth.v
+$(STAMPS)/pdn.sum: $(FLOW)/2_floorplan.odb
+$(STAMPS)/scan.sum: $(FLOW)/3_pdn.odb
+$(STAMPS)/place.sum: $(FLOW)/4_scan.odb
+
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_floorplan.odb
+pdn: $(FLOW)/3_pdn.odb
+scan: $(FLOW)/4_scan.odb
+place: $(FLOW)/5_place.odb
+
+$(FLOW)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(FLOW)/reports $(FLOW)/logs
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(ORFS_REPORTS)/synth_stat.json $(FLOW)/reports/
+	python3 flow/unit_cells.py $(FLOW)/reports/synth_stat.json | tee $(FLOW)/reports/1_unit_cells.rpt
+
+$(FLOW)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(FLOW)/reports $(FLOW)/logs
+	$(OPENROAD) -log $(FLOW)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(FLOW)/3_pdn.odb: $(STAMPS)/pdn.sum
+	$(OPENROAD) -log $(FLOW)/logs/3_pdn.log flow/pdn.tcl
+
+$(FLOW)/4_scan.odb: $(STAMPS)/scan.sum
+	$(OPENROAD) -log $(FLOW)/logs/4_scan.log flow/scan_swap.tcl
+
+$(FLOW)/5_place.odb: $(STAMPS)/place.sum
+	$(OPENROAD) -log $(FLOW)/logs/5_place.log flow/place.tcl
+
+# Checks of the placed design
+check-floorplan: $(FLOW)/5_place.odb
+	$(OPENROAD) -log $(FLOW)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+check-flow: $(FLOW)/5_place.odb
+	for mode in func shift bist; do \
+	  CHECK_MODE=$$mode $(OPENROAD) -log $(FLOW)/logs/check_flow_$$mode.log scripts/check_flow.tcl; \
+	done
+
+flow-ci: check-floorplan check-flow
+
+clean-flow:
+	rm -rf $(FLOW)

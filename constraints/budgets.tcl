@@ -1,0 +1,39 @@
+# Port budgets of the functional interfaces, used by the func and bist modes
+# Delays count from the mean clock arrival at the registers.
+
+set core_edge [at_mean_arrival clk_core]
+set byp_edge [at_mean_arrival clk_byp]
+set reg_edge [at_mean_arrival clk_reg]
+
+# North, hop stream
+set_input_delay {*}$core_edge -max 380 [get_ports {hop_valid hop_data[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {hop_valid hop_data[*]}]
+set_output_delay {*}$core_edge -max 380 [get_ports hop_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports hop_ready]
+
+# South, result stream
+set_input_delay {*}$core_edge -max 470 [get_ports res_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
+set_output_delay {*}$core_edge -max 470 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {res_valid res_data[*]}]
+
+# South, register port
+set_input_delay {*}$reg_edge -max 4000 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_edge -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_edge -max 4000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_edge -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# West and east, bypass bus
+set_input_delay {*}$byp_edge -max 560 [get_ports {byp_in_valid byp_in_data[*]}]
+set_input_delay {*}$byp_edge -min 0 [get_ports {byp_in_valid byp_in_data[*]}]
+set_output_delay {*}$byp_edge -max 620 [get_ports {byp_out_valid byp_out_data[*]}]
+set_output_delay {*}$byp_edge -min 0 [get_ports {byp_out_valid byp_out_data[*]}]
+
+# Scan ports
+# Outside shift, scan_in still reaches the SI pin that heads each chain and the
+# last flop of a chain drives scan_out, but neither carries data. Both get a
+# bound of one core period and no hold check.
+set_max_delay -ignore_clock_latency 1041.6 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 1041.6 -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
