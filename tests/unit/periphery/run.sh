@@ -92,7 +92,7 @@ for bench in reg result mbist bypass; do
 done
 
 simulate tb_reg_crossing "$build/obj_reg"
-simulate tb_reg_crossing_slow_reg "$build/obj_reg" +reg_period_ps=10037 +verilator+seed+7 +soak=200
+simulate tb_reg_crossing_slow_reg "$build/obj_reg" +reg_period_ps=10037 +verilator+seed+7 +soak=200 +late=1111010
 simulate tb_result_tx "$build/obj_result"
 simulate tb_mbist "$build/obj_mbist"
 simulate tb_mbist_hop_fault "$build/obj_mbist" '+sram_stuck=g_sram[5]' +expect_fail

@@ -99,6 +99,28 @@ module tb_bypass_pipe;
     end
   end
 
+  // Each data stage loads only on a valid word, for power.
+  logic         valid_at_edge1 = 1'b0;
+  logic         valid_at_edge2 = 1'b0;
+  logic [575:0] stage1_before;
+  logic [575:0] stage2_before;
+
+  always @(posedge clk) begin
+    valid_at_edge1 = in_valid;
+    valid_at_edge2 = dut.stage1_valid;
+    stage1_before  = dut.stage1_data;
+    stage2_before  = dut.stage2_data;
+    #300;
+    if (!valid_at_edge1 && dut.stage1_data !== stage1_before) begin
+      errors++;
+      $display("ERROR %t: stage 1 loaded without a valid word", $realtime);
+    end
+    if (!valid_at_edge2 && dut.stage2_data !== stage2_before) begin
+      errors++;
+      $display("ERROR %t: stage 2 loaded without a valid word", $realtime);
+    end
+  end
+
   function automatic logic [575:0] random_word();
     logic [575:0] word;
     for (int i = 0; i < 18; i++) begin

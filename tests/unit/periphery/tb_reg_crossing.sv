@@ -1,7 +1,9 @@
 // reg_block and reg_core_port testbench: register port, configuration and
 // status handshakes, resets of each side alone in mid-traffic.
-// clk_reg runs at 100 MHz and clk_core at 960 MHz; +reg_period_ps=N and
+// clk_reg runs at 100 MHz and clk_core at 960 MHz. +reg_period_ps=N and
 // +soak=N change the register clock and the length of the random part.
+// +late=MASK delays chosen crossing bits by one receiving cycle, the most a
+// synchronizer can add, to skew them against each other.
 `timescale 1ps/1fs
 module tb_reg_crossing;
 
@@ -66,10 +68,38 @@ module tb_reg_crossing;
   logic mbist_done = 1'b0;
   logic mbist_fail = 1'b0;
 
+  // Crossing bits as the receiving side sees them
+  int   late_mask = 'b0000101;
+  logic cfg_loaded_late, cfg_echo_late, status_toggle_late, rst_core_late;
+  logic cfg_toggle_late, status_echo_late, rst_reg_late;
+  logic cfg_loaded_rx, cfg_echo_rx, status_toggle_rx, rst_core_rx;
+  logic cfg_toggle_rx, status_echo_rx, rst_reg_rx;
+
+  always @(posedge clk_reg) begin
+    cfg_loaded_late    <= cfg_loaded;
+    cfg_echo_late      <= cfg_echo;
+    status_toggle_late <= status_toggle;
+    rst_core_late      <= rst_core;
+  end
+
+  always @(posedge clk_core) begin
+    cfg_toggle_late  <= cfg_toggle;
+    status_echo_late <= status_echo;
+    rst_reg_late     <= rst_reg;
+  end
+
+  assign cfg_loaded_rx    = late_mask[0] ? cfg_loaded_late : cfg_loaded;
+  assign cfg_echo_rx      = late_mask[1] ? cfg_echo_late : cfg_echo;
+  assign status_toggle_rx = late_mask[2] ? status_toggle_late : status_toggle;
+  assign rst_core_rx      = late_mask[3] ? rst_core_late : rst_core;
+  assign cfg_toggle_rx    = late_mask[4] ? cfg_toggle_late : cfg_toggle;
+  assign status_echo_rx   = late_mask[5] ? status_echo_late : status_echo;
+  assign rst_reg_rx       = late_mask[6] ? rst_reg_late : rst_reg;
+
   reg_block u_reg (
     .clk           (clk_reg),
     .rst           (rst_reg),
-    .core_rst      (rst_core),
+    .core_rst      (rst_core_rx),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -78,9 +108,9 @@ module tb_reg_crossing;
     .reg_rdata     (reg_rdata),
     .cfg_toggle    (cfg_toggle),
     .cfg_word      (cfg_word),
-    .cfg_echo      (cfg_echo),
-    .cfg_loaded    (cfg_loaded),
-    .status_toggle (status_toggle),
+    .cfg_echo      (cfg_echo_rx),
+    .cfg_loaded    (cfg_loaded_rx),
+    .status_toggle (status_toggle_rx),
     .status_word   (status_word),
     .status_echo   (status_echo)
   );
@@ -89,8 +119,8 @@ module tb_reg_crossing;
     .clk             (clk_core),
     .rst             (rst_core),
     .test_se         (1'b0),
-    .reg_rst         (rst_reg),
-    .cfg_toggle      (cfg_toggle),
+    .reg_rst         (rst_reg_rx),
+    .cfg_toggle      (cfg_toggle_rx),
     .cfg_word        (cfg_word),
     .cfg_echo        (cfg_echo),
     .cfg_loaded      (cfg_loaded),
@@ -102,7 +132,7 @@ module tb_reg_crossing;
     .mbist_fail      (mbist_fail),
     .status_toggle   (status_toggle),
     .status_word     (status_word),
-    .status_echo     (status_echo)
+    .status_echo     (status_echo_rx)
   );
 
   int errors = 0;
@@ -178,6 +208,9 @@ module tb_reg_crossing;
   // Directed pulses are requested here and driven by the process below.
   bit request_set = 1'b0;
   bit request_error = 1'b0;
+  bit request_busy = 1'b0;
+  int request_burst = 0;
+  bit traffic_errors = 1'b1;
 
   always @(posedge clk_core) begin
     #100;
@@ -191,12 +224,18 @@ module tb_reg_crossing;
         set_sent = 1'b1;
         sets_since_reset++;
       end
+      if (request_burst > 0) begin
+        burst_left = request_burst;
+      end
+      if (request_busy) begin
+        busy = ~busy;
+      end
       if (request_error) begin
         set_index_error = 1'b1;
-      end else if (traffic && burst_left > 0) begin
+      end else if (burst_left > 0) begin
         set_index_error = 1'b1;
         burst_left--;
-      end else if (traffic && $urandom_range(9999) < 20 * traffic_percent / 100) begin
+      end else if (traffic && traffic_errors && $urandom_range(9999) < 20 * traffic_percent / 100) begin
         set_index_error = 1'b1;
         if ($urandom_range(9) == 0) burst_left = $urandom_range(1, 60);
       end
@@ -207,6 +246,8 @@ module tb_reg_crossing;
     end
     request_set = 1'b0;
     request_error = 1'b0;
+    request_busy = 1'b0;
+    request_burst = 0;
   end
 
   // ---------------------------------------------------------------------
@@ -258,7 +299,7 @@ module tb_reg_crossing;
   always @(negedge clk_core) begin
     if (last_rst_core && cfg_loaded) error("cfg_loaded high in the cycle after a core reset cycle");
     if (!rst_core && last_rst_core) begin
-      last_core_release = $realtime;
+      last_core_release = $realtime - CORE_HALF;
       reload_pending = 1'b1;
     end
     if (reload_pending && cfg_loaded) begin
@@ -276,6 +317,67 @@ module tb_reg_crossing;
     last_loaded   = cfg_loaded;
     last_desc     = cfg_desc;
     last_rst_core = rst_core;
+  end
+
+  // After a core reset exactly one transfer reloads the core, unless the host
+  // wrote the configuration or the register side was reset meanwhile.
+  bit      reload_watch = 1'b0;
+  realtime last_cfg_write = 0.0;
+  bit      reload_disturbed = 1'b0;
+  int      reload_sends = 0;
+  int      reloads_checked = 0;
+  realtime reload_loaded_at = 0.0;
+
+  always @(negedge clk_core) begin
+    if (rst_core) begin
+      reload_watch     = 1'b0;
+    end else if (last_rst_core) begin
+      reload_watch     = 1'b1;
+      reload_disturbed = last_cfg_write > $realtime - 100_000.0 || last_rreset_end > $realtime - 100_000.0;
+      reload_sends     = (last_send > $realtime - CORE_HALF) ? 1 : 0;
+      reload_loaded_at = 0.0;
+    end else if (reload_watch && cfg_loaded) begin
+      if (reload_loaded_at == 0.0) reload_loaded_at = $realtime;
+      if ($realtime - reload_loaded_at > 300_000.0) begin
+        reload_watch = 1'b0;
+        if (!reload_disturbed) begin
+          reloads_checked++;
+          if (reload_sends != 1) error($sformatf("%0d transfers to reload the core after its reset", reload_sends));
+        end
+      end
+    end
+  end
+
+  // A send is a toggle change on an edge that ends a cycle outside link reset.
+  logic    link_rst_mid = 1'b1;
+  logic    toggle_before = 1'b0;
+  realtime last_send = 0.0;
+
+  always @(negedge clk_reg) begin
+    if (rst_reg) reload_disturbed = 1'b1;
+    link_rst_mid = u_reg.link_rst;
+  end
+
+  always @(posedge clk_reg) begin
+    #1;
+    if (cfg_toggle !== toggle_before && !link_rst_mid) begin
+      last_send = $realtime - 1.0;
+      if (reload_watch) reload_sends++;
+    end
+    toggle_before = cfg_toggle;
+  end
+
+  // Index events and ERRORS clears as the register side takes them
+  realtime last_index_event = 0.0;
+  realtime last_clear_taken = 0.0;
+  int      clear_meets_event = 0;
+
+  always @(negedge clk_reg) begin
+    bit clearing;
+    clearing = u_reg.write_access && reg_addr == 8'h10 && reg_wdata[0];
+    if (u_reg.index_event) last_index_event = $realtime;
+    if (clearing) last_clear_taken = $realtime;
+    if (clearing && u_reg.index_event) clear_meets_event++;
   end
 
   // The register side starts no configuration transfer while it sees the
@@ -316,6 +418,8 @@ module tb_reg_crossing;
     if (write) begin
       case (addr)
         8'h04: begin
+          reload_disturbed = 1'b1;
+          last_cfg_write = $realtime;
           model_cov    = wdata[0];
           model_solve  = wdata[1];
           model_paths  = wdata[5:4];
@@ -323,6 +427,8 @@ module tb_reg_crossing;
           legit_push(model_word());
         end
         8'h08: begin
+          reload_disturbed = 1'b1;
+          last_cfg_write = $realtime;
           model_threshold = wdata[15:0];
           legit_push(model_word());
         end
@@ -490,6 +596,7 @@ module tb_reg_crossing;
     $timeformat(-9, 3, " ns", 0);
     if ($value$plusargs("reg_period_ps=%d", reg_period_ps)) reg_half = reg_period_ps / 2.0;
     void'($value$plusargs("soak=%d", soak));
+    void'($value$plusargs("late=%b", late_mask));
     model_defaults();
     legit_push(model_word());
 
@@ -570,6 +677,83 @@ module tb_reg_crossing;
       settle_and_check($sformatf("index error after a short core reset %0d", n));
     end
 
+    // Core resets with nothing moving after them: the status word sent at the
+    // end of the reset is the only one, and the counts drop to zero without
+    // an index error.
+    for (int n = 0; n < 4; n++) begin
+      traffic = 1'b1;
+      traffic_errors = 1'b0;
+      #300_000;
+      traffic = 1'b0;
+      repeat (3) begin
+        @(posedge clk_core);
+        request_set = 1'b1;
+        #100_000;
+      end
+      core_reset(n % 2 == 0 ? 300_000.0 : 4_000.0);
+      traffic_errors = 1'b1;
+      settle_and_check($sformatf("quiet core reset %0d", n));
+    end
+
+    // Reads in a long core reset, with the status toggle left at either value
+    for (int parity = 0; parity < 2; parity++) begin
+      traffic = 1'b0;
+      busy = 1'b1;
+      mbist_done = 1'b1;
+      @(posedge clk_core);
+      request_set = 1'b1;
+      #100_000;
+      while (status_toggle !== 1'(parity)) begin
+        @(posedge clk_core);
+        request_set = 1'b1;
+        #100_000;
+      end
+      fork
+        core_reset(1_000_000.0);
+        begin
+          #400_000;
+          host_idle_align();
+          expect_reg(8'h0C, 32'h0000_0002, $sformatf("STATUS in core reset, status toggle %0d", parity));
+          expect_reg(8'h14, 32'd0, $sformatf("SET_COUNT in core reset, status toggle %0d", parity));
+        end
+      join
+      settle_and_check($sformatf("reads in core reset, status toggle %0d", parity));
+    end
+
+    // Sixteen index errors inside one status round trip must still be seen.
+    for (int n = 0; n < 3; n++) begin
+      @(posedge clk_core);
+      request_busy = 1'b1;
+      repeat (2 + n) @(posedge clk_core);
+      request_burst = 16;
+      settle_and_check($sformatf("16 index errors in one round trip %0d", n));
+    end
+
+    // An ERRORS clear in the same cycle as a new index error leaves it set.
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] errors_value;
+      logic        toggle;
+      toggle = status_toggle;
+      @(posedge clk_core);
+      request_error = 1'b1;
+      while (status_toggle === toggle) @(negedge clk_core);
+      repeat (offset / 2) @(posedge clk_reg);
+      #(2000.0 + (offset % 2) * 500.0);
+      write_reg(8'h10, 32'd1);
+      #200_000;
+      host_idle_align();
+      read_reg(8'h10, errors_value);
+      checks++;
+      if (errors_value[0] !== (last_index_event >= last_clear_taken)) begin
+        error($sformatf("ERRORS %0d after a clear at offset %0d", errors_value[0], offset));
+      end
+      write_reg(8'h10, 32'd1);
+      error_times.delete();
+      #200_000;
+    end
+    if (clear_meets_event == 0) error("no ERRORS clear met an index error");
+    settle_and_check("clear against index error");
+
     // Register side reset alone, in mid-traffic
     traffic = 1'b1;
     write_reg(8'h04, 32'h0000_0210);
@@ -636,6 +820,9 @@ module tb_reg_crossing;
              core_resets_parity[0][0], core_resets_parity[0][1],
              core_resets_parity[1][0], core_resets_parity[1][1], reg_resets);
     $display("core loads %0d, index error reads decided %0d, undecided %0d", loads, errors_checked, errors_undecided);
+    $display("core reloads checked for a single transfer %0d, clears meeting an index error %0d, late crossing bits %b",
+             reloads_checked, clear_meets_event, late_mask[6:0]);
+    if (reloads_checked < 20) error("too few core reloads checked");
     if (core_resets_parity[0][0] == 0 || core_resets_parity[0][1] == 0
         || core_resets_parity[1][0] == 0 || core_resets_parity[1][1] == 0) begin
       error("a reset parity case was never reached");
