@@ -334,10 +334,18 @@ six rotators          69,722 (7,873)          64,593
 two rotators          43,631 (5,814)          38,355
 two rotators, merged  52,876 (5,813)          45,382
 stages
+identity written      48,071 (5,855)          48,344
+through the port, V
+read register
 ==================== ======================= ===============================
 
+The ASAP7 figures come from ABC with a 1,041.6 ps delay target, which trades
+area for speed differently from run to run (the last change removed about
+4,800 generic cells but added cells after mapping); the generic count is the
+steadier measure of the design.
+
 The plan estimates 25,000 cells for the whole solver, delay and angle step
-included, so this part alone is 1.8 times over it. Merging the micro-rotations
+included, so this part alone is about twice that. Merging the micro-rotations
 of a stage, which the slow-corner timing needed, cost about 7,000 cells, most
 of them in the vectoring rotator that forms two results a stage. In the
 two-rotator version before that change the rotators with their write-back
