@@ -20,6 +20,10 @@ module aligner_correlator (
 
   localparam int PAIRS = 32;
 
+  // pair phase: 0 real part, 1 imaginary part
+  logic pair_real;
+  logic pair_imag;
+
   // Reference rounded twice, as the 16-bit output and then to 12 bits
   logic [3:0][1:0][11:0] ref_round;
   logic [3:0][1:0][11:0] ref_q;
@@ -36,18 +40,20 @@ module aligner_correlator (
     end
   end
 
+  // The reference swaps I and Q after the real-part cycle, so the imaginary
+  // part finds its operands in place and the products need no select.
   always_ff @(posedge clk) begin
     if (ref_load) begin
       ref_q <= ref_round;
+    end else if (pair_real) begin
+      for (int a = 0; a < 4; a++) begin
+        ref_q[a] <= {ref_q[a][0], ref_q[a][1]};
+      end
     end
     if (cur_load) begin
       cur_q <= cur_tone;
     end
   end
-
-  // pair phase: 0 real part, 1 imaginary part
-  logic pair_real;
-  logic pair_imag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +87,7 @@ module aligner_correlator (
           logic signed [17:0] ref_operand;
           logic signed [17:0] cur_high;
           logic signed [17:0] cur_low;
-          ref_operand = $signed(ref_q[a][k ^ int'(pair_imag)]);
+          ref_operand = $signed(ref_q[a][k]);
           cur_high    = $signed(cur_q[24*a+12*k+6 +: 6]);
           cur_low     = $signed({1'b0, cur_q[24*a+12*k +: 6]});
           half_high[a][k] <= ref_operand * cur_high;
@@ -139,27 +145,41 @@ module aligner_correlator (
     end
   end
 
-  // q = (p + 32) >> 6; the pair (q(t), q(t-1)) changes only when q(t) is complete
+  // q = (p + 32) >> 6. The pair (q(t), q(t-1)) changes only when q(t) is
+  // complete, and q(t) swaps its parts a cycle later for the same reason as
+  // the reference.
   logic [20:0] p_rounded;
   logic [19:0] q_real_new;
-  logic [19:0] q_real;
-  logic [19:0] q_imag;
+  logic [19:0] q_first;
+  logic [19:0] q_second;
   logic [19:0] q_last_real;
   logic [19:0] q_last_imag;
+  logic        q_swap;
   logic        have_last;
   logic        cross_start;
 
   assign p_rounded = p[25:5] + 21'd1;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      q_swap <= 1'b0;
+    end else begin
+      q_swap <= p_valid & p_imag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (p_valid & ~p_imag) begin
       q_real_new <= p_rounded[20:1];
     end
     if (p_valid & p_imag) begin
-      q_last_real <= q_real;
-      q_last_imag <= q_imag;
-      q_real      <= q_real_new;
-      q_imag      <= p_rounded[20:1];
+      q_last_real <= q_second;
+      q_last_imag <= q_first;
+      q_first     <= q_real_new;
+      q_second    <= p_rounded[20:1];
+    end else if (q_swap) begin
+      q_first  <= q_second;
+      q_second <= q_first;
     end
   end
 
@@ -189,8 +209,8 @@ module aligner_correlator (
       logic signed [24:0] second;
       logic signed [24:0] real_slice;
       logic signed [24:0] imag_slice;
-      first  = $signed(cross_imag ? q_imag : q_real);
-      second = $signed(cross_imag ? q_real : q_imag);
+      first  = $signed(q_first);
+      second = $signed(q_second);
       cross_is_imag <= cross_imag;
       for (int j = 0; j < 4; j++) begin
         if (j == 3) begin

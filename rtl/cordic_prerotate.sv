@@ -1,5 +1,5 @@
-// CORDIC entry stage: exact quarter-turn pre-rotation, the start angle and,
-// in rotation, the directions of the first two micro-rotations
+// CORDIC entry stage: exact quarter-turn pre-rotation, the start angle and
+// the directions of the first micro-rotations
 module cordic_prerotate #(
   parameter logic [21:0] ATAN_FIRST  = 22'd0,
   parameter logic [21:0] ATAN_SECOND = 22'd0
@@ -33,6 +33,8 @@ module cordic_prerotate #(
   logic             second_up;
   logic [21:0]      mid_z;
   logic [21:0]      next_z;
+  logic [21:0]      next_z_up;
+  logic [21:0]      next_z_down;
   logic [3:0][19:0] next_x;
   logic [3:0][19:0] next_y;
 
@@ -64,11 +66,17 @@ module cordic_prerotate #(
     end
   end
 
-  // Rotation directions one stage ahead of the x/y paths
+  // Rotation directions one stage ahead of the x/y paths, with both second
+  // steps formed beside the first
+  localparam logic [21:0] STEP_SUM  = ATAN_FIRST + ATAN_SECOND;
+  localparam logic [21:0] STEP_DIFF = ATAN_FIRST - ATAN_SECOND;
+
   assign first_up  = ~start_z[21];
-  assign mid_z     = first_up ? start_z - ATAN_FIRST : start_z + ATAN_FIRST;
+  assign mid_z     = start_z + (first_up ? -ATAN_FIRST : ATAN_FIRST);
   assign second_up = ~mid_z[21];
-  assign next_z    = second_up ? mid_z - ATAN_SECOND : mid_z + ATAN_SECOND;
+  assign next_z_up   = start_z + (first_up ? -STEP_SUM : STEP_DIFF);
+  assign next_z_down = start_z + (first_up ? -STEP_DIFF : STEP_SUM);
+  assign next_z      = second_up ? next_z_up : next_z_down;
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
@@ -108,7 +116,7 @@ module cordic_prerotate #(
   always_ff @(posedge clk) begin
     if (rotate | vector) begin
       out_tag <= vector_tag;
-      out_up  <= {second_up, first_up};
+      out_up  <= vector ? {1'b0, next_y[0][19]} : {second_up, first_up};
       out_x   <= next_x;
       out_y   <= next_y;
       out_z   <= vector ? start_z : next_z;

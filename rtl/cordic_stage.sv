@@ -1,9 +1,10 @@
 // CORDIC pipeline stage: two micro-rotations on four x/y paths and one angle
 // path, fused into one four-term sum per output so that each output needs a
-// single carry-propagate adder. In rotation the directions arrive registered,
-// because the angle path runs one stage ahead and decides them for the next
-// stage. In vectoring the directions come from path 0 y in this stage, and
-// path 0 computes both outcomes of the second step and picks one at the end.
+// single carry-propagate adder. The first direction always arrives
+// registered: in rotation the angle path runs one stage ahead and decides
+// both directions for the next stage, in vectoring the previous stage passes
+// on the sign of path 0 y. The second vectoring direction is the sign of the
+// intermediate y, so path 0 computes both outcomes and picks one at the end.
 module cordic_stage #(
   parameter int          SHIFT       = 0,
   parameter logic [21:0] ATAN_FIRST  = 22'd0,
@@ -16,7 +17,7 @@ module cordic_stage #(
   input  logic             in_rotate,
   input  logic             in_vector,
   input  logic             in_tag,
-  input  logic [1:0]       in_up,            // rotation directions, 1 counterclockwise
+  input  logic [1:0]       in_up,            // directions, 1 counterclockwise
   input  logic [3:0][19:0] in_x,
   input  logic [3:0][19:0] in_y,
   input  logic [21:0]      in_z,
@@ -58,7 +59,6 @@ module cordic_stage #(
     return {next_y, next_x};
   endfunction
 
-  logic             vector_first_up;
   logic [19:0]      vector_mid_y;
   logic             vector_second_up;
   logic [39:0]      path0_up;
@@ -66,14 +66,13 @@ module cordic_stage #(
   logic [3:0][19:0] next_x;
   logic [3:0][19:0] next_y;
 
-  // Vectoring directions, path 0 only
-  assign vector_first_up  = in_vector ? in_y[0][19] : in_up[0];
-  assign vector_mid_y     = in_y[0] + (20'($signed(in_x[0]) >>> SHIFT) ^ {20{~vector_first_up}})
-                          + {19'd0, ~vector_first_up};
+  // Second vectoring direction, path 0 only
+  assign vector_mid_y     = in_y[0] + (20'($signed(in_x[0]) >>> SHIFT) ^ {20{~in_up[0]}})
+                          + {19'd0, ~in_up[0]};
   assign vector_second_up = in_vector ? vector_mid_y[19] : in_up[1];
 
-  assign path0_up   = fused(in_x[0], in_y[0], vector_first_up, 1'b1);
-  assign path0_down = fused(in_x[0], in_y[0], vector_first_up, 1'b0);
+  assign path0_up   = fused(in_x[0], in_y[0], in_up[0], 1'b1);
+  assign path0_down = fused(in_x[0], in_y[0], in_up[0], 1'b0);
 
   always_comb begin
     {next_y[0], next_x[0]} = ({40{vector_second_up}} & path0_up) | ({40{~vector_second_up}} & path0_down);
@@ -84,21 +83,52 @@ module cordic_stage #(
 
   // Angle path. Vectoring accumulates this stage's two steps, rotation
   // decides the next stage's two directions. Every sum is one adder on a
-  // constant, and the second direction only picks among them.
-  logic [21:0] step_first;
-  logic [21:0] step_second;
+  // selected constant, and the second direction only picks among them.
+  localparam logic [21:0] VECTOR_SUM  = ATAN_FIRST + ATAN_SECOND;
+  localparam logic [21:0] VECTOR_DIFF = ATAN_FIRST - ATAN_SECOND;
+  localparam logic [21:0] ROTATE_SUM  = ATAN_THIRD + ATAN_FOURTH;
+  localparam logic [21:0] ROTATE_DIFF = ATAN_THIRD - ATAN_FOURTH;
+
   logic        angle_first_up;
-  logic [21:0] mid_z;
   logic        angle_second_up;
+  logic [21:0] step_mid;
+  logic [21:0] step_up;
+  logic [21:0] step_down;
+  logic [21:0] mid_z;
   logic [21:0] next_z_up;
   logic [21:0] next_z_down;
 
-  assign step_first      = in_vector ? ATAN_FIRST : ATAN_THIRD;
-  assign step_second     = in_vector ? ATAN_SECOND : ATAN_FOURTH;
-  assign angle_first_up  = in_vector ? vector_first_up : ~in_z[21];
-  assign mid_z           = angle_first_up ? in_z - step_first : in_z + step_first;
-  assign next_z_up       = angle_first_up ? in_z - (step_first + step_second) : in_z + (step_first - step_second);
-  assign next_z_down     = angle_first_up ? in_z - (step_first - step_second) : in_z + (step_first + step_second);
+  assign angle_first_up = in_vector ? in_up[0] : ~in_z[21];
+
+  always_comb begin
+    case ({in_vector, angle_first_up})
+      2'b11: begin
+        step_mid  = -ATAN_FIRST;
+        step_up   = -VECTOR_SUM;
+        step_down = -VECTOR_DIFF;
+      end
+      2'b10: begin
+        step_mid  = ATAN_FIRST;
+        step_up   = VECTOR_DIFF;
+        step_down = VECTOR_SUM;
+      end
+      2'b01: begin
+        step_mid  = -ATAN_THIRD;
+        step_up   = -ROTATE_SUM;
+        step_down = -ROTATE_DIFF;
+      end
+      default: begin
+        step_mid  = ATAN_THIRD;
+        step_up   = ROTATE_DIFF;
+        step_down = ROTATE_SUM;
+      end
+    endcase
+  end
+
+  assign mid_z       = in_z + step_mid;
+  assign next_z_up   = in_z + step_up;
+  assign next_z_down = in_z + step_down;
+
   assign angle_second_up = in_vector ? vector_second_up : ~mid_z[21];
 
   // control
@@ -116,7 +146,7 @@ module cordic_stage #(
   always_ff @(posedge clk) begin
     if (in_rotate | in_vector) begin
       out_tag <= in_tag;
-      out_up  <= {angle_second_up, angle_first_up};
+      out_up  <= in_vector ? {1'b0, next_y[0][19]} : {angle_second_up, angle_first_up};
       out_x   <= next_x;
       out_y   <= next_y;
       out_z   <= ({22{angle_second_up}} & next_z_up) | ({22{~angle_second_up}} & next_z_down);

@@ -1,69 +1,125 @@
 #!/usr/bin/env bash
-# Mapped cell count and slow-corner timing estimate of the aligner: yosys and
-# ABC onto ASAP7 RVT at SS, then OpenSTA with ideal clocks and no wires.
-# Run from the repository root: tests/unit/aligner/timing.sh
-set -eu
+# Slow-corner timing estimate of the aligner's submodules on their own: ASAP7
+# SS mapping in yosys with Kogge-Stone carries and the flow's ABC speed script,
+# fanout and timing repair in OpenROAD, ideal clocks, no placement. VT selects
+# the threshold voltage (RVT, LVT or SLVT, default LVT). Ports sit 300 ps into
+# the 1041.6 ps cycle, so register-to-register slack is the figure to read.
+# Run from the repository root: tests/unit/aligner/timing.sh [modules]
+set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${FULMAR_BUILD:-$root/build}/unit_aligner/asap7
-platform=${ORFS_PLATFORM:-/opt/orfs/flow/platforms/asap7}
-mkdir -p "$build/lib"
 cd "$root"
+build=${FULMAR_BUILD:-$root/build}/unit_aligner/timing
+platform=${ASAP7_PLATFORM:-/opt/orfs/flow/platforms/asap7}
+vt=${VT:-LVT}
+mkdir -p "$build"
 
-for name in AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 \
-            SIMPLE_RVT_SS_nldm_211120; do
-  [ -s "$build/lib/$name.lib" ] || zcat "$platform/lib/NLDM/asap7sc7p5t_$name.lib.gz" > "$build/lib/$name.lib"
+for tool in yosys openroad; do
+  command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
-cp "$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "$build/lib/SEQ_RVT_SS.lib"
-libs=("$build"/lib/*.lib)
+[[ -d $platform/lib/NLDM ]] || { echo "FAIL: no ASAP7 platform at $platform"; exit 1; }
+
+case $vt in
+  RVT) suffix=R ;;
+  LVT) suffix=L ;;
+  SLVT) suffix=SL ;;
+  *) echo "FAIL: unknown VT $vt"; exit 1 ;;
+esac
+
+nldm=$platform/lib/NLDM
+for group in AO OA SIMPLE; do
+  [[ -s $build/${group}_$vt.lib ]] ||
+    zcat "$nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz" >"$build/${group}_$vt.lib"
+done
+[[ -s $build/INVBUF_$vt.lib ]] ||
+  zcat "$nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz" >"$build/INVBUF_$vt.lib"
+cp "$nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" "$build/SEQ_$vt.lib"
+libs="$build/SEQ_$vt.lib $build/SIMPLE_$vt.lib $build/AO_$vt.lib $build/OA_$vt.lib $build/INVBUF_$vt.lib"
 liberty_args=""
-for lib in "${libs[@]}"; do
-  liberty_args="$liberty_args -liberty $lib"
-done
-dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*"
+for lib in $libs; do liberty_args="$liberty_args -liberty $lib"; done
+dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*"
 
-cat > "$build/abc.constr" <<CONSTR
-set_driving_cell BUFx2_ASAP7_75t_R
+cat >"$build/black_boxes.sv" <<'SV'
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+endmodule
+SV
+
+cat >"$build/abc.constr" <<CONSTR
+set_driving_cell BUFx2_ASAP7_75t_$suffix
 set_load 3.898
 CONSTR
 
-yosys -q -l "$build/aligner.synth.log" -p "
-  read_liberty -lib ${libs[*]}
-  read_slang rtl/clock_gate.sv rtl/cordic_prerotate.sv rtl/cordic_stage.sv rtl/cordic_pipeline.sv \
-    rtl/aligner_correlator.sv rtl/aligner.sv --top aligner
-  synth -flatten -top aligner -extra-map $platform/../common/lcu_kogge_stone.v
-  chformal -remove
-  opt -purge
-  dfflibmap -liberty $build/lib/SEQ_RVT_SS.lib $dont_use
-  opt
-  abc -script $platform/../../scripts/abc_speed.script -constr $build/abc.constr -D 1041 $liberty_args $dont_use
-  opt_clean -purge
-  tee -o $build/aligner.stat stat $liberty_args
-  write_verilog -noattr $build/aligner.v
-" > /dev/null
+sources="$build/black_boxes.sv rtl/clock_gate.sv rtl/cordic_prerotate.sv rtl/cordic_stage.sv \
+  rtl/cordic_pipeline.sv rtl/aligner_correlator.sv rtl/aligner.sv"
+status=0
+# A stage is named by its first shift, as in cordic_stage:6. Its arctangents
+# do not change the logic depth, so they are left at zero.
+for spec in ${*:-cordic_prerotate cordic_stage:0 cordic_stage:6 cordic_stage:14 aligner_correlator}; do
+  top=${spec%%:*}
+  unit=${spec//:/_}
+  parameters=""
+  if [[ $spec == *:* ]]; then parameters="-G SHIFT=${spec#*:}"; fi
+  yosys -q -l "$build/$unit.yosys.log" -p "
+    read_slang $sources --top $top $parameters
+    hierarchy -top $top
+    chformal -remove
+    synth -top $top -flatten -noabc -extra-map $platform/../common/lcu_kogge_stone.v
+    dfflibmap $liberty_args $dont_use -dont_use SDF* -dont_use ICG*
+    abc -script /opt/orfs/flow/scripts/abc_speed.script $liberty_args $dont_use -constr $build/abc.constr -D 1041.6
+    opt_clean -purge
+    hilomap -hicell TIEHIx1_ASAP7_75t_$suffix H -locell TIELOx1_ASAP7_75t_$suffix L
+    tee -o $build/$unit.stat stat $liberty_args
+    write_verilog -noattr $build/$unit.v
+  " >/dev/null || {
+    echo "FAIL: $unit synthesis (see $build/$unit.yosys.log)"
+    status=1
+    continue
+  }
 
-# Nothing is placed, so wires are left out. Times are in ps. The clock is
-# defined on the gate output as well, so the gated registers are timed.
-cat > "$build/aligner.tcl" <<TCL
+  cat >"$build/$unit.tcl" <<TCL
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-foreach lib [list ${libs[*]}] { read_liberty \$lib }
-read_verilog $build/aligner.v
-link_design aligner
+read_lef $platform/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+foreach lib {$libs} { read_liberty \$lib }
+read_verilog $build/$unit.v
+link_design $top
 create_clock -name clk_core -period 1041.6 [get_ports clk]
-set_clock_uncertainty 31.3 [get_clocks clk_core]
-set_input_delay 350 -clock clk_core [delete_from_list [all_inputs] [get_ports clk]]
-set_output_delay 350 -clock clk_core [all_outputs]
-set_load 2 [all_outputs]
-report_checks -path_delay max -format full -digits 1 -group_path_count 3
-report_worst_slack -max -digits 1
-report_tns -digits 1
+set_clock_uncertainty -setup 31.3 [all_clocks]
+set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay 300 -clock clk_core \$inputs
+set_output_delay 300 -clock clk_core [all_outputs]
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_$suffix \$inputs
+initialize_floorplan -utilization 30 -aspect_ratio 1 -core_space 2 -site asap7sc7p5t
+source $platform/setRC.tcl
+set_max_fanout 16 [current_design]
+repair_design -pre_placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+puts "REG2REG"
+report_checks -path_delay max -from [all_registers] -to [all_registers] -format full -digits 1 -fields {net}
+puts "ALLPATHS"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_wns -digits 1
 TCL
-openroad -no_splash -exit "$build/aligner.tcl" > "$build/aligner.sta.log" 2>&1
-cells=$(awk '/cells$/ {print $1; exit}' "$build/aligner.stat")
-slack=$(awk '/^worst slack/ {print $NF}' "$build/aligner.sta.log")
-if [ -z "$cells" ] || [ -z "$slack" ]; then
-  echo "aligner: no cell count or slack, see $build"
-  exit 1
-fi
-echo "aligner ASAP7 RVT SS: $cells cells, worst slack $slack ps (no wires, ideal clock)"
+  openroad -no_init -exit "$build/$unit.tcl" >"$build/$unit.sta.log" 2>&1 || {
+    echo "FAIL: $unit timing run (see $build/$unit.sta.log)"
+    status=1
+    continue
+  }
+  reg_slack=$(awk '/^REG2REG/ {f = 1} f && /slack/ {print $1; exit}' "$build/$unit.sta.log")
+  worst=$(awk '/^ALLPATHS/ {f = 1} f && /slack/ {print $1; exit}' "$build/$unit.sta.log")
+  cells=$(awk '/cells$/ {print $1; exit}' "$build/$unit.stat")
+  if [[ -z $reg_slack || -z $worst ]]; then
+    echo "FAIL: $unit timing report not parsed"
+    status=1
+    continue
+  fi
+  printf '%-18s %s %6s cells, register-to-register slack %7s ps, with 300 ps ports %7s ps\n' \
+    "$unit" "$vt" "$cells" "$reg_slack" "$worst"
+done
+exit $status
