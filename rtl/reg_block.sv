@@ -220,16 +220,16 @@ module reg_block (
     end
   end
 
-  // Index errors. A word marked fresh counts from a core reset, so its error
-  // count is compared with zero. The first word after a reset of this side
-  // only sets the base, because ERRORS starts clear.
+  // Index errors. The first word after a reset of this side only sets the
+  // base, because ERRORS starts clear. A word marked fresh counts from a core
+  // reset, so its error count is compared with zero.
   always_comb begin
-    if (status_word[23]) begin
-      error_base = 4'd0;
-    end else if (error_base_valid) begin
-      error_base = error_count;
-    end else begin
+    if (!error_base_valid) begin
       error_base = status_word[19:16];
+    end else if (status_word[23]) begin
+      error_base = 4'd0;
+    end else begin
+      error_base = error_count;
     end
   end
 

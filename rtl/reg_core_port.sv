@@ -44,6 +44,8 @@ module reg_core_port (
   logic        status_pending;
   logic        status_send;
   logic        fresh;
+  logic [5:0]  settle;
+  logic [3:0]  error_reference;
 
   logic        unit_enable;
   logic        gated_clk;
@@ -79,11 +81,12 @@ module reg_core_port (
   assign status_live    = {mbist_fail, mbist_done, busy, error_count, set_count};
   assign status_idle    = status_echo_sync == status_toggle;
   assign status_changed = status_live != status_word[22:0];
-  assign status_send    = ~link_rst & status_idle & (status_changed | status_pending);
+  assign status_send    = ~link_rst & (settle == 6'd0) & status_idle & (status_changed | status_pending);
+  assign error_reference = fresh ? 4'd0 : status_word[19:16];
 
   // Unit clock
-  assign unit_enable = link_rst | (|reset_tail) | (cfg_toggle_sync != cfg_echo) | set_sent | set_index_error
-                     | status_send;
+  assign unit_enable = link_rst | (|reset_tail) | (settle != 6'd0) | (cfg_toggle_sync != cfg_echo) | set_sent
+                     | set_index_error | status_send;
 
   clock_gate u_gate (
     .clk       (clk),
@@ -118,8 +121,9 @@ module reg_core_port (
   assign cfg_desc = {1'b0, cfg_fields, 16'd0};
 
   // Counters. Index errors between two status words count once, so the
-  // count is never more than one ahead of the last word sent and the
-  // register side can never miss a change by wrap-around.
+  // count is never more than one ahead of the last word sent (of zero before
+  // the first word after a reset), and the register side can never miss a
+  // change by wrap-around.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       set_count <= '0;
@@ -131,31 +135,50 @@ module reg_core_port (
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       error_count <= '0;
-    end else if (set_index_error && error_count == status_word[19:16]) begin
+    end else if (set_index_error && error_count == error_reference) begin
       error_count <= error_count + 4'd1;
     end
   end
 
-  // Status send
+  // Status send. A core reset leaves status_toggle alone, because a toggle
+  // moved outside the handshake can form a pulse shorter than a clk_reg
+  // period, which the register side may miss while it takes the echo of the
+  // pulse as an answer. Only a register-side reset clears it, and the register
+  // side takes nothing then. Its echo of the old value can still be on its
+  // way back for up to four clk_reg and three core cycles (about 43 ns), so no
+  // word is sent until 63 core cycles (66 ns) after either reset.
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (link_rst) begin
+      settle <= 6'd63;
+    end else if (settle != 6'd0) begin
+      settle <= settle - 6'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reg_in_reset) begin
       status_toggle  <= 1'b0;
       status_pending <= 1'b1;
-      fresh          <= 1'b1;
-    end else if (reg_in_reset) begin
-      status_toggle  <= 1'b0;
+    end else if (rst) begin
       status_pending <= 1'b1;
     end else if (status_send) begin
       status_toggle  <= ~status_toggle;
       status_pending <= 1'b0;
-      fresh          <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      status_word <= {1'b1, 23'd0};
+      fresh <= 1'b1;
     end else if (status_send) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  // The word changes only with a send, never in reset, so it is always stable
+  // when the register side takes it.
+  always_ff @(posedge gated_clk) begin
+    if (status_send) begin
       status_word <= {fresh, status_live};
     end
   end
