@@ -116,7 +116,7 @@ module cordic_prerotate #(
   always_ff @(posedge clk) begin
     if (rotate | vector) begin
       out_tag <= vector_tag;
-      out_up  <= vector ? {1'b0, next_y[0][19]} : {second_up, first_up};
+      out_up  <= vector ? 2'b10 : {second_up, first_up};
       out_x   <= next_x;
       out_y   <= next_y;
       out_z   <= vector ? start_z : next_z;

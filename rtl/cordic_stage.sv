@@ -1,10 +1,11 @@
 // CORDIC pipeline stage: two micro-rotations on four x/y paths and one angle
 // path, fused into one four-term sum per output so that each output needs a
-// single carry-propagate adder. The first direction always arrives
-// registered: in rotation the angle path runs one stage ahead and decides
-// both directions for the next stage, in vectoring the previous stage passes
-// on the sign of path 0 y. The second vectoring direction is the sign of the
-// intermediate y, so path 0 computes both outcomes and picks one at the end.
+// single carry-propagate adder. In rotation the angle path runs one stage
+// ahead and decides both directions for the next stage. In vectoring only
+// one vector is carried, and the second direction (the sign of the
+// intermediate y) is known late, so paths 0 and 1 compute both outcomes and
+// the next stage picks one. A late select here would be folded into the
+// adders by synthesis.
 module cordic_stage #(
   parameter int          SHIFT       = 0,
   parameter logic [21:0] ATAN_FIRST  = 22'd0,
@@ -17,7 +18,8 @@ module cordic_stage #(
   input  logic             in_rotate,
   input  logic             in_vector,
   input  logic             in_tag,
-  input  logic [1:0]       in_up,            // directions, 1 counterclockwise
+  input  logic [1:0]       in_up,            // rotation: directions, 1 counterclockwise
+                                             // vectoring: [1] vector in path 0, else path 1
   input  logic [3:0][19:0] in_x,
   input  logic [3:0][19:0] in_y,
   input  logic [21:0]      in_z,
@@ -59,25 +61,49 @@ module cordic_stage #(
     return {next_y, next_x};
   endfunction
 
+  logic [19:0]      vector_x;
+  logic [19:0]      vector_y;
+  logic             vector_first_up;
   logic [19:0]      vector_mid_y;
   logic             vector_second_up;
-  logic [39:0]      path0_up;
-  logic [39:0]      path0_down;
+  logic [3:0]       first_up;
+  logic [3:0]       second_up;
+  logic [3:0][19:0] path_x;
+  logic [3:0][19:0] path_y;
   logic [3:0][19:0] next_x;
   logic [3:0][19:0] next_y;
 
-  // Second vectoring direction, path 0 only
-  assign vector_mid_y     = in_y[0] + (20'($signed(in_x[0]) >>> SHIFT) ^ {20{~in_up[0]}})
-                          + {19'd0, ~in_up[0]};
-  assign vector_second_up = in_vector ? vector_mid_y[19] : in_up[1];
+  // The vector and the directions of its two steps
+  assign vector_x         = in_up[1] ? in_x[0] : in_x[1];
+  assign vector_y         = in_up[1] ? in_y[0] : in_y[1];
+  assign vector_first_up  = vector_y[19];
+  assign vector_mid_y     = vector_y + (20'($signed(vector_x) >>> SHIFT) ^ {20{~vector_first_up}})
+                          + {19'd0, ~vector_first_up};
+  assign vector_second_up = vector_mid_y[19];
 
-  assign path0_up   = fused(in_x[0], in_y[0], in_up[0], 1'b1);
-  assign path0_down = fused(in_x[0], in_y[0], in_up[0], 1'b0);
+  // Paths 0 and 1 take the vector with both second directions.
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      path_x[a]    = in_x[a];
+      path_y[a]    = in_y[a];
+      first_up[a]  = in_up[0];
+      second_up[a] = in_up[1];
+    end
+    if (in_vector) begin
+      path_x[0]    = vector_x;
+      path_y[0]    = vector_y;
+      path_x[1]    = vector_x;
+      path_y[1]    = vector_y;
+      first_up[0]  = vector_first_up;
+      first_up[1]  = vector_first_up;
+      second_up[0] = 1'b1;
+      second_up[1] = 1'b0;
+    end
+  end
 
   always_comb begin
-    {next_y[0], next_x[0]} = ({40{vector_second_up}} & path0_up) | ({40{~vector_second_up}} & path0_down);
-    for (int a = 1; a < 4; a++) begin
-      {next_y[a], next_x[a]} = fused(in_x[a], in_y[a], in_up[0], in_up[1]);
+    for (int a = 0; a < 4; a++) begin
+      {next_y[a], next_x[a]} = fused(path_x[a], path_y[a], first_up[a], second_up[a]);
     end
   end
 
@@ -98,7 +124,7 @@ module cordic_stage #(
   logic [21:0] next_z_up;
   logic [21:0] next_z_down;
 
-  assign angle_first_up = in_vector ? in_up[0] : ~in_z[21];
+  assign angle_first_up = in_vector ? vector_first_up : ~in_z[21];
 
   always_comb begin
     case ({in_vector, angle_first_up})
@@ -146,7 +172,7 @@ module cordic_stage #(
   always_ff @(posedge clk) begin
     if (in_rotate | in_vector) begin
       out_tag <= in_tag;
-      out_up  <= in_vector ? {1'b0, next_y[0][19]} : {angle_second_up, angle_first_up};
+      out_up  <= in_vector ? {vector_second_up, 1'b0} : {angle_second_up, angle_first_up};
       out_x   <= next_x;
       out_y   <= next_y;
       out_z   <= ({22{angle_second_up}} & next_z_up) | ({22{~angle_second_up}} & next_z_down);

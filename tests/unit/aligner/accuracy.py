@@ -78,6 +78,25 @@ def seven_alignments():
             print(line)
 
 
+def signal_level():
+    """The correlator's scaling is fixed, so weak hops lose precision there."""
+    print("two paths at 40 dB against the peak sample, %d sets a level" % (SEEDS // 2))
+    delays, gains = CHANNELS["two paths"]
+    for peak in [1600, 500, 160, 50]:
+        exact_all, extra_all = [], []
+        for seed in range(SEEDS // 2):
+            samples, channel = aligner.make_set(np.random.default_rng(seed), delays, gains, peak=peak)
+            exact, _ = aligner.align_set_float(samples)
+            exact_all.append(residual_phase(exact, channel))
+            fixed = as_complex(aligner.align_set(samples))
+            extra_all.append(residual_phase(fixed, channel) - exact_all[-1])
+        reference = rms(exact_all)
+        extra = rms(extra_all)
+        print("  peak %4d: float %.1f mrad, fixed point adds %.1f mrad, %.2f dB"
+              % (peak, reference * 1e3, extra * 1e3, 10 * math.log10(1 + (extra / reference) ** 2)))
+
+
 if __name__ == "__main__":
     first_alignment()
     seven_alignments()
+    signal_level()
