@@ -370,10 +370,16 @@ angle path             SLVT  +312                         +57 (LVT, chained)
 write-back             LVT   +482
 covariance load        LVT   +341
 selection              LVT   +309
+whole Jacobi core      LVT   -41                          -143 (V row read
+                                                          not registered)
 ====================== ===== ============================ =================
 
-The vectoring rotator therefore needs SLVT cells on the fan-out of its first
-direction bit, and every estimate still lacks wires, placement and clock
-skew. Slack with the module ports at 300 ps is worse where a port feeds a
+The whole core maps to 62,374 LVT cells under the speed script. Its worst
+path runs from a theta direction register through the direction select and
+its fan-out into a stage of rotator 0. The direction bits of a stage are
+produced one cycle before the first datum needs them, so they cannot be
+registered any closer to the rotator without a longer pivot. The vectoring
+rotator and this path therefore need SLVT cells, and every estimate still
+lacks wires, placement and clock skew. Slack with the module ports at 300 ps is worse where a port feeds a
 stage directly (the direction bits), but in the core those come from
 registers.
