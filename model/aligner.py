@@ -16,8 +16,11 @@ XY_GUARD = 4
 INPUT_SHIFT = 2 + XY_GUARD
 VECTOR_BITS = 18
 C0_BITS = 32
-C1_BITS = 44
-PRODUCT_ROUND = 6
+C1_BITS = 46
+REFERENCE_BITS = 12
+Q_BITS = 20
+REFERENCE_LEVEL = 11
+Q_LEVEL = 8
 
 TURN = 1 << ANGLE_BITS
 QUARTER = TURN >> 2
@@ -59,10 +62,10 @@ def micro_rotations(x, y, z, vectoring, iterations):
     return x, y, z
 
 
-def rotate(samples, angle, iterations=ITERATIONS):
+def rotate_raw(samples, angle, iterations=ITERATIONS):
     """samples: (..., 4, 2) signed 12 bit; angle: (...) binary angle, 2^22 a turn.
 
-    Returns the rotated tone scaled by 4 and by the CORDIC gain, signed 16 bit."""
+    Returns the CORDIC's 20-bit x and y, four guard bits below the output."""
     angle = np.asarray(angle, dtype=np.int64)[..., None]
     x = samples[..., 0].astype(np.int64) << INPUT_SHIFT
     y = samples[..., 1].astype(np.int64) << INPUT_SHIFT
@@ -76,9 +79,22 @@ def rotate(samples, angle, iterations=ITERATIONS):
     y0 = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [y, x, -y], -x)
 
     x, y, _ = micro_rotations(x0, y0, z, False, iterations)
-    out = np.stack([(x + (1 << (XY_GUARD - 1))) >> XY_GUARD,
-                    (y + (1 << (XY_GUARD - 1))) >> XY_GUARD], axis=-1)
-    return out
+    return np.stack([x, y], axis=-1)
+
+
+def round_output(raw):
+    """The aligned tone: the raw tone scaled by 4 and by the CORDIC gain, signed 16 bit."""
+    return (raw + (1 << (XY_GUARD - 1))) >> XY_GUARD
+
+
+def rotate(samples, angle, iterations=ITERATIONS):
+    return round_output(rotate_raw(samples, angle, iterations))
+
+
+def level(aligned):
+    """Bit length of the largest aligned component, taken as v xor sign."""
+    magnitude = np.bitwise_or.reduce((aligned ^ (aligned >> 15)).ravel() & 0x7FFF)
+    return int(magnitude).bit_length()
 
 
 def redundant_sign_bits(value, bits):
@@ -111,18 +127,28 @@ def vector_angle(re, im, iterations=ITERATIONS):
     return int(wrap(int(z[0]), ANGLE_BITS))
 
 
-def correlate(reference, current):
-    """reference: aligned tones 224..255 of hop k-1 (32, 4, 2) signed 16 bit;
-    current: raw tones 0..31 of hop k (32, 4, 2) signed 12 bit."""
-    ref = (reference.astype(np.int64) + 8) >> 4
+def saturate(value, bits):
+    return np.clip(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
+def round_shift(value, shift):
+    return (value + ((1 << shift) >> 1)) >> shift
+
+
+def correlate(reference, current, reference_level):
+    """reference: raw CORDIC output of hop k-1 tones 224..255 (32, 4, 2), 20 bit;
+    current: raw tones 0..31 of hop k (32, 4, 2) signed 12 bit; reference_level:
+    level() of hop k-1 tones 0..223, which sets the scaling of both products."""
+    reference_shift = max(0, reference_level - REFERENCE_LEVEL)
+    q_shift = max(0, reference_level - Q_LEVEL)
+    ref = saturate(round_shift(reference.astype(np.int64), XY_GUARD + reference_shift), REFERENCE_BITS)
     cur = current.astype(np.int64)
     p_re = np.sum(ref[..., 0] * cur[..., 0] + ref[..., 1] * cur[..., 1], axis=1)
     p_im = np.sum(ref[..., 1] * cur[..., 0] - ref[..., 0] * cur[..., 1], axis=1)
     c0 = (int(np.sum(p_re)), int(np.sum(p_im)))
 
-    half = 1 << (PRODUCT_ROUND - 1)
-    q_re = (p_re + half) >> PRODUCT_ROUND
-    q_im = (p_im + half) >> PRODUCT_ROUND
+    q_re = saturate(round_shift(p_re, q_shift), Q_BITS)
+    q_im = saturate(round_shift(p_im, q_shift), Q_BITS)
     a, b = q_re[1:], q_im[1:]
     c, d = q_re[:-1], q_im[:-1]
     c1 = (int(np.sum(a * c + b * d)), int(np.sum(b * c - a * d)))
@@ -141,19 +167,23 @@ def align_set(samples, iterations=ITERATIONS, debug=False):
     shape, signed 16 bit, and with debug=True also per-hop phase, slope, C0, C1."""
     samples = np.asarray(samples, dtype=np.int64)
     aligned = np.zeros(samples.shape, dtype=np.int64)
-    phases, slopes, c0s, c1s = [0], [0], [None], [None]
-    aligned[0] = rotate(samples[0], np.zeros(TONES, dtype=np.int64), iterations)
+    phases, slopes, c0s, c1s, levels = [0], [0], [None], [None], [None]
+    raw = rotate_raw(samples[0], np.zeros(TONES, dtype=np.int64), iterations)
+    aligned[0] = round_output(raw)
     for hop in range(1, HOPS):
-        c0, c1, _ = correlate(aligned[hop - 1, HOP_STEP:], samples[hop, :OVERLAP])
+        reference_level = level(aligned[hop - 1, :HOP_STEP])
+        c0, c1, _ = correlate(raw[HOP_STEP:], samples[hop, :OVERLAP], reference_level)
         phase = vector_angle(*normalize(*c0, C0_BITS), iterations)
         slope = vector_angle(*normalize(*c1, C1_BITS), iterations)
-        aligned[hop] = rotate(samples[hop], hop_angles(phase, slope), iterations)
+        raw = rotate_raw(samples[hop], hop_angles(phase, slope), iterations)
+        aligned[hop] = round_output(raw)
         phases.append(phase)
         slopes.append(slope)
         c0s.append(c0)
         c1s.append(c1)
+        levels.append(reference_level)
     if debug:
-        return aligned, {"phase": phases, "slope": slopes, "c0": c0s, "c1": c1s}
+        return aligned, {"phase": phases, "slope": slopes, "c0": c0s, "c1": c1s, "level": levels}
     return aligned
 
 

@@ -76,6 +76,12 @@ module aligner (
   logic [2:0]       out_hop;
   logic [7:0]       out_tone;
   logic             ref_load;
+  logic [3:0][1:0][15:0] out_rounded;
+  logic [14:0]      out_magnitude;
+  logic [14:0]      level;
+  logic [3:0]       level_bits;
+  logic [2:0]       reference_shift;
+  logic [2:0]       q_shift;
 
   // Unit clock gate. work_q stays on the root clock.
   assign next_hop = hop + 3'd1;
@@ -272,14 +278,52 @@ module aligner (
     end
   end
 
+  always_comb begin
+    out_magnitude = '0;
+    for (int a = 0; a < 4; a++) begin
+      out_rounded[a][0] = out_x[a][19:4] + 16'(out_x[a][3]);
+      out_rounded[a][1] = out_y[a][19:4] + 16'(out_y[a][3]);
+      for (int k = 0; k < 2; k++) begin
+        out_magnitude = out_magnitude | (out_rounded[a][k][14:0] ^ {15{out_rounded[a][k][15]}});
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (out_rotate) begin
       aln_hop  <= out_hop;
       aln_tone <= out_tone;
       for (int a = 0; a < 4; a++) begin
-        aln_data[32*a +: 16]    <= out_x[a][19:4] + 16'(out_x[a][3]);
-        aln_data[32*a+16 +: 16] <= out_y[a][19:4] + 16'(out_y[a][3]);
+        aln_data[32*a +: 16]    <= out_rounded[a][0];
+        aln_data[32*a+16 +: 16] <= out_rounded[a][1];
       end
+    end
+  end
+
+  // Level of tones 0 to 223 of the hop leaving the CORDIC. It scales the
+  // correlation of that hop's overlap, which leaves at least two cycles after
+  // tone 223, time enough for the registered shifts.
+  always_ff @(posedge gated_clk) begin
+    if (out_rotate && out_tone == 8'd0) begin
+      level <= out_magnitude;
+    end else if (out_rotate && out_tone[7:5] != 3'b111) begin
+      level <= level | out_magnitude;
+    end
+  end
+
+  always_comb begin
+    level_bits = '0;
+    for (int i = 0; i < 15; i++) begin
+      if (level[i]) begin
+        level_bits = 4'(i + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (aln_valid) begin
+      reference_shift <= (level_bits > 4'd11) ? 3'(level_bits - 4'd11) : 3'd0;
+      q_shift         <= (level_bits > 4'd8) ? 3'(level_bits - 4'd8) : 3'd0;
     end
   end
 
@@ -293,6 +337,8 @@ module aligner (
     .ref_y      (out_y),
     .cur_load   (arrive_cur[2]),
     .cur_tone   (hr_data[95:0]),
+    .reference_shift (reference_shift),
+    .q_shift    (q_shift),
     .vector     (vector),
     .vector_tag (vector_tag),
     .vector_x   (vector_x),

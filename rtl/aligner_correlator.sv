@@ -1,8 +1,9 @@
 // Overlap correlator of the aligner. Each overlap tone pair gives
 // p = sum over antennas of ref x conj(cur), computed over two cycles (real
 // part, then imaginary part). C0 sums p, C1 sums q(t) x conj(q(t-1)) with q a
-// rounded p. After the last pair both sums are normalized in place and sent
-// to the CORDIC for vectoring, C0 first.
+// rounded p. Both roundings follow the level of the reference hop, so weak
+// hops keep their precision. After the last pair both sums are normalized in
+// place and sent to the CORDIC for vectoring, C0 first.
 module aligner_correlator (
   input  logic             clk,
   input  logic             rst,
@@ -11,6 +12,8 @@ module aligner_correlator (
   input  logic [3:0][19:0] ref_y,
   input  logic             cur_load,         // raw tone of the next hop arrives
   input  logic [95:0]      cur_tone,
+  input  logic [2:0]       reference_shift,  // 0 to 4
+  input  logic [2:0]       q_shift,          // 0 to 7
   output logic             vector,
   output logic             vector_tag,       // 0 for C0, 1 for C1
   output logic [17:0]      vector_x,
@@ -24,19 +27,29 @@ module aligner_correlator (
   logic pair_real;
   logic pair_imag;
 
-  // Reference rounded twice, as the 16-bit output and then to 12 bits
+  // Reference rounded to 12 bits at 2^(4 + reference_shift) and saturated
   logic [3:0][1:0][11:0] ref_round;
   logic [3:0][1:0][11:0] ref_q;
   logic [95:0]           cur_q;
 
+  function automatic logic [11:0] reference_round(input logic [19:0] value, input logic [2:0] shift);
+    logic [16:0] shifted;
+    logic [15:0] rounded;
+    shifted = 17'($signed(value) >>> (3 + shift));
+    rounded = 16'(($signed(shifted) + 17'sd1) >>> 1);
+    if ($signed(rounded) > 16'sd2047) begin
+      return 12'h7FF;
+    end
+    if ($signed(rounded) < -16'sd2048) begin
+      return 12'h800;
+    end
+    return rounded[11:0];
+  endfunction
+
   always_comb begin
-    logic [15:0] out_i;
-    logic [15:0] out_q;
     for (int a = 0; a < 4; a++) begin
-      out_i = ref_x[a][19:4] + 16'(ref_x[a][3]);
-      out_q = ref_y[a][19:4] + 16'(ref_y[a][3]);
-      ref_round[a][0] = out_i[15:4] + 12'(out_i[3]);
-      ref_round[a][1] = out_q[15:4] + 12'(out_q[3]);
+      ref_round[a][0] = reference_round(ref_x[a], reference_shift);
+      ref_round[a][1] = reference_round(ref_y[a], reference_shift);
     end
   end
 
@@ -100,7 +113,7 @@ module aligner_correlator (
   // Antenna terms: real rI cI + rQ cQ, imaginary rQ cI - rI cQ
   logic             term_valid;
   logic             term_imag;
-  logic [3:0][23:0] term;
+  logic [3:0][24:0] term;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,12 +127,12 @@ module aligner_correlator (
     if (mul_valid) begin
       term_imag <= mul_imag;
       for (int a = 0; a < 4; a++) begin
-        logic signed [23:0] with_i;
-        logic signed [23:0] with_q;
-        with_i = ($signed({{6{half_high[a][0][17]}}, half_high[a][0]}) <<< 6)
-               + $signed({{6{half_low[a][0][17]}}, half_low[a][0]});
-        with_q = ($signed({{6{half_high[a][1][17]}}, half_high[a][1]}) <<< 6)
-               + $signed({{6{half_low[a][1][17]}}, half_low[a][1]});
+        logic signed [24:0] with_i;
+        logic signed [24:0] with_q;
+        with_i = ($signed({{7{half_high[a][0][17]}}, half_high[a][0]}) <<< 6)
+               + $signed({{7{half_low[a][0][17]}}, half_low[a][0]});
+        with_q = ($signed({{7{half_high[a][1][17]}}, half_high[a][1]}) <<< 6)
+               + $signed({{7{half_low[a][1][17]}}, half_low[a][1]});
         term[a] <= mul_imag ? with_i - with_q : with_i + with_q;
       end
     end
@@ -128,7 +141,7 @@ module aligner_correlator (
   // p(t), real then imaginary
   logic        p_valid;
   logic        p_imag;
-  logic [25:0] p;
+  logic [26:0] p;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -141,14 +154,16 @@ module aligner_correlator (
   always_ff @(posedge clk) begin
     if (term_valid) begin
       p_imag <= term_imag;
-      p      <= 26'($signed(term[0])) + 26'($signed(term[1])) + 26'($signed(term[2])) + 26'($signed(term[3]));
+      p      <= 27'($signed(term[0])) + 27'($signed(term[1])) + 27'($signed(term[2])) + 27'($signed(term[3]));
     end
   end
 
-  // q = (p + 32) >> 6. The pair (q(t), q(t-1)) changes only when q(t) is
-  // complete, and q(t) swaps its parts a cycle later for the same reason as
-  // the reference.
-  logic [20:0] p_rounded;
+  // q = p rounded at 2^q_shift and saturated to 20 bits. The pair
+  // (q(t), q(t-1)) changes only when q(t) is complete, and q(t) swaps its
+  // parts a cycle later for the same reason as the reference.
+  logic [27:0] p_shifted;
+  logic [27:0] p_rounded;
+  logic [19:0] q_new;
   logic [19:0] q_real_new;
   logic [19:0] q_first;
   logic [19:0] q_second;
@@ -158,7 +173,18 @@ module aligner_correlator (
   logic        have_last;
   logic        cross_start;
 
-  assign p_rounded = p[25:5] + 21'd1;
+  assign p_shifted = $signed({p, 1'b0}) >>> q_shift;
+  assign p_rounded = $signed(p_shifted + 28'd1) >>> 1;
+
+  always_comb begin
+    if ($signed(p_rounded) > 28'sd524287) begin
+      q_new = 20'h7FFFF;
+    end else if ($signed(p_rounded) < -28'sd524288) begin
+      q_new = 20'h80000;
+    end else begin
+      q_new = p_rounded[19:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -170,13 +196,13 @@ module aligner_correlator (
 
   always_ff @(posedge clk) begin
     if (p_valid & ~p_imag) begin
-      q_real_new <= p_rounded[20:1];
+      q_real_new <= q_new;
     end
     if (p_valid & p_imag) begin
       q_last_real <= q_second;
       q_last_imag <= q_first;
       q_first     <= q_real_new;
-      q_second    <= p_rounded[20:1];
+      q_second    <= q_new;
     end else if (q_swap) begin
       q_first  <= q_second;
       q_second <= q_first;
@@ -265,8 +291,8 @@ module aligner_correlator (
   logic [4:0]  cross_count;
   logic [31:0] c0_real;
   logic [31:0] c0_imag;
-  logic [43:0] c1_real;
-  logic [43:0] c1_imag;
+  logic [45:0] c1_real;
+  logic [45:0] c1_imag;
   logic        c0_by8;
   logic        c0_by4;
   logic        c0_by1;
@@ -291,9 +317,9 @@ module aligner_correlator (
   assign c0_by8 = same_bits(c0_real[31:23], 9) & same_bits(c0_imag[31:23], 9);
   assign c0_by4 = same_bits(c0_real[31:23], 5) & same_bits(c0_imag[31:23], 5);
   assign c0_by1 = same_bits(c0_real[31:23], 2) & same_bits(c0_imag[31:23], 2);
-  assign c1_by8 = same_bits(c1_real[43:35], 9) & same_bits(c1_imag[43:35], 9);
-  assign c1_by4 = same_bits(c1_real[43:35], 5) & same_bits(c1_imag[43:35], 5);
-  assign c1_by1 = same_bits(c1_real[43:35], 2) & same_bits(c1_imag[43:35], 2);
+  assign c1_by8 = same_bits(c1_real[45:37], 9) & same_bits(c1_imag[45:37], 9);
+  assign c1_by4 = same_bits(c1_real[45:37], 5) & same_bits(c1_imag[45:37], 5);
+  assign c1_by1 = same_bits(c1_real[45:37], 2) & same_bits(c1_imag[45:37], 2);
 
   assign cross_start = p_valid & p_imag & have_last;
 
@@ -318,10 +344,10 @@ module aligner_correlator (
             have_last <= 1'b1;
           end
           if (cross_product_valid & ~cross_product_imag) begin
-            c1_real <= c1_real + 44'($signed(cross_product[0])) + 44'($signed(cross_product[1]));
+            c1_real <= c1_real + 46'($signed(cross_product[0])) + 46'($signed(cross_product[1]));
           end
           if (cross_product_valid & cross_product_imag) begin
-            c1_imag     <= c1_imag + 44'($signed(cross_product[0])) - 44'($signed(cross_product[1]));
+            c1_imag     <= c1_imag + 46'($signed(cross_product[0])) - 46'($signed(cross_product[1]));
             cross_count <= cross_count + 5'd1;
             if (cross_count == 5'(PAIRS - 2)) begin
               phase <= NORMALIZE;
@@ -372,8 +398,8 @@ module aligner_correlator (
 
   assign vector     = (phase == SEND_C0) | (phase == SEND_C1);
   assign vector_tag = (phase == SEND_C1);
-  assign vector_x   = vector_tag ? c1_real[43:26] : c0_real[31:14];
-  assign vector_y   = vector_tag ? c1_imag[43:26] : c0_imag[31:14];
+  assign vector_x   = vector_tag ? c1_real[45:28] : c0_real[31:14];
+  assign vector_y   = vector_tag ? c1_imag[45:28] : c0_imag[31:14];
 
   assign busy = pair_real | pair_imag | mul_valid | term_valid | p_valid | cross_real | cross_imag
               | cross_valid | cross_product_valid | (phase != ACCUMULATE);

@@ -34,9 +34,9 @@ def make_sets(seed):
     cases = []
     samples, _ = aligner.make_set(rng, [20.0], [1.0])
     cases.append(("one_path", samples, idle))
-    samples, _ = aligner.make_set(rng, [20.0, 32.0], [1.0, 0.7])
+    samples, _ = aligner.make_set(rng, [20.0, 32.0], [1.0, 0.7], peak=500)
     cases.append(("two_paths_hop3_late", samples, late_hop))
-    samples, _ = aligner.make_set(rng, [12.0, 45.0], [1.0, 0.5], snr_db=25.0, timing_ns=20.0)
+    samples, _ = aligner.make_set(rng, [12.0, 45.0], [1.0, 0.5], snr_db=25.0, timing_ns=20.0, peak=1000)
     cases.append(("two_paths_noisy", samples, idle))
     samples = rng.integers(-2048, 2048, (aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2))
     samples[:, ::7] = -2048
@@ -46,6 +46,13 @@ def make_sets(seed):
     cases.append(("zero_and_minus_one", samples, idle))
     samples, _ = aligner.make_set(rng, [30.0], [1.0], peak=40)
     cases.append(("weak_one_path", samples, idle))
+    # Even hops are weak but for full-scale tones 224 to 255, odd hops are weak
+    # but for full-scale tones 0 to 31. Aligning an odd hop then saturates the
+    # reference and q.
+    samples = rng.integers(-20, 21, (aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2))
+    samples[0::2, aligner.HOP_STEP:] = rng.choice([-2048, 2047], (aligner.HOPS // 2, 32, aligner.ANTENNAS, 2))
+    samples[1::2, :32] = rng.choice([-2048, 2047], (aligner.HOPS // 2, 32, aligner.ANTENNAS, 2))
+    cases.append(("saturated_overlap", samples, idle))
     return cases
 
 
@@ -61,8 +68,9 @@ def main():
          open(os.path.join(args.out, "delays.hex"), "w") as delays, \
          open(os.path.join(args.out, "cases.txt"), "w") as names:
         for name, samples, hop_delays in cases:
-            aligned = aligner.align_set(samples)
+            aligned, debug = aligner.align_set(samples, debug=True)
             names.write(name + "\n")
+            print("%-20s reference levels %s" % (name, debug["level"][1:]))
             for hop in range(aligner.HOPS):
                 delays.write("%04x\n" % hop_delays[hop])
                 for tone in range(aligner.TONES):
