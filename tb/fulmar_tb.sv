@@ -5,7 +5,7 @@ module fulmar_tb;
   timeprecision 1ps;
 
   localparam int SET_WORDS    = 2048;
-  localparam int VECTOR_SETS  = 8;
+  localparam int VECTOR_SETS  = 10;
   localparam int EXPECT_DEPTH = 256;
   localparam int SET_PERIOD   = 15912;
   // Two synchronizer stages and the unit's reset register: a port must be
@@ -381,7 +381,10 @@ module fulmar_tb;
     @(posedge clk_core);
     #(offset);
     rst_core_n = level;
-    if (!level) hop_abort = 1'b1;
+    if (!level) begin
+      hop_abort = 1'b1;
+      last_tone_cycle.delete();
+    end
   endtask
 
   task automatic byp_reset_pin(logic level, real offset);
@@ -533,7 +536,7 @@ module fulmar_tb;
     start_up();
     ready_low_percent  = 50;
     ready_long_percent = 2;
-    offer(4);
+    offer(8);
     offer(7);
     wait_results(2, 2 * SET_PERIOD + 80000);
     end_checks(2);
@@ -650,6 +653,22 @@ module fulmar_tb;
     offer(2);
     core_reset_pin(1'b1, 0.0);
     wait_results(3, SET_PERIOD + 20000);
+
+    // reset configuration again, and a reset while one set is in the solver
+    // and the next in covariance
+    reg_wr(THRESHOLD, 32'h0000_0400);
+    reg_wr(CTRL, CTRL_RESET);
+    reg_idle(20);
+    offer(3);
+    offer(9);
+    wait_hop_word(SET_WORDS - 1);
+    repeat (21000) @(posedge clk_core);
+    if (sets_sent != 5) fail($sformatf("%0d sets sent before the reset in the solver, expected 5", sets_sent));
+    core_reset_pin(1'b0, 0.5);
+    repeat (40) @(posedge clk_core);
+    core_reset_pin(1'b1, 0.8);
+    offer(9);
+    wait_results(4, SET_PERIOD + 20000);
     end_checks(1);
   endtask
 
@@ -692,18 +711,25 @@ module fulmar_tb;
     wait_hop_word(500);
     byp_reset_pin(1'b0, 0.3);
     reg_expect(ID, 32'h4644_4145);
+    // a word in every cycle around the release, so the first cycle out of reset has one
+    byp_percent = 100;
     repeat (12) @(posedge clk_byp);
     byp_reset_pin(1'b1, 0.9);
+    repeat (20) @(posedge clk_byp);
+    byp_percent = 70;
     wait_results(1, 10000);
     repeat (300) @(posedge clk_byp);
     byp_reset_pin(1'b0, 0.0);
+    byp_percent = 100;
     repeat (5) @(posedge clk_byp);
     byp_reset_pin(1'b1, 0.62);
-    repeat (400) @(posedge clk_byp);
+    repeat (20) @(posedge clk_byp);
+    byp_percent = 70;
+    repeat (1500) @(posedge clk_byp);
     byp_percent = 0;
     repeat (10) @(posedge clk_byp);
     $display("bypass words checked: %0d", byp_words);
-    if (byp_words < 500) fail($sformatf("only %0d bypass words checked", byp_words));
+    if (byp_words < 1500) fail($sformatf("only %0d bypass words checked", byp_words));
     end_checks(1);
   endtask
 

@@ -27,17 +27,19 @@ ONE_PATH = dict(fulmar.DEFAULT_CONFIG, max_paths=1, sweeps=1, threshold=0x0300)
 RUNS = {
     "workload": [(s, s, fulmar.DEFAULT_CONFIG, 0) for s in range(5)],
     "ingest": [(s, s, SKIP, 0) for s in range(5)],
-    "backpressure": [(4, 0, fulmar.DEFAULT_CONFIG, 0), (7, 1, fulmar.DEFAULT_CONFIG, 0)],
+    "backpressure": [(8, 0, fulmar.DEFAULT_CONFIG, 0), (7, 1, fulmar.DEFAULT_CONFIG, 0)],
     "stalls": [(1, 0, fulmar.DEFAULT_CONFIG, 0), (6, 1, fulmar.DEFAULT_CONFIG, 1)],
     "regport": [(6, 0, SKIP, 1)],
-    "reset_core": [(0, 0, SKIP, 0), (1, 0, SKIP, 0), (2, 0, ONE_PATH, 0)],
+    "reset_core": [(0, 0, SKIP, 0), (1, 0, SKIP, 0), (2, 0, ONE_PATH, 0),
+                   (9, 0, fulmar.DEFAULT_CONFIG, 0)],
     "reset_reg": [(3, 0, SKIP, 0), (5, 1, fulmar.DEFAULT_CONFIG, 0)],
     "bypass": [(0, 0, SKIP, 0)],
 }
 
 
 def make_sets():
-    """Eight sets: six random four-path channels, set 2 with a bad index, two close paths."""
+    """Six random four-path channels, set 2 again with a bad index, two close
+    paths among four, two paths, one path."""
     sets, truths = [], []
     for number in range(6):
         rng = np.random.default_rng(1000 + number)
@@ -47,11 +49,16 @@ def make_sets():
     sets.append((sets[2][0], (BAD_TONE,)))
     truths.append(truths[2])
 
-    rng = np.random.default_rng(1007)
-    chan = channel.make_channel(rng, [40.0, 42.5, 95.0, 130.0], [1.0, 0.8, 0.5, 0.4],
-                                [20.0, -35.0, 50.0, -10.0])
-    sets.append((channel.quantize(chan, rng), ()))
-    truths.append(chan.truth)
+    fixed = [
+        (1007, [40.0, 42.5, 95.0, 130.0], [1.0, 0.8, 0.5, 0.4], [20.0, -35.0, 50.0, -10.0]),
+        (1008, [30.0, 110.0], [1.0, 0.6], [10.0, -40.0]),
+        (1009, [75.0], [1.0], [25.0]),
+    ]
+    for seed, delays, amplitudes, angles in fixed:
+        rng = np.random.default_rng(seed)
+        chan = channel.make_channel(rng, delays, amplitudes, angles)
+        sets.append((channel.quantize(chan, rng), ()))
+        truths.append(chan.truth)
     return sets, truths
 
 
