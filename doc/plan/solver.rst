@@ -272,12 +272,12 @@ entry error after the best common phase, with 1.0 = 2^16.
 channel   signal eigenvalues  signal eigenvectors  noise eigenvalues, ranks
                                                    L to 3
 ========= =================== ==================== ========================
-one path  5.9e-6              1.4e-4               3.3e-5
-two paths 3.0e-5              1.8e-4               4.7e-5
-four      5.5e-5              4.0e-4               none ranked
+one path  5.9e-6              1.6e-4               3.3e-5
+two paths 2.8e-5              2.1e-4               5.5e-5
+four      7.3e-5              4.4e-4               none ranked
 ========= =================== ==================== ========================
 
-Eigenvector errors of 1e-4 are about six steps of the 18-bit format. They
+Eigenvector errors of 2e-4 are about thirteen steps of the 18-bit format. They
 come mostly from the 16-micro-rotation angle resolution and follow the usual
 1/(eigenvalue gap) sensitivity. Noise eigenvalues carry about 3e-5 of the
 largest eigenvalue from the off-diagonal residue that the CORDIC rounding
