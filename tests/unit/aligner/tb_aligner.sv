@@ -176,6 +176,7 @@ module tb_aligner;
     string  name;
     longint latency;
     longint worst;
+    longint worst_idle;
     errors       = 0;
     restart_set  = 0;
     restarted    = 1'b0;
@@ -210,17 +211,28 @@ module tb_aligner;
     end
     repeat (20) @(posedge clk);
 
+    // A set whose ingest started after an idle gap finds the aligner idle.
     worst = 0;
+    worst_idle = 0;
     for (int s = restarted ? restart_set : 0; s < sets; s++) begin
       latency = last_cycle[s] - full_cycle[s];
-      $display("set %0d: hop 7 full at cycle %0d, last aligned tone at %0d, %0d cycles", s,
-               full_cycle[s], last_cycle[s], latency);
+      if (delays[s * 8] > 0) begin
+        $display("set %0d: hop 7 full at cycle %0d, last aligned tone at %0d, %0d cycles", s,
+                 full_cycle[s], last_cycle[s], latency);
+      end else begin
+        $display("set %0d: hop 7 full at cycle %0d, last aligned tone at %0d, %0d cycles, back to back", s,
+                 full_cycle[s], last_cycle[s], latency);
+      end
       if (latency > worst) begin
         worst = latency;
+      end
+      if (delays[s * 8] > 0 && latency > worst_idle) begin
+        worst_idle = latency;
       end
     end
     $display("aligned_tones: %0d of %0d", out_count - restart_set * 2048, (sets - restart_set) * 2048);
     $display("mismatches: %0d", mismatches);
+    $display("latency_from_idle_cycles: %0d", worst_idle);
     $display("worst_latency_cycles: %0d", worst);
     $display("gated_clock_on: %0d of %0d cycles", gated_cycles, cycle);
     if (out_count != sets * 2048) begin
