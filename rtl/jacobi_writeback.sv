@@ -1,7 +1,7 @@
 // Rotator output to register format. Phase-pass results are scaled by 1/K^2
-// (one cycle of carry-save tree, one of carry-propagate add); angle-pass
-// results skip the tree and are only rounded, so they reach the store two
-// cycles after the last rotator stage.
+// (one cycle of carry-save tree, one of carry-propagate add) and reach the
+// registers two cycles after the last rotator stage; angle-pass results skip
+// the tree, are only rounded, and arrive one cycle after it.
 module jacobi_writeback (
   input  logic        clk,
   input  logic        rot_valid,
