@@ -2,7 +2,7 @@
 // slots 0 and 1: rotator 0 vectors a_pq for its phase and then
 // (K|a_qq - a_pp|, 2K|a_pq|) for 2 theta, while the two rotators apply the
 // phase and then theta to rows p and q, p sides on rotator 0 and q sides on
-// rotator 1. Columns p and q of V use the free issue slots in between, and
+// rotator 1. Columns p and q of V use the free launch slots in between, and
 // their last write-backs land in the first cycles of the next pivot. A pivot
 // takes 33 cycles from the read of a_pq to the last matrix write-back.
 module jacobi_core (
@@ -469,17 +469,17 @@ module jacobi_core (
   assign diagonal_pp = pp_total[23:2];
   assign diagonal_qq = qq_total[23:2];
 
-  // Issue schedule: A rows in cycles 1-6 (phase) and 18-23 (theta), V rows
+  // Launch schedule: A rows in cycles 1-6 (phase) and 18-23 (theta), V rows
   // in cycles 7 and 9-15 (phase) and 24-31 (theta). Cycle 8 belongs to the
   // second vectoring on rotator 0.
   logic        matrix_phase;
   logic        vector_phase;
   logic        matrix_theta;
-  logic        vector_theta_issue;
-  logic        issue;
-  logic        issue_theta;
-  logic        issue_matrix;
-  logic [2:0]  issue_row;
+  logic        vector_theta_launch;
+  logic        launch;
+  logic        launch_theta;
+  logic        launch_matrix;
+  logic [2:0]  launch_row;
   logic [23:0] p_re;
   logic [23:0] p_im;
   logic [23:0] q_re;
@@ -491,20 +491,20 @@ module jacobi_core (
   assign matrix_phase       = in_pivot && cycle >= 6'd1 && cycle <= 6'd6;
   assign vector_phase       = in_pivot && (cycle == 6'd7 || (cycle >= 6'd9 && cycle <= 6'd15));
   assign matrix_theta       = in_pivot && cycle >= 6'd18 && cycle <= 6'd23;
-  assign vector_theta_issue = in_pivot && cycle >= 6'd24 && cycle <= 6'd31;
-  assign issue              = matrix_phase | vector_phase | matrix_theta | vector_theta_issue;
-  assign issue_theta        = matrix_theta | vector_theta_issue;
-  assign issue_matrix       = matrix_phase | matrix_theta;
+  assign vector_theta_launch = in_pivot && cycle >= 6'd24 && cycle <= 6'd31;
+  assign launch              = matrix_phase | vector_phase | matrix_theta | vector_theta_launch;
+  assign launch_theta        = matrix_theta | vector_theta_launch;
+  assign launch_matrix       = matrix_phase | matrix_theta;
 
   always_comb begin
-    issue_row = '0;
-    if (matrix_phase) issue_row = 3'(cycle + 6'd1);
-    if (matrix_theta) issue_row = 3'(cycle - 6'd16);
-    if (vector_phase) issue_row = (cycle == 6'd7) ? 3'd0 : 3'(cycle - 6'd8);
-    if (vector_theta_issue) issue_row = 3'(cycle - 6'd24);
+    launch_row = '0;
+    if (matrix_phase) launch_row = 3'(cycle + 6'd1);
+    if (matrix_theta) launch_row = 3'(cycle - 6'd16);
+    if (vector_phase) launch_row = (cycle == 6'd7) ? 3'd0 : 3'(cycle - 6'd8);
+    if (vector_theta_launch) launch_row = 3'(cycle - 6'd24);
   end
 
-  // V rows are read into a register one cycle before their issue
+  // V rows are read into a register one cycle before their launch
   assign vector_read = in_pivot && ((cycle >= 6'd6 && cycle <= 6'd14 && cycle != 6'd7) ||
                                     (cycle >= 6'd23 && cycle <= 6'd30));
 
@@ -519,9 +519,9 @@ module jacobi_core (
     p_im = {{2{vector_p_im[17]}}, vector_p_im, 4'b0000};
     q_re = {{2{vector_q_re[17]}}, vector_q_re, 4'b0000};
     q_im = {{2{vector_q_im[17]}}, vector_q_im, 4'b0000};
-    if (issue_matrix) begin
+    if (launch_matrix) begin
       for (int k = 2; k < 8; k++) begin
-        if (issue_row == 3'(k)) begin
+        if (launch_row == 3'(k)) begin
           p_re = {row_p_re[k][21], row_p_re[k], 1'b0};
           p_im = {row_p_im[k][21], row_p_im[k], 1'b0};
           q_re = {row_q_re[k][21], row_q_re[k], 1'b0};
@@ -532,7 +532,7 @@ module jacobi_core (
   end
 
   // Rows of the matrix turn the opposite way to the columns of V
-  assign turn_cw = quarter_cw ^ issue_matrix;
+  assign turn_cw = quarter_cw ^ launch_matrix;
 
   always_comb begin
     turned_x = q_re;
@@ -545,14 +545,14 @@ module jacobi_core (
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      rot_in_valid[r]  = issue;
-      rot_in_theta[r]  = issue_theta;
-      rot_in_invert[r] = issue_matrix;
+      rot_in_valid[r]  = launch;
+      rot_in_theta[r]  = launch_theta;
+      rot_in_invert[r] = launch_matrix;
       rot_in_vector[r] = 1'b0;
-      rot_in_matrix[r] = issue_matrix;
-      rot_in_item[r]   = issue_row;
+      rot_in_matrix[r] = launch_matrix;
+      rot_in_item[r]   = launch_row;
     end
-    if (issue_theta) begin
+    if (launch_theta) begin
       rot_in_x[0] = p_re;
       rot_in_y[0] = q_re;
       rot_in_x[1] = p_im;
@@ -597,7 +597,7 @@ module jacobi_core (
       pivot_age          <= pivot_start ? 6'd1 : (pivot_age == 6'd63 ? pivot_age : pivot_age + 6'd1);
       matrix_outstanding <= matrix_outstanding + 3'(matrix_theta) - 3'(matrix_written);
       for (int k = 0; k < 8; k++) begin
-        if (vector_theta_issue && issue_row == 3'(k)) begin
+        if (vector_theta_launch && launch_row == 3'(k)) begin
           vector_pending[k] <= 1'b1;
         end else if (vector_written && wb_item[0] == 3'(k)) begin
           vector_pending[k] <= 1'b0;

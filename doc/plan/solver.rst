@@ -152,12 +152,12 @@ cycle   rotator stage 0                       elsewhere
                                               cycles 0 to 7 of the next pivot
 ======= ===================================== =============================
 
-V rows are read into a register in the cycle before their issue (cycles 6,
-8 to 14 and 23 to 30), which keeps the 288-bit row select out of the
-rotator input path.
+V rows are read into a register in the cycle before they enter a rotator
+(cycles 6, 8 to 14 and 23 to 30), which keeps the 288-bit row select out of
+the rotator input path.
 
 The critical chain is 1 (read) + 8 (first vectoring) + 8 (second vectoring)
-+ 1 (halving) + 1 (first theta bits) + 6 (issue of six A rows) + 7 (rest of
++ 1 (halving) + 1 (first theta bits) + 6 (six A rows entering) + 7 (rest of
 the pipeline) + 1 (write-back) = 33 cycles from the read of a_pq to the last
 matrix write. V is off that chain: row k of V gets its last write-back in
 cycle k of the next pivot, which reads that row in cycle 6 + k at the
@@ -312,7 +312,7 @@ from the model, builds two Verilator testbenches and runs them:
   failure.
 
 The three assertions were each seen to fire on an altered copy of the RTL (a
-30-cycle bound, and an extra angle-pass issue of a V row in cycle 5), and an
+30-cycle bound, and an extra angle-pass launch of a V row in cycle 5), and an
 altered zero-rotation constant made 707 of 720 Jacobi comparisons fail.
 Simulation runs the assertions with ``--assert``. The testbenches use a
 behavioral model of the ASAP7 clock gate (``tests/unit/solver``).
