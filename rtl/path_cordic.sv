@@ -3,14 +3,16 @@
 // One micro-rotation a cycle, because the shifts are variable here; two in
 // series with barrel shifters would need about 24 logic levels. The result
 // leaves through the MAC's normalizing stages 20 cycles after issue.
-module path_cordic (
+module path_cordic #(
+  parameter int MANT = 20
+) (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        issue,
   input  logic        sine,              // 0 vectoring, 1 sine
   input  logic        wide,              // sine of the spread times 228
-  input  logic [51:0] operand,
+  input  logic [2*MANT+7:0] operand,
   input  logic [15:0] delay_first,
   input  logic [15:0] delay_second,
   input  logic [5:0]  dest,
@@ -19,22 +21,24 @@ module path_cordic (
   output logic        finish,            // result cycle, angle valid
   output logic [19:0] angle,
   output logic [5:0]  finish_dest,
-  output logic [46:0] result,
+  output logic [2*MANT+2:0] result,
   output logic signed [11:0] result_exponent
 );
 
   localparam int STEPS = 20;
+  // 2^(MANT-1) over the gain of 16 micro-rotations
+  localparam int SINE_START = int'(real'(2 ** (MANT - 1)) / 1.6467602578654548);
 
   logic [4:0]         step;
   logic               mode_sine;
   logic               mode_wide;
   logic [5:0]         target;
-  logic signed [21:0] operand_real, operand_imag;
+  logic signed [MANT-1:0] operand_real, operand_imag;
   logic signed [7:0]  operand_exponent;
   logic [15:0]        first, second;
   logic [15:0]        spread;
   logic [16:0]        phase;
-  logic signed [24:0] x, y;
+  logic signed [MANT+2:0] x, y;
   logic signed [20:0] z;
 
   logic [19:0] atan_value;
@@ -65,23 +69,23 @@ module path_cordic (
   logic [19:0]        full_phase;
   logic [1:0]         quarter;
   logic [19:0]        residual;
-  logic signed [24:0] start;
+  logic signed [MANT+2:0] start;
 
   always_comb begin
     full_phase = {phase, 3'b000};
     quarter    = 2'((full_phase + 20'h20000) >> 18);
     residual   = full_phase - {quarter, 18'd0};
-    start      = 25'sd1273502;
+    start      = (MANT+3)'(SINE_START);
   end
 
   // micro-rotation
   logic [3:0]         shift;
   logic               clockwise;
-  logic signed [24:0] x_shifted, y_shifted;
+  logic signed [MANT+2:0] x_shifted, y_shifted;
 
   always_comb begin
     shift     = 4'(step - 5'd4);
-    clockwise = mode_sine ? z[20] : ~y[24];
+    clockwise = mode_sine ? z[20] : ~y[MANT+2];
     x_shifted = x >>> shift;
     y_shifted = y >>> shift;
   end
@@ -108,9 +112,9 @@ module path_cordic (
       mode_sine        <= sine;
       mode_wide        <= wide;
       target           <= dest;
-      operand_real     <= operand[21:0];
-      operand_imag     <= operand[43:22];
-      operand_exponent <= operand[51:44];
+      operand_real     <= operand[MANT-1:0];
+      operand_imag     <= operand[2*MANT-1:MANT];
+      operand_exponent <= operand[2*MANT+7:2*MANT];
       first            <= delay_first;
       second           <= delay_second;
     end else if (busy) begin
@@ -121,18 +125,18 @@ module path_cordic (
           if (mode_sine) begin
             z <= 21'(signed'(residual));
             case (quarter)
-              2'd0: begin x <= start; y <= 25'sd0; end
-              2'd1: begin x <= 25'sd0; y <= start; end
-              2'd2: begin x <= -start; y <= 25'sd0; end
-              default: begin x <= 25'sd0; y <= -start; end
+              2'd0: begin x <= start; y <= '0; end
+              2'd1: begin x <= '0; y <= start; end
+              2'd2: begin x <= -start; y <= '0; end
+              default: begin x <= '0; y <= -start; end
             endcase
           end else if (operand_real < 0) begin
-            x <= -(25'(operand_real) <<< 2);
-            y <= -(25'(operand_imag) <<< 2);
+            x <= -((MANT+3)'(operand_real) <<< 2);
+            y <= -((MANT+3)'(operand_imag) <<< 2);
             z <= 21'sh80000;
           end else begin
-            x <= 25'(operand_real) <<< 2;
-            y <= 25'(operand_imag) <<< 2;
+            x <= (MANT+3)'(operand_real) <<< 2;
+            y <= (MANT+3)'(operand_imag) <<< 2;
             z <= 21'sd0;
           end
         end
@@ -157,8 +161,8 @@ module path_cordic (
     finish          = busy && step == 5'(STEPS);
     angle           = z[19:0];
     finish_dest     = target;
-    result          = mode_sine ? 47'(y) : 47'(x);
-    result_exponent = mode_sine ? -12'sd21 : 12'(operand_exponent) - 12'sd2;
+    result          = mode_sine ? (2*MANT+3)'(y) : (2*MANT+3)'(x);
+    result_exponent = mode_sine ? 12'(1 - MANT) : 12'(operand_exponent) - 12'sd2;
   end
 
 endmodule

@@ -38,6 +38,9 @@ module path_estimator (
   localparam logic [1:0] SINK_DELAY = 2'd1;
   localparam logic [1:0] SINK_PHASE = 2'd2;
 
+  localparam int MANT        = 20;
+  localparam int WORD        = 2 * MANT + 8;
+  localparam int WIDE        = 2 * MANT + 3;
   localparam int REGISTERS   = 40;
   localparam int LAT_MAC     = 6;
   localparam int LAT_RCP     = 4;
@@ -45,7 +48,7 @@ module path_estimator (
   localparam int LAT_CORDIC  = 22;
   localparam int SLOTS       = 24;
 
-  localparam logic [51:0] ZERO = {8'h80, 44'd0};
+  localparam logic [WORD-1:0] ZERO = {8'h80, {(2 * MANT){1'b0}}};
 
   // unit clock gate, opened by start and held open while running or in reset
   logic running;
@@ -104,11 +107,11 @@ module path_estimator (
   // operands
   logic        rf_write;
   logic [5:0]  rf_write_index;
-  logic [51:0] rf_write_value;
-  logic [51:0] rf_a, rf_b, rf_c;
-  logic [51:0] const_a, const_b, const_c;
+  logic [WORD-1:0] rf_write_value;
+  logic [WORD-1:0] rf_a, rf_b, rf_c;
+  logic [WORD-1:0] const_a, const_b, const_c;
 
-  path_regfile u_registers (
+  path_regfile #(.MANT (MANT)) u_registers (
     .clk         (gated_clk),
     .write       (rf_write),
     .write_index (rf_write_index),
@@ -125,7 +128,7 @@ module path_estimator (
   path_constants u_const_b (.index (op_b[4:0]), .value (const_b));
   path_constants u_const_c (.index (op_c[4:0]), .value (const_c));
 
-  logic [51:0] operand_a, operand_b, operand_c;
+  logic [WORD-1:0] operand_a, operand_b, operand_c;
 
   always_comb begin
     operand_a = op_a_const ? const_a : rf_a;
@@ -189,10 +192,10 @@ module path_estimator (
   // units
   logic        recip_inject;
   logic [5:0]  recip_dest;
-  logic [46:0] recip_real;
+  logic [WIDE-1:0] recip_real;
   logic signed [11:0] recip_exponent;
 
-  path_reciprocal u_reciprocal (
+  path_reciprocal #(.MANT (MANT)) u_reciprocal (
     .clk             (gated_clk),
     .rst             (rst),
     .issue           (issue && op_kind == OP_RCP),
@@ -212,7 +215,7 @@ module path_estimator (
   logic [1:0]  cordic_finish, cordic_write, cordic_delay_sink;
   logic [19:0] cordic_angle [2];
   logic [5:0]  cordic_dest [2];
-  logic [46:0] cordic_result [2];
+  logic [WIDE-1:0] cordic_result [2];
   logic signed [11:0] cordic_exponent [2];
   logic [1:0]  cordic_sink [2];
   logic [1:0]  cordic_path [2];
@@ -231,7 +234,7 @@ module path_estimator (
   end
 
   for (genvar u = 0; u < 2; u++) begin : g_cordic
-    path_cordic u_cordic (
+    path_cordic #(.MANT (MANT)) u_cordic (
       .clk             (gated_clk),
       .rst             (rst),
       .issue           (cordic_issue[u]),
@@ -313,14 +316,14 @@ module path_estimator (
   // results of the other units enter the MAC's normalizing stages
   logic        inject;
   logic [5:0]  inject_dest;
-  logic [46:0] inject_real, inject_imag;
+  logic [WIDE-1:0] inject_real, inject_imag;
   logic signed [11:0] inject_exponent;
 
   always_comb begin
     inject          = recip_inject | load_inject | |(cordic_finish & cordic_write);
     inject_dest     = cordic_dest[0];
     inject_real     = cordic_result[0];
-    inject_imag     = 47'd0;
+    inject_imag     = '0;
     inject_exponent = cordic_exponent[0];
     if (cordic_finish[1] && cordic_write[1]) begin
       inject_dest     = cordic_dest[1];
@@ -333,13 +336,13 @@ module path_estimator (
       inject_exponent = recip_exponent;
     end else if (load_inject) begin
       inject_dest     = load_dest;
-      inject_real     = 47'(signed'(load_real));
-      inject_imag     = 47'(signed'(load_imag));
+      inject_real     = WIDE'(signed'(load_real));
+      inject_imag     = WIDE'(signed'(load_imag));
       inject_exponent = 12'sd0;
     end
   end
 
-  path_mac u_mac (
+  path_mac #(.MANT (MANT)) u_mac (
     .clk             (gated_clk),
     .rst             (rst),
     .issue           (issue && op_kind == OP_MAC),
@@ -363,9 +366,9 @@ module path_estimator (
   );
 
   // amplitude code: four exponent bits over 2^11 and four mantissa bits
-  logic [51:0]        amp_operand;
+  logic [WORD-1:0]        amp_operand;
   logic [1:0]         amp_path;
-  logic signed [21:0] amp_mantissa;
+  logic signed [MANT-1:0] amp_mantissa;
   logic signed [7:0]  amp_exponent;
   logic [4:0]         amp_width;
   logic signed [9:0]  amp_top;
@@ -387,16 +390,16 @@ module path_estimator (
   end
 
   always_comb begin
-    amp_mantissa = amp_operand[21:0];
-    amp_exponent = amp_operand[51:44];
+    amp_mantissa = amp_operand[MANT-1:0];
+    amp_exponent = amp_operand[WORD-1:2*MANT];
     amp_width    = 5'd0;
-    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+    for (int bit_index = 0; bit_index < MANT - 1; bit_index++) begin
       if (amp_mantissa[bit_index])
         amp_width = 5'(bit_index + 1);
     end
     amp_top   = 10'(amp_width) - 10'sd1 + 10'(amp_exponent);
     amp_shift = 10'sd7 - 10'(amp_exponent);
-    if (amp_mantissa <= 22'sd0)
+    if (amp_mantissa <= 0)
       amp_code = 8'd0;
     else if (amp_top >= 10'sd25)
       amp_code = 8'd255;

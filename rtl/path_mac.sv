@@ -1,20 +1,25 @@
 // Complex block-floating-point multiply-accumulate, d = c +/- a * b
 //
-// Six stages from issue to register write: operand capture, split products,
-// complex combine, alignment, addition, then leading-bit search with shift,
-// and the rounding in the write cycle. The other engine units hand their
-// results to the last two stages through the inject port, so every register
-// write is normalized the same way. The issue logic reserves the write cycle,
-// so an injected value never meets a MAC result in stage 5.
-module path_mac (
+// Six stages from issue to register write: operand capture, Booth products
+// reduced to carry-save rows, carry-propagate addition, alignment, addition,
+// then leading-bit search with shift, and the rounding in the write cycle.
+// The other engine units hand their results to the last two stages through
+// the inject port, so every register write is normalized the same way. The
+// issue logic reserves the write cycle, so an injected value never meets a
+// MAC result in stage 5.
+module path_mac #(
+  parameter  int MANT = 20,
+  localparam int WORD = 2 * MANT + 8,
+  localparam int WIDE = 2 * MANT + 3
+) (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        issue,
   input  logic [5:0]  dest,
-  input  logic [51:0] a,
-  input  logic [51:0] b,
-  input  logic [51:0] c,
+  input  logic [WORD-1:0] a,
+  input  logic [WORD-1:0] b,
+  input  logic [WORD-1:0] c,
   input  logic        b_ev,
   input  logic        negate,
   input  logic        conj_a,
@@ -23,19 +28,19 @@ module path_mac (
 
   input  logic        inject,
   input  logic [5:0]  inject_dest,
-  input  logic [46:0] inject_real,
-  input  logic [46:0] inject_imag,
+  input  logic [WIDE-1:0] inject_real,
+  input  logic [WIDE-1:0] inject_imag,
   input  logic signed [11:0] inject_exponent,
 
   output logic        write,
   output logic [5:0]  write_index,
-  output logic [51:0] write_value
+  output logic [WORD-1:0] write_value
 );
 
   // stage 1: operands
   logic               s1_valid;
   logic [5:0]         s1_dest;
-  logic signed [21:0] s1_ar, s1_ai, s1_br, s1_bi, s1_cr, s1_ci;
+  logic signed [MANT-1:0] s1_ar, s1_ai, s1_br, s1_bi, s1_cr, s1_ci;
   logic signed [7:0]  s1_ae, s1_be, s1_ce;
   logic               s1_ev, s1_negate, s1_conj_a, s1_conj_b;
 
@@ -49,15 +54,15 @@ module path_mac (
   always_ff @(posedge clk) begin
     if (issue) begin
       s1_dest   <= dest;
-      s1_ar     <= a[21:0];
-      s1_ai     <= a[43:22];
-      s1_ae     <= a[51:44];
-      s1_br     <= b[21:0];
-      s1_bi     <= b[43:22];
-      s1_be     <= b[51:44];
-      s1_cr     <= c[21:0];
-      s1_ci     <= c[43:22];
-      s1_ce     <= c[51:44];
+      s1_ar     <= a[MANT-1:0];
+      s1_ai     <= a[2*MANT-1:MANT];
+      s1_ae     <= a[WORD-1:2*MANT];
+      s1_br     <= b[MANT-1:0];
+      s1_bi     <= b[2*MANT-1:MANT];
+      s1_be     <= b[WORD-1:2*MANT];
+      s1_cr     <= c[MANT-1:0];
+      s1_ci     <= c[2*MANT-1:MANT];
+      s1_ce     <= c[WORD-1:2*MANT];
       s1_ev     <= b_ev;
       s1_negate <= negate;
       s1_conj_a <= conj_a;
@@ -66,13 +71,13 @@ module path_mac (
   end
 
   // eigenvector entries enter as 18-bit fixed point, 1.0 = 2^16
-  logic signed [21:0] b_real, b_imag;
+  logic signed [MANT-1:0] b_real, b_imag;
   logic signed [11:0] b_exponent;
 
   always_comb begin
     if (s1_ev) begin
-      b_real     = 22'(signed'(ev_data[17:0]));
-      b_imag     = 22'(signed'(ev_data[35:18]));
+      b_real     = MANT'(signed'(ev_data[17:0]));
+      b_imag     = MANT'(signed'(ev_data[35:18]));
       b_exponent = -12'sd16;
     end else begin
       b_real     = s1_br;
@@ -81,43 +86,44 @@ module path_mac (
     end
   end
 
-  // split products, b in a signed high half and an unsigned low half
-  logic signed [32:0] rr_high, ii_high, ri_high, ir_high;
-  logic signed [32:0] rr_low, ii_low, ri_low, ir_low;
+  // complex product down to three carry-save rows a part
+  logic [WIDE-1:0] real_rows [3];
+  logic [WIDE-1:0] imag_rows [3];
 
-  always_comb begin
-    rr_high = s1_ar * 11'(b_real >>> 11);
-    ii_high = s1_ai * 11'(b_imag >>> 11);
-    ri_high = s1_ar * 11'(b_imag >>> 11);
-    ir_high = s1_ai * 11'(b_real >>> 11);
-    rr_low  = s1_ar * $signed({1'b0, b_real[10:0]});
-    ii_low  = s1_ai * $signed({1'b0, b_imag[10:0]});
-    ri_low  = s1_ar * $signed({1'b0, b_imag[10:0]});
-    ir_low  = s1_ai * $signed({1'b0, b_real[10:0]});
-  end
+  path_product #(.MANT (MANT)) u_product (
+    .a_real      (s1_ar),
+    .a_imag      (s1_ai),
+    .b_real      (b_real),
+    .b_imag      (b_imag),
+    .rr_negative (s1_negate),
+    .ii_negative (~(s1_conj_a ^ s1_conj_b) ^ s1_negate),
+    .ri_negative (s1_conj_b ^ s1_negate),
+    .ir_negative (s1_conj_a ^ s1_negate),
+    .real_rows   (real_rows),
+    .imag_rows   (imag_rows)
+  );
 
   // exponents of the product and of c, and the alignment shifts
   logic signed [11:0] product_exponent, top, low, shift_product, shift_c;
 
   always_comb begin
     product_exponent = 12'(s1_ae) + b_exponent;
-    if (product_exponent + 12'sd44 >= 12'(s1_ce) + 12'sd22)
-      top = product_exponent + 12'sd44;
+    if (product_exponent + 12'(2 * MANT) >= 12'(s1_ce) + 12'(MANT))
+      top = product_exponent + 12'(2 * MANT);
     else
-      top = 12'(s1_ce) + 12'sd22;
-    low           = top - 12'sd44;
+      top = 12'(s1_ce) + 12'(MANT);
+    low           = top - 12'(2 * MANT);
     shift_product = low - product_exponent;
     shift_c       = 12'(s1_ce) - low;
   end
 
-  // stage 2: partial products
-  logic               s2_valid;
-  logic [5:0]         s2_dest;
-  logic signed [32:0] s2_rr_high, s2_ii_high, s2_ri_high, s2_ir_high;
-  logic signed [32:0] s2_rr_low, s2_ii_low, s2_ri_low, s2_ir_low;
-  logic signed [21:0] s2_cr, s2_ci;
-  logic signed [11:0] s2_low, s2_shift_product, s2_shift_c;
-  logic               s2_rr_negative, s2_ii_negative, s2_ri_negative, s2_ir_negative;
+  // stage 2: carry-save rows
+  logic                   s2_valid;
+  logic [5:0]             s2_dest;
+  logic [WIDE-1:0]        s2_real_rows [3];
+  logic [WIDE-1:0]        s2_imag_rows [3];
+  logic signed [MANT-1:0] s2_cr, s2_ci;
+  logic signed [11:0]     s2_low, s2_shift_product, s2_shift_c;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -129,41 +135,33 @@ module path_mac (
   always_ff @(posedge clk) begin
     if (s1_valid) begin
       s2_dest          <= s1_dest;
-      s2_rr_high       <= rr_high;
-      s2_ii_high       <= ii_high;
-      s2_ri_high       <= ri_high;
-      s2_ir_high       <= ir_high;
-      s2_rr_low        <= rr_low;
-      s2_ii_low        <= ii_low;
-      s2_ri_low        <= ri_low;
-      s2_ir_low        <= ir_low;
+      s2_real_rows     <= real_rows;
+      s2_imag_rows     <= imag_rows;
       s2_cr            <= s1_cr;
       s2_ci            <= s1_ci;
       s2_low           <= low;
       s2_shift_product <= shift_product;
       s2_shift_c       <= shift_c;
-      s2_rr_negative   <= s1_negate;
-      s2_ii_negative   <= ~(s1_conj_a ^ s1_conj_b) ^ s1_negate;
-      s2_ri_negative   <= s1_conj_b ^ s1_negate;
-      s2_ir_negative   <= s1_conj_a ^ s1_negate;
     end
   end
 
-  // stage 3: complex product with its signs
-  logic signed [46:0] rr, ii, ri, ir;
+  // stage 3: last compressor and the carry-propagate adders
+  logic [WIDE-1:0] real_sum, real_carry, imag_sum, imag_carry;
 
   always_comb begin
-    rr = (47'(s2_rr_high) <<< 11) + 47'(s2_rr_low);
-    ii = (47'(s2_ii_high) <<< 11) + 47'(s2_ii_low);
-    ri = (47'(s2_ri_high) <<< 11) + 47'(s2_ri_low);
-    ir = (47'(s2_ir_high) <<< 11) + 47'(s2_ir_low);
+    real_sum   = s2_real_rows[0] ^ s2_real_rows[1] ^ s2_real_rows[2];
+    real_carry = ((s2_real_rows[0] & s2_real_rows[1]) | (s2_real_rows[0] & s2_real_rows[2])
+               | (s2_real_rows[1] & s2_real_rows[2])) << 1;
+    imag_sum   = s2_imag_rows[0] ^ s2_imag_rows[1] ^ s2_imag_rows[2];
+    imag_carry = ((s2_imag_rows[0] & s2_imag_rows[1]) | (s2_imag_rows[0] & s2_imag_rows[2])
+               | (s2_imag_rows[1] & s2_imag_rows[2])) << 1;
   end
 
-  logic               s3_valid;
-  logic [5:0]         s3_dest;
-  logic signed [46:0] s3_pr, s3_pi;
-  logic signed [21:0] s3_cr, s3_ci;
-  logic signed [11:0] s3_low, s3_shift_product, s3_shift_c;
+  logic                   s3_valid;
+  logic [5:0]             s3_dest;
+  logic signed [WIDE-1:0] s3_pr, s3_pi;
+  logic signed [MANT-1:0] s3_cr, s3_ci;
+  logic signed [11:0]     s3_low, s3_shift_product, s3_shift_c;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -175,8 +173,8 @@ module path_mac (
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_dest          <= s2_dest;
-      s3_pr            <= (s2_rr_negative ? -rr : rr) + (s2_ii_negative ? -ii : ii);
-      s3_pi            <= (s2_ri_negative ? -ri : ri) + (s2_ir_negative ? -ir : ir);
+      s3_pr            <= real_sum + real_carry;
+      s3_pi            <= imag_sum + imag_carry;
       s3_cr            <= s2_cr;
       s3_ci            <= s2_ci;
       s3_low           <= s2_low;
@@ -189,24 +187,24 @@ module path_mac (
   logic [5:0]         product_right;
   logic [5:0]         c_right;
   logic [4:0]         c_left;
-  logic signed [46:0] c_real_wide, c_imag_wide;
+  logic signed [WIDE-1:0] c_real_wide, c_imag_wide;
 
   always_comb begin
-    product_right = (s3_shift_product > 12'sd47) ? 6'd47 : s3_shift_product[5:0];
-    c_real_wide   = 47'(s3_cr);
-    c_imag_wide   = 47'(s3_ci);
+    product_right = (s3_shift_product > 12'(WIDE)) ? 6'(WIDE) : s3_shift_product[5:0];
+    c_real_wide   = WIDE'(s3_cr);
+    c_imag_wide   = WIDE'(s3_ci);
     if (s3_shift_c >= 12'sd0) begin
       c_left  = s3_shift_c[4:0];
       c_right = 6'd0;
     end else begin
       c_left  = 5'd0;
-      c_right = (s3_shift_c < -12'sd47) ? 6'd47 : 6'((-s3_shift_c));
+      c_right = (s3_shift_c < -12'(WIDE)) ? 6'(WIDE) : 6'((-s3_shift_c));
     end
   end
 
   logic               s4_valid;
   logic [5:0]         s4_dest;
-  logic signed [46:0] s4_pr, s4_pi, s4_cr, s4_ci;
+  logic signed [WIDE-1:0] s4_pr, s4_pi, s4_cr, s4_ci;
   logic signed [11:0] s4_low;
 
   always_ff @(posedge clk) begin
@@ -230,7 +228,7 @@ module path_mac (
   // stage 5: sum, or an injected value from another unit
   logic               s5_valid;
   logic [5:0]         s5_dest;
-  logic signed [46:0] s5_real, s5_imag;
+  logic signed [WIDE-1:0] s5_real, s5_imag;
   logic signed [11:0] s5_low;
 
   always_ff @(posedge clk) begin
@@ -255,31 +253,31 @@ module path_mac (
   end
 
   // stage 6: leading-bit search and shift to one bit below the mantissa
-  logic [46:0]        magnitude_bits;
+  logic [WIDE-1:0]    magnitude_bits;
   logic [5:0]         width;
   logic signed [6:0]  step_shift;
-  logic signed [47:0] real_step, imag_step;
+  logic signed [WIDE:0] real_step, imag_step;
 
   always_comb begin
-    magnitude_bits = (s5_real ^ {47{s5_real[46]}}) | (s5_imag ^ {47{s5_imag[46]}});
+    magnitude_bits = (s5_real ^ {WIDE{s5_real[WIDE-1]}}) | (s5_imag ^ {WIDE{s5_imag[WIDE-1]}});
     width = 6'd0;
-    for (int bit_index = 0; bit_index < 47; bit_index++) begin
+    for (int bit_index = 0; bit_index < WIDE; bit_index++) begin
       if (magnitude_bits[bit_index])
         width = 6'(bit_index + 1);
     end
-    step_shift = 7'(width) - 7'sd21;
+    step_shift = 7'(width) - 7'(MANT - 1);
     if (step_shift >= 7'sd0) begin
-      real_step = 48'(s5_real) >>> step_shift;
-      imag_step = 48'(s5_imag) >>> step_shift;
+      real_step = (WIDE+1)'(s5_real) >>> step_shift;
+      imag_step = (WIDE+1)'(s5_imag) >>> step_shift;
     end else begin
-      real_step = 48'(s5_real) <<< (-step_shift);
-      imag_step = 48'(s5_imag) <<< (-step_shift);
+      real_step = (WIDE+1)'(s5_real) <<< (-step_shift);
+      imag_step = (WIDE+1)'(s5_imag) <<< (-step_shift);
     end
   end
 
   logic               s6_valid;
   logic [5:0]         s6_dest;
-  logic signed [22:0] s6_real, s6_imag;
+  logic signed [MANT:0]   s6_real, s6_imag;
   logic signed [11:0] s6_exponent;
   logic               s6_zero;
 
@@ -293,27 +291,27 @@ module path_mac (
   always_ff @(posedge clk) begin
     if (s5_valid) begin
       s6_dest     <= s5_dest;
-      s6_real     <= 23'(real_step);
-      s6_imag     <= 23'(imag_step);
-      s6_exponent <= s5_low + 12'(width) - 12'sd20;
+      s6_real     <= (MANT+1)'(real_step);
+      s6_imag     <= (MANT+1)'(imag_step);
+      s6_exponent <= s5_low + 12'(width) - 12'(MANT - 2);
       s6_zero     <= (width == 6'd0);
     end
   end
 
   // rounding half up, exponent range limits, register write
-  logic signed [22:0] real_round, imag_round;
+  logic signed [MANT:0] real_round, imag_round;
 
   always_comb begin
-    real_round  = s6_real + 23'sd1;
-    imag_round  = s6_imag + 23'sd1;
+    real_round  = s6_real + (MANT+1)'(1);
+    imag_round  = s6_imag + (MANT+1)'(1);
     write       = s6_valid;
     write_index = s6_dest;
     if (s6_zero || s6_exponent < -12'sd128)
-      write_value = {8'h80, 44'd0};
+      write_value = {8'h80, {(2 * MANT){1'b0}}};
     else if (s6_exponent > 12'sd127)
-      write_value = {8'sd127, 22'(imag_round >>> 1), 22'(real_round >>> 1)};
+      write_value = {8'sd127, MANT'(imag_round >>> 1), MANT'(real_round >>> 1)};
     else
-      write_value = {8'(s6_exponent), 22'(imag_round >>> 1), 22'(real_round >>> 1)};
+      write_value = {8'(s6_exponent), MANT'(imag_round >>> 1), MANT'(real_round >>> 1)};
   end
 
 endmodule

@@ -85,8 +85,8 @@ module path_projector (
 
   logic signed [17:0] lane_x [4];
   logic signed [17:0] lane_y [4];
-  logic signed [20:0] angle_stage [9];
-  logic [8:0]         valid_stage;
+  logic signed [20:0] angle_stage [5];
+  logic [4:0]         valid_stage;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -122,9 +122,9 @@ module path_projector (
   end
 
   // shared angle pipeline, a counterclockwise turn wherever the residual is not negative
-  logic [15:0] direction;
+  logic [7:0] direction;
 
-  for (genvar s = 0; s < 8; s++) begin : g_angle
+  for (genvar s = 0; s < 4; s++) begin : g_angle
     localparam logic [20:0] ATAN_EVEN = 21'(path_atan(2 * s));
     localparam logic [20:0] ATAN_ODD  = 21'(path_atan(2 * s + 1));
     logic signed [20:0] half, next;
@@ -158,15 +158,7 @@ module path_projector (
       4:  return 10417;
       5:  return 5213;
       6:  return 2607;
-      7:  return 1304;
-      8:  return 652;
-      9:  return 326;
-      10: return 163;
-      11: return 81;
-      12: return 41;
-      13: return 20;
-      14: return 10;
-      default: return 5;
+      default: return 1304;
     endcase
   endfunction
 
@@ -179,7 +171,7 @@ module path_projector (
   for (genvar a = 0; a < 4; a++) begin : g_lane
     path_rotator u_lane (
       .clk         (clk),
-      .stage_valid (valid_stage[7:0]),
+      .stage_valid (valid_stage[3:0]),
       .direction   (direction),
       .x_in        (lane_x[a]),
       .y_in        (lane_y[a]),
@@ -191,7 +183,7 @@ module path_projector (
       if (start) begin
         acc_real[a] <= 26'sd0;
         acc_imag[a] <= 26'sd0;
-      end else if (valid_stage[8]) begin
+      end else if (valid_stage[4]) begin
         acc_real[a] <= acc_real[a] + 26'(out_x[a]);
         acc_imag[a] <= acc_imag[a] + 26'(out_y[a]);
       end

@@ -1,19 +1,21 @@
 // Reciprocal seed of a positive real part, about 0.4 % accurate; the engine
 // refines it by Newton steps where full precision is needed
-module path_reciprocal (
+module path_reciprocal #(
+  parameter int MANT = 20
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        issue,
-  input  logic [51:0] operand,
+  input  logic [2*MANT+7:0] operand,
   input  logic [5:0]  dest,
   output logic        inject,
   output logic [5:0]  inject_dest,
-  output logic [46:0] inject_real,
+  output logic [2*MANT+2:0] inject_real,
   output logic signed [11:0] inject_exponent
 );
 
   logic               loaded;
-  logic signed [21:0] value;
+  logic signed [MANT-1:0] value;
   logic signed [7:0]  exponent;
   logic [5:0]         target;
 
@@ -26,8 +28,8 @@ module path_reciprocal (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      value    <= operand[21:0];
-      exponent <= operand[51:44];
+      value    <= operand[MANT-1:0];
+      exponent <= operand[2*MANT+7:2*MANT];
       target   <= dest;
     end
   end
@@ -39,7 +41,7 @@ module path_reciprocal (
 
   always_comb begin
     width = 5'd0;
-    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+    for (int bit_index = 0; bit_index < MANT - 1; bit_index++) begin
       if (value[bit_index])
         width = 5'(bit_index + 1);
     end
@@ -64,7 +66,7 @@ module path_reciprocal (
   always_ff @(posedge clk) begin
     if (loaded) begin
       inject_dest     <= target;
-      inject_real     <= (value > 22'sd0) ? 47'(seed) : 47'd0;
+      inject_real     <= (value > 0) ? (2*MANT+3)'(seed) : '0;
       inject_exponent <= -12'sd7 - 12'(width) - 12'(exponent);
     end
   end

@@ -1,20 +1,25 @@
-// Engine register file: 40 complex numbers, three read ports, one write port
-module path_regfile (
-  input  logic        clk,
-  input  logic        write,
-  input  logic [5:0]  write_index,
-  input  logic [51:0] write_value,
-  input  logic [5:0]  index_a,
-  input  logic [5:0]  index_b,
-  input  logic [5:0]  index_c,
-  output logic [51:0] value_a,
-  output logic [51:0] value_b,
-  output logic [51:0] value_c
+// Engine register file: 40 complex numbers, three read ports, one write port.
+// The reads are AND-OR selects on decoded indices, which map to far fewer
+// cells than the mux trees of an indexed read.
+module path_regfile #(
+  parameter  int MANT = 20,
+  localparam int WORD = 2 * MANT + 8
+) (
+  input  logic            clk,
+  input  logic            write,
+  input  logic [5:0]      write_index,
+  input  logic [WORD-1:0] write_value,
+  input  logic [5:0]      index_a,
+  input  logic [5:0]      index_b,
+  input  logic [5:0]      index_c,
+  output logic [WORD-1:0] value_a,
+  output logic [WORD-1:0] value_b,
+  output logic [WORD-1:0] value_c
 );
 
   localparam int ENTRIES = 40;
 
-  logic [51:0] entry [ENTRIES];
+  logic [WORD-1:0] entry [ENTRIES];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     always_ff @(posedge clk) begin
@@ -23,10 +28,16 @@ module path_regfile (
     end
   end
 
+  // indices from 40 up read zero
   always_comb begin
-    value_a = (index_a < 6'(ENTRIES)) ? entry[index_a] : 52'd0;
-    value_b = (index_b < 6'(ENTRIES)) ? entry[index_b] : 52'd0;
-    value_c = (index_c < 6'(ENTRIES)) ? entry[index_c] : 52'd0;
+    value_a = '0;
+    value_b = '0;
+    value_c = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      value_a = value_a | (entry[e] & {WORD{index_a == 6'(e)}});
+      value_b = value_b | (entry[e] & {WORD{index_b == 6'(e)}});
+      value_c = value_c | (entry[e] & {WORD{index_c == 6'(e)}});
+    end
   end
 
 endmodule

@@ -1,22 +1,22 @@
-// One antenna lane of the projection rotator: eight stages of two
+// One antenna lane of the projection rotator: four stages of two
 // micro-rotations, directions supplied by the shared angle pipeline
 module path_rotator (
   input  logic                clk,
-  input  logic [7:0]          stage_valid,   // stage s input holds a point
-  input  logic [15:0]         direction,     // bit 2s+t: micro-rotation 2s+t turns counterclockwise
+  input  logic [3:0]          stage_valid,   // stage s input holds a point
+  input  logic [7:0]          direction,     // bit 2s+t: micro-rotation 2s+t turns counterclockwise
   input  logic signed [17:0]  x_in,
   input  logic signed [17:0]  y_in,
   output logic signed [17:0]  x_out,
   output logic signed [17:0]  y_out
 );
 
-  logic signed [17:0] x_stage [9];
-  logic signed [17:0] y_stage [9];
+  logic signed [17:0] x_stage [5];
+  logic signed [17:0] y_stage [5];
 
   assign x_stage[0] = x_in;
   assign y_stage[0] = y_in;
 
-  for (genvar s = 0; s < 8; s++) begin : g_stage
+  for (genvar s = 0; s < 4; s++) begin : g_stage
     logic signed [17:0] x_half, y_half, x_next, y_next;
 
     always_comb begin
@@ -49,7 +49,7 @@ module path_rotator (
     assign y_stage[s + 1] = y_register;
   end
 
-  assign x_out = x_stage[8];
-  assign y_out = y_stage[8];
+  assign x_out = x_stage[4];
+  assign y_out = y_stage[4];
 
 endmodule
