@@ -8,9 +8,11 @@ module fulmar_tb;
   localparam int VECTOR_SETS  = 10;
   localparam int EXPECT_DEPTH = 256;
   localparam int SET_PERIOD   = 15912;
-  // Two synchronizer stages and the unit's reset register: a port must be
-  // closed from the fourth edge after its reset pin falls.
-  localparam int CLOSED_AFTER = 3;
+  // Edges that sample a reset pin low before the port is closed: two
+  // synchronizer stages, and in the core and bypass a unit reset register
+  localparam int CORE_CLOSED = 3;
+  localparam int BYP_CLOSED  = 3;
+  localparam int REG_CLOSED  = 2;
 
   localparam logic [7:0] ID        = 8'h00;
   localparam logic [7:0] CTRL      = 8'h04;
@@ -151,11 +153,29 @@ module fulmar_tb;
   real    first_tone_ns [$];
   longint last_tone_cycle [$];
 
+  bit     hop_closed = 1'b0;
+  longint release_gap;
+
   always @(posedge clk_core) begin : hop_driver
+    // inside an admitted set every offered tone is taken
+    if (hop_valid && !hop_ready && hop_word > 0 && rst_core_n && !mbist_en && !hop_abort) begin
+      fail($sformatf("hop_ready low at word %0d of a set", hop_word));
+    end
+    if (hop_closed && hop_ready === 1'b1) fail("hop_ready high while mbist_en is high");
+
     if (hop_valid && hop_ready) begin
       if (hop_word == 0) begin
         first_tone_cycle.push_back(core_cycle);
         first_tone_ns.push_back($realtime);
+        if (release_armed) begin
+          release_gap = core_cycle - core_release + 1;
+          if (release_gap < 9 || release_gap > 81) begin
+            fail($sformatf("first tone after the core reset taken at R%0d, expected R9 to R81", release_gap));
+          end else begin
+            $display("first tone after the core reset taken at R%0d", release_gap);
+          end
+          release_armed = 1'b0;
+        end
       end
       if (hop_word == SET_WORDS - 1) begin
         last_tone_cycle.push_back(core_cycle);
@@ -298,7 +318,13 @@ module fulmar_tb;
   logic         byp_valid_2 = 1'b0;
   logic [575:0] byp_data_1  = '0;
   logic [575:0] byp_data_2  = '0;
+  logic [575:0] byp_shown   = '0;
+  bit           byp_holding = 1'b0;
+  bit           byp_started = 1'b0;
+  bit           byp_kept;
   int           byp_words   = 0;
+  int           byp_low     = 0;
+  int           byp_high    = 0;
 
   function automatic logic [575:0] random_bus();
     logic [575:0] value;
@@ -306,24 +332,33 @@ module fulmar_tb;
     return value;
   endfunction
 
-  int byp_low  = 0;
-  int byp_high = 0;
-
+  // A word sampled at the first edge that sees the reset pin low still
+  // leaves, and the first word kept after the reset is the one sampled at the
+  // fourth edge that sees the pin high.
   always @(posedge clk_byp) begin : bypass_checker
-    if (byp_high >= CLOSED_AFTER + 4) begin
+    if (byp_started) begin
       if (byp_out_valid !== byp_valid_2) begin
-        fail($sformatf("byp_out_valid %b, expected %b two cycles after the input", byp_out_valid, byp_valid_2));
+        fail($sformatf("byp_out_valid %b, expected %b for the word sampled two edges before",
+                       byp_out_valid, byp_valid_2));
       end else if (byp_out_valid && byp_out_data !== byp_data_2) begin
-        fail("byp_out_data differs from the word taken two cycles before");
+        fail("byp_out_data differs from the word sampled two edges before");
+      end else if (!byp_out_valid && byp_holding && byp_out_data !== byp_shown) begin
+        fail("byp_out_data does not hold the last word shown");
       end
-      if (byp_out_valid === 1'b1) byp_words++;
-    end else if (byp_out_valid === 1'b1 && rst_byp_n) begin
-      // leaving reset the pipe may start late, never wrong
-      if (!byp_valid_2 || byp_out_data !== byp_data_2) fail("bypass word out of order after reset");
+      if (byp_out_valid === 1'b1) begin
+        byp_words++;
+        byp_shown   = byp_out_data;
+        byp_holding = 1'b1;
+      end
     end
+    if (byp_low >= BYP_CLOSED) byp_started = 1'b1;
+    // a reset may leave a dropped word in the last stage
+    if (!rst_byp_n) byp_holding = 1'b0;
+
+    byp_kept = rst_byp_n ? byp_high >= 3 : byp_low == 0;
     byp_valid_2 <= byp_valid_1;
     byp_data_2  <= byp_data_1;
-    byp_valid_1 <= byp_in_valid;
+    byp_valid_1 <= byp_in_valid & byp_kept;
     byp_data_1  <= byp_in_data;
 
     if (byp_percent > 0) begin
@@ -341,15 +376,16 @@ module fulmar_tb;
   int core_high = 0;
   int reg_low   = 0;
   int reg_high  = 0;
+  bit reg_ack_q = 1'b0;
 
   always @(posedge clk_core) begin : core_ports
     core_low  <= rst_core_n ? 0 : core_low + 1;
     core_high <= rst_core_n ? core_high + 1 : 0;
-    if (core_low >= CLOSED_AFTER) begin
+    if (core_low >= CORE_CLOSED) begin
       if (hop_ready !== 1'b0) fail("hop_ready is not low while the core is in reset");
       if (res_valid !== 1'b0) fail("res_valid is not low while the core is in reset");
     end
-    if (core_high >= CLOSED_AFTER) begin
+    if (core_high >= CORE_CLOSED) begin
       if ($isunknown({hop_ready, res_valid, mbist_done, mbist_fail})) fail("unknown core control output");
       if (res_valid === 1'b1 && $isunknown(res_data)) fail("unknown res_data with res_valid");
     end
@@ -358,8 +394,8 @@ module fulmar_tb;
   always @(posedge clk_byp) begin : bypass_ports
     byp_low  <= rst_byp_n ? 0 : byp_low + 1;
     byp_high <= rst_byp_n ? byp_high + 1 : 0;
-    if (byp_low >= CLOSED_AFTER && byp_out_valid !== 1'b0) fail("byp_out_valid is not low while the bypass is in reset");
-    if (byp_high >= CLOSED_AFTER) begin
+    if (byp_low >= BYP_CLOSED && byp_out_valid !== 1'b0) fail("byp_out_valid is not low while the bypass is in reset");
+    if (byp_high >= BYP_CLOSED) begin
       if ($isunknown(byp_out_valid)) fail("unknown byp_out_valid");
       if (byp_out_valid === 1'b1 && $isunknown(byp_out_data)) fail("unknown byp_out_data with byp_out_valid");
     end
@@ -368,15 +404,21 @@ module fulmar_tb;
   always @(posedge clk_reg) begin : register_ports
     reg_low  <= rst_reg_n ? 0 : reg_low + 1;
     reg_high <= rst_reg_n ? reg_high + 1 : 0;
-    if (reg_low >= CLOSED_AFTER && reg_ack !== 1'b0) fail("reg_ack is not low while the register block is in reset");
-    if (reg_high >= CLOSED_AFTER) begin
+    if (reg_low >= REG_CLOSED && reg_ack !== 1'b0) fail("reg_ack is not low while the register block is in reset");
+    if (reg_high >= REG_CLOSED) begin
       if ($isunknown(reg_ack)) fail("unknown reg_ack");
       if (reg_ack === 1'b1 && $isunknown(reg_rdata)) fail("unknown reg_rdata with reg_ack");
       if (reg_ack === 1'b1 && !reg_req) fail("reg_ack without a request");
+      if (reg_ack === 1'b1 && reg_ack_q) fail("reg_ack high for two cycles");
     end
+    reg_ack_q = reg_ack === 1'b1;
   end
 
   // The pin changes offset ns after a rising edge of its clock.
+  // After a rise, the next tone must be taken between edges R9 and R81.
+  longint core_release = 0;
+  bit     release_armed = 1'b0;
+
   task automatic core_reset_pin(logic level, real offset);
     @(posedge clk_core);
     #(offset);
@@ -384,6 +426,9 @@ module fulmar_tb;
     if (!level) begin
       hop_abort = 1'b1;
       last_tone_cycle.delete();
+    end else begin
+      core_release  = core_cycle;
+      release_armed = 1'b1;
     end
   endtask
 
@@ -408,7 +453,10 @@ module fulmar_tb;
                             output logic [31:0] rdata, input bit hold_request = 1'b0);
     int    waited = 0;
     string kind = write ? "write" : "read";
+    bit    open_port;
     @(negedge clk_reg);
+    // the next edge is R3 or later of the last register reset
+    open_port = rst_reg_n && reg_high >= 2;
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = addr;
@@ -421,6 +469,8 @@ module fulmar_tb;
         break;
       end
     end while (reg_ack !== 1'b1);
+    // taken at the first edge, acknowledged in the cycle after it
+    if (open_port && waited != 2) fail($sformatf("reg_ack for %s of 0x%02h seen %0d edges after the request", kind, addr, waited));
     rdata = reg_rdata;
     if (!hold_request) begin
       @(negedge clk_reg);
@@ -453,7 +503,9 @@ module fulmar_tb;
     #40.0;
     reg_reset_pin(1'b1, 3.1);
     byp_reset_pin(1'b1, 0.4);
-    core_reset_pin(1'b1, 0.3);
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b1;
     // configuration reaches the core after the register side resends it
     reg_expect(ID, 32'h4644_4145);
     wait_config_loaded();
@@ -468,10 +520,10 @@ module fulmar_tb;
     fail("STATUS.config_loaded never set");
   endtask
 
-  // Status crosses from the core by a handshake, so it is read a few clk_reg
+  // Status crosses from the core by a handshake and is read seven clk_reg
   // cycles after the last result word.
   task automatic end_checks(int sets);
-    reg_idle(8);
+    reg_idle(7);
     reg_expect(SET_COUNT, sets, 32'h0000_FFFF);
     reg_expect(STATUS, 32'h0000_0001, 32'h0000_001F);
   endtask
@@ -521,7 +573,7 @@ module fulmar_tb;
     start_up();
     reg_wr(CTRL, CTRL_SKIP);
     reg_expect(CTRL, CTRL_SKIP);
-    reg_idle(20);
+    reg_idle(3);
     base = core_cycle + 10;
     for (int set = 0; set < 5; set++) offer(set, base + set * SET_PERIOD);
     wait_results(5, 5 * SET_PERIOD + 10000);
@@ -605,7 +657,7 @@ module fulmar_tb;
     // one set with a bad tone index, skipped
     reg_wr(CTRL, CTRL_SKIP);
     reg_wr(THRESHOLD, 32'h0000_0400);
-    reg_idle(20);
+    reg_idle(3);
     offer(6);
     wait_results(1, 10000);
     reg_expect(ERRORS, 32'h1);
@@ -626,7 +678,7 @@ module fulmar_tb;
 
     // one write
     reg_wr(CTRL, CTRL_SKIP);
-    reg_idle(20);
+    reg_idle(3);
     offer(0);
     wait_results(1, 10000);
     offer(1);
@@ -636,8 +688,9 @@ module fulmar_tb;
     // the restarted set waits at the closed port and goes in as the reset ends
     offer(1);
     repeat (50) @(posedge clk_core);
-    reg_expect(STATUS, 32'h0000_0002, 32'h0000_0002);
-    repeat (20) @(posedge clk_core);
+    reg_expect(STATUS, 32'h0000_0002, 32'h0000_001F);
+    reg_expect(SET_COUNT, 32'h0);
+    reg_expect(CTRL, CTRL_SKIP);
     core_reset_pin(1'b1, 0.52);
     wait_results(2, 10000);
     reg_expect(CTRL, CTRL_SKIP);
@@ -645,29 +698,30 @@ module fulmar_tb;
     // two writes
     reg_wr(THRESHOLD, 32'h0000_0300);
     reg_wr(CTRL, 32'h0000_0003);
-    reg_idle(20);
+    reg_idle(3);
     offer(2);
     wait_hop_word(1200);
     core_reset_pin(1'b0, 1.0);
     repeat (30) @(posedge clk_core);
     offer(2);
-    core_reset_pin(1'b1, 0.0);
+    core_reset_pin(1'b1, 0.01);
     wait_results(3, SET_PERIOD + 20000);
 
     // reset configuration again, and a reset while one set is in the solver
     // and the next in covariance
     reg_wr(THRESHOLD, 32'h0000_0400);
     reg_wr(CTRL, CTRL_RESET);
-    reg_idle(20);
+    reg_idle(3);
     offer(3);
     offer(9);
     wait_hop_word(SET_WORDS - 1);
     repeat (21000) @(posedge clk_core);
     if (sets_sent != 5) fail($sformatf("%0d sets sent before the reset in the solver, expected 5", sets_sent));
     core_reset_pin(1'b0, 0.5);
-    repeat (40) @(posedge clk_core);
-    core_reset_pin(1'b1, 0.8);
+    repeat (10) @(posedge clk_core);
     offer(9);
+    repeat (30) @(posedge clk_core);
+    core_reset_pin(1'b1, 0.8);
     wait_results(4, SET_PERIOD + 20000);
     end_checks(1);
   endtask
@@ -679,7 +733,7 @@ module fulmar_tb;
     start_up();
     reg_wr(THRESHOLD, 32'h0000_0200);
     reg_wr(CTRL, CTRL_SKIP);
-    reg_idle(20);
+    reg_idle(3);
     offer(3);
     wait_hop_word(1000);
     reg_reset_pin(1'b0, 7.3);
@@ -690,11 +744,22 @@ module fulmar_tb;
     reg_addr  = CTRL;
     repeat (6) @(posedge clk_reg);
     reg_reset_pin(1'b1, 1.9);
-    reg_expect(CTRL, CTRL_RESET);
+    // taken at R3 and acknowledged in the cycle after
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1) begin
+        if (edge_count != 4) fail($sformatf("held read acknowledged at R%0d, expected R4", edge_count));
+        if (reg_rdata !== CTRL_RESET) fail($sformatf("CTRL read 0x%08h after the register reset", reg_rdata));
+        break;
+      end
+      if (edge_count == 8) fail("held read not acknowledged after the register reset");
+    end
+    @(negedge clk_reg);
+    reg_req = 1'b0;
     reg_expect(THRESHOLD, 32'h0000_0400);
     reg_expect(ERRORS, 32'h0);
     wait_results(1, 10000);
-    reg_idle(20);
+    reg_idle(3);
     offer(5);
     wait_results(2, SET_PERIOD + 30000);
     end_checks(2);
@@ -706,7 +771,7 @@ module fulmar_tb;
     start_up();
     byp_percent = 70;
     reg_wr(CTRL, CTRL_SKIP);
-    reg_idle(10);
+    reg_idle(3);
     offer(0);
     wait_hop_word(500);
     byp_reset_pin(1'b0, 0.3);
@@ -719,7 +784,7 @@ module fulmar_tb;
     byp_percent = 70;
     wait_results(1, 10000);
     repeat (300) @(posedge clk_byp);
-    byp_reset_pin(1'b0, 0.0);
+    byp_reset_pin(1'b0, 0.01);
     byp_percent = 100;
     repeat (5) @(posedge clk_byp);
     byp_reset_pin(1'b1, 0.62);
@@ -733,25 +798,41 @@ module fulmar_tb;
     end_checks(1);
   endtask
 
-  // Memory BIST with mbist_en held high; +sram_stuck=NAME expects a failure
+  // Memory BIST with mbist_en held high; +sram_stuck=NAME expects a failure.
+  // hop_ready is low from the fourth edge that samples mbist_en high to the
+  // third that samples it low, and the results hold until then.
   task automatic run_bist();
-    string stuck;
-    bit    expect_fail;
+    string  stuck;
+    bit     expect_fail;
     longint start;
     expect_fail = $value$plusargs("sram_stuck=%s", stuck);
     start_up();
     @(negedge clk_core);
     mbist_en = 1'b1;
     start = core_cycle;
+    repeat (3) @(posedge clk_core);
+    @(negedge clk_core);
+    hop_closed = 1'b1;
     while (mbist_done !== 1'b1 && core_cycle - start < 200000) @(posedge clk_core);
     if (mbist_done !== 1'b1) begin
       fail("mbist_done never rose");
       return;
     end
     $display("FIGURE bist_cycles %0d", core_cycle - start);
-    reg_idle(20);
+    if (core_cycle - start != 15366) fail($sformatf("mbist_done after %0d cycles, expected 15366", core_cycle - start));
+    reg_idle(7);
     if (mbist_fail !== expect_fail) fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, expect_fail));
-    reg_expect(STATUS, {28'd0, expect_fail, 1'b1, 2'b00}, 32'h0000_000E);
+    reg_expect(STATUS, {28'd0, expect_fail, 1'b1, 2'b01}, 32'h0000_001F);
+
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+    repeat (3) @(posedge clk_core);
+    if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) fail("BIST result dropped before the third edge with mbist_en low");
+    @(negedge clk_core);
+    hop_closed = 1'b0;
+    @(posedge clk_core);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("BIST result still shown after the third edge with mbist_en low");
+    if (hop_ready !== 1'b1) fail("hop_ready not back after the third edge with mbist_en low");
   endtask
 
   // ---------------------------------------------------------------------------
