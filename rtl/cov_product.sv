@@ -85,7 +85,9 @@ module cov_product (
   end
 
   always_ff @(posedge clk) begin
-    rows <= level5;
+    for (int r = 0; r < 3; r++) begin
+      rows[r] <= level5[r];
+    end
   end
 
 endmodule

@@ -198,6 +198,23 @@ module cov_tb;
     end
   end
 
+  // Control outputs known from the first cycle after reset (four-state runs)
+  always @(posedge clk) begin
+    if (!rst) begin
+      // Separate calls: Icarus 13 reports a known concatenation as unknown here.
+      if ($isunknown(cov_start) || $isunknown(cr_en) || $isunknown(cov_remaining)
+          || $isunknown(cv_valid)) begin
+        fail(-1, $sformatf("unknown control output: start %b read %b remaining %h valid %b", cov_start, cr_en, cov_remaining, cv_valid));
+      end
+      if (cr_en && $isunknown(cr_addr)) begin
+        fail(in_engine, "unknown read address");
+      end
+      if (cv_valid && $isunknown(cv_desc)) begin
+        fail(running_set, "unknown descriptor");
+      end
+    end
+  end
+
   // Solver: waits, reads every entry in random order, rereads some, releases
   typedef enum {WAIT_RESULT, DELAY, READ, RELEASE, AFTER_RELEASE} solver_state_t;
 
@@ -323,9 +340,9 @@ module cov_tb;
       $finish;
     end
     $fclose(sets_file);
-    $readmemh({case_dir, "/aperture.hex"}, aperture);
-    $readmemh({case_dir, "/expected.hex"}, expected);
-    $readmemh({case_dir, "/descriptor.hex"}, descriptor);
+    $readmemh({case_dir, "/aperture.hex"}, aperture, 0, sets * POINTS - 1);
+    $readmemh({case_dir, "/expected.hex"}, expected, 0, sets * ENTRIES - 1);
+    $readmemh({case_dir, "/descriptor.hex"}, descriptor, 0, sets - 1);
     for (int s = 0; s < MAX_SETS; s++) begin
       set_errors[s] = 0;
       set_done[s] = 1'b0;

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Covariance engine unit test: LANES 1 to 4 against the model, then mutants
-# that the test must reject. Run from the repository root.
+# Covariance engine unit test: LANES 1 to 4 against the model in Verilator,
+# LANES 2 in Icarus (four-state), then mutants that the test must reject.
+# Run from the repository root.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -44,6 +45,22 @@ for lanes in $lanes_list; do
     failed=$((failed + 1))
   fi
 done
+
+# Four-state run
+work="$build/icarus_lanes_2"
+mkdir -p "$work"
+if iverilog -g2012 -o "$work/cov_tb" -s cov_tb -P cov_tb.LANES=2 "$here/cov_tb.sv" \
+    "$here/ICGx1_ASAP7_75t_R.sv" "${rtl_files[@]}" > "$work/build.log" 2>&1 \
+    && timeout 900 vvp -n "$work/cov_tb" +cases="$build/cases" > "$work/run.log" 2>&1 \
+    && grep -qE "^cov_lanes_2: [0-9]+ passed, 0 failed$" "$work/run.log" \
+    && ! grep -qE "ERROR" "$work/run.log"; then
+  echo "icarus_lanes_2: $(grep -E '^cov_lanes_2:' "$work/run.log")"
+  passed=$((passed + 1))
+else
+  grep -E "ERROR|error|cov_lanes" "$work/build.log" "$work/run.log" | head -20
+  echo "icarus_lanes_2: FAILED"
+  failed=$((failed + 1))
+fi
 
 # Each mutant is one edit of a copy of the RTL and must make the test fail.
 mutants=(

@@ -26,9 +26,8 @@ for lanes in $lanes_list; do
   yosys -q -l "$build/$name.log" -p "
     read_slang $build/black_boxes.sv rtl/clock_gate.sv rtl/cov_*.sv --top cov_engine -G LANES=$lanes
     synth -top cov_engine
-    tee -o $build/$name.hier.stat stat
-    flatten
-    synth -top cov_engine -run fine:
+    chformal -remove
+    opt_clean
     tee -o $build/$name.stat stat
   " > /dev/null
   cells=$(awk '/cells$/ {print $1; exit}' "$build/$name.stat")
