@@ -8,7 +8,7 @@ from model.formats import APERTURE_POINTS
 
 # Engine number format: complex block floating point, two signed mantissas
 # of MANT bits sharing one exponent.
-MANT = 20
+MANT = 22
 EXP_BITS = 8
 EXP_MIN = -(1 << (EXP_BITS - 1))
 EXP_MAX = (1 << (EXP_BITS - 1)) - 1

@@ -38,7 +38,7 @@ module path_estimator (
   localparam logic [1:0] SINK_DELAY = 2'd1;
   localparam logic [1:0] SINK_PHASE = 2'd2;
 
-  localparam int MANT        = 20;
+  localparam int MANT        = 22;
   localparam int WORD        = 2 * MANT + 8;
   localparam int WIDE        = 2 * MANT + 3;
   localparam int REGISTERS   = 40;
