@@ -81,7 +81,7 @@ module aligner (
   logic [14:0]      level;
   logic [3:0]       level_bits;
   logic [2:0]       reference_shift;
-  logic [2:0]       q_shift;
+  logic [3:0]       q_shift;
 
   // Unit clock gate. work_q stays on the root clock.
   assign next_hop = hop + 3'd1;
@@ -323,7 +323,7 @@ module aligner (
   always_ff @(posedge gated_clk) begin
     if (aln_valid) begin
       reference_shift <= (level_bits > 4'd11) ? 3'(level_bits - 4'd11) : 3'd0;
-      q_shift         <= (level_bits > 4'd8) ? 3'(level_bits - 4'd8) : 3'd0;
+      q_shift         <= (level_bits > 4'd4) ? level_bits - 4'd4 : 4'd0;
     end
   end
 

@@ -13,7 +13,7 @@ module aligner_correlator (
   input  logic             cur_load,         // raw tone of the next hop arrives
   input  logic [95:0]      cur_tone,
   input  logic [2:0]       reference_shift,  // 0 to 4
-  input  logic [2:0]       q_shift,          // 0 to 7
+  input  logic [3:0]       q_shift,          // 0 to 11
   output logic             vector,
   output logic             vector_tag,       // 0 for C0, 1 for C1
   output logic [17:0]      vector_x,
@@ -158,17 +158,17 @@ module aligner_correlator (
     end
   end
 
-  // q = p rounded at 2^q_shift and saturated to 20 bits. The pair
+  // q = p rounded at 2^q_shift and saturated to 16 bits. The pair
   // (q(t), q(t-1)) changes only when q(t) is complete, and q(t) swaps its
   // parts a cycle later for the same reason as the reference.
   logic [27:0] p_shifted;
   logic [27:0] p_rounded;
-  logic [19:0] q_new;
-  logic [19:0] q_real_new;
-  logic [19:0] q_first;
-  logic [19:0] q_second;
-  logic [19:0] q_last_real;
-  logic [19:0] q_last_imag;
+  logic [15:0] q_new;
+  logic [15:0] q_real_new;
+  logic [15:0] q_first;
+  logic [15:0] q_second;
+  logic [15:0] q_last_real;
+  logic [15:0] q_last_imag;
   logic        q_swap;
   logic        have_last;
   logic        cross_start;
@@ -177,12 +177,12 @@ module aligner_correlator (
   assign p_rounded = $signed(p_shifted + 28'd1) >>> 1;
 
   always_comb begin
-    if ($signed(p_rounded) > 28'sd524287) begin
-      q_new = 20'h7FFFF;
-    end else if ($signed(p_rounded) < -28'sd524288) begin
-      q_new = 20'h80000;
+    if ($signed(p_rounded) > 28'sd32767) begin
+      q_new = 16'h7FFF;
+    end else if ($signed(p_rounded) < -28'sd32768) begin
+      q_new = 16'h8000;
     end else begin
-      q_new = p_rounded[19:0];
+      q_new = p_rounded[15:0];
     end
   end
 
@@ -210,12 +210,12 @@ module aligner_correlator (
   end
 
   // C1 products over two cycles: real a c + b d, imaginary b c - a d. Each
-  // product is formed from four 20 x 5 slices to keep the adder tree short.
+  // product is formed from four 16 x 4 slices to keep the adder tree short.
   logic                  cross_real;
   logic                  cross_imag;
   logic                  cross_valid;
   logic                  cross_is_imag;
-  logic [1:0][3:0][24:0] cross_slice;
+  logic [1:0][3:0][19:0] cross_slice;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -231,20 +231,20 @@ module aligner_correlator (
 
   always_ff @(posedge clk) begin
     if (cross_real | cross_imag) begin
-      logic signed [24:0] first;
-      logic signed [24:0] second;
-      logic signed [24:0] real_slice;
-      logic signed [24:0] imag_slice;
+      logic signed [19:0] first;
+      logic signed [19:0] second;
+      logic signed [19:0] real_slice;
+      logic signed [19:0] imag_slice;
       first  = $signed(q_first);
       second = $signed(q_second);
       cross_is_imag <= cross_imag;
       for (int j = 0; j < 4; j++) begin
         if (j == 3) begin
-          real_slice = $signed(q_last_real[19:15]);
-          imag_slice = $signed(q_last_imag[19:15]);
+          real_slice = $signed(q_last_real[15:12]);
+          imag_slice = $signed(q_last_imag[15:12]);
         end else begin
-          real_slice = $signed({1'b0, q_last_real[5*j +: 5]});
-          imag_slice = $signed({1'b0, q_last_imag[5*j +: 5]});
+          real_slice = $signed({1'b0, q_last_real[4*j +: 4]});
+          imag_slice = $signed({1'b0, q_last_imag[4*j +: 4]});
         end
         cross_slice[0][j] <= first * real_slice;
         cross_slice[1][j] <= second * imag_slice;
@@ -254,7 +254,7 @@ module aligner_correlator (
 
   logic             cross_product_valid;
   logic             cross_product_imag;
-  logic [1:0][39:0] cross_product;
+  logic [1:0][31:0] cross_product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,10 +268,10 @@ module aligner_correlator (
     if (cross_valid) begin
       cross_product_imag <= cross_is_imag;
       for (int m = 0; m < 2; m++) begin
-        logic signed [39:0] sum;
-        sum = 40'(signed'(cross_slice[m][0]));
+        logic signed [31:0] sum;
+        sum = 32'(signed'(cross_slice[m][0]));
         for (int j = 1; j < 4; j++) begin
-          sum = sum + (40'(signed'(cross_slice[m][j])) <<< (5 * j));
+          sum = sum + (32'(signed'(cross_slice[m][j])) <<< (4 * j));
         end
         cross_product[m] <= sum;
       end
@@ -291,8 +291,8 @@ module aligner_correlator (
   logic [4:0]  cross_count;
   logic [31:0] c0_real;
   logic [31:0] c0_imag;
-  logic [45:0] c1_real;
-  logic [45:0] c1_imag;
+  logic [37:0] c1_real;
+  logic [37:0] c1_imag;
   logic        c0_by8;
   logic        c0_by4;
   logic        c0_by1;
@@ -317,9 +317,9 @@ module aligner_correlator (
   assign c0_by8 = same_bits(c0_real[31:23], 9) & same_bits(c0_imag[31:23], 9);
   assign c0_by4 = same_bits(c0_real[31:23], 5) & same_bits(c0_imag[31:23], 5);
   assign c0_by1 = same_bits(c0_real[31:23], 2) & same_bits(c0_imag[31:23], 2);
-  assign c1_by8 = same_bits(c1_real[45:37], 9) & same_bits(c1_imag[45:37], 9);
-  assign c1_by4 = same_bits(c1_real[45:37], 5) & same_bits(c1_imag[45:37], 5);
-  assign c1_by1 = same_bits(c1_real[45:37], 2) & same_bits(c1_imag[45:37], 2);
+  assign c1_by8 = same_bits(c1_real[37:29], 9) & same_bits(c1_imag[37:29], 9);
+  assign c1_by4 = same_bits(c1_real[37:29], 5) & same_bits(c1_imag[37:29], 5);
+  assign c1_by1 = same_bits(c1_real[37:29], 2) & same_bits(c1_imag[37:29], 2);
 
   assign cross_start = p_valid & p_imag & have_last;
 
@@ -344,10 +344,10 @@ module aligner_correlator (
             have_last <= 1'b1;
           end
           if (cross_product_valid & ~cross_product_imag) begin
-            c1_real <= c1_real + 46'($signed(cross_product[0])) + 46'($signed(cross_product[1]));
+            c1_real <= c1_real + 38'($signed(cross_product[0])) + 38'($signed(cross_product[1]));
           end
           if (cross_product_valid & cross_product_imag) begin
-            c1_imag     <= c1_imag + 46'($signed(cross_product[0])) - 46'($signed(cross_product[1]));
+            c1_imag     <= c1_imag + 38'($signed(cross_product[0])) - 38'($signed(cross_product[1]));
             cross_count <= cross_count + 5'd1;
             if (cross_count == 5'(PAIRS - 2)) begin
               phase <= NORMALIZE;
@@ -398,8 +398,8 @@ module aligner_correlator (
 
   assign vector     = (phase == SEND_C0) | (phase == SEND_C1);
   assign vector_tag = (phase == SEND_C1);
-  assign vector_x   = vector_tag ? c1_real[45:28] : c0_real[31:14];
-  assign vector_y   = vector_tag ? c1_imag[45:28] : c0_imag[31:14];
+  assign vector_x   = vector_tag ? c1_real[37:20] : c0_real[31:14];
+  assign vector_y   = vector_tag ? c1_imag[37:20] : c0_imag[31:14];
 
   assign busy = pair_real | pair_imag | mul_valid | term_valid | p_valid | cross_real | cross_imag
               | cross_valid | cross_product_valid | (phase != ACCUMULATE);

@@ -3,20 +3,20 @@ Aligner
 
 The aligner turns the eight raw hops of a set into one phase-continuous
 aperture. Hop 0 keeps its own carrier phase and timing. Every later hop is
-correlated on its 32 overlap tones with the already aligned hop before it, and
-is then rotated so that it continues that hop's phase and delay slope. The
-estimate is the delayed-correlation phase estimate of the autocorrelator in
-*Design and Implementation of Autocorrelation and CORDIC Algorithm for OFDM
-Based WLAN* (section 3), and both the estimate and the correction run on one
-pipelined CORDIC as in section 5.3 of that paper.
+correlated on its 32 overlap tones with the already aligned hop before it,
+and is then rotated so that it continues that hop's phase and delay slope.
+The estimate is the delayed-correlation phase estimate of the autocorrelator
+in *Design and Implementation of Autocorrelation and CORDIC Algorithm for OFDM
+Based WLAN* (section 3), applied across tones instead of time, and both the
+estimate and the correction run on one pipelined CORDIC as in section 5.3 of
+that paper.
 
 Operation
 ^^^^^^^^^
 
-The aligner works through hops 0 to 7 in order, set after set, with one read
-port into the hop SRAMs (``hr_en``, ``hr_sel``, ``hr_addr``; data two cycles
-later on ``hr_data[95:0]``). A hop is only read while its ``hop_full`` bit is
-set.
+The aligner works through hops 0 to 7 in order, set after set, with the one
+read port into the hop SRAMs. A hop is read only while its ``hop_full`` bit is
+set, so ingest and aligner never meet on one SRAM.
 
 1. Hop 0 waits for ``hop_full[0]``. Its tones 0 to 223 are read one per cycle
    and rotated at angle zero, so every hop of the aperture carries the same
@@ -25,153 +25,335 @@ set.
    The read port then alternates between hop k tone 224+t and hop k+1 tone t
    for t = 0 to 31. Hop k's tones are rotated and sent out as usual, and as
    each leaves the CORDIC it meets hop k+1's raw tone t in the correlator.
-   The cycle after the read of hop k tone 255, ``hop_release`` is pulsed with
-   ``hop_release_sel`` = k.
+   ``hop_release`` is pulsed for hop k in the cycle after the read of its
+   tone 255.
 3. The two correlation sums are normalized and vectored on the same CORDIC,
-   one after the other. The angles give the phase and the slope of hop k+1.
+   one after the other. The angles are the phase and the slope of hop k+1.
 4. Hop k+1 is read again from tone 0 and rotated by its phase plus slope times
    (t - 15.5). Tones 0 to 223 go straight through, and step 2 repeats.
-5. Hop 7 has no successor. Its tones 0 to 255 are read in one run, the hop is
+5. Hop 7 has no successor. Its 256 tones are read in one run, the hop is
    released after tone 255, and the aligner returns to hop 0 of the next set.
 
-Every tone of every hop leaves on ``aln_valid``, ``aln_hop``, ``aln_tone`` and
-``aln_data``, in hop and tone order, at most one a cycle. There is no
-backpressure. The output format is the aligned tone word of the specification:
-the raw tone times 4 times the CORDIC gain K = 1.646760, rotated, signed 16 bit
-for each antenna's I and Q.
+Every tone of every hop leaves in hop and tone order, at most one a cycle,
+twelve cycles after its read request. The output is the aligned tone word of
+the specification: the raw tone times 4 times the CORDIC gain K = 1.646760,
+rotated, signed 16 bit for each antenna's I and Q. There is no backpressure.
 
 ================== ===== ==================================================
 signal             dir   behaviour
 ================== ===== ==================================================
 hop_full[7:0]      in    hop SRAM k may be read while bit k is set
-hop_release        out   one-cycle pulse after the last read of a hop
+hop_release        out   one-cycle pulse in the cycle after the last read of
+                         a hop
 hop_release_sel    out   the hop released, valid with ``hop_release``
-hr_en              out   read request, asserted only in a cycle with a read
-hr_sel, hr_addr    out   hop SRAM and tone of the read
-hr_data[95:0]      in    the tone two cycles after ``hr_en``; bits 127:96
+hr_en              out   read request, high only in a cycle with a read
+hr_sel, hr_addr    out   hop SRAM and tone of the read, held between reads
+hr_data[95:0]      in    the tone, two cycles after ``hr_en``; bits 127:96
                          are ignored
 aln_valid          out   one aligned tone this cycle
 aln_hop, aln_tone  out   its hop and tone index
 aln_data           out   antenna a I at 32a+15:32a, Q at 32a+31:32a+16
 ================== ===== ==================================================
 
+Schedule
+^^^^^^^^
+
+With the stream at one tone a cycle and the aligner idle before the set,
+the unit test measures the following, with cycle 0 the first cycle in which
+``hop_full[0]`` is high and each figure the cycle of ``hr_en``:
+
+================================================== ===================
+event                                              cycle
+================================================== ===================
+hop 0 tones 0 to 223 read                          3 to 226
+``hop_full[1]`` high                               256
+overlap of hops 0 and 1: hop 0 tone 224+t          259 + 2t
+overlap of hops 0 and 1: hop 1 tone t              268 + 2t
+``hop_release`` for hop 0                          322
+correlation ends, normalization, vectoring         331 to 362
+hop 1 tones 0 to 223 read                          363 to 586
+each later hop (224, 1 wait, 72, 32 estimate)      329 more
+hop 7 tones 0 to 255 read                          2,337 to 2,592
+last aligned tone of hop 7 on ``aln_valid``        2,604
+================================================== ===================
+
+A hop takes 329 cycles against 256 of ingest, so the aligner sets the pace
+from hop 2 on and ends 812 cycles after ``hop_full[7]`` rises (cycle 1,792).
+The raw reads of an overlap trail the reference reads by nine cycles, which
+is the read-to-CORDIC-output latency of ten cycles less the one cycle for
+which the raw tone is registered. Both then sit in the correlator for the
+same two cycles. One cycle of the 329 is the wait state before an overlap.
+
 Arithmetic
 ^^^^^^^^^^
 
-The model in ``model/aligner.py`` is the bit-exact definition. All shifts of
-signed values are arithmetic (floor). Angles in this unit are binary angles of
-22 bits, one turn in 2^22 steps, because the 16-bit angles used elsewhere in
-the block are coarser than the last micro-rotation.
+The model ``model/aligner.py`` is the bit-exact definition, and this section
+states it. Shifts of signed values are arithmetic (floor). Angles in this unit
+are binary angles of 22 bits, one turn in 2^22 steps, because the 16-bit
+angles used elsewhere in the block are coarser than the last micro-rotation.
+
+Rotation of a raw tone by angle A:
+
+* x = I << 6 and y = Q << 6 (the factor 4 and four guard bits), on 20-bit
+  paths.
+* A quarter-turn pre-rotation by q = ((A + 2^19) >> 20) mod 4, done exactly
+  by swapping and negating x and y, leaves z = ((A + 2^19) mod 2^20) - 2^19,
+  at most an eighth of a turn.
+* Eight steps s = 0 to 7, each two micro-rotations i = 2s and i+1 fused into
+  one sum per output. With d = +1 when z >= 0 and -1 otherwise, d1 taken from
+  z and d2 from z - d1 a_i:
+
+  - x' = x - d1 (y >> i) - d2 (y >> i+1) - d1 d2 (x >> 2i+1)
+  - y' = y + d1 (x >> i) + d2 (x >> i+1) - d1 d2 (y >> 2i+1)
+  - z' = z - d1 a_i - d2 a_i+1, with a_i = round(2^22 atan(2^-i) / 2 pi)
+
+* The raw output is the 20-bit x and y. The aligned tone is (x + 8) >> 4 and
+  (y + 8) >> 4. It stays below 19,081 in magnitude, so no saturation is
+  needed.
+
+Vectoring of a vector with 18-bit parts uses the same steps with d1 = +1 when
+y < 0, and d2 = +1 when y + d1 (x >> i) < 0. A vector with negative x is
+negated first and starts at z = 2^21. The result is z, a signed 22-bit angle.
+No gain correction is applied, because only the angle is used (the argument of
+section V.A of the reference on CORDIC time and frequency offset estimation
+for OFDM).
 
 Correlation of hop k+1 against the aligned hop k, for t = 0 to 31:
 
 ========================= ==================================================
 quantity                  definition
 ========================= ==================================================
-reference r_a(t)          aligned hop k tone 224+t, antenna a, rounded to
-                          12 bits: (x + 8) >> 4 for I and Q
-current c_a(t)            raw hop k+1 tone t, antenna a, 12 bits
-p(t)                      sum over a of r_a(t) conj(c_a(t)), 26 bit
-C0                        sum of p(t) over 32 tones, 32-bit accumulators
-q(t)                      (p(t) + 32) >> 6, I and Q, 20 bit
-C1                        sum over t = 0..30 of q(t+1) conj(q(t)), 44-bit
-                          accumulators
+level L                   bit length of the OR, over hop k tones 0 to 223 and
+                          every I and Q, of the aligned value v xor (v >> 15),
+                          15 bits; 0 to 15
+reference shift           r = max(0, L - 11)
+q shift                   m = max(0, L - 4)
+reference u_a(t)          raw CORDIC output of hop k tone 224+t, rounded at
+                          2^(4+r) and saturated to 12 bits
+current c_a(t)            raw hop k+1 tone t, 12 bit
+p(t)                      sum over antennas of u_a(t) conj(c_a(t)), 27 bit
+C0                        sum of p(t) over 32 tones, 32 bit
+q(t)                      p(t) rounded at 2^m and saturated to 16 bits
+C1                        sum over t = 0 to 30 of q(t+1) conj(q(t)), 38 bit
 ========================= ==================================================
 
-The reference is at most 19,080 in magnitude (12-bit full scale times 4K),
-so r fits 12 bits, p stays below 2^24.3 and q below 2^18.3. Rounding the
-reference instead of truncating matters, because a floor bias correlates with
-the channel and tilts the slope estimate.
+Rounding at 2^n is (v + 2^(n-1)) >> n, and v itself for n = 0. The shifts
+follow the level so that a weak hop keeps its precision. At full scale
+(L = 15) the reference is the aligned tone divided by 16 and q is p divided
+by 2,048. Neither saturation is reached by overlap tones within twice the
+level of tones 0 to 223.
+Rounding instead of truncating matters here, because a floor bias correlates
+with the channel and tilts the slope estimate.
 
-Normalization and vectoring:
-
-* C0 and C1 are each shifted left by the number of redundant sign bits common
-  to their real and imaginary parts, and the top 18 bits are taken.
-* The CORDIC vectors each result. A vector with negative x is negated first
-  and starts at half a turn. The 16 micro-rotations use d = +1 when y < 0,
-  otherwise -1, and subtract d times the arctangent entry from the angle.
-* The phase is the angle of C0 and the slope the angle of C1, both signed
-  22-bit binary angles. No gain correction is applied, because only the
-  angles are used (the argument of section V.A of the paper on CORDIC-based
-  time and frequency offset estimation for OFDM).
-
-Rotation of hop k+1 tone t by
+C0 and C1 are each shifted left by the number of redundant sign bits common to
+their real and imaginary parts, and the top 18 bits are vectored. The phase is
+the angle of C0 and the slope the angle of C1. Hop k+1 tone t is then rotated
+by
 
   A(t) = (2 phase + slope (2t - 31)) >> 1, taken modulo 2^22,
 
-which is phase + slope (t - 15.5) to half a step. Hop 0 uses A = 0. The
-datapath then computes:
-
-* x = I << 6 and y = Q << 6 (the factor 4 and four guard bits), 20-bit paths.
-* A quarter-turn pre-rotation by q = ((A + 2^19) >> 20) mod 4, done exactly
-  by swapping and negating x and y, leaving z = ((A + 2^19) mod 2^20) - 2^19,
-  at most an eighth of a turn.
-* 16 micro-rotations i = 0 to 15 with d = +1 when z >= 0, otherwise -1:
-  x' = x - d (y >> i), y' = y + d (x >> i), z' = z - d a_i, with
-  a_i = round(2^22 atan(2^-i) / 2 pi).
-* The output is (x + 8) >> 4 and (y + 8) >> 4.
+which is phase + slope (t - 15.5) to half a step. Hop 0 uses A = 0.
 
 CORDIC iterations
 ^^^^^^^^^^^^^^^^^
 
-The paper on CORDIC-based time and frequency offset estimation for OFDM
+The reference on CORDIC time and frequency offset estimation for OFDM
 (section IV.B) models the angle error of an N-iteration CORDIC as uniform
 noise bounded by the last micro-rotation, 2^-(N-1) rad, and its section V
 accepts a CORDIC when it degrades the estimate by at most 0.25 dB against an
 exact angle. We apply that criterion to the aperture after all seven
 alignments, because the alignment is a recursion. The slope error of hop k
 enters hop k+1 through the reference, so slope errors add up from hop to hop
-and the phase error grows with 224 tones times the summed slope errors. The
-CORDIC's angle error and the noise-driven error of the estimate pass through
-the same recursion, so the criterion can be checked on the whole aperture.
+and the phase error grows with 224 tones times their running sum. The
+CORDIC's error and the noise-driven error of the estimate pass through the
+same recursion, so the criterion can be checked on the whole aperture.
 
 The measure is the phase of the aligned set against the true channel, summed
 over antennas, after removing the best common phase and delay (both are free,
-since hop 0 keeps its own carrier phase and timing offset). The test channels
-come from ``make_set`` in the model: paths exp(-j 2 pi f tau) with random
-antenna phases, a random carrier phase and a timing offset of up to 2 ns per
-hop, complex noise at the stated SNR and a peak of 1,600 on the 12-bit scale.
-Tone t of hop k is at (224 k + t) times 625 kHz. The run is
-``tests/unit/aligner/accuracy.py``, 20 sets a case, and the table gives the
-rms over all hops, then over hop 7 alone, in mrad, and the change against
-floating point in dB.
+since hop 0 keeps its own carrier phase and timing offset). The degradation is
+10 log10(1 + e^2 / f^2), with f the rms phase of the floating-point model and
+e the rms difference between the fixed-point and the floating-point phase.
+The test channels come from ``make_set`` in the model: paths
+exp(-j 2 pi f tau) with random antenna phases, a random carrier phase and a
+timing offset of up to 2 ns per hop, complex noise at the stated SNR and a
+peak of 1,600 on the 12-bit scale. Tone t of hop k is at (224 k + t) x
+625 kHz. One path is 20 ns. Two paths are 20 ns and 32 ns at gains 1 and 0.7.
+The run is ``tests/unit/aligner/accuracy.py``, 100 sets a case, and the
+table gives f and, for each N, e in mrad and the degradation.
 
-========== ======= ========== ================ ================ ================ ================
-channel    SNR     float      N = 12           N = 14           N = 16           N = 18
-========== ======= ========== ================ ================ ================ ================
-one path   40 dB   49.1/72.9  85.9/110.9 +4.86 51.0/74.7 +0.33  49.8/73.1 +0.11  49.6/74.3 +0.09
-one path   60 dB   5.3/7.8    68.2/92.9 +22.3  18.2/25.2 +10.8  5.5/7.8 +0.44    5.8/8.2 +0.86
-one path   none    1.5/2.3    73.6/105.6 +33.5 16.4/23.9 +20.5  5.5/8.1 +11.0   2.8/3.8 +5.21
-two paths  40 dB   60.7/73.2  102.0/133.2 +4.50 65.4/77.9 +0.64 62.1/76.8 +0.20  61.6/73.9 +0.12
-two paths  60 dB   9.1/10.1   72.8/97.7 +18.0  23.8/31.7 +8.33  11.9/14.9 +2.33  9.9/10.9 +0.67
-two paths  none    5.7/5.8    66.5/92.0 +21.4  16.6/23.7 +9.28  7.2/9.6 +2.07   8.0/9.8 +2.98
-========== ======= ========== ================ ================ ================ ================
+========== ======= ======= =============== =============== =============== ===============
+channel    SNR     float   N = 12          N = 14          N = 16          N = 18
+========== ======= ======= =============== =============== =============== ===============
+one path   40 dB   59.1    66.1, 3.53 dB   18.5, 0.41 dB   5.0, 0.03 dB    3.3, 0.01 dB
+one path   60 dB   6.1     67.1, 20.81 dB  18.6, 10.07 dB  4.7, 2.03 dB    2.8, 0.83 dB
+one path   none    1.5     68.4, 33.43 dB  17.4, 21.59 dB  5.2, 11.45 dB   3.0, 7.11 dB
+two paths  40 dB   66.1    72.7, 3.44 dB   16.6, 0.27 dB   6.0, 0.04 dB    3.9, 0.02 dB
+two paths  60 dB   9.7     75.6, 17.90 dB  18.8, 6.77 dB   5.8, 1.33 dB    3.8, 0.62 dB
+two paths  none    6.7     75.6, 21.13 dB  16.5, 8.52 dB   5.9, 2.53 dB    3.9, 1.31 dB
+========== ======= ======= =============== =============== =============== ===============
 
-One path is 20 ns. Two paths are 20 ns and 32 ns at gains 1 and 0.7.
+We take 40 dB as the design SNR of the channel estimates. There the allowed
+extra error for 0.25 dB is 0.243 times the floating-point error, 14 mrad for
+one path and 16 mrad for two. The extra error falls by a factor of 3.6 for
+every two iterations from 12 to 16, close to the factor of 4 of the error
+model, until the other fixed-point steps set a floor of 3 to 4 mrad. Fourteen
+iterations leave 17 to 19 mrad (0.27 and 0.41 dB) and sixteen leave 5 to
+6 mrad (0.03 and 0.04 dB), so N = 16 is the smallest count that meets the
+criterion. With two micro-rotations a stage the CORDIC has eight stages.
 
-At 40 dB, which we take as the design SNR of the channel estimates, 14 iterations
-cost 0.33 and 0.64 dB and 16 iterations cost 0.11 and 0.20 dB, so N = 16 is the
-smallest count that meets 0.25 dB. The same answer follows from the error
-model. With 16 iterations the rms angle error of one vectoring is
-2^-15 / sqrt(3) = 17.6 urad, and the measured slope error of the first
-alignment is 25 urad rms (the rest comes from the 12-bit reference). Summed
-over seven alignments and carried 224 tones a hop, the slope errors give
-224 sqrt(91) x 25 urad = 53 mrad at hop 7 before the common delay is taken
-out, which is why any iteration count well below 16 shows at 40 dB.
+At 60 dB and without noise the datapath itself shows: 5 to 6 mrad against 1.5
+to 10 mrad for floating point. That is 3 to 4 steps of the 12-bit path angle
+of the result words, and more iterations take off only part of it.
 
-At 60 dB and without noise the datapath itself shows. The 12-bit reference in
-the correlator, the 20-bit q and the 16-bit aligned format then leave 5.5 to
-12 mrad, against 1.5 to 9 mrad for floating point, and more iterations do not
-remove it (18 iterations are no better on two paths). Two micro-rotations are
-done per pipeline stage, so the CORDIC has eight stages.
+Accuracy
+^^^^^^^^
 
 The first alignment, where both models see the same inputs, measures the
 datapath alone. Over 400 sets at 40 dB (one and two paths) the phase differs
-from floating point by 63 urad rms (236 urad at most) and the slope by
-25 urad rms (69 urad at most).
+from floating point by 38 urad rms (184 urad at most) and the slope by 22 urad
+rms (71 urad at most). With 16 iterations the error model gives 2^-15 /
+sqrt(3) = 17.6 urad rms for one vectoring, so most of the slope error is the
+CORDIC's.
+
+The same run sweeps the signal level on two paths at 40 dB, 50 sets a level:
+
+============ ============== ======================== ============
+peak sample  float (mrad)   fixed point adds (mrad)  degradation
+============ ============== ======================== ============
+1,600        73.2           6.4                      0.03 dB
+500          72.5           5.5                      0.03 dB
+160          78.4           6.8                      0.03 dB
+50           102.4          11.8                     0.06 dB
+============ ============== ======================== ============
+
+Before the shifts followed the level, the same run measured 1.28 dB at a peak
+of 160 and 7.26 dB at 50, with the reference fixed at the aligned tone divided
+by 16 and q at p divided by 64.
 
 Note that the phase comes from C0, whose angle is the power-weighted mean of
 the overlap phase. When the channel power varies across the 32 tones (two
 paths), that mean is not at tone 15.5, and the phase is off by the slope times
-the distance. This is a property of the estimator, and it is why the two-path
-floating-point figure without noise is 5.7 mrad and not near zero.
+the distance. This belongs to the estimator, not to the datapath, and it is
+why the two-path floating-point figure without noise is 6.7 mrad and not near
+zero.
+
+Implementation
+^^^^^^^^^^^^^^
+
+``aligner`` holds the read sequencer, the tone angle, the output stage with
+the level tracker, and the unit clock gate. ``cordic_pipeline`` is the CORDIC:
+``cordic_prerotate`` and eight ``cordic_stage`` instances.
+``aligner_correlator`` forms p, C0, q and C1, normalizes the sums and sends
+them to the CORDIC.
+
+The rotation angle is kept doubled in a 23-bit accumulator. It is loaded with
+2 phase - 31 slope when the estimate is ready and steps by 2 slope with every
+rotated tone, so A(t) is its top 22 bits. Rotation entries carry no tags,
+because tones leave in read order and counters at the output name them.
+
+Each CORDIC stage forms both of its micro-rotations as one four-term sum per
+output, which needs two carry-save levels and one carry-propagate adder. In
+rotation the angle path runs one stage ahead and hands each stage its two
+directions in registers, so the x/y paths never wait for an angle. In
+vectoring only one vector is carried, and the second direction is the sign of
+an intermediate y, known late. Paths 0 and 1 therefore compute both outcomes,
+and the next stage picks one with a registered bit. A select at the end of
+the stage would be folded back into the adders by synthesis. The angle path
+forms both outcomes beside the intermediate y and picks one.
+
+The correlator takes each overlap pair in two cycles, the real part of p in
+the first and the imaginary part in the second. The reference and the q pair
+swap their I and Q parts between the two cycles, so the products need no
+operand select. A 12 x 12 product is two 12 x 6 halves, and a 16 x 16 product
+four 16 x 4 slices, each summed in the next stage. The normalization shifts
+the accumulators in place by 8, 4 or 1 bits a cycle for eight cycles.
+
+The unit clock gate is enabled by ``work_q``, a root-clock register that is
+set in reset and while any of these holds: the sequencer is not waiting, the
+hop it waits for is full, a read, release or output is pending, or a CORDIC
+or correlator stage holds an entry. Every register that can change has a
+reason in that list, so gating never strands a valid bit. The angle, the
+estimate and the correlator operands are written only with their enables.
+
+Verification
+^^^^^^^^^^^^
+
+``tests/unit/aligner/run.sh`` builds the Verilator testbench
+``tb_aligner.sv``. It holds the eight hop SRAMs as behavioural memories with
+the two-cycle read latency, drives ``hop_full`` from an ingest stand-in that
+writes a released SRAM at one tone a cycle, and compares every aligned tone
+and its indices with the model. It fails on a read of an SRAM that is not
+full, on a release of a hop that is not full, on a missing tone and on a
+unit that is not idle at the end. ``make_vectors.py`` writes the vectors.
+
+================================ ==============================================
+set                              what it covers
+================================ ==============================================
+one path                         20 ns, 40 dB, level 14
+two paths, hop 3 late            ingest of hop 3 starts 1,500 cycles late, so the
+                                 aligner waits before the overlap of hops 2 and 3;
+                                 level 12
+two paths, noisy                 25 dB, timing offsets up to 20 ns, level 13
+full-scale random                every tone random, every seventh tone -2048,
+                                 written back to back after the set before
+zeros and minus ones             C0 and C1 of zero and of minus one, levels 0 and 3
+weak one path                    peak 40, level 9
+saturated overlap                weak hops with full-scale overlaps, so the
+                                 reference and q saturate
+================================ ==============================================
+
+Three runs are made. ``sets`` passes all seven sets (14,336 tones, no
+mismatch). ``reset_mid_set`` resets the aligner and the stand-in in the middle
+of set 2 and checks sets 3 to 6 after it. ``corrupted_expectation`` flips one
+expected bit and passes only when the comparison reports exactly that tone.
+Sets that find the aligner idle end 812 cycles after ``hop_full[7]`` rises,
+and the set written back to back ends 1,324 cycles after it. Over the seven
+sets, which are separated by 1,500 idle cycles, the clock gate is open in
+18,106 of 25,673 cycles.
+
+The run does not use the real ``hop_store`` and ``hop_ingest``. Their timing is
+the interface specification, and the chain test covers the units together.
+
+Size and timing
+^^^^^^^^^^^^^^^
+
+``tests/unit/aligner/synth.sh`` (yosys generic synthesis) gives 45,389 cells
+with 2,962 flops. The same synthesis of the parts gives 26,860 cells
+(1,612 flops) for ``cordic_pipeline`` and 16,838 (1,077 flops) for
+``aligner_correlator``, which leaves about 1,700 for the sequencer, the angle,
+the output stage and the level. The plan estimates 9,000 cells for the unit.
+The CORDIC alone holds 128 four-term sums of 20 bits, each a carry-save tree
+and an adder (about 1.75 times the cells of the two chained adders they
+replace, which do not meet 960 MHz), the angle paths and its flops. The
+correlator needs 16 products of 12 x 12 and 4 of 16 x 16 every two cycles to
+keep pace with the overlap reads. A four-path, 16-iteration CORDIC at 960 MHz
+does not fit the estimate, so the planned size needs correcting.
+
+``tests/unit/aligner/timing.sh`` maps each part on its own to ASAP7 LVT at the
+slow corner (Kogge-Stone carries, the flow's ABC speed script, OpenROAD fanout
+and timing repair, ideal clocks, no placement and no wires):
+
+=================== ============ ================================
+module              ASAP7 cells  register-to-register slack
+=================== ============ ================================
+cordic_pipeline     37,732       +0.4 ps
+aligner_correlator  20,924       +0.8 ps
+cordic_prerotate    1,390        +837 ps
+=================== ============ ================================
+
+Both large parts meet the cycle only before placement, with no margin for
+wires. The longest paths are the fused sums of a CORDIC stage and the 16 x 4
+slices of the correlator. If placement shows two micro-rotations a stage too
+slow, the pipeline splits into 16 stages of one, at about 1,300 more flops and
+16 more cycles a hop.
+
+Weaknesses
+^^^^^^^^^^
+
+* The size is five times the plan's estimate, as above.
+* Timing is met only before placement in the estimate, with no margin.
+* The C0 phase is a power-weighted mean, so the phase carries a bias of the
+  slope times the distance of that mean from tone 15.5.
+* The levels come from tones 0 to 223 of the reference hop. An overlap more
+  than twice as strong as those tones saturates the reference or q, which is
+  exact to the model but no longer a plain correlation.
