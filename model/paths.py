@@ -164,8 +164,8 @@ def project(aperture, antenna_count, delay):
     for n in range(APERTURE_POINTS):
         quarter, residual = quadrant(phase)
         for a in range(antenna_count):
-            x, y = quarter_turn(int(aperture[n][a][0]), int(aperture[n][a][1]), quarter)
-            x, y = rotate(x, y, residual, LANE_ITERATIONS)
+            x, y = rotate(int(aperture[n][a][0]), int(aperture[n][a][1]), residual, LANE_ITERATIONS)
+            x, y = quarter_turn(x, y, quarter)
             sums[a][0] += x
             sums[a][1] += y
         phase = (phase + step) & 0x1FFFF

@@ -83,9 +83,10 @@ module path_projector (
     residual   = full_phase - {quarter, 18'd0};
   end
 
-  logic signed [17:0] lane_x [4];
-  logic signed [17:0] lane_y [4];
+  logic signed [15:0] lane_x [4];
+  logic signed [15:0] lane_y [4];
   logic signed [20:0] angle_stage [5];
+  logic [1:0]         quarter_stage [5];
   logic [4:0]         valid_stage;
 
   always_ff @(posedge clk) begin
@@ -97,26 +98,11 @@ module path_projector (
 
   always_ff @(posedge clk) begin
     if (valid_wait) begin
-      angle_stage[0] <= 21'(signed'(residual));
+      angle_stage[0]   <= 21'(signed'(residual));
+      quarter_stage[0] <= quarter;
       for (int a = 0; a < 4; a++) begin
-        case (quarter)
-          2'd0: begin
-            lane_x[a] <= 18'(signed'(sr_data[32 * a +: 16]));
-            lane_y[a] <= 18'(signed'(sr_data[32 * a + 16 +: 16]));
-          end
-          2'd1: begin
-            lane_x[a] <= -18'(signed'(sr_data[32 * a + 16 +: 16]));
-            lane_y[a] <= 18'(signed'(sr_data[32 * a +: 16]));
-          end
-          2'd2: begin
-            lane_x[a] <= -18'(signed'(sr_data[32 * a +: 16]));
-            lane_y[a] <= -18'(signed'(sr_data[32 * a + 16 +: 16]));
-          end
-          default: begin
-            lane_x[a] <= 18'(signed'(sr_data[32 * a + 16 +: 16]));
-            lane_y[a] <= -18'(signed'(sr_data[32 * a +: 16]));
-          end
-        endcase
+        lane_x[a] <= sr_data[32 * a +: 16];
+        lane_y[a] <= sr_data[32 * a + 16 +: 16];
       end
     end
   end
@@ -144,8 +130,10 @@ module path_projector (
     end
 
     always_ff @(posedge clk) begin
-      if (valid_stage[s])
-        angle_stage[s + 1] <= next;
+      if (valid_stage[s]) begin
+        angle_stage[s + 1]   <= next;
+        quarter_stage[s + 1] <= quarter_stage[s];
+      end
     end
   end
 
@@ -162,30 +150,49 @@ module path_projector (
     endcase
   endfunction
 
-  // four lanes and their sums
+  // four lanes and their sums; the quarter turn is applied at the sum, as a
+  // swap of the lane outputs and a subtraction
   logic signed [17:0] out_x [4];
   logic signed [17:0] out_y [4];
   logic signed [25:0] acc_real [4];
   logic signed [25:0] acc_imag [4];
+  logic               real_minus, imag_minus, swap;
+
+  always_comb begin
+    swap       = quarter_stage[4][0];
+    real_minus = quarter_stage[4] == 2'd1 || quarter_stage[4] == 2'd2;
+    imag_minus = quarter_stage[4][1];
+  end
 
   for (genvar a = 0; a < 4; a++) begin : g_lane
+    logic signed [17:0] real_term, imag_term;
+
     path_rotator u_lane (
       .clk         (clk),
       .stage_valid (valid_stage[3:0]),
       .direction   (direction),
-      .x_in        (lane_x[a]),
-      .y_in        (lane_y[a]),
+      .x_in        (18'(lane_x[a])),
+      .y_in        (18'(lane_y[a])),
       .x_out       (out_x[a]),
       .y_out       (out_y[a])
     );
+
+    always_comb begin
+      real_term = swap ? out_y[a] : out_x[a];
+      imag_term = swap ? out_x[a] : out_y[a];
+      if (real_minus)
+        real_term = ~real_term;
+      if (imag_minus)
+        imag_term = ~imag_term;
+    end
 
     always_ff @(posedge clk) begin
       if (start) begin
         acc_real[a] <= 26'sd0;
         acc_imag[a] <= 26'sd0;
       end else if (valid_stage[4]) begin
-        acc_real[a] <= acc_real[a] + 26'(out_x[a]);
-        acc_imag[a] <= acc_imag[a] + 26'(out_y[a]);
+        acc_real[a] <= acc_real[a] + 26'(real_term) + 26'(real_minus);
+        acc_imag[a] <= acc_imag[a] + 26'(imag_term) + 26'(imag_minus);
       end
     end
   end
