@@ -29,11 +29,3 @@ set_input_delay {*}$byp_edge -min 0 [get_ports {byp_in_valid byp_in_data[*]}]
 set_output_delay {*}$byp_edge -max 620 [get_ports {byp_out_valid byp_out_data[*]}]
 set_output_delay {*}$byp_edge -min 0 [get_ports {byp_out_valid byp_out_data[*]}]
 
-# Scan ports
-# Outside shift, scan_in still reaches the SI pin that heads each chain and the
-# last flop of a chain drives scan_out, but neither carries data. Both get a
-# bound of one core period and no hold check.
-set_max_delay -ignore_clock_latency 1041.6 -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 1041.6 -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -214,7 +214,10 @@ verdict [expr {![llength $misplaced]}] pin_sides "[llength $misplaced] pins off 
 verdict [expr {![llength $high]}] pin_layers "[llength $high] pins above $want_signal_top"
 
 # The bypass pins stay on the lower part of their edges, below the SRAM row.
-set row_bottom [expr {[dict size $srams] ? min({*}[lmap inst [dict values $srams] {[[$inst getBBox] yMin]}]) : 0}]
+set row_bottom [lindex [lsort -integer [lmap inst [dict values $srams] {[$inst getBBox] yMin}]] 0]
+if {$row_bottom eq ""} {
+  set row_bottom 0
+}
 set low 1
 foreach bterm [$block getBTerms] {
   if {![string match byp_* [$bterm getName]]} continue
@@ -236,7 +239,8 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia]} continue
+      # Via stacks leave small fill patches on the layers between.
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
       set layer [[$box getTechLayer] getName]
       dict set supply_layers $layer 1
       if {[[$box getTechLayer] getRoutingLevel] > [[$tech findLayer $want_supply_top] getRoutingLevel]} {

@@ -1,5 +1,6 @@
 # Constraints and physical legality of the placed design, in one mode
-# Mode: $::env(CHECK_MODE) (func, shift or bist); database: $::env(CHECK_ODB)
+# Mode: $::env(CHECK_MODE) (func, shift or bist); database: $::env(CHECK_ODB);
+# constraints: $::env(CHECK_SDC), by default the mode's own file
 
 set odb_file build/flow/5_place.odb
 if {[info exists ::env(CHECK_ODB)]} {
@@ -65,7 +66,11 @@ foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path}
   }]
 }
 
-read_sdc constraints/$mode.sdc
+set sdc_file constraints/$mode.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
+read_sdc $sdc_file
 verdict [expr {![llength $unmatched]}] unmatched "[llength $unmatched] queries match nothing[expr {[llength $unmatched] ? ": [some $unmatched]" : ""}]"
 
 # Every exception must cover a path, except bounds on scan ports before the chains are stitched.
