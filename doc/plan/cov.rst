@@ -248,7 +248,7 @@ Verification
 
 ``tests/unit/cov/run.sh`` builds the testbench ``cov_tb`` with Verilator for
 ``LANES`` = 1, 2, 3 and 4, and with Icarus for ``LANES`` = 2, and runs ten
-sets on each. A behavioural aperture store offers the sets in order, serves
+sets on each. The whole script takes about five minutes. A behavioural aperture store offers the sets in order, serves
 every read two cycles late and drives random data in every other cycle. A
 behavioural solver waits a random time, reads all 36 entries in random order
 and 12 more at random, compares each bit-exactly with ``model/cov.py``
@@ -276,4 +276,8 @@ half-adder carry, no restart of the imaginary parts) and requires each to
 fail the Verilator run at two lanes. All eight fail. The repeated slot is
 caught by the read-modify-write assertion.
 
-Not covered: a reset in the middle of a set and ``cv_index`` values above 35.
+One more Verilator run at two lanes asserts ``rst`` for three cycles in the
+middle of the first set (cycle 3,000) and then runs all ten sets again from
+the start with the same checks.
+
+Not covered: a reset while a result is held, and ``cv_index`` values above 35.

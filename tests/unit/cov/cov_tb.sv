@@ -327,6 +327,7 @@ module cov_tb;
     int passed;
     int limit;
     int sets_file;
+    int reset_cycle;
     string sets_path;
 
     if (!$value$plusargs("cases=%s", case_dir)) begin
@@ -355,7 +356,22 @@ module cov_tb;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
 
-    limit = sets * (31824 / LANES + 25000);
+    // Optional reset in the middle of the first set; every unit restarts from set 0
+    if ($value$plusargs("reset_at=%d", reset_cycle)) begin
+      while (cycle < reset_cycle) begin
+        @(posedge clk);
+      end
+      if (!dut.u_control.busy || delivered != 0) begin
+        $display("ERROR reset at cycle %0d does not fall in the first set", reset_cycle);
+        errors_outside_sets++;
+      end
+      rst <= 1'b1;
+      repeat (3) @(posedge clk);
+      rst <= 1'b0;
+      $display("reset: cycles %0d to %0d, in the first set", reset_cycle, cycle);
+    end
+
+    limit = cycle + sets * (31824 / LANES + 25000);
     while (delivered < sets && cycle < limit) begin
       @(posedge clk);
     end

@@ -16,10 +16,10 @@ failed=0
 
 python3 "$here/make_cases.py" --out "$build/cases" || exit 1
 
-# build_and_run NAME LANES RTL_DIR: prints the run log, returns 0 on a clean
-# pass, 1 on a failed test and 2 when the build fails
+# build_and_run NAME LANES RTL_DIR [PLUSARG]: prints the run log, returns 0 on
+# a clean pass, 1 on a failed test and 2 when the build fails
 build_and_run() {
-  local name=$1 lanes=$2 rtl_dir=$3
+  local name=$1 lanes=$2 rtl_dir=$3 plusarg=${4:-}
   local work="$build/$name"
   rm -rf "$work"
   mkdir -p "$work"
@@ -30,8 +30,8 @@ build_and_run() {
     echo "$name: build failed, see $work/build.log"
     return 2
   fi
-  timeout 600 "$work/obj/cov_tb" +cases="$build/cases" > "$work/run.log" 2>&1
-  grep -E "^(set|hand-off|FIGURE|ERROR|cov_lanes)|Assertion|%Error" "$work/run.log" | head -40
+  timeout 600 "$work/obj/cov_tb" +cases="$build/cases" $plusarg > "$work/run.log" 2>&1
+  grep -E "^(set|hand-off|reset|FIGURE|ERROR|cov_lanes)|Assertion|%Error" "$work/run.log" | head -40
   grep -qE "^cov_lanes_$lanes: [0-9]+ passed, 0 failed$" "$work/run.log" \
     && ! grep -qE "ERROR|Assertion|%Error" "$work/run.log" && return 0
   return 1
@@ -45,6 +45,14 @@ for lanes in $lanes_list; do
     failed=$((failed + 1))
   fi
 done
+
+# Reset in the middle of a set, then the whole run again
+if build_and_run "lanes_2_reset" 2 "$root/rtl" +reset_at=3000; then
+  passed=$((passed + 1))
+else
+  echo "lanes_2_reset: FAILED"
+  failed=$((failed + 1))
+fi
 
 # Four-state run
 work="$build/icarus_lanes_2"
