@@ -137,12 +137,13 @@ The engine is exact. With every sample in -32768 to 32767, the real part of
 one product, xr yr + xi yi, and its imaginary part, xi yr - xr yi, are both at
 most 2^31 in magnitude. The real part reaches 2^31 when both samples are
 (-32768, -32768). An entry sums 221 offsets x 4 antennas = 884 products, so
+the real and imaginary parts of R(i,j) are at most
 
-|R(i,j)| <= 884 x 2^31 = 1,898,375,544,832 < 2^41.
+884 x 2^31 = 1,898,375,544,832 < 2^41
 
-42 bits would hold every entry, and the 44-bit parts leave a factor of 4. The
-full-scale test set (every sample -32768) reaches the bound on each diagonal
-entry (0x1BA00000000). Diagonal entries are real, so their imaginary part is
+in magnitude. 42 bits would hold every entry, and the 44-bit parts leave a
+factor of 4. The full-scale test set (every sample -32768) reaches the bound
+on each diagonal entry (0x1BA00000000). Diagonal entries are real, so their imaginary part is
 not stored and reads as zero.
 
 To avoid sign extension in the product trees, each Booth partial product is
@@ -162,7 +163,8 @@ modulo 2^44; the final value is exact because it lies within the range.
 The model ``model/cov.py`` is plain integer arithmetic: ``covariance(aperture)``
 takes an integer array of shape (228, 4, 2) and returns the 36 entries as
 (re, im) pairs. ``covariance_scheduled`` sums the same products in the
-engine's order and gives the same result.
+engine's order, and the case generator checks that it gives the same result
+on one set for every lane count.
 
 Cycle count
 ^^^^^^^^^^^

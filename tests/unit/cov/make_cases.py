@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
-from model.cov import covariance, entry_word  # noqa: E402
+from model.cov import covariance, covariance_scheduled, entry_word  # noqa: E402
 from model.formats import APERTURE_POINTS, ANTENNAS, pack_descriptor, pack_wide_word  # noqa: E402
 
 FULL_SCALE = [-32768, 32767]
@@ -71,6 +71,12 @@ def main():
             descriptor = pack_descriptor(0x100 + number, enable, 1, 4, 6, 0x400,
                                          int(rng.integers(0, 2)))
             descriptor_file.write(f"{descriptor:010x}\n")
+    # The engine's product order sums to the same entries
+    check = aperture_of("uniform", rng)
+    for lanes in (1, 2, 3, 4):
+        if covariance_scheduled(check, lanes) != covariance(check):
+            sys.exit(f"scheduled sum differs at {lanes} lanes")
+
     with open(os.path.join(args.out, "sets"), "w") as sets_file:
         sets_file.write(f"{len(CASES)}\n")
 
