@@ -26,10 +26,12 @@ SOURCES_synth := $(RTL_FILES) flow/config.mk flow/synth.tcl flow/sync_reset_enab
 SOURCES_floorplan := $(FLOW)/1_synth.v flow/floorplan.tcl flow/settings.tcl
 SOURCES_pdn := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
 SOURCES_scan := $(FLOW)/3_pdn.odb flow/scan_swap.tcl flow/settings.tcl
-SOURCES_place := $(FLOW)/4_scan.odb flow/place.tcl flow/settings.tcl flow/timing.tcl flow/area.tcl \
-  $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_global := $(FLOW)/4_scan.odb flow/place.tcl flow/settings.tcl flow/timing.tcl \
+  flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_place := $(FLOW)/5_1_global.odb flow/place_detail.tcl flow/settings.tcl flow/timing.tcl \
+  flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: FORCE synth floorplan pdn scan place flow-ci check-floorplan check-flow clean-flow
+.PHONY: FORCE synth floorplan pdn scan global place flow-ci check-floorplan check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -39,12 +41,14 @@ $(STAMPS)/%.sum: FORCE
 $(STAMPS)/floorplan.sum: $(FLOW)/1_synth.v
 $(STAMPS)/pdn.sum: $(FLOW)/2_floorplan.odb
 $(STAMPS)/scan.sum: $(FLOW)/3_pdn.odb
-$(STAMPS)/place.sum: $(FLOW)/4_scan.odb
+$(STAMPS)/global.sum: $(FLOW)/4_scan.odb
+$(STAMPS)/place.sum: $(FLOW)/5_1_global.odb
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 scan: $(FLOW)/4_scan.odb
+global: $(FLOW)/5_1_global.odb
 place: $(FLOW)/5_place.odb
 
 $(FLOW)/1_synth.v: $(STAMPS)/synth.sum
@@ -64,8 +68,11 @@ $(FLOW)/3_pdn.odb: $(STAMPS)/pdn.sum
 $(FLOW)/4_scan.odb: $(STAMPS)/scan.sum
 	$(OPENROAD) -log $(FLOW)/logs/4_scan.log flow/scan_swap.tcl
 
+$(FLOW)/5_1_global.odb: $(STAMPS)/global.sum
+	$(OPENROAD) -log $(FLOW)/logs/5_1_global.log flow/place.tcl
+
 $(FLOW)/5_place.odb: $(STAMPS)/place.sum
-	$(OPENROAD) -log $(FLOW)/logs/5_place.log flow/place.tcl
+	$(OPENROAD) -log $(FLOW)/logs/5_place.log flow/place_detail.tcl
 
 # Checks of the placed design
 check-floorplan: $(FLOW)/5_place.odb

@@ -80,4 +80,6 @@ set routing(top_supply) M9
 # Placement
 set place(density) 0.60
 set place(threads) $::env(NUM_CORES)
+set place(repair_tns) 20
+set place(repair_passes) 10
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC* SDFL*}

@@ -181,13 +181,27 @@ foreach exception $exceptions {
   }
 }
 
+# An input that drives nothing yet (scan_in before stitching) is only noted.
+proc drives_nothing {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  return [expr {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0}]
+}
+
 set free_ports {}
+set idle_inputs {}
 set checks [sta::check_timing_cmd 1 1 0 1 0 0 0]
 foreach error $checks {
   foreach name [lrange $error 1 end] {
     if {$name in $bounded_from || $name in $bounded_to} continue
-    lappend free_ports $name
+    if {[drives_nothing $name]} {
+      lappend idle_inputs $name
+    } else {
+      lappend free_ports $name
+    }
   }
+}
+if {[llength $idle_inputs]} {
+  puts "note $mode [llength $idle_inputs] inputs drive nothing yet: [some $idle_inputs]"
 }
 verdict [expr {![llength $free_ports]}] ports "[llength $free_ports] ports or registers without a delay, bound or clock[expr {[llength $free_ports] ? ": [some $free_ports]" : ""}]"
 
