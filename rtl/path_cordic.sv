@@ -4,7 +4,7 @@
 // series with barrel shifters would need about 24 logic levels. The result
 // leaves through the MAC's normalizing stages 20 cycles after issue.
 module path_cordic #(
-  parameter int MANT = 20
+  parameter int MANT = 22
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -419,6 +419,8 @@ module path_estimator (
   // strongest first, ties to the lower path number
   logic [2:0] paths;
   logic [1:0] rank [4];
+  logic [1:0] slot_path [4];
+  logic [3:0] slot_used;
 
   always_ff @(posedge gated_clk) begin
     if (start)
@@ -449,18 +451,26 @@ module path_estimator (
       done <= finishing;
   end
 
+  // The results are read through the slot order kept at the end of a run.
+  // The path registers are written only while running, so the outputs hold
+  // until the next start.
   always_ff @(posedge gated_clk) begin
     if (finishing) begin
-      path_delay <= '0;
-      path_phase <= '0;
-      path_amp   <= '0;
       for (int p = 0; p < 4; p++) begin
-        if (3'(p) < paths) begin
-          path_delay[16 * rank[p] +: 16] <= delay[p];
-          path_phase[36 * rank[p] +: 36] <= {phase[p][2], phase[p][1], phase[p][0]};
-          path_amp[8 * rank[p] +: 8]     <= amp[p];
-        end
+        if (3'(p) < paths)
+          slot_path[rank[p]] <= 2'(p);
       end
+      for (int slot = 0; slot < 4; slot++)
+        slot_used[slot] <= 3'(slot) < paths;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      path_delay[16 * slot +: 16] = slot_used[slot] ? delay[slot_path[slot]] : 16'd0;
+      path_phase[36 * slot +: 36] = slot_used[slot] ? {phase[slot_path[slot]][2], phase[slot_path[slot]][1],
+                                                       phase[slot_path[slot]][0]} : 36'd0;
+      path_amp[8 * slot +: 8]     = slot_used[slot] ? amp[slot_path[slot]] : 8'd0;
     end
   end
 

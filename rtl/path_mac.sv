@@ -8,7 +8,7 @@
 // issue logic reserves the write cycle, so an injected value never meets a
 // MAC result in stage 5.
 module path_mac #(
-  parameter  int MANT = 20,
+  parameter  int MANT = 22,
   localparam int WORD = 2 * MANT + 8,
   localparam int WIDE = 2 * MANT + 3
 ) (

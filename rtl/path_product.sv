@@ -3,7 +3,7 @@
 // flipping the digit signs. The two products of the real part, and those of
 // the imaginary part, share one 3:2 compressor tree that stops at three rows.
 module path_product #(
-  parameter int MANT = 20
+  parameter int MANT = 22
 ) (
   input  logic signed [MANT-1:0]  a_real,
   input  logic signed [MANT-1:0]  a_imag,

@@ -1,7 +1,7 @@
 // Reciprocal seed of a positive real part, about 0.4 % accurate; the engine
 // refines it by Newton steps where full precision is needed
 module path_reciprocal #(
-  parameter int MANT = 20
+  parameter int MANT = 22
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,7 @@
 """Accuracy of model/paths.py: delays against floating-point LS-ESPRIT on the
 same quantized eigenvectors, phases against the channel's true phases, with
-the plain projection and with the Gram solve."""
+the plain projection and with the Gram solve, then the delays of random
+channels against floating-point LS-ESPRIT."""
 
 import os
 import sys
@@ -21,6 +22,9 @@ CASES = [
 ]
 SEEDS = 20
 SNR_DB = 30.0
+RANDOM_CHANNELS = 300
+HIGH_SNR_CHANNELS = 60
+HIGH_SNR_DB = 50.0
 
 
 def phase_errors(results, truth):
@@ -53,6 +57,46 @@ def main():
         print(f'{name:22s} {max(float_err):10.2f} steps {max(truth_err):10.1f} steps '
               f'{" ".join(f"{v:5.1f}" for v in plain.max(0)):>22s} {" ".join(f"{v:5.1f}" for v in solved.max(0)):>22s}')
     print('delay steps are 3.05 ps; phases are the worst of the three antenna differences, degrees, per path')
+    random_channels()
+    high_snr_phases()
+
+
+def high_snr_phases():
+    """Phase error of every path at 50 dB, 2 to 4 paths, every third channel with a 4.82 ns pair."""
+    rng = np.random.default_rng(9)
+    errors = []
+    for index in range(HIGH_SNR_CHANNELS):
+        count = int(rng.integers(2, 5))
+        delays = list(rng.uniform(0, 199, count))
+        if index % 3 == 0:
+            delays[1] = delays[0] + 4.82
+        amps = list(rng.uniform(0.05, 1.0, count))
+        eigvecs, aperture, truth = make_case(delays, amps, HIGH_SNR_DB, 3000 + index)
+        errors += phase_errors(paths.estimate_paths(eigvecs, count, aperture), truth)
+    errors = np.array(errors)
+    print(f'{HIGH_SNR_CHANNELS} random channels at {HIGH_SNR_DB:.0f} dB, phase with the Gram solve: '
+          f'median {np.median(errors):.2f}, 90th percentile {np.percentile(errors, 90):.2f}, '
+          f'worst {errors.max():.2f} degrees')
+
+
+def random_channels():
+    """2 to 4 paths, every third channel with a 4.82 ns pair, 10 to 40 dB SNR."""
+    rng = np.random.default_rng(3)
+    worst = []
+    for index in range(RANDOM_CHANNELS):
+        count = int(rng.integers(2, 5))
+        delays = list(rng.uniform(0, 199, count))
+        if index % 3 == 0:
+            delays[1] = delays[0] + 4.82
+        amps = list(rng.uniform(0.05, 1.0, count))
+        eigvecs, _, _ = make_case(delays, amps, float(rng.uniform(10, 40)), 1000 + index)
+        engine = paths.Engine(eigvecs, np.zeros((paths.APERTURE_POINTS, 4, 2), np.int64))
+        engine.run(paths.delay_ops(count))
+        worst.append(max(min(abs(wrap(m - r, 65536)) for m in engine.delay[:count])
+                         for r in esprit_reference(eigvecs)))
+    worst = np.array(worst)
+    print(f'{RANDOM_CHANNELS} random channels, delay vs float: worst {worst.max():.2f} steps, '
+          f'99th percentile {np.percentile(worst, 99):.2f}, above 1.5 steps {int((worst > 1.5).sum())}')
 
 
 if __name__ == '__main__':
