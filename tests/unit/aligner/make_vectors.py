@@ -20,6 +20,30 @@ def tone_word(samples):
     return word
 
 
+def tiny_sums():
+    """Sparse values of -2 to 2 in the overlap tones only. The correlation sums
+    are then a few units, and their normalization needs all its steps. The
+    14th draw is one where six steps instead of seven change the result."""
+    rng = np.random.default_rng(7)
+    for _ in range(14):
+        samples = np.zeros((aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2), dtype=np.int64)
+        for hop in range(aligner.HOPS):
+            for first in (aligner.HOP_STEP, 0):
+                values = rng.integers(-2, 3, (4, aligner.ANTENNAS, 2))
+                samples[hop, first:first + 4] = values * (rng.random((4, aligner.ANTENNAS, 2)) < 0.3)
+    return samples
+
+
+def small_first_alignment():
+    """Two overlap tones of hops 0 and 1 and nothing else. C1 of the first
+    alignment is (0, -39), which needs seven normalization steps. This set
+    runs first, so the first normalization after reset meets it."""
+    samples = np.zeros((aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2), dtype=np.int64)
+    samples[0, 252:254] = [[[0, -2], [0, 0], [-1, 0], [0, 0]], [[-2, 0], [0, 0], [0, 2], [0, 2]]]
+    samples[1, 28:30] = [[[0, 1], [2, 2], [-2, 0], [0, 0]], [[0, 0], [0, 0], [2, 0], [1, 0]]]
+    return samples
+
+
 def make_sets(seed):
     """Each case is (name, samples, idle cycles of the ingest before each hop).
 
@@ -31,7 +55,7 @@ def make_sets(seed):
     back_to_back = [0] * aligner.HOPS
     late_hop = list(idle)
     late_hop[3] = 1500
-    cases = []
+    cases = [("small_first_alignment", small_first_alignment(), idle)]
     samples, _ = aligner.make_set(rng, [20.0], [1.0])
     cases.append(("one_path", samples, idle))
     samples, _ = aligner.make_set(rng, [20.0, 32.0], [1.0, 0.7], peak=500)
@@ -53,6 +77,7 @@ def make_sets(seed):
     samples[0::2, aligner.HOP_STEP:] = rng.choice([-2048, 2047], (aligner.HOPS // 2, 32, aligner.ANTENNAS, 2))
     samples[1::2, :32] = rng.choice([-2048, 2047], (aligner.HOPS // 2, 32, aligner.ANTENNAS, 2))
     cases.append(("saturated_overlap", samples, idle))
+    cases.append(("tiny_sums", tiny_sums(), idle))
     return cases
 
 

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Aligner unit test. Run from the repository root: tests/unit/aligner/run.sh
+# With the argument "mutants" it runs the mutants of mutants.tsv instead,
+# each of which must make the bench fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -33,10 +35,61 @@ sources=(
   "$here/tb_aligner.sv"
 )
 
-verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-DECLFILENAME \
-  -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL -Wno-WIDTHEXPAND --top-module tb_aligner \
-  -Mdir "$build/obj" "${sources[@]}" >"$build/build.log" 2>&1 || {
-  echo "FAIL: tb_aligner does not build (see $build/build.log)"
+build_bench() {
+  local dir=$1
+  shift
+  verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-DECLFILENAME \
+    -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL -Wno-WIDTHEXPAND --top-module tb_aligner \
+    -Mdir "$dir" "$@" >"$dir.build.log" 2>&1
+}
+
+if [[ ${1:-} == mutants ]]; then
+  passed=0
+  failed=0
+  while IFS=$'\t' read -r name file original replacement; do
+    [[ -z $name || $name == \#* ]] && continue
+    dir=$build/mutants/$name
+    mkdir -p "$dir/rtl"
+    for source in "${sources[@]}"; do
+      [[ $source == rtl/* ]] && cp "$source" "$dir/rtl/"
+    done
+    ORIGINAL=$original REPLACEMENT=$replacement python3 - "$dir/$file" <<'PY' || {
+import os, sys
+path = sys.argv[1]
+text = open(path).read()
+if text.count(os.environ["ORIGINAL"]) != 1:
+    sys.exit("the original line is not found exactly once")
+open(path, "w").write(text.replace(os.environ["ORIGINAL"], os.environ["REPLACEMENT"]))
+PY
+      echo "FAIL mutant $name: cannot apply it to $file"
+      failed=$((failed + 1))
+      continue
+    }
+    mutated=()
+    for source in "${sources[@]}"; do
+      if [[ $source == rtl/* ]]; then mutated+=("$dir/$source"); else mutated+=("$source"); fi
+    done
+    if ! build_bench "$dir/obj" "${mutated[@]}"; then
+      echo "FAIL mutant $name: does not build (see $dir/obj.build.log)"
+      failed=$((failed + 1))
+      continue
+    fi
+    timeout 600 "$dir/obj/Vtb_aligner" +vectors="$build/vectors" >"$dir.log" 2>&1
+    if grep -q "^PASS tb_aligner" "$dir.log"; then
+      echo "FAIL mutant $name survived"
+      failed=$((failed + 1))
+    else
+      echo "PASS mutant $name killed: $(grep -m1 -E "ERROR|Assertion|FAIL" "$dir.log" | cut -c1-100)"
+      passed=$((passed + 1))
+    fi
+  done <"$here/mutants.tsv"
+  echo "$passed passed, $failed failed"
+  [[ $failed -eq 0 ]]
+  exit
+fi
+
+build_bench "$build/obj" "${sources[@]}" || {
+  echo "FAIL: tb_aligner does not build (see $build/obj.build.log)"
   echo "0 passed, 1 failed"
   exit 1
 }
@@ -45,7 +98,7 @@ verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-DECLFIL
 # passes only when the comparison catches it.
 runs=(
   "sets pass"
-  "reset_mid_set pass +reset_at=11000"
+  "reset_mid_set pass +reset_at=14000"
   "corrupted_expectation fail +inject=flip"
 )
 

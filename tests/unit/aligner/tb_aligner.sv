@@ -193,7 +193,7 @@ module tb_aligner;
     $readmemh({path, "/expected.hex"}, expected);
     $readmemh({path, "/delays.hex"}, delays);
     if ($test$plusargs("inject=flip")) begin
-      expected[3 * 2048 + 5 * 256 + 100][17] = ~expected[3 * 2048 + 5 * 256 + 100][17];
+      expected[4 * 2048 + 5 * 256 + 100][17] = ~expected[4 * 2048 + 5 * 256 + 100][17];
     end
     file = $fopen({path, "/cases.txt"}, "r");
     sets = 0;
