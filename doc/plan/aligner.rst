@@ -286,30 +286,44 @@ and its indices with the model. It fails on a read of an SRAM that is not
 full, on a release of a hop that is not full, on a missing tone and on a
 unit that is not idle at the end. ``make_vectors.py`` writes the vectors.
 
-================================ ==============================================
-set                              what it covers
-================================ ==============================================
-one path                         20 ns, 40 dB, level 14
-two paths, hop 3 late            ingest of hop 3 starts 1,500 cycles late, so the
-                                 aligner waits before the overlap of hops 2 and 3;
-                                 level 12
-two paths, noisy                 25 dB, timing offsets up to 20 ns, level 13
-full-scale random                every tone random, every seventh tone -2048,
-                                 written back to back after the set before
-zeros and minus ones             C0 and C1 of zero and of minus one, levels 0 and 3
-weak one path                    peak 40, level 9
-saturated overlap                weak hops with full-scale overlaps, so the
-                                 reference and q saturate
-================================ ==============================================
+===================== =========================================================
+set                   what it covers
+===================== =========================================================
+small first alignment two overlap tones only; C1 of the first alignment after
+                      reset needs seven normalization steps
+one path              20 ns, 40 dB, level 14
+two paths, hop 3 late ingest of hop 3 starts 1,500 cycles late, so the aligner
+                      waits before the overlap of hops 2 and 3; level 12
+two paths, noisy      25 dB, timing offsets up to 20 ns, level 13
+full-scale random     every tone random, every seventh tone -2048, written back
+                      to back after the set before
+zeros and minus ones  C0 and C1 of zero and of minus one, levels 0 and 3
+weak one path         peak 40, level 9
+saturated overlap     weak hops with full-scale overlaps, so the reference and
+                      q saturate
+tiny sums             sparse values of -2 to 2 in the overlaps, sums of a few
+                      units
+===================== =========================================================
 
-Three runs are made. ``sets`` passes all seven sets (14,336 tones, no
+Three runs are made. ``sets`` passes all nine sets (18,432 tones, no
 mismatch). ``reset_mid_set`` resets the aligner and the stand-in in the middle
-of set 2 and checks sets 3 to 6 after it. ``corrupted_expectation`` flips one
-expected bit and passes only when the comparison reports exactly that tone.
-Sets that find the aligner idle end 812 cycles after ``hop_full[7]`` rises,
-and the set written back to back ends 1,324 cycles after it. Over the seven
-sets, which are separated by 1,500 idle cycles, the clock gate is open in
-18,106 of 25,673 cycles.
+of set 3 and checks sets 4 to 8 after it. ``corrupted_expectation`` flips one
+expected bit and passes only when the comparison reports exactly one
+mismatch. Sets that find the aligner idle end 812 cycles after ``hop_full[7]``
+rises, and the set written back to back ends 1,324 cycles after it. Over the
+nine sets, which are separated by 1,500 idle cycles, the clock gate is open in
+23,282 of 32,769 cycles.
+
+``run.sh mutants`` applies each single-line change of ``mutants.tsv`` to a copy
+of the RTL and runs the bench, which must fail. All nine are caught: a wrong
+raw-read lag, an early release (caught by the check for reads of an SRAM that
+is not full), a wrong angle origin, a wrong level threshold, a clock gate that
+ignores a full hop, a normalization two steps short, q without saturation, a
+wrong vectoring candidate, and a sequencer that starts a hop before its
+estimate (caught by the assertion that rotation and vectoring entries never
+meet). The short normalization first survived. Only sums of a few units need all the
+steps, and because the step counter wraps, the mutant shortens just the first
+normalization after reset. The small first set was added for it.
 
 The run does not use the real ``hop_store`` and ``hop_ingest``. Their timing is
 the interface specification, and the chain test covers the units together.
