@@ -58,7 +58,7 @@ module cov_lane #(
   logic [7:0]        negative_imag;
   logic [7:0]        one_imag;
   logic [7:0]        two_imag;
-  logic [7:0]        minus_imag;
+  logic [7:0]        negative_minus_imag;
   logic signed [15:0] x_real_q;
   logic signed [15:0] x_imag_q;
   logic [7:0]        negative_real_q;
@@ -67,7 +67,7 @@ module cov_lane #(
   logic [7:0]        negative_imag_q;
   logic [7:0]        one_imag_q;
   logic [7:0]        two_imag_q;
-  logic [7:0]        minus_imag_q;
+  logic [7:0]        negative_minus_imag_q;
   logic [32:0]       real_rows [3];
   logic [32:0]       imag_rows [3];
   logic [43:0]       bank_real;
@@ -107,19 +107,19 @@ module cov_lane #(
     .two      (two_imag)
   );
 
-  // Digits of minus the imaginary part
-  assign minus_imag = (one_imag | two_imag) & ~negative_imag;
+  // Signs of the digits of minus the imaginary part
+  assign negative_minus_imag = (one_imag | two_imag) & ~negative_imag;
 
   always_ff @(posedge clk) begin
-    x_real_q        <= x[15:0];
-    x_imag_q        <= x[31:16];
-    negative_real_q <= negative_real;
-    one_real_q      <= one_real;
-    two_real_q      <= two_real;
-    negative_imag_q <= negative_imag;
-    one_imag_q      <= one_imag;
-    two_imag_q      <= two_imag;
-    minus_imag_q    <= minus_imag;
+    x_real_q              <= x[15:0];
+    x_imag_q              <= x[31:16];
+    negative_real_q       <= negative_real;
+    one_real_q            <= one_real;
+    two_real_q            <= two_real;
+    negative_imag_q       <= negative_imag;
+    one_imag_q            <= one_imag;
+    two_imag_q            <= two_imag;
+    negative_minus_imag_q <= negative_minus_imag;
   end
 
   // Real part xr yr + xi yi, imaginary part xi yr - xr yi
@@ -143,7 +143,7 @@ module cov_lane #(
     .one_a          (one_real_q),
     .two_a          (two_real_q),
     .multiplicand_b (x_real_q),
-    .negative_b     (minus_imag_q),
+    .negative_b     (negative_minus_imag_q),
     .one_b          (one_imag_q),
     .two_b          (two_imag_q),
     .rows           (imag_rows)
