@@ -20,8 +20,10 @@ REGISTERS = 40
 ITERATIONS = 16
 LANE_ITERATIONS = 8
 ANGLE_BITS = 20
+LANE_ANGLE_BITS = 15
 GUARD = 2
 ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << ANGLE_BITS)) for i in range(ITERATIONS)]
+LANE_ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << LANE_ANGLE_BITS)) for i in range(LANE_ITERATIONS)]
 GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(ITERATIONS))
 SINE_START = round(2 ** (MANT + GUARD - 3) / GAIN)
 LANE_BITS = 18
@@ -140,12 +142,12 @@ def quarter_turn(x, y, quarter):
     return [(x, y), (-y, x), (-x, -y), (y, -x)][quarter]
 
 
-def rotate(x, y, residual, iterations=ITERATIONS):
-    for i in range(iterations):
+def rotate(x, y, residual, table=ATAN):
+    for i, step in enumerate(table):
         if residual >= 0:
-            x, y, residual = x - (y >> i), y + (x >> i), residual - ATAN[i]
+            x, y, residual = x - (y >> i), y + (x >> i), residual - step
         else:
-            x, y, residual = x + (y >> i), y - (x >> i), residual + ATAN[i]
+            x, y, residual = x + (y >> i), y - (x >> i), residual + step
     return x, y
 
 
@@ -164,7 +166,8 @@ def project(aperture, antenna_count, delay):
     for n in range(APERTURE_POINTS):
         quarter, residual = quadrant(phase)
         for a in range(antenna_count):
-            x, y = rotate(int(aperture[n][a][0]), int(aperture[n][a][1]), residual, LANE_ITERATIONS)
+            x, y = rotate(int(aperture[n][a][0]), int(aperture[n][a][1]),
+                          residual >> (ANGLE_BITS - LANE_ANGLE_BITS), LANE_ATAN)
             x, y = quarter_turn(x, y, quarter)
             sums[a][0] += x
             sums[a][1] += y

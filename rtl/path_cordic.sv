@@ -2,7 +2,9 @@
 // delay difference (times one or times the point count) in rotation mode.
 // One micro-rotation a cycle, because the shifts are variable here; two in
 // series with barrel shifters would need about 24 logic levels. The result
-// leaves through the MAC's normalizing stages 20 cycles after issue.
+// leaves through the MAC's normalizing stages 20 cycles after issue. For a
+// sine, x and y first hold the two delays, then their spread and its phase,
+// so the unit keeps no separate operand registers.
 module path_cordic #(
   parameter int MANT = 22
 ) (
@@ -33,11 +35,7 @@ module path_cordic #(
   logic               mode_sine;
   logic               mode_wide;
   logic [5:0]         target;
-  logic signed [MANT-1:0] operand_real, operand_imag;
   logic signed [7:0]  operand_exponent;
-  logic [15:0]        first, second;
-  logic [15:0]        spread;
-  logic [16:0]        phase;
   logic signed [MANT+2:0] x, y;
   logic signed [20:0] z;
 
@@ -71,7 +69,15 @@ module path_cordic #(
   logic [19:0]        residual;
   logic signed [MANT+2:0] start;
 
+  // spread of the two delays, and its phase times one or times 228
+  logic [15:0] first, second, spread;
+  logic [16:0] phase;
+
   always_comb begin
+    first      = x[15:0];
+    second     = y[15:0];
+    spread     = x[15:0];
+    phase      = x[16:0];
     full_phase = {phase, 3'b000};
     quarter    = 2'((full_phase + 20'h20000) >> 18);
     residual   = full_phase - {quarter, 18'd0};
@@ -112,15 +118,25 @@ module path_cordic #(
       mode_sine        <= sine;
       mode_wide        <= wide;
       target           <= dest;
-      operand_real     <= operand[MANT-1:0];
-      operand_imag     <= operand[2*MANT-1:MANT];
       operand_exponent <= operand[2*MANT+7:2*MANT];
-      first            <= delay_first;
-      second           <= delay_second;
+      if (sine) begin
+        x <= (MANT+3)'(delay_first);
+        y <= (MANT+3)'(delay_second);
+      end else begin
+        x <= (MANT+3)'(signed'(operand[MANT-1:0])) <<< 2;
+        y <= (MANT+3)'(signed'(operand[2*MANT-1:MANT])) <<< 2;
+      end
     end else if (busy) begin
       case (step)
-        5'd1: spread <= (first >= second) ? first - second : second - first;
-        5'd2: phase  <= mode_wide ? 17'({spread, 8'd0}) - 17'({spread, 5'd0}) + 17'({spread, 2'd0}) : 17'(spread);
+        5'd1: begin
+          if (mode_sine)
+            x <= (MANT+3)'((first >= second) ? first - second : second - first);
+        end
+        5'd2: begin
+          if (mode_sine)
+            x <= (MANT+3)'(mode_wide ? 17'({spread, 8'd0}) - 17'({spread, 5'd0}) + 17'({spread, 2'd0})
+                                     : 17'(spread));
+        end
         5'd3: begin
           if (mode_sine) begin
             z <= 21'(signed'(residual));
@@ -130,13 +146,11 @@ module path_cordic #(
               2'd2: begin x <= -start; y <= '0; end
               default: begin x <= '0; y <= -start; end
             endcase
-          end else if (operand_real < 0) begin
-            x <= -((MANT+3)'(operand_real) <<< 2);
-            y <= -((MANT+3)'(operand_imag) <<< 2);
+          end else if (x < 0) begin
+            x <= -x;
+            y <= -y;
             z <= 21'sh80000;
           end else begin
-            x <= (MANT+3)'(operand_real) <<< 2;
-            y <= (MANT+3)'(operand_imag) <<< 2;
             z <= 21'sd0;
           end
         end

@@ -24,7 +24,7 @@ module path_projector (
   // read requests and their phases, 2^17 to a turn
   logic [16:0] step, phase;
   logic        reading;
-  logic [16:0] phase_read, phase_wait;
+  logic [16:0] phase_read;
   logic        valid_read, valid_wait;
 
   always_ff @(posedge clk) begin
@@ -68,24 +68,23 @@ module path_projector (
   always_ff @(posedge clk) begin
     if (sr_en)
       phase_read <= phase;
-    if (valid_read)
-      phase_wait <= phase_read;
   end
 
-  // quarter turn and residual, 2^20 to a turn
+  // quarter turn and residual, 2^20 to a turn, taken a cycle before the data
   logic [19:0] full_phase;
   logic [1:0]  quarter;
   logic [19:0] residual;
 
   always_comb begin
-    full_phase = {phase_wait, 3'b000};
+    full_phase = {phase_read, 3'b000};
     quarter    = 2'((full_phase + 20'h20000) >> 18);
     residual   = full_phase - {quarter, 18'd0};
   end
 
   logic signed [15:0] lane_x [4];
   logic signed [15:0] lane_y [4];
-  logic signed [20:0] angle_stage [5];
+  logic signed [13:0] angle_stage [4];
+  logic [1:0]         quarter_wait;
   logic [1:0]         quarter_stage [5];
   logic [4:0]         valid_stage;
 
@@ -97,9 +96,12 @@ module path_projector (
   end
 
   always_ff @(posedge clk) begin
+    if (valid_read) begin
+      angle_stage[0] <= 14'(signed'(residual) >>> 5);
+      quarter_wait   <= quarter;
+    end
     if (valid_wait) begin
-      angle_stage[0]   <= 21'(signed'(residual));
-      quarter_stage[0] <= quarter;
+      quarter_stage[0] <= quarter_wait;
       for (int a = 0; a < 4; a++) begin
         lane_x[a] <= sr_data[32 * a +: 16];
         lane_y[a] <= sr_data[32 * a + 16 +: 16];
@@ -107,19 +109,40 @@ module path_projector (
     end
   end
 
-  // shared angle pipeline, a counterclockwise turn wherever the residual is not negative
+  // Shared angle pipeline at 2^15 to a turn, a counterclockwise turn wherever
+  // the residual is not negative. It runs one cycle ahead of the lanes, so
+  // every lane stage takes its two directions from a register; the angle
+  // adders would otherwise sit in series with the lane adders and the
+  // fanout to four lanes.
   logic [7:0] direction;
+  logic [3:0] angle_step;
+
+  always_comb
+    angle_step = {valid_stage[2:0], valid_wait};
 
   for (genvar s = 0; s < 4; s++) begin : g_angle
-    localparam logic [20:0] ATAN_EVEN = 21'(path_atan(2 * s));
-    localparam logic [20:0] ATAN_ODD  = 21'(path_atan(2 * s + 1));
-    logic signed [20:0] half, next;
+    localparam logic [13:0] ATAN_EVEN = 14'(path_atan(2 * s));
+    localparam logic [13:0] ATAN_ODD  = 14'(path_atan(2 * s + 1));
+    logic               turn_even, turn_odd;
+    logic signed [13:0] half, next;
 
     always_comb begin
-      direction[2 * s]     = ~angle_stage[s][20];
-      half                 = direction[2 * s] ? angle_stage[s] - ATAN_EVEN : angle_stage[s] + ATAN_EVEN;
-      direction[2 * s + 1] = ~half[20];
-      next                 = direction[2 * s + 1] ? half - ATAN_ODD : half + ATAN_ODD;
+      turn_even = ~angle_stage[s][13];
+      half      = turn_even ? angle_stage[s] - ATAN_EVEN : angle_stage[s] + ATAN_EVEN;
+      turn_odd  = ~half[13];
+      next      = turn_odd ? half - ATAN_ODD : half + ATAN_ODD;
+    end
+
+    always_ff @(posedge clk) begin
+      if (angle_step[s])
+        direction[2 * s +: 2] <= {turn_odd, turn_even};
+    end
+
+    if (s < 3) begin : g_next
+      always_ff @(posedge clk) begin
+        if (angle_step[s])
+          angle_stage[s + 1] <= next;
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -130,23 +153,22 @@ module path_projector (
     end
 
     always_ff @(posedge clk) begin
-      if (valid_stage[s]) begin
-        angle_stage[s + 1]   <= next;
+      if (valid_stage[s])
         quarter_stage[s + 1] <= quarter_stage[s];
-      end
     end
   end
 
+  // arctangents of the micro-rotations, 2^15 to a turn
   function automatic int path_atan(input int index);
     case (index)
-      0:  return 131072;
-      1:  return 77376;
-      2:  return 40884;
-      3:  return 20753;
-      4:  return 10417;
-      5:  return 5213;
-      6:  return 2607;
-      default: return 1304;
+      0:  return 4096;
+      1:  return 2418;
+      2:  return 1278;
+      3:  return 649;
+      4:  return 326;
+      5:  return 163;
+      6:  return 81;
+      default: return 41;
     endcase
   endfunction
 
