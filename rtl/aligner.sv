@@ -21,10 +21,10 @@ module aligner (
   output logic [127:0] aln_data
 );
 
-  // Cur reads trail the reference reads by 9 cycles, so the raw tone is
+  // Current reads trail the reference reads by 9 cycles, so the raw tone is
   // registered in the same cycle as the aligned tone leaves the CORDIC.
-  localparam int CUR_LAG      = 9;
-  localparam int OVERLAP_LAST = 2 * 31 + CUR_LAG;
+  localparam int CURRENT_LAG  = 9;
+  localparam int OVERLAP_LAST = 2 * 31 + CURRENT_LAG;
 
   typedef enum logic [1:0] {
     WAIT,
@@ -45,7 +45,7 @@ module aligner (
   logic [2:0]  wait_hop;
   logic [2:0]  next_hop;
   logic        read_rotate;
-  logic        read_cur;
+  logic        read_current;
   logic [2:0]  read_sel;
   logic [7:0]  read_addr;
   logic        release_soon;
@@ -53,7 +53,7 @@ module aligner (
 
   logic [2:0]  arrive_rotate;
   logic [2:0]  arrive_zero;
-  logic [2:0]  arrive_cur;
+  logic [2:0]  arrive_current;
   logic [21:0] theta_phase;
   logic [21:0] theta_slope;
   logic        theta_ready;
@@ -75,7 +75,7 @@ module aligner (
   logic [21:0]      out_z;
   logic [2:0]       out_hop;
   logic [7:0]       out_tone;
-  logic             ref_load;
+  logic             reference_load;
   logic [3:0][1:0][15:0] out_rounded;
   logic [14:0]      out_magnitude;
   logic [14:0]      level;
@@ -87,7 +87,7 @@ module aligner (
   assign next_hop = hop + 3'd1;
   assign wait_hop = wait_main ? hop : next_hop;
 
-  assign work = (state != WAIT) | hop_full[wait_hop] | hr_en | (|arrive_rotate) | (|arrive_cur)
+  assign work = (state != WAIT) | hop_full[wait_hop] | hr_en | (|arrive_rotate) | (|arrive_current)
               | release_soon | hop_release | aln_valid | cordic_busy | correlator_busy;
 
   always_ff @(posedge clk) begin
@@ -108,7 +108,7 @@ module aligner (
   // Read schedule
   always_comb begin
     read_rotate = 1'b0;
-    read_cur    = 1'b0;
+    read_current    = 1'b0;
     read_sel    = hop;
     read_addr   = tone;
     case (state)
@@ -119,10 +119,10 @@ module aligner (
         if (!step[0] && step <= 7'd62) begin
           read_rotate = 1'b1;
           read_addr   = {3'b111, step[5:1]};
-        end else if (step[0] && step >= 7'(CUR_LAG)) begin
-          read_cur  = 1'b1;
+        end else if (step[0] && step >= 7'(CURRENT_LAG)) begin
+          read_current  = 1'b1;
           read_sel  = next_hop;
-          read_addr = 8'(step - 7'(CUR_LAG)) >> 1;
+          read_addr = 8'(step - 7'(CURRENT_LAG)) >> 1;
         end
       end
       default: begin
@@ -145,7 +145,7 @@ module aligner (
       release_soon_sel <= '0;
       hop_release_sel  <= '0;
     end else begin
-      hr_en            <= read_rotate | read_cur;
+      hr_en            <= read_rotate | read_current;
       hop_release      <= release_soon;
       hop_release_sel  <= release_soon_sel;
       release_soon     <= 1'b0;
@@ -192,7 +192,7 @@ module aligner (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (read_rotate | read_cur) begin
+    if (read_rotate | read_current) begin
       hr_sel  <= read_sel;
       hr_addr <= read_addr;
     end
@@ -202,11 +202,11 @@ module aligner (
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       arrive_rotate <= '0;
-      arrive_cur    <= '0;
+      arrive_current    <= '0;
       arrive_zero   <= '0;
     end else begin
       arrive_rotate <= {arrive_rotate[1:0], read_rotate};
-      arrive_cur    <= {arrive_cur[1:0], read_cur};
+      arrive_current    <= {arrive_current[1:0], read_current};
       arrive_zero   <= {arrive_zero[1:0], hop == 3'd0};
     end
   end
@@ -327,23 +327,23 @@ module aligner (
     end
   end
 
-  assign ref_load = out_rotate & (out_tone[7:5] == 3'b111) & (out_hop != 3'd7);
+  assign reference_load = out_rotate & (out_tone[7:5] == 3'b111) & (out_hop != 3'd7);
 
   aligner_correlator u_correlator (
-    .clk        (gated_clk),
-    .rst        (rst),
-    .ref_load   (ref_load),
-    .ref_x      (out_x),
-    .ref_y      (out_y),
-    .cur_load   (arrive_cur[2]),
-    .cur_tone   (hr_data[95:0]),
+    .clk             (gated_clk),
+    .rst             (rst),
+    .reference_load  (reference_load),
+    .reference_x     (out_x),
+    .reference_y     (out_y),
+    .current_load    (arrive_current[2]),
+    .current_tone    (hr_data[95:0]),
     .reference_shift (reference_shift),
-    .q_shift    (q_shift),
-    .vector     (vector),
-    .vector_tag (vector_tag),
-    .vector_x   (vector_x),
-    .vector_y   (vector_y),
-    .busy       (correlator_busy)
+    .q_shift         (q_shift),
+    .vector          (vector),
+    .vector_tag      (vector_tag),
+    .vector_x        (vector_x),
+    .vector_y        (vector_y),
+    .busy            (correlator_busy)
   );
 
   // The schedule keeps rotation and vectoring entries apart.

@@ -1,5 +1,5 @@
 // Overlap correlator of the aligner. Each overlap tone pair gives
-// p = sum over antennas of ref x conj(cur), computed over two cycles (real
+// p = sum over antennas of reference x conj(current), computed over two cycles (real
 // part, then imaginary part). C0 sums p, C1 sums q(t) x conj(q(t-1)) with q a
 // rounded p. Both roundings follow the level of the reference hop, so weak
 // hops keep their precision. After the last pair both sums are normalized in
@@ -7,11 +7,11 @@
 module aligner_correlator (
   input  logic             clk,
   input  logic             rst,
-  input  logic             ref_load,         // overlap tone leaves the CORDIC
-  input  logic [3:0][19:0] ref_x,
-  input  logic [3:0][19:0] ref_y,
-  input  logic             cur_load,         // raw tone of the next hop arrives
-  input  logic [95:0]      cur_tone,
+  input  logic             reference_load,   // overlap tone leaves the CORDIC
+  input  logic [3:0][19:0] reference_x,
+  input  logic [3:0][19:0] reference_y,
+  input  logic             current_load,     // raw tone of the next hop arrives
+  input  logic [95:0]      current_tone,
   input  logic [2:0]       reference_shift,  // 0 to 4
   input  logic [3:0]       q_shift,          // 0 to 11
   output logic             vector,
@@ -28,9 +28,9 @@ module aligner_correlator (
   logic pair_imag;
 
   // Reference rounded to 12 bits at 2^(4 + reference_shift) and saturated
-  logic [3:0][1:0][11:0] ref_round;
-  logic [3:0][1:0][11:0] ref_q;
-  logic [95:0]           cur_q;
+  logic [3:0][1:0][11:0] reference_rounded;
+  logic [3:0][1:0][11:0] reference_q;
+  logic [95:0]           current_q;
 
   function automatic logic [11:0] reference_round(input logic [19:0] value, input logic [2:0] shift);
     logic [16:0] shifted;
@@ -48,23 +48,23 @@ module aligner_correlator (
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      ref_round[a][0] = reference_round(ref_x[a], reference_shift);
-      ref_round[a][1] = reference_round(ref_y[a], reference_shift);
+      reference_rounded[a][0] = reference_round(reference_x[a], reference_shift);
+      reference_rounded[a][1] = reference_round(reference_y[a], reference_shift);
     end
   end
 
   // The reference swaps I and Q after the real-part cycle, so the imaginary
   // part finds its operands in place and the products need no select.
   always_ff @(posedge clk) begin
-    if (ref_load) begin
-      ref_q <= ref_round;
+    if (reference_load) begin
+      reference_q <= reference_rounded;
     end else if (pair_real) begin
       for (int a = 0; a < 4; a++) begin
-        ref_q[a] <= {ref_q[a][0], ref_q[a][1]};
+        reference_q[a] <= {reference_q[a][0], reference_q[a][1]};
       end
     end
-    if (cur_load) begin
-      cur_q <= cur_tone;
+    if (current_load) begin
+      current_q <= current_tone;
     end
   end
 
@@ -73,7 +73,7 @@ module aligner_correlator (
       pair_real <= 1'b0;
       pair_imag <= 1'b0;
     end else begin
-      pair_real <= ref_load;
+      pair_real <= reference_load;
       pair_imag <= pair_real;
     end
   end
@@ -97,14 +97,14 @@ module aligner_correlator (
       mul_imag <= pair_imag;
       for (int a = 0; a < 4; a++) begin
         for (int k = 0; k < 2; k++) begin
-          logic signed [17:0] ref_operand;
-          logic signed [17:0] cur_high;
-          logic signed [17:0] cur_low;
-          ref_operand = $signed(ref_q[a][k]);
-          cur_high    = $signed(cur_q[24*a+12*k+6 +: 6]);
-          cur_low     = $signed({1'b0, cur_q[24*a+12*k +: 6]});
-          half_high[a][k] <= ref_operand * cur_high;
-          half_low[a][k]  <= ref_operand * cur_low;
+          logic signed [17:0] reference_operand;
+          logic signed [17:0] current_high;
+          logic signed [17:0] current_low;
+          reference_operand = $signed(reference_q[a][k]);
+          current_high    = $signed(current_q[24*a+12*k+6 +: 6]);
+          current_low     = $signed({1'b0, current_q[24*a+12*k +: 6]});
+          half_high[a][k] <= reference_operand * current_high;
+          half_low[a][k]  <= reference_operand * current_low;
         end
       end
     end
