@@ -38,6 +38,13 @@ which did not fit the cycle budget on one complex MAC.
 The delay is minus the root angle, from CORDIC vectoring, rounded to 16 bits
 (one turn of 200 ns in 2^16 steps).
 
+The polynomial route sets the mantissa width. Close roots are sensitive to
+the coefficients, and the coefficients carry the rounding of Psi^2 and of the
+power sums. Over the 300 random channels of the accuracy run
+(``accuracy.py --mantissa N``), the worst delay lies 1.54 steps from
+floating-point LS-ESPRIT with 22-bit mantissas, 5.41 steps with 21 bits and
+12.41 steps with 20 bits, so the engine keeps 22 bits.
+
 Angles by projection and Gram solve
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -50,6 +57,17 @@ middle point, the mutual projection of paths l and m is the real Dirichlet
 kernel::
 
   S(l, m) / 228 = sin(pi 228 d) / (228 sin(pi d)),   d = (D_m - D_l) / 2^16
+
+Each point is turned by the phase's residual within a quarter turn on four
+rotator lanes, one per antenna, with eight micro-rotations, and the quarter
+turn is applied where the lane output enters its sum (a swap of x and y and a
+subtraction). The residual is taken at 2^15 to a turn for the lanes. Eight
+micro-rotations leave a point at most 0.45 degree (the arctangent of 2^-7)
+from its exact turn. The four antennas of a point share that error, so it
+cancels in the antenna differences; it reaches the phases only through the
+Gram solve below, as a small residue of a strong path in a weak path's
+projection. At 50 dB SNR this shows as a worst phase error of 0.83 degree
+against 0.57 with sixteen micro-rotations (accuracy run, last line).
 
 A strong path leaks into a weak path's projection through S. We remove it by
 solving (S / 228 + 2^-8 I) c = P for all four antennas at once (Gauss-Jordan
@@ -76,7 +94,10 @@ from 2^25      255
 
 The code grows with v, so the paths are sorted on it, strongest first, with
 ties going to the lower engine path number. Output slots at or above L are
-zero.
+zero. At the end of a run the unit keeps the slot order (the engine path of
+each slot) and the outputs select the path registers through it. The path
+registers are written only while a run is going, so the outputs hold from the
+done pulse to the next start.
 
 Number format and engine
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -97,30 +118,43 @@ RCP         seed of 1 / Re(a), refined by two Newton steps        4
 LDP         one antenna's projection sum into a register          3
 VEC, SIN    CORDIC vectoring (angle to a delay or phase), or      22
             the sine of a delay difference
-PROJ        projection of one path, 243 cycles busy               none
+PROJ        projection of one path, 237 cycles busy               none
 AMP, END    amplitude code, sort and results                      1
 =========== ==================================================== ==========
 
-The MAC has six stages: operands, split products (each 22 x 22 product as
-22 x 11 halves), complex combination, alignment, addition, and the
-leading-bit search with shift; rounding and the register write take the last
-cycle. The reciprocal, the projection loads and the CORDIC results enter the
-MAC's last two stages, so there is one write port and one rounding rule.
-Issue stalls on a busy source or destination register, on a reserved write
-cycle, or on a busy unit. Operands are read at issue, so no
-write-after-read hazard exists.
+The MAC has six stages: operands, partial products, carry-propagate addition,
+alignment, addition, and the leading-bit search with shift; rounding and the
+register write take the last cycle. The complex product is exact. Each real
+product takes radix-4 Booth digits of the b part (11 digits), and its sign,
+from the negate and conjugate flags, is applied by flipping the digits. The
+two products of the real part share one tree of 3:2 compressors, and so do
+the two of the imaginary part. A tree takes 22 partial products and two rows
+of sign corrections down to three rows in the first stage, and the second
+stage adds them. Every row is stored unsigned with its top bit inverted, so
+the sign extensions of all rows collapse into one constant row.
+
+The reciprocal, the projection loads and the CORDIC results enter the MAC's
+last two stages, so there is one write port and one rounding rule. Issue
+stalls on a busy source or destination register, on a reserved write cycle,
+or on a busy unit. Operands are read at issue, so no write-after-read hazard
+exists. The register file has 40 entries and three read ports, each an
+AND-OR select on the decoded index.
 
 There are two iterative CORDICs with 16 micro-rotations. Their shifts are
 variable, and two micro-rotations in series would need about 24 logic levels,
-so they take one micro-rotation a cycle. The four projection lanes are
-pipelined with fixed shifts and take two micro-rotations a stage, eight
-stages, with one shared angle pipeline.
+so they take one micro-rotation a cycle. For a sine, x and y first hold the
+two delays, then their spread and its phase, so a CORDIC keeps no operand
+registers besides x, y, z and the exponent. The four projection lanes are
+pipelined with fixed shifts and take two micro-rotations a stage, four
+stages. One angle pipeline (14 bits) drives all four lanes and runs one cycle
+ahead of them, so each lane stage takes its two directions from a register.
 
 Cycle count
 ^^^^^^^^^^^
 
 The stream is fixed, so the latency depends only on L. The figures below are
-from the unit testbench (``tests/unit/paths/run.sh``), start pulse to done.
+from the unit testbench (``tests/unit/paths/run.sh``), start pulse to done,
+with the step boundaries taken from the issue cycles of a four-path run.
 
 =============================================== ========= ================
 step at four paths                              cycles    from start
@@ -130,26 +164,26 @@ Gauss-Jordan for Psi (four pivots)              240       473
 Psi^2 and power sums                            194       667
 Newton's identities                             46        713
 Durand-Kerner, 20 iterations of 58              1,170     1,883
-root angles to delays                           27        1,910
-Dirichlet kernel, during projection 0           202       2,112
-four projections and loads                      797       2,909
-Gram solve, four right-hand sides               232       3,141
-phases, magnitudes, codes and results           190       3,331
+root angles to delays                           47        1,930
+projection 0 with the Dirichlet kernel, loads   241       2,171
+projections 1 to 3 and loads                    723       2,894
+Gram solve, four right-hand sides               232       3,126
+phases, magnitudes, codes and results           189       3,315
 =============================================== ========= ================
 
 ====== ======== ====================================
 L      cycles   note
 ====== ======== ====================================
-1      469      no polynomial, Psi is the root
-2      1,565
-3      2,337
-4      3,331
+1      465      no polynomial, Psi is the root
+2      1,557
+3      2,325
+4      3,315
 ====== ======== ====================================
 
-The delay step takes 1,910 cycles at four paths against the 1,000 planned,
-and the angle step with the Gram solve takes 1,421 against 912. Together they
-use 3,331 of the 3,366 cycles that the set budget leaves for them (1,000 plus
-912 plus the 1,454 spare), so a four-path set closes at 25,965 cycles against
+The delay step takes 1,930 cycles at four paths against the 1,000 planned,
+and the angle step with the Gram solve takes 1,385 against 912. Together they
+use 3,315 of the 3,366 cycles that the set budget leaves for them (1,000 plus
+912 plus the 1,454 spare), so a four-path set closes at 25,949 cycles against
 26,000. A Durand-Kerner iteration is bound by issue: 52 operations for four
 roots on one MAC.
 
@@ -161,7 +195,8 @@ builds the covariance and eigenvectors in floating point, quantizes them, and
 compares the model with floating-point LS-ESPRIT (numpy) on the same quantized
 eigenvectors and with the true phases. Delays are in output steps of 3.05 ps,
 phases in degrees, worst over the 20 channels and the three antenna
-differences.
+differences. The delays are bit-identical to those of the design with
+sixteen-step lanes, because the delay step's arithmetic is unchanged.
 
 ==================== ======== ======== ============= ================
 case                 delay,   delay,   phase, plain  phase, Gram
@@ -170,17 +205,33 @@ case                 delay,   delay,   phase, plain  phase, Gram
 one path             0.47     0.8      0.3           0.3
 two paths 30/90 ns,  0.62     1.8      0.5, 1.4      0.2, 0.8
 1.0/0.5
-two paths 50/54.82   0.83     87.6     0.8, 69.7     0.3, 2.8
+two paths 50/54.82   0.83     87.6     0.8, 70.0     0.3, 2.8
 ns, 1.0/0.1
 four paths           0.75     2.6      1.2, 2.2,     0.3, 0.4,
-                                       1.2, 2.3      0.8, 1.0
+                                       1.1, 2.3      0.8, 1.0
 ==================== ======== ======== ============= ================
 
+With sixteen lane micro-rotations the table was the same except for the plain
+projection of the weak close path (69.7) and of the third of four paths (1.2).
 The model stays within one output step of floating-point LS-ESPRIT. On the
 two close paths the plain projection puts the weak path's phase up to 70
 degrees off, and the Gram solve brings it to 2.8 degrees. The weak path's
 delay error against the truth (0.27 ns) is the estimator's own, since the
 floating-point result is the same.
+
+The run then takes 300 random channels (2 to 4 paths, a third with a 4.82 ns
+pair, 10 to 40 dB SNR) for the delays, and 60 channels at 50 dB for the
+phases, where the lanes' own error is most visible:
+
+======================================== ============= =============
+figure                                   16-step lanes 8-step lanes
+======================================== ============= =============
+delay vs float, worst of 300             1.54 steps    1.54 steps
+delay vs float, 99th percentile          1.13 steps    1.13 steps
+phase at 50 dB, median                   0.04 degree   0.05 degree
+phase at 50 dB, 90th percentile          0.09 degree   0.13 degree
+phase at 50 dB, worst                    0.57 degree   0.83 degree
+======================================== ============= =============
 
 Over 600 random channels (2 to 4 paths, a third with a 4.82 ns pair, 10 to 40
 dB SNR), 20 iterations left one four-path channel 4 steps from the
@@ -202,24 +253,76 @@ more than 3,366 cycles, and runs once more with one expected bit flipped,
 which must report exactly one mismatch. The last run of 40 channels matched
 bit for bit.
 
+``tests/unit/paths/timing.sh`` maps a submodule onto ASAP7 slow-corner cells
+(Kogge-Stone carries, the flow's ABC speed script), repairs fanout and timing
+in OpenROAD without placement, and reports the worst slack at 960 MHz, between
+registers and with the ports 300 ps into the cycle. The last runs at LVT:
+
+=============== ========== ========== ======== ==============================
+submodule       registers  with ports cells    note
+=============== ========== ========== ======== ==============================
+path_mac        +40.2 ps   +8.6 ps    15,732   includes the Booth trees
+path_projector  +0.3 ps    +0.3 ps    19,646   a buffer chain on one net of
+                                               high fanout into an
+                                               accumulator
+path_cordic     +124.8 ps  +84.1 ps   2,613
+path_sequencer  +492.7 ps  +398.3 ps  1,448
+path_reciprocal +296.3 ps  +296.3 ps  667
+=============== ========== ========== ======== ==============================
+
+The projector closes only after the repair, and the unplaced repair builds
+long buffer chains on high-fanout nets, so placement will move its figure in
+either direction. The register file and the issue logic are not timed on
+their own, nor is the path from the register file through the operand muxes
+into the MAC, and RVT is not run.
+
 Size
 ^^^^
 
-Generic yosys synthesis (``tests/unit/paths/synth.sh``) gives 63,418 cells
-and 6,241 flops for the whole unit. By submodule: projector with its four
-lanes 20,709, MAC 18,777, register file (40 x 52 bits, three read ports)
-10,512, each CORDIC 1,808, sequencer 1,511, reciprocal 401, and about 8,000
-in the issue logic, constant tables and outputs. This is far above the 8,000
-to 10,000 cells planned for this step. The main levers are sharing the four
-projection lanes with the Jacobi rotators, as the plan intended, a narrower
-mantissa, and a smaller register file.
+``tests/unit/paths/synth_asap7.sh`` synthesizes the unit with Yosys (default
+Brent-Kung adders, flattened), maps the flops with ``dfflibmap`` and the logic
+with ABC onto the ASAP7 RVT slow-corner cells, and counts cells with ``stat``.
+``BREAKDOWN=1`` adds a run that keeps the hierarchy. A flop with an enable
+counts here as a flop and a mux cell; the flow turns these enables into clock
+gates, so its counts differ from these.
+
+================================ =========== ===========
+unit                             before      now
+================================ =========== ===========
+whole unit, flat                 63,083      43,968
+flops                            6,246       5,066
+path_mac with its product trees  18,190      13,460
+path_regfile                     16,021      10,052
+four path_rotator lanes          15,844      8,328
+path_projector                   4,717       3,334
+two path_cordic                  4,062       3,555
+path_estimator (issue, outputs)  3,952       4,092
+path_sequencer                   1,079       1,072
+reciprocal and constant tables   722         721
+================================ =========== ===========
+
+"Before" is the design with 16-step lanes and split 22 x 11 products. The
+submodule figures come from the hierarchical run, whose total (44,615 now,
+64,588 before) differs from the flat count. The gains came from the Booth
+product trees (about 4,700 cells against the split products), the AND-OR
+register read (about 6,000), the eight-step lanes with the quarter turn at
+the sums and the narrower angle pipeline (about 8,900 with the projector),
+and smaller items.
+
+The unit is still far above the 8,000 to 10,000 cells planned for this step.
+The register file (40 x 52 bits, three read ports) and the MAC take half of
+it, and the four lanes another fifth. Each lane costs about 2,100 cells and
+two lanes would save about 4,200, but the projections would then take about
+920 cycles more at four paths, and the identified savings in the stream (the
+Gram solve run against an inverse during the projections, four partial power
+sums, antisymmetric Durand-Kerner differences) come to about 400. The plan's
+intent to share the projection lanes with the Jacobi rotators would remove
+them from this unit, which needs a change of the unit's interface.
 
 Open points
 ^^^^^^^^^^^
 
 * The size above.
-* The unit's timing is not yet checked by a synthesis timing run. The MAC's
-  last stage holds a 47-bit leading-bit search and a shift, and its write
-  cycle a 23-bit increment before the register file.
+* Timing is checked per submodule without placement only (table above).
 * Durand-Kerner with a fixed count can stop short of convergence on rare
   four-path channels, as counted above.

@@ -3,6 +3,7 @@ same quantized eigenvectors, phases against the channel's true phases, with
 the plain projection and with the Gram solve, then the delays of random
 channels against floating-point LS-ESPRIT."""
 
+import argparse
 import os
 import sys
 
@@ -37,7 +38,24 @@ def phase_errors(results, truth):
     return errors
 
 
+def set_mantissa(bits):
+    """Rebuilds the model's number format with another mantissa width, two bits of headroom."""
+    paths.MANT = bits
+    paths.HEAD = bits - 2
+    paths.WINDOW = 2 * bits + 2
+    paths.SINE_START = round(2 ** (bits + paths.GUARD - 3) / paths.GAIN)
+    paths.CONSTANTS = [paths.from_float(value) for value in paths.CONSTANT_VALUES]
+
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--mantissa', type=int, help='random-channel delays only, at this mantissa width')
+    args = parser.parse_args()
+    if args.mantissa:
+        set_mantissa(args.mantissa)
+        print(f'{args.mantissa}-bit mantissas')
+        random_channels()
+        return
     print(f'{SEEDS} channels per case, {SNR_DB:.0f} dB SNR')
     print(f'{"case":22s} {"delay vs float":>16s} {"delay vs truth":>16s} {"phase, plain":>22s} {"phase, Gram solve":>22s}')
     for name, delays, amps in CASES:
