@@ -50,6 +50,10 @@ set content
 Checks in every run
 -------------------
 
+Edge counts follow the interface specification: E1 is the first rising edge
+of a domain's clock that samples its reset pin low, R1 the first that samples
+it high.
+
 ==================== ========================================================
 check                rule
 ==================== ========================================================
@@ -59,23 +63,30 @@ result words         every transferred word equals the model's next word; the
                      run ends fail it
 result hold          a word shown with ``res_ready`` low stays, unchanged,
                      until it is taken
-closed ports         from the fourth rising edge after a reset pin falls until
-                     it rises: ``hop_ready`` and ``res_valid`` low for the core,
-                     ``reg_ack`` low for the register block, ``byp_out_valid``
-                     low for the bypass (two synchronizer stages and the
-                     unit's reset register)
-known outputs        from the fourth edge after a reset pin rises, no control
-                     output is unknown, nor a data output while it is valid
-bypass               ``byp_out_valid`` equals ``byp_in_valid`` of two
-                     ``clk_byp`` edges before, with equal data when valid;
-                     in the first eight edges after a bypass reset a word that
-                     appears must be the right one
-register port        ``reg_ack`` only while ``reg_req`` is high, and within 64
-                     ``clk_reg`` cycles of a request
-end of run           eight ``clk_reg`` cycles after the last result word,
+closed ports         ``hop_ready`` and ``res_valid`` low after E3 of a core
+                     reset, ``reg_ack`` low after E2 of a register reset,
+                     ``byp_out_valid`` low after E3 of a bypass reset, until
+                     the pin rises
+hop stream           inside a set (first tone taken, core out of reset, no
+                     BIST) every offered tone is taken; after a core reset
+                     the first tone is taken between R9 and R81
+register port        a request is taken at the first edge with the port open
+                     and acknowledged in the cycle after it; ``reg_ack`` is
+                     never high for two cycles nor without ``reg_req``
+bypass               ``byp_out_valid`` equals the valid of the word sampled
+                     two edges before, where words sampled from E2 to R3 of
+                     a bypass reset count as dropped; the data of a valid word
+                     is that word; with ``byp_out_valid`` low the output holds
+                     the last word shown (not checked across a bypass reset,
+                     which may leave a dropped word in the last stage)
+known outputs        from E4 after a rise, no control output is unknown, nor a
+                     data output while it is valid
+end of run           seven ``clk_reg`` cycles after the last result word,
                      SET_COUNT equals the result sets received since the last
-                     core reset, STATUS shows ``config_loaded`` with
-                     ``core_in_reset`` and ``busy`` low
+                     core reset, STATUS reads 0x1 (``config_loaded`` only)
+timing of changes    sets are offered three ``clk_reg`` cycles after a
+                     CTRL or THRESHOLD write, the bound of the interface
+                     specification
 watchdog             400 us of simulated time, and a time-out on every wait
 ==================== ========================================================
 
@@ -85,9 +96,9 @@ states. They are there for a four-state simulator.
 Runs
 ----
 
-Every run passed in the bench build of Verilator 5.046 and in the sign-off
-bench check on the same files. The last column gives the figures each run
-printed.
+The measured column is from the runs on the RTL of revision 4b5838c, in the
+bench build of Verilator 5.046. At that revision five runs fail (see Open
+points); their timing figures are still printed.
 
 .. list-table::
    :header-rows: 1
@@ -102,32 +113,33 @@ printed.
        configuration. STATUS is read 6,000 cycles in and must show
        ``busy``. Fails if any set's latency passes 26,000 cycles.
      - D1, D5, D8 (SRAM reuse over five sets)
-     - worst fix latency 25,834 cycles (set 0: 25,783); set period 15,977
-       cycles; power window 16,719.8 to 66,663.9 ns (sets 1 to 4
-       admitted, three periods)
+     - fails on path words; worst fix latency 25,911 cycles (set 0:
+       25,860); set period 15,978 cycles; power window 16,720.8 to
+       66,668.1 ns (sets 1 to 4 admitted, three periods)
    * - ``+test=idle``
      - Clocks running, no hops, over 3 x 15,912 cycles. No result may
        appear.
      - D7
-     - window 2,206.8 to 51,927.6 ns
+     - pass; window 2,206.8 to 51,947.7 ns
    * - ``+test=ingest``
      - CTRL = 0x530 (covariance and solver off). Five sets offered 15,912
        cycles apart. Results are skipped headers.
      - D7
-     - window 16,969.9 to 66,710.8 ns; header 818 cycles after each
-       set's last tone
+     - pass; window 16,800.0 to 66,540.9 ns; each header 818 cycles after
+       its set's last tone
    * - ``+test=backpressure``
-     - Sets 4 and 7 with ``res_ready`` low half the time, and 2% of its
-       decisions holding it low for 800 to 3,000 cycles.
-     - result stream order, loss and duplication
-     - latencies 26,738 and 26,989 cycles
+     - Sets 8 (two paths) and 7 with ``res_ready`` low half the time, and
+       2% of its decisions holding it low for 800 to 3,000 cycles.
+     - result stream order, loss and duplication; selection of fewer paths
+       than max_paths
+     - fails on path words; latencies 24,602 and 26,982 cycles
    * - ``+test=stalls``
      - Sets 1 and 6 with a bubble before 25% of the tones and a
        700-cycle stall after tone 99 of hop 1. Set 6 carries a bad tone
-       index; its header must set the index-error bit. ERRORS then reads
-       1, survives a write of 0 and clears on a write of 1.
+       index, and its header must set the index-error bit. ERRORS then
+       reads 1, survives a write of 0 and clears on a write of 1.
      - D6, index check
-     - both sets bit-exact
+     - fails on path words; latencies 25,422 and 25,421 cycles
    * - ``+test=regport``
      - Reset values; writes to ID, STATUS and SET_COUNT ignored;
        back-to-back requests with each read right after its write;
@@ -140,45 +152,58 @@ printed.
    * - ``+test=reset_core``
      - CTRL written once (skip), a set, then ``rst_core_n`` pulsed at
        word 700 of the next set (falls 0.05 ns, rises 0.52 ns after an
-       edge); STATUS must show ``core_in_reset`` meanwhile. The restarted
-       set waits at the closed port and enters as the reset ends, and must
-       be skipped with sequence number 0. Then THRESHOLD and CTRL written
-       (max_paths 1, sweeps 1, threshold 0x300), a core reset at word 1,200
-       (falls 1.0 ns after an edge, rises on the edge), and the restarted
-       set must give the one-path result of that configuration.
-     - D2 (odd and even writes), D3
-     - pass; one-path set 18,255 cycles after its last tone
+       edge). Meanwhile STATUS must read 0x2, SET_COUNT 0 and CTRL the
+       written value. The restarted set waits at the closed port, enters as
+       the reset ends, and must be skipped with sequence number 0. Then
+       THRESHOLD and CTRL are written (max_paths 1, sweeps 1, threshold
+       0x300), the core is reset at word 1,200 (falls 1.0 ns after an edge,
+       rises 10 ps after one), and the restarted set must give the one-path
+       result of that configuration. Last, with the reset configuration
+       written back, the core is reset while set 3 is in the Jacobi step
+       and set 9 in covariance, and set 9 offered again must give its
+       one-path result.
+     - D2 (odd and even writes), D3, core reset with every unit busy
+     - fails on one path word; first tones after the three resets taken
+       at R28, R28 and R33
    * - ``+test=reset_reg``
      - THRESHOLD 0x200 and CTRL skip written, ``rst_reg_n`` pulsed at word
-       1,000 of a set. A CTRL read is pending at the closed port through
-       the reset and must return the reset value in the first access
-       after it. The set in flight keeps its configuration (skipped); the
-       next set must use the reset configuration (full four-path result).
+       1,000 of a set. A CTRL read held at the closed port through the
+       reset must be acknowledged at R4 with the reset value. The set in
+       flight keeps its configuration (skipped), and the next set must use
+       the reset configuration (full four-path result).
      - D2, register reset alone
-     - pass
+     - fails on path words; protocol checks pass
    * - ``+test=bypass``
-     - Random bypass words (70% valid) with two bypass resets alone (at
-       0.3/0.9 ns and 0.0/0.62 ns from the edge), while a skipped set runs
-       through the core and a register read is made during the first.
+     - Random bypass words (70% valid, 100% around each release) with two
+       bypass resets alone (at 0.3/0.9 ns and 0.01/0.62 ns from the edge),
+       while a skipped set runs through the core and a register read is
+       made during the first.
      - bypass order and timing, bypass reset alone
-     - 6,776 words checked
+     - pass; 2,979 words checked
    * - ``+test=bist``
-     - ``mbist_en`` raised after reset. ``mbist_done`` must rise with
-       ``mbist_fail`` low, and STATUS must agree.
+     - ``mbist_en`` raised after reset. ``mbist_done`` must rise after
+       edge 15,366 with ``mbist_fail`` low, STATUS must agree, and
+       ``hop_ready`` must stay low from the fourth edge that samples
+       ``mbist_en`` high. Both results must hold through the third edge
+       that samples ``mbist_en`` low and be gone after it, with
+       ``hop_ready`` back.
      - D8
-     - done after 15,366 cycles
+     - pass; done after 15,366 cycles
    * - ``+test=bist +sram_stuck=u_aperture_store``
      - As above with bit 0 of word 5 stuck at 1 in both aperture SRAMs.
        ``mbist_fail`` must be high.
      - D8
-     - fail flagged
-   * - ``+test=bist +sram_stuck=u_hop_store``
-     - The same fault in the eight hop SRAMs.
+     - pass
+   * - ``+test=bist +sram_stuck=g_hop[7]``
+     - The same fault in hop SRAM 7 alone, the last one tested.
      - D8
-     - fail flagged
+     - pass
 
-The eleven first runs took 4.0 s of processor time together in the sign-off
-bench check.
+The twelve runs took 2.5 s of processor time together.
+
+The vectors follow the unit models bit for bit, so a change to a unit model
+must be committed with ``python3 tests/cases/gen_cases.py`` run again and the
+vectors it writes.
 
 Accuracy
 --------
@@ -186,30 +211,113 @@ Accuracy
 ``tests/cases/accuracy.txt`` compares the model's result words for every
 full-result set with the channel truth. Over the six random four-path sets
 the delays of one set share a common offset, and the paths sit within a few
-picoseconds of it: the offsets are -403, +231, +359, +167, +38 and +82 ps,
-and the spread within a set is at most 19 ps. The offset is the alignment
-error carried through the seven hops. With the same channel as set 0 it was
--126 ps without hop impairments, and -49 ps at 50 dB SNR with them (run by
-hand with ``model/channel.py`` and ``model/fulmar.py``), so it follows the
-noise in the overlap correlation. Antenna phase errors stay within 1.2
-degrees. Set 7 is not resolved: the paths at 40 and 42.5 ns come out as one
-path at 41.15 ns with phase errors of 36 to 62 degrees, next to correct
-paths at 95 and 130 ns.
+picoseconds of it: the offsets are between -399 and +354 ps (rms 249 ps),
+and the rms error about them is 3.1 ps. The offset is the alignment error
+carried through the seven hops. With the channel of set 0 it was -126 ps
+without hop impairments, and -49 ps at 50 dB SNR with them (run by hand with
+``model/channel.py`` and ``model/fulmar.py`` on an earlier aligner model), so
+it follows the noise in the overlap correlation. Antenna phase errors are
+0.33 degrees rms. Set 7 is not resolved: the paths at 40 and 42.5 ns come out
+as one path, with phase errors of tens of degrees, next to correct paths at
+95 and 130 ns. Sets 8 and 9 give two paths and one path, as they should.
+With one sweep and one path (set 2 in ``reset_core``) the delay is about
+1 ns off.
 
 Checks seen to fail
 -------------------
 
-A check counts only once it has been seen to fail. We ran the bench against
-bad inputs in a scratch copy of the repository:
+A check counts only once it has been seen to fail. We applied one change at a
+time to scratch copies of the repository taken between revisions 0be83fb and
+701b8b9, with the bench of that time, and ran the runs named. Runs marked
+with assertions off used ``+verilator+noassert``, so that the bench and not an
+RTL assertion had to find the fault.
 
-(filled in below as each experiment is run)
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - change
+     - runs
+     - outcome
+   * - bit 0 of the first expected word of ``expect_workload.hex``
+     - workload
+     - fails: set 0 word 0, both headers decoded
+   * - ``reg_block`` clears its handshake on its own reset only and never
+       resends when the core has no configuration
+     - reset_core, reset_reg
+     - reset_core fails (time-out, the restarted set is never admitted);
+       reset_reg passes
+   * - ``reg_block`` clears its handshake on its own reset only, resend kept
+     - reset_core, reset_reg
+     - both pass: the resend on a low ``cfg_loaded`` alone restores the
+       configuration
+   * - ``hop_ready`` not gated by the unit reset
+     - reset_core
+     - fails: ``hop_ready`` not low while the core is in reset
+   * - ``result_tx`` output register loads while ``res_ready`` is low
+     - backpressure, workload
+     - backpressure fails (``res_data`` changed while waiting); workload
+       passes, since it never lowers ``res_ready``
+   * - ``bypass_pipe`` stage 2 gate enabled by the input valid
+     - bypass
+     - fails: output word differs from the word taken two cycles before
+   * - ERRORS cleared by any write to it
+     - stalls, regport
+     - both fail on the ERRORS read after a write of 0
+   * - ``aperture_store`` drops the index-error bit of the descriptor
+     - stalls, regport
+     - both fail on the header's index-error bit
+   * - aligner starts the overlap reads before the hop is complete
+     - stalls, workload (assertions off)
+     - both fail on result words
+   * - ``hop_ingest`` ignores ``hop_full``
+     - stalls, workload (with and without assertions)
+     - all pass (see open points)
 
 Open points
 -----------
 
-* Status crosses to ``clk_reg`` by a handshake. SET_COUNT read within about
-  three ``clk_reg`` cycles of the last result word still shows the old count,
-  so the bench waits eight. The interface specification should state the
-  bound.
-* The worst fix latency is 166 cycles under the goal of 26,000.
+* At revision 4b5838c the path words of ``workload``, ``backpressure``,
+  ``stalls``, ``reset_core`` and ``reset_reg`` differ from the model by one
+  to five steps of antenna phase and at most one of amplitude; headers and
+  delays agree. Every run passes at 8a8044a, the commit before the path
+  estimator change, with vectors from that commit's models, so the path
+  estimator RTL and ``model/paths.py`` disagree after that change.
+* The path estimator as Yosys reads it (the base run of the mutant check)
+  gives path words 1 to 3 with delay 0, amplitude 0 and wrong phases, while
+  Verilator on the same RTL matches the model. The mutant check cannot run
+  until that is resolved. With ``path_estimator`` kept out of the draw, the
+  mutant check on revision 8a8044a with this bench and that revision's
+  vectors caught 26 of 30 mutants over all modules and 17 of 20 in control
+  logic, which meets both bars. The survivors and why no port test sees
+  them:
+
+  - ``reg_block`` line 174, ``link_rst`` inverted for ``cfg_pending``: the
+    configuration is resent all the time, with the same contents.
+  - ``fulmar_dae`` line 364, ``hop_full[1]`` stuck at 0 in ``core_busy``: an
+    admitted set always holds an aperture buffer, which keeps ``busy`` high
+    anyway.
+  - ``cordic_pipeline`` line 85, ``busy`` inverted: it only feeds the
+    aligner's clock gate enable, whose other terms cover the busy cycles.
+  - ``cov_bank`` line 26, ``write_valid`` stuck at 1 for one slot: the slot
+    is only addressed with a valid write.
+  - ``jacobi_core`` line 286, ``pivot_start`` stuck at 1 for ``ascending``;
+    ``reg_core_port`` line 117, the configuration word loaded in every
+    cycle (it is held stable between sends); ``solver_select`` line 47, no
+    reset of ``product`` (it is cleared before use).
+
+* Under the admission rule a set starts only after the previous set's stitch
+  has ended, so ingest never catches up with the aligner and ``hop_full``
+  never holds ``hop_ready`` low. No port-level test can see that term.
+* The RTL assertions of ``hop_ingest``, ``cov_control`` and
+  ``aperture_store`` fire at 1 ns from random register starts
+  (``+verilator+rand+reset+2``), before the first reset reaches them. Gate
+  netlists carry no assertions, and every run passed from random starts with
+  ``+verilator+noassert`` at revision 8a8044a (two seeds of
+  ``+verilator+rand+reset+2`` and all ones, 36 runs).
+* The worst fix latency is 89 cycles under the goal of 26,000.
+* The idle window is 3 x 15,912 cycles, while the workload's three measured
+  periods are 3 x 15,978 cycles (0.4% longer).
+* The unknown-output checks cannot fire under Verilator. The four-state
+  check after reset is the project's Icarus run.
 * Scan (``test_mode``, ``scan_en``) is held at 0 and not exercised here.
