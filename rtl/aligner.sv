@@ -76,7 +76,7 @@ module aligner (
   logic [2:0]       out_hop;
   logic [7:0]       out_tone;
   logic             reference_load;
-  logic [3:0][1:0][15:0] out_rounded;
+  logic [7:0][15:0] out_rounded;
   logic [14:0]      out_magnitude;
   logic [14:0]      level;
   logic [3:0]       level_bits;
@@ -152,7 +152,11 @@ module aligner (
       case (state)
         WAIT: begin
           if (hop_full[wait_hop]) begin
-            state     <= wait_main ? MAIN : OVERLAP;
+            if (wait_main) begin
+              state <= MAIN;
+            end else begin
+              state <= OVERLAP;
+            end
             wait_main <= 1'b0;
             tone      <= '0;
             step      <= '0;
@@ -281,11 +285,17 @@ module aligner (
   always_comb begin
     out_magnitude = '0;
     for (int a = 0; a < 4; a++) begin
-      out_rounded[a][0] = out_x[a][19:4] + 16'(out_x[a][3]);
-      out_rounded[a][1] = out_y[a][19:4] + 16'(out_y[a][3]);
-      for (int k = 0; k < 2; k++) begin
-        out_magnitude = out_magnitude | (out_rounded[a][k][14:0] ^ {15{out_rounded[a][k][15]}});
-      end
+      logic [19:0] x;
+      logic [19:0] y;
+      x = out_x[a];
+      y = out_y[a];
+      out_rounded[2*a]   = x[19:4] + 16'(x[3]);
+      out_rounded[2*a+1] = y[19:4] + 16'(y[3]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      logic [15:0] value;
+      value         = out_rounded[k];
+      out_magnitude = out_magnitude | (value[14:0] ^ {15{value[15]}});
     end
   end
 
@@ -294,8 +304,8 @@ module aligner (
       aln_hop  <= out_hop;
       aln_tone <= out_tone;
       for (int a = 0; a < 4; a++) begin
-        aln_data[32*a +: 16]    <= out_rounded[a][0];
-        aln_data[32*a+16 +: 16] <= out_rounded[a][1];
+        aln_data[32*a +: 16]    <= out_rounded[2*a];
+        aln_data[32*a+16 +: 16] <= out_rounded[2*a+1];
       end
     end
   end

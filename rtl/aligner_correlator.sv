@@ -28,8 +28,8 @@ module aligner_correlator (
   logic pair_imag;
 
   // Reference rounded to 12 bits at 2^(4 + reference_shift) and saturated
-  logic [3:0][1:0][11:0] reference_rounded;
-  logic [3:0][1:0][11:0] reference_q;
+  logic [7:0][11:0]      reference_rounded;
+  logic [7:0][11:0]      reference_q;
   logic [95:0]           current_q;
 
   function automatic logic [11:0] reference_round(input logic [19:0] value, input logic [2:0] shift);
@@ -48,8 +48,8 @@ module aligner_correlator (
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      reference_rounded[a][0] = reference_round(reference_x[a], reference_shift);
-      reference_rounded[a][1] = reference_round(reference_y[a], reference_shift);
+      reference_rounded[2*a]   = reference_round(reference_x[a], reference_shift);
+      reference_rounded[2*a+1] = reference_round(reference_y[a], reference_shift);
     end
   end
 
@@ -60,7 +60,8 @@ module aligner_correlator (
       reference_q <= reference_rounded;
     end else if (pair_real) begin
       for (int a = 0; a < 4; a++) begin
-        reference_q[a] <= {reference_q[a][0], reference_q[a][1]};
+        reference_q[2*a]   <= reference_q[2*a+1];
+        reference_q[2*a+1] <= reference_q[2*a];
       end
     end
     if (current_load) begin
@@ -81,8 +82,8 @@ module aligner_correlator (
   // Half products: the raw sample is split into a signed high and an unsigned low half.
   logic                  mul_valid;
   logic                  mul_imag;
-  logic [3:0][1:0][17:0] half_high;
-  logic [3:0][1:0][17:0] half_low;
+  logic [7:0][17:0]      half_high;
+  logic [7:0][17:0]      half_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,11 +101,11 @@ module aligner_correlator (
           logic signed [17:0] reference_operand;
           logic signed [17:0] current_high;
           logic signed [17:0] current_low;
-          reference_operand = $signed(reference_q[a][k]);
+          reference_operand = $signed(reference_q[2*a+k]);
           current_high    = $signed(current_q[24*a+12*k+6 +: 6]);
           current_low     = $signed({1'b0, current_q[24*a+12*k +: 6]});
-          half_high[a][k] <= reference_operand * current_high;
-          half_low[a][k]  <= reference_operand * current_low;
+          half_high[2*a+k] <= reference_operand * current_high;
+          half_low[2*a+k]  <= reference_operand * current_low;
         end
       end
     end
@@ -127,12 +128,18 @@ module aligner_correlator (
     if (mul_valid) begin
       term_imag <= mul_imag;
       for (int a = 0; a < 4; a++) begin
+        logic signed [24:0] high_i;
+        logic signed [24:0] low_i;
+        logic signed [24:0] high_q;
+        logic signed [24:0] low_q;
         logic signed [24:0] with_i;
         logic signed [24:0] with_q;
-        with_i = ($signed({{7{half_high[a][0][17]}}, half_high[a][0]}) <<< 6)
-               + $signed({{7{half_low[a][0][17]}}, half_low[a][0]});
-        with_q = ($signed({{7{half_high[a][1][17]}}, half_high[a][1]}) <<< 6)
-               + $signed({{7{half_low[a][1][17]}}, half_low[a][1]});
+        high_i = $signed(half_high[2*a]);
+        low_i  = $signed(half_low[2*a]);
+        high_q = $signed(half_high[2*a+1]);
+        low_q  = $signed(half_low[2*a+1]);
+        with_i = (high_i <<< 6) + low_i;
+        with_q = (high_q <<< 6) + low_q;
         term[a] <= mul_imag ? with_i - with_q : with_i + with_q;
       end
     end
@@ -215,7 +222,7 @@ module aligner_correlator (
   logic                  cross_imag;
   logic                  cross_valid;
   logic                  cross_is_imag;
-  logic [1:0][3:0][19:0] cross_slice;
+  logic [7:0][19:0]      cross_slice;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,8 +253,8 @@ module aligner_correlator (
           real_slice = $signed({1'b0, q_last_real[4*j +: 4]});
           imag_slice = $signed({1'b0, q_last_imag[4*j +: 4]});
         end
-        cross_slice[0][j] <= first * real_slice;
-        cross_slice[1][j] <= second * imag_slice;
+        cross_slice[j]   <= first * real_slice;
+        cross_slice[4+j] <= second * imag_slice;
       end
     end
   end
@@ -269,9 +276,9 @@ module aligner_correlator (
       cross_product_imag <= cross_is_imag;
       for (int m = 0; m < 2; m++) begin
         logic signed [31:0] sum;
-        sum = 32'(signed'(cross_slice[m][0]));
+        sum = 32'(signed'(cross_slice[4*m]));
         for (int j = 1; j < 4; j++) begin
-          sum = sum + (32'(signed'(cross_slice[m][j])) <<< (4 * j));
+          sum = sum + (32'(signed'(cross_slice[4*m+j])) <<< (4 * j));
         end
         cross_product[m] <= sum;
       end

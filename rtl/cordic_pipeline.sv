@@ -18,12 +18,29 @@ module cordic_pipeline (
   output logic [21:0]      out_z
 );
 
-  // round(2^22 atan(2^-i) / 2 pi), padded for the last stage's look-ahead
-  localparam logic [21:0] ATAN [18] = '{
-    22'd524288, 22'd309505, 22'd163534, 22'd83012, 22'd41667, 22'd20854, 22'd10430, 22'd5215,
-    22'd2608,   22'd1304,   22'd652,    22'd326,   22'd163,   22'd81,    22'd41,    22'd20,
-    22'd0,      22'd0
-  };
+  // round(2^22 atan(2^-i) / 2 pi), zero past the last iteration for the
+  // last stage's look-ahead
+  function automatic logic [21:0] atan_step(input int i);
+    case (i)
+      0:       return 22'd524288;
+      1:       return 22'd309505;
+      2:       return 22'd163534;
+      3:       return 22'd83012;
+      4:       return 22'd41667;
+      5:       return 22'd20854;
+      6:       return 22'd10430;
+      7:       return 22'd5215;
+      8:       return 22'd2608;
+      9:       return 22'd1304;
+      10:      return 22'd652;
+      11:      return 22'd326;
+      12:      return 22'd163;
+      13:      return 22'd81;
+      14:      return 22'd41;
+      15:      return 22'd20;
+      default: return 22'd0;
+    endcase
+  endfunction
 
   logic [8:0]            stage_rotate;
   logic [8:0]            stage_vector;
@@ -34,8 +51,8 @@ module cordic_pipeline (
   logic [8:0][21:0]      stage_z;
 
   cordic_prerotate #(
-    .ATAN_FIRST  (ATAN[0]),
-    .ATAN_SECOND (ATAN[1])
+    .ATAN_FIRST  (atan_step(0)),
+    .ATAN_SECOND (atan_step(1))
   ) u_prerotate (
     .clk        (clk),
     .rst        (rst),
@@ -58,10 +75,10 @@ module cordic_pipeline (
   for (genvar s = 0; s < 8; s++) begin : g_stage
     cordic_stage #(
       .SHIFT       (2 * s),
-      .ATAN_FIRST  (ATAN[2 * s]),
-      .ATAN_SECOND (ATAN[2 * s + 1]),
-      .ATAN_THIRD  (ATAN[2 * s + 2]),
-      .ATAN_FOURTH (ATAN[2 * s + 3])
+      .ATAN_FIRST  (atan_step(2 * s)),
+      .ATAN_SECOND (atan_step(2 * s + 1)),
+      .ATAN_THIRD  (atan_step(2 * s + 2)),
+      .ATAN_FOURTH (atan_step(2 * s + 3))
     ) u_stage (
       .clk        (clk),
       .rst        (rst),

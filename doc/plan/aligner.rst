@@ -305,8 +305,10 @@ tiny sums             sparse values of -2 to 2 in the overlaps, sums of a few
                       units
 ===================== =========================================================
 
-Three runs are made. ``sets`` passes all nine sets (18,432 tones, no
-mismatch). ``reset_mid_set`` resets the aligner and the stand-in in the middle
+Four runs are made. ``sets`` passes all nine sets (18,432 tones, no
+mismatch). ``sets_icarus`` runs the same bench in Icarus, four-state, where
+the bench also fails on any unknown control output after reset and on any
+unknown index or data while its valid is high. ``reset_mid_set`` resets the aligner and the stand-in in the middle
 of set 3 and checks sets 4 to 8 after it. ``corrupted_expectation`` flips one
 expected bit and passes only when the comparison reports exactly one
 mismatch. Sets that find the aligner idle end 812 cycles after ``hop_full[7]``
@@ -315,7 +317,8 @@ nine sets, which are separated by 1,500 idle cycles, the clock gate is open in
 23,282 of 32,769 cycles.
 
 ``run.sh mutants`` applies each single-line change of ``mutants.tsv`` to a copy
-of the RTL and runs the bench, which must fail. All nine are caught: a wrong
+of the RTL and runs the bench, which must fail. All ten are caught: a
+``hop_release`` left out of reset (caught by the unknown check in Icarus), a wrong
 raw-read lag, an early release (caught by the check for reads of an SRAM that
 is not full), a wrong angle origin, a wrong level threshold, a clock gate that
 ignores a full hop, a normalization two steps short, q without saturation, a

@@ -10,7 +10,7 @@ build=${FULMAR_BUILD:-$root/build}/unit_aligner
 mkdir -p "$build"
 cd "$root"
 
-for tool in verilator python3; do
+for tool in verilator iverilog vvp python3; do
   if ! command -v "$tool" >/dev/null; then
     echo "FAIL: $tool not found"
     echo "0 passed, 1 failed"
@@ -46,7 +46,7 @@ build_bench() {
 if [[ ${1:-} == mutants ]]; then
   passed=0
   failed=0
-  while IFS=$'\t' read -r name file original replacement; do
+  while IFS=$'\t' read -r name file original replacement simulator; do
     [[ -z $name || $name == \#* ]] && continue
     dir=$build/mutants/$name
     mkdir -p "$dir/rtl"
@@ -69,12 +69,21 @@ PY
     for source in "${sources[@]}"; do
       if [[ $source == rtl/* ]]; then mutated+=("$dir/$source"); else mutated+=("$source"); fi
     done
-    if ! build_bench "$dir/obj" "${mutated[@]}"; then
-      echo "FAIL mutant $name: does not build (see $dir/obj.build.log)"
-      failed=$((failed + 1))
-      continue
+    if [[ ${simulator:-} == icarus ]]; then
+      if ! iverilog -g2012 -o "$dir/tb_aligner.vvp" -s tb_aligner "${mutated[@]}" >"$dir/obj.build.log" 2>&1; then
+        echo "FAIL mutant $name: does not build (see $dir/obj.build.log)"
+        failed=$((failed + 1))
+        continue
+      fi
+      timeout 900 vvp -n "$dir/tb_aligner.vvp" +vectors="$build/vectors" >"$dir.log" 2>&1
+    else
+      if ! build_bench "$dir/obj" "${mutated[@]}"; then
+        echo "FAIL mutant $name: does not build (see $dir/obj.build.log)"
+        failed=$((failed + 1))
+        continue
+      fi
+      timeout 600 "$dir/obj/Vtb_aligner" +vectors="$build/vectors" >"$dir.log" 2>&1
     fi
-    timeout 600 "$dir/obj/Vtb_aligner" +vectors="$build/vectors" >"$dir.log" 2>&1
     if grep -q "^PASS tb_aligner" "$dir.log"; then
       echo "FAIL mutant $name survived"
       failed=$((failed + 1))
@@ -94,10 +103,18 @@ build_bench "$build/obj" "${sources[@]}" || {
   exit 1
 }
 
+# The same bench in Icarus, four-state, for unknown outputs
+iverilog -g2012 -o "$build/tb_aligner.vvp" -s tb_aligner "${sources[@]}" >"$build/icarus.build.log" 2>&1 || {
+  echo "FAIL: tb_aligner does not build in Icarus (see $build/icarus.build.log)"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
 # name, expectation, plusargs. The "fail" run corrupts one expected bit and
 # passes only when the comparison catches it.
 runs=(
   "sets pass"
+  "sets_icarus pass"
   "reset_mid_set pass +reset_at=14000"
   "corrupted_expectation fail +inject=flip"
 )
@@ -107,7 +124,11 @@ failed=0
 for entry in "${runs[@]}"; do
   read -r name expect args <<<"$entry"
   log=$build/$name.log
-  timeout 600 "$build/obj/Vtb_aligner" +vectors="$build/vectors" ${args:-} >"$log" 2>&1
+  if [[ $name == *_icarus ]]; then
+    timeout 900 vvp -n "$build/tb_aligner.vvp" +vectors="$build/vectors" ${args:-} >"$log" 2>&1
+  else
+    timeout 600 "$build/obj/Vtb_aligner" +vectors="$build/vectors" ${args:-} >"$log" 2>&1
+  fi
   status=$?
   if [[ $expect == pass ]]; then
     if [[ $status -eq 0 ]] && grep -q "^PASS tb_aligner" "$log" && ! grep -q "Assertion failed" "$log"; then

@@ -112,6 +112,25 @@ module tb_aligner;
     end
   end
 
+  // No control output is unknown once reset has been applied, and nothing
+  // that a valid qualifies is unknown with it. This bites in Icarus only.
+  int reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1;
+    end else if (reset_seen > 0) begin
+      // One signal per $isunknown, because Icarus misjudges concatenations.
+      if ($isunknown(hr_en) || $isunknown(aln_valid) || $isunknown(hop_release)
+          || (hr_en && ($isunknown(hr_sel) || $isunknown(hr_addr)))
+          || (aln_valid && ($isunknown(aln_hop) || $isunknown(aln_tone) || $isunknown(aln_data)))
+          || (hop_release && $isunknown(hop_release_sel))) begin
+        $display("ERROR cycle %0d: unknown value on an output", cycle);
+        errors++;
+      end
+    end
+  end
+
   // Output check
   int     out_count;
   int     mismatches;
@@ -178,6 +197,7 @@ module tb_aligner;
     longint worst;
     longint worst_idle;
     errors       = 0;
+    reset_seen   = 0;
     restart_set  = 0;
     restarted    = 1'b0;
     mismatches   = 0;
