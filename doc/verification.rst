@@ -96,9 +96,8 @@ states. They are there for a four-state simulator.
 Runs
 ----
 
-The measured column is from the runs on the RTL of revision 4b5838c, in the
-bench build of Verilator 5.046. At that revision five runs fail (see Open
-points); their timing figures are still printed.
+The measured column is from the runs on the RTL of revision 6464440, in the
+bench build of Verilator 5.046, where every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +112,7 @@ points); their timing figures are still printed.
        configuration. STATUS is read 6,000 cycles in and must show
        ``busy``. Fails if any set's latency passes 26,000 cycles.
      - D1, D5, D8 (SRAM reuse over five sets)
-     - fails on path words; worst fix latency 25,911 cycles (set 0:
+     - worst fix latency 25,911 cycles (set 0:
        25,860); set period 15,978 cycles; power window 16,720.8 to
        66,668.1 ns (sets 1 to 4 admitted, three periods)
    * - ``+test=idle``
@@ -132,14 +131,14 @@ points); their timing figures are still printed.
        2% of its decisions holding it low for 800 to 3,000 cycles.
      - result stream order, loss and duplication; selection of fewer paths
        than max_paths
-     - fails on path words; latencies 24,602 and 26,982 cycles
+     - latencies 24,602 and 26,982 cycles
    * - ``+test=stalls``
      - Sets 1 and 6 with a bubble before 25% of the tones and a
        700-cycle stall after tone 99 of hop 1. Set 6 carries a bad tone
        index, and its header must set the index-error bit. ERRORS then
        reads 1, survives a write of 0 and clears on a write of 1.
      - D6, index check
-     - fails on path words; latencies 25,422 and 25,421 cycles
+     - latencies 25,422 and 25,421 cycles
    * - ``+test=regport``
      - Reset values; writes to ID, STATUS and SET_COUNT ignored;
        back-to-back requests with each read right after its write;
@@ -163,8 +162,7 @@ points); their timing figures are still printed.
        and set 9 in covariance, and set 9 offered again must give its
        one-path result.
      - D2 (odd and even writes), D3, core reset with every unit busy
-     - fails on one path word; first tones after the three resets taken
-       at R28, R28 and R33
+     - first tones after the three resets taken at R28, R28 and R33
    * - ``+test=reset_reg``
      - THRESHOLD 0x200 and CTRL skip written, ``rst_reg_n`` pulsed at word
        1,000 of a set. A CTRL read held at the closed port through the
@@ -172,7 +170,7 @@ points); their timing figures are still printed.
        flight keeps its configuration (skipped), and the next set must use
        the reset configuration (full four-path result).
      - D2, register reset alone
-     - fails on path words; protocol checks pass
+     - pass; the four-path set 25,860 cycles after its last tone
    * - ``+test=bypass``
      - Random bypass words (70% valid, 100% around each release) with two
        bypass resets alone (at 0.3/0.9 ns and 0.01/0.62 ns from the edge),
@@ -199,7 +197,7 @@ points); their timing figures are still printed.
      - D8
      - pass
 
-The twelve runs took 2.5 s of processor time together.
+The twelve runs took about 5 s of processor time together.
 
 The vectors follow the unit models bit for bit, so a change to a unit model
 must be committed with ``python3 tests/cases/gen_cases.py`` run again and the
@@ -211,13 +209,13 @@ Accuracy
 ``tests/cases/accuracy.txt`` compares the model's result words for every
 full-result set with the channel truth. Over the six random four-path sets
 the delays of one set share a common offset, and the paths sit within a few
-picoseconds of it: the offsets are between -399 and +354 ps (rms 249 ps),
-and the rms error about them is 3.1 ps. The offset is the alignment error
+picoseconds of it: the offsets are between -398 and +376 ps (rms 250 ps),
+and the rms error about them is 4.4 ps. The offset is the alignment error
 carried through the seven hops. With the channel of set 0 it was -126 ps
 without hop impairments, and -49 ps at 50 dB SNR with them (run by hand with
 ``model/channel.py`` and ``model/fulmar.py`` on an earlier aligner model), so
 it follows the noise in the overlap correlation. Antenna phase errors are
-0.33 degrees rms. Set 7 is not resolved: the paths at 40 and 42.5 ns come out
+0.31 degrees rms. Set 7 is not resolved: the paths at 40 and 42.5 ns come out
 as one path, with phase errors of tens of degrees, next to correct paths at
 95 and 130 ns. Sets 8 and 9 give two paths and one path, as they should.
 With one sweep and one path (set 2 in ``reset_core``) the delay is about
@@ -274,15 +272,16 @@ RTL assertion had to find the fault.
      - stalls, workload (with and without assertions)
      - all pass (see open points)
 
+The bench also met a real fault. At revision 4b5838c the path words of
+``workload``, ``backpressure``, ``stalls``, ``reset_core`` and ``reset_reg``
+differed from the model by one to five steps of antenna phase and at most
+one of amplitude, with headers and delays in agreement. Every run passed at
+8a8044a, the commit before that path estimator change, and passes again at
+6464440 after the later path estimator commits.
+
 Open points
 -----------
 
-* At revision 4b5838c the path words of ``workload``, ``backpressure``,
-  ``stalls``, ``reset_core`` and ``reset_reg`` differ from the model by one
-  to five steps of antenna phase and at most one of amplitude; headers and
-  delays agree. Every run passes at 8a8044a, the commit before the path
-  estimator change, with vectors from that commit's models, so the path
-  estimator RTL and ``model/paths.py`` disagree after that change.
 * The path estimator as Yosys reads it (the base run of the mutant check)
   gives path words 1 to 3 with delay 0, amplitude 0 and wrong phases, while
   Verilator on the same RTL matches the model. The mutant check cannot run
