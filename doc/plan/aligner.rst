@@ -334,10 +334,10 @@ the interface specification, and the chain test covers the units together.
 Size and timing
 ^^^^^^^^^^^^^^^
 
-``tests/unit/aligner/synth.sh`` (yosys generic synthesis) gives 45,389 cells
-with 2,962 flops. The same synthesis of the parts gives 26,860 cells
-(1,612 flops) for ``cordic_pipeline`` and 16,838 (1,077 flops) for
-``aligner_correlator``, which leaves about 1,700 for the sequencer, the angle,
+``tests/unit/aligner/synth.sh`` (yosys generic synthesis) gives 45,464 cells
+with 2,977 flops. The same synthesis of the parts gives 26,843 cells
+(1,612 flops) for ``cordic_pipeline`` and 16,811 (1,077 flops) for
+``aligner_correlator``, which leaves about 1,800 for the sequencer, the angle,
 the output stage and the level. The plan estimates 9,000 cells for the unit.
 The CORDIC alone holds 128 four-term sums of 20 bits, each a carry-save tree
 and an adder (about 1.75 times the cells of the two chained adders they
