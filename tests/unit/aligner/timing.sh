@@ -60,7 +60,7 @@ sources="$build/black_boxes.sv rtl/clock_gate.sv rtl/cordic_prerotate.sv rtl/cor
 status=0
 # A stage is named by its first shift, as in cordic_stage:6. Its arctangents
 # do not change the logic depth, so they are left at zero.
-for spec in ${*:-cordic_prerotate cordic_stage:0 cordic_stage:6 cordic_stage:14 aligner_correlator}; do
+for spec in ${*:-cordic_prerotate cordic_pipeline aligner_correlator}; do
   top=${spec%%:*}
   unit=${spec//:/_}
   parameters=""
