@@ -38,6 +38,8 @@ AMP_BASE = 10
 
 # Register map
 V = 32
+SUMS = 32
+SUMS_ONE = 28
 TEMP_R = 38
 TEMP_T = 39
 
@@ -347,8 +349,30 @@ def delay_ops(count):
     return ops
 
 
+def invert(count):
+    """Gauss-Jordan inversion in place of the matrix in rows 8p, columns 0..count-1."""
+    ops = []
+    for p in range(count):
+        pivot = reg(8 * p + p)
+        ops.append(dict(kind='rcp', d=TEMP_R, a=pivot))
+        ops.append(op_mac(TEMP_T, pivot, reg(TEMP_R), const(TWO), negate=True))
+        ops.append(op_mac(TEMP_R, reg(TEMP_R), reg(TEMP_T)))
+        ops.append(op_mac(TEMP_T, pivot, reg(TEMP_R), const(TWO), negate=True))
+        ops.append(op_mac(8 * p + p, reg(TEMP_R), reg(TEMP_T)))
+        others = [q for q in range(count) if q != p]
+        for j in others:
+            ops.append(op_mac(8 * p + j, reg(8 * p + j), pivot))
+        for i in others:
+            for j in others:
+                ops.append(op_mac(8 * i + j, reg(8 * i + p), reg(8 * p + j), reg(8 * i + j), negate=True))
+        for i in others:
+            ops.append(op_mac(8 * i + p, reg(8 * i + p), pivot, negate=True))
+    return ops
+
+
 def angle_ops(count, remedy=True):
-    ops = [dict(kind='proj', path=0)]
+    """Projection 0 is issued with the delays (operations below)."""
+    ops = []
 
     # Dirichlet kernel of each pair of delays, normalized to the point count.
     # Step by step over the pairs, each pair with its own four temporaries.
@@ -356,36 +380,72 @@ def angle_ops(count, remedy=True):
         return 8 * (t // 4) + 4 + t % 4 if t < 16 else 32 + t - 16
 
     pairs = [(l, m) for l in range(count) for m in range(l + 1, count)]
-    for step in range(10):
-        for q, (l, m) in enumerate(pairs):
-            wide, narrow, rec, tmp = (temp(4 * q + t) for t in range(4))
-            if step == 0:
-                ops.append(dict(kind='sin', d=wide, pair=(l, m), wide=True))
-            elif step == 1:
-                ops.append(dict(kind='sin', d=narrow, pair=(l, m), wide=False))
-            elif step == 2:
-                ops.append(op_mac(narrow, reg(narrow), const(POINTS)))
-            elif step == 3:
-                ops.append(dict(kind='rcp', d=rec, a=reg(narrow)))
-            elif step in (4, 6):
-                ops.append(op_mac(tmp, reg(narrow), reg(rec), const(TWO), negate=True))
-            elif step in (5, 7):
-                ops.append(op_mac(rec, reg(rec), reg(tmp)))
-            elif step == 8:
-                ops.append(op_mac(8 * l + m, reg(wide), reg(rec)))
-            else:
-                ops.append(op_mac(8 * m + l, reg(wide), reg(rec)))
-    for l in range(count):
-        ops.append(op_mac(8 * l + l, const(ONE), const(LOADED)))
 
-    for l in range(count):
-        if l > 0:
-            ops.append(dict(kind='proj', path=l))
+    def kernel(steps):
+        out = []
+        for step in steps:
+            for q, (l, m) in enumerate(pairs):
+                wide, narrow, rec, tmp = (temp(4 * q + t) for t in range(4))
+                if step == 0:
+                    out.append(dict(kind='sin', d=wide, pair=(l, m), wide=True))
+                elif step == 1:
+                    out.append(dict(kind='sin', d=narrow, pair=(l, m), wide=False))
+                elif step == 2:
+                    out.append(op_mac(narrow, reg(narrow), const(POINTS)))
+                elif step == 3:
+                    out.append(dict(kind='rcp', d=rec, a=reg(narrow)))
+                elif step in (4, 6):
+                    out.append(op_mac(tmp, reg(narrow), reg(rec), const(TWO), negate=True))
+                elif step in (5, 7):
+                    out.append(op_mac(rec, reg(rec), reg(tmp)))
+                elif step == 8:
+                    out.append(op_mac(8 * l + m, reg(wide), reg(rec)))
+                else:
+                    out.append(op_mac(8 * m + l, reg(wide), reg(rec)))
+        return out
+
+    def loads(d):
+        return [dict(kind='ldp', d=d(a), antenna=a) for a in range(4)]
+
+    if not remedy:
+        for l in range(count):
+            if l > 0:
+                ops.append(dict(kind='proj', path=l))
+            ops += loads(lambda a: 8 * l + 4 + a)
+    else:
+        # Projection 0 runs during the wide sines. Its sums go to the
+        # diagonal, which is free until the loading, so projection 1 starts
+        # before the narrow sines and the rest of the kernel. Projection 1's
+        # sums go to row 3's right block, so projection 2 runs during the
+        # inversion of S. Every projection's sums then go into c = S^-1 P,
+        # one column of S^-1 at a time.
+        ops += kernel(range(1))
+        ops += loads(lambda a: 9 * a)
+        if count > 1:
+            ops.append(dict(kind='proj', path=1))
+        ops += kernel(range(1, 10))
         for a in range(4):
-            ops.append(dict(kind='ldp', d=8 * l + 4 + a, antenna=a))
+            ops.append(op_mac(SUMS + a, reg(9 * a), const(ONE)))
+        for l in range(count):
+            ops.append(op_mac(8 * l + l, const(ONE), const(LOADED)))
+        if count > 1:
+            ops += loads(lambda a: SUMS_ONE + a)
+            if count > 2:
+                ops.append(dict(kind='proj', path=2))
+        ops += invert(count)
 
-    if remedy:
-        ops += gauss_jordan(count, 4)
+        def accumulate(l, sums, first):
+            return [op_mac(8 * i + 4 + a, reg(8 * i + l), reg(sums + a), None if first else reg(8 * i + 4 + a))
+                    for i in range(count) for a in range(4)]
+
+        if count > 1:
+            ops += accumulate(1, SUMS_ONE, True)
+        ops += accumulate(0, SUMS, count == 1)
+        for l in range(2, count):
+            ops += loads(lambda a: SUMS + a)
+            if l + 1 < count:
+                ops.append(dict(kind='proj', path=l + 1))
+            ops += accumulate(l, SUMS, False)
 
     for l in range(count):
         for a in range(1, 4):
@@ -455,7 +515,11 @@ class Engine:
 
 
 def operations(count, remedy=True):
-    return delay_ops(count) + angle_ops(count, remedy)
+    """Projection 0 follows the first delay, so it runs while the CORDIC finds the others."""
+    ops = delay_ops(count)
+    first = next(index for index, op in enumerate(ops) if op['kind'] == 'vec')
+    ops.insert(first + 1, dict(kind='proj', path=0))
+    return ops + angle_ops(count, remedy)
 
 
 def strongest_first(amp, count):

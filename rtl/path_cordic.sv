@@ -2,9 +2,10 @@
 // delay difference (times one or times the point count) in rotation mode.
 // One micro-rotation a cycle, because the shifts are variable here; two in
 // series with barrel shifters would need about 24 logic levels. The result
-// leaves through the MAC's normalizing stages 20 cycles after issue. For a
-// sine, x and y first hold the two delays, then their spread and its phase,
-// so the unit keeps no separate operand registers.
+// leaves through the MAC's normalizing stages 20 cycles after issue (sine)
+// or 18 cycles (vectoring, which skips the two steps that form the phase).
+// For a sine, x and y first hold the two delays, then their spread and its
+// phase, so the unit keeps no separate operand registers.
 module path_cordic #(
   parameter int MANT = 22
 ) (
@@ -102,7 +103,7 @@ module path_cordic #(
       step <= 5'd0;
     end else if (issue) begin
       busy <= 1'b1;
-      step <= 5'd1;
+      step <= sine ? 5'd1 : 5'd3;
     end else if (busy) begin
       if (step == 5'(STEPS)) begin
         busy <= 1'b0;

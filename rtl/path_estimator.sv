@@ -2,9 +2,9 @@
 // fixed operation stream: LS-ESPRIT on the signal eigenvectors gives Psi, its
 // characteristic polynomial is solved by Durand-Kerner iterations, and the
 // root angles are the path delays. Four rotator lanes then project the
-// aperture on each delay, the paths' mutual projections are removed by a
-// small linear solve, and CORDIC vectoring gives the antenna phases and the
-// amplitudes. Results are sorted strongest path first.
+// aperture on each delay, the paths' mutual projections are removed with
+// the inverse of their kernel matrix, and CORDIC vectoring gives the antenna
+// phases and the amplitudes. Results are sorted strongest path first.
 module path_estimator (
   input  logic         clk,
   input  logic         rst,
@@ -45,7 +45,8 @@ module path_estimator (
   localparam int LAT_MAC     = 6;
   localparam int LAT_RCP     = 4;
   localparam int LAT_LDP     = 3;
-  localparam int LAT_CORDIC  = 22;
+  localparam int LAT_SINE    = 22;
+  localparam int LAT_VECTOR  = 20;
   localparam int SLOTS       = 24;
 
   localparam logic [WORD-1:0] ZERO = {8'h80, {(2 * MANT){1'b0}}};
@@ -143,8 +144,7 @@ module path_estimator (
   // issue: register hazards, write-cycle reservations and unit availability
   logic [REGISTERS-1:0] busy;
   logic [SLOTS-1:0]     reserved;
-  logic                 cordic_busy, delays_pending, projector_busy, amp_pending, finishing;
-  logic [1:0]           cordic_busy_unit;
+  logic                 cordic_busy, delays_pending, path_pending, projector_busy, amp_pending, finishing;
   logic                 reads_a, reads_b, reads_c;
   logic [4:0]           latency;
   logic                 unit_ready, operands_ready;
@@ -157,7 +157,8 @@ module path_estimator (
       OP_MAC:  latency = 5'(LAT_MAC);
       OP_RCP:  latency = 5'(LAT_RCP);
       OP_LDP:  latency = 5'(LAT_LDP);
-      default: latency = 5'(LAT_CORDIC);
+      OP_VEC:  latency = 5'(LAT_VECTOR);
+      default: latency = 5'(LAT_SINE);
     endcase
     operands_ready = !(reads_a && busy[op_a]) && !(reads_b && busy[op_b]) && !(reads_c && busy[op_c])
                      && !(op_write && (busy[op_d] || reserved[latency]));
@@ -165,8 +166,8 @@ module path_estimator (
       OP_VEC:  unit_ready = !cordic_busy;
       OP_SIN:  unit_ready = !cordic_busy && !delays_pending;
       OP_LDP:  unit_ready = !projector_busy;
-      OP_PROJ: unit_ready = !projector_busy && !delays_pending;
-      OP_END:  unit_ready = busy == '0 && reserved == '0 && cordic_busy_unit == 2'b00 && !projector_busy && !amp_pending;
+      OP_PROJ: unit_ready = !projector_busy && !path_pending;
+      OP_END:  unit_ready = busy == '0 && reserved == '0 && !cordic_busy && !projector_busy && !amp_pending;
       default:        unit_ready = 1'b1;
     endcase
     issue = op_valid && operands_ready && unit_ready;
@@ -211,71 +212,62 @@ module path_estimator (
   logic [11:0] phase [4][3];
   logic [7:0]  amp [4];
 
-  // two CORDICs; an operation goes to the first free one
-  logic [1:0]  cordic_finish, cordic_write, cordic_delay_sink;
-  logic [19:0] cordic_angle [2];
-  logic [5:0]  cordic_dest [2];
-  logic [WIDE-1:0] cordic_result [2];
-  logic signed [11:0] cordic_exponent [2];
-  logic [1:0]  cordic_sink [2];
-  logic [1:0]  cordic_path [2];
-  logic [1:0]  cordic_second [2];
-  logic [1:0]  cordic_issue;
-  logic        cordic_op;
-  logic [19:0] negative_angle [2];
-  logic [19:0] rounded_phase [2];
+  // CORDIC for the delays, the kernel sines, the phases and the magnitudes
+  logic        cordic_issue, cordic_finish, cordic_write;
+  logic [19:0] cordic_angle;
+  logic [5:0]  cordic_dest;
+  logic [WIDE-1:0] cordic_result;
+  logic signed [11:0] cordic_exponent;
+  logic [1:0]  cordic_sink;
+  logic [1:0]  cordic_path;
+  logic [1:0]  cordic_second;
+  logic [19:0] negative_angle;
+  logic [19:0] rounded_phase;
 
   always_comb begin
-    cordic_op       = op_kind == OP_VEC || op_kind == OP_SIN;
-    cordic_issue[0] = issue && cordic_op && !cordic_busy_unit[0];
-    cordic_issue[1] = issue && cordic_op && cordic_busy_unit[0];
-    cordic_busy     = &cordic_busy_unit;
-    delays_pending  = |(cordic_busy_unit & cordic_delay_sink);
+    cordic_issue   = issue && (op_kind == OP_VEC || op_kind == OP_SIN);
+    delays_pending = cordic_busy && cordic_sink == SINK_DELAY;
+    path_pending   = delays_pending && cordic_path == op_path;
   end
 
-  for (genvar u = 0; u < 2; u++) begin : g_cordic
-    path_cordic #(.MANT (MANT)) u_cordic (
-      .clk             (gated_clk),
-      .rst             (rst),
-      .issue           (cordic_issue[u]),
-      .sine            (op_kind == OP_SIN),
-      .wide            (op_wide),
-      .operand         (rf_a),
-      .delay_first     (delay[op_path]),
-      .delay_second    (delay[op_second]),
-      .dest            (op_d),
-      .busy            (cordic_busy_unit[u]),
-      .finish          (cordic_finish[u]),
-      .angle           (cordic_angle[u]),
-      .finish_dest     (cordic_dest[u]),
-      .result          (cordic_result[u]),
-      .result_exponent (cordic_exponent[u])
-    );
+  path_cordic #(.MANT (MANT)) u_cordic (
+    .clk             (gated_clk),
+    .rst             (rst),
+    .issue           (cordic_issue),
+    .sine            (op_kind == OP_SIN),
+    .wide            (op_wide),
+    .operand         (rf_a),
+    .delay_first     (delay[op_path]),
+    .delay_second    (delay[op_second]),
+    .dest            (op_d),
+    .busy            (cordic_busy),
+    .finish          (cordic_finish),
+    .angle           (cordic_angle),
+    .finish_dest     (cordic_dest),
+    .result          (cordic_result),
+    .result_exponent (cordic_exponent)
+  );
 
-    always_ff @(posedge gated_clk) begin
-      if (cordic_issue[u]) begin
-        cordic_write[u]      <= op_write;
-        cordic_sink[u]       <= op_sink;
-        cordic_path[u]       <= op_path;
-        cordic_second[u]     <= op_second;
-        cordic_delay_sink[u] <= op_sink == SINK_DELAY;
-      end
+  always_ff @(posedge gated_clk) begin
+    if (cordic_issue) begin
+      cordic_write  <= op_write;
+      cordic_sink   <= op_sink;
+      cordic_path   <= op_path;
+      cordic_second <= op_second;
     end
+  end
 
-    // delay is minus the root angle, phases are rounded to 12 bits
-    always_comb begin
-      negative_angle[u] = 20'd8 - cordic_angle[u];
-      rounded_phase[u]  = cordic_angle[u] + 20'd128;
-    end
+  // delay is minus the root angle, phases are rounded to 12 bits
+  always_comb begin
+    negative_angle = 20'd8 - cordic_angle;
+    rounded_phase  = cordic_angle + 20'd128;
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int u = 0; u < 2; u++) begin
-      if (cordic_finish[u] && cordic_sink[u] == SINK_DELAY)
-        delay[cordic_path[u]] <= negative_angle[u][19:4];
-      if (cordic_finish[u] && cordic_sink[u] == SINK_PHASE)
-        phase[cordic_path[u]][cordic_second[u]] <= rounded_phase[u][19:8];
-    end
+    if (cordic_finish && cordic_sink == SINK_DELAY)
+      delay[cordic_path] <= negative_angle[19:4];
+    if (cordic_finish && cordic_sink == SINK_PHASE)
+      phase[cordic_path][cordic_second] <= rounded_phase[19:8];
   end
 
   logic [25:0] sum_real, sum_imag;
@@ -320,16 +312,11 @@ module path_estimator (
   logic signed [11:0] inject_exponent;
 
   always_comb begin
-    inject          = recip_inject | load_inject | |(cordic_finish & cordic_write);
-    inject_dest     = cordic_dest[0];
-    inject_real     = cordic_result[0];
+    inject          = recip_inject | load_inject | (cordic_finish & cordic_write);
+    inject_dest     = cordic_dest;
+    inject_real     = cordic_result;
     inject_imag     = '0;
-    inject_exponent = cordic_exponent[0];
-    if (cordic_finish[1] && cordic_write[1]) begin
-      inject_dest     = cordic_dest[1];
-      inject_real     = cordic_result[1];
-      inject_exponent = cordic_exponent[1];
-    end
+    inject_exponent = cordic_exponent;
     if (recip_inject) begin
       inject_dest     = recip_dest;
       inject_real     = recip_real;

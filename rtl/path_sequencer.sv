@@ -1,9 +1,10 @@
 // Operation sequencer of the path estimator. Nested loop counters walk the
 // fixed program (subspace covariance, Gauss-Jordan solve, power sums,
-// Newton's identities, Durand-Kerner iterations, delays, kernel, projections,
-// the second solve and the outputs) and present one decoded operation at a
-// time. The counters run one operation ahead of the decoded one, so the
-// decode never sits behind the issue decision.
+// Newton's identities, Durand-Kerner iterations, delays, kernel, projections
+// interleaved with the inversion of S and the sums of S^-1 P, and the
+// outputs) and present one decoded operation at a time. The counters run one
+// operation ahead of the decoded one, so the decode never sits behind the
+// issue decision.
 module path_sequencer (
   input  logic        clk,
   input  logic        rst,
@@ -65,23 +66,41 @@ module path_sequencer (
   localparam int REG_RECIPROCAL  = 38;
   localparam int REG_NEWTON      = 39;
   localparam int REG_TOTAL       = 30;
+  localparam int REG_SUMS_ONE    = 28;
   localparam int DK_ITERATIONS   = 20;
 
   typedef enum logic [4:0] {
     S_IDLE, S_LOADV, S_COV, S_MIRROR, S_PIVOT, S_SCALE, S_ELIM, S_POW, S_TRACE,
-    S_SUMS, S_NEWTON, S_DKINIT, S_DK, S_VECD, S_PROJ0, S_KERNEL, S_DIAG, S_LDP,
-    S_OUT, S_AMP, S_END
+    S_SUMS, S_NEWTON, S_DKINIT, S_DK, S_VECD, S_PROJ0, S_KERNEL, S_LOAD0, S_PROJ1,
+    S_COPY, S_DIAG, S_IPIVOT, S_ISCALE, S_IELIM, S_ICOLUMN, S_ACCUMULATE, S_LOAD,
+    S_PROJ, S_OUT, S_AMP, S_END
   } section_t;
 
   section_t   section;
   logic [2:0] paths;
-  logic       remedy;
+  logic       kernel_late;
   logic [2:0] k, i, j, m;
   logic [3:0] w;
   logic [4:0] iteration;
   logic [2:0] q;
   logic       advance_counters;
   logic       presented;
+
+  // projection sums: projection 1 waits in row 3's right block for the
+  // inversion, the others in registers 32 to 35; the columns of S^-1 are
+  // taken in the order 1, 0, 2, 3
+  logic [5:0] sums_reg;
+  logic [2:0] next_sums;
+
+  always_comb begin
+    sums_reg  = (m == 3'd1) ? 6'(REG_SUMS_ONE) + 6'(j) : 6'(REG_SUM) + 6'(j);
+    next_sums = (m == 3'd0) ? 3'd2 : m + 3'd1;
+  end
+
+  // next row or column after index, skipping the pivot k
+  function automatic logic [2:0] next_index(input logic [2:0] index);
+    return (index + 3'd1 == k) ? index + 3'd2 : index + 3'd1;
+  endfunction
 
   // Gauss-Jordan columns: left block after the pivot, then the right block
   logic [2:0] rhs_last;
@@ -92,7 +111,7 @@ module path_sequencer (
   logic [2:0] next_row;
 
   always_comb begin
-    rhs_last     = remedy ? 3'd7 : 3'(3 + paths);
+    rhs_last     = 3'(3 + paths);
     first_column = (k + 3'd1 < paths) ? k + 3'd1 : 3'd4;
     last_column  = (j == rhs_last);
     if (j < 3'd4 && j + 3'd1 < paths)
@@ -102,7 +121,7 @@ module path_sequencer (
     else
       next_column = j + 3'd1;
     first_row = (k == 3'd0) ? 3'd1 : 3'd0;
-    next_row  = (i + 3'd1 == k) ? i + 3'd2 : i + 3'd1;
+    next_row  = next_index(i);
   end
 
   // Durand-Kerner differences and the denominator registers
@@ -433,16 +452,98 @@ module path_sequencer (
         b       = 6'(C_LOADED);
         b_sel   = SEL_CONST;
       end
-      S_LDP: begin
-        path = i[1:0];
-        if (w == 4'd0) begin
-          kind = OP_PROJ;
-        end else begin
-          kind    = OP_LDP;
-          d       = {1'b0, i[1:0], 3'd3 + 3'(w)};
-          write_d = 1'b1;
-          second  = 2'(w - 4'd1);
-        end
+      S_LOAD0: begin
+        kind    = OP_LDP;
+        d       = {1'b0, j[1:0], 1'b0, j[1:0]};
+        write_d = 1'b1;
+        second  = j[1:0];
+      end
+      S_PROJ1: begin
+        kind = OP_PROJ;
+        path = 2'd1;
+      end
+      S_COPY: begin
+        kind    = OP_MAC;
+        d       = 6'(REG_SUM) + 6'(j);
+        write_d = 1'b1;
+        a       = {1'b0, j[1:0], 1'b0, j[1:0]};
+        b       = 6'(C_ONE);
+        b_sel   = SEL_CONST;
+      end
+      S_IPIVOT: begin
+        write_d = 1'b1;
+        case (w)
+          4'd0: begin
+            kind = OP_RCP;
+            d    = 6'(REG_RECIPROCAL);
+            a    = {1'b0, k[1:0], k};
+          end
+          4'd1, 4'd3: begin
+            kind   = OP_MAC;
+            d      = 6'(REG_NEWTON);
+            a      = {1'b0, k[1:0], k};
+            b      = 6'(REG_RECIPROCAL);
+            c      = 6'(C_TWO);
+            c_sel  = SEL_CONST;
+            negate = 1'b1;
+          end
+          4'd2: begin
+            kind = OP_MAC;
+            d    = 6'(REG_RECIPROCAL);
+            a    = 6'(REG_RECIPROCAL);
+            b    = 6'(REG_NEWTON);
+          end
+          default: begin
+            kind = OP_MAC;
+            d    = {1'b0, k[1:0], k};
+            a    = 6'(REG_RECIPROCAL);
+            b    = 6'(REG_NEWTON);
+          end
+        endcase
+      end
+      S_ISCALE: begin
+        kind    = OP_MAC;
+        d       = {1'b0, k[1:0], j};
+        write_d = 1'b1;
+        a       = d;
+        b       = {1'b0, k[1:0], k};
+      end
+      S_IELIM: begin
+        kind    = OP_MAC;
+        d       = {1'b0, i[1:0], j};
+        write_d = 1'b1;
+        a       = {1'b0, i[1:0], k};
+        b       = {1'b0, k[1:0], j};
+        c       = d;
+        c_sel   = SEL_REG;
+        negate  = 1'b1;
+      end
+      S_ICOLUMN: begin
+        kind    = OP_MAC;
+        d       = {1'b0, i[1:0], k};
+        write_d = 1'b1;
+        a       = d;
+        b       = {1'b0, k[1:0], k};
+        negate  = 1'b1;
+      end
+      S_ACCUMULATE: begin
+        kind    = OP_MAC;
+        d       = {1'b0, i[1:0], 1'b1, j[1:0]};
+        write_d = 1'b1;
+        a       = {1'b0, i[1:0], m};
+        b       = sums_reg;
+        c       = d;
+        c_sel   = (m == 3'd1 || paths == 3'd1) ? SEL_ZERO : SEL_REG;
+      end
+      S_LOAD: begin
+        kind    = OP_LDP;
+        d       = sums_reg;
+        write_d = 1'b1;
+        second  = j[1:0];
+      end
+      S_PROJ: begin
+        kind = OP_PROJ;
+        path = 2'(m + 3'd1);
       end
       S_OUT: begin
         path = i[1:0];
@@ -488,7 +589,7 @@ module path_sequencer (
     end else if (start) begin
       section   <= S_LOADV;
       paths     <= num_paths;
-      remedy    <= 1'b0;
+      kernel_late <= 1'b0;
       k         <= 3'd0;
       i         <= 3'd0;
       j         <= 3'd0;
@@ -563,7 +664,7 @@ module path_sequencer (
             i       <= first_row;
             j       <= first_column;
           end else begin
-            section <= remedy ? S_OUT : S_VECD;
+            section <= S_VECD;
             i       <= 3'd0;
             k       <= 3'd0;
             w       <= 4'd0;
@@ -580,7 +681,7 @@ module path_sequencer (
             k       <= k + 3'd1;
             w       <= 4'd0;
           end else begin
-            section <= remedy ? S_OUT : S_POW;
+            section <= S_POW;
             i       <= 3'd0;
             j       <= 3'd0;
             k       <= 3'd0;
@@ -682,22 +783,26 @@ module path_sequencer (
           end
         end
         S_VECD: begin
-          if (k + 3'd1 < paths) begin
+          if (k == 3'd0) begin
+            section <= S_PROJ0;
+          end else if (k + 3'd1 < paths) begin
             k <= k + 3'd1;
           end else begin
-            section <= S_PROJ0;
+            section     <= S_KERNEL;
+            kernel_late <= 1'b0;
+            i           <= 3'd0;
+            j           <= 3'd1;
+            q           <= 3'd0;
+            w           <= 4'd0;
           end
         end
         S_PROJ0: begin
           if (paths > 3'd1) begin
-            section <= S_KERNEL;
-            i       <= 3'd0;
-            j       <= 3'd1;
-            q       <= 3'd0;
-            w       <= 4'd0;
+            section <= S_VECD;
+            k       <= 3'd1;
           end else begin
-            section <= S_DIAG;
-            i       <= 3'd0;
+            section <= S_LOAD0;
+            j       <= 3'd0;
           end
         end
         S_KERNEL: begin
@@ -708,11 +813,40 @@ module path_sequencer (
             i <= i + 3'd1;
             j <= i + 3'd2;
             q <= q + 3'd1;
+          end else if (w == 4'd0 && !kernel_late) begin
+            section <= S_LOAD0;
+            j       <= 3'd0;
           end else if (w != 4'd9) begin
             w <= w + 4'd1;
             i <= 3'd0;
             j <= 3'd1;
             q <= 3'd0;
+          end else begin
+            section <= S_COPY;
+            j       <= 3'd0;
+          end
+        end
+        S_LOAD0: begin
+          if (j != 3'd3) begin
+            j <= j + 3'd1;
+          end else if (paths > 3'd1) begin
+            section <= S_PROJ1;
+          end else begin
+            section <= S_COPY;
+            j       <= 3'd0;
+          end
+        end
+        S_PROJ1: begin
+          section     <= S_KERNEL;
+          kernel_late <= 1'b1;
+          w           <= 4'd1;
+          i           <= 3'd0;
+          j           <= 3'd1;
+          q           <= 3'd0;
+        end
+        S_COPY: begin
+          if (j != 3'd3) begin
+            j <= j + 3'd1;
           end else begin
             section <= S_DIAG;
             i       <= 3'd0;
@@ -721,23 +855,107 @@ module path_sequencer (
         S_DIAG: begin
           if (i + 3'd1 < paths) begin
             i <= i + 3'd1;
+          end else if (paths > 3'd1) begin
+            section <= S_LOAD;
+            m       <= 3'd1;
+            j       <= 3'd0;
           end else begin
-            section <= S_LDP;
-            i       <= 3'd0;
-            w       <= 4'd1;
-          end
-        end
-        S_LDP: begin
-          if (w != 4'd4) begin
-            w <= w + 4'd1;
-          end else if (i + 3'd1 < paths) begin
-            i <= i + 3'd1;
-            w <= 4'd0;
-          end else begin
-            section <= S_PIVOT;
-            remedy  <= 1'b1;
+            section <= S_IPIVOT;
             k       <= 3'd0;
             w       <= 4'd0;
+          end
+        end
+        S_IPIVOT: begin
+          if (w != 4'd4) begin
+            w <= w + 4'd1;
+          end else if (paths > 3'd1) begin
+            section <= S_ISCALE;
+            j       <= first_row;
+          end else begin
+            section <= S_ACCUMULATE;
+            m       <= 3'd0;
+            i       <= 3'd0;
+            j       <= 3'd0;
+          end
+        end
+        S_ISCALE: begin
+          if (next_index(j) < paths) begin
+            j <= next_index(j);
+          end else begin
+            section <= S_IELIM;
+            i       <= first_row;
+            j       <= first_row;
+          end
+        end
+        S_IELIM: begin
+          if (next_index(j) < paths) begin
+            j <= next_index(j);
+          end else if (next_row < paths) begin
+            i <= next_row;
+            j <= first_row;
+          end else begin
+            section <= S_ICOLUMN;
+            i       <= first_row;
+          end
+        end
+        S_ICOLUMN: begin
+          if (next_row < paths) begin
+            i <= next_row;
+          end else if (k + 3'd1 < paths) begin
+            section <= S_IPIVOT;
+            k       <= k + 3'd1;
+            w       <= 4'd0;
+          end else begin
+            section <= S_ACCUMULATE;
+            m       <= 3'd1;
+            i       <= 3'd0;
+            j       <= 3'd0;
+          end
+        end
+        S_ACCUMULATE: begin
+          if (j != 3'd3) begin
+            j <= j + 3'd1;
+          end else if (i + 3'd1 < paths) begin
+            i <= i + 3'd1;
+            j <= 3'd0;
+          end else if (m == 3'd1) begin
+            m <= 3'd0;
+            i <= 3'd0;
+            j <= 3'd0;
+          end else if (next_sums < paths) begin
+            section <= S_LOAD;
+            m       <= next_sums;
+            j       <= 3'd0;
+          end else begin
+            section <= S_OUT;
+            i       <= 3'd0;
+            w       <= 4'd0;
+          end
+        end
+        S_LOAD: begin
+          if (j != 3'd3) begin
+            j <= j + 3'd1;
+          end else if (m + 3'd1 < paths) begin
+            section <= S_PROJ;
+          end else if (m == 3'd1) begin
+            section <= S_IPIVOT;
+            k       <= 3'd0;
+            w       <= 4'd0;
+          end else begin
+            section <= S_ACCUMULATE;
+            i       <= 3'd0;
+            j       <= 3'd0;
+          end
+        end
+        S_PROJ: begin
+          if (m == 3'd1) begin
+            section <= S_IPIVOT;
+            k       <= 3'd0;
+            w       <= 4'd0;
+          end else begin
+            section <= S_ACCUMULATE;
+            i       <= 3'd0;
+            j       <= 3'd0;
           end
         end
         S_OUT: begin
