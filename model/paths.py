@@ -7,13 +7,16 @@ import numpy as np
 from model.formats import APERTURE_POINTS
 
 # Engine number format: complex block floating point, two signed mantissas
-# of MANT bits sharing one exponent.
-MANT = 22
+# of MANT bits sharing one exponent. A result is rounded to HEAD bits of
+# magnitude; a component that rounds up to 2^HEAD is held at 2^HEAD - 1, so
+# it fits the mantissa. The MAC aligns its operands in a window of two SPANs.
+MANT = 21
 EXP_BITS = 8
 EXP_MIN = -(1 << (EXP_BITS - 1))
 EXP_MAX = (1 << (EXP_BITS - 1)) - 1
-HEAD = MANT - 2
-WINDOW = 2 * MANT + 2
+HEAD = MANT - 1
+SPAN = HEAD + 2
+WINDOW = 2 * SPAN + 2
 REGISTERS = 40
 
 # CORDIC
@@ -25,7 +28,7 @@ GUARD = 2
 ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << ANGLE_BITS)) for i in range(ITERATIONS)]
 LANE_ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << LANE_ANGLE_BITS)) for i in range(LANE_ITERATIONS)]
 GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(ITERATIONS))
-SINE_START = round(2 ** (MANT + GUARD - 3) / GAIN)
+SINE_START = round(2 ** (HEAD + 1) / GAIN)
 LANE_BITS = 18
 ACC_BITS = 26
 
@@ -55,8 +58,8 @@ def normalize(real, imag, exponent):
     shift = width - HEAD
     if shift > 0:
         half = 1 << (shift - 1)
-        real = (real + half) >> shift
-        imag = (imag + half) >> shift
+        real = min((real + half) >> shift, (1 << HEAD) - 1)
+        imag = min((imag + half) >> shift, (1 << HEAD) - 1)
     else:
         real <<= -shift
         imag <<= -shift
@@ -99,8 +102,8 @@ def mac(a, b, c, negate=False, conj_a=False, conj_b=False):
         p_real, p_imag = -p_real, -p_imag
     p_exp = a_exp + b_exp
     c_real, c_imag, c_exp = c
-    top = max(p_exp + 2 * MANT, c_exp + MANT)
-    low = top - 2 * MANT
+    top = max(p_exp + 2 * SPAN, c_exp + SPAN)
+    low = top - 2 * SPAN
     s_real = shift_floor(p_real, low - p_exp) + shift_floor(c_real, low - c_exp)
     s_imag = shift_floor(p_imag, low - p_exp) + shift_floor(c_imag, low - c_exp)
     return normalize(s_real, s_imag, low)
@@ -157,7 +160,7 @@ def sine(phase17):
     quarter, residual = quadrant(phase17)
     x, y = quarter_turn(SINE_START, 0, quarter)
     _, y = rotate(x, y, residual)
-    return normalize(y, 0, -(MANT + GUARD - 3))
+    return normalize(y, 0, -(HEAD + 1))
 
 
 def project(aperture, antenna_count, delay):

@@ -7,7 +7,8 @@
 // For a sine, x and y first hold the two delays, then their spread and its
 // phase, so the unit keeps no separate operand registers.
 module path_cordic #(
-  parameter int MANT = 22
+  parameter  int MANT = 21,
+  localparam int WIDE = 2 * MANT + 5
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -24,20 +25,20 @@ module path_cordic #(
   output logic        finish,            // result cycle, angle valid
   output logic [19:0] angle,
   output logic [5:0]  finish_dest,
-  output logic [2*MANT+2:0] result,
+  output logic [WIDE-1:0] result,
   output logic signed [11:0] result_exponent
 );
 
   localparam int STEPS = 20;
-  // 2^(MANT-1) over the gain of 16 micro-rotations
-  localparam int SINE_START = int'(real'(2 ** (MANT - 1)) / 1.6467602578654548);
+  // 2^MANT over the gain of 16 micro-rotations
+  localparam int SINE_START = int'(real'(2 ** MANT) / 1.6467602578654548);
 
   logic [4:0]         step;
   logic               mode_sine;
   logic               mode_wide;
   logic [5:0]         target;
   logic signed [7:0]  operand_exponent;
-  logic signed [MANT+2:0] x, y;
+  logic signed [MANT+3:0] x, y;
   logic signed [20:0] z;
 
   logic [19:0] atan_value;
@@ -68,7 +69,7 @@ module path_cordic #(
   logic [19:0]        full_phase;
   logic [1:0]         quarter;
   logic [19:0]        residual;
-  logic signed [MANT+2:0] start;
+  logic signed [MANT+3:0] start;
 
   // spread of the two delays, and its phase times one or times 228
   logic [15:0] first, second, spread;
@@ -82,17 +83,17 @@ module path_cordic #(
     full_phase = {phase, 3'b000};
     quarter    = 2'((full_phase + 20'h20000) >> 18);
     residual   = full_phase - {quarter, 18'd0};
-    start      = (MANT+3)'(SINE_START);
+    start      = (MANT+4)'(SINE_START);
   end
 
   // micro-rotation
   logic [3:0]         shift;
   logic               clockwise;
-  logic signed [MANT+2:0] x_shifted, y_shifted;
+  logic signed [MANT+3:0] x_shifted, y_shifted;
 
   always_comb begin
     shift     = 4'(step - 5'd4);
-    clockwise = mode_sine ? z[20] : ~y[MANT+2];
+    clockwise = mode_sine ? z[20] : ~y[MANT+3];
     x_shifted = x >>> shift;
     y_shifted = y >>> shift;
   end
@@ -121,21 +122,21 @@ module path_cordic #(
       target           <= dest;
       operand_exponent <= operand[2*MANT+7:2*MANT];
       if (sine) begin
-        x <= (MANT+3)'(delay_first);
-        y <= (MANT+3)'(delay_second);
+        x <= (MANT+4)'(delay_first);
+        y <= (MANT+4)'(delay_second);
       end else begin
-        x <= (MANT+3)'(signed'(operand[MANT-1:0])) <<< 2;
-        y <= (MANT+3)'(signed'(operand[2*MANT-1:MANT])) <<< 2;
+        x <= (MANT+4)'(signed'(operand[MANT-1:0])) <<< 2;
+        y <= (MANT+4)'(signed'(operand[2*MANT-1:MANT])) <<< 2;
       end
     end else if (busy) begin
       case (step)
         5'd1: begin
           if (mode_sine)
-            x <= (MANT+3)'((first >= second) ? first - second : second - first);
+            x <= (MANT+4)'((first >= second) ? first - second : second - first);
         end
         5'd2: begin
           if (mode_sine)
-            x <= (MANT+3)'(mode_wide ? 17'({spread, 8'd0}) - 17'({spread, 5'd0}) + 17'({spread, 2'd0})
+            x <= (MANT+4)'(mode_wide ? 17'({spread, 8'd0}) - 17'({spread, 5'd0}) + 17'({spread, 2'd0})
                                      : 17'(spread));
         end
         5'd3: begin
@@ -176,8 +177,8 @@ module path_cordic #(
     finish          = busy && step == 5'(STEPS);
     angle           = z[19:0];
     finish_dest     = target;
-    result          = mode_sine ? (2*MANT+3)'(y) : (2*MANT+3)'(x);
-    result_exponent = mode_sine ? 12'(1 - MANT) : 12'(operand_exponent) - 12'sd2;
+    result          = mode_sine ? WIDE'(y) : WIDE'(x);
+    result_exponent = mode_sine ? -12'(MANT) : 12'(operand_exponent) - 12'sd2;
   end
 
 endmodule

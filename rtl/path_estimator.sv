@@ -38,10 +38,12 @@ module path_estimator (
   localparam logic [1:0] SINK_DELAY = 2'd1;
   localparam logic [1:0] SINK_PHASE = 2'd2;
 
-  localparam int MANT        = 22;
+  localparam int MANT        = 21;
   localparam int WORD        = 2 * MANT + 8;
-  localparam int WIDE        = 2 * MANT + 3;
+  localparam int WIDE        = 2 * MANT + 5;
   localparam int REGISTERS   = 40;
+  localparam int C_ONE       = 0;
+  localparam int C_TWO       = 1;
   localparam int LAT_MAC     = 6;
   localparam int LAT_RCP     = 4;
   localparam int LAT_LDP     = 3;
@@ -125,9 +127,17 @@ module path_estimator (
     .value_c     (rf_c)
   );
 
-  path_constants u_const_a (.index (op_a[4:0]), .value (const_a));
+  // The stream takes a constant a only as 1 and a constant c only as 2.
+  path_constants u_const_a (.index (5'(C_ONE)), .value (const_a));
   path_constants u_const_b (.index (op_b[4:0]), .value (const_b));
-  path_constants u_const_c (.index (op_c[4:0]), .value (const_c));
+  path_constants u_const_c (.index (5'(C_TWO)), .value (const_c));
+
+  always_ff @(posedge gated_clk) begin
+    if (issue && op_kind == OP_MAC && op_a_const)
+      assert (op_a == 6'(C_ONE));
+    if (issue && op_kind == OP_MAC && op_c_sel == SEL_CONST)
+      assert (op_c == 6'(C_TWO));
+  end
 
   logic [WORD-1:0] operand_a, operand_b, operand_c;
 

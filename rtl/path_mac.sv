@@ -8,9 +8,11 @@
 // issue logic reserves the write cycle, so an injected value never meets a
 // MAC result in stage 5.
 module path_mac #(
-  parameter  int MANT = 22,
-  localparam int WORD = 2 * MANT + 8,
-  localparam int WIDE = 2 * MANT + 3
+  parameter  int MANT    = 21,
+  localparam int WORD    = 2 * MANT + 8,
+  localparam int SPAN    = MANT + 1,
+  localparam int WIDE    = 2 * SPAN + 3,
+  localparam int PRODUCT = 2 * MANT + 3
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -87,8 +89,8 @@ module path_mac #(
   end
 
   // complex product down to three carry-save rows a part
-  logic [WIDE-1:0] real_rows [3];
-  logic [WIDE-1:0] imag_rows [3];
+  logic [PRODUCT-1:0] real_rows [3];
+  logic [PRODUCT-1:0] imag_rows [3];
 
   path_product #(.MANT (MANT)) u_product (
     .a_real      (s1_ar),
@@ -108,11 +110,11 @@ module path_mac #(
 
   always_comb begin
     product_exponent = 12'(s1_ae) + b_exponent;
-    if (product_exponent + 12'(2 * MANT) >= 12'(s1_ce) + 12'(MANT))
-      top = product_exponent + 12'(2 * MANT);
+    if (product_exponent + 12'(2 * SPAN) >= 12'(s1_ce) + 12'(SPAN))
+      top = product_exponent + 12'(2 * SPAN);
     else
-      top = 12'(s1_ce) + 12'(MANT);
-    low           = top - 12'(2 * MANT);
+      top = 12'(s1_ce) + 12'(SPAN);
+    low           = top - 12'(2 * SPAN);
     shift_product = low - product_exponent;
     shift_c       = 12'(s1_ce) - low;
   end
@@ -120,8 +122,8 @@ module path_mac #(
   // stage 2: carry-save rows
   logic                   s2_valid;
   logic [5:0]             s2_dest;
-  logic [WIDE-1:0]        s2_real_rows [3];
-  logic [WIDE-1:0]        s2_imag_rows [3];
+  logic [PRODUCT-1:0]     s2_real_rows [3];
+  logic [PRODUCT-1:0]     s2_imag_rows [3];
   logic signed [MANT-1:0] s2_cr, s2_ci;
   logic signed [11:0]     s2_low, s2_shift_product, s2_shift_c;
 
@@ -146,7 +148,8 @@ module path_mac #(
   end
 
   // stage 3: last compressor and the carry-propagate adders
-  logic [WIDE-1:0] real_sum, real_carry, imag_sum, imag_carry;
+  logic [PRODUCT-1:0] real_sum, real_carry, imag_sum, imag_carry;
+  logic [PRODUCT-1:0] real_product, imag_product;
 
   always_comb begin
     real_sum   = s2_real_rows[0] ^ s2_real_rows[1] ^ s2_real_rows[2];
@@ -155,6 +158,8 @@ module path_mac #(
     imag_sum   = s2_imag_rows[0] ^ s2_imag_rows[1] ^ s2_imag_rows[2];
     imag_carry = ((s2_imag_rows[0] & s2_imag_rows[1]) | (s2_imag_rows[0] & s2_imag_rows[2])
                | (s2_imag_rows[1] & s2_imag_rows[2])) << 1;
+    real_product = real_sum + real_carry;
+    imag_product = imag_sum + imag_carry;
   end
 
   logic                   s3_valid;
@@ -173,8 +178,8 @@ module path_mac #(
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_dest          <= s2_dest;
-      s3_pr            <= real_sum + real_carry;
-      s3_pi            <= imag_sum + imag_carry;
+      s3_pr            <= WIDE'(signed'(real_product));
+      s3_pi            <= WIDE'(signed'(imag_product));
       s3_cr            <= s2_cr;
       s3_ci            <= s2_ci;
       s3_low           <= s2_low;
@@ -265,7 +270,7 @@ module path_mac #(
       if (magnitude_bits[bit_index])
         width = 6'(bit_index + 1);
     end
-    step_shift = 7'(width) - 7'(MANT - 1);
+    step_shift = 7'(width) - 7'(MANT);
     if (step_shift >= 7'sd0) begin
       real_step = (WIDE+1)'(s5_real) >>> step_shift;
       imag_step = (WIDE+1)'(s5_imag) >>> step_shift;
@@ -293,25 +298,32 @@ module path_mac #(
       s6_dest     <= s5_dest;
       s6_real     <= (MANT+1)'(real_step);
       s6_imag     <= (MANT+1)'(imag_step);
-      s6_exponent <= s5_low + 12'(width) - 12'(MANT - 2);
+      s6_exponent <= s5_low + 12'(width) - 12'(MANT - 1);
       s6_zero     <= (width == 6'd0);
     end
   end
 
   // rounding half up, exponent range limits, register write
-  logic signed [MANT:0] real_round, imag_round;
+  // A component that rounds up to 2^(MANT-1) is held at 2^(MANT-1) - 1.
+  localparam logic signed [MANT+1:0] OVERFLOW = (MANT+2)'(1) <<< (MANT - 1);
+  localparam logic signed [MANT-1:0] LARGEST  = {1'b0, {(MANT - 1){1'b1}}};
+
+  logic signed [MANT+1:0] real_round, imag_round;
+  logic signed [MANT-1:0] real_result, imag_result;
 
   always_comb begin
-    real_round  = s6_real + (MANT+1)'(1);
-    imag_round  = s6_imag + (MANT+1)'(1);
+    real_round  = ((MANT+2)'(s6_real) + (MANT+2)'(1)) >>> 1;
+    imag_round  = ((MANT+2)'(s6_imag) + (MANT+2)'(1)) >>> 1;
+    real_result = (real_round == OVERFLOW) ? LARGEST : MANT'(real_round);
+    imag_result = (imag_round == OVERFLOW) ? LARGEST : MANT'(imag_round);
     write       = s6_valid;
     write_index = s6_dest;
     if (s6_zero || s6_exponent < -12'sd128)
       write_value = {8'h80, {(2 * MANT){1'b0}}};
     else if (s6_exponent > 12'sd127)
-      write_value = {8'sd127, MANT'(imag_round >>> 1), MANT'(real_round >>> 1)};
+      write_value = {8'sd127, imag_result, real_result};
     else
-      write_value = {8'(s6_exponent), MANT'(imag_round >>> 1), MANT'(real_round >>> 1)};
+      write_value = {8'(s6_exponent), imag_result, real_result};
   end
 
 endmodule

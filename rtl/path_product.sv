@@ -3,7 +3,7 @@
 // flipping the digit signs. The two products of the real part, and those of
 // the imaginary part, share one 3:2 compressor tree that stops at three rows.
 module path_product #(
-  parameter int MANT = 22
+  parameter int MANT = 21
 ) (
   input  logic signed [MANT-1:0]  a_real,
   input  logic signed [MANT-1:0]  a_imag,
@@ -18,7 +18,7 @@ module path_product #(
 );
 
   localparam int WIDE   = 2 * MANT + 3;
-  localparam int DIGITS = MANT / 2;
+  localparam int DIGITS = (MANT + 1) / 2;
   localparam int ROWS   = 2 * DIGITS + 2;
   localparam int LEVELS = tree_levels(ROWS);
 
@@ -57,11 +57,11 @@ module path_product #(
   // Booth digits of the b parts
   logic [DIGITS-1:0] real_minus, real_one, real_two;
   logic [DIGITS-1:0] imag_minus, imag_one, imag_two;
-  logic [MANT:0]     real_bits, imag_bits;
+  logic [2*DIGITS:0] real_bits, imag_bits;
 
   always_comb begin
-    real_bits = {b_real, 1'b0};
-    imag_bits = {b_imag, 1'b0};
+    real_bits = {(2 * DIGITS)'(b_real), 1'b0};
+    imag_bits = {(2 * DIGITS)'(b_imag), 1'b0};
     for (int k = 0; k < DIGITS; k++) begin
       real_minus[k] = real_bits[2 * k + 2];
       real_one[k]   = real_bits[2 * k + 1] ^ real_bits[2 * k];

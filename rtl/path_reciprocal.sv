@@ -1,7 +1,8 @@
 // Reciprocal seed of a positive real part, about 0.4 % accurate; the engine
 // refines it by Newton steps where full precision is needed
 module path_reciprocal #(
-  parameter int MANT = 22
+  parameter  int MANT = 21,
+  localparam int WIDE = 2 * MANT + 5
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -10,7 +11,7 @@ module path_reciprocal #(
   input  logic [5:0]  dest,
   output logic        inject,
   output logic [5:0]  inject_dest,
-  output logic [2*MANT+2:0] inject_real,
+  output logic [WIDE-1:0] inject_real,
   output logic signed [11:0] inject_exponent
 );
 
@@ -66,7 +67,7 @@ module path_reciprocal #(
   always_ff @(posedge clk) begin
     if (loaded) begin
       inject_dest     <= target;
-      inject_real     <= (value > 0) ? (2*MANT+3)'(seed) : '0;
+      inject_real     <= (value > 0) ? WIDE'(seed) : '0;
       inject_exponent <= -12'sd7 - 12'(width) - 12'(exponent);
     end
   end

@@ -2,7 +2,7 @@
 // The reads are AND-OR selects on decoded indices, which map to far fewer
 // cells than the mux trees of an indexed read.
 module path_regfile #(
-  parameter  int MANT = 22,
+  parameter  int MANT = 21,
   localparam int WORD = 2 * MANT + 8
 ) (
   input  logic            clk,

@@ -39,11 +39,12 @@ def phase_errors(results, truth):
 
 
 def set_mantissa(bits):
-    """Rebuilds the model's number format with another mantissa width, two bits of headroom."""
+    """Rebuilds the model's number format with results rounded to bits - 2 bits of magnitude."""
     paths.MANT = bits
     paths.HEAD = bits - 2
+    paths.SPAN = bits
     paths.WINDOW = 2 * bits + 2
-    paths.SINE_START = round(2 ** (bits + paths.GUARD - 3) / paths.GAIN)
+    paths.SINE_START = round(2 ** (paths.HEAD + 1) / paths.GAIN)
     paths.CONSTANTS = [paths.from_float(value) for value in paths.CONSTANT_VALUES]
 
 
