@@ -38,12 +38,13 @@ which did not fit the cycle budget on one complex MAC.
 The delay is minus the root angle, from CORDIC vectoring, rounded to 16 bits
 (one turn of 200 ns in 2^16 steps).
 
-The polynomial route sets the mantissa width. Close roots are sensitive to
-the coefficients, and the coefficients carry the rounding of Psi^2 and of the
-power sums. Over the 300 random channels of the accuracy run
-(``accuracy.py --mantissa N``), the worst delay lies 1.54 steps from
-floating-point LS-ESPRIT with 22-bit mantissas, 5.41 steps with 21 bits and
-12.41 steps with 20 bits, so the engine keeps 22 bits.
+The polynomial route sets the precision. Close roots are sensitive to the
+coefficients, and the coefficients carry the rounding of Psi^2 and of the
+power sums. Over the 300 random channels of the accuracy run, results rounded
+to 20 bits of magnitude put the worst delay 1.57 steps from floating-point
+LS-ESPRIT. With 19 and 18 bits (``accuracy.py --mantissa 21`` and ``20``,
+which keep two bits of headroom) it is 5.41 and 12.41 steps, so the engine
+keeps 20.
 
 Angles by projection and Gram solve
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -70,11 +71,15 @@ projection. At 50 dB SNR this shows as a worst phase error of 0.83 degree
 against 0.57 with sixteen micro-rotations (accuracy run, last line).
 
 A strong path leaks into a weak path's projection through S. We remove it by
-solving (S / 228 + 2^-8 I) c = P for all four antennas at once (Gauss-Jordan
-with four right-hand sides). The diagonal loading keeps the solve bounded when
-two delays nearly coincide. The sines come from CORDIC rotation of the delay
-differences while path 0 is projected. The phases are then the angles of
-c(a, l) conj(c(0, l)) for a = 1 to 3, rounded to 12 bits.
+taking c = (S / 228 + 2^-8 I)^-1 P for all four antennas at once. The diagonal
+loading keeps the inverse bounded when two delays nearly coincide. The sines
+come from CORDIC rotation of the delay differences while paths 0 and 1 are
+projected. The matrix is inverted in place by Gauss-Jordan sweeps (each pivot
+with a reciprocal refined by two Newton steps) while path 2 is projected, and
+each projection's sums then enter c as one column of the inverse times a row
+of P (16 MACs). Only the last column's MACs follow the last projection. The
+phases are then the angles of c(a, l) conj(c(0, l)) for a = 1 to 3, rounded
+to 12 bits.
 
 Path amplitude
 ^^^^^^^^^^^^^^
@@ -103,10 +108,12 @@ Number format and engine
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every engine register holds one complex number in block floating point: a
-22-bit signed real and imaginary mantissa and a shared 8-bit exponent (value
+21-bit signed real and imaginary mantissa and a shared 8-bit exponent (value
 = mantissa x 2^exponent). After every operation the larger component's
-magnitude is brought to at most 2^20 and at least 2^19, with rounding half up.
-Zero has exponent -128, and a result below 2^-128 becomes zero.
+magnitude is brought below 2^20 and to at least 2^19, with rounding half up;
+a component that rounds up to 2^20 is held at 2^20 - 1. Zero has exponent
+-128, and a result below 2^-128 becomes zero. The MAC aligns its addends in a
+47-bit window, so a product is exact and the sum is rounded once.
 
 =========== ==================================================== ==========
 operation   result                                               write after
@@ -116,8 +123,9 @@ MAC         c +/- a x b, optional conjugates, b may be an         6 cycles
 RCP         seed of 1 / Re(a), refined by two Newton steps        4
             where full precision is needed
 LDP         one antenna's projection sum into a register          3
-VEC, SIN    CORDIC vectoring (angle to a delay or phase), or      22
-            the sine of a delay difference
+VEC         CORDIC vectoring (angle to a delay or phase, or a     20
+            magnitude)
+SIN         the sine of a delay difference (times 1 or 228)       22
 PROJ        projection of one path, 237 cycles busy               none
 AMP, END    amplitude code, sort and results                      1
 =========== ==================================================== ==========
@@ -140,14 +148,21 @@ or on a busy unit. Operands are read at issue, so no write-after-read hazard
 exists. The register file has 40 entries and three read ports, each an
 AND-OR select on the decoded index.
 
-There are two iterative CORDICs with 16 micro-rotations. Their shifts are
+There is one iterative CORDIC with 16 micro-rotations. Its shifts are
 variable, and two micro-rotations in series would need about 24 logic levels,
-so they take one micro-rotation a cycle. For a sine, x and y first hold the
-two delays, then their spread and its phase, so a CORDIC keeps no operand
-registers besides x, y, z and the exponent. The four projection lanes are
-pipelined with fixed shifts and take two micro-rotations a stage, four
-stages. One angle pipeline (14 bits) drives all four lanes and runs one cycle
-ahead of them, so each lane stage takes its two directions from a register.
+so it takes one micro-rotation a cycle: 18 cycles for vectoring, 20 for a
+sine, which first forms the spread of the two delays and its phase. For a
+sine, x and y hold the two delays, then the spread and the phase, so the unit
+keeps no operand registers besides x, y, z and the exponent.
+
+The four projection lanes are pipelined with fixed shifts and take two
+micro-rotations a stage, four stages. One angle pipeline (14 bits) drives all
+four lanes and runs one cycle ahead of them, so each lane stage takes its two
+directions from a register.
+
+The constant table is read only for operand b. The stream takes a constant a
+only as 1 and a constant c only as 2, so those two are fixed, and assertions
+in the unit check it.
 
 Cycle count
 ^^^^^^^^^^^
@@ -156,35 +171,45 @@ The stream is fixed, so the latency depends only on L. The figures below are
 from the unit testbench (``tests/unit/paths/run.sh``), start pulse to done,
 with the step boundaries taken from the issue cycles of a four-path run.
 
-=============================================== ========= ================
-step at four paths                              cycles    from start
-=============================================== ========= ================
-subspace covariances, 182 MACs from the port    233       233
-Gauss-Jordan for Psi (four pivots)              240       473
-Psi^2 and power sums                            194       667
-Newton's identities                             46        713
-Durand-Kerner, 20 iterations of 58              1,170     1,883
-root angles to delays                           47        1,930
-projection 0 with the Dirichlet kernel, loads   241       2,171
-projections 1 to 3 and loads                    723       2,894
-Gram solve, four right-hand sides               232       3,126
-phases, magnitudes, codes and results           189       3,315
-=============================================== ========= ================
+=================================================== ========= ===========
+step at four paths                                  cycles    from start
+=================================================== ========= ===========
+subspace covariances, 182 MACs from the port        233       233
+Gauss-Jordan for Psi (four pivots)                  240       473
+Psi^2 and power sums                                194       667
+Newton's identities                                 46        713
+Durand-Kerner, 20 iterations of 58                  1,170     1,883
+root angle of path 0                                23        1,906
+projection 0: other delays, wide sines              241       2,147
+projection 1: narrow sines, rest of the kernel,     241       2,388
+loading
+projection 2: inversion of S, S^-1 P for paths 0,1  255       2,643
+projection 3: S^-1 P for path 2                     241       2,884
+S^-1 P for path 3, phases, magnitudes, codes,       333       3,217
+results
+=================================================== ========= ===========
+
+Each projection row ends when the next projection starts, or for the last
+when its sums are loaded; the projector is busy for 237 cycles of each.
+Projection 2 waits 14 cycles for the inversion. The last row is bound by the
+CORDIC: 16 vectorings of 19 cycles each.
 
 ====== ======== ====================================
 L      cycles   note
 ====== ======== ====================================
-1      465      no polynomial, Psi is the root
-2      1,557
-3      2,325
-4      3,315
+1      500      no polynomial, Psi is the root
+2      1,630
+3      2,254
+4      3,217
 ====== ======== ====================================
 
-The delay step takes 1,930 cycles at four paths against the 1,000 planned,
-and the angle step with the Gram solve takes 1,385 against 912. Together they
-use 3,315 of the 3,366 cycles that the set budget leaves for them (1,000 plus
-912 plus the 1,454 spare), so a four-path set closes at 25,949 cycles against
-26,000. A Durand-Kerner iteration is bound by issue: 52 operations for four
+Up to the first root angle the delay step takes 1,906 cycles at four paths
+against the 1,000 planned, and the rest takes 1,311 against 912. Together
+they use 3,217 of the 3,366 cycles that the set budget leaves for them (1,000
+plus 912 plus the 1,454 spare), so a four-path set closes at 25,851 cycles
+against 26,000. With one and two paths the step is longer than before the
+single CORDIC (500 and 1,630 cycles against 465 and 1,557), which stays far
+inside the budget. A Durand-Kerner iteration is bound by issue: 52 operations for four
 roots on one MAC.
 
 Accuracy
@@ -195,8 +220,9 @@ builds the covariance and eigenvectors in floating point, quantizes them, and
 compares the model with floating-point LS-ESPRIT (numpy) on the same quantized
 eigenvectors and with the true phases. Delays are in output steps of 3.05 ps,
 phases in degrees, worst over the 20 channels and the three antenna
-differences. The delays are bit-identical to those of the design with
-sixteen-step lanes, because the delay step's arithmetic is unchanged.
+differences. The delay step's arithmetic differs from the design before the
+size work only where a component is held below 2^20, and the table's delays
+are the same.
 
 ==================== ======== ======== ============= ================
 case                 delay,   delay,   phase, plain  phase, Gram
@@ -211,8 +237,9 @@ four paths           0.75     2.6      1.2, 2.2,     0.3, 0.4,
                                        1.1, 2.3      0.8, 1.0
 ==================== ======== ======== ============= ================
 
-With sixteen lane micro-rotations the table was the same except for the plain
-projection of the weak close path (69.7) and of the third of four paths (1.2).
+Before the size work (sixteen lane micro-rotations, a Gauss-Jordan solve with
+four right-hand sides) the table was the same except for the plain projection
+of the weak close path (69.7) and of the third of four paths (1.2).
 The model stays within one output step of floating-point LS-ESPRIT. On the
 two close paths the plain projection puts the weak path's phase up to 70
 degrees off, and the Gram solve brings it to 2.8 degrees. The weak path's
@@ -224,9 +251,9 @@ pair, 10 to 40 dB SNR) for the delays, and 60 channels at 50 dB for the
 phases, where the lanes' own error is most visible:
 
 ======================================== ============= =============
-figure                                   16-step lanes 8-step lanes
+figure                                   before        now
 ======================================== ============= =============
-delay vs float, worst of 300             1.54 steps    1.54 steps
+delay vs float, worst of 300             1.54 steps    1.57 steps
 delay vs float, 99th percentile          1.13 steps    1.13 steps
 phase at 50 dB, median                   0.04 degree   0.05 degree
 phase at 50 dB, 90th percentile          0.09 degree   0.13 degree
@@ -261,13 +288,13 @@ registers and with the ports 300 ps into the cycle. The last runs at LVT:
 =============== ========== ========== ======== ==============================
 submodule       registers  with ports cells    note
 =============== ========== ========== ======== ==============================
-path_mac        +40.2 ps   +8.6 ps    15,732   includes the Booth trees
+path_mac        +23.8 ps   +21.9 ps   15,442   includes the Booth trees
 path_projector  +0.3 ps    +0.3 ps    19,646   a buffer chain on one net of
                                                high fanout into an
                                                accumulator
-path_cordic     +124.8 ps  +84.1 ps   2,613
-path_sequencer  +492.7 ps  +398.3 ps  1,448
-path_reciprocal +296.3 ps  +296.3 ps  667
+path_cordic     +58.2 ps   +58.2 ps   2,755
+path_sequencer  +462.8 ps  +376.7 ps  1,747
+path_reciprocal +360.6 ps  +360.6 ps  596
 =============== ========== ========== ======== ==============================
 
 The projector closes only after the repair, and the unplaced repair builds
@@ -289,40 +316,49 @@ gates, so its counts differ from these.
 ================================ =========== ===========
 unit                             before      now
 ================================ =========== ===========
-whole unit, flat                 63,083      43,968
-flops                            6,246       5,066
-path_mac with its product trees  18,190      13,460
-path_regfile                     16,021      10,052
+whole unit, flat                 63,083      40,981
+flops                            6,246       4,765
+path_mac with its product trees  18,190      13,103
+path_regfile                     16,021      9,688
 four path_rotator lanes          15,844      8,328
-path_projector                   4,717       3,334
-two path_cordic                  4,062       3,555
-path_estimator (issue, outputs)  3,952       4,092
-path_sequencer                   1,079       1,072
-reciprocal and constant tables   722         721
+path_projector                   4,717       3,316
+path_cordic                      4,062 (two) 1,759 (one)
+path_estimator (issue, outputs)  3,952       3,963
+path_sequencer                   1,079       1,281
+reciprocal and constant tables   722         712
 ================================ =========== ===========
 
-"Before" is the design with 16-step lanes and split 22 x 11 products. The
-submodule figures come from the hierarchical run, whose total (44,615 now,
-64,588 before) differs from the flat count. The gains came from the Booth
-product trees (about 4,700 cells against the split products), the AND-OR
-register read (about 6,000), the eight-step lanes with the quarter turn at
-the sums and the narrower angle pipeline (about 8,900 with the projector),
-and smaller items.
+"Before" is the design with 16-step lanes, split 22 x 11 products, two
+CORDICs and the Gram solve by Gauss-Jordan after the projections. The
+submodule figures come from the hierarchical run, whose total (42,151 now,
+64,588 before) differs from the flat count; in it the two fixed constant
+ports still count as tables. The largest gains came from the AND-OR register
+read (about 6,000 cells), the eight-step lanes with the quarter turn at the
+sums and the narrower angle pipeline (about 8,900 with the projector), the
+Booth product trees (about 4,700), the single CORDIC (about 2,300) and the
+21-bit mantissas (about 900). Of the flat count, 4,661 flops have an enable
+and so carry a mux cell here.
 
-The unit is still far above the 8,000 to 10,000 cells planned for this step.
-The register file (40 x 52 bits, three read ports) and the MAC take half of
-it, and the four lanes another fifth. Each lane costs about 2,100 cells and
-two lanes would save about 4,200, but the projections would then take about
-920 cycles more at four paths, and the identified savings in the stream (the
-Gram solve run against an inverse during the projections, four partial power
-sums, antisymmetric Durand-Kerner differences) come to about 400. The plan's
-intent to share the projection lanes with the Jacobi rotators would remove
-them from this unit, which needs a change of the unit's interface.
+The unit is still far above the 8,000 to 10,000 cells planned for this step,
+and twice the 20,000 that this work aimed at. The register file (40 x 50
+bits, three read ports) and the MAC take more than half of it, and the four
+lanes a fifth. Neither of the first two can shrink much without a slower
+engine: the Durand-Kerner iterations are bound by issue on the one MAC, and
+most MACs read three registers. Each lane costs about 2,100 cells, but two
+lanes would make the projections about 920 cycles longer at four paths, and
+the time that is left in the stream (114 cycles against 3,331, and about 180
+more from four partial power sums and antisymmetric Durand-Kerner
+differences) does not cover that. The plan's intent to share the projection
+lanes with the Jacobi rotators would take them out of this unit, which needs
+a change of the unit's interface.
 
 Open points
 ^^^^^^^^^^^
 
-* The size above.
-* Timing is checked per submodule without placement only (table above).
+* The size above: 40,981 cells against 20,000.
+* Timing is checked per submodule without placement only (table above), and
+  the projector closes with 0.3 ps.
+* With eight lane micro-rotations the worst phase at 50 dB is 0.83 degree,
+  1.46 times the figure with sixteen.
 * Durand-Kerner with a fixed count can stop short of convergence on rare
   four-path channels, as counted above.
