@@ -297,9 +297,12 @@ path_sequencer  +462.8 ps  +376.7 ps  1,747
 path_reciprocal +360.6 ps  +360.6 ps  596
 =============== ========== ========== ======== ==============================
 
-The projector closes only after the repair, and the unplaced repair builds
-long buffer chains on high-fanout nets, so placement will move its figure in
-either direction. The register file and the issue logic are not timed on
+The MAC's worst path is the leading-bit search and shift of its sixth stage,
+from the sign bit of the sum (``s5_real[46]``) to ``s6_imag``; about 230 ps
+of it is a buffer chain on that sign, which feeds the magnitude of all 47
+bits. The projector closes only after the repair. The unplaced repair builds
+long buffer chains on high-fanout nets, so placement will move both figures
+in either direction. The register file and the issue logic are not timed on
 their own, nor is the path from the register file through the operand muxes
 into the MAC, and RVT is not run.
 
@@ -311,7 +314,8 @@ Brent-Kung adders, flattened), maps the flops with ``dfflibmap`` and the logic
 with ABC onto the ASAP7 RVT slow-corner cells, and counts cells with ``stat``.
 ``BREAKDOWN=1`` adds a run that keeps the hierarchy. A flop with an enable
 counts here as a flop and a mux cell; the flow turns these enables into clock
-gates, so its counts differ from these.
+gates, so its counts differ from these. The generic Yosys count
+(``tests/unit/paths/synth.sh``) is 48,219 cells, against 63,418 before.
 
 ================================ =========== ===========
 unit                             before      now
