@@ -5,7 +5,7 @@
 set -euo pipefail
 
 here=tests/unit/paths
-build=${BUILD_DIR:-build/unit_paths}
+build=${BUILD_DIR:-build/unit_paths2}
 count=${PATHS_CASES:-16}
 mkdir -p "$build/good" "$build/corrupt"
 

@@ -4,7 +4,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${PATHS_BUILD:-/var/cache/fulmar-build/unit_paths}/synth
+build=${PATHS_BUILD:-$root/build/unit_paths2}/synth
 mkdir -p "$build"
 cd "$root"
 
