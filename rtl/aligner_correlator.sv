@@ -285,6 +285,30 @@ module aligner_correlator (
     end
   end
 
+  // C1 term, real a c + b d or imaginary b c - a d
+  logic        cross_term_valid;
+  logic        cross_term_imag;
+  logic [32:0] cross_term;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cross_term_valid <= 1'b0;
+    end else begin
+      cross_term_valid <= cross_product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cross_product_valid) begin
+      cross_term_imag <= cross_product_imag;
+      if (cross_product_imag) begin
+        cross_term <= 33'($signed(cross_product[0])) - 33'($signed(cross_product[1]));
+      end else begin
+        cross_term <= 33'($signed(cross_product[0])) + 33'($signed(cross_product[1]));
+      end
+    end
+  end
+
   // Accumulation, normalization and vectoring requests
   typedef enum logic [1:0] {
     ACCUMULATE,
@@ -350,11 +374,11 @@ module aligner_correlator (
             c0_imag   <= c0_imag + 32'($signed(p));
             have_last <= 1'b1;
           end
-          if (cross_product_valid & ~cross_product_imag) begin
-            c1_real <= c1_real + 38'($signed(cross_product[0])) + 38'($signed(cross_product[1]));
+          if (cross_term_valid & ~cross_term_imag) begin
+            c1_real <= c1_real + 38'($signed(cross_term));
           end
-          if (cross_product_valid & cross_product_imag) begin
-            c1_imag     <= c1_imag + 38'($signed(cross_product[0])) - 38'($signed(cross_product[1]));
+          if (cross_term_valid & cross_term_imag) begin
+            c1_imag     <= c1_imag + 38'($signed(cross_term));
             cross_count <= cross_count + 5'd1;
             if (cross_count == 5'(PAIRS - 2)) begin
               phase <= NORMALIZE;
@@ -409,6 +433,6 @@ module aligner_correlator (
   assign vector_y   = vector_tag ? c1_imag[37:20] : c0_imag[31:14];
 
   assign busy = pair_real | pair_imag | mul_valid | term_valid | p_valid | cross_real | cross_imag
-              | cross_valid | cross_product_valid | (phase != ACCUMULATE);
+              | cross_valid | cross_product_valid | cross_term_valid | (phase != ACCUMULATE);
 
 endmodule

@@ -70,19 +70,19 @@ hop 0 tones 0 to 223 read                          3 to 226
 overlap of hops 0 and 1: hop 0 tone 224+t          259 + 2t
 overlap of hops 0 and 1: hop 1 tone t              268 + 2t
 ``hop_release`` for hop 0                          322
-correlation ends, normalization, vectoring         331 to 362
-hop 1 tones 0 to 223 read                          363 to 586
-each later hop (224, 1 wait, 72, 32 estimate)      329 more
-hop 7 tones 0 to 255 read                          2,337 to 2,592
-last aligned tone of hop 7 on ``aln_valid``        2,604
+correlation ends, normalization, vectoring         330 to 363
+hop 1 tones 0 to 223 read                          364 to 587
+each later hop (224, 1 wait, 72, 33 estimate)      330 more
+hop 7 tones 0 to 255 read                          2,344 to 2,599
+last aligned tone of hop 7 on ``aln_valid``        2,611
 ================================================== ===================
 
-A hop takes 329 cycles against 256 of ingest, so the aligner sets the pace
-from hop 2 on and ends 812 cycles after ``hop_full[7]`` rises (cycle 1,792).
-The raw reads of an overlap trail the reference reads by nine cycles, which
-is the read-to-CORDIC-output latency of ten cycles less the one cycle for
-which the raw tone is registered. Both then sit in the correlator for the
-same two cycles. One cycle of the 329 is the wait state before an overlap.
+A hop takes 330 cycles against 256 of ingest, so the aligner sets the pace
+from hop 2 on and ends 819 cycles after ``hop_full[7]`` rises (cycle 1,792).
+A reference tone leaves the CORDIC eleven cycles after its read request and a
+raw tone arrives two cycles after its own, so the raw reads of an overlap
+trail the reference reads by nine cycles, and both enter the correlator in
+the same cycle. One cycle of the 330 is the wait state before an overlap.
 
 Arithmetic
 ^^^^^^^^^^
@@ -265,7 +265,9 @@ The correlator takes each overlap pair in two cycles, the real part of p in
 the first and the imaginary part in the second. The reference and the q pair
 swap their I and Q parts between the two cycles, so the products need no
 operand select. A 12 x 12 product is two 12 x 6 halves, and a 16 x 16 product
-four 16 x 4 slices, each summed in the next stage. The normalization shifts
+four 16 x 4 slices, each summed in the next stage. The two products of a C1
+term are combined in a stage of their own, so the accumulators add one
+operand. The normalization shifts
 the accumulators in place by 8, 4 or 1 bits a cycle for eight cycles.
 
 The unit clock gate is enabled by ``work_q``, a root-clock register that is
@@ -311,10 +313,10 @@ the bench also fails on any unknown control output after reset and on any
 unknown index or data while its valid is high. ``reset_mid_set`` resets the aligner and the stand-in in the middle
 of set 3 and checks sets 4 to 8 after it. ``corrupted_expectation`` flips one
 expected bit and passes only when the comparison reports exactly one
-mismatch. Sets that find the aligner idle end 812 cycles after ``hop_full[7]``
-rises, and the set written back to back ends 1,324 cycles after it. Over the
+mismatch. Sets that find the aligner idle end 819 cycles after ``hop_full[7]``
+rises, and the set written back to back ends 1,338 cycles after it. Over the
 nine sets, which are separated by 1,500 idle cycles, the clock gate is open in
-23,282 of 32,769 cycles.
+23,345 of 32,776 cycles.
 
 ``run.sh mutants`` applies each single-line change of ``mutants.tsv`` to a copy
 of the RTL and runs the bench, which must fail. All ten are caught: a
@@ -334,10 +336,10 @@ the interface specification, and the chain test covers the units together.
 Size and timing
 ^^^^^^^^^^^^^^^
 
-``tests/unit/aligner/synth.sh`` (yosys generic synthesis) gives 45,464 cells
-with 2,977 flops. The same synthesis of the parts gives 26,843 cells
-(1,612 flops) for ``cordic_pipeline`` and 16,811 (1,077 flops) for
-``aligner_correlator``, which leaves about 1,800 for the sequencer, the angle,
+``tests/unit/aligner/synth.sh`` (yosys generic synthesis) gives 45,541 cells
+with 3,006 flops. The same synthesis of the parts gives 26,843 cells
+(1,612 flops) for ``cordic_pipeline`` and 16,817 (1,112 flops) for
+``aligner_correlator``, which leaves about 1,900 for the sequencer, the angle,
 the output stage and the level. The plan estimates 9,000 cells for the unit.
 The CORDIC alone holds 128 four-term sums of 20 bits, each a carry-save tree
 and an adder (about 1.75 times the cells of the two chained adders they
@@ -354,13 +356,15 @@ and timing repair, ideal clocks, no placement and no wires):
 module              ASAP7 cells  register-to-register slack
 =================== ============ ================================
 cordic_pipeline     37,732       +0.4 ps
-aligner_correlator  20,924       +0.8 ps
+aligner_correlator  20,909       +50.5 ps
 cordic_prerotate    1,390        +837 ps
 =================== ============ ================================
 
-Both large parts meet the cycle only before placement, with no margin for
-wires. The longest paths are the fused sums of a CORDIC stage and the 16 x 4
-slices of the correlator. If placement shows two micro-rotations a stage too
+The CORDIC meets the cycle only before placement, with no margin for wires.
+Its longest paths start at the registered directions and the vector select,
+which fan out to every path of a stage, and the repair chains buffers on
+them. Placement-aware buffering should recover part of that. The correlator
+keeps 50 ps. If placement shows two micro-rotations a stage too
 slow, the pipeline splits into 16 stages of one, at about 1,300 more flops and
 16 more cycles a hop.
 
@@ -368,7 +372,8 @@ Weaknesses
 ^^^^^^^^^^
 
 * The size is five times the plan's estimate, as above.
-* Timing is met only before placement in the estimate, with no margin.
+* The CORDIC meets timing only before placement in the estimate, with no
+  margin.
 * The C0 phase is a power-weighted mean, so the phase carries a bias of the
   slope times the distance of that mean from tone 15.5.
 * The levels come from tones 0 to 223 of the reference hop. An overlap more
