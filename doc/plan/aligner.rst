@@ -194,8 +194,8 @@ two paths  none    6.7     75.6, 21.13 dB  16.5, 8.52 dB   5.9, 2.53 dB    3.9, 
 
 We take 40 dB as the design SNR of the channel estimates. There the allowed
 extra error for 0.25 dB is 0.243 times the floating-point error, 14 mrad for
-one path and 16 mrad for two. The extra error falls by a factor of 3.6 for
-every two iterations from 12 to 16, close to the factor of 4 of the error
+one path and 16 mrad for two. The extra error falls by a factor of 2.8 to 4.4
+for every two iterations from 12 to 16, around the factor of 4 of the error
 model, until the other fixed-point steps set a floor of 3 to 4 mrad. Fourteen
 iterations leave 17 to 19 mrad (0.27 and 0.41 dB) and sixteen leave 5 to
 6 mrad (0.03 and 0.04 dB), so N = 16 is the smallest count that meets the
