@@ -304,7 +304,8 @@ bits. The projector closes only after the repair. The unplaced repair builds
 long buffer chains on high-fanout nets, so placement will move both figures
 in either direction. The register file and the issue logic are not timed on
 their own, nor is the path from the register file through the operand muxes
-into the MAC, and RVT is not run.
+into the MAC. At RVT (``VT=RVT``) the MAC misses by 207.8 ps and the
+projector by 288.5 ps, so both rely on the flow's LVT cells.
 
 Size
 ^^^^
@@ -360,8 +361,9 @@ Open points
 ^^^^^^^^^^^
 
 * The size above: 40,981 cells against 20,000.
-* Timing is checked per submodule without placement only (table above), and
-  the projector closes with 0.3 ps.
+* Timing is checked per submodule without placement only (table above). The
+  projector closes with 0.3 ps and the MAC with 23.8 ps at LVT; neither
+  closes at RVT.
 * With eight lane micro-rotations the worst phase at 50 dB is 0.83 degree,
   1.46 times the figure with sixteen.
 * Durand-Kerner with a fixed count can stop short of convergence on rare
