@@ -89,16 +89,25 @@
     "files": [
       "tb/fulmar_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=ingest",
+      "+test=backpressure",
+      "+test=stalls",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=bypass",
+      "+test=bist",
+      "+test=bist +sram_stuck=u_aperture_store",
+      "+test=bist +sram_stuck=g_hop[7]"
     ]
   },
   "spec": "doc/plan.rst",
