@@ -154,7 +154,7 @@ module path_estimator (
   // issue: register hazards, write-cycle reservations and unit availability
   logic [REGISTERS-1:0] busy;
   logic [SLOTS-1:0]     reserved;
-  logic                 cordic_busy, delays_pending, path_pending, projector_busy, amp_pending, finishing;
+  logic                 cordic_busy, path_pending, projector_busy, amp_pending, finishing;
   logic                 reads_a, reads_b, reads_c;
   logic [4:0]           latency;
   logic                 unit_ready, operands_ready;
@@ -174,7 +174,7 @@ module path_estimator (
                      && !(op_write && (busy[op_d] || reserved[latency]));
     case (op_kind)
       OP_VEC:  unit_ready = !cordic_busy;
-      OP_SIN:  unit_ready = !cordic_busy && !delays_pending;
+      OP_SIN:  unit_ready = !cordic_busy;
       OP_LDP:  unit_ready = !projector_busy;
       OP_PROJ: unit_ready = !projector_busy && !path_pending;
       OP_END:  unit_ready = busy == '0 && reserved == '0 && !cordic_busy && !projector_busy && !amp_pending;
@@ -236,8 +236,7 @@ module path_estimator (
 
   always_comb begin
     cordic_issue   = issue && (op_kind == OP_VEC || op_kind == OP_SIN);
-    delays_pending = cordic_busy && cordic_sink == SINK_DELAY;
-    path_pending   = delays_pending && cordic_path == op_path;
+    path_pending   = cordic_busy && cordic_sink == SINK_DELAY && cordic_path == op_path;
   end
 
   path_cordic #(.MANT (MANT)) u_cordic (
