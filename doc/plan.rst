@@ -38,16 +38,16 @@ Word formats
 ------------
 
 Hop stream word (``hop_data[111:0]``)
-  ========== ===========================================================
-  bits       content
-  ========== ===========================================================
-  24a+11:24a antenna a (0 to 3) in-phase sample, signed 12 bit
+  ============= =========================================================
+  bits          content
+  ============= =========================================================
+  24a+11:24a    antenna a (0 to 3) in-phase sample, signed 12 bit
   24a+23:24a+12 antenna a quadrature sample, signed 12 bit
-  103:96     tone index, 0 to 255
-  106:104    hop index, 0 to 7
-  107        set start, 1 on hop 0 tone 0 only
-  111:108    unused, ignored
-  ========== ===========================================================
+  103:96        tone index, 0 to 255
+  106:104       hop index, 0 to 7
+  107           set start, 1 on hop 0 tone 0 only
+  111:108       unused, ignored
+  ============= =========================================================
 
 Hop SRAM word (128 bits, address = tone index)
   Bits 107:0 are the stream word's bits 107:0 as received. Bit 108 is set
@@ -94,30 +94,18 @@ is one turn in 2^16 steps unless a section says otherwise.
 Registers
 ---------
 
-The register port is clocked by ``clk_reg``. Addresses are byte addresses of
-32-bit registers. Unmapped addresses read as zero and ignore writes.
-
-======= ========== ====== ============ ========================================
-address name       access reset        fields
-======= ========== ====== ============ ========================================
-0x00    ID         RO     0x46444145   block identifier
-0x04    CTRL       RW     0x00000533   [0] cov_enable, [1] solve_enable (reset
-                                       1 each), [5:4] max_paths - 1 (reset 3),
-                                       [10:8] sweeps - 1 (reset 5)
-0x08    THRESHOLD  RW     0x00000400   [15:0] signal eigenvalue threshold, a
-                                       fraction of the trace in 2^-16 steps
-0x0C    STATUS     RO     0            [0] config_loaded, [1] core_in_reset,
-                                       [2] mbist_done, [3] mbist_fail,
-                                       [4] busy
-0x10    ERRORS     W1C    0            [0] index_error
-0x14    SET_COUNT  RO     0            [15:0] result sets sent since core reset
-======= ========== ====== ============ ========================================
+The register port is clocked by ``clk_reg`` and holds six 32-bit registers:
+ID, CTRL (covariance and solver enables, the path limit and the Jacobi sweep
+count), THRESHOLD (the signal eigenvalue threshold as a fraction of the
+trace), STATUS, ERRORS and SET_COUNT. Their addresses, fields, reset values
+and read behaviour during resets are given once, in the interface
+specification (``doc/interface.rst``).
 
 Configuration (CTRL and THRESHOLD) is always written into the ``clk_reg``
 copy. It crosses to ``clk_core`` by a toggle handshake with the data held
-stable, and the core captures it into each set's descriptor when that set's
-first tone is admitted. A set keeps the configuration it was admitted with
-through covariance and solve.
+stable, and the core captures it into each set's descriptor one cycle after
+that set's first tone is admitted. A set keeps the configuration it was
+admitted with through covariance and solve.
 
 Schedule
 --------
@@ -143,13 +131,13 @@ or, for a skipped set, when the solver passes over it.
 Clocks and resets
 -----------------
 
-========= ============ =========================== ==========================
-clock     period       domain                      reset pin
-========= ============ =========================== ==========================
+========= ============ ============================ ==========
+clock     period       domain                       reset pin
+========= ============ ============================ ==========
 clk_core  1.0416 ns    every unit but the two below rst_core_n
-clk_byp   1.25 ns      bypass_pipe                 rst_byp_n
-clk_reg   10 ns        reg_block                   rst_reg_n
-========= ============ =========================== ==========================
+clk_byp   1.25 ns      bypass_pipe                  rst_byp_n
+clk_reg   10 ns        reg_block                    rst_reg_n
+========= ============ ============================ ==========
 
 Each reset pin enters a two-stage synchronizer in its own domain (bypassed in
 test_mode). The synchronized reset is active high, asserted and released on
@@ -160,3 +148,15 @@ Unit sections
 -------------
 
 .. include:: plan/units.rst
+
+.. include:: plan/dataflow.rst
+
+.. include:: plan/aligner.rst
+
+.. include:: plan/cov.rst
+
+.. include:: plan/solver.rst
+
+.. include:: plan/paths.rst
+
+.. include:: plan/periphery.rst

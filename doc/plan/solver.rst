@@ -68,12 +68,12 @@ holds one index of the covariance, and the pivot always works on slots 0 (p)
 and 1 (q). A pivot makes a_pq real with a phase rotation and then
 annihilates it with a real plane rotation:
 
-1. Phase: a_pq = |a_pq| e^(j phi). Column q of A and of V is multiplied by
+1. Phase: a_pq = \|a_pq\| e^(j phi). Column q of A and of V is multiplied by
    e^(-j phi), row q of A by e^(j phi).
-2. Angle: with a_pq now real, 2 theta = atan2(2 |a_pq|, a_qq - a_pp), taken
+2. Angle: with a_pq now real, 2 theta = atan2(2 \|a_pq\|, a_qq - a_pp), taken
    in [-90, 90] degrees. Rows p and q of A and columns p and q of V are
    rotated by theta in the (p, q) plane, real and imaginary parts alike.
-3. Diagonal: with r = sqrt((a_qq - a_pp)^2 + 4 |a_pq|^2) and s = +1 when
+3. Diagonal: with r = sqrt((a_qq - a_pp)^2 + 4 \|a_pq\|^2) and s = +1 when
    a_qq >= a_pp (else -1), a_pp = (a_pp + a_qq - s r) / 2 and
    a_qq = (a_pp + a_qq + s r) / 2; a_pq is set to zero.
 
@@ -83,11 +83,11 @@ turn the opposite way to the columns of V.
 
 On the CORDICs this is done as follows. Rotator 0 vectors a_pq (after a
 quarter turn into the right half-plane) and records its 16 direction bits;
-the result is K |a_pq|. Meanwhile a_qq - a_pp is scaled by K with a shift-add
+the result is K \|a_pq\|. Meanwhile a_qq - a_pp is scaled by K with a shift-add
 network (nine terms, 1.6e-7 relative error). Rotator 0 then vectors
-(K |a_qq - a_pp|, 2 K |a_pq|); the angle path sums the angle of this
+(K \|a_qq - a_pp\|, 2 K \|a_pq\|); the angle path sums the angle of this
 vectoring, with the sign s, and halves it to theta, or sets theta to zero
-when |a_pq| is zero. The same angle path then generates the 16 direction
+when \|a_pq\| is zero. The same angle path then generates the 16 direction
 bits of a rotation by theta, two a cycle, one cycle ahead of the first
 datum in each rotator stage. The phase rotation replays the recorded
 direction bits (inverted for the rows of A). Only the angle rotation uses
@@ -137,7 +137,7 @@ cycle   rotator stage 0                       elsewhere
 1       first vectoring (a_pq)                a_qq - a_pp
 2 - 7   A rows, phase pass (slots 2 to 7)     phase bits stored as the
                                               vectoring passes stages 0 to 7
-8       V row 0, phase pass                   K |a_pq| leaves rotator 0
+8       V row 0, phase pass                   K \|a_pq\| leaves rotator 0
 9       second vectoring                      
 10 - 16 V rows 1 to 7, phase pass             A phase results written
                                               (cycles 11 to 16)
