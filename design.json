@@ -31,6 +31,7 @@
     "rtl/path_cordic.sv",
     "rtl/path_estimator.sv",
     "rtl/path_mac.sv",
+    "rtl/path_product.sv",
     "rtl/path_projector.sv",
     "rtl/path_reciprocal.sv",
     "rtl/path_reciprocal_table.sv",
