@@ -321,25 +321,25 @@ gates, so its counts differ from these. The generic Yosys count
 ================================ =========== ===========
 unit                             before      now
 ================================ =========== ===========
-whole unit, flat                 63,083      40,981
+whole unit, flat                 63,083      41,054
 flops                            6,246       4,765
-path_mac with its product trees  18,190      13,103
-path_regfile                     16,021      9,688
-four path_rotator lanes          15,844      8,328
-path_projector                   4,717       3,316
+path_mac with its product trees  18,190      13,061
+path_regfile                     16,021      9,659
+four path_rotator lanes          15,844      8,392
+path_projector                   4,717       3,339
 path_cordic                      4,062 (two) 1,759 (one)
-path_estimator (issue, outputs)  3,952       3,963
-path_sequencer                   1,079       1,281
+path_estimator (issue, outputs)  3,952       3,962
+path_sequencer                   1,079       1,301
 reciprocal and constant tables   722         712
 ================================ =========== ===========
 
 "Before" is the design with 16-step lanes, split 22 x 11 products, two
 CORDICs and the Gram solve by Gauss-Jordan after the projections. The
-submodule figures come from the hierarchical run, whose total (42,151 now,
+submodule figures come from the hierarchical run, whose total (42,186 now,
 64,588 before) differs from the flat count; in it the two fixed constant
 ports still count as tables. The largest gains came from the AND-OR register
 read (about 6,000 cells), the eight-step lanes with the quarter turn at the
-sums and the narrower angle pipeline (about 8,900 with the projector), the
+sums and the narrower angle pipeline (about 8,800 with the projector), the
 Booth product trees (about 4,700), the single CORDIC (about 2,300) and the
 21-bit mantissas (about 900). Of the flat count, 4,661 flops have an enable
 and so carry a mux cell here.
@@ -360,7 +360,7 @@ a change of the unit's interface.
 Open points
 ^^^^^^^^^^^
 
-* The size above: 40,981 cells against 20,000.
+* The size above: 41,054 cells against 20,000.
 * Timing is checked per submodule without placement only (table above). The
   projector closes with 0.3 ps and the MAC with 23.8 ps at LVT; neither
   closes at RVT.
