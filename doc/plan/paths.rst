@@ -171,23 +171,21 @@ The stream is fixed, so the latency depends only on L. The figures below are
 from the unit testbench (``tests/unit/paths/run.sh``), start pulse to done,
 with the step boundaries taken from the issue cycles of a four-path run.
 
-=================================================== ========= ===========
-step at four paths                                  cycles    from start
-=================================================== ========= ===========
-subspace covariances, 182 MACs from the port        233       233
-Gauss-Jordan for Psi (four pivots)                  240       473
-Psi^2 and power sums                                194       667
-Newton's identities                                 46        713
-Durand-Kerner, 20 iterations of 58                  1,170     1,883
-root angle of path 0                                23        1,906
-projection 0: other delays, wide sines              241       2,147
-projection 1: narrow sines, rest of the kernel,     241       2,388
-loading
-projection 2: inversion of S, S^-1 P for paths 0,1  255       2,643
-projection 3: S^-1 P for path 2                     241       2,884
-S^-1 P for path 3, phases, magnitudes, codes,       333       3,217
-results
-=================================================== ========= ===========
+==================================================== ========= ===========
+step at four paths                                   cycles    from start
+==================================================== ========= ===========
+subspace covariances, 182 MACs from the port         233       233
+Gauss-Jordan for Psi (four pivots)                   240       473
+Psi^2 and power sums                                 194       667
+Newton's identities                                  46        713
+Durand-Kerner, 20 iterations of 58                   1,170     1,883
+root angle of path 0                                 23        1,906
+projection 0: other delays, wide sines               241       2,147
+projection 1: narrow sines, rest of kernel, loading  241       2,388
+projection 2: inversion of S, S^-1 P of paths 0, 1   255       2,643
+projection 3: S^-1 P of path 2                       241       2,884
+S^-1 P of path 3, phases, magnitudes, codes, results 333       3,217
+==================================================== ========= ===========
 
 Each projection row ends when the next projection starts, or for the last
 when its sums are loaded; the projector is busy for 237 cycles of each.
@@ -209,8 +207,8 @@ they use 3,217 of the 3,366 cycles that the set budget leaves for them (1,000
 plus 912 plus the 1,454 spare), so a four-path set closes at 25,851 cycles
 against 26,000. With one and two paths the step is longer than before the
 single CORDIC (500 and 1,630 cycles against 465 and 1,557), which stays far
-inside the budget. A Durand-Kerner iteration is bound by issue: 52 operations for four
-roots on one MAC.
+inside the budget. A Durand-Kerner iteration is bound by issue: 52 operations
+for four roots on one MAC.
 
 Accuracy
 ^^^^^^^^
@@ -237,14 +235,14 @@ four paths           0.75     2.6      1.2, 2.2,     0.3, 0.4,
                                        1.1, 2.3      0.8, 1.0
 ==================== ======== ======== ============= ================
 
-Before the size work (sixteen lane micro-rotations, a Gauss-Jordan solve with
-four right-hand sides) the table was the same except for the plain projection
-of the weak close path (69.7) and of the third of four paths (1.2).
-The model stays within one output step of floating-point LS-ESPRIT. On the
-two close paths the plain projection puts the weak path's phase up to 70
-degrees off, and the Gram solve brings it to 2.8 degrees. The weak path's
-delay error against the truth (0.27 ns) is the estimator's own, since the
-floating-point result is the same.
+The model stays within one output step of floating-point LS-ESPRIT on these
+cases. On the two close paths the plain projection puts the weak path's phase
+up to 70 degrees off, and the Gram solve brings it to 2.8 degrees. The weak
+path's delay error against the truth (0.27 ns) is the estimator's own, since
+the floating-point result is the same. Before the size work (sixteen lane
+micro-rotations, a Gauss-Jordan solve with four right-hand sides) the table
+was the same except for the plain projection of the weak close path (69.7)
+and of the third of four paths (1.2).
 
 The run then takes 300 random channels (2 to 4 paths, a third with a 4.82 ns
 pair, 10 to 40 dB SNR) for the delays, and 60 channels at 50 dB for the
