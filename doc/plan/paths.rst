@@ -15,7 +15,7 @@ With Es1 the rows 0 to 6 and Es2 the rows 1 to 7 of the eigenvectors, Psi is
 the least-squares solution of Es1 Psi = Es2. We form it through the normal
 equations, Psi = (Es1^H Es1)^-1 (Es1^H Es2). The columns of Es are
 orthonormal, so Es1^H Es1 = I - r r^H with r the last row, and its eigenvalues
-lie between 1 - |r|^2 and 1. The normal equations are therefore well
+lie between ``1 - |r|^2`` and 1. The normal equations are therefore well
 conditioned here, and a Gauss-Jordan solve without pivoting is safe. Because
 the pivots are real and positive, each needs one reciprocal.
 
@@ -84,7 +84,7 @@ to 12 bits.
 Path amplitude
 ^^^^^^^^^^^^^^
 
-The amplitude is v = K |c(0, l)| with K the CORDIC gain (1.6468), a floating
+The amplitude is ``v = K |c(0, l)|`` with K the CORDIC gain (1.6468), a floating
 value from the vectoring. For a path of amplitude A aperture units per point,
 v is close to 228 K^2 A, or 618 A. The 8-bit code has a 4-bit exponent over
 2^11 and four mantissa bits:
