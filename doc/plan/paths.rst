@@ -84,10 +84,10 @@ to 12 bits.
 Path amplitude
 ^^^^^^^^^^^^^^
 
-The amplitude is ``v = K |c(0, l)|`` with K the CORDIC gain (1.6468), a floating
-value from the vectoring. For a path of amplitude A aperture units per point,
-v is close to 228 K^2 A, or 618 A. The 8-bit code has a 4-bit exponent over
-2^11 and four mantissa bits:
+The amplitude is ``v = K |c(0, l)|`` with K the CORDIC gain (1.6468), a
+floating value from the vectoring. For a path of amplitude A aperture units
+per point, v is close to 228 K^2 A, or 618 A. The 8-bit code has a 4-bit
+exponent over 2^11 and four mantissa bits:
 
 ============== ==========================================================
 v              code
