@@ -13,7 +13,7 @@ Delays by LS-ESPRIT
 
 With Es1 the rows 0 to 6 and Es2 the rows 1 to 7 of the eigenvectors, Psi is
 the least-squares solution of Es1 Psi = Es2. We form it through the normal
-equations, Psi = (Es1^H Es1)^-1 (Es1^H Es2). The columns of Es are
+equations, Psi = (Es1^H Es1)^(-1) (Es1^H Es2). The columns of Es are
 orthonormal, so Es1^H Es1 = I - r r^H with r the last row, and its eigenvalues
 lie between ``1 - |r|^2`` and 1. The normal equations are therefore well
 conditioned here, and a Gauss-Jordan solve without pivoting is safe. Because
