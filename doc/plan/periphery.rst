@@ -155,9 +155,16 @@ difference loads ``cfg_word`` into ``cfg_desc`` and sets ``cfg_loaded``, and
 admits no set while ``cfg_loaded`` is low, and a set keeps the descriptor it
 was admitted with.
 
-From the ``clk_reg`` edge that ends a write's ``reg_ack`` cycle, the new
-value is in ``cfg_desc`` after 3.5 ns on an idle link (worst of 20 writes
-in the default ``tb_reg_crossing`` run).
+Measured latencies, worst over the six ``tb_reg_crossing`` runs of
+``run.sh`` (20 samples each, idle link):
+
+=================================================================== ========
+path                                                                worst
+=================================================================== ========
+write, from the edge that ends its ``reg_ack`` cycle, to ``cfg_desc`` 4.7 ns
+``set_sent`` pulse to the register side's SET_COUNT copy             46.2 ns
+end of a 1 us core reset to ``cfg_loaded``                            47.3 ns
+=================================================================== ========
 
 Resets of one side alone
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -189,20 +196,22 @@ Register reset alone
   ``cfg_toggle`` to zero, and the whole configuration is sent again once the
   reset ends. The core keeps ``cfg_loaded`` high and keeps processing sets
   with the configuration it has. It loads the reset values either when the
-  toggle falls or when the resend arrives. The core side holds its
-  ``status_toggle`` at zero while it sees the register reset and sends a
-  status word as soon as it sees the end of it, so SET_COUNT and STATUS are
-  correct again within a few ``clk_reg`` cycles. Index errors counted before
-  that first word are not reported (see below).
+  toggle falls or when the resend arrives. The core side clears its
+  ``status_toggle`` while it sees the register reset, and sends a status
+  word 63 core cycles after it sees the end of it, so SET_COUNT and STATUS
+  are correct again within about 100 ns. Index errors counted before that
+  first word are not reported (see below).
 
 Both resets
   Each side follows its own rule. The configuration ends as the reset values
   on both sides.
 
-The core side loads the configuration 31 ns after a 1 us core reset ends
-(default run). In every reset case the testbench waits for the link to
-settle and then checks that ``cfg_desc`` equals the copy that CTRL and
-THRESHOLD read back.
+In every reset case the testbench waits for the link to settle and then
+checks that ``cfg_desc`` equals the copy that CTRL and THRESHOLD read back.
+After a core reset that the register side sees once, exactly one transfer
+reloads the core. When a second core reset is seen while that transfer is in
+flight, the toggle is cleared again and one or two more transfers follow,
+all carrying the same copy.
 
 Status transfer
 ^^^^^^^^^^^^^^^
@@ -210,36 +219,48 @@ Status transfer
 ``reg_core_port`` counts ``set_sent`` pulses in a 16-bit counter and index
 errors in a 4-bit counter, both cleared only by the core reset. It sends a
 status word whenever the live status differs from the last word sent, and
-once after either reset, as soon as the link is idle. ``reg_block`` takes a
-word in every cycle outside its own reset in which the synchronized toggle
-differs from ``status_echo``. It must not wait for the end of a core reset as
-seen on its side, because the core side sends its first word before that
-end has been synchronized.
+once after either reset, when the link is idle. ``reg_block`` takes a word in
+every cycle outside its own reset in which the synchronized toggle differs
+from ``status_echo``.
+
+The status handshake runs from the fast side to the slow side, and this
+changes the reset rules. A toggle moved outside the handshake, for example
+cleared by a reset one core cycle after a send, can form a pulse shorter
+than a ``clk_reg`` period. The register side may never see it, while the core
+side takes an old echo as the answer to its next word, and that word is
+lost. So ``status_toggle`` and ``status_word`` change only with a send, with
+one exception: a register-side reset clears ``status_toggle``, because the
+register side takes nothing during its own reset and takes the first word
+after it only as a base. A core reset leaves both alone and only marks a
+word as due. An echo of the old toggle value can still be on its way back
+after a reset, for up to four ``clk_reg`` and three core cycles (about
+43 ns), so the core side sends nothing until 63 core cycles (66 ns) after
+either reset has ended. ``status_word`` has no reset at all. The first word
+after a core reset carries the fresh bit.
 
 The index error counter counts events, except that an event which arrives
-while the counter is already ahead of the last word sent is merged. The
-counter is then never more than one step ahead of the register side's view,
-so it can never wrap round to the same value. This matters because
-``hop_ingest`` raises ``set_index_error`` for every bad tone, up to one per
-cycle. ``reg_block`` sets ERRORS.index_error when a word's count differs from
-the count of the previous word, or from zero when the word is marked fresh.
-The first word after a register reset only sets the base.
+while the counter is already ahead of the last word sent (or of zero, before
+the first word after a core reset) is merged. The counter is then never more
+than one step ahead of the register side's view, so it can never wrap round
+to the same value. This matters because ``hop_ingest`` raises
+``set_index_error`` for every bad tone, up to one per cycle. ``reg_block``
+sets ERRORS.index_error when a word's count differs from the count of the
+previous word, or from zero when the word is marked fresh. The first word
+after a register reset only sets the base.
 
 Two cases are not reported by design. Index errors counted while the
 register side is in reset, or before its first status word after it, are
 lost, because ERRORS starts clear. Index errors in the last status round
 trip (about 40 ns) before a core reset are lost with the core's counter.
 
-A ``set_sent`` pulse reaches the register side's SET_COUNT copy within
-35.8 ns (worst of 20, default run).
-
 Core side clock
 ^^^^^^^^^^^^^^^
 
 ``reg_core_port`` sits behind its own unit-level clock gate. The gate is open
-while either reset is seen, for the three cycles after a core reset, while
-the synchronized toggle differs from the echo, on ``set_sent`` and
-``set_index_error``, and in a cycle that sends a status word. The
+while either reset is seen, for the three cycles after a core reset and the
+63 cycles after either reset, while the synchronized toggle differs from the
+echo, on ``set_sent`` and ``set_index_error``, and in a cycle that sends a
+status word. The
 synchronizers stay on the root clock. With nothing moving, the gated clock
 does not run (checked over 500 ns in every settled state of the testbench).
 
@@ -333,19 +354,38 @@ each edit in ``mutants.tsv`` against its testbench, which must then fail.
 ``run.sh synth`` adds the generic cell counts.
 
 ``tb_reg_crossing`` runs ``clk_reg`` at 100 MHz and ``clk_core`` at 960 MHz,
-with the reset pins going through ``reset_sync`` and a unit register. The
-second run uses a 10.037 ns ``clk_reg`` and another seed. The bench checks
-the port rules above in every cycle, checks every load on the core side
-against the words the host programmed in the previous 400 ns, checks that
-the first load after a core reset was sent after it, and after each phase
-lets the link settle and compares ``cfg_desc``, every register and the
-core's counts with its own model. Its directed phases are a request that
-waits through the register reset, a core reset after an even and after an
-odd number of writes, 5 ns core resets at 20 phases of ``clk_reg`` with both
-toggle values, an index error in the first cycles after a short core
-reset, a register reset alone in mid-traffic, and latency measurements. A
-random part of 300 steps then mixes writes, reads and clears with core
-resets of 1 to 8 ns and of 20 to 400 ns, register resets, and both.
+with the reset pins going through ``reset_sync`` and a unit register. It can
+delay any crossing bit by one receiving cycle (``+late``), the most that a
+synchronizer adds, so that bits which change together arrive a cycle apart.
+``run.sh`` runs it six times with different seeds, register clock periods
+(10.000 to 10.088 ns) and delayed bits. The bench checks in every cycle:
+
+* the register port rules, including an acknowledge in the cycle after
+  every request taken;
+* that every load on the core side carries a word the host programmed in
+  the previous 400 ns, that the first load after a core reset was sent after
+  it, and that nothing loads in reset or in the cycle after it;
+* that no transfer starts while the register side sees the core in reset,
+  and that one transfer reloads the core after a core reset seen once;
+* that each word is stable for a whole receiving period before the edge
+  that takes it.
+
+After each phase it lets the link settle and compares ``cfg_desc``, every
+register and the core's counts with its own model, and checks that the core
+side's unit clock stays still. Its directed phases are a request that waits
+through the register reset, a core reset after an even and after an odd
+number of writes, 5 ns core resets at 20 phases of ``clk_reg`` with both
+toggle values, an index error in the first cycles after a short core reset,
+core resets with no traffic after them, reads in a long core reset with the
+status toggle at either value, sixteen index errors inside one status round
+trip, ERRORS clears that meet an index error in the same cycle, 96 register
+resets timed against a status word, a register reset alone in mid-traffic,
+and the latency measurements. A random part of 200 to 400 steps then mixes
+writes, reads and clears with core resets of 1 to 8 ns and of 20 to 400 ns,
+register resets, and both. Over the six runs there were 411 long and 632
+short core resets with ``cfg_toggle`` at 0 and 1 in each, and 1,009
+register resets. ERRORS is compared only where no clear or reset came within
+400 ns of an index error (1,120 reads decided, 394 not).
 
 ``tb_result_tx`` checks order and content against a scoreboard, the
 valid/ready rules, ``tx_free``, ``set_sent``, a capacity of exactly eight
@@ -357,14 +397,23 @@ on ten ``sram_256x128`` wrappers with the overwrite SRAM model. It counts
 groups, all four pattern codes, an abort, a core reset in mid-run and a
 mismatch flag on the very last read, and is run again with a stuck bit in
 hop SRAM 5 and in aperture SRAM 0, where ``mbist_fail`` must rise.
-``tb_bypass_pipe`` checks latency, order, data hold between valid words and
-resets in mid-traffic.
+``tb_bypass_pipe`` checks latency, order, that a data stage loads only on a
+valid word, and resets in mid-traffic.
+
+Of the 24 mutants in ``mutants.tsv``, 23 make their bench fail. The survivor
+is ``no_settle_after_reset``, which lets the core side send a status word at
+once after a reset instead of 63 cycles later. The case it guards needs an
+echo of a toggle that a register reset cleared to arrive after the core side
+has already sent again, and none of the runs produced it, so this wait is
+not covered by a test. Two edits were left out of the table because they
+cannot change behaviour: clearing ``cfg_echo`` in a core reset (the three
+hold cycles after the reset overwrite it), and making the register side skip
+status words while it sees the core in reset (the core side sends nothing
+then, since it waits 63 cycles after its reset, longer than the register
+side takes to see the end of it).
 
 Not covered here: gate-level simulation, four-state (X) simulation, and
-metastability beyond the fixed delays of the synchronizers. The crossing
-bench models the synchronizers at exactly two cycles, so it never shows the
-one-cycle skew between two synchronized bits that the two idle cycles of the
-resend rule guard against.
+metastability other than the one-cycle delays of ``+late``.
 
 Size
 ^^^^
@@ -377,8 +426,8 @@ the mapped counts will be higher.
 ============= ========== ===== =================================================
 unit          estimate   cells flops
 ============= ========== ===== =================================================
-reg_block     1,500      241   101
-reg_core_port (in the    201   81
+reg_block     1,500      238   101
+reg_core_port (in the    235   87
               above)
 result_tx     500        987   531, of which 512 hold the eight 64-bit words
 mbist         1,500      184   37

@@ -93,6 +93,12 @@ done
 
 simulate tb_reg_crossing "$build/obj_reg"
 simulate tb_reg_crossing_slow_reg "$build/obj_reg" +reg_period_ps=10037 +verilator+seed+7 +soak=200 +late=1111010
+# More seeds, each with its own register clock and set of late crossing bits
+for seed in 11 12 13 14; do
+  late=$(python3 -c "import random; random.seed($seed); print(format(random.getrandbits(7), '07b'))")
+  simulate tb_reg_crossing_seed_$seed "$build/obj_reg" +verilator+seed+$seed +late=$late \
+    +reg_period_ps=$((9990 + seed * 7)) +soak=400
+done
 simulate tb_result_tx "$build/obj_result"
 simulate tb_mbist "$build/obj_mbist"
 simulate tb_mbist_hop_fault "$build/obj_mbist" '+sram_stuck=g_sram[5]' +expect_fail
@@ -110,10 +116,13 @@ if [ "${1:-}" = mutants ]; then
     fi
     if ! verilate "$bench" "$dir/rtl" "$dir/obj"; then
       fail "mutant $name does not build (log in $dir/obj.build.log)"
-    elif outcome "$dir/obj" "$dir/sim.log" +soak=120; then
+    elif outcome "$dir/obj" "$dir/sim.log" +soak=120 \
+         && { [ "$bench" != reg ] || outcome "$dir/obj" "$dir/sim_late.log" +soak=120 +late=1111010; }; then
       fail "mutant $name survived"
     else
-      pass "mutant $name killed: $(grep -m1 -E '^ERROR|Assertion|%Error' "$dir/sim.log" | cut -c1-110)"
+      log="$dir/sim.log"
+      grep -qE '^ERROR|Assertion|%Error' "$log" || log="$dir/sim_late.log"
+      pass "mutant $name killed: $(grep -m1 -E '^ERROR|Assertion|%Error' "$log" | cut -c1-110)"
     fi
   done
 fi

@@ -138,6 +138,14 @@ module tb_reg_crossing;
   int errors = 0;
   int checks = 0;
 
+  // Watchdog
+  initial begin
+    #20_000_000_000;
+    $display("ERROR %t: simulation did not finish", $realtime);
+    $display("FAIL tb_reg_crossing");
+    $finish;
+  end
+
   task automatic error(string message);
     errors++;
     $display("ERROR %0t: %s", $time, message);
@@ -353,8 +361,14 @@ module tb_reg_crossing;
   logic    toggle_before = 1'b0;
   realtime last_send = 0.0;
 
+  // A core reset that the register side starts to see only after the watch
+  // began clears the toggle once more and needs its own resend.
+  logic core_seen_before = 1'b0;
+
   always @(negedge clk_reg) begin
     if (rst_reg) reload_disturbed = 1'b1;
+    if (reload_watch && u_reg.core_in_reset && !core_seen_before) reload_disturbed = 1'b1;
+    core_seen_before = u_reg.core_in_reset;
     link_rst_mid = u_reg.link_rst;
   end
 
@@ -389,6 +403,49 @@ module tb_reg_crossing;
       error("configuration transfer while the core is in reset");
     end
     seen_core_reset = u_reg.core_in_reset;
+  end
+
+  // A word must be stable for a whole receiving period before the edge that
+  // takes it, which is what its timing constraint assumes.
+  realtime     status_word_change = 0.0;
+  realtime     cfg_word_change = 0.0;
+  logic [23:0] status_word_before = '0;
+  logic [22:0] cfg_word_before = '0;
+  logic        status_taking = 1'b0;
+  logic        cfg_taking = 1'b0;
+  int          words_taken = 0;
+
+  always @(posedge clk_core) begin
+    #1;
+    if (status_word !== status_word_before) status_word_change = $realtime - 1.0;
+    status_word_before = status_word;
+  end
+
+  always @(posedge clk_reg) begin
+    #1;
+    if (cfg_word !== cfg_word_before) cfg_word_change = $realtime - 1.0;
+    cfg_word_before = cfg_word;
+  end
+
+  always @(negedge clk_reg) status_taking = u_reg.status_arrival;
+  always @(negedge clk_core) cfg_taking = u_core.cfg_arrival;
+
+  always @(posedge clk_reg) begin
+    if (status_taking) begin
+      words_taken++;
+      if (status_word_change > $realtime - 2.0 * reg_half) begin
+        error($sformatf("status_word changed %0.3f ns before the register side took it", ($realtime - status_word_change) / 1000.0));
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (cfg_taking) begin
+      words_taken++;
+      if (cfg_word_change > $realtime - 2.0 * CORE_HALF) begin
+        error($sformatf("cfg_word changed %0.3f ns before the core side took it", ($realtime - cfg_word_change) / 1000.0));
+      end
+    end
   end
 
   // Unit clock activity of the core side
@@ -736,7 +793,9 @@ module tb_reg_crossing;
       toggle = status_toggle;
       @(posedge clk_core);
       request_error = 1'b1;
-      while (status_toggle === toggle) @(negedge clk_core);
+      start = $realtime;
+      while (status_toggle === toggle && $realtime - start < 1_000_000.0) @(negedge clk_core);
+      if (status_toggle === toggle) error("no status word after an index error");
       repeat (offset / 2) @(posedge clk_reg);
       #(2000.0 + (offset % 2) * 500.0);
       write_reg(8'h10, 32'd1);
@@ -753,6 +812,20 @@ module tb_reg_crossing;
     end
     if (clear_meets_event == 0) error("no ERRORS clear met an index error");
     settle_and_check("clear against index error");
+
+    // A status word sent just as the core side sees a register reset
+    for (int n = 0; n < 96; n++) begin
+      traffic = 1'b0;
+      fork
+        reg_reset(10_500.0 + (n % 3) * 10_000.0);
+        begin
+          @(posedge rst_reg);
+          repeat ((n / 3) % 8) @(posedge clk_core);
+          request_set = 1'b1;
+        end
+      join
+      settle_and_check($sformatf("status word against a register reset %0d", n));
+    end
 
     // Register side reset alone, in mid-traffic
     traffic = 1'b1;
@@ -820,6 +893,7 @@ module tb_reg_crossing;
              core_resets_parity[0][0], core_resets_parity[0][1],
              core_resets_parity[1][0], core_resets_parity[1][1], reg_resets);
     $display("core loads %0d, index error reads decided %0d, undecided %0d", loads, errors_checked, errors_undecided);
+    $display("words taken with their stability checked %0d", words_taken);
     $display("core reloads checked for a single transfer %0d, clears meeting an index error %0d, late crossing bits %b",
              reloads_checked, clear_meets_event, late_mask[6:0]);
     if (reloads_checked < 20) error("too few core reloads checked");
