@@ -158,13 +158,13 @@ was admitted with.
 Measured latencies, worst over the six ``tb_reg_crossing`` runs of
 ``run.sh`` (20 samples each, idle link):
 
-=================================================================== ========
-path                                                                worst
-=================================================================== ========
-write, from the edge that ends its ``reg_ack`` cycle, to ``cfg_desc`` 4.7 ns
-``set_sent`` pulse to the register side's SET_COUNT copy             46.2 ns
-end of a 1 us core reset to ``cfg_loaded``                            47.3 ns
-=================================================================== ========
+===================================================================== ========
+path                                                                  worst
+===================================================================== ========
+write, from the edge that ends its ``reg_ack`` cycle, to ``cfg_desc``   4.7 ns
+``set_sent`` pulse to the register side's SET_COUNT copy               46.2 ns
+end of a 1 us core reset to ``cfg_loaded``                             47.3 ns
+===================================================================== ========
 
 Resets of one side alone
 ^^^^^^^^^^^^^^^^^^^^^^^^
