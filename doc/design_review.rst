@@ -40,10 +40,11 @@ First review
      - Each domain's reset is synchronized into the other and clears the
        handshake on both sides. The register block resends the whole
        configuration whenever either side leaves reset.
-     - Bench runs ``reset_core`` (core resets after one and after two
+     - Bench runs ``reset_core`` (three core resets in mid-traffic after
        configuration writes, the next set checked against the programmed
-       configuration) and ``reset_reg``; the periphery unit test's parity
-       cases. Both pass.
+       configuration) and ``reset_reg``; the periphery unit test's directed
+       cases of a core reset after an odd and after an even number of
+       writes. All pass.
    * - D3
      - medium
      - A reset pin falling just before a clock edge reaches the ingest flops
