@@ -723,6 +723,18 @@ module fulmar_tb;
     repeat (30) @(posedge clk_core);
     core_reset_pin(1'b1, 0.8);
     wait_results(4, SET_PERIOD + 20000);
+
+    // a reset in the delay and angle step of a set
+    offer(4);
+    wait_hop_word(SET_WORDS - 1);
+    repeat (24800) @(posedge clk_core);
+    if (result_sets != 4) fail("results of set 4 arrived before the reset in the path step");
+    core_reset_pin(1'b0, 0.3);
+    repeat (10) @(posedge clk_core);
+    offer(4);
+    repeat (15) @(posedge clk_core);
+    core_reset_pin(1'b1, 0.6);
+    wait_results(5, SET_PERIOD + 20000);
     end_checks(1);
   endtask
 

@@ -31,7 +31,7 @@ RUNS = {
     "stalls": [(1, 0, fulmar.DEFAULT_CONFIG, 0), (6, 1, fulmar.DEFAULT_CONFIG, 1)],
     "regport": [(6, 0, SKIP, 1)],
     "reset_core": [(0, 0, SKIP, 0), (1, 0, SKIP, 0), (2, 0, ONE_PATH, 0),
-                   (9, 0, fulmar.DEFAULT_CONFIG, 0)],
+                   (9, 0, fulmar.DEFAULT_CONFIG, 0), (4, 0, fulmar.DEFAULT_CONFIG, 0)],
     "reset_reg": [(3, 0, SKIP, 0), (5, 1, fulmar.DEFAULT_CONFIG, 0)],
     "bypass": [(0, 0, SKIP, 0)],
 }
