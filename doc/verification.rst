@@ -96,7 +96,7 @@ states. They are there for a four-state simulator.
 Runs
 ----
 
-The measured column is from the runs on the RTL of revision 6464440, in the
+The measured column is from the runs on the RTL of revision 531ad6f, in the
 bench build of Verilator 5.046, where every run passes.
 
 .. list-table::
@@ -112,9 +112,9 @@ bench build of Verilator 5.046, where every run passes.
        configuration. STATUS is read 6,000 cycles in and must show
        ``busy``. Fails if any set's latency passes 26,000 cycles.
      - D1, D5, D8 (SRAM reuse over five sets)
-     - worst fix latency 25,911 cycles (set 0:
-       25,860); set period 15,978 cycles; power window 16,720.8 to
-       66,668.1 ns (sets 1 to 4 admitted, three periods)
+     - worst fix latency 25,813 cycles (set 0: 25,769); set period 15,978
+       cycles; power window 16,728.1 to 66,675.3 ns (sets 1 to 4
+       admitted, three periods)
    * - ``+test=idle``
      - Clocks running, no hops, over 3 x 15,912 cycles. No result may
        appear.
@@ -124,21 +124,21 @@ bench build of Verilator 5.046, where every run passes.
      - CTRL = 0x530 (covariance and solver off). Five sets offered 15,912
        cycles apart. Results are skipped headers.
      - D7
-     - pass; window 16,800.0 to 66,540.9 ns; each header 818 cycles after
+     - pass; window 16,800.0 to 66,540.9 ns; each header 825 cycles after
        its set's last tone
    * - ``+test=backpressure``
      - Sets 8 (two paths) and 7 with ``res_ready`` low half the time, and
        2% of its decisions holding it low for 800 to 3,000 cycles.
      - result stream order, loss and duplication; selection of fewer paths
        than max_paths
-     - latencies 24,602 and 26,982 cycles
+     - latencies 24,609 and 26,982 cycles
    * - ``+test=stalls``
      - Sets 1 and 6 with a bubble before 25% of the tones and a
        700-cycle stall after tone 99 of hop 1. Set 6 carries a bad tone
        index, and its header must set the index-error bit. ERRORS then
        reads 1, survives a write of 0 and clears on a write of 1.
      - D6, index check
-     - latencies 25,422 and 25,421 cycles
+     - latencies 25,325 and 25,324 cycles
    * - ``+test=regport``
      - Reset values; writes to ID, STATUS and SET_COUNT ignored;
        back-to-back requests with each read right after its write;
@@ -160,9 +160,11 @@ bench build of Verilator 5.046, where every run passes.
        result of that configuration. Last, with the reset configuration
        written back, the core is reset while set 3 is in the Jacobi step
        and set 9 in covariance, and set 9 offered again must give its
-       one-path result.
+       one-path result. Finally set 4 is reset 24,800 cycles after its
+       last tone, in the delay and angle step, and must give its
+       four-path result when offered again.
      - D2 (odd and even writes), D3, core reset with every unit busy
-     - first tones after the three resets taken at R28, R28 and R33
+     - first tones after the four resets taken at R28, R28, R33 and R34
    * - ``+test=reset_reg``
      - THRESHOLD 0x200 and CTRL skip written, ``rst_reg_n`` pulsed at word
        1,000 of a set. A CTRL read held at the closed port through the
@@ -170,14 +172,14 @@ bench build of Verilator 5.046, where every run passes.
        flight keeps its configuration (skipped), and the next set must use
        the reset configuration (full four-path result).
      - D2, register reset alone
-     - pass; the four-path set 25,860 cycles after its last tone
+     - pass; the four-path set 25,769 cycles after its last tone
    * - ``+test=bypass``
      - Random bypass words (70% valid, 100% around each release) with two
        bypass resets alone (at 0.3/0.9 ns and 0.01/0.62 ns from the edge),
        while a skipped set runs through the core and a register read is
        made during the first.
      - bypass order and timing, bypass reset alone
-     - pass; 2,979 words checked
+     - pass; 2,986 words checked
    * - ``+test=bist``
      - ``mbist_en`` raised after reset. ``mbist_done`` must rise after
        edge 15,366 with ``mbist_fail`` low, STATUS must agree, and
@@ -282,29 +284,39 @@ one of amplitude, with headers and delays in agreement. Every run passed at
 Open points
 -----------
 
-* The path estimator as Yosys reads it (the base run of the mutant check)
-  gives path words 1 to 3 with delay 0, amplitude 0 and wrong phases, while
-  Verilator on the same RTL matches the model. The mutant check cannot run
-  until that is resolved. With ``path_estimator`` kept out of the draw, the
-  mutant check on revision 8a8044a with this bench and that revision's
-  vectors caught 26 of 30 mutants over all modules and 17 of 20 in control
-  logic, which meets both bars. The survivors and why no port test sees
-  them:
+* Mutant check. At revision 6464440, with ``rtl/path_product.sv`` added to
+  a scratch copy of the design file list (``design.json`` lacks it, and
+  Yosys cannot elaborate the RTL without it), the check caught 24 of 30
+  mutants over all modules (the bar is 26) and 16 of 20 in control logic
+  (the bar is 14). Earlier, at 8a8044a with the path estimator left out of
+  the draw, it caught 26 of 30 and 17 of 20. The survivors, and why no
+  port test sees them:
 
   - ``reg_block`` line 174, ``link_rst`` inverted for ``cfg_pending``: the
     configuration is resent all the time, with the same contents.
   - ``fulmar_dae`` line 364, ``hop_full[1]`` stuck at 0 in ``core_busy``: an
     admitted set always holds an aperture buffer, which keeps ``busy`` high
     anyway.
-  - ``cordic_pipeline`` line 85, ``busy`` inverted: it only feeds the
-    aligner's clock gate enable, whose other terms cover the busy cycles.
+  - ``cordic_pipeline``, ``busy`` inverted: it only feeds the aligner's
+    clock gate enable, whose other terms cover the busy cycles.
   - ``cov_bank`` line 26, ``write_valid`` stuck at 1 for one slot: the slot
     is only addressed with a valid write.
+  - ``path_sequencer`` line 775, ``op_kind`` not cleared at reset or start:
+    it is cleared anyway in the next cycle, while nothing is presented.
+  - ``path_mac`` line 286, ``s6_valid`` set during reset: the register file
+    it writes is written again before it is read.
+  - ``path_estimator`` line 187, write-back slots never reserved: the
+    sequencer's fixed schedule never issues two results for one slot in
+    these sets.
+  - ``path_cordic`` line 149, ``x < 0`` taken as ``x < 1``: differs only
+    for an operand of exactly zero.
   - ``jacobi_core`` line 286, ``pivot_start`` stuck at 1 for ``ascending``;
     ``reg_core_port`` line 117, the configuration word loaded in every
-    cycle (it is held stable between sends); ``solver_select`` line 47, no
-    reset of ``product`` (it is cleared before use).
+    cycle (it is held stable between sends).
 
+  An earlier base run also showed the path estimator, as Yosys read it,
+  giving path words 1 to 3 with delay 0 and amplitude 0. That no longer
+  happens at 6464440.
 * Under the admission rule a set starts only after the previous set's stitch
   has ended, so ingest never catches up with the aligner and ``hop_full``
   never holds ``hop_ready`` low. No port-level test can see that term.
@@ -314,7 +326,7 @@ Open points
   netlists carry no assertions, and every run passed from random starts with
   ``+verilator+noassert`` at revision 8a8044a (two seeds of
   ``+verilator+rand+reset+2`` and all ones, 36 runs).
-* The worst fix latency is 89 cycles under the goal of 26,000.
+* The worst fix latency is 187 cycles under the goal of 26,000.
 * The idle window is 3 x 15,912 cycles, while the workload's three measured
   periods are 3 x 15,978 cycles (0.4% longer).
 * The unknown-output checks cannot fire under Verilator. The four-state
