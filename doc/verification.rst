@@ -289,8 +289,9 @@ Open points
   Yosys cannot elaborate the RTL without it), the check caught 24 of 30
   mutants over all modules (the bar is 26) and 16 of 20 in control logic
   (the bar is 14). Earlier, at 8a8044a with the path estimator left out of
-  the draw, it caught 26 of 30 and 17 of 20. The survivors, and why no
-  port test sees them:
+  the draw, it caught 26 of 30 and 17 of 20. The survivors follow, with
+  why we think no port test sees them (our reading of the RTL, not a
+  proof):
 
   - ``reg_block`` line 174, ``link_rst`` inverted for ``cfg_pending``: the
     configuration is resent all the time, with the same contents.
