@@ -45,7 +45,31 @@ set content
     60 degrees of broadside
 6   set 2 with hop 3 tone 57 sent with tone index 58
 7   paths at 40, 42.5, 95 and 130 ns (amplitudes 1, 0.8, 0.5, 0.4)
+8   paths at 30 and 110 ns (amplitudes 1 and 0.6)
+9   one path at 75 ns
 === ======================================================================
+
+Running
+-------
+
+The bench reads ``tests/cases/hops.hex`` and ``tests/cases/expect_NAME.hex``
+from the directory it runs in, which must be the repository root. It builds
+with Verilator from every file in ``rtl/``, ``tb/fakeram_256x128.sv``, the
+kit's ICG cell model and ``tb/fulmar_tb.sv``::
+
+    verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
+      --top-module fulmar_tb -o bench \
+      rtl/*.sv tb/fakeram_256x128.sv \
+      /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+      tb/fulmar_tb.sv
+    obj_dir/bench +test=workload +period_ns=1.0416
+
+The twelve runs are the plusargs of the table below. A run prints ``BENCH
+PASS`` as its last line when it passed and ``BENCH FAIL`` otherwise, after
+one ``ERROR`` line for each failed check. The workload prints
+``FIGURE fix_latency_cycles``, ``FIGURE set_period_cycles`` and the power
+window as ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. The
+``idle`` and ``ingest`` runs print their windows under the same names.
 
 Checks in every run
 -------------------
