@@ -111,7 +111,8 @@ end of run           seven ``clk_reg`` cycles after the last result word,
 timing of changes    sets are offered three ``clk_reg`` cycles after a
                      CTRL or THRESHOLD write, the bound of the interface
                      specification
-watchdog             400 us of simulated time, and a time-out on every wait
+watchdog             about twice the run's simulated length (40 to 300 us),
+                     and a time-out on every wait
 ==================== ========================================================
 
 The unknown-output checks cannot fire under Verilator, which simulates two
@@ -345,11 +346,12 @@ Open points
 * Under the admission rule a set starts only after the previous set's stitch
   has ended, so ingest never catches up with the aligner and ``hop_full``
   never holds ``hop_ready`` low. No port-level test can see that term.
-* The RTL assertions of ``hop_ingest``, ``cov_control`` and
-  ``aperture_store`` fire at 1 ns from random register starts
-  (``+verilator+rand+reset+2``), before the first reset reaches them. Gate
-  netlists carry no assertions, and every run passed from random starts with
-  ``+verilator+noassert`` at revision 8a8044a (two seeds of
+* RTL assertions fire at 1 ns from random register starts
+  (``+verilator+rand+reset+2``), before the first reset reaches them: those
+  of ``hop_ingest``, ``cov_control`` and ``aperture_store`` at 701b8b9, and
+  still the one at line 236 of ``cov_control`` at 498b233. Gate netlists
+  carry no assertions, and every run passed from random starts with
+  ``+verilator+noassert`` at 498b233 (two seeds of
   ``+verilator+rand+reset+2`` and all ones, 36 runs).
 * The worst fix latency is 187 cycles under the goal of 26,000.
 * The idle window is 3 x 15,912 cycles, while the workload's three measured

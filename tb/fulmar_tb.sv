@@ -856,7 +856,17 @@ module fulmar_tb;
     $readmemh("tests/cases/hops.hex", hop_mem);
     $display("run %s, clk_core period %0.4f ns", test, core_period);
 
-    limit_us = 400.0;
+    // about twice each run's length, so that a hung design fails early
+    case (test)
+      "regport", "bypass": limit_us = 40.0;
+      "bist":              limit_us = 60.0;
+      "reset_reg":         limit_us = 100.0;
+      "idle":              limit_us = 110.0;
+      "ingest", "stalls":  limit_us = 150.0;
+      "workload":          limit_us = 200.0;
+      "backpressure":      limit_us = 200.0;
+      default:             limit_us = 300.0;
+    endcase
     fork
       begin
         #(limit_us * 1000.0);
