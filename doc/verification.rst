@@ -121,7 +121,7 @@ states. They are there for a four-state simulator.
 Runs
 ----
 
-The measured column is from the runs on the RTL of revision 531ad6f, in the
+The measured column is from the runs on the RTL of revision f4f247c, in the
 bench build of Verilator 5.046, where every run passes.
 
 .. list-table::
@@ -152,18 +152,23 @@ bench build of Verilator 5.046, where every run passes.
      - pass; window 16,800.0 to 66,540.9 ns; each header 825 cycles after
        its set's last tone
    * - ``+test=backpressure``
-     - Sets 8 (two paths) and 7 with ``res_ready`` low half the time, and
-       2% of its decisions holding it low for 800 to 3,000 cycles.
-     - result stream order, loss and duplication; selection of fewer paths
-       than max_paths
-     - latencies 24,609 and 26,982 cycles
+     - Sets 8 (two paths), 4 and 7 with ``res_ready`` low half the time,
+       and 2% of its decisions holding it low for 800 to 3,000 cycles. It
+       is also held low from the first result word until 27,000 cycles
+       after the third set's last tone, so the eight-word result buffer
+       fills and the solver waits with the third set.
+     - result stream order, loss and duplication; a full result buffer;
+       selection of fewer paths than max_paths
+     - latencies 61,311, 45,382 and 29,408 cycles
    * - ``+test=stalls``
-     - Sets 1 and 6 with a bubble before 25% of the tones and a
-       700-cycle stall after tone 99 of hop 1. Set 6 carries a bad tone
-       index, and its header must set the index-error bit. ERRORS then
-       reads 1, survives a write of 0 and clears on a write of 1.
-     - D6, index check
-     - latencies 25,325 and 25,324 cycles
+     - Sets 1, 6 and 3 with a bubble before 25% of the tones and a
+       700-cycle stall after tone 99 of each hop 1. Set 6 carries a bad
+       tone index, and its header must set the index-error bit. THRESHOLD
+       is set to 0xFFFF once set 6 is admitted, so set 3 must give a header
+       with no path. ERRORS then reads 1, survives a write of 0 and clears
+       on a write of 1.
+     - D6, index check, a set without signal paths
+     - latencies 25,325, 25,324 and 22,103 cycles
    * - ``+test=regport``
      - Reset values; writes to ID, STATUS and SET_COUNT ignored;
        back-to-back requests with each read right after its write;

@@ -228,6 +228,7 @@ module fulmar_tb;
   int     ready_low_percent = 0;
   int     ready_long_percent = 0;
   int     ready_left = 0;
+  bit     ready_forced_low = 1'b0;
   int     expect_index = 0;
   int     result_word = 0;
   int     result_length = 1;
@@ -287,7 +288,9 @@ module fulmar_tb;
     res_waiting      = rst_core_n && res_valid === 1'b1 && !res_ready;
     res_waiting_data = res_data;
 
-    if (ready_left > 0) begin
+    if (ready_forced_low) begin
+      res_ready <= 1'b0;
+    end else if (ready_left > 0) begin
       ready_left--;
     end else if ($urandom_range(99) < ready_long_percent) begin
       res_ready  <= 1'b0;
@@ -583,19 +586,29 @@ module fulmar_tb;
   endtask
 
   // res_ready toggled at random, sometimes low for thousands of cycles
+  // res_ready is also held low from the first result word until the third
+  // set's results are due, so the eight-word result buffer fills and the
+  // solver must wait with the third set.
   task automatic run_backpressure();
     load_expected("backpressure");
     start_up();
     ready_low_percent  = 50;
     ready_long_percent = 2;
     offer(8);
+    offer(4);
     offer(7);
-    wait_results(2, 2 * SET_PERIOD + 80000);
-    end_checks(2);
+    while (res_valid !== 1'b1) @(posedge clk_core);
+    ready_forced_low = 1'b1;
+    while (sets_sent < 3) @(posedge clk_core);
+    repeat (27000) @(posedge clk_core);
+    if (result_sets != 0) fail("result words taken while res_ready was held low");
+    ready_forced_low = 1'b0;
+    wait_results(3, 80000);
+    end_checks(3);
   endtask
 
-  // Bubbles in the hop stream, a long stall after tone 99 of hop 1, and a
-  // corrupted tone index in the second set
+  // Bubbles in the hop stream, a long stall after tone 99 of hop 1, a
+  // corrupted tone index in the second set, and no signal path in the third
   task automatic run_stalls();
     load_expected("stalls");
     start_up();
@@ -604,8 +617,12 @@ module fulmar_tb;
     stall_cycles = 700;
     offer(1);
     offer(6);
-    wait_results(2, 2 * SET_PERIOD + 50000);
-    end_checks(2);
+    // once set 6 is admitted, a threshold no eigenvalue reaches for set 3
+    while (first_tone_cycle.size() < 2) @(posedge clk_core);
+    reg_wr(THRESHOLD, 32'h0000_FFFF);
+    offer(3);
+    wait_results(3, 3 * SET_PERIOD + 50000);
+    end_checks(3);
     reg_expect(ERRORS, 32'h1);
     reg_wr(ERRORS, 32'h0);
     reg_expect(ERRORS, 32'h1);
@@ -862,7 +879,8 @@ module fulmar_tb;
       "bist":              limit_us = 60.0;
       "reset_reg":         limit_us = 100.0;
       "idle":              limit_us = 110.0;
-      "ingest", "stalls":  limit_us = 150.0;
+      "ingest":            limit_us = 150.0;
+      "stalls":            limit_us = 200.0;
       "workload":          limit_us = 200.0;
       "backpressure":      limit_us = 200.0;
       default:             limit_us = 300.0;

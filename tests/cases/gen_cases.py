@@ -21,14 +21,17 @@ BAD_TONE = (3, 57, 58)
 
 SKIP = dict(fulmar.DEFAULT_CONFIG, cov_enable=0, solve_enable=0)
 ONE_PATH = dict(fulmar.DEFAULT_CONFIG, max_paths=1, sweeps=1, threshold=0x0300)
+NO_PATH = dict(fulmar.DEFAULT_CONFIG, threshold=0xFFFF)
 
 # Each run's result stream: (vector set, sequence number, configuration, index error).
 # The order and the configurations mirror the sequences in tb/fulmar_tb.sv.
 RUNS = {
     "workload": [(s, s, fulmar.DEFAULT_CONFIG, 0) for s in range(5)],
     "ingest": [(s, s, SKIP, 0) for s in range(5)],
-    "backpressure": [(8, 0, fulmar.DEFAULT_CONFIG, 0), (7, 1, fulmar.DEFAULT_CONFIG, 0)],
-    "stalls": [(1, 0, fulmar.DEFAULT_CONFIG, 0), (6, 1, fulmar.DEFAULT_CONFIG, 1)],
+    "backpressure": [(8, 0, fulmar.DEFAULT_CONFIG, 0), (4, 1, fulmar.DEFAULT_CONFIG, 0),
+                     (7, 2, fulmar.DEFAULT_CONFIG, 0)],
+    "stalls": [(1, 0, fulmar.DEFAULT_CONFIG, 0), (6, 1, fulmar.DEFAULT_CONFIG, 1),
+               (3, 2, NO_PATH, 0)],
     "regport": [(6, 0, SKIP, 1)],
     "reset_core": [(0, 0, SKIP, 0), (1, 0, SKIP, 0), (2, 0, ONE_PATH, 0),
                    (9, 0, fulmar.DEFAULT_CONFIG, 0), (4, 0, fulmar.DEFAULT_CONFIG, 0)],
@@ -105,9 +108,10 @@ def main():
         number, seq, config, index_error = key
         config = dict(config)
         # set 6 repeats the samples of set 2
-        if not config["cov_enable"] or number == 6 or (number, config["max_paths"]) in seen:
+        variant = (number, config["max_paths"], config["threshold"])
+        if not config["cov_enable"] or number == 6 or variant in seen:
             continue
-        seen.add((number, config["max_paths"]))
+        seen.add(variant)
         paths = fulmar.accuracy(result, truths[number])
         for path in paths:
             lines.append(f"set {number} max_paths {config['max_paths']}: "
@@ -115,6 +119,9 @@ def main():
                          f"delay error {path['delay_error_ps']:+.1f} ps, phase errors "
                          + " ".join(f"{e:+.2f}" for e in path["phase_error_deg"]) + " deg")
         errors = np.array([path["delay_error_ps"] for path in paths])
+        if not paths:
+            lines.append(f"set {number} threshold 0x{config['threshold']:04x}: no path")
+            continue
         lines.append(f"set {number} max_paths {config['max_paths']}: {len(paths)} paths, "
                      f"common delay offset {errors.mean():+.1f} ps, spread {np.ptp(errors):.1f} ps")
         if number <= 5 and config["max_paths"] == 4:
