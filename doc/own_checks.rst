@@ -1,0 +1,199 @@
+Clock gating, threshold and unknown-value checks
+================================================
+
+Three targets of the specification are not measured by the sign-off
+command: the share of ``clk_core`` flops behind clock gates with the
+unit-level gates ahead of the register-level ones, the SLVT share of the
+cells, and known control outputs after reset in a four-state simulation.
+Each has a short script of its own, run by ``make/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - input (default)
+     - limit
+   * - ``check-clock-gates``
+     - ``scripts/check_clock_gates.py``
+     - synthesized netlist, ``CHECK_NETLIST`` (``build/flow/1_synth.v``)
+     - at least 92% of ``clk_core`` flops gated, no register-level gate
+       without a unit-level gate above it
+   * - ``check-vt-share``
+     - ``scripts/check_vt_share.tcl``
+     - placed database or netlist, ``CHECK_VT_INPUT``
+       (``build/flow/5_place.odb``)
+     - SLVT at most 35% of cells
+   * - ``check-xprop``
+     - ``scripts/check_xprop.sh`` with ``tests/xprop/``
+     - design files, ``XPROP_FILES`` (the RTL)
+     - no unknown control output once reset has acted
+   * - ``own-checks-bad``
+     - the three scripts on bad inputs
+     - ``CHECK_NETLIST`` and the RTL
+     - each script must reject its bad input
+
+``make own-checks`` runs the first three. Each script exits with a non-zero
+status when its limit is missed and also when it cannot run, for example on
+a missing file, a cell that no library describes or a netlist statement it
+cannot read.
+
+Clock gating
+------------
+
+The script reads the netlist, the ASAP7 LEF files for pin directions and
+the sequential and buffer liberty files for flops, latches, clock gates and
+their clock pins. It follows ``clk_core`` from the top port through buffers,
+inverters, ICG cells and the ports of the kept hierarchy to every flop and
+macro clock pin. A flop counts as gated when at least one ICG lies on that
+path. A unit-level gate is the ``ICGx1_ASAP7_75t_R`` inside a
+``clock_gate`` module, and every other ICG is a register-level gate, as
+placed by the ``clockgate`` pass of synthesis. The order check fails when a
+register-level gate has no unit-level gate above it, or a unit-level gate
+sits below a register-level one. ``clk_core`` reaching any pin that is not
+a clock, buffer or gate input is a failure too, because the flops behind it
+could not be counted.
+
+The always-on flops are listed by unit and kind but counted in the share as
+they are. The kind comes from the module (``reset_sync``, ``sync_bit``), from
+the fan-in of the unit-level gate enables (unit enables) and from the unit
+(``hop_ingest`` for the ingest front). Flops of ``clk_byp`` and ``clk_reg``
+are counted as well, so that every flop of the netlist is accounted for.
+
+Run on the synthesis of commit 531ad6f (220,100 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - flops in the netlist
+     - 21,752 (20,492 ``clk_core``, 1,157 ``clk_byp``, 103 ``clk_reg``)
+   * - clock gates on ``clk_core``
+     - 21 unit-level, 391 register-level
+   * - gated ``clk_core`` flops
+     - 20,460 of 20,492, 99.84%
+   * - ungated ``clk_core`` flops
+     - 2 reset synchronizer, 10 handshake synchronizer, 14 unit enable, 5
+       ingest front, 1 other (``aperture_store``)
+   * - register-level gates below a unit-level gate
+     - 389 of 391
+   * - result
+     - FAIL, gate order
+
+The two register-level gates off the root are both in ``hop_ingest``. One
+gates the 119 flops of the stream front word and position
+(``rtl/hop_ingest.sv`` line 115, enabled by ``hop_valid``), the other the
+eight flops of the tone counter (line 69). The specification keeps the
+ingest front always on, but synthesis still gives these enabled registers
+a gate of their own on the root clock. This is a miss against the
+specification's gate order and stays open. The netlist of run flow_01 gave
+the same result (21,921 of 21,953 flops, 99.85%, the same two gates), and
+so did the flat netlist written from its placed database. In a flat
+netlist the script takes the module of each instance name from the RTL.
+
+The ten unit reset registers of the top level appear as one flop in both
+netlists, because synthesis merged the identical registers.
+
+Threshold flavours
+------------------
+
+The script counts the standard cells by the ``_L``, ``_R`` and ``_SL``
+suffixes of their masters and leaves out macros, taps, filler and decap
+cells. A cell without one of the three suffixes fails the check. It reads a
+database with ``read_db`` and a netlist with the ASAP7 LEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - LVT
+     - RVT
+     - SLVT
+     - SLVT share
+     - result
+   * - placed database of run flow_01
+     - 57,927
+     - 131,201
+     - 61,194
+     - 24.45%
+     - pass
+   * - synthesis of commit 531ad6f
+     - 34,760
+     - 113,174
+     - 72,156
+     - 32.78%
+     - pass
+
+The synthesized netlist of commit 531ad6f is within 2.2 points of the
+limit, so repair and sizing in later stages must be watched.
+
+Unknown outputs after reset
+---------------------------
+
+``tests/xprop/xprop_tb.sv`` runs ``fulmar_dae`` in Icarus Verilog
+(``-g2012``) with ``tb/fakeram_256x128.sv`` and the four-state gate model
+in ``tests/xprop/ICGx1_ASAP7_75t_R.sv``. Every register starts unknown. The
+three resets are low from time zero and are released one after the other
+(core, then bypass, then register port). After 300 idle ``clk_core`` cycles
+the testbench reads ID, CTRL and STATUS, then resets each domain alone and
+reads CTRL again, about 975 ``clk_core`` cycles in all. The hop stream
+stays idle. ``hop_data``, ``byp_in_data``, ``scan_in`` and the register
+fields outside a request are driven unknown, and ``res_ready`` is high.
+
+Each control output is checked at the falling edge of its own clock. It
+must be known from the eighth rising edge of that clock after its reset pin
+first falls to the end of the run, which covers every later reset and
+release. The outputs are ``hop_ready``, ``res_valid``, ``mbist_done``,
+``mbist_fail`` and ``scan_out`` on ``clk_core``, ``byp_out_valid`` on
+``clk_byp`` and ``reg_ack`` on ``clk_reg``. ``reg_rdata`` must be known
+with ``reg_ack``, and ID and CTRL must read 0x46444145 and 0x00000533.
+
+On the RTL of commit a3d4211 the check fails, because Icarus 13 does not
+elaborate the whole-array copies ``s2_real_rows <= real_rows`` and
+``s2_imag_rows <= imag_rows`` in ``rtl/path_mac.sv``. On a copy in which
+those two lines are written element by element, and nothing else changed,
+the run made 5,737 checks with no unknown output and both reads returned
+their reset values. The RTL itself stays a miss until ``path_mac`` is
+written in a form that Icarus accepts.
+
+The file list is a parameter, so the same run can take the final netlist.
+That run needs the kit's cell models for all three threshold flavours,
+which the kit provides only for RVT, and it has not been done.
+
+Bad inputs
+----------
+
+``make own-checks-bad`` builds one bad input for each failure and requires
+exit status 1 together with the expected message. We ran it on the
+synthesis of commit 531ad6f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check
+     - outcome
+   * - every ICG in ``u_pencil_solver`` replaced by a buffer
+     - clock gating
+     - FAIL, 9,734 of 20,492 flops gated, 47.50%
+   * - the unit-level gate of ``u_aligner`` replaced by a buffer
+     - clock gating
+     - FAIL, 37 register-level gates off the root (35 in ``u_aligner``)
+   * - every ``INVx1_ASAP7_75t_R`` turned into ``INVx1_ASAP7_75t_SL``
+     - threshold flavours
+     - FAIL, SLVT 40.90%
+   * - reset of the ``hop`` counter removed from ``hop_ingest``, on the
+       element-by-element copy of ``path_mac``
+     - unknown outputs
+     - FAIL, ``hop_ready`` unknown from ``clk_core`` edge 163, 782 failed
+       checks
+
+Two more single-reset removals were tried by hand on the same copy. Without
+the reset of ``out_valid`` in ``result_tx`` the run failed with
+``res_valid`` unknown from ``clk_core`` edge 114 (845 failed checks).
+Without the reset of ``fifo_count`` in ``result_tx`` it passed. In an idle
+run the result unit's gate closes after reset with the counter unknown, and
+the counter reaches ``res_valid`` only once a set is pushed. The check
+therefore covers only registers whose reset matters while the block is
+idle.
