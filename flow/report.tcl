@@ -7,7 +7,7 @@ report_checks -path_delay max -scenes slow -group_path_count 1 -format full_cloc
 
 set out [open $report a]
 foreach clock {clk_core clk_byp clk_reg} {
-  set paths [find_timing_paths -path_delay max -scenes slow -to [get_clocks $clock] -group_path_count 1]
+  set paths [find_timing_paths -path_delay max -scenes slow -path_group $clock -sort_by_slack -group_path_count 1]
   set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
   puts $out "worst setup slack at the slow corner, $clock: $slack ps"
 }

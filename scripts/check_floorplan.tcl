@@ -70,6 +70,14 @@ set aspect [expr {$core_width / $core_height}]
 verdict [near $aspect $want_aspect 0.016] aspect [format "core %.3f x %.3f um, %.3f:1 west to east" $core_width $core_height $aspect]
 
 # Placed utilization, for the record
+set unplaced_cells 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced_cells
+  }
+}
+verdict [expr {!$unplaced_cells}] placed "$unplaced_cells instances not placed"
+
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
