@@ -144,6 +144,104 @@ test_mode). The synchronized reset is active high, asserted and released on
 a clock edge, and registered again at each unit. Registers use synchronous
 reset or none. Every clock gate is held open while its domain is in reset.
 
+Sizes
+-----
+
+The first synthesis of the whole block (``LANES`` = 2) gave 246,647 cells,
+and the synthesis of the current RTL gives 220,100 cells covering
+27,342 um2, against the plan's 51,000 cells and 11,000 um2. The aligner, the
+Jacobi solver and the path estimator are each several times their planned
+size, because their CORDIC and multiplier datapaths are pipelined for
+960 MHz at full width. ``LANES`` stays 2, the lane count nearest the
+planned size (``runs/lanes.rst``), and the outline follows the measured
+area.
+
+===================================== ==========================================
+quantity                              value
+===================================== ==========================================
+standard cell area at synthesis       27,342 um2
+macro area                            10 x 16.72 x 84.0 um = 14,045 um2
+core at 48% utilization, 1.6:1        369.8 x 231.1 um (85,466 um2)
+die                                   374.1 x 235.4 um (2.16 um core margin)
+SRAM row                              10 x 16.72 + 5 x 15 + 20 = 262.2 um wide,
+                                      84.0 um tall
+logic band south of the SRAM row      147.1 um tall
+===================================== ==========================================
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side west to east, sized from the
+synthesized cell and macro area at 48% utilization. The ten SRAMs stand in
+one row flush with the north core edge and its east end, as five facing
+pairs. In each pair the west macro is mirrored (pins east) and the east one
+is plain (pins west), with a 15 um channel between them for pin access and
+hold buffers, covered by a soft placement blockage. Back-to-back macros
+abut, since rows narrower than 14 um get no taps. From west to east the row
+holds hop pairs 0-1 and 2-3, a 20 um gap that takes the hop stream pins,
+hop pairs 4-5 and 6-7, and the aperture pair. The 108 um of the north edge
+west of the row is logic area.
+
+Pins are placed by edge: the hop stream on the north edge in the gap of
+the SRAM row, the bypass input on the west edge and its output on the east
+edge (M4, lower part of each edge), and the result stream, register port,
+clocks, resets and test pins on the south edge (M5). Signals route on M2 to
+M7. The scripts find the macros and ports by name patterns, never by
+position.
+
+Clocking
+--------
+
+``clk_core``, ``clk_byp`` and ``clk_reg`` are asynchronous, and every
+crossing between ``clk_reg`` and ``clk_core`` goes through two-stage
+synchronizers with the data held stable. The bypass domain crosses nothing.
+Each ``clk_core`` unit has its own unit-level gate, and synthesis puts
+register-level gates (ICGx1) on the enabled registers below it, so the
+tree's gated branches start at the units. Each SRAM wrapper gates its
+macro's clock with the access enable. The plan takes the SRAM clock pins
+off the tree before clock tree synthesis and hangs them about 50 ps early,
+which helps both the SRAM input hold and the read path. The clock tree is
+not built yet.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 straps at a 2.16 um pitch, M6 at 4.32 um,
+M7 at 10.8 um, and M8 and M9 straps 1.6 um wide at a 50 um pitch that carry
+power from bumps on a 50 um pitch. Each macro has its own M5 grid over its
+M4 supply bars, joined to the core grid on M6.
+
+Static IR drop is limited to 3% at 1.25 times full-load power, that is
+2.4% at full-load power. Full load averaged over a set period hides the
+bursts: the aligner works about 2,600 of the 15,912 cycles, and a hop SRAM
+draws about 4 mW during its 256-cycle bursts against 0.33 mW averaged. The
+static IR analysis therefore uses the power of the busiest windows of the
+sustained run (ingest with alignment and covariance, and covariance with
+the solver), with each accessed macro at 4 mW. Period averages are used
+only for the power ratios of the three workloads.
+
+Timing budgets
+--------------
+
+============================== ==============================================
+path                           budget at the slow corner with OCV
+============================== ==============================================
+clk_core register to register  1,041.6 ps less 31.3 ps uncertainty
+SRAM read, select and capture  one cycle: 240 ps macro, about 160 ps wire,
+                               three mux levels and flop setup, about
+                               500 ps to spare with the early SRAM clock
+hop stream inputs              1,041.6 - 380 - 31.3 = 630.3 ps to the first
+                               flop
+hop_ready, res_valid, res_data straight from flops, 380 and 470 ps outside
+res_ready                      into a skid-buffer flop, 540 ps inside
+bypass input to stage 1        1,250 - 560 - 37.5 = 652.5 ps, stage 1 at the
+                               west edge
+bypass stage 1 to stage 2      one 1.25 ns cycle across the die
+bypass stage 2 to output       1,250 - 620 - 37.5 = 592.5 ps, stage 2 at the
+                               east edge
+register port                  4.0 ns each way at 10 ns
+============================== ==============================================
+
 Unit sections
 -------------
 
