@@ -28,12 +28,17 @@ Each has a short script of its own, run by ``make/checks.mk``.
      - ``scripts/check_xprop.sh`` with ``tests/xprop/``
      - design files, ``XPROP_FILES`` (the RTL)
      - no unknown control output once reset has acted
+   * - ``check-xprop-netlist``
+     - ``scripts/check_xprop.sh --netlist``
+     - ``XPROP_NETLIST`` (``CHECK_NETLIST``)
+     - as ``check-xprop``
    * - ``own-checks-bad``
      - the three scripts on bad inputs
      - ``CHECK_NETLIST`` and the RTL
      - each script must reject its bad input
 
-``make own-checks`` runs the first three. Each script exits with a non-zero
+``make own-checks`` runs the first four. With their default inputs the
+targets first bring synthesis or placement up to date. Each script exits with a non-zero
 status when its limit is missed and also when it cannot run, for example on
 a missing file, a cell that no library describes or a netlist statement it
 cannot read.
@@ -142,9 +147,9 @@ stays idle. ``hop_data``, ``byp_in_data``, ``scan_in`` and the register
 fields outside a request are driven unknown, and ``res_ready`` is high.
 
 Each control output is checked at the falling edge of its own clock. It
-must be known from the eighth rising edge of that clock after its reset pin
-first falls to the end of the run, which covers every later reset and
-release. The outputs are ``hop_ready``, ``res_valid``, ``mbist_done``,
+must be known from the eighth rising edge of that clock, counted from time
+zero when every reset pin is low, to the end of the run, which covers every
+later reset and release. The outputs are ``hop_ready``, ``res_valid``, ``mbist_done``,
 ``mbist_fail`` and ``scan_out`` on ``clk_core``, ``byp_out_valid`` on
 ``clk_byp`` and ``reg_ack`` on ``clk_reg``. ``reg_rdata`` must be known
 with ``reg_ack``, and ID and CTRL must read 0x46444145 and 0x00000533.
@@ -157,16 +162,46 @@ the run made 5,737 checks with no unknown output and both reads returned
 their reset values. The RTL itself stays a miss until ``path_mac`` is
 written in a form that Icarus accepts.
 
-The file list is a parameter, so the same run can take the final netlist.
-That run needs the kit's cell models for all three threshold flavours,
-which the kit provides only for RVT, and it has not been done.
+The file list is a parameter. ``--netlist FILE`` (target
+``check-xprop-netlist``, ``XPROP_NETLIST``) runs the same testbench on a
+netlist. The kit provides cell models only for RVT, so the script copies
+them under the LVT and SLVT names, adds empty tap and filler cells and
+replaces the kit's ``ICGx1_ASAP7_75t_R`` with our model. The run has no
+delays and no timing checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - checks
+     - unknown
+     - result
+   * - RTL of commit a3d4211
+     - none
+     - none
+     - FAIL, Icarus does not elaborate ``path_mac``
+   * - the same RTL with ``path_mac`` copied element by element
+     - 5,737
+     - 0
+     - pass
+   * - synthesized netlist of commit 531ad6f
+     - 5,737
+     - 0
+     - pass
+   * - flat netlist written from the placed database of run flow_01
+     - 5,737
+     - 0
+     - pass
+
+The final netlist has not been run yet.
 
 Bad inputs
 ----------
 
 ``make own-checks-bad`` builds one bad input for each failure and requires
 exit status 1 together with the expected message. We ran it on the
-synthesis of commit 531ad6f.
+synthesis of commit 531ad6f and the RTL of commit a3d4211, where it took
+two and a half minutes.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +223,11 @@ synthesis of commit 531ad6f.
      - unknown outputs
      - FAIL, ``hop_ready`` unknown from ``clk_core`` edge 163, 782 failed
        checks
+   * - D input of the top-level ``clk_core`` unit reset register tied to
+       zero in the netlist
+     - unknown outputs, netlist
+     - FAIL, ``hop_ready``, ``res_valid``, ``mbist_done`` and ``mbist_fail``
+       unknown from edge 8, 3,869 failed checks
 
 Two more single-reset removals were tried by hand on the same copy. Without
 the reset of ``out_valid`` in ``result_tx`` the run failed with

@@ -4,10 +4,11 @@ CHECKS := build/checks
 CHECK_NETLIST ?= build/flow/1_synth.v
 CHECK_VT_INPUT ?= build/flow/5_place.odb
 XPROP_FILES ?=
+XPROP_NETLIST ?= $(CHECK_NETLIST)
 
-.PHONY: own-checks check-clock-gates check-vt-share check-xprop own-checks-bad
+.PHONY: own-checks check-clock-gates check-vt-share check-xprop check-xprop-netlist own-checks-bad
 
-own-checks: check-clock-gates check-vt-share check-xprop
+own-checks: check-clock-gates check-vt-share check-xprop check-xprop-netlist
 
 check-clock-gates: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS)
@@ -19,6 +20,9 @@ check-vt-share: $(CHECK_VT_INPUT)
 
 check-xprop:
 	scripts/check_xprop.sh $(XPROP_FILES)
+
+check-xprop-netlist: $(XPROP_NETLIST)
+	XPROP_BUILD=$(CHECKS)/xprop_netlist scripts/check_xprop.sh --netlist $(XPROP_NETLIST)
 
 # Bad inputs that each check must reject
 BAD := $(CHECKS)/bad
@@ -55,4 +59,10 @@ own-checks-bad: $(CHECK_NETLIST)
 	status=0; XPROP_BUILD=$(BAD)/xprop scripts/check_xprop.sh $(BAD)/rtl/*.sv tb/fakeram_256x128.sv \
 	  tests/xprop/ICGx1_ASAP7_75t_R.sv > $(BAD)/xprop.log || status=$$?; test $$status -eq 1
 	grep "^XPROP FAIL" $(BAD)/xprop.log
+	@# The top-level unit reset register of clk_core fed with zero in the netlist
+	sed "s/\.D(rst_core)/.D(1'b0)/" $(CHECK_NETLIST) > $(BAD)/unit_reset_tied.v
+	! cmp -s $(CHECK_NETLIST) $(BAD)/unit_reset_tied.v
+	status=0; XPROP_BUILD=$(BAD)/xprop_netlist scripts/check_xprop.sh --netlist $(BAD)/unit_reset_tied.v \
+	  > $(BAD)/xprop_netlist.log || status=$$?; test $$status -eq 1
+	grep "^XPROP FAIL" $(BAD)/xprop_netlist.log
 	@echo "own-checks-bad: every check rejected its bad input"

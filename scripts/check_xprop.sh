@@ -1,12 +1,49 @@
 #!/usr/bin/env bash
-# Four-state Icarus run: scripts/check_xprop.sh [design files], RTL by default
+# Four-state Icarus run: scripts/check_xprop.sh [--netlist FILE | design files], RTL by default
 set -u
 
 cd "$(dirname "$0")/.."
 work=${XPROP_BUILD:-build/checks/xprop}
 mkdir -p "$work"
 
-if [ $# -gt 0 ]; then
+# A netlist runs on the kit's RVT cell models and empty tap and filler cells,
+# copied under the LVT and SLVT names too, with the kit's ICGx1 replaced by
+# our four-state model.
+if [ "${1:-}" = "--netlist" ]; then
+  netlist=${2:-}
+  cells=${XPROP_CELLS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
+  if [ ! -f "$netlist" ] || [ ! -d "$cells" ]; then
+    echo "check_xprop FAIL: no netlist at '$netlist' or no cell models at $cells"
+    exit 1
+  fi
+  if ! python3 - "$cells" "$work/cells.v" <<'PYTHON'
+import glob
+import re
+import sys
+
+primitives = {}
+modules = []
+for path in sorted(glob.glob(f"{sys.argv[1]}/asap7sc7p5t_*_RVT_TT_*.v")) + [f"{sys.argv[1]}/empty.v"]:
+    text = open(path).read()
+    for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
+        primitives.setdefault(match.group(1), match.group(0))
+    for match in re.finditer(r"^module\s+(\w+).*?^endmodule", text, re.M | re.S):
+        if match.group(1) != "ICGx1_ASAP7_75t_R":
+            modules.append(match.group(0))
+if not modules or not primitives:
+    sys.exit("no cell models found")
+with open(sys.argv[2], "w") as out:
+    out.write("\n".join(primitives.values()) + "\n")
+    for flavour in ("R", "L", "SL"):
+        for body in modules:
+            out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", body) + "\n")
+PYTHON
+  then
+    echo "check_xprop FAIL: cell models"
+    exit 1
+  fi
+  files=("$netlist" tb/fakeram_256x128.sv tests/xprop/ICGx1_ASAP7_75t_R.sv "$work/cells.v")
+elif [ $# -gt 0 ]; then
   files=("$@")
 elif [ -n "${XPROP_FILES:-}" ]; then
   read -r -a files <<< "$XPROP_FILES"
