@@ -87,3 +87,32 @@ flow-ci: check-floorplan check-flow
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Verification
+SIGNOFF_CONFIG := signoff/fulmar_dae.toml
+SIGNOFF_JOBS ?= 8
+UNIT_TESTS := datapath aligner cov solver paths periphery
+
+.PHONY: test test-bench test-units test-lanes cases signoff early
+
+test: test-bench test-units test-lanes
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+
+test-units:
+	@set -e; for unit in $(UNIT_TESTS); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh; done
+
+test-lanes:
+	bash tests/lanes/run.sh
+
+cases:
+	python3 tests/cases/gen_cases.py
+
+early: $(FLOW)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+-include make/checks.mk

@@ -53,6 +53,7 @@ module hop_ingest (
   logic         tone_error;
 
   logic         gated_clk;
+  logic         front_clk;
   logic         unit_enable;
   logic [15:0]  set_number;
   logic         word_error;
@@ -66,7 +67,7 @@ module hop_ingest (
   assign last_tone = &tone;
   assign hop_next  = hop + 3'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     if (rst) begin
       tone <= '0;
       hop  <= '0;
@@ -102,8 +103,16 @@ module hop_ingest (
     end
   end
 
-  // Stream front. The word is taken on hop_valid alone, which keeps hop_ready
-  // off the wide enable. A word offered while ready is low is offered again.
+  // Stream front. Its own unit-level gate opens on hop_valid, so the word is
+  // taken on hop_valid alone, which keeps hop_ready off the wide enable. A
+  // word offered while ready is low is offered again.
+  clock_gate u_front_gate (
+    .clk       (clk),
+    .enable    (rst | hop_valid),
+    .test_se   (test_se),
+    .gated_clk (front_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tone_valid <= 1'b0;
@@ -112,11 +121,9 @@ module hop_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hop_valid) begin
-      tone_word     <= hop_data[107:0];
-      tone_position <= {hop, tone};
-    end
+  always_ff @(posedge front_clk) begin
+    tone_word     <= hop_data[107:0];
+    tone_position <= {hop, tone};
   end
 
   // Index check against the expected position

@@ -137,8 +137,10 @@ module path_mac #(
   always_ff @(posedge clk) begin
     if (s1_valid) begin
       s2_dest          <= s1_dest;
-      s2_real_rows     <= real_rows;
-      s2_imag_rows     <= imag_rows;
+      for (int row = 0; row < 3; row++) begin
+        s2_real_rows[row] <= real_rows[row];
+        s2_imag_rows[row] <= imag_rows[row];
+      end
       s2_cr            <= s1_cr;
       s2_ci            <= s1_ci;
       s2_low           <= low;
