@@ -28,7 +28,14 @@ def jacobi_cases(count, seed):
     # identity times a constant, and a matrix with a zero diagonal block
     out.append(([(1 << 30 if i == j else 0, 0) for i, j in _entries()], 2))
     out.append(([(5 << 20 if i == j else (i - j) << 16, (i + j) << 15) for i, j in _entries()], 3))
+    out.append((equal_diagonal(), 1))
     return out
+
+
+def equal_diagonal():
+    # a_pp = a_qq = 2 and a_pq = 1 at pivot (0, 1): the plane rotation must
+    # turn by 45 degrees, half the angle of the second vectoring.
+    return [(2 << 28 if i == j else (1 << 28 if (i, j) == (0, 1) else 0), 0) for i, j in _entries()]
 
 
 def _entries():

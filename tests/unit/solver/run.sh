@@ -98,5 +98,14 @@ else
 fi
 
 cd "$root"
+
+# Equal diagonal entries: the angle must be halved
+if python3 "$here/equal_diagonal.py"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  status=1
+fi
+
 echo "solver unit: $passed passed, $failed failed"
 exit $status
