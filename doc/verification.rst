@@ -314,36 +314,34 @@ one of amplitude, with headers and delays in agreement. Every run passed at
 Open points
 -----------
 
-* Mutant check. At revision 6464440, with ``rtl/path_product.sv`` added to
-  a scratch copy of the design file list (``design.json`` lacks it, and
-  Yosys cannot elaborate the RTL without it), the check caught 24 of 30
-  mutants over all modules (the bar is 26) and 16 of 20 in control logic
-  (the bar is 14). Earlier, at 8a8044a with the path estimator left out of
-  the draw, it caught 26 of 30 and 17 of 20. The survivors follow, with
-  why we think no port test sees them (our reading of the RTL, not a
-  proof):
+* Mutant check. At revision a3d4211 (with the twelve runs above as the
+  bench's plusargs in a scratch copy of ``design.json``) the check caught
+  25 of 30 mutants over all modules, one short of the bar of 26, and 17 of
+  20 in control logic (the bar is 14). Coverage there was 99.3% of lines and
+  98.0% of branches, and the bench check passed with 4.9 s of processor
+  time. The survivors follow, with why we think no port test sees them (our
+  reading of the RTL, not a proof):
 
   - ``reg_block`` line 174, ``link_rst`` inverted for ``cfg_pending``: the
     configuration is resent all the time, with the same contents.
   - ``fulmar_dae`` line 364, ``hop_full[1]`` stuck at 0 in ``core_busy``: an
     admitted set always holds an aperture buffer, which keeps ``busy`` high
     anyway.
-  - ``cordic_pipeline``, ``busy`` inverted: it only feeds the aligner's
-    clock gate enable, whose other terms cover the busy cycles.
+  - ``cordic_pipeline`` line 102, ``busy`` inverted: it only feeds the
+    aligner's clock gate enable, whose other terms cover the busy cycles.
   - ``cov_bank`` line 26, ``write_valid`` stuck at 1 for one slot: the slot
     is only addressed with a valid write.
-  - ``path_sequencer`` line 775, ``op_kind`` not cleared at reset or start:
+  - ``path_sequencer`` line 993, ``op_kind`` not cleared at reset or start:
     it is cleared anyway in the next cycle, while nothing is presented.
-  - ``path_mac`` line 286, ``s6_valid`` set during reset: the register file
+  - ``path_mac`` line 291, ``s6_valid`` set during reset: the register file
     it writes is written again before it is read.
-  - ``path_estimator`` line 187, write-back slots never reserved: the
-    sequencer's fixed schedule never issues two results for one slot in
-    these sets.
-  - ``path_cordic`` line 149, ``x < 0`` taken as ``x < 1``: differs only
-    for an operand of exactly zero.
   - ``jacobi_core`` line 286, ``pivot_start`` stuck at 1 for ``ascending``;
     ``reg_core_port`` line 117, the configuration word loaded in every
     cycle (it is held stable between sends).
+
+  Earlier probes drew other mutants: at 6464440 the check caught 24 of 30
+  and 16 of 20, and at 8a8044a, with the path estimator left out of the
+  draw, 26 of 30 and 17 of 20.
 
   An earlier base run also showed the path estimator, as Yosys read it,
   giving path words 1 to 3 with delay 0 and amplitude 0. That no longer
