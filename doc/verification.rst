@@ -362,3 +362,20 @@ Open points
 * The unknown-output checks cannot fire under Verilator. The four-state
   check after reset is the project's Icarus run.
 * Scan (``test_mode``, ``scan_en``) is held at 0 and not exercised here.
+
+Checks planned for the routed block
+-----------------------------------
+
+These need the routed database and are not run yet.
+
+* Static IR drop on the busiest windows of the sustained run. The workload
+  run's activity is cut into windows of a few hundred cycles, and the drop
+  is computed on the two busiest: ingest and alignment of one set with the
+  covariance of the previous one, and covariance with the solver. Each SRAM
+  accessed in the window counts at 4 mW and each idle one at 0.2 mW, and
+  the limit is 3% at 1.25 times that power. The period-averaged power of
+  the workload is used only for the power ratios.
+* Power of the three workloads (full load, ingest, idle) on the final
+  netlist with parasitics, over the windows that the runs print.
+* The scan shift simulation through every chain, and the four-state run
+  (``make check-xprop-netlist``) on the final netlist.
