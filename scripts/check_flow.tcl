@@ -41,6 +41,11 @@ proc some {items} {
   return [expr {[llength $items] > 5 ? "[lrange $items 0 4] ..." : $items}]
 }
 
+set sdc_file constraints/$mode.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
+
 # Object queries that find nothing, and exceptions, as the SDC is read
 # Each wrapper line must read as a Tcl list, because OpenSTA parses the
 # commands on the stack to find the SDC line.
@@ -56,24 +61,34 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 
+# The file of the innermost sourced script, or the mode's own file, which
+# read_sdc reads line by line.
+proc sdc_source {} {
+  for {set level [info frame]} {$level > 0} {incr level -1} {
+    set frame [info frame $level]
+    if {[dict get $frame type] eq "source" && [dict exists $frame file]} {
+      return [file tail [dict get $frame file]]
+    }
+  }
+  return [file tail $::sdc_file]
+}
+
 set exceptions {}
-set exception_count 0
 foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
   rename ::$command ::original_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    lappend ::exceptions [list COMMAND [incr ::exception_count] $args]
+    lappend ::exceptions [list COMMAND [sdc_source] $args]
     return [uplevel 1 [linsert $args 0 ::original_COMMAND]]
   }]
 }
 
-set sdc_file constraints/$mode.sdc
-if {[info exists ::env(CHECK_SDC)]} {
-  set sdc_file $::env(CHECK_SDC)
-}
 read_sdc $sdc_file
 verdict [expr {![llength $unmatched]}] unmatched "[llength $unmatched] queries match nothing[expr {[llength $unmatched] ? ": [some $unmatched]" : ""}]"
 
-# Every exception must cover a path, except bounds on scan ports before the chains are stitched.
+# Every exception must cover a path, except bounds on scan ports before the
+# chains are stitched. An exception of a file that other modes share must
+# cover one in func, the main mode, and is only noted in the others: in shift
+# OpenSTA stops the clock at every gate whose SE is held high.
 proc driver_master {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -92,6 +107,7 @@ foreach bterm [$block getBTerms] {
 
 set idle {}
 set waiting {}
+set shared {}
 foreach exception $exceptions {
   lassign $exception command where words
   set query {}
@@ -110,11 +126,16 @@ foreach exception $exceptions {
   if {[llength $paths]} continue
   if {$scan_only && !$stitched} {
     lappend waiting "$command [described $words]"
+  } elseif {$mode ne "func" && $where ne [file tail $sdc_file]} {
+    lappend shared "$command in $where"
   } else {
-    lappend idle "$command [described $words]"
+    lappend idle "$command in $where: [described $words]"
   }
 }
 verdict [expr {![llength $idle]}] exceptions "[llength $exceptions] exceptions, [llength $idle] cover no path[expr {[llength $idle] ? ": [some $idle]" : ""}]"
+if {[llength $shared]} {
+  puts "note $mode [llength $shared] shared exceptions cover no path in this mode: [some $shared]"
+}
 if {[llength $waiting]} {
   puts "note $mode [llength $waiting] bounds on scan ports cover no path until the chains are stitched: [some $waiting]"
 }
@@ -123,18 +144,41 @@ if {[llength $waiting]} {
 # OpenSTA passes no clock through an ICG whose SE is held high, so in shift the
 # registers behind the gates show as untimed here; sign-off times them.
 proc behind_gate {name} {
-  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  # The timer prints bus brackets bare, while odb keeps them escaped.
+  set block [ord::get_db_block]
+  set inst [$block findInst [file dirname $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  }
   if {$inst eq "NULL"} {
     return 0
   }
   foreach iterm [$inst getITerms] {
-    if {![[$iterm getMTerm] isClock] && [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
     set net [$iterm getNet]
     if {$net ne "NULL" && [string match ICG* [driver_master $net]]} {
       return 1
     }
   }
   return 0
+}
+
+# A register whose every startpoint sits behind such a gate is untimed too.
+proc fed_from_gates {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin]} {
+    return 0
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {![behind_gate [get_full_name $start]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # An endpoint that a set_max_delay bounds, with its hold cut, is listed too,
@@ -157,7 +201,7 @@ set gated {}
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   foreach name [lrange $error 1 end] {
     if {[bounded $name]} continue
-    if {$mode eq "shift" && [behind_gate $name]} {
+    if {$mode eq "shift" && ([behind_gate $name] || [fed_from_gates $name])} {
       lappend gated $name
     } else {
       lappend untimed $name
