@@ -28,3 +28,33 @@ built. Area is the standard cell area from the run's own report.
      - not run
      - not run
      - 30,345
+   * - :doc:`flow_02_checks`
+     - checks only, on the scan database
+     - 246,647
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 30,345
+   * - :doc:`flow_03_placement`
+     - detailed placement
+     - 250,322
+     - -122.8
+     - +259.0
+     - -14,526.7
+     - not timed (ideal clocks)
+     - 17.7 (global placement)
+     - not run
+     - 33,094
+   * - :doc:`flow_04_detail_rerun`
+     - detailed placement
+     - 250,339
+     - -131.4
+     - +259.0
+     - -11,749.2
+     - not timed (ideal clocks)
+     - 4,010 gcells (one route pass)
+     - not run
+     - 33,098
