@@ -116,3 +116,11 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 -include make/checks.mk
+
+# Layout picture of the placed block, committed as runs/layout_placed.png
+.PHONY: picture
+picture: $(FLOW)/5_place.odb
+	@mkdir -p build/picture
+	PICTURE_ODB=$(FLOW)/5_place.odb PICTURE_BOXES=build/picture/boxes.txt \
+	  $(OPENROAD) -log build/picture/boxes.log scripts/layout_boxes.tcl
+	python3 scripts/layout_picture.py build/picture/boxes.txt runs/layout_placed.png
