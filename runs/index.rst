@@ -58,3 +58,13 @@ built. Area is the standard cell area from the run's own report.
      - 4,010 gcells (one route pass)
      - not run
      - 33,098
+   * - :doc:`flow_05_placement`
+     - detailed placement
+     - 220,100
+     - -15.7
+     - +274.4
+     - -15.7
+     - not timed (ideal clocks)
+     - top 0.5% congestion 0.95 (global placement)
+     - not run
+     - 29,385
