@@ -315,7 +315,7 @@ The three assertions were each seen to fire on an altered copy of the RTL (a
 30-cycle bound, and an extra angle-pass launch of a V row in cycle 5), and an
 altered zero-rotation constant made 707 of 720 Jacobi comparisons fail.
 Simulation runs the assertions with ``--assert``. The testbenches use a
-behavioral model of the ASAP7 clock gate (``tests/unit/solver``).
+behavioral model of the ASAP7 clock gate (``tests/unit/common``).
 
 The Jacobi testbench also passes under Icarus. Scan is not exercised by
 these unit runs.

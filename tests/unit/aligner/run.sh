@@ -3,30 +3,16 @@
 # With the argument "mutants" it runs the mutants of mutants.tsv instead,
 # each of which must make the bench fail.
 set -u
+source "$(dirname "$0")/../common/common.sh"
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-here=$root/tests/unit/aligner
-build=${FULMAR_BUILD:-$root/build}/unit_aligner
-mkdir -p "$build"
-cd "$root"
-
-for tool in verilator iverilog vvp python3; do
-  if ! command -v "$tool" >/dev/null; then
-    echo "FAIL: $tool not found"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-done
-
-python3 "$here/make_vectors.py" "$build/vectors" || {
-  echo "FAIL: vector generation"
-  echo "0 passed, 1 failed"
-  exit 1
-}
+here=tests/unit/aligner
+unit_build unit_aligner
+require_tools verilator iverilog vvp python3
+python3 "$here/make_vectors.py" "$build/vectors" || give_up "vector generation"
 
 sources=(
   rtl/clock_gate.sv
-  tests/unit/datapath/ICGx1_ASAP7_75t_R.sv
+  "$icg_model"
   rtl/cordic_prerotate.sv
   rtl/cordic_stage.sv
   rtl/cordic_pipeline.sv
@@ -97,18 +83,11 @@ PY
   exit
 fi
 
-build_bench "$build/obj" "${sources[@]}" || {
-  echo "FAIL: tb_aligner does not build (see $build/obj.build.log)"
-  echo "0 passed, 1 failed"
-  exit 1
-}
+build_bench "$build/obj" "${sources[@]}" || give_up "tb_aligner does not build (see $build/obj.build.log)"
 
 # The same bench in Icarus, four-state, for unknown outputs
-iverilog -g2012 -o "$build/tb_aligner.vvp" -s tb_aligner "${sources[@]}" >"$build/icarus.build.log" 2>&1 || {
-  echo "FAIL: tb_aligner does not build in Icarus (see $build/icarus.build.log)"
-  echo "0 passed, 1 failed"
-  exit 1
-}
+iverilog -g2012 -o "$build/tb_aligner.vvp" -s tb_aligner "${sources[@]}" >"$build/icarus.build.log" 2>&1 ||
+  give_up "tb_aligner does not build in Icarus (see $build/icarus.build.log)"
 
 # name, expectation, plusargs. The "fail" run corrupts one expected bit and
 # passes only when the comparison catches it.
@@ -131,15 +110,7 @@ for entry in "${runs[@]}"; do
   fi
   status=$?
   if [[ $expect == pass ]]; then
-    if [[ $status -eq 0 ]] && grep -q "^PASS tb_aligner" "$log" && ! grep -q "Assertion failed" "$log"; then
-      echo "PASS $name"
-      grep -E "^(set [0-9]|reset at|[a-z_]+: )" "$log" | sed 's/^/  /'
-      passed=$((passed + 1))
-    else
-      echo "FAIL $name (see $log)"
-      grep -m5 -E "ERROR|Assertion|FAIL" "$log"
-      failed=$((failed + 1))
-    fi
+    expect_pass "$name" tb_aligner "$log" $status "^(set [0-9]|reset at|[a-z_]+: )"
   else
     if grep -q "^FAIL tb_aligner" "$log" && grep -q "^mismatches: 1$" "$log"; then
       echo "PASS $name: the comparison caught the corrupted bit"

@@ -3,12 +3,10 @@
 # LANES 2 in Icarus (four-state), then mutants that the test must reject.
 # Run from the repository root.
 set -u
+source "$(dirname "$0")/../common/common.sh"
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${COV_BUILD:-/var/cache/fulmar-build/unit_cov}
+unit_build unit_cov
 lanes_list=${COV_LANES:-"1 2 3 4"}
-mkdir -p "$build"
-
 here="$root/tests/unit/cov"
 rtl_files=("$root"/rtl/cov_*.sv "$root/rtl/clock_gate.sv")
 passed=0
@@ -25,7 +23,7 @@ build_and_run() {
   mkdir -p "$work"
   if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-INITIALDLY \
       -GLANES="$lanes" --top-module cov_tb -Mdir "$work/obj" -o cov_tb \
-      "$here/cov_tb.sv" "$here/ICGx1_ASAP7_75t_R.sv" "$rtl_dir"/cov_*.sv \
+      "$here/cov_tb.sv" "$icg_model" "$rtl_dir"/cov_*.sv \
       "$root/rtl/clock_gate.sv" > "$work/build.log" 2>&1; then
     echo "$name: build failed, see $work/build.log"
     return 2
@@ -58,7 +56,7 @@ fi
 work="$build/icarus_lanes_2"
 mkdir -p "$work"
 if iverilog -g2012 -o "$work/cov_tb" -s cov_tb -P cov_tb.LANES=2 "$here/cov_tb.sv" \
-    "$here/ICGx1_ASAP7_75t_R.sv" "${rtl_files[@]}" > "$work/build.log" 2>&1 \
+    "$icg_model" "${rtl_files[@]}" > "$work/build.log" 2>&1 \
     && timeout 900 vvp -n "$work/cov_tb" +cases="$build/cases" > "$work/run.log" 2>&1 \
     && grep -qE "^cov_lanes_2: [0-9]+ passed, 0 failed$" "$work/run.log" \
     && ! grep -qE "ERROR" "$work/run.log"; then

@@ -1,28 +1,14 @@
 #!/usr/bin/env bash
 # Datapath unit tests: tests/unit/datapath/run.sh [run name ...]
 set -u
+source "$(dirname "$0")/../common/common.sh"
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-here=$root/tests/unit/datapath
-build=${FULMAR_BUILD:-$root/build}/unit_datapath
-mkdir -p "$build"
-cd "$root"
+here=tests/unit/datapath
+unit_build unit_datapath
+require_tools verilator iverilog vvp python3
+python3 "$here/make_vectors.py" "$build/vectors" --sets 4 --seed 7 || give_up "vector generation"
 
-for tool in verilator iverilog vvp python3; do
-  if ! command -v "$tool" >/dev/null; then
-    echo "FAIL: $tool not found"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-done
-
-python3 "$here/make_vectors.py" "$build/vectors" --sets 4 --seed 7 || {
-  echo "FAIL: vector generation"
-  echo "0 passed, 1 failed"
-  exit 1
-}
-
-common=(rtl/clock_gate.sv rtl/sram_256x128.sv tb/fakeram_256x128.sv "$here/ICGx1_ASAP7_75t_R.sv")
+common=(rtl/clock_gate.sv rtl/sram_256x128.sv tb/fakeram_256x128.sv "$icg_model")
 
 declare -A sources=(
   [tb_stitcher]="rtl/stitcher.sv"
@@ -105,16 +91,7 @@ for entry in "${runs[@]}"; do
     status=$?
   fi
   if [[ $expect == pass ]]; then
-    if [[ $status -eq 0 ]] && grep -q "^PASS $tb" "$log" && ! grep -q "Assertion failed" "$log"; then
-      echo "PASS $name"
-      grep -E "^[a-z_]+: " "$log" | sed 's/^/  /'
-
-      passed=$((passed + 1))
-    else
-      echo "FAIL $name (see $log)"
-      grep -m5 -E "ERROR|Assertion|FAIL" "$log"
-      failed=$((failed + 1))
-    fi
+    expect_pass "$name" "$tb" "$log" $status "^[a-z_]+: "
   else
     if grep -q "Assertion failed" "$log"; then
       echo "PASS $name: stopped by the assertion at $(grep -m1 -o "[a-z_]*\.sv:[0-9]*: Assertion failed" "$log" | cut -d: -f1,2)"

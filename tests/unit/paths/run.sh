@@ -3,9 +3,10 @@
 # counts against the set budget, and one run on a corrupted expectation that
 # must fail. Run from the repository root.
 set -euo pipefail
+source "$(dirname "$0")/../common/common.sh"
 
 here=tests/unit/paths
-build=${BUILD_DIR:-build/unit_paths2}
+unit_build unit_paths2
 count=${PATHS_CASES:-16}
 mkdir -p "$build/good" "$build/corrupt"
 
@@ -15,7 +16,7 @@ python3 "$here/make_vectors.py" --out "$build/corrupt" --count 3 --corrupt
 flags=(--binary --timing -j 2 --threads 1 -O2 --assert -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL
        -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC)
 verilator "${flags[@]}" --top-module tb_path_estimator -Mdir "$build/obj" \
-  "$here/tb_path_estimator.sv" rtl/path_*.sv rtl/clock_gate.sv "$here/ICGx1_ASAP7_75t_R.sv" \
+  "$here/tb_path_estimator.sv" rtl/path_*.sv rtl/clock_gate.sv "$icg_model" \
   > "$build/build.log" 2>&1
 
 "$build/obj/Vtb_path_estimator" +vectors="$build/good" > "$build/good.log" 2>&1 || true

@@ -4,14 +4,10 @@
 #   tests/unit/periphery/run.sh mutants   also the mutants in mutants.tsv, each of which must fail
 #   tests/unit/periphery/run.sh synth     also the yosys generic cell counts
 set -u
+source "$(dirname "$0")/../common/common.sh"
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${PERIPHERY_BUILD:-/var/cache/fulmar-build/unit_periphery}
-mkdir -p "$build"
-cd "$root"
-
+unit_build unit_periphery
 tests=tests/unit/periphery
-icg=$tests/ICGx1_ASAP7_75t_R.sv
 passed=0
 failed=0
 
@@ -29,10 +25,10 @@ fail() {
 sources() {
   local rtl=$1 bench=$2
   case $bench in
-    reg)    echo "$tests/tb_reg_crossing.sv $rtl/reg_block.sv $rtl/reg_core_port.sv $rtl/reset_sync.sv $rtl/sync_bit.sv $rtl/clock_gate.sv $icg" ;;
-    result) echo "$tests/tb_result_tx.sv $rtl/result_tx.sv $rtl/clock_gate.sv $icg" ;;
-    mbist)  echo "$tests/tb_mbist.sv $rtl/mbist.sv $rtl/sram_256x128.sv tb/fakeram_256x128.sv $rtl/sync_bit.sv $rtl/clock_gate.sv $icg" ;;
-    bypass) echo "$tests/tb_bypass_pipe.sv $rtl/bypass_pipe.sv $rtl/clock_gate.sv $icg" ;;
+    reg)    echo "$tests/tb_reg_crossing.sv $rtl/reg_block.sv $rtl/reg_core_port.sv $rtl/reset_sync.sv $rtl/sync_bit.sv $rtl/clock_gate.sv $icg_model" ;;
+    result) echo "$tests/tb_result_tx.sv $rtl/result_tx.sv $rtl/clock_gate.sv $icg_model" ;;
+    mbist)  echo "$tests/tb_mbist.sv $rtl/mbist.sv $rtl/sram_256x128.sv tb/fakeram_256x128.sv $rtl/sync_bit.sv $rtl/clock_gate.sv $icg_model" ;;
+    bypass) echo "$tests/tb_bypass_pipe.sv $rtl/bypass_pipe.sv $rtl/clock_gate.sv $icg_model" ;;
   esac
 }
 
@@ -78,7 +74,7 @@ for unit in reg_block reg_core_port result_tx mbist bypass_pipe; do
   waiver=""
   [ "$unit" = reg_block ] && waiver="-Wno-UNUSEDSIGNAL"
   if verilator --lint-only -Wall -Wno-DECLFILENAME $waiver --top-module $unit rtl/$unit.sv rtl/sync_bit.sv \
-       rtl/clock_gate.sv $icg > "$build/lint_$unit.log" 2>&1; then
+       rtl/clock_gate.sv $icg_model > "$build/lint_$unit.log" 2>&1; then
     pass "lint $unit"
   else
     head -5 "$build/lint_$unit.log"
@@ -129,10 +125,8 @@ fi
 
 # Generic cell counts, clock gate cell kept as a black box
 if [ "${1:-}" = synth ]; then
-  printf '(* blackbox *)\nmodule ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);\nendmodule\n' \
-    > "$build/icg_blackbox.sv"
   for unit in reg_block reg_core_port result_tx mbist bypass_pipe; do
-    if yosys -q -p "read_slang rtl/$unit.sv rtl/sync_bit.sv rtl/clock_gate.sv $build/icg_blackbox.sv --top $unit; \
+    if yosys -q -p "read_slang rtl/$unit.sv rtl/sync_bit.sv rtl/clock_gate.sv tests/unit/common/icg_blackbox.sv --top $unit; \
                     synth -top $unit -flatten; tee -o $build/synth_$unit.txt stat" > "$build/synth_$unit.log" 2>&1; then
       cells=$(grep -E '^ +[0-9]+ cells$' "$build/synth_$unit.txt" | tail -1 | awk '{print $1}')
       flops=$(grep -E '\$_(S?DFF|DFF)' "$build/synth_$unit.txt" | awk '{s += $1} END {print s + 0}')

@@ -3,11 +3,10 @@
 # Run from the repository root. PATHS_MODEL (folder with paths.py) and
 # PATH_ESTIMATOR_RTL override model/paths.py and rtl/path_estimator.sv.
 set -euo pipefail
+source "$(dirname "$0")/../common/common.sh"
 
-root=$(pwd)
 here=tests/unit/solver
-build=${BUILD_DIR:-build/unit_solver}
-mkdir -p "$build"
+unit_build unit_solver
 
 estimator=${PATH_ESTIMATOR_RTL:-rtl/path_estimator.sv}
 estimator_rtl=("$estimator")
@@ -34,7 +33,7 @@ flags=(--binary -j 2 --threads 1 -O2 --assert -Wno-fatal -Wno-DECLFILENAME -Wno-
        -Wno-INITIALDLY -Wno-WIDTHEXPAND)
 jacobi_rtl=(rtl/jacobi_*.sv)
 solver_rtl=(rtl/pencil_solver.sv rtl/solver_*.sv "${jacobi_rtl[@]}" rtl/clock_gate.sv
-            "$here/ICGx1_ASAP7_75t_R.sv" "${estimator_rtl[@]}")
+            "$icg_model" "${estimator_rtl[@]}")
 
 build_bench() {
   local name=$1
