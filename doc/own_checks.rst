@@ -237,3 +237,153 @@ run the result unit's gate closes after reset with the counter unknown, and
 the counter reaches ``res_valid`` only once a set is pushed. The check
 therefore covers only registers whose reset matters while the block is
 idle.
+
+SRAM enables
+------------
+
+The specification asks that no SRAM is enabled in a cycle without an access
+during the sustained run. Each wrapper enables its macro with ``mem_ce``,
+which also opens the macro's clock gate, so an enable without a write or a
+read whose data is used costs a macro clock edge for nothing.
+``scripts/check_sram_enable.sh`` (target ``check-sram-enable``) builds the
+top-level testbench in Verilator with the RTL of ``design.json``,
+``tb/fakeram_256x128.sv``, the kit's ICG cell model and the checker in
+``tests/sram_enable/``, runs ``+test=workload`` and hands the log and the
+access traces to ``tests/sram_enable/sram_enable_report.py``. Build and run
+take about a minute. An optional argument names another RTL folder.
+
+Accesses a set needs
+^^^^^^^^^^^^^^^^^^^^
+
+The schedule of the unit sections fixes every access of a set. Ingest
+writes each of the 256 tones of hop k once into hop SRAM k. The aligner
+reads every tone once for rotation: tones 0 to 223 in the main run and
+tones 224 to 255 as the reference side of the overlap, or all 256 in one run
+for hop 7. Hops 1 to 7 are read once more at tones 0 to 31, as the current
+side of the overlap with the hop before. The stitcher writes 228 points into
+the set's aperture buffer, the covariance engine reads addresses 0 to 227
+once, and the angle step projects each of the set's L paths over all 228
+points.
+
+=================== ======= ============================= =====================
+macro               writes  reads                         per set (L = 4)
+=================== ======= ============================= =====================
+hop SRAM 0          256     256                           512
+hop SRAMs 1 to 7    256     256 + 32                      544
+aperture buffer     228     228 + 228 L                   1,368
+=================== ======= ============================= =====================
+
+The report takes L of every set from the headers in
+``tests/cases/expect_workload.hex`` and refuses a skipped set, whose reads
+it does not model.
+
+Used reads
+^^^^^^^^^^
+
+A read is used when its data is captured twice: by the store one cycle
+after the request and by the reader one cycle later. These are the capture
+enables.
+
+=================== ============================================ =================================
+macro               store capture, cycle c + 1                   reader capture, cycle c + 2
+=================== ============================================ =================================
+hop SRAM k          ``read_pending`` and ``read_select[k]``      ``arrive_rotate[2]`` or
+                    (``hop_store``)                              ``arrive_current[2]``
+                                                                 (``aligner``)
+aperture buffer b,  ``cov_read_pending`` and                     ``window_shift``
+covariance          ``cov_read_buf`` = b                         (``cov_engine``)
+aperture buffer b,  ``sol_read_pending`` and                     ``valid_wait``
+angle step          ``sol_read_buf`` = b                         (``path_projector``)
+=================== ============================================ =================================
+
+In the RTL every issued read is captured by construction. Each pending flag
+is the request delayed by one cycle without a condition, the store register
+is written on it, and the reader's flag is the request delayed by two
+cycles, again without a condition. Only a reset between request and capture
+can drop a read. The checker states this with an assertion on every read.
+
+Checker
+^^^^^^^
+
+``sram_enable_check`` is bound into every ``sram_256x128`` by
+``tests/sram_enable/sram_enable_bind.sv``. The bind reaches the capture
+enables above and ``clk_core`` through hierarchical names from
+``fulmar_dae``, so a renamed signal stops the build and the check fails.
+Each instance finds its macro from its path, samples ``mem_ce``,
+``mem_we`` and ``mem_addr`` at every ``clk_core`` edge, and sorts each
+enabled cycle as a write, a used read of one of the three ports, or an idle
+enable, which also fails the assertion. It counts the rising edges of the
+macro clock as well, and writes one trace line per access into the build
+folder. Cycles under ``bist_sel`` are counted apart.
+
+The report fails when the bench does not pass, a figure line, a summary or
+a trace line is missing or unreadable, the trace and the checker's counts
+differ, or the log holds an error line. It also fails for any of these:
+
+* a macro enabled in a cycle without a write or a used read,
+* a macro clock edge count that differs from the enabled cycles,
+* a read still in flight at the end, or a BIST access,
+* a set whose enabled cycles exceed the accesses it needs, or whose writes
+  or reads of any port differ from them.
+
+A set starts at the write of address 0. Hop SRAM k serves every set, and
+aperture buffer b the sets b, b + 2 and so on. The window is the one the
+bench prints, from the first tone of set 1 to that of set 4 (three set
+periods).
+
+Results
+^^^^^^^
+
+Run on the RTL of commit 24ca0fa (``LANES`` = 2, four paths in every set),
+window 16,728.117 to 66,675.345 ns, ``FIGURE set_period_cycles 15978``:
+
+=========== ================================ ================================ ==============
+macro       window: enabled, writes, reads   run: enabled, writes, reads      idle enables
+=========== ================================ ================================ ==============
+hop0        1,536, 768, 768                  2,560, 1,280, 1,280              0
+hop1 to 7   1,632, 768, 864 each             2,720, 1,280, 1,440 each         0
+aperture0   2,319, 228, 2,091                4,104, 684, 3,420                0
+aperture1   1,785, 456, 1,329                2,736, 456, 2,280                0
+=========== ================================ ================================ ==============
+
+Every set of every macro has exactly the accesses it needs (512, 544 and
+1,368), and every macro saw as many clock edges as enabled cycles. The
+aperture sets straddle the window edges, so the two buffers only add up to
+three sets together (4,104 = 3 x 1,368). The report prints
+``FIGURE sram_idle_enables 0``, ``FIGURE sram_window_enables 17064`` and
+``FIGURE sram_excess_enables 0``, and the check passes.
+
+Target ``check-sram-enable-bad`` runs the check on two copies of the RTL in
+``build/sram_enable/`` and requires exit status 1 and the expected message.
+It takes about two minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - bench
+     - outcome
+   * - the enable of hop SRAM 5 held one cycle after every read
+       (``read_pending & read_select[k]`` added for k = 5)
+     - pass
+     - FAIL, 325 idle enables on hop5 (195 in the window), 609 enabled
+       cycles a set against 544, 325 assertion failures
+   * - the covariance engine reads one word past the aperture in every set
+       (the last-offset condition of ``read_next`` removed in
+       ``cov_control``)
+     - pass
+     - FAIL, 1,369 enabled cycles against 1,368 in all five aperture sets
+
+The extra read is captured like any other, because the window shifts it in
+after the last product, so only the count per set catches it.
+
+Not covered
+^^^^^^^^^^^
+
+Only the workload run is checked, at two lanes and with four paths in every
+set. Sets with fewer paths, skipped sets, stalls, backpressure and resets
+in mid-traffic are not run. A read counts as used once the reader's first
+register takes it, and what the reader does with the value later is not
+traced. Enables are sampled on ``clk_core``, not on the unit's gated
+clock, so an enable in a cycle in which the unit gate is closed counts too,
+and it would show as a missing macro clock edge.
