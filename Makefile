@@ -124,3 +124,4 @@ picture: $(FLOW)/5_place.odb
 	PICTURE_ODB=$(FLOW)/5_place.odb PICTURE_BOXES=build/picture/boxes.txt \
 	  $(OPENROAD) -log build/picture/boxes.log scripts/layout_boxes.tcl
 	python3 scripts/layout_picture.py build/picture/boxes.txt runs/layout_placed.png
+-include make/sram_enable.mk

@@ -42,7 +42,7 @@ tree, routing or GDS has been built yet.
 | no unknown control output after reset | none | none on the RTL and the synthesized netlist | `check_xprop` |
 | idle power | at most 15% of full load | **not measured (open)** | |
 | ingest and alignment power | at most 45% of full load | **not measured (open)** | |
-| SRAM enables | none without an access in the sustained run | **not checked (open)** | |
+| SRAM enables | none without an access in the sustained run | 0 idle enables; every set has exactly its required accesses | `check_sram_enable`, RTL workload run at 24ca0fa |
 | static IR drop | at most 3% at 1.25 x full load | **not run (open)** | |
 
 ## Test command
@@ -75,6 +75,7 @@ Python 3 with NumPy.
 | `make flow-ci` | the placed design with its floorplan and flow checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make own-checks` | clock gating, SLVT share and the four-state check |
+| `make check-sram-enable` | SRAM enables against accesses in the sustained run |
 | `make picture` | the layout picture of the placed block |
 | `make cases` | the bench vectors, from the model |
 | `make signoff` | the whole sign-off run |
@@ -106,8 +107,7 @@ Every open item stands in signoff/pending with its figure.
   corner; hold is not timed yet.
 - Scan chains are swapped but not stitched; the scan shift simulation is not
   written yet.
-- Power of the three workloads, the SRAM-enable check on the sustained run,
-  and static IR on the busiest windows.
+- Power of the three workloads and static IR on the busiest windows.
 - The bypass stages are not yet held to their west and east columns; both
   were placed at the east edge in run flow_05.
 - Six reset-synchronizer input pins miss the slew limit after placement.
