@@ -4,27 +4,15 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${COV_BUILD:-/var/cache/fulmar-build/unit_cov}/synth
+build=${FULMAR_BUILD:-$root/build}/unit_cov/synth
 lanes_list=${COV_LANES:-"2 4"}
 mkdir -p "$build"
 cd "$root"
 
-# The ICG cell is a black box here.
-cat > "$build/black_boxes.sv" <<'SV'
-(* blackbox *)
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-endmodule
-SV
-
 for lanes in $lanes_list; do
   name=cov_engine_lanes_$lanes
   yosys -q -l "$build/$name.log" -p "
-    read_slang $build/black_boxes.sv rtl/clock_gate.sv rtl/cov_*.sv --top cov_engine -G LANES=$lanes
+    read_slang tests/unit/common/icg_blackbox.sv rtl/clock_gate.sv rtl/cov_*.sv --top cov_engine -G LANES=$lanes
     synth -top cov_engine
     chformal -remove
     opt_clean

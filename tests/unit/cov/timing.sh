@@ -6,7 +6,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${COV_BUILD:-/var/cache/fulmar-build/unit_cov}/asap7
+build=${FULMAR_BUILD:-$root/build}/unit_cov/asap7
 lanes_list=${COV_LANES:-"2"}
 platform=${ORFS_PLATFORM:-/opt/orfs/flow/platforms/asap7}
 mkdir -p "$build/lib"

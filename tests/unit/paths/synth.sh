@@ -4,24 +4,12 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${PATHS_BUILD:-$root/build/unit_paths2}/synth
+build=${FULMAR_BUILD:-$root/build}/unit_paths2/synth
 mkdir -p "$build"
 cd "$root"
 
-# The ICG cell is a black box here.
-cat > "$build/black_boxes.sv" <<'SV'
-(* blackbox *)
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-endmodule
-SV
-
 yosys -q -l "$build/path_estimator.log" -p "
-  read_slang $build/black_boxes.sv rtl/clock_gate.sv rtl/path_*.sv --top path_estimator
+  read_slang tests/unit/common/icg_blackbox.sv rtl/clock_gate.sv rtl/path_*.sv --top path_estimator
   synth -top path_estimator
   tee -o $build/path_estimator.hier.stat stat
   flatten

@@ -6,45 +6,23 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/unit_paths2}/synth_asap7
+build=${FULMAR_BUILD:-$root/build}/unit_paths2/synth_asap7
 sources_dir=${RTL_DIR:-$root/rtl}
-platform=${ASAP7_PLATFORM:-/opt/orfs/flow/platforms/asap7}
 mkdir -p "$build"
 cd "$root"
 
 command -v yosys >/dev/null || { echo "FAIL: yosys not found"; exit 1; }
-[[ -d $platform/lib/NLDM ]] || { echo "FAIL: no ASAP7 platform at $platform"; exit 1; }
+source tests/unit/common/asap7.sh
+unpack_liberty "$build" RVT
 
-# slow-corner libraries, unpacked into the build folder
-nldm=$platform/lib/NLDM
-for group in AO OA SIMPLE; do
-  [[ -s $build/$group.lib ]] || zcat "$nldm/asap7sc7p5t_${group}_RVT_SS_nldm_211120.lib.gz" >"$build/$group.lib"
-done
-[[ -s $build/INVBUF.lib ]] || zcat "$nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" >"$build/INVBUF.lib"
-cp "$nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "$build/SEQ.lib"
-liberty_args=""
-for lib in SEQ SIMPLE AO OA INVBUF; do liberty_args="$liberty_args -liberty $build/$lib.lib"; done
-dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*"
-
-cat >"$build/black_boxes.sv" <<'SV'
-(* blackbox *)
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input  logic ENA,
-  input  logic SE,
-  input  logic CLK
-);
-endmodule
-SV
-
-sources="$build/black_boxes.sv $sources_dir/clock_gate.sv $(ls "$sources_dir"/path_*.sv | tr '\n' ' ')"
+sources="tests/unit/common/icg_blackbox.sv $sources_dir/clock_gate.sv $(ls "$sources_dir"/path_*.sv | tr '\n' ' ')"
 
 yosys -q -l "$build/path_estimator.log" -p "
   read_slang $sources --top path_estimator
   hierarchy -top path_estimator
   chformal -remove
   synth -top path_estimator -flatten
-  dfflibmap -liberty $build/SEQ.lib $dont_use -dont_use SDF* -dont_use ICG*
+  dfflibmap -liberty $seq_lib $dont_use -dont_use SDF* -dont_use ICG*
   abc -D 1041.6 $liberty_args $dont_use
   opt_clean -purge
   tee -o $build/path_estimator.stat stat $liberty_args
@@ -66,7 +44,7 @@ if [[ ${BREAKDOWN:-0} == 1 ]]; then
     hierarchy -top path_estimator
     chformal -remove
     synth -top path_estimator
-    dfflibmap -liberty $build/SEQ.lib $dont_use -dont_use SDF* -dont_use ICG*
+    dfflibmap -liberty $seq_lib $dont_use -dont_use SDF* -dont_use ICG*
     abc -D 1041.6 $liberty_args $dont_use
     opt_clean -purge
     tee -o $build/hierarchy.stat stat $liberty_args
