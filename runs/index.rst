@@ -68,3 +68,13 @@ built. Area is the standard cell area from the run's own report.
      - top 0.5% congestion 0.95 (global placement)
      - not run
      - 29,385
+   * - :doc:`flow_05_flow_ci`
+     - detailed placement
+     - 215,308
+     - +6.2
+     - +263.7
+     - 0.0
+     - not timed (ideal clocks)
+     - 3,547 gcells (one route pass)
+     - not run
+     - 29,221
