@@ -68,7 +68,7 @@ built. Area is the standard cell area from the run's own report.
      - top 0.5% congestion 0.95 (global placement)
      - not run
      - 29,385
-   * - :doc:`flow_05_flow_ci`
+   * - :doc:`flow_06_flow_ci`
      - detailed placement
      - 215,308
      - +6.2

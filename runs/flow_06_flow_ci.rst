@@ -1,4 +1,4 @@
-Run flow_05: make flow-ci on the repipelined RTL
+Run flow_06: make flow-ci on the repipelined RTL
 ================================================
 
 This was the first run of the whole chain through make, ``make flow-ci``
