@@ -8,10 +8,10 @@ path delays with their antenna-to-antenna phases. It is one flat block,
 `fulmar_dae`, in the ASAP7 kit at 960 MHz, with ten `fakeram_256x128` SRAM
 macros.
 
-![Placed block, run flow_05](runs/layout_placed.png)
+![Placed block, run flow_06](runs/layout_placed.png)
 
-The placed block of run flow_05 (commit 531ad6f). The SRAM row is along the
-north edge; cells are coloured by unit: aligner blue, pencil solver magenta,
+The placed block of run flow_06 (the RTL of commit c9d1f73). The SRAM row
+is along the north edge; cells are coloured by unit: aligner blue, pencil solver magenta,
 covariance engine green, SRAM stores yellow, result_tx pink, register block
 brown, bypass red.
 
@@ -35,9 +35,9 @@ tree, routing or GDS has been built yet.
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, dad1d13 |
 | mutants | 26 of 30, 14 of 20 in control | **25 of 30 (open)**, 17 of 20; the survivors change only redundant or clock-gate enable logic | `signoff` mutants, dad1d13 |
 | size | about 51,000 cells; at most 153,000 synthesized | **218,355 cells (open)** | synthesis of dad1d13 |
-| placed timing, slow corner | WNS within 5% of the period | clk_core -15.7 ps (1.5%), clk_byp +274.4 ps | run flow_05, 531ad6f |
+| placed timing, slow corner | WNS within 5% of the period | clk_core +6.2 ps, clk_byp +263.7 ps, TNS 0 (ideal clocks) | run flow_06, c9d1f73 |
 | timing in every mode, SS and FF | met after routing | **not run (open)** | |
-| SLVT share | at most 35% of cells | 26.7% placed (flow_05); 32.8% at synthesis | `check_vt_share` |
+| SLVT share | at most 35% of cells | 26.7% placed; 32.8% at synthesis | run flow_06 |
 | clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86%, all 390 register-level gates below a unit-level gate | `check_clock_gates`, synthesis of dad1d13 |
 | no unknown control output after reset | none | none on the RTL and the synthesized netlist | `check_xprop` |
 | idle power | at most 15% of full load | **not measured (open)** | |
@@ -109,10 +109,13 @@ Every open item stands in signoff/pending with its figure.
   written yet.
 - Power of the three workloads and static IR on the busiest windows.
 - The bypass stages are not yet held to their west and east columns; both
-  were placed at the east edge in run flow_05.
+  were placed at the east edge in runs flow_05 and flow_06.
+- A trial global route after placement overflows on 3,547 gcells (run
+  flow_06), so congestion must be worked before routing.
 - Six reset-synchronizer input pins miss the slew limit after placement.
 - Mutants: 25 of 30 caught against 26. The survivors are listed with the
   reason no port test sees them in doc/verification.rst.
 
 Figures in this file come from commit dad1d13 for the bench and from
-run flow_05 (commit 531ad6f) for the layout, unless a row says otherwise.
+run flow_06 (the RTL of commit c9d1f73) for the layout, unless a row says
+otherwise.
