@@ -148,8 +148,8 @@ Sizes
 -----
 
 The first synthesis of the whole block (``LANES`` = 2) gave 246,647 cells,
-and the synthesis of the current RTL gives 220,100 cells covering
-27,342 um2, against the plan's 51,000 cells and 11,000 um2. The aligner, the
+and the synthesis of the current RTL gives 218,355 cells covering about
+27,300 um2 (run flow_06), against the plan's 51,000 cells and 11,000 um2. The aligner, the
 Jacobi solver and the path estimator are each several times their planned
 size, because their CORDIC and multiplier datapaths are pipelined for
 960 MHz at full width. ``LANES`` stays 2, the lane count nearest the
@@ -188,6 +188,12 @@ edge (M4, lower part of each edge), and the result stream, register port,
 clocks, resets and test pins on the south edge (M5). Signals route on M2 to
 M7. The scripts find the macros and ports by name patterns, never by
 position.
+
+The bypass bus has its stage 1 registers in a column at the west edge and
+its stage 2 registers in a column at the east edge, so the one full cycle
+between them carries the wire across the die. The placement does not hold
+them there yet: both stages were placed near the east edge so far, where
+the input budget of 652.5 ps still covers the wire from the west pins.
 
 Clocking
 --------
