@@ -183,7 +183,7 @@ Second review
        0.1, 4.82 ns apart) and turns its antenna phase by up to 35 degrees.
      - Solve the paths' mutual projections for each antenna's amplitudes
        before taking phases.
-     - Model check against true angles in the path estimator section: the
+     - Comparison of the model with true angles in the path estimator section: the
        weak path's phase error falls from 70 to 2.8 degrees with the mutual
        projections solved. The fix is in the RTL and the model.
    * - R6
