@@ -1,5 +1,5 @@
 Run flow_04: detailed stage again, with capped repair and a congestion pass
-==========================================================================
+===========================================================================
 
 After the placement script was split, ``flow/place_detail.tcl`` ran once
 more from the global database of run flow_03, to try the split stage and
