@@ -75,9 +75,9 @@ clk_core path now runs from a register of ``jacobi_core`` through rotator
 ``g_rotator[1].u_writeback/_1196_``), 979.9 ps against 986.1 required. The
 worst bypass path is byp_in_valid into the stage 1 clock gate's enable.
 
-``make flow-ci`` exited 0 after 75.6 minutes on 8 threads: synthesis 17,
-global placement about 37, detailed placement with its route pass 6, and
-the checks 16. check_floorplan passed every item, and check_flow passed in
+``make flow-ci`` exited 0 after 75.6 minutes on 8 threads: synthesis 15,
+global placement 34, detailed placement with its route pass 6, and
+the checks 21. check_floorplan passed every item, and check_flow passed in
 func, shift and bist (in shift with 41,857 registers behind gates whose SE
 is held high noted as untimed by OpenSTA).
 
