@@ -45,6 +45,13 @@ tree, routing or GDS has been built yet.
 | SRAM enables | none without an access in the sustained run | 0 idle enables; every set has exactly its required accesses | `check_sram_enable`, RTL workload run at 24ca0fa |
 | static IR drop | at most 3% at 1.25 x full load | **not run (open)** | |
 
+## Outline
+
+At 48% starting utilization and 1.6:1, the synthesized area of the current
+RTL (run flow_06) gives a core of 369.8 x 231.1 um (85,466 um2) and a die of
+374.1 x 235.4 um (88,063 um2) with a 2.16 um margin. No routed block exists
+yet, so the routed die area is not measured; the outline is not fixed.
+
 ## Test command
 
     make test
