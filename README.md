@@ -49,7 +49,7 @@ tree, routing or GDS has been built yet.
 
 At 48% starting utilization and 1.6:1, the synthesized area of the current
 RTL (run flow_06) gives a core of 369.8 x 231.1 um (85,466 um2) and a die of
-374.1 x 235.4 um (88,063 um2) with a 2.16 um margin. No routed block exists
+374.1 x 235.4 um (88,081 um2) with a 2.16 um margin. No routed block exists
 yet, so the routed die area is not measured; the outline is not fixed.
 
 ## Test command
