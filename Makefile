@@ -30,8 +30,17 @@ SOURCES_global := $(FLOW)/4_scan.odb flow/place.tcl flow/settings.tcl flow/timin
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_place := $(FLOW)/5_1_global.odb flow/place_detail.tcl flow/settings.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_stitch := $(FLOW)/5_place.odb flow/scan_stitch.tcl flow/settings.tcl flow/timing.tcl \
+  $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/cts.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+  flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_grt := $(FLOW)/6_1_cts.odb flow/grt.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+  flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
+SOURCES_final := $(FLOW)/6_3_route.odb flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+  $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: FORCE synth floorplan pdn scan global place flow-ci check-floorplan check-flow clean-flow
+.PHONY: FORCE synth floorplan pdn scan global place stitch cts grt route final flow-ci check-floorplan check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -43,6 +52,11 @@ $(STAMPS)/pdn.sum: $(FLOW)/2_floorplan.odb
 $(STAMPS)/scan.sum: $(FLOW)/3_pdn.odb
 $(STAMPS)/global.sum: $(FLOW)/4_scan.odb
 $(STAMPS)/place.sum: $(FLOW)/5_1_global.odb
+$(STAMPS)/stitch.sum: $(FLOW)/5_place.odb
+$(STAMPS)/cts.sum: $(FLOW)/5_2_stitch.odb
+$(STAMPS)/grt.sum: $(FLOW)/6_1_cts.odb
+$(STAMPS)/route.sum: $(FLOW)/6_2_grt.odb
+$(STAMPS)/final.sum: $(FLOW)/6_3_route.odb
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -50,6 +64,11 @@ pdn: $(FLOW)/3_pdn.odb
 scan: $(FLOW)/4_scan.odb
 global: $(FLOW)/5_1_global.odb
 place: $(FLOW)/5_place.odb
+stitch: $(FLOW)/5_2_stitch.odb
+cts: $(FLOW)/6_1_cts.odb
+grt: $(FLOW)/6_2_grt.odb
+route: $(FLOW)/6_3_route.odb
+final: $(FLOW)/6_final.gds
 
 $(FLOW)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FLOW)/reports $(FLOW)/logs
@@ -73,6 +92,29 @@ $(FLOW)/5_1_global.odb: $(STAMPS)/global.sum
 
 $(FLOW)/5_place.odb: $(STAMPS)/place.sum
 	$(OPENROAD) -log $(FLOW)/logs/5_place.log flow/place_detail.tcl
+
+# The stitcher also writes the chain order that the scan shift check reads.
+$(FLOW)/5_2_stitch.odb: $(STAMPS)/stitch.sum
+	$(OPENROAD) -log $(FLOW)/logs/5_2_stitch.log flow/scan_stitch.tcl
+
+$(FLOW)/6_1_cts.odb: $(STAMPS)/cts.sum
+	$(OPENROAD) -log $(FLOW)/logs/6_1_cts.log flow/cts.tcl
+
+$(FLOW)/6_2_grt.odb: $(STAMPS)/grt.sum
+	$(OPENROAD) -log $(FLOW)/logs/6_2_grt.log flow/grt.tcl
+
+$(FLOW)/6_3_route.odb: $(STAMPS)/route.sum
+	$(OPENROAD) -log $(FLOW)/logs/6_3_route.log flow/route.tcl
+
+# Final database, netlist and DEF, then the GDS streamed by the flow's KLayout script
+$(FLOW)/6_final.odb: $(STAMPS)/final.sum
+	$(OPENROAD) -log $(FLOW)/logs/6_final.log flow/final.tcl
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Checks of the placed design
 check-floorplan: $(FLOW)/5_place.odb
@@ -125,3 +167,5 @@ picture: $(FLOW)/5_place.odb
 	  $(OPENROAD) -log build/picture/boxes.log scripts/layout_boxes.tcl
 	python3 scripts/layout_picture.py build/picture/boxes.txt runs/layout_placed.png
 -include make/sram_enable.mk
+-include make/scan_shift.mk
+-include make/power.mk

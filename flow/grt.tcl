@@ -1,0 +1,42 @@
+# Global route, then repair with global-route parasitics
+
+source flow/settings_late.tcl
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_1_cts.odb"}]
+set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_2_grt.odb"}]
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
+read_db $stage_in
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_thread_count $place(threads)
+set_dont_use $place(dont_use)
+
+# Track adjustment by layer: M2 and M3 carry the cells' pin access.
+foreach {layer adjustment} $routing(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $routing(congestion_iterations) -verbose \
+  -congestion_report_file $report_dir/6_2_congestion.rpt
+
+# Repair
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report_dir/6_2_grt_pre_repair.rpt
+report_worst_slack -min -digits 1 >> $report_dir/6_2_grt_pre_repair.rpt
+report_tns -digits 1 >> $report_dir/6_2_grt_pre_repair.rpt
+
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns $place(repair_tns) -max_passes $place(repair_passes)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_incremental.rpt
+check_placement -verbose
+global_connect
+
+write_db $stage_out
+
+estimate_parasitics -global_routing
+set report $report_dir/[file rootname [file tail $stage_out]].rpt
+source flow/report.tcl
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report

@@ -1,0 +1,192 @@
+# Scan chains stitched by location on the placed design
+#
+# Each clock domain gets its own chains, so no chain needs a lockup latch.
+# A domain's flops are cut into equal vertical strips, one strip a chain,
+# and each strip is walked in a serpentine by rows from its south end, where
+# the scan ports are. SDFH has only QN, so each chain inverts once a flop.
+
+source flow/settings.tcl
+read_db build/flow/5_place.odb
+source flow/timing.tcl
+set_thread_count $place(threads)
+set_dont_use $place(dont_use)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Flops by domain
+set flops_of [dict create]
+set assigned [dict create]
+foreach clock {clk_core clk_byp clk_reg} {
+  set flops {}
+  foreach register [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $register]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[dict exists $assigned [$inst getName]]} {
+      error "[$inst getName] is clocked by two domains"
+    }
+    dict set assigned [$inst getName] $clock
+    lappend flops $inst
+  }
+  dict set flops_of $clock $flops
+}
+set all_scan 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr all_scan
+  }
+}
+if {$all_scan != [dict size $assigned]} {
+  error "[expr {$all_scan - [dict size $assigned]}] scan flops are in no clock domain"
+}
+
+# A chain must not end on a synchronizer stage: its scan_out path would then
+# leave from a flop that samples another domain.
+proc is_synchronizer {inst} {
+  regexp {(^|/)u_\w+_(sync|reset)/} [$inst getName]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Ports
+# scan_in is unread and scan_out tied low in the RTL. Each chain takes its
+# port's net, or a new one, and replaces the tie that drove scan_out.
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc tied_net {block name} {
+  set net [port_net $block $name]
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} {
+      error "$name has no driver"
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match TIELO* [$master getName]]} {
+      return $net
+    }
+    if {![string match BUF* [$master getName]]} {
+      error "$name is driven by [$master getName], not a tie"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Chains: scan_in/scan_out bits by domain
+set chains {clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12} clk_byp {13 14} clk_reg {15}}
+set row_height [expr {round($floorplan(row_grid) * $dbu)}]
+set report [open build/flow/reports/5_2_stitch.rpt w]
+set map [open build/flow/reports/5_2_chains.txt w]
+puts $report [format "%-8s %-7s %6s %10s  %s" chain clock flops "wire (um)" "last flop"]
+
+dict for {clock bits} $chains {
+  set flops [lsort -command {apply {{a b} {
+    expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
+  }}} [dict get $flops_of $clock]]
+  set count [llength $flops]
+  set strips [llength $bits]
+  if {$count < $strips} {
+    error "$clock has $count flops for $strips chains"
+  }
+
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set bit [lindex $bits $strip]
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+
+    # Serpentine by rows, south to north
+    set keyed {}
+    foreach inst [lrange $flops $first $last] {
+      lassign [centre $inst] x y
+      set row [expr {$y / $row_height}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $key $inst]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $item 2]
+    }
+
+    # Move the last flop that is no synchronizer stage to the end
+    set tail [llength $order]
+    while {$tail > 0 && [is_synchronizer [lindex $order [expr {$tail - 1}]]]} {
+      incr tail -1
+    }
+    if {$tail == 0} {
+      error "chain $bit holds only synchronizer stages"
+    }
+    if {$tail < [llength $order]} {
+      set keep [lindex $order [expr {$tail - 1}]]
+      set order [lreplace $order [expr {$tail - 1}] [expr {$tail - 1}]]
+      lappend order $keep
+    }
+
+    # Stitch
+    set previous [port_net $block "scan_in\[$bit\]"]
+    set wire 0
+    set previous_xy {}
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set xy [centre $inst]
+      if {$previous_xy ne ""} {
+        set wire [expr {$wire + abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
+      }
+      set previous_xy $xy
+      puts $map "$bit $clock [$inst getName]"
+    }
+
+    set tied [tied_net $block "scan_out\[$bit\]"]
+    if {[llength [$tied getITerms]] + [llength [$tied getBTerms]] != 2} {
+      error "the tie of scan_out\[$bit\] drives more than one load"
+    }
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIELO* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      } else {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+    }
+    foreach bterm [$tied getBTerms] {
+      $bterm disconnect
+      $bterm connect $previous
+    }
+    odb::dbNet_destroy $tied
+
+    puts $report [format "%-8s %-7s %6d %10.1f  %s" "scan\[$bit\]" $clock [llength $order] \
+      [expr {$wire / double($dbu)}] [[lindex $order end] getName]]
+  }
+}
+close $map
+
+# Buffers for the new nets, then legal placement again
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db build/flow/5_2_stitch.odb
+write_verilog build/flow/5_2_stitch.v
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10 > build/flow/reports/5_2_stitch_drv.rpt
+close $report

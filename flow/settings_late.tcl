@@ -1,0 +1,17 @@
+# Settings of the stages from the clock tree on
+
+source flow/settings.tcl
+
+# Clock trees and repair after them
+set cts(root_buf) BUFx12f_ASAP7_75t_L
+set cts(buf_list) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(sram_early) 1
+set cts(hold_margin) 10
+set cts(hold_buffer_percent) 10
+
+# Routing
+set routing(adjustment) {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set routing(congestion_iterations) 100
+set route(threads) 14
+set route(end_iteration) 64
+set route(fill_cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
