@@ -600,11 +600,19 @@ Scan
   ``test_mode`` makes each domain reset follow its pin directly, so the
   tester controls the resets. ``scan_en`` opens every clock gate and, after
   scan insertion, selects the scan input of every flop. The chains are
-  stitched after placement, one domain per chain: 13 chains on
-  ``clk_core``, 2 on ``clk_byp`` and 1 on ``clk_reg``. Their order of
-  ``scan_in`` and ``scan_out`` bits is fixed at stitching. ASAP7 scan flops
-  have only an inverted output, so a chain inverts. In the RTL ``scan_in``
-  is unconnected and ``scan_out`` is tied to zero.
+  stitched after placement, one domain per chain, as in the table below.
+  ASAP7 scan flops have only an inverted output, so a chain of an odd
+  length returns its input inverted. In the RTL ``scan_in`` is unconnected
+  and ``scan_out`` is tied to zero. The flop order of each chain is written
+  at stitching to ``build/flow/reports/5_2_chains.txt``.
+
+  ========== ============ ============================
+  bits       clock        flops per chain at stitching
+  ========== ============ ============================
+  0 to 12    ``clk_core`` 1,576 or 1,577
+  13, 14     ``clk_byp``  578, 579
+  15         ``clk_reg``  103
+  ========== ============ ============================
 
 Memory BIST
   With ``mbist_en`` high and the core out of reset, the engine runs March C-

@@ -6,10 +6,7 @@
 source flow/settings_late.tcl
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/5_2_stitch.odb"}]
 set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_1_cts.odb"}]
-set report_dir [file dirname $stage_out]/../reports
-if {![file isdirectory $report_dir]} {
-  set report_dir [file dirname $stage_out]
-}
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
 read_db $stage_in
 source flow/timing.tcl
 set_thread_count $place(threads)
@@ -35,8 +32,7 @@ puts "SRAM clock gates: [llength $sram_gates]"
 
 # Tree
 # LVT buffers, with clock wires estimated on M5 (timing.tcl).
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -root_buf $cts(root_buf) -buf_list $cts(buf_list)
+clock_tree_synthesis {*}$cts(options) -root_buf $cts(root_buf) -buf_list $cts(buf_list)
 
 # Port budgets count from the tree's mean arrival once the tree is built.
 set ::clock_tree_built 1
@@ -70,6 +66,7 @@ if {$cts(sram_early)} {
 }
 puts "SRAM clock gates moved one tree level up: $hung"
 
+write_db [file rootname $stage_out]_tree.odb
 set out [open $report_dir/6_1_cts_pre_repair.rpt w]
 puts $out "SRAM clock gates moved one tree level up: $hung"
 close $out
@@ -77,6 +74,11 @@ report_clock_skew -setup >> $report_dir/6_1_cts_pre_repair.rpt
 report_tns -digits 1 >> $report_dir/6_1_cts_pre_repair.rpt
 report_worst_slack -max -digits 1 >> $report_dir/6_1_cts_pre_repair.rpt
 report_worst_slack -min -digits 1 >> $report_dir/6_1_cts_pre_repair.rpt
+set clock_report $report_dir/6_1_cts_clocks_pre_repair.rpt
+source scripts/clock_report.tcl
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  exit
+}
 
 # Repair: setup at the slow corner, then hold at both with a margin
 repair_timing -setup -skip_pin_swap -repair_tns $place(repair_tns) -max_passes $place(repair_passes)

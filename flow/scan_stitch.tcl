@@ -1,9 +1,13 @@
 # Scan chains stitched by location on the placed design
 #
 # Each clock domain gets its own chains, so no chain needs a lockup latch.
-# A domain's flops are cut into equal vertical strips, one strip a chain,
-# and each strip is walked in a serpentine by rows from its south end, where
-# the scan ports are. SDFH has only QN, so each chain inverts once a flop.
+# A domain's flops are grouped by the clock gate that drives them, and the
+# groups are cut into vertical strips of about equal flop count, one strip a
+# chain. A chain visits its groups by gating depth, then in a serpentine by
+# rows from the south end, where the scan ports are, and each group's flops
+# in a serpentine too. Links between flops of one gate then see little clock
+# skew once the tree is built. SDFH has only QN, so each chain inverts once a
+# flop.
 
 source flow/settings.tcl
 read_db build/flow/5_place.odb
@@ -90,36 +94,110 @@ proc tied_net {block name} {
 # Chains: scan_in/scan_out bits by domain
 set chains {clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12} clk_byp {13 14} clk_reg {15}}
 set row_height [expr {round($floorplan(row_grid) * $dbu)}]
+set group_row_height [expr {round(10 * $floorplan(row_grid) * $dbu)}]
 set report [open build/flow/reports/5_2_stitch.rpt w]
 set map [open build/flow/reports/5_2_chains.txt w]
 puts $report [format "%-8s %-7s %6s %10s  %s" chain clock flops "wire (um)" "last flop"]
 
+# Clock gate of a flop before the tree is built: the driver of its clock
+# net, and the number of gates between it and the clock port
+proc clock_driver {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc gate_depth {gate} {
+  set depth 0
+  while {$gate ne "NULL"} {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      incr depth
+      set gate [clock_driver $gate CLK]
+    } else {
+      set gate [clock_driver $gate A]
+    }
+  }
+  return $depth
+}
+
+proc serpentine {items row_height} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set row [expr {int($y / $row_height)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $item]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
 dict for {clock bits} $chains {
-  set flops [lsort -command {apply {{a b} {
-    expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
-  }}} [dict get $flops_of $clock]]
-  set count [llength $flops]
+  # Groups by clock gate
+  set groups [dict create]
+  foreach inst [dict get $flops_of $clock] {
+    set driver [clock_driver $inst CLK]
+    set key [expr {$driver eq "NULL" ? "none" : [$driver getName]}]
+    dict lappend groups $key $inst
+  }
+  set group_items {}
+  dict for {key members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set first [lindex $members 0]
+    set driver [clock_driver $first CLK]
+    set depth [expr {$driver eq "NULL" ? 0 : [gate_depth $driver]}]
+    lappend group_items [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $depth $members]
+  }
+
+  set count [llength [dict get $flops_of $clock]]
   set strips [llength $bits]
   if {$count < $strips} {
     error "$clock has $count flops for $strips chains"
   }
 
+  # Strips of whole groups, west to east
+  set strip_groups [lrepeat $strips {}]
+  set done 0
+  foreach item [lsort -real -index 0 $group_items] {
+    set strip [expr {min($strips - 1, $done * $strips / $count)}]
+    lset strip_groups $strip [concat [lindex $strip_groups $strip] [list $item]]
+    incr done [llength [lindex $item 3]]
+  }
+
   for {set strip 0} {$strip < $strips} {incr strip} {
     set bit [lindex $bits $strip]
-    set first [expr {$strip * $count / $strips}]
-    set last [expr {($strip + 1) * $count / $strips - 1}]
-
-    # Serpentine by rows, south to north
-    set keyed {}
-    foreach inst [lrange $flops $first $last] {
-      lassign [centre $inst] x y
-      set row [expr {$y / $row_height}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $key $inst]
-    }
     set order {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $item 2]
+    set by_depth [dict create]
+    foreach item [lindex $strip_groups $strip] {
+      dict lappend by_depth [lindex $item 2] $item
+    }
+    foreach depth [lsort -integer [dict keys $by_depth]] {
+      foreach item [serpentine [dict get $by_depth $depth] $group_row_height] {
+        set flop_items {}
+        foreach inst [lindex $item 3] {
+          lappend flop_items [concat [centre $inst] [list $inst]]
+        }
+        foreach flop_item [serpentine $flop_items $row_height] {
+          lappend order [lindex $flop_item 2]
+        }
+      }
+    }
+    if {![llength $order]} {
+      error "chain $bit has no flops"
     }
 
     # Move the last flop that is no synchronizer stage to the end

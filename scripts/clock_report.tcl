@@ -28,13 +28,15 @@ proc arrival_line {label arrivals} {
     [expr {$sum / $count}] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]
 }
 
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-set from_inputs [get_cells -quiet [all_fanout -from $inputs -endpoints_only -only_cells]]
-set to_outputs [get_cells -quiet [all_fanin -to $outputs -startpoints_only -only_cells]]
+# Port registers: the end of every timed path from an input port and the
+# start of every timed path to an output port
 set port_cells [dict create]
-foreach cell [concat $from_inputs $to_outputs] {
-  dict set port_cells [get_full_name $cell] 1
+foreach {direction ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+  foreach path [find_timing_paths -path_delay max $direction $ports -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [expr {$direction eq "-from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    dict set port_cells [get_full_name $cell] 1
+  }
 }
 
 set out [open $clock_report w]
