@@ -1,0 +1,138 @@
+#!/usr/bin/env bash
+# Power of the full-load, ingest and idle workloads on a netlist and its database
+# Usage: scripts/power_workloads.sh [ODB [NETLIST]]
+#        scripts/power_workloads.sh --activity DIR [ODB [NETLIST]]
+# Exit status: 0 both ratios met, 1 a ratio missed, 2 the check could not run.
+set -uo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+cd "$root"
+
+give_up() {
+  echo "POWER ERROR: $1" >&2
+  exit 2
+}
+
+activity=""
+if [[ ${1:-} == --activity ]]; then
+  activity=${2:?--activity needs a folder}
+  shift 2
+fi
+odb=${1:-build/flow/6_final.odb}
+netlist=${2:-build/flow/6_final.v}
+build=${POWER_BUILD:-build/power}
+jobs=${POWER_JOBS:-4}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export NUM_CORES=${NUM_CORES:-$jobs}
+platform=$FLOW_HOME/platforms/asap7
+icg_model=tests/unit/common/ICGx1_ASAP7_75t_R.sv
+scope=power_tb/bench/dut
+workloads=(workload ingest idle)
+
+for tool in verilator yosys openroad python3; do
+  command -v "$tool" >/dev/null || give_up "$tool not found"
+done
+for file in "$odb" "$netlist" tb/fulmar_tb.sv tb/fakeram_256x128.sv "$icg_model" \
+    tests/power/power_tb.sv tests/cases/hops.hex; do
+  [[ -s $file ]] || give_up "missing $file"
+done
+mkdir -p "$build/logs"
+
+# Activity of the three windows
+if [[ -n $activity ]]; then
+  vcd_dir=$activity
+else
+  vcd_dir=$build/activity
+  sim=$build/sim
+  mkdir -p "$sim" "$vcd_dir"
+
+  # Cell models from the typical Liberty files, the ones synthesis maps to
+  read_cmds=""
+  for group in INVBUF_%s_TT_nldm_220122.lib.gz AO_%s_TT_nldm_211120.lib.gz \
+      OA_%s_TT_nldm_211120.lib.gz SIMPLE_%s_TT_nldm_211120.lib.gz SEQ_%s_TT_nldm_220123.lib; do
+    for vt in LVT RVT SLVT; do
+      lib=$platform/lib/NLDM/asap7sc7p5t_$(printf "$group" "$vt")
+      [[ -s $lib ]] || give_up "missing $lib"
+      read_cmds+="read_liberty -ignore_miss_func $lib; "
+    done
+  done
+  yosys -q -l "$build/logs/cells.log" -p "$read_cmds write_verilog -noattr $sim/cells_liberty.v" \
+    >/dev/null || give_up "yosys could not read the Liberty files (see $build/logs/cells.log)"
+  awk -f tests/power/trace_ports.awk "$sim/cells_liberty.v" > "$sim/cells.v"
+
+  # Physical cells (taps, fillers, decaps) have no function and no connection.
+  awk '/^ [A-Za-z0-9_]+ .*\(\);$/ { print $1 }' "$netlist" | sort -u | while read -r master; do
+    grep -q "^module $master(" "$sim/cells.v" || printf 'module %s ();\nendmodule\n' "$master"
+  done >> "$sim/cells.v"
+
+  # The bench build is kept while its sources stay the same.
+  sources=("$netlist" "$sim/cells.v" "$icg_model" tb/fakeram_256x128.sv tb/fulmar_tb.sv \
+    tests/power/power_tb.sv)
+  sha1sum "${sources[@]}" > "$sim/sources.sum.new"
+  if [[ -x $sim/obj/power_sim ]] && cmp -s "$sim/sources.sum.new" "$sim/sources.sum"; then
+    echo "bench build is up to date"
+  else
+    rm -rf "$sim/obj" "$sim/sources.sum"
+    echo "building the bench on $netlist"
+    verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ns/1ps --top-module power_tb -o power_sim --Mdir "$sim/obj" \
+      --output-split-ctrace 2000 --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+      "${sources[@]}" > "$build/logs/verilator.log" 2>&1 \
+      || give_up "bench build failed (see $build/logs/verilator.log)"
+    mv "$sim/sources.sum.new" "$sim/sources.sum"
+  fi
+
+  # Full load and ingest run side by side. Idle then covers as many cycles
+  # as the full-load window.
+  run_window() {
+    local run=$1
+    shift
+    rm -f "$vcd_dir/$run.vcd"
+    "$sim/obj/power_sim" +test="$run" +period_ns=1.0416 +power_vcd="$vcd_dir/$run.vcd" "$@" \
+      > "$build/logs/sim_$run.log" 2>&1
+  }
+  run_window workload &
+  workload_job=$!
+  run_window ingest &
+  ingest_job=$!
+  wait $workload_job || give_up "workload run failed (see $build/logs/sim_workload.log)"
+  wait $ingest_job || give_up "ingest run failed (see $build/logs/sim_ingest.log)"
+  cycles=$(awk '$1 == "POWER" && $2 == "window_cycles" { print $3 }' "$build/logs/sim_workload.log")
+  [[ $cycles =~ ^[0-9]+$ ]] || give_up "no window in $build/logs/sim_workload.log"
+  run_window idle +power_cycles="$cycles" || give_up "idle run failed (see $build/logs/sim_idle.log)"
+  for run in "${workloads[@]}"; do
+    cp "$build/logs/sim_$run.log" "$vcd_dir/$run.log"
+  done
+fi
+for run in "${workloads[@]}"; do
+  [[ -s $vcd_dir/$run.vcd && -s $vcd_dir/$run.log ]] || give_up "missing activity of $run in $vcd_dir"
+done
+
+# Parasitics: extracted from a routed database, else estimated from placement
+spef=$build/parasitics.spef
+rm -f "$spef"
+POWER_ODB=$odb POWER_SPEF=$spef openroad -no_init -exit -threads "$jobs" \
+  tests/power/parasitics.tcl > "$build/logs/parasitics.log" 2>&1 \
+  || give_up "parasitics step failed (see $build/logs/parasitics.log)"
+routed=$(awk '$1 == "POWER" && $2 == "routed" { print $3 }' "$build/logs/parasitics.log")
+case $routed in
+  1) [[ -s $spef ]] || give_up "no SPEF from the routed database" ;;
+  0) spef="" ;;
+  *) give_up "parasitics step gave no verdict (see $build/logs/parasitics.log)" ;;
+esac
+
+# One STA run a workload, all at once
+pids=()
+for run in "${workloads[@]}"; do
+  rm -f "$build/$run.figures"
+  POWER_ODB=$odb POWER_SPEF=$spef POWER_SCOPE=$scope POWER_VCD=$vcd_dir/$run.vcd \
+    POWER_FIGURES=$build/$run.figures \
+    openroad -no_init -exit -threads 1 scripts/power_report.tcl > "$build/logs/power_$run.log" 2>&1 &
+  pids+=($!)
+done
+for index in "${!workloads[@]}"; do
+  wait "${pids[$index]}" || give_up "power run of ${workloads[$index]} failed (see $build/logs/power_${workloads[$index]}.log)"
+done
+
+python3 tests/power/power_summary.py --odb "$odb" --netlist "$netlist" --activity "$vcd_dir" \
+  --figures "$build" --report "$build/power.rpt"
