@@ -387,3 +387,166 @@ register takes it, and what the reader does with the value later is not
 traced. Enables are sampled on ``clk_core``, not on the unit's gated
 clock, so an enable in a cycle in which the unit gate is closed counts too,
 and it would show as a missing macro clock edge.
+
+Scan shift
+----------
+
+The block has 16 scan chains, each in one clock domain: ``scan_in[0]`` to
+``scan_in[12]`` on ``clk_core``, 13 and 14 on ``clk_byp`` and 15 on
+``clk_reg``. Stitching writes the order of every chain to
+``build/flow/reports/5_2_chains.txt``, one ``BIT CLOCK INSTANCE`` line per
+flop from ``scan_in`` to ``scan_out``. The ASAP7 scan flop has only the
+inverted output ``QN``, so a chain of odd length returns the stream
+inverted.
+
+``scripts/check_scan_shift.sh NETLIST CHAINS`` shifts a pseudo-random
+stream through every chain of the whole gate-level netlist and measures
+what comes out. Target ``check-scan-shift`` runs it on
+``build/flow/6_final.v`` when that exists, otherwise on
+``build/flow/5_2_stitch.v``, with the chain file above. ``NETLIST=`` and
+``CHAINS=`` name other inputs. The script copies both inputs into its build
+folder first, because the flow may rewrite them during the run.
+
+Shift run
+^^^^^^^^^
+
+``tests/scan_shift/scan_shift_tb.sv`` drives the pins as the tester does in
+shift mode, with a 10 ns shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - value
+   * - ``clk_core``, ``clk_byp``, ``clk_reg``
+     - 10 ns period, in phase, rising 5 ns into each shift cycle
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``mbist_en``
+     - 0
+   * - ``rst_core_n``, ``rst_byp_n``, ``rst_reg_n``
+     - 1 (released) for the whole run
+   * - ``scan_in[b]``
+     - bit 0 of its own 31-bit LFSR, changed 1 ns into the cycle
+   * - ``scan_out[b]``
+     - strobed 4 ns into the cycle
+   * - ``hop_valid``, ``reg_req``, ``byp_in_valid``
+     - 0
+   * - ``res_ready``
+     - 1
+   * - data inputs
+     - unknown (``'x``)
+
+The strobe of cycle k sees the chains after k rising edges, so a chain of L
+flops returns in cycle k the bit it took in cycle k - L, inverted when L is
+odd. The run lasts twice the longest chain plus 64 cycles.
+``tests/scan_shift/scan_shift.py report`` takes the smallest lag, up to half
+the run, at which ``scan_out[b]`` repeats ``scan_in[b]`` in either polarity
+as the measured length. A chain passes when the measured length equals its
+flop count in the chain file, the polarity is the parity of that length,
+and every bit from cycle L to the end is known and right.
+
+The netlist runs in Verilator (``-O1``, four compile jobs, one thread). The
+cell models are written at run time by Yosys ``read_liberty`` from the
+typical-corner Liberty files of all three threshold flavours. It skips
+``ICGx1_ASAP7_75t_R``, which takes the model in ``tests/unit/common/``
+instead, and tap, filler and decap cells become empty modules. The SRAMs run
+on ``tb/fakeram_256x128.sv``. The run has no delays.
+
+Verilator has no unknown value. Every variable therefore starts from a
+random value, and the model runs three times with seeds 1, 2 and 3. A bit of
+``scan_out`` that differs between the runs still depends on the starting
+state and counts as unknown. Because the test pins are constant, Verilator
+folds the multiplexers of the scan flops and drops the functional logic,
+which cannot reach ``scan_out`` in shift mode. The model keeps the state of
+the 21,752 flops and a few dozen clock nets, its compile takes about five
+minutes, and each run takes a tenth of a second.
+
+Structure
+^^^^^^^^^
+
+Before the run, ``scan_shift.py structure`` reads the netlist and follows
+each flop's ``SI`` back through buffers, inverters and assigns. It must
+reach the ``QN`` of the flop before it in the chain file, or ``scan_in[b]``
+for the first, with an even number of inverters. ``scan_out[b]`` must lead
+back to the last flop in the same way, every ``SE`` must lead back to
+``scan_en``, and every SDFH flop of the netlist must be in exactly one
+chain. This takes about five seconds.
+
+The script exits with status 1 when a chain fails either part, and also on
+a missing file or tool, a chain file line it cannot read, a chain with no
+flop, a failed build, a run that does not finish, or a trace line it cannot
+read.
+
+Results
+^^^^^^^
+
+Run on ``build/flow/5_2_stitch.v`` of the flow at commit 7458b78 (chains
+grouped by clock gate), 4,146 shift cycles, 310 s in all:
+
+===== ========== ======== ========= ========== ======== ========= ======
+chain clock      flops    buffers   measured   polarity unknown   result
+===== ========== ======== ========= ========== ======== ========= ======
+0     clk_core   1,588    1         1,588      direct   0         pass
+1     clk_core   1,584    1         1,584      direct   0         pass
+2     clk_core   1,563    33        1,563      inverted 0         pass
+3     clk_core   1,575    1         1,575      inverted 0         pass
+4     clk_core   1,575    15        1,575      inverted 0         pass
+5     clk_core   1,606    15        1,606      direct   0         pass
+6     clk_core   1,560    3         1,560      direct   0         pass
+7     clk_core   1,666    10        1,666      direct   0         pass
+8     clk_core   1,480    4         1,480      direct   0         pass
+9     clk_core   1,653    11        1,653      inverted 0         pass
+10    clk_core   2,041    5         2,041      inverted 0         pass
+11    clk_core   1,097    5         1,097      inverted 0         pass
+12    clk_core   1,504    5         1,504      direct   0         pass
+13    clk_byp    581      3         581        inverted 0         pass
+14    clk_byp    576      5         576        direct   0         pass
+15    clk_reg    103      0         103        inverted 0         pass
+===== ========== ======== ========= ========== ======== ========= ======
+
+The flops column is the chain file's count, the buffers column counts the
+cells on the scan links that the structural trace passed. All 21,752 scan
+flops are in a chain, and no bit was wrong after the flush. The earlier
+stitch by location alone (longest chain 1,577 flops) passed as well.
+
+Target ``check-scan-shift-bad`` cuts four chains in one copy of the netlist
+and requires each of them, and no other, to fail for its own reason. On the
+same netlist it took five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - simulation
+     - structure
+   * - ``SI`` of flop 700 of chain 5 tied low
+     - FAIL, scan_out never repeats scan_in, 1,253 wrong bits
+     - FAIL, ``SI`` comes from ``1'b0``
+   * - ``SI`` nets of flops 300 and 301 of chain 14 swapped, so flop 300
+       loops on itself
+     - FAIL, length 575 against 576
+     - FAIL, two links
+   * - ``SI`` of flop 1,000 of chain 9 fed from SRAM read data
+     - FAIL, 2,060 unknown and 202 wrong bits
+     - FAIL, ``SI`` comes from ``u_aperture_store/macro_data[255]``
+   * - ``SE`` of flop 500 of chain 2 tied low
+     - FAIL, scan_out never repeats scan_in, 1,255 wrong bits
+     - FAIL, ``SE`` comes from ``1'b0``
+
+Not covered
+^^^^^^^^^^^
+
+The run has no delays, so hold on the chain links and the clock skew
+between them are left to timing in the shift mode. Only the shift is run.
+The capture cycle with ``scan_en`` low and the change of ``scan_en`` between
+shift and capture are not. The reset pins stay released, and the three
+clocks rise together. Unknown values are found only through the three seeds,
+so a bit that happens to start the same in all three runs would not show
+as unknown, though it would still have to match the stream. The final
+netlist has not been run yet.
+
+One four-state run in Icarus Verilog 13 was tried on the earlier stitch. It
+took 0.57 s per shift cycle and was stopped by the script's 30-minute limit
+after 3,113 of 3,218 cycles. Read by hand, that partial trace had every
+chain unknown up to its own length and known and right from there on.

@@ -55,7 +55,9 @@ echo "cell models: $(grep -c '^module' "$work/cells.v") from liberty, $(grep -c 
 # Structure
 failed=()
 python3 tests/scan_shift/scan_shift.py structure "$netlist" "$chains" | tee "$work/structure.log"
-[ "${PIPESTATUS[0]}" -eq 0 ] || failed+=(structure)
+status=${PIPESTATUS[0]}
+[ $status -le 1 ] || give_up "cannot read the netlist or the chains"
+[ $status -eq 0 ] || failed+=(structure)
 echo "structure: $((SECONDS - start)) s"
 
 # Shift runs

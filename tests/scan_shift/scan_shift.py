@@ -15,9 +15,10 @@ INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
 
 
+# Exit status 1 for faults in the chains, 2 for inputs that cannot be read
 def fail(message):
     print(f"scan_shift FAIL: {message}")
-    sys.exit(1)
+    sys.exit(2)
 
 
 def read_chains(path):
