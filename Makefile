@@ -154,8 +154,21 @@ cases:
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Whole sign-off: every stage to GDS, the command, then the project's own
+# checks on the final netlist and database. Every part runs; the target
+# fails if any of them failed.
+FINAL_CHECKS := CHECK_NETLIST=$(FLOW)/6_final.v CHECK_VT_INPUT=$(FLOW)/6_final.odb \
+  XPROP_NETLIST=$(FLOW)/6_final.v
+OWN_FINAL := check-clock-gates check-vt-share check-xprop check-xprop-netlist \
+  check-scan-shift power-workloads check-sram-enable
+
+signoff: $(FLOW)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	for check in $(OWN_FINAL); do \
+	  $(MAKE) --no-print-directory $(FINAL_CHECKS) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 -include make/checks.mk
 

@@ -7,6 +7,7 @@ set cts(root_buf) BUFx12f_ASAP7_75t_L
 set cts(buf_list) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(options) {-sink_clustering_enable -no_insertion_delay -repair_clock_nets -apply_ndr none -dont_use_dummy_load}
 set cts(sram_early) 1
+set cts(sram_gate) ICGx5_ASAP7_75t_R
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 10
 
