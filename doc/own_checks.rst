@@ -550,3 +550,171 @@ One four-state run in Icarus Verilog 13 was tried on the earlier stitch. It
 took 0.57 s per shift cycle and was stopped by the script's 30-minute limit
 after 3,113 of 3,218 cycles. Read by hand, that partial trace had every
 chain unknown up to its own length and known and right from there on.
+
+Workload power
+--------------
+
+The specification limits the standard-cell power of two partial workloads
+against full load: idle, with the clocks running and no hops, at most 15%,
+and hop ingest with alignment at most 45%. ``scripts/power_workloads.sh``
+(target ``power-workloads``) measures the three workloads on a netlist and
+its database, by default ``build/flow/6_final.v`` and
+``build/flow/6_final.odb``, and writes ``build/power/power.rpt``. Until the
+routed database exists, ``make power-workloads-placed`` writes the netlist
+of ``build/flow/5_place.odb`` with ``write_verilog`` into ``build/power/``
+and runs the check on that pair.
+
+Activity
+^^^^^^^^
+
+The netlist runs in Verilator at zero delay. The cell models are written by
+Yosys at run time from the typical Liberty files of the flow's library list.
+``read_liberty`` leaves out the clock gate, so ``ICGx1_ASAP7_75t_R`` comes
+from the behavioral model in ``tests/unit/common``, the macros from
+``tb/fakeram_256x128.sv``, and tap, filler and decap cells get empty
+modules. ``tests/power/power_tb.sv`` instantiates the top-level testbench
+unchanged, so every window runs inside one of the bench's own runs with all
+its checks. It dumps a VCD of the design over that window only, with the
+ports of every cell and macro but not the inner nodes of the cell models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - bench run
+     - window
+   * - full load
+     - ``+test=workload``: five sets back to back with the reset
+       configuration
+     - first tone of set 2 to first tone of set 3, one set period
+   * - ingest and alignment
+     - ``+test=ingest``: CTRL = 0x530 (``cov_enable`` and ``solve_enable``
+       off), sets offered 15,912 cycles apart
+     - first tone of set 2 to first tone of set 3
+   * - idle
+     - ``+test=idle``: clocks running, no hops
+     - from ``clk_core`` cycle 10,000, as many cycles as the full-load window
+
+The ingest run is already the partial load of the specification, so neither
+the bench nor the RTL was changed. CTRL switches the covariance engine and
+the solver off, and every hop is still ingested, aligned and stitched into
+an aperture buffer. The solver then sends one skipped header per set. Its
+sets come at the bench's nominal 15,912 cycles, while full load settles at
+15,978, so the ingest window is 0.4% shorter than the full-load one.
+
+The run stops at the end of its window, because Verilator 5.046 ignores
+``$dumpoff``. A bench error inside the window stops the check.
+
+Power
+^^^^^
+
+``scripts/power_report.tcl`` runs in OpenROAD once for each window. It reads
+the TT versions of the Liberty files in ``flow/settings.tcl``, the database,
+``constraints/func.sdc`` and the parasitics. For a routed database these are
+the SPEF that ``tests/power/parasitics.tcl`` extracts with
+``extract_parasitics`` and the kit's ``rcx_patterns.rules``. A placed
+database gets ``estimate_parasitics -placement`` with the flow's wire RC.
+``read_vcd -scope power_tb/bench/dut`` then annotates the pins, and
+``report_power`` gives the groups.
+
+The cell figure is the total less the macro group, so it holds every
+standard cell. The ``clk_byp`` and ``clk_reg`` cells are counted in it. Their
+registers and the cells of ``u_bypass_pipe``, ``u_byp_reset``,
+``u_reg_block`` and ``u_reg_reset`` are also summed on their own and printed
+beside the total. Repair and clock buffers outside those units are not
+found. The bypass carries no traffic in any of the three runs, so that part
+is nearly the same in all three and raises both ratios a little.
+
+Macro power rests on the typical-only SRAM model and is printed as an
+estimate in two forms: the ``fakeram_256x128`` Liberty with the window's
+activity, and the specification's 4 mW for a macro accessed in every cycle
+and 0.2 mW disabled, weighted by the share of the window with ``ce_in``
+high.
+
+The script exits with status 1 when a ratio is missed. It exits with status
+2 when it cannot judge, for example on a missing file or tool, a failed
+build, simulation or OpenROAD run, a bench error in a window, a figure that
+is missing or not a number, or fewer than 95% of the pins annotated in any
+window. ``--activity DIR`` reuses the VCD files and run logs of an earlier
+run.
+
+Results
+^^^^^^^
+
+Run of commit 7febcd9 on ``build/flow/5_place.odb`` of run flow_06. The
+database is placed and has no clock tree, and its parasitics are the
+placement estimate, so these are placed-database figures and not the
+sign-off result. Power is in mW at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - window
+     - internal
+     - switching
+     - leakage
+     - cells
+     - macros, Liberty (estimate)
+     - macros, 4 / 0.2 mW (estimate)
+     - share of full load
+   * - full load
+     - 15,978 cycles, 16,649.1 ns
+     - 11.193
+     - 8.938
+     - 0.793
+     - 20.923
+     - 2.210
+     - 3.353
+     - 100%
+   * - ingest and alignment
+     - 15,912 cycles, 16,580.3 ns
+     - 1.619
+     - 1.370
+     - 1.007
+     - 3.996
+     - 2.028
+     - 3.079
+     - 19.10%, pass (at most 45%)
+   * - idle
+     - 15,978 cycles, 16,649.1 ns
+     - 0.047
+     - 0.000
+     - 1.059
+     - 1.106
+     - 1.289
+     - 2.000
+     - 5.29%, pass (at most 15%)
+
+All 790,238 pins were annotated in each window. The ``clk_byp`` and
+``clk_reg`` part was 0.013 mW (2,703 cells) in all three. In the full-load
+window the macros were enabled in 3.56% of their cycles, which is 5,688
+accesses over the ten macros, the same as the SRAM enable check counts for
+one set period. Both result sets that completed inside the full-load
+window matched the model, and the bench reported no error in any window.
+
+The bench build took about 25 minutes with four compile jobs, each window
+about 20 s of simulation, and the three OpenROAD runs about five minutes
+side by side. The full-load VCD is 1.0 GB. ``make power-clean-activity``
+removes the VCD files and the bench build.
+
+Target ``power-workloads-bad`` links the full-load activity under the idle
+name and the idle activity under the full-load name and requires status 1
+with a miss. On the placed database it gave ingest 361.19% and idle
+1,891.25% of "full load", both MISS, and status 1. We also edited copies of
+the figure files by hand: an idle window with 93.64% of the pins annotated,
+a figure with a letter in it and a missing total each stopped the summary
+with status 2.
+
+Not covered
+^^^^^^^^^^^
+
+The simulation has no delays, so glitch power is not counted. The placed
+database has no clock tree, and the ``clk_core`` net from the port has no
+driving cell, so its switching power falls in no group. Idle power on the
+placed database is almost all leakage, and the clock tree will add to it.
+The extraction path for a routed database has not run on a routed
+database. Forced on the placed one, ``extract_parasitics`` found no signal
+wires and wrote no SPEF, which the script reports as an error. Each
+workload is one window of one set period, the bypass carries no traffic,
+and the final netlist has not been run yet.

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Power of the full-load, ingest and idle workloads on a netlist and its database
-# Usage: scripts/power_workloads.sh [ODB [NETLIST]]
-#        scripts/power_workloads.sh --activity DIR [ODB [NETLIST]]
-# Exit status: 0 both ratios met, 1 a ratio missed, 2 the check could not run.
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -74,12 +71,15 @@ else
   else
     rm -rf "$sim/obj" "$sim/sources.sum"
     echo "building the bench on $netlist"
+    # The trace declarations are split into small functions, because the
+    # compiler takes hours over the unsplit ones of a netlist this size.
     verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ns/1ps --top-module power_tb -o power_sim --Mdir "$sim/obj" \
       --output-split-ctrace 2000 --build-jobs "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
       "${sources[@]}" > "$build/logs/verilator.log" 2>&1 \
       || give_up "bench build failed (see $build/logs/verilator.log)"
     mv "$sim/sources.sum.new" "$sim/sources.sum"
+    find "$sim/obj" -type f ! -name power_sim -delete
   fi
 
   # Full load and ingest run side by side. Idle then covers as many cycles
