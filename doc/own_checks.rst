@@ -510,6 +510,12 @@ cells on the scan links that the structural trace passed. All 21,752 scan
 flops are in a chain, and no bit was wrong after the flush. The earlier
 stitch by location alone (longest chain 1,577 flops) passed as well.
 
+The clock tree database of the same flow (``build/flow/6_1_cts.odb``,
+written out with OpenROAD ``write_verilog``) passed with the same lengths
+and polarities in 281 s. It adds 3,026 clock buffers and 2,806 hold
+buffers, and the scan links now pass 708 cells (146 in chain 10), so
+Verilator's zero-delay clock tree took no chain one flop short.
+
 Target ``check-scan-shift-bad`` cuts four chains in one copy of the netlist
 and requires each of them, and no other, to fail for its own reason. On the
 same netlist it took five minutes.
