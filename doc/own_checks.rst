@@ -513,8 +513,9 @@ stitch by location alone (longest chain 1,577 flops) passed as well.
 The clock tree database of the same flow (``build/flow/6_1_cts.odb``,
 written out with OpenROAD ``write_verilog``) passed with the same lengths
 and polarities in 281 s. It adds 3,026 clock buffers and 2,806 hold
-buffers, and the scan links now pass 708 cells (146 in chain 10), so
-Verilator's zero-delay clock tree took no chain one flop short.
+buffers, and the scan links now pass 708 cells (146 in chain 10). A race
+between the zero-delay clock tree and the scan links would have made a chain
+come out shorter, and none did.
 
 Target ``check-scan-shift-bad`` cuts four chains in one copy of the netlist
 and requires each of them, and no other, to fail for its own reason. On the

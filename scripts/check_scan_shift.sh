@@ -29,8 +29,8 @@ chains=$work/chains.txt
 cp "$1" "$netlist" && cp "$2" "$chains" || give_up "cannot copy the inputs into $work"
 
 # Cell models
-# read_liberty skips the ICG, whose liberty function is a state table, so the
-# gates get our behavioral model instead, copied to every ICG name the
+# read_liberty skips the ICG, whose output has no function in the liberty, so
+# the gates get our behavioral model instead, copied to every ICG name the
 # netlist uses. Tap, filler and decap cells become empty modules.
 libraries=()
 for vt in LVT RVT SLVT; do

@@ -10,7 +10,7 @@ DOMAINS = {bit: "clk_core" for bit in range(13)}
 DOMAINS.update({13: "clk_byp", 14: "clk_byp", 15: "clk_reg"})
 
 # Cells that pass a scan net from A to Y, and whether they invert it
-PASS_CELL = re.compile(r"^(HB\d|BUF|CKBUF|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+PASS_CELL = re.compile(r"^(BUF|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
 
@@ -24,7 +24,6 @@ def fail(message):
 def read_chains(path):
     """Order file lines are BIT CLOCK INSTANCE, in shift order from scan_in."""
     chains = {}
-    clocks = {}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -40,7 +39,6 @@ def read_chains(path):
             fail(f"{path} line {number}: no scan port bit {bit}")
         if fields[1] != DOMAINS[bit]:
             fail(f"{path} line {number}: chain {bit} is on {DOMAINS[bit]}, not {fields[1]}")
-        clocks[bit] = fields[1]
         # odb escapes brackets in instance names
         chains.setdefault(bit, []).append(fields[2].replace("\\", ""))
     missing = sorted(set(DOMAINS) - set(chains))
