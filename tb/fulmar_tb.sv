@@ -8,6 +8,7 @@ module fulmar_tb;
   localparam int VECTOR_SETS  = 10;
   localparam int EXPECT_DEPTH = 256;
   localparam int SET_PERIOD   = 15912;
+  localparam real REG_PERIOD  = 10.0;
   // Edges that sample a reset pin low before the port is closed: two
   // synchronizer stages, and in the core and bypass a unit reset register
   localparam int CORE_CLOSED = 3;
@@ -45,7 +46,7 @@ module fulmar_tb;
 
   initial begin
     #2.9;
-    forever #5.0 clk_reg = ~clk_reg;
+    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
   end
 
   // Design ports
@@ -142,6 +143,7 @@ module fulmar_tb;
   // ---------------------------------------------------------------------------
   int     offer_set [$];
   longint offer_cycle [$];
+  real    offer_ns [$];
   int     gap_percent   = 0;
   int     stall_after   = -1;
   int     stall_cycles  = 0;
@@ -155,6 +157,11 @@ module fulmar_tb;
 
   bit     hop_closed = 1'b0;
   longint release_gap;
+
+  // A set offered at the bound of a configuration write
+  real    reg_accept_ns = 0.0;
+  real    bound_ns      = 0.0;
+  bit     bound_armed   = 1'b0;
 
   always @(posedge clk_core) begin : hop_driver
     // inside an admitted set every offered tone is taken
@@ -176,12 +183,21 @@ module fulmar_tb;
           end
           release_armed = 1'b0;
         end
+        if (bound_armed) begin
+          $display("first tone taken %0.3f ns after the edge that accepted the write (%0.3f ns), bound %0.3f ns",
+                   $realtime - reg_accept_ns, reg_accept_ns, bound_ns - reg_accept_ns);
+          if ($realtime < bound_ns || $realtime > bound_ns + core_period + 0.01) begin
+            fail("first tone not taken at the first clk_core edge after the bound of the configuration write");
+          end
+          bound_armed = 1'b0;
+        end
       end
       if (hop_word == SET_WORDS - 1) begin
         last_tone_cycle.push_back(core_cycle);
         sets_sent++;
         void'(offer_set.pop_front());
         void'(offer_cycle.pop_front());
+        void'(offer_ns.pop_front());
         hop_word = 0;
       end else begin
         if (hop_word == stall_after) hop_hold = stall_cycles;
@@ -194,6 +210,7 @@ module fulmar_tb;
       if (hop_word != 0) begin
         void'(offer_set.pop_front());
         void'(offer_cycle.pop_front());
+        void'(offer_ns.pop_front());
       end
       hop_word  = 0;
       hop_hold  = 0;
@@ -204,7 +221,7 @@ module fulmar_tb;
     end else if (hop_hold > 0) begin
       hop_hold--;
       hop_valid <= 1'b0;
-    end else if (offer_set.size() > 0 && core_cycle >= offer_cycle[0]
+    end else if (offer_set.size() > 0 && core_cycle >= offer_cycle[0] && $realtime >= offer_ns[0]
                  && $urandom_range(99) >= gap_percent) begin
       hop_valid <= 1'b1;
       hop_data  <= hop_mem[offer_set[0] * SET_WORDS + hop_word];
@@ -213,9 +230,31 @@ module fulmar_tb;
     end
   end
 
-  task automatic offer(int set, longint at = 0);
+  task automatic offer(int set, longint at = 0, real at_ns = 0.0);
     offer_set.push_back(set);
     offer_cycle.push_back(at);
+    offer_ns.push_back(at_ns);
+  endtask
+
+  // A lone CTRL or THRESHOLD write accepted at edge W is in use one clk_reg
+  // cycle and three clk_core cycles after W. The set goes in at the first
+  // clk_core edge from then on and must give the result of the new value.
+  // The offer is made at edge W, while the write is still in its reg_ack
+  // cycle. The 5 ps keep the first tone after the bound when the clock
+  // period is rounded down to the time precision. The runs place their
+  // writes at different clk_reg positions after start-up, because the word
+  // goes to the core in a round trip of three clk_reg cycles.
+  task automatic write_then_offer(logic [7:0] addr, logic [31:0] data, int set);
+    fork
+      reg_wr(addr, data);
+      begin
+        do @(posedge clk_reg); while (!reg_req);
+        reg_accept_ns = $realtime;
+        bound_ns      = reg_accept_ns + REG_PERIOD + 3.0 * core_period;
+        bound_armed   = 1'b1;
+        offer(set, 0, bound_ns - core_period + 0.005);
+      end
+    join
   endtask
 
   task automatic wait_hop_word(int word);
@@ -693,10 +732,9 @@ module fulmar_tb;
     load_expected("reset_core");
     start_up();
 
-    // one write
-    reg_wr(CTRL, CTRL_SKIP);
-    reg_idle(3);
-    offer(0);
+    // one write, a clk_reg cycle later than in bypass
+    reg_idle(2);
+    write_then_offer(CTRL, CTRL_SKIP, 0);
     wait_results(1, 10000);
     offer(1);
     wait_hop_word(700);
@@ -727,9 +765,8 @@ module fulmar_tb;
     // reset configuration again, and a reset while one set is in the solver
     // and the next in covariance
     reg_wr(THRESHOLD, 32'h0000_0400);
-    reg_wr(CTRL, CTRL_RESET);
-    reg_idle(3);
-    offer(3);
+    reg_idle(2);
+    write_then_offer(CTRL, CTRL_RESET, 3);
     offer(9);
     wait_hop_word(SET_WORDS - 1);
     repeat (21000) @(posedge clk_core);
@@ -761,9 +798,8 @@ module fulmar_tb;
     load_expected("reset_reg");
     start_up();
     reg_wr(THRESHOLD, 32'h0000_0200);
-    reg_wr(CTRL, CTRL_SKIP);
     reg_idle(3);
-    offer(3);
+    write_then_offer(CTRL, CTRL_SKIP, 3);
     wait_hop_word(1000);
     reg_reset_pin(1'b0, 7.3);
     // a read waits at the closed port and is served in the first cycle after reset
@@ -799,9 +835,7 @@ module fulmar_tb;
     load_expected("bypass");
     start_up();
     byp_percent = 70;
-    reg_wr(CTRL, CTRL_SKIP);
-    reg_idle(3);
-    offer(0);
+    write_then_offer(CTRL, CTRL_SKIP, 0);
     wait_hop_word(500);
     byp_reset_pin(1'b0, 0.3);
     reg_expect(ID, 32'h4644_4145);
