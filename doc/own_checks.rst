@@ -584,6 +584,14 @@ unchanged, so every window runs inside one of the bench's own runs with all
 its checks. It dumps a VCD of the design over that window only, with the
 ports of every cell and macro but not the inner nodes of the cell models.
 
+Cells that the flow adds at the top level, such as the clock buffers of
+CTS, keep flat names like ``clkbuf_0_u_aligner/u_cordic/g_stage[0].u_stage/_4751_``.
+OpenSTA reads the brackets in such a name as a bus index and leaves the
+cell's pins without activity, which on the clock-tree database below
+left 1,352 pins unannotated (99.83%). ``tests/power/vcd_scopes.py``
+therefore escapes every bracket in the VCD's instance names before the
+VCD is read. Cells of the kept hierarchy are found either way.
+
 .. list-table::
    :header-rows: 1
 
@@ -648,16 +656,20 @@ run.
 Results
 ^^^^^^^
 
-Run of commit 7febcd9 on ``build/flow/5_place.odb`` of run flow_06. The
-database is placed and has no clock tree, and its parasitics are the
-placement estimate, so these are placed-database figures and not the
-sign-off result. Power is in mW at the typical corner.
+The routed database does not exist yet, so the figures below come from two
+placed databases, with parasitics from the placement estimate. They are
+placed-database figures and not the sign-off result. The first is
+``build/flow/5_place.odb`` of run flow_06 (225,271 instances, no clock
+tree), run with commit 7febcd9. The second is a copy of
+``build/flow/6_1_cts.odb`` taken from the flow work after commit 7458b78
+(237,879 instances, 3,031 buffers and inverters on clock nets), run with
+the scope escape above. Power is in mW at the typical corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - workload
-     - window
+   * - database
+     - workload
      - internal
      - switching
      - leakage
@@ -665,8 +677,8 @@ sign-off result. Power is in mW at the typical corner.
      - macros, Liberty (estimate)
      - macros, 4 / 0.2 mW (estimate)
      - share of full load
-   * - full load
-     - 15,978 cycles, 16,649.1 ns
+   * - placed, flow_06
+     - full load
      - 11.193
      - 8.938
      - 0.793
@@ -674,8 +686,8 @@ sign-off result. Power is in mW at the typical corner.
      - 2.210
      - 3.353
      - 100%
-   * - ingest and alignment
-     - 15,912 cycles, 16,580.3 ns
+   * -
+     - ingest and alignment
      - 1.619
      - 1.370
      - 1.007
@@ -683,8 +695,8 @@ sign-off result. Power is in mW at the typical corner.
      - 2.028
      - 3.079
      - 19.10%, pass (at most 45%)
-   * - idle
-     - 15,978 cycles, 16,649.1 ns
+   * -
+     - idle
      - 0.047
      - 0.000
      - 1.059
@@ -692,15 +704,51 @@ sign-off result. Power is in mW at the typical corner.
      - 1.289
      - 2.000
      - 5.29%, pass (at most 15%)
+   * - with clock tree
+     - full load
+     - 14.678
+     - 9.900
+     - 0.819
+     - 25.397
+     - 2.210
+     - 3.353
+     - 100%
+   * -
+     - ingest and alignment
+     - 2.009
+     - 1.516
+     - 1.036
+     - 4.560
+     - 2.028
+     - 3.079
+     - 17.96%, pass (at most 45%)
+   * -
+     - idle
+     - 0.118
+     - 0.033
+     - 1.088
+     - 1.240
+     - 1.289
+     - 2.000
+     - 4.88%, pass (at most 15%)
 
-All 790,238 pins were annotated in each window. The ``clk_byp`` and
-``clk_reg`` part was 0.013 mW (2,703 cells) in all three. In the full-load
-window the macros were enabled in 3.56% of their cycles, which is 5,688
-accesses over the ten macros, the same as the SRAM enable check counts for
-one set period. Both result sets that completed inside the full-load
-window matched the model, and the bench reported no error in any window.
+The windows were the same on both netlists: full load 15,978 cycles
+(16,649.1 ns from 33,378.2 ns), ingest 15,912 cycles (16,580.3 ns) and idle
+15,978 cycles from 10,420.9 ns. Every pin was annotated in every window
+(790,238 and 815,490 pins). The ``clk_byp`` and ``clk_reg`` part was
+0.013 mW in all six runs (2,703 and 2,996 cells). In the full-load window
+the macros were enabled in 3.56% of their cycles, which is 5,688 accesses
+over the ten macros, the same as the SRAM enable check counts for one set
+period. Both result sets that completed inside the full-load window matched
+the model, and the bench reported no error in any window.
 
-The bench build took about 25 minutes with four compile jobs, each window
+With the clock tree, the clock group of ``report_power`` grew from 0.47 to
+3.25 mW at full load but only from 0.005 to 0.131 mW in idle, because
+nearly all of the tree sits below the unit clock gates. The sequential
+group grew from 4.46 to 5.67 mW at full load. Full load therefore rose more
+than the partial loads, and both shares fell.
+
+A bench build took about 25 minutes with four compile jobs, each window
 about 20 s of simulation, and the three OpenROAD runs about five minutes
 side by side. The full-load VCD is 1.0 GB. ``make power-clean-activity``
 removes the VCD files and the bench build.
@@ -716,11 +764,10 @@ with status 2.
 Not covered
 ^^^^^^^^^^^
 
-The simulation has no delays, so glitch power is not counted. The placed
-database has no clock tree, and the ``clk_core`` net from the port has no
-driving cell, so its switching power falls in no group. Idle power on the
-placed database is almost all leakage, and the clock tree will add to it.
-The extraction path for a routed database has not run on a routed
+The simulation has no delays, so glitch power is not counted. Without a
+clock tree the ``clk_core`` net from the port has no driving cell, so its
+switching power falls in no group. Idle power is almost all leakage at the
+typical corner (25 C). The extraction path has not run on a routed
 database. Forced on the placed one, ``extract_parasitics`` found no signal
 wires and wrote no SPEF, which the script reports as an error. Each
 workload is one window of one set period, the bypass carries no traffic,

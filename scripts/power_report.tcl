@@ -16,6 +16,20 @@ foreach lib [string map {_SS_ _TT_} $liberty(slow)] {
 read_db $::env(POWER_ODB)
 read_sdc constraints/func.sdc
 
+# Buffers and inverters on clock nets, none before the clock tree is built
+set clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      incr clock_buffers
+    }
+  }
+}
+
 # Parasitics
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
@@ -58,7 +72,6 @@ set design_power [sta::design_power [sta::cmd_scene]]
 if {[llength $design_power] != 24} {
   error "design_power gave [llength $design_power] figures, expected 24"
 }
-set groups {total sequential combinational clock macro pad}
 
 # Cells of the register and bypass clocks: their registers and every cell of
 # their units. Repair and clock buffers outside the units are not found.
@@ -87,7 +100,11 @@ dict for {name cell} $other_cells {
 set enables {}
 foreach cell $macros {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == ce_in"]
-  lappend enables [get_full_name $cell] [lindex [get_property $pin activity] 1]
+  lassign [get_property $pin activity] density duty origin
+  if {$origin ne "vcd"} {
+    error "[get_full_name $pin] has no activity from the VCD ($origin)"
+  }
+  lappend enables [get_full_name $cell] $duty
 }
 if {[llength $macros] == 0} {
   error "no $sram_master instance in the design"
@@ -97,7 +114,8 @@ set file [open $output w]
 puts $file "parasitics $parasitics"
 puts $file "pins_annotated $annotated"
 puts $file "pins_unannotated $unannotated"
-foreach group $groups {
+puts $file "clock_buffers $clock_buffers"
+foreach group {total sequential combinational clock macro pad} {
   foreach kind {internal switching leakage total} figure [lrange $design_power 0 3] {
     puts $file "${group}_$kind $figure"
   }

@@ -106,6 +106,8 @@ else
 fi
 for run in "${workloads[@]}"; do
   [[ -s $vcd_dir/$run.vcd && -s $vcd_dir/$run.log ]] || give_up "missing activity of $run in $vcd_dir"
+  python3 tests/power/vcd_scopes.py "$vcd_dir/$run.vcd" >> "$build/logs/vcd_scopes.log" \
+    || give_up "could not rewrite the scopes of $vcd_dir/$run.vcd"
 done
 
 # Parasitics: extracted from a routed database, else estimated from placement

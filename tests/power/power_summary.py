@@ -51,7 +51,7 @@ def read_figures(path):
             figures[key] = number(fields[1], where)
         else:
             raise Unreadable(f"{where}: unread line '{line}'")
-    needed = ["parasitics", "pins_annotated", "pins_unannotated", "other_domain_cells"]
+    needed = ["parasitics", "pins_annotated", "pins_unannotated", "clock_buffers", "other_domain_cells"]
     needed += [f"{group}_{kind}" for group in GROUPS for kind in KINDS]
     needed += [f"other_domain_{kind}" for kind in KINDS]
     for key in needed:
@@ -106,7 +106,13 @@ def main():
         print(f"POWER ERROR: the runs used different parasitics {parasitics}", file=sys.stderr)
         return 2
     parasitics = parasitics.pop()
-    stage = "routed" if parasitics == "extracted" else "placed"
+    clock_buffers = int(figures["workload"]["clock_buffers"])
+    if parasitics == "extracted":
+        stage = "routed"
+    elif clock_buffers > 0:
+        stage = f"placed, clock tree of {clock_buffers} buffers and inverters"
+    else:
+        stage = "placed, no clock tree"
 
     lines = []
     lines.append("Fulmar-DAE power of the three workloads")
@@ -115,8 +121,8 @@ def main():
     lines.append(f"netlist     {args.netlist}")
     lines.append(f"activity    {args.activity}")
     lines.append("corner      typical Liberty (TT); the SRAM model is typical-only")
-    if stage == "placed":
-        lines.append("note        placed-database figures: no clock tree and no routed wires")
+    if parasitics != "extracted":
+        lines.append("note        placed-database figures, without routed wires")
     lines.append("")
 
     lines.append("Windows and annotation")
