@@ -651,7 +651,7 @@ The script exits with status 1 when a ratio is missed. It exits with status
 build, simulation or OpenROAD run, a bench error in a window, a figure that
 is missing or not a number, or fewer than 95% of the pins annotated in any
 window. ``--activity DIR`` reuses the VCD files and run logs of an earlier
-run.
+run, and it stops when they were simulated on another netlist.
 
 Results
 ^^^^^^^
@@ -756,7 +756,9 @@ removes the VCD files and the bench build.
 Target ``power-workloads-bad`` links the full-load activity under the idle
 name and the idle activity under the full-load name and requires status 1
 with a miss. On the placed database it gave ingest 361.19% and idle
-1,891.25% of "full load", both MISS, and status 1. We also edited copies of
+1,891.25% of "full load", both MISS, and status 1 (commit 1341be6 with the
+netlist check added). Activity of the clock-tree netlist given with the
+placed one stopped the script with status 2. We also edited copies of
 the figure files by hand: an idle window with 93.64% of the pins annotated,
 a figure with a letter in it and a missing total each stopped the summary
 with status 2.

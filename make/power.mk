@@ -26,6 +26,7 @@ power-workloads-bad:
 	  ln -s ../activity/workload.$$file $(POWER_BUILD)/swapped/idle.$$file; \
 	  ln -s ../activity/ingest.$$file $(POWER_BUILD)/swapped/ingest.$$file; \
 	done
+	ln -s ../activity/netlist.sha1 $(POWER_BUILD)/swapped/netlist.sha1
 	status=0; POWER_BUILD=$(POWER_BUILD)/bad bash scripts/power_workloads.sh \
 	  --activity $(POWER_BUILD)/swapped $(POWER_ODB) $(POWER_NETLIST) || status=$$?; \
 	if [[ $$status -eq 1 ]] && grep -q "^RESULT MISS" $(POWER_BUILD)/bad/power.rpt; then \

@@ -103,7 +103,13 @@ else
   for run in "${workloads[@]}"; do
     cp "$build/logs/sim_$run.log" "$vcd_dir/$run.log"
   done
+  sha1sum < "$netlist" > "$vcd_dir/netlist.sha1"
 fi
+
+# Activity of another netlist would annotate the wrong cells or none.
+[[ -s $vcd_dir/netlist.sha1 ]] || give_up "no netlist.sha1 in $vcd_dir"
+sha1sum < "$netlist" | cmp -s - "$vcd_dir/netlist.sha1" \
+  || give_up "the activity in $vcd_dir was not simulated on $netlist"
 for run in "${workloads[@]}"; do
   [[ -s $vcd_dir/$run.vcd && -s $vcd_dir/$run.log ]] || give_up "missing activity of $run in $vcd_dir"
   python3 tests/power/vcd_scopes.py "$vcd_dir/$run.vcd" >> "$build/logs/vcd_scopes.log" \
