@@ -584,14 +584,6 @@ unchanged, so every window runs inside one of the bench's own runs with all
 its checks. It dumps a VCD of the design over that window only, with the
 ports of every cell and macro but not the inner nodes of the cell models.
 
-Cells that the flow adds at the top level, such as the clock buffers of
-CTS, keep flat names like ``clkbuf_0_u_aligner/u_cordic/g_stage[0].u_stage/_4751_``.
-OpenSTA reads the brackets in such a name as a bus index and leaves the
-cell's pins without activity, which on the clock-tree database below
-left 1,352 pins unannotated (99.83%). ``tests/power/vcd_scopes.py``
-therefore escapes every bracket in the VCD's instance names before the
-VCD is read. Cells of the kept hierarchy are found either way.
-
 .. list-table::
    :header-rows: 1
 
@@ -619,6 +611,14 @@ sets come at the bench's nominal 15,912 cycles, while full load settles at
 
 The run stops at the end of its window, because Verilator 5.046 ignores
 ``$dumpoff``. A bench error inside the window stops the check.
+
+Cells that the flow adds at the top level, such as the clock buffers of
+CTS, keep flat names like ``clkbuf_0_u_aligner/u_cordic/g_stage[0].u_stage/_4751_``.
+OpenSTA reads the brackets in such a name as a bus index and leaves the
+cell's pins without activity, which on the clock-tree database below
+left 1,352 pins unannotated (99.83%). ``tests/power/vcd_scopes.py``
+therefore escapes every bracket in the VCD's instance names before the
+VCD is read. Cells of the kept hierarchy are found either way.
 
 Power
 ^^^^^
@@ -756,8 +756,8 @@ removes the VCD files and the bench build.
 Target ``power-workloads-bad`` links the full-load activity under the idle
 name and the idle activity under the full-load name and requires status 1
 with a miss. On the placed database it gave ingest 361.19% and idle
-1,891.25% of "full load", both MISS, and status 1 (commit 1341be6 with the
-netlist check added). Activity of the clock-tree netlist given with the
+1,891.25% of "full load", both MISS, and status 1 (script of commit
+8c22f52). Activity of the clock-tree netlist given with the
 placed one stopped the script with status 2. We also edited copies of
 the figure files by hand: an idle window with 93.64% of the pins annotated,
 a figure with a letter in it and a missing total each stopped the summary
