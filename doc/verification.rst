@@ -110,7 +110,9 @@ end of run           seven ``clk_reg`` cycles after the last result word,
                      core reset, STATUS reads 0x1 (``config_loaded`` only)
 timing of changes    sets are offered three ``clk_reg`` cycles after a
                      CTRL or THRESHOLD write, the bound of the interface
-                     specification
+                     specification, except one set each in ``bypass``,
+                     ``reset_core`` and ``reset_reg``, which goes in at the
+                     tighter bound of a lone write (see below)
 watchdog             about twice the run's simulated length (40 to 300 us),
                      and a time-out on every wait
 ==================== ========================================================
@@ -118,11 +120,37 @@ watchdog             about twice the run's simulated length (40 to 300 us),
 The unknown-output checks cannot fire under Verilator, which simulates two
 states. They are there for a four-state simulator.
 
+Configuration bound
+~~~~~~~~~~~~~~~~~~~
+
+The interface specification (Register port, Configuration transfer) puts a
+lone CTRL or THRESHOLD write, with no other such write in the three
+``clk_reg`` cycles before it, in use by the core one ``clk_reg`` cycle and
+three ``clk_core`` cycles after the edge W that accepts it. That is 13.125 ns
+at the nominal periods. A set uses the configuration loaded by the
+``clk_core`` edge after the one that takes its first tone (Hop stream). In
+three runs the bench therefore offers a set so that its first tone is taken
+at the first ``clk_core`` edge at or after W + 13.125 ns, and the set's
+result words must be those of the new value. The bench fails the run if the
+tone is taken before the bound or more than one ``clk_core`` period after it,
+because the check would then test something else.
+
+The register side sends the configuration word in a round trip of three
+``clk_reg`` cycles, so the write is placed at a different position after
+start-up in each run: ``bypass`` writes CTRL at once (W at 137.9 ns),
+``reset_core`` one cycle later (147.9 ns), ``reset_reg`` five cycles later
+after a THRESHOLD write (187.9 ns). ``reset_core`` makes the check a second
+time when it writes the reset CTRL back, four cycles after its THRESHOLD
+write.
+
 Runs
 ----
 
 The measured column is from the runs on the RTL of revision f4f247c, in the
-bench build of Verilator 5.046, where every run passes.
+bench build of Verilator 5.046, where every run passes. The rows of
+``reset_core``, ``reset_reg`` and ``bypass`` were measured again on the RTL of
+revision acb70cc with the configuration bound added, where all twelve runs
+pass and every result word matches the model.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +207,8 @@ bench build of Verilator 5.046, where every run passes.
      - register map, ordering on one address
      - pass
    * - ``+test=reset_core``
-     - CTRL written once (skip), a set, then ``rst_core_n`` pulsed at
+     - CTRL written once (skip) and a set offered at the bound of that
+       write, then ``rst_core_n`` pulsed at
        word 700 of the next set (falls 0.05 ns, rises 0.52 ns after an
        edge). Meanwhile STATUS must read 0x2, SET_COUNT 0 and CTRL the
        written value. The restarted set waits at the closed port, enters as
@@ -188,28 +217,34 @@ bench build of Verilator 5.046, where every run passes.
        0x300), the core is reset at word 1,200 (falls 1.0 ns after an edge,
        rises 10 ps after one), and the restarted set must give the one-path
        result of that configuration. Last, with the reset configuration
-       written back, the core is reset while set 3 is in the Jacobi step
+       written back (set 3 offered at the bound of the CTRL write), the
+       core is reset while set 3 is in the Jacobi step
        and set 9 in covariance, and set 9 offered again must give its
        one-path result. Finally set 4 is reset 24,800 cycles after its
        last tone, in the delay and angle step, and must give its
        four-path result when offered again.
      - D2 (odd and even writes), D3, core reset with every unit busy
-     - first tones after the four resets taken at R28, R28, R33 and R34
+     - first tones after the four resets taken at R28, R28, R31 and R34;
+       first tones 13.459 and 13.553 ns after the CTRL writes
    * - ``+test=reset_reg``
-     - THRESHOLD 0x200 and CTRL skip written, ``rst_reg_n`` pulsed at word
-       1,000 of a set. A CTRL read held at the closed port through the
-       reset must be acknowledged at R4 with the reset value. The set in
-       flight keeps its configuration (skipped), and the next set must use
-       the reset configuration (full four-path result).
+     - THRESHOLD 0x200 and CTRL skip written, the set offered at the bound
+       of the CTRL write, ``rst_reg_n`` pulsed at word 1,000 of it. A CTRL
+       read held at the closed port through the reset must be acknowledged
+       at R4 with the reset value. The set in flight keeps its
+       configuration (skipped), and the next set must use the reset
+       configuration (full four-path result).
      - D2, register reset alone
-     - pass; the four-path set 25,769 cycles after its last tone
+     - pass; the four-path set 25,769 cycles after its last tone; first
+       tone 14.097 ns after the CTRL write
    * - ``+test=bypass``
      - Random bypass words (70% valid, 100% around each release) with two
        bypass resets alone (at 0.3/0.9 ns and 0.01/0.62 ns from the edge),
        while a skipped set runs through the core and a register read is
-       made during the first.
+       made during the first. The set is offered at the bound of its CTRL
+       write.
      - bypass order and timing, bypass reset alone
-     - pass; 2,986 words checked
+     - pass; 3,000 words checked; first tone 14.081 ns after the CTRL
+       write
    * - ``+test=bist``
      - ``mbist_en`` raised after reset. ``mbist_done`` must rise after
        edge 15,366 with ``mbist_fail`` low, STATUS must agree, and
@@ -229,7 +264,7 @@ bench build of Verilator 5.046, where every run passes.
      - D8
      - pass
 
-The twelve runs took about 5 s of processor time together.
+The twelve runs took 5.6 s of processor time together at acb70cc.
 
 The vectors follow the unit models bit for bit, so a change to a unit model
 must be committed with ``python3 tests/cases/gen_cases.py`` run again and the
@@ -260,7 +295,9 @@ A check counts only once it has been seen to fail. We applied one change at a
 time to scratch copies of the repository taken between revisions 0be83fb and
 701b8b9, with the bench of that time, and ran the runs named. Runs marked
 with assertions off used ``+verilator+noassert``, so that the bench and not an
-RTL assertion had to find the fault.
+RTL assertion had to find the fault. The last two rows were run at acb70cc
+with the configuration bound in the bench, the first of them on a changed
+copy of ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +340,17 @@ RTL assertion had to find the fault.
    * - ``hop_ingest`` ignores ``hop_full``
      - stalls, workload (with and without assertions)
      - all pass (see open points)
+   * - ``reg_block`` keeps ``cfg_pending`` set outside ``link_rst``, so the
+       configuration word is resent in every round trip
+     - bypass, reset_core, reset_reg
+     - bypass and reset_core fail (the set offered at the bound takes the
+       old configuration and no skipped header arrives); reset_reg passes,
+       because its write falls where the resend goes out one cycle later
+   * - the bench offers the set once the write's ``reg_ack`` cycle has
+       ended, 15 ns after W (unmodified RTL)
+     - bypass, reset_core, reset_reg
+     - all fail the bench's own placement check (first tone 16.165 to
+       16.679 ns after W)
 
 The bench also met a real fault. At revision 4b5838c the path words of
 ``workload``, ``backpressure``, ``stalls``, ``reset_core`` and ``reset_reg``
@@ -314,30 +362,52 @@ one of amplitude, with headers and delays in agreement. Every run passed at
 Open points
 -----------
 
-* Mutant check. At revision a3d4211 (with the twelve runs above as the
-  bench's plusargs in a scratch copy of ``design.json``) the check caught
-  25 of 30 mutants over all modules, one short of the bar of 26, and 17 of
-  20 in control logic (the bar is 14). Coverage there was 99.3% of lines and
-  98.0% of branches, and the bench check passed with 4.9 s of processor
-  time. The survivors follow, with why we think no port test sees them (our
-  reading of the RTL, not a proof):
+* Mutant check. At revision acb70cc the check (``signoff run
+  signoff/fulmar_dae.toml --only mutants``) caught 25 of 30 mutants over all
+  modules, one short of the bar of 26, and 17 of 20 in control logic (the bar
+  is 14), with two more mutants proved equivalent. The survivors were those
+  seen at a3d4211. With the configuration bound in the bench it catches 26 of 30
+  (``reg_block`` line 174 is now caught by ``bypass``) and 17 of 20. Coverage
+  at a3d4211 was 99.3% of lines and 98.0% of branches. The seven survivors
+  follow, with why we found no port test for them (our reading of the RTL,
+  not a proof):
 
-  - ``reg_block`` line 174, ``link_rst`` inverted for ``cfg_pending``: the
-    configuration is resent all the time, with the same contents.
-  - ``fulmar_dae`` line 364, ``hop_full[1]`` stuck at 0 in ``core_busy``: an
-    admitted set always holds an aperture buffer, which keeps ``busy`` high
-    anyway.
-  - ``cordic_pipeline`` line 102, ``busy`` inverted: it only feeds the
-    aligner's clock gate enable, whose other terms cover the busy cycles.
-  - ``cov_bank`` line 26, ``write_valid`` stuck at 1 for one slot: the slot
-    is only addressed with a valid write.
   - ``path_sequencer`` line 993, ``op_kind`` not cleared at reset or start:
-    it is cleared anyway in the next cycle, while nothing is presented.
-  - ``path_mac`` line 291, ``s6_valid`` set during reset: the register file
-    it writes is written again before it is read.
-  - ``jacobi_core`` line 286, ``pivot_start`` stuck at 1 for ``ascending``;
-    ``reg_core_port`` line 117, the configuration word loaded in every
-    cycle (it is held stable between sends).
+    the stale kind stays only while ``op_valid`` is low, every use of
+    ``op_kind`` is qualified by an issue that needs ``op_valid``, and the
+    next start clears it before an operation is presented.
+  - ``fulmar_dae`` line 364, ``hop_full[1]`` stuck at 0 in ``core_busy``: hop
+    SRAM 1 is full only between tone 255 of hop 1 of an admitted set and the
+    aligner's release, while that set holds the aperture buffer it took at
+    admission, so the buffer term keeps STATUS.busy high anyway. Raising
+    ``mbist_en`` in traffic could break this, but the specification leaves
+    that case undefined.
+  - ``cordic_pipeline`` line 102, ``busy`` inverted: it feeds only the
+    aligner's clock gate enable, which then stays open while the aligner is
+    idle. That breaks the power plan's idle gating, but no port shows it. A
+    check on the gate enable would have to reach inside the design, which
+    the sign-off command does not allow in the bench, and the mutant runs
+    simulate a flattened netlist of the RTL where the aligner's signals no
+    longer exist under their names. The idle power ratio of the netlist is
+    the check that can see it.
+  - ``cov_bank`` line 26, ``write_valid`` stuck at 1 for slot 10 of lane 1:
+    the write slot is 10 outside a valid write only after a core reset that
+    stopped the engine there, and the next covariance writes the slot with
+    its first product before reading it.
+  - ``path_mac`` line 293, ``s6_valid`` set during reset: it stays set
+    behind the closed unit gate until the next start, which writes one stale
+    value into the register that ``s6_dest`` names. As far as we read the
+    program, it writes every register of a set before reading it.
+  - ``jacobi_core`` line 286, ``ascending`` loaded in every cycle: the two
+    diagonal entries it is taken from do not change between the pivot's
+    start and the diagonal write in cycle 19, after its last use in cycle 18.
+  - ``reg_core_port`` line 117, the configuration word loaded in every cycle
+    of the unit clock: a new word can then be loaded up to two ``clk_core``
+    cycles before its toggle arrives, when the unit gate happens to be open,
+    and the reset word during a register reset instead of after the resend.
+    The interface specification bounds only the latest time a write is in
+    use, and allows the switch during a register reset or after it, so no
+    check written from it can tell the two apart.
 
   Earlier probes drew other mutants: at 6464440 the check caught 24 of 30
   and 16 of 20, and at 8a8044a, with the path estimator left out of the
