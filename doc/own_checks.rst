@@ -582,7 +582,10 @@ from the behavioral model in ``tests/unit/common``, the macros from
 modules. ``tests/power/power_tb.sv`` instantiates the top-level testbench
 unchanged, so every window runs inside one of the bench's own runs with all
 its checks. It dumps a VCD of the design over that window only, with the
-ports of every cell and macro but not the inner nodes of the cell models.
+ports of every cell and macro but not the inner nodes of the cell models
+nor the bench's own variables (``tests/power/trace.vlt``). The same bench
+build then runs each of the three runs to its end without a dump, and the
+netlist must pass them.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +623,11 @@ left 1,352 pins unannotated (99.83%). ``tests/power/vcd_scopes.py``
 therefore escapes every bracket in the VCD's instance names before the
 VCD is read. Cells of the kept hierarchy are found either way.
 
+The bench's variables are left out for a similar reason. OpenSTA stops
+with ``stoll`` on a real-valued variable whose VCD code starts with ``#``,
+which it takes for a time stamp. This happened once a bench change added
+real variables.
+
 Power
 ^^^^^
 
@@ -648,7 +656,8 @@ high.
 
 The script exits with status 1 when a ratio is missed. It exits with status
 2 when it cannot judge, for example on a missing file or tool, a failed
-build, simulation or OpenROAD run, a bench error in a window, a figure that
+build, simulation or OpenROAD run, a bench error in a window or a failed
+whole run, a figure that
 is missing or not a number, or fewer than 95% of the pins annotated in any
 window. ``--activity DIR`` reuses the VCD files and run logs of an earlier
 run, and it stops when they were simulated on another netlist.

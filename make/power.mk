@@ -21,7 +21,7 @@ power-workloads-placed:
 power-workloads-bad:
 	rm -rf $(POWER_BUILD)/swapped
 	mkdir -p $(POWER_BUILD)/swapped
-	for file in vcd log; do \
+	for file in vcd log bench.log; do \
 	  ln -s ../activity/idle.$$file $(POWER_BUILD)/swapped/workload.$$file; \
 	  ln -s ../activity/workload.$$file $(POWER_BUILD)/swapped/idle.$$file; \
 	  ln -s ../activity/ingest.$$file $(POWER_BUILD)/swapped/ingest.$$file; \

@@ -30,7 +30,7 @@ for tool in verilator yosys openroad python3; do
   command -v "$tool" >/dev/null || give_up "$tool not found"
 done
 for file in "$odb" "$netlist" tb/fulmar_tb.sv tb/fakeram_256x128.sv "$icg_model" \
-    tests/power/power_tb.sv tests/cases/hops.hex; do
+    tests/power/power_tb.sv tests/power/trace.vlt tests/cases/hops.hex; do
   [[ -s $file ]] || give_up "missing $file"
 done
 mkdir -p "$build/logs"
@@ -63,8 +63,8 @@ else
   done >> "$sim/cells.v"
 
   # The bench build is kept while its sources stay the same.
-  sources=("$netlist" "$sim/cells.v" "$icg_model" tb/fakeram_256x128.sv tb/fulmar_tb.sv \
-    tests/power/power_tb.sv)
+  sources=(tests/power/trace.vlt "$netlist" "$sim/cells.v" "$icg_model" tb/fakeram_256x128.sv \
+    tb/fulmar_tb.sv tests/power/power_tb.sv)
   sha1sum "${sources[@]}" > "$sim/sources.sum.new"
   if [[ -x $sim/obj/power_sim ]] && cmp -s "$sim/sources.sum.new" "$sim/sources.sum"; then
     echo "bench build is up to date"
@@ -103,6 +103,14 @@ else
   for run in "${workloads[@]}"; do
     cp "$build/logs/sim_$run.log" "$vcd_dir/$run.log"
   done
+
+  # The same runs to their end without a dump: the netlist must pass the bench.
+  for run in "${workloads[@]}"; do
+    log=$build/logs/bench_$run.log
+    "$sim/obj/power_sim" +test="$run" +period_ns=1.0416 > "$log" 2>&1 \
+      || give_up "bench run $run failed on the netlist (see $log)"
+    cp "$log" "$vcd_dir/$run.bench.log"
+  done
   sha1sum < "$netlist" > "$vcd_dir/netlist.sha1"
 fi
 
@@ -111,7 +119,8 @@ fi
 sha1sum < "$netlist" | cmp -s - "$vcd_dir/netlist.sha1" \
   || give_up "the activity in $vcd_dir was not simulated on $netlist"
 for run in "${workloads[@]}"; do
-  [[ -s $vcd_dir/$run.vcd && -s $vcd_dir/$run.log ]] || give_up "missing activity of $run in $vcd_dir"
+  [[ -s $vcd_dir/$run.vcd && -s $vcd_dir/$run.log && -s $vcd_dir/$run.bench.log ]] \
+    || give_up "missing activity or bench log of $run in $vcd_dir"
   python3 tests/power/vcd_scopes.py "$vcd_dir/$run.vcd" >> "$build/logs/vcd_scopes.log" \
     || give_up "could not rewrite the scopes of $vcd_dir/$run.vcd"
 done

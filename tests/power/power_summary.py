@@ -80,6 +80,17 @@ def read_window(path):
     return window
 
 
+def read_bench(path):
+    """Verdict of a bench run taken to its end on the netlist."""
+    if not path.is_file():
+        raise Unreadable(f"missing {path}")
+    lines = path.read_text().splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if verdicts != ["BENCH PASS"] or any(line.startswith(("ERROR", "%Error")) for line in lines):
+        raise Unreadable(f"{path}: the bench did not pass on the netlist {verdicts}")
+    return "pass"
+
+
 def cell_power(figures):
     """Every standard cell, that is everything but the macros, in mW."""
     return {kind: 1e3 * (figures[f"total_{kind}"] - figures[f"macro_{kind}"]) for kind in KINDS}
@@ -97,6 +108,7 @@ def main():
     try:
         figures = {run: read_figures(args.figures / f"{run}.figures") for run in WORKLOADS}
         windows = {run: read_window(args.activity / f"{run}.log") for run in WORKLOADS}
+        benches = {run: read_bench(args.activity / f"{run}.bench.log") for run in WORKLOADS}
     except Unreadable as problem:
         print(f"POWER ERROR: {problem}", file=sys.stderr)
         return 2
@@ -127,7 +139,7 @@ def main():
 
     lines.append("Windows and annotation")
     lines.append(f"{'workload':22} {'start ns':>11} {'end ns':>11} {'cycles':>8} {'length ns':>11} "
-                 f"{'pins':>8} {'annotated':>10}")
+                 f"{'pins':>8} {'annotated':>10} {'whole run':>10}")
     problems = []
     for run in WORKLOADS:
         window = windows[run]
@@ -137,7 +149,9 @@ def main():
             problems.append(f"{run}: {share:.2%} of pins annotated, under {MIN_ANNOTATED:.0%}")
         length = window["window_end_ns"] - window["window_start_ns"]
         lines.append(f"{TITLES[run]:22} {window['window_start_ns']:11.3f} {window['window_end_ns']:11.3f} "
-                     f"{int(window['window_cycles']):8d} {length:11.3f} {int(pins):8d} {share:10.2%}")
+                     f"{int(window['window_cycles']):8d} {length:11.3f} {int(pins):8d} {share:10.2%} "
+                     f"{benches[run]:>10}")
+    lines.append("Whole run: the same bench run taken to its end on the netlist, without a dump.")
     lines.append("")
 
     lines.append("Standard-cell power, every cell but the SRAM macros (mW)")
