@@ -669,7 +669,8 @@ The routed database does not exist yet, so the figures below come from two
 placed databases, with parasitics from the placement estimate. They are
 placed-database figures and not the sign-off result. The first is
 ``build/flow/5_place.odb`` of run flow_06 (225,271 instances, no clock
-tree), run with commit 7febcd9. The second is a copy of
+tree), run with commit 7febcd9 and again with d2fb8de after the bench
+change of commit 1ff74e3, with the same figures. The second is a copy of
 ``build/flow/6_1_cts.odb`` taken from the flow work after commit 7458b78
 (237,879 instances, 3,031 buffers and inverters on clock nets), run with
 the scope escape above. Power is in mW at the typical corner.
@@ -765,8 +766,8 @@ removes the VCD files and the bench build.
 Target ``power-workloads-bad`` links the full-load activity under the idle
 name and the idle activity under the full-load name and requires status 1
 with a miss. On the placed database it gave ingest 361.19% and idle
-1,891.25% of "full load", both MISS, and status 1 (script of commit
-8c22f52). Activity of the clock-tree netlist given with the
+1,891.24% of "full load", both MISS, and status 1 (script of commit
+d2fb8de). Activity of the clock-tree netlist given with the
 placed one stopped the script with status 2. We also edited copies of
 the figure files by hand: an idle window with 93.64% of the pins annotated,
 a figure with a letter in it and a missing total each stopped the summary
