@@ -172,13 +172,15 @@ signoff: $(FLOW)/6_final.gds
 
 -include make/checks.mk
 
-# Layout picture of the placed block, committed as runs/layout_placed.png
+# Layout picture of a stage's database, cells coloured by unit, committed
+# under runs/ (PICTURE_STAGE = 5_place, 6_2_grt or 6_final)
 .PHONY: picture
-picture: $(FLOW)/5_place.odb
+PICTURE_STAGE ?= 6_final
+picture: $(FLOW)/$(PICTURE_STAGE).odb
 	@mkdir -p build/picture
-	PICTURE_ODB=$(FLOW)/5_place.odb PICTURE_BOXES=build/picture/boxes.txt \
-	  $(OPENROAD) -log build/picture/boxes.log scripts/layout_boxes.tcl
-	python3 scripts/layout_picture.py build/picture/boxes.txt runs/layout_placed.png
+	PICTURE_ODB=$(FLOW)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/picture/boxes_$(PICTURE_STAGE).txt \
+	  $(OPENROAD) -log build/picture/boxes_$(PICTURE_STAGE).log scripts/layout_boxes.tcl
+	python3 scripts/layout_picture.py build/picture/boxes_$(PICTURE_STAGE).txt runs/layout_$(PICTURE_STAGE).png
 -include make/sram_enable.mk
 -include make/scan_shift.mk
 -include make/power.mk

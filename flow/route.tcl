@@ -12,7 +12,8 @@ filler_placement $route(fill_cells)
 check_placement -verbose
 
 # Signals and clocks stay on M2 to M7; M8 and M9 carry only the grid.
-detailed_route -bottom_routing_layer [lindex $routing(signal) 0] -top_routing_layer [lindex $routing(signal) 1] \
+set_routing_layers -signal [join $routing(signal) -] -clock [join $routing(clock) -]
+detailed_route \
   -output_drc $report_dir/6_3_route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
 
 global_connect

@@ -15,5 +15,11 @@ set cts(hold_buffer_percent) 10
 set routing(adjustment) {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set routing(congestion_iterations) 100
 set route(threads) 14
-set route(end_iteration) 64
-set route(fill_cells) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set route(end_iteration) 24
+# Rows carry the implant of each threshold flavour, so each flavour needs its fillers.
+set route(fill_cells) {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend route(fill_cells) ${cell}_ASAP7_75t_$vt
+  }
+}

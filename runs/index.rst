@@ -78,3 +78,23 @@ built. Area is the standard cell area from the run's own report.
      - 3,547 gcells (one route pass)
      - not run
      - 29,221
+   * - :doc:`flow_07_clock_trees`
+     - clock tree, setup and hold repair
+     - 227,926
+     - -40.0
+     - +10.5
+     - -42.9
+     - +7.8 ps, slow corner, placement parasitics (4,957 hold buffers)
+     - not run
+     - not run
+     - 30,677
+   * - :doc:`flow_08_global_route`
+     - global route; detailed route not finished
+     - 227,936
+     - -40.0 (placement), -299.9 (global route)
+     - +9.1 (placement)
+     - -44.9 (placement), -72,507 (global route)
+     - +5.7 (placement), -62.4 (global route)
+     - 0 gcells
+     - not run
+     - 30,680
