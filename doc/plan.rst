@@ -206,8 +206,18 @@ register-level gates (ICGx1) on the enabled registers below it, so the
 tree's gated branches start at the units. Each SRAM wrapper gates its
 macro's clock with the access enable. The plan takes the SRAM clock pins
 off the tree before clock tree synthesis and hangs them about 50 ps early,
-which helps both the SRAM input hold and the read path. The clock tree is
-not built yet.
+which helps both the SRAM input hold and the read path.
+
+The tree builder gives every gated net its own subtree. Its insertion-delay
+balancing, which delays the shallow branches to match the gated ones, put
+700 ps of delay buffers ahead of the root's flops and broke the unit gates'
+enable checks (run flow_07), so the flow builds the tree without it. A
+flop behind three gating levels (unit, ``u_paths`` and register level) then
+arrives about 570 ps after one at the root, and the scan chains keep each
+gate's flops together so that chain links see little of that spread. After
+the tree, each SRAM gate takes its clock from one buffer level higher, and
+it is upsized to ICGx5 to drive the macro's clock pin, which lies at the
+far corner of the pin edge.
 
 Power
 -----

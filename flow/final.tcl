@@ -29,16 +29,26 @@ write_spef $final.spef
 read_spef -corner slow $final.spef
 read_spef -corner fast $final.spef
 
+# Reports with the extracted parasitics (report.tcl would estimate them again)
 set report $report_dir/6_final.rpt
-source flow/report.tcl
+report_checks -path_delay max -scenes slow -group_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input_pin fanout} -digits 1 > $report
 set out [open $report a]
+foreach clock {clk_core clk_byp clk_reg} {
+  set paths [find_timing_paths -path_delay max -scenes slow -path_group $clock -sort_by_slack -group_path_count 1]
+  set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  puts $out "worst setup slack at the slow corner, $clock: $slack ps"
+}
 foreach clock {clk_core clk_byp clk_reg} {
   set paths [find_timing_paths -path_delay min -scenes fast -path_group $clock -sort_by_slack -group_path_count 1]
   set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
   puts $out "worst hold slack at the fast corner, $clock: $slack ps"
 }
 close $out
+report_tns -digits 1 >> $report
 report_tns -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10 >> $report
+source flow/area.tcl
 report_checks -path_delay min -scenes fast -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
 
 set clock_report $report_dir/6_final_clocks.rpt
