@@ -673,7 +673,7 @@ tree), run with commit 7febcd9 and again with d2fb8de after the bench
 change of commit 1ff74e3, with the same figures. The second is a copy of
 ``build/flow/6_1_cts.odb`` taken from the flow work after commit 7458b78
 (237,879 instances, 3,031 buffers and inverters on clock nets), run with
-the scope escape above. Power is in mW at the typical corner.
+commit 1341be6 and again with d2fb8de, with the same figures. Power is in mW at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -749,8 +749,8 @@ The windows were the same on both netlists: full load 15,978 cycles
 0.013 mW in all six runs (2,703 and 2,996 cells). In the full-load window
 the macros were enabled in 3.56% of their cycles, which is 5,688 accesses
 over the ten macros, the same as the SRAM enable check counts for one set
-period. Both result sets that completed inside the full-load window matched
-the model, and the bench reported no error in any window.
+period. The bench reported no error in any window, and on both netlists
+the workload, ingest and idle runs passed to their end.
 
 With the clock tree, the clock group of ``report_power`` grew from 0.47 to
 3.25 mW at full load but only from 0.005 to 0.131 mW in idle, because
