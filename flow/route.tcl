@@ -7,6 +7,11 @@ set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "bu
 read_db $stage_in
 set_thread_count $route(threads)
 
+# A time-boxed run may stop the router after fewer iterations.
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set route(end_iteration) $::env(ROUTE_END_ITERATION)
+}
+
 # Fill goes in ahead of the router, so that no filler or decap lands on a wire.
 filler_placement $route(fill_cells)
 check_placement -verbose
