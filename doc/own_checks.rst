@@ -149,10 +149,16 @@ fields outside a request are driven unknown, and ``res_ready`` is high.
 Each control output is checked at the falling edge of its own clock. It
 must be known from the eighth rising edge of that clock, counted from time
 zero when every reset pin is low, to the end of the run, which covers every
-later reset and release. The outputs are ``hop_ready``, ``res_valid``, ``mbist_done``,
-``mbist_fail`` and ``scan_out`` on ``clk_core``, ``byp_out_valid`` on
+later reset and release. The outputs are ``hop_ready``, ``res_valid``, ``mbist_done``
+and ``mbist_fail`` on ``clk_core``, ``byp_out_valid`` on
 ``clk_byp`` and ``reg_ack`` on ``clk_reg``. ``reg_rdata`` must be known
 with ``reg_ack``, and ID and CTRL must read 0x46444145 and 0x00000533.
+
+``scan_out`` was checked too while the RTL tied it low. On the final
+netlist of run flow_09 each bit shows the last flop of its chain, often a
+data register without reset, and it read unknown 967 times. It is only
+defined in shift mode, where the scan shift check covers it, so it is no
+longer checked here.
 
 On the RTL of commit a3d4211 the check fails, because Icarus 13 does not
 elaborate the whole-array copies ``s2_real_rows <= real_rows`` and
@@ -516,6 +522,9 @@ and polarities in 281 s. It adds 3,026 clock buffers and 2,806 hold
 buffers, and the scan links now pass 708 cells (146 in chain 10). A race
 between the zero-delay clock tree and the scan links would have made a chain
 come out shorter, and none did.
+
+The final netlist of run flow_09 (``build/flow/6_final.v``, routed) passed
+all 16 chains at the same lengths and polarities in 254 s.
 
 Target ``check-scan-shift-bad`` cuts four chains in one copy of the netlist
 and requires each of them, and no other, to fail for its own reason. On the

@@ -98,3 +98,13 @@ built. Area is the standard cell area from the run's own report.
      - 0 gcells
      - not run
      - 30,680
+   * - :doc:`flow_09_first_route`
+     - GDS; router stopped after two iterations
+     - 227,936 (without fill)
+     - -382.7 (extracted)
+     - +56.6 (extracted)
+     - -84,312 (extracted)
+     - -68.4 ps, fast corner, extracted
+     - 0 gcells
+     - 16,215 router markers
+     - 30,680

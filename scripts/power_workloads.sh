@@ -62,8 +62,15 @@ else
     grep -q "^module $master(" "$sim/cells.v" || printf 'module %s ();\nendmodule\n' "$master"
   done >> "$sim/cells.v"
 
+  # The clock gate model, under every ICG name of the netlist (the flow
+  # upsizes the SRAM gates after the tree).
+  grep -oE '^ *ICGx[0-9]+_ASAP7_75t_(R|L|SL) ' "$netlist" | sort -u | while read -r gate; do
+    sed "s/\bICGx1_ASAP7_75t_R\b/$gate/" "$icg_model"
+  done > "$sim/icg.v"
+  [[ -s $sim/icg.v ]] || give_up "no clock gate in $netlist"
+
   # The bench build is kept while its sources stay the same.
-  sources=(tests/power/trace.vlt "$netlist" "$sim/cells.v" "$icg_model" tb/fakeram_256x128.sv \
+  sources=(tests/power/trace.vlt "$netlist" "$sim/cells.v" "$sim/icg.v" tb/fakeram_256x128.sv \
     tb/fulmar_tb.sv tests/power/power_tb.sv)
   sha1sum "${sources[@]}" > "$sim/sources.sum.new"
   if [[ -x $sim/obj/power_sim ]] && cmp -s "$sim/sources.sum.new" "$sim/sources.sum"; then

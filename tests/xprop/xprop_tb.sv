@@ -111,13 +111,15 @@ module xprop_tb;
     end
   endtask
 
+  // scan_out is not checked: once the chains are stitched, each bit shows the
+  // last flop of its chain, often a data register without reset, and it is
+  // only defined in shift mode (the scan shift check covers it).
   always @(negedge clk_core) begin
     if (core_edges >= SETTLE_EDGES) begin
       expect_known("hop_ready", hop_ready, core_edges);
       expect_known("res_valid", res_valid, core_edges);
       expect_known("mbist_done", mbist_done, core_edges);
       expect_known("mbist_fail", mbist_fail, core_edges);
-      expect_known("scan_out", scan_out, core_edges);
     end
   end
 

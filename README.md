@@ -8,14 +8,14 @@ path delays with their antenna-to-antenna phases. It is one flat block,
 `fulmar_dae`, in the ASAP7 kit at 960 MHz, with ten `fakeram_256x128` SRAM
 macros.
 
-![Block after the clock tree and global route, run flow_08](runs/layout_6_2_grt.png)
+![Routed block, run flow_09](runs/layout_6_final.png)
 
-The block after the clock tree, hold repair and global route of run flow_08
-(the RTL of commit c9d1f73); no detailed route has finished yet. The SRAM
-row is along the north edge; cells are coloured by unit: hop ingest orange,
-aligner blue, pencil solver magenta, covariance engine green, SRAM stores
-yellow, result_tx pink, register block brown, bypass red, and the BIST
-engine with the top level's clock-tree and hold buffers grey.
+The routed block of run flow_09 (the RTL of commit c9d1f73), cells without
+fill. The SRAM row is along the north edge; cells are coloured by unit: hop
+ingest orange, aligner blue, pencil solver magenta, covariance engine
+green, SRAM stores yellow, result_tx pink, register block brown, bypass
+red, and the BIST engine with the top level's clock-tree and hold buffers
+grey.
 
 The specification is [doc/plan.rst](doc/plan.rst) with its unit sections in
 doc/plan/. The port and register behaviour is in
@@ -27,10 +27,11 @@ doc/plan/. The port and register behaviour is in
 
 ## Targets and results
 
-The block is not signed off. This pass takes the placed block through scan
-stitching, the clock trees and global routing (runs flow_07 and flow_08 on
-the RTL of commit c9d1f73); detailed routing, GDS and the whole sign-off run
-are still open (see Open).
+The block is not signed off. Run flow_09 took it through scan stitching,
+the clock trees, global and detailed routing to a GDS, on the RTL of commit
+c9d1f73, and the sign-off command ran on that database in groups. The
+detailed route was stopped after two iterations to fit the session, and
+timing misses by 383 ps after routing (see Open).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -38,31 +39,30 @@ are still open (see Open).
 | throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 530d309 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 530d309 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 530d309 |
-| size | about 51,000 cells; at most 153,000 synthesized | **218,355 cells (open)**; 201,050 without buffers and ties | synthesis of c9d1f73; `signoff` size on run flow_08 |
-| timing after the tree, slow corner | met in every mode after routing | clk_core WNS -40.0 ps, TNS -44.9 ps; clk_byp +9.1 ps (placement parasitics); -299.9 ps with global-route parasitics (**open**) | run flow_08 |
-| hold, slow corner | met | +5.7 ps after 4,957 hold buffers (placement parasitics); -62.4 ps with global-route parasitics (**open**) | run flow_08 |
-| global route | no overflow | 0 overflowing gcells, 2.19 m of wire on M2 to M7 | run flow_08 |
-| timing in every mode, SS and FF, routed | met | **not run (open)** | |
-| scan | every chain shifts | 16 chains, 1,097 to 2,041 flops, all pass the shift simulation | `check-scan-shift`, stitched and clock-tree netlists |
-| SLVT share | at most 35% of cells | 25.4% | run flow_08 database |
-| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86%, all 390 register-level gates below a unit-level gate | `check_clock_gates`, stitched netlist of flow_07 |
-| no unknown control output after reset | none | none on the RTL and the synthesized netlist; final netlist not run | `check_xprop` |
+| size | about 51,000 cells; at most 153,000 synthesized | **218,355 cells (open)**; 201,050 without buffers and ties | synthesis of c9d1f73; `signoff` size, run flow_09 |
+| setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps, TNS -84,312 ps (open)**; clk_byp +56.6 ps; clk_reg met | final stage of run flow_09, extracted |
+| hold, fast corner, routed | met | **clk_core -68.4 ps, TNS -9,026 ps; clk_byp -0.3 ps (open)** | final stage of run flow_09, extracted |
+| routing | no router marker | **16,215 markers after two router iterations (open)**; 1.76 m of wire on M2 to M7 | run flow_09 |
+| global route | no overflow | 0 overflowing gcells | run flow_08 |
+| scan | every chain shifts | 16 chains, 1,097 to 2,041 flops, all pass on the final netlist | `check-scan-shift`, run flow_09 |
+| SLVT share | at most 35% of cells | 25.42% | `check-vt-share`, run flow_09 |
+| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86%, all 390 register-level gates below a unit-level gate | `check-clock-gates`, final netlist of run flow_09 |
+| no unknown control output after reset | none | none on the RTL and the final netlist | `check-xprop`, run flow_09 |
 | idle power | at most 15% of full load | 4.88% (estimate: clock-tree database, placement parasitics) | `power-workloads`, run flow_07 database |
 | ingest and alignment power | at most 45% of full load | 17.96% (estimate, as above) | `power-workloads`, run flow_07 database |
 | SRAM enables | none without an access in the sustained run | 0 idle enables; every set has exactly its required accesses | `check_sram_enable`, RTL workload run at 24ca0fa |
-| static IR drop | at most 3% at 1.25 x full load | **not run (open)** | |
+| static IR drop | at most 3% at 1.25 x full load | **not judged yet (open)** | |
 
-Power figures rest on the typical-only SRAM model and on a database without
-routed parasitics, so they are estimates.
+Power figures rest on the typical-only SRAM model, so they are estimates.
 
 ## Outline
 
 At 48% starting utilization and 1.6:1, the synthesized area of the current
 RTL (run flow_06) gives a core of 369.8 x 231.1 um (85,466 um2) and a die of
-374.1 x 235.4 um (88,081 um2) with a 2.16 um margin. After the tree and the
-hold buffers the utilization is 52.3% (run flow_08). No detailed route has
-finished, so the routed block's die_area_um2 is not measured yet; the
-outline is not fixed.
+374.1 x 235.4 um (88,081 um2) with a 2.16 um margin. The routed block of run
+flow_09 keeps that die, so its die_area_um2 is 88,081 um2; its standard
+cells without fill cover 30,680 um2, 52.3% of the core with the macros.
+The outline can be fixed at this size once the RTL freeze holds.
 
 ## RTL freeze
 
@@ -126,13 +126,16 @@ only generated files.
 - Top-level bench of twelve runs, self-checking against the model, with
   coverage and mutants passing; unit testbenches bit-exact against the unit
   models.
-- Constraints for the func, shift and bist modes; the flow to a placed
-  database with the floorplan of the plan.
-- Scan chains stitched by location and clock gate, checked by the scan
-  shift simulation; clock trees with hold repaired at placement
-  parasitics; global route without overflow.
-- On the stitched and global-routed netlists, the sign-off command's
-  structure, crossings and equiv checks pass (trial runs with --only).
+- Constraints for the func, shift and bist modes.
+- The flow from RTL to GDS in make stages, each restarted when its inputs
+  change: scan chains stitched by location and clock gate, clock trees
+  with hold repair, global route without overflow, fill, detailed route,
+  extraction and GDS.
+- On the final database of run flow_09 the sign-off command's placement,
+  macros, grid, antenna, structure, equiv and crossings checks pass (the
+  rows under them in signoff/pending are removed).
+- Own checks on the final netlist: scan shift through all 16 chains,
+  clock-gated share, SLVT share and the four-state check.
 
 ## Open
 
@@ -141,24 +144,25 @@ Every open item stands in signoff/pending with its figure.
 - Size: 218,355 cells against about 51,000 planned and a bar of 153,000.
   The aligner (59,000), the Jacobi solver with the path estimator (124,000)
   and the covariance engine (24,000) are each several times their estimate.
-- Detailed route, GDS, extraction and the whole sign-off run in every mode
-  and corner. Detailed routing of this block takes over two hours on 14
-  threads and did not finish within the session of this pass.
-- Setup misses by 299.9 ps and hold by 62.4 ps with global-route
-  parasitics, against -40.0 and +5.7 ps with placement parasitics; repair
-  at global route was stopped because hold repair reroutes after every
-  buffer. The clock tree spreads clk_core over 213 to 785 ps, because each
-  of up to three gating levels adds a gate and its own subtree.
+- Timing after routing: clk_core misses setup by 382.7 ps and hold by 68.4
+  ps. The routed wires load many drivers far beyond the placement estimate
+  (slews up to 774 ps against 320), and no repair runs after the tree: the
+  repair at global route was dropped because its hold repair reroutes after
+  every buffer. The clock tree spreads clk_core over 217 to 936 ps, because
+  each of up to three gating levels adds a gate and its own subtree.
+- Detailed routing: the router was stopped after two iterations (16,215
+  markers) to fit the session; a full route takes over two hours.
+- The sign-off command ran in groups with --only, not as one whole run;
+  runs/flow_09_first_route.rst lists each group's verdict.
 - The `rtl` check fails on name matching: synthesis gives flops names like
   `_123_`, so 15,109 RTL registers have no partner. A trial synthesis with
   `rename -wire` ahead of flop mapping keeps the names (219,017 cells) and
   waits for the next full run.
-- Power of the three workloads and static IR on the routed database; the
-  figures above are estimates on the clock-tree database.
+- Power of the three workloads and static IR on the routed database.
 - The bypass stages are not yet held to their west and east columns.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 
 Figures in this file come from commit 530d309 for the bench and from runs
-flow_07 and flow_08 (the RTL of commit c9d1f73, flow scripts of this
-commit) for the layout, unless a row says otherwise.
+flow_07 to flow_09 (the RTL of commit c9d1f73) for the layout, unless a row
+says otherwise.
