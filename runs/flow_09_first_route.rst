@@ -98,3 +98,55 @@ folder, on this run's ``6_final.odb`` and ``6_final.gds``, because one
 whole run would not have finished in the session. The RTL checks (lock,
 design, bench, coverage and mutants) come from ``make test-bench`` at
 commit 530d309.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - checks
+     - result
+   * - layout
+     - placement, macros, grid, antenna
+     - pass (each also reported its stale pending row, now removed)
+   * - layout
+     - routing
+     - not finished in the session
+   * - logic
+     - structure, equiv, crossings
+     - pass (pending rows removed)
+   * - logic
+     - size
+     - open: 201,050 cells without buffers and ties, at most 153,000
+   * - logic
+     - gatesim
+     - 12 of 24: the synthesized netlist passes every run; on the final
+       netlist every run fails at 1.933 ns
+   * - logic
+     - rtl
+     - not finished in the session (it failed on register names in
+       run flow_08)
+   * - power
+     - power, ir
+     - pass: 25.256 mW at TT over a 95.9 us workload (macros 2.122 mW,
+       an estimate), IR drop 0.964% (6.75 mV) against 2.4%
+   * - timing
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions, levels, goals
+     - not finished in the session
+   * - decks
+     - drc, lvs
+     - not finished in the session
+
+Every gate-level run of the final netlist reports the same unexpected
+result word at 1.933 ns, the second ``clk_core`` edge, while the core reset
+pin is low but before the reset synchronizer's two stages have passed it
+on. gatesim starts every register at a random value, and in this netlist
+the result path starts with a word. The stitched netlist of run flow_08
+passed with its own random start. Whether the bench should ignore the
+result port until the reset has acted, or the result valid should clear
+without a clock, is to be settled against the interface specification.
+
+Own checks on the final netlist: all 16 scan chains shift (254 s),
+99.86% of clk_core flops are gated, SLVT is 25.42% of cells, and the
+four-state check passes. The power ratios on this database did not finish
+in the session.

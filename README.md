@@ -51,7 +51,8 @@ timing misses by 383 ps after routing (see Open).
 | idle power | at most 15% of full load | 4.88% (estimate: clock-tree database, placement parasitics) | `power-workloads`, run flow_07 database |
 | ingest and alignment power | at most 45% of full load | 17.96% (estimate, as above) | `power-workloads`, run flow_07 database |
 | SRAM enables | none without an access in the sustained run | 0 idle enables; every set has exactly its required accesses | `check_sram_enable`, RTL workload run at 24ca0fa |
-| static IR drop | at most 3% at 1.25 x full load | **not judged yet (open)** | |
+| workload power | reported | 25.26 mW at TT over the bench's workload run (cells 23.13, SRAMs 2.12, estimate) | `signoff` power, run flow_09 |
+| static IR drop | at most 3% at 1.25 x full load (2.4% at full load) | 0.964% (6.75 mV) at the workload's power; the busiest windows with 4 mW SRAMs not run (**open**) | `signoff` ir, run flow_09 |
 
 Power figures rest on the typical-only SRAM model, so they are estimates.
 
@@ -132,8 +133,8 @@ only generated files.
   with hold repair, global route without overflow, fill, detailed route,
   extraction and GDS.
 - On the final database of run flow_09 the sign-off command's placement,
-  macros, grid, antenna, structure, equiv and crossings checks pass (the
-  rows under them in signoff/pending are removed).
+  macros, grid, antenna, structure, equiv, crossings, power and ir checks
+  pass (the rows under them in signoff/pending are removed).
 - Own checks on the final netlist: scan shift through all 16 chains,
   clock-gated share, SLVT share and the four-state check.
 
@@ -158,7 +159,11 @@ Every open item stands in signoff/pending with its figure.
   `_123_`, so 15,109 RTL registers have no partner. A trial synthesis with
   `rename -wire` ahead of flop mapping keeps the names (219,017 cells) and
   waits for the next full run.
-- Power of the three workloads and static IR on the routed database.
+- Power ratios of the three workloads on the routed database, and static
+  IR on the busiest windows with each accessed SRAM at 4 mW.
+- Gate-level simulation of the final netlist: every bench run fails at
+  1.933 ns with a result word out of a random start state, before the core
+  reset has passed its synchronizer. The synthesized netlist passes.
 - The bypass stages are not yet held to their west and east columns.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
