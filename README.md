@@ -48,13 +48,14 @@ timing misses by 383 ps after routing (see Open).
 | SLVT share | at most 35% of cells | 25.42% | `check-vt-share`, run flow_09 |
 | clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86%, all 390 register-level gates below a unit-level gate | `check-clock-gates`, final netlist of run flow_09 |
 | no unknown control output after reset | none | none on the RTL and the final netlist | `check-xprop`, run flow_09 |
-| idle power | at most 15% of full load | 4.88% (estimate: clock-tree database, placement parasitics) | `power-workloads`, run flow_07 database |
-| ingest and alignment power | at most 45% of full load | 17.96% (estimate, as above) | `power-workloads`, run flow_07 database |
+| idle power | at most 15% of full load | 5.00% (1.329 of 26.565 mW, TT, extracted) | `power-workloads`, run flow_09 |
+| ingest and alignment power | at most 45% of full load | 18.16% (4.825 mW) | `power-workloads`, run flow_09 |
 | SRAM enables | none without an access in the sustained run | 0 idle enables; every set has exactly its required accesses | `check_sram_enable`, RTL workload run at 24ca0fa |
 | workload power | reported | 25.26 mW at TT over the bench's workload run (cells 23.13, SRAMs 2.12, estimate) | `signoff` power, run flow_09 |
 | static IR drop | at most 3% at 1.25 x full load (2.4% at full load) | 0.964% (6.75 mV) at the workload's power; the busiest windows with 4 mW SRAMs not run (**open**) | `signoff` ir, run flow_09 |
 
-Power figures rest on the typical-only SRAM model, so they are estimates.
+The SRAM power in these figures rests on the typical-only SRAM model, so
+it is an estimate; the ratios count standard cells only.
 
 ## Outline
 
@@ -136,7 +137,8 @@ only generated files.
   macros, grid, antenna, structure, equiv, crossings, power and ir checks
   pass (the rows under them in signoff/pending are removed).
 - Own checks on the final netlist: scan shift through all 16 chains,
-  clock-gated share, SLVT share and the four-state check.
+  clock-gated share, SLVT share, the four-state check, and the power of the
+  three workloads with extracted parasitics.
 
 ## Open
 
@@ -159,8 +161,7 @@ Every open item stands in signoff/pending with its figure.
   `_123_`, so 15,109 RTL registers have no partner. A trial synthesis with
   `rename -wire` ahead of flop mapping keeps the names (219,017 cells) and
   waits for the next full run.
-- Power ratios of the three workloads on the routed database, and static
-  IR on the busiest windows with each accessed SRAM at 4 mW.
+- Static IR on the busiest windows with each accessed SRAM at 4 mW.
 - Gate-level simulation of the final netlist: every bench run fails at
   1.933 ns with a result word out of a random start state, before the core
   reset has passed its synchronizer. The synthesized netlist passes.
