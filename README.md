@@ -102,7 +102,7 @@ Python 3 with NumPy.
 | `make stitch` | scan chains stitched by location, one clock domain each |
 | `make cts` | clock trees, then setup and hold repair |
 | `make grt` | global route |
-| `make route` | fill, then detailed route |
+| `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks |
 | `make early` | `signoff run --early` on the placed database |
@@ -110,7 +110,7 @@ Python 3 with NumPy.
 | `make check-scan-shift` | shift simulation through every scan chain of the netlist |
 | `make power-workloads` | power of the three workloads on the final netlist |
 | `make check-sram-enable` | SRAM enables against accesses in the sustained run |
-| `make picture` | the layout picture of the placed block |
+| `make picture` | the layout picture of a stage's database (default the final one) |
 | `make cases` | the bench vectors, from the model |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks on the final netlist |
 
