@@ -137,6 +137,15 @@ commit 530d309.
      - drc, lvs
      - not finished in the session
 
+The timing group had written its reports for some modes and corners when
+the session ended. Their worst slacks agree with the flow's own figures:
+
+::
+
+   func  SS  setup  -0.3827 ns      func  SS  hold  -0.0413 ns
+   func  FF  setup  +0.1408 ns      func  FF  hold  -0.0684 ns
+   shift SS  setup  +4.3987 ns      shift SS  hold  -0.0413 ns
+
 Every gate-level run of the final netlist reports the same unexpected
 result word at 1.933 ns, the second ``clk_core`` edge, while the core reset
 pin is low but before the reset synchronizer's two stages have passed it
