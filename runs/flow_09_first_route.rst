@@ -123,8 +123,9 @@ commit 530d309.
        netlist every run fails at 1.933 ns
    * - logic
      - rtl
-     - not finished in the session (it failed on register names in
-       run flow_08)
+     - open: 6 of 678 outputs, 5,965 of 12,812 register next states and 28
+       of 1,390 macro inputs differ, all through registers that have no
+       partner by name (15,109 RTL registers)
    * - power
      - power, ir
      - pass: 25.256 mW at TT over a 95.9 us workload (macros 2.122 mW,
