@@ -316,8 +316,12 @@ module fulmar_tb;
     end
   endfunction
 
+  // The result port is judged only once the core reset has closed it: before
+  // that the registers hold their power-up state.
+  bit core_started = 1'b0;
+
   always @(posedge clk_core) begin : result_monitor
-    if (res_valid === 1'b1 && res_ready) check_result(res_data);
+    if (core_started && res_valid === 1'b1 && res_ready) check_result(res_data);
 
     // a presented word stays, unchanged, until it is taken
     if (res_waiting && rst_core_n) begin
@@ -424,6 +428,7 @@ module fulmar_tb;
     core_low  <= rst_core_n ? 0 : core_low + 1;
     core_high <= rst_core_n ? core_high + 1 : 0;
     if (core_low >= CORE_CLOSED) begin
+      core_started = 1'b1;
       if (hop_ready !== 1'b0) fail("hop_ready is not low while the core is in reset");
       if (res_valid !== 1'b0) fail("res_valid is not low while the core is in reset");
     end
