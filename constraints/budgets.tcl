@@ -29,3 +29,16 @@ set_input_delay {*}$byp_edge -min 0 [get_ports {byp_in_valid byp_in_data[*]}]
 set_output_delay {*}$byp_edge -max 620 [get_ports {byp_out_valid byp_out_data[*]}]
 set_output_delay {*}$byp_edge -min 0 [get_ports {byp_out_valid byp_out_data[*]}]
 
+
+# South, scan ports
+# Outside shift, scan_en = 0 deselects every scan input and nothing outside
+# reads scan_out, so the ports carry no traffic. Each is still timed, against
+# the clock of its chain (interface specification, Scan), with no outside
+# budget.
+foreach {clock first last} {clk_core 0 12 clk_byp 13 14 clk_reg 15 15} {
+  set edge [at_mean_arrival $clock]
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    set_input_delay {*}$edge 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$edge 0 [get_ports "scan_out\[$bit\]"]
+  }
+}

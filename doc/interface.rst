@@ -606,13 +606,13 @@ Scan
   and ``scan_out`` is tied to zero. The flop order of each chain is written
   at stitching to ``build/flow/reports/5_2_chains.txt``.
 
-  ========== ============ ============================
-  bits       clock        flops per chain at stitching
-  ========== ============ ============================
-  0 to 12    ``clk_core`` 1,576 or 1,577
-  13, 14     ``clk_byp``  578, 579
+  ========== ============ ======================================
+  bits       clock        flops per chain at stitching (flow_09)
+  ========== ============ ======================================
+  0 to 12    ``clk_core`` 1,097 to 2,041
+  13, 14     ``clk_byp``  581, 576
   15         ``clk_reg``  103
-  ========== ============ ============================
+  ========== ============ ======================================
 
 Memory BIST
   With ``mbist_en`` high and the core out of reset, the engine runs March C-
