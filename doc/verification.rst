@@ -426,6 +426,12 @@ Open points
   carry no assertions, and every run passed from random starts with
   ``+verilator+noassert`` at 498b233 (two seeds of
   ``+verilator+rand+reset+2`` and all ones, 36 runs).
+* The result monitor judges the result port only once the core reset has
+  closed it (``CORE_CLOSED`` edges with the reset pin low). Before that
+  change the final netlist of run flow_09 failed every gate-level run at
+  1.933 ns, the second ``clk_core`` edge, on the power-up word of a random
+  start; with it, all 24 gate-level runs pass on the synthesized and the
+  final netlist (sign-off rerun of gatesim on run flow_09).
 * The worst fix latency is 187 cycles under the goal of 26,000.
 * The idle window is 3 x 15,912 cycles, while the workload's three measured
   periods are 3 x 15,978 cycles (0.4% longer).
@@ -436,7 +442,10 @@ Open points
 Checks planned for the routed block
 -----------------------------------
 
-These need the routed database and are not run yet.
+The first item below, static IR on the busiest windows, has not been run
+yet. The power of the three workloads, the scan shift simulation and the
+four-state run were run on the final netlist of run flow_09;
+doc/own_checks.rst gives their figures.
 
 * Static IR drop on the busiest windows of the sustained run. The workload
   run's activity is cut into windows of a few hundred cycles, and the drop

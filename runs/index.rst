@@ -108,3 +108,22 @@ built. Area is the standard cell area from the run's own report.
      - 0 gcells
      - 16,215 router markers
      - 30,680
+
+Sign-off runs
+-------------
+
+Whole runs of the sign-off command; runs/signoff.csv holds the figures of
+the last one with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - database
+     - verdict
+   * - :doc:`flow_09_signoff`
+     - run flow_09 (GDS; router stopped after two iterations)
+     - SIGNOFF FAIL: 16 checks pass; corners, parasitics and record failed
+       only on stale pending rows, constrained on the scan ports' delays;
+       gatesim, size, rtl, routing, drc, lvs, slack, clocks and electrical
+       open. gatesim and constrained were fixed and rerun with ``--only``.
