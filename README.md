@@ -29,20 +29,25 @@ doc/plan/. The port and register behaviour is in
 
 The block is not signed off. Run flow_09 took it through scan stitching,
 the clock trees, global and detailed routing to a GDS, on the RTL of commit
-c9d1f73, and the sign-off command ran on that database in groups. The
-detailed route was stopped after two iterations to fit the session, and
-timing misses by 383 ps after routing (see Open).
+c9d1f73, and the whole sign-off run judged that database in every mode and
+corner (runs/flow_09_signoff.rst): 16 checks pass, and size, rtl, routing,
+drc, lvs, slack, clocks and electrical stay open. The detailed route was
+stopped after two iterations to fit the session, and timing misses by 383
+ps after routing (see Open).
 
 | target | specification | measured | from |
 |---|---|---|---|
 | function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `make test-bench`, commit 530d309 |
 | throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 530d309 |
+| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_09, bench of commit 53f804e |
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 530d309 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 530d309 |
 | size | about 51,000 cells; at most 153,000 synthesized | **218,355 cells (open)**; 201,050 without buffers and ties | synthesis of c9d1f73; `signoff` size, run flow_09 |
 | setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps, TNS -84,312 ps (open)**; clk_byp +56.6 ps; clk_reg met | final stage of run flow_09, extracted |
 | hold, fast corner, routed | met | **clk_core -68.4 ps, TNS -9,026 ps; clk_byp -0.3 ps (open)** | final stage of run flow_09, extracted |
-| routing | no router marker | **16,215 markers after two router iterations (open)**; 1.76 m of wire on M2 to M7 | run flow_09 |
+| routing | no router marker | **16,215 markers after two router iterations (open)**; the command counts 14,873 rule markers and 1,275 shorts, no net open; 1.76 m of wire on M2 to M7 | run flow_09; `signoff` routing |
+| DRC | the kit's deck clean | **9 rules fail (open)**, 648 markers on 183 of the die's 912 windows, where the router left markers | `signoff` drc, run flow_09 |
+| LVS | no short, no open | **584 shorts (open)**, no open net; the kit has no LVS deck, so the command traces metal to the cells' pins | `signoff` lvs, run flow_09 |
 | global route | no overflow | 0 overflowing gcells | run flow_08 |
 | scan | every chain shifts | 16 chains, 1,097 to 2,041 flops, all pass on the final netlist | `check-scan-shift`, run flow_09 |
 | SLVT share | at most 35% of cells | 25.42% | `check-vt-share`, run flow_09 |
@@ -155,16 +160,11 @@ Every open item stands in signoff/pending with its figure.
   each of up to three gating levels adds a gate and its own subtree.
 - Detailed routing: the router was stopped after two iterations (16,215
   markers) to fit the session; a full route takes over two hours.
-- The sign-off command ran in groups with --only, not as one whole run;
-  runs/flow_09_first_route.rst lists each group's verdict.
 - The `rtl` check fails on name matching: synthesis gives flops names like
   `_123_`, so 15,109 RTL registers have no partner. A trial synthesis with
   `rename -wire` ahead of flop mapping keeps the names (219,017 cells) and
   waits for the next full run.
 - Static IR on the busiest windows with each accessed SRAM at 4 mW.
-- Gate-level simulation of the final netlist: every bench run fails at
-  1.933 ns with a result word out of a random start state, before the core
-  reset has passed its synchronizer. The synthesized netlist passes.
 - The bypass stages are not yet held to their west and east columns.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
