@@ -36,11 +36,13 @@ SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/cts.tcl flow/settings.tcl flow/settin
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_grt := $(FLOW)/6_1_cts.odb flow/grt.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/grt_repair.tcl flow/settings.tcl flow/settings_late.tcl \
+  flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
 SOURCES_final := $(FLOW)/6_3_route.odb flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: FORCE synth floorplan pdn scan global place stitch cts grt route final flow-ci check-floorplan check-flow clean-flow
+.PHONY: FORCE synth floorplan pdn scan global place stitch cts groute grt route final flow-ci check-floorplan check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -55,6 +57,7 @@ $(STAMPS)/place.sum: $(FLOW)/5_1_global.odb
 $(STAMPS)/stitch.sum: $(FLOW)/5_place.odb
 $(STAMPS)/cts.sum: $(FLOW)/5_2_stitch.odb
 $(STAMPS)/grt.sum: $(FLOW)/6_1_cts.odb
+$(STAMPS)/grt_repair.sum: $(FLOW)/6_2_1_groute.odb
 $(STAMPS)/route.sum: $(FLOW)/6_2_grt.odb
 $(STAMPS)/final.sum: $(FLOW)/6_3_route.odb
 
@@ -66,6 +69,7 @@ global: $(FLOW)/5_1_global.odb
 place: $(FLOW)/5_place.odb
 stitch: $(FLOW)/5_2_stitch.odb
 cts: $(FLOW)/6_1_cts.odb
+groute: $(FLOW)/6_2_1_groute.odb
 grt: $(FLOW)/6_2_grt.odb
 route: $(FLOW)/6_3_route.odb
 final: $(FLOW)/6_final.gds
@@ -100,8 +104,12 @@ $(FLOW)/5_2_stitch.odb: $(STAMPS)/stitch.sum
 $(FLOW)/6_1_cts.odb: $(STAMPS)/cts.sum
 	$(OPENROAD) -log $(FLOW)/logs/6_1_cts.log flow/cts.tcl
 
-$(FLOW)/6_2_grt.odb: $(STAMPS)/grt.sum
-	$(OPENROAD) -log $(FLOW)/logs/6_2_grt.log flow/grt.tcl
+# Global route, then repair on its parasitics
+$(FLOW)/6_2_1_groute.odb: $(STAMPS)/grt.sum
+	$(OPENROAD) -log $(FLOW)/logs/6_2_1_groute.log flow/grt.tcl
+
+$(FLOW)/6_2_grt.odb: $(STAMPS)/grt_repair.sum
+	$(OPENROAD) -log $(FLOW)/logs/6_2_grt.log flow/grt_repair.tcl
 
 $(FLOW)/6_3_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) -log $(FLOW)/logs/6_3_route.log flow/route.tcl

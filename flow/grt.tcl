@@ -2,7 +2,7 @@
 
 source flow/settings_late.tcl
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_1_cts.odb"}]
-set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_2_grt.odb"}]
+set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_2_1_groute.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
 read_db $stage_in
 set ::clock_tree_built 1
@@ -43,16 +43,9 @@ global_route -congestion_iterations $routing(congestion_iterations) -verbose \
 global_connect
 write_db $stage_out
 
-# Timing with global-route parasitics
-# No repair here: hold repair with these parasitics reroutes after every
-# buffer and did not finish in 20 minutes at this size. Setup and hold were
-# repaired after the tree, and the routed database is judged by extraction.
+# Timing with global-route parasitics, before repair
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $report_dir/6_2_grt_pre_repair.rpt
-report_worst_slack -min -digits 1 >> $report_dir/6_2_grt_pre_repair.rpt
-report_tns -digits 1 >> $report_dir/6_2_grt_pre_repair.rpt
-
-set report $report_dir/[file rootname [file tail $stage_out]].rpt
-source flow/report.tcl
-report_worst_slack -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
+report_worst_slack -max -digits 1 > $report_dir/6_2_1_groute.rpt
+report_worst_slack -min -digits 1 >> $report_dir/6_2_1_groute.rpt
+report_tns -digits 1 >> $report_dir/6_2_1_groute.rpt
+report_check_types -max_slew -max_capacitance -violators -max_count 5 >> $report_dir/6_2_1_groute.rpt

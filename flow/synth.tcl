@@ -37,6 +37,10 @@ opt -nosdff -nodffe
 if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
   techmap -map $::env(LATCH_MAP_FILE)
 }
+# Flops keep their register's name (its output wire's), so that the final
+# netlist can be compared with the RTL register by register.
+splitnets
+yosys rename -wire t:*DFF*
 dfflibmap {*}$lib_args {*}$dont_use_args
 opt
 setundef -zero

@@ -55,20 +55,20 @@ reason = "asynchronous reset pin into the first stage of its domain's reset sync
 
 [[crossing]]
 scheme = "reset"
-from = ["cfg_loaded", "u_core_reset._11_", "u_reg_reset._11_"]
+from = ["cfg_loaded", "u_core_reset.held*", "u_reg_reset.held*"]
 reason = "each domain's synchronized reset, and the core's configuration-loaded flag that it clears, reach the other domain only through a two-stage sync_bit, whose output resets the register-port link there"
 
 [[crossing]]
 scheme = "qualified"
 from = ["status_word"]
-to = ["u_reg_block._*_"]
+to = ["u_reg_block.*DFF*"]
 reason = "STATUS and SET_COUNT words held stable by clk_core from before status_toggle changes until status_echo returns; clk_reg loads them only after its synchronized copy of the toggle changes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_word", "scan_out[15]"]
+from = ["cfg_word", "u_reg_block.cfg_word*"]
 to = ["cfg_desc"]
-reason = "configuration word held stable by clk_reg from before cfg_toggle changes until cfg_echo returns; clk_core loads it only after its synchronized copy of the toggle changes. scan_out[15] is the output net of the cfg_word register that ends scan chain 15"
+reason = "configuration word held stable by clk_reg from before cfg_toggle changes until cfg_echo returns; clk_core loads it only after its synchronized copy of the toggle changes. The registers are also named by instance, since the one that ends scan chain 15 drives the scan_out[15] buffer and its output net no longer bears the bus's name"
 
 # Ports that the register map and the hop word leave unused (interface specification)
 [[allow]]

@@ -1,0 +1,96 @@
+# Repair on the global routes: slew, capacitance and setup with global-route
+# parasitics, then hold
+#
+# Placement parasitics read far less wire than the routes give (run flow_09:
+# -40 ps at placement, -300 ps at global route, -383 ps extracted), so slew,
+# capacitance and setup are repaired with global-route parasitics, and each
+# repair's moved cells are rerouted incrementally. Hold is repaired on
+# placement parasitics, which predict its short local paths well enough,
+# without a reroute after every buffer (that did not finish in 20 minutes in
+# run flow_08); the block is then routed globally again.
+
+source flow/settings_late.tcl
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_2_1_groute.odb"}]
+set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_2_grt.odb"}]
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
+read_db $stage_in
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $place(threads)
+set_dont_use $place(dont_use)
+foreach {layer adjustment} $routing(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Scan ports
+# The ports were unconnected when the ports were buffered at the floorplan,
+# and stitching joined them straight to the first and last flop of each
+# chain. Each that still meets a flop directly gets a buffer at its port.
+set block [ord::get_db_block]
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0 + 1.0}]
+  insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name scan_port_buf_$scan_buffers -net_name scan_port_net_$scan_buffers
+  incr scan_buffers
+}
+puts "scan ports buffered: $scan_buffers"
+detailed_placement
+
+# Global routing again, so that its parasitics are in this session
+global_route -congestion_iterations $routing(congestion_iterations)
+estimate_parasitics -global_routing
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -repair_tns $place(repair_tns) -max_passes $place(repair_passes)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_setup.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report_dir/6_2_grt_setup.rpt
+report_worst_slack -min -digits 1 >> $report_dir/6_2_grt_setup.rpt
+report_tns -digits 1 >> $report_dir/6_2_grt_setup.rpt
+
+write_db [file rootname $stage_out]_setup.odb
+
+# Hold on placement parasitics. Legalizing inside an incremental global
+# route after switching to placement parasitics crashed the router's net
+# callback (run flow_10), so the block is routed globally again instead.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations $routing(congestion_iterations) \
+  -congestion_report_file $report_dir/6_2_congestion_hold.rpt
+global_connect
+write_db $stage_out
+
+estimate_parasitics -global_routing
+set report $report_dir/[file rootname [file tail $stage_out]].rpt
+source flow/report.tcl
+estimate_parasitics -global_routing
+set out [open $report a]
+puts $out "\nWith global-route parasitics:"
+close $out
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators -max_count 5 >> $report
