@@ -108,6 +108,16 @@ built. Area is the standard cell area from the run's own report.
      - 0 gcells
      - 16,215 router markers
      - 30,680
+   * - :doc:`flow_10_global_route_repair`
+     - global route, with slew, setup and hold repair; not routed in detail
+     - 231,373 (without taps)
+     - -157.1 (global route), -194.1 (placement)
+     - +68.3 (placement)
+     - -13,304 (global route)
+     - -90.0 ps, TNS -17,713, global route
+     - 0 gcells
+     - not run
+     - 31,138
 
 Sign-off runs
 -------------

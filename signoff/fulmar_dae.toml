@@ -32,7 +32,7 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 # Clock-domain crossings (plan, Clocking; interface specification, Register port)
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_echo", "cfg_toggle", "status_echo", "status_toggle"]
+from = ["u_reg_block.cfg_toggle", "u_reg_block.status_echo", "u_reg_core_port.cfg_echo", "u_reg_core_port.status_toggle"]
 reason = "handshake toggles between clk_reg and clk_core, each into a two-stage sync_bit"
 
 [[crossing]]
@@ -55,20 +55,20 @@ reason = "asynchronous reset pin into the first stage of its domain's reset sync
 
 [[crossing]]
 scheme = "reset"
-from = ["cfg_loaded", "u_core_reset.held*", "u_reg_reset.held*"]
+from = ["u_reg_core_port.cfg_loaded", "u_core_reset.held", "u_reg_reset.held"]
 reason = "each domain's synchronized reset, and the core's configuration-loaded flag that it clears, reach the other domain only through a two-stage sync_bit, whose output resets the register-port link there"
 
 [[crossing]]
 scheme = "qualified"
-from = ["status_word"]
-to = ["u_reg_block.*DFF*"]
+from = ["u_reg_core_port.status_word"]
+to = ["u_reg_block.busy", "u_reg_block.error_count", "u_reg_block.index_error", "u_reg_block.mbist_done", "u_reg_block.mbist_fail", "u_reg_block.set_count"]
 reason = "STATUS and SET_COUNT words held stable by clk_core from before status_toggle changes until status_echo returns; clk_reg loads them only after its synchronized copy of the toggle changes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_word", "u_reg_block.cfg_word*"]
-to = ["cfg_desc"]
-reason = "configuration word held stable by clk_reg from before cfg_toggle changes until cfg_echo returns; clk_core loads it only after its synchronized copy of the toggle changes. The registers are also named by instance, since the one that ends scan chain 15 drives the scan_out[15] buffer and its output net no longer bears the bus's name"
+from = ["u_reg_block.cfg_word"]
+to = ["u_reg_core_port.cfg_desc"]
+reason = "configuration word held stable by clk_reg from before cfg_toggle changes until cfg_echo returns; clk_core loads it only after its synchronized copy of the toggle changes"
 
 # Ports that the register map and the hop word leave unused (interface specification)
 [[allow]]
