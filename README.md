@@ -106,7 +106,8 @@ Python 3 with NumPy.
 | `make place` | floorplan, power grid, scan flop swap, global and detailed placement |
 | `make stitch` | scan chains stitched by location, one clock domain each |
 | `make cts` | clock trees, then setup and hold repair |
-| `make grt` | global route |
+| `make groute` | pin access and global route |
+| `make grt` | scan port buffers, then slew, capacitance and setup repair on global-route parasitics, hold repair, and global route again |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks |
@@ -138,9 +139,12 @@ only generated files.
   change: scan chains stitched by location and clock gate, clock trees
   with hold repair, global route without overflow, fill, detailed route,
   extraction and GDS.
-- On the final database of run flow_09 the sign-off command's placement,
-  macros, grid, antenna, structure, equiv, crossings, power and ir checks
-  pass (the rows under them in signoff/pending are removed).
+- The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst, figures
+  in runs/signoff.csv): design, bench, coverage, mutants, structure, equiv,
+  placement, grid, crossings, macros, power, ir, exceptions, sdc and the
+  fix-latency goal pass, and corners and parasitics pass all their items.
+  gatesim passes all 24 runs since the bench's result monitor waits for
+  the core reset (rerun with `--only`).
 - Own checks on the final netlist: scan shift through all 16 chains,
   clock-gated share, SLVT share, the four-state check, and the power of the
   three workloads with extracted parasitics.
@@ -153,22 +157,37 @@ Every open item stands in signoff/pending with its figure.
   The aligner (59,000), the Jacobi solver with the path estimator (124,000)
   and the covariance engine (24,000) are each several times their estimate.
 - Timing after routing: clk_core misses setup by 382.7 ps and hold by 68.4
-  ps. The routed wires load many drivers far beyond the placement estimate
-  (slews up to 774 ps against 320), and no repair runs after the tree: the
-  repair at global route was dropped because its hold repair reroutes after
-  every buffer. The clock tree spreads clk_core over 217 to 936 ps, because
+  ps (run flow_09). The routed wires load many drivers far beyond the
+  placement estimate (slews up to 774 ps against 320), and that run had no
+  repair after the tree. Run flow_10 adds a repair stage on global-route
+  parasitics: setup at global route improves from -299.9 ps (TNS -72.5 ns)
+  to -157.1 ps (TNS -13.3 ns), but hold repaired on placement parasitics
+  reads -90.0 ps after the second global route, and that route brings back
+  slews up to 729 ps at the hop SRAM wrappers. Run flow_10 was not routed
+  in detail. The clock tree spreads clk_core over 217 to 936 ps, because
   each of up to three gating levels adds a gate and its own subtree.
 - Detailed routing: the router was stopped after two iterations (16,215
   markers) to fit the session; a full route takes over two hours.
-- The `rtl` check fails on name matching: synthesis gives flops names like
-  `_123_`, so 15,109 RTL registers have no partner. A trial synthesis with
-  `rename -wire` ahead of flop mapping keeps the names (219,017 cells) and
-  waits for the next full run.
+- The `rtl` check fails. In run flow_09 synthesis named flops `_NNN_`, so
+  15,109 RTL registers had no partner. Synthesis now keeps register names
+  (`rename -wire` ahead of flop mapping, run flow_10, 219,017 cells): a
+  trial of the check on that run's database pairs 20,682 registers, but
+  3,934 RTL registers and 2,683 netlist registers still have no partner,
+  205 next states differ and 565 are undecided. The crossing entries in
+  signoff/fulmar_dae.toml now name those registers as flow_10 builds them;
+  crossings passes there.
 - Static IR on the busiest windows with each accessed SRAM at 4 mW.
 - The bypass stages are not yet held to their west and east columns.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 
-Figures in this file come from commit 530d309 for the bench and from runs
-flow_07 to flow_09 (the RTL of commit c9d1f73) for the layout, unless a row
-says otherwise.
+- Electrical: besides the slews, 8 scan ports met a flop with no buffer in
+  run flow_09 (buffered from run flow_10 on), and `test_mode` reaches the
+  reset synchronizers unbuffered.
+- CI runs the full-size flow through placement (over an hour), far over
+  the 20 minutes aimed at.
+
+Figures in this file come from commit 530d309 for the bench, from runs
+flow_07 to flow_09 (the RTL of commit c9d1f73) for the layout, from the
+whole sign-off run of commit 65e6676 on run flow_09, and from run flow_10
+for the global-route repair, unless a row says otherwise.
