@@ -121,8 +121,14 @@ scratch configuration pointing at this database):
   partner (among them ``u_pencil_solver.u_paths.u_registers.entry[39][*]``
   and the aligner's last CORDIC stage), and through them 13,784 next states
   cannot be matched; 205 registers are shown to differ and 565 are
-  undecided, as are 6 outputs and 10 SRAM chip enables. Why synthesis left
-  those registers unpaired is not yet read.
+  undecided, as are 6 outputs and 10 SRAM chip enables. Reading the
+  unpaired names: the path estimator's register file is
+  ``entry[39][48]`` in the RTL and ``entry[0][100]``-style in the netlist
+  (1,750 on each side, the two array indices flattened differently); the
+  Jacobi matrix's ``re[34][20]`` became ``next_re[100]`` (352); the
+  rotators' ``x`` and ``y`` and the multiply-accumulate's ``s2_*_rows``
+  likewise; and the SRAM wrappers' ``expect_q`` registers (1,260) are
+  missing from the netlist.
 
 Notes
 -----
