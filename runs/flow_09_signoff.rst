@@ -144,3 +144,14 @@ router having been stopped and to no repair after global routing; run
 flow_10 repairs slew, capacitance and setup on the global routes. The
 result monitor and the scan port delays were fixed in the bench and the
 constraints, and rerun with ``--only gatesim,constrained``.
+
+The rerun, ``signoff run signoff/fulmar_dae.toml --only gatesim,constrained
+--record -j 8`` on the same database with the bench and constraints of
+commit 8d6841c (139 minutes, most of it the constraint audit of each mode)::
+
+   FAIL  gatesim      24 of 25 items passed, 742 s
+           fail pending/*: nothing fails under the pending row fulmar_dae:gatesim: remove the row
+   PASS  constrained  26 of 26 items passed, 8328 s
+
+All 24 gate-level runs pass, and the row was removed.
+

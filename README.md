@@ -144,7 +144,8 @@ only generated files.
   placement, grid, crossings, macros, power, ir, exceptions, sdc and the
   fix-latency goal pass, and corners and parasitics pass all their items.
   gatesim passes all 24 runs since the bench's result monitor waits for
-  the core reset (rerun with `--only`).
+  the core reset, and constrained passes 26 of 26 since the scan ports have
+  port delays in func and bist (both rerun with `--only`).
 - Own checks on the final netlist: scan shift through all 16 chains,
   clock-gated share, SLVT share, the four-state check, and the power of the
   three workloads with extracted parasitics.
