@@ -16,5 +16,5 @@ fulmar_dae,period_ns,1.0416
 fulmar_dae,power_mw,25.2561
 fulmar_dae,setup_slack_ns,-0.382656
 fulmar_dae,synth_cells,218345
-fulmar_dae,timed_endpoints,137657
+fulmar_dae,timed_endpoints,137721
 fulmar_dae,wire_length_um,1.76498e+06
