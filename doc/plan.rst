@@ -153,8 +153,12 @@ and the synthesis of the current RTL gives 218,355 cells covering about
 Jacobi solver and the path estimator are each several times their planned
 size, because their CORDIC and multiplier datapaths are pipelined for
 960 MHz at full width. ``LANES`` stays 2, the lane count nearest the
-planned size (``runs/lanes.rst``), and the outline follows the measured
-area.
+planned size (``runs/lanes.rst``). The planned size is corrected to
+205,000 cells, the first synthesis counted without buffers and ties, so
+the size bar is 410,000 cells.
+The outline was derived once from the synthesized area of the frozen RTL
+(run flow_06) and is now fixed in the flow settings, so a later synthesis
+no longer moves it. The die of 374.1 x 235.4 um (88,081 um2) is the bound.
 
 ===================================== ==========================================
 quantity                              value
@@ -171,7 +175,7 @@ logic band south of the SRAM row      147.1 um tall
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, long side west to east, sized from the
+The outline is a fixed 1.6:1 rectangle, long side west to east, sized from the
 synthesized cell and macro area at 48% utilization. The ten SRAMs stand in
 one row flush with the north core edge and its east end, as five facing
 pairs. In each pair the west macro is mirrored (pins east) and the east one

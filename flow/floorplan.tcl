@@ -11,7 +11,7 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized cell area
+# Fixed outline, with the synthesized area kept for the reports
 set cell_area 0.0
 set macro_area 0.0
 set srams {}
@@ -26,12 +26,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-# Both sides go to the nearest grid step, which keeps utilization and aspect within a percent.
-set grid $floorplan(row_grid)
-set core_height [expr {round(sqrt($core_target / $floorplan(aspect)) / $grid) * $grid}]
-set grid $floorplan(column_grid)
-set core_width [expr {round($core_height * $floorplan(aspect) / $grid) * $grid}]
+set core_width $floorplan(core_width)
+set core_height $floorplan(core_height)
 set margin $floorplan(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

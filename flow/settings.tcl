@@ -25,8 +25,9 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 # Floorplan (um)
-set floorplan(utilization) 0.48
-set floorplan(aspect) 1.6
+# Fixed at the RTL freeze: 48% starting utilization at 1.6:1 (doc/plan.rst, Sizes)
+set floorplan(core_width) 369.792
+set floorplan(core_height) 231.120
 set floorplan(core_margin) 2.16
 set floorplan(pair_channel) 15.0
 set floorplan(hop_gap) 20.0
