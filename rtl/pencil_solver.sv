@@ -218,8 +218,11 @@ module pencil_solver (
     .largest             (largest)
   );
 
+  // The path estimator has its own unit gate on the root clock, so that no
+  // register sits behind more than two gates. Its start and done only move
+  // while this unit's gate is open.
   path_estimator u_paths (
-    .clk        (gated_clk),
+    .clk        (clk),
     .rst        (rst),
     .test_se    (test_se),
     .start      (paths_start),
