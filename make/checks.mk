@@ -66,3 +66,19 @@ own-checks-bad: $(CHECK_NETLIST)
 	  > $(BAD)/xprop_netlist.log || status=$$?; test $$status -eq 1
 	grep "^XPROP FAIL" $(BAD)/xprop_netlist.log
 	@echo "own-checks-bad: every check rejected its bad input"
+
+# Clock structure of a database with a built tree: insertion, skew, port
+# registers by interface, gating depth and enable slack, then clock-pin slew
+# at the typical corner in a session of its own
+CLOCK_ODB ?= $(FLOW)/6_1_cts.odb
+CLOCK_REPORT ?= $(FLOW)/reports/clock_structure.rpt
+
+.PHONY: clock-structure
+clock-structure:
+	@test -f $(CLOCK_ODB) || { echo "clock-structure: $(CLOCK_ODB) not built"; exit 1; }
+	@mkdir -p $(dir $(CLOCK_REPORT)) $(CHECKS)
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_PASS=arrival \
+	  openroad -no_init -exit -log $(CHECKS)/clock_structure.log scripts/clock_structure.tcl
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_PASS=slew \
+	  openroad -no_init -exit -log $(CHECKS)/clock_structure_slew.log scripts/clock_structure.tcl
+	cat $(CLOCK_REPORT)
