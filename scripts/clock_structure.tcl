@@ -171,7 +171,8 @@ foreach {name selection} $interfaces {
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set pin [expr {$direction eq "-from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
     set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} continue
+    # A clock gate's enable is no port register.
+    if {$cell eq "" || [string match ICG* [get_property $cell ref_name]]} continue
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$clock_pin eq ""} {
       set clock_pin [get_pins -quiet [get_full_name $cell]/clk]
