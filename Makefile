@@ -170,7 +170,7 @@ FINAL_CHECKS := CHECK_NETLIST=$(FLOW)/6_final.v CHECK_VT_INPUT=$(FLOW)/6_final.o
 OWN_FINAL := check-clock-gates check-vt-share check-xprop check-xprop-netlist \
   check-scan-shift power-workloads check-sram-enable
 
-signoff: $(FLOW)/6_final.gds
+signoff: $(FLOW)/6_final.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	for check in $(OWN_FINAL); do \
@@ -192,3 +192,4 @@ picture: $(FLOW)/$(PICTURE_STAGE).odb
 -include make/sram_enable.mk
 -include make/scan_shift.mk
 -include make/power.mk
+-include make/views.mk
