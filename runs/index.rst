@@ -137,3 +137,20 @@ the last one with ``--record``.
        only on stale pending rows, constrained on the scan ports' delays;
        gatesim, size, rtl, routing, drc, lvs, slack, clocks and electrical
        open. gatesim and constrained were fixed and rerun with ``--only``.
+
+Hand-off views
+--------------
+
+Runs of ``make views``, which writes the views and reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - database
+     - result
+   * - :doc:`flow_09_views`
+     - run flow_09 (GDS; router stopped after two iterations)
+     - abstract passes; 2,142 of 2,144 port figures within 1% at SS, TT and
+       FF; ``scan_out[15]`` and ``scan_out[2]`` miss (8.48% and 1.71% at
+       SS), so ``make views`` fails
