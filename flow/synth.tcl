@@ -13,6 +13,13 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell
 }
 
+# Unit reset registers
+# The ten unit reset registers load the same value, and opt_merge would make
+# one of them, whose tree then spans the die and reaches every unit gate's
+# enable. They keep one register each, beside their unit.
+proc
+setattr -set keep 1 $::env(DESIGN_NAME)/w:rst_* %ci1 $::env(DESIGN_NAME)/w:rst_* %d $::env(DESIGN_NAME)/t:\$*dff* %i
+
 # Coarse synthesis, keeping every module
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -run :fine
