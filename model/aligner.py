@@ -21,6 +21,8 @@ REFERENCE_BITS = 12
 Q_BITS = 16
 REFERENCE_LEVEL = 11
 Q_LEVEL = 4
+SLOPE_LAG = 16
+SLOPE_SHIFT = 4
 
 TURN = 1 << ANGLE_BITS
 QUARTER = TURN >> 2
@@ -149,10 +151,15 @@ def correlate(reference, current, reference_level):
 
     q_re = saturate(round_shift(p_re, q_shift), Q_BITS)
     q_im = saturate(round_shift(p_im, q_shift), Q_BITS)
-    a, b = q_re[1:], q_im[1:]
-    c, d = q_re[:-1], q_im[:-1]
+    a, b = q_re[SLOPE_LAG:], q_im[SLOPE_LAG:]
+    c, d = q_re[:-SLOPE_LAG], q_im[:-SLOPE_LAG]
     c1 = (int(np.sum(a * c + b * d)), int(np.sum(b * c - a * d)))
     return c0, c1, (p_re, p_im)
+
+
+def lag_to_slope(angle):
+    """Slope per tone from the angle of C1, rounded to the 22-bit angle step."""
+    return wrap(angle + (1 << (SLOPE_SHIFT - 1)), ANGLE_BITS) >> SLOPE_SHIFT
 
 
 def hop_angles(phase, slope):
@@ -174,7 +181,7 @@ def align_set(samples, iterations=ITERATIONS, debug=False):
         reference_level = level(aligned[hop - 1, :HOP_STEP])
         c0, c1, _ = correlate(raw[HOP_STEP:], samples[hop, :OVERLAP], reference_level)
         phase = vector_angle(*normalize(*c0, C0_BITS), iterations)
-        slope = vector_angle(*normalize(*c1, C1_BITS), iterations)
+        slope = lag_to_slope(vector_angle(*normalize(*c1, C1_BITS), iterations))
         raw = rotate_raw(samples[hop], hop_angles(phase, slope), iterations)
         aligned[hop] = round_output(raw)
         phases.append(phase)
@@ -199,7 +206,7 @@ def align_set_float(samples):
     for hop in range(1, HOPS):
         p = np.sum(aligned[hop - 1, HOP_STEP:] * np.conj(tones[hop, :OVERLAP]), axis=1)
         phase = np.angle(np.sum(p))
-        slope = np.angle(np.sum(p[1:] * np.conj(p[:-1])))
+        slope = np.angle(np.sum(p[SLOPE_LAG:] * np.conj(p[:-SLOPE_LAG]))) / SLOPE_LAG
         rotation = np.exp(1j * (phase + slope * (t - (OVERLAP - 1) / 2)))
         aligned[hop] = gain * tones[hop] * rotation[:, None]
         phases.append(phase)

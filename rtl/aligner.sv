@@ -56,6 +56,7 @@ module aligner (
   logic [2:0]  arrive_current;
   logic [21:0] theta_phase;
   logic [21:0] theta_slope;
+  logic [21:0] lag_angle;
   logic        theta_ready;
   logic [22:0] angle_acc;
   logic [22:0] angle_start;
@@ -256,12 +257,15 @@ module aligner (
     end
   end
 
+  // C1 spans 16 tones, so the slope is its angle over 16, rounded.
+  assign lag_angle = out_z + 22'd8;
+
   always_ff @(posedge gated_clk) begin
     if (out_vector & ~out_tag) begin
       theta_phase <= out_z;
     end
     if (out_vector & out_tag) begin
-      theta_slope <= out_z;
+      theta_slope <= {{4{lag_angle[21]}}, lag_angle[21:4]};
     end
   end
 

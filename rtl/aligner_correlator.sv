@@ -1,9 +1,10 @@
 // Overlap correlator of the aligner. Each overlap tone pair gives
-// p = sum over antennas of reference x conj(current), computed over two cycles (real
-// part, then imaginary part). C0 sums p, C1 sums q(t) x conj(q(t-1)) with q a
-// rounded p. Both roundings follow the level of the reference hop, so weak
-// hops keep their precision. After the last pair both sums are normalized in
-// place and sent to the CORDIC for vectoring, C0 first.
+// p = sum over antennas of reference x conj(current), computed over two cycles
+// (real part, then imaginary part). C0 sums p, C1 sums q(t) x conj(q(t-16))
+// with q a rounded p, and the slope is the angle of C1 over 16. Both roundings
+// follow the level of the reference hop, so weak hops keep their precision.
+// After the last pair both sums are normalized in place and sent to the CORDIC
+// for vectoring, C0 first.
 module aligner_correlator (
   input  logic             clk,
   input  logic             rst,
@@ -22,6 +23,7 @@ module aligner_correlator (
 );
 
   localparam int PAIRS = 32;
+  localparam int LAG   = 16;
 
   // pair phase: 0 real part, 1 imaginary part
   logic pair_real;
@@ -166,8 +168,10 @@ module aligner_correlator (
   end
 
   // q = p rounded at 2^q_shift and saturated to 16 bits. The pair
-  // (q(t), q(t-1)) changes only when q(t) is complete, and q(t) swaps its
-  // parts a cycle later for the same reason as the reference.
+  // (q(t), q(t-16)) changes only when q(t) is complete, and q(t) swaps its
+  // parts a cycle later for the same reason as the reference. The lag of 16
+  // tones spreads the slope estimate over the whole overlap, where adjacent
+  // tones would leave it to the two end tones alone.
   logic [27:0] p_shifted;
   logic [27:0] p_rounded;
   logic [15:0] q_new;
@@ -177,7 +181,8 @@ module aligner_correlator (
   logic [15:0] q_last_real;
   logic [15:0] q_last_imag;
   logic        q_swap;
-  logic        have_last;
+  logic [LAG-1:0][31:0] q_history;
+  logic [4:0]  q_count;
   logic        cross_start;
 
   assign p_shifted = $signed({p, 1'b0}) >>> q_shift;
@@ -206,8 +211,9 @@ module aligner_correlator (
       q_real_new <= q_new;
     end
     if (p_valid & p_imag) begin
-      q_last_real <= q_second;
-      q_last_imag <= q_first;
+      q_history   <= {q_history[LAG-2:0], q_new, q_real_new};
+      q_last_real <= q_history[LAG-1][15:0];
+      q_last_imag <= q_history[LAG-1][31:16];
       q_first     <= q_real_new;
       q_second    <= q_new;
     end else if (q_swap) begin
@@ -301,11 +307,10 @@ module aligner_correlator (
   always_ff @(posedge clk) begin
     if (cross_product_valid) begin
       cross_term_imag <= cross_product_imag;
-      if (cross_product_imag) begin
-        cross_term <= 33'($signed(cross_product[0])) - 33'($signed(cross_product[1]));
-      end else begin
-        cross_term <= 33'($signed(cross_product[0])) + 33'($signed(cross_product[1]));
-      end
+      // One adder with a carry-in serves both signs, so the stage has a single
+      // carry chain; as a selected sum or difference it missed the cycle.
+      cross_term <= 33'($signed(cross_product[0])) + (33'($signed(cross_product[1])) ^ {33{cross_product_imag}})
+                  + 33'(cross_product_imag);
     end
   end
 
@@ -352,14 +357,14 @@ module aligner_correlator (
   assign c1_by4 = same_bits(c1_real[37:29], 5) & same_bits(c1_imag[37:29], 5);
   assign c1_by1 = same_bits(c1_real[37:29], 2) & same_bits(c1_imag[37:29], 2);
 
-  assign cross_start = p_valid & p_imag & have_last;
+  assign cross_start = p_valid & p_imag & (q_count >= 5'(LAG));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase          <= ACCUMULATE;
       normalize_step <= '0;
       cross_count    <= '0;
-      have_last      <= 1'b0;
+      q_count        <= '0;
       c0_real        <= '0;
       c0_imag        <= '0;
       c1_real        <= '0;
@@ -371,8 +376,8 @@ module aligner_correlator (
             c0_real <= c0_real + 32'($signed(p));
           end
           if (p_valid & p_imag) begin
-            c0_imag   <= c0_imag + 32'($signed(p));
-            have_last <= 1'b1;
+            c0_imag <= c0_imag + 32'($signed(p));
+            q_count <= q_count + 5'd1;
           end
           if (cross_term_valid & ~cross_term_imag) begin
             c1_real <= c1_real + 38'($signed(cross_term));
@@ -380,7 +385,7 @@ module aligner_correlator (
           if (cross_term_valid & cross_term_imag) begin
             c1_imag     <= c1_imag + 38'($signed(cross_term));
             cross_count <= cross_count + 5'd1;
-            if (cross_count == 5'(PAIRS - 2)) begin
+            if (cross_count == 5'(PAIRS - LAG - 1)) begin
               phase <= NORMALIZE;
             end
           end
@@ -417,7 +422,7 @@ module aligner_correlator (
         default: begin
           phase       <= ACCUMULATE;
           cross_count <= '0;
-          have_last   <= 1'b0;
+          q_count     <= '0;
           c0_real     <= '0;
           c0_imag     <= '0;
           c1_real     <= '0;

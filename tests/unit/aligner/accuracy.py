@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Aligner accuracy of the fixed-point model against floating point."""
+"""Aligner accuracy of the fixed-point model against floating point, and the
+common delay offset that the alignment leaves (argument "delay" for that alone)."""
 
 import math
 import os
@@ -8,7 +9,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-from model import aligner  # noqa: E402
+from model import aligner, channel  # noqa: E402
 
 CHANNELS = {
     "one path": ([20.0], [1.0]),
@@ -96,7 +97,64 @@ def signal_level():
               % (peak, reference * 1e3, extra * 1e3, 10 * math.log10(1 + (extra / reference) ** 2)))
 
 
+def aperture_delay(aligned, ideal):
+    """Delay error of the 5 MHz grid against the ideal response, in ps, from a
+    power-weighted line fit of the phase summed over antennas."""
+    grid = [(hop, tone) for hop in range(aligner.HOPS) for tone in range(0, aligner.HOP_STEP, 8)]
+    grid += [(aligner.HOPS - 1, tone) for tone in range(aligner.HOP_STEP, aligner.TONES, 8)]
+    hops, tones = np.array(grid).T
+    product = np.sum(aligned[hops, tones] * np.conj(ideal[hops, tones]), axis=1)
+    weight = np.sqrt(np.sum(np.abs(ideal[hops, tones]) ** 2, axis=1))
+    n = np.arange(len(grid))
+    basis = np.stack([np.ones(len(grid)), n], axis=1) * weight[:, None]
+    coef, *_ = np.linalg.lstsq(basis, np.unwrap(np.angle(product)) * weight, rcond=None)
+    return -coef[1] / (2 * math.pi * channel.GRID_SPACING_HZ) * 1e12
+
+
+def line_fit_alignment(samples):
+    """The bound for this alignment: each slope from a weighted line fit of the
+    overlap phase instead of the lag-16 product."""
+    tones = samples[..., 0] + 1j * samples[..., 1]
+    aligned = tones.astype(np.complex128)
+    t = np.arange(aligner.TONES)
+    overlap = np.arange(aligner.OVERLAP)
+    for hop in range(1, aligner.HOPS):
+        p = np.sum(aligned[hop - 1, aligner.HOP_STEP:] * np.conj(tones[hop, :aligner.OVERLAP]), axis=1)
+        weight = np.abs(p)
+        basis = np.stack([np.ones(aligner.OVERLAP), overlap], axis=1) * weight[:, None]
+        slope = np.linalg.lstsq(basis, np.unwrap(np.angle(p)) * weight, rcond=None)[0][1]
+        rotation = np.exp(1j * (np.angle(np.sum(p)) + slope * (t - (aligner.OVERLAP - 1) / 2)))
+        aligned[hop] = tones[hop] * rotation[:, None]
+    return aligned
+
+
+def delay_offset(count=200):
+    """Common delay offset that the alignment leaves in the aperture, random
+    four-path channels of the block model."""
+    print("common delay offset of the aperture, %d four-path channels a row, ps rms (worst)" % count)
+    for snr in (30.0, 40.0):
+        fixed, exact, bound = [], [], []
+        for seed in range(count):
+            rng = np.random.default_rng(70000 + seed)
+            chan = channel.random_channel(rng, paths=4, snr_db=snr)
+            samples = channel.quantize(chan, rng)
+            hop_free = channel.Channel(**chan.__dict__)
+            hop_free.hop_phases = np.full(aligner.HOPS, chan.hop_phases[0])
+            hop_free.hop_offsets_ns = np.zeros(aligner.HOPS)
+            ideal = channel.ideal_response(hop_free)
+            fixed.append(aperture_delay(as_complex(aligner.align_set(samples)), ideal))
+            exact.append(aperture_delay(aligner.align_set_float(samples)[0], ideal))
+            bound.append(aperture_delay(line_fit_alignment(samples), ideal))
+        print("  %.0f dB: fixed point %.1f (%.1f), floating point %.1f (%.1f), line-fit bound %.1f (%.1f)"
+              % (snr, rms(fixed), np.max(np.abs(fixed)), rms(exact), np.max(np.abs(exact)),
+                 rms(bound), np.max(np.abs(bound))))
+
+
 if __name__ == "__main__":
+    if sys.argv[1:] == ["delay"]:
+        delay_offset()
+        sys.exit()
     first_alignment()
     seven_alignments()
     signal_level()
+    delay_offset()

@@ -21,26 +21,28 @@ def tone_word(samples):
 
 
 def tiny_sums():
-    """Sparse values of -2 to 2 in the overlap tones only. The correlation sums
-    are then a few units, and their normalization needs all its steps. The
-    14th draw is one where six steps instead of seven change the result."""
+    """Sparse values of -2 to 2 in overlap tones 0 to 3 and 16 to 19 only, so
+    that C1 pairs them. The correlation sums are then a few units, and their
+    normalization needs all its steps. The 27th draw is one where six steps
+    instead of seven change the result."""
     rng = np.random.default_rng(7)
-    for _ in range(14):
+    for _ in range(27):
         samples = np.zeros((aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2), dtype=np.int64)
         for hop in range(aligner.HOPS):
-            for first in (aligner.HOP_STEP, 0):
+            for first in (aligner.HOP_STEP, aligner.HOP_STEP + aligner.SLOPE_LAG, 0, aligner.SLOPE_LAG):
                 values = rng.integers(-2, 3, (4, aligner.ANTENNAS, 2))
                 samples[hop, first:first + 4] = values * (rng.random((4, aligner.ANTENNAS, 2)) < 0.3)
     return samples
 
 
 def small_first_alignment():
-    """Two overlap tones of hops 0 and 1 and nothing else. C1 of the first
-    alignment is (0, -39), which needs seven normalization steps. This set
-    runs first, so the first normalization after reset meets it."""
+    """Two overlap tones of hops 0 and 1, 16 tones apart, and nothing else. C1
+    of the first alignment is (-60, 0), which needs seven normalization steps,
+    and six steps change the result. This set runs first, so the first
+    normalization after reset meets it."""
     samples = np.zeros((aligner.HOPS, aligner.TONES, aligner.ANTENNAS, 2), dtype=np.int64)
-    samples[0, 252:254] = [[[0, -2], [0, 0], [-1, 0], [0, 0]], [[-2, 0], [0, 0], [0, 2], [0, 2]]]
-    samples[1, 28:30] = [[[0, 1], [2, 2], [-2, 0], [0, 0]], [[0, 0], [0, 0], [2, 0], [1, 0]]]
+    samples[0, [236, 252]] = [[[-1, 0], [2, -1], [0, -2], [-1, 0]], [[1, 0], [0, -1], [0, 0], [-1, 0]]]
+    samples[1, [12, 28]] = [[[0, 1], [0, 0], [1, 0], [0, 2]], [[0, 0], [2, 0], [0, 0], [0, 0]]]
     return samples
 
 
