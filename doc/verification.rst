@@ -274,19 +274,62 @@ Accuracy
 --------
 
 ``tests/cases/accuracy.txt`` compares the model's result words for every
-full-result set with the channel truth. Over the six random four-path sets
-the delays of one set share a common offset, and the paths sit within a few
-picoseconds of it: the offsets are between -398 and +376 ps (rms 250 ps),
-and the rms error about them is 4.4 ps. The offset is the alignment error
-carried through the seven hops. With the channel of set 0 it was -126 ps
-without hop impairments, and -49 ps at 50 dB SNR with them (run by hand with
-``model/channel.py`` and ``model/fulmar.py`` on an earlier aligner model), so
-it follows the noise in the overlap correlation. Antenna phase errors are
-0.31 degrees rms. Set 7 is not resolved: the paths at 40 and 42.5 ns come out
-as one path, with phase errors of tens of degrees, next to correct paths at
-95 and 130 ns. Sets 8 and 9 give two paths and one path, as they should.
-With one sweep and one path (set 2 in ``reset_core``) the delay is about
-1 ns off.
+full-result set with the channel truth, and adds two configurations that only
+the model runs (lines marked model only). The bench holds the RTL to the
+model word for word, so the figures are those of the RTL as well. The
+requirements give no accuracy bar, so no check fails on these figures.
+
+================================== ====================== ======================
+figure                             sets 0 to 5 (bench)    200 random four-path
+                                                          channels, 30 dB
+================================== ====================== ======================
+rms common delay offset of a set   142.2 ps (-183.1 to    143.3 ps (worst 467.4)
+                                   +264.4)
+rms delay about the common offset  4.8 ps                 5.3 ps
+rms antenna phase error            0.39 degree            0.35 degree
+================================== ====================== ======================
+
+The right-hand column is the accuracy study run, over the 184 channels whose
+four reported paths match the four true ones (16 of 200 report fewer). The
+delays of one set share a common offset, which is the noise of the seven
+overlap alignments (aligner section, Delay accuracy). It is 2.8 times smaller
+than with the slope taken over adjacent tones (407.6 ps over the same
+channels, 250.3 ps on sets 0 to 5), and about 16% above the bound that a
+line fit over each overlap would give. At 40 dB it is about a third as large.
+Sets 8 and 9 give two paths and one path with offsets of -387.9 and -244.1 ps.
+
+Set 7 comes out with three paths at the reset threshold. The paths at 40 and
+42.5 ns are reported as one, 1.2 ns late and with phase errors of tens of
+degrees, next to correct paths at 95 and 130 ns. The estimator itself
+resolves the pair: the fourth eigenvalue carries 0.59% of the trace, below
+the reset threshold of 1/64, and at threshold 0x0100 the model reports all
+four paths with delay errors of +246 to +273 ps and phase errors within 1.2
+degrees. The requirements fix the 8 x 8 covariance and ask for no
+resolution, and 2.5 ns is about 2.85 times 1/B for the 1.14 GHz aperture. The
+threshold trades resolution against noise. In the accuracy study (20
+channels a row, paths of amplitude 1 and 0.8, 30 dB, and one path for the
+noise rows) it gives:
+
+=========== ================================== ==========================
+THRESHOLD   pair resolved within 0.5 ns from   no extra path from
+=========== ================================== ==========================
+0x0400      4 ns (19 of 20), 5 ns (20 of 20)   15 dB (10 of 20 extra at
+                                               10 dB)
+0x0100      2 ns (20 of 20)                    20 dB (20 of 20 extra at
+                                               15 dB)
+0x0080      1.5 ns (19 of 20)                  25 dB (7 of 20 extra at
+                                               20 dB)
+=========== ================================== ==========================
+
+With max_paths 1 and one sweep (set 2 in ``reset_core``) the delay is 57.849
+ns, 594 ps from the path at 57.255 ns. Set 2 has four paths, and the one
+eigenvector of a four-path covariance mixes them, so its delay is that of no
+path. With six sweeps the model gives 61.154 ns (model only), the value of
+floating-point LS-ESPRIT on numpy's eigenvector, and the smaller error at
+one sweep is that of an eigenvector left unconverged (its overlap with
+numpy's is 0.857). On the one-path set 9 one sweep gives the same delay as
+six. On set 2 with four paths, one sweep leaves delays up to 2.5 ns from those of
+six sweeps and two sweeps up to 1.0 ns, while three come within 25 ps.
 
 Checks seen to fail
 -------------------
@@ -438,6 +481,22 @@ Open points
 * The unknown-output checks cannot fire under Verilator. The four-state
   check after reset is the project's Icarus run.
 * Scan (``test_mode``, ``scan_en``) is held at 0 and not exercised here.
+* Accuracy is not held to a bar. The bench checks the RTL against the model
+  bit for bit, and ``tests/cases/accuracy.txt`` only records the model's
+  errors against the channel truth.
+* Every delay of a set carries the alignment's common offset, 143 ps rms at
+  30 dB over four-path channels (accuracy study). The line fit that bounds
+  the overlap alignment would still leave about 137 ps (aligner section,
+  Delay accuracy).
+* At the reset threshold a pair of paths closer than about 4 ns is reported
+  as one path (set 7), and at lower thresholds noise eigenvalues count as
+  paths below 20 dB SNR. The result words do not flag either case.
+* With max_paths below the channel's path count, or fewer than three sweeps
+  on a multipath set, the delays are not those of any path, and nothing in
+  the result words shows it.
+* For paths closer than about 3.3 ns the delay step's polynomial leaves up to
+  7 steps against floating-point LS-ESPRIT, whatever the iteration count
+  (path estimator section, Accuracy).
 
 Checks planned for the routed block
 -----------------------------------

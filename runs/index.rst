@@ -137,3 +137,21 @@ the last one with ``--record``.
        only on stale pending rows, constrained on the scan ports' delays;
        gatesim, size, rtl, routing, drc, lvs, slack, clocks and electrical
        open. gatesim and constrained were fixed and rerun with ``--only``.
+
+Model studies
+-------------
+
+Runs of the block model that changed the design or its specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - model runs
+     - outcome
+   * - :doc:`accuracy_study`
+     - aligner, covariance, solver and path estimator against the channel
+       truth and floating point
+     - slope over a lag of 16 tones: common delay offset 407.6 to 143.3 ps
+       rms at 30 dB; set 7 threshold, Durand-Kerner count and one-path
+       configuration are limits, stated in the specification

@@ -134,7 +134,7 @@ current c_a(t)            raw hop k+1 tone t, 12 bit
 p(t)                      sum over antennas of u_a(t) conj(c_a(t)), 27 bit
 C0                        sum of p(t) over 32 tones, 32 bit
 q(t)                      p(t) rounded at 2^m and saturated to 16 bits
-C1                        sum over t = 0 to 30 of q(t+1) conj(q(t)), 38 bit
+C1                        sum over t = 0 to 15 of q(t+16) conj(q(t)), 38 bit
 ========================= ==================================================
 
 Rounding at 2^n is (v + 2^(n-1)) >> n, and v itself for n = 0. The shifts
@@ -147,12 +147,23 @@ with the channel and tilts the slope estimate.
 
 C0 and C1 are each shifted left by the number of redundant sign bits common to
 their real and imaginary parts, and the top 18 bits are vectored. The phase is
-the angle of C0 and the slope the angle of C1. Hop k+1 tone t is then rotated
-by
+the angle of C0. C1 spans 16 tones, so the slope is its angle over 16, rounded
+to the 22-bit step: slope = ((angle + 8) modulo 2^22, signed) >> 4. Hop k+1
+tone t is then rotated by
 
   A(t) = (2 phase + slope (2t - 31)) >> 1, taken modulo 2^22,
 
 which is phase + slope (t - 15.5) to half a step. Hop 0 uses A = 0.
+
+The lag of 16 tones is what makes the slope usable. Summed over adjacent
+tones, the products q(t+1) conj(q(t)) have nearly equal magnitudes, and their
+sum points close to the phase difference of tones 31 and 0 over 31 steps, so
+the noise of two tones sets the slope. At a lag of 16 every q(t) enters one
+product, and the slope noise comes within about 16% of a weighted line fit
+over the 32 tones (section Delay accuracy below). Lags of 16 to 24 give the
+same accuracy within 2%, and 16 needs only a shift. The lag limits the slope to
+1/32 of a turn a tone, a relative timing offset of 50 ns between adjacent
+hops.
 
 CORDIC iterations
 ^^^^^^^^^^^^^^^^^
@@ -184,58 +195,91 @@ table gives f and, for each N, e in mrad and the degradation.
 ========== ======= ======= =============== =============== =============== ===============
 channel    SNR     float   N = 12          N = 14          N = 16          N = 18
 ========== ======= ======= =============== =============== =============== ===============
-one path   40 dB   59.1    66.1, 3.53 dB   18.5, 0.41 dB   5.0, 0.03 dB    3.3, 0.01 dB
-one path   60 dB   6.1     67.1, 20.81 dB  18.6, 10.07 dB  4.7, 2.03 dB    2.8, 0.83 dB
-one path   none    1.5     68.4, 33.43 dB  17.4, 21.59 dB  5.2, 11.45 dB   3.0, 7.11 dB
-two paths  40 dB   66.1    72.7, 3.44 dB   16.6, 0.27 dB   6.0, 0.04 dB    3.9, 0.02 dB
-two paths  60 dB   9.7     75.6, 17.90 dB  18.8, 6.77 dB   5.8, 1.33 dB    3.8, 0.62 dB
-two paths  none    6.7     75.6, 21.13 dB  16.5, 8.52 dB   5.9, 2.53 dB    3.9, 1.31 dB
+one path   40 dB   29.6    4.6, 0.10 dB    1.4, 0.01 dB    0.8, 0.00 dB    0.7, 0.00 dB
+one path   60 dB   3.0     5.1, 5.91 dB    1.4, 0.90 dB    0.7, 0.25 dB    0.7, 0.22 dB
+one path   none    0.7     4.5, 16.60 dB   1.4, 7.46 dB    0.8, 3.98 dB    0.7, 3.29 dB
+two paths  40 dB   32.4    4.6, 0.09 dB    1.5, 0.01 dB    1.0, 0.00 dB    1.0, 0.00 dB
+two paths  60 dB   7.2     5.1, 1.78 dB    1.5, 0.19 dB    1.2, 0.12 dB    1.0, 0.09 dB
+two paths  none    6.2     4.4, 1.73 dB    1.7, 0.29 dB    1.2, 0.15 dB    1.1, 0.13 dB
 ========== ======= ======= =============== =============== =============== ===============
 
 We take 40 dB as the design SNR of the channel estimates. There the allowed
-extra error for 0.25 dB is 0.243 times the floating-point error, 14 mrad for
-one path and 16 mrad for two. The extra error falls by a factor of 2.8 to 4.4
-for every two iterations from 12 to 16, around the factor of 4 of the error
-model, until the other fixed-point steps set a floor of 3 to 4 mrad. Fourteen
-iterations leave 17 to 19 mrad (0.27 and 0.41 dB) and sixteen leave 5 to
-6 mrad (0.03 and 0.04 dB), so N = 16 is the smallest count that meets the
-criterion. With two micro-rotations a stage the CORDIC has eight stages.
+extra error for 0.25 dB is 0.243 times the floating-point error, 7.2 mrad for
+one path and 7.9 mrad for two. The C1 angle is divided by 16, so its
+vectoring error is too, and the extra error comes mostly from the C0
+vectoring and the rotations. It falls by a factor of about 3 for every two
+iterations from 12 to 14, and from 16 on the other fixed-point steps set a
+floor of about 1 mrad. At 40 dB twelve iterations already meet the criterion
+(0.09 and 0.10 dB). The CORDIC has 16, which meet it at 60 dB as well (0.25
+and 0.12 dB). With two micro-rotations a stage the CORDIC has eight stages.
 
-At 60 dB and without noise the datapath itself shows: 5 to 6 mrad against 1.5
-to 10 mrad for floating point. That is 3 to 4 steps of the 12-bit path angle
-of the result words, and more iterations take off only part of it.
+At 60 dB and without noise the datapath itself shows: 0.7 to 1.2 mrad
+against 0.7 to 7.2 mrad for floating point. That is less than one step of the
+12-bit path angle of the result words.
 
 Accuracy
 ^^^^^^^^
 
 The first alignment, where both models see the same inputs, measures the
 datapath alone. Over 400 sets at 40 dB (one and two paths) the phase differs
-from floating point by 38 urad rms (184 urad at most) and the slope by 22 urad
-rms (71 urad at most). With 16 iterations the error model gives 2^-15 /
-sqrt(3) = 17.6 urad rms for one vectoring, so most of the slope error is the
-CORDIC's.
+from floating point by 38 urad rms (184 urad at most) and the slope by 3.9
+urad rms (17.2 urad at most). With 16 iterations the error model gives 2^-15 /
+sqrt(3) = 17.6 urad rms for one vectoring. The slope takes a sixteenth of
+that, so most of its error comes from the rounding of the reference, q and
+the slope itself.
 
 The same run sweeps the signal level on two paths at 40 dB, 50 sets a level:
 
 ============ ============== ======================== ============
 peak sample  float (mrad)   fixed point adds (mrad)  degradation
 ============ ============== ======================== ============
-1,600        73.2           6.4                      0.03 dB
-500          72.5           5.5                      0.03 dB
-160          78.4           6.8                      0.03 dB
-50           102.4          11.8                     0.06 dB
+1,600        31.7           1.2                      0.01 dB
+500          31.8           0.8                      0.00 dB
+160          32.7           1.8                      0.01 dB
+50           46.5           5.0                      0.05 dB
 ============ ============== ======================== ============
 
 Before the shifts followed the level, the same run measured 1.28 dB at a peak
 of 160 and 7.26 dB at 50, with the reference fixed at the aligned tone divided
-by 16 and q at p divided by 64.
+by 16 and q at p divided by 64 (and the slope then taken over adjacent tones).
 
 Note that the phase comes from C0, whose angle is the power-weighted mean of
 the overlap phase. When the channel power varies across the 32 tones (two
 paths), that mean is not at tone 15.5, and the phase is off by the slope times
 the distance. This belongs to the estimator, not to the datapath, and it is
-why the two-path floating-point figure without noise is 6.7 mrad and not near
+why the two-path floating-point figure without noise is 6.2 mrad and not near
 zero.
+
+Delay accuracy
+^^^^^^^^^^^^^^
+
+Every hop after hop 0 is aligned to the aligned hop before it, so a hop's
+slope error is carried into every later hop. Across the aperture this adds
+up to a delay error common to all paths of the set, and the solver reports
+each delay with it. Within a set the paths keep their spacing to a few
+picoseconds. The phase estimates hardly contribute: with the exact slope and
+the estimated phases the offset was 2.4 ps rms (200 channels at 30 dB, accuracy
+study run).
+
+``accuracy.py delay`` measures the offset on the aligned hops of 200 random
+four-path channels of the block's channel generator (``random_channel``,
+hop timing offsets up to 1 ns, peak 1,800), as a power-weighted line fit of
+the 5 MHz grid's phase against the channel without hop errors. The bound is
+the same alignment with each slope from a weighted line fit of the overlap
+phase, which no per-overlap estimate beats by much:
+
+====== ====================== ====================== ======================
+SNR    fixed point            floating point         line-fit bound
+====== ====================== ====================== ======================
+30 dB  159.0 ps (worst 489)   159.3 ps (worst 493)   137.4 ps (worst 387)
+40 dB  49.9 ps (worst 156)    50.1 ps (worst 158)    43.3 ps (worst 124)
+====== ====================== ====================== ======================
+
+The offset follows the noise amplitude, a factor of about 3.2 for 10 dB. On
+the solver's delays the offset is the same: the bit-accurate model of the
+whole block gives 143.3 ps rms at 30 dB over 184 four-path channels (the
+accuracy study run), and the four-path sets of the testbench 142.2 ps rms.
+Taken over adjacent tones, the slope gave 407.6 ps on those 184 channels.
 
 Implementation
 ^^^^^^^^^^^^^^
@@ -244,7 +288,10 @@ Implementation
 the level tracker, and the unit clock gate. ``cordic_pipeline`` is the CORDIC:
 ``cordic_prerotate`` and eight ``cordic_stage`` instances.
 ``aligner_correlator`` forms p, C0, q and C1, normalizes the sums and sends
-them to the CORDIC.
+them to the CORDIC. For C1 it keeps the last 16 q values in a shift register
+that moves once a tone, and each q from tone 16 on is multiplied with the one
+that leaves it. The aligner divides the C1 angle by 16 as it stores the
+slope.
 
 The rotation angle is kept doubled in a 23-bit accumulator. It is loaded with
 2 phase - 31 slope when the estimate is ready and steps by 2 slope with every
@@ -291,8 +338,9 @@ unit that is not idle at the end. ``make_vectors.py`` writes the vectors.
 ===================== =========================================================
 set                   what it covers
 ===================== =========================================================
-small first alignment two overlap tones only; C1 of the first alignment after
-                      reset needs seven normalization steps
+small first alignment two overlap tones 16 apart only; C1 of the first
+                      alignment after reset needs seven normalization steps,
+                      and six change the result
 one path              20 ns, 40 dB, level 14
 two paths, hop 3 late ingest of hop 3 starts 1,500 cycles late, so the aligner
                       waits before the overlap of hops 2 and 3; level 12
@@ -303,8 +351,8 @@ zeros and minus ones  C0 and C1 of zero and of minus one, levels 0 and 3
 weak one path         peak 40, level 9
 saturated overlap     weak hops with full-scale overlaps, so the reference and
                       q saturate
-tiny sums             sparse values of -2 to 2 in the overlaps, sums of a few
-                      units
+tiny sums             sparse values of -2 to 2 in overlap tones 0 to 3 and 16
+                      to 19, sums of a few units
 ===================== =========================================================
 
 Four runs are made. ``sets`` passes all nine sets (18,432 tones, no
@@ -319,16 +367,20 @@ nine sets, which are separated by 1,500 idle cycles, the clock gate is open in
 23,345 of 32,776 cycles.
 
 ``run.sh mutants`` applies each single-line change of ``mutants.tsv`` to a copy
-of the RTL and runs the bench, which must fail. All ten are caught: a
+of the RTL and runs the bench, which must fail. All 13 are caught: a
 ``hop_release`` left out of reset (caught by the unknown check in Icarus), a wrong
 raw-read lag, an early release (caught by the check for reads of an SRAM that
 is not full), a wrong angle origin, a wrong level threshold, a clock gate that
 ignores a full hop, a normalization two steps short, q without saturation, a
-wrong vectoring candidate, and a sequencer that starts a hop before its
+wrong vectoring candidate, a sequencer that starts a hop before its
 estimate (caught by the assertion that rotation and vectoring entries never
-meet). The short normalization first survived. Only sums of a few units need all the
-steps, and because the step counter wraps, the mutant shortens just the first
-normalization after reset. The small first set was added for it.
+meet), a slope tap one tone short of the lag, a C1 that starts one tone early
+and a slope without its rounding. The short normalization first survived.
+Only sums of a few units need all the steps, and because the step counter
+wraps, the mutant shortens just the first normalization after reset. The
+small first set was added for it. Its C1 is a single product, so its two
+tones must be 16 apart, and its values were chosen so that the angle of a C1
+normalized one step short moves the rounded slope.
 
 The run does not use the real ``hop_store`` and ``hop_ingest``. Their timing is
 the interface specification, and the chain test covers the units together.
@@ -336,11 +388,12 @@ the interface specification, and the chain test covers the units together.
 Size and timing
 ^^^^^^^^^^^^^^^
 
-``tests/unit/aligner/synth.sh`` (yosys generic synthesis) gives 45,541 cells
-with 3,006 flops. The same synthesis of the parts gives 26,843 cells
-(1,612 flops) for ``cordic_pipeline`` and 16,817 (1,112 flops) for
-``aligner_correlator``, which leaves about 1,900 for the sequencer, the angle,
-the output stage and the level. The plan estimates 9,000 cells for the unit.
+``tests/unit/aligner/synth.sh`` (yosys generic synthesis) gives 45,972 cells
+with 3,511 flops. The same synthesis of the parts gives 17,390 cells (1,628
+flops) for ``aligner_correlator`` and, in a run before the slope lag, 26,843
+(1,612 flops) for the unchanged ``cordic_pipeline``, which leaves about 1,700 for the sequencer, the angle,
+the output stage and the level. The 16 q values that the slope lag holds are
+512 of the correlator's flops. The plan estimates 9,000 cells for the unit.
 The CORDIC alone holds 128 four-term sums of 20 bits, each a carry-save tree
 and an adder (about 1.75 times the cells of the two chained adders they
 replace, which do not meet 960 MHz), the angle paths and its flops. The
@@ -356,7 +409,7 @@ and timing repair, ideal clocks, no placement and no wires):
 module              ASAP7 cells  register-to-register slack
 =================== ============ ================================
 cordic_pipeline     37,732       +0.4 ps
-aligner_correlator  20,909       +50.5 ps
+aligner_correlator  22,951       +45.7 ps
 cordic_prerotate    1,390        +837 ps
 =================== ============ ================================
 
@@ -364,7 +417,9 @@ The CORDIC meets the cycle only before placement, with no margin for wires.
 Its longest paths start at the registered directions and the vector select,
 which fan out to every path of a stage, and the repair chains buffers on
 them. Placement-aware buffering should recover part of that. The correlator
-keeps 50 ps. If placement shows two micro-rotations a stage too
+keeps 46 ps, with the C1 term's sum and difference on one adder with a
+carry-in (as a selected sum or difference it missed by 50.9 ps once the slope
+lag was added). If placement shows two micro-rotations a stage too
 slow, the pipeline splits into 16 stages of one, at about 1,300 more flops and
 16 more cycles a hop.
 
@@ -376,6 +431,11 @@ Weaknesses
   margin.
 * The C0 phase is a power-weighted mean, so the phase carries a bias of the
   slope times the distance of that mean from tone 15.5.
+* Each overlap has 32 tones, and the noise of seven overlap estimates leaves
+  a delay offset common to the set, 159 ps rms at 30 dB (section Delay
+  accuracy above). The lag-16 slope is about 16% above a line fit, which
+  bounds this alignment.
+* The CORDIC has 16 iterations, where 12 meet the 0.25 dB criterion at 40 dB.
 * The levels come from tones 0 to 223 of the reference hop. An overlap more
   than twice as strong as those tones saturates the reference or q, which is
   exact to the model but no longer a plain correlation.

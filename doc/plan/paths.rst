@@ -258,10 +258,27 @@ phase at 50 dB, 90th percentile          0.09 degree   0.13 degree
 phase at 50 dB, worst                    0.57 degree   0.83 degree
 ======================================== ============= =============
 
-Over 600 random channels (2 to 4 paths, a third with a 4.82 ns pair, 10 to 40
-dB SNR), 20 iterations left one four-path channel 4 steps from the
-floating-point delays, and 16 iterations left one 5,166 steps off. Two and
-three paths converged within 12 and 16 iterations.
+We traced the Durand-Kerner iterations on 2,100 random channels of that kind
+(the first 600 of the run's generator and 1,500 drawn with another seed)
+against floating-point LS-ESPRIT on the same eigenvectors, taking a root's
+delay after every iteration. A channel counts as settled from the iteration
+after which its delays stay within two steps of those at iteration 40. All
+but five channels settle by iteration 18. One settles at 23 and is already
+0.42 steps from floating point at 20, and four wander (below). Two paths settle within 13 iterations
+and three within 17. At 16 iterations one four-path channel is still 152
+steps off.
+
+After 20 iterations ten channels are more than 2 steps from floating point,
+6.8 steps at most, and 40 or 80 iterations leave them about as far (5.3 and
+7.1 steps at most). Every one of them has two paths closer than 3.6 ns, and
+the exact roots of its own fixed-point polynomial (numpy) already lie 0.9 to
+4.6 steps from floating point. The last few steps there are the precision of
+the polynomial route, and in four of the channels the iteration wanders by
+more than two steps around the roots up to iteration 40. More iterations do
+not remove that. The 149 cycles left under 26,000 at four paths hold two more
+iterations of 58 cycles, and a convergence test could only end the stream
+earlier on easy channels, so the count stays at 20 and the latency stays
+fixed.
 
 Verification
 ^^^^^^^^^^^^
@@ -364,5 +381,7 @@ Open points
   closes at RVT.
 * With eight lane micro-rotations the worst phase at 50 dB is 0.83 degree,
   1.46 times the figure with sixteen.
-* Durand-Kerner with a fixed count can stop short of convergence on rare
-  four-path channels, as counted above.
+* Delays of paths closer than about 3.6 ns can end up to 7 steps from
+  floating-point LS-ESPRIT, from the precision of the polynomial route. Such
+  pairs are below the resolution of the reset threshold in any case
+  (Verification, section Accuracy).

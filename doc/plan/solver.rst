@@ -208,6 +208,21 @@ max_paths (descriptor bits 19:18, plus 1), whose eigenvalue lambda satisfies
 lambda x 2^16 > threshold x trace. With the reset threshold (0x0400) a path
 must carry more than 1/64 of the trace.
 
+The threshold sets the resolution. Two close paths give one large eigenvalue
+and one that grows with the square of their spacing. For paths of amplitude
+1 and 0.8 at 30 dB, 2.5 ns apart among two weaker paths (set 7 of the
+testbench), the second one carries 0.59% of the trace and is not taken at the
+reset threshold. A noise eigenvalue carries about 1/(8 SNR) of the trace, so
+a lower threshold counts noise as paths at a lower SNR. At 0x0400 a pair of
+that kind is resolved from 4 ns and noise stays out from 15 dB, and at 0x0100
+from 2 ns and 20 dB (Verification, section Accuracy). The reset value keeps
+the lower SNR.
+
+L must not be smaller than the number of paths in the channel. A signal
+eigenvector of a channel with more paths than L mixes them, and the delays
+from it belong to no path. Set 2 of the testbench (four paths) at
+max_paths 1 gives a delay 3.9 ns from the nearest path with six sweeps.
+
 Eigenvector port
 ^^^^^^^^^^^^^^^^
 
@@ -276,6 +291,11 @@ one path  5.9e-6              1.6e-4               3.3e-5
 two paths 2.8e-5              2.1e-4               5.5e-5
 four      7.3e-5              4.4e-4               none ranked
 ========= =================== ==================== ========================
+
+Four-path sets need three sweeps. On set 2 of the testbench, one sweep leaves
+the delays up to 2.5 ns from those of six sweeps, two sweeps up to 1.0 ns,
+and three come within 25 ps. A one-path set gives the same delay after one
+sweep as after six.
 
 Eigenvector errors of 2e-4 are about thirteen steps of the 18-bit format. They
 come mostly from the 16-micro-rotation angle resolution and follow the usual
