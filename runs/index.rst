@@ -154,3 +154,21 @@ Runs of ``make views``, which writes the views and reads them back.
      - abstract passes; 2,142 of 2,144 port figures within 1% at SS, TT and
        FF; ``scan_out[15]`` and ``scan_out[2]`` miss (8.48% and 1.71% at
        SS), so ``make views`` fails
+
+Model studies
+-------------
+
+Runs of the block model that changed the design or its specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - model runs
+     - outcome
+   * - :doc:`accuracy_study`
+     - aligner, covariance, solver and path estimator against the channel
+       truth and floating point
+     - slope over a lag of 16 tones: common delay offset 407.6 to 143.3 ps
+       rms at 30 dB; set 7 threshold, Durand-Kerner count and one-path
+       configuration are limits, stated in the specification
