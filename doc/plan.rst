@@ -212,16 +212,69 @@ macro's clock with the access enable. The plan takes the SRAM clock pins
 off the tree before clock tree synthesis and hangs them about 50 ps early,
 which helps both the SRAM input hold and the read path.
 
-The tree builder gives every gated net its own subtree. Its insertion-delay
-balancing, which delays the shallow branches to match the gated ones, put
-700 ps of delay buffers ahead of the root's flops and broke the unit gates'
-enable checks (run flow_07), so the flow builds the tree without it. A
-flop behind three gating levels (unit, ``u_paths`` and register level) then
-arrives about 570 ps after one at the root, and the scan chains keep each
-gate's flops together so that chain links see little of that spread. After
-the tree, each SRAM gate takes its clock from one buffer level higher, and
-it is upsized to ICGx5 to drive the macro's clock pin, which lies at the
-far corner of the pin edge.
+Clock structure
+^^^^^^^^^^^^^^^
+
+A ``clk_core`` register sits behind at most two gates: the unit gate of
+its unit, which takes the root clock, and a register-level gate that
+synthesis adds for registers with a common enable. The path estimator has
+a unit gate of its own on the root clock, beside the solver's, so that its
+registers are not behind three. About 30 registers stay on the root clock
+because they must see edges while their unit's gate is closed: the unit
+reset registers, the flags that open the gates, and the synchronizers.
+
+=================== ======== ==================================================
+level               gates    sinks
+=================== ======== ==================================================
+root                1        unit gates, root registers, SRAM gate clocks
+unit                20       register gates and the unit's ungated registers
+register            390      registers with one enable
+SRAM                10       one macro each, ICGx5 beside the macro's clock pin
+=================== ======== ==================================================
+
+The tree is built with insertion-delay balancing, so that each gate's
+subtree counts as that gate's own delay and the branches of all levels
+end at the same latency. Leaf clusters hold at most 10 sinks within 20 um,
+and clock wires longer than 40 um get a buffer after the tree, because a
+few far-apart registers on one buffer gave clock-pin slews of 173 ps at the
+typical corner against 60 ps. Before the tree, every unit and register
+gate is moved to the centre of its sinks and legalized, since a gate left
+at one side of its registers lengthens every branch below it. Each SRAM
+gate goes into its pair channel next to the macro's clock pin, which lies
+at the north end of the pin edge, 84 um from the logic, and is sized
+ICGx5 there. After the tree, the SRAM gates take their clock from one
+buffer level higher, as before.
+
+A balanced tree clocks a unit gate about 375 ps ahead of its registers,
+which is the depth of the gate's own subtree. The gate's enable is
+therefore launched by registers at the leaf latency and must arrive that
+much earlier than a register-to-register path. The enables are short ORs
+of registered flags and of the request strobes of the neighbouring units,
+and they meet this with the repair after the tree except where a strobe
+crosses the block (see the figures below). The root registers are delayed
+by the builder to the leaf latency, so their paths into the units see no
+skew.
+
+The port registers of each interface are ordinary leaves of the balanced
+tree. The ``clk_core`` port registers (hop stream inputs and hop_ready on
+the north edge, result stream on the south edge) must lie within 5% of the
+period, 52 ps, of their mean arrival.
+
+Figures after the tree and its repair, slow corner (clock-pin slew at the
+typical corner), from ``make clock-structure``:
+
+=========================================== ================ ================
+figure                                      run flow_10      trial flow_11
+=========================================== ================ ================
+gating depth, clk_core registers            0 to 3           0 to 2
+clk_core insertion, min to max              212 to 793 ps    520 to 705 ps
+clk_core port registers, furthest from mean 167 ps           46 ps
+clk_byp, clk_reg port registers             166, 80 ps       8, 6 ps
+clock-pin slew at TT, worst                 517 ps           43 ps
+worst enable slack, unit gates              16 ps            -75 ps
+worst enable slack, register gates          -42 ps           2 ps
+worst enable slack, SRAM gates              -18 ps           35 ps
+=========================================== ================ ================
 
 Power
 -----
