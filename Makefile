@@ -192,4 +192,5 @@ picture: $(FLOW)/$(PICTURE_STAGE).odb
 -include make/sram_enable.mk
 -include make/scan_shift.mk
 -include make/power.mk
+-include make/ir.mk
 -include make/views.mk
