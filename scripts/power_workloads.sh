@@ -11,14 +11,19 @@ give_up() {
 }
 
 activity=""
-if [[ ${1:-} == --activity ]]; then
-  activity=${2:?--activity needs a folder}
+parasitics=""
+while [[ ${1:-} == --* ]]; do
+  case $1 in
+    --activity) activity=${2:?--activity needs a folder} ;;
+    --parasitics) parasitics=${2:?--parasitics needs a folder} ;;
+    *) give_up "unknown option $1" ;;
+  esac
   shift 2
-fi
+done
 odb=${1:-build/flow/6_final.odb}
 netlist=${2:-build/flow/6_final.v}
 build=${POWER_BUILD:-build/power}
-jobs=${POWER_JOBS:-4}
+jobs=${POWER_JOBS:-3}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export NUM_CORES=${NUM_CORES:-$jobs}
 platform=$FLOW_HOME/platforms/asap7
@@ -132,25 +137,49 @@ for run in "${workloads[@]}"; do
     || give_up "could not rewrite the scopes of $vcd_dir/$run.vcd"
 done
 
-# Parasitics: extracted from a routed database, else estimated from placement
-spef=$build/parasitics.spef
-rm -f "$spef"
-POWER_ODB=$odb POWER_SPEF=$spef openroad -no_init -exit -threads "$jobs" \
-  tests/power/parasitics.tcl > "$build/logs/parasitics.log" 2>&1 \
-  || give_up "parasitics step failed (see $build/logs/parasitics.log)"
-routed=$(awk '$1 == "POWER" && $2 == "routed" { print $3 }' "$build/logs/parasitics.log")
-case $routed in
-  1) [[ -s $spef ]] || give_up "no SPEF from the routed database" ;;
-  0) spef="" ;;
-  *) give_up "parasitics step gave no verdict (see $build/logs/parasitics.log)" ;;
-esac
+# Traffic of each window, against the workload definitions
+pids=()
+for run in "${workloads[@]}"; do
+  rm -f "$build/$run.traffic"
+  python3 scripts/power_windows.py "$vcd_dir/$run.vcd" --scope "$scope" --output "$build/$run.traffic" \
+    > "$build/logs/traffic_$run.log" 2>&1 &
+  pids+=($!)
+done
+for index in "${!workloads[@]}"; do
+  wait "${pids[$index]}" || give_up "traffic count of ${workloads[$index]} failed (see $build/logs/traffic_${workloads[$index]}.log)"
+done
 
-# One STA run a workload, all at once
+# Parasitics: the sign-off extraction of each corner when given, else our
+# own extraction of a routed database for both corners, else the placement
+# estimate. The kit's RC rules have one corner only.
+spef_ss=""
+spef_tt=""
+if [[ -n $parasitics ]]; then
+  spef_ss=$parasitics/SS.spef
+  spef_tt=$parasitics/TT.spef
+  [[ -s $spef_ss && -s $spef_tt ]] || give_up "no SS.spef and TT.spef in $parasitics"
+else
+  spef=$build/parasitics.spef
+  rm -f "$spef"
+  POWER_ODB=$odb POWER_SPEF=$spef openroad -no_init -exit -threads "$jobs" \
+    tests/power/parasitics.tcl > "$build/logs/parasitics.log" 2>&1 \
+    || give_up "parasitics step failed (see $build/logs/parasitics.log)"
+  routed=$(awk '$1 == "POWER" && $2 == "routed" { print $3 }' "$build/logs/parasitics.log")
+  case $routed in
+    1) [[ -s $spef ]] || give_up "no SPEF from the routed database"
+       spef_ss=$spef
+       spef_tt=$spef ;;
+    0) ;;
+    *) give_up "parasitics step gave no verdict (see $build/logs/parasitics.log)" ;;
+  esac
+fi
+
+# One STA run a workload, both corners in each, all at once
 pids=()
 for run in "${workloads[@]}"; do
   rm -f "$build/$run.figures"
-  POWER_ODB=$odb POWER_SPEF=$spef POWER_SCOPE=$scope POWER_VCD=$vcd_dir/$run.vcd \
-    POWER_FIGURES=$build/$run.figures \
+  POWER_ODB=$odb POWER_SPEF_SS=$spef_ss POWER_SPEF_TT=$spef_tt POWER_SCOPE=$scope \
+    POWER_VCD=$vcd_dir/$run.vcd POWER_FIGURES=$build/$run.figures \
     openroad -no_init -exit -threads 1 scripts/power_report.tcl > "$build/logs/power_$run.log" 2>&1 &
   pids+=($!)
 done

@@ -32,8 +32,13 @@ def main():
         else:
             temporary.unlink()
             sys.exit(f"{path}: no $enddefinitions")
-        shutil.copyfileobj(source, target, 1 << 24)
-    temporary.replace(path)
+        if changed:
+            shutil.copyfileobj(source, target, 1 << 24)
+    # A dump escaped by an earlier run is left as it is, to avoid copying it.
+    if changed:
+        temporary.replace(path)
+    else:
+        temporary.unlink()
     print(f"{path}: {changed} scope names escaped")
 
 
