@@ -17,7 +17,7 @@ foreach cell $::env(DONT_USE_CELLS) {
 # The ten unit reset registers load the same value, and opt_merge would make
 # one of them, whose tree then spans the die and reaches every unit gate's
 # enable. They keep one register each, beside their unit.
-proc
+yosys proc
 setattr -set keep 1 $::env(DESIGN_NAME)/w:rst_* %ci1 $::env(DESIGN_NAME)/w:rst_* %d $::env(DESIGN_NAME)/t:\$*dff* %i
 
 # Coarse synthesis, keeping every module
