@@ -166,11 +166,12 @@ early: $(FLOW)/5_place.odb
 # checks on the final netlist and database. Every part runs; the target
 # fails if any of them failed.
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW)/6_final.v CHECK_VT_INPUT=$(FLOW)/6_final.odb \
-  XPROP_NETLIST=$(FLOW)/6_final.v
+  XPROP_NETLIST=$(FLOW)/6_final.v CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final.spef \
+  CLOCK_REPORT=$(FLOW)/reports/clock_structure_final.rpt
 OWN_FINAL := check-clock-gates check-vt-share check-xprop check-xprop-netlist \
-  check-scan-shift power-workloads check-sram-enable
+  check-scan-shift power-workloads check-sram-enable clock-structure views
 
-signoff: $(FLOW)/6_final.gds views
+signoff: $(FLOW)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	for check in $(OWN_FINAL); do \

@@ -72,13 +72,14 @@ own-checks-bad: $(CHECK_NETLIST)
 # at the typical corner in a session of its own
 CLOCK_ODB ?= $(FLOW)/6_1_cts.odb
 CLOCK_REPORT ?= $(FLOW)/reports/clock_structure.rpt
+CLOCK_SPEF ?=
 
 .PHONY: clock-structure
 clock-structure:
 	@test -f $(CLOCK_ODB) || { echo "clock-structure: $(CLOCK_ODB) not built"; exit 1; }
 	@mkdir -p $(dir $(CLOCK_REPORT)) $(CHECKS)
-	CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_PASS=arrival \
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_PASS=arrival $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
 	  openroad -no_init -exit -log $(CHECKS)/clock_structure.log scripts/clock_structure.tcl
-	CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_PASS=slew \
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_PASS=slew $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
 	  openroad -no_init -exit -log $(CHECKS)/clock_structure_slew.log scripts/clock_structure.tcl
 	cat $(CLOCK_REPORT)
