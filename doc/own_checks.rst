@@ -570,15 +570,36 @@ chain unknown up to its own length and known and right from there on.
 Workload power
 --------------
 
-The specification limits the standard-cell power of two partial workloads
-against full load: idle, with the clocks running and no hops, at most 15%,
-and hop ingest with alignment at most 45%. ``scripts/power_workloads.sh``
-(target ``power-workloads``) measures the three workloads on a netlist and
-its database, by default ``build/flow/6_final.v`` and
-``build/flow/6_final.odb``, and writes ``build/power/power.rpt``. Until the
-routed database exists, ``make power-workloads-placed`` writes the netlist
-of ``build/flow/5_place.odb`` with ``write_verilog`` into ``build/power/``
-and runs the check on that pair.
+The specification limits the ``clk_core`` standard-cell power of two
+partial workloads against full load at its corner (SS, 0.63 V, 100 C):
+idle, with the clocks running and no hops, at most 15%, and hop ingest
+with alignment at most 45%. ``scripts/power_workloads.sh`` (target
+``power-workloads``) measures the three workloads on a netlist and its
+database, by default ``build/flow/6_final.v`` and
+``build/flow/6_final.odb``, at SS and at TT, and writes
+``build/power/power.rpt``. Until the routed database exists, ``make
+power-workloads-placed`` writes the netlist of ``build/flow/5_place.odb``
+with ``write_verilog`` into ``build/power/`` and runs the check on that
+pair. The figures of run flow_09 are in the workload power document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make variable
+     - default
+     - meaning
+   * - ``POWER_ODB``, ``POWER_NETLIST``
+     - ``build/flow/6_final.odb``, ``build/flow/6_final.v``
+     - database and netlist
+   * - ``POWER_BUILD``
+     - ``build/power``
+     - output folder
+   * - ``POWER_ACTIVITY``
+     - empty, so the bench is built and run
+     - folder of earlier activity of the same netlist (``--activity``)
+   * - ``POWER_PARASITICS``
+     - empty, so the script extracts the database itself
+     - folder with ``SS.spef`` and ``TT.spef`` (``--parasitics``)
 
 Activity
 ^^^^^^^^
@@ -594,7 +615,8 @@ its checks. It dumps a VCD of the design over that window only, with the
 ports of every cell and macro but not the inner nodes of the cell models
 nor the bench's own variables (``tests/power/trace.vlt``). The same bench
 build then runs each of the three runs to its end without a dump, and the
-netlist must pass them.
+netlist must pass them. The activity does not depend on the corner, so one
+simulation serves both.
 
 .. list-table::
    :header-rows: 1
@@ -614,191 +636,181 @@ netlist must pass them.
      - ``+test=idle``: clocks running, no hops
      - from ``clk_core`` cycle 10,000, as many cycles as the full-load window
 
-The ingest run is already the partial load of the specification, so neither
-the bench nor the RTL was changed. CTRL switches the covariance engine and
-the solver off, and every hop is still ingested, aligned and stitched into
-an aperture buffer. The solver then sends one skipped header per set. Its
-sets come at the bench's nominal 15,912 cycles, while full load settles at
-15,978, so the ingest window is 0.4% shorter than the full-load one.
-
 The run stops at the end of its window, because Verilator 5.046 ignores
 ``$dumpoff``. A bench error inside the window stops the check.
 
 Cells that the flow adds at the top level, such as the clock buffers of
 CTS, keep flat names like ``clkbuf_0_u_aligner/u_cordic/g_stage[0].u_stage/_4751_``.
 OpenSTA reads the brackets in such a name as a bus index and leaves the
-cell's pins without activity, which on the clock-tree database below
-left 1,352 pins unannotated (99.83%). ``tests/power/vcd_scopes.py``
-therefore escapes every bracket in the VCD's instance names before the
-VCD is read. Cells of the kept hierarchy are found either way.
+cell's pins without activity, which on the clock-tree database left 1,352
+pins unannotated (99.83%). ``tests/power/vcd_scopes.py`` therefore escapes
+every bracket in the VCD's instance names before the VCD is read, and
+leaves a dump that it escaped before as it is. The bench's variables are
+left out for a similar reason. OpenSTA stops with ``stoll`` on a
+real-valued variable whose VCD code starts with ``#``, which it takes for
+a time stamp.
 
-The bench's variables are left out for a similar reason. OpenSTA stops
-with ``stoll`` on a real-valued variable whose VCD code starts with ``#``,
-which it takes for a time stamp. This happened once a bench change added
-real variables.
+Workload definitions
+^^^^^^^^^^^^^^^^^^^^
+
+A window counts only if its traffic is the workload's.
+``scripts/power_windows.py`` reads each VCD and samples, at every rising
+``clk_core`` edge, the values from before the edge: the hop and result
+handshakes with their words, the enable of every unit-level clock gate and
+the chip enable and write enable of every SRAM. It also counts the edges of
+all three clocks. On run flow_09 each window opens two edges after its
+set's first tone and closes two edges after the next set's, so the tones
+counted are still every tone of one set once. The summary then requires
+these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - rules
+   * - all three
+     - ``clk_core`` has as many edges as the window has cycles,
+       ``clk_byp`` and ``clk_reg`` within one edge of the window length
+       over their periods, and every handshake and gate enable is known
+   * - full load
+     - 2,048 tones taken, each hop and tone of one set once with one set
+       start, 256 writes into every hop SRAM, the aligner gate open and
+       228 writes into one aperture buffer and none into the other, the
+       covariance gate open in every cycle from the first tone to hop 7
+       tone 255 while the other buffer (the previous set's) is read, and
+       exactly one result header, not skipped, with sequence number 1 (the
+       set before set 2), with the solver and path estimator gates open
+   * - ingest and alignment
+     - the same tones, hop SRAM and aperture writes, no aperture read at
+       all, the path estimator gate never open, and every result header
+       marked skipped without path words
+   * - idle
+     - no cycle with ``hop_valid`` high, no tone taken, no SRAM access and
+       no result word
 
 Power
 ^^^^^
 
-``scripts/power_report.tcl`` runs in OpenROAD once for each window. It reads
-the TT versions of the Liberty files in ``flow/settings.tcl``, the database,
-``constraints/func.sdc`` and the parasitics. For a routed database these are
-the SPEF that ``tests/power/parasitics.tcl`` extracts with
-``extract_parasitics`` and the kit's ``rcx_patterns.rules``. A placed
-database gets ``estimate_parasitics -placement`` with the flow's wire RC.
-``read_vcd -scope power_tb/bench/dut`` then annotates the pins, and
-``report_power`` gives the groups.
+``scripts/power_report.tcl`` runs in OpenROAD once for each window, with
+two corners in one session. It reads the flow's Liberty list with the SS
+tag and with the TT tag, and checks from each file's ``nom_voltage`` and
+``nom_temperature`` that all files of a corner agree. The SRAM has a
+typical view only, which both corners read. It then reads the database,
+``constraints/func.sdc`` with propagated clocks once the database has a
+clock tree, and one SPEF for each corner. With ``POWER_PARASITICS`` unset,
+``tests/power/parasitics.tcl`` extracts a routed database with the kit's
+``rcx_patterns.rules`` for both corners, and a placed database gets
+``estimate_parasitics -placement``. ``read_vcd -scope power_tb/bench/dut``
+annotates the pins, and ``report_power`` prints the groups at each corner.
 
-The cell figure is the total less the macro group, so it holds every
-standard cell. The ``clk_byp`` and ``clk_reg`` cells are counted in it. Their
-registers and the cells of ``u_bypass_pipe``, ``u_byp_reset``,
-``u_reg_block`` and ``u_reg_reset`` are also summed on their own and printed
-beside the total. Repair and clock buffers outside those units are not
-found. The bypass carries no traffic in any of the three runs, so that part
-is nearly the same in all three and raises both ratios a little.
+Every instance is sorted by the clocks that reach its output pins, either
+as a clock (the pin's ``clocks`` property) or as data (its
+``clock_domains``). A cell reached by one clock belongs to that domain, a
+cell reached by two is mixed, and a cell reached by none is unclocked.
+Every domain is found before the first power query, because a clock query
+after one makes OpenSTA compute the power again. A trial session that
+asked for both cell by cell was stopped after 43 minutes, while the two
+passes in this order take about three minutes. The power of each domain is the sum of
+``sta::instance_power`` over its cells, and the ``clk_core`` leakage is
+also summed by threshold flavour.
 
-Macro power rests on the typical-only SRAM model and is printed as an
-estimate in two forms: the ``fakeram_256x128`` Liberty with the window's
-activity, and the specification's 4 mW for a macro accessed in every cycle
-and 0.2 mW disabled, weighted by the share of the window with ``ce_in``
-high.
+The judged figure is the ``clk_core`` cell power at SS, and both ratios are
+also printed at TT and for all standard cells, without a verdict. SRAM
+power rests on the typical-only SRAM model and is printed as an estimate in
+two forms: the ``fakeram_256x128`` Liberty with the window's activity, and
+the specification's 4 mW for a macro accessed in every cycle and 0.2 mW
+disabled, weighted by the share of the window with ``ce_in`` high.
 
-The script exits with status 1 when a ratio is missed. It exits with status
-2 when it cannot judge, for example on a missing file or tool, a failed
-build, simulation or OpenROAD run, a bench error in a window or a failed
-whole run, a figure that
-is missing or not a number, or fewer than 95% of the pins annotated in any
-window. ``--activity DIR`` reuses the VCD files and run logs of an earlier
-run, and it stops when they were simulated on another netlist.
+The script exits with status 1 when a ratio is missed or a window does not
+meet its definition. It exits with status 2 when it cannot judge, for
+example on a missing file or tool, a failed build, simulation or OpenROAD
+run, a bench error in a window or a failed whole run, a figure that is
+missing or not a number, an unread line of the traffic count, fewer than
+95% of the pins annotated in any window, Liberty files of one corner that
+disagree, domain and macro counts that do not add up to the instances of
+the design, or domain power that differs from the tool's cell total by
+more than 0.1%. ``--activity DIR`` reuses the VCD files and run logs of an
+earlier run, and it stops when they were simulated on another netlist.
 
-Results
-^^^^^^^
+A bench build took about 25 minutes with four compile jobs, each window
+about 20 s of simulation, the traffic count up to 55 s a window, and the
+three OpenROAD sessions about 9 minutes side by side with about 7 GB
+each. The full-load VCD is 1.0 GB. ``make power-clean-activity`` removes
+the VCD files and the bench build.
 
-On the routed database of run flow_09 (``build/flow/6_final.odb`` and its
-netlist, parasitics extracted with the kit's rules) the check passes: full
-load 26.565 mW of standard cells (internal 14.905, switching 10.841,
-leakage 0.819), ingest and alignment 4.825 mW or 18.16%, idle 1.329 mW or
-5.00%, every pin annotated in each window, and each bench run passing to
-its end on the netlist. The SRAMs add 2.210 mW at full load by their
-Liberty view and 3.353 mW by the 4 mW and 0.2 mW rule, both estimates.
-The figures below are the earlier placed-database runs.
+Bad input
+^^^^^^^^^
 
-The routed database does not exist yet, so the figures below come from two
-placed databases, with parasitics from the placement estimate. They are
-placed-database figures and not the sign-off result. The first is
-``build/flow/5_place.odb`` of run flow_06 (225,271 instances, no clock
-tree), run with commit 7febcd9 and again with d2fb8de after the bench
-change of commit 1ff74e3, with the same figures. The second is a copy of
-``build/flow/6_1_cts.odb`` taken from the flow work after commit 7458b78
-(237,879 instances, 3,031 buffers and inverters on clock nets), run with
-commit 1341be6 and again with d2fb8de, with the same figures. Power is in mW at the typical corner.
+Target ``power-workloads-bad`` links the full-load activity under the idle
+name and the idle activity under the full-load name, and requires status
+1, a miss, and both windows reported against their definitions. On the
+final database of run flow_09 with the scripts of commit 2f6f29d it
+passed: the swapped "full load" failed five of its rules (no tone taken,
+no hop or aperture write, no covariance, no result), the swapped idle
+failed all three of its own, and the ratios came to 136.09% and 370.87% at
+SS, status 1 in 9.8 minutes.
+
+We also gave the summary script hand-edited copies of the flow_09 figure
+and traffic files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - outcome
+   * - ingest traffic under the full-load name and the other way round
+     - status 1, full load fails its three clock rules (the ingest window
+       is 66 cycles shorter) and its covariance and solver rules
+   * - covariance gate open in 2,000 of the 2,046 arrival cycles at full
+       load
+     - status 1, full load fails its covariance rule
+   * - an extra field on a line of the idle traffic count
+     - status 2, unread line
+   * - the mixed domain's cell count removed from the ingest figures
+     - status 2, 541,049 cells in the domains and macros against 541,108
+
+Earlier, on the placed database of run flow_06 and at TT only, the swap
+gave ingest 361.19% and idle 1,891.24% of "full load", both MISS, and
+status 1 (script of commit d2fb8de). Activity of the clock-tree netlist
+given with the placed one stopped the script with status 2. We also edited
+copies of the figure files by hand: an idle window with 93.64% of the pins
+annotated, a figure with a letter in it and a missing total each stopped
+the summary with status 2.
+
+Earlier runs
+^^^^^^^^^^^^
+
+Before the split by domain and the slow corner, the check judged all
+standard cells at TT. On the routed database of run flow_09 it gave full
+load 26.565 mW, ingest 18.16% and idle 5.00%, and on two placed databases
+(run flow_06 without a clock tree, and a clock-tree database after commit
+7458b78, both with placement parasitics):
 
 .. list-table::
    :header-rows: 1
 
    * - database
-     - workload
-     - internal
-     - switching
-     - leakage
-     - cells
-     - macros, Liberty (estimate)
-     - macros, 4 / 0.2 mW (estimate)
-     - share of full load
+     - full load, all cells (mW)
+     - ingest and alignment
+     - idle
    * - placed, flow_06
-     - full load
-     - 11.193
-     - 8.938
-     - 0.793
      - 20.923
-     - 2.210
-     - 3.353
-     - 100%
-   * -
-     - ingest and alignment
-     - 1.619
-     - 1.370
-     - 1.007
-     - 3.996
-     - 2.028
-     - 3.079
-     - 19.10%, pass (at most 45%)
-   * -
-     - idle
-     - 0.047
-     - 0.000
-     - 1.059
-     - 1.106
-     - 1.289
-     - 2.000
-     - 5.29%, pass (at most 15%)
+     - 19.10%
+     - 5.29%
    * - with clock tree
-     - full load
-     - 14.678
-     - 9.900
-     - 0.819
      - 25.397
-     - 2.210
-     - 3.353
-     - 100%
-   * -
-     - ingest and alignment
-     - 2.009
-     - 1.516
-     - 1.036
-     - 4.560
-     - 2.028
-     - 3.079
-     - 17.96%, pass (at most 45%)
-   * -
-     - idle
-     - 0.118
-     - 0.033
-     - 1.088
-     - 1.240
-     - 1.289
-     - 2.000
-     - 4.88%, pass (at most 15%)
-
-The windows were the same on both netlists: full load 15,978 cycles
-(16,649.1 ns from 33,378.2 ns), ingest 15,912 cycles (16,580.3 ns) and idle
-15,978 cycles from 10,420.9 ns. Every pin was annotated in every window
-(790,238 and 815,490 pins). The ``clk_byp`` and ``clk_reg`` part was
-0.013 mW in all six runs (2,703 and 2,996 cells). In the full-load window
-the macros were enabled in 3.56% of their cycles, which is 5,688 accesses
-over the ten macros, the same as the SRAM enable check counts for one set
-period. The bench reported no error in any window, and on both netlists
-the workload, ingest and idle runs passed to their end.
+     - 17.96%
+     - 4.88%
 
 With the clock tree, the clock group of ``report_power`` grew from 0.47 to
 3.25 mW at full load but only from 0.005 to 0.131 mW in idle, because
-nearly all of the tree sits below the unit clock gates. The sequential
-group grew from 4.46 to 5.67 mW at full load. Full load therefore rose more
-than the partial loads, and both shares fell.
-
-A bench build took about 25 minutes with four compile jobs, each window
-about 20 s of simulation, and the three OpenROAD runs about five minutes
-side by side. The full-load VCD is 1.0 GB. ``make power-clean-activity``
-removes the VCD files and the bench build.
-
-Target ``power-workloads-bad`` links the full-load activity under the idle
-name and the idle activity under the full-load name and requires status 1
-with a miss. On the placed database it gave ingest 361.19% and idle
-1,891.24% of "full load", both MISS, and status 1 (script of commit
-d2fb8de). Activity of the clock-tree netlist given with the
-placed one stopped the script with status 2. We also edited copies of
-the figure files by hand: an idle window with 93.64% of the pins annotated,
-a figure with a letter in it and a missing total each stopped the summary
-with status 2.
+nearly all of the tree sits below the unit clock gates.
 
 Not covered
 ^^^^^^^^^^^
 
-The simulation has no delays, so glitch power is not counted. Without a
-clock tree the ``clk_core`` net from the port has no driving cell, so its
-switching power falls in no group. Idle power is almost all leakage at the
-typical corner (25 C). The extraction path has not run on a routed
-database. Forced on the placed one, ``extract_parasitics`` found no signal
-wires and wrote no SPEF, which the script reports as an error. Each
-workload is one window of one set period, the bypass carries no traffic,
-and the final netlist has not been run yet.
+The simulation has no delays, so glitch power is not counted. Each
+workload is one window of one set period, and the bypass carries no
+traffic in any of them. The SS figures use the typical SRAM view. The
+definitions check what enters and leaves the units and which unit clocks
+run, not the work inside them.

@@ -185,8 +185,9 @@ def main():
     pairs = [(hop, tone) for _, hop, tone, _ in hops]
     expected = {(hop, tone) for hop in range(8) for tone in range(256)}
     set_starts = sum(1 for _, hop, tone, start in hops if start == 1)
-    # The dump starts with the edge that takes hop 0 tone 0 and ends with the
-    # one that takes the next set's, so the arrival runs up to hop 7 tone 255.
+    # The window opens two edges after its set's first tone and closes two
+    # edges after the next set's, so it still holds every tone of one set
+    # once. The arrival therefore ends at hop 7 tone 255, not at the last tone.
     last_tones = [cycle for cycle, hop, tone, _ in hops if (hop, tone) == (7, 255)]
     arrival = (hops[0][0], last_tones[-1]) if last_tones else None
 

@@ -22,7 +22,7 @@ doc/plan/. The port and register behaviour is in
 [doc/interface.rst](doc/interface.rst), the design review in
 [doc/design_review.rst](doc/design_review.rst), the test plan in
 [doc/verification.rst](doc/verification.rst) and the project's own checks in
-[doc/own_checks.rst](doc/own_checks.rst). Runs are recorded in
+[doc/own_checks.rst](doc/own_checks.rst). Integration notes are in [doc/integration.rst](doc/integration.rst), workload power in [doc/power.rst](doc/power.rst). Runs are recorded in
 [runs/index.rst](runs/index.rst).
 
 ## Targets and results
