@@ -172,3 +172,19 @@ Runs of the block model that changed the design or its specification.
      - slope over a lag of 16 tones: common delay offset 407.6 to 143.3 ps
        rms at 30 dB; set 7 threshold, Durand-Kerner count and one-path
        configuration are limits, stated in the specification
+
+Workload power
+--------------
+
+Runs of ``make power-workloads`` on a routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - database
+     - result
+   * - :doc:`flow_09_power_workloads`
+     - run flow_09 (GDS; router stopped after two iterations)
+     - at SS, ``clk_core`` cells: ingest 36.69% of full load (pass), idle
+       26.96% (miss, leakage at 100 C); at TT 18.03% and 4.83%
