@@ -142,7 +142,8 @@ clk_reg   10 ns        reg_block                    rst_reg_n
 Each reset pin enters a two-stage synchronizer in its own domain (bypassed in
 test_mode). The synchronized reset is active high, asserted and released on
 a clock edge, and registered again at each unit. Registers use synchronous
-reset or none. Every clock gate is held open while its domain is in reset.
+reset or none. Every unit gate is held open while its domain is in reset.
+The SRAM gates and the bypass stage gates open only for an access.
 
 Sizes
 -----
@@ -226,11 +227,16 @@ reset registers, the flags that open the gates, and the synchronizers.
 =================== ======== ==================================================
 level               gates    sinks
 =================== ======== ==================================================
-root                1        unit gates, root registers, SRAM gate clocks
-unit                20       register gates and the unit's ungated registers
+root                         unit gates and the root registers
+unit                20       register gates, SRAM gates and the unit's
+                             ungated registers
 register            390      registers with one enable
-SRAM                10       one macro each, ICGx5 beside the macro's clock pin
+SRAM                10       one macro each, ICGx5 beside the macro's clock
+                             pin, below its store's unit gate
 =================== ======== ==================================================
+
+The 20 unit gates count those of all three clocks (the two bypass stage
+gates and the register block's gate among them).
 
 The tree is built with insertion-delay balancing, so that each gate's
 subtree counts as that gate's own delay and the branches of all levels
@@ -248,33 +254,43 @@ buffer level higher, as before.
 A balanced tree clocks a unit gate about 375 ps ahead of its registers,
 which is the depth of the gate's own subtree. The gate's enable is
 therefore launched by registers at the leaf latency and must arrive that
-much earlier than a register-to-register path. The enables are short ORs
-of registered flags and of the request strobes of the neighbouring units,
-and they meet this with the repair after the tree except where a strobe
-crosses the block (see the figures below). The root registers are delayed
-by the builder to the leaf latency, so their paths into the units see no
-skew.
+much earlier than a register-to-register path. The root registers, which
+must see edges while their gates are closed, are delayed by the builder to
+the leaf latency as well, so their paths into the units see no skew but
+their paths into the gates do. The worst enable path starts at a unit
+reset register: synthesis had merged the ten unit reset registers into
+one, whose tree crossed the die before reaching each gate's enable OR, so
+the flow now keeps them apart (run flow_11 record). Clocking the root
+registers from their gate's own branch, with a leaf-latency copy of any
+that reaches a port, would close these paths by design (design review,
+C1); no run has it yet.
 
 The port registers of each interface are ordinary leaves of the balanced
 tree. The ``clk_core`` port registers (hop stream inputs and hop_ready on
 the north edge, result stream on the south edge) must lie within 5% of the
-period, 52 ps, of their mean arrival.
+period, 52 ps, of the mean arrival at all ``clk_core`` registers, since the
+port budgets count from that mean.
 
-Figures after the tree and its repair, slow corner (clock-pin slew at the
-typical corner), from ``make clock-structure``:
+Figures of run flow_10 after its tree, and of run flow_11 after its tree
+and repair, both with placement parasitics at the slow corner (clock-pin
+slew at the typical corner), from ``make clock-structure``:
 
 =========================================== ================ ================
-figure                                      run flow_10      trial flow_11
+figure                                      run flow_10      run flow_11
 =========================================== ================ ================
 gating depth, clk_core registers            0 to 3           0 to 2
-clk_core insertion, min to max              212 to 793 ps    520 to 705 ps
-clk_core port registers, furthest from mean 167 ps           46 ps
-clk_byp, clk_reg port registers             166, 80 ps       8, 6 ps
-clock-pin slew at TT, worst                 517 ps           43 ps
-worst enable slack, unit gates              16 ps            -75 ps
-worst enable slack, register gates          -42 ps           2 ps
-worst enable slack, SRAM gates              -18 ps           35 ps
+clk_core insertion, min to max              212 to 793 ps    561 to 789 ps
+clk_core port registers, furthest from mean 167 ps           29 ps
+clk_byp, clk_reg port registers             166, 80 ps       30, 6 ps
+clock-pin slew at TT, worst                 517 ps           42 ps
+worst enable slack, unit gates              16 ps            -34 ps
+worst enable slack, register gates          -42 ps           -12 ps
+worst enable slack, SRAM gates              -18 ps           95 ps
 =========================================== ================ ================
+
+The port figures count from the port registers' own mean; from the mean
+of all ``clk_core`` registers, run flow_11 reads 39.8 ps (design review,
+C3).
 
 Power
 -----

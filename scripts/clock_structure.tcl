@@ -190,6 +190,7 @@ puts $out ""
 puts $out "Insertion delay at register and SRAM clock pins, slow corner, ps"
 puts $out [format "%-34s %7s %8s %8s %8s %8s" group pins min mean max spread]
 set depth_count [dict create]
+set register_mean [dict create]
 foreach clock {clk_core clk_byp clk_reg} {
   set arrivals {}
   set by_depth [dict create]
@@ -207,6 +208,9 @@ foreach clock {clk_core clk_byp clk_reg} {
     dict lappend by_depth $depth $value
   }
   puts $out [summary "$clock registers" $arrivals]
+  set sum 0.0
+  foreach value $arrivals { set sum [expr {$sum + $value}] }
+  dict set register_mean $clock [expr {$sum / [llength $arrivals]}]
   foreach depth [lsort -integer [dict keys $by_depth]] {
     puts $out [summary "$clock registers, $depth gates" [dict get $by_depth $depth]]
   }
@@ -246,7 +250,14 @@ foreach clock [dict keys $clock_ports] {
   foreach value $values {
     set worst [expr {max($worst, abs($value - $mean))}]
   }
-  puts $out [format "%-34s %7d   furthest from the mean %.1f ps" "$clock port registers" [llength $values] $worst]
+  puts $out [format "%-34s %7d   furthest from their own mean %.1f ps" "$clock port registers" [llength $values] $worst]
+  # Port budgets count from the mean arrival at all the clock's registers.
+  set all_mean [dict get $register_mean $clock]
+  set worst 0.0
+  foreach value $values {
+    set worst [expr {max($worst, abs($value - $all_mean))}]
+  }
+  puts $out [format "%-34s %7d   furthest from the register mean %.1f ps (mean %.1f)" "$clock port registers" [llength $values] $worst $all_mean]
 }
 
 # Gating depth and enable slack by gate level
