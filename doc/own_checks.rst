@@ -814,3 +814,160 @@ workload is one window of one set period, and the bypass carries no
 traffic in any of them. The SS figures use the typical SRAM view. The
 definitions check what enters and leaves the units and which unit clocks
 run, not the work inside them.
+
+Static IR drop on the busiest windows
+-------------------------------------
+
+The specification limits static IR drop to 3% of the supply on each rail
+at 1.25 times full-load power. The sign-off command's ir check takes the
+power averaged over the whole workload run, which hides the bursts: the
+aligner works for about 2,600 cycles of a set period and a hop SRAM is
+accessed in 256-cycle bursts. ``scripts/ir_windows.sh`` (target
+``check-ir-windows``) therefore judges the drop at the power of the busiest
+256-cycle windows of the sustained run, the bench's workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - input
+   * - ``IR_ODB``
+     - ``build/flow/6_final.odb``
+     - routed database
+   * - ``IR_NETLIST``
+     - ``build/flow/6_final.v``
+     - its netlist, on which the activity must have been simulated
+   * - ``IR_SPEF``, or ``IR_SPEF_TT``, ``IR_SPEF_FF`` and ``IR_SPEF_SS``
+     - ``build/flow/6_final.spef``
+     - parasitics; the kit's extraction rules have one corner, so one SPEF
+       serves all three
+   * - ``IR_ACTIVITY``
+     - ``build/power/activity``
+     - ``workload.vcd`` and ``netlist.sha1`` of ``power-workloads``
+   * - ``IR_BUMPS``
+     - ``build/flow/reports/3_bumps.rpt``
+     - the bump list of the power grid stage
+   * - ``IR_BUILD``
+     - ``build/ir_windows``
+     - work folder; the report is ``run/ir_windows.rpt``
+
+Windows
+^^^^^^^
+
+The full-load VCD covers one set period of the workload run. The scanner
+``scripts/ir_windows_scan.cpp`` is compiled at run time (``g++ -O2``) and
+reads the VCD once. For every ``clk_core`` cycle it writes the toggles of
+standard-cell pins by unit, where a net toggle counts once for each cell pin
+on the net, so that the count roughly follows the load. For every macro it
+writes whether ``ce_in`` was high in the cycle and how many rising edges of
+the macro clock came with ``ce_in`` high.
+
+``scripts/ir_windows.py select`` sums the rows over the 256-cycle window
+that starts at each cycle. A window belongs to the alignment class (hop
+ingest and alignment with covariance) or to the solver class (covariance
+with the solver) by which of ``u_aligner`` and ``u_pencil_solver`` toggles
+more pins in it, as long as that unit reaches a tenth of its own busiest
+window. Windows in which neither unit is busy, covariance alone, are left
+out. Each class keeps four candidates at most: its three busiest windows by
+pin toggles, at least 256 cycles apart, and the busiest of the windows with
+the most macros in use. The scanner then cuts each candidate out of the
+VCD. A cut holds the header, every value just before the window's first
+edge, the changes up to its last cycle and a final time stamp.
+
+Power and corner
+^^^^^^^^^^^^^^^^
+
+``scripts/ir_windows_power.tcl`` runs for TT, FF and SS side by side, one
+thread each. It reads that corner's version of the flow's Liberty list, the
+database, ``constraints/func.sdc`` and the SPEF, reads each candidate's VCD
+(every pin must get its activity from it) and takes ``design_power``. The
+cell figure is the total less the macro and pad groups. A macro counts
+4 mW when it has an access or an enabled cycle in the window and 0.2 mW
+otherwise. Those two figures stand for every corner, because the SRAM model
+is typical-only, and every figure that contains them is an estimate.
+
+The analysis corner is the one with the highest total power, and it must be
+the same for every candidate. Each class then keeps its candidate with the
+highest total power at that corner.
+
+Drop
+^^^^
+
+``scripts/ir_windows_grid.tcl`` runs once for each rail, with two threads,
+at the chosen corner. It sets every instance to 1.25 times its window
+power (a macro to 5 mW or 0.25 mW) with ``set_pdnsim_inst_power``, feeds
+the rail at its bumps and runs ``analyze_power_grid`` for each window. The
+supply is the corner's nominal voltage in its Liberty files.
+
+Wire and via resistances come from the platform's ``setRC.tcl``, which
+stops at M7, and the analysis refuses a layer without resistance. M8 and
+M9 therefore take the extraction rules' figures for a 40 nm wire, 8.44656e-3
+and 8.89465e-3 kohm/um as ``set_layer_rc`` takes them (0.338 and 0.356 ohm
+per square). The analysis scales a layer's figure by the ratio of its
+minimum width to the shape's width, which we confirmed on the resistors it
+writes for the M5, M8 and M9 straps.
+
+Every bump of the list must lie on an M9 strap of its net, and each feeds
+the M9 nodes within a 10 um square around it. ``-allow_reuse`` is not used:
+with it, the second window was reported at the first window's power and
+drop, so every window is solved afresh.
+
+The figure judged is the worst drop over the instance terminals of the
+voltage file, in percent of the corner's supply, against 3%. It must agree
+with the tool's own worst drop to its three printed digits, and the tool's
+total power must match the scaled window power. The script exits with
+status 0 when every rail of every window passes and 1 when one fails. It
+exits with status 2 when it cannot judge: a missing file or tool, activity
+of another netlist, a failed build or OpenROAD run, an unparsed line in the
+VCD or a table, a pin without activity, a corner choice that differs between
+windows, a macro of the VCD that the database lacks, a bump off the straps
+of its net, or a tool report that disagrees with the window.
+
+``make check-ir-windows-bad`` removes every bump east of the middle of the
+bump field and requires status 1 with a failing VSS line. VSS passes with
+all its bumps, so the bad input turns a passing rail into a failing one.
+``make test-ir-windows`` runs the scanner, the cut and the window choice on
+a small made-up VCD with known toggles, accesses and busy stretches (16
+checks).
+
+Results
+^^^^^^^
+
+On the routed database of run flow_09 the check fails on VDD in both
+windows and passes on VSS. The run record "Run flow_09: static IR drop on
+the busiest windows" gives the windows, the corners and the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (cycles of the set period)
+     - power at FF times 1.25 (mW, estimate)
+     - VDD drop (estimate)
+     - VSS drop (estimate)
+   * - alignment, 1,291 to 1,547
+     - 91.708
+     - 57.37 mV, 7.450%, FAIL
+     - 18.43 mV, 2.394%, pass
+   * - solver, 3,831 to 4,087
+     - 67.741
+     - 78.25 mV, 10.163%, FAIL
+     - 18.17 mV, 2.360%, pass
+
+The run took 14 min 21 s with at most four threads: 55 s to scan the
+1.0 GB VCD, 24 s to cut seven windows, 6 min 17 s for the power at three
+corners and 6 min 45 s for both rails.
+
+Not covered
+^^^^^^^^^^^
+
+The check is static. Dynamic drop, electromigration and the resistance of
+the bumps and the package are not judged. Each macro's power is spread
+over its supply pins by the analysis, and the 4 mW and 0.2 mW figures rest
+on no characterized SRAM. The simulation has no delays, so glitch power is
+missing. The bypass bus carries no traffic in the workload run. Only the
+corner with the highest power is analysed. The drop in percent grows with
+power over the square of the supply, and a trial at SS on run flow_09 gave
+a larger share than FF on both rails, so SS is a gap of the check. Only
+two windows get a drop analysis, and no window longer or shorter than 256
+cycles is tried.
