@@ -188,3 +188,20 @@ Runs of ``make power-workloads`` on a routed database.
      - run flow_09 (GDS; router stopped after two iterations)
      - at SS, ``clk_core`` cells: ingest 36.69% of full load (pass), idle
        26.96% (miss, leakage at 100 C); at TT 18.03% and 4.83%
+
+Static IR drop on the busiest windows
+-------------------------------------
+
+Runs of ``make check-ir-windows`` on a routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - database
+     - result
+   * - :doc:`flow_09_ir_windows`
+     - run flow_09 (GDS; router stopped after two iterations)
+     - FAIL at FF, 1.25 times the window power (estimates): VDD 7.450% in
+       the alignment window and 10.163% in the solver window against 3%,
+       VSS 2.394% and 2.360%; VDD bumps lie 25 um off the VDD M8 straps
