@@ -230,8 +230,8 @@ int bit_toggles(const std::string& before, std::string_view after, int width) {
     // Shorter vector values extend to the left with 0, or with x or z.
     int offset = width - int(value.size());
     if (i >= offset) return value[i - offset];
-    char lead = value.empty() ? '0' : value[0];
-    return (lead == 'x' || lead == 'X' || lead == 'z' || lead == 'Z') ? lead : '0';
+    char leading = value.empty() ? '0' : value[0];
+    return (leading == 'x' || leading == 'X' || leading == 'z' || leading == 'Z') ? leading : '0';
   };
   int count = 0;
   for (int i = 0; i < width; i++) {
