@@ -213,9 +213,9 @@ to leak at most 3.87 mW instead of 7.09 mW at 100 C. The SLVT cells
 (25.42% of the cells in run flow_09) are the obvious lever, and we have not
 tried it.
 
-The ``clk_byp`` and ``clk_reg`` cells draw the same in all three windows,
-because the bypass bus carries no traffic in any of the bench's runs and
-the register port is quiet after configuration.
+The ``clk_byp`` and ``clk_reg`` cells draw nearly the same in all three
+windows. The bypass bus carries no traffic in any of the bench's runs, and
+about 70% of their power at SS is leakage.
 
 Not covered
 -----------

@@ -15,7 +15,9 @@ on the routed block of run flow_09::
 The activity is the earlier gate-level simulation of this netlist (its hash
 ``da880559`` matches), copied into the build folder. The parasitics are the
 sign-off's SS and TT extraction, which are identical files. The check took
-9.5 minutes on three single-thread OpenROAD sessions.
+9.5 minutes on three single-thread OpenROAD sessions. Run once more without
+``POWER_PARASITICS``, so that the script extracted the database itself for
+both corners (11.4 minutes), it printed the same figures to the last digit.
 
 What it reported
 ----------------
