@@ -68,30 +68,13 @@ module fulmar_dae #(
     .rst       (rst_reg)
   );
 
-  // Unit resets, one register each so every unit sees the same edge
-  logic rst_ingest;
-  logic rst_hop_store;
-  logic rst_aligner;
-  logic rst_stitcher;
-  logic rst_aperture;
-  logic rst_cov;
-  logic rst_solver;
-  logic rst_result;
-  logic rst_mbist;
-  logic rst_port;
+  // Unit reset, one cycle behind the core reset
+  // Every unit takes this one register, because synthesis would merge copies.
+  logic rst_unit;
   logic rst_bypass;
 
   always_ff @(posedge clk_core) begin
-    rst_ingest    <= rst_core;
-    rst_hop_store <= rst_core;
-    rst_aligner   <= rst_core;
-    rst_stitcher  <= rst_core;
-    rst_aperture  <= rst_core;
-    rst_cov       <= rst_core;
-    rst_solver    <= rst_core;
-    rst_result    <= rst_core;
-    rst_mbist     <= rst_core;
-    rst_port      <= rst_core;
+    rst_unit <= rst_core;
   end
 
   always_ff @(posedge clk_byp) begin
@@ -169,7 +152,7 @@ module fulmar_dae #(
   // Ingest and hop SRAMs
   hop_ingest u_hop_ingest (
     .clk             (clk_core),
-    .rst             (rst_ingest),
+    .rst             (rst_unit),
     .test_se         (scan_en),
     .hop_valid       (hop_valid),
     .hop_ready       (hop_ready),
@@ -195,7 +178,7 @@ module fulmar_dae #(
 
   hop_store u_hop_store (
     .clk           (clk_core),
-    .rst           (rst_hop_store),
+    .rst           (rst_unit),
     .test_se       (scan_en),
     .hw_en         (hw_en),
     .hw_sel        (hw_sel),
@@ -217,7 +200,7 @@ module fulmar_dae #(
   // Alignment and stitching
   aligner u_aligner (
     .clk             (clk_core),
-    .rst             (rst_aligner),
+    .rst             (rst_unit),
     .test_se         (scan_en),
     .hop_full        (hop_full),
     .hop_release     (hop_release),
@@ -234,7 +217,7 @@ module fulmar_dae #(
 
   stitcher u_stitcher (
     .clk         (clk_core),
-    .rst         (rst_stitcher),
+    .rst         (rst_unit),
     .test_se     (scan_en),
     .aln_valid   (aln_valid),
     .aln_hop     (aln_hop),
@@ -248,7 +231,7 @@ module fulmar_dae #(
 
   aperture_store u_aperture_store (
     .clk             (clk_core),
-    .rst             (rst_aperture),
+    .rst             (rst_unit),
     .test_se         (scan_en),
     .set_admit       (set_admit),
     .set_buf         (set_buf),
@@ -285,7 +268,7 @@ module fulmar_dae #(
     .LANES (LANES)
   ) u_cov_engine (
     .clk           (clk_core),
-    .rst           (rst_cov),
+    .rst           (rst_unit),
     .test_se       (scan_en),
     .cov_ready     (cov_ready),
     .cov_desc      (cov_desc),
@@ -303,7 +286,7 @@ module fulmar_dae #(
 
   pencil_solver u_pencil_solver (
     .clk          (clk_core),
-    .rst          (rst_solver),
+    .rst          (rst_unit),
     .test_se      (scan_en),
     .cv_valid     (cv_valid),
     .cv_desc      (cv_desc),
@@ -322,7 +305,7 @@ module fulmar_dae #(
 
   result_tx u_result_tx (
     .clk       (clk_core),
-    .rst       (rst_result),
+    .rst       (rst_unit),
     .test_se   (scan_en),
     .tx_push   (tx_push),
     .tx_word   (tx_word),
@@ -336,7 +319,7 @@ module fulmar_dae #(
   // Memory BIST
   mbist u_mbist (
     .clk           (clk_core),
-    .rst           (rst_mbist),
+    .rst           (rst_unit),
     .test_se       (scan_en),
     .mbist_en      (mbist_en),
     .bist_ce       (bist_ce),
@@ -358,7 +341,7 @@ module fulmar_dae #(
   logic        status_echo;
 
   always_ff @(posedge clk_core) begin
-    if (rst_port) begin
+    if (rst_unit) begin
       core_busy <= 1'b0;
     end else begin
       core_busy <= ~&buf_free | (|hop_full) | solver_busy;
@@ -367,7 +350,7 @@ module fulmar_dae #(
 
   reg_core_port u_reg_core_port (
     .clk             (clk_core),
-    .rst             (rst_port),
+    .rst             (rst_unit),
     .test_se         (scan_en),
     .reg_rst         (rst_reg),
     .cfg_toggle      (cfg_toggle),

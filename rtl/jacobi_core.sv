@@ -116,8 +116,8 @@ module jacobi_core (
   end
 
   // Index held by each slot, for the columns of V
-  logic [2:0] slot_index [8];
-  logic [2:0] next_index [8];
+  logic [7:0][2:0] slot_index;
+  logic [7:0][2:0] next_index;
   logic [2:0] read_p;
   logic [2:0] read_q;
   logic [2:0] write_p;

@@ -44,7 +44,7 @@ module jacobi_matrix (
     return slot + 1;
   endfunction
 
-  logic [21:0] re [36];
+  logic [35:0][21:0] re;
   logic [21:0] im [36];
   logic [21:0] next_re [36];
   logic [21:0] next_im [36];

@@ -34,15 +34,16 @@ module jacobi_rotator #(
   // Direction sequence of a rotation by zero, clockwise = 1
   localparam logic [15:0] NULL_DIRS = 16'b1100111100101110;
 
-  logic        valid  [0:7];
-  logic        theta  [0:7];
-  logic        invert [0:7];
-  logic        vector [0:7];
-  logic        matrix [0:7];
-  logic [2:0]  item   [0:7];
-  logic [23:0] x      [0:7];
-  logic [23:0] y      [0:7];
-  logic [1:0]  dirs   [0:7];
+  // Stage registers are packed arrays, which synthesis does not infer as memories.
+  logic [7:0]       valid;
+  logic [7:0]       theta;
+  logic [7:0]       invert;
+  logic [7:0]       vector;
+  logic [7:0]       matrix;
+  logic [7:0][2:0]  item;
+  logic [7:0][23:0] x;
+  logic [7:0][23:0] y;
+  logic [7:0][1:0]  dirs;
 
   // Input register
   always_ff @(posedge clk) begin

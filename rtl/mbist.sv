@@ -46,7 +46,8 @@ module mbist (
   logic       last_group;
   logic       read_op;
   logic       value;
-  logic [9:0] group_mask;
+  logic [2:0] group_select;
+  logic [2:0] group_enable;
 
   // mbist_en is a static pin, but the start still goes through a synchronizer.
   sync_bit u_enable_sync (
@@ -89,9 +90,9 @@ module mbist (
 
   always_comb begin
     case (group)
-      2'd0:    group_mask = 10'b00_0000_1111;
-      2'd1:    group_mask = 10'b00_1111_0000;
-      default: group_mask = 10'b11_0000_0000;
+      2'd0:    group_select = 3'b001;
+      2'd1:    group_select = 3'b010;
+      default: group_select = 3'b100;
     endcase
   end
 
@@ -135,15 +136,18 @@ module mbist (
   // BIST port, registered
   always_ff @(posedge gated_clk) begin
     if (rst || !enable_sync || !active) begin
-      bist_ce    <= '0;
-      bist_we    <= 1'b0;
-      bist_check <= 1'b0;
+      group_enable <= '0;
+      bist_we      <= 1'b0;
+      bist_check   <= 1'b0;
     end else begin
-      bist_ce    <= group_mask;
-      bist_we    <= ~read_op;
-      bist_check <= read_op;
+      group_enable <= group_select;
+      bist_we      <= ~read_op;
+      bist_check   <= read_op;
     end
   end
+
+  // One enable per group, so that no two flops hold the same bit
+  assign bist_ce = {{2{group_enable[2]}}, {4{group_enable[1]}}, {4{group_enable[0]}}};
 
   always_ff @(posedge gated_clk) begin
     if (active) begin

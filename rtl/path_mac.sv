@@ -122,8 +122,8 @@ module path_mac #(
   // stage 2: carry-save rows
   logic                   s2_valid;
   logic [5:0]             s2_dest;
-  logic [PRODUCT-1:0]     s2_real_rows [3];
-  logic [PRODUCT-1:0]     s2_imag_rows [3];
+  logic [2:0][PRODUCT-1:0] s2_real_rows;
+  logic [2:0][PRODUCT-1:0] s2_imag_rows;
   logic signed [MANT-1:0] s2_cr, s2_ci;
   logic signed [11:0]     s2_low, s2_shift_product, s2_shift_c;
 
@@ -166,7 +166,7 @@ module path_mac #(
 
   logic                   s3_valid;
   logic [5:0]             s3_dest;
-  logic signed [WIDE-1:0] s3_pr, s3_pi;
+  logic signed [PRODUCT-1:0] s3_pr, s3_pi;
   logic signed [MANT-1:0] s3_cr, s3_ci;
   logic signed [11:0]     s3_low, s3_shift_product, s3_shift_c;
 
@@ -180,8 +180,8 @@ module path_mac #(
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_dest          <= s2_dest;
-      s3_pr            <= WIDE'(signed'(real_product));
-      s3_pi            <= WIDE'(signed'(imag_product));
+      s3_pr            <= real_product;
+      s3_pi            <= imag_product;
       s3_cr            <= s2_cr;
       s3_ci            <= s2_ci;
       s3_low           <= s2_low;
@@ -211,7 +211,9 @@ module path_mac #(
 
   logic               s4_valid;
   logic [5:0]         s4_dest;
-  logic signed [WIDE-1:0] s4_pr, s4_pi, s4_cr, s4_ci;
+  // The products stay at their own width, and the sum in stage 5 extends their sign.
+  logic signed [PRODUCT-1:0] s4_pr, s4_pi;
+  logic signed [WIDE-1:0] s4_cr, s4_ci;
   logic signed [11:0] s4_low;
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ module path_projector (
   // read requests and their phases, 2^17 to a turn
   logic [16:0] step, phase;
   logic        reading;
-  logic [16:0] phase_read;
+  logic [16:2] phase_read;
   logic        valid_read, valid_wait;
 
   always_ff @(posedge clk) begin
@@ -67,16 +67,18 @@ module path_projector (
 
   always_ff @(posedge clk) begin
     if (sr_en)
-      phase_read <= phase;
+      phase_read <= phase[16:2];
   end
 
   // quarter turn and residual, 2^20 to a turn, taken a cycle before the data
+  // The angle pipeline drops the residual's five low bits, so the phase's two
+  // low bits are not kept.
   logic [19:0] full_phase;
   logic [1:0]  quarter;
   logic [19:0] residual;
 
   always_comb begin
-    full_phase = {phase_read, 3'b000};
+    full_phase = {phase_read, 5'b00000};
     quarter    = 2'((full_phase + 20'h20000) >> 18);
     residual   = full_phase - {quarter, 18'd0};
   end
@@ -85,7 +87,7 @@ module path_projector (
   logic signed [15:0] lane_y [4];
   logic signed [13:0] angle_stage [4];
   logic [1:0]         quarter_wait;
-  logic [1:0]         quarter_stage [5];
+  logic [4:0][1:0]    quarter_stage;
   logic [4:0]         valid_stage;
 
   always_ff @(posedge clk) begin

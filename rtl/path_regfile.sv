@@ -19,7 +19,9 @@ module path_regfile #(
 
   localparam int ENTRIES = 40;
 
-  logic [WORD-1:0] entry [ENTRIES];
+  // Packed, so that synthesis keeps the entries as plain registers. As an
+  // unpacked array they are inferred as a memory, whose mapping renumbers them.
+  logic [ENTRIES-1:0][WORD-1:0] entry;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     always_ff @(posedge clk) begin

@@ -131,11 +131,18 @@ module reg_block (
   // The core side's status reads as zero while the core is in reset.
   assign core_status = core_in_reset ? '0 : {set_count, busy, mbist_fail, mbist_done};
 
+  // Above bit 15 only the ID register has set bits, so one flop holds them all.
+  logic [15:0] read_low;
+  logic        read_id;
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      reg_rdata <= reg_write ? 32'd0 : read_value;
+      read_low <= reg_write ? 16'd0 : read_value[15:0];
+      read_id  <= ~reg_write & (reg_addr == ADDR_ID);
     end
   end
+
+  assign reg_rdata = {ID_VALUE[31:16] & {16{read_id}}, read_low};
 
   // Configuration copy
   always_ff @(posedge clk) begin

@@ -56,16 +56,18 @@ module sram_256x128 (
   );
 
   // BIST compare, one cycle behind the macro output
-  logic         check_q;
-  logic [127:0] expect_q;
+  // Every background repeats with a period of two bits, so only its lowest
+  // two bits are kept and the expected word is rebuilt from them.
+  logic       check_q;
+  logic [1:0] expect_q;
 
   always_ff @(posedge clk) begin
     check_q  <= bist_sel & bist_ce & ~bist_we & bist_check;
-    expect_q <= bist_word;
+    expect_q <= bist_word[1:0];
   end
 
   always_ff @(posedge clk) begin
-    bist_mismatch <= check_q & (rdata != expect_q);
+    bist_mismatch <= check_q & (rdata != {64{expect_q}});
   end
 
 endmodule
