@@ -14,8 +14,10 @@ foreach cell $::env(DONT_USE_CELLS) {
 }
 
 # Coarse synthesis, keeping every module
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine
+# No FSM extraction: recoded state registers would have no partner in the RTL
+# when the final netlist is compared with it register by register.
+set synth_args [concat $::env(SYNTH_ARGS) -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -nofsm -run :fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
