@@ -118,6 +118,16 @@ built. Area is the standard cell area from the run's own report.
      - 0 gcells
      - not run
      - 31,138
+   * - :doc:`rtl_register_pairing`
+     - floorplan, for the rtl check (PASS, every register paired)
+     - 219,091
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 27,226
 
 Sign-off runs
 -------------
