@@ -41,19 +41,44 @@ pdngen
 
 write_db build/flow/3_pdn.odb
 
-# Bumps: one on every M9 strap each bump pitch, for the drop analysis
+# Bumps, for the drop analysis
+# Each supply's bumps stand on crossings of its own M9 and M8 straps, on
+# every other strap of each, so the bumps of one supply are a bump pitch apart.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open build/flow/reports/3_bumps.rpt w]
 foreach net {VDD VSS} {
+  set columns {}
+  set rows {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      for {set y [expr {[$box yMin] / double($dbu) + $power(bump_pitch) / 4}]} {$y < [$box yMax] / double($dbu)} {set y [expr {$y + $power(bump_pitch)}]} {
-        puts $report [format "%s M9 %.3f %.3f" $net $x $y]
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9"} {
+        lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $box]
+      } elseif {$layer eq "M8"} {
+        lappend rows [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $box]
       }
     }
+  }
+  set columns [lsort -real -index 0 $columns]
+  set rows [lsort -real -index 0 $rows]
+  if {[llength $columns] == 0 || [llength $rows] == 0} {
+    error "no M8 or M9 straps on $net"
+  }
+  set bumps 0
+  for {set i 0} {$i < [llength $columns]} {incr i 2} {
+    lassign [lindex $columns $i] x column
+    for {set j 0} {$j < [llength $rows]} {incr j 2} {
+      lassign [lindex $rows $j] y row
+      if {$y * $dbu < [$column yMin] || $y * $dbu > [$column yMax]} continue
+      if {$x * $dbu < [$row xMin] || $x * $dbu > [$row xMax]} continue
+      puts $report [format "%s M9 %.3f %.3f" $net $x $y]
+      incr bumps
+    }
+  }
+  if {$bumps == 0} {
+    error "no bump on $net"
   }
 }
 close $report

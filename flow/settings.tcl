@@ -69,8 +69,10 @@ set power(rail_width) 0.018
 set power(m5) {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
 set power(m6) {width 0.288 spacing 0.096 pitch 4.32 offset 2.16}
 set power(m7) {width 0.544 spacing 0.256 pitch 10.8 offset 5.4}
-set power(m8) {width 1.6 spacing 23.4 pitch 50.0 offset 12.5}
-set power(m9) {width 1.6 spacing 23.4 pitch 50.0 offset 12.5}
+# M8 and M9 pairs every 25 um, twice the bump pitch of each supply, so that
+# every point of the core has both supplies' top straps within 12.5 um.
+set power(m8) {width 1.6 spacing 10.9 pitch 25.0 offset 6.25}
+set power(m9) {width 1.6 spacing 10.9 pitch 25.0 offset 6.25}
 set power(bump_pitch) 50.0
 
 # Routing
