@@ -32,14 +32,14 @@ SOURCES_place := $(FLOW)/5_1_global.odb flow/place_detail.tcl flow/settings.tcl 
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_stitch := $(FLOW)/5_place.odb flow/scan_stitch.tcl flow/settings.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/cts.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/report_sram.tcl flow/cts.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_grt := $(FLOW)/6_1_cts.odb flow/grt.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+SOURCES_grt := $(FLOW)/6_1_cts.odb flow/report_sram.tcl flow/grt.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/grt_repair.tcl flow/settings.tcl flow/settings_late.tcl \
+SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
-SOURCES_final := $(FLOW)/6_3_route.odb flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+SOURCES_final := $(FLOW)/6_3_route.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: FORCE synth floorplan pdn scan global place stitch cts groute grt route final flow-ci check-floorplan check-flow clean-flow

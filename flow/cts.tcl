@@ -30,8 +30,68 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock gates: [llength $sram_gates]"
 
+# Clock gates at the centre of their sinks
+# Each gate's subtree starts at the gate, so a gate that the placer left at
+# one side of its registers lengthens every path below it. SRAM gates stay
+# beside their macro's clock pin.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[lsearch -exact $sram_gates $inst] >= 0} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($sum_x / $sinks - $width / 2.0)}] [expr {round($sum_y / $sinks - $height / 2.0)}]
+  incr moved
+}
+
+# SRAM gates beside their macro's clock pin
+# The pin sits at the north end of the macro's pin edge, 84 um from the logic.
+# The gate goes into the pair channel right at the pin and is sized to drive
+# the pin, so the macro sees a sharp edge; the tree and the enable wire cover
+# the distance instead.
+set sram_gate_master [[ord::get_db] findMaster $cts(sram_gate)]
+foreach gate $sram_gates {
+  set macro_pin NULL
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
+  }
+  set macro [$macro_pin getInst]
+  set pin_box [$macro_pin getBBox]
+  set macro_box [$macro getBBox]
+  $gate swapMaster $sram_gate_master
+  set width [$sram_gate_master getWidth]
+  set height [$sram_gate_master getHeight]
+  set gap [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  if {[$pin_box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$pin_box xMax] + $gap}]
+  } else {
+    set x [expr {[$pin_box xMin] - $gap - $width}]
+  }
+  set y [expr {min([$pin_box yMin] - $height / 2, [[$block getCoreArea] yMax] - $height)}]
+  $gate setLocation $x $y
+  incr moved
+}
+detailed_placement
+puts "clock gates moved to the centre of their sinks or beside their SRAM: $moved"
+
 # Tree
 # LVT buffers, with clock wires estimated on M5 (timing.tcl).
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set cts(options) $::env(CTS_OPTIONS)
+}
 clock_tree_synthesis {*}$cts(options) -root_buf $cts(root_buf) -buf_list $cts(buf_list)
 
 # Port budgets count from the tree's mean arrival once the tree is built.
@@ -66,6 +126,15 @@ if {$cts(sram_early)} {
 }
 puts "SRAM clock gates moved one tree level up: $hung"
 
+# Clock wires
+# The builder drives a few far-apart registers (the root-level registers, the
+# registers right below a unit gate) from one buffer, whose long wire gave
+# clock-pin slews up to 173 ps at the typical corner. Long clock wires get
+# buffers.
+repair_clock_nets -max_wire_length $cts(clock_wire_length)
+detailed_placement
+estimate_parasitics -placement
+
 write_db [file rootname $stage_out]_tree.odb
 set out [open $report_dir/6_1_cts_pre_repair.rpt w]
 puts $out "SRAM clock gates moved one tree level up: $hung"
@@ -80,7 +149,22 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
   exit
 }
 
-# Repair: setup at the slow corner, then hold at both with a margin
+# test_mode port
+# Case analysis holds test_mode in the functional mode, so the port buffering
+# at the floorplan skipped it, and it reached the reset synchronizers of
+# three domains straight from the pin. It gets a buffer at the port, whose
+# net repair_design then buffers like any other.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set box [[$block findBTerm test_mode] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$test_mode_net getName]] \
+  -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0 + 1.0}]] \
+  -buffer_name test_mode_port_buf -net_name test_mode_buffered
+
+# Repair: slew and capacitance, setup at the slow corner, then hold at both
+# with a margin
+repair_design
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns $place(repair_tns) -max_passes $place(repair_passes)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
@@ -91,6 +175,7 @@ write_db $stage_out
 
 set report $report_dir/[file rootname [file tail $stage_out]].rpt
 source flow/report.tcl
+source flow/report_sram.tcl
 set out [open $report a]
 puts $out "SRAM clock gates moved one tree level up: $hung"
 close $out

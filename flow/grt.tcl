@@ -49,3 +49,5 @@ report_worst_slack -max -digits 1 > $report_dir/6_2_1_groute.rpt
 report_worst_slack -min -digits 1 >> $report_dir/6_2_1_groute.rpt
 report_tns -digits 1 >> $report_dir/6_2_1_groute.rpt
 report_check_types -max_slew -max_capacitance -violators -max_count 5 >> $report_dir/6_2_1_groute.rpt
+set report $report_dir/6_2_1_groute.rpt
+source flow/report_sram.tcl

@@ -94,3 +94,4 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators -max_count 5 >> $report
+source flow/report_sram.tcl

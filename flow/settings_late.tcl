@@ -5,7 +5,12 @@ source flow/settings.tcl
 # Clock trees and repair after them
 set cts(root_buf) BUFx12f_ASAP7_75t_L
 set cts(buf_list) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts(options) {-sink_clustering_enable -no_insertion_delay -repair_clock_nets -apply_ndr none -dont_use_dummy_load}
+# The tree is balanced across gating levels: each gate's subtree counts as
+# the gate's insertion delay. Small, tight leaf clusters and a bound on clock
+# wire length keep the clock-pin slew at the typical corner under 60 ps.
+set cts(options) {-sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load}
+set cts(clock_wire_length) 40
 set cts(sram_early) 1
 set cts(sram_gate) ICGx5_ASAP7_75t_R
 set cts(hold_margin) 10
