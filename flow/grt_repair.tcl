@@ -3,11 +3,8 @@
 #
 # Placement parasitics read far less wire than the routes give (run flow_09:
 # -40 ps at placement, -300 ps at global route, -383 ps extracted), so slew,
-# capacitance and setup are repaired with global-route parasitics, and each
-# repair's moved cells are rerouted incrementally. Hold is repaired on
-# placement parasitics, which predict its short local paths well enough,
-# without a reroute after every buffer (that did not finish in 20 minutes in
-# run flow_08); the block is then routed globally again.
+# capacitance, setup and then hold are repaired with global-route
+# parasitics, and each repair's moved cells are rerouted incrementally.
 
 source flow/settings_late.tcl
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_2_1_groute.odb"}]
@@ -70,15 +67,23 @@ report_tns -digits 1 >> $report_dir/6_2_grt_setup.rpt
 
 write_db [file rootname $stage_out]_setup.odb
 
-# Hold on placement parasitics. Legalizing inside an incremental global
-# route after switching to placement parasitics crashed the router's net
-# callback (run flow_10), so the block is routed globally again instead.
-estimate_parasitics -placement
+# Hold on global-route parasitics
+# The tree stage repaired hold on placement parasitics already, so only the
+# endpoints that the routes and the setup repair moved are left here, and
+# their buffers are routed incrementally like the setup repair's.
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_hold.rpt
+
+# Slew and capacitance once more, for the hold buffers' nets
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_final.rpt
 check_placement -verbose
-global_route -congestion_iterations $routing(congestion_iterations) \
-  -congestion_report_file $report_dir/6_2_congestion_hold.rpt
 global_connect
 write_db $stage_out
 
