@@ -77,6 +77,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_hold.rpt
 
+# Leakage
+# At the targets' corner (SS, 100 C) the clk_core cells of run flow_09 leaked
+# 7.1 mW, 5.7 mW of it in SLVT cells, so idle power was 27% of full load
+# against 15%. Cells on paths with slack to spare go back to slower,
+# lower-leakage flavours of the same footprint.
+report_power -scene slow -digits 4 > $report_dir/6_2_grt_power_before.rpt
+repair_timing -recover_power 100 -match_cell_footprint -setup_margin $cts(recover_margin)
+report_power -scene slow -digits 4 > $report_dir/6_2_grt_power_after.rpt
+
 # Slew and capacitance once more, for the hold buffers' nets
 estimate_parasitics -global_routing
 repair_design

@@ -15,6 +15,8 @@ set cts(sram_early) 1
 set cts(sram_gate) ICGx5_ASAP7_75t_R
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 10
+# Power recovery leaves every path it touches this much setup slack (ps).
+set cts(recover_margin) 30
 
 # Routing
 set routing(adjustment) {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
