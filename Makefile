@@ -42,7 +42,7 @@ SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/setti
 SOURCES_final := $(FLOW)/6_3_route.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: FORCE synth floorplan pdn scan global place stitch cts groute grt route final flow-ci check-floorplan check-flow clean-flow
+.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route final flow-ci check-floorplan check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -185,6 +185,10 @@ signoff: $(FLOW)/6_final.gds
 # under runs/ (PICTURE_STAGE = 5_place, 6_2_grt or 6_final)
 .PHONY: picture
 PICTURE_STAGE ?= 6_final
+# The sign-off configuration's power sources are the grid stage's bumps.
+bump-sources: $(FLOW)/3_pdn.odb
+	python3 scripts/bump_sources.py $(FLOW)/reports/3_bumps.rpt signoff/fulmar_dae.toml
+
 picture: $(FLOW)/$(PICTURE_STAGE).odb
 	@mkdir -p build/picture
 	PICTURE_ODB=$(FLOW)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/picture/boxes_$(PICTURE_STAGE).txt \
