@@ -437,7 +437,7 @@ Open points
     the write slot is 10 outside a valid write only after a core reset that
     stopped the engine there, and the next covariance writes the slot with
     its first product before reading it.
-  - ``path_mac`` line 293, ``s6_valid`` set during reset: it stays set
+  - ``path_mac`` line 295, ``s6_valid`` set during reset: it stays set
     behind the closed unit gate until the next start, which writes one stale
     value into the register that ``s6_dest`` names. As far as we read the
     program, it writes every register of a set before reading it.
