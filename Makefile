@@ -169,7 +169,7 @@ FINAL_CHECKS := CHECK_NETLIST=$(FLOW)/6_final.v CHECK_VT_INPUT=$(FLOW)/6_final.o
   XPROP_NETLIST=$(FLOW)/6_final.v CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final.spef \
   CLOCK_REPORT=$(FLOW)/reports/clock_structure_final.rpt
 OWN_FINAL := check-clock-gates check-vt-share check-xprop check-xprop-netlist \
-  check-scan-shift power-workloads check-sram-enable clock-structure views
+  check-scan-shift power-workloads check-sram-enable clock-structure views check-ir-windows
 
 signoff: $(FLOW)/6_final.gds
 	status=0; \
