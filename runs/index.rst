@@ -118,6 +118,36 @@ built. Area is the standard cell area from the run's own report.
      - 0 gcells
      - not run
      - 31,138
+   * - :doc:`flow_11_clock_structure`
+     - global route; the repair stage was lost with its machine
+     - not counted
+     - -148.1 (global route), -69.5 (tree)
+     - ..
+     - -44,500 (global route)
+     - -40.1 ps, global route
+     - 0 gcells
+     - not run
+     - 30,017 (tree)
+   * - :doc:`flow_12_placement`
+     - detailed placement; the tree stage was lost with its machine
+     - 219,168 (synthesis)
+     - +1.8 (placement)
+     - ..
+     - 0.0 (placement)
+     - not timed (ideal clocks)
+     - not recorded
+     - not run
+     - ..
+   * - :doc:`flow_13_global_route_repair`
+     - global route with slew, setup, hold repair and power recovery; not routed in detail
+     - 225,939 (without taps)
+     - -45.8 (global route), -30.1 (tree)
+     - +24.5 (placement parasitics)
+     - -12,115 (global route)
+     - +6.3 ps, global route
+     - 0 gcells
+     - not run
+     - 30,805
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

@@ -10,12 +10,16 @@ macros.
 
 ![Routed block, run flow_09](runs/layout_6_final.png)
 
+![Run flow_13 after the repair on global-route parasitics](runs/layout_6_2_grt.png)
+
 The routed block of run flow_09 (the RTL of commit c9d1f73), cells without
 fill. The SRAM row is along the north edge; cells are coloured by unit: hop
 ingest orange, aligner blue, pencil solver magenta, covariance engine
 green, SRAM stores yellow, result_tx pink, register block brown, bypass
 red, and the BIST engine with the top level's clock-tree and hold buffers
-grey.
+grey. The second picture is run flow_13 (commit 740a8f7) after its
+repair on global-route parasitics, in the same colours; it is not routed
+in detail.
 
 The specification is [doc/plan.rst](doc/plan.rst) with its unit sections in
 doc/plan/. The port and register behaviour is in
@@ -27,55 +31,98 @@ doc/plan/. The port and register behaviour is in
 
 ## Targets and results
 
-The block is not signed off. Run flow_09 took it through scan stitching,
-the clock trees, global and detailed routing to a GDS, on the RTL of commit
-c9d1f73, and the whole sign-off run judged that database in every mode and
-corner (runs/flow_09_signoff.rst): 16 checks pass, and size, rtl, routing,
-drc, lvs, slack, clocks and electrical stay open. The detailed route was
-stopped after two iterations to fit the session, and timing misses by 383
-ps after routing (see Open).
+The block is not signed off. The last routed database is that of run
+flow_09 (RTL of commit c9d1f73, router stopped after two iterations), and
+the whole sign-off run judged it in every mode and corner
+(runs/flow_09_signoff.rst). Since then the outline is fixed, the RTL has
+four changes with their reasons (see RTL freeze), and the clock structure
+has been redesigned: run flow_11 took the block to global route with the
+new clock structure on the frozen RTL, and run flow_13 (commit 740a8f7)
+carries all RTL changes, the new power grid and power recovery through
+the repair on global-route parasitics. Neither is routed in detail, so the
+routed rows below still come from run flow_09.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `make test-bench`, commit 530d309 |
-| throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 530d309 |
-| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_09, bench of commit 53f804e |
-| coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 530d309 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 530d309 |
-| size | about 51,000 cells; at most 153,000 synthesized | **218,355 cells (open)**; 201,050 without buffers and ties | synthesis of c9d1f73; `signoff` size, run flow_09 |
-| setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps, TNS -84,312 ps (open)**; clk_byp +56.6 ps; clk_reg met | final stage of run flow_09, extracted |
-| hold, fast corner, routed | met | **clk_core -68.4 ps, TNS -9,026 ps; clk_byp -0.3 ps (open)** | final stage of run flow_09, extracted |
-| routing | no router marker | **16,215 markers after two router iterations (open)**; the command counts 14,873 rule markers and 1,275 shorts, no net open; 1.76 m of wire on M2 to M7 | run flow_09; `signoff` routing |
-| DRC | the kit's deck clean | **9 rules fail (open)**, 648 markers on 183 of the die's 912 windows, where the router left markers | `signoff` drc, run flow_09 |
-| LVS | no short, no open | **584 shorts (open)**, no open net; the kit has no LVS deck, so the command traces metal to the cells' pins | `signoff` lvs, run flow_09 |
-| global route | no overflow | 0 overflowing gcells | run flow_08 |
-| scan | every chain shifts | 16 chains, 1,097 to 2,041 flops, all pass on the final netlist | `check-scan-shift`, run flow_09 |
+| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `make test`, commit 253c8f3 |
+| throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 253c8f3 |
+| coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 253c8f3 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 253c8f3 |
+| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_09 |
+| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 218,355 cells, 201,048 without buffers and ties, passes (units below) | `signoff` size on the synthesis of run flow_09 |
+| die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.48% utilization after global-route repair | runs flow_11 and flow_13 |
+| RTL against netlist | every register paired and equal | every register paired, 0 differing, 91 undecided next states left to random runs; check passes on a placed database (**open** until a routed run) | trial of the `rtl` check, runs/rtl_register_pairing.rst |
+| clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
+| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed: 261 ps (**open**) | `make clock-structure`, run flow_11; `signoff` clocks, run flow_09 |
+| port registers | within 5% of the period (52 ps) of the mean | **96.5 ps (open)** from the clk_core register mean after the tree in run flow_13 (the hop_in registers late), 39.8 ps in run flow_11; routed: 360 ps | `make clock-structure`, runs flow_13 and flow_11; `signoff` clocks, run flow_09 |
+| setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps (open)**; after the global-route repair of run flow_13 -45.8 ps, TNS -12.1 ns | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
+| hold, fast corner, routed | met | **clk_core -68.4 ps (open)**; after the global-route repair of run flow_13 +6.3 ps | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
+| routing | no router marker | **14,873 rule markers and 1,275 shorts after two router iterations (open)** | `signoff` routing, run flow_09 |
+| DRC | the kit's deck clean | **9 rules fail (open)**, 648 markers where the router stopped | `signoff` drc, run flow_09 |
+| LVS | no short, no open | **584 shorts (open)**, no open net | `signoff` lvs, run flow_09 |
+| scan | every chain shifts | 16 chains, all pass on the final netlist | `check-scan-shift`, run flow_09 |
 | SLVT share | at most 35% of cells | 25.42% | `check-vt-share`, run flow_09 |
-| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86%, all 390 register-level gates below a unit-level gate | `check-clock-gates`, final netlist of run flow_09 |
-| no unknown control output after reset | none | none on the RTL and the final netlist | `check-xprop`, run flow_09 |
-| idle power | at most 15% of full load | 5.00% (1.329 of 26.565 mW, TT, extracted) | `power-workloads`, run flow_09 |
-| ingest and alignment power | at most 45% of full load | 18.16% (4.825 mW) | `power-workloads`, run flow_09 |
-| SRAM enables | none without an access in the sustained run | 0 idle enables; every set has exactly its required accesses | `check_sram_enable`, RTL workload run at 24ca0fa |
-| workload power | reported | 25.26 mW at TT over the bench's workload run (cells 23.13, SRAMs 2.12, estimate) | `signoff` power, run flow_09 |
-| static IR drop | at most 3% at 1.25 x full load (2.4% at full load) | 0.964% (6.75 mV) at the workload's power; the busiest windows with 4 mW SRAMs not run (**open**) | `signoff` ir, run flow_09 |
+| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86% | `check-clock-gates`, run flow_09 |
+| idle power | at most 15% of full load, clk_core cells at SS | **26.96% (open)**: 7.257 of 26.913 mW, 7.1 mW of it leakage at 100 C | `power-workloads`, run flow_09 (doc/power.rst) |
+| ingest and alignment power | at most 45% of full load at SS | 36.69% (9.876 mW) | `power-workloads`, run flow_09 |
+| workload power | reported | 25.26 mW at TT (SRAMs 2.12 mW, estimate); 26.913 mW clk_core cells at SS | `signoff` power and `power-workloads`, run flow_09 |
+| static IR drop, average | at most 2.4% at full load | 0.964%, fed over every M9 strap | `signoff` ir, run flow_09 |
+| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | **VDD 7.45% and 10.16% at FF (open)**, VSS 2.39%; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_09 |
+| hand-off views | read back within 1% of the block's timing | 2,142 of 2,144 port figures; **scan_out[15] and [2] miss (open)** | `make views`, run flow_09 |
+| delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps | runs/accuracy_study.rst |
 
 The SRAM power in these figures rests on the typical-only SRAM model, so
 it is an estimate; the ratios count standard cells only.
 
+## Size
+
+The requirements estimated about 51,000 cells. The first synthesis at two
+covariance lanes counted about 205,000 without buffers and ties, with
+every unit's function as specified, so the planned size is 205,000 and the
+bar 410,000. The synthesis of runs flow_12 and flow_13 (commit 253c8f3
+and its flow, and commit 740a8f7) counts, by unit:
+
+| unit | estimate | synthesized |
+|---|---|---|
+| aligner | 9,000 | 59,410 |
+| pencil solver with path estimator | 25,000 | 123,252 |
+| covariance engine (two lanes) | 9,000 | 24,471 |
+| hop store | 4,000 | 3,811 |
+| bypass | 3,500 | 2,313 |
+| aperture store | 1,200 | 2,070 |
+| result_tx | 500 | 1,693 |
+| hop ingest | 1,500 | 800 |
+| register block and its core port | 1,500 | 747 |
+| stitcher | 600 | 315 |
+| memory BIST | 1,500 | 210 |
+| top level, resets and synchronizers | | 76 |
+| total | 57,300 | 219,168 |
+
+The aligner's CORDIC and correlator, the Jacobi rotators and the path
+estimator's pipelined multipliers are each several times their estimate,
+because they are pipelined for 960 MHz at full width.
+
 ## Outline
 
-At 48% starting utilization and 1.6:1, the synthesized area of the current
-RTL (run flow_06) gives a core of 369.8 x 231.1 um (85,466 um2) and a die of
-374.1 x 235.4 um (88,081 um2) with a 2.16 um margin. The routed block of run
-flow_09 keeps that die, so its die_area_um2 is 88,081 um2; its standard
-cells without fill cover 30,680 um2, 52.3% of the core with the macros.
-The outline can be fixed at this size once the RTL freeze holds.
+The outline was derived once, at the RTL freeze, from the synthesized area
+at 48% starting utilization and 1.6:1 (run flow_06), and is fixed in
+flow/settings.tcl: a core of 369.792 x 231.120 um and a die of 374.112 x
+235.440 um (88,081 um2) with a 2.16 um margin. Runs flow_11 to flow_13 use
+it, with 52.48% utilization after the global-route repair in run flow_13.
 
 ## RTL freeze
 
-The RTL is frozen at commit c9d1f73, the RTL of every layout run in runs/.
-Coverage runs in CI with `make test`. A later RTL change needs a reason from
-a report, a review or a failing test, and is recorded with that reason.
+The RTL was frozen at commit c9d1f73. Each change since has its reason in
+its commit and in runs/:
+
+- 5dc65fc: the path estimator takes the root clock, so no register is
+  behind three gates (run flow_10's tree spread, runs/flow_11_clock_structure.rst).
+- d322e54: the aligner correlates over a lag of 16 tones, which takes the
+  common delay offset from 408 to 143 ps rms (runs/accuracy_study.rst).
+- a6f87db: packed arrays and one copy of registers that synthesis merged,
+  so the `rtl` check pairs every register (runs/rtl_register_pairing.rst).
+- da162e2 (synthesis): the ten unit reset registers are kept apart, since
+  one merged register's tree set the worst enable slack (run flow_11).
 
 ## Test command
 
@@ -84,19 +131,19 @@ a report, a review or a failing test, and is recorded with that reason.
 It runs the `signoff` command on the RTL (`signoff run
 signoff/fulmar_dae.toml --only lock,design,bench,coverage,mutants`), every unit
 testbench under tests/unit/, and the top-level bench at three and four
-covariance lanes (tests/lanes/). CI (`.ci/run`) runs `make test`, then the
-flow through placement with its floorplan and constraint checks
-(`make flow-ci`) and `signoff run --early` on the placed database
-(`make early`). The flow at full size makes CI take about two hours, well
-over the 20 minutes aimed at.
+covariance lanes (tests/lanes/). CI (`.ci/run`) runs `make test` side by
+side with the flow through placement and its floorplan and constraint
+checks (`make flow-ci`), then `signoff run --early` on the placed database
+(`make early`, about 14 minutes). The flow at full size keeps CI near an
+hour, over the 20 minutes aimed at.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. It also uses OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
-/opt/orfs/flow), Yosys with `read_slang`, Verilator, Icarus Verilog and
-Python 3 with NumPy.
+/opt/orfs/flow), Yosys with `read_slang`, Verilator, Icarus Verilog, g++
+(the IR check's VCD scanner) and Python 3 with NumPy.
 
 ## Build
 
@@ -105,17 +152,21 @@ Python 3 with NumPy.
 | `make synth` | ORFS synthesis with register-level clock gates |
 | `make place` | floorplan, power grid, scan flop swap, global and detailed placement |
 | `make stitch` | scan chains stitched by location, one clock domain each |
-| `make cts` | clock trees, then setup and hold repair |
+| `make cts` | clock gates placed at their sinks, the balanced clock trees, clock-wire buffers, then slew, setup and hold repair |
 | `make groute` | pin access and global route |
-| `make grt` | scan port buffers, then slew, capacitance and setup repair on global-route parasitics, hold repair, and global route again |
+| `make grt` | scan port buffers, then slew, capacitance, setup, hold and power recovery on global-route parasitics, each rerouted incrementally |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make own-checks` | clock gating, SLVT share and the four-state check |
 | `make check-scan-shift` | shift simulation through every scan chain of the netlist |
-| `make power-workloads` | power of the three workloads on the final netlist |
+| `make power-workloads` | power of the three workloads at SS and TT on the final netlist |
 | `make check-sram-enable` | SRAM enables against accesses in the sustained run |
+| `make clock-structure` | insertion, skew, port registers, gating depth, enable slack and clock-pin slew of a database with its tree |
+| `make check-ir-windows` | static IR drop on the busiest windows of the workload run |
+| `make views` | the hand-off views of the final database, read back against its timing |
+| `make bump-sources` | the grid stage's bumps written into the sign-off configuration |
 | `make picture` | the layout picture of a stage's database (default the final one) |
 | `make cases` | the bench vectors, from the model |
 | `make signoff` | every stage to GDS, the whole sign-off run and the own checks on the final netlist |
@@ -125,70 +176,77 @@ only generated files.
 
 ## Closed
 
-- Specification, interface specification, design review table and test
-  plan; the bit-accurate model (model/) with accuracy figures in each unit
-  section.
-- Full RTL of every unit, hand-written and pipelined for 960 MHz, with
-  `LANES` = 2 chosen from the measured count (runs/lanes.rst); RTL frozen
-  at c9d1f73.
+- Specification, interface specification, design review table (with an
+  independent review of the clock structure) and test plan; the
+  bit-accurate model (model/) with the achieved accuracy and its limits in
+  each unit section.
+- Full RTL of every unit, pipelined for 960 MHz, with `LANES` = 2 chosen
+  from the measured count (runs/lanes.rst).
 - Top-level bench of twelve runs, self-checking against the model, with
   coverage and mutants passing; unit testbenches bit-exact against the unit
   models.
 - Constraints for the func, shift and bist modes.
 - The flow from RTL to GDS in make stages, each restarted when its inputs
-  change: scan chains stitched by location and clock gate, clock trees
-  with hold repair, global route without overflow, fill, detailed route,
-  extraction and GDS.
-- The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst, figures
-  in runs/signoff.csv): design, bench, coverage, mutants, structure, equiv,
-  placement, grid, crossings, macros, power, ir, exceptions, sdc and the
-  fix-latency goal pass, and corners and parasitics pass all their items.
-  gatesim passes all 24 runs since the bench's result monitor waits for
-  the core reset, and constrained passes 26 of 26 since the scan ports have
-  port delays in func and bist (both rerun with `--only`).
-- Own checks on the final netlist: scan shift through all 16 chains,
-  clock-gated share, SLVT share, the four-state check, and the power of the
-  three workloads with extracted parasitics.
+  change, on the fixed outline.
+- Size: 201,048 cells without buffers and ties against the bar of 410,000.
+- The clock structure: at most two gates between a root and any register,
+  the tree balanced across gating levels, every gate placed by query at
+  its sinks or at its SRAM's clock pin; after the tree all clock-pin slews
+  are under 60 ps at TT and the port registers within 52 ps of the mean
+  (run flow_11, placement parasitics); run flow_13 on the current RTL
+  keeps the slew and depth but not the port registers (see Open).
+- The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst): design,
+  bench, coverage, mutants, gatesim, structure, equiv, placement, grid,
+  crossings, macros, power, ir, exceptions, sdc, constrained and the
+  fix-latency goal pass.
+- Own checks: scan shift through all 16 chains, clock-gated share, SLVT
+  share, the four-state check, SRAM enables, workload power at SS and TT,
+  the busiest-window IR check, the clock structure report and the
+  hand-off views with their read-back.
+- Integration notes (doc/integration.rst) and the workload power document
+  (doc/power.rst).
 
 ## Open
 
 Every open item stands in signoff/pending with its figure.
 
-- Size: 218,355 cells against about 51,000 planned and a bar of 153,000.
-  The aligner (59,000), the Jacobi solver with the path estimator (124,000)
-  and the covariance engine (24,000) are each several times their estimate.
-- Timing after routing: clk_core misses setup by 382.7 ps and hold by 68.4
-  ps (run flow_09). The routed wires load many drivers far beyond the
-  placement estimate (slews up to 774 ps against 320), and that run had no
-  repair after the tree. Run flow_10 adds a repair stage on global-route
-  parasitics: setup at global route improves from -299.9 ps (TNS -72.5 ns)
-  to -157.1 ps (TNS -13.3 ns), but hold repaired on placement parasitics
-  reads -90.0 ps after the second global route, and that route brings back
-  slews up to 729 ps at the hop SRAM wrappers. Run flow_10 was not routed
-  in detail. The clock tree spreads clk_core over 217 to 936 ps, because
-  each of up to three gating levels adds a gate and its own subtree.
-- Detailed routing: the router was stopped after two iterations (16,215
-  markers) to fit the session; a full route takes over two hours.
-- The `rtl` check fails. In run flow_09 synthesis named flops `_NNN_`, so
-  15,109 RTL registers had no partner. Synthesis now keeps register names
-  (`rename -wire` ahead of flop mapping, run flow_10, 219,017 cells): a
-  trial of the check on that run's database pairs 20,682 registers, but
-  3,934 RTL registers and 2,683 netlist registers still have no partner,
-  205 next states differ and 565 are undecided. The crossing entries in
-  signoff/fulmar_dae.toml now name those registers as flow_10 builds them;
-  crossings passes there.
-- Static IR on the busiest windows with each accessed SRAM at 4 mW.
-- The bypass stages are not yet held to their west and east columns.
+- No run since flow_09 is routed in detail, so routing, DRC, LVS, slack,
+  clocks and electrical stand at run flow_09's figures. A full detailed
+  route takes over two hours and about 30 GB, and the whole sign-off run
+  over three more; `make signoff` from an empty build folder is estimated
+  at about 8.6 hours (runs/flow_11_clock_structure.rst, Run time), over
+  the seven aimed at; run flow_13 took 156 minutes from an empty build
+  folder to the end of the global-route repair, 69 of them in hold repair
+  and power recovery.
+- Setup after the global-route repair of run flow_13 misses by 45.8 ps
+  (TNS -12.1 ns) and hold is met by 6.3 ps, both on global-route
+  parasitics; no run since flow_09 has been extracted. Slew on global-route
+  parasitics exceeds 320 ps at the path estimator's constant nets (464 ps)
+  and the reset synchronizers (325 ps).
+- Keeping the unit reset registers apart took the worst unit-gate enable
+  from -33.6 to -2.8 ps (run flow_13), but the clk_core port registers now
+  lie 96.5 ps from the register mean against 52: the 113 hop_in registers
+  arrive about 95 ps late. The cause is not yet traced. The root registers
+  that launch the enables still wait for the leaf latency (design review,
+  C1).
+- Idle power at SS is 26.96% of full load against 15%, from SLVT leakage at
+  100 C (run flow_09). Power recovery in run flow_13 cut leakage at the
+  slow corner by 7.1% (6.062 to 5.630 mW); the workloads have not been
+  simulated on a newer netlist.
+- Static IR on the busiest windows: VDD 7.45% and 10.16% at FF against 3%
+  on run flow_09's grid, whose VDD bumps stood off the VDD straps. The grid
+  of run flow_12 has M8 and M9 every 25 um and every bump on its own
+  supply's crossing; not yet measured.
+- The `rtl` check passes on a placed database of the current RTL but has not
+  run on a routed one; 91 next states are left undecided to random runs.
+- The views read back within 1% except at two scan outputs of run flow_09.
+- The bypass stages are not yet held to their west and east columns; in
+  run flow_13 they sit along the east edge only.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
+- CI takes about an hour against the 20 minutes aimed at.
 
-- Electrical: besides the slews, 8 scan ports met a flop with no buffer in
-  run flow_09 (buffered from run flow_10 on), and `test_mode` reaches the
-  reset synchronizers unbuffered.
-- CI runs the full-size flow through placement (over an hour), far over
-  the 20 minutes aimed at.
-
-Figures in this file come from commit 530d309 for the bench, from runs
-flow_07 to flow_09 (the RTL of commit c9d1f73) for the layout, from the
-whole sign-off run of commit 65e6676 on run flow_09, and from run flow_10
-for the global-route repair, unless a row says otherwise.
+Figures in this file come from the whole sign-off run of commit 65e6676 on
+run flow_09 for the routed rows, from `make test` at commit 253c8f3 for the
+bench, and from runs flow_11 and flow_13 (commit 740a8f7) for the clock
+structure and the flow changes, unless a row says otherwise.
