@@ -42,7 +42,7 @@ SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/setti
 SOURCES_final := $(FLOW)/6_3_route.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route final flow-ci check-floorplan check-flow clean-flow
+.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route final flow-ci check-floorplan check-floorplan-bad check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -133,7 +133,18 @@ check-flow: $(FLOW)/5_place.odb
 	  CHECK_MODE=$$mode $(OPENROAD) -log $(FLOW)/logs/check_flow_$$mode.log scripts/check_flow.tcl; \
 	done
 
-flow-ci: check-floorplan check-flow
+flow-ci: check-floorplan check-floorplan-bad check-flow
+
+# One stage 2 bypass register moved out of its column: the check must fail
+# on it, and on that item.
+check-floorplan-bad: $(FLOW)/5_place.odb
+	CHECK_ODB=$(FLOW)/5_place.odb BAD_ODB=$(FLOW)/checks_bad_column.odb \
+	  $(OPENROAD) -log $(FLOW)/logs/check_floorplan_bad_input.log scripts/check_floorplan_bad.tcl
+	status=0; CHECK_ODB=$(FLOW)/checks_bad_column.odb $(OPENROAD) -log $(FLOW)/logs/check_floorplan_bad.log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1 || status=$$?; test $$status -eq 1
+	grep -E '^FAIL +bypass_stage2 +1 of 577' $(FLOW)/logs/check_floorplan_bad.log
+	rm -f $(FLOW)/checks_bad_column.odb
+	@echo "check-floorplan-bad: a stage 2 register outside its column fails the check"
 
 clean-flow:
 	rm -rf $(FLOW)

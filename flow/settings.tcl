@@ -37,6 +37,9 @@ set floorplan(column_grid) 0.432
 set floorplan(site) asap7sc7p5t
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
 set floorplan(tap_distance) 25
+# Bypass stage columns: width, and height above the top bypass pin
+set floorplan(bypass_column_width) 8.0
+set floorplan(bypass_column_margin) 8.0
 
 # Macro row from west to east: SRAM name pattern and orientation, or a gap
 set floorplan(macro_row) {

@@ -15,8 +15,13 @@ set cts(sram_early) 1
 set cts(sram_gate) ICGx5_ASAP7_75t_R
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 10
-# Power recovery leaves every path it touches this much setup slack (ps).
-set cts(recover_margin) 30
+# Threshold-voltage swap for leakage (flow/vt_swap.tcl): rounds of
+# from-flavour, to-flavour and the setup slack (ps) a cell must keep
+# at its outputs to be swapped
+set cts(vt_swap_rounds) {SL L 120 SL L 80 SL L 50 L R 150 L R 100}
+# Margins of the last electrical repair on global-route parasitics (%)
+set cts(slew_margin) 10
+set cts(cap_margin) 10
 
 # Routing
 set routing(adjustment) {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}

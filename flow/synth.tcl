@@ -26,6 +26,11 @@ setattr -set keep 1 $::env(DESIGN_NAME)/w:rst_* %ci1 $::env(DESIGN_NAME)/w:rst_*
 set synth_args [concat $::env(SYNTH_ARGS) -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -nofsm -run :fine
 keep_hierarchy
+# The path estimator's constant table is flattened into its user, so that the
+# two instances with a constant index fold to tie cells. Kept as a module,
+# each became a decoder fed by ties whose 50 outputs fanned out unrepaired
+# (464 ps slew at the slow corner after global-route repair in run flow_13).
+setattr -mod -unset keep_hierarchy path_constants
 synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 

@@ -237,6 +237,42 @@ foreach bterm [$block getBTerms] {
 }
 verdict $low bypass_pins "bypass pins below the SRAM row on the west and east edges"
 
+# Bypass stages in their columns (plan, Floorplan): every register that a
+# stage gate clocks, and the gate, lie within the column width of their edge,
+# stage 1 at the west and stage 2 at the east.
+set core [$block getCoreArea]
+foreach {stage side} {1 west 2 east} {
+  set members 0
+  set outside 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match u_bypass_pipe/u_stage${stage}_gate/* [$inst getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set stage_insts [list $inst]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend stage_insts [$iterm getInst]
+      }
+    }
+    foreach member $stage_insts {
+      set box [$member getBBox]
+      if {$side eq "west"} {
+        set distance [um [expr {[$box xMax] - [$core xMin]}]]
+      } else {
+        set distance [um [expr {[$core xMax] - [$box xMin]}]]
+      }
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $floorplan(bypass_column_width) + 0.001} {
+        incr outside
+      }
+      incr members
+    }
+  }
+  verdict [expr {$members > 1 && !$outside}] bypass_stage$stage \
+    [format "%d of %d stage %d cells beyond %.1f um from the %s core edge (farthest %.2f um)" \
+      $outside $members $stage $floorplan(bypass_column_width) $side $farthest]
+}
+
 # Routing layers and supply
 set settings_ok [expr {[lindex $routing(signal) end] eq $want_signal_top && $routing(top_supply) eq $want_supply_top}]
 verdict $settings_ok routing_settings "signals $routing(signal), clocks $routing(clock), supply up to $routing(top_supply)"

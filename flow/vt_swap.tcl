@@ -1,0 +1,72 @@
+# Leakage: threshold-voltage swap by slack
+#
+# At the targets' corner (SS, 100 C) an SLVT cell leaks about 6.3 times as
+# much as its LVT twin, and an LVT cell about 6.4 times as much as its RVT
+# twin (NAND2x1: 77.6, 12.3 and 1.9 nW). Run flow_09's clk_core cells leaked
+# 7.1 mW in the idle window, 5.7 mW of it in SLVT cells, and idle power
+# needs 3.9 mW or less. Power recovery by the resizer gave 7% of leakage in
+# run flow_13, so this stage swaps by slack directly.
+#
+# Each round takes every logic cell of one flavour whose worst setup slack
+# at its outputs is above the round's threshold and swaps it to the slower
+# flavour of the same footprint. Slack is read again before each round, so a
+# path that lost slack in one round takes part in the next only if it still
+# has enough. Sequential cells, clock gates and clock-tree cells keep their
+# flavour. Hold only gains from slower cells. The caller repairs setup once
+# afterwards, which may take a cell back where a path lost too much.
+#
+# Expects: a timed design with parasitics estimated; sets vt_swap(log).
+
+proc vt_swap_leakage {} {
+  set total 0.0
+  with_output_to_variable report { report_power -scene slow -digits 6 }
+  foreach line [split $report "\n"] {
+    if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage all]} {
+      set total $leakage
+    }
+  }
+  return $total
+}
+
+proc vt_swap_round {from to threshold} {
+  set swapped 0
+  set kept 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_$from"] {
+    set master [get_property $cell ref_name]
+    if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]
+        || [string match DHL* $master] || [string match DLL* $master] || [string match TIE* $master]} {
+      continue
+    }
+    set target [regsub "_$from\$" $master "_$to"]
+    set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
+    if {$lib_cell eq ""} {
+      incr kept
+      continue
+    }
+    set worst 1e30
+    set on_clock 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $pin is_clock]} { set on_clock 1 }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF"} continue
+      if {$slack < $worst} { set worst $slack }
+    }
+    if {$on_clock || $worst == 1e30 || $worst <= $threshold} continue
+    replace_cell $cell $lib_cell
+    incr swapped
+  }
+  return [list $swapped $kept]
+}
+
+proc vt_swap {rounds} {
+  global vt_swap
+  set vt_swap(log) {}
+  set before [vt_swap_leakage]
+  lappend vt_swap(log) [format "leakage at SS before the swap: %.4f mW" [expr {$before * 1e3}]]
+  lappend vt_swap(log) [format "setup WNS before: %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  foreach {from to threshold} $rounds {
+    lassign [vt_swap_round $from $to $threshold] swapped kept
+    lappend vt_swap(log) [format "%s to %s above %s ps: %d cells swapped, %d without a twin; WNS %.1f ps, TNS %.1f ps, leakage %.4f mW" \
+      $from $to $threshold $swapped $kept [sta::worst_slack -max] [sta::total_negative_slack -max] [expr {[vt_swap_leakage] * 1e3}]]
+  }
+}
