@@ -36,7 +36,7 @@ SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/report_sram.tcl flow/cts.tcl flow/set
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_grt := $(FLOW)/6_1_cts.odb flow/report_sram.tcl flow/grt.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/settings.tcl flow/settings_late.tcl \
+SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/vt_swap.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
 SOURCES_final := $(FLOW)/6_3_route.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \

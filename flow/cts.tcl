@@ -126,6 +126,151 @@ if {$cts(sram_early)} {
 }
 puts "SRAM clock gates moved one tree level up: $hung"
 
+# Late unit gates
+# The builder balances each unit gate's subtree as the gate's own insertion
+# delay, with delay-buffer chains above the gates. In run flow_15 it set the
+# gates of the small units too late: the registers below the hop ingest's
+# two gates, the stitcher's and the MBIST's arrived 98, 69, 88 and 30 ps
+# after the clk_core register mean (711.9 ps), because their subtrees are
+# shallower than the chains above them allow for. The 108 hop_in port
+# registers, below the hop ingest's front gate, were then 96 ps late against
+# the 52 ps port limit. Each top-level gate whose registers arrive on mean
+# more than cts(gate_late) after the register mean takes its clock from the
+# net up its own chain whose arrival is nearest to its own less that excess,
+# counting the new wire at the chain's own delay per um (the chain of the hop
+# ingest's front gate ran 80 um west and back at 0.88 ps/um) behind a tap
+# buffer at the net's driver (a first trial without it slowed the aligner's
+# gate by 32 ps, whose chain shared such a net), chained every 32 um, and
+# the buffers
+# that then drive nothing are removed. Measured after the clock wires are
+# repaired, since their buffers move arrivals by tens of ps; the chains need
+# no second wire repair, which in a trial slowed the aligner's branch by 32 ps.
+proc clock_driver_input {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$drivers eq ""} {
+    return ""
+  }
+  set cell [get_cells -of_objects [lindex $drivers 0]]
+  if {![string match BUF* [get_property $cell ref_name]]} {
+    return ""
+  }
+  return [get_pins [get_full_name $cell]/A]
+}
+
+proc top_clock_gate {pin} {
+  set top ""
+  for {set level 0} {$level < 64} {incr level} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$drivers eq ""} break
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set top [get_full_name $cell]
+      set pin [get_pins [get_full_name $cell]/CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set pin [get_pins [get_full_name $cell]/A]
+    } else {
+      break
+    }
+  }
+  return $top
+}
+
+proc rehang_late_gates {clock limit rate tap_master tap_delay step} {
+  set groups [dict create]
+  set sum 0.0
+  set count 0
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set gate [top_clock_gate $pin]
+    if {$gate ne ""} {
+      dict lappend groups $gate $arrival
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set moves {}
+  dict for {gate arrivals} $groups {
+    set excess [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {$excess <= $limit} continue
+    set clock_pin [get_pins $gate/CLK]
+    set target [expr {[get_property $clock_pin arrival_max_rise] - $excess}]
+    set gate_box [[sta::sta_to_db_inst [get_cells $gate]] getBBox]
+    set best ""
+    set best_error 1e30
+    set pin $clock_pin
+    while {[set input [clock_driver_input $pin]] ne ""} {
+      # The new wire from the net's driver to the gate is buffered like any
+      # clock wire, so its delay counts at the chain's own rate per um
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $input]] getBBox]
+      set distance [expr {(abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])) \
+        / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+      set error [expr {abs([get_property $input arrival_max_rise] + $tap_delay + $distance * $rate - $target)}]
+      if {$error < $best_error} {
+        set best $input
+        set best_error $error
+      }
+      set pin $input
+    }
+    if {$best eq ""} continue
+    lappend moves [list $gate $best $excess]
+  }
+  set block [ord::get_db_block]
+  set log {}
+  foreach move $moves {
+    lassign $move gate input excess
+    set gate_inst [sta::sta_to_db_inst [get_cells $gate]]
+    set clock_iterm [$gate_inst findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set new_net [sta::sta_to_db_net [get_nets -of_objects $input]]
+    set arrival [get_property $input arrival_max_rise]
+    # A tap buffer beside the net's driver takes the new branch, so that the
+    # net's other loads see one more input pin instead of a long wire.
+    # The branch is a chain of such buffers from the driver to the gate, one
+    # every cts(clock_wire_length) at most, so that no other clock net needs
+    # repair again.
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $input]]
+    lassign [$driver_inst getLocation] x0 y0
+    lassign [$gate_inst getLocation] x1 y1
+    set dbu [$block getDbUnitsPerMicron]
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set taps [expr {max(1, int(ceil($length / $step)))}]
+    set from_net $new_net
+    for {set index 0} {$index < $taps} {incr index} {
+      set name clock_tap_[$gate_inst getId]_$index
+      set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] $name]
+      set tap_net [odb::dbNet_create $block ${name}_net]
+      $tap_net setSigType CLOCK
+      set fraction [expr {double($index) / $taps}]
+      $tap setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+      $tap setPlacementStatus PLACED
+      [$tap findITerm A] connect $from_net
+      [$tap findITerm Y] connect $tap_net
+      set from_net $tap_net
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $from_net
+    # Buffers left driving nothing, up the old chain
+    set removed 0
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      set driver [lindex [$old_net getITerms] 0]
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set next [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old_net
+      incr removed
+      set old_net $next
+    }
+    lappend log [format "%s: registers %.1f ps after the mean; clock from %s (%.1f ps), %d buffers removed" \
+      $gate $excess [$new_net getName] $arrival $removed]
+  }
+  return [list [format "%s register mean %.1f ps" $clock $mean] {*}$log]
+}
+
 # Clock wires
 # The builder drives a few far-apart registers (the root-level registers, the
 # registers right below a unit gate) from one buffer, whose long wire gave
@@ -135,9 +280,18 @@ repair_clock_nets -max_wire_length $cts(clock_wire_length)
 detailed_placement
 estimate_parasitics -placement
 
+# Late unit gates, with the clock wires repaired, as above
+set rehang_log [rehang_late_gates clk_core $cts(gate_late) $cts(clock_ps_per_um) $cts(tap_buffer) $cts(tap_delay) \
+  [expr {0.8 * $cts(clock_wire_length)}]]
+global_connect
+puts [join $rehang_log "\n"]
+detailed_placement
+estimate_parasitics -placement
+
 write_db [file rootname $stage_out]_tree.odb
 set out [open $report_dir/6_1_cts_pre_repair.rpt w]
 puts $out "SRAM clock gates moved one tree level up: $hung"
+puts $out "Late unit gates:\n[join $rehang_log "\n"]"
 close $out
 report_clock_skew -setup >> $report_dir/6_1_cts_pre_repair.rpt
 report_tns -digits 1 >> $report_dir/6_1_cts_pre_repair.rpt

@@ -13,6 +13,15 @@ set cts(options) {-sink_clustering_enable -sink_clustering_size 10 -sink_cluster
 set cts(clock_wire_length) 40
 set cts(sram_early) 1
 set cts(sram_gate) ICGx5_ASAP7_75t_R
+# A unit gate whose registers arrive on mean more than this after the
+# clock's register mean is hung higher up its chain (ps)
+set cts(gate_late) 20
+# Delay of a buffered clock wire at the slow corner, for that move (ps/um),
+# as the hop ingest's front-gate chain gave in run flow_15
+set cts(clock_ps_per_um) 0.9
+# Tap buffer of each moved gate's new branch, and its delay (ps)
+set cts(tap_buffer) BUFx4_ASAP7_75t_L
+set cts(tap_delay) 18
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 10
 # Threshold-voltage swap for leakage (flow/vt_swap.tcl): rounds of

@@ -31,6 +31,7 @@ proc vt_swap_leakage {} {
 proc vt_swap_round {from to threshold} {
   set swapped 0
   set kept 0
+  set swaps {}
   foreach cell [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_$from"] {
     set master [get_property $cell ref_name]
     if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]
@@ -52,6 +53,11 @@ proc vt_swap_round {from to threshold} {
       if {$slack < $worst} { set worst $slack }
     }
     if {$on_clock || $worst == 1e30 || $worst <= $threshold} continue
+    lappend swaps $cell $lib_cell
+  }
+  # Every slack is read before the first swap: a swap invalidates timing,
+  # and a query after it would time the design again.
+  foreach {cell lib_cell} $swaps {
     replace_cell $cell $lib_cell
     incr swapped
   }
