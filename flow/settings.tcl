@@ -39,7 +39,7 @@ set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
 set floorplan(tap_distance) 25
 # Bypass stage columns: width, and height above the top bypass pin
 set floorplan(bypass_column_width) 8.0
-set floorplan(bypass_column_margin) 8.0
+set floorplan(bypass_column_margin) 4.0
 
 # Macro row from west to east: SRAM name pattern and orientation, or a gap
 set floorplan(macro_row) {
@@ -56,8 +56,13 @@ set pins(layer,west) M4
 set pins(layer,east) M4
 set pins(pitch,north) 0.144
 set pins(pitch,south) 0.288
-set pins(pitch,west) 0.144
-set pins(pitch,east) 0.144
+# The bypass pins spread over 4 to 142 um, below the SRAM row (149.28 um):
+# at 0.144 um they spanned 87 um, and the 576 stage 1 to stage 2 wires in
+# that band overflowed the horizontal layers where they cross the path
+# estimator (run flow_15: 56,287 overflow after two global-route passes,
+# 77% of the overflowing gcells on bypass nets, all below 100 um).
+set pins(pitch,west) 0.24
+set pins(pitch,east) 0.24
 set pins(start,west) 4.0
 set pins(start,east) 4.0
 set pins(north) {hop_valid hop_ready hop_data[*]}
