@@ -27,7 +27,7 @@ set cts(hold_buffer_percent) 10
 # Threshold-voltage swap for leakage (flow/vt_swap.tcl): rounds of
 # from-flavour, to-flavour and the setup slack (ps) a cell must keep
 # at its outputs to be swapped
-set cts(vt_swap_rounds) {SL L 120 SL L 80 SL L 50 L R 150 L R 100}
+set cts(vt_swap_rounds) {SL L 120 SL L 80 SL L 50}
 # Margins of the last electrical repair on global-route parasitics (%)
 set cts(slew_margin) 10
 set cts(cap_margin) 10
