@@ -196,9 +196,17 @@ position.
 
 The bypass bus has its stage 1 registers in a column at the west edge and
 its stage 2 registers in a column at the east edge, so the one full cycle
-between them carries the wire across the die. The placement does not hold
-them there yet: both stages were placed near the east edge so far, where
-the input budget of 652.5 ps still covers the wire from the west pins.
+between them carries the wire across the die. Each column is an inclusive
+placement region 8 um wide, from the core's south edge to 8 um above the
+top bypass pin, that holds the stage's gate and the 576 data registers it
+clocks; other cells may use it too. Global placement with the two regions
+diverged, so the placer places the stages with the rest, and the flow then
+moves them into their columns at the height the placer chose, where the
+legalizer keeps them (``flow/place.tcl``). The floorplan check in CI holds
+every stage cell within 8 um of its edge and fails on a database with one
+stage 2 register moved out. In run flow_15 the columns were 31% and 28%
+full, and the crossing from stage 1 to stage 2 met its 1.25 ns cycle with
+30.4 ps to spare after the tree, on placement parasitics.
 
 Clocking
 --------
@@ -291,6 +299,21 @@ worst enable slack, SRAM gates              -18 ps           95 ps
 The port figures count from the port registers' own mean; from the mean
 of all ``clk_core`` registers, run flow_11 reads 39.8 ps (design review,
 C3).
+
+Late unit gates. The builder balances a unit gate's subtree as the gate's
+own insertion delay, with a chain of delay buffers above the gate. For the
+small units it overshoots: after run flow_15's tree the registers below the
+hop ingest's front gate (the 108 ``hop_in`` port registers), the hop
+ingest's main gate, the stitcher's and the MBIST's arrived 98, 69, 88 and
+30 ps after the ``clk_core`` register mean of 711.9 ps, and the front
+gate's chain ran 80 um west and back before reaching the gate. After the
+tree and the clock wire repair, the flow therefore hangs each unit gate
+whose registers arrive more than 20 ps late on the net of its own chain
+whose arrival, plus 0.9 ps/um of buffered wire to the gate and a tap
+buffer, is nearest to the gate's arrival less the excess; a chain of tap
+buffers every 32 um carries the new branch, so that the shared net sees one
+input pin, and the buffers that then drive nothing are removed
+(``flow/cts.tcl``).
 
 Power
 -----

@@ -148,6 +148,37 @@ built. Area is the standard cell area from the run's own report.
      - 0 gcells
      - not run
      - 30,805
+   * - flow_14 (no record)
+     - stopped in global placement: the placement script changed in its
+       work tree while the stage ran (commit 8d6ed07)
+     - ..
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - ..
+   * - :doc:`flow_15_bypass_columns`
+     - global route stopped at its 28th extra iteration with overflow
+     - 227,172 (tree, without taps)
+     - -32.1 (tree), +2.6 (placement)
+     - +30.4 (tree), +149.1 (placement)
+     - -117.7 (tree)
+     - +9.9 ps, tree
+     - 56,287 after two passes (probe)
+     - not run
+     - 31,610 (tree)
+   * - :doc:`flow_16_late_unit_gates`
+     - tree and its repair, on run flow_15's placement; global route not run
+     - 226,832 (tree, without taps)
+     - -32.1 (tree)
+     - +30.4 (tree)
+     - -117.9 (tree)
+     - +9.9 ps, tree
+     - not run
+     - not run
+     - 31,583 (tree)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091
