@@ -54,7 +54,7 @@ routed rows below still come from run flow_09.
 | RTL against netlist | every register paired and equal | every register paired, 0 differing, 91 undecided next states left to random runs; check passes on a placed database (**open** until a routed run) | trial of the `rtl` check, runs/rtl_register_pairing.rst |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed: 261 ps (**open**) | `make clock-structure`, run flow_11; `signoff` clocks, run flow_09 |
-| port registers | within 5% of the period (52 ps) of the mean | **96.5 ps (open)** from the clk_core register mean after the tree in run flow_13 (the hop_in registers late), 39.8 ps in run flow_11; routed: 360 ps | `make clock-structure`, runs flow_13 and flow_11; `signoff` clocks, run flow_09 |
+| port registers | within 5% of the period (52 ps) of the mean | **60.2 ps (open)** from the clk_core register mean after the tree in run flow_16 (53.3 ps from their own mean), 96.5 ps in run flow_13 (the hop_in registers late), 39.8 ps in run flow_11; routed: 360 ps | clock report of the tree stage, run flow_16; `make clock-structure`, runs flow_13 and flow_11; `signoff` clocks, run flow_09 |
 | setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps (open)**; after the global-route repair of run flow_13 -45.8 ps, TNS -12.1 ns | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
 | hold, fast corner, routed | met | **clk_core -68.4 ps (open)**; after the global-route repair of run flow_13 +6.3 ps | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
 | routing | no router marker | **14,873 rule markers and 1,275 shorts after two router iterations (open)** | `signoff` routing, run flow_09 |
@@ -154,10 +154,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make stitch` | scan chains stitched by location, one clock domain each |
 | `make cts` | clock gates placed at their sinks, the balanced clock trees, clock-wire buffers, then slew, setup and hold repair |
 | `make groute` | pin access and global route |
-| `make grt` | scan port buffers, then slew, capacitance, setup, hold and power recovery on global-route parasitics, each rerouted incrementally |
+| `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
-| `make flow-ci` | the placed design with its floorplan and flow checks |
+| `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
 | `make early` | `signoff run --early` on the placed database |
 | `make own-checks` | clock gating, SLVT share and the four-state check |
 | `make check-scan-shift` | shift simulation through every scan chain of the netlist |
@@ -221,18 +221,26 @@ Every open item stands in signoff/pending with its figure.
 - Setup after the global-route repair of run flow_13 misses by 45.8 ps
   (TNS -12.1 ns) and hold is met by 6.3 ps, both on global-route
   parasitics; no run since flow_09 has been extracted. Slew on global-route
-  parasitics exceeds 320 ps at the path estimator's constant nets (464 ps)
-  and the reset synchronizers (325 ps).
+  parasitics exceeded 320 ps at the path estimator's constant nets (464 ps)
+  and the reset synchronizers (325 ps) in run flow_13; synthesis now folds
+  the constants to ties and the last repair keeps a 10% slew margin, not
+  yet measured on global-route parasitics.
 - Keeping the unit reset registers apart took the worst unit-gate enable
-  from -33.6 to -2.8 ps (run flow_13), but the clk_core port registers now
-  lie 96.5 ps from the register mean against 52: the 113 hop_in registers
-  arrive about 95 ps late. The cause is not yet traced. The root registers
-  that launch the enables still wait for the leaf latency (design review,
-  C1).
+  from -33.6 to -2.8 ps (run flow_13), but the clk_core port registers lay
+  96.5 ps from the register mean against 52, the hop_in registers late.
+  The cause is the tree builder's delay chains above the small units'
+  gates; hanging those gates higher up their chains (run flow_16) brought
+  the hop_in registers from +98 to +19 ps of the register mean, and the
+  port registers to 53.3 ps from their own mean and 60.2 ps from the
+  register mean, still over 52 (runs/flow_16_late_unit_gates.rst). The
+  root registers that launch the enables still wait for the leaf latency
+  (design review, C1).
 - Idle power at SS is 26.96% of full load against 15%, from SLVT leakage at
   100 C (run flow_09). Power recovery in run flow_13 cut leakage at the
-  slow corner by 7.1% (6.062 to 5.630 mW); the workloads have not been
-  simulated on a newer netlist.
+  slow corner by 7.1% (6.062 to 5.630 mW). The threshold-voltage swap by
+  slack that replaces it took leakage from 5.988 to 3.617 mW for 5.8 ps of
+  setup on run flow_15's tree database (runs/flow_15_bypass_columns.rst);
+  the workloads have not been simulated on a newer netlist.
 - Static IR on the busiest windows: VDD 7.45% and 10.16% at FF against 3%
   on run flow_09's grid, whose VDD bumps stood off the VDD straps. The grid
   of run flow_12 has M8 and M9 every 25 um and every bump on its own
@@ -240,8 +248,11 @@ Every open item stands in signoff/pending with its figure.
 - The `rtl` check passes on a placed database of the current RTL but has not
   run on a routed one; 91 next states are left undecided to random runs.
 - The views read back within 1% except at two scan outputs of run flow_09.
-- The bypass stages are not yet held to their west and east columns; in
-  run flow_13 they sit along the east edge only.
+- The bypass stages are held in their west and east columns since run
+  flow_15, and the floorplan check holds them there; but with their pins
+  in an 87 um band, the 576 stage-to-stage wires overflowed the horizontal
+  layers where they cross the path estimator (runs/flow_15_bypass_columns.rst).
+  Run flow_17 spreads the pins over 142 um.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at.
