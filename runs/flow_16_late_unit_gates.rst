@@ -81,8 +81,35 @@ hold WNS after the tree's repair      +9.9         +9.9
 script, before the tree stage's repair; the last three from
 ``6_1_cts.rpt``.)
 
-The port registers' spread fell by 42 ps but is still over the 52 ps of
-the ``clocks`` check: the latest are now the aligner's registers that
-reach an output and result_tx's ``set_sent`` (about 770 ps), the earliest
-the result stream registers (682 ps). The hop ingest's main gate came out
-20 ps later than its estimate.
+The hop ingest's main gate came out 20 ps later than its estimate.
+
+``make clock-structure`` on the repaired tree databases of both runs
+(placement parasitics, slow corner; its port registers are those of each
+interface, 186 for clk_core):
+
+============================================= ============ ============
+figure                                        run flow_15  run flow_16
+============================================= ============ ============
+gating depth, clk_core registers              0 to 2       0 to 2
+clk_core insertion, min to max, ps            626.7-798.7  626.7-797.1
+hop_in port registers, ps                     747.4-797.0  712.5-747.5
+res_in port registers, ps                     690.1-770.3  690.1-770.3
+res_out port registers, ps                    687.2-747.2  687.2-747.2
+clk_core port registers, from own mean, ps    66.4         64.4
+clk_core port registers, from register mean   96.4         70.9
+clk_byp port registers, from own mean, ps     90.8         90.8
+unit gates, worst enable slack, ps            ..           -3.0
+register gates, worst enable slack, ps        ..           +17.0
+SRAM gates, worst enable slack, ps            ..           +5.9
+clock-pin slew at TT, worst, ps               ..           41.5
+============================================= ============ ============
+
+(``..``: the flow_15 report's gate and slew sections were not kept.) The
+``hop_in`` registers now sit within 36 ps of the register mean; what keeps
+the clk_core port registers over 52 ps is result_tx, whose own port
+registers spread from 687 to 770 ps (the ``res_ready`` skid registers and
+the result stream registers behind different gates). clk_byp's port
+registers spread 90.8 ps with the stages in their columns (37.0 ps in run
+flow_13): the five ungated valid registers arrive at 287 ps and the 1,152
+gated data registers at 370 to 387 ps; the late-gate step treats
+clk_core only.

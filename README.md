@@ -54,7 +54,7 @@ routed rows below still come from run flow_09.
 | RTL against netlist | every register paired and equal | every register paired, 0 differing, 91 undecided next states left to random runs; check passes on a placed database (**open** until a routed run) | trial of the `rtl` check, runs/rtl_register_pairing.rst |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed: 261 ps (**open**) | `make clock-structure`, run flow_11; `signoff` clocks, run flow_09 |
-| port registers | within 5% of the period (52 ps) of the mean | **60.2 ps (open)** from the clk_core register mean after the tree in run flow_16 (53.3 ps from their own mean), 96.5 ps in run flow_13 (the hop_in registers late), 39.8 ps in run flow_11; routed: 360 ps | clock report of the tree stage, run flow_16; `make clock-structure`, runs flow_13 and flow_11; `signoff` clocks, run flow_09 |
+| port registers | within 5% of the period (52 ps) of the mean | **70.9 ps (open)** from the clk_core register mean after the tree in run flow_16 (result_tx's registers; hop_in within 36 ps), 96.5 ps in run flow_13 (hop_in late), 39.8 ps in run flow_11; clk_byp 90.8 ps with the stages in their columns; routed: 360 ps | `make clock-structure`, runs flow_16, flow_13 and flow_11; `signoff` clocks, run flow_09 |
 | setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps (open)**; after the global-route repair of run flow_13 -45.8 ps, TNS -12.1 ns | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
 | hold, fast corner, routed | met | **clk_core -68.4 ps (open)**; after the global-route repair of run flow_13 +6.3 ps | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
 | routing | no router marker | **14,873 rule markers and 1,275 shorts after two router iterations (open)** | `signoff` routing, run flow_09 |
@@ -230,9 +230,10 @@ Every open item stands in signoff/pending with its figure.
   96.5 ps from the register mean against 52, the hop_in registers late.
   The cause is the tree builder's delay chains above the small units'
   gates; hanging those gates higher up their chains (run flow_16) brought
-  the hop_in registers from +98 to +19 ps of the register mean, and the
-  port registers to 53.3 ps from their own mean and 60.2 ps from the
-  register mean, still over 52 (runs/flow_16_late_unit_gates.rst). The
+  the hop_in registers within 36 ps of the register mean, and the clk_core
+  port registers to 70.9 ps from it, still over 52, now set by result_tx's
+  own registers (687 to 770 ps); clk_byp's port registers spread 90.8 ps
+  with the stages in their columns (runs/flow_16_late_unit_gates.rst). The
   root registers that launch the enables still wait for the leaf latency
   (design review, C1).
 - Idle power at SS is 26.96% of full load against 15%, from SLVT leakage at
