@@ -10,16 +10,16 @@ macros.
 
 ![Routed block, run flow_09](runs/layout_6_final.png)
 
-![Run flow_13 after the repair on global-route parasitics](runs/layout_6_2_grt.png)
+![Run flow_17 after its clock tree](runs/layout_6_1_cts.png)
 
 The routed block of run flow_09 (the RTL of commit c9d1f73), cells without
 fill. The SRAM row is along the north edge; cells are coloured by unit: hop
 ingest orange, aligner blue, pencil solver magenta, covariance engine
 green, SRAM stores yellow, result_tx pink, register block brown, bypass
 red, and the BIST engine with the top level's clock-tree and hold buffers
-grey. The second picture is run flow_13 (commit 740a8f7) after its
-repair on global-route parasitics, in the same colours; it is not routed
-in detail.
+grey. The second picture is run flow_17 (commit c01d4c8) after its clock
+tree, in the same colours, with the bypass stages in their west and east
+columns; it is not routed in detail.
 
 The specification is [doc/plan.rst](doc/plan.rst) with its unit sections in
 doc/plan/. The port and register behaviour is in
@@ -39,8 +39,11 @@ four changes with their reasons (see RTL freeze), and the clock structure
 has been redesigned: run flow_11 took the block to global route with the
 new clock structure on the frozen RTL, and run flow_13 (commit 740a8f7)
 carries all RTL changes, the new power grid and power recovery through
-the repair on global-route parasitics. Neither is routed in detail, so the
-routed rows below still come from run flow_09.
+the repair on global-route parasitics. Runs flow_15 to flow_17 (commits
+eb70780 to c01d4c8) hold the bypass stages in their columns, correct the
+late unit gates of the tree and swap threshold flavours for leakage; run
+flow_17 reached global route. None is routed in detail, so the routed rows
+below still come from run flow_09.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -260,5 +263,6 @@ Every open item stands in signoff/pending with its figure.
 
 Figures in this file come from the whole sign-off run of commit 65e6676 on
 run flow_09 for the routed rows, from `make test` at commit 253c8f3 for the
-bench, and from runs flow_11 and flow_13 (commit 740a8f7) for the clock
-structure and the flow changes, unless a row says otherwise.
+bench, and from runs flow_11, flow_13 (commit 740a8f7) and flow_15 to
+flow_17 (commits eb70780 to c01d4c8) for the clock structure and the flow
+changes, unless a row says otherwise.
