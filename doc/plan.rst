@@ -205,8 +205,9 @@ moves them into their columns at the height the placer chose, where the
 legalizer keeps them (``flow/place.tcl``). The floorplan check in CI holds
 every stage cell within 8 um of its edge and fails on a database with one
 stage 2 register moved out. In run flow_15 the columns were 31% and 28%
-full, and the crossing from stage 1 to stage 2 met its 1.25 ns cycle with
-30.4 ps to spare after the tree, on placement parasitics.
+full, and every clk_byp path, the crossing from stage 1 to stage 2 among
+them, met setup after the tree on placement parasitics, the worst by
+30.4 ps (``byp_in_valid`` to the stage 1 gate's enable).
 
 Clocking
 --------

@@ -67,8 +67,9 @@ standard cells without taps         219,847      227,172
   cells at most 7.94 um from the east edge. The columns are 31% and 28%
   full. ``make check-floorplan-bad``, which moves one stage 2 register
   50 um west, fails on ``bypass_stage2`` as it must.
-* clk_byp: the one cycle from stage 1 to stage 2 across the die met with
-  30.4 ps to spare after the tree, on placement parasitics.
+* clk_byp: every path met setup after the tree on placement parasitics,
+  the crossing from stage 1 to stage 2 among them; the worst, by 30.4 ps,
+  runs from ``byp_in_valid`` to the stage 1 gate's enable.
 
 Why global route did not converge
 ---------------------------------
