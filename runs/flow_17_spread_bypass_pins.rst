@@ -2,7 +2,8 @@ Run flow_17: bypass pins spread over 142 um
 ===========================================
 
 Run flow_17 took commit c01d4c8 from run flow_15's synthesis (the same
-RTL, synthesis script and netlist) to global route, 8 threads. Against run
+RTL, synthesis script and netlist) into global route, 8 threads; the
+global route had not converged when the session's runs ended. Against run
 flow_15 it spreads the bypass pins at 0.24 um over 4 to 142 um of the west
 and east edges, below the SRAM row at 149.28 um, with the columns up to
 146.25 um, and it carries the late-unit-gate step of run flow_16 and the
@@ -21,7 +22,7 @@ global placement                 23.0
 detailed placement               3.0
 scan stitching                   3.0
 tree (7.0) and its repair        18.0
-pin access and global route      GROUTE_MINUTES
+pin access and global route      over 82, not finished
 ================================ ========
 
 Results
@@ -31,15 +32,19 @@ Slow corner for setup, fast corner for hold, 5% OCV and the 10% SRAM
 derate, from build/flow/reports/5_place.rpt, 6_1_cts.rpt and
 6_2_1_groute.rpt:
 
-================================== ============ ============ ============
-figure                             placement    tree         global route
-================================== ============ ============ ============
-setup WNS clk_core, ps             -2.5         -60.3        GROUTE_WNS
-setup WNS clk_byp, ps              +138.1       +8.5         ..
-setup TNS, ps                      -2.5         -2,275.0     GROUTE_TNS
-hold WNS, ps                       ideal clocks +9.7         GROUTE_HOLD
-utilization, cells and macros      51.62%       52.95%       ..
-================================== ============ ============ ============
+================================== ============ ============
+figure                             placement    tree
+================================== ============ ============
+setup WNS clk_core, ps             -2.5         -60.3
+setup WNS clk_byp, ps              +138.1       +8.5
+setup TNS, ps                      -2.5         -2,275.0
+hold WNS, ps                       ideal clocks +9.7
+utilization, cells and macros      51.62%       52.95%
+standard cells without taps        218,584      225,753
+================================== ============ ============
+
+The worst clk_byp path after the tree runs from ``byp_in_valid`` to the
+stage 1 gate's enable.
 
 * ``check_floorplan`` on the placed database passes every item; the stage
   cells lie at most 7.94 um from their core edge.
@@ -50,7 +55,19 @@ utilization, cells and macros      51.62%       52.95%       ..
   bypass net; it now spreads over the height of the pins (505, 2,039, 763,
   707, 1,940 and 910 in the 20 um bands from 0 to 120 um) and sits mostly
   between 200 and 240 um across (4,994).
-* GROUTE_LINE
+* The run's own global route (100 congestion iterations allowed) was at
+  its 27th extra iteration after 74 minutes, with overflow left, when the
+  session's runs ended at 22:21; run flow_10 had converged after 18 and
+  run flow_13 within its 17.5-minute stage. Spreading the pins cut the
+  overflow of the first passes sevenfold, but what is left, mostly on the
+  horizontal layers between 200 and 240 um across and below 120 um, still
+  takes the router many passes. The next step is to judge the remaining
+  overflow at its location (the path estimator and the repeaters of the
+  bypass wires between 200 and 240 um) before another full run.
+* The late-unit-gate step worked on this tree too (below), and ``make
+  check-flow`` (func, shift, bist) and ``make early`` (lock, placement,
+  exceptions, sdc, constrained: SIGNOFF PARTIAL with those five passing)
+  passed on the placed database.
 
 Clock structure after the tree
 ------------------------------

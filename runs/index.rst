@@ -179,6 +179,16 @@ built. Area is the standard cell area from the run's own report.
      - not run
      - not run
      - 31,583 (tree)
+   * - :doc:`flow_17_spread_bypass_pins`
+     - global route not converged (27th extra iteration) when the session's runs ended
+     - 225,753 (tree, without taps)
+     - -60.3 (tree), -2.5 (placement)
+     - +8.5 (tree), +138.1 (placement)
+     - -2,275 (tree)
+     - +9.7 ps, tree
+     - 8,207 after two passes (probe)
+     - not run
+     - 31,209 (tree)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

@@ -256,7 +256,11 @@ Every open item stands in signoff/pending with its figure.
   flow_15, and the floorplan check holds them there; but with their pins
   in an 87 um band, the 576 stage-to-stage wires overflowed the horizontal
   layers where they cross the path estimator (runs/flow_15_bypass_columns.rst).
-  Run flow_17 spreads the pins over 142 um.
+  Run flow_17 spreads the pins over 142 um, which cut the overflow of the
+  first two passes from 56,287 to 8,207, but its global route had not
+  converged after 27 extra iterations when the session's runs ended
+  (runs/flow_17_spread_bypass_pins.rst). No run with the columns has
+  reached the repair on global-route parasitics.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at.
