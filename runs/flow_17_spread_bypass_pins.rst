@@ -3,7 +3,7 @@ Run flow_17: bypass pins spread over 142 um
 
 Run flow_17 took commit c01d4c8 from run flow_15's synthesis (the same
 RTL, synthesis script and netlist) into global route, 8 threads; the
-global route had not converged when the session's runs ended. Against run
+global route had not converged when the run was stopped. Against run
 flow_15 it spreads the bypass pins at 0.24 um over 4 to 142 um of the west
 and east edges, below the SRAM row at 149.28 um, with the columns up to
 146.25 um, and it carries the late-unit-gate step of run flow_16 and the
@@ -57,7 +57,7 @@ stage 1 gate's enable.
   between 200 and 240 um across (4,994).
 * The run's own global route (100 congestion iterations allowed) was at
   its 27th extra iteration after 74 minutes, with overflow left, when the
-  session's runs ended at 22:21; run flow_10 had converged after 18 and
+  run was stopped; run flow_10 had converged after 18 and
   run flow_13 within its 17.5-minute stage. Spreading the pins cut the
   overflow of the first passes sevenfold, but what is left, mostly on the
   horizontal layers between 200 and 240 um across and below 120 um, still

@@ -180,7 +180,7 @@ built. Area is the standard cell area from the run's own report.
      - not run
      - 31,583 (tree)
    * - :doc:`flow_17_spread_bypass_pins`
-     - global route not converged (27th extra iteration) when the session's runs ended
+     - global route not converged; stopped at its 27th extra iteration
      - 225,753 (tree, without taps)
      - -60.3 (tree), -2.5 (placement)
      - +8.5 (tree), +138.1 (placement)

@@ -258,7 +258,7 @@ Every open item stands in signoff/pending with its figure.
   layers where they cross the path estimator (runs/flow_15_bypass_columns.rst).
   Run flow_17 spreads the pins over 142 um, which cut the overflow of the
   first two passes from 56,287 to 8,207, but its global route had not
-  converged after 27 extra iterations when the session's runs ended
+  converged after 27 extra iterations, where the run was stopped
   (runs/flow_17_spread_bypass_pins.rst). No run with the columns has
   reached the repair on global-route parasitics.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
