@@ -271,6 +271,89 @@ proc rehang_late_gates {clock limit rate tap_master tap_delay step} {
   return [list [format "%s register mean %.1f ps" $clock $mean] {*}$log]
 }
 
+# Early ungated registers
+# A clock's registers below no gate hang on the builder's top tree, which
+# counts a gate's subtree below the gate's clock pin only in part: in run
+# flow_17 the five clk_byp valid registers arrived at 310 ps and the 1,152
+# gated bypass stage registers at 405 to 475 ps (mean 413 ps), so the
+# bypass port registers spread over 165 ps against 62.5 ps. Each clock net
+# whose ungated registers arrive on mean more than cts(gate_late) before the
+# clock's register mean gets a chain of delay buffers at their centre, and
+# those registers take their clock from its end. The first trial counted
+# cts(tap_delay) per buffer and overshot by 52 ps (six buffers, 26 ps each
+# with these light loads), so each buffer is measured as it goes in.
+proc delay_early_registers {clock limit delay_master delay} {
+  set sum 0.0
+  set count 0
+  set groups [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[top_clock_gate $pin] eq ""} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict lappend groups [$net getName] [list [sta::sta_to_db_inst $cell] $arrival]
+    }
+  }
+  if {$count == 0} {
+    return [list "$clock: no registers"]
+  }
+  set mean [expr {$sum / $count}]
+  set block [ord::get_db_block]
+  set log [list [format "%s register mean %.1f ps" $clock $mean]]
+  dict for {net_name members} $groups {
+    set total 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member inst arrival
+      set total [expr {$total + $arrival}]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set n [llength $members]
+    set shortfall [expr {$mean - $total / $n}]
+    if {$shortfall <= $limit} continue
+    # Buffers go in one at a time, each measured, until the registers'
+    # mean is within half a buffer's delay of the clock's register mean.
+    set from_net [$block findNet $net_name]
+    set x [expr {round($sum_x / $n)}]
+    set y [expr {round($sum_y / $n)}]
+    set stages 0
+    set late $shortfall
+    while {$stages < 16 && $late > $delay / 2.0} {
+      set name clock_delay_[[$block findNet $net_name] getId]_$stages
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $from_net
+      [$buffer findITerm Y] connect $buffer_net
+      foreach member $members {
+        set iterm [[lindex $member 0] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      set from_net $buffer_net
+      incr stages
+      set total 0.0
+      foreach member $members {
+        set total [expr {$total + [get_property [get_pins [[lindex $member 0] getName]/CLK] arrival_max_rise]}]
+      }
+      set previous $late
+      set late [expr {$mean - $total / $n}]
+      set delay [expr {$previous - $late}]
+    }
+    lappend log [format "%s: %d ungated registers %.1f ps before the mean; %d delay buffers, now %.1f ps" \
+      $net_name $n $shortfall $stages $late]
+  }
+  return $log
+}
+
 # Clock wires
 # The builder drives a few far-apart registers (the root-level registers, the
 # registers right below a unit gate) from one buffer, whose long wire gave
@@ -283,6 +366,7 @@ estimate_parasitics -placement
 # Late unit gates, with the clock wires repaired, as above
 set rehang_log [rehang_late_gates clk_core $cts(gate_late) $cts(clock_ps_per_um) $cts(tap_buffer) $cts(tap_delay) \
   [expr {0.8 * $cts(clock_wire_length)}]]
+lappend rehang_log {*}[delay_early_registers clk_byp $cts(gate_late) $cts(tap_buffer) $cts(tap_delay)]
 global_connect
 puts [join $rehang_log "\n"]
 detailed_placement
@@ -291,7 +375,7 @@ estimate_parasitics -placement
 write_db [file rootname $stage_out]_tree.odb
 set out [open $report_dir/6_1_cts_pre_repair.rpt w]
 puts $out "SRAM clock gates moved one tree level up: $hung"
-puts $out "Late unit gates:\n[join $rehang_log "\n"]"
+puts $out "Late unit gates and early ungated registers:\n[join $rehang_log "\n"]"
 close $out
 report_clock_skew -setup >> $report_dir/6_1_cts_pre_repair.rpt
 report_tns -digits 1 >> $report_dir/6_1_cts_pre_repair.rpt
