@@ -37,7 +37,7 @@ exited with status 1::
 
 The last line was a fault of the check: pdngen leaves small DRCFILL patches
 on M3 and M4 in its via stacks. The check now skips fill shapes. On the
-stand-in database of an earlier trial the same check also failed the aspect
+database of an earlier trial the same check also failed the aspect
 ratio (1.572, from rounding the height up to the row grid), which led to
 rounding both sides to the nearest grid step.
 

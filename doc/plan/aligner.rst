@@ -329,7 +329,7 @@ Verification
 
 ``tests/unit/aligner/run.sh`` builds the Verilator testbench
 ``tb_aligner.sv``. It holds the eight hop SRAMs as behavioural memories with
-the two-cycle read latency, drives ``hop_full`` from an ingest stand-in that
+the two-cycle read latency, drives ``hop_full`` from an ingest model that
 writes a released SRAM at one tone a cycle, and compares every aligned tone
 and its indices with the model. It fails on a read of an SRAM that is not
 full, on a release of a hop that is not full, on a missing tone and on a
@@ -358,7 +358,7 @@ tiny sums             sparse values of -2 to 2 in overlap tones 0 to 3 and 16
 Four runs are made. ``sets`` passes all nine sets (18,432 tones, no
 mismatch). ``sets_icarus`` runs the same bench in Icarus, four-state, where
 the bench also fails on any unknown control output after reset and on any
-unknown index or data while its valid is high. ``reset_mid_set`` resets the aligner and the stand-in in the middle
+unknown index or data while its valid is high. ``reset_mid_set`` resets the aligner and the ingest model in the middle
 of set 3 and checks sets 4 to 8 after it. ``corrupted_expectation`` flips one
 expected bit and passes only when the comparison reports exactly one
 mismatch. Sets that find the aligner idle end 819 cycles after ``hop_full[7]``

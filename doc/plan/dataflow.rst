@@ -302,15 +302,15 @@ tb_aperture_store   twelve sets through both buffers with random stitcher,
                     covariance and solver timing and a reset in mid-traffic, every
                     read, ``buf_free``, ``cov_pending``, ``cov_ready``,
                     ``cov_desc`` with error bits, the BIST port
-tb_datapath         the four units in a chain with stand-ins for the aligner,
+tb_datapath         the four units in a chain with models of the aligner,
                     covariance engine and solver, four back-to-back sets, every
                     aperture word against the stitch model
 =================== ================================================================
 
 The chain run measures 2,865 cycles from an admitted first tone to
-``stitch_done``, with a stand-in aligner that keeps the aligner's read
+``stitch_done``, with an aligner model that keeps the aligner's read
 schedule, spends one cycle to notice a full hop and has a 20-cycle rotation
-latency. With a stand-in covariance engine of 15,927 cycles and a 40-cycle
+latency. With a covariance engine model of 15,927 cycles and a 40-cycle
 copy, the set period is 15,968 cycles and a stitched set waits 35 cycles for
 covariance. The real aligner and covariance engine are not in this run.
 

@@ -1,4 +1,4 @@
-// Aligner unit testbench: behavioral hop SRAMs, an ingest stand-in and a
+// Aligner unit testbench: behavioral hop SRAMs, an ingest model and a
 // bit-exact check of every aligned tone against the model.
 `timescale 1ns / 1ps
 
@@ -65,7 +65,7 @@ module tb_aligner;
     end
   end
 
-  // Ingest stand-in: one tone a cycle into a released SRAM, after the hop's delay
+  // Ingest model: one tone a cycle into a released SRAM, after the hop's delay
   int     write_set;
   int     write_hop;
   int     write_tone;

@@ -65,7 +65,7 @@ module tb_aperture_store;
   bit           set_ingested [SETS * 2];
   bit           set_stitched [SETS * 2];
 
-  // Stand-in progress: the next set for each user
+  // Modelled progress: the next set for each user
   int next_admit = 0;
   int next_stitch = 0;
   int next_cov = 0;

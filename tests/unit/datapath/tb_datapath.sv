@@ -115,7 +115,7 @@ module tb_datapath;
   // Stream
   int tone_index = 0;
 
-  // Aligner stand-in. It keeps the aligner's read schedule but only scales
+  // Aligner model. It keeps the aligner's read schedule but only scales
   // each raw sample by 4, so every aperture word follows from the stitch model.
   typedef enum {A_WAIT_FIRST, A_BODY, A_WAIT_NEXT, A_OVERLAP, A_VECTOR} aligner_state_t;
   aligner_state_t aligner_state = A_WAIT_FIRST;
@@ -135,7 +135,7 @@ module tb_datapath;
   logic [127:0] out_data [64];
   int aligned_tones = 0;
 
-  // Covariance stand-in
+  // Covariance model
   bit cov_busy = 1'b0;
   bit cov_held = 1'b0;
   int cov_left = 0;
@@ -147,7 +147,7 @@ module tb_datapath;
   logic [127:0] cov_expect_d2;
   int cov_words = 0;
 
-  // Solver stand-in
+  // Solver model
   typedef enum {S_IDLE, S_LOAD, S_WORK, S_ANGLE, S_RELEASE} solver_state_t;
   solver_state_t solver_state = S_IDLE;
   int solver_set = 0;
@@ -171,7 +171,7 @@ module tb_datapath;
     return word;
   endfunction
 
-  // Issue one read of the stand-in aligner
+  // Issue one read of the aligner model
   task automatic aligner_read(input int hop, input int tone, input bit output_tone);
     hr_en = 1'b1;
     hr_sel = 3'(hop);
@@ -247,7 +247,7 @@ module tb_datapath;
         hop_valid = 1'b0;
       end
 
-      // Aligner stand-in: hr_data of a read two cycles ago enters the CORDIC
+      // Aligner model: hr_data of a read two cycles ago enters the CORDIC
       hr_en = 1'b0;
       hop_release = 1'b0;
       if (read_output_d2) begin
@@ -315,7 +315,7 @@ module tb_datapath;
       end
       out_valid[slot] = 1'b0;
 
-      // Covariance stand-in: one aperture read every 64 cycles
+      // Covariance model: one aperture read every 64 cycles
       cov_start = 1'b0;
       cr_en = 1'b0;
       if (cov_busy) begin
@@ -339,7 +339,7 @@ module tb_datapath;
         cov_step = 0;
       end
 
-      // Solver stand-in: load, solve, then the angle step reads every word
+      // Solver model: load, solve, then the angle step reads every word
       sr_en = 1'b0;
       sol_release = 1'b0;
       case (solver_state)

@@ -107,7 +107,7 @@ module tb_hop_ingest;
   logic         offer_error;
   int           idle_left = 0;
 
-  // Aligner stand-in
+  // Aligner model
   typedef enum {A_WAIT, A_READ, A_DRAIN, A_RELEASE} aligner_state_t;
   aligner_state_t aligner_state = A_WAIT;
   logic [2:0] aligner_hop = '0;
@@ -119,7 +119,7 @@ module tb_hop_ingest;
   logic [127:0] read_expect_d1;
   logic [127:0] read_expect_d2;
 
-  // Covariance and aperture status stand-in
+  // Covariance and aperture status model
   int  cov_start_at = -1;
   int  release_at [2] = '{-1, -1};
   bit  admit_seen = 1'b0;
@@ -262,7 +262,7 @@ module tb_hop_ingest;
         if (release_at[b] == cycle) buf_free[b] = 1'b1;
       end
 
-      // Aligner stand-in
+      // Aligner model
       hr_en = 1'b0;
       hop_release = 1'b0;
       if (!rst) case (aligner_state)
