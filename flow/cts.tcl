@@ -176,6 +176,86 @@ proc top_clock_gate {pin} {
   return $top
 }
 
+# The input pin up a clock pin's own buffer chain, below any gate, whose
+# arrival plus a tap buffer and the new wire comes nearest to the target
+proc nearest_upstream {clock_pin inst target rate tap_delay} {
+  set inst_box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_error 1e30
+  set pin $clock_pin
+  while {[set input [clock_driver_input $pin]] ne ""} {
+    # The new wire from the net's driver is buffered like any clock wire, so
+    # its delay counts at the chain's own rate per um
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $input]] getBBox]
+    set distance [expr {(abs([$box xMin] - [$inst_box xMin]) + abs([$box yMin] - [$inst_box yMin])) / double($dbu)}]
+    set error [expr {abs([get_property $input arrival_max_rise] + $tap_delay + $distance * $rate - $target)}]
+    if {$error < $best_error} {
+      set best $input
+      set best_error $error
+    }
+    set pin $input
+  }
+  return [list $best $best_error]
+}
+
+# Hang clock pins on the net of an upstream input pin, through one chain of
+# tap buffers toward their centre, and remove the buffers that then drive
+# nothing. Returns the number removed.
+proc hang_clock_pins {clock_iterms input tap_master step} {
+  set block [ord::get_db_block]
+  set new_net [sta::sta_to_db_net [get_nets -of_objects $input]]
+  # A tap buffer beside the net's driver takes the new branch, so that the
+  # net's other loads see one more input pin instead of a long wire. The
+  # branch is a chain of such buffers, one every step at most, so that no
+  # other clock net needs repair again.
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $input]]
+  lassign [$driver_inst getLocation] x0 y0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $clock_iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x1 [expr {round($sum_x / [llength $clock_iterms])}]
+  set y1 [expr {round($sum_y / [llength $clock_iterms])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set taps [expr {max(1, int(ceil($length / $step)))}]
+  set from_net $new_net
+  set first [[lindex $clock_iterms 0] getInst]
+  for {set index 0} {$index < $taps} {incr index} {
+    set name clock_tap_[$first getId]_$index
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    $tap_net setSigType CLOCK
+    set fraction [expr {double($index) / $taps}]
+    $tap setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $from_net
+    [$tap findITerm Y] connect $tap_net
+    set from_net $tap_net
+  }
+  set removed 0
+  foreach iterm $clock_iterms {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $from_net
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      set driver [lindex [$old_net getITerms] 0]
+      set driver_inst [$driver getInst]
+      if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+      set next [[$driver_inst findITerm A] getNet]
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $old_net
+      incr removed
+      set old_net $next
+    }
+  }
+  return $removed
+}
+
 proc rehang_late_gates {clock limit rate tap_master tap_delay step} {
   set groups [dict create]
   set sum 0.0
@@ -198,77 +278,89 @@ proc rehang_late_gates {clock limit rate tap_master tap_delay step} {
     if {$excess <= $limit} continue
     set clock_pin [get_pins $gate/CLK]
     set target [expr {[get_property $clock_pin arrival_max_rise] - $excess}]
-    set gate_box [[sta::sta_to_db_inst [get_cells $gate]] getBBox]
-    set best ""
-    set best_error 1e30
-    set pin $clock_pin
-    while {[set input [clock_driver_input $pin]] ne ""} {
-      # The new wire from the net's driver to the gate is buffered like any
-      # clock wire, so its delay counts at the chain's own rate per um
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $input]] getBBox]
-      set distance [expr {(abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])) \
-        / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-      set error [expr {abs([get_property $input arrival_max_rise] + $tap_delay + $distance * $rate - $target)}]
-      if {$error < $best_error} {
-        set best $input
-        set best_error $error
-      }
-      set pin $input
-    }
+    set best [lindex [nearest_upstream $clock_pin [sta::sta_to_db_inst [get_cells $gate]] $target $rate $tap_delay] 0]
     if {$best eq ""} continue
     lappend moves [list $gate $best $excess]
   }
-  set block [ord::get_db_block]
   set log {}
   foreach move $moves {
     lassign $move gate input excess
     set gate_inst [sta::sta_to_db_inst [get_cells $gate]]
-    set clock_iterm [$gate_inst findITerm CLK]
-    set old_net [$clock_iterm getNet]
-    set new_net [sta::sta_to_db_net [get_nets -of_objects $input]]
     set arrival [get_property $input arrival_max_rise]
-    # A tap buffer beside the net's driver takes the new branch, so that the
-    # net's other loads see one more input pin instead of a long wire.
-    # The branch is a chain of such buffers from the driver to the gate, one
-    # every cts(clock_wire_length) at most, so that no other clock net needs
-    # repair again.
-    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $input]]
-    lassign [$driver_inst getLocation] x0 y0
-    lassign [$gate_inst getLocation] x1 y1
-    set dbu [$block getDbUnitsPerMicron]
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    set taps [expr {max(1, int(ceil($length / $step)))}]
-    set from_net $new_net
-    for {set index 0} {$index < $taps} {incr index} {
-      set name clock_tap_[$gate_inst getId]_$index
-      set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] $name]
-      set tap_net [odb::dbNet_create $block ${name}_net]
-      $tap_net setSigType CLOCK
-      set fraction [expr {double($index) / $taps}]
-      $tap setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
-      $tap setPlacementStatus PLACED
-      [$tap findITerm A] connect $from_net
-      [$tap findITerm Y] connect $tap_net
-      set from_net $tap_net
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect $from_net
-    # Buffers left driving nothing, up the old chain
-    set removed 0
-    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
-      set driver [lindex [$old_net getITerms] 0]
-      set inst [$driver getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} break
-      set next [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $old_net
-      incr removed
-      set old_net $next
-    }
+    set net_name [get_full_name [get_nets -of_objects $input]]
+    set removed [hang_clock_pins [list [$gate_inst findITerm CLK]] $input $tap_master $step]
     lappend log [format "%s: registers %.1f ps after the mean; clock from %s (%.1f ps), %d buffers removed" \
-      $gate $excess [$new_net getName] $arrival $removed]
+      $gate $excess $net_name $arrival $removed]
   }
   return [list [format "%s register mean %.1f ps" $clock $mean] {*}$log]
+}
+
+# Late port registers
+# Run flow_18's tree left a few port registers far behind their clock's
+# register mean, each behind a buffer that the clock-wire repair put on a
+# long leaf wire: res_in's set_sent at 711 ps and hop_ready's synchronizer at
+# 683 ps against 627 ps, and 22 bypass stage registers at up to 494 ps
+# against 419 ps (limit 52 and 62.5 ps). Each port register more than
+# cts(port_late) after the mean takes its clock from the net up its own
+# chain, below its gate, that comes nearest to the mean, as a late gate does.
+# A branch to one or two registers has its taps further apart than a gate's:
+# with taps every 32 um, hop_ready's register, hung on the root net 110 um
+# away, still arrived 53 ps after the mean. A branch to more keeps the gate's
+# spacing, since at 60 um one tap gave ten bypass registers 54 ps of slew at
+# the typical corner.
+proc rehang_late_port_registers {clock ports limit rate tap_master tap_delay step long_step} {
+  set sum 0.0
+  set count 0
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  lassign $ports inputs outputs
+  set cells {}
+  foreach {direction patterns} [list -from $inputs -to $outputs] {
+    if {$patterns eq ""} continue
+    foreach path [find_timing_paths -path_delay max $direction [get_ports $patterns] -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [expr {$direction eq "-from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [string match ICG* [get_property $cell ref_name]]} continue
+      lappend cells [get_full_name $cell]
+    }
+  }
+  # Registers that take the same upstream net share one tap chain.
+  set moves [dict create]
+  set moved 0
+  foreach name [lsort -unique $cells] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} continue
+    set excess [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+    if {$excess <= $limit} continue
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    lassign [nearest_upstream $clock_pin $inst $mean $rate $tap_delay] best error
+    if {$best eq "" || $error >= $excess} continue
+    dict lappend moves [get_full_name $best] [list $name $excess]
+    incr moved
+  }
+  set log {}
+  dict for {input_name members} $moves {
+    set input [get_pins $input_name]
+    set arrival [get_property $input arrival_max_rise]
+    set net_name [get_full_name [get_nets -of_objects $input]]
+    set iterms {}
+    set names {}
+    foreach member $members {
+      lassign $member name excess
+      lappend iterms [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+      lappend names [format "%s (%.1f ps)" $name $excess]
+    }
+    set removed [hang_clock_pins $iterms $input $tap_master [expr {[llength $iterms] <= 2 ? $long_step : $step}]]
+    lappend log [format "clock from %s (%.1f ps), %d buffers removed: %s" $net_name $arrival $removed [join $names ", "]]
+  }
+  return [list [format "%s port registers: %d of %d late by more than %.1f ps moved" \
+    $clock $moved [llength [lsort -unique $cells]] $limit] {*}$log]
 }
 
 # Early ungated registers
@@ -367,6 +459,11 @@ estimate_parasitics -placement
 set rehang_log [rehang_late_gates clk_core $cts(gate_late) $cts(clock_ps_per_um) $cts(tap_buffer) $cts(tap_delay) \
   [expr {0.8 * $cts(clock_wire_length)}]]
 lappend rehang_log {*}[delay_early_registers clk_byp $cts(gate_late) $cts(tap_buffer) $cts(tap_delay)]
+estimate_parasitics -placement
+foreach {clock ports} $cts(port_groups) {
+  lappend rehang_log {*}[rehang_late_port_registers $clock $ports $cts(port_late) $cts(clock_ps_per_um) \
+    $cts(tap_buffer) $cts(tap_delay) [expr {0.8 * $cts(clock_wire_length)}] $cts(port_tap_step)]
+}
 global_connect
 puts [join $rehang_log "\n"]
 detailed_placement

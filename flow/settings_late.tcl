@@ -22,6 +22,14 @@ set cts(clock_ps_per_um) 0.9
 # Tap buffer of each moved gate's new branch, and its delay (ps)
 set cts(tap_buffer) BUFx4_ASAP7_75t_L
 set cts(tap_delay) 18
+# Port registers later than this after their clock's register mean are hung
+# higher up their chain (ps), by the port groups of each clock: inputs, outputs
+set cts(port_late) 40
+set cts(port_tap_step) 60
+set cts(port_groups) {
+  clk_core {{hop_valid hop_data[*] res_ready} {hop_ready res_valid res_data[*]}}
+  clk_byp {{byp_in_valid byp_in_data[*]} {byp_out_valid byp_out_data[*]}}
+}
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 10
 # Threshold-voltage swap for leakage (flow/vt_swap.tcl): rounds of
