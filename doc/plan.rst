@@ -199,10 +199,14 @@ its stage 2 registers in a column at the east edge, so the one full cycle
 between them carries the wire across the die. Each column is an inclusive
 placement region 8 um wide, from the core's south edge to 8 um above the
 top bypass pin, that holds the stage's gate and the 576 data registers it
-clocks; other cells may use it too. Global placement with the two regions
-diverged, so the placer places the stages with the rest, and the flow then
-moves them into their columns at the height the placer chose, where the
-legalizer keeps them (``flow/place.tcl``). The floorplan check in CI holds
+clocks; other cells may use it too. Before global placement each register
+is put in its column at the height of its own pin and held fixed, so that
+the placer and the buffers its timing-driven repair keeps are built around
+it; the columns become regions after global placement, which diverged with
+them, and the legalizer keeps the stages there (``flow/place.tcl``). In run
+flow_17 the stages were moved in only after global placement, and every
+bypass wire ran from its pin to where the placer had put its register, in
+the middle of the die, and back; global route did not converge. The floorplan check in CI holds
 every stage cell within 8 um of its edge and fails on a database with one
 stage 2 register moved out. In run flow_15 the columns were 31% and 28%
 full, and every clk_byp path, the crossing from stage 1 to stage 2 among
@@ -315,6 +319,28 @@ buffer, is nearest to the gate's arrival less the excess; a chain of tap
 buffers every 32 um carries the new branch, so that the shared net sees one
 input pin, and the buffers that then drive nothing are removed
 (``flow/cts.tcl``).
+
+Early ungated registers. Registers below no gate hang on the builder's top
+tree, which counts a gate's subtree only in part: after run flow_17's tree
+the five ``clk_byp`` valid registers arrived at 310 ps and the 1,152 gated
+stage registers at 405 to 475 ps. Each leaf net whose ungated registers
+arrive more than 20 ps before the clock's register mean gets a chain of
+delay buffers at their centre, each measured as it goes in, until they are
+within half a buffer of the mean (run flow_18: four buffers, 100 ps early
+to 10 ps).
+
+Late port registers. The clock-wire repair puts a buffer on each long leaf
+wire, and a port register behind one arrives late: after run flow_18's
+tree, ``set_sent`` (``res_ready``) was at 711 ps and the register behind
+``hop_ready`` at 683 ps against the ``clk_core`` register mean of 627 ps,
+and 22 bypass stage registers at up to 494 ps against 419 ps. Each port
+register more than 40 ps late takes its clock from the net up its own
+chain, below its gate, that comes nearest to the mean, in the same way as a
+late gate; registers that move to the same net share one tap chain, and a
+branch to one or two registers has its taps 60 um apart. On run flow_18's
+tree database the port registers then came within 28.2 ps (``clk_core``)
+and 37.6 ps (``clk_byp``) of their register mean, from 84.0 and 75.3 ps,
+with clock-pin slew at most 41.5 ps at the typical corner.
 
 Power
 -----
