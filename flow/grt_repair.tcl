@@ -23,25 +23,43 @@ foreach {layer adjustment} $routing(adjustment) {
 # Scan ports
 # The ports were unconnected when the ports were buffered at the floorplan,
 # and stitching joined them straight to the first and last flop of each
-# chain. Each that still meets a flop directly gets a buffer at its port.
+# chain. Each that still meets a flop directly gets a buffer. An input's
+# buffer goes at its port. An output's takes only the port off the flop's
+# net and goes beside the flop: the last flop of a chain can be a port
+# register of the bypass bus, and run flow_18 buffered its whole net at the
+# south edge, so byp_out_data[574] ran from the east column to the scan
+# port and back and missed setup by 126 ps.
 set block [ord::get_db_block]
-set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set scan_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_* [$bterm getName]]} continue
   set net [$bterm getNet]
-  set direct 0
+  set flop NULL
   foreach iterm [$net getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { set flop [$iterm getInst] }
   }
-  if {!$direct} continue
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0 + 1.0}]
-  insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name scan_port_buf_$scan_buffers -net_name scan_port_net_$scan_buffers
+  if {$flop eq "NULL"} continue
+  set name scan_port_buf_$scan_buffers
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set buffer [odb::dbInst_create $block $scan_port_master $name]
+    set port_net [odb::dbNet_create $block scan_port_net_$scan_buffers]
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0 + 1.0}]
+    insert_buffer -buffer_cell [$scan_port_master getName] -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name $name -net_name scan_port_net_$scan_buffers
+  }
   incr scan_buffers
 }
+global_connect
 puts "scan ports buffered: $scan_buffers"
 detailed_placement
 
