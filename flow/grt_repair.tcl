@@ -20,10 +20,6 @@ foreach {layer adjustment} $routing(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global routes come with the database, so each change below is routed
-# incrementally; a second full global route took 18 minutes in run flow_18.
-global_route -start_incremental
-
 # Scan ports
 # The ports were unconnected when the ports were buffered at the floorplan,
 # and stitching joined them straight to the first and last flop of each
@@ -66,7 +62,9 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "scan ports buffered: $scan_buffers"
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_scan.rpt
+
+# Global routing again, so that its parasitics are in this session
+global_route -congestion_iterations $routing(congestion_iterations)
 estimate_parasitics -global_routing
 
 repair_design
