@@ -95,24 +95,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_hold.rpt
 
-# Leakage
-# At the targets' corner (SS, 100 C) the clk_core cells of run flow_09 leaked
-# 7.1 mW, 5.7 mW of it in SLVT cells, so idle power was 27% of full load
-# against 15%. The resizer's power recovery took 7.1% of leakage in run
-# flow_13, so cells on paths with slack to spare are swapped by slack to the
-# slower, lower-leakage flavour of the same footprint (flow/vt_swap.tcl), and
-# setup is repaired once after it. The swap moves no cell.
-source flow/vt_swap.tcl
-estimate_parasitics -global_routing
-vt_swap $cts(vt_swap_rounds)
-repair_timing -setup -skip_pin_swap -repair_tns $place(repair_tns) -max_passes $place(repair_passes)
-lappend vt_swap(log) [format "after setup repair: WNS %.1f ps, TNS %.1f ps, leakage %.4f mW" \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [expr {[vt_swap_leakage] * 1e3}]]
-set out [open $report_dir/6_2_grt_vt_swap.rpt w]
-puts $out [join $vt_swap(log) "\n"]
-close $out
-puts [join $vt_swap(log) "\n"]
-
 # Slew and capacitance once more, for the hold buffers' nets, with a margin
 # for the difference between global-route and extracted parasitics (run
 # flow_13 left the reset synchronizers' nets at 325 ps against 320 ps)
@@ -121,6 +103,25 @@ repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_final.rpt
+
+# Leakage
+# At the targets' corner (SS, 100 C) the clk_core cells of run flow_09 leaked
+# 7.1 mW, 5.7 mW of it in SLVT cells, so idle power was 27% of full load
+# against 15%. The resizer's power recovery took 7.1% of leakage in run
+# flow_13, so cells on paths with slack to spare are swapped by slack to the
+# slower, lower-leakage flavour of the same footprint (flow/vt_swap.tcl). The
+# swap moves no cell. It comes last: once a cell has been swapped outside the
+# resizer, repair_timing and repair_design in the same session stop with
+# EST-0104 (run flow_18, with placement and with global-route parasitics
+# alike), so the setup that the swap costs is repaired by the ECO stage.
+source flow/vt_swap.tcl
+estimate_parasitics -global_routing
+vt_swap $cts(vt_swap_rounds)
+set out [open $report_dir/6_2_grt_vt_swap.rpt w]
+puts $out [join $vt_swap(log) "\n"]
+close $out
+puts [join $vt_swap(log) "\n"]
+
 check_placement -verbose
 global_connect
 write_db $stage_out
