@@ -39,10 +39,12 @@ SOURCES_grt := $(FLOW)/6_1_cts.odb flow/report_sram.tcl flow/grt.tcl flow/settin
 SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/vt_swap.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
-SOURCES_final := $(FLOW)/6_3_route.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+SOURCES_eco := $(FLOW)/6_3_route.odb flow/eco.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+  $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_final := $(FLOW)/6_4_eco.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route final flow-ci check-floorplan check-floorplan-bad check-flow clean-flow
+.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route eco final flow-ci check-floorplan check-floorplan-bad check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -59,7 +61,8 @@ $(STAMPS)/cts.sum: $(FLOW)/5_2_stitch.odb
 $(STAMPS)/grt.sum: $(FLOW)/6_1_cts.odb
 $(STAMPS)/grt_repair.sum: $(FLOW)/6_2_1_groute.odb
 $(STAMPS)/route.sum: $(FLOW)/6_2_grt.odb
-$(STAMPS)/final.sum: $(FLOW)/6_3_route.odb
+$(STAMPS)/eco.sum: $(FLOW)/6_3_route.odb
+$(STAMPS)/final.sum: $(FLOW)/6_4_eco.odb
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -72,6 +75,7 @@ cts: $(FLOW)/6_1_cts.odb
 groute: $(FLOW)/6_2_1_groute.odb
 grt: $(FLOW)/6_2_grt.odb
 route: $(FLOW)/6_3_route.odb
+eco: $(FLOW)/6_4_eco.odb
 final: $(FLOW)/6_final.gds
 
 $(FLOW)/1_synth.v: $(STAMPS)/synth.sum
@@ -113,6 +117,10 @@ $(FLOW)/6_2_grt.odb: $(STAMPS)/grt_repair.sum
 
 $(FLOW)/6_3_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) -log $(FLOW)/logs/6_3_route.log flow/route.tcl
+
+# Repair with extracted parasitics on the routed database, and reroute what changed
+$(FLOW)/6_4_eco.odb: $(STAMPS)/eco.sum
+	$(OPENROAD) -log $(FLOW)/logs/6_4_eco.log flow/eco.tcl
 
 # Final database, netlist and DEF, then the GDS streamed by the flow's KLayout script
 $(FLOW)/6_final.odb: $(STAMPS)/final.sum
