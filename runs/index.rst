@@ -189,6 +189,26 @@ built. Area is the standard cell area from the run's own report.
      - 8,207 after two passes (probe)
      - not run
      - 31,209 (tree)
+   * - :doc:`flow_18_stages_at_their_pins`
+     - global route converged; repair on it stopped (EST-0104 after the Vt swap)
+     - 226,783 (tree, without taps)
+     - -24.1 (tree), +1.7 (placement); -125.4 after setup repair on global routes
+     - +162.4 (tree), +249.1 (placement)
+     - -56.5 (tree)
+     - +8.2 ps, tree; +10.0 ps after hold repair on global routes
+     - 0 after 16 extra iterations
+     - not run
+     - 30,778 (tree)
+   * - :doc:`flow_19_port_registers`
+     - repair on global routes (this record says how far)
+     - 226,772 (tree, without taps)
+     - -24.1 (tree); -37.7 after setup repair on global routes
+     - +162.0 (tree)
+     - -65.4 (tree); -268.5 after setup repair on global routes
+     - +8.2 ps, tree
+     - 0 after 12 extra iterations
+     - not run
+     - 30,777 (tree)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091
