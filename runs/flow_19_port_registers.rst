@@ -57,3 +57,38 @@ repaired on global routes before the columns, had -45.8 ps and TNS
 -12,115 ps there. The worst endpoint is the Jacobi core's
 ``zero_magnitude``, as in run flow_18, where its path read 155 ps of skew
 between launch (693 ps) and capture (538 ps) on global-route parasitics.
+
+Hold repair inserted 951 buffers, and the last slew repair 133 buffers on
+70 nets. The threshold-voltage swap then ran last
+(build/flow/reports/6_2_grt_vt_swap.rpt)::
+
+   leakage at SS before the swap: 6.0445 mW
+   setup WNS before: -49.2 ps, TNS -442.5 ps
+   SL to L above 120 ps: 30068 cells swapped, 0 without a twin; WNS -36.5 ps, TNS -358.3 ps, leakage 4.5626 mW
+   SL to L above 80 ps: 15305 cells swapped, 0 without a twin; WNS -35.4 ps, TNS -445.2 ps, leakage 3.8390 mW
+   SL to L above 50 ps: 9787 cells swapped, 0 without a twin; WNS -43.4 ps, TNS -732.2 ps, leakage 3.3715 mW
+
+The slack that the swap read after its first round was wrong. With the
+parasitics estimated again from the routes, in the same stage and again
+from the written database in a session of its own, the database reads WNS
+-161.7 ps and TNS -71,359 ps, hold -3.9 ps
+(build/flow/reports/6_2_grt.rpt). The worst path, in the path estimator's
+CORDIC (``shift[1]`` to ``y[23]``), is all LVT and has 156 ps of skew
+(launch at 676.6 ps, capture at 520.6 ps). Our reading, not yet tested, is
+that a swap outside the resizer leaves the estimated parasitics of the
+swapped cells' nets stale, which would also explain why ``repair_timing``
+stops with EST-0104 after it, and that later rounds then swapped cells on
+paths whose slack they overrated. The swap needs its slack read
+from parasitics estimated after every round, or a session of its own for
+each round; the leakage it reaches, 3.37 mW for all cells and macros at
+SS, shows the room there is.
+
+After the repair the design holds 228,424 standard cells without taps,
+30,937 um2, 52.63% utilization with the macros.
+
+Detailed route
+--------------
+
+``make route`` started on this database at 03:53 with 14 threads. The
+record of its iterations is below; the run was stopped when the session
+ended.

@@ -10,16 +10,16 @@ macros.
 
 ![Routed block, run flow_09](runs/layout_6_final.png)
 
-![Run flow_17 after its clock tree](runs/layout_6_1_cts.png)
+![Run flow_19 after its repair on global routes](runs/layout_6_2_grt.png)
 
 The routed block of run flow_09 (the RTL of commit c9d1f73), cells without
 fill. The SRAM row is along the north edge; cells are coloured by unit: hop
 ingest orange, aligner blue, pencil solver magenta, covariance engine
 green, SRAM stores yellow, result_tx pink, register block brown, bypass
 red, and the BIST engine with the top level's clock-tree and hold buffers
-grey. The second picture is run flow_17 (commit c01d4c8) after its clock
-tree, in the same colours, with the bypass stages in their west and east
-columns; it is not routed in detail.
+grey. The second picture is run flow_19 after its repair on global routes,
+in the same colours, with the bypass stages in their west and east columns
+at their pins' height; it is not routed in detail.
 
 The specification is [doc/plan.rst](doc/plan.rst) with its unit sections in
 doc/plan/. The port and register behaviour is in
@@ -41,9 +41,12 @@ new clock structure on the frozen RTL, and run flow_13 (commit 740a8f7)
 carries all RTL changes, the new power grid and power recovery through
 the repair on global-route parasitics. Runs flow_15 to flow_17 (commits
 eb70780 to c01d4c8) hold the bypass stages in their columns, correct the
-late unit gates of the tree and swap threshold flavours for leakage; run
-flow_17 reached global route. None is routed in detail, so the routed rows
-below still come from run flow_09.
+late unit gates of the tree and swap threshold flavours for leakage, but
+their global routes overflowed. Runs flow_18 and flow_19 (commits d1c425d
+and 8b0e82e) fix the stage registers at their pins through placement, so
+global route converges with no overflow, and bring every interface's port
+registers within the limit after the tree. None is routed in detail, so
+the routed rows below still come from run flow_09.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -57,8 +60,8 @@ below still come from run flow_09.
 | RTL against netlist | every register paired and equal | every register paired, 0 differing, 91 undecided next states left to random runs; check passes on a placed database (**open** until a routed run) | trial of the `rtl` check, runs/rtl_register_pairing.rst |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed: 261 ps (**open**) | `make clock-structure`, run flow_11; `signoff` clocks, run flow_09 |
-| port registers | within 5% of the period (52 ps) of the mean | **70.9 ps (open)** from the clk_core register mean after the tree in run flow_16 (result_tx's registers; hop_in within 36 ps), 96.5 ps in run flow_13 (hop_in late), 39.8 ps in run flow_11; clk_byp 90.8 ps with the stages in their columns; routed: 360 ps | `make clock-structure`, runs flow_16, flow_13 and flow_11; `signoff` clocks, run flow_09 |
-| setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps (open)**; after the global-route repair of run flow_13 -45.8 ps, TNS -12.1 ns | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
+| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | 35.0 ps (clk_core) and 37.6 ps (clk_byp) from the register mean after the tree and its repair, placement parasitics; routed: **360 ps (open)** | `make clock-structure`, run flow_19; `signoff` clocks, run flow_09 |
+| setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps (open)**; after the setup repair on global routes of run flow_19 -37.7 ps, TNS -268.5 ps; -161.7 ps after its threshold-voltage swap | final stage of run flow_09, extracted; run flow_19, global-route parasitics |
 | hold, fast corner, routed | met | **clk_core -68.4 ps (open)**; after the global-route repair of run flow_13 +6.3 ps | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
 | routing | no router marker | **14,873 rule markers and 1,275 shorts after two router iterations (open)** | `signoff` routing, run flow_09 |
 | DRC | the kit's deck clean | **9 rules fail (open)**, 648 markers where the router stopped | `signoff` drc, run flow_09 |
@@ -157,8 +160,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make stitch` | scan chains stitched by location, one clock domain each |
 | `make cts` | clock gates placed at their sinks, the balanced clock trees, clock-wire buffers, then slew, setup and hold repair |
 | `make groute` | pin access and global route |
-| `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and a threshold-voltage swap by slack for leakage |
+| `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
+| `make eco` | repair with extracted parasitics on the routed database, only the changed nets routed again (written, not yet run) |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
 | `make early` | `signoff run --early` on the placed database |
@@ -195,9 +199,8 @@ only generated files.
 - The clock structure: at most two gates between a root and any register,
   the tree balanced across gating levels, every gate placed by query at
   its sinks or at its SRAM's clock pin; after the tree all clock-pin slews
-  are under 60 ps at TT and the port registers within 52 ps of the mean
-  (run flow_11, placement parasitics); run flow_13 on the current RTL
-  keeps the slew and depth but not the port registers (see Open).
+  are under 60 ps at TT and the port registers of every interface within
+  their limit of the mean (run flow_19, placement parasitics).
 - The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst): design,
   bench, coverage, mutants, gatesim, structure, equiv, placement, grid,
   crossings, macros, power, ir, exceptions, sdc, constrained and the
@@ -221,30 +224,33 @@ Every open item stands in signoff/pending with its figure.
   the seven aimed at; run flow_13 took 156 minutes from an empty build
   folder to the end of the global-route repair, 69 of them in hold repair
   and power recovery.
-- Setup after the global-route repair of run flow_13 misses by 45.8 ps
-  (TNS -12.1 ns) and hold is met by 6.3 ps, both on global-route
-  parasitics; no run since flow_09 has been extracted. Slew on global-route
+- Setup after the setup repair on global routes of run flow_19 misses by
+  37.7 ps (TNS -268.5 ps), the worst paths set by skew between launch and
+  capture inside the pencil solver (the clk_core registers spread over
+  325 ps after the tree); no run since flow_09 has been extracted, and the
+  ECO stage that repairs on extracted parasitics has not yet run. Slew on global-route
   parasitics exceeded 320 ps at the path estimator's constant nets (464 ps)
   and the reset synchronizers (325 ps) in run flow_13; synthesis now folds
   the constants to ties and the last repair keeps a 10% slew margin, not
   yet measured on global-route parasitics.
-- Keeping the unit reset registers apart took the worst unit-gate enable
-  from -33.6 to -2.8 ps (run flow_13), but the clk_core port registers lay
-  96.5 ps from the register mean against 52, the hop_in registers late.
-  The cause is the tree builder's delay chains above the small units'
-  gates; hanging those gates higher up their chains (run flow_16) brought
-  the hop_in registers within 36 ps of the register mean, and the clk_core
-  port registers to 70.9 ps from it, still over 52, now set by result_tx's
-  own registers (687 to 770 ps); clk_byp's port registers spread 90.8 ps
-  with the stages in their columns (runs/flow_16_late_unit_gates.rst). The
-  root registers that launch the enables still wait for the leaf latency
-  (design review, C1).
+- The port registers are within their limits after the tree (run flow_19:
+  late unit gates and late port registers hung higher up their chains,
+  early ungated registers delayed; runs/flow_19_port_registers.rst), but
+  only with placement parasitics; the unit-gate enables miss by 5.7 ps and
+  the SRAM gates' by 8.7 ps there, and the root registers that launch the
+  enables still wait for the leaf latency (design review, C1).
 - Idle power at SS is 26.96% of full load against 15%, from SLVT leakage at
   100 C (run flow_09). Power recovery in run flow_13 cut leakage at the
   slow corner by 7.1% (6.062 to 5.630 mW). The threshold-voltage swap by
   slack that replaces it took leakage from 5.988 to 3.617 mW for 5.8 ps of
-  setup on run flow_15's tree database (runs/flow_15_bypass_columns.rst);
-  the workloads have not been simulated on a newer netlist.
+  setup on run flow_15's tree database (runs/flow_15_bypass_columns.rst).
+  A repair after the swap in the same session stops with EST-0104 (run
+  flow_18), so the swap now ends the repair on global routes. In run
+  flow_19 it took leakage from 6.04 to 3.37 mW, but the slack its later
+  rounds read was wrong, and the database reads WNS -161.7 ps after it
+  against -49.2 ps before (runs/flow_19_port_registers.rst); the swap
+  needs its slack read afresh after each round. The workloads have not
+  been simulated on a newer netlist.
 - Static IR on the busiest windows: VDD 7.45% and 10.16% at FF against 3%
   on run flow_09's grid, whose VDD bumps stood off the VDD straps. The grid
   of run flow_12 has M8 and M9 every 25 um and every bump on its own
@@ -252,21 +258,21 @@ Every open item stands in signoff/pending with its figure.
 - The `rtl` check passes on a placed database of the current RTL but has not
   run on a routed one; 91 next states are left undecided to random runs.
 - The views read back within 1% except at two scan outputs of run flow_09.
-- The bypass stages are held in their west and east columns since run
-  flow_15, and the floorplan check holds them there; but with their pins
-  in an 87 um band, the 576 stage-to-stage wires overflowed the horizontal
-  layers where they cross the path estimator (runs/flow_15_bypass_columns.rst).
-  Run flow_17 spreads the pins over 142 um, which cut the overflow of the
-  first two passes from 56,287 to 8,207, but its global route had not
-  converged after 27 extra iterations, where the run was stopped
-  (runs/flow_17_spread_bypass_pins.rst). No run with the columns has
-  reached the repair on global-route parasitics.
+- The bypass stages are held in their west and east columns, and the
+  floorplan check holds them there. Runs flow_15 and flow_17 overflowed
+  global route because the stage registers went into their columns only
+  after global placement, whose kept buffers ran each bypass wire to the
+  middle of the die and back; fixed at their pins through placement (run
+  flow_18), global route converges with no overflow
+  (runs/flow_18_stages_at_their_pins.rst). The slack of the crossing's
+  three segments on routed parasitics is not yet reported.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at.
 
 Figures in this file come from the whole sign-off run of commit 65e6676 on
 run flow_09 for the routed rows, from `make test` at commit 253c8f3 for the
-bench, and from runs flow_11, flow_13 (commit 740a8f7) and flow_15 to
-flow_17 (commits eb70780 to c01d4c8) for the clock structure and the flow
-changes, unless a row says otherwise.
+bench, and from runs flow_11, flow_13 (commit 740a8f7), flow_15 to flow_17
+(commits eb70780 to c01d4c8) and flow_18 and flow_19 (commits d1c425d to
+8b0e82e) for the clock structure and the flow changes, unless a row says
+otherwise.
