@@ -210,8 +210,12 @@ which is why the earlier figures at TT passed with 5.00%. Clock gating
 already stops nearly all dynamic power in idle, so only less leakage can
 bring idle under 15%. With full load as it is, the idle cells would have
 to leak at most 3.87 mW instead of 7.09 mW at 100 C. The SLVT cells
-(25.42% of the cells in run flow_09) are the obvious lever, and we have not
-tried it.
+(25.42% of the cells in run flow_09) are the obvious lever. A
+threshold-voltage swap by slack (``flow/vt_swap.tcl``) took the leakage of
+all cells and macros at SS from 6.04 to 3.37 mW in run flow_19, but its
+later rounds misread slack and left setup 161.7 ps short
+(runs/flow_19_port_registers.rst), and no workload has yet been simulated
+on a swapped netlist.
 
 The ``clk_byp`` and ``clk_reg`` cells draw nearly the same in all three
 windows. The bypass bus carries no traffic in any of the bench's runs, and
