@@ -15,7 +15,13 @@
 # flavour. Hold only gains from slower cells. The caller repairs setup once
 # afterwards, which may take a cell back where a path lost too much.
 #
-# Expects: a timed design with parasitics estimated; sets vt_swap(log).
+# A swap outside the resizer leaves the estimated parasitics of the swapped
+# cells' nets stale, so the parasitics are estimated again before each
+# round and before each figure of the log. Without that, run flow_19's
+# second and third rounds read slack on stale parasitics and left WNS
+# -161.7 ps where the rounds had logged -43.4 ps.
+#
+# Expects: a timed design; sets vt_swap(log).
 
 proc vt_swap_leakage {} {
   set total 0.0
@@ -64,14 +70,16 @@ proc vt_swap_round {from to threshold} {
   return [list $swapped $kept]
 }
 
-proc vt_swap {rounds} {
+proc vt_swap {rounds {estimate {estimate_parasitics -global_routing}}} {
   global vt_swap
   set vt_swap(log) {}
+  eval $estimate
   set before [vt_swap_leakage]
   lappend vt_swap(log) [format "leakage at SS before the swap: %.4f mW" [expr {$before * 1e3}]]
   lappend vt_swap(log) [format "setup WNS before: %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
   foreach {from to threshold} $rounds {
     lassign [vt_swap_round $from $to $threshold] swapped kept
+    eval $estimate
     lappend vt_swap(log) [format "%s to %s above %s ps: %d cells swapped, %d without a twin; WNS %.1f ps, TNS %.1f ps, leakage %.4f mW" \
       $from $to $threshold $swapped $kept [sta::worst_slack -max] [sta::total_negative_slack -max] [expr {[vt_swap_leakage] * 1e3}]]
   }

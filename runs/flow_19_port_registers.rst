@@ -74,14 +74,17 @@ from the written database in a session of its own, the database reads WNS
 -161.7 ps and TNS -71,359 ps, hold -3.9 ps
 (build/flow/reports/6_2_grt.rpt). The worst path, in the path estimator's
 CORDIC (``shift[1]`` to ``y[23]``), is all LVT and has 156 ps of skew
-(launch at 676.6 ps, capture at 520.6 ps). Our reading, not yet tested, is
-that a swap outside the resizer leaves the estimated parasitics of the
-swapped cells' nets stale, which would also explain why ``repair_timing``
-stops with EST-0104 after it, and that later rounds then swapped cells on
-paths whose slack they overrated. The swap needs its slack read
-from parasitics estimated after every round, or a session of its own for
-each round; the leakage it reaches, 3.37 mW for all cells and macros at
-SS, shows the room there is.
+(launch at 676.6 ps, capture at 520.6 ps). A swap outside the resizer leaves the
+estimated parasitics of the swapped cells' nets stale. On the database
+after the setup repair (WNS -37.7 ps), one round of SL to L above 120 ps
+read -36.5 ps right after the swap, -37.7 ps with the parasitics estimated
+again in the same session, and -37.7 ps again in a fresh session on the
+written database. The later rounds of the run had read slack on stale
+parasitics and swapped cells whose slack they overrated. The swap now
+estimates the parasitics again before each round and each logged figure
+(commit after this run); the leakage it reached, 3.37 mW for all cells
+and macros at SS, shows the room there is. A repair after the swap in the
+same session still stops with EST-0104, even after a new estimate.
 
 After the repair the design holds 228,424 standard cells without taps,
 30,937 um2, 52.63% utilization with the macros.
