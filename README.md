@@ -248,8 +248,9 @@ Every open item stands in signoff/pending with its figure.
   flow_18), so the swap now ends the repair on global routes. In run
   flow_19 it took leakage from 6.04 to 3.37 mW, but the slack its later
   rounds read was wrong, and the database reads WNS -161.7 ps after it
-  against -49.2 ps before (runs/flow_19_port_registers.rst); the swap
-  needs its slack read afresh after each round. The workloads have not
+  against -49.2 ps before (runs/flow_19_port_registers.rst). The swap now
+  estimates the parasitics again before each round, which gave the true
+  slack in a one-round trial; no flow run has used it yet. The workloads have not
   been simulated on a newer netlist.
 - Static IR on the busiest windows: VDD 7.45% and 10.16% at FF against 3%
   on run flow_09's grid, whose VDD bumps stood off the VDD straps. The grid
