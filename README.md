@@ -265,8 +265,9 @@ Every open item stands in signoff/pending with its figure.
   after global placement, whose kept buffers ran each bypass wire to the
   middle of the die and back; fixed at their pins through placement (run
   flow_18), global route converges with no overflow
-  (runs/flow_18_stages_at_their_pins.rst). The slack of the crossing's
-  three segments on routed parasitics is not yet reported.
+  (runs/flow_18_stages_at_their_pins.rst). On run flow_19's repaired
+  global routes its three segments meet setup by 31.7, 587.8 and 299.6 ps;
+  not yet on extracted parasitics.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at.
