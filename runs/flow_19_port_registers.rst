@@ -92,8 +92,8 @@ After the repair the design holds 228,424 standard cells without taps,
 Bypass segments
 ---------------
 
-On this database with its global-route parasitics, slow corner for setup
-and hold (a script of its own, not kept), the bypass bus's three segments
+On this database with its global-route parasitics, setup at the slow
+corner and hold at the worse of the two (a script of its own, not kept), the bypass bus's three segments
 meet setup by 31.7 ps (``byp_in_valid`` to ``stage1_valid``), 587.8 ps
 (``stage1_data[240]`` to ``byp_out_data[240]``) and 299.6 ps
 (``rst_bypass`` to ``byp_out_valid``); the input segment meets hold by
