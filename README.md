@@ -56,7 +56,7 @@ the routed rows below still come from run flow_09.
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 253c8f3 |
 | gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_09 |
 | size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 218,355 cells, 201,048 without buffers and ties, passes (units below) | `signoff` size on the synthesis of run flow_09 |
-| die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.48% utilization after global-route repair | runs flow_11 and flow_13 |
+| die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.63% utilization after the repair on global routes | runs flow_11 and flow_19 |
 | RTL against netlist | every register paired and equal | every register paired, 0 differing, 91 undecided next states left to random runs; check passes on a placed database (**open** until a routed run) | trial of the `rtl` check, runs/rtl_register_pairing.rst |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed: 261 ps (**open**) | `make clock-structure`, run flow_11; `signoff` clocks, run flow_09 |
@@ -114,7 +114,7 @@ The outline was derived once, at the RTL freeze, from the synthesized area
 at 48% starting utilization and 1.6:1 (run flow_06), and is fixed in
 flow/settings.tcl: a core of 369.792 x 231.120 um and a die of 374.112 x
 235.440 um (88,081 um2) with a 2.16 um margin. Runs flow_11 to flow_13 use
-it, with 52.48% utilization after the global-route repair in run flow_13.
+it, with 52.63% utilization after the repair on global routes in run flow_19.
 
 ## RTL freeze
 
