@@ -113,7 +113,7 @@ because they are pipelined for 960 MHz at full width.
 The outline was derived once, at the RTL freeze, from the synthesized area
 at 48% starting utilization and 1.6:1 (run flow_06), and is fixed in
 flow/settings.tcl: a core of 369.792 x 231.120 um and a die of 374.112 x
-235.440 um (88,081 um2) with a 2.16 um margin. Runs flow_11 to flow_13 use
+235.440 um (88,081 um2) with a 2.16 um margin. Runs flow_11 to flow_19 use
 it, with 52.63% utilization after the repair on global routes in run flow_19.
 
 ## RTL freeze
