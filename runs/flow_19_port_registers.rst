@@ -102,6 +102,27 @@ meet setup by 31.7 ps (``byp_in_valid`` to ``stage1_valid``), 587.8 ps
 Detailed route
 --------------
 
-``make route`` started on this database at 03:53 with 14 threads. The
-record of its iterations is below; the run was stopped when the session
-ended.
+``make route`` on this database, 14 threads, routed clean in 50.5 minutes
+(peak 33 GB), from build/flow/logs/6_3_route.log:
+
+========= ===========
+iteration violations
+========= ===========
+0         80,986
+1         17,237
+2         13,246
+3         664
+4         78
+5         13
+6         3
+7         3
+8         0
+========= ===========
+
+``check_antennas`` found 0 net and 0 pin violations. Run flow_09's router
+had left 80,565 and 16,215 after its first two iterations and was stopped
+there; this one converged because the global route had no overflow. The
+sign-off command's routing, DRC and LVS checks have not run on it, and the
+ECO stage has not run.
+
+runs/layout_6_3_route.png is the routed database, cells without fill.

@@ -8,18 +8,14 @@ path delays with their antenna-to-antenna phases. It is one flat block,
 `fulmar_dae`, in the ASAP7 kit at 960 MHz, with ten `fakeram_256x128` SRAM
 macros.
 
-![Routed block, run flow_09](runs/layout_6_final.png)
+![Run flow_19, routed](runs/layout_6_3_route.png)
 
-![Run flow_19 after its repair on global routes](runs/layout_6_2_grt.png)
-
-The routed block of run flow_09 (the RTL of commit c9d1f73), cells without
-fill. The SRAM row is along the north edge; cells are coloured by unit: hop
-ingest orange, aligner blue, pencil solver magenta, covariance engine
-green, SRAM stores yellow, result_tx pink, register block brown, bypass
-red, and the BIST engine with the top level's clock-tree and hold buffers
-grey. The second picture is run flow_19 after its repair on global routes,
-in the same colours, with the bypass stages in their west and east columns
-at their pins' height; it is not routed in detail.
+Run flow_19 after detailed route, cells without fill. The SRAM row is along
+the north edge; cells are coloured by unit: hop ingest orange, aligner
+blue, pencil solver magenta, covariance engine green, SRAM stores yellow,
+result_tx pink, register block brown, bypass red (the stage columns at the
+west and east edges), and the BIST engine with the top level's clock-tree
+and hold buffers grey.
 
 The specification is [doc/plan.rst](doc/plan.rst) with its unit sections in
 doc/plan/. The port and register behaviour is in
