@@ -200,14 +200,14 @@ built. Area is the standard cell area from the run's own report.
      - not run
      - 30,778 (tree)
    * - :doc:`flow_19_port_registers`
-     - repair on global routes (this record says how far)
+     - detailed route, 0 router violations; ECO and final not run
      - 226,772 (tree, without taps)
      - -24.1 (tree); -37.7 after setup repair on global routes
      - +162.0 (tree)
      - -65.4 (tree); -268.5 after setup repair on global routes
      - +8.2 ps, tree
      - 0 after 12 extra iterations
-     - not run
+     - 0 router violations (the command not run)
      - 30,777 (tree)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)

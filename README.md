@@ -41,8 +41,9 @@ late unit gates of the tree and swap threshold flavours for leakage, but
 their global routes overflowed. Runs flow_18 and flow_19 (commits d1c425d
 and 8b0e82e) fix the stage registers at their pins through placement, so
 global route converges with no overflow, and bring every interface's port
-registers within the limit after the tree. None is routed in detail, so
-the routed rows below still come from run flow_09.
+registers within the limit after the tree. Run flow_19 then routed in
+detail with no router violation; the sign-off command has not yet judged
+it, so the rows from the command below still come from run flow_09.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -59,7 +60,7 @@ the routed rows below still come from run flow_09.
 | port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | 35.0 ps (clk_core) and 37.6 ps (clk_byp) from the register mean after the tree and its repair, placement parasitics; routed: **360 ps (open)** | `make clock-structure`, run flow_19; `signoff` clocks, run flow_09 |
 | setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps (open)**; after the setup repair on global routes of run flow_19 -37.7 ps, TNS -268.5 ps; -161.7 ps after its threshold-voltage swap | final stage of run flow_09, extracted; run flow_19, global-route parasitics |
 | hold, fast corner, routed | met | **clk_core -68.4 ps (open)**; after the global-route repair of run flow_13 +6.3 ps | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
-| routing | no router marker | **14,873 rule markers and 1,275 shorts after two router iterations (open)** | `signoff` routing, run flow_09 |
+| routing | no router marker | the router's own count 0 after nine iterations, antennas 0 (run flow_19, not yet judged by the command); **14,873 rule markers and 1,275 shorts after two router iterations (open)** | route stage, run flow_19; `signoff` routing, run flow_09 |
 | DRC | the kit's deck clean | **9 rules fail (open)**, 648 markers where the router stopped | `signoff` drc, run flow_09 |
 | LVS | no short, no open | **584 shorts (open)**, no open net | `signoff` lvs, run flow_09 |
 | scan | every chain shifts | 16 chains, all pass on the final netlist | `check-scan-shift`, run flow_09 |
@@ -212,8 +213,9 @@ only generated files.
 
 Every open item stands in signoff/pending with its figure.
 
-- No run since flow_09 is routed in detail, so routing, DRC, LVS, slack,
-  clocks and electrical stand at run flow_09's figures. A full detailed
+- Run flow_19 is routed in detail with no router violation, but neither
+  the ECO stage nor the sign-off command has run on it, so routing, DRC,
+  LVS, slack, clocks and electrical stand at run flow_09's figures. A full detailed
   route takes over two hours and about 30 GB, and the whole sign-off run
   over three more; `make signoff` from an empty build folder is estimated
   at about 8.6 hours (runs/flow_11_clock_structure.rst, Run time), over
