@@ -215,13 +215,13 @@ Every open item stands in signoff/pending with its figure.
 
 - Run flow_19 is routed in detail with no router violation, but neither
   the ECO stage nor the sign-off command has run on it, so routing, DRC,
-  LVS, slack, clocks and electrical stand at run flow_09's figures. A full detailed
-  route takes over two hours and about 30 GB, and the whole sign-off run
-  over three more; `make signoff` from an empty build folder is estimated
-  at about 8.6 hours (runs/flow_11_clock_structure.rst, Run time), over
-  the seven aimed at; run flow_13 took 156 minutes from an empty build
-  folder to the end of the global-route repair, 69 of them in hold repair
-  and power recovery.
+  LVS, slack, clocks and electrical stand at run flow_09's figures. From
+  its placement, run flow_19 took 28 minutes for the tree, 24 for global
+  route, 52 for the repair on global routes and 50.5 for detailed route
+  (33 GB), and synthesis and placement take about 35 more; the whole
+  sign-off run took 198 minutes on run flow_09's unfinished route. Whether
+  `make signoff` from an empty build folder fits in seven hours is not yet
+  measured.
 - Setup after the setup repair on global routes of run flow_19 misses by
   37.7 ps (TNS -268.5 ps), the worst paths set by skew between launch and
   capture inside the pencil solver (the clk_core registers spread over
