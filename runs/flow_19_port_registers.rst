@@ -44,7 +44,7 @@ Global route
 ------------
 
 The tree database routed globally with no overflow after 12 extra
-iterations, 2.240 m of wire, in 24 minutes (pin access included). With
+iterations, 2.240 m of wire, in 25 minutes (pin access included). With
 global-route parasitics before repair: WNS -290.0 ps, TNS -22,509 ps, hold
 -47.9 ps.
 

@@ -216,7 +216,7 @@ Every open item stands in signoff/pending with its figure.
 - Run flow_19 is routed in detail with no router violation, but neither
   the ECO stage nor the sign-off command has run on it, so routing, DRC,
   LVS, slack, clocks and electrical stand at run flow_09's figures. From
-  its placement, run flow_19 took 28 minutes for the tree, 24 for global
+  its placement, run flow_19 took 28 minutes for the tree, 25 for global
   route, 52 for the repair on global routes and 50.5 for detailed route
   (33 GB), and synthesis and placement take about 35 more; the whole
   sign-off run took 198 minutes on run flow_09's unfinished route. Whether
