@@ -126,3 +126,28 @@ sign-off command's routing, DRC and LVS checks have not run on it, and the
 ECO stage has not run.
 
 runs/layout_6_3_route.png is the routed database, cells without fill.
+
+Extracted timing
+----------------
+
+flow/final.tcl run on the routed database (STAGE_IN, with its output
+outside the build folder, since no ECO database exists), RC extraction for
+both corners, from its 6_final.rpt:
+
+================================== ============ ============
+figure                             global route extracted
+================================== ============ ============
+setup WNS clk_core, slow, ps       -161.7       -176.2
+setup WNS clk_byp, slow, ps        not read     +126.9
+setup WNS clk_reg, slow, ps        not read     +5,214.8
+setup TNS, ps                      -71,359      -77,393
+hold WNS clk_core, fast, ps        -3.9         -13.6
+hold WNS clk_byp, clk_reg, fast    not read     +8.3, +10.6
+hold TNS, ps                       -3.9         -857.1
+================================== ============ ============
+
+Extraction read 14.5 ps worse than the global-route estimate at the worst
+path (run flow_09: 83 ps). Slew exceeds 320 ps at pins in the path
+estimator's register file and the Jacobi matrix (worst 427.2 ps). Most of
+the setup loss is the threshold-voltage swap's (WNS -49.2 ps before it);
+both are for the ECO stage, which has not run.

@@ -200,7 +200,7 @@ built. Area is the standard cell area from the run's own report.
      - not run
      - 30,778 (tree)
    * - :doc:`flow_19_port_registers`
-     - detailed route, 0 router violations; ECO and final not run
+     - detailed route, 0 router violations, extracted (-176.2 ps setup, -13.6 ps hold); ECO not run
      - 226,772 (tree, without taps)
      - -24.1 (tree); -37.7 after setup repair on global routes
      - +162.0 (tree)

@@ -58,8 +58,8 @@ it, so the rows from the command below still come from run flow_09.
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed: 261 ps (**open**) | `make clock-structure`, run flow_11; `signoff` clocks, run flow_09 |
 | port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | 35.0 ps (clk_core) and 37.6 ps (clk_byp) from the register mean after the tree and its repair, placement parasitics; routed: **360 ps (open)** | `make clock-structure`, run flow_19; `signoff` clocks, run flow_09 |
-| setup, slow corner, routed | met in every mode | **clk_core WNS -382.7 ps (open)**; after the setup repair on global routes of run flow_19 -37.7 ps, TNS -268.5 ps; -161.7 ps after its threshold-voltage swap | final stage of run flow_09, extracted; run flow_19, global-route parasitics |
-| hold, fast corner, routed | met | **clk_core -68.4 ps (open)**; after the global-route repair of run flow_13 +6.3 ps | final stage of run flow_09, extracted; run flow_13, global-route parasitics |
+| setup, slow corner, routed | met in every mode | **clk_core WNS -176.2 ps, TNS -77.4 ns (open)**, clk_byp +126.9 ps; -37.7 ps after the setup repair on global routes, before the threshold-voltage swap | run flow_19 routed and extracted, no ECO (final stage's reports) |
+| hold, fast corner, routed | met | **clk_core -13.6 ps, TNS -857 ps (open)**, clk_byp +8.3 ps, clk_reg +10.6 ps | run flow_19 routed and extracted, no ECO |
 | routing | no router marker | the router's own count 0 after nine iterations, antennas 0 (run flow_19, not yet judged by the command); **14,873 rule markers and 1,275 shorts after two router iterations (open)** | route stage, run flow_19; `signoff` routing, run flow_09 |
 | DRC | the kit's deck clean | **9 rules fail (open)**, 648 markers where the router stopped | `signoff` drc, run flow_09 |
 | LVS | no short, no open | **584 shorts (open)**, no open net | `signoff` lvs, run flow_09 |
@@ -222,15 +222,14 @@ Every open item stands in signoff/pending with its figure.
   sign-off run took 198 minutes on run flow_09's unfinished route. Whether
   `make signoff` from an empty build folder fits in seven hours is not yet
   measured.
-- Setup after the setup repair on global routes of run flow_19 misses by
-  37.7 ps (TNS -268.5 ps), the worst paths set by skew between launch and
-  capture inside the pencil solver (the clk_core registers spread over
-  325 ps after the tree); no run since flow_09 has been extracted, and the
-  ECO stage that repairs on extracted parasitics has not yet run. Slew on global-route
-  parasitics exceeded 320 ps at the path estimator's constant nets (464 ps)
-  and the reset synchronizers (325 ps) in run flow_13; synthesis now folds
-  the constants to ties and the last repair keeps a 10% slew margin, not
-  yet measured on global-route parasitics.
+- Setup on run flow_19's routed and extracted database misses by 176.2 ps
+  (TNS -77.4 ns) and hold by 13.6 ps. Before the threshold-voltage swap
+  the setup repair on global routes had left -37.7 ps (TNS -268.5 ps),
+  the worst paths set by skew between launch and capture inside the
+  pencil solver (the clk_core registers spread over 325 ps after the
+  tree). Slew exceeds 320 ps in the path estimator's register file and the
+  Jacobi matrix (427.2 ps worst). The ECO stage that repairs on extracted
+  parasitics has not yet run.
 - The port registers are within their limits after the tree (run flow_19:
   late unit gates and late port registers hung higher up their chains,
   early ungated registers delayed; runs/flow_19_port_registers.rst), but
