@@ -238,6 +238,10 @@ the last one with ``--record``.
        only on stale pending rows, constrained on the scan ports' delays;
        gatesim, size, rtl, routing, drc, lvs, slack, clocks and electrical
        open. gatesim and constrained were fixed and rerun with ``--only``.
+   * - :doc:`flow_19_routed_checks`
+     - run flow_19 (routed in detail, no ECO), ``--only routing,drc,lvs``
+     - SIGNOFF FAIL, partial: routing, DRC and LVS pass every item of their
+       own and fail only on their stale pending rows, which are removed
 
 Hand-off views
 --------------
@@ -289,6 +293,11 @@ Runs of ``make power-workloads`` on a routed database.
      - run flow_09 (GDS; router stopped after two iterations)
      - at SS, ``clk_core`` cells: ingest 36.69% of full load (pass), idle
        26.96% (miss, leakage at 100 C); at TT 18.03% and 4.83%
+   * - :doc:`flow_19_routed_checks`
+     - run flow_19 (routed in detail, no ECO)
+     - at SS, ``clk_core`` cells: ingest 28.35% of full load (pass), idle
+       16.20% (miss; 2.928 of its 3.712 mW is leakage); at TT 18.98% and
+       5.07%
 
 Static IR drop on the busiest windows
 -------------------------------------
@@ -306,3 +315,7 @@ Runs of ``make check-ir-windows`` on a routed database.
      - FAIL at FF, 1.25 times the window power (estimates): VDD 7.450% in
        the alignment window and 10.163% in the solver window against 3%,
        VSS 2.394% and 2.360%; VDD bumps lie 25 um off the VDD M8 straps
+   * - :doc:`flow_19_routed_checks`
+     - run flow_19 (routed in detail, no ECO)
+     - PASS at FF, 1.25 times the window power (estimates): VDD 1.785% and
+       1.721%, VSS 1.895% and 1.728% in the alignment and solver windows
