@@ -83,3 +83,12 @@ clock-structure:
 	CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_PASS=slew $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
 	  openroad -no_init -exit -log $(CHECKS)/clock_structure_slew.log scripts/clock_structure.tcl
 	cat $(CLOCK_REPORT)
+
+# Slack of the bypass bus's three segments on a routed database and its SPEF
+SEGMENTS_ODB ?= $(FLOW)/6_final.odb
+SEGMENTS_SPEF ?= $(FLOW)/6_final.spef
+.PHONY: bypass-segments
+bypass-segments:
+	@mkdir -p $(CHECKS)
+	SEGMENTS_ODB=$(SEGMENTS_ODB) SEGMENTS_SPEF=$(SEGMENTS_SPEF) SEGMENTS_REPORT=$(CHECKS)/bypass_segments.rpt \
+	  openroad -no_init -exit -log $(CHECKS)/bypass_segments.log scripts/bypass_segments.tcl

@@ -209,6 +209,16 @@ built. Area is the standard cell area from the run's own report.
      - 0 after 12 extra iterations
      - 0 router violations (the command not run)
      - 30,777 (tree)
+   * - :doc:`flow_20_swap_estimate`
+     - repair on global routes of run flow_19's database, with the swap estimating again before each round; not routed
+     - 228,424 (run flow_19's count before the swap)
+     - -37.7 after setup repair; -85.7 after the swap (a fresh session reads the same)
+     - not read
+     - -5,541.2 after the swap
+     - -3.8 ps after the swap
+     - run flow_19's global route
+     - not run
+     - not read
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091
