@@ -342,6 +342,20 @@ tree database the port registers then came within 28.2 ps (``clk_core``)
 and 37.6 ps (``clk_byp``) of their register mean, from 84.0 and 75.3 ps,
 with clock-pin slew at most 41.5 ps at the typical corner.
 
+Clock wires after routing. The tree and its buffers are sized on placement
+estimates, and routed wires can run far longer. On run flow_19's routed
+and extracted database (runs/flow_19_routed_checks.rst), 153 clock pins
+were over 60 ps at the typical corner, worst 135.3 ps, and the ``hop_in``
+port registers came 93 ps after the register mean: the path estimator's
+register file fills M6, so its gates' root nets (four leaf buffers within
+50 x 10 um) were routed over about 200 um down to the die's south edge,
+and a BUFx3 on the hop ingest's tap chain drove 22.8 fF. The ECO stage
+therefore first gives every clock net whose worst load slew at the slow
+corner is over 60 ps, extracted, the largest driver of its kind (BUFx16f,
+ICGx5), keeping its pins, before it repairs the data paths
+(``flow/eco.tcl``). A driver cannot shorten a detoured wire: the register
+file's root nets need room on M6 or a route ahead of the signals.
+
 Power
 -----
 

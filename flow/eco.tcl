@@ -1,5 +1,6 @@
-# ECO on the routed database: repair with extracted parasitics, then reroute
-# only what changed
+# ECO on the routed database: repair with extracted parasitics, legalize
+# the new and resized cells, and route globally again what changed; the
+# next session (flow/eco_route.tcl) routes in detail
 #
 # Global-route parasitics leave tens of ps between the last repair and the
 # extracted timing (run flow_09 lost 83 ps from global route to extraction),
@@ -7,7 +8,7 @@
 
 source flow/settings_late.tcl
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_3_route.odb"}]
-set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_4_eco.odb"}]
+set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_4_0_eco_grt.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
 read_db $stage_in
 set ::clock_tree_built 1
@@ -19,15 +20,13 @@ foreach {layer adjustment} $routing(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extracted parasitics, as the final stage reads them
-define_process_corner -ext_model_index 0 X
-proc extract_both_corners {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-extract_both_corners [file rootname $stage_out]_before.spef
+# Extracted parasitics, as the final stage reads them. The routed database
+# is extracted in a session of its own (flow/extract.tcl), since
+# extract_parasitics drops the router's patches from the database in memory.
+set spef_in [file rootname $stage_in].spef
+if {![file exists $spef_in]} { error "no extracted parasitics $spef_in" }
+read_spef -corner slow $spef_in
+read_spef -corner fast $spef_in
 set report $report_dir/6_4_eco.rpt
 set out [open $report w]
 puts $out "Before the ECO, extracted parasitics:"
@@ -48,8 +47,68 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock drivers sized for the routed wires. The tree was built and sized on
+# placement estimates; routed, some clock nets run long (run flow_19: a
+# BUFx3 on the hop ingest's tap chain drove 22.8 fF with 104.6 ps of slew at
+# SS, and its registers came 93 ps late). A clock net whose worst load slew
+# at the slow corner is over eco(clock_slew) gets the largest driver of its
+# kind and flavour: BUFx16f for a buffer, ICGx5 for a gate. Its pins stay,
+# so its extracted parasitics hold; the upstream net sees a larger input,
+# so the query runs again until no driver changes.
+proc size_clock_drivers {limit} {
+  set sized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set swaps {}
+    foreach dbnet [sta::find_all_clk_nets] {
+      set net [get_nets -quiet [$dbnet getName]]
+      if {$net eq ""} continue
+      set worst 0.0
+      set driver ""
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+          set driver $pin
+          continue
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [get_property $pin $property]
+          if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+      }
+      if {$driver eq "" || $worst <= $limit} continue
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} $master -> vt]} {
+        set target BUFx16f_ASAP7_75t_$vt
+      } elseif {[regexp {^ICGx[0-9]+_ASAP7_75t_(\w+)$} $master -> vt]} {
+        set target ICGx5_ASAP7_75t_$vt
+      } else {
+        continue
+      }
+      if {$target eq $master} continue
+      set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
+      if {$lib_cell eq ""} continue
+      lappend swaps $cell $lib_cell
+    }
+    if {[llength $swaps] == 0} break
+    foreach {cell lib_cell} $swaps {
+      replace_cell $cell $lib_cell
+      incr sized
+    }
+  }
+  return $sized
+}
+set sized [size_clock_drivers $eco(clock_slew)]
+set out [open $report a]
+puts $out "\nClock drivers sized for slew over $eco(clock_slew) ps at SS: $sized"
+close $out
+
+# Setup is repaired by threshold flavour and size alone: those moves keep
+# each net's pins, so the extracted parasitics stay those of the routed
+# wires. A new buffer's nets have no parasitics until they are routed
+# (EST-0027), and run flow_19's first ECO spent its time in failed buffer
+# moves on routed nets (RSZ-0075).
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
-repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes $place(repair_passes)
+repair_timing -setup -sequence $eco(setup_sequence) -repair_tns $eco(repair_tns) -max_passes $place(repair_passes)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
 # Unchanged cells stay where they are
@@ -91,24 +150,27 @@ dict for {id net} $touched {
 }
 global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
 set out [open $report a]
-puts $out "\nECO: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+puts $out "\nECO: [llength $changed] new or resized cells, [dict size $touched] nets on them"
 close $out
 
-set_routing_layers -signal [join $routing(signal) -] -clock [join $routing(clock) -]
-detailed_route -output_drc $report_dir/6_4_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+# Fill goes in ahead of the router, as in the route stage.
 filler_placement $route(fill_cells)
 check_placement -verbose
-global_connect
-check_antennas -report_file $report_dir/6_4_eco_antennas.rpt
-write_db $stage_out
 
-# Timing once more on the new wires
-extract_both_corners [file rootname $stage_out].spef
+# Every signal wire is taken out, and the router routes all nets again from
+# their guides. Rerouting only the touched nets stopped run flow_19's first
+# ECO in the router's second iteration with DRT-1231 (a pin of an untouched
+# scan net without an access point, where a new cell stood beside it).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
 set out [open $report a]
-puts $out "\nAfter the ECO, extracted parasitics:"
+puts $out "Wires taken out for detailed routing: $destroyed nets"
 close $out
-report_worst_slack -max -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_tns -min -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -violators -max_count 5 >> $report
+write_db $stage_out

@@ -34,8 +34,11 @@ set cts(hold_margin) 10
 set cts(hold_buffer_percent) 10
 # Threshold-voltage swap for leakage (flow/vt_swap.tcl): rounds of
 # from-flavour, to-flavour and the setup slack (ps) a cell must keep
-# at its outputs to be swapped
-set cts(vt_swap_rounds) {SL L 120 SL L 80 SL L 50}
+# at its outputs to be swapped. Run flow_20 measured the rounds: above
+# 120 ps WNS held (-49.2 to -48.4 ps), above 80 ps it lost 8.6 ps and above
+# 50 ps another 28.7 ps, so only the first stays here; the ECO recovers the
+# rest on the routed wires, undoing any round that costs setup.
+set cts(vt_swap_rounds) {SL L 120}
 # Margins of the last electrical repair on global-route parasitics (%)
 set cts(slew_margin) 10
 set cts(cap_margin) 10
@@ -52,3 +55,14 @@ foreach vt {L R SL} {
     lappend route(fill_cells) ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ECO on the routed database (flow/eco.tcl): setup moves that keep every
+# net's pins, the share of violating endpoints repaired (%), and rounds of
+# the leakage swap on the routed wires (from-flavour, to-flavour, slack in
+# ps), each undone if setup gets worse
+set eco(setup_sequence) "vt_swap,sizeup"
+set eco(repair_tns) 50
+set eco(vt_swap_rounds) {SL L 100 L R 250 L R 180 L R 130 L R 100}
+# Clock nets whose worst load slew at SS is over this, extracted, get the
+# largest driver of their kind in the ECO (ps)
+set eco(clock_slew) 60

@@ -63,14 +63,19 @@ proc vt_swap_round {from to threshold} {
   }
   # Every slack is read before the first swap: a swap invalidates timing,
   # and a query after it would time the design again.
+  global vt_swap
+  set vt_swap(last) {}
   foreach {cell lib_cell} $swaps {
+    lappend vt_swap(last) $cell [get_lib_cells -of_objects $cell]
     replace_cell $cell $lib_cell
     incr swapped
   }
   return [list $swapped $kept]
 }
 
-proc vt_swap {rounds {estimate {estimate_parasitics -global_routing}}} {
+# With undo set, a round after which setup WNS or TNS is worse than before
+# it (WNS by more than 0.05 ps, TNS by more than 1 ps) is taken back cell by cell.
+proc vt_swap {rounds {estimate {estimate_parasitics -global_routing}} {undo 0}} {
   global vt_swap
   set vt_swap(log) {}
   eval $estimate
@@ -78,9 +83,19 @@ proc vt_swap {rounds {estimate {estimate_parasitics -global_routing}}} {
   lappend vt_swap(log) [format "leakage at SS before the swap: %.4f mW" [expr {$before * 1e3}]]
   lappend vt_swap(log) [format "setup WNS before: %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
   foreach {from to threshold} $rounds {
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
     lassign [vt_swap_round $from $to $threshold] swapped kept
     eval $estimate
-    lappend vt_swap(log) [format "%s to %s above %s ps: %d cells swapped, %d without a twin; WNS %.1f ps, TNS %.1f ps, leakage %.4f mW" \
+    set line [format "%s to %s above %s ps: %d cells swapped, %d without a twin; WNS %.1f ps, TNS %.1f ps, leakage %.4f mW" \
       $from $to $threshold $swapped $kept [sta::worst_slack -max] [sta::total_negative_slack -max] [expr {[vt_swap_leakage] * 1e3}]]
+    if {$undo && ([sta::worst_slack -max] < min($wns, 0.0) - 0.05 || [sta::total_negative_slack -max] < $tns - 1.0)} {
+      foreach {cell lib_cell} $vt_swap(last) {
+        replace_cell $cell $lib_cell
+      }
+      eval $estimate
+      append line [format "; undone: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+    }
+    lappend vt_swap(log) $line
   }
 }
