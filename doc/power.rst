@@ -15,10 +15,11 @@ domain at the targets' corner:
 * idle, with the clocks running and no hops, at most 15% of full load.
 
 All figures below come from ``make power-workloads`` on the routed block of
-run flow_09 (final database and netlist, the sign-off's extraction of each
-corner) with the scripts of commit 2f6f29d. The activity is the gate-level
-simulation of that netlist that the check made earlier, reused because the
-netlist hash matches. The method is described with the project's own
+run flow_19 before its ECO (final database and netlist, the final stage's
+extraction for both corners), with the scripts of commit b36c929
+(runs/flow_19_routed_checks.rst); run flow_09's figures are given beside
+them where they differ. The activity is the gate-level simulation of that
+netlist by the check itself. The method is described with the project's own
 checks (section Workload power).
 
 Windows
@@ -91,7 +92,8 @@ The targets' corner is SS. The kit's SS Liberty files of the flow's list
 files give 0.7 V and 25 C. ``fakeram_256x128`` has a typical view only (0.7
 V, 25 C), which is read at both corners. The kit's RC rules have one
 corner, and the three sign-off SPEF files of run flow_09 are identical, so
-only the Liberty differs between the two columns. The clock frequency and
+only the Liberty differs between the two columns; run flow_19 read its one
+extracted SPEF at both. The clock frequency and
 the activity are the same at both corners.
 
 Split
@@ -102,8 +104,9 @@ or as data, in the functional constraints. A cell reached by ``clk_core``
 alone counts as ``clk_core``, and likewise for the two other clocks. A cell
 reached by two clocks is counted as mixed (59 cells, and the 20 that the
 log lists are all in ``u_reg_block``, behind the status word that crosses
-from ``clk_core``). A cell that no clock reaches is counted as unclocked
-(317,196 cells, 0.065 mW at SS). Most of them are the fill and decap cells
+from ``clk_core``). Run flow_19 counts 216,235 ``clk_core`` cells, 7,708
+``clk_byp`` and 394 ``clk_reg``. A cell that no clock reaches is counted as unclocked
+(315,156 cells, 0.064 mW at SS in run flow_19). Most of them are the fill and decap cells
 of the route stage, with the tap and tie cells and any cell held constant
 by the case analysis on the test pins. The domains and the SRAMs add up
 to every instance, and their power to the tool's total within 0.1%.
@@ -117,7 +120,7 @@ counts in the ratios.
 Results
 -------
 
-Power in mW, run flow_09 with commit 2f6f29d. SRAM figures are estimates.
+Power in mW, run flow_19 before its ECO. SRAM figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -132,102 +135,105 @@ Power in mW, run flow_09 with commit 2f6f29d. SRAM figures are estimates.
      - SRAM, 4 / 0.2 mW (estimate)
    * - SS
      - full load
-     - 26.913
-     - 0.117
-     - 0.015
-     - 0.066
+     - 22.908
+     - 0.259
+     - 0.016
+     - 0.065
      - 2.210
      - 3.353
    * - SS
      - ingest and alignment
-     - 9.876
-     - 0.117
-     - 0.015
-     - 0.066
+     - 6.495
+     - 0.259
+     - 0.016
+     - 0.065
      - 2.028
      - 3.079
    * - SS
      - idle
-     - 7.257
-     - 0.117
-     - 0.015
-     - 0.066
+     - 3.712
+     - 0.259
+     - 0.017
+     - 0.065
      - 1.289
      - 2.000
    * - TT
      - full load
-     - 26.503
-     - 0.052
-     - 0.007
-     - 0.007
+     - 25.709
+     - 0.216
+     - 0.013
+     - 0.006
      - 2.210
      - 3.353
    * - TT
      - ingest and alignment
-     - 4.778
-     - 0.052
-     - 0.007
-     - 0.007
+     - 4.879
+     - 0.216
+     - 0.013
+     - 0.006
      - 2.028
      - 3.079
    * - TT
      - idle
-     - 1.279
-     - 0.052
-     - 0.007
-     - 0.007
+     - 1.304
+     - 0.216
+     - 0.013
+     - 0.006
      - 1.289
      - 2.000
 
-The ratios of ``clk_core`` cell power to full load, run flow_09 with commit
-2f6f29d:
+The ratios of ``clk_core`` cell power to full load:
 
 .. list-table::
    :header-rows: 1
 
    * - workload
-     - SS (judged)
-     - TT (for reference)
+     - SS, run flow_19 (judged)
+     - TT, run flow_19 (for reference)
+     - SS, run flow_09
      - limit
      - result
    * - ingest and alignment
+     - 28.35%
+     - 18.98%
      - 36.69%
-     - 18.03%
      - 45%
      - pass
    * - idle
+     - 16.20%
+     - 5.07%
      - 26.96%
-     - 4.83%
      - 15%
      - **miss**
 
-Idle misses its limit at the targets' corner. At SS the ``clk_core`` cells
-leak 7.089 mW in the idle window against 0.168 mW of internal and
-switching power, and 5.749 mW of that leakage is in SLVT cells (LVT 1.113,
-RVT 0.227). At full load the same cells leak 5.376 mW, because leakage
-depends on the states the logic holds. At 25 C the leakage is 1.072 mW,
-which is why the earlier figures at TT passed with 5.00%. Clock gating
-already stops nearly all dynamic power in idle, so only less leakage can
-bring idle under 15%. With full load as it is, the idle cells would have
-to leak at most 3.87 mW instead of 7.09 mW at 100 C. The SLVT cells
-(25.42% of the cells in run flow_09) are the obvious lever. A
-threshold-voltage swap by slack (``flow/vt_swap.tcl``) took the leakage of
-all cells and macros at SS from 6.04 to 3.37 mW in run flow_19, but its
-later rounds misread slack and left setup 161.7 ps short
-(runs/flow_19_port_registers.rst), and no workload has yet been simulated
-on a swapped netlist.
+Idle still misses its limit at the targets' corner, by 1.20 points. At SS
+the ``clk_core`` cells leak 2.928 mW in the idle window against 0.784 mW
+of internal and switching power; LVT cells leak 2.016 mW of it, SLVT 0.699
+and RVT 0.212. At full load the same cells leak 2.331 mW, because leakage
+depends on the states the logic holds. In run flow_09 the idle cells
+leaked 7.089 mW, 5.749 mW of it in SLVT cells; the threshold-voltage swap
+on global routes (``flow/vt_swap.tcl``, SLVT to LVT by slack) made most of
+the difference. With full load as it is, the idle cells would have to leak
+at most 2.65 mW instead of 2.93 mW at 100 C. The ECO stage's leakage
+recovery on the routed wires (``flow/eco_leakage.tcl``: LVT to RVT where
+slack allows, each round undone if setup gets worse) is meant for that
+last step; no routed run has yet gone through it, and the figures above
+were measured before it. The swap also leaves this netlist 176.2 ps short
+of setup at SS (runs/flow_19_port_registers.rst), which the ECO stage is
+to repair.
 
 The ``clk_byp`` and ``clk_reg`` cells draw nearly the same in all three
-windows. The bypass bus carries no traffic in any of the bench's runs, and
-about 70% of their power at SS is leakage.
+windows, since the bypass bus carries no traffic in any of the bench's
+runs. ``clk_byp`` cells draw 0.259 mW at SS in run flow_19 against 0.117
+mW in run flow_09: its tree now carries the chain of delay buffers that
+brings the ungated valid registers to the register mean, and the stage
+columns' clock wires cross the die (plan, Clocking).
 
 Not covered
 -----------
 
 The simulation has no delays, so glitch power is missing. Each workload is
-one window of one set period. The netlist of run flow_09 misses setup at SS
-by 382.7 ps, so it does not run at 960 MHz at that corner, and its power is
-computed at the nominal clock all the same. The SRAM figures are estimates,
-and the SS column uses the typical SRAM view. The RTL has changed since
-run flow_09 (commit 5dc65fc clocks the path estimator from the root), so a
-later routed run needs its own measurement.
+one window of one set period. The netlist of run flow_19 before its ECO
+misses setup at SS by 176.2 ps, so it does not run at 960 MHz at that
+corner, and its power is computed at the nominal clock all the same. The
+SRAM figures are estimates, and the SS column uses the typical SRAM view.

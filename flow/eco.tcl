@@ -1,6 +1,6 @@
 # ECO on the routed database: repair with extracted parasitics, legalize
-# the new and resized cells, and route globally again what changed; the
-# next session (flow/eco_route.tcl) routes in detail
+# the new and resized cells, and route the whole design globally again; the
+# next session (flow/eco_route.tcl) routes it in detail
 #
 # Global-route parasitics leave tens of ps between the last repair and the
 # extracted timing (run flow_09 lost 83 ps from global route to extraction),
@@ -45,7 +45,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Clock drivers sized for the routed wires. The tree was built and sized on
 # placement estimates; routed, some clock nets run long (run flow_19: a
@@ -130,7 +129,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new, resized or moved cell are routed again
+# Nets on a new, resized or moved cell, counted for the report
 set touched [dict create]
 foreach inst [$block getInsts] {
   set id [$inst getId]
@@ -142,25 +141,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {id net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_congestion.rpt
 set out [open $report a]
 puts $out "\nECO: [llength $changed] new or resized cells, [dict size $touched] nets on them"
 close $out
 
-# Fill goes in ahead of the router, as in the route stage.
-filler_placement $route(fill_cells)
-check_placement -verbose
-
-# Every signal wire is taken out, and the router routes all nets again from
-# their guides. Rerouting only the touched nets stopped run flow_19's first
-# ECO in the router's second iteration with DRT-1231 (a pin of an untouched
-# scan net without an access point, where a new cell stood beside it).
+# Every signal wire is taken out, and the design is routed globally again
+# in full, as in the global-route stage, so that the router starts from
+# guides that fit together. Rerouting only the touched nets stopped run
+# flow_19's second ECO attempt in the router's second iteration with
+# DRT-1231 (a pin of an untouched scan net without an access point); and
+# with the touched nets alone routed globally again, incrementally, the
+# third attempt's router started from 116,835 violations (the route stage
+# had 80,986) with seven times as many shorts, and still had 26,763 after
+# five iterations, when it was stopped.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -170,7 +163,15 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
+pin_access
+global_route -congestion_iterations $routing(congestion_iterations) -verbose \
+  -congestion_report_file $report_dir/6_4_eco_congestion.rpt
 set out [open $report a]
-puts $out "Wires taken out for detailed routing: $destroyed nets"
+puts $out "Wires taken out and routed globally again: $destroyed nets"
 close $out
+
+# Fill goes in ahead of the router, as in the route stage.
+filler_placement $route(fill_cells)
+check_placement -verbose
+global_connect
 write_db $stage_out

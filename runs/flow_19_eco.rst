@@ -59,9 +59,49 @@ route stage does; flow/extract.tcl on that; and flow/eco_leakage.tcl,
 the leakage swap on the routed wires with each round undone if setup gets
 worse. Fill now goes in ahead of the router, as in the route stage.
 
-Third attempt
--------------
+Third attempt: every net routed again from the old guides
+--------------------------------------------------------
 
 The stage as just described, with clock drivers sized for the routed
-wires ahead of the repair (eco(clock_slew), 60 ps at SS: 97 drivers to
-BUFx16f or ICGx5).
+wires ahead of the repair (eco(clock_slew), 60 ps at SS). From
+build/flow/reports/6_4_eco.rpt of that attempt and its log:
+
+- 97 clock drivers to BUFx16f or ICGx5
+- repair_design as before (147 buffers in 198 nets)
+- setup: 790 of 1,581 endpoints repaired, 4,077 cells resized (401 up,
+  3,676 to a faster flavour), WNS -38.0 ps, 83 endpoints left, the worst
+  again the aperture store's SRAM gate enable; 13 ps worse than the second
+  attempt, since the larger clock drivers bring that gate's clock earlier
+- hold: 404 endpoints from -18.6 ps, 477 buffers (739 without the
+  sizing)
+- 4,344 new or resized cells legalized (largest move 16.2 um), 301,119
+  fill cells, the wires of all 219,243 signal nets taken out
+
+The touched nets were routed globally again incrementally, every other net
+kept its guide from run flow_19's global route, and the router started on
+all nets from those guides. It did not converge as the route stage had
+(violations after each iteration, against run flow_19's route stage):
+
+========= =========== ==============
+iteration ECO         route stage
+========= =========== ==============
+0         116,835     80,986
+1         47,962      17,237
+2         43,124      13,246
+3         29,667      664
+4         26,763      78
+========= =========== ==============
+
+After iteration 1 it had 4,783 shorts on M2 and 3,438 on M4 against 604
+and 587, and 8,655 end-of-line keep-out markers on M2 against 4,635: the
+guides of the rerouted nets, added to the old ones without rip-up, crowd
+each other. The router was stopped after iteration 4 (87 minutes of the
+stage, peak 33.4 GB), to leave the machine to the command's checks.
+
+Fourth attempt
+--------------
+
+flow/eco.tcl now takes out every wire and routes the whole design globally
+again (``pin_access``, then ``global_route`` with the global-route stage's
+congestion iterations and layer adjustments), so that the router starts
+from guides made together, as the route stage did.

@@ -28,22 +28,19 @@ doc/plan/. The port and register behaviour is in
 ## Targets and results
 
 The block is not signed off. The last routed database is that of run
-flow_09 (RTL of commit c9d1f73, router stopped after two iterations), and
-the whole sign-off run judged it in every mode and corner
-(runs/flow_09_signoff.rst). Since then the outline is fixed, the RTL has
-four changes with their reasons (see RTL freeze), and the clock structure
-has been redesigned: run flow_11 took the block to global route with the
-new clock structure on the frozen RTL, and run flow_13 (commit 740a8f7)
-carries all RTL changes, the new power grid and power recovery through
-the repair on global-route parasitics. Runs flow_15 to flow_17 (commits
-eb70780 to c01d4c8) hold the bypass stages in their columns, correct the
-late unit gates of the tree and swap threshold flavours for leakage, but
-their global routes overflowed. Runs flow_18 and flow_19 (commits d1c425d
-and 8b0e82e) fix the stage registers at their pins through placement, so
-global route converges with no overflow, and bring every interface's port
-registers within the limit after the tree. Run flow_19 then routed in
-detail with no router violation; the sign-off command has not yet judged
-it, so the rows from the command below still come from run flow_09.
+flow_19 (the RTL of commit 740a8f7, the flow of commit 8b0e82e): routed in
+detail with no router violation, then judged by the sign-off command's
+routing, DRC and LVS checks, which pass every item
+(runs/flow_19_routed_checks.rst). Its setup, hold, clock and electrical
+figures below are from the project's own extraction of that database
+before any ECO; the command's timing, clock and electrical checks last ran
+on run flow_09 (RTL of commit c9d1f73, router stopped after two
+iterations, runs/flow_09_signoff.rst), whose whole sign-off run is also
+the source of the bench, coverage and gate-level rows. Since run flow_09
+the outline is fixed, the RTL has four changes with their reasons (see RTL
+freeze), the clock structure has been redesigned (runs flow_11 to
+flow_19), the power grid rebuilt (run flow_12), and the bypass stages are
+fixed in their columns from placement on (run flow_18).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -56,21 +53,21 @@ it, so the rows from the command below still come from run flow_09.
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.63% utilization after the repair on global routes | runs flow_11 and flow_19 |
 | RTL against netlist | every register paired and equal | every register paired, 0 differing, 91 undecided next states left to random runs; check passes on a placed database (**open** until a routed run) | trial of the `rtl` check, runs/rtl_register_pairing.rst |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
-| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed: 261 ps (**open**) | `make clock-structure`, run flow_11; `signoff` clocks, run flow_09 |
-| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | 35.0 ps (clk_core) and 37.6 ps (clk_byp) from the register mean after the tree and its repair, placement parasitics; routed: **360 ps (open)** | `make clock-structure`, run flow_19; `signoff` clocks, run flow_09 |
+| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed and extracted: **135.3 ps, 153 pins over (open)**, in the path estimator's register file, whose clock nets detour round a full M6 | `make clock-structure`, run flow_19 after the tree and routed |
+| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed and extracted: **96.9 ps (open)**, the `hop_in` registers behind a weak tap-chain buffer, and 51.8 ps | `make clock-structure`, run flow_19 after the tree and routed |
 | setup, slow corner, routed | met in every mode | **clk_core WNS -176.2 ps, TNS -77.4 ns (open)**, clk_byp +126.9 ps; -37.7 ps after the setup repair on global routes, before the threshold-voltage swap | run flow_19 routed and extracted, no ECO (final stage's reports) |
 | hold, fast corner, routed | met | **clk_core -13.6 ps, TNS -857 ps (open)**, clk_byp +8.3 ps, clk_reg +10.6 ps | run flow_19 routed and extracted, no ECO |
-| routing | no router marker | the router's own count 0 after nine iterations, antennas 0 (run flow_19, not yet judged by the command); **14,873 rule markers and 1,275 shorts after two router iterations (open)** | route stage, run flow_19; `signoff` routing, run flow_09 |
-| DRC | the kit's deck clean | **9 rules fail (open)**, 648 markers where the router stopped | `signoff` drc, run flow_09 |
-| LVS | no short, no open | **584 shorts (open)**, no open net | `signoff` lvs, run flow_09 |
+| routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.824 m of signal wire | `signoff` routing, run flow_19 before the ECO |
+| DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_19 before the ECO |
+| LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_19 before the ECO |
 | scan | every chain shifts | 16 chains, all pass on the final netlist | `check-scan-shift`, run flow_09 |
 | SLVT share | at most 35% of cells | 25.42% | `check-vt-share`, run flow_09 |
 | clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86% | `check-clock-gates`, run flow_09 |
-| idle power | at most 15% of full load, clk_core cells at SS | **26.96% (open)**: 7.257 of 26.913 mW, 7.1 mW of it leakage at 100 C | `power-workloads`, run flow_09 (doc/power.rst) |
-| ingest and alignment power | at most 45% of full load at SS | 36.69% (9.876 mW) | `power-workloads`, run flow_09 |
+| idle power | at most 15% of full load, clk_core cells at SS | **16.20% (open)**: 3.712 of 22.908 mW, 2.928 mW of it leakage at 100 C | `power-workloads`, run flow_19 before the ECO (doc/power.rst has run flow_09's) |
+| ingest and alignment power | at most 45% of full load at SS | 28.35% (6.495 mW) | `power-workloads`, run flow_19 before the ECO |
 | workload power | reported | 25.26 mW at TT (SRAMs 2.12 mW, estimate); 26.913 mW clk_core cells at SS | `signoff` power and `power-workloads`, run flow_09 |
 | static IR drop, average | at most 2.4% at full load | 0.964%, fed over every M9 strap | `signoff` ir, run flow_09 |
-| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | **VDD 7.45% and 10.16% at FF (open)**, VSS 2.39%; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_09 |
+| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 1.785% and 1.721%, VSS 1.895% and 1.728% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_19 before the ECO |
 | hand-off views | read back within 1% of the block's timing | 2,142 of 2,144 port figures; **scan_out[15] and [2] miss (open)** | `make views`, run flow_09 |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps | runs/accuracy_study.rst |
 
