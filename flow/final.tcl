@@ -10,6 +10,21 @@ source flow/timing.tcl
 set_thread_count $route(threads)
 global_connect
 
+# The resizer names a clone by prefixing the original's full name
+# (clone_1_u_hop_ingest/u_gate/u_icg, and its net clonenet_1_...), so the
+# first part of the name reads as a module instance that does not exist,
+# and a SPEF reader drops the net's parasitics (STA-1650, run flow_19). The
+# prefix moves behind the last hierarchy separator.
+set renamed 0
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  set name [$object getName]
+  if {[regexp {^(clone(?:net)?_[0-9]+_)(.*/)([^/]+)$} $name -> prefix path leaf]} {
+    $object rename $path$prefix$leaf
+    incr renamed
+  }
+}
+puts "clone names moved below their hierarchy: $renamed"
+
 write_db $final.odb
 write_def $final.def
 set physical {}

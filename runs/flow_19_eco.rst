@@ -105,3 +105,13 @@ flow/eco.tcl now takes out every wire and routes the whole design globally
 again (``pin_access``, then ``global_route`` with the global-route stage's
 congestion iterations and layer adjustments), so that the router starts
 from guides made together, as the route stage did.
+
+It repeated the third attempt's repair to the cell (97 clock drivers,
+4,344 new or resized cells), and the full global route converged with no
+overflow on any layer after extra iterations (2.231 m, 230,950 nets, 6
+minutes for the route itself); the session took 30 minutes and wrote
+build/flow/6_4_0_eco_grt.odb. The detailed route of that database
+(flow/eco_route.tcl), the extraction and the leakage swap have not run:
+the session's time ran out first. Until they have, the ECO's effect on
+extracted timing is known only from the repair's own figures above, which
+rest on the old wires' parasitics and none for the new buffers' nets.

@@ -35,6 +35,83 @@ in a judged rule on the windows it ran; the LVS trace found no short and
 no open. The routing check took 37 minutes here against 3 h 18 min on run
 flow_09's unfinished route (14,873 markers then).
 
+Sign-off command: netlist, layout, timing and power checks
+----------------------------------------------------------
+
+``signoff run signoff/fulmar_dae.toml --only
+gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,antenna,corners,parasitics,slack,electrical,power,goals
+-j 8`` on the same files, repository at commit 526769a, 60 min 48 s. Left
+out: the checks of the RTL alone, which ``make test`` runs (lock, design,
+bench, coverage, mutants), the three run above, and ir, clocks, sdc,
+constrained and exceptions, whose constraint audit took over two hours on
+run flow_09. Its status lines::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  gatesim      24 of 24 items passed, 1007 s
+   FAIL  rtl          7 of 8 items passed, 1549 s
+           fail pending/*: nothing fails under the pending row fulmar_dae:rtl: remove the row
+           note: not a full proof: 100 of 69088 compare points rest on 20000 random cycles
+   PASS  grid         7 of 7 items passed, 1790 s
+   PASS  macros       7 of 7 items passed, 2912 s
+   PASS  crossings    11 of 11 items passed, 2991 s
+   PASS  placement    4 of 4 items passed, 3207 s
+   PASS  power        5 of 5 items passed, 3370 s
+   OPEN  electrical   10 of 19 items passed, 3614 s
+   PASS  parasitics   3 of 3 items passed, 3619 s
+   OPEN  slack        40 of 51 items passed, 3626 s
+   PASS  corners      14 of 14 items passed, 3628 s
+   ERROR goals        1 of 2 items passed, 0 s
+   figures: synth_cells=2.1916e+05 die_area_um2=88081 core_area_um2=85466 cell_area_um2=30646
+     power_mw=24.848 period_ns=1.0416 setup_slack_ns=-0.1762 hold_slack_ns=-0.013645
+
+- ``rtl`` passes every item of its own on the routed netlist (every
+  register paired; 100 of 69,088 compare points rest on 20,000 random
+  cycles rather than proof), so its pending row is removed.
+- ``gatesim``: all 12 bench runs pass on the synthesized and the final
+  netlist.
+- ``slack``: setup -176.2 ps at SS in func and bist (1,599 endpoints, 77.39
+  ns in all); hold -13.6 ps at FF (183 endpoints), -9.9 ps at SS, -8.2 ps
+  at TT; shift setup passes. The same figures as the final stage's own
+  extraction.
+- ``electrical``: 344 pins over the 320 ps slew limit at SS, 120 at TT and
+  178 at FF, worst 427.2 ps, in the path estimator's register file.
+- ``power``: 24.848 mW at TT over the workload run (SRAM share an
+  estimate).
+- ``goals`` errs only because ``--only`` left out the bench, which
+  measures the fix latency that the goal reads.
+
+Hand-off views
+--------------
+
+``make views`` with the final SPEF for all three corners (VIEWS_SPEF_DIR),
+4 threads, 33 minutes. The three mode SDCs stand alone with their three
+clocks; the abstract LEF passes every item (1,452 signal pins on their
+planned edge and layer, supplies on M8 and M9, M1 to M7 covered, no pin
+under an obstruction). The Liberty views agree with the block's own timing
+within 1% at every port figure but one group: the clock-to-output arcs of
+``byp_out_data`` at ``clk_byp``, 53 ports at SS, 40 at TT and 38 at FF,
+worst ``byp_out_data[10]`` at 1.64% (559.4 against 550.4 ps at SS). The
+two ``scan_out`` misses of run flow_09 are gone. The cause of the bypass
+outputs' difference was not looked into in this run; ``make views`` fails
+on it, and the views row stays in signoff/pending.
+
+Names of cloned cells
+---------------------
+
+Every tool that read this database's SPEF warned ``STA-1650 ... net
+clone_1_u_hop_ingest/u_gate/u_icg not found`` (and its net
+``clonenet_1_u_hop_ingest/gated_clk``): the resizer named a clone of the
+hop ingest's unit gate by prefixing the original's full name, so the first
+part reads as a module instance that does not exist, and the gate's output
+net is timed without parasitics in the project's own checks. The command's
+parasitics check passed (it extracts and names nets itself). flow/final.tcl
+now moves such a prefix behind the last hierarchy separator
+(``u_hop_ingest/u_gate/clone_1_u_icg``), tried on this database; no final
+stage has yet run with it.
+
 Clock structure with extracted parasitics
 -----------------------------------------
 
@@ -83,6 +160,23 @@ Two causes were read off the routed database:
 Neither is fixed on this database. The register file needs room on M6
 (or its clock nets routed ahead of the signals with a wider rule); the
 tap chain needs its buffers sized for routed wire.
+
+Bypass segments
+---------------
+
+``make bypass-segments`` (scripts/bypass_segments.tcl) on the final
+database with its SPEF, setup at SS and hold at FF:
+
+====================== ======== ======= ==============================================
+segment                setup ps hold ps worst setup path
+====================== ======== ======= ==============================================
+input to stage 1       +126.9   +29.8   ``byp_in_valid`` to ``stage1_valid``
+stage 1 to stage 2     +523.9   +55.8   ``stage1_data[240]`` to ``byp_out_data[240]``
+stage 2 to output      +328.1   +35.8   ``byp_out_data[250]`` to its port
+====================== ======== ======= ==============================================
+
+On the repaired global routes the same segments had read +31.7, +587.8
+and +299.6 ps (runs/flow_19_port_registers.rst, a script not kept).
 
 Workload power
 --------------

@@ -252,6 +252,14 @@ the last one with ``--record``.
      - run flow_19 (routed in detail, no ECO), ``--only routing,drc,lvs``
      - SIGNOFF FAIL, partial: routing, DRC and LVS pass every item of their
        own and fail only on their stale pending rows, which are removed
+   * - :doc:`flow_19_routed_checks`
+     - run flow_19 (routed in detail, no ECO), ``--only`` netlist, layout,
+       timing and power checks
+     - SIGNOFF FAIL, partial: size, structure, equiv, gatesim, grid, macros,
+       crossings, placement, power, parasitics and corners pass; rtl passes
+       its items (stale row removed); slack (-176.2 ps setup, -13.6 ps
+       hold) and electrical (344 pins over 320 ps) open; goals errs without
+       the bench
 
 Hand-off views
 --------------
@@ -269,6 +277,11 @@ Runs of ``make views``, which writes the views and reads them back.
      - abstract passes; 2,142 of 2,144 port figures within 1% at SS, TT and
        FF; ``scan_out[15]`` and ``scan_out[2]`` miss (8.48% and 1.71% at
        SS), so ``make views`` fails
+   * - :doc:`flow_19_routed_checks`
+     - run flow_19 (routed in detail, no ECO)
+     - abstract passes; every port figure within 1% at SS, TT and FF but
+       ``byp_out_data`` clock-to-output (53, 40 and 38 ports, worst 1.64%),
+       so ``make views`` fails
 
 Model studies
 -------------

@@ -30,13 +30,14 @@ doc/plan/. The port and register behaviour is in
 The block is not signed off. The last routed database is that of run
 flow_19 (the RTL of commit 740a8f7, the flow of commit 8b0e82e): routed in
 detail with no router violation, then judged by the sign-off command's
-routing, DRC and LVS checks, which pass every item
-(runs/flow_19_routed_checks.rst). Its setup, hold, clock and electrical
-figures below are from the project's own extraction of that database
-before any ECO; the command's timing, clock and electrical checks last ran
-on run flow_09 (RTL of commit c9d1f73, router stopped after two
-iterations, runs/flow_09_signoff.rst), whose whole sign-off run is also
-the source of the bench, coverage and gate-level rows. Since run flow_09
+routing, DRC and LVS checks, which pass every item, and by its netlist,
+layout, timing and power checks, of which all pass but slack and
+electrical (runs/flow_19_routed_checks.rst). The ECO stage that is to
+repair that database on its extracted parasitics has repaired it and
+routed it globally, but its detailed route has not yet run
+(runs/flow_19_eco.rst). The clock, sdc, constraint, exception and
+average-IR checks of the command last ran on run flow_09 (RTL of commit
+c9d1f73, router stopped after two iterations, runs/flow_09_signoff.rst). Since run flow_09
 the outline is fixed, the RTL has four changes with their reasons (see RTL
 freeze), the clock structure has been redesigned (runs flow_11 to
 flow_19), the power grid rebuilt (run flow_12), and the bypass stages are
@@ -48,15 +49,17 @@ fixed in their columns from placement on (run flow_18).
 | throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 253c8f3 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 253c8f3 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 253c8f3 |
-| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_09 |
+| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_19 before the ECO |
 | size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 218,355 cells, 201,048 without buffers and ties, passes (units below) | `signoff` size on the synthesis of run flow_09 |
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.63% utilization after the repair on global routes | runs flow_11 and flow_19 |
-| RTL against netlist | every register paired and equal | every register paired, 0 differing, 91 undecided next states left to random runs; check passes on a placed database (**open** until a routed run) | trial of the `rtl` check, runs/rtl_register_pairing.rst |
+| RTL against netlist | every register paired and equal | passes: every register paired and equal; 100 of 69,088 compare points rest on 20,000 random cycles | `signoff` rtl on run flow_19 before the ECO |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed and extracted: **135.3 ps, 153 pins over (open)**, in the path estimator's register file, whose clock nets detour round a full M6 | `make clock-structure`, run flow_19 after the tree and routed |
 | port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed and extracted: **96.9 ps (open)**, the `hop_in` registers behind a weak tap-chain buffer, and 51.8 ps | `make clock-structure`, run flow_19 after the tree and routed |
-| setup, slow corner, routed | met in every mode | **clk_core WNS -176.2 ps, TNS -77.4 ns (open)**, clk_byp +126.9 ps; -37.7 ps after the setup repair on global routes, before the threshold-voltage swap | run flow_19 routed and extracted, no ECO (final stage's reports) |
-| hold, fast corner, routed | met | **clk_core -13.6 ps, TNS -857 ps (open)**, clk_byp +8.3 ps, clk_reg +10.6 ps | run flow_19 routed and extracted, no ECO |
+| setup, slow corner, routed | met in every mode | **-176.2 ps in func and bist, 1,599 endpoints, TNS -77.39 ns (open)**; -37.7 ps after the setup repair on global routes, before the threshold-voltage swap; the ECO's repair read -38.0 ps on the old wires, not yet routed | `signoff` slack on run flow_19 before the ECO; runs/flow_19_eco.rst |
+| hold, every corner, routed | met | **-13.6 ps at FF (183 endpoints), -9.9 ps at SS, -8.2 ps at TT (open)** | `signoff` slack on run flow_19 before the ECO |
+| slew, routed | at most 320 ps | **344 pins over at SS, worst 427.2 ps (open)**, in the path estimator's register file | `signoff` electrical on run flow_19 before the ECO |
+| bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +126.9, +523.9 and +328.1 ps at SS, hold +29.8, +55.8 and +35.8 ps at FF | `make bypass-segments`, run flow_19 before the ECO |
 | routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.824 m of signal wire | `signoff` routing, run flow_19 before the ECO |
 | DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_19 before the ECO |
 | LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_19 before the ECO |
@@ -65,10 +68,10 @@ fixed in their columns from placement on (run flow_18).
 | clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86% | `check-clock-gates`, run flow_09 |
 | idle power | at most 15% of full load, clk_core cells at SS | **16.20% (open)**: 3.712 of 22.908 mW, 2.928 mW of it leakage at 100 C | `power-workloads`, run flow_19 before the ECO (doc/power.rst has run flow_09's) |
 | ingest and alignment power | at most 45% of full load at SS | 28.35% (6.495 mW) | `power-workloads`, run flow_19 before the ECO |
-| workload power | reported | 25.26 mW at TT (SRAMs 2.12 mW, estimate); 26.913 mW clk_core cells at SS | `signoff` power and `power-workloads`, run flow_09 |
+| workload power | reported | 24.848 mW at TT (SRAM share an estimate); 22.908 mW clk_core cells at SS at full load | `signoff` power and `power-workloads`, run flow_19 before the ECO |
 | static IR drop, average | at most 2.4% at full load | 0.964%, fed over every M9 strap | `signoff` ir, run flow_09 |
 | static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 1.785% and 1.721%, VSS 1.895% and 1.728% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_19 before the ECO |
-| hand-off views | read back within 1% of the block's timing | 2,142 of 2,144 port figures; **scan_out[15] and [2] miss (open)** | `make views`, run flow_09 |
+| hand-off views | read back within 1% of the block's timing | abstract passes; every port figure within 1% but **`byp_out_data` clock-to-output, 53 ports at SS, worst 1.64% (open)** | `make views`, run flow_19 before the ECO |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps | runs/accuracy_study.rst |
 
 The SRAM power in these figures rests on the typical-only SRAM model, so
@@ -156,7 +159,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make groute` | pin access and global route |
 | `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
-| `make eco` | repair with extracted parasitics on the routed database, only the changed nets routed again (written, not yet run) |
+| `make eco` | extraction, clock drivers sized for the routed wires, repair on extracted parasitics, the whole design routed globally and then in detail again, and a leakage swap on the routed wires (its detailed route not yet run to the end) |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
 | `make early` | `signoff run --early` on the placed database |
@@ -164,6 +167,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make check-scan-shift` | shift simulation through every scan chain of the netlist |
 | `make power-workloads` | power of the three workloads at SS and TT on the final netlist |
 | `make check-sram-enable` | SRAM enables against accesses in the sustained run |
+| `make bypass-segments` | setup and hold slack of the bypass bus's three segments on a routed database and its SPEF |
 | `make clock-structure` | insertion, skew, port registers, gating depth, enable slack and clock-pin slew of a database with its tree |
 | `make check-ir-windows` | static IR drop on the busiest windows of the workload run |
 | `make views` | the hand-off views of the final database, read back against its timing |
@@ -195,6 +199,11 @@ only generated files.
   its sinks or at its SRAM's clock pin; after the tree all clock-pin slews
   are under 60 ps at TT and the port registers of every interface within
   their limit of the mean (run flow_19, placement parasitics).
+- On run flow_19 routed (runs/flow_19_routed_checks.rst), the command's
+  routing, DRC, LVS, rtl, gatesim, equiv, structure, crossings, placement,
+  macros, grid, power, parasitics and corners checks pass; the project's
+  static IR check on the busiest windows passes at FF (1.895% worst
+  against 3%), and the bypass bus's three segments meet setup and hold.
 - The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst): design,
   bench, coverage, mutants, gatesim, structure, equiv, placement, grid,
   crossings, macros, power, ir, exceptions, sdc, constrained and the
@@ -210,65 +219,47 @@ only generated files.
 
 Every open item stands in signoff/pending with its figure.
 
-- Run flow_19 is routed in detail with no router violation, but neither
-  the ECO stage nor the sign-off command has run on it, so routing, DRC,
-  LVS, slack, clocks and electrical stand at run flow_09's figures. From
-  its placement, run flow_19 took 28 minutes for the tree, 25 for global
-  route, 52 for the repair on global routes and 50.5 for detailed route
-  (33 GB), and synthesis and placement take about 35 more; the whole
-  sign-off run took 198 minutes on run flow_09's unfinished route. Whether
-  `make signoff` from an empty build folder fits in seven hours is not yet
-  measured.
-- Setup on run flow_19's routed and extracted database misses by 176.2 ps
-  (TNS -77.4 ns) and hold by 13.6 ps. Before the threshold-voltage swap
-  the setup repair on global routes had left -37.7 ps (TNS -268.5 ps),
-  the worst paths set by skew between launch and capture inside the
-  pencil solver (the clk_core registers spread over 325 ps after the
-  tree). Slew exceeds 320 ps in the path estimator's register file and the
-  Jacobi matrix (427.2 ps worst). The ECO stage that repairs on extracted
-  parasitics has not yet run.
-- The port registers are within their limits after the tree (run flow_19:
-  late unit gates and late port registers hung higher up their chains,
-  early ungated registers delayed; runs/flow_19_port_registers.rst), but
-  only with placement parasitics; the unit-gate enables miss by 5.7 ps and
-  the SRAM gates' by 8.7 ps there, and the root registers that launch the
-  enables still wait for the leaf latency (design review, C1).
-- Idle power at SS is 26.96% of full load against 15%, from SLVT leakage at
-  100 C (run flow_09). Power recovery in run flow_13 cut leakage at the
-  slow corner by 7.1% (6.062 to 5.630 mW). The threshold-voltage swap by
-  slack that replaces it took leakage from 5.988 to 3.617 mW for 5.8 ps of
-  setup on run flow_15's tree database (runs/flow_15_bypass_columns.rst).
-  A repair after the swap in the same session stops with EST-0104 (run
-  flow_18), so the swap now ends the repair on global routes. In run
-  flow_19 it took leakage from 6.04 to 3.37 mW, but the slack its later
-  rounds read was wrong, and the database reads WNS -161.7 ps after it
-  against -49.2 ps before (runs/flow_19_port_registers.rst). The swap now
-  estimates the parasitics again before each round, which gave the true
-  slack in a one-round trial; no flow run has used it yet. The workloads have not
-  been simulated on a newer netlist.
-- Static IR on the busiest windows: VDD 7.45% and 10.16% at FF against 3%
-  on run flow_09's grid, whose VDD bumps stood off the VDD straps. The grid
-  of run flow_12 has M8 and M9 every 25 um and every bump on its own
-  supply's crossing; not yet measured.
-- The `rtl` check passes on a placed database of the current RTL but has not
-  run on a routed one; 91 next states are left undecided to random runs.
-- The views read back within 1% except at two scan outputs of run flow_09.
-- The bypass stages are held in their west and east columns, and the
-  floorplan check holds them there. Runs flow_15 and flow_17 overflowed
-  global route because the stage registers went into their columns only
-  after global placement, whose kept buffers ran each bypass wire to the
-  middle of the die and back; fixed at their pins through placement (run
-  flow_18), global route converges with no overflow
-  (runs/flow_18_stages_at_their_pins.rst). On run flow_19's repaired
-  global routes its three segments meet setup by 31.7, 587.8 and 299.6 ps;
-  not yet on extracted parasitics.
+- Setup and hold on the routed database (run flow_19): setup -176.2 ps,
+  hold -13.6 ps. Before the threshold-voltage swap on global routes, the
+  repair there had left -37.7 ps; the swap's later rounds cost the rest
+  (run flow_20 measured each round, and only the first is kept now). The
+  ECO stage repaired setup to -38.0 ps and hold to +10.0 ps on the old
+  wires' parasitics and routed the design globally with no overflow, but
+  two earlier attempts at its detailed route failed (DRT-1231 in an
+  incremental route; a route from old and new guides together that had
+  not converged after five iterations), and the route from the new global
+  route has not yet run (runs/flow_19_eco.rst).
+- Clocks after routing: 153 clock pins over 60 ps at TT (worst 135.3 ps),
+  where the path estimator's register file fills M6 and its gates' root
+  nets detour to the die's edge; the `hop_in` port registers 96.9 ps from
+  the register mean, behind a BUFx3 on their tap chain. The ECO sizes
+  such drivers; a detoured wire needs room on M6 or a clock route ahead
+  of the signals (plan, Clocking).
+- Slew: 344 pins over 320 ps at SS in the register file; the ECO's
+  repair_design buffered 198 nets, not yet routed.
+- Idle power at SS is 16.20% of full load against 15% (run flow_19, down
+  from 26.96% in run flow_09 by the swap from SLVT to LVT); the ECO's
+  leakage swap on the routed wires has not yet run.
+- Views: the `byp_out_data` clock-to-output arcs differ from the block's
+  timing by up to 1.64%; the cause is not yet found.
+- The command's clocks, sdc, constrained, exceptions and ir checks have
+  not run on a routed database since run flow_09; the routing, DRC and
+  LVS checks have not run on an ECO database.
+- Run time: from placement, run flow_19 took 28 minutes for the tree, 25
+  for global route, 52 (62 in run flow_20) for the repair on global
+  routes and 50.5 for detailed route; the ECO's repair and global route
+  30 minutes, and its detailed route, if it runs as the route stage did,
+  about 50 more; synthesis and placement take about 35. The command's
+  checks took 46 minutes for routing, DRC and LVS and 61 minutes for the
+  netlist, layout, timing and power checks on 8 jobs, and run flow_09's
+  constraint audit over two hours. `make signoff` from an empty build
+  folder has not been timed, and likely exceeds seven hours.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at.
 
-Figures in this file come from the whole sign-off run of commit 65e6676 on
-run flow_09 for the routed rows, from `make test` at commit 253c8f3 for the
-bench, and from runs flow_11, flow_13 (commit 740a8f7), flow_15 to flow_17
-(commits eb70780 to c01d4c8) and flow_18 and flow_19 (commits d1c425d to
-8b0e82e) for the clock structure and the flow changes, unless a row says
-otherwise.
+Figures in this file come from the runs each row names: run flow_19 (the
+flow of commit 8b0e82e, RTL of commit 740a8f7) judged at commits
+b36c929 and 526769a (runs/flow_19_routed_checks.rst), the whole sign-off
+run of commit 65e6676 on run flow_09 for the rows it names, and `make
+test` at commit 253c8f3 for the bench.
