@@ -66,7 +66,7 @@ fixed in their columns from placement on (run flow_18).
 | scan | every chain shifts | 16 chains, all pass on the final netlist | `check-scan-shift`, run flow_09 |
 | SLVT share | at most 35% of cells | 25.42% | `check-vt-share`, run flow_09 |
 | clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86% | `check-clock-gates`, run flow_09 |
-| idle power | at most 15% of full load, clk_core cells at SS | **16.20% (open)**: 3.712 of 22.908 mW, 2.928 mW of it leakage at 100 C | `power-workloads`, run flow_19 before the ECO (doc/power.rst has run flow_09's) |
+| idle power | at most 15% of full load, clk_core cells at SS | **16.20% (open)**: 3.712 of 22.908 mW, 2.928 mW of it leakage at 100 C | `power-workloads`, run flow_19 before the ECO (doc/power.rst) |
 | ingest and alignment power | at most 45% of full load at SS | 28.35% (6.495 mW) | `power-workloads`, run flow_19 before the ECO |
 | workload power | reported | 24.848 mW at TT (SRAM share an estimate); 22.908 mW clk_core cells at SS at full load | `signoff` power and `power-workloads`, run flow_19 before the ECO |
 | static IR drop, average | at most 2.4% at full load | 0.964%, fed over every M9 strap | `signoff` ir, run flow_09 |
