@@ -39,7 +39,7 @@ SOURCES_grt := $(FLOW)/6_1_cts.odb flow/report_sram.tcl flow/grt.tcl flow/settin
 SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/vt_swap.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
-SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/vt_swap.tcl \
+SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_final := $(FLOW)/6_4_eco.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
@@ -120,14 +120,16 @@ $(FLOW)/6_3_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) -log $(FLOW)/logs/6_3_route.log flow/route.tcl
 
 # Repair with extracted parasitics on the routed database and route again;
-# then leakage recovery on the routed wires. Each extraction is a session of
-# its own, since it drops the router's patches from the database in memory.
+# then leakage recovery on the routed wires, and the router's last markers
+# routed again. Each extraction is a session of its own, since it drops the
+# router's patches from the database in memory.
 $(FLOW)/6_4_eco.odb: $(STAMPS)/eco.sum
 	STAGE_IN=$(FLOW)/6_3_route.odb $(OPENROAD) -log $(FLOW)/logs/6_3_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_0_eco.log flow/eco.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_1_eco_route.log flow/eco_route.tcl
 	STAGE_IN=$(FLOW)/6_4_1_eco_route.odb $(OPENROAD) -log $(FLOW)/logs/6_4_1_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_leakage.log flow/eco_leakage.tcl
+	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_drc.log flow/eco_drc.tcl
 
 # Final database, netlist and DEF, then the GDS streamed by the flow's KLayout script
 $(FLOW)/6_final.odb: $(STAMPS)/final.sum

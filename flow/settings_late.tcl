@@ -66,3 +66,6 @@ set eco(vt_swap_rounds) {SL L 100 L R 250 L R 180 L R 130 L R 100}
 # Clock nets whose worst load slew at SS is over this, extracted, get the
 # largest driver of their kind in the ECO (ps)
 set eco(clock_slew) 60
+# A cell whose pin lies at a router marker against a supply wire moves until
+# that pin lies this far beside the marker (um, flow/eco_drc.tcl)
+set eco(marker_clearance) 0.25
