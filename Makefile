@@ -190,21 +190,27 @@ cases:
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Whole sign-off: every stage to GDS, the command, then the project's own
-# checks on the final netlist and database. Every part runs; the target
-# fails if any of them failed.
+# Whole sign-off: every stage to GDS, then the command and the project's own
+# checks on the final netlist and database side by side, since the
+# command's audits at the end of its run leave most cores idle. Every part
+# runs; the target fails if any of them failed.
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW)/6_final.v CHECK_VT_INPUT=$(FLOW)/6_final.odb \
   XPROP_NETLIST=$(FLOW)/6_final.v CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final.spef \
   CLOCK_REPORT=$(FLOW)/reports/clock_structure_final.rpt
+# Threads of each own check while the command runs beside them
+OWN_CORES ?= 3
 OWN_FINAL := check-clock-gates check-vt-share check-xprop check-xprop-netlist \
   check-scan-shift power-workloads check-sram-enable clock-structure views check-ir-windows
 
 signoff: $(FLOW)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
+	command=$$!; \
 	for check in $(OWN_FINAL); do \
-	  $(MAKE) --no-print-directory $(FINAL_CHECKS) $$check || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $(FINAL_CHECKS) NUM_CORES=$(OWN_CORES) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
+	wait $$command || status=1; \
+	cat build/signoff_full.log; \
 	exit $$status
 
 -include make/checks.mk

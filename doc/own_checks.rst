@@ -51,9 +51,13 @@ the sequential and buffer liberty files for flops, latches, clock gates and
 their clock pins. It follows ``clk_core`` from the top port through buffers,
 inverters, ICG cells and the ports of the kept hierarchy to every flop and
 macro clock pin. A flop counts as gated when at least one ICG lies on that
-path. A unit-level gate is the ``ICGx1_ASAP7_75t_R`` inside a
-``clock_gate`` module, and every other ICG is a register-level gate, as
-placed by the ``clockgate`` pass of synthesis. The order check fails when a
+path. A unit-level gate is the ICG cell inside a ``clock_gate`` module,
+whatever size and flavour the flow gave it (the tree stage and the ECO
+resize these gates, and a rule that named ``ICGx1_ASAP7_75t_R`` alone
+failed run flow_19's final netlist), and every other ICG is a
+register-level gate, as placed by the ``clockgate`` pass of synthesis. The
+SRAM wrappers' gates are ``clock_gate`` instances too and count as
+unit-level gates; they clock macros only. The order check fails when a
 register-level gate has no unit-level gate above it, or a unit-level gate
 sits below a register-level one. ``clk_core`` reaching any pin that is not
 a clock, buffer or gate input is a failure too, because the flops behind it

@@ -353,8 +353,16 @@ and a BUFx3 on the hop ingest's tap chain drove 22.8 fF. The ECO stage
 therefore first gives every clock net whose worst load slew at the slow
 corner is over 60 ps, extracted, the largest driver of its kind (BUFx16f,
 ICGx5), keeping its pins, before it repairs the data paths
-(``flow/eco.tcl``). A driver cannot shorten a detoured wire: the register
-file's root nets need room on M6 or a route ahead of the signals.
+(``flow/eco.tcl``). After the ECO (runs/flow_19_eco.rst), 82 clock pins
+were over 60 ps at TT, worst 101.3 ps, and the ``clk_core`` port registers
+76.0 ps from the register mean, ``clk_byp``'s 43.7 ps. A driver cannot
+shorten a looping wire. The loops come from the global route, and giving
+the clock nets M2 and M3 as well did not remove them
+(runs/flow_19_clock_routes.rst): some 40 register gates of the file each
+have their root buffer at the file's centre, since each gate's registers
+are spread over the whole file, and their 160 branches start from the same
+few gcells. The next run has to spread those roots towards their own leaf
+buffers, or keep cell density low at the file's centre.
 
 Power
 -----

@@ -15,10 +15,10 @@ domain at the targets' corner:
 * idle, with the clocks running and no hops, at most 15% of full load.
 
 All figures below come from ``make power-workloads`` on the routed block of
-run flow_19 before its ECO (final database and netlist, the final stage's
-extraction for both corners), with the scripts of commit b36c929
-(runs/flow_19_routed_checks.rst); run flow_09's figures are given beside
-them where they differ. The activity is the gate-level simulation of that
+run flow_19 after its ECO (final database and netlist, the final stage's
+extraction for both corners), with the scripts of commit f4a668a
+(runs/flow_19_eco_signoff.rst); the figures of run flow_19 before its ECO
+and of run flow_09 are given beside them where they differ. The activity is the gate-level simulation of that
 netlist by the check itself. The method is described with the project's own
 checks (section Workload power).
 
@@ -104,9 +104,9 @@ or as data, in the functional constraints. A cell reached by ``clk_core``
 alone counts as ``clk_core``, and likewise for the two other clocks. A cell
 reached by two clocks is counted as mixed (59 cells, and the 20 that the
 log lists are all in ``u_reg_block``, behind the status word that crosses
-from ``clk_core``). Run flow_19 counts 216,235 ``clk_core`` cells, 7,708
-``clk_byp`` and 394 ``clk_reg``. A cell that no clock reaches is counted as unclocked
-(315,156 cells, 0.064 mW at SS in run flow_19). Most of them are the fill and decap cells
+from ``clk_core``). Run flow_19 after its ECO counts 216,856 ``clk_core``
+cells, 7,711 ``clk_byp`` and 394 ``clk_reg``. A cell that no clock reaches is
+counted as unclocked (315,100 cells, 0.064 mW at SS). Most of them are the fill and decap cells
 of the route stage, with the tap and tie cells and any cell held constant
 by the case analysis on the test pins. The domains and the SRAMs add up
 to every instance, and their power to the tool's total within 0.1%.
@@ -120,7 +120,7 @@ counts in the ratios.
 Results
 -------
 
-Power in mW, run flow_19 before its ECO. SRAM figures are estimates.
+Power in mW, run flow_19 after its ECO. SRAM figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -135,48 +135,48 @@ Power in mW, run flow_19 before its ECO. SRAM figures are estimates.
      - SRAM, 4 / 0.2 mW (estimate)
    * - SS
      - full load
-     - 22.908
-     - 0.259
+     - 23.304
+     - 0.261
      - 0.016
      - 0.065
      - 2.210
      - 3.353
    * - SS
      - ingest and alignment
-     - 6.495
-     - 0.259
+     - 6.862
+     - 0.261
      - 0.016
      - 0.065
      - 2.028
      - 3.079
    * - SS
      - idle
-     - 3.712
-     - 0.259
-     - 0.017
+     - 4.082
+     - 0.261
+     - 0.016
      - 0.065
      - 1.289
      - 2.000
    * - TT
      - full load
-     - 25.709
-     - 0.216
+     - 25.857
+     - 0.218
      - 0.013
      - 0.006
      - 2.210
      - 3.353
    * - TT
      - ingest and alignment
-     - 4.879
-     - 0.216
+     - 4.967
+     - 0.218
      - 0.013
      - 0.006
      - 2.028
      - 3.079
    * - TT
      - idle
-     - 1.304
-     - 0.216
+     - 1.383
+     - 0.218
      - 0.013
      - 0.006
      - 1.289
@@ -188,43 +188,46 @@ The ratios of ``clk_core`` cell power to full load:
    :header-rows: 1
 
    * - workload
-     - SS, run flow_19 (judged)
-     - TT, run flow_19 (for reference)
+     - SS, after the ECO (judged)
+     - TT, after the ECO (for reference)
+     - SS, before the ECO
      - SS, run flow_09
      - limit
      - result
    * - ingest and alignment
+     - 29.45%
+     - 19.21%
      - 28.35%
-     - 18.98%
      - 36.69%
      - 45%
      - pass
    * - idle
+     - 17.52%
+     - 5.35%
      - 16.20%
-     - 5.07%
      - 26.96%
      - 15%
      - **miss**
 
-Idle still misses its limit at the targets' corner, by 1.20 points. At SS
-the ``clk_core`` cells leak 2.928 mW in the idle window against 0.784 mW
-of internal and switching power; LVT cells leak 2.016 mW of it, SLVT 0.699
-and RVT 0.212. At full load the same cells leak 2.331 mW, because leakage
-depends on the states the logic holds. In run flow_09 the idle cells
+Idle still misses its limit at the targets' corner, by 2.52 points, and
+by more than before the ECO. At SS the ``clk_core`` cells leak 3.278 mW in
+the idle window against 0.804 mW of internal and switching power; LVT cells
+leak 1.972 mW of it, SLVT 1.095 and RVT 0.212. At full load the same cells
+leak 2.613 mW, because leakage depends on the states the logic holds.
+Before the ECO the idle cells leaked 2.928 mW (SLVT 0.699): the ECO's
+setup repair moved 3,676 cells to a faster flavour, and its leakage
+recovery on the routed wires (``flow/eco_leakage.tcl``) undid all five of
+its rounds, since each left setup WNS worse by 0.4 ps or more
+(runs/flow_19_eco.rst). The second of those rounds would have saved 0.28
+mW at SS for 0.5 ps of WNS, with TNS better. In run flow_09 the idle cells
 leaked 7.089 mW, 5.749 mW of it in SLVT cells; the threshold-voltage swap
-on global routes (``flow/vt_swap.tcl``, SLVT to LVT by slack) made most of
-the difference. With full load as it is, the idle cells would have to leak
-at most 2.65 mW instead of 2.93 mW at 100 C. The ECO stage's leakage
-recovery on the routed wires (``flow/eco_leakage.tcl``: LVT to RVT where
-slack allows, each round undone if setup gets worse) is meant for that
-last step; no routed run has yet gone through it, and the figures above
-were measured before it. The swap also leaves this netlist 176.2 ps short
-of setup at SS (runs/flow_19_port_registers.rst), which the ECO stage is
-to repair.
+on global routes made most of that difference. With full load as it is,
+the idle cells would have to leak at most 2.69 mW instead of 3.28 mW at
+100 C. The netlist also misses setup at SS by 155.2 ps (runs/flow_19_eco.rst).
 
 The ``clk_byp`` and ``clk_reg`` cells draw nearly the same in all three
 windows, since the bypass bus carries no traffic in any of the bench's
-runs. ``clk_byp`` cells draw 0.259 mW at SS in run flow_19 against 0.117
+runs. ``clk_byp`` cells draw 0.261 mW at SS in run flow_19 after its ECO against 0.117
 mW in run flow_09: its tree now carries the chain of delay buffers that
 brings the ungated valid registers to the register mean, and the stage
 columns' clock wires cross the die (plan, Clocking).
@@ -233,7 +236,7 @@ Not covered
 -----------
 
 The simulation has no delays, so glitch power is missing. Each workload is
-one window of one set period. The netlist of run flow_19 before its ECO
-misses setup at SS by 176.2 ps, so it does not run at 960 MHz at that
+one window of one set period. The netlist of run flow_19 after its ECO
+misses setup at SS by 155.2 ps, so it does not run at 960 MHz at that
 corner, and its power is computed at the nominal clock all the same. The
 SRAM figures are estimates, and the SS column uses the typical SRAM view.

@@ -112,6 +112,92 @@ overflow on any layer after extra iterations (2.231 m, 230,950 nets, 6
 minutes for the route itself); the session took 30 minutes and wrote
 build/flow/6_4_0_eco_grt.odb. The detailed route of that database
 (flow/eco_route.tcl), the extraction and the leakage swap have not run:
-the session's time ran out first. Until they have, the ECO's effect on
-extracted timing is known only from the repair's own figures above, which
-rest on the old wires' parasitics and none for the new buffers' nets.
+the session's time ran out first.
+
+The fourth attempt completed
+----------------------------
+
+The remaining parts ran in a later session, by hand in the order of the
+Makefile's eco rule, on 6_4_0_eco_grt.odb, repository at commit b3f05db
+and then f4a668a for the last stage.
+
+Detailed route (flow/eco_route.tcl, 14 threads): 44 minutes, peak 31.9 GB.
+It followed the route stage's course until its last marker:
+
+========= =========== ==============
+iteration ECO         route stage
+========= =========== ==============
+0         57,154      58,747
+1         15,228      15,972
+2         12,543      12,351
+3         546         597
+4         47          72
+5 to 24   23, then 1  13, 3, 3, 0
+========= =========== ==============
+
+The one marker left was an M3 spacing marker between
+``u_pencil_solver/u_paths/u_registers/_01224_`` and VSS at (242.946,
+55.063) um. Extraction took 1.5 minutes.
+
+Leakage swap on the routed wires (flow/eco_leakage.tcl, 21 minutes):
+leakage at SS was 3.5796 mW with setup WNS -155.5 ps and TNS -8,550.5 ps
+before it. Every one of its five rounds was undone, since each left setup
+worse by the stage's measure (WNS more than 0.05 ps or TNS more than 1 ps
+worse):
+
+=================== ======= ========= ========= ==========
+round               cells   WNS (ps)  TNS (ps)  leakage mW
+=================== ======= ========= ========= ==========
+SL to L above 100   829     -155.5    -8,573.0  3.5422
+L to R above 250    22,642  -156.0    -6,497.7  3.3010
+L to R above 180    29,484  -155.9    -6,529.3  3.2407
+L to R above 130    36,963  -155.9    -13,957.2 3.1770
+L to R above 100    44,196  -164.9    -20,970.7 3.1188
+=================== ======= ========= ========= ==========
+
+The second and third rounds improved TNS and cost 0.4 to 0.5 ps of WNS;
+the rule that undid them is stricter than the leakage target needs, and a
+rule that keeps a round whose WNS moves by less than a picosecond would
+have kept 0.28 to 0.34 mW of leakage saving. The database went on
+unchanged (the swap stage's output).
+
+Router marker (flow/eco_drc.tcl, new, 18 minutes, peak 33.4 GB): a first
+session took the net's wires out and routed it again from a new global
+route; the router's iterations 2 to 16 left the same marker, and the
+session was stopped. The net's pins showed the cause: the QN pin of
+``entry[1240]`` (242.932 to 242.982 um) lies under the VSS via stack of the
+M5 strap at 242.94 to 243.06 um, whose M3 pad sits 9 nm from the pin's
+only access. The stage now moves the cell whose pin lies nearest such a
+marker until that pin is 0.25 um clear of it (a thin placement blockage
+keeps the legalizer from putting it back, with every other cell locked and
+the fill taken out and placed again), then routes the marker's net and the
+moved cell's nets again (5 nets). ``entry[1240]`` moved 0.324 um east,
+its pin 0.301 um clear; the router went from 172 markers to 0 in six
+iterations.
+
+Final stage and GDS (flow/final.tcl, 6.5 minutes; the flow's GDS merge,
+26 s). From build/flow/reports/6_final.rpt, extracted, slow corner for
+setup and fast corner for hold:
+
+================================== ============ ============
+figure                             before ECO   after ECO
+================================== ============ ============
+setup WNS clk_core, ps             -176.2 (1)   -155.2
+setup WNS clk_byp, ps              ..           +160.5
+setup TNS, ps                      -77,390 (1)  -8,533.0
+hold WNS clk_core, ps              -13.6 (1)    -32.7
+hold WNS clk_byp, ps               ..           +8.5
+hold TNS, ps                       -860 (1)     -675.7
+================================== ============ ============
+
+(1) the command's slack check on run flow_19 before the ECO.
+
+The ECO took setup TNS down by a factor of nine but its WNS only by 21 ps,
+and hold got worse. The worst hold path is a scan shift inside the path
+estimator's register file, ``entry[712]`` QN to ``entry[713]`` SI, both
+behind the same register gate ``_14830_``: the launch clock arrives at
+338.8 ps and the capture clock at 445.3 ps, 106.5 ps apart before
+reconvergence pessimism. That is the register file's looping clock nets
+(runs/flow_19_clock_routes.rst): the hold repair of the ECO ran on the old
+wires' parasitics, and the new route looped differently. The command's
+whole run on this database is recorded in runs/flow_19_eco_signoff.rst.

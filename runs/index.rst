@@ -219,6 +219,16 @@ built. Area is the standard cell area from the run's own report.
      - run flow_19's global route
      - not run
      - not read
+   * - :doc:`flow_19_eco`
+     - run flow_19's ECO: repair on extracted parasitics, full global and detailed route, leakage swap (every round undone), router marker cleared; final and GDS
+     - 229,058 in the layout picture (no fill)
+     - -155.2 (extracted)
+     - +160.5 (extracted)
+     - -8,533 (extracted)
+     - -32.7 ps, fast corner, extracted
+     - 0 gcells
+     - 0 router violations
+     - not read
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091
@@ -260,6 +270,10 @@ the last one with ``--record``.
        its items (stale row removed); slack (-176.2 ps setup, -13.6 ps
        hold) and electrical (344 pins over 320 ps) open; goals errs without
        the bench
+   * - :doc:`flow_19_eco_signoff`
+     - run flow_19 after its ECO (final database and GDS), whole run
+     - not ended when recorded: 16 checks pass, slack and electrical open;
+       routing, LVS, placement, macros, ir and the constraint audits not in
 
 Hand-off views
 --------------
@@ -282,6 +296,12 @@ Runs of ``make views``, which writes the views and reads them back.
      - abstract passes; every port figure within 1% at SS, TT and FF but
        ``byp_out_data`` clock-to-output (53, 40 and 38 ports, worst 1.64%),
        so ``make views`` fails
+   * - :doc:`flow_19_eco_signoff`
+     - run flow_19 after its ECO
+     - abstract passes; every port figure within 1% at SS, TT and FF but
+       ``byp_out_data`` clock-to-output (94, 73 and 53 ports, worst
+       1.525%), so ``make views`` fails; cause in
+       :doc:`flow_19_views_probe`
 
 Model studies
 -------------
@@ -321,6 +341,11 @@ Runs of ``make power-workloads`` on a routed database.
      - at SS, ``clk_core`` cells: ingest 28.35% of full load (pass), idle
        16.20% (miss; 2.928 of its 3.712 mW is leakage); at TT 18.98% and
        5.07%
+   * - :doc:`flow_19_eco_signoff`
+     - run flow_19 after its ECO
+     - at SS, ``clk_core`` cells: ingest 29.45% of full load (pass), idle
+       17.52% (miss; 3.278 of its 4.082 mW is leakage); at TT 19.21% and
+       5.35%
 
 Static IR drop on the busiest windows
 -------------------------------------
@@ -342,3 +367,32 @@ Runs of ``make check-ir-windows`` on a routed database.
      - run flow_19 (routed in detail, no ECO)
      - PASS at FF, 1.25 times the window power (estimates): VDD 1.785% and
        1.721%, VSS 1.895% and 1.728% in the alignment and solver windows
+   * - :doc:`flow_19_eco_signoff`
+     - run flow_19 after its ECO
+     - PASS at FF, 1.25 times the window power (estimates): VDD 1.800% and
+       1.725%, VSS 1.901% and 1.732% in the alignment and solver windows
+
+Studies
+-------
+
+Probes that decided what to change next; none of them changed a committed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - database
+     - finding
+   * - :doc:`flow_19_clock_routes`
+     - run flow_19, routed and global-route databases
+     - the register file's clock nets loop 40 to 50 um beyond their pins
+       from the global route on; clock nets on M2 to M7 as well leave 73
+       such nets against 70
+   * - :doc:`flow_19_views_probe`
+     - run flow_19 before its ECO, SS view
+     - the output pins' capacitance counts short port wires twice; without
+       it, long port nets (``scan_out[14]``, 100 fF) read 12% early
+   * - :doc:`make_signoff_time`
+     - runs flow_15 to flow_19 and their checks
+     - ``make signoff`` adds up to about 10.5 hours against seven

@@ -10,7 +10,6 @@ import sys
 
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 UNIT_GATE_MODULE = "clock_gate"
-UNIT_GATE_CELL = "ICGx1_ASAP7_75t_R"
 
 
 class CheckError(Exception):
@@ -556,8 +555,14 @@ def modules_of(design, index):
 
 
 def is_unit_gate(design, index):
+    # A unit gate is the RTL's own clock_gate instance, in whatever size and
+    # flavour the flow gave its cell: the tree stage and the ECO resize the
+    # gates (ICGx5, SLVT), which made every unit gate of run flow_19's final
+    # netlist read as a register-level gate when only ICGx1_ASAP7_75t_R
+    # counted. Register-level gates are the ones synthesis inferred inside a
+    # unit's own modules.
     kinds = modules_of(design, index)
-    return design.cells[index][1] == UNIT_GATE_CELL and bool(kinds) and kinds[-1] == UNIT_GATE_MODULE
+    return design.cells[index][1] in design.library.gate_pins and bool(kinds) and kinds[-1] == UNIT_GATE_MODULE
 
 
 def enable_cone(design, gate_indices):

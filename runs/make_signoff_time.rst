@@ -1,0 +1,82 @@
+Run time of make signoff
+========================
+
+``make signoff`` from an empty build folder runs every flow stage to the
+GDS, the command's whole run, and the project's own checks on the final
+database. It has not yet been run in one piece; this record adds up the
+times measured on run flow_19 and its ECO, stage by stage, to see what
+dominates. Flow stages ran on 8 threads (14 for the routers), from the
+write times of each stage's database and the tools' own elapsed times.
+
+Flow stages
+-----------
+
+The figures come from the runs' records and logs; where a stage shared
+the machine with another run (run flow_19's tree stage overlapped run
+flow_18's), the record's own figure is used and not the write times.
+
+================================== ======== =====================================
+stage                              minutes  source
+================================== ======== =====================================
+synthesis                          8 to 15  runs flow_15 and flow_06
+floorplan, grid, scan swap         0.5      runs flow_15 and flow_17
+global placement                   23 to 24 runs flow_15 and flow_17
+detailed placement                 2.5 to 3 runs flow_15 and flow_17
+scan stitching                     3        runs flow_15 and flow_17
+tree, taps and repair              28       run flow_19
+pin access and global route        25       run flow_19
+repair and swap on global routes   52 to 62 runs flow_19 and flow_20
+detailed route                     50.5     run flow_19
+ECO: extraction                    1.5      run flow_19's ECO
+ECO: repair and full global route  30       run flow_19's ECO, fourth attempt
+ECO: detailed route                44       run flow_19's ECO, fourth attempt
+ECO: extraction                    1.5      run flow_19's ECO
+ECO: leakage swap                  21       run flow_19's ECO
+ECO: router markers                18       run flow_19's ECO
+final database and extraction      6.5      run flow_19's ECO
+GDS                                0.5      run flow_19's ECO
+================================== ======== =====================================
+
+Checks
+------
+
+================================== ======== =====================================
+part                               minutes  source
+================================== ======== =====================================
+the command, whole run             198      run flow_09 (8 jobs; clocks 174 min,
+                                            constrained 139 min, routing 198 on
+                                            an unfinished route)
+the command, whole run             over 112 run flow_19 after its ECO (10 jobs);
+                                            see runs/flow_19_eco_signoff.rst
+the command, routing, drc, lvs     46       run flow_19 before its ECO (5 jobs)
+the command, the other layout and  61       run flow_19 before its ECO (8 jobs)
+timing groups
+views                              34.6     run flow_19 after its ECO (3 threads)
+power of the three workloads       28.8     run flow_19 after its ECO (3 threads)
+static IR on the busiest windows   16.5     run flow_19 after its ECO (3 threads)
+clock structure                    5.6      run flow_19 after its ECO (3 threads)
+bypass segments                    5.6      run flow_19 after its ECO (3 threads)
+clock gates, SLVT share, four-     2        run flow_19 after its ECO
+state checks, SRAM enables
+================================== ======== =====================================
+
+Sum and what dominates
+----------------------
+
+The flow alone comes to about 5.6 hours (334 minutes with synthesis at 15
+and the repair on global routes at 62). The command's whole run adds at
+least three more, most of it the clock and constraint audits of each mode
+and corner, which run one after another; the own checks add about 1.6
+hours when they run after the command, as make signoff ran them until
+this record. That is about 10.5 hours against the seven allowed for a rebuild
+from an empty build folder, so the release cannot yet be rebuilt in
+time. The largest parts are the command's audits, the
+repair and swap on global routes (52 to 62 minutes), the two detailed
+routes (50.5 and 44 minutes), the ECO's repair and full global route (30
+minutes) and the tree (28 minutes). Without weakening a check, the
+closing run can save most by needing one detailed route instead of two
+(a route that meets timing needs no ECO reroute). make signoff now runs
+the own checks beside the command, 3 threads each, since the command's
+audits leave most cores idle (on this run the own checks ran so, beside
+the command, and took about 1.7 hours); that takes about 1.6 hours off,
+to about nine, which is not yet timed in one piece.

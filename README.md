@@ -8,9 +8,9 @@ path delays with their antenna-to-antenna phases. It is one flat block,
 `fulmar_dae`, in the ASAP7 kit at 960 MHz, with ten `fakeram_256x128` SRAM
 macros.
 
-![Run flow_19, routed](runs/layout_6_3_route.png)
+![Run flow_19 after its ECO, final](runs/layout_6_final.png)
 
-Run flow_19 after detailed route, cells without fill. The SRAM row is along
+Run flow_19 after its ECO, final database, cells without fill. The SRAM row is along
 the north edge; cells are coloured by unit: hop ingest orange, aligner
 blue, pencil solver magenta, covariance engine green, SRAM stores yellow,
 result_tx pink, register block brown, bypass red (the stage columns at the
@@ -28,20 +28,18 @@ doc/plan/. The port and register behaviour is in
 ## Targets and results
 
 The block is not signed off. The last routed database is that of run
-flow_19 (the RTL of commit 740a8f7, the flow of commit 8b0e82e): routed in
-detail with no router violation, then judged by the sign-off command's
-routing, DRC and LVS checks, which pass every item, and by its netlist,
-layout, timing and power checks, of which all pass but slack and
-electrical (runs/flow_19_routed_checks.rst). The ECO stage that is to
-repair that database on its extracted parasitics has repaired it and
-routed it globally, but its detailed route has not yet run
-(runs/flow_19_eco.rst). The clock, sdc, constraint, exception and
-average-IR checks of the command last ran on run flow_09 (RTL of commit
-c9d1f73, router stopped after two iterations, runs/flow_09_signoff.rst). Since run flow_09
-the outline is fixed, the RTL has four changes with their reasons (see RTL
-freeze), the clock structure has been redesigned (runs flow_11 to
-flow_19), the power grid rebuilt (run flow_12), and the bypass stages are
-fixed in their columns from placement on (run flow_18).
+flow_19 after its ECO (the RTL of commit 740a8f7; the flow of commit
+8b0e82e to the route, then the ECO stages of commit f4a668a): routed in
+detail with no router marker, then judged by a whole run of the sign-off
+command at commit f4a668a, whose routing, LVS, placement, macros, ir and
+constraint-audit checks had not ended when this was written
+(runs/flow_19_eco_signoff.rst), and by the project's own checks. Setup, hold, slew, the clock wires of the path
+estimator's register file, idle power and one class of view figures stay
+open, each with its cause below. Since run flow_09 the outline is fixed,
+the RTL has four changes with their reasons (see RTL freeze), the clock
+structure has been redesigned (runs flow_11 to flow_19), the power grid
+rebuilt (run flow_12), and the bypass stages are fixed in their columns
+from placement on (run flow_18).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -49,29 +47,29 @@ fixed in their columns from placement on (run flow_18).
 | throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 253c8f3 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 253c8f3 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 253c8f3 |
-| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_19 before the ECO |
-| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 218,355 cells, 201,048 without buffers and ties, passes (units below) | `signoff` size on the synthesis of run flow_09 |
+| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_19 after the ECO |
+| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 201,954 cells counted by the command, passes (units below) | `signoff` size on the synthesis of run flow_19 |
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.63% utilization after the repair on global routes | runs flow_11 and flow_19 |
-| RTL against netlist | every register paired and equal | passes: every register paired and equal; 100 of 69,088 compare points rest on 20,000 random cycles | `signoff` rtl on run flow_19 before the ECO |
+| RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl on run flow_19 after the ECO |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
-| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed and extracted: **135.3 ps, 153 pins over (open)**, in the path estimator's register file, whose clock nets detour round a full M6 | `make clock-structure`, run flow_19 after the tree and routed |
-| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed and extracted: **96.9 ps (open)**, the `hop_in` registers behind a weak tap-chain buffer, and 51.8 ps | `make clock-structure`, run flow_19 after the tree and routed |
-| setup, slow corner, routed | met in every mode | **-176.2 ps in func and bist, 1,599 endpoints, TNS -77.39 ns (open)**; -37.7 ps after the setup repair on global routes, before the threshold-voltage swap; the ECO's repair read -38.0 ps on the old wires, not yet routed | `signoff` slack on run flow_19 before the ECO; runs/flow_19_eco.rst |
-| hold, every corner, routed | met | **-13.6 ps at FF (183 endpoints), -9.9 ps at SS, -8.2 ps at TT (open)** | `signoff` slack on run flow_19 before the ECO |
-| slew, routed | at most 320 ps | **344 pins over at SS, worst 427.2 ps (open)**, in the path estimator's register file | `signoff` electrical on run flow_19 before the ECO |
-| bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +126.9, +523.9 and +328.1 ps at SS, hold +29.8, +55.8 and +35.8 ps at FF | `make bypass-segments`, run flow_19 before the ECO |
+| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed, extracted, after the ECO: **101.3 ps, 82 pins over (open)**, in the path estimator's register file, whose gates' clock nets loop from the global route on (153 pins, 135.3 ps before the ECO) | `make clock-structure`, run flow_19 after the tree and after the ECO |
+| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed, extracted, after the ECO: **76.0 ps (open)** and 43.7 ps | `make clock-structure`, run flow_19 after the tree and after the ECO |
+| setup, slow corner, routed | met in every mode | **-155.2 ps in func and bist, 332 endpoints, TNS -8.53 ns (open)**; -176.2 ps and TNS -77.39 ns before the ECO | `signoff` slack on run flow_19 after the ECO |
+| hold, every corner, routed | met | **-32.7 ps at FF (55 endpoints), -21.5 ps at TT, -8.0 ps at SS (open)**, scan shift paths in the register file; -13.6 ps at FF before the ECO | `signoff` slack on run flow_19 after the ECO |
+| slew, routed | at most 320 ps | **197 pins over at SS, worst 683.1 ps (open)**, in the path estimator's register file; 344 pins, worst 427.2 ps before the ECO | `signoff` electrical on run flow_19 after the ECO |
+| bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +160.5, +521.6 and +313.6 ps at SS, hold +20.9, +55.4 and +47.7 ps at FF | `make bypass-segments`, run flow_19 after the ECO |
 | routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.824 m of signal wire | `signoff` routing, run flow_19 before the ECO |
-| DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_19 before the ECO |
+| DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_19 after the ECO |
 | LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_19 before the ECO |
-| scan | every chain shifts | 16 chains, all pass on the final netlist | `check-scan-shift`, run flow_09 |
-| SLVT share | at most 35% of cells | 25.42% | `check-vt-share`, run flow_09 |
-| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.86% | `check-clock-gates`, run flow_09 |
-| idle power | at most 15% of full load, clk_core cells at SS | **16.20% (open)**: 3.712 of 22.908 mW, 2.928 mW of it leakage at 100 C | `power-workloads`, run flow_19 before the ECO (doc/power.rst) |
-| ingest and alignment power | at most 45% of full load at SS | 28.35% (6.495 mW) | `power-workloads`, run flow_19 before the ECO |
+| scan | every chain shifts | 16 chains, all pass on the final netlist (2,131 flops in the longest) | `check-scan-shift`, run flow_19 after the ECO |
+| SLVT share | at most 35% of cells | 4.61% | `check-vt-share`, run flow_19 after the ECO |
+| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.81%, all 364 register gates below a unit gate | `check-clock-gates`, run flow_19 after the ECO |
+| idle power | at most 15% of full load, clk_core cells at SS | **17.52% (open)**: 4.082 of 23.304 mW, 3.278 mW of it leakage at 100 C; 16.20% before the ECO | `power-workloads`, run flow_19 after the ECO (doc/power.rst) |
+| ingest and alignment power | at most 45% of full load at SS | 29.45% (6.862 mW) | `power-workloads`, run flow_19 after the ECO |
 | workload power | reported | 24.848 mW at TT (SRAM share an estimate); 22.908 mW clk_core cells at SS at full load | `signoff` power and `power-workloads`, run flow_19 before the ECO |
 | static IR drop, average | at most 2.4% at full load | 0.964%, fed over every M9 strap | `signoff` ir, run flow_09 |
-| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 1.785% and 1.721%, VSS 1.895% and 1.728% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_19 before the ECO |
-| hand-off views | read back within 1% of the block's timing | abstract passes; every port figure within 1% but **`byp_out_data` clock-to-output, 53 ports at SS, worst 1.64% (open)** | `make views`, run flow_19 before the ECO |
+| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 1.800% and 1.725%, VSS 1.901% and 1.732% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_19 after the ECO |
+| hand-off views | read back within 1% of the block's timing | abstract passes; every port figure within 1% but **`byp_out_data` clock-to-output, 94 ports at SS, worst 1.525% (open)**, the output pins' capacitance counted twice on short port nets | `make views`, run flow_19 after the ECO |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps | runs/accuracy_study.rst |
 
 The SRAM power in these figures rests on the typical-only SRAM model, so
@@ -159,7 +157,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make groute` | pin access and global route |
 | `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
-| `make eco` | extraction, clock drivers sized for the routed wires, repair on extracted parasitics, the whole design routed globally and then in detail again, and a leakage swap on the routed wires (its detailed route not yet run to the end) |
+| `make eco` | extraction, clock drivers sized for the routed wires, repair on extracted parasitics, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the router's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
 | `make early` | `signoff run --early` on the placed database |
@@ -199,11 +197,14 @@ only generated files.
   its sinks or at its SRAM's clock pin; after the tree all clock-pin slews
   are under 60 ps at TT and the port registers of every interface within
   their limit of the mean (run flow_19, placement parasitics).
-- On run flow_19 routed (runs/flow_19_routed_checks.rst), the command's
-  routing, DRC, LVS, rtl, gatesim, equiv, structure, crossings, placement,
-  macros, grid, power, parasitics and corners checks pass; the project's
-  static IR check on the busiest windows passes at FF (1.895% worst
-  against 3%), and the bypass bus's three segments meet setup and hold.
+- On run flow_19 after its ECO (runs/flow_19_eco_signoff.rst), the
+  command's design, bench, size, structure, coverage, equiv, mutants,
+  gatesim, rtl, grid, drc, crossings, parasitics, corners and power checks
+  pass; the project's static IR check on the busiest windows passes at FF
+  (1.901% worst against 3%), the bypass bus's three segments meet setup
+  and hold, and the clock-gate, SLVT, four-state and SRAM-enable checks
+  pass. Before the ECO, the command's routing and LVS checks passed every
+  item (runs/flow_19_routed_checks.rst).
 - The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst): design,
   bench, coverage, mutants, gatesim, structure, equiv, placement, grid,
   crossings, macros, power, ir, exceptions, sdc, constrained and the
@@ -219,47 +220,46 @@ only generated files.
 
 Every open item stands in signoff/pending with its figure.
 
-- Setup and hold on the routed database (run flow_19): setup -176.2 ps,
-  hold -13.6 ps. Before the threshold-voltage swap on global routes, the
-  repair there had left -37.7 ps; the swap's later rounds cost the rest
-  (run flow_20 measured each round, and only the first is kept now). The
-  ECO stage repaired setup to -38.0 ps and hold to +10.0 ps on the old
-  wires' parasitics and routed the design globally with no overflow, but
-  two earlier attempts at its detailed route failed (DRT-1231 in an
-  incremental route; a route from old and new guides together that had
-  not converged after five iterations), and the route from the new global
-  route has not yet run (runs/flow_19_eco.rst).
-- Clocks after routing: 153 clock pins over 60 ps at TT (worst 135.3 ps),
-  where the path estimator's register file fills M6 and its gates' root
-  nets detour to the die's edge; the `hop_in` port registers 96.9 ps from
-  the register mean, behind a BUFx3 on their tap chain. The ECO sizes
-  such drivers; a detoured wire needs room on M6 or a clock route ahead
-  of the signals (plan, Clocking).
-- Slew: 344 pins over 320 ps at SS in the register file; the ECO's
-  repair_design buffered 198 nets, not yet routed.
-- Idle power at SS is 16.20% of full load against 15% (run flow_19, down
-  from 26.96% in run flow_09 by the swap from SLVT to LVT); the ECO's
-  leakage swap on the routed wires has not yet run.
-- Views: the `byp_out_data` clock-to-output arcs differ from the block's
-  timing by up to 1.64%; the cause is not yet found.
-- The command's clocks, sdc, constrained, exceptions and ir checks have
-  not run on a routed database since run flow_09; the routing, DRC and
-  LVS checks have not run on an ECO database.
-- Run time: from placement, run flow_19 took 28 minutes for the tree, 25
-  for global route, 52 (62 in run flow_20) for the repair on global
-  routes and 50.5 for detailed route; the ECO's repair and global route
-  30 minutes, and its detailed route, if it runs as the route stage did,
-  about 50 more; synthesis and placement take about 35. The command's
-  checks took 46 minutes for routing, DRC and LVS and 61 minutes for the
-  netlist, layout, timing and power checks on 8 jobs, and run flow_09's
-  constraint audit over two hours. `make signoff` from an empty build
-  folder has not been timed, and likely exceeds seven hours.
+- Setup and hold on the routed database (run flow_19 after its ECO):
+  setup -155.2 ps at SS (332 endpoints, TNS -8.53 ns, from -176.2 ps and
+  -77.39 ns before the ECO), hold -32.7 ps at FF on scan shift paths in the
+  path estimator's register file, where launch and capture clocks of one
+  register gate arrive 106 ps apart. The ECO repaired hold on the old
+  wires' parasitics, and its full reroute changed them (runs/flow_19_eco.rst).
+- Clocks after routing: 82 clock pins over 60 ps at TT (worst 101.3 ps) and
+  the `clk_core` port registers 76.0 ps from the register mean. The
+  register file's gates have their root buffers together at the file's
+  centre, and their nets loop 40 to 50 um beyond their pins from the
+  global route on; more clock layers did not help
+  (runs/flow_19_clock_routes.rst). The next run has to spread those roots
+  or keep the file's centre less dense.
+- Slew: 197 pins over 320 ps at SS, worst 683.1 ps, in the register file.
+- Idle power at SS is 17.52% of full load against 15%. The ECO's setup
+  repair moved cells to faster flavours, and its leakage swap undid every
+  round, since each cost 0.4 ps of WNS or more; its rule is stricter than
+  the target needs (doc/power.rst).
+- Views: the `byp_out_data` clock-to-output arcs read up to 1.525% late,
+  since write_timing_model gives each output pin its port wire's
+  capacitance, which the arcs of short port nets already include; long
+  port nets need it (runs/flow_19_views_probe.rst).
+- A weakness found on the way: the scan outputs of chains that end in the
+  east bypass column cross the die to their south-edge pins, and
+  `scan_out[14]` reaches a 1.2 ns transition at its pin at SS; output
+  ports have no transition limit in the constraints, and the command's
+  electrical check does not count them (runs/flow_19_views_probe.rst).
+- Run time: `make signoff` from an empty build folder has not run in one
+  piece. Adding up the measured stages gives about 10.5 hours against
+  the seven hours allowed for a rebuild (runs/make_signoff_time.rst).
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at.
 
-Figures in this file come from the runs each row names: run flow_19 (the
-flow of commit 8b0e82e, RTL of commit 740a8f7) judged at commits
-b36c929 and 526769a (runs/flow_19_routed_checks.rst), the whole sign-off
-run of commit 65e6676 on run flow_09 for the rows it names, and `make
-test` at commit 253c8f3 for the bench.
+Figures in this file come from the runs each row names: run flow_19 after
+its ECO (RTL of commit 740a8f7, the flow of commit 8b0e82e to the route and
+the ECO stages of commit f4a668a) judged at commit f4a668a, with the
+clock-gate check of the commit that records it
+(runs/flow_19_eco_signoff.rst); run flow_19 before its ECO judged at
+commits b36c929 and 526769a (runs/flow_19_routed_checks.rst); the whole
+sign-off run of commit 65e6676 on run flow_09 for the rows it names; and
+`make test` at commit 253c8f3 for the bench. The layout picture is run
+flow_19's final database after the ECO.
