@@ -219,7 +219,11 @@ setup repair moved 3,676 cells to a faster flavour, and its leakage
 recovery on the routed wires (``flow/eco_leakage.tcl``) undid all five of
 its rounds, since each left setup WNS worse by 0.4 ps or more
 (runs/flow_19_eco.rst). The second of those rounds would have saved 0.28
-mW at SS for 0.5 ps of WNS, with TNS better. In run flow_09 the idle cells
+mW of the block's leakage at SS, as the swap measures it, for 0.5 ps of
+WNS, with TNS better; all five together 0.46 mW, for 9.4 ps of WNS. Idle
+needs 0.59 mW less, so the swap alone cannot close it on this netlist: the
+cells that the setup repair made faster have to go back too, and that
+needs setup margin first. In run flow_09 the idle cells
 leaked 7.089 mW, 5.749 mW of it in SLVT cells; the threshold-voltage swap
 on global routes made most of that difference. With full load as it is,
 the idle cells would have to leak at most 2.69 mW instead of 3.28 mW at

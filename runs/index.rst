@@ -272,8 +272,10 @@ the last one with ``--record``.
        the bench
    * - :doc:`flow_19_eco_signoff`
      - run flow_19 after its ECO (final database and GDS), whole run
-     - not ended when recorded: 16 checks pass, slack and electrical open;
-       routing, LVS, placement, macros, ir and the constraint audits not in
+     - SIGNOFF FAIL: 24 checks pass, routing, DRC and LVS among them;
+       sdc fails on the scan ports' budgets in func and bist (budget added
+       since, sdc passes in an early run); slack
+       (-155.2 ps setup, -32.7 ps hold), clocks and electrical open
 
 Hand-off views
 --------------

@@ -46,8 +46,10 @@ part                               minutes  source
 the command, whole run             198      run flow_09 (8 jobs; clocks 174 min,
                                             constrained 139 min, routing 198 on
                                             an unfinished route)
-the command, whole run             over 112 run flow_19 after its ECO (10 jobs);
-                                            see runs/flow_19_eco_signoff.rst
+the command, whole run             188.5    run flow_19 after its ECO (10 jobs;
+                                            clocks, sdc, constrained and
+                                            exceptions ended at 168 min,
+                                            routing at 188)
 the command, routing, drc, lvs     46       run flow_19 before its ECO (5 jobs)
 the command, the other layout and  61       run flow_19 before its ECO (8 jobs)
 timing groups
@@ -64,8 +66,8 @@ Sum and what dominates
 ----------------------
 
 The flow alone comes to about 5.6 hours (334 minutes with synthesis at 15
-and the repair on global routes at 62). The command's whole run adds at
-least three more, most of it the clock and constraint audits of each mode
+and the repair on global routes at 62). The command's whole run adds about
+three more (188.5 minutes on this run), most of it the clock and constraint audits of each mode
 and corner, which run one after another; the own checks add about 1.6
 hours when they run after the command, as make signoff ran them until
 this record. That is about 10.5 hours against the seven allowed for a rebuild

@@ -31,9 +31,10 @@ The block is not signed off. The last routed database is that of run
 flow_19 after its ECO (the RTL of commit 740a8f7; the flow of commit
 8b0e82e to the route, then the ECO stages of commit f4a668a): routed in
 detail with no router marker, then judged by a whole run of the sign-off
-command at commit f4a668a, whose routing, LVS, placement, macros, ir and
-constraint-audit checks had not ended when this was written
-(runs/flow_19_eco_signoff.rst), and by the project's own checks. Setup, hold, slew, the clock wires of the path
+command at commit f4a668a, 188.5 minutes on 10 jobs, whose last line is
+`SIGNOFF FAIL fulmar_dae (not signed off): 24 passed; failed: sdc; open:
+slack, clocks, electrical` (runs/flow_19_eco_signoff.rst), and by the
+project's own checks. Setup, hold, slew, the clock wires of the path
 estimator's register file, idle power and one class of view figures stay
 open, each with its cause below. Since run flow_09 the outline is fixed,
 the RTL has four changes with their reasons (see RTL freeze), the clock
@@ -53,21 +54,21 @@ from placement on (run flow_18).
 | RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl on run flow_19 after the ECO |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed, extracted, after the ECO: **101.3 ps, 82 pins over (open)**, in the path estimator's register file, whose gates' clock nets loop from the global route on (153 pins, 135.3 ps before the ECO) | `make clock-structure`, run flow_19 after the tree and after the ECO |
-| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed, extracted, after the ECO: **76.0 ps (open)** and 43.7 ps | `make clock-structure`, run flow_19 after the tree and after the ECO |
+| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed, extracted, after the ECO: **75.0 ps at SS over 211 clk_core port registers (open)**; clk_byp within its limit (43.7 ps by the project's script) | `signoff` clocks and `make clock-structure`, run flow_19 after the ECO |
 | setup, slow corner, routed | met in every mode | **-155.2 ps in func and bist, 332 endpoints, TNS -8.53 ns (open)**; -176.2 ps and TNS -77.39 ns before the ECO | `signoff` slack on run flow_19 after the ECO |
 | hold, every corner, routed | met | **-32.7 ps at FF (55 endpoints), -21.5 ps at TT, -8.0 ps at SS (open)**, scan shift paths in the register file; -13.6 ps at FF before the ECO | `signoff` slack on run flow_19 after the ECO |
 | slew, routed | at most 320 ps | **197 pins over at SS, worst 683.1 ps (open)**, in the path estimator's register file; 344 pins, worst 427.2 ps before the ECO | `signoff` electrical on run flow_19 after the ECO |
 | bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +160.5, +521.6 and +313.6 ps at SS, hold +20.9, +55.4 and +47.7 ps at FF | `make bypass-segments`, run flow_19 after the ECO |
-| routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.824 m of signal wire | `signoff` routing, run flow_19 before the ECO |
+| routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.819 m of signal wire | `signoff` routing, run flow_19 after the ECO |
 | DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_19 after the ECO |
-| LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_19 before the ECO |
+| LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_19 after the ECO |
 | scan | every chain shifts | 16 chains, all pass on the final netlist (2,131 flops in the longest) | `check-scan-shift`, run flow_19 after the ECO |
 | SLVT share | at most 35% of cells | 4.61% | `check-vt-share`, run flow_19 after the ECO |
 | clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.81%, all 364 register gates below a unit gate | `check-clock-gates`, run flow_19 after the ECO |
 | idle power | at most 15% of full load, clk_core cells at SS | **17.52% (open)**: 4.082 of 23.304 mW, 3.278 mW of it leakage at 100 C; 16.20% before the ECO | `power-workloads`, run flow_19 after the ECO (doc/power.rst) |
 | ingest and alignment power | at most 45% of full load at SS | 29.45% (6.862 mW) | `power-workloads`, run flow_19 after the ECO |
-| workload power | reported | 24.848 mW at TT (SRAM share an estimate); 22.908 mW clk_core cells at SS at full load | `signoff` power and `power-workloads`, run flow_19 before the ECO |
-| static IR drop, average | at most 2.4% at full load | 0.964%, fed over every M9 strap | `signoff` ir, run flow_09 |
+| workload power | reported | 24.979 mW at TT (SRAM share an estimate); 23.304 mW clk_core cells at SS at full load | `signoff` power and `power-workloads`, run flow_19 after the ECO |
+| static IR drop, average | at most 2.4% at full load | VDD 0.63% (4.42 mV), VSS 0.67% at the workload's 25.0 mW at TT, fed at the 40 bumps of each supply | `signoff` ir, run flow_19 after the ECO |
 | static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 1.800% and 1.725%, VSS 1.901% and 1.732% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_19 after the ECO |
 | hand-off views | read back within 1% of the block's timing | abstract passes; every port figure within 1% but **`byp_out_data` clock-to-output, 94 ports at SS, worst 1.525% (open)**, the output pins' capacitance counted twice on short port nets | `make views`, run flow_19 after the ECO |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps | runs/accuracy_study.rst |
@@ -199,12 +200,12 @@ only generated files.
   their limit of the mean (run flow_19, placement parasitics).
 - On run flow_19 after its ECO (runs/flow_19_eco_signoff.rst), the
   command's design, bench, size, structure, coverage, equiv, mutants,
-  gatesim, rtl, grid, drc, crossings, parasitics, corners and power checks
-  pass; the project's static IR check on the busiest windows passes at FF
+  gatesim, rtl, grid, drc, lvs, ir, crossings, parasitics, corners,
+  power, exceptions, constrained, macros, placement, routing and goals
+  checks pass; the project's static IR check on the busiest windows passes at FF
   (1.901% worst against 3%), the bypass bus's three segments meet setup
   and hold, and the clock-gate, SLVT, four-state and SRAM-enable checks
-  pass. Before the ECO, the command's routing and LVS checks passed every
-  item (runs/flow_19_routed_checks.rst).
+  pass.
 - The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst): design,
   bench, coverage, mutants, gatesim, structure, equiv, placement, grid,
   crossings, macros, power, ir, exceptions, sdc, constrained and the
@@ -247,6 +248,12 @@ Every open item stands in signoff/pending with its figure.
   `scan_out[14]` reaches a 1.2 ns transition at its pin at SS; output
   ports have no transition limit in the constraints, and the command's
   electrical check does not count them (runs/flow_19_views_probe.rst).
+- The command's sdc check fails: in func and bist the scan ports carry
+  the constraints' delay of 0 against their chain's clock, which the
+  constraint check needs, and no port budget of the limits names them.
+  The configuration now gives them a budget of zero both ways in those
+  modes; an early run passed sdc with it (31 of 31 items), but the whole
+  run has not been repeated (runs/flow_19_eco_signoff.rst).
 - Run time: `make signoff` from an empty build folder has not run in one
   piece. Adding up the measured stages gives about 10.5 hours against
   the seven hours allowed for a rebuild (runs/make_signoff_time.rst).
