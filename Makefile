@@ -30,7 +30,7 @@ SOURCES_global := $(FLOW)/4_scan.odb flow/place.tcl flow/settings.tcl flow/timin
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_place := $(FLOW)/5_1_global.odb flow/place_detail.tcl flow/settings.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_stitch := $(FLOW)/5_place.odb flow/scan_stitch.tcl flow/settings.tcl flow/timing.tcl \
+SOURCES_stitch := $(FLOW)/5_place.odb flow/scan_stitch.tcl flow/clone_gates.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/report_sram.tcl flow/cts.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)

@@ -27,6 +27,12 @@ set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x128]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Output transition: the cells' own limit of 320 ps, at the ports as well.
+# Without it a scan chain's last flop in the east bypass column drove its
+# south-edge scan_out pin over the die with a 1.2 ns transition at SS, which
+# no repair saw, since an output port carries no limit of its own (run
+# flow_19, runs/flow_19_views_probe.rst).
+set_max_transition 320 [all_outputs]
 
 # Reset pins
 # A reset pin is asynchronous and reaches only the first stage of its own

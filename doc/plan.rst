@@ -364,6 +364,26 @@ are spread over the whole file, and their 160 branches start from the same
 few gcells. The next run has to spread those roots towards their own leaf
 buffers, or keep cell density low at the file's centre.
 
+Register gates cloned by place. Run flow_21 takes the branching of such
+gates above them. Before the chains are stitched, every register gate that
+drives registers only, and whose registers span more than 40 um (half
+perimeter of their box), is cloned: its registers are halved across the
+longer side of each part's box, all parts of a gate at once so that they
+stay of one size, until every part spans at most 40 um or one would hold
+fewer than 8 registers; each part gets a copy of the gate on the same
+clock, enable and test-enable nets, at the centre of its part
+(``flow/clone_gates.tcl``). The gating depth stays what it was: a clone
+stands where its gate stood in the structure. The bypass stage gates,
+which stand in their columns, are not cloned, since a first trial that
+cloned them spread the stage 2 registers' arrivals over 123 ps against
+the 62.5 ps limit. On run flow_21's placement 166 gates got 776 clones:
+each of the register file's 40 gates four, of 12 or 13 registers, and the
+aligner's CORDIC stage gates sixteen each. The stitcher then groups the
+registers of each clone, so that a chain's links stay below one gate:
+cloned after stitching, in a first trial, 1,964 scan-shift inputs missed
+hold by up to 72 ps before repair at the tree (placement parasitics), and
+cloned before it 411.
+
 Power
 -----
 

@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock gates: [llength $sram_gates]"
 
+# Register gates were cloned by place before the chains were stitched
+# (flow/clone_gates.tcl, sourced by flow/scan_stitch.tcl); the loop below
+# puts each clone at the centre of its own part.
+
 # Clock gates at the centre of their sinks
 # Each gate's subtree starts at the gate, so a gate that the placer left at
 # one side of its registers lengthens every path below it. SRAM gates stay

@@ -5,7 +5,8 @@
 # of its own, on the ECO's database and the SPEF extracted from it, because
 # extract_parasitics drops the router's patches from the database in memory,
 # so nothing may be written after it in the same session. A round that
-# leaves setup worse than before it is undone (flow/vt_swap.tcl).
+# leaves setup worse than before it, beyond eco(swap_wns_tolerance) on a
+# missed WNS, is undone (flow/vt_swap.tcl).
 
 source flow/settings_late.tcl
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_4_1_eco_route.odb"}]
@@ -22,7 +23,7 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 
 source flow/vt_swap.tcl
-vt_swap $eco(vt_swap_rounds) {} 1
+vt_swap $eco(vt_swap_rounds) {} 1 $eco(swap_wns_tolerance)
 set report $report_dir/6_4_eco_leakage.rpt
 set out [open $report w]
 puts $out "Leakage recovery on the routed wires, extracted parasitics:"

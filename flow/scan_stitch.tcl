@@ -17,6 +17,10 @@ set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Register gates cloned by place, so that each clone's registers form a
+# group of their own below
+source flow/clone_gates.tcl
+
 # Flops by domain
 set flops_of [dict create]
 set assigned [dict create]

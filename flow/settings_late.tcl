@@ -1,6 +1,18 @@
-# Settings of the stages from the clock tree on
+# Settings of the stages from the scan stitch on
 
 source flow/settings.tcl
+
+# Register gates cloned by place before the chains are stitched
+# (flow/clone_gates.tcl): a gate whose registers span more than
+# clone(span) um (half perimeter) gets a copy for each part of at least
+# clone(min) registers
+set clone(span) 40
+set clone(min) 8
+# Gates left uncloned: the bypass stage gates, placed in their columns by
+# the placement stage (plan, Floorplan). Cloned in a first trial, the stage
+# 2 gate's parts, with the late port registers' taps, spread its registers'
+# arrivals over 123 ps against 62.5 and gave 57 clock pins 78 ps of slew
+set clone(skip) {u_bypass_pipe/*}
 
 # Clock trees and repair after them
 set cts(root_buf) BUFx12f_ASAP7_75t_L
@@ -63,6 +75,9 @@ foreach vt {L R SL} {
 set eco(setup_sequence) "vt_swap,sizeup"
 set eco(repair_tns) 50
 set eco(vt_swap_rounds) {SL L 100 L R 250 L R 180 L R 130 L R 100}
+# Setup WNS that a leakage round may cost where WNS is already missed (ps);
+# a met WNS must stay met
+set eco(swap_wns_tolerance) 1.0
 # Clock nets whose worst load slew at SS is over this, extracted, get the
 # largest driver of their kind in the ECO (ps)
 set eco(clock_slew) 60

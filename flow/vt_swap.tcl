@@ -73,9 +73,13 @@ proc vt_swap_round {from to threshold} {
   return [list $swapped $kept]
 }
 
-# With undo set, a round after which setup WNS or TNS is worse than before
-# it (WNS by more than 0.05 ps, TNS by more than 1 ps) is taken back cell by cell.
-proc vt_swap {rounds {estimate {estimate_parasitics -global_routing}} {undo 0}} {
+# With undo set, a round is taken back cell by cell when setup TNS ends more
+# than 1 ps worse than before it, or when WNS does: a met WNS must stay met,
+# and a missed one may lose at most wns_tolerance ps. Run flow_19's ECO
+# undid all five rounds with a tolerance of 0.05 ps, though its second and
+# third rounds lowered TNS and cost 0.4 to 0.5 ps of WNS for 0.28 to 0.34 mW
+# of leakage (runs/flow_19_eco.rst).
+proc vt_swap {rounds {estimate {estimate_parasitics -global_routing}} {undo 0} {wns_tolerance 0.05}} {
   global vt_swap
   set vt_swap(log) {}
   eval $estimate
@@ -89,7 +93,8 @@ proc vt_swap {rounds {estimate {estimate_parasitics -global_routing}} {undo 0}} 
     eval $estimate
     set line [format "%s to %s above %s ps: %d cells swapped, %d without a twin; WNS %.1f ps, TNS %.1f ps, leakage %.4f mW" \
       $from $to $threshold $swapped $kept [sta::worst_slack -max] [sta::total_negative_slack -max] [expr {[vt_swap_leakage] * 1e3}]]
-    if {$undo && ([sta::worst_slack -max] < min($wns, 0.0) - 0.05 || [sta::total_negative_slack -max] < $tns - 1.0)} {
+    set wns_floor [expr {$wns >= 0.0 ? 0.0 : $wns - $wns_tolerance}]
+    if {$undo && ([sta::worst_slack -max] < $wns_floor || [sta::total_negative_slack -max] < $tns - 1.0)} {
       foreach {cell lib_cell} $vt_swap(last) {
         replace_cell $cell $lib_cell
       }
