@@ -243,7 +243,9 @@ level               gates    sinks
 root                         unit gates and the root registers
 unit                20       register gates, SRAM gates and the unit's
                              ungated registers
-register            390      registers with one enable
+register            390      registers with one enable; from run flow_21
+                             the wide ones cloned by place, 1,140 gates
+                             in all (below)
 SRAM                10       one macro each, ICGx5 beside the macro's clock
                              pin, below its store's unit gate
 =================== ======== ==================================================
@@ -383,6 +385,13 @@ registers of each clone, so that a chain's links stay below one gate:
 cloned after stitching, in a first trial, 1,964 scan-shift inputs missed
 hold by up to 72 ps before repair at the tree (placement parasitics), and
 cloned before it 411.
+At run flow_21's global route 14 clock nets reach more than 20 um beyond
+their pins' box (3 of them the register file's) and one more than 40 um,
+against 70 and 38 in run flow_19. Routed and extracted, before any ECO,
+the ``clk_core`` port registers lie 66.6 ps from the register mean
+(96.9 ps in run flow_19 at the same point) and the worst unit-gate enable
+slack is -2.9 ps (runs/flow_21_gate_clones.rst); the port registers stay
+over their 52 ps limit.
 
 Power
 -----

@@ -229,6 +229,16 @@ built. Area is the standard cell area from the run's own report.
      - 0 gcells
      - 0 router violations
      - not read
+   * - :doc:`flow_21_gate_clones`
+     - register gates cloned by place before stitching; routed in detail with no marker, extracted; no ECO
+     - 231,795 (global-route repair, without taps)
+     - -48.8 (routed, extracted); -14.0 after setup repair on global routes
+     - +185.9 (routed, extracted)
+     - -633.2 (routed, extracted)
+     - -48.0 ps at FF, routed
+     - 0 after 11 extra iterations
+     - 0 router markers
+     - 31,660 (global-route repair)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

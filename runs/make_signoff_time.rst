@@ -82,3 +82,17 @@ the own checks beside the command, 3 threads each, since the command's
 audits leave most cores idle (on this run the own checks ran so, beside
 the command, and took about 1.7 hours); that takes about 1.6 hours off,
 to about nine, which is not yet timed in one piece.
+
+Run flow_21
+-----------
+
+Run flow_21 rebuilt the flow from an empty build folder on a new machine,
+8 threads (14 for the router), with nothing else running but its own
+probes and one CI run beside the repair stage. From the write times of
+each stage's database and log: synthesis 11 minutes (19:39 to 19:50
+UTC), floorplan, grid and scan swap under a minute each, global
+placement 23, detailed
+placement and stitching 8, the tree with its repair 24, pin access and
+global route 21, repair on global routes 56, detailed route 54. That is
+about 3.4 hours to the routed database; run flow_19's stages add up to
+about 3.6. The ECO, final stage and GDS did not run.

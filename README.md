@@ -40,7 +40,12 @@ open, each with its cause below. Since run flow_09 the outline is fixed,
 the RTL has four changes with their reasons (see RTL freeze), the clock
 structure has been redesigned (runs flow_11 to flow_19), the power grid
 rebuilt (run flow_12), and the bypass stages are fixed in their columns
-from placement on (run flow_18).
+from placement on (run flow_18). Run flow_21 (the flow of commit 5281120,
+rebuilt from an empty build folder) clones the register gates by place
+before the chains are stitched, so the register file's clock nets no
+longer loop; it is routed in detail with no marker and judged by the
+flow's own extracted timing and the project's scripts, but neither its
+ECO nor the command has run on it (runs/flow_21_gate_clones.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -52,11 +57,11 @@ from placement on (run flow_18).
 | size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 201,954 cells counted by the command, passes (units below) | `signoff` size on the synthesis of run flow_19 |
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.63% utilization after the repair on global routes | runs flow_11 and flow_19 |
 | RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl on run flow_19 after the ECO |
-| clock structure | at most two gates between root and register | 0 to 2 gates, every flop; worst enable slack -2.8 ps (unit gates), +17.3 (register), +6.3 (SRAM) | `make clock-structure`, run flow_13 |
+| clock structure | at most two gates between root and register | 0 to 2 gates, every flop, with 776 register-gate clones by place; after the tree and its repair the clk_core registers spread 597.0 to 800.8 ps (325 ps in run flow_19); worst enable slack -30.2 ps (unit gates), +8.3 (register), -1.3 (SRAM) | `make clock-structure`, run flow_21 after the tree |
 | clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed, extracted, after the ECO: **101.3 ps, 82 pins over (open)**, in the path estimator's register file, whose gates' clock nets loop from the global route on (153 pins, 135.3 ps before the ECO) | `make clock-structure`, run flow_19 after the tree and after the ECO |
 | port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed, extracted, after the ECO: **75.0 ps at SS over 211 clk_core port registers (open)**; clk_byp within its limit (43.7 ps by the project's script) | `signoff` clocks and `make clock-structure`, run flow_19 after the ECO |
-| setup, slow corner, routed | met in every mode | **-155.2 ps in func and bist, 332 endpoints, TNS -8.53 ns (open)**; -176.2 ps and TNS -77.39 ns before the ECO | `signoff` slack on run flow_19 after the ECO |
-| hold, every corner, routed | met | **-32.7 ps at FF (55 endpoints), -21.5 ps at TT, -8.0 ps at SS (open)**, scan shift paths in the register file; -13.6 ps at FF before the ECO | `signoff` slack on run flow_19 after the ECO |
+| setup, slow corner, routed | met in every mode | **-155.2 ps in func and bist, 332 endpoints, TNS -8.53 ns (open)**; -176.2 ps and TNS -77.39 ns before the ECO; run flow_21, routed, before any ECO: -48.8 ps, TNS -0.63 ns (the flow's extracted report) | `signoff` slack on run flow_19 after the ECO; flow/final.tcl on run flow_21's route |
+| hold, every corner, routed | met | **-32.7 ps at FF (55 endpoints), -21.5 ps at TT, -8.0 ps at SS (open)**, scan shift paths in the register file; -13.6 ps at FF before the ECO; run flow_21, routed, before any ECO: -48.0 ps at FF, TNS -2.81 ns | `signoff` slack on run flow_19 after the ECO; flow/final.tcl on run flow_21's route |
 | slew, routed | at most 320 ps | **197 pins over at SS, worst 683.1 ps (open)**, in the path estimator's register file; 344 pins, worst 427.2 ps before the ECO | `signoff` electrical on run flow_19 after the ECO |
 | bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +160.5, +521.6 and +313.6 ps at SS, hold +20.9, +55.4 and +47.7 ps at FF | `make bypass-segments`, run flow_19 after the ECO |
 | routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.819 m of signal wire | `signoff` routing, run flow_19 after the ECO |
@@ -228,12 +233,19 @@ Every open item stands in signoff/pending with its figure.
   register gate arrive 106 ps apart. The ECO repaired hold on the old
   wires' parasitics, and its full reroute changed them (runs/flow_19_eco.rst).
 - Clocks after routing: 82 clock pins over 60 ps at TT (worst 101.3 ps) and
-  the `clk_core` port registers 76.0 ps from the register mean. The
-  register file's gates have their root buffers together at the file's
-  centre, and their nets loop 40 to 50 um beyond their pins from the
-  global route on; more clock layers did not help
-  (runs/flow_19_clock_routes.rst). The next run has to spread those roots
-  or keep the file's centre less dense.
+  the `clk_core` port registers 76.0 ps from the register mean on run
+  flow_19 after its ECO. The register file's gates had their root buffers
+  together at the file's centre, and their nets looped 40 to 50 um beyond
+  their pins from the global route on (runs/flow_19_clock_routes.rst).
+  Run flow_21 clones each wide register gate by place: 14 clock nets
+  reach more than 20 um beyond their pins at global route, against 70
+  (runs/flow_21_gate_clones.rst). Its `clk_core` port registers are 53.6
+  ps from the register mean after the tree's repair, 1.6 ps over the
+  limit, since the repair moved the register mean after the late port
+  registers were placed on their taps.
+- Skew between register gates of one unit sets the worst setup path on
+  both routed runs: 125.5 ps (run flow_19 after its ECO) and 105 ps (run
+  flow_21, sequencer to CORDIC in the path estimator).
 - Slew: 197 pins over 320 ps at SS, worst 683.1 ps, in the register file.
 - Idle power at SS is 17.52% of full load against 15%. The ECO's setup
   repair moved cells to faster flavours, and its leakage swap undid every
@@ -243,11 +255,15 @@ Every open item stands in signoff/pending with its figure.
   since write_timing_model gives each output pin its port wire's
   capacitance, which the arcs of short port nets already include; long
   port nets need it (runs/flow_19_views_probe.rst).
-- A weakness found on the way: the scan outputs of chains that end in the
-  east bypass column cross the die to their south-edge pins, and
-  `scan_out[14]` reaches a 1.2 ns transition at its pin at SS; output
-  ports have no transition limit in the constraints, and the command's
-  electrical check does not count them (runs/flow_19_views_probe.rst).
+- Scan outputs: the chains end where their last group of flops lies, and
+  their port nets cross the die to the south edge; `scan_out[14]` reached
+  a 1.2 ns transition at its pin at SS on run flow_19
+  (runs/flow_19_views_probe.rst). The constraints now give output ports
+  the cells' 320 ps limit, and on run flow_21 10 of the 16 `scan_out`
+  ports miss it routed, worst 1,384.9 ps: the slew repair sizes the driver
+  and does not split the wire to the port (runs/flow_21_gate_clones.rst).
+  The command's electrical check reads the constraints' limits, so it will
+  count these ports on the next judged run.
 - The command's sdc check fails: in func and bist the scan ports carry
   the constraints' delay of 0 against their chain's clock, which the
   constraint check needs, and no port budget of the limits names them.
@@ -259,7 +275,14 @@ Every open item stands in signoff/pending with its figure.
   the seven hours allowed for a rebuild (runs/make_signoff_time.rst).
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
-- CI takes about an hour against the 20 minutes aimed at.
+- CI takes about an hour against the 20 minutes aimed at: 61.7 minutes on
+  a clean clone of commit 5281120 with an empty HOME, beside the flow's
+  repair stage (synthesis, placement at full size and the early run are
+  its chain).
+- Run flow_21 has not had its ECO, views, power, IR or the command's run;
+  its hold after routing (-48.0 ps at FF, TNS -2.81 ns) is worse than run
+  flow_19's before its ECO (-13.6 ps), and its slew misses are in the
+  register file's clone enable nets and at the scan ports.
 
 Figures in this file come from the runs each row names: run flow_19 after
 its ECO (RTL of commit 740a8f7, the flow of commit 8b0e82e to the route and
@@ -267,6 +290,9 @@ the ECO stages of commit f4a668a) judged at commit f4a668a, with the
 clock-gate check of the commit that records it
 (runs/flow_19_eco_signoff.rst); run flow_19 before its ECO judged at
 commits b36c929 and 526769a (runs/flow_19_routed_checks.rst); the whole
-sign-off run of commit 65e6676 on run flow_09 for the rows it names; and
-`make test` at commit 253c8f3 for the bench. The layout picture is run
+sign-off run of commit 65e6676 on run flow_09 for the rows it names; run
+flow_21 (the flow of commit 5281120 from an empty build folder, RTL of
+commit 740a8f7) for the rows that name it, with the flow's own extracted
+report and the project's scripts; and `make test` at commit 253c8f3 for
+the bench. The layout picture is run
 flow_19's final database after the ECO.
