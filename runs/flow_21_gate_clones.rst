@@ -175,8 +175,36 @@ clk_byp port registers, from register mean     51.8       43.7       44.8
 unit gates, worst enable slack, ps             -45.3      -21.3      -2.9
 register gates, worst enable slack, ps         -104.6     -2.3       -15.6
 SRAM gates, worst enable slack, ps             -28.1      -31.6      -38.6
+clock pins over 60 ps at TT                    153        82         10
+worst clock-pin slew at TT, ps                 135.3      101.3      71.9
 ============================================== ========== ========== ==========
 
-The ``clk_core`` port registers stay over their 52 ps limit: a ``hop_in``
+Of the ten clock pins over 60 ps, the report lists the eight slowest:
+four in the register file on two clones' leaf nets (71.9 ps worst) and
+four BIST registers of the hop SRAM wrappers behind one wire buffer. The ``clk_core`` port registers stay over their 52 ps limit: a ``hop_in``
 register at 745.6 ps and a ``res_out`` register at 714.5 ps against the
 register mean of 683.6 ps, the same registers as after the tree.
+
+Where the routed misses lie
+---------------------------
+
+A probe of the routed database with its SPEF (a script of its own, not
+kept), every violating endpoint at each corner:
+
+- Setup at SS, 55 endpoints: 37 start in the path estimator's sequencer
+  (to its multiply-accumulate, CORDIC and the Jacobi vectors, worst
+  -48.8 ps), 16 in the covariance control's ``cv_valid`` (-11.4 ps), and
+  the rest are single paths (the BIST mode synchronizer to the aperture
+  store's SRAM gate, -38.6 ps). The sequencer's register gates are
+  clocked later than those of the units it feeds.
+- Hold at FF, 346 endpoints, only 10 of them scan inputs: the worst are
+  the hop SRAMs' inputs (write data, address and enables, -48.0 ps),
+  whose clocks arrive at 648.4 to 805.8 ps routed against 547.7 to 672.9
+  ps after the tree, while the registers that drive them stay near the
+  register mean of 683.6 ps. The SRAM gates' clock wires, which run 84
+  um from the logic to each macro's clock pin, came out longer than the
+  tree stage estimated.
+
+These are the next ECO's work: hold buffers at the SRAM inputs, and
+setup repair on the sequencer's paths, or a tap for the sequencer's gates
+nearer the root.

@@ -58,7 +58,7 @@ ECO nor the command has run on it (runs/flow_21_gate_clones.rst).
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.63% utilization after the repair on global routes | runs flow_11 and flow_19 |
 | RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl on run flow_19 after the ECO |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop, with 776 register-gate clones by place; after the tree and its repair the clk_core registers spread 597.0 to 800.8 ps (325 ps in run flow_19); worst enable slack -30.2 ps (unit gates), +8.3 (register), -1.3 (SRAM) | `make clock-structure`, run flow_21 after the tree |
-| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed, extracted, after the ECO: **101.3 ps, 82 pins over (open)**, in the path estimator's register file, whose gates' clock nets loop from the global route on (153 pins, 135.3 ps before the ECO) | `make clock-structure`, run flow_19 after the tree and after the ECO |
+| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed, extracted, after the ECO: **101.3 ps, 82 pins over (open)**, in the path estimator's register file, whose gates' clock nets loop from the global route on (153 pins, 135.3 ps before the ECO); run flow_21 with gate clones, routed before any ECO: **71.9 ps, 10 pins over** | `make clock-structure`, run flow_19 after the tree and after the ECO, run flow_21 routed |
 | port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed, extracted, after the ECO: **75.0 ps at SS over 211 clk_core port registers (open)**; clk_byp within its limit (43.7 ps by the project's script) | `signoff` clocks and `make clock-structure`, run flow_19 after the ECO |
 | setup, slow corner, routed | met in every mode | **-155.2 ps in func and bist, 332 endpoints, TNS -8.53 ns (open)**; -176.2 ps and TNS -77.39 ns before the ECO; run flow_21, routed, before any ECO: -48.8 ps, TNS -0.63 ns (the flow's extracted report) | `signoff` slack on run flow_19 after the ECO; flow/final.tcl on run flow_21's route |
 | hold, every corner, routed | met | **-32.7 ps at FF (55 endpoints), -21.5 ps at TT, -8.0 ps at SS (open)**, scan shift paths in the register file; -13.6 ps at FF before the ECO; run flow_21, routed, before any ECO: -48.0 ps at FF, TNS -2.81 ns | `signoff` slack on run flow_19 after the ECO; flow/final.tcl on run flow_21's route |
@@ -281,8 +281,11 @@ Every open item stands in signoff/pending with its figure.
   its chain).
 - Run flow_21 has not had its ECO, views, power, IR or the command's run;
   its hold after routing (-48.0 ps at FF, TNS -2.81 ns) is worse than run
-  flow_19's before its ECO (-13.6 ps), and its slew misses are in the
-  register file's clone enable nets and at the scan ports.
+  flow_19's before its ECO (-13.6 ps): 346 endpoints, the worst at the hop
+  SRAMs' inputs, whose clocks arrive up to 133 ps later routed than after
+  the tree. Its 55 setup misses start mostly in the path estimator's
+  sequencer, and its slew misses are in the register file's clone enable
+  nets and at the scan ports.
 
 Figures in this file come from the runs each row names: run flow_19 after
 its ECO (RTL of commit 740a8f7, the flow of commit 8b0e82e to the route and
