@@ -1,5 +1,5 @@
 Run flow_21: register gates cloned by place
-==========================================
+===========================================
 
 Run flow_21 rebuilt the flow from an empty build folder on a new machine
 (the build folders of run flow_19 were gone), with the RTL of commit
@@ -155,8 +155,8 @@ ports (worst 1,384.9 ps at ``scan_out[12]``) and in the register file,
 whose clones' enable nets now carry four loads each (worst 405.6 ps at an
 enable pin, 420.6 ps in the hop store).
 
-Neither the ECO stage nor the command ran on this run: the session's
-time allowed the route and the checks below.
+Neither the ECO stage nor the command has run on this run yet; the
+checks below are the project's own.
 
 Clock structure, routed
 -----------------------
@@ -165,19 +165,19 @@ Clock structure, routed
 SPEF (CLOCK_ODB, CLOCK_SPEF), against run flow_19 routed before its ECO
 and after it (runs/flow_19_routed_checks.rst, runs/flow_19_eco_signoff.rst):
 
-============================================== ========== ========== ==========
-figure                                         flow_19    flow_19    flow_21
-                                               routed     after ECO  routed
-============================================== ========== ========== ==========
-clk_core insertion, min to max, ps             498.4-834.8 ..        602.9-915.7
-clk_core port registers, from register mean    96.9       76.0       66.6
-clk_byp port registers, from register mean     51.8       43.7       44.8
-unit gates, worst enable slack, ps             -45.3      -21.3      -2.9
-register gates, worst enable slack, ps         -104.6     -2.3       -15.6
-SRAM gates, worst enable slack, ps             -28.1      -31.6      -38.6
-clock pins over 60 ps at TT                    153        82         10
-worst clock-pin slew at TT, ps                 135.3      101.3      71.9
-============================================== ========== ========== ==========
+============================================== ============ ============ ============
+figure                                         flow_19      flow_19      flow_21
+                                               routed       after ECO    routed
+============================================== ============ ============ ============
+clk_core insertion, min to max, ps             498.4-834.8  ..           602.9-915.7
+clk_core port registers, from register mean    96.9         76.0         66.6
+clk_byp port registers, from register mean     51.8         43.7         44.8
+unit gates, worst enable slack, ps             -45.3        -21.3        -2.9
+register gates, worst enable slack, ps         -104.6       -2.3         -15.6
+SRAM gates, worst enable slack, ps             -28.1        -31.6        -38.6
+clock pins over 60 ps at TT                    153          82           10
+worst clock-pin slew at TT, ps                 135.3        101.3        71.9
+============================================== ============ ============ ============
 
 Of the ten clock pins over 60 ps, the report lists the eight slowest:
 four in the register file on two clones' leaf nets (71.9 ps worst) and
