@@ -7,6 +7,7 @@
 # so the last misses are fixed here, on the routed wires' own parasitics.
 
 source flow/settings_late.tcl
+source flow/settings_eco.tcl
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_3_route.odb"}]
 set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_4_0_eco_grt.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
@@ -109,6 +110,17 @@ close $out
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -sequence $eco(setup_sequence) -repair_tns $eco(repair_tns) -max_passes $place(repair_passes)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+
+# Long output-port wires split by buffer chains; these are the last moves of
+# the session, since the new nets have no parasitics until they are routed
+source flow/port_buffers.tcl
+set out [open $report a]
+puts $out "\nOutput ports over $eco(port_slew) ps of slew at SS, extracted:"
+close $out
+set port_buffers [buffer_long_ports $eco(port_slew) $eco(port_buffer_step) $eco(port_buffer_cell) $report]
+set out [open $report a]
+puts $out "Port buffers inserted: $port_buffers"
+close $out
 
 # Unchanged cells stay where they are
 set changed {}
