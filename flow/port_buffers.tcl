@@ -4,13 +4,21 @@
 # wire, so a scan chain that ends far from its edge pin drives a long wire
 # whose far end misses the output ports' slew limit (run flow_21 routed:
 # scan_out[12] at 1,384.9 ps, its driver a BUFx24 beside the chain's last
-# register in the east of the core, its wire 91.5 fF to the south edge). An output
-# port whose slew at the slow corner is over the limit gets a chain of
-# buffers from its pin back towards its driver, one every step um along a
-# path that runs first along the port's edge, just inside the core, and then
-# straight in to the driver (for the south-edge scan ports this keeps the
-# chain out of the bypass columns); detailed placement legalizes them, and
-# the full global and detailed routes that follow route the new nets. Returns the number of buffers.
+# register in the east of the core, its wire 91.5 fF to the south edge).
+# A long port wire also defeats the timing view: write_timing_model's arcs
+# hold the port's own wire, so the view gives output pins no capacitance,
+# and the arc of a port with a long wire then reads early (run flow_21
+# after its ECO: scan_out[0], [1] and [15], 228, 247 and 123 um from their
+# drivers, up to 1.3% early at SS).
+#
+# An output port whose slew at the slow corner is over the limit, or whose
+# driver lies more than one step from its pin, gets a chain of buffers from
+# its pin back towards its driver, one every step um along a path that runs
+# first along the port's edge, just inside the core, and then straight in
+# to the driver (for the south-edge scan ports this keeps the chain out of
+# the bypass columns). Detailed placement legalizes them, and the full
+# global and detailed routes that follow route the new nets. Returns the
+# number of buffers.
 
 proc port_slew {port} {
   set worst 0.0
@@ -19,6 +27,24 @@ proc port_slew {port} {
     if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
   }
   return $worst
+}
+
+# Pin centre and driver of an output port, um: {px py dx dy}
+proc port_ends {block name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "output port $name has no cell driver" }
+  set bbox [$bterm getBBox]
+  set px [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}]
+  set py [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $dbu}]
+  lassign [$driver getAvgXY] ok dx dy
+  if {!$ok} { lassign [[$driver getInst] getLocation] dx dy }
+  return [list $px $py [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
 }
 
 proc buffer_long_ports {limit step cell_name {report ""}} {
@@ -41,24 +67,12 @@ proc buffer_long_ports {limit step cell_name {report ""}} {
   foreach port [get_ports -quiet *] {
     if {[get_property $port direction] ne "output"} continue
     set slew [port_slew $port]
-    if {$slew > $limit} { lappend ports $port $slew }
+    lassign [port_ends $block [get_full_name $port]] px py dx dy
+    if {$slew > $limit || abs($px - $dx) + abs($py - $dy) > $step} { lappend ports $port $slew }
   }
   foreach {port slew} $ports {
     set name [get_full_name $port]
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { error "output port $name has no cell driver" }
-    set bbox [$bterm getBBox]
-    set px [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}]
-    set py [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $dbu}]
-    lassign [$driver getAvgXY] ok dx dy
-    if {!$ok} { lassign [[$driver getInst] getLocation] dx dy }
-    set dx [expr {$dx / double($dbu)}]
-    set dy [expr {$dy / double($dbu)}]
+    lassign [port_ends $block $name] px py dx dy
     # The path runs along the port's edge, just inside the core, to the
     # driver's abscissa (or ordinate), then straight in to the driver
     set x_in [expr {max($cx0 + 1.0, min($cx1 - 1.0, $px))}]

@@ -38,6 +38,16 @@ close $in
 if {[regsub -line {^(\s*)area\s*:\s*[0-9.]+\s*;?\s*$} $text "\\1area : $area;" text] != 1} {
   error "no area line in $raw"
 }
+# Output pins get no capacitance of their own. The arcs are written with
+# the block's extracted parasitics, which hold each port's wire, so the
+# wire's capacitance that write_timing_model also gives the pin counts it a
+# second time at the top (run flow_21 after its ECO: 152 byp_out_data
+# clock-to-output figures up to 1.989% late at SS, 3 outside 1% with no pin
+# capacitance). This holds while every port wire is short, which the ECO
+# ensures by buffering each output port whose driver lies far from its pin
+# (flow/port_buffers.tcl); the read-back fails on a port where it does not.
+set zeroed [regsub -all {(direction : output;\n\s*capacitance : )[0-9.]+;} $text {\10.0000;} text]
+if {$zeroed == 0} { error "no output pin capacitance in $raw" }
 file mkdir $views/lib
 set out [open $views/lib/${design}_$corner.lib w]
 puts -nonewline $out $text
