@@ -194,6 +194,16 @@ clocks, resets and test pins on the south edge (M5). Signals route on M2 to
 M7. The scripts find the macros and ports by name patterns, never by
 position.
 
+The scan chains are stitched by location, so most of them end in the east
+half of the core, far from their ``scan_out`` pins near the south-west
+corner; a chain's last register drives a wire of up to about 500 um. The
+ECO on the routed database gives every output port whose extracted slew at
+the slow corner is over 250 ps a chain of BUFx4f buffers, one every 80 um
+from its pin along the south edge and then in to the driver, each before
+one load only (``flow/port_buffers.tcl``). On run flow_21 the ten
+``scan_out`` ports over the 320 ps output limit, routed (worst 1,384.9 ps),
+were all within it after the ECO (runs/flow_21_eco.rst).
+
 The bypass bus has its stage 1 registers in a column at the west edge and
 its stage 2 registers in a column at the east edge, so the one full cycle
 between them carries the wire across the die. Each column is an inclusive
@@ -391,7 +401,11 @@ against 70 and 38 in run flow_19. Routed and extracted, before any ECO,
 the ``clk_core`` port registers lie 66.6 ps from the register mean
 (96.9 ps in run flow_19 at the same point) and the worst unit-gate enable
 slack is -2.9 ps (runs/flow_21_gate_clones.rst); the port registers stay
-over their 52 ps limit.
+over their 52 ps limit. After the ECO and its full route (runs/flow_21_signoff.rst) the
+project's script reads them 61.5 ps from the register mean and the
+command 131.9 ps from its own mean at SS, one aperture store register the
+worst; 8 clock pins are over 60 ps at TT (84.6 ps worst), and the hop
+store's unit gate has the worst enable slack, -65.6 ps.
 
 Power
 -----

@@ -95,4 +95,15 @@ placement 23, detailed
 placement and stitching 8, the tree with its repair 24, pin access and
 global route 21, repair on global routes 56, detailed route 54. That is
 about 3.4 hours to the routed database; run flow_19's stages add up to
-about 3.6. The ECO, final stage and GDS did not run.
+about 3.6. In a later session its ECO ran (``make eco NUM_CORES=8``,
+runs/flow_21_eco.rst) in 111 minutes: extraction 2, repair and full
+global route 21, detailed route 56 (48 min 57 s in the router),
+extraction 3, leakage swap 28, router markers under a minute (there were
+none); the final stage took 8 minutes (04:45 to 04:54 UTC with its
+reports). The command's whole run, started by ``make signoff`` at about
+04:56 UTC with 10 jobs beside the own checks (3 threads each), had not
+ended at 08:45 UTC: its last groups to end before then were ir and macros
+at 13,041 s (3.6 hours), and its routing check was still running; the own
+checks took from 04:56 to about 07:20 (the IR windows check alone 20
+minutes). The command's run alone, at over 3.6 hours, is now the largest
+part of make signoff.
