@@ -15,9 +15,9 @@ domain at the targets' corner:
 * idle, with the clocks running and no hops, at most 15% of full load.
 
 All figures below come from ``make power-workloads`` on the routed block of
-run flow_19 after its ECO (final database and netlist, the final stage's
-extraction for both corners), with the scripts of commit f4a668a
-(runs/flow_19_eco_signoff.rst); the figures of run flow_19 before its ECO
+run flow_21 after its ECO (final database and netlist, the final stage's
+extraction for both corners), run by ``make signoff`` at commit 8a6605b
+(runs/flow_21_signoff.rst); the figures of run flow_19 after its ECO
 and of run flow_09 are given beside them where they differ. The activity is the gate-level simulation of that
 netlist by the check itself. The method is described with the project's own
 checks (section Workload power).
@@ -92,7 +92,7 @@ The targets' corner is SS. The kit's SS Liberty files of the flow's list
 files give 0.7 V and 25 C. ``fakeram_256x128`` has a typical view only (0.7
 V, 25 C), which is read at both corners. The kit's RC rules have one
 corner, and the three sign-off SPEF files of run flow_09 are identical, so
-only the Liberty differs between the two columns; run flow_19 read its one
+only the Liberty differs between the two columns; run flow_21 read its one
 extracted SPEF at both. The clock frequency and
 the activity are the same at both corners.
 
@@ -104,9 +104,9 @@ or as data, in the functional constraints. A cell reached by ``clk_core``
 alone counts as ``clk_core``, and likewise for the two other clocks. A cell
 reached by two clocks is counted as mixed (59 cells, and the 20 that the
 log lists are all in ``u_reg_block``, behind the status word that crosses
-from ``clk_core``). Run flow_19 after its ECO counts 216,856 ``clk_core``
-cells, 7,711 ``clk_byp`` and 394 ``clk_reg``. A cell that no clock reaches is
-counted as unclocked (315,100 cells, 0.064 mW at SS). Most of them are the fill and decap cells
+from ``clk_core``). Run flow_21 after its ECO counts 219,973 ``clk_core``
+cells, 7,719 ``clk_byp`` and 395 ``clk_reg``. A cell that no clock reaches is
+counted as unclocked (311,554 cells, 0.064 mW at SS). Most of them are the fill and decap cells
 of the route stage, with the tap and tie cells and any cell held constant
 by the case analysis on the test pins. The domains and the SRAMs add up
 to every instance, and their power to the tool's total within 0.1%.
@@ -120,7 +120,7 @@ counts in the ratios.
 Results
 -------
 
-Power in mW, run flow_19 after its ECO. SRAM figures are estimates.
+Power in mW, run flow_21 after its ECO. SRAM figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -135,49 +135,49 @@ Power in mW, run flow_19 after its ECO. SRAM figures are estimates.
      - SRAM, 4 / 0.2 mW (estimate)
    * - SS
      - full load
-     - 23.304
-     - 0.261
-     - 0.016
-     - 0.065
+     - 26.101
+     - 0.193
+     - 0.013
+     - 0.064
      - 2.210
      - 3.353
    * - SS
      - ingest and alignment
-     - 6.862
-     - 0.261
-     - 0.016
-     - 0.065
+     - 8.623
+     - 0.193
+     - 0.013
+     - 0.064
      - 2.028
      - 3.079
    * - SS
      - idle
-     - 4.082
-     - 0.261
-     - 0.016
-     - 0.065
+     - 5.563
+     - 0.193
+     - 0.013
+     - 0.064
      - 1.289
      - 2.000
    * - TT
      - full load
-     - 25.857
-     - 0.218
-     - 0.013
+     - 28.085
+     - 0.191
+     - 0.012
      - 0.006
      - 2.210
      - 3.353
    * - TT
      - ingest and alignment
-     - 4.967
-     - 0.218
-     - 0.013
+     - 5.698
+     - 0.191
+     - 0.012
      - 0.006
      - 2.028
      - 3.079
    * - TT
      - idle
-     - 1.383
-     - 0.218
-     - 0.013
+     - 1.703
+     - 0.191
+     - 0.012
      - 0.006
      - 1.289
      - 2.000
@@ -188,51 +188,50 @@ The ratios of ``clk_core`` cell power to full load:
    :header-rows: 1
 
    * - workload
-     - SS, after the ECO (judged)
-     - TT, after the ECO (for reference)
-     - SS, before the ECO
+     - SS, run flow_21 after the ECO (judged)
+     - TT, the same (for reference)
+     - SS, run flow_19 after its ECO
      - SS, run flow_09
      - limit
      - result
    * - ingest and alignment
+     - 33.04%
+     - 20.29%
      - 29.45%
-     - 19.21%
-     - 28.35%
      - 36.69%
      - 45%
      - pass
    * - idle
+     - 21.31%
+     - 6.06%
      - 17.52%
-     - 5.35%
-     - 16.20%
      - 26.96%
      - 15%
      - **miss**
 
-Idle still misses its limit at the targets' corner, by 2.52 points, and
-by more than before the ECO. At SS the ``clk_core`` cells leak 3.278 mW in
-the idle window against 0.804 mW of internal and switching power; LVT cells
-leak 1.972 mW of it, SLVT 1.095 and RVT 0.212. At full load the same cells
-leak 2.613 mW, because leakage depends on the states the logic holds.
-Before the ECO the idle cells leaked 2.928 mW (SLVT 0.699): the ECO's
-setup repair moved 3,676 cells to a faster flavour, and its leakage
-recovery on the routed wires (``flow/eco_leakage.tcl``) undid all five of
-its rounds, since each left setup WNS worse by 0.4 ps or more
-(runs/flow_19_eco.rst). The second of those rounds would have saved 0.28
-mW of the block's leakage at SS, as the swap measures it, for 0.5 ps of
-WNS, with TNS better; all five together 0.46 mW, for 9.4 ps of WNS. Idle
-needs 0.59 mW less, so the swap alone cannot close it on this netlist: the
-cells that the setup repair made faster have to go back too, and that
-needs setup margin first. In run flow_09 the idle cells
-leaked 7.089 mW, 5.749 mW of it in SLVT cells; the threshold-voltage swap
-on global routes made most of that difference. With full load as it is,
-the idle cells would have to leak at most 2.69 mW instead of 3.28 mW at
-100 C. The netlist also misses setup at SS by 155.2 ps (runs/flow_19_eco.rst).
+Idle misses its limit at the targets' corner by 6.31 points, more than
+on run flow_19. At SS the ``clk_core`` cells leak 4.722 mW in the idle
+window against 0.840 mW of internal and switching power; SLVT cells leak
+3.197 mW of it, LVT 1.226 and RVT 0.300. At full load the same cells leak
+3.644 mW, because leakage depends on the states the logic holds. SLVT
+cells are 13.83% of the cells on this netlist against 4.61% on run
+flow_19 after its ECO: the setup repair on global routes took setup from
+-74.6 to -14.0 ps largely by moving cells to the fastest flavour, and the
+swap after it (SLVT to LVT above 120 ps of slack) took the block's
+leakage at SS only from 6.154 to 4.672 mW (runs/flow_21_gate_clones.rst).
+The ECO's leakage swap on the routed wires kept one of its five rounds
+(LVT to RVT above 250 ps, 4.680 to 4.314 mW); its SLVT to LVT round above
+100 ps would have saved 0.34 mW more and was undone, since it left TNS
+307 ps worse with WNS unchanged (runs/flow_21_eco.rst). With full load as
+it is, the idle cells would have to leak at most 3.08 mW instead of
+4.72 mW at 100 C, so the closing run needs fewer SLVT cells from the
+repair on global routes, not only a swap after it. The netlist also
+misses setup at SS by 101.9 ps (runs/flow_21_eco.rst).
 
 The ``clk_byp`` and ``clk_reg`` cells draw nearly the same in all three
 windows, since the bypass bus carries no traffic in any of the bench's
-runs. ``clk_byp`` cells draw 0.261 mW at SS in run flow_19 after its ECO against 0.117
-mW in run flow_09: its tree now carries the chain of delay buffers that
+runs. ``clk_byp`` cells draw 0.193 mW at SS in run flow_21 after its ECO
+(0.261 mW in run flow_19 after its ECO) against 0.117 mW in run flow_09: its tree now carries the chain of delay buffers that
 brings the ungated valid registers to the register mean, and the stage
 columns' clock wires cross the die (plan, Clocking).
 
@@ -240,7 +239,7 @@ Not covered
 -----------
 
 The simulation has no delays, so glitch power is missing. Each workload is
-one window of one set period. The netlist of run flow_19 after its ECO
-misses setup at SS by 155.2 ps, so it does not run at 960 MHz at that
+one window of one set period. The netlist of run flow_21 after its ECO
+misses setup at SS by 101.9 ps, so it does not run at 960 MHz at that
 corner, and its power is computed at the nominal clock all the same. The
 SRAM figures are estimates, and the SS column uses the typical SRAM view.

@@ -239,6 +239,18 @@ built. Area is the standard cell area from the run's own report.
      - 0 after 11 extra iterations
      - 0 router markers
      - 31,660 (global-route repair)
+   * - :doc:`flow_21_eco`
+     - run flow_21's ECO: repair on the route's parasitics, output-port
+       buffer chains, full route again, leakage swap; final database and GDS
+     - 232,199 (final database, the layout picture's count without fill)
+     - -101.9 (final, extracted); +0.011 in the ECO's repair on the
+       route's wires
+     - +148.1 (final, extracted)
+     - -2,293.8 (final, extracted)
+     - -21.3 ps at FF, -52.1 ps at SS (the command)
+     - 0 after 13 extra iterations
+     - 0 router markers
+     - not measured
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091
@@ -286,6 +298,13 @@ the last one with ``--record``.
        sdc fails on the scan ports' budgets in func and bist (budget added
        since, sdc passes in an early run); slack
        (-155.2 ps setup, -32.7 ps hold), clocks and electrical open
+   * - :doc:`flow_21_signoff`
+     - run flow_21 after its ECO (final database and GDS), whole run in
+       ``make signoff``
+     - not ended when recorded: 22 checks pass, LVS, DRC, IR and grid among
+       them; sdc fails on the scan ports' zero budget; slack (-101.9 ps
+       setup, -52.1 ps hold at SS), clocks and electrical open; the
+       routing check was still running
 
 Hand-off views
 --------------
@@ -314,6 +333,12 @@ Runs of ``make views``, which writes the views and reads them back.
        ``byp_out_data`` clock-to-output (94, 73 and 53 ports, worst
        1.525%), so ``make views`` fails; cause in
        :doc:`flow_19_views_probe`
+   * - :doc:`flow_21_signoff`
+     - run flow_21 after its ECO
+     - abstract passes; every port figure within 1% at SS, TT and FF but
+       ``byp_out_data`` clock-to-output (152, 136 and 123 ports, worst
+       1.989%), so ``make views`` fails; without the output pins'
+       capacitance 3 figures miss at SS, the unbuffered ``scan_out`` ports
 
 Model studies
 -------------
@@ -358,6 +383,11 @@ Runs of ``make power-workloads`` on a routed database.
      - at SS, ``clk_core`` cells: ingest 29.45% of full load (pass), idle
        17.52% (miss; 3.278 of its 4.082 mW is leakage); at TT 19.21% and
        5.35%
+   * - :doc:`flow_21_signoff`
+     - run flow_21 after its ECO
+     - at SS, ``clk_core`` cells: ingest 33.04% of full load (pass), idle
+       21.31% (miss; 4.722 of its 5.563 mW is leakage, 3.197 mW in SLVT
+       cells); at TT 20.29% and 6.06%
 
 Static IR drop on the busiest windows
 -------------------------------------
@@ -383,6 +413,10 @@ Runs of ``make check-ir-windows`` on a routed database.
      - run flow_19 after its ECO
      - PASS at FF, 1.25 times the window power (estimates): VDD 1.800% and
        1.725%, VSS 1.901% and 1.732% in the alignment and solver windows
+   * - :doc:`flow_21_signoff`
+     - run flow_21 after its ECO
+     - PASS at FF, 1.25 times the window power (estimates): VDD 2.219% and
+       1.742%, VSS 2.279% and 1.758% in the alignment and solver windows
 
 Studies
 -------

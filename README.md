@@ -8,9 +8,9 @@ path delays with their antenna-to-antenna phases. It is one flat block,
 `fulmar_dae`, in the ASAP7 kit at 960 MHz, with ten `fakeram_256x128` SRAM
 macros.
 
-![Run flow_19 after its ECO, final](runs/layout_6_final.png)
+![Run flow_21 after its ECO, final](runs/layout_6_final.png)
 
-Run flow_19 after its ECO, final database, cells without fill. The SRAM row is along
+Run flow_21 after its ECO, final database, cells without fill. The SRAM row is along
 the north edge; cells are coloured by unit: hop ingest orange, aligner
 blue, pencil solver magenta, covariance engine green, SRAM stores yellow,
 result_tx pink, register block brown, bypass red (the stage columns at the
@@ -28,24 +28,23 @@ doc/plan/. The port and register behaviour is in
 ## Targets and results
 
 The block is not signed off. The last routed database is that of run
-flow_19 after its ECO (the RTL of commit 740a8f7; the flow of commit
-8b0e82e to the route, then the ECO stages of commit f4a668a): routed in
-detail with no router marker, then judged by a whole run of the sign-off
-command at commit f4a668a, 188.5 minutes on 10 jobs, whose last line is
-`SIGNOFF FAIL fulmar_dae (not signed off): 24 passed; failed: sdc; open:
-slack, clocks, electrical` (runs/flow_19_eco_signoff.rst), and by the
-project's own checks. Setup, hold, slew, the clock wires of the path
-estimator's register file, idle power and one class of view figures stay
-open, each with its cause below. Since run flow_09 the outline is fixed,
-the RTL has four changes with their reasons (see RTL freeze), the clock
-structure has been redesigned (runs flow_11 to flow_19), the power grid
-rebuilt (run flow_12), and the bypass stages are fixed in their columns
-from placement on (run flow_18). Run flow_21 (the flow of commit 5281120,
-rebuilt from an empty build folder) clones the register gates by place
-before the chains are stitched, so the register file's clock nets no
-longer loop; it is routed in detail with no marker and judged by the
-flow's own extracted timing and the project's scripts, but neither its
-ECO nor the command has run on it (runs/flow_21_gate_clones.rst).
+flow_21 after its ECO (the RTL of commit 740a8f7; the flow of commit
+5281120 to the route, rebuilt from an empty build folder, then the ECO
+stages of commit 8a6605b): routed in detail with no router marker, then
+judged by `make signoff` at commit 8a6605b: the command's whole run on 10
+jobs beside the project's own checks. When these files were written the
+command had passed 22 checks, failed sdc and left slack, clocks and
+electrical open, and its routing check was still running, so it had not
+written its last line (runs/flow_21_signoff.rst). Setup, hold, slew, clock-pin slew
+and the `clk_core` port registers, idle power and one class of view
+figures stay open, each with its cause below. Since run flow_09 the
+outline is fixed, the RTL has four changes with their reasons (see RTL
+freeze), the clock structure has been redesigned (runs flow_11 to
+flow_21), the power grid rebuilt (run flow_12), the bypass stages are
+fixed in their columns from placement on (run flow_18), the register
+gates are cloned by place so that the register file's clock nets no longer
+loop (run flow_21), and the ECO splits long output-port wires by buffer
+chains (runs/flow_21_eco.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -53,29 +52,29 @@ ECO nor the command has run on it (runs/flow_21_gate_clones.rst).
 | throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 253c8f3 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 253c8f3 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 253c8f3 |
-| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim on run flow_19 after the ECO |
-| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 201,954 cells counted by the command, passes (units below) | `signoff` size on the synthesis of run flow_19 |
-| die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 52.63% utilization after the repair on global routes | runs flow_11 and flow_19 |
-| RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl on run flow_19 after the ECO |
-| clock structure | at most two gates between root and register | 0 to 2 gates, every flop, with 776 register-gate clones by place; after the tree and its repair the clk_core registers spread 597.0 to 800.8 ps (325 ps in run flow_19); worst enable slack -30.2 ps (unit gates), +8.3 (register), -1.3 (SRAM) | `make clock-structure`, run flow_21 after the tree |
-| clock-pin slew | at most 60 ps at TT | 41.5 ps worst after the tree (placement parasitics); routed, extracted, after the ECO: **101.3 ps, 82 pins over (open)**, in the path estimator's register file, whose gates' clock nets loop from the global route on (153 pins, 135.3 ps before the ECO); run flow_21 with gate clones, routed before any ECO: **71.9 ps, 10 pins over** | `make clock-structure`, run flow_19 after the tree and after the ECO, run flow_21 routed |
-| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | after the tree 35.0 ps (clk_core) and 37.6 ps (clk_byp); routed, extracted, after the ECO: **75.0 ps at SS over 211 clk_core port registers (open)**; clk_byp within its limit (43.7 ps by the project's script) | `signoff` clocks and `make clock-structure`, run flow_19 after the ECO |
-| setup, slow corner, routed | met in every mode | **-155.2 ps in func and bist, 332 endpoints, TNS -8.53 ns (open)**; -176.2 ps and TNS -77.39 ns before the ECO; run flow_21, routed, before any ECO: -48.8 ps, TNS -0.63 ns (the flow's extracted report) | `signoff` slack on run flow_19 after the ECO; flow/final.tcl on run flow_21's route |
-| hold, every corner, routed | met | **-32.7 ps at FF (55 endpoints), -21.5 ps at TT, -8.0 ps at SS (open)**, scan shift paths in the register file; -13.6 ps at FF before the ECO; run flow_21, routed, before any ECO: -48.0 ps at FF, TNS -2.81 ns | `signoff` slack on run flow_19 after the ECO; flow/final.tcl on run flow_21's route |
-| slew, routed | at most 320 ps | **197 pins over at SS, worst 683.1 ps (open)**, in the path estimator's register file; 344 pins, worst 427.2 ps before the ECO | `signoff` electrical on run flow_19 after the ECO |
-| bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +160.5, +521.6 and +313.6 ps at SS, hold +20.9, +55.4 and +47.7 ps at FF | `make bypass-segments`, run flow_19 after the ECO |
-| routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.819 m of signal wire | `signoff` routing, run flow_19 after the ECO |
-| DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_19 after the ECO |
-| LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_19 after the ECO |
-| scan | every chain shifts | 16 chains, all pass on the final netlist (2,131 flops in the longest) | `check-scan-shift`, run flow_19 after the ECO |
-| SLVT share | at most 35% of cells | 4.61% | `check-vt-share`, run flow_19 after the ECO |
-| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.81%, all 364 register gates below a unit gate | `check-clock-gates`, run flow_19 after the ECO |
-| idle power | at most 15% of full load, clk_core cells at SS | **17.52% (open)**: 4.082 of 23.304 mW, 3.278 mW of it leakage at 100 C; 16.20% before the ECO | `power-workloads`, run flow_19 after the ECO (doc/power.rst) |
-| ingest and alignment power | at most 45% of full load at SS | 29.45% (6.862 mW) | `power-workloads`, run flow_19 after the ECO |
-| workload power | reported | 24.979 mW at TT (SRAM share an estimate); 23.304 mW clk_core cells at SS at full load | `signoff` power and `power-workloads`, run flow_19 after the ECO |
-| static IR drop, average | at most 2.4% at full load | VDD 0.63% (4.42 mV), VSS 0.67% at the workload's 25.0 mW at TT, fed at the 40 bumps of each supply | `signoff` ir, run flow_19 after the ECO |
-| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 1.800% and 1.725%, VSS 1.901% and 1.732% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_19 after the ECO |
-| hand-off views | read back within 1% of the block's timing | abstract passes; every port figure within 1% but **`byp_out_data` clock-to-output, 94 ports at SS, worst 1.525% (open)**, the output pins' capacitance counted twice on short port nets | `make views`, run flow_19 after the ECO |
+| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim, run flow_21 after the ECO |
+| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 201,954 cells counted by the command, passes (units below) | `signoff` size on the synthesis of run flow_21 |
+| die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 53.48% utilization after the repair on global routes | runs flow_11 and flow_21 |
+| RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl, run flow_21 after the ECO |
+| clock structure | at most two gates between root and register | 0 to 2 gates, every flop, with 776 register-gate clones by place; routed, extracted, after the ECO the clk_core registers spread 558.1 to 805.2 ps; worst enable slack **-65.6 ps (unit gates, hop store)**, +22.9 (register), -26.3 (SRAM) | `make clock-structure`, run flow_21 after the ECO |
+| clock-pin slew | at most 60 ps at TT | **84.6 ps, 8 of 22,264 pins over (open)**: two registers of the path estimator's register file on one clone's leaf net and six hop store registers on two wire buffers; run flow_19 after its ECO 101.3 ps, 82 pins | `signoff` clocks and `make clock-structure`, run flow_21 after the ECO |
+| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | **clk_core 131.9 ps at SS, 81.4 ps at TT, 53.8 ps at FF from the mean (open)**, 8 of 211 port registers over at SS, the worst an aperture store register (the project's script: 61.5 ps from the register mean); clk_byp within its limit (55.0 ps by the project's script) | `signoff` clocks and `make clock-structure`, run flow_21 after the ECO |
+| setup, slow corner, routed | met in every mode | **-101.9 ps in func and bist, 93 endpoints, TNS -2.29 ns (open)**, the BIST select to hop SRAM 6's write data; the ECO's repair reached +0.011 ps on the route's wires, and its full route made new ones (-48.8 ps before the ECO) | `signoff` slack, run flow_21 after the ECO |
+| hold, every corner, routed | met | **-52.1 ps at SS (52 endpoints), -33.3 ps at TT, -21.3 ps at FF (open)**, a scan link from the path estimator's projector into the stitcher; -48.0 ps at FF and TNS -2.81 ns before the ECO | `signoff` slack, run flow_21 after the ECO |
+| slew, routed | at most 320 ps | **241 pins over at SS (64 at TT, 69 at FF), worst 547.1 ps (open)**, the select nets of the hop SRAM wrappers; every `scan_out` port within the limit (10 over, worst 1,384.9 ps, before the ECO's buffer chains) | `signoff` electrical, run flow_21 after the ECO |
+| bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +148.1, +470.2 and +293.8 ps at SS, hold +8.7, +57.4 and +51.5 ps at FF | `make bypass-segments`, run flow_21 after the ECO |
+| routing | no router marker, no open or short | not judged: the command's routing check was still running at landing; the flow's own route reported no marker and no antenna violation | `signoff` routing, run flow_21 after the ECO |
+| DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_21 after the ECO |
+| LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_21 after the ECO |
+| scan | every chain shifts | 16 chains, all pass on the final netlist (2,337 flops in the longest) | `check-scan-shift`, run flow_21 after the ECO |
+| SLVT share | at most 35% of cells | 13.83% | `check-vt-share`, run flow_21 after the ECO |
+| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.81% | `check-clock-gates`, run flow_21 after the ECO |
+| idle power | at most 15% of full load, clk_core cells at SS | **21.31% (open)**: 5.563 of 26.101 mW, 4.722 mW of it leakage at 100 C, 3.197 mW in SLVT cells | `power-workloads`, run flow_21 after the ECO (doc/power.rst) |
+| ingest and alignment power | at most 45% of full load at SS | 33.04% (8.623 mW) | `power-workloads`, run flow_21 after the ECO |
+| workload power | reported | 28.293 mW of cells at TT at full load, SRAMs 2.210 mW (estimate); 26.101 mW clk_core cells at SS | `power-workloads`, run flow_21 after the ECO |
+| static IR drop, average | at most 2.4% at full load | VDD 0.67% (4.69 mV), VSS 0.68% (4.78 mV), fed at the 40 bumps of each supply | `signoff` ir, run flow_21 after the ECO |
+| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 2.219% and 1.742%, VSS 2.279% and 1.758% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_21 after the ECO |
+| hand-off views | read back within 1% of the block's timing | abstract passes; **152 `byp_out_data` clock-to-output figures at SS outside 1%, worst 1.989% (open)**, the output pins' capacitance counts the port wire twice; a probe without it leaves 3, the `scan_out` ports without a buffer chain | `make views`, run flow_21 after the ECO |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps | runs/accuracy_study.rst |
 
 The SRAM power in these figures rests on the typical-only SRAM model, so
@@ -203,14 +202,12 @@ only generated files.
   its sinks or at its SRAM's clock pin; after the tree all clock-pin slews
   are under 60 ps at TT and the port registers of every interface within
   their limit of the mean (run flow_19, placement parasitics).
-- On run flow_19 after its ECO (runs/flow_19_eco_signoff.rst), the
-  command's design, bench, size, structure, coverage, equiv, mutants,
-  gatesim, rtl, grid, drc, lvs, ir, crossings, parasitics, corners,
-  power, exceptions, constrained, macros, placement, routing and goals
-  checks pass; the project's static IR check on the busiest windows passes at FF
-  (1.901% worst against 3%), the bypass bus's three segments meet setup
-  and hold, and the clock-gate, SLVT, four-state and SRAM-enable checks
-  pass.
+- On run flow_21 after its ECO (runs/flow_21_signoff.rst), the command's lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, drc, rtl, power, parasitics, corners, placement, crossings, lvs, exceptions, constrained, grid, ir and macros checks pass;
+  the project's static IR check on the busiest windows passes at FF
+  (2.279% worst against 3%), the bypass bus's three segments meet setup
+  and hold, and the clock-gate, SLVT, four-state, scan-shift and
+  SRAM-enable checks pass. Every `scan_out` port is within the output
+  slew limit after the ECO's buffer chains.
 - The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst): design,
   bench, coverage, mutants, gatesim, structure, equiv, placement, grid,
   crossings, macros, power, ir, exceptions, sdc, constrained and the
@@ -226,76 +223,69 @@ only generated files.
 
 Every open item stands in signoff/pending with its figure.
 
-- Setup and hold on the routed database (run flow_19 after its ECO):
-  setup -155.2 ps at SS (332 endpoints, TNS -8.53 ns, from -176.2 ps and
-  -77.39 ns before the ECO), hold -32.7 ps at FF on scan shift paths in the
-  path estimator's register file, where launch and capture clocks of one
-  register gate arrive 106 ps apart. The ECO repaired hold on the old
-  wires' parasitics, and its full reroute changed them (runs/flow_19_eco.rst).
-- Clocks after routing: 82 clock pins over 60 ps at TT (worst 101.3 ps) and
-  the `clk_core` port registers 76.0 ps from the register mean on run
-  flow_19 after its ECO. The register file's gates had their root buffers
-  together at the file's centre, and their nets looped 40 to 50 um beyond
-  their pins from the global route on (runs/flow_19_clock_routes.rst).
-  Run flow_21 clones each wide register gate by place: 14 clock nets
-  reach more than 20 um beyond their pins at global route, against 70
-  (runs/flow_21_gate_clones.rst). Its `clk_core` port registers are 53.6
-  ps from the register mean after the tree's repair, 1.6 ps over the
-  limit, since the repair moved the register mean after the late port
-  registers were placed on their taps.
-- Skew between register gates of one unit sets the worst setup path on
-  both routed runs: 125.5 ps (run flow_19 after its ECO) and 105 ps (run
-  flow_21, sequencer to CORDIC in the path estimator).
-- Slew: 197 pins over 320 ps at SS, worst 683.1 ps, in the register file.
-- Idle power at SS is 17.52% of full load against 15%. The ECO's setup
-  repair moved cells to faster flavours, and its leakage swap undid every
-  round, since each cost 0.4 ps of WNS or more; its rule is stricter than
-  the target needs (doc/power.rst).
-- Views: the `byp_out_data` clock-to-output arcs read up to 1.525% late,
-  since write_timing_model gives each output pin its port wire's
-  capacitance, which the arcs of short port nets already include; long
-  port nets need it (runs/flow_19_views_probe.rst).
-- Scan outputs: the chains end where their last group of flops lies, and
-  their port nets cross the die to the south edge; `scan_out[14]` reached
-  a 1.2 ns transition at its pin at SS on run flow_19
-  (runs/flow_19_views_probe.rst). The constraints now give output ports
-  the cells' 320 ps limit, and on run flow_21 10 of the 16 `scan_out`
-  ports miss it routed, worst 1,384.9 ps: the slew repair sizes the driver
-  and does not split the wire to the port (runs/flow_21_gate_clones.rst).
-  The command's electrical check reads the constraints' limits, so it will
-  count these ports on the next judged run.
-- The command's sdc check fails: in func and bist the scan ports carry
-  the constraints' delay of 0 against their chain's clock, which the
-  constraint check needs, and no port budget of the limits names them.
-  The configuration now gives them a budget of zero both ways in those
-  modes; an early run passed sdc with it (31 of 31 items), but the whole
-  run has not been repeated (runs/flow_19_eco_signoff.rst).
+- Setup and hold on the routed database (run flow_21 after its ECO):
+  setup -101.9 ps at SS (93 endpoints, TNS -2.29 ns), from the BIST select
+  synchronizer to hop SRAM 6's write data through the wrappers' select
+  nets; hold -52.1 ps at SS, -21.3 ps at FF, on a scan link from the path
+  estimator's projector into the stitcher. The ECO repaired setup to
+  +0.011 ps and hold to +10.0 ps on the route's wires, then took every
+  wire out and routed again, and the new wires undid part of it; before
+  the ECO setup was -48.8 ps and hold -48.0 ps at FF (runs/flow_21_eco.rst).
+  A stage that closes has to route only what it changed, or repair again
+  on the new route's parasitics with moves that keep the route.
+- Slew: 241 pins over 320 ps at SS, worst 547.1 ps, led by the hop SRAM
+  wrappers' select nets (an OR2x2 with 24 loads), which the ECO's new
+  route made longer.
+- Clocks after routing (run flow_21 after its ECO): the `clk_core` port
+  registers lie 131.9 ps from the mean at SS by the command's measure (8
+  of 211 over 52 ps; the worst `u_aperture_store/sr_data[82]`), 61.5 ps
+  from the register mean by the project's script, against 66.6 ps routed
+  before the ECO; 8 clock pins over 60 ps at TT, worst 84.6 ps, two of
+  them in the register file on one clone's leaf net; the worst unit-gate
+  enable slack is -65.6 ps at the hop store's gate. The register file's
+  clock nets no longer loop since the gates are cloned by place
+  (runs/flow_21_gate_clones.rst).
+- The command's sdc check fails on the scan ports in func and bist: their
+  budget is zero both ways, and the check compares the constraints'
+  delays with the mean clock arrival, while the constraints hang them on
+  a register near the mean, so any difference between the two lies above
+  a zero budget. An early run, with ideal clocks, passed it. This cause is
+  reasoned from the check's message and the written constraints; the
+  difference itself was not measured.
+- Idle power at SS is 21.31% of full load against 15%: 4.722 mW of the
+  idle window's 5.563 mW is leakage at 100 C, 3.197 mW of it in SLVT
+  cells, which are 13.83% of the cells after the setup repair on global
+  routes (doc/power.rst). The closing run needs fewer SLVT cells from
+  that repair, not only a swap after it.
+- Views: 152 `byp_out_data` clock-to-output figures at SS read up to
+  1.989% late, since write_timing_model gives each output pin its port
+  wire's capacitance, which the arcs already hold. Commit c2b1233 gives
+  output pins no capacitance and has the ECO buffer every output port
+  whose driver lies more than 80 um from its pin; a probe on this run's SS
+  view without the capacitance left 3 figures outside 1%, the
+  unbuffered `scan_out[0]`, `[1]` and `[15]` (runs/flow_21_signoff.rst).
+  Neither change has run in the flow yet.
+- Naming: the placement stage's setup repair cloned the hop ingest's unit
+  gate under a top-level name that holds the hierarchy's separator, so
+  sessions that read the SPEF find neither the clone nor its net and time
+  that net without its wire (runs/flow_21_eco.rst).
 - Run time: `make signoff` from an empty build folder has not run in one
   piece. Adding up the measured stages gives about 10.5 hours against
-  the seven hours allowed for a rebuild (runs/make_signoff_time.rst).
+  the seven hours allowed for a rebuild (runs/make_signoff_time.rst);
+  on this run the ECO took 111 minutes and the command's whole run
+  had run 13,041 s (3.6 hours, 10 jobs beside the own checks) when its routing check was still going at landing.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at: 61.7 minutes on
   a clean clone of commit 5281120 with an empty HOME, beside the flow's
   repair stage (synthesis, placement at full size and the early run are
   its chain).
-- Run flow_21 has not had its ECO, views, power, IR or the command's run;
-  its hold after routing (-48.0 ps at FF, TNS -2.81 ns) is worse than run
-  flow_19's before its ECO (-13.6 ps): 346 endpoints, the worst at the hop
-  SRAMs' inputs, whose clocks arrive up to 133 ps later routed than after
-  the tree. Its 55 setup misses start mostly in the path estimator's
-  sequencer, and its slew misses are in the register file's clone enable
-  nets and at the scan ports.
 
-Figures in this file come from the runs each row names: run flow_19 after
-its ECO (RTL of commit 740a8f7, the flow of commit 8b0e82e to the route and
-the ECO stages of commit f4a668a) judged at commit f4a668a, with the
-clock-gate check of the commit that records it
-(runs/flow_19_eco_signoff.rst); run flow_19 before its ECO judged at
-commits b36c929 and 526769a (runs/flow_19_routed_checks.rst); the whole
-sign-off run of commit 65e6676 on run flow_09 for the rows it names; run
-flow_21 (the flow of commit 5281120 from an empty build folder, RTL of
-commit 740a8f7) for the rows that name it, with the flow's own extracted
-report and the project's scripts; and `make test` at commit 253c8f3 for
-the bench. The layout picture is run
-flow_19's final database after the ECO.
+Figures in this file come from the runs each row names: run flow_21 after
+its ECO (RTL of commit 740a8f7, the flow of commit 5281120 to the route
+from an empty build folder, the ECO stages of commit 8a6605b), judged by
+`make signoff` at commit 8a6605b (runs/flow_21_signoff.rst); run flow_21
+before its ECO for the figures that say so (runs/flow_21_gate_clones.rst);
+the whole sign-off run of commit 65e6676 on run flow_09 for the rows it
+names; and `make test` at commit 253c8f3 for the bench. The layout
+picture is run flow_21's final database after the ECO.
