@@ -14,10 +14,14 @@ at 04:45 UTC.
 The command
 -----------
 
-The command ran with 10 jobs from about 04:56 UTC. When this record was
-written, at 08:45 UTC after 13,041 s and more, it had not ended: its
-routing check was still working through its tiles, and its last line
-was not yet written. The status lines it had written (build/signoff_full.log), in the order they ended::
+The command ran with 10 jobs from about 04:56 UTC and ended at 08:50 UTC
+after 14,121 s (3 h 55 min); the make target took 4 h 05 min 30 s wall
+time from 04:45 with the final stage and GDS, and exited with status 2,
+since the command and two own checks failed. Its last line::
+
+   SIGNOFF FAIL fulmar_dae (not signed off): 24 passed; failed: sdc, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its status lines, in the order they ended (build/signoff_full.log)::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -48,6 +52,12 @@ was not yet written. The status lines it had written (build/signoff_full.log), i
    PASS  grid         7 of 7 items passed, 12778 s
    PASS  ir           2 of 2 items passed, 13039 s
    PASS  macros       7 of 7 items passed, 13041 s
+   PASS  routing      6 of 6 items passed, 14121 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       17 of 21 items passed, 0 s
+   SIGNOFF FAIL fulmar_dae (not signed off): 24 passed; failed: sdc, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The items that failed or stay open (from its log, figures in ns):
 
@@ -75,7 +85,16 @@ The items that failed or stay open (from its log, figures in ns):
   constraints, not measured; an early run with ideal clocks passed the
   same items.
 
-The static IR of the command (``ir``) at the workload's average power
+- ``record``: runs/signoff.csv holds the figures of run flow_19 after its
+  ECO, written by that run with ``--record``, and four of this run's
+  figures lie outside their tolerance of them: cell area 31,406 against
+  30,712 um2, excepted endpoints 3,448 against 3,444, power 26.889
+  against 24.979 mW, setup slack -0.10189 against -0.15524 ns. The
+  comparison is between two different databases; this run was not made
+  with ``--record``, so the file still holds run flow_19's figures.
+
+The routing check passed all 6 items at 14,121 s. The static IR of the
+command (``ir``) at the workload's average power
 reads VDD 0.67% (4.69 mV) and VSS 0.68% (4.78 mV) in its logs.
 
 The project's own checks

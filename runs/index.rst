@@ -301,10 +301,10 @@ the last one with ``--record``.
    * - :doc:`flow_21_signoff`
      - run flow_21 after its ECO (final database and GDS), whole run in
        ``make signoff``
-     - not ended when recorded: 22 checks pass, LVS, DRC, IR and grid among
-       them; sdc fails on the scan ports' zero budget; slack (-101.9 ps
-       setup, -52.1 ps hold at SS), clocks and electrical open; the
-       routing check was still running
+     - SIGNOFF FAIL: 24 checks pass, routing, DRC, LVS and IR among them;
+       sdc fails on the scan ports' zero budget, record on run flow_19's
+       recorded figures; slack (-101.9 ps setup, -52.1 ps hold at SS),
+       clocks and electrical open
 
 Hand-off views
 --------------

@@ -101,9 +101,10 @@ global route 21, detailed route 56 (48 min 57 s in the router),
 extraction 3, leakage swap 28, router markers under a minute (there were
 none); the final stage took 8 minutes (04:45 to 04:54 UTC with its
 reports). The command's whole run, started by ``make signoff`` at about
-04:56 UTC with 10 jobs beside the own checks (3 threads each), had not
-ended at 08:45 UTC: its last groups to end before then were ir and macros
-at 13,041 s (3.6 hours), and its routing check was still running; the own
-checks took from 04:56 to about 07:20 (the IR windows check alone 20
-minutes). The command's run alone, at over 3.6 hours, is now the largest
-part of make signoff.
+04:56 UTC with 10 jobs beside the own checks (3 threads each), took
+14,121 s (3 h 55 min; ir and macros ended at 13,041 s, routing last);
+the own checks took from 04:56 to about 07:20 (the IR windows check alone
+20 minutes), and the target as a whole 4 h 05 min 30 s from the ECO's
+database. The command's run alone is now the largest part of make
+signoff: with the flow's 3.4 hours to the route and the ECO's 1.9, the
+whole comes to about 9.5 hours.

@@ -32,10 +32,9 @@ flow_21 after its ECO (the RTL of commit 740a8f7; the flow of commit
 5281120 to the route, rebuilt from an empty build folder, then the ECO
 stages of commit 8a6605b): routed in detail with no router marker, then
 judged by `make signoff` at commit 8a6605b: the command's whole run on 10
-jobs beside the project's own checks. When these files were written the
-command had passed 22 checks, failed sdc and left slack, clocks and
-electrical open, and its routing check was still running, so it had not
-written its last line (runs/flow_21_signoff.rst). Setup, hold, slew, clock-pin slew
+jobs, 3 h 55 min, beside the project's own checks, whose last line is
+`SIGNOFF FAIL fulmar_dae (not signed off): 24 passed; failed: sdc,
+record; open: slack, clocks, electrical` (runs/flow_21_signoff.rst). Setup, hold, slew, clock-pin slew
 and the `clk_core` port registers, idle power and one class of view
 figures stay open, each with its cause below. Since run flow_09 the
 outline is fixed, the RTL has four changes with their reasons (see RTL
@@ -63,7 +62,7 @@ chains (runs/flow_21_eco.rst).
 | hold, every corner, routed | met | **-52.1 ps at SS (52 endpoints), -33.3 ps at TT, -21.3 ps at FF (open)**, a scan link from the path estimator's projector into the stitcher; -48.0 ps at FF and TNS -2.81 ns before the ECO | `signoff` slack, run flow_21 after the ECO |
 | slew, routed | at most 320 ps | **241 pins over at SS (64 at TT, 69 at FF), worst 547.1 ps (open)**, the select nets of the hop SRAM wrappers; every `scan_out` port within the limit (10 over, worst 1,384.9 ps, before the ECO's buffer chains) | `signoff` electrical, run flow_21 after the ECO |
 | bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +148.1, +470.2 and +293.8 ps at SS, hold +8.7, +57.4 and +51.5 ps at FF | `make bypass-segments`, run flow_21 after the ECO |
-| routing | no router marker, no open or short | not judged: the command's routing check was still running at landing; the flow's own route reported no marker and no antenna violation | `signoff` routing, run flow_21 after the ECO |
+| routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.788 m of signal wire | `signoff` routing, run flow_21 after the ECO |
 | DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_21 after the ECO |
 | LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_21 after the ECO |
 | scan | every chain shifts | 16 chains, all pass on the final netlist (2,337 flops in the longest) | `check-scan-shift`, run flow_21 after the ECO |
@@ -202,7 +201,7 @@ only generated files.
   its sinks or at its SRAM's clock pin; after the tree all clock-pin slews
   are under 60 ps at TT and the port registers of every interface within
   their limit of the mean (run flow_19, placement parasitics).
-- On run flow_21 after its ECO (runs/flow_21_signoff.rst), the command's lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, drc, rtl, power, parasitics, corners, placement, crossings, lvs, exceptions, constrained, grid, ir and macros checks pass;
+- On run flow_21 after its ECO (runs/flow_21_signoff.rst), the command's lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, drc, rtl, power, parasitics, corners, placement, crossings, lvs, exceptions, constrained, grid, ir, macros, routing and goals checks pass;
   the project's static IR check on the busiest windows passes at FF
   (2.279% worst against 3%), the bypass bus's three segments meet setup
   and hold, and the clock-gate, SLVT, four-state, scan-shift and
@@ -252,6 +251,10 @@ Every open item stands in signoff/pending with its figure.
   a zero budget. An early run, with ideal clocks, passed it. This cause is
   reasoned from the check's message and the written constraints; the
   difference itself was not measured.
+- The command's record check fails: runs/signoff.csv holds run flow_19's
+  figures from its `--record` run, and this run's cell area, excepted
+  endpoints, power and setup slack differ from them beyond their
+  tolerance; the closing run must be made with `--record`.
 - Idle power at SS is 21.31% of full load against 15%: 4.722 mW of the
   idle window's 5.563 mW is leakage at 100 C, 3.197 mW of it in SLVT
   cells, which are 13.83% of the cells after the setup repair on global
@@ -273,7 +276,7 @@ Every open item stands in signoff/pending with its figure.
   piece. Adding up the measured stages gives about 10.5 hours against
   the seven hours allowed for a rebuild (runs/make_signoff_time.rst);
   on this run the ECO took 111 minutes and the command's whole run
-  had run 13,041 s (3.6 hours, 10 jobs beside the own checks) when its routing check was still going at landing.
+  took 3 h 55 min on 10 jobs beside the own checks, make signoff 4 h 05 min from the ECO's database.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at: 61.7 minutes on
