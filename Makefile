@@ -39,7 +39,7 @@ SOURCES_grt := $(FLOW)/6_1_cts.odb flow/report_sram.tcl flow/grt.tcl flow/settin
 SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/vt_swap.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
-SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl flow/settings_eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
+SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_final := $(FLOW)/6_4_eco.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \

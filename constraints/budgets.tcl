@@ -32,13 +32,18 @@ set_output_delay {*}$byp_edge -min 0 [get_ports {byp_out_valid byp_out_data[*]}]
 
 # South, scan ports
 # Outside shift, scan_en = 0 deselects every scan input and nothing outside
-# reads scan_out, so the ports carry no traffic. Each is still timed, against
-# the clock of its chain (interface specification, Scan), with no outside
-# budget.
+# reads scan_out (interface specification, Scan), so the ports carry no
+# traffic and have no port budget. As the test result pins, each gets a wire
+# bound of one period of its chain's clock and no hold check; shift mode
+# bounds them at half the shift period.
+set scan_reason "scan port, no traffic outside shift: one period of its chain's clock"
 foreach {clock first last} {clk_core 0 12 clk_byp 13 14 clk_reg 15 15} {
-  set edge [at_mean_arrival $clock]
   for {set bit $first} {$bit <= $last} {incr bit} {
-    set_input_delay {*}$edge 0 [get_ports "scan_in\[$bit\]"]
-    set_output_delay {*}$edge 0 [get_ports "scan_out\[$bit\]"]
+    set_max_delay -ignore_clock_latency $clock_period($clock) -from [get_ports "scan_in\[$bit\]"] -comment $scan_reason
+    set_max_delay -ignore_clock_latency $clock_period($clock) -to [get_ports "scan_out\[$bit\]"] -comment $scan_reason
   }
 }
+# No hold check at the scan ports outside shift, where they carry no traffic
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# No hold check at the scan outputs outside shift, where nothing reads them
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -108,8 +108,8 @@ close $out
 # (EST-0027), and run flow_19's first ECO spent its time in failed buffer
 # moves on routed nets (RSZ-0075).
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
-repair_timing -setup -sequence $eco(setup_sequence) -repair_tns $eco(repair_tns) -max_passes $place(repair_passes)
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+repair_timing -setup -setup_margin $eco(setup_margin) -sequence $eco(setup_sequence) -repair_tns $eco(repair_tns) -max_passes $place(repair_passes)
+repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
 # Long output-port wires split by buffer chains; these are the last moves of
 # the session, since the new nets have no parasitics until they are routed
@@ -121,6 +121,10 @@ set port_buffers [buffer_long_ports $eco(port_slew) $eco(port_buffer_step) $eco(
 set out [open $report a]
 puts $out "Port buffers inserted: $port_buffers"
 close $out
+
+# Long wires into SRAM macro inputs split by buffer chains, likewise last
+source flow/macro_buffers.tcl
+set macro_buffers [buffer_long_macro_pins $eco(macro_pin_reach) $eco(macro_buffer_step) $eco(macro_buffer_cell) $report]
 
 # Unchanged cells stay where they are
 set changed {}

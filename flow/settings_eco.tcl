@@ -10,3 +10,22 @@
 set eco(port_slew) 250
 set eco(port_buffer_step) 80
 set eco(port_buffer_cell) BUFx4f_ASAP7_75t_L
+
+# SRAM macro inputs whose driver lies more than eco(macro_pin_reach) um from
+# the pin get a chain of eco(macro_buffer_cell), no two more than
+# eco(macro_buffer_step) um apart (flow/macro_buffers.tcl). A 40 um segment
+# is a fifth of the wire delay of the 104 um one that ended run flow_21's
+# worst setup path.
+set eco(macro_pin_reach) 60
+set eco(macro_buffer_step) 40
+set eco(macro_buffer_cell) BUFx4f_ASAP7_75t_L
+
+# Setup is repaired on the routed wires to this margin (ps): the full route
+# after the repair moves each path's wires, and on run flow_21 it cost up to
+# 38 ps on paths between registers that the repair had left just met
+set eco(setup_margin) 25
+
+# Hold is repaired on the routed wires to this margin at every corner (ps):
+# on run flow_21 the full route after the ECO's repair to 10 ps took hold
+# to -52.1 ps at SS, 52 endpoints, 12.5 ps short on average
+set eco(hold_margin) 25
