@@ -34,16 +34,13 @@ set_output_delay {*}$byp_edge -min 0 [get_ports {byp_out_valid byp_out_data[*]}]
 # Outside shift, scan_en = 0 deselects every scan input and nothing outside
 # reads scan_out (interface specification, Scan), so the ports carry no
 # traffic and have no port budget. As the test result pins, each gets a wire
-# bound of one period of its chain's clock and no hold check; shift mode
-# bounds them at half the shift period.
-set scan_reason "scan port, no traffic outside shift: one period of its chain's clock"
-foreach {clock first last} {clk_core 0 12 clk_byp 13 14 clk_reg 15 15} {
-  for {set bit $first} {$bit <= $last} {incr bit} {
-    set_max_delay -ignore_clock_latency $clock_period($clock) -from [get_ports "scan_in\[$bit\]"] -comment $scan_reason
-    set_max_delay -ignore_clock_latency $clock_period($clock) -to [get_ports "scan_out\[$bit\]"] -comment $scan_reason
-  }
-}
-# No hold check at the scan ports outside shift, where they carry no traffic
+# bound of one core period and no hold check (interface specification,
+# Ports); shift mode bounds them at half the shift period.
+set_max_delay -ignore_clock_latency $clock_period(clk_core) -from [get_ports {scan_in[*]}] \
+  -comment "scan inputs carry no traffic outside shift: one core period"
+set_max_delay -ignore_clock_latency $clock_period(clk_core) -to [get_ports {scan_out[*]}] \
+  -comment "scan outputs carry no traffic outside shift: one core period"
+# No hold check at the scan inputs outside shift, where they carry no traffic
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # No hold check at the scan outputs outside shift, where nothing reads them
 set_false_path -hold -to [get_ports {scan_out[*]}]
