@@ -204,6 +204,15 @@ one load only (``flow/port_buffers.tcl``). On run flow_21 the ten
 ``scan_out`` ports over the 320 ps output limit, routed (worst 1,384.9 ps),
 were all within it after the ECO (runs/flow_21_eco.rst).
 
+The hop SRAMs' write muxes are placed where their sources meet, near the
+hop stream gap, so the write data of the eastern hop SRAMs runs up to
+about 140 um to its pins (run flow_21: 296 macro inputs over 60 um from
+their drivers, the worst setup path ending in a 104 um wire of 124 ps).
+The ECO gives every SRAM input whose driver lies more than 60 um away a
+chain of BUFx4f buffers no more than 40 um apart, the first beside the
+pin (``flow/macro_buffers.tcl``); on run flow_22 that took 841 buffers
+and 15.8 ps of slew at the worst path's pin (runs/flow_22_eco.rst).
+
 The bypass bus has its stage 1 registers in a column at the west edge and
 its stage 2 registers in a column at the east edge, so the one full cycle
 between them carries the wire across the die. Each column is an inclusive

@@ -251,6 +251,19 @@ built. Area is the standard cell area from the run's own report.
      - 0 after 13 extra iterations
      - 0 router markers
      - not measured
+   * - :doc:`flow_22_eco`
+     - a second ECO on run flow_21's route: chains on long wires into SRAM
+       inputs, repair to 25 ps margins, full route again, leakage swap;
+       final database and GDS
+     - 251,026 (final database, the layout picture's count without fill)
+     - -68.7 (final, extracted); +25.0 in the ECO's repair on the route's
+       wires
+     - +144.1 (final, extracted)
+     - -2,097.7 (final, extracted)
+     - -21.2 ps at FF (final, extracted); -39.5 ps over both corners
+     - 0
+     - 0 router markers
+     - not measured
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

@@ -108,3 +108,15 @@ the own checks took from 04:56 to about 07:20 (the IR windows check alone
 database. The command's run alone is now the largest part of make
 signoff: with the flow's 3.4 hours to the route and the ECO's 1.9, the
 whole comes to about 9.5 hours.
+
+Run flow_22
+-----------
+
+The second ECO on run flow_21's routed database (runs/flow_22_eco.rst),
+8 threads and 14 for the routers, ran its sessions by hand from 10:59 to
+13:06 UTC, 127 minutes: repair and full global route 46 (21 in the first
+ECO; the hold repair to a 25 ps margin inserted 17,639 buffers), detailed
+route 57 (49 min 47 s in the router), extraction 2, leakage swap 21.5,
+router markers under a minute; the final stage 7.5 minutes and the GDS
+under a minute. With the flow's 3.4 hours to the route that is about 5.7
+hours before any check.

@@ -27,8 +27,8 @@ doc/plan/. The port and register behaviour is in
 
 ## Targets and results
 
-The block is not signed off. The last routed database is that of run
-flow_21 after its ECO (the RTL of commit 740a8f7; the flow of commit
+The block is not signed off. The table below is from the last routed
+database that the command judged in a whole run: run flow_21 after its ECO (the RTL of commit 740a8f7; the flow of commit
 5281120 to the route, rebuilt from an empty build folder, then the ECO
 stages of commit 8a6605b): routed in detail with no router marker, then
 judged by `make signoff` at commit 8a6605b: the command's whole run on 10
@@ -43,7 +43,11 @@ flow_21), the power grid rebuilt (run flow_12), the bypass stages are
 fixed in their columns from placement on (run flow_18), the register
 gates are cloned by place so that the register file's clock nets no longer
 loop (run flow_21), and the ECO splits long output-port wires by buffer
-chains (runs/flow_21_eco.rst).
+chains (runs/flow_21_eco.rst). A second ECO on the same route, run
+flow_22 (the ECO scripts of commit 7306de8, the constraints of commit
+93d8c52), also splits the long wires into the SRAM inputs and repairs to
+25 ps margins; its figures, from the flow's own reports and the command's
+timing groups where they finished, are under Open (runs/flow_22_eco.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -222,19 +226,23 @@ only generated files.
 
 Every open item stands in signoff/pending with its figure.
 
-- Setup and hold on the routed database (run flow_21 after its ECO):
-  setup -101.9 ps at SS (93 endpoints, TNS -2.29 ns), from the BIST select
-  synchronizer to hop SRAM 6's write data through the wrappers' select
-  nets; hold -52.1 ps at SS, -21.3 ps at FF, on a scan link from the path
-  estimator's projector into the stitcher. The ECO repaired setup to
-  +0.011 ps and hold to +10.0 ps on the route's wires, then took every
-  wire out and routed again, and the new wires undid part of it; before
-  the ECO setup was -48.8 ps and hold -48.0 ps at FF (runs/flow_21_eco.rst).
-  A stage that closes has to route only what it changed, or repair again
+- Setup and hold on the routed database. Run flow_22, a second ECO on run
+  flow_21's route (runs/flow_22_eco.rst), split the long wires into the
+  SRAM inputs by buffer chains and repaired setup and hold to 25 ps on
+  the route's wires before routing every net again: its final database
+  reads setup -68.7 ps at SS (TNS -2.10 ns) and hold -21.2 ps at FF,
+  -39.5 ps over both corners, by the flow's own report, against -101.9
+  ps and -52.1 ps at SS by the command after run flow_21's first ECO.
+  The worst setup path still runs from the BIST select synchronizer,
+  whose clock arrives at 758.9 ps, through the hop SRAM wrappers' select
+  tree (a BUFx2 with 12 loads, an OR2x2 with 24, a BUFx2 with 18) into
+  hop SRAM 6's write data; the ECO's moves, which keep every pin, do not
+  reach it, and the select has to be planned as a tree at placement. A
+  stage that closes has to route only what it changed, or repair again
   on the new route's parasitics with moves that keep the route.
-- Slew: 241 pins over 320 ps at SS, worst 547.1 ps, led by the hop SRAM
-  wrappers' select nets (an OR2x2 with 24 loads), which the ECO's new
-  route made longer.
+- Slew: 217 pins over 320 ps at SS on run flow_22 by the flow's own
+  report, worst 451.8 ps in the hop store's select logic (241, worst
+  547.1 ps, by the command on run flow_21 after its ECO).
 - Clocks after routing (run flow_21 after its ECO): the `clk_core` port
   registers lie 131.9 ps from the mean at SS by the command's measure (8
   of 211 over 52 ps; the worst `u_aperture_store/sr_data[82]`), 61.5 ps
@@ -243,14 +251,19 @@ Every open item stands in signoff/pending with its figure.
   them in the register file on one clone's leaf net; the worst unit-gate
   enable slack is -65.6 ps at the hop store's gate. The register file's
   clock nets no longer loop since the gates are cloned by place
-  (runs/flow_21_gate_clones.rst).
-- The command's sdc check fails on the scan ports in func and bist: their
-  budget is zero both ways, and the check compares the constraints'
-  delays with the mean clock arrival, while the constraints hang them on
-  a register near the mean, so any difference between the two lies above
-  a zero budget. An early run, with ideal clocks, passed it. This cause is
-  reasoned from the check's message and the written constraints; the
-  difference itself was not measured.
+  (runs/flow_21_gate_clones.rst). On run flow_22 the project's script
+  reads the 186 `clk_core` port registers (the scan ports, now without a
+  port budget, no longer among them) 60.5 ps from the register mean,
+  clock-pin slew at TT at most 55.4 ps and every gate level's enable
+  slack positive (+1.7 ps worst); the command's clock audit did not run
+  on it.
+- The command's sdc check failed on run flow_21 on the scan ports in func
+  and bist, whose budget was zero against the mean clock arrival. The
+  scan ports carry no traffic outside shift, and the constraints now
+  give them a bound of one core period and no hold check, as the test
+  result pins (commit 93d8c52); the early run on run flow_21's final
+  database passes sdc, constrained and exceptions with them. A whole run
+  on a routed database with these constraints has not yet finished.
 - The command's record check fails: runs/signoff.csv holds run flow_19's
   figures from its `--record` run, and this run's cell area, excepted
   endpoints, power and setup slack differ from them beyond their
@@ -259,7 +272,8 @@ Every open item stands in signoff/pending with its figure.
   idle window's 5.563 mW is leakage at 100 C, 3.197 mW of it in SLVT
   cells, which are 13.83% of the cells after the setup repair on global
   routes (doc/power.rst). The closing run needs fewer SLVT cells from
-  that repair, not only a swap after it.
+  that repair, not only a swap after it. Run flow_22: 20.86% (5.509 of
+  26.404 mW).
 - Views: 152 `byp_out_data` clock-to-output figures at SS read up to
   1.989% late, since write_timing_model gives each output pin its port
   wire's capacitance, which the arcs already hold. Commit c2b1233 gives
@@ -290,5 +304,6 @@ from an empty build folder, the ECO stages of commit 8a6605b), judged by
 `make signoff` at commit 8a6605b (runs/flow_21_signoff.rst); run flow_21
 before its ECO for the figures that say so (runs/flow_21_gate_clones.rst);
 the whole sign-off run of commit 65e6676 on run flow_09 for the rows it
-names; and `make test` at commit 253c8f3 for the bench. The layout
+names; run flow_22 for the figures that say so (runs/flow_22_eco.rst);
+and `make test` at commit 253c8f3 for the bench. The layout
 picture is run flow_21's final database after the ECO.
