@@ -117,7 +117,8 @@ pins that keep their wires) reaches them: they need the select planned
 as a tree at placement, and the synchronizer clocked early or
 duplicated, which is a flow and RTL change for the next run from
 placement. The 25 ps hold margin did not hold through the full route
-either: the worst hold over the corners went from +9.8 ps to -39.5 ps.
+either: the worst hold went from +9.8 ps in the repair to -39.5 ps over
+the flow's two corners and -56.4 ps at SS by the command.
 Repairing before a full route of every wire keeps losing what it gains;
 the next attempt has to route only the changed nets, or repair on the
 new route with moves that keep it.
@@ -130,12 +131,15 @@ slack,electrical,clocks,sdc,constrained,exceptions -j 8 --out
 build/signoff/flow22``, started at 14:24 UTC on the final database
 above, with the own checks beside it (3 threads each).
 
-The run was stopped at the end of the session before it finished, so it
-gave no verdict. Its timing sessions had written their reports
-(build/signoff/flow22/timing/MODE/CORNER/) for seven of the nine modes
-and corners (all but func at FF and shift at TT) by 15:15 UTC; the
-figures below are read from those reports, not from a verdict. The
-clock, constraint and exception audits had not started.
+Its slack and electrical checks ended after 3,485 s, both OPEN (they
+failed only on their pending rows, of run flow_21 then); electrical
+passed 10 of its 19 items and failed its nine slew items, slack passed 40
+of its 51 items and failed setup at SS in func and bist and hold in every
+mode and corner. The clock,
+constraint and exception audits had started one of their nine sessions
+when the session ended and the run was stopped, so the run gave no
+verdict and sdc, clocks, constrained and exceptions have no result on
+this database. The figures below are the items' own.
 
 ================================ ========================================
 item                             figure
@@ -183,9 +187,19 @@ The project's own checks on this database
   folder while the Liberty and SPEF came from this database; that start
   was stopped at 15:02 and its output deleted, and a second start from
   an empty views folder had not finished at the end of the session.
-* The static IR on the busiest windows, the bypass segments, the SLVT
-  share and the clock-gate checks were queued behind these and had not
-  run at the end of the session.
+* Bypass segments (``make bypass-segments``): setup +144.1, +410.7 and
+  +296.7 ps, hold +8.1, +56.5 and +46.6 ps for input to stage 1, stage
+  1 to stage 2 and stage 2 to output (run flow_21 after its ECO: setup
+  +148.1, +470.2, +293.8 ps, hold +8.7, +57.4, +51.5 ps).
+* SLVT share 12.85% of 251,016 cells (limit at most 35%, pass; 13.83% on
+  run flow_21 after its ECO); clock gates 99.81% of ``clk_core`` flops
+  (limit at least 92%, pass).
+* Static IR on the busiest windows (``make check-ir-windows``, 19
+  minutes), power times 1.25, the candidate of each class with the
+  highest total power at FF: alignment VDD 2.082%, VSS 2.167%; solver VDD
+  1.750%, VSS 1.766%; limit 3%, pass. The accessed SRAMs are counted at
+  the requirements' 4 mW and the disabled ones at 0.2 mW, so these
+  figures are estimates.
 
 Not run on this database: the command's layout, DRC, LVS, IR, power,
 netlist and RTL checks, and its clock, constraint and exception audits.

@@ -260,7 +260,7 @@ built. Area is the standard cell area from the run's own report.
        wires
      - +144.1 (final, extracted)
      - -2,097.7 (final, extracted)
-     - -21.2 ps at FF (final, extracted); -39.5 ps over both corners
+     - -21.2 ps at FF, -56.4 ps at SS (the command)
      - 0
      - 0 router markers
      - not measured

@@ -230,8 +230,8 @@ Every open item stands in signoff/pending with its figure.
   flow_21's route (runs/flow_22_eco.rst), split the long wires into the
   SRAM inputs by buffer chains and repaired setup and hold to 25 ps on
   the route's wires before routing every net again: its final database
-  reads setup -68.7 ps at SS (TNS -2.10 ns) and hold -21.2 ps at FF,
-  -39.5 ps over both corners, by the flow's own report, against -101.9
+  reads setup -68.7 ps at SS (TNS -2.09 ns) and hold -21.2 ps at FF,
+  -56.4 ps at SS, by the command's slack check, against -101.9
   ps and -52.1 ps at SS by the command after run flow_21's first ECO.
   The worst setup path still runs from the BIST select synchronizer,
   whose clock arrives at 758.9 ps, through the hop SRAM wrappers' select
@@ -240,9 +240,10 @@ Every open item stands in signoff/pending with its figure.
   reach it, and the select has to be planned as a tree at placement. A
   stage that closes has to route only what it changed, or repair again
   on the new route's parasitics with moves that keep the route.
-- Slew: 217 pins over 320 ps at SS on run flow_22 by the flow's own
-  report, worst 451.8 ps in the hop store's select logic (241, worst
-  547.1 ps, by the command on run flow_21 after its ECO).
+- Slew: 208 pins over 320 ps at SS on run flow_22 by the command's
+  electrical check (55 at TT, 68 at FF), worst 451.8 ps in the hop
+  store's select logic (241, worst 547.1 ps, on run flow_21 after its
+  ECO).
 - Clocks after routing (run flow_21 after its ECO): the `clk_core` port
   registers lie 131.9 ps from the mean at SS by the command's measure (8
   of 211 over 52 ps; the worst `u_aperture_store/sr_data[82]`), 61.5 ps
