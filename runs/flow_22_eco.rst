@@ -181,12 +181,15 @@ The project's own checks on this database
   84.6 ps, 8 pins); worst enable slack at SS +18.2 ps at the unit gates
   (-65.6 ps on run flow_21), +18.8 ps at the SRAM gates, +1.7 ps at the
   register gates.
-* The hand-off views were first started with the make target's
-  dependencies on the final database marked old (``make -o``), which
-  left the abstract, netlist and GDS copies of run flow_21 in the views
-  folder while the Liberty and SPEF came from this database; that start
-  was stopped at 15:02 and its output deleted, and a second start from
-  an empty views folder had not finished at the end of the session.
+* Hand-off views (``make views``, 4 threads, 15:03 to 15:43 UTC, from
+  an empty views folder): the abstract passes, and at SS, TT and FF each
+  of the 2,128 port figures of the Liberty views agrees with the block's
+  own timing within 1% (build/views/reports/check_CORNER.ports); run
+  flow_21 after its ECO had 152, 136 and 123 ``byp_out_data`` figures
+  outside. A first start at 14:25 ran with the make target's dependencies
+  on the final database marked old (``make -o``), which kept run
+  flow_21's abstract, netlist and GDS copies in the views folder; it was
+  stopped at 15:02 and its output deleted.
 * Bypass segments (``make bypass-segments``): setup +144.1, +410.7 and
   +296.7 ps, hold +8.1, +56.5 and +46.6 ps for input to stage 1, stage
   1 to stage 2 and stage 2 to output (run flow_21 after its ECO: setup

@@ -221,6 +221,13 @@ only generated files.
   hand-off views with their read-back.
 - Integration notes (doc/integration.rst) and the workload power document
   (doc/power.rst).
+- Hand-off views on run flow_22: `make views` builds the abstract, the
+  netlist, the GDS, a Liberty view and SPEF for SS, TT and FF and the SDC
+  of each mode, and reads them back; the abstract links, and all 2,128
+  port figures of each Liberty view agree with the block's own timing
+  within 1% (runs/flow_22_eco.rst). The output pins carry no
+  capacitance and every output port whose driver lies over 80 um from
+  its pin has a buffer chain (commit c2b1233).
 
 ## Open
 
@@ -275,14 +282,6 @@ Every open item stands in signoff/pending with its figure.
   routes (doc/power.rst). The closing run needs fewer SLVT cells from
   that repair, not only a swap after it. Run flow_22: 20.86% (5.509 of
   26.404 mW).
-- Views: 152 `byp_out_data` clock-to-output figures at SS read up to
-  1.989% late, since write_timing_model gives each output pin its port
-  wire's capacitance, which the arcs already hold. Commit c2b1233 gives
-  output pins no capacitance and has the ECO buffer every output port
-  whose driver lies more than 80 um from its pin; a probe on this run's SS
-  view without the capacitance left 3 figures outside 1%, the
-  unbuffered `scan_out[0]`, `[1]` and `[15]` (runs/flow_21_signoff.rst).
-  Neither change has run in the flow yet.
 - Naming: the placement stage's setup repair cloned the hop ingest's unit
   gate under a top-level name that holds the hierarchy's separator, so
   sessions that read the SPEF find neither the clone nor its net and time
