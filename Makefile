@@ -187,8 +187,11 @@ test-lanes:
 cases:
 	python3 tests/cases/gen_cases.py
 
-early: $(FLOW)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+# The early run reads the stitched database: the scan ports' bounds in func
+# and bist cover no path until the chains exist, and the command's
+# exceptions audit fails an exception that matches no path.
+early: $(FLOW)/5_2_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_2_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Whole sign-off: every stage to GDS, then the command and the project's own
 # checks on the final netlist and database side by side, since the

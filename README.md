@@ -142,8 +142,8 @@ signoff/fulmar_dae.toml --only lock,design,bench,coverage,mutants`), every unit
 testbench under tests/unit/, and the top-level bench at three and four
 covariance lanes (tests/lanes/). CI (`.ci/run`) runs `make test` side by
 side with the flow through placement and its floorplan and constraint
-checks (`make flow-ci`), then `signoff run --early` on the placed database
-(`make early`, about 14 minutes). The flow at full size keeps CI near an
+checks (`make flow-ci`), then the scan stitch and `signoff run --early` on
+the stitched database (`make early`, about 14 minutes). The flow at full size keeps CI near an
 hour, over the 20 minutes aimed at.
 
 ## Tools
