@@ -42,10 +42,12 @@ SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/setti
 SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_final := $(FLOW)/6_4_eco.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+SOURCES_fix := $(FLOW)/6_4_eco.odb flow/extract.tcl flow/eco_fix.tcl flow/eco_drc.tcl flow/settings_eco.tcl \
+  flow/settings.tcl flow/settings_late.tcl flow/timing.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
+SOURCES_final := $(FLOW)/6_5_fix.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route eco final flow-ci check-floorplan check-floorplan-bad check-flow clean-flow
+.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route eco fix final flow-ci check-floorplan check-floorplan-bad check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -63,7 +65,8 @@ $(STAMPS)/grt.sum: $(FLOW)/6_1_cts.odb
 $(STAMPS)/grt_repair.sum: $(FLOW)/6_2_1_groute.odb
 $(STAMPS)/route.sum: $(FLOW)/6_2_grt.odb
 $(STAMPS)/eco.sum: $(FLOW)/6_3_route.odb
-$(STAMPS)/final.sum: $(FLOW)/6_4_eco.odb
+$(STAMPS)/fix.sum: $(FLOW)/6_4_eco.odb
+$(STAMPS)/final.sum: $(FLOW)/6_5_fix.odb
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -77,6 +80,7 @@ groute: $(FLOW)/6_2_1_groute.odb
 grt: $(FLOW)/6_2_grt.odb
 route: $(FLOW)/6_3_route.odb
 eco: $(FLOW)/6_4_eco.odb
+fix: $(FLOW)/6_5_fix.odb
 final: $(FLOW)/6_final.gds
 
 $(FLOW)/1_synth.v: $(STAMPS)/synth.sum
@@ -130,6 +134,15 @@ $(FLOW)/6_4_eco.odb: $(STAMPS)/eco.sum
 	STAGE_IN=$(FLOW)/6_4_1_eco_route.odb $(OPENROAD) -log $(FLOW)/logs/6_4_1_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_leakage.log flow/eco_leakage.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_drc.log flow/eco_drc.tcl
+
+# Last fixes with every unchanged wire kept: repair on the ECO's extracted
+# parasitics, only the changed nets routed again, then any marker against a
+# supply net cleared as in the ECO
+$(FLOW)/6_5_fix.odb: $(STAMPS)/fix.sum
+	STAGE_IN=$(FLOW)/6_4_eco.odb $(OPENROAD) -log $(FLOW)/logs/6_4_extract.log flow/extract.tcl
+	$(OPENROAD) -log $(FLOW)/logs/6_5_0_fix.log flow/eco_fix.tcl
+	STAGE_IN=$(FLOW)/6_5_0_fix_route.odb STAGE_OUT=$@ MARKERS_IN=$(FLOW)/reports/6_5_fix_drc.rpt \
+	  MARKERS_OUT=$(FLOW)/reports/6_5_fix_drc_fix.rpt $(OPENROAD) -log $(FLOW)/logs/6_5_fix_drc.log flow/eco_drc.tcl
 
 # Final database, netlist and DEF, then the GDS streamed by the flow's KLayout script
 $(FLOW)/6_final.odb: $(STAMPS)/final.sum

@@ -10,8 +10,10 @@
 # um beside the marker; fill is taken out around the move and placed again.
 # Then every signal net of the markers and of the moved cells loses its
 # wires, gets a new guide from an incremental global route, and is routed
-# again. Other wires stay, and the leakage swap before this stage changed
-# flavours only. A database without markers passes through unchanged, and
+# again. Other nets keep their guides, and the leakage swap before this
+# stage changed flavours only; the router routes every net from its guide
+# and keeps no wire it finds, which on the same guides gives most nets
+# their old wires (runs/flow_23_fix.rst). A database without markers passes through unchanged, and
 # the stage fails if markers remain.
 
 source flow/settings_late.tcl
@@ -19,6 +21,7 @@ set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/fl
 set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_4_eco.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
 set markers_in [expr {[info exists ::env(MARKERS_IN)] ? $::env(MARKERS_IN) : "$report_dir/6_4_eco_drc.rpt"}]
+set markers_out [expr {[info exists ::env(MARKERS_OUT)] ? $::env(MARKERS_OUT) : "$report_dir/6_4_eco_drc_fix.rpt"}]
 read_db $stage_in
 set_thread_count $route(threads)
 set block [ord::get_db_block]
@@ -157,12 +160,12 @@ if {[dict size $nets]} {
     puts "wires taken out: $name ([llength [$net getITerms]] pins)"
   }
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/6_4_eco_drc_fix.rpt -droute_end_iter $route(end_iteration) -verbose 1
-  set in [open $report_dir/6_4_eco_drc_fix.rpt]
+  detailed_route -output_drc $markers_out -droute_end_iter $route(end_iteration) -verbose 1
+  set in [open $markers_out]
   set left [regexp -all -line {^violation type:} [read $in]]
   close $in
   puts "router markers after the repair: $left"
-  if {$left} { error "$left router markers left ($report_dir/6_4_eco_drc_fix.rpt)" }
+  if {$left} { error "$left router markers left ($markers_out)" }
   global_connect
 }
 

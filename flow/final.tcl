@@ -1,7 +1,7 @@
 # Final database, netlist, DEF and parasitics, with timing and clock reports
 
 source flow/settings_late.tcl
-set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_4_eco.odb"}]
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_5_fix.odb"}]
 set final [expr {[info exists ::env(STAGE_OUT)] ? [file rootname $::env(STAGE_OUT)] : "build/flow/6_final"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
 read_db $stage_in

@@ -29,3 +29,11 @@ set eco(setup_margin) 25
 # on run flow_21 the full route after the ECO's repair to 10 ps took hold
 # to -52.1 ps at SS, 52 endpoints, 12.5 ps short on average
 set eco(hold_margin) 25
+
+# The fix stage after the ECO (flow/eco_fix.tcl) keeps every wire but those
+# of new and resized cells, so it repairs to small margins (ps): setup
+# between the routed wires' parasitics and the estimate of a resized
+# cell's nets, and hold, whose new buffers are timed without their wires
+# until routed, which only adds delay
+set eco(fix_setup_margin) 10
+set eco(fix_hold_margin) 15

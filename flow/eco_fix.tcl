@@ -1,0 +1,140 @@
+# Last fixes on the routed database: slew, setup and hold repaired on the
+# extracted parasitics, with the global route kept for every unchanged net
+#
+# The ECO before this stage routes the whole design globally again after
+# its repair, and the detailed route from those new guides moves most
+# wires: from run flow_21's route to run flow_22's ECO route 59% of the
+# signal nets changed, and the worst hold went from +9.8 ps after the
+# repair to -56.4 ps at SS, setup from +25.0 to -68.7 ps. Here the repair
+# is small, and only the nets of new, resized or moved cells are routed
+# globally again (incrementally); every other net keeps its guide. A
+# threshold-flavour swap keeps a cell's footprint and pins. The detailed
+# router then routes every net from its guide, as it does in the route
+# stage: it does not keep the wires it finds. From the same guides it gives
+# most nets the same wires: on run flow_23, 57% of the signal nets came out
+# identical and the wire length of the others changed by 38.6 mm in all
+# (1,810.7 mm routed), against 162.7 mm from run flow_21's route to run
+# flow_22's.
+
+source flow/settings_late.tcl
+source flow/settings_eco.tcl
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_4_eco.odb"}]
+set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_5_0_fix_route.odb"}]
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
+read_db $stage_in
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $route(threads)
+set_dont_use $place(dont_use)
+foreach {layer adjustment} $routing(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set spef_in [file rootname $stage_in].spef
+if {![file exists $spef_in]} { error "no extracted parasitics $spef_in" }
+read_spef -corner slow $spef_in
+read_spef -corner fast $spef_in
+set report $report_dir/6_5_fix.rpt
+proc timing_summary {report title} {
+  set out [open $report a]
+  puts $out "\n$title"
+  close $out
+  report_worst_slack -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -violators -max_count 5 >> $report
+}
+close [open $report w]
+timing_summary $report "Before the fixes, extracted parasitics:"
+
+# Cells as they stand
+set block [ord::get_db_block]
+proc footprint {master} {
+  # The flavours of one cell share its layout: the name without the
+  # flavour suffix, and the size
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} base
+  return [list $base [$master getWidth] [$master getHeight]]
+}
+# Keyed by name: the database reuses the ids of removed cells (the fill)
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+remove_fillers
+
+# Slew and capacitance first, then setup by flavour and size, then hold
+repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
+repair_timing -setup -setup_margin $eco(fix_setup_margin) -sequence $eco(setup_sequence) \
+  -repair_tns $eco(repair_tns) -max_passes $place(repair_passes)
+repair_timing -hold -hold_margin $eco(fix_hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+
+# Cells that kept their footprint stay where they are; new and resized
+# cells are legalized around them
+set locked {}
+foreach inst [$block getInsts] {
+  set id [$inst getName]
+  if {[info exists before($id)] && [lindex $before($id) 1] eq [footprint [$inst getMaster]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $route(fill_cells)
+check_placement -verbose
+
+# Nets on a new cell, or on one whose footprint, place or orientation
+# changed, lose their wires and get a new guide
+set new 0
+set swapped 0
+set resized 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set signal_nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend signal_nets $net }
+  }
+  # Fill, decap and tap cells have no signal pin and no wires to keep
+  if {![llength $signal_nets]} continue
+  set id [$inst getName]
+  if {[info exists before($id)]} {
+    lassign $before($id) name print x y orient
+    set now [list [footprint $master] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now eq [list $print $x $y $orient]} {
+      if {$name ne [$master getName]} { incr swapped }
+      continue
+    }
+    incr resized
+  } else {
+    incr new
+  }
+  foreach net $signal_nets {
+    dict set touched [$net getId] $net
+  }
+}
+dict for {id net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set out [open $report a]
+puts $out "\nFixes: $new new cells, $resized resized or moved, $swapped flavour swaps in place;\
+  [dict size $touched] nets routed globally again, every other net on its guide"
+close $out
+set_routing_layers -signal [join $routing(signal) -] -clock [join $routing(clock) -]
+global_route -end_incremental -congestion_report_file $report_dir/6_5_fix_congestion.rpt
+detailed_route -output_drc $report_dir/6_5_fix_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+global_connect
+check_antennas -report_file $report_dir/6_5_fix_antennas.rpt
+
+# Written before any extraction, which drops the router's patches
+write_db $stage_out

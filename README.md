@@ -166,9 +166,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make eco` | extraction, clock drivers sized for the routed wires, repair on extracted parasitics, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the router's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
+| `make fix` | repair of slew, setup and hold on the ECO's extracted parasitics: flavour swaps in place, new and resized cells legalized around locked ones, only their nets routed globally again, then the detailed route from the kept guides |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the stitched database, where the scan ports' bounds have paths to cover |
 | `make own-checks` | clock gating, SLVT share and the four-state check |
 | `make check-scan-shift` | shift simulation through every scan chain of the netlist |
 | `make power-workloads` | power of the three workloads at SS and TT on the final netlist |
