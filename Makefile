@@ -42,7 +42,7 @@ SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/setti
 SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_fix := $(FLOW)/6_4_eco.odb flow/extract.tcl flow/eco_fix.tcl flow/eco_drc.tcl flow/settings_eco.tcl \
+SOURCES_fix := $(FLOW)/6_4_eco.odb flow/extract.tcl flow/eco_fix.tcl flow/eco_drc.tcl flow/eco_swap.tcl flow/settings_eco.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_final := $(FLOW)/6_5_fix.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -135,14 +135,16 @@ $(FLOW)/6_4_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_leakage.log flow/eco_leakage.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_drc.log flow/eco_drc.tcl
 
-# Last fixes with every unchanged wire kept: repair on the ECO's extracted
-# parasitics, only the changed nets routed again, then any marker against a
-# supply net cleared as in the ECO
+# Last fixes: repair on the ECO's extracted parasitics with only the changed
+# nets routed globally again, any marker against a supply net cleared as in
+# the ECO, then the last setup misses by flavour swaps on the routed wires
 $(FLOW)/6_5_fix.odb: $(STAMPS)/fix.sum
 	STAGE_IN=$(FLOW)/6_4_eco.odb $(OPENROAD) -log $(FLOW)/logs/6_4_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_5_0_fix.log flow/eco_fix.tcl
-	STAGE_IN=$(FLOW)/6_5_0_fix_route.odb STAGE_OUT=$@ MARKERS_IN=$(FLOW)/reports/6_5_fix_drc.rpt \
+	STAGE_IN=$(FLOW)/6_5_0_fix_route.odb STAGE_OUT=$(FLOW)/6_5_1_fix_drc.odb MARKERS_IN=$(FLOW)/reports/6_5_fix_drc.rpt \
 	  MARKERS_OUT=$(FLOW)/reports/6_5_fix_drc_fix.rpt $(OPENROAD) -log $(FLOW)/logs/6_5_fix_drc.log flow/eco_drc.tcl
+	STAGE_IN=$(FLOW)/6_5_1_fix_drc.odb $(OPENROAD) -log $(FLOW)/logs/6_5_1_extract.log flow/extract.tcl
+	$(OPENROAD) -log $(FLOW)/logs/6_5_swap.log flow/eco_swap.tcl
 
 # Final database, netlist and DEF, then the GDS streamed by the flow's KLayout script
 $(FLOW)/6_final.odb: $(STAMPS)/final.sum

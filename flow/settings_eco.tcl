@@ -37,3 +37,8 @@ set eco(hold_margin) 25
 # until routed, which only adds delay
 set eco(fix_setup_margin) 10
 set eco(fix_hold_margin) 15
+
+# The flavour swap after the fix stage (flow/eco_swap.tcl) repairs setup to
+# this margin (ps); its wires do not move, so the margin only covers the
+# parasitics of the swapped cells' own pins
+set eco(swap_setup_margin) 5
