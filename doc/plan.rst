@@ -213,6 +213,23 @@ chain of BUFx4f buffers no more than 40 um apart, the first beside the
 pin (``flow/macro_buffers.tcl``); on run flow_22 that took 841 buffers
 and 15.8 ps of slew at the worst path's pin (runs/flow_22_eco.rst).
 
+The ECO routes the whole design globally and in detail again after its
+repair, and the new guides move most wires, which undid that repair on
+run flow_22 (setup +25.0 to -68.7 ps, hold +9.8 to -56.4 ps at SS). A fix
+stage follows it (``flow/eco_fix.tcl``, ``make fix``): slew, setup (by
+flavour and size) and hold are repaired on the ECO's extracted parasitics
+to 10 and 15 ps, the new and resized cells are legalized around locked
+ones, and only their nets are routed globally again, incrementally, so
+every other net keeps its guide. The detailed router routes every net
+from its guide, and from the same guides it gives most nets their old
+wires (run flow_23: 57% identical, 38.6 mm of 1,810.7 mm changed). Last,
+the remaining setup misses are repaired by flavour swaps alone, which
+keep every wire (``flow/eco_swap.tcl``). On run flow_22's ECO database
+this took setup at SS from -68.7 to -12.6 ps after the fix route and to
++6.8 ps after the swap, hold to a pass in every mode and corner by the
+command, and the pins over the slew limit at SS from 208 to 48
+(runs/flow_23_fix.rst, runs/flow_24_swap.rst).
+
 The bypass bus has its stage 1 registers in a column at the west edge and
 its stage 2 registers in a column at the east edge, so the one full cycle
 between them carries the wire across the die. Each column is an inclusive

@@ -264,6 +264,30 @@ built. Area is the standard cell area from the run's own report.
      - 0
      - 0 router markers
      - not measured
+   * - :doc:`flow_23_fix`
+     - the fix stage on run flow_22's ECO database: repair to small
+       margins, only the changed nets routed globally again, the detailed
+       route from the kept guides; final database and GDS
+     - 251,410 (final database, the layout picture's count without fill)
+     - -12.6 (final, extracted); +10.1 in the stage's repair
+     - +144.1 (final, extracted)
+     - -13.4 (final, extracted)
+     - met in every mode and corner (the command); +12.0 ps at FF
+     - not reported by the incremental global route
+     - 0 router markers
+     - not measured
+   * - :doc:`flow_24_swap`
+     - flavour swaps on run flow_23's fix database, no wire moved; final
+       database and GDS
+     - 251,410 (four cells of run flow_23 in a faster flavour)
+     - +6.8 (final, extracted; the command's worst over every mode and
+       corner)
+     - +146.4 (final, extracted)
+     - 0
+     - met in every mode and corner (the command, +11.7 ps worst)
+     - no route
+     - 0 router markers
+     - not measured
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

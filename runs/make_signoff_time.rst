@@ -120,3 +120,22 @@ route 57 (49 min 47 s in the router), extraction 2, leakage swap 21.5,
 router markers under a minute; the final stage 7.5 minutes and the GDS
 under a minute. With the flow's 3.4 hours to the route that is about 5.7
 hours before any check.
+
+Runs flow_23 and flow_24
+------------------------
+
+The fix stage (``make fix``) adds to the flow after the ECO. On run
+flow_22's ECO database (runs/flow_23_fix.rst), 8 threads and 14 for the
+router, from 17:11 to 18:52 UTC: extraction 2 minutes, repair and
+legalization 10, a pin access call that the committed stage no longer
+makes 7, the detailed route 58 (its own pin access of every cell
+included), the marker stage under a minute; then extraction 2.5 and the
+flavour swap 7 minutes (run flow_24, 20:43 to 20:54), and the final stage
+8. The stage therefore comes to about 80 minutes as committed, and the
+flow before any check to about 7 hours (3.4 to the route, 2.1 for the
+ECO, 1.3 for the fix stage, the final stage and the GDS). With the
+command's whole run of about four hours beside the own checks, ``make
+signoff`` from an empty build folder now adds up to about 11 hours
+against the seven allowed. A route that needs no full ECO reroute would
+take out the ECO's two hours; the fix stage on its own, run directly on
+the route, is the next thing to try.

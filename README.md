@@ -8,9 +8,11 @@ path delays with their antenna-to-antenna phases. It is one flat block,
 `fulmar_dae`, in the ASAP7 kit at 960 MHz, with ten `fakeram_256x128` SRAM
 macros.
 
-![Run flow_21 after its ECO, final](runs/layout_6_final.png)
+![Run flow_23, final](runs/layout_flow_23_final.png)
 
-Run flow_21 after its ECO, final database, cells without fill. The SRAM row is along
+Run flow_23's final database (the fix stage after run flow_22's ECO),
+cells without fill; run flow_24 changed the flavour of four cells and no
+placement. The SRAM row is along
 the north edge; cells are coloured by unit: hop ingest orange, aligner
 blue, pencil solver magenta, covariance engine green, SRAM stores yellow,
 result_tx pink, register block brown, bypass red (the stage columns at the
@@ -34,9 +36,12 @@ stages of commit 8a6605b): routed in detail with no router marker, then
 judged by `make signoff` at commit 8a6605b: the command's whole run on 10
 jobs, 3 h 55 min, beside the project's own checks, whose last line is
 `SIGNOFF FAIL fulmar_dae (not signed off): 24 passed; failed: sdc,
-record; open: slack, clocks, electrical` (runs/flow_21_signoff.rst). Setup, hold, slew, clock-pin slew
-and the `clk_core` port registers, idle power and one class of view
-figures stay open, each with its cause below. Since run flow_09 the
+record; open: slack, clocks, electrical` (runs/flow_21_signoff.rst). On
+that run setup, hold, slew, clock-pin slew and the `clk_core` port
+registers, idle power and one class of view figures were open; the views
+have since passed on run flow_22 and setup and hold on run flow_24,
+while slew, the clocks, the sdc audit and idle power stay open, each
+with its cause below. Since run flow_09 the
 outline is fixed, the RTL has four changes with their reasons (see RTL
 freeze), the clock structure has been redesigned (runs flow_11 to
 flow_21), the power grid rebuilt (run flow_12), the bypass stages are
@@ -48,6 +53,13 @@ flow_22 (the ECO scripts of commit 7306de8, the constraints of commit
 93d8c52), also splits the long wires into the SRAM inputs and repairs to
 25 ps margins; its figures, from the flow's own reports and the command's
 timing groups where they finished, are under Open (runs/flow_22_eco.rst).
+The fix stage (commit 24b12ad and flow/eco_swap.tcl) then ran on run
+flow_22's ECO database as runs flow_23 and flow_24: a small repair with
+only the changed nets routed globally again, then flavour swaps on the
+routed wires; its figures by the command's slack and electrical groups
+and the own checks are under Open and Closed (runs/flow_23_fix.rst,
+runs/flow_24_swap.rst). The table stays that of run flow_21's whole run
+until a whole run judges a newer database.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -166,7 +178,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make eco` | extraction, clock drivers sized for the routed wires, repair on extracted parasitics, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the router's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
-| `make fix` | repair of slew, setup and hold on the ECO's extracted parasitics: flavour swaps in place, new and resized cells legalized around locked ones, only their nets routed globally again, then the detailed route from the kept guides |
+| `make fix` | repair of slew, setup and hold on the ECO's extracted parasitics: flavour swaps in place, new and resized cells legalized around locked ones, only their nets routed globally again, then the detailed route from the kept guides; last, setup misses repaired by flavour swaps alone on the routed wires |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
 | `make early` | `signoff run --early` on the stitched database, where the scan ports' bounds have paths to cover |
@@ -222,11 +234,21 @@ only generated files.
   hand-off views with their read-back.
 - Integration notes (doc/integration.rst) and the workload power document
   (doc/power.rst).
+- Setup and hold on the routed database: on run flow_24 the command's
+  slack check passes every setup and hold item in every mode and corner
+  (setup +6.8 ps, hold +11.7 ps worst) and the slack row has left
+  signoff/pending (runs/flow_24_swap.rst). The fix stage after the ECO
+  repaired on the ECO's extracted parasitics with only the changed nets
+  routed globally again, so 57% of the nets kept their wires (41%
+  through the ECO's full route), and four flavour swaps on the routed
+  wires took the last 12.6 ps (runs/flow_23_fix.rst). The whole command
+  has not yet judged this database.
 - Hand-off views on run flow_22: `make views` builds the abstract, the
   netlist, the GDS, a Liberty view and SPEF for SS, TT and FF and the SDC
   of each mode, and reads them back; the abstract links, and all 2,128
   port figures of each Liberty view agree with the block's own timing
-  within 1% (runs/flow_22_eco.rst). The output pins carry no
+  within 1% (runs/flow_22_eco.rst), and again on run flow_23
+  (runs/flow_23_fix.rst). The output pins carry no
   capacitance and every output port whose driver lies over 80 um from
   its pin has a buffer chain (commit c2b1233).
 
@@ -234,24 +256,11 @@ only generated files.
 
 Every open item stands in signoff/pending with its figure.
 
-- Setup and hold on the routed database. Run flow_22, a second ECO on run
-  flow_21's route (runs/flow_22_eco.rst), split the long wires into the
-  SRAM inputs by buffer chains and repaired setup and hold to 25 ps on
-  the route's wires before routing every net again: its final database
-  reads setup -68.7 ps at SS (TNS -2.09 ns) and hold -21.2 ps at FF,
-  -56.4 ps at SS, by the command's slack check, against -101.9
-  ps and -52.1 ps at SS by the command after run flow_21's first ECO.
-  The worst setup path still runs from the BIST select synchronizer,
-  whose clock arrives at 758.9 ps, through the hop SRAM wrappers' select
-  tree (a BUFx2 with 12 loads, an OR2x2 with 24, a BUFx2 with 18) into
-  hop SRAM 6's write data; the ECO's moves, which keep every pin, do not
-  reach it, and the select has to be planned as a tree at placement. A
-  stage that closes has to route only what it changed, or repair again
-  on the new route's parasitics with moves that keep the route.
-- Slew: 208 pins over 320 ps at SS on run flow_22 by the command's
-  electrical check (55 at TT, 68 at FF), worst 451.8 ps in the hop
-  store's select logic (241, worst 547.1 ps, on run flow_21 after its
-  ECO).
+- Slew: 48 pins over 320 ps at SS on run flow_24 by the command's
+  electrical check (5 at TT, 5 at FF), worst 380.1 ps in hop SRAM 7's
+  wrapper; by the flow's report 37 of the 48 are in the path estimator, 6
+  in the hop store, 4 in the reset synchronizers and 1 in the aperture
+  store; 208 pins, worst 451.8 ps, on run flow_22 (runs/flow_24_swap.rst).
 - Clocks after routing (run flow_21 after its ECO): the `clk_core` port
   registers lie 131.9 ps from the mean at SS by the command's measure (8
   of 211 over 52 ps; the worst `u_aperture_store/sr_data[82]`), 61.5 ps
@@ -265,14 +274,19 @@ Every open item stands in signoff/pending with its figure.
   port budget, no longer among them) 60.5 ps from the register mean,
   clock-pin slew at TT at most 55.4 ps and every gate level's enable
   slack positive (+1.7 ps worst); the command's clock audit did not run
-  on it.
+  on it. On run flow_23 the script reads 61.1 ps from the register mean
+  (42.7 ps from their own mean), clock-pin slew at most 55.4 ps and
+  every enable slack positive (+10.1 ps worst); the command's audits on
+  it were stopped before they ended (runs/flow_23_fix.rst).
 - The command's sdc check failed on run flow_21 on the scan ports in func
   and bist, whose budget was zero against the mean clock arrival. The
   scan ports carry no traffic outside shift, and the constraints now
   give them a bound of one core period and no hold check, as the test
-  result pins (commit 93d8c52); the early run on run flow_21's final
-  database passes sdc, constrained and exceptions with them. A whole run
-  on a routed database with these constraints has not yet finished.
+  result pins (commit 93d8c52); the early run passes sdc, constrained and
+  exceptions with them on the stitched database (CI runs it there since
+  commit afeddbb: on the placed database the chains do not yet exist and
+  the four scan-port exceptions match no path). The audits of a whole run
+  on a routed database with these constraints have not yet finished.
 - The command's record check fails: runs/signoff.csv holds run flow_19's
   figures from its `--record` run, and this run's cell area, excepted
   endpoints, power and setup slack differ from them beyond their
@@ -282,22 +296,23 @@ Every open item stands in signoff/pending with its figure.
   cells, which are 13.83% of the cells after the setup repair on global
   routes (doc/power.rst). The closing run needs fewer SLVT cells from
   that repair, not only a swap after it. Run flow_22: 20.86% (5.509 of
-  26.404 mW).
+  26.404 mW); run flow_23: 20.88% (5.514 of 26.405 mW).
 - Naming: the placement stage's setup repair cloned the hop ingest's unit
   gate under a top-level name that holds the hierarchy's separator, so
   sessions that read the SPEF find neither the clone nor its net and time
   that net without its wire (runs/flow_21_eco.rst).
 - Run time: `make signoff` from an empty build folder has not run in one
-  piece. Adding up the measured stages gives about 10.5 hours against
-  the seven hours allowed for a rebuild (runs/make_signoff_time.rst);
+  piece. Adding up the measured stages gives about 11 hours with the fix
+  stage (about 80 minutes) against the seven hours allowed for a rebuild
+  (runs/make_signoff_time.rst);
   on this run the ECO took 111 minutes and the command's whole run
   took 3 h 55 min on 10 jobs beside the own checks, make signoff 4 h 05 min from the ECO's database.
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
-- CI takes about an hour against the 20 minutes aimed at: 61.7 minutes on
-  a clean clone of commit 5281120 with an empty HOME, beside the flow's
-  repair stage (synthesis, placement at full size and the early run are
-  its chain).
+- CI takes about an hour against the 20 minutes aimed at: 63.9 minutes on
+  a clean clone of commit 24b12ad with an empty HOME, beside the
+  command's timing groups on run flow_24 (synthesis, placement at full
+  size, the stitch and the early run are its chain).
 
 Figures in this file come from the runs each row names: run flow_21 after
 its ECO (RTL of commit 740a8f7, the flow of commit 5281120 to the route
@@ -306,5 +321,8 @@ from an empty build folder, the ECO stages of commit 8a6605b), judged by
 before its ECO for the figures that say so (runs/flow_21_gate_clones.rst);
 the whole sign-off run of commit 65e6676 on run flow_09 for the rows it
 names; run flow_22 for the figures that say so (runs/flow_22_eco.rst);
+runs flow_23 and flow_24 (the fix stage of commit 24b12ad with
+flow/eco_swap.tcl of the commit that records them) for the figures that
+say so (runs/flow_23_fix.rst, runs/flow_24_swap.rst);
 and `make test` at commit 253c8f3 for the bench. The layout
-picture is run flow_21's final database after the ECO.
+picture is run flow_23's final database.
