@@ -47,6 +47,10 @@ set content
 7   paths at 40, 42.5, 95 and 130 ns (amplitudes 1, 0.8, 0.5, 0.4)
 8   paths at 30 and 110 ns (amplitudes 1 and 0.6)
 9   one path at 75 ns
+10  zero everywhere but hop 7 tone 248 (I = 1000, Q = -500 on every
+    antenna), so that R(7,7) is the only non-zero diagonal entry
+11  set 9 with tones 0 to 223 of every hop divided by 16, so that R(7,7)
+    (bit 31) lies one bit above R(6,6) (bit 30)
 === ======================================================================
 
 Running
@@ -150,7 +154,12 @@ The measured column is from the runs on the RTL of revision f4f247c, in the
 bench build of Verilator 5.046, where every run passes. The rows of
 ``reset_core``, ``reset_reg`` and ``bypass`` were measured again on the RTL of
 revision acb70cc with the configuration bound added, where all twelve runs
-pass and every result word matches the model.
+pass and every result word matches the model. The last parts of
+``stalls``, ``reset_core`` and ``reset_reg`` (sets 10 and 11, the short core
+resets and the short register resets) came with the mends of the block
+exponent and of the two handshake toggles. On the RTL before those mends
+each of the three runs fails on its own part (8, 20 and 16 errors), and it
+passes after them.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +203,10 @@ pass and every result word matches the model.
        tone index, and its header must set the index-error bit. THRESHOLD
        is set to 0xFFFF once set 6 is admitted, so set 3 must give a header
        with no path. ERRORS then reads 1, survives a write of 0 and clears
-       on a write of 1.
-     - D6, index check, a set without signal paths
+       on a write of 1. With THRESHOLD back at 0x400, sets 10 and 11 follow,
+       whose block exponent only R(7,7), the last diagonal entry read, sets
+       (11 and 15, one path each).
+     - D6, index check, a set without signal paths, the block exponent
      - latencies 25,325, 25,324 and 22,103 cycles
    * - ``+test=regport``
      - Reset values; writes to ID, STATUS and SET_COUNT ignored;
@@ -222,8 +233,15 @@ pass and every result word matches the model.
        and set 9 in covariance, and set 9 offered again must give its
        one-path result. Finally set 4 is reset 24,800 cycles after its
        last tone, in the delay and angle step, and must give its
-       four-path result when offered again.
-     - D2 (odd and even writes), D3, core reset with every unit busy
+       four-path result when offered again. Then 16 rounds of a short
+       core reset (15 to 26 ns low) with the reset CTRL in the core and one
+       or two writes before it: a write of CTRL = 0x532 (covariance off) is
+       accepted while ``rst_core_n`` is low, at a different point of the low
+       time in each round, with set 3 waiting at the port. The first set
+       after each reset must be skipped, its first tone taken between R9
+       and R81.
+     - D2 (odd and even writes), D3, core reset with every unit busy, a
+       write during a short core reset
      - first tones after the four resets taken at R28, R28, R31 and R34;
        first tones 13.459 and 13.553 ns after the CTRL writes
    * - ``+test=reset_reg``
@@ -232,8 +250,13 @@ pass and every result word matches the model.
        read held at the closed port through the reset must be acknowledged
        at R4 with the reset value. The set in flight keeps its
        configuration (skipped), and the next set must use the reset
-       configuration (full four-path result).
-     - D2, register reset alone
+       configuration (full four-path result). Then sets 0 and 1 are
+       answered and set 2 is in the solver, and ``rst_reg_n`` is held low
+       across one or two ``clk_reg`` edges six times, two of them three
+       edges after the one before. Reads back to back from R3 to R15 must
+       show STATUS 0x01 and SET_COUNT 0 up to R11 and the core's values
+       (0x11, 4) from R13, and ERRORS 0 at R17.
+     - D2, register reset alone, short register resets
      - pass; the four-path set 25,769 cycles after its last tone; first
        tone 14.097 ns after the CTRL write
    * - ``+test=bypass``

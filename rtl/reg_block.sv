@@ -99,7 +99,7 @@ module reg_block (
     .sync_out (status_toggle_sync)
   );
 
-  // A core reset clears the configuration handshake on this side too.
+  // A core reset restarts the configuration send on this side too
   assign link_rst = rst | core_in_reset;
 
   // Host request
@@ -177,15 +177,23 @@ module reg_block (
   assign core_needs_cfg = cfg_idle & cfg_idle_q & ~core_loaded;
   assign cfg_send       = cfg_pending & cfg_idle & ~link_rst;
 
+  // Only this side's reset clears the toggle. The core side would take a
+  // toggle cleared in a short core reset as a new word once its own hold ends.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_toggle <= 1'b0;
+    end else if (cfg_send) begin
+      cfg_toggle <= ~cfg_toggle;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (link_rst) begin
-      cfg_toggle  <= 1'b0;
       cfg_idle_q  <= 1'b0;
       cfg_pending <= 1'b1;
     end else begin
       cfg_idle_q <= cfg_idle;
       if (cfg_send) begin
-        cfg_toggle  <= ~cfg_toggle;
         cfg_pending <= cfg_write;
       end else begin
         cfg_pending <= cfg_pending | cfg_write | core_needs_cfg;
@@ -202,10 +210,23 @@ module reg_block (
     end
   end
 
-  // Status receive. Only this side's own reset stops a word from being taken,
+  // Status receive. A core reset does not stop a word from being taken,
   // because the core side sends as soon as it leaves reset, before the
-  // core_in_reset synchronizer here has seen the end of it.
-  assign status_arrival = ~rst & (status_toggle_sync != status_echo);
+  // core_in_reset synchronizer here has seen the end of it. The core side
+  // clears its toggle in a reset of this side, and that change can arrive
+  // up to two cycles after the reset ends, so arrivals are ignored for four
+  // cycles. The core's first word comes at least seven cycles after the end.
+  logic [2:0] status_blank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_blank <= 3'd4;
+    end else if (status_blank != 3'd0) begin
+      status_blank <= status_blank - 3'd1;
+    end
+  end
+
+  assign status_arrival = ~rst & (status_blank == 3'd0) & (status_toggle_sync != status_echo);
 
   always_ff @(posedge clk) begin
     status_echo <= status_toggle_sync;

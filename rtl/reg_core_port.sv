@@ -144,7 +144,7 @@ module reg_core_port (
   // moved outside the handshake can form a pulse shorter than a clk_reg
   // period, which the register side may miss while it takes the echo of the
   // pulse as an answer. Only a register-side reset clears it, and the register
-  // side takes nothing then. Its echo of the old value can still be on its
+  // side takes nothing then nor for four cycles after. Its echo of the old value can still be on its
   // way back for up to four clk_reg and three core cycles (about 43 ns), so no
   // word is sent until 63 core cycles (66 ns) after either reset.
   always_ff @(posedge gated_clk) begin

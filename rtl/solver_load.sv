@@ -41,6 +41,7 @@ module solver_load (
   logic        entry_valid;
   logic [5:0]  entry_number;
   logic [43:0] largest;
+  logic [43:0] largest_next;
   logic        largest_set;
   logic [5:0]  msb;
   logic [5:0]  shift;
@@ -88,22 +89,25 @@ module solver_load (
   assign cv_index = (state == DIAGONAL) ? diagonal_entry(count[2:0]) : count;
 
   // Largest diagonal entry, signed compare
+  assign largest_next = (diagonal_valid && (!largest_set || $signed(cv_data[43:0]) > $signed(largest))) ?
+                        cv_data[43:0] : largest;
+
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       largest_set <= 1'b0;
     end else if (diagonal_valid) begin
       largest_set <= 1'b1;
-      if (!largest_set || $signed(cv_data[43:0]) > $signed(largest)) begin
-        largest <= cv_data[43:0];
-      end
+      largest     <= largest_next;
     end
   end
 
+  // The last diagonal entry arrives in the EXPONENT cycle itself, so the
+  // exponent is taken from the compare result rather than the register.
   always_comb begin
     msb = '0;
-    if (!largest[43]) begin
+    if (!largest_next[43]) begin
       for (int b = 0; b < 43; b++) begin
-        if (largest[b]) msb = 6'(b);
+        if (largest_next[b]) msb = 6'(b);
       end
     end
   end

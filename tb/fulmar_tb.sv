@@ -5,7 +5,7 @@ module fulmar_tb;
   timeprecision 1ps;
 
   localparam int SET_WORDS    = 2048;
-  localparam int VECTOR_SETS  = 10;
+  localparam int VECTOR_SETS  = 12;
   localparam int EXPECT_DEPTH = 256;
   localparam int SET_PERIOD   = 15912;
   localparam real REG_PERIOD  = 10.0;
@@ -22,8 +22,9 @@ module fulmar_tb;
   localparam logic [7:0] ERRORS    = 8'h10;
   localparam logic [7:0] SET_COUNT = 8'h14;
 
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0533;
-  localparam logic [31:0] CTRL_SKIP  = 32'h0000_0530;
+  localparam logic [31:0] CTRL_RESET  = 32'h0000_0533;
+  localparam logic [31:0] CTRL_SKIP   = 32'h0000_0530;
+  localparam logic [31:0] CTRL_NO_COV = 32'h0000_0532;
 
   string test = "workload";
 
@@ -469,6 +470,10 @@ module fulmar_tb;
   task automatic core_reset_pin(logic level, real offset);
     @(posedge clk_core);
     #(offset);
+    set_core_reset(level);
+  endtask
+
+  function automatic void set_core_reset(logic level);
     rst_core_n = level;
     if (!level) begin
       hop_abort = 1'b1;
@@ -477,7 +482,7 @@ module fulmar_tb;
       core_release  = core_cycle;
       release_armed = 1'b1;
     end
-  endtask
+  endfunction
 
   task automatic byp_reset_pin(logic level, real offset);
     @(posedge clk_byp);
@@ -672,6 +677,16 @@ module fulmar_tb;
     reg_expect(ERRORS, 32'h1);
     reg_wr(ERRORS, 32'h1);
     reg_expect(ERRORS, 32'h0);
+
+    // a lone tone in the last aperture point, so that R(7,7) alone sets the
+    // block exponent, then a set with R(7,7) one bit above R(6,6)
+    reg_wr(THRESHOLD, 32'h0000_0400);
+    reg_idle(3);
+    offer(10);
+    offer(11);
+    wait_results(5, 2 * SET_PERIOD + 50000);
+    end_checks(5);
+    reg_expect(ERRORS, 32'h0);
   endtask
 
   // Register port ordering: back-to-back requests, reads after writes,
@@ -795,6 +810,7 @@ module fulmar_tb;
     core_reset_pin(1'b1, 0.6);
     wait_results(5, SET_PERIOD + 20000);
     end_checks(1);
+    short_core_resets(5);
   endtask
 
   // Register reset alone while a set is ingested. Sets admitted later must
@@ -833,6 +849,125 @@ module fulmar_tb;
     offer(5);
     wait_results(2, SET_PERIOD + 30000);
     end_checks(2);
+    short_reg_resets(2);
+  endtask
+
+  // Short core resets, each with a CTRL write that switches covariance off
+  // accepted while rst_core_n is low. The first set after the reset must be
+  // skipped. The pin falls lead ns before the clk_reg edge that accepts the
+  // write and stays low for low ns. One or two writes before each reset
+  // vary the state that the configuration handshake is left in.
+  task automatic short_core_resets(int done);
+    real lead [16] = '{0.4, 14.6, 8.0, 16.0, 3.1, 18.0, 10.7, 20.5,
+                       6.2, 22.0, 13.3, 24.6, 1.9, 25.5, 17.4, 11.9};
+    real low  [16] = '{15.0, 15.0, 16.4, 17.1, 18.3, 18.9, 19.8, 21.0,
+                       22.2, 23.3, 24.1, 25.0, 25.7, 26.0, 20.6, 16.0};
+    foreach (lead[round]) begin
+      // reset configuration back in the core
+      reg_wr(CTRL, CTRL_RESET);
+      if (round % 2 == 1) begin
+        reg_idle(4);
+        reg_wr(THRESHOLD, 32'h0000_0400);
+      end
+      reg_idle(4);
+
+      offer(3);
+      wait_hop_word(1 + 23 * round);
+      @(posedge clk_reg);
+      fork
+        begin
+          repeat (2) @(posedge clk_reg);
+          reg_wr(CTRL, CTRL_NO_COV);
+        end
+        begin
+          #(3.0 * REG_PERIOD - lead[round]);
+          set_core_reset(1'b0);
+          #(low[round]);
+          set_core_reset(1'b1);
+        end
+        // offered again once the closing edges have passed, so that the first
+        // tone waits at the closed port
+        begin
+          #(3.0 * REG_PERIOD - lead[round]);
+          repeat (10) @(posedge clk_core);
+          if (offer_set.size() == 0) offer(3);
+        end
+      join
+      // long enough for a set that was wrongly solved to show its header
+      wait_results(done + round + 1, SET_PERIOD + 20000);
+      reg_expect(CTRL, CTRL_NO_COV);
+    end
+    end_checks(1);
+  endtask
+
+  // rst_reg_n low across exactly one or two clk_reg edges, then reads
+  // accepted back to back from R3 to R17. Reads up to R11 must show no status
+  // word of the core, and reads from R13 on its set count and busy.
+  task automatic short_reg_reset(int edges, real fall, real rise, bit status_first,
+                                 logic [31:0] sets, logic [31:0] status);
+    logic [7:0]  addr;
+    logic [31:0] got;
+    logic [31:0] want;
+    reg_reset_pin(1'b0, fall);
+    repeat (edges - 1) @(posedge clk_reg);
+    reg_reset_pin(1'b1, rise);
+    repeat (2) @(posedge clk_reg);
+    for (int at = 3; at <= 17; at += 2) begin
+      if (at == 17) begin
+        addr = ERRORS;
+        want = 32'h0;
+      end else if ((at % 4 == 3) == status_first) begin
+        addr = STATUS;
+        want = at <= 11 ? 32'h0000_0001 : status;
+      end else begin
+        addr = SET_COUNT;
+        want = at <= 11 ? 32'h0 : sets;
+      end
+      reg_access(1'b0, addr, '0, got, 1'b1);
+      if (got !== want) begin
+        fail($sformatf("register 0x%02h read 0x%08h at R%0d of a %0d-edge register reset, expected 0x%08h",
+                       addr, got, at, edges, want));
+      end
+    end
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+  endtask
+
+  // Register resets of one and two edges while the third set is in the
+  // solver, with two sets answered. Resets in a row leave one status word
+  // between them. The last two come three edges after another reset, before
+  // the core has sent its first word.
+  task automatic short_reg_resets(int done);
+    logic [31:0] sets;
+    sets = done + 2;
+    offer(0);
+    offer(1);
+    wait_results(done + 2, 2 * SET_PERIOD + 40000);
+    offer(2);
+    while (sets_sent < done + 3) @(posedge clk_core);
+    reg_idle(7);
+    reg_expect(SET_COUNT, sets);
+    reg_expect(STATUS, 32'h0000_0011);
+
+    short_reg_reset(2, 3.0, 2.0, 1'b1, sets, 32'h0000_0011);
+    short_reg_reset(1, 6.5, 8.5, 1'b0, sets, 32'h0000_0011);
+    short_reg_reset(2, 9.2, 0.4, 1'b0, sets, 32'h0000_0011);
+    short_reg_reset(1, 0.3, 4.7, 1'b1, sets, 32'h0000_0011);
+
+    reg_reset_pin(1'b0, 5.0);
+    reg_reset_pin(1'b1, 3.0);
+    repeat (2) @(posedge clk_reg);
+    short_reg_reset(2, 7.1, 5.6, 1'b1, sets, 32'h0000_0011);
+    reg_reset_pin(1'b0, 1.2);
+    @(posedge clk_reg);
+    reg_reset_pin(1'b1, 9.0);
+    repeat (2) @(posedge clk_reg);
+    short_reg_reset(1, 4.4, 6.8, 1'b0, sets, 32'h0000_0011);
+
+    if (result_sets != done + 2) fail("set 2 finished before the register resets were done");
+    wait_results(done + 3, SET_PERIOD + 30000);
+    end_checks(done + 3);
+    reg_expect(ERRORS, 32'h0);
   endtask
 
   // Random bypass traffic with two bypass resets alone, while the core runs a set
@@ -916,7 +1051,7 @@ module fulmar_tb;
     case (test)
       "regport", "bypass": limit_us = 40.0;
       "bist":              limit_us = 60.0;
-      "reset_reg":         limit_us = 100.0;
+      "reset_reg":         limit_us = 150.0;
       "idle":              limit_us = 110.0;
       "ingest":            limit_us = 150.0;
       "stalls":            limit_us = 200.0;
@@ -934,17 +1069,17 @@ module fulmar_tb;
     join_none
 
     case (test)
-      "workload":     run_workload();
-      "idle":         run_idle();
-      "ingest":       run_ingest();
-      "backpressure": run_backpressure();
-      "stalls":       run_stalls();
-      "regport":      run_regport();
-      "reset_core":   run_reset_core();
-      "reset_reg":    run_reset_reg();
-      "bypass":       run_bypass();
-      "bist":         run_bist();
-      default:        fail($sformatf("unknown run %s", test));
+      "workload":         run_workload();
+      "idle":             run_idle();
+      "ingest":           run_ingest();
+      "backpressure":     run_backpressure();
+      "stalls":           run_stalls();
+      "regport":          run_regport();
+      "reset_core":       run_reset_core();
+      "reset_reg":        run_reset_reg();
+      "bypass":           run_bypass();
+      "bist":             run_bist();
+      default:            fail($sformatf("unknown run %s", test));
     endcase
 
     repeat (20) @(posedge clk_core);

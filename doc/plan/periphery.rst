@@ -182,9 +182,11 @@ Core reset alone
   synchronized toggle as it stands and loads nothing. So a toggle that moved
   before the reset ended, whatever its parity, never loads, and the first
   word loaded after a core reset is one that ``reg_block`` sent after the
-  reset. A long reset is seen by ``reg_block``, which then holds
-  ``cfg_toggle`` at zero, sends nothing, and sends the whole configuration
-  once it sees the core out of reset. A short reset (a 5 ns pulse can fall
+  reset. A long reset is seen by ``reg_block``, which then sends nothing
+  and sends the whole configuration once it sees the core out of reset. It
+  leaves ``cfg_toggle`` as it stands, because a toggle cleared there can
+  reach the core side after its three held cycles and would load the word
+  sent before the reset. A short reset (a 5 ns pulse can fall
   between two ``clk_reg`` edges) may not be seen at all. ``cfg_loaded`` is the
   level that covers it, because it stays low until a word is loaded, which
   cannot happen before ``reg_block`` has seen it low and sent again. The set
@@ -199,7 +201,10 @@ Register reset alone
   toggle falls or when the resend arrives. The core side clears its
   ``status_toggle`` while it sees the register reset, and sends a status
   word 63 core cycles after it sees the end of it, so SET_COUNT and STATUS
-  are correct again within about 100 ns. Index errors counted before that
+  are correct again within about 100 ns. The cleared toggle can reach
+  ``reg_block`` up to two cycles after its reset ends, so ``reg_block``
+  ignores status arrivals for four cycles after the reset. The first word
+  comes at least seven cycles after it. Index errors counted before that
   first word are not reported (see below).
 
 Both resets
@@ -210,7 +215,7 @@ In every reset case the testbench waits for the link to settle and then
 checks that ``cfg_desc`` equals the copy that CTRL and THRESHOLD read back.
 After a core reset that the register side sees once, exactly one transfer
 reloads the core. When a second core reset is seen while that transfer is in
-flight, the toggle is cleared again and one or two more transfers follow,
+flight, the request is set again and one or two more transfers follow,
 all carrying the same copy.
 
 Status transfer
@@ -220,8 +225,8 @@ Status transfer
 errors in a 4-bit counter, both cleared only by the core reset. It sends a
 status word whenever the live status differs from the last word sent, and
 once after either reset, when the link is idle. ``reg_block`` takes a word in
-every cycle outside its own reset in which the synchronized toggle differs
-from ``status_echo``.
+every cycle outside its own reset and the four cycles after it in which the
+synchronized toggle differs from ``status_echo``.
 
 The status handshake runs from the fast side to the slow side, and this
 changes the reset rules. A toggle moved outside the handshake, for example
@@ -230,8 +235,8 @@ than a ``clk_reg`` period. The register side may never see it, while the core
 side takes an old echo as the answer to its next word, and that word is
 lost. So ``status_toggle`` and ``status_word`` change only with a send, with
 one exception: a register-side reset clears ``status_toggle``, because the
-register side takes nothing during its own reset and takes the first word
-after it only as a base. A core reset leaves both alone and only marks a
+register side takes nothing during its own reset and the four cycles after
+it, and takes the first word after that only as a base. A core reset leaves both alone and only marks a
 word as due. An echo of the old toggle value can still be on its way back
 after a reset, for up to four ``clk_reg`` and three core cycles (about
 43 ns), so the core side sends nothing until 63 core cycles (66 ns) after
@@ -250,8 +255,11 @@ after a register reset only sets the base.
 
 Two cases are not reported by design. Index errors counted while the
 register side is in reset, or before its first status word after it, are
-lost, because ERRORS starts clear. Index errors in the last status round
-trip (about 40 ns) before a core reset are lost with the core's counter.
+lost, because ERRORS starts clear. Index errors counted less than 34 ns
+before E1 of a core reset can be lost with the core's counter. A word is
+sent at E2 at the latest, and a count that waits for the answer to the word
+before it is sent up to three ``clk_reg`` edges and four core cycles after
+it was counted (30 ns and 4.2 ns).
 
 Core side clock
 ^^^^^^^^^^^^^^^

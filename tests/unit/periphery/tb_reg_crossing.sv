@@ -395,14 +395,38 @@ module tb_reg_crossing;
   end
 
   // The register side starts no configuration transfer while it sees the
-  // core in reset: from the second cycle on, cfg_toggle stays cleared.
+  // core in reset: from the second cycle on, cfg_toggle holds its value.
   logic seen_core_reset = 1'b0;
+  logic toggle_in_reset = 1'b0;
+  logic reg_rst_before = 1'b1;
 
   always @(negedge clk_reg) begin
-    if (seen_core_reset && u_reg.core_in_reset && cfg_toggle !== 1'b0) begin
+    if (seen_core_reset && u_reg.core_in_reset && !reg_rst_before && cfg_toggle !== toggle_in_reset) begin
       error("configuration transfer while the core is in reset");
     end
     seen_core_reset = u_reg.core_in_reset;
+    toggle_in_reset = cfg_toggle;
+    reg_rst_before  = u_reg.rst;
+  end
+
+  // After a register reset the register side takes no status word before the
+  // core's first send after that reset: a toggle cleared by the reset, or a
+  // word sent before it, must not load the copy.
+  realtime last_reg_release = 0.0;
+  realtime last_status_send = 0.0;
+  logic    reg_rst_seen = 1'b1;
+
+  always @(posedge clk_core) begin
+    if (u_core.status_send) last_status_send = $realtime;
+  end
+
+  always @(negedge clk_reg) begin
+    if (reg_rst_seen && !rst_reg) last_reg_release = $realtime;
+    reg_rst_seen = rst_reg;
+    if (u_reg.status_arrival && last_status_send < last_reg_release) begin
+      error($sformatf("status word sent at %0.3f ns taken after the register reset that ended at %0.3f ns",
+                      last_status_send / 1000.0, last_reg_release / 1000.0));
+    end
   end
 
   // A word must be stable for a whole receiving period before the edge that
@@ -718,6 +742,21 @@ module tb_reg_crossing;
       #(phase * reg_half / 10.0);
       core_reset(5_000.0);
       settle_and_check($sformatf("short core reset, phase %0d", phase));
+    end
+
+    // A word sent a few ns before the end of a short core reset reaches the
+    // core side just after it, where it must not load. The write is accepted
+    // at the clk_reg edge after the request and sent at the edge after that.
+    for (int step = 0; step < 21; step++) begin
+      host_idle_align();
+      fork
+        write_reg(8'h08, 32'(300 + step));
+        begin
+          #(4.0 * reg_half - 8_000.0);
+          core_reset(2_000.0 + step * 250.0);
+        end
+      join
+      settle_and_check($sformatf("word sent at the end of a short core reset, step %0d", step));
     end
 
     // Index errors just after a short core reset must still be reported.
