@@ -879,8 +879,8 @@ the most macros in use. The scanner then cuts each candidate out of the
 VCD. A cut holds the header, every value just before the window's first
 edge, the changes up to its last cycle and a final time stamp.
 
-Power and corner
-^^^^^^^^^^^^^^^^
+Power and corners
+^^^^^^^^^^^^^^^^^
 
 ``scripts/ir_windows_power.tcl`` runs for TT, FF and SS side by side, one
 thread each. It reads that corner's version of the flow's Liberty list, the
@@ -891,18 +891,23 @@ cell figure is the total less the macro and pad groups. A macro counts
 otherwise. Those two figures stand for every corner, because the SRAM model
 is typical-only, and every figure that contains them is an estimate.
 
-The analysis corner is the one with the highest total power, and it must be
-the same for every candidate. Each class then keeps its candidate with the
-highest total power at that corner.
+Every corner is judged. At each of TT, FF and SS, each class keeps its
+candidate with the highest total power at that corner, so the corners may
+judge different windows. The highest-power corner alone is not enough,
+because the drop in percent of the supply grows with the power over the
+square of the supply. SS at 0.63 V draws less than FF at 0.77 V but can
+give the larger share.
 
 Drop
 ^^^^
 
-``scripts/ir_windows_grid.tcl`` runs once for each rail, with two threads,
-at the chosen corner. It sets every instance to 1.25 times its window
-power (a macro to 5 mW or 0.25 mW) with ``set_pdnsim_inst_power``, feeds
-the rail at its bumps and runs ``analyze_power_grid`` for each window. The
-supply is the corner's nominal voltage in its Liberty files.
+``scripts/ir_windows_grid.tcl`` runs once for each corner and rail, with
+one thread. The six sessions run at once, so the check never takes more
+than six threads. Each sets every instance to 1.25 times its window power
+at that corner (a macro to 5 mW or 0.25 mW) with ``set_pdnsim_inst_power``,
+feeds the rail at its bumps and runs ``analyze_power_grid`` for the two
+windows of its corner. The supply is the corner's nominal voltage in its
+Liberty files: 0.7 V at TT, 0.77 V at FF and 0.63 V at SS.
 
 Wire and via resistances come from the platform's ``setRC.tcl``, which
 stops at M7, and the analysis refuses a layer without resistance. M8 and
@@ -919,48 +924,99 @@ drop, so every window is solved afresh.
 
 The figure judged is the worst drop over the instance terminals of the
 voltage file, in percent of the corner's supply, against 3%. It must agree
-with the tool's own worst drop to its three printed digits, and the tool's
-total power must match the scaled window power. The script exits with
-status 0 when every rail of every window passes and 1 when one fails. It
-exits with status 2 when it cannot judge: a missing file or tool, activity
-of another netlist, a failed build or OpenROAD run, an unparsed line in the
-VCD or a table, a pin without activity, a corner choice that differs between
-windows, a macro of the VCD that the database lacks, a bump off the straps
-of its net, or a tool report that disagrees with the window.
+with the tool's own worst drop to its three printed digits. The tool's
+total power must match the scaled window power, and that must match 1.25
+times the power run's figure for the same window and corner within 0.1%.
+Each rail run writes its corner and supply beside its results, and results
+of another corner are refused. The verdict keeps the worst share of each
+rail and class over the three corners, and the check passes only when
+every corner, class and rail is within 3%.
+
+The script exits with status 0 when everything passes and 1 when one
+figure fails. It exits with status 2 when it cannot judge: a missing file
+or tool, activity of another netlist, a failed build or OpenROAD run, an
+unparsed line in the VCD or a table, a pin without activity, a corner
+without its power table or its rail results (SS included), a macro of the
+VCD that the database lacks, a bump off the straps of its net, or a tool
+report that disagrees with the window.
+
+Report
+^^^^^^
+
+The report ``run/ir_windows.rpt`` opens with the supplies, the scale, the
+SRAM figures and the limit, and then holds three tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - one line for
+     - contents
+   * - candidate windows
+     - each candidate
+     - cycles, pin toggles, cell power at each corner, SRAM power, macros in
+       use, total power at each corner with ``*`` on the window that each
+       corner keeps
+   * - worst static drop
+     - each corner, class and rail
+     - window, power times 1.25, worst drop in mV and in percent, limit,
+       ``PASS`` or ``FAIL``, worst terminal
+   * - worst of the three corners
+     - each rail and class
+     - corner and window of the largest share, drop in mV and in percent,
+       ``PASS`` or ``FAIL``
+
+A last line, ``RESULT PASS`` or ``RESULT FAIL``, gives the verdict.
+
+Tests and bad input
+^^^^^^^^^^^^^^^^^^^
 
 ``make check-ir-windows-bad`` removes every bump east of the middle of the
-bump field and requires status 1 with a failing VSS line. VSS passes with
-all its bumps, so the bad input turns a passing rail into a failing one.
-``make test-ir-windows`` runs the scanner, the cut and the window choice on
-a small made-up VCD with known toggles, accesses and busy stretches (16
-checks).
+bump field and requires status 1 with a failing VSS line at some corner.
+VSS passes with all its bumps, so the bad input turns a passing rail into a
+failing one.
+
+``make test-ir-windows`` runs two scripts on made-up inputs. The first runs
+the scanner, the cut and the window choice on a small VCD with known
+toggles, accesses and busy stretches (16 checks). The second runs the
+choice by corner and the report on made-up power, rail and tool tables (58
+checks). In it FF keeps another alignment window than TT and SS, and SS
+alone exceeds 3% (VDD in one class, VSS in the other). That must give
+status 1 with every FF line passing and SS as the worst corner, and the
+same tables within 3% must pass. A missing SS rail or power table, an FF
+rail result filed as SS and a rail power 2% off the power run must each
+give status 2.
 
 Results
 ^^^^^^^
 
-On the routed database of run flow_09 the check fails on VDD in both
-windows and passes on VSS. The run record "Run flow_09: static IR drop on
-the busiest windows" gives the windows, the corners and the cause.
+The check has not yet judged all three corners on a routed database. On
+run flow_09 the drop was taken at FF by the check and at SS by a trial of
+the rail script on the same two windows, and SS gave the larger share on
+every rail. The run record "Run flow_09: static IR drop on the busiest
+windows" gives the windows and the cause.
 
 .. list-table::
    :header-rows: 1
 
    * - window (cycles of the set period)
-     - power at FF times 1.25 (mW, estimate)
-     - VDD drop (estimate)
-     - VSS drop (estimate)
+     - power times 1.25 at FF and SS (mW, estimate)
+     - VDD drop at FF and SS (estimate)
+     - VSS drop at FF and SS (estimate)
    * - alignment, 1,291 to 1,547
-     - 91.708
-     - 57.37 mV, 7.450%, FAIL
-     - 18.43 mV, 2.394%, pass
+     - 91.708, 77.938
+     - 7.450%, 9.031%, FAIL
+     - 2.394%, 2.574%, pass
    * - solver, 3,831 to 4,087
-     - 67.741
-     - 78.25 mV, 10.163%, FAIL
-     - 18.17 mV, 2.360%, pass
+     - 67.741, 53.638
+     - 10.163%, 10.410%, FAIL
+     - 2.360%, 2.476%, pass
 
-The run took 14 min 21 s with at most four threads: 55 s to scan the
-1.0 GB VCD, 24 s to cut seven windows, 6 min 17 s for the power at three
-corners and 6 min 45 s for both rails.
+The databases of runs flow_19 to flow_23 were judged at FF alone, between
+1.72% and 2.28% on both rails, and have no SS figure. On run flow_09 the
+scan took 55 s, the cut of seven windows 24 s, the power at three corners
+6 min 17 s and both rails at FF 6 min 45 s. The six rail sessions have not
+been timed.
 
 Not covered
 ^^^^^^^^^^^
@@ -968,10 +1024,9 @@ Not covered
 The check is static. Dynamic drop, electromigration and the resistance of
 the bumps and the package are not judged. Each macro's power is spread
 over its supply pins by the analysis, and the 4 mW and 0.2 mW figures rest
-on no characterized SRAM. The simulation has no delays, so glitch power is
-missing. The bypass bus carries no traffic in the workload run. Only the
-corner with the highest power is analysed. The drop in percent grows with
-power over the square of the supply, and a trial at SS on run flow_09 gave
-a larger share than FF on both rails, so SS is a gap of the check. Only
-two windows get a drop analysis, and no window longer or shorter than 256
+on no characterized SRAM and are the same at every corner. The simulation
+has no delays, so glitch power is missing. The bypass bus carries no
+traffic in the workload run. Each corner analyses one window of each
+class, the one with the highest total power there, which need not be the
+window with the largest drop, and no window longer or shorter than 256
 cycles is tried.

@@ -29,10 +29,12 @@ check-ir-windows-bad:
 	status=0; $(IR_INPUTS) IR_BUMPS=$(IR_EAST_REMOVED)/bumps.rpt IR_BUILD=$(IR_EAST_REMOVED) \
 	  bash scripts/ir_windows.sh > $(IR_EAST_REMOVED)/check.log 2>&1 || status=$$?; \
 	  test $$status -eq 1
-	grep -E '^[a-z_0-9]+ +VSS .* FAIL ' $(IR_EAST_REMOVED)/ir_windows.rpt
+	grep -E '^(TT|FF|SS) +[a-z]+ +[a-z_0-9]+ +VSS .* FAIL ' $(IR_EAST_REMOVED)/ir_windows.rpt
 	grep '^RESULT FAIL' $(IR_EAST_REMOVED)/ir_windows.rpt
 	@echo "check-ir-windows-bad: the east half without bumps fails on VSS"
 
-# Scanner, cut and window choice on a small made-up dump
+# Scanner, cut and window choice on a small made-up dump, then the choice
+# by corner and the verdict on made-up power and rail tables
 test-ir-windows:
 	python3 tests/ir/scan_test.py $(IR_BUILD)/scan_test
+	python3 tests/ir/report_test.py $(IR_BUILD)/report_test

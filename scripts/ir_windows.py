@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Window choice, corner choice and verdict of the static IR check on the busiest windows."""
+"""Window choice and verdict at every corner of the static IR check on the busiest windows."""
 
 import argparse
 import csv
@@ -21,6 +21,7 @@ DISABLED_MW = 0.2
 SCALE = 1.25
 LIMIT_PCT = 3.0
 CORNERS = ("TT", "FF", "SS")
+RAILS = ("VDD", "VSS")
 
 
 class CheckError(Exception):
@@ -154,9 +155,22 @@ def number(record, field, path):
         raise CheckError(f"{path}: no number in {field}")
 
 
+def sram_use(record):
+    """Macros in use and SRAM power in mW of one window, from the selection table."""
+    used = [] if record["accessed"] == "-" else record["accessed"].split()
+    idle = [] if record["disabled"] == "-" else record["disabled"].split()
+    return len(used), len(used) * ACCESSED_MW + len(idle) * DISABLED_MW
+
+
+# Standard cells from Liberty, macros from the 4 mW and 0.2 mW figures
+def window_power(cell_watts, record):
+    return cell_watts + sram_use(record)[1] * 1e-3
+
+
 def corner(arguments):
     windows = read_keyed(arguments.windows, ("window",))
     power = {}
+    supply = {}
     for name in CORNERS:
         path = Path(arguments.power_dir) / f"power_{name}.tsv"
         table = read_keyed(path, ("window",))
@@ -168,39 +182,31 @@ def corner(arguments):
             power[name, window] = {field: number(record, field, path)
                                    for field in ("cell_internal_w", "cell_switching_w", "cell_leakage_w", "cell_total_w",
                                                  "macro_liberty_w", "supply_v")}
+        values = {power[name, window]["supply_v"] for (window,) in windows}
+        if len(values) != 1:
+            raise CheckError(f"{path}: the supply differs between windows")
+        supply[name] = values.pop()
 
-    # Standard cells from Liberty, macros from the 4 mW and 0.2 mW figures
-    def total(name, window):
-        record = windows[(window,)]
-        used = [] if record["accessed"] == "-" else record["accessed"].split()
-        idle = [] if record["disabled"] == "-" else record["disabled"].split()
-        return power[name, window]["cell_total_w"] + (len(used) * ACCESSED_MW + len(idle) * DISABLED_MW) * 1e-3
-
-    highest = {}
-    for (window,) in windows:
-        highest[window] = max(CORNERS, key=lambda name: total(name, window))
-    corners = set(highest.values())
-    if len(corners) != 1:
-        raise CheckError(f"the highest-power corner differs between windows: {highest}")
-    chosen_corner = corners.pop()
-
-    # Busiest candidate of each class by its whole power at that corner
-    picks = {}
-    for (window,), record in windows.items():
-        watts = total(chosen_corner, window)
-        key = record["class"]
-        if key not in picks or watts > picks[key][1]:
-            picks[key] = (window, watts)
-    if set(picks) != set(CLASSES):
-        raise CheckError(f"classes found: {sorted(picks)}")
+    # Busiest candidate of each class by its whole power, at every corner
+    rows = []
+    for name in CORNERS:
+        picks = {}
+        for (window,), record in windows.items():
+            watts = window_power(power[name, window]["cell_total_w"], record)
+            key = record["class"]
+            if key not in picks or watts > picks[key][1]:
+                picks[key] = (window, watts)
+        if set(picks) != set(CLASSES):
+            raise CheckError(f"classes found at {name}: {sorted(picks)}")
+        for key in CLASSES:
+            rows.append((name, key, picks[key][0], supply[name], picks[key][1]))
 
     with open(arguments.out, "w") as file:
-        file.write(f"corner\t{chosen_corner}\n")
-        file.write(f"supply_v\t{power[chosen_corner, picks['alignment'][0]]['supply_v']}\n")
-        for key in CLASSES:
-            file.write(f"window\t{picks[key][0]}\n")
-    print(f"corner: {chosen_corner} has the highest power in every candidate window; "
-          f"windows {', '.join(picks[key][0] for key in CLASSES)}")
+        file.write("corner\tclass\twindow\tsupply_v\ttotal_w\n")
+        for row in rows:
+            file.write("\t".join(str(field) for field in row) + "\n")
+    for name, key, window, _, watts in rows:
+        print(f"corner: {name} keeps {window} for the {key} class, {watts * 1e3:.3f} mW")
 
 
 IR_REPORT = re.compile(
@@ -210,6 +216,9 @@ IR_REPORT = re.compile(
 MARKER = re.compile(r"^IR_WINDOWS analyze (\S+) (\S+) (\S+) \d+$", re.M)
 # The tool prints three significant digits.
 PRINTED = 6e-3
+# The rail runs sum instance power and the power runs take design_power,
+# so the two agree only to rounding.
+MATCH = 1e-3
 
 
 def tool_reports(path):
@@ -254,77 +263,99 @@ def worst_terminal(path, net, supply):
 
 def report(arguments):
     windows = read_keyed(arguments.windows, ("window",))
-    choice = {}
-    chosen = []
-    for line in open(arguments.choice):
-        key, _, value = line.rstrip("\n").partition("\t")
-        if key == "window":
-            chosen.append(value)
-        elif key:
-            choice[key] = value
-    chosen_corner = choice.get("corner")
-    if chosen_corner not in CORNERS or len(chosen) != len(CLASSES):
-        raise CheckError(f"{arguments.choice}: no corner or windows")
-    supply = float(choice["supply_v"])
+    choice = read_keyed(arguments.choice, ("corner", "class"))
+    wanted = {(name, key) for name in CORNERS for key in CLASSES}
+    if set(choice) != wanted:
+        raise CheckError(f"{arguments.choice} must name one window of each class at {', '.join(CORNERS)}, "
+                         f"it holds {sorted(choice)}")
+    supply = {}
+    for (name, key), record in choice.items():
+        if (record["window"],) not in windows or windows[(record["window"],)]["class"] != key:
+            raise CheckError(f"{arguments.choice}: {record['window']} is no {key} candidate")
+        volts = number(record, "supply_v", arguments.choice)
+        if supply.setdefault(name, volts) != volts:
+            raise CheckError(f"{arguments.choice}: two supplies at {name}")
     power = {name: read_keyed(Path(arguments.power_dir) / f"power_{name}.tsv", ("window",)) for name in CORNERS}
-
-    def sram_mw(record):
-        used = [] if record["accessed"] == "-" else record["accessed"].split()
-        idle = [] if record["disabled"] == "-" else record["disabled"].split()
-        return len(used), len(used) * ACCESSED_MW + len(idle) * DISABLED_MW
+    for name in CORNERS:
+        if set(power[name]) != set(windows):
+            raise CheckError(f"power_{name}.tsv does not cover every candidate window")
 
     lines = [
         "Fulmar-DAE static IR drop on the busiest windows of the sustained run",
         "",
-        f"corner   {chosen_corner}, {supply:g} V: the highest total power of {', '.join(CORNERS)} in every candidate window",
+        "corners  " + ", ".join(f"{name} {supply[name]:g} V" for name in CORNERS)
+        + ", each with its own busiest window of each class",
         f"scale    {SCALE} times the window power",
         f"SRAMs    {ACCESSED_MW} mW a macro accessed in the window, {DISABLED_MW} mW disabled "
         "(estimates; the SRAM model is typical-only)",
-        f"limit    {LIMIT_PCT}% of the supply on each rail",
+        f"limit    {LIMIT_PCT}% of the corner's supply on each rail",
         "",
         f"Candidate windows of {WINDOW_CYCLES} clk_core cycles, power before scaling (mW)",
         f"{'window':13} {'cycles':>11} {'pin toggles':>11} " + " ".join(f"{name + ' cells':>9}" for name in CORNERS)
-        + f" {chosen_corner + ' dyn.':>9} {'SRAMs':>6} {'in use':>6} {chosen_corner + ' total':>9}",
+        + f" {'SRAMs':>6} {'in use':>6} " + " ".join(f"{name + ' total':>10}" for name in CORNERS),
     ]
+    picked = {(name, record["window"]) for (name, _), record in choice.items()}
     for (window,), record in windows.items():
-        cells = " ".join(f"{float(power[name][(window,)]['cell_total_w']) * 1e3:9.3f}" for name in CORNERS)
-        figures = power[chosen_corner][(window,)]
-        dynamic = (float(figures["cell_internal_w"]) + float(figures["cell_switching_w"])) * 1e3
-        used, sram = sram_mw(record)
-        mark = "  chosen" if window in chosen else ""
-        lines.append(f"{window:13} {record['start_cycle']:>5}-{record['end_cycle']:<5} {record['pin_toggles']:>11} {cells} "
-                     f"{dynamic:9.3f} {sram:6.1f} {used:>6} {float(figures['cell_total_w']) * 1e3 + sram:9.3f}{mark}")
-    lines += [f"Each class keeps the candidate with the highest total power at {chosen_corner}.",
+        cells = [float(power[name][(window,)]["cell_total_w"]) for name in CORNERS]
+        used, sram = sram_use(record)
+        totals = " ".join(f"{window_power(watts, record) * 1e3:9.3f}{'*' if (name, window) in picked else ' '}"
+                          for name, watts in zip(CORNERS, cells))
+        lines.append(f"{window:13} {record['start_cycle']:>5}-{record['end_cycle']:<5} {record['pin_toggles']:>11} "
+                     + " ".join(f"{watts * 1e3:9.3f}" for watts in cells) + f" {sram:6.1f} {used:>6} {totals}")
+    lines += ["At each corner, each class keeps the candidate with the highest total power there (marked *).",
               "Classes: " + "; ".join(f"{key}, {text}" for key, (_, text) in CLASSES.items()) + ".", "",
               f"Worst static drop, power times {SCALE}",
-              f"{'window':13} {'net':4} {'power mW':>9} {'drop mV':>8} {'drop %':>7} {'limit %':>7}  {'result':6} "
-              "worst terminal (x, y um)"]
+              f"{'corner':6} {'class':10} {'window':13} {'net':4} {'power mW':>9} {'drop mV':>8} {'drop %':>7} "
+              f"{'limit %':>7}  {'result':6} worst terminal (x, y um)"]
 
     failed = False
-    for window in chosen:
-        for net in ("VDD", "VSS"):
-            grid = read_keyed(Path(arguments.grid) / f"grid_{net}.tsv", ("window", "net"))
-            record = grid.get((window, net))
-            if record is None:
-                raise CheckError(f"no {net} result for {window}")
-            reports = tool_reports(Path(arguments.logs) / f"grid_{net}.log")
-            if (window, net) not in reports:
-                raise CheckError(f"no {net} analysis of {window} in grid_{net}.log")
-            tool_net, tool_total, tool_worst, expected = reports[window, net]
-            if tool_net != net or abs(tool_total - expected) > PRINTED * expected:
-                raise CheckError(f"{window} {net}: the tool analysed {tool_net} at {tool_total} W, "
-                                 f"the window asks for {expected} W")
-            (drop, instance, x, y), count = worst_terminal(record["voltage_file"], net, supply)
-            if abs(drop - tool_worst) > PRINTED * max(drop, tool_worst) + 1e-6:
-                raise CheckError(f"{window} {net}: worst terminal drop {drop} V, the tool reports {tool_worst} V")
-            drop_pct = 100 * drop / supply
-            verdict = "PASS" if drop_pct <= LIMIT_PCT else "FAIL"
-            failed |= verdict == "FAIL"
-            lines.append(f"{window:13} {net:4} {expected * 1e3:9.3f} {drop * 1e3:8.2f} {drop_pct:7.3f} {LIMIT_PCT:7.1f}  "
-                         f"{verdict:6} {instance} ({x}, {y})")
+    worst = {}
+    for name in CORNERS:
+        grids = {net: Path(arguments.grid) / name / f"grid_{net}.tsv" for net in RAILS}
+        logs = {net: Path(arguments.logs) / f"grid_{name}_{net}.log" for net in RAILS}
+        results = {net: read_keyed(grids[net], ("window", "net")) for net in RAILS}
+        reports = {net: tool_reports(logs[net]) for net in RAILS}
+        for key in CLASSES:
+            window = choice[name, key]["window"]
+            wanted_watts = SCALE * number(choice[name, key], "total_w", arguments.choice)
+            for net in RAILS:
+                record = results[net].get((window, net))
+                if record is None:
+                    raise CheckError(f"no {net} result for {window} at {name}")
+                if record["corner"] != name or number(record, "supply_v", grids[net]) != supply[name]:
+                    raise CheckError(f"{grids[net]}: {window} {net} was solved at {record['corner']}, "
+                                     f"{record['supply_v']} V instead of {name}, {supply[name]} V")
+                if (window, net) not in reports[net]:
+                    raise CheckError(f"no {net} analysis of {window} in {logs[net]}")
+                tool_net, tool_total, tool_worst, expected = reports[net][window, net]
+                if tool_net != net or abs(tool_total - expected) > PRINTED * expected:
+                    raise CheckError(f"{name} {window} {net}: the tool analysed {tool_net} at {tool_total} W, "
+                                     f"the window asks for {expected} W")
+                if abs(expected - wanted_watts) > MATCH * wanted_watts:
+                    raise CheckError(f"{name} {window} {net}: the rail run set {expected} W, "
+                                     f"the power run gives {wanted_watts} W")
+                (drop, instance, x, y), count = worst_terminal(record["voltage_file"], net, supply[name])
+                if abs(drop - tool_worst) > PRINTED * max(drop, tool_worst) + 1e-6:
+                    raise CheckError(f"{name} {window} {net}: worst terminal drop {drop} V, "
+                                     f"the tool reports {tool_worst} V")
+                drop_pct = 100 * drop / supply[name]
+                verdict = "PASS" if drop_pct <= LIMIT_PCT else "FAIL"
+                failed |= verdict == "FAIL"
+                if (net, key) not in worst or drop_pct > worst[net, key][0]:
+                    worst[net, key] = (drop_pct, drop, name, window, verdict)
+                lines.append(f"{name:6} {key:10} {window:13} {net:4} {expected * 1e3:9.3f} {drop * 1e3:8.2f} "
+                             f"{drop_pct:7.3f} {LIMIT_PCT:7.1f}  {verdict:6} {instance} ({x}, {y})")
+
+    lines += ["", f"Worst of {', '.join(CORNERS)} on each rail",
+              f"{'net':4} {'class':10} {'corner':6} {'window':13} {'drop mV':>8} {'drop %':>7} {'limit %':>7}  result"]
+    for net in RAILS:
+        for key in CLASSES:
+            drop_pct, drop, name, window, verdict = worst[net, key]
+            lines.append(f"{net:4} {key:10} {name:6} {window:13} {drop * 1e3:8.2f} {drop_pct:7.3f} {LIMIT_PCT:7.1f}  "
+                         f"{verdict}")
 
     lines += ["", f"RESULT {'FAIL' if failed else 'PASS'}"]
-    text = "\n".join(lines) + "\n"
+    text = "\n".join(line.rstrip() for line in lines) + "\n"
     Path(arguments.report).write_text(text)
     sys.stdout.write(text)
     return 1 if failed else 0

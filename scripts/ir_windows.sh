@@ -42,7 +42,7 @@ sha1sum < "$netlist" | cmp -s - "$activity/netlist.sha1" \
 macros=$(grep -c '^ *fakeram_256x128 ' "$netlist")
 [[ $macros -gt 0 ]] || give_up "no fakeram_256x128 instance in $netlist"
 
-rm -rf "$build/windows" "$build/grid" "$build/power"
+rm -rf "$build/windows" "$build/grid" "$build/power" "$build/choice.tsv" "$build/ir_windows.rpt"
 mkdir -p "$build/logs" "$build/windows" "$build/grid" "$build/power"
 started=$SECONDS
 stage() {
@@ -83,25 +83,38 @@ for index in "${!corners[@]}"; do
   wait "${pids[$index]}" || give_up "power run at ${corners[$index]} failed (see $build/logs/power_${corners[$index]}.log)"
 done
 
+# Busiest window of each class at every corner
 python3 scripts/ir_windows.py corner --windows "$build/windows.tsv" --power-dir "$build/power" \
-  --out "$build/choice.tsv" || give_up "corner choice failed"
-corner=$(awk -F'\t' '$1 == "corner" { print $2 }' "$build/choice.tsv")
-chosen=$(awk -F'\t' '$1 == "window" { printf "%s ", $2 }' "$build/choice.tsv")
+  --out "$build/choice.tsv" || give_up "window choice by corner failed"
 
-# Drop at that corner, one session a rail with two threads each
-stage "static drop at $corner on $chosen"
+# Drop at every corner, one session of one thread for each corner and rail,
+# all six at once, so the check never takes more than six threads.
+declare -A chosen
+for corner in "${corners[@]}"; do
+  chosen[$corner]=$(awk -F'\t' -v corner="$corner" 'NR > 1 && $1 == corner { printf "%s ", $3 }' "$build/choice.tsv")
+  [[ -n ${chosen[$corner]} ]] || give_up "no window chosen at $corner"
+  mkdir -p "$build/grid/$corner"
+done
+stage "static drop at ${corners[*]}"
 rails=(VDD VSS)
+runs=()
 pids=()
-for net in "${rails[@]}"; do
-  IR_CORNER=$corner IR_ODB=$odb IR_SPEF=${spef[$corner]} IR_SUPPLY=${supply[$corner]} IR_BUMPS=$bumps \
-    IR_WINDOWS=$build/windows.tsv IR_VCD_DIR=$build/windows IR_CHOSEN="$chosen" IR_OUT=$build/grid \
-    IR_NET=$net IR_THREADS=2 openroad -no_init -exit -threads 2 scripts/ir_windows_grid.tcl \
-    > "$build/logs/grid_$net.log" 2>&1 &
-  pids+=($!)
+for corner in "${corners[@]}"; do
+  echo "$corner: ${chosen[$corner]}"
+  for net in "${rails[@]}"; do
+    IR_CORNER=$corner IR_ODB=$odb IR_SPEF=${spef[$corner]} IR_SUPPLY=${supply[$corner]} IR_BUMPS=$bumps \
+      IR_WINDOWS=$build/windows.tsv IR_VCD_DIR=$build/windows IR_CHOSEN="${chosen[$corner]}" \
+      IR_OUT=$build/grid/$corner IR_NET=$net IR_THREADS=1 openroad -no_init -exit -threads 1 scripts/ir_windows_grid.tcl \
+      > "$build/logs/grid_${corner}_$net.log" 2>&1 &
+    runs+=("${corner}_$net")
+    pids+=($!)
+  done
 done
-for index in "${!rails[@]}"; do
-  wait "${pids[$index]}" || give_up "drop analysis of ${rails[$index]} failed (see $build/logs/grid_${rails[$index]}.log)"
+failed=()
+for index in "${!runs[@]}"; do
+  wait "${pids[$index]}" || failed+=("${runs[$index]}")
 done
+[[ ${#failed[@]} -eq 0 ]] || give_up "drop analysis failed for ${failed[*]} (see $build/logs/grid_*.log)"
 
 stage "report"
 python3 scripts/ir_windows.py report --windows "$build/windows.tsv" --choice "$build/choice.tsv" \

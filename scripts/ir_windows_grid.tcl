@@ -1,4 +1,4 @@
-# Static drop on one rail for the chosen windows at the chosen corner
+# Static drop on one rail for the windows chosen at one corner
 
 set_thread_count $::env(IR_THREADS)
 source scripts/ir_windows_load.tcl
@@ -71,7 +71,7 @@ foreach cell [get_cells *] {
 }
 
 set results [open $::env(IR_OUT)/grid_$net.tsv.new w]
-puts $results [join {window net power_w voltage_file} "\t"]
+puts $results [join {window net power_w voltage_file corner supply_v} "\t"]
 foreach window [read_windows $::env(IR_WINDOWS)] {
   set name [dict get $window window]
   if {[lsearch -exact $::env(IR_CHOSEN) $name] < 0} continue
@@ -118,7 +118,7 @@ foreach window [read_windows $::env(IR_WINDOWS)] {
   puts "IR_WINDOWS analyze $name $net $total [clock seconds]"
   analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
   puts "IR_WINDOWS solved $name $net [clock seconds]"
-  puts $results [join [list $name $net $total $voltages] "\t"]
+  puts $results [join [list $name $net $total $voltages $corner $::env(IR_SUPPLY)] "\t"]
 }
 close $results
 file rename -force $::env(IR_OUT)/grid_$net.tsv.new $::env(IR_OUT)/grid_$net.tsv

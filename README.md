@@ -64,7 +64,7 @@ until a whole run judges a newer database.
 | target | specification | measured | from |
 |---|---|---|---|
 | function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `make test`, commit 253c8f3 |
-| throughput | fix within 26,000 cycles of the last tone | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 253c8f3 |
+| throughput | fix within 26,000 cycles of the last tone, at up to six sweeps (the reset CTRL), each further sweep adding 946 cycles; from the transfer of the set's last tone to the transfer of its last result word, with res_ready high | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 253c8f3 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 253c8f3 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 253c8f3 |
 | gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim, run flow_21 after the ECO |
@@ -88,9 +88,9 @@ until a whole run judges a newer database.
 | ingest and alignment power | at most 45% of full load at SS | 33.04% (8.623 mW) | `power-workloads`, run flow_21 after the ECO |
 | workload power | reported | 28.293 mW of cells at TT at full load, SRAMs 2.210 mW (estimate); 26.101 mW clk_core cells at SS | `power-workloads`, run flow_21 after the ECO |
 | static IR drop, average | at most 2.4% at full load | VDD 0.67% (4.69 mV), VSS 0.68% (4.78 mV), fed at the 40 bumps of each supply | `signoff` ir, run flow_21 after the ECO |
-| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | VDD 2.219% and 1.742%, VSS 2.279% and 1.758% at FF, passes; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_21 after the ECO |
+| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | open: judged at FF alone, VDD 2.219% and 1.742%, VSS 2.279% and 1.758%; the check now judges TT, FF and SS and has not yet run on a routed database; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_21 after the ECO (FF only) |
 | hand-off views | read back within 1% of the block's timing | abstract passes; **152 `byp_out_data` clock-to-output figures at SS outside 1%, worst 1.989% (open)**, the output pins' capacitance counts the port wire twice; a probe without it leaves 3, the `scan_out` ports without a buffer chain | `make views`, run flow_21 after the ECO |
-| delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps | runs/accuracy_study.rst |
+| delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps, over the 184 of 200 random four-path channels whose paths matched: delays 5 to 160 ns at least 8 ns apart, amplitudes 0.3 to 1.0 (one at 1.0), angles -60 to +60 degrees, random hop carrier phases, hop timing offsets within +/-1 ns, peak 1,800, SNR against the mean power of the noiseless response (specification, Aligner, Delay accuracy) | runs/accuracy_study.rst |
 
 The SRAM power in these figures rests on the typical-only SRAM model, so
 it is an estimate; the ratios count standard cells only.
@@ -219,8 +219,7 @@ only generated files.
   are under 60 ps at TT and the port registers of every interface within
   their limit of the mean (run flow_19, placement parasitics).
 - On run flow_21 after its ECO (runs/flow_21_signoff.rst), the command's lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, drc, rtl, power, parasitics, corners, placement, crossings, lvs, exceptions, constrained, grid, ir, macros, routing and goals checks pass;
-  the project's static IR check on the busiest windows passes at FF
-  (2.279% worst against 3%), the bypass bus's three segments meet setup
+  the bypass bus's three segments meet setup
   and hold, and the clock-gate, SLVT, four-state, scan-shift and
   SRAM-enable checks pass. Every `scan_out` port is within the output
   slew limit after the ECO's buffer chains.
@@ -230,7 +229,7 @@ only generated files.
   fix-latency goal pass.
 - Own checks: scan shift through all 16 chains, clock-gated share, SLVT
   share, the four-state check, SRAM enables, workload power at SS and TT,
-  the busiest-window IR check, the clock structure report and the
+  the clock structure report and the
   hand-off views with their read-back.
 - Integration notes (doc/integration.rst) and the workload power document
   (doc/power.rst).
