@@ -169,7 +169,7 @@ setup uncertainty.
      - out
      - 576
      - clk_byp
-     - last word, not valid
+     - not valid, can show a word sampled up to E3
      - bus word
      - 620 ps, 592 ps from stage 2
    * - ``test_mode``
@@ -383,9 +383,9 @@ core as a status word through a toggle handshake. The core sends a word
 whenever its status changes and the previous word has been answered, so the
 register copy is at most one round trip behind. A read accepted seven or
 more ``clk_reg`` cycles after the core event (a header transfer, an index
-error, a BIST result) returns it. When a status word with a new index error
-arrives in the cycle of a write that clears ERRORS, the error wins and
-ERRORS reads 1.
+error, a BIST result, a change of ``busy``) returns it. When a status word
+with a new index error arrives in the cycle of a write that clears ERRORS,
+the error wins and ERRORS reads 1.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -399,14 +399,20 @@ answered, and writes made meanwhile go out together in the next word.
 
 A write accepted at ``clk_reg`` edge W is in use by the core within one
 ``clk_reg`` cycle and three ``clk_core`` cycles after W when no other CTRL or
-THRESHOLD write was accepted in the three ``clk_reg`` cycles before, and
-within three ``clk_reg`` cycles and three ``clk_core`` cycles after W in any
-case. Configuration takes effect only between sets. A set uses what the core
-had loaded when it was admitted (see Hop stream), so a write made in the
-middle of a set applies from a later set. CTRL and THRESHOLD are separate
-writes and can reach the core in separate words. A set admitted between the
-two can use the new CTRL with the old THRESHOLD. To change both for one set,
-write both and wait the bound above before offering its first tone.
+THRESHOLD write was accepted in the three ``clk_reg`` cycles before and no
+reset ended shortly before: W must be edge R7 or later of the last register
+domain reset, and the sixth ``clk_reg`` edge or later after ``rst_core_n``
+last rose. Either reset makes the register side send its copy again, and a
+write made before that word is answered waits for it. The core reset's end
+is seen two to three ``clk_reg`` edges late, and that word's answer takes two
+more. In any case the write is in use within three ``clk_reg`` cycles and
+three ``clk_core`` cycles after W. Configuration takes effect only between
+sets. A set uses what the core had loaded when it was admitted (see Hop
+stream), so a write made in the middle of a set applies from a later set.
+CTRL and THRESHOLD are separate writes and can reach the core in separate
+words. A set admitted between the two can use the new CTRL with the old
+THRESHOLD. To change both for one set, write both and wait the bound above
+before offering its first tone.
 
 After a core reset the core takes no configuration word that was sent
 before the reset ended, and ``hop_ready`` stays low until a word sent after
@@ -467,9 +473,9 @@ Bypass bus
 edge. A word sampled with ``byp_in_valid`` high at edge n is shown on
 ``byp_out_valid`` and ``byp_out_data`` in the cycle after edge n + 1, so the
 receiver samples it at edge n + 2. There is no backpressure, and a word can be
-taken in each cycle. ``byp_out_data`` holds the last valid word while
-``byp_out_valid`` is low. The bypass domain exchanges no signal with the
-other two domains.
+taken in each cycle. Outside a bypass reset, ``byp_out_data`` holds the last
+valid word while ``byp_out_valid`` is low. The bypass domain exchanges no
+signal with the other two domains.
 
 Shared memories
 ---------------
@@ -543,7 +549,7 @@ samples the pin at its new level: E1 when the pin falls, R1 when it rises.
    * - ``reg_ack``
      - low after E2
      - a request accepted at E1 is acknowledged, one accepted at E2 is not
-       and has no lasting effect, so the host repeats it
+       and changes nothing but ``reg_rdata``, so the host repeats it
      - a request held at the port is accepted at R3 and acknowledged in the
        cycle after
    * - ``byp_out_valid``
@@ -558,8 +564,10 @@ samples the pin at its new level: E1 when the pin falls, R1 when it rises.
        after R15369
 
 In ``test_mode`` the two synchronizer stages are bypassed. The core and
-bypass counts above are then two edges shorter, and ``reg_ack`` follows the
-pin without a clock.
+bypass counts above are then two edges shorter, ``reg_ack`` follows the
+pin without a clock, and a request held at the port is accepted at R1. The
+status-word edges after a register domain reset are not specified in
+``test_mode``.
 
 Core reset alone
   ``hop_ready`` and ``res_valid`` fall, and all sets in flight are dropped:
@@ -638,6 +646,9 @@ core reset) came out as stated. The closing edges of ``res_valid`` and
 ``mbist_done`` are read from the RTL and were not run. In 4,800 core resets
 of 1 to 80 ``clk_core`` cycles at ten clock phase pairs, the core loaded its
 configuration after R12 to R39, and ``hop_ready`` follows one edge later.
+The earliest of those loads took a word sent before the reset, which the
+configuration handshake no longer allows, so the first load now comes later
+than R12. That range has not been measured again.
 The 80-cycle bound is our worst case by analysis (a reset that the register
 domain does not see, with a configuration word in flight). A configuration
 write took 12.1 to 33.1 ns to reach the core, and a status change at most

@@ -111,8 +111,33 @@ Schedule
 --------
 
 At two lanes the covariance engine is the bottleneck and the sustained set
-period is 15,912 cycles. A set's first tone is admitted only when all of
-these hold:
+period is 15,978 cycles: 15,927 cycles of covariance, the solver's 48-cycle
+copy of the matrix and the hand-over to the next set. The period for each
+``LANES`` value is the mean spacing of the first tones of sets 1 to 4 in the
+workload run of the top-level testbench:
+
+====== ============== ==================================================
+LANES  set period     set by
+====== ============== ==================================================
+1      about 31,890   the covariance (31,839 cycles) and the copy
+2      15,978         the covariance (15,927 cycles) and the copy
+3      11,465         the two aperture buffers
+4      10,615         the two aperture buffers
+====== ============== ==================================================
+
+At three and four lanes a set holds its aperture buffer from its admission
+to the end of its angle step, which is more than two covariance periods, so
+each set waits for the buffer of the set two before it. The one-lane figure
+is derived from the covariance cycle count, because the workload run misses
+its time limit there. One lane also misses the fix latency goal (over 41,000
+cycles in that run).
+
+The fix latency runs from the transfer of a set's last tone to the transfer
+of its last result word, with ``res_ready`` high. It is at most 26,000
+cycles at up to six sweeps (the reset CTRL), and each further sweep adds 946
+cycles.
+
+A set's first tone is admitted only when all of these hold:
 
 * the core is out of reset and has loaded the configuration since its last
   reset,

@@ -281,6 +281,18 @@ whole block gives 143.3 ps rms at 30 dB over 184 four-path channels (the
 accuracy study run), and the four-path sets of the testbench 142.2 ps rms.
 Taken over adjacent tones, the slope gave 407.6 ps on those 184 channels.
 
+These figures hold for the channels of ``random_channel`` and for no other
+channel. Each has four paths with delays drawn uniformly from 5 to 160 ns
+and at least 8 ns apart, amplitudes uniform from 0.3 to 1.0 with one path
+set to 1.0, angles of arrival uniform from -60 to +60 degrees on a
+half-wavelength line of four antennas, and a random phase per path. Each hop has
+a carrier phase uniform over a turn, and each hop after hop 0 a timing
+offset uniform within +/-1 ns. The SNR is the mean power of the noiseless response,
+hop errors included, over every tone and antenna, against complex white
+Gaussian noise. The noisy samples are scaled so that the largest I or Q is
+1,800 and rounded to 12 bits. The 184 channels are those of the 200 in which
+the solver's four paths matched the four true ones.
+
 Implementation
 ^^^^^^^^^^^^^^
 

@@ -292,9 +292,10 @@ two paths 2.8e-5              2.1e-4               5.5e-5
 four      7.3e-5              4.4e-4               none ranked
 ========= =================== ==================== ========================
 
-Four-path sets need three sweeps. On set 2 of the testbench, one sweep leaves
-the delays up to 2.5 ns from those of six sweeps, two sweeps up to 1.0 ns,
-and three come within 25 ps. A one-path set gives the same delay after one
+Accuracy is specified at six or more sweeps only. Fewer sweeps can serve
+four-path sets, but no bound is given for them. On set 2 of the testbench,
+for example, one sweep leaves the delays up to 2.5 ns from those of six
+sweeps, two sweeps up to 1.0 ns, and three come within 25 ps. A one-path set gives the same delay after one
 sweep as after six.
 
 Eigenvector errors of 2e-4 are about thirteen steps of the 18-bit format. They
