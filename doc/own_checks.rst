@@ -974,7 +974,8 @@ Tests and bad input
 ``make check-ir-windows-bad`` removes every bump east of the middle of the
 bump field and requires status 1 with a failing VSS line at some corner.
 VSS passes with all its bumps, so the bad input turns a passing rail into a
-failing one.
+failing one. On run flow_25's global-routed database it gave status 1 and
+RESULT FAIL, VSS at 27.187% at SS in the alignment window.
 
 ``make test-ir-windows`` runs two scripts on made-up inputs. The first runs
 the scanner, the cut and the window choice on a small VCD with known
@@ -990,7 +991,26 @@ give status 2.
 Results
 ^^^^^^^
 
-The check has not yet judged all three corners on a routed database. On
+On run flow_25's database after the setup repair on global routes
+(build/flow/6_2_grt_setup.odb, with the SPEF that the global-route
+estimate writes, since the run has no detailed route), the check judged
+all three corners in 17.5 minutes and passed. SS gives the worst share in
+the alignment window on both rails, FF in the solver window:
+
+========= ========= ============== ================ ============== ==============
+corner    class     window         power x 1.25 mW  VDD drop       VSS drop
+========= ========= ============== ================ ============== ==============
+TT        alignment 1,317 to 1,573 85.015           2.101%         1.922%
+FF        alignment 1,317 to 1,573 101.090          2.092%         1.901%
+SS        alignment 1,317 to 1,573 84.366           2.284%         2.148%
+TT        solver    2,765 to 3,021 58.388           1.488%         1.438%
+FF        solver    3,831 to 4,087 72.538           1.928%         1.793%
+SS        solver    2,765 to 3,021 59.997           1.615%         1.607%
+========= ========= ============== ================ ============== ==============
+
+The power figures include the SRAM estimates, and the database has neither
+the hold buffers nor the leakage swap of the finished repair stage. A
+routed database has not yet been judged at three corners. On
 run flow_09 the drop was taken at FF by the check and at SS by a trial of
 the rail script on the same two windows, and SS gave the larger share on
 every rail. The run record "Run flow_09: static IR drop on the busiest
@@ -1015,8 +1035,8 @@ windows" gives the windows and the cause.
 The databases of runs flow_19 to flow_23 were judged at FF alone, between
 1.72% and 2.28% on both rails, and have no SS figure. On run flow_09 the
 scan took 55 s, the cut of seven windows 24 s, the power at three corners
-6 min 17 s and both rails at FF 6 min 45 s. The six rail sessions have not
-been timed.
+6 min 17 s and both rails at FF 6 min 45 s. On run flow_25 the six rail
+sessions took 7 min 13 s together (614 s to 1,047 s of the run).
 
 Not covered
 ^^^^^^^^^^^
