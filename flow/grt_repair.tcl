@@ -20,6 +20,38 @@ foreach {layer adjustment} $routing(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Clock gates by their routed load
+# A gate's output net can come out of the global route far longer than its
+# pins lie apart, and no repair touches a clock net. In run flow_25 the hop
+# store's unit gate (ICGx1) drove 22 fF of a detour through y = 145 um with
+# a 357 ps transition, its registers' clock came about 180 ps late at the
+# gate alone, and 853 hold misses (worst -146.9 ps) followed. Each gate
+# whose output net's global route from the previous stage is longer than
+# cts(gate_route) takes ICGx5 of its flavour, the size of the SRAM gates,
+# before this stage places and routes again; a trial on that database took
+# the hop store's gate from 357 to 82 ps. The swap is made in the database
+# before any estimate, because a cell replaced after the estimate left the
+# resizer's parasitics inconsistent (EST-0104) at the next repair.
+set cts(gate_route) 40
+set gates_sized {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx([0-9]+)_ASAP7_75t_(R|L|SL)$} $master -> strength flavour]} continue
+  if {$strength >= 5} continue
+  set length 0.0
+  foreach guide [[[$inst findITerm GCLK] getNet] getGuides] {
+    set box [$guide getBox]
+    set length [expr {$length + max([$box dx], [$box dy]) / 1000.0}]
+  }
+  if {$length <= $cts(gate_route)} continue
+  $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_$flavour]
+  lappend gates_sized [format "%s %s -> ICGx5_ASAP7_75t_%s, route %.1f um" [$inst getName] $master $flavour $length]
+}
+puts "clock gates sized by their routed load: [llength $gates_sized]"
+set out [open $report_dir/6_2_gates_sized.rpt w]
+puts $out [join $gates_sized "\n"]
+close $out
+
 # Scan ports
 # The ports were unconnected when the ports were buffered at the floorplan,
 # and stitching joined them straight to the first and last flop of each
