@@ -288,6 +288,18 @@ built. Area is the standard cell area from the run's own report.
      - no route
      - 0 router markers
      - not measured
+   * - :doc:`flow_25_mended_rtl`
+     - the mended RTL from an empty build folder through the repair on
+       global routes, clock gates sized by their routed load; no detailed
+       route
+     - 219,504 (synthesis)
+     - -46.6 after setup repair on global routes
+     - +177.4 after the tree
+     - -316.5 after setup repair on global routes
+     - +10.0 ps after hold repair on global routes (1,010 buffers)
+     - 0
+     - not run
+     - 31,587 (after the tree)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

@@ -29,7 +29,17 @@ doc/plan/. The port and register behaviour is in
 
 ## Targets and results
 
-The block is not signed off. The table below is from the last routed
+The block is not signed off. The RTL changed at commit 8cc9ba5 (three
+mends with their failing tests, see RTL freeze), after every layout run
+that this file reports: each layout figure below is from the RTL before
+it. Run flow_25 (runs/flow_25_mended_rtl.rst) took the mended RTL from an
+empty build folder through global route and the setup and hold repair on
+global routes (setup -46.6 ps, hold +10.0 ps on global-route parasitics);
+it has no detailed route, ECO, final database or sign-off run, and its
+figures are given only where a row says so. The function, coverage and
+mutant rows are from `make test` at commit 729c907 on the mended RTL.
+
+The table below is from the last routed
 database that the command judged in a whole run: run flow_21 after its ECO (the RTL of commit 740a8f7; the flow of commit
 5281120 to the route, rebuilt from an empty build folder, then the ECO
 stages of commit 8a6605b): routed in detail with no router marker, then
@@ -63,12 +73,12 @@ until a whole run judges a newer database.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `make test`, commit 253c8f3 |
-| throughput | fix within 26,000 cycles of the last tone, at up to six sweeps (the reset CTRL), each further sweep adding 946 cycles; from the transfer of the set's last tone to the transfer of its last result word, with res_ready high | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 253c8f3 |
-| coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff` coverage, 253c8f3 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 253c8f3 |
+| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `make test`, commit 729c907 |
+| throughput | fix within 26,000 cycles of the last tone, at up to six sweeps (the reset CTRL), each further sweep adding 946 cycles; from the transfer of the set's last tone to the transfer of its last result word, with res_ready high | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 729c907 |
+| coverage | 90% of lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage, 729c907 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 729c907 |
 | gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim, run flow_21 after the ECO |
-| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 201,954 cells counted by the command, passes (units below) | `signoff` size on the synthesis of run flow_21 |
+| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 202,266 cells counted by the command, passes (units below from run flow_21) | `signoff` size on the synthesis of run flow_25 |
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 53.48% utilization after the repair on global routes | runs flow_11 and flow_21 |
 | RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl, run flow_21 after the ECO |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop, with 776 register-gate clones by place; routed, extracted, after the ECO the clk_core registers spread 558.1 to 805.2 ps; worst enable slack **-65.6 ps (unit gates, hop store)**, +22.9 (register), -26.3 (SRAM) | `make clock-structure`, run flow_21 after the ECO |
@@ -88,7 +98,7 @@ until a whole run judges a newer database.
 | ingest and alignment power | at most 45% of full load at SS | 33.04% (8.623 mW) | `power-workloads`, run flow_21 after the ECO |
 | workload power | reported | 28.293 mW of cells at TT at full load, SRAMs 2.210 mW (estimate); 26.101 mW clk_core cells at SS | `power-workloads`, run flow_21 after the ECO |
 | static IR drop, average | at most 2.4% at full load | VDD 0.67% (4.69 mV), VSS 0.68% (4.78 mV), fed at the 40 bumps of each supply | `signoff` ir, run flow_21 after the ECO |
-| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | open: judged at FF alone, VDD 2.219% and 1.742%, VSS 2.279% and 1.758%; the check now judges TT, FF and SS and has not yet run on a routed database; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_21 after the ECO (FF only) |
+| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | open: at TT, FF and SS on run flow_25's global-routed database, SS worst, VDD 2.284%, VSS 2.148% (alignment window), passes; no routed final database judged at SS yet (run flow_21's routed figures, VSS 2.279%, are at FF alone); SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_25 after the setup repair on global routes |
 | hand-off views | read back within 1% of the block's timing | abstract passes; **152 `byp_out_data` clock-to-output figures at SS outside 1%, worst 1.989% (open)**, the output pins' capacitance counts the port wire twice; a probe without it leaves 3, the `scan_out` ports without a buffer chain | `make views`, run flow_21 after the ECO |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps, over the 184 of 200 random four-path channels whose paths matched: delays 5 to 160 ns at least 8 ns apart, amplitudes 0.3 to 1.0 (one at 1.0), angles -60 to +60 degrees, random hop carrier phases, hop timing offsets within +/-1 ns, peak 1,800, SNR against the mean power of the noiseless response (specification, Aligner, Delay accuracy) | runs/accuracy_study.rst |
 
@@ -144,6 +154,12 @@ its commit and in runs/:
   so the `rtl` check pairs every register (runs/rtl_register_pairing.rst).
 - da162e2 (synthesis): the ten unit reset registers are kept apart, since
   one merged register's tree set the worst enable slack (run flow_11).
+- 8cc9ba5: the block exponent also compares R(7,7), which arrives in the
+  exponent cycle; the register side's configuration toggle is cleared only
+  by its own reset; status arrivals are ignored for four `clk_reg` cycles
+  after a register reset. Each has a part of a bench run (`stalls`,
+  `reset_core`, `reset_reg`) that fails on the RTL before it and passes
+  after (doc/verification.rst, Runs).
 
 ## Test command
 
@@ -156,7 +172,8 @@ covariance lanes (tests/lanes/). CI (`.ci/run`) runs `make test` side by
 side with the flow through placement and its floorplan and constraint
 checks (`make flow-ci`), then the scan stitch and `signoff run --early` on
 the stitched database (`make early`, about 14 minutes). The flow at full size keeps CI near an
-hour, over the 20 minutes aimed at.
+hour, over the 20 minutes aimed at: 49.8 minutes for `.ci/run` on a clean
+clone of commit 729c907 with an empty HOME, beside run flow_25.
 
 ## Tools
 
@@ -255,6 +272,19 @@ only generated files.
 
 Every open item stands in signoff/pending with its figure.
 
+- The layout of the mended RTL (commit 8cc9ba5): run flow_25 reached the
+  repair on global routes, where the hop store's unit gate (ICGx1) drove
+  a global route of 136 um to loads 3 and 22 um away, with a 357 ps
+  transition, and left 853 hold misses (worst -146.9 ps) that the hold
+  repair did not clear in an hour. The stage now gives ICGx5 to each
+  clock gate whose output net routes over 40 um (commit 1445c48); with it
+  the hold repair reached +10.0 ps with 1,010 buffers
+  (runs/flow_25_mended_rtl.rst). The detailed route, ECO, fix stage,
+  final database and the whole sign-off run on this RTL have not run.
+- Static IR on the busiest windows at SS: measured only on run flow_25's
+  global-routed database (VDD 2.284%, VSS 2.148%, passes), not yet on a
+  routed final database.
+
 - Slew: 48 pins over 320 ps at SS on run flow_24 by the command's
   electrical check (5 at TT, 5 at FF), worst 380.1 ps in hop SRAM 7's
   wrapper; by the flow's report 37 of the 48 are in the path estimator, 6
@@ -323,5 +353,7 @@ names; run flow_22 for the figures that say so (runs/flow_22_eco.rst);
 runs flow_23 and flow_24 (the fix stage of commit 24b12ad with
 flow/eco_swap.tcl of the commit that records them) for the figures that
 say so (runs/flow_23_fix.rst, runs/flow_24_swap.rst);
-and `make test` at commit 253c8f3 for the bench. The layout
+run flow_25 (the mended RTL of commit 8cc9ba5, through the repair on
+global routes) for the figures that say so (runs/flow_25_mended_rtl.rst);
+and `make test` at commit 729c907 (in its CI run) for the bench. The layout
 picture is run flow_23's final database.
