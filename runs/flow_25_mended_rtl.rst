@@ -7,8 +7,8 @@ toggles, with the flow of that commit unchanged. It ran beside the local CI
 run of commit 729c907 from 07:28 to 08:18, which slowed global placement
 and the tree. The stage that repairs on global routes did not finish
 its hold repair in the first attempt; with the clock gates sized by their
-routed load it did (below). The session ended before the detailed route,
-so the run has no detailed route, no ECO, no fix stage and no sign-off
+routed load it did (below). The stage ended with setup -24.6 ps; the
+session ended before the detailed route, so the run has no detailed route, no ECO, no fix stage and no sign-off
 run.
 
 Stages
@@ -138,6 +138,14 @@ The worst hold paths are now the aligner's scan inputs and data registers
 hold repair found 872 endpoints under 0 and cleared them in about 25
 minutes with 1,010 buffers (+0.3% area): worst hold +10.0 ps, TNS 0, on
 global-route parasitics (run flow_21: 444 buffers).
+
+The stage then ended as committed, 41 minutes after the setup database:
+the leakage swap turned 29,182 cells from SLVT to LVT above 120 ps of
+slack (leakage at SS 6.1268 to 4.6782 mW), and its report reads setup
+-24.6 ps on ``clk_core`` (TNS -67.8 ps), +156.9 ps on ``clk_byp``,
+utilization 53.61% and 233,304 standard cells without taps (run flow_21:
+-29.9 ps, 53.48%, 231,795). runs/layout_flow_25_grt.png is this database,
+coloured by unit as in the README.
 
 Not run
 -------

@@ -293,13 +293,13 @@ built. Area is the standard cell area from the run's own report.
        global routes, clock gates sized by their routed load; no detailed
        route
      - 219,504 (synthesis)
-     - -46.6 after setup repair on global routes
-     - +177.4 after the tree
-     - -316.5 after setup repair on global routes
+     - -24.6 at the end of the repair on global routes
+     - +156.9 at the end of the repair on global routes
+     - -67.8 at the end of the repair on global routes
      - +10.0 ps after hold repair on global routes (1,010 buffers)
      - 0
      - not run
-     - 31,587 (after the tree)
+     - 31,772 (end of the repair on global routes)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

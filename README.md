@@ -34,7 +34,8 @@ mends with their failing tests, see RTL freeze), after every layout run
 that this file reports: each layout figure below is from the RTL before
 it. Run flow_25 (runs/flow_25_mended_rtl.rst) took the mended RTL from an
 empty build folder through global route and the setup and hold repair on
-global routes (setup -46.6 ps, hold +10.0 ps on global-route parasitics);
+global routes (setup -24.6 ps at the stage's end, hold +10.0 ps after its
+hold repair, on global-route parasitics; picture runs/layout_flow_25_grt.png);
 it has no detailed route, ECO, final database or sign-off run, and its
 figures are given only where a row says so. The function, coverage and
 mutant rows are from `make test` at commit 729c907 on the mended RTL.
