@@ -44,10 +44,22 @@ SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/port_buf
   $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_fix := $(FLOW)/6_4_eco.odb flow/extract.tcl flow/eco_fix.tcl flow/eco_drc.tcl flow/eco_swap.tcl flow/settings_eco.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_final := $(FLOW)/6_5_fix.odb flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+# The final stage takes the fix stage's database; with FINAL_FROM = route it
+# takes the detailed route itself once its last markers are cleared, with no
+# ECO or fix stage
+FINAL_FROM ?= fix
+ifeq ($(FINAL_FROM),route)
+FINAL_INPUT := $(FLOW)/6_3_1_markers.odb
+else ifeq ($(FINAL_FROM),fix)
+FINAL_INPUT := $(FLOW)/6_5_fix.odb
+else
+$(error FINAL_FROM is fix or route, not $(FINAL_FROM))
+endif
+SOURCES_markers := $(FLOW)/6_3_route.odb flow/eco_drc.tcl flow/settings.tcl flow/settings_late.tcl
+SOURCES_final := $(FINAL_INPUT) flow/report_sram.tcl flow/final.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route eco fix final flow-ci check-floorplan check-floorplan-bad check-flow clean-flow
+.PHONY: bump-sources FORCE synth floorplan pdn scan global place stitch cts groute grt route markers eco fix final flow-ci check-floorplan check-floorplan-bad check-flow clean-flow
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -66,7 +78,8 @@ $(STAMPS)/grt_repair.sum: $(FLOW)/6_2_1_groute.odb
 $(STAMPS)/route.sum: $(FLOW)/6_2_grt.odb
 $(STAMPS)/eco.sum: $(FLOW)/6_3_route.odb
 $(STAMPS)/fix.sum: $(FLOW)/6_4_eco.odb
-$(STAMPS)/final.sum: $(FLOW)/6_5_fix.odb
+$(STAMPS)/markers.sum: $(FLOW)/6_3_route.odb
+$(STAMPS)/final.sum: $(FINAL_INPUT)
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -79,6 +92,7 @@ cts: $(FLOW)/6_1_cts.odb
 groute: $(FLOW)/6_2_1_groute.odb
 grt: $(FLOW)/6_2_grt.odb
 route: $(FLOW)/6_3_route.odb
+markers: $(FLOW)/6_3_1_markers.odb
 eco: $(FLOW)/6_4_eco.odb
 fix: $(FLOW)/6_5_fix.odb
 final: $(FLOW)/6_final.gds
@@ -123,6 +137,12 @@ $(FLOW)/6_2_grt.odb: $(STAMPS)/grt_repair.sum
 $(FLOW)/6_3_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) -log $(FLOW)/logs/6_3_route.log flow/route.tcl
 
+# The detailed route's last markers, cleared as after the ECO; the final
+# stage reads this database when FINAL_FROM = route
+$(FLOW)/6_3_1_markers.odb: $(STAMPS)/markers.sum
+	STAGE_IN=$(FLOW)/6_3_route.odb STAGE_OUT=$@ MARKERS_IN=$(FLOW)/reports/6_3_route_drc.rpt \
+	  MARKERS_OUT=$(FLOW)/reports/6_3_1_markers_fix.rpt $(OPENROAD) -log $(FLOW)/logs/6_3_1_markers.log flow/eco_drc.tcl
+
 # Repair with extracted parasitics on the routed database and route again;
 # then leakage recovery on the routed wires, and the router's last markers
 # routed again. Each extraction is a session of its own, since it drops the
@@ -148,7 +168,7 @@ $(FLOW)/6_5_fix.odb: $(STAMPS)/fix.sum
 
 # Final database, netlist and DEF, then the GDS streamed by the flow's KLayout script
 $(FLOW)/6_final.odb: $(STAMPS)/final.sum
-	$(OPENROAD) -log $(FLOW)/logs/6_final.log flow/final.tcl
+	STAGE_IN=$(FINAL_INPUT) $(OPENROAD) -log $(FLOW)/logs/6_final.log flow/final.tcl
 
 $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	@mkdir -p $(ORFS_RESULTS)
@@ -184,6 +204,8 @@ clean-flow:
 # Verification
 SIGNOFF_CONFIG := signoff/fulmar_dae.toml
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS = --record writes the whole run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 UNIT_TESTS := datapath aligner cov solver paths periphery
 
 .PHONY: test test-bench test-units test-lanes cases signoff early
@@ -222,7 +244,7 @@ OWN_FINAL := check-clock-gates check-vt-share check-xprop check-xprop-netlist \
 
 signoff: $(FLOW)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
 	command=$$!; \
 	for check in $(OWN_FINAL); do \
 	  $(MAKE) --no-print-directory $(FINAL_CHECKS) NUM_CORES=$(OWN_CORES) $$check || { echo "own check $$check failed"; status=1; }; \
