@@ -39,10 +39,21 @@ SOURCES_grt := $(FLOW)/6_1_cts.odb flow/report_sram.tcl flow/grt.tcl flow/settin
 SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/vt_swap.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
-SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
+SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/clock_drivers.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_fix := $(FLOW)/6_4_eco.odb flow/extract.tcl flow/eco_fix.tcl flow/eco_drc.tcl flow/eco_swap.tcl flow/settings_eco.tcl \
+# The fix stage takes the detailed route; with FIX_FROM = eco it takes the
+# ECO's database, as runs flow_23 and flow_24 did
+FIX_FROM ?= route
+ifeq ($(FIX_FROM),route)
+FIX_INPUT := $(FLOW)/6_3_route.odb
+else ifeq ($(FIX_FROM),eco)
+FIX_INPUT := $(FLOW)/6_4_eco.odb
+else
+$(error FIX_FROM is route or eco, not $(FIX_FROM))
+endif
+SOURCES_fix := $(FIX_INPUT) flow/extract.tcl flow/eco_fix.tcl flow/eco_route.tcl flow/clock_drivers.tcl flow/port_buffers.tcl flow/macro_buffers.tcl \
+  flow/eco_drc.tcl flow/eco_swap.tcl flow/settings_eco.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 # The final stage takes the fix stage's database; with FINAL_FROM = route it
 # takes the detailed route itself once its last markers are cleared, with no
@@ -77,7 +88,7 @@ $(STAMPS)/grt.sum: $(FLOW)/6_1_cts.odb
 $(STAMPS)/grt_repair.sum: $(FLOW)/6_2_1_groute.odb
 $(STAMPS)/route.sum: $(FLOW)/6_2_grt.odb
 $(STAMPS)/eco.sum: $(FLOW)/6_3_route.odb
-$(STAMPS)/fix.sum: $(FLOW)/6_4_eco.odb
+$(STAMPS)/fix.sum: $(FIX_INPUT)
 $(STAMPS)/markers.sum: $(FLOW)/6_3_route.odb
 $(STAMPS)/final.sum: $(FINAL_INPUT)
 
@@ -155,12 +166,15 @@ $(FLOW)/6_4_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_leakage.log flow/eco_leakage.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_drc.log flow/eco_drc.tcl
 
-# Last fixes: repair on the ECO's extracted parasitics with only the changed
-# nets routed globally again, any marker against a supply net cleared as in
-# the ECO, then the last setup misses by flavour swaps on the routed wires
+# Fixes on the detailed route (or the ECO's database): clock drivers, repair
+# and buffer chains on the extracted parasitics with only the changed nets
+# routed globally again, any marker against a supply net cleared as in the
+# ECO, then the last setup misses by flavour swaps on the routed wires
 $(FLOW)/6_5_fix.odb: $(STAMPS)/fix.sum
-	STAGE_IN=$(FLOW)/6_4_eco.odb $(OPENROAD) -log $(FLOW)/logs/6_4_extract.log flow/extract.tcl
-	$(OPENROAD) -log $(FLOW)/logs/6_5_0_fix.log flow/eco_fix.tcl
+	STAGE_IN=$(FIX_INPUT) $(OPENROAD) -log $(FLOW)/logs/6_5_extract_in.log flow/extract.tcl
+	STAGE_IN=$(FIX_INPUT) $(OPENROAD) -log $(FLOW)/logs/6_5_0_fix.log flow/eco_fix.tcl
+	STAGE_IN=$(FLOW)/6_5_0_fix_grt.odb STAGE_OUT=$(FLOW)/6_5_0_fix_route.odb REPORT_NAME=6_5_fix \
+	  $(OPENROAD) -log $(FLOW)/logs/6_5_0_fix_route.log flow/eco_route.tcl
 	STAGE_IN=$(FLOW)/6_5_0_fix_route.odb STAGE_OUT=$(FLOW)/6_5_1_fix_drc.odb MARKERS_IN=$(FLOW)/reports/6_5_fix_drc.rpt \
 	  MARKERS_OUT=$(FLOW)/reports/6_5_fix_drc_fix.rpt $(OPENROAD) -log $(FLOW)/logs/6_5_fix_drc.log flow/eco_drc.tcl
 	STAGE_IN=$(FLOW)/6_5_1_fix_drc.odb $(OPENROAD) -log $(FLOW)/logs/6_5_1_extract.log flow/extract.tcl

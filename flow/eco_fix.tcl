@@ -1,25 +1,30 @@
-# Last fixes on the routed database: slew, setup and hold repaired on the
-# extracted parasitics, with the global route kept for every unchanged net
+# Fixes on the routed database: clock drivers, slew, setup and hold
+# repaired on the extracted parasitics, long output-port and SRAM-input
+# wires split by buffer chains, with the global route kept for every
+# unchanged net
 #
-# The ECO before this stage routes the whole design globally again after
-# its repair, and the detailed route from those new guides moves most
-# wires: from run flow_21's route to run flow_22's ECO route 59% of the
-# signal nets changed, and the worst hold went from +9.8 ps after the
-# repair to -56.4 ps at SS, setup from +25.0 to -68.7 ps. Here the repair
-# is small, and only the nets of new, resized or moved cells are routed
-# globally again (incrementally); every other net keeps its guide. A
-# threshold-flavour swap keeps a cell's footprint and pins. The detailed
-# router then routes every net from its guide, as it does in the route
-# stage: it does not keep the wires it finds. From the same guides it gives
-# most nets the same wires: on run flow_23, 57% of the signal nets came out
-# identical and the wire length of the others changed by 38.6 mm in all
-# (1,810.7 mm routed), against 162.7 mm from run flow_21's route to run
-# flow_22's.
+# The stage reads the detailed route (or, with FIX_FROM = eco in the
+# Makefile, the ECO's database). The ECO routes the whole design globally
+# again after its repair, and the detailed route from those new guides
+# moves most wires: from run flow_21's route to run flow_22's ECO route 59%
+# of the signal nets changed, and the worst hold went from +9.8 ps after
+# the repair to -56.4 ps at SS, setup from +25.0 to -68.7 ps. Here only
+# the nets of new, resized or moved cells are routed globally again
+# (incrementally); every other net keeps its guide. A threshold-flavour
+# swap keeps a cell's footprint and pins. The detailed router then routes
+# every net from its guide, as it does in the route stage: it does not keep
+# the wires it finds. From the same guides it gives most nets the same
+# wires: on run flow_23, 57% of the signal nets came out identical and the
+# wire length of the others changed by 38.6 mm in all (1,810.7 mm routed),
+# against 162.7 mm from run flow_21's route to run flow_22's. The clock
+# drivers, port chains and SRAM-input chains are those of the ECO
+# (flow/eco.tcl); on a database that already has them they find nothing
+# to do.
 
 source flow/settings_late.tcl
 source flow/settings_eco.tcl
-set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_4_eco.odb"}]
-set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_5_0_fix_route.odb"}]
+set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_3_route.odb"}]
+set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_5_0_fix_grt.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
 read_db $stage_in
 set ::clock_tree_built 1
@@ -65,11 +70,33 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 remove_fillers
 
+# Clock drivers sized for the routed wires, as in the ECO
+source flow/clock_drivers.tcl
+set sized [size_clock_drivers $eco(clock_slew)]
+set out [open $report a]
+puts $out "\nClock drivers sized for slew over $eco(clock_slew) ps at SS: $sized"
+close $out
+
 # Slew and capacitance first, then setup by flavour and size, then hold
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $eco(fix_setup_margin) -sequence $eco(setup_sequence) \
   -repair_tns $eco(repair_tns) -max_passes $place(repair_passes)
 repair_timing -hold -hold_margin $eco(fix_hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+timing_summary $report "After the repairs (new nets on placement estimates):"
+
+# Long output-port wires and long wires into SRAM inputs split by buffer
+# chains, as in the ECO; these are the last moves, since the new nets have
+# no parasitics until they are routed
+source flow/port_buffers.tcl
+set out [open $report a]
+puts $out "\nOutput ports over $eco(port_slew) ps of slew at SS, extracted:"
+close $out
+set port_buffers [buffer_long_ports $eco(port_slew) $eco(port_buffer_step) $eco(port_buffer_cell) $report]
+set out [open $report a]
+puts $out "Port buffers inserted: $port_buffers"
+close $out
+source flow/macro_buffers.tcl
+set macro_buffers [buffer_long_macro_pins $eco(macro_pin_reach) $eco(macro_buffer_step) $eco(macro_buffer_cell) $report]
 
 # Cells that kept their footprint stay where they are; new and resized
 # cells are legalized around them
@@ -132,9 +159,7 @@ puts $out "\nFixes: $new new cells, $resized resized or moved, $swapped flavour 
 close $out
 set_routing_layers -signal [join $routing(signal) -] -clock [join $routing(clock) -]
 global_route -end_incremental -congestion_report_file $report_dir/6_5_fix_congestion.rpt
-detailed_route -output_drc $report_dir/6_5_fix_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
 global_connect
-check_antennas -report_file $report_dir/6_5_fix_antennas.rpt
 
-# Written before any extraction, which drops the router's patches
+# The next session (flow/eco_route.tcl) routes it in detail
 write_db $stage_out

@@ -195,9 +195,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make groute` | pin access and global route |
 | `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
-| `make eco` | extraction, clock drivers sized for the routed wires, repair on extracted parasitics, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the router's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
-| `make fix` | repair of slew, setup and hold on the ECO's extracted parasitics: flavour swaps in place, new and resized cells legalized around locked ones, only their nets routed globally again, then the detailed route from the kept guides; last, setup misses repaired by flavour swaps alone on the routed wires |
-| `make final` | final database, netlist, DEF, SPEF and reports, then the GDS |
+| `make markers` | the detailed route's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
+| `make fix` | on the detailed route (`FIX_FROM=eco`: on the ECO's database): clock drivers sized for the routed wires, repair of slew, setup and hold on extracted parasitics, buffer chains on long output-port and SRAM-input wires, new and resized cells legalized around locked ones, only their nets routed globally again, then the detailed route from the kept guides and its last markers cleared; last, setup misses repaired by flavour swaps alone on the routed wires |
+| `make eco` | outside the chain since commit 91a8131 (it ran in the chain up to commit 57969bc, runs flow_19 to flow_22): extraction, clock drivers sized, repair on extracted parasitics, port and SRAM-input buffer chains, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the last markers cleared |
+| `make final` | final database, netlist, DEF, SPEF and reports, then the GDS, from the fix stage (`FINAL_FROM=route`: from the detailed route after `make markers`) |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
 | `make early` | `signoff run --early` on the stitched database, where the scan ports' bounds have paths to cover |
 | `make own-checks` | clock gating, SLVT share and the four-state check |
@@ -211,7 +212,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make bump-sources` | the grid stage's bumps written into the sign-off configuration |
 | `make picture` | the layout picture of a stage's database (default the final one) |
 | `make cases` | the bench vectors, from the model |
-| `make signoff` | every stage to GDS, the whole sign-off run and the own checks on the final netlist |
+| `make signoff` | every stage to GDS, the whole sign-off run and the own checks on the final netlist (`SIGNOFF_FLAGS=--record` records the run's figures in runs/signoff.csv) |
 
 Every result is rebuilt from committed files by these commands; build/ holds
 only generated files.
