@@ -256,7 +256,7 @@ misses are repaired by flavour swaps alone, which keep every wire
 SS from -68.7 to -12.6 ps after the fix route and to +6.8 ps after the
 swap, hold to a pass in every mode and corner by the command, and the
 pins over the slew limit at SS from 208 to 48 (runs/flow_23_fix.rst,
-runs/flow_24_swap.rst). Since commit 91a8131 the fix stage reads the
+runs/flow_24_swap.rst). Since commit 8d98276 the fix stage reads the
 detailed route itself, and the ECO is outside the chain (``FIX_FROM=eco``
 runs the fix stage after it, as runs flow_23 and flow_24 did).
 
