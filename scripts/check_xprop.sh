@@ -8,7 +8,7 @@ mkdir -p "$work"
 
 # A netlist runs on the kit's RVT cell models and empty tap and filler cells,
 # copied under the LVT and SLVT names too, with the kit's ICGx1 replaced by
-# our four-state model.
+# our four-state model in each flavour.
 if [ "${1:-}" = "--netlist" ]; then
   netlist=${2:-}
   cells=${XPROP_CELLS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
@@ -42,7 +42,14 @@ PYTHON
     echo "check_xprop FAIL: cell models"
     exit 1
   fi
-  files=("$netlist" tb/fakeram_256x128.sv tests/xprop/ICGx1_ASAP7_75t_R.sv "$work/cells.v")
+  # The four-state gate model under each flavour's name: the repair may
+  # give a gate any flavour (run flow_25: the solver's gate in SLVT)
+  for flavour in L SL; do
+    sed "s/ICGx1_ASAP7_75t_R\b/ICGx1_ASAP7_75t_$flavour/" tests/xprop/ICGx1_ASAP7_75t_R.sv \
+      > "$work/ICGx1_ASAP7_75t_$flavour.sv"
+  done
+  files=("$netlist" tb/fakeram_256x128.sv tests/xprop/ICGx1_ASAP7_75t_R.sv "$work/ICGx1_ASAP7_75t_L.sv" \
+    "$work/ICGx1_ASAP7_75t_SL.sv" "$work/cells.v")
 elif [ $# -gt 0 ]; then
   files=("$@")
 elif [ -n "${XPROP_FILES:-}" ]; then
