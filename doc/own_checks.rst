@@ -1009,8 +1009,27 @@ SS        solver    2,765 to 3,021 59.997           1.615%         1.607%
 ========= ========= ============== ================ ============== ==============
 
 The power figures include the SRAM estimates, and the database has neither
-the hold buffers nor the leakage swap of the finished repair stage. A
-routed database has not yet been judged at three corners. On
+the hold buffers nor the leakage swap of the finished repair stage.
+
+On run flow_25's final database from the route (routed, with the final
+stage's extracted SPEF at every corner), run by ``make signoff`` beside
+the command, the check passed again with SS the worst corner in the
+alignment window:
+
+========= ========= ============== ================ ============== ==============
+corner    class     window         power x 1.25 mW  VDD drop       VSS drop
+========= ========= ============== ================ ============== ==============
+TT        alignment 1,317 to 1,573 83.588           2.043%         2.016%
+FF        alignment 1,317 to 1,573 99.616           2.033%         1.965%
+SS        alignment 1,317 to 1,573 79.862           2.195%         2.209%
+TT        solver    2,765 to 3,021 56.651           1.490%         1.402%
+FF        solver    3,831 to 4,087 69.651           1.933%         1.752%
+SS        solver    2,765 to 3,021 55.354           1.560%         1.487%
+========= ========= ============== ================ ============== ==============
+
+The worst VDD terminal is the hop ingest's clock tap ``clock_tap_89137_0``
+at (215.8, 208.2), the worst VSS terminal at SS a hold buffer at (220.1,
+231.7), both under the hop SRAM row. On
 run flow_09 the drop was taken at FF by the check and at SS by a trial of
 the rail script on the same two windows, and SS gave the larger share on
 every rail. The run record "Run flow_09: static IR drop on the busiest

@@ -1,5 +1,5 @@
-Run flow_25: the mended RTL from an empty build folder to global route
-=====================================================================
+Run flow_25: the mended RTL from an empty build folder to the route and a partial sign-off
+=========================================================================================
 
 Run flow_25 is ``make route`` (8 threads) from an empty build folder on the
 RTL of commit 8cc9ba5, which mends the block exponent and the two handshake
@@ -7,9 +7,11 @@ toggles, with the flow of that commit unchanged. It ran beside the local CI
 run of commit 729c907 from 07:28 to 08:18, which slowed global placement
 and the tree. The stage that repairs on global routes did not finish
 its hold repair in the first attempt; with the clock gates sized by their
-routed load it did (below). The stage ended with setup -24.6 ps; the
-session ended before the detailed route, so the run has no detailed route, no ECO, no fix stage and no sign-off
-run.
+routed load it did (below). The stage ended with setup -24.6 ps. On the
+next session the same build folder went on to the detailed route, a final
+database written straight from the route, the command's whole run on it
+(killed when the machine ran out of memory, before it ended), the own
+checks beside it, and the fix stage on the route.
 
 Stages
 ------
@@ -147,10 +149,150 @@ utilization 53.61% and 233,304 standard cells without taps (run flow_21:
 -29.9 ps, 53.48%, 231,795). runs/layout_flow_25_grt.png is this database,
 coloured by unit as in the README.
 
-Not run
--------
+Detailed route and final database
+---------------------------------
 
-The detailed route, the ECO, the fix stage, the final database and GDS, the
-command's whole run and the own checks on a final database did not run on
-this RTL. The figures of the README's table stay those of the runs on the
-RTL before the mends.
+``make route NUM_CORES=8`` (14 threads for the router) ran from 13:02 to
+14:02 UTC on the next session, on the same build folder. The router took
+51 min 53 s with a peak of 32.0 GB: 83,414 violations after its first
+iteration, 0 after the eleventh of its optimization iterations, with no
+antenna violation; 1,777,462 um of signal wire and 2,657,263 vias.
+
+``make signoff FINAL_FROM=route`` (commit 91a8131) then cleared the route's
+markers (there were none: ``router markers: 0``), wrote the final database,
+netlist, DEF and SPEF from the route itself, with no ECO and no fix stage,
+and streamed the GDS. The final stage's report (extracted parasitics, 5%
+OCV, SRAM derate, 3% uncertainty):
+
+================================== ====================================
+figure                             final database from the route
+================================== ====================================
+setup, SS, ``clk_core``            -175.1 ps, TNS -4,291.4 ps
+setup, SS, ``clk_byp``             +132.2 ps
+setup, SS, ``clk_reg``             +5,294.9 ps
+hold, FF                           ``clk_core`` -31.1 ps, ``clk_byp``
+                                   +8.8, ``clk_reg`` +4.0; TNS -126.2 ps
+slew at SS                         11 ``scan_out`` ports over 320 ps
+                                   (worst ``scan_out[9]`` 1,371.5 ps),
+                                   then the path estimator's register
+                                   file gates' enables (401.1 ps) and the
+                                   solver load's muxes (368.4 ps)
+``clk_core`` arrival at SS         flops 568.9 to 908.7 ps (spread 339.7),
+                                   port registers 635.8 to 908.7 (mean
+                                   815.5); after the tree 629.3 to 828.9
+================================== ====================================
+
+The worst setup path runs from ``hop_data[84]`` (budget 380 ps after the
+mean ``clk_core`` arrival) through fifteen hold buffers to
+``u_hop_ingest/tone_word[84]``. Its capture clock ends in
+``clock_tap_89137_0``, a BUFx4 that drives 111 hop ingest registers
+through 58.0 fF of routed wire with a 198.6 ps transition (248.3 ps at the
+register pins). The long ``scan_out`` wires and the slow clock taps are
+what the ECO's buffer chains and clock-driver sizing mend; this database
+has neither, so it is the route as the flow leaves it, not a repaired
+database.
+
+The command's run on the route's final database, stopped
+--------------------------------------------------------
+
+``make signoff FINAL_FROM=route SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12
+OWN_CORES=3 NUM_CORES=8`` (commit 91a8131) started the command's whole run
+at 14:15 UTC, with the own checks beside it. A trial of the fix stage's
+repair, started beside it at the lowest priority and marked first for
+the kernel's out-of-memory killer, was killed at 14:51 (8.8 GB) and
+again at 15:56 (10.4 GB), the second time with the local CI run of
+commit ff5e42f also beside it; at 15:58 the kernel killed the command's
+main process (13.7 GB) as well. Running them
+beside the whole run was the cause; the whole run had used 12 to 16 GB
+alone. The groups that had ended by then, in the order they ended
+(seconds from the start)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 33 s
+   PASS  bench        17 of 17 items passed, 61 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  equiv        6 of 6 items passed, 272 s
+   PASS  mutants      2 of 2 items passed, 415 s
+   PASS  gatesim      24 of 24 items passed, 1373 s
+   PASS  drc          3 of 3 items passed, 1790 s
+   PASS  rtl          7 of 7 items passed, 2159 s
+   PASS  lvs          7 of 7 items passed, 3426 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    11 of 11 items passed, 3490 s
+   PASS  power        5 of 5 items passed, 3979 s
+   PASS  parasitics   3 of 3 items passed, 4868 s
+   OPEN  electrical   10 of 19 items passed, 4868 s
+   FAIL  slack        40 of 51 items passed, 4883 s
+   PASS  placement    4 of 4 items passed, 4890 s
+   PASS  corners      14 of 14 items passed, 4890 s
+   PASS  grid         7 of 7 items passed, 4958 s
+
+The exceptions, clocks, sdc, constrained, ir, macros and routing groups
+had not ended, so the run has no verdict, and with ``--record`` killed
+runs/signoff.csv was not written. What failed or stays open (figures in
+ns, from the log):
+
+- ``slack``: setup -0.12262 at SS in func and bist, ``hop_data[84]`` to
+  ``u_hop_ingest/tone_word[84]``, 128 of 47,019 endpoints, 2.854 in all;
+  hold -0.044904 at SS (7 endpoints), -0.036457 at TT (7), -0.031053 at FF
+  (32), ``u_aperture_store/descriptor[1][18]`` to
+  ``u_cov_engine/u_control/cv_desc[18]``, in func, shift and bist.
+- ``electrical``: slew, 113 pins over 0.32 at SS, 46 at TT, 92 at FF,
+  worst ``scan_out[9]`` at 1.372 in every mode.
+
+The own checks beside it on the same final database (build/checks,
+make's log):
+
+========================== ==============================================
+check                      result
+========================== ==============================================
+clock gates                99.81% of ``clk_core`` flops gated, pass
+SLVT share                 13.75% of cells, pass
+four-state, RTL            pass (50 design files)
+four-state, netlist        stopped at elaboration: the netlist has the
+                           solver's unit gate as ICGx1 in SLVT, for which
+                           the check had no model; with the model under
+                           every flavour's name (commit ff5e42f) it
+                           passes, 4,770 checks, 0 errors (run by hand)
+scan shift                 16 chains, 2,126 flops in the longest, pass
+workload power, SS         ingest and alignment 33.78% of full load,
+                           pass; idle 22.38% (5.190 mW leakage at 100 C),
+                           miss
+SRAM enables               pass
+clock structure            ``clk_core`` registers 568.9 to 908.7 ps at
+                           SS; port registers 199.2 ps from the register
+                           mean; 177 clock pins over 60 ps at TT, worst
+                           254.6 ps, all below ``clock_tap_89137_0``;
+                           worst level-2 gate enable slack -23.0 ps
+views                      the abstract passes; 15 port figures outside
+                           1% at each corner, the ``scan_out`` ports'
+                           clock-to-output (no buffer chain here)
+busiest-window IR          passes at every corner; SS worst, VDD 2.195%
+                           and VSS 2.209% in the alignment window, on
+                           this routed and extracted database
+========================== ==============================================
+
+The IR figures are the first on a routed, extracted database of the
+mended RTL, judged at TT, FF and SS each with its own busiest windows;
+the SRAM figures in them are estimates.
+
+runs/layout_flow_25_route_final.png is this final database, coloured by
+unit as in the README.
+
+Fix stage on the route
+----------------------
+
+The fix stage of commit 8d98276 (``FIX_FROM=route``) ran on the route by
+the Makefile recipe's own commands, with its detailed route held until
+the local CI run had ended. Its repair (16:04 to 16:23 UTC) sized 25
+clock drivers for slew over 60 ps at SS, which alone took setup from
+-175.1 to about -18 ps at the repair's first count; after the slew,
+setup and hold repair the session read setup -4.1 ps and hold +15.0 ps
+(new nets on placement estimates). It then gave 15 ``scan_out`` ports
+chains of 58 buffers and 309 SRAM inputs chains of 853 buffers: 3,075
+new cells, 152 resized or moved, 350 flavour swaps in place, 5,669 nets
+routed globally again.
+
+PLACEHOLDER_FIX

@@ -290,15 +290,18 @@ built. Area is the standard cell area from the run's own report.
      - not measured
    * - :doc:`flow_25_mended_rtl`
      - the mended RTL from an empty build folder through the repair on
-       global routes, clock gates sized by their routed load; no detailed
+       global routes, clock gates sized by their routed load, the detailed
+       route, a final database straight from the route with the command's
+       whole run on it killed before it ended, and the fix stage on the
        route
      - 219,504 (synthesis)
-     - -24.6 at the end of the repair on global routes
-     - +156.9 at the end of the repair on global routes
-     - -67.8 at the end of the repair on global routes
-     - +10.0 ps after hold repair on global routes (1,010 buffers)
+     - -122.6 (final from the route, the command); -24.6 at the end of
+       the repair on global routes
+     - +132.2 (final from the route, the flow's report)
+     - -2,854 (final from the route, the command)
+     - -44.9 ps at SS, -31.1 ps at FF (final from the route, the command)
      - 0
-     - not run
+     - 0 router markers; the command's drc passes
      - 31,772 (end of the repair on global routes)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)

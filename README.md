@@ -8,11 +8,10 @@ path delays with their antenna-to-antenna phases. It is one flat block,
 `fulmar_dae`, in the ASAP7 kit at 960 MHz, with ten `fakeram_256x128` SRAM
 macros.
 
-![Run flow_23, final](runs/layout_flow_23_final.png)
+![Run flow_25, final from the route](runs/layout_flow_25_route_final.png)
 
-Run flow_23's final database (the fix stage after run flow_22's ECO),
-cells without fill; run flow_24 changed the flavour of four cells and no
-placement. The SRAM row is along
+Run flow_25's final database, written straight from the detailed route of
+the mended RTL, cells without fill. The SRAM row is along
 the north edge; cells are coloured by unit: hop ingest orange, aligner
 blue, pencil solver magenta, covariance engine green, SRAM stores yellow,
 result_tx pink, register block brown, bypass red (the stage columns at the
@@ -29,78 +28,51 @@ doc/plan/. The port and register behaviour is in
 
 ## Targets and results
 
-The block is not signed off. The RTL changed at commit 8cc9ba5 (three
-mends with their failing tests, see RTL freeze), after every layout run
-that this file reports: each layout figure below is from the RTL before
-it. Run flow_25 (runs/flow_25_mended_rtl.rst) took the mended RTL from an
-empty build folder through global route and the setup and hold repair on
-global routes (setup -24.6 ps at the stage's end, hold +10.0 ps after its
-hold repair, on global-route parasitics; picture runs/layout_flow_25_grt.png);
-it has no detailed route, ECO, final database or sign-off run, and its
-figures are given only where a row says so. The function, coverage and
-mutant rows are from `make test` at commit 729c907 on the mended RTL.
-
-The table below is from the last routed
-database that the command judged in a whole run: run flow_21 after its ECO (the RTL of commit 740a8f7; the flow of commit
-5281120 to the route, rebuilt from an empty build folder, then the ECO
-stages of commit 8a6605b): routed in detail with no router marker, then
-judged by `make signoff` at commit 8a6605b: the command's whole run on 10
-jobs, 3 h 55 min, beside the project's own checks, whose last line is
-`SIGNOFF FAIL fulmar_dae (not signed off): 24 passed; failed: sdc,
-record; open: slack, clocks, electrical` (runs/flow_21_signoff.rst). On
-that run setup, hold, slew, clock-pin slew and the `clk_core` port
-registers, idle power and one class of view figures were open; the views
-have since passed on run flow_22 and setup and hold on run flow_24,
-while slew, the clocks, the sdc audit and idle power stay open, each
-with its cause below. Since run flow_09 the
-outline is fixed, the RTL has four changes with their reasons (see RTL
-freeze), the clock structure has been redesigned (runs flow_11 to
-flow_21), the power grid rebuilt (run flow_12), the bypass stages are
-fixed in their columns from placement on (run flow_18), the register
-gates are cloned by place so that the register file's clock nets no longer
-loop (run flow_21), and the ECO splits long output-port wires by buffer
-chains (runs/flow_21_eco.rst). A second ECO on the same route, run
-flow_22 (the ECO scripts of commit 7306de8, the constraints of commit
-93d8c52), also splits the long wires into the SRAM inputs and repairs to
-25 ps margins; its figures, from the flow's own reports and the command's
-timing groups where they finished, are under Open (runs/flow_22_eco.rst).
-The fix stage (commit 24b12ad and flow/eco_swap.tcl) then ran on run
-flow_22's ECO database as runs flow_23 and flow_24: a small repair with
-only the changed nets routed globally again, then flavour swaps on the
-routed wires; its figures by the command's slack and electrical groups
-and the own checks are under Open and Closed (runs/flow_23_fix.rst,
-runs/flow_24_swap.rst). The table stays that of run flow_21's whole run
-until a whole run judges a newer database.
+The block is not signed off. The RTL changed last at commit 8cc9ba5 (three
+mends with their failing tests, see RTL freeze). Run flow_25
+(runs/flow_25_mended_rtl.rst) took that RTL from an empty build folder to
+a detailed route with no router marker, with the flow of commit 1445c48.
+`make signoff FINAL_FROM=route` (commit 91a8131) wrote the final database
+straight from that route, with no ECO and no fix stage, and started the
+command's whole run on it with the own checks beside it. The machine ran
+out of memory 1 h 43 min into that run, after a trial of the fix stage and
+the local CI run had been started beside it, and the command was killed
+before its exceptions, clocks, sdc, constrained, ir, macros and routing
+groups ended; it gave no verdict. The table gives the groups that ended
+and the own checks on that final database ("run flow_25, final from the
+route"); rows that no check of run flow_25 judged keep the figures of run
+flow_21 after its ECO (the RTL before the mends; runs/flow_21_signoff.rst,
+whose whole run ended `SIGNOFF FAIL`) and say so.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `make test`, commit 729c907 |
+| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `signoff` bench, run flow_25's run; `make test`, commit 729c907 |
 | throughput | fix within 26,000 cycles of the last tone, at up to six sweeps (the reset CTRL), each further sweep adding 946 cycles; from the transfer of the set's last tone to the transfer of its last result word, with res_ready high | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 729c907 |
-| coverage | 90% of lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage, 729c907 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 729c907 |
-| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim, run flow_21 after the ECO |
-| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 202,266 cells counted by the command, passes (units below from run flow_21) | `signoff` size on the synthesis of run flow_25 |
-| die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 53.48% utilization after the repair on global routes | runs flow_11 and flow_21 |
-| RTL against netlist | every register paired and equal | passes: every register paired and equal | `signoff` rtl, run flow_21 after the ECO |
-| clock structure | at most two gates between root and register | 0 to 2 gates, every flop, with 776 register-gate clones by place; routed, extracted, after the ECO the clk_core registers spread 558.1 to 805.2 ps; worst enable slack **-65.6 ps (unit gates, hop store)**, +22.9 (register), -26.3 (SRAM) | `make clock-structure`, run flow_21 after the ECO |
-| clock-pin slew | at most 60 ps at TT | **84.6 ps, 8 of 22,264 pins over (open)**: two registers of the path estimator's register file on one clone's leaf net and six hop store registers on two wire buffers; run flow_19 after its ECO 101.3 ps, 82 pins | `signoff` clocks and `make clock-structure`, run flow_21 after the ECO |
-| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | **clk_core 131.9 ps at SS, 81.4 ps at TT, 53.8 ps at FF from the mean (open)**, 8 of 211 port registers over at SS, the worst an aperture store register (the project's script: 61.5 ps from the register mean); clk_byp within its limit (55.0 ps by the project's script) | `signoff` clocks and `make clock-structure`, run flow_21 after the ECO |
-| setup, slow corner, routed | met in every mode | **-101.9 ps in func and bist, 93 endpoints, TNS -2.29 ns (open)**, the BIST select to hop SRAM 6's write data; the ECO's repair reached +0.011 ps on the route's wires, and its full route made new ones (-48.8 ps before the ECO) | `signoff` slack, run flow_21 after the ECO |
-| hold, every corner, routed | met | **-52.1 ps at SS (52 endpoints), -33.3 ps at TT, -21.3 ps at FF (open)**, a scan link from the path estimator's projector into the stitcher; -48.0 ps at FF and TNS -2.81 ns before the ECO | `signoff` slack, run flow_21 after the ECO |
-| slew, routed | at most 320 ps | **241 pins over at SS (64 at TT, 69 at FF), worst 547.1 ps (open)**, the select nets of the hop SRAM wrappers; every `scan_out` port within the limit (10 over, worst 1,384.9 ps, before the ECO's buffer chains) | `signoff` electrical, run flow_21 after the ECO |
-| bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +148.1, +470.2 and +293.8 ps at SS, hold +8.7, +57.4 and +51.5 ps at FF | `make bypass-segments`, run flow_21 after the ECO |
-| routing | no router marker, no open or short | passes every item: no marker, short or open, nothing outside the die; 1.788 m of signal wire | `signoff` routing, run flow_21 after the ECO |
-| DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_21 after the ECO |
-| LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_21 after the ECO |
-| scan | every chain shifts | 16 chains, all pass on the final netlist (2,337 flops in the longest) | `check-scan-shift`, run flow_21 after the ECO |
-| SLVT share | at most 35% of cells | 13.83% | `check-vt-share`, run flow_21 after the ECO |
-| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.81% | `check-clock-gates`, run flow_21 after the ECO |
-| idle power | at most 15% of full load, clk_core cells at SS | **21.31% (open)**: 5.563 of 26.101 mW, 4.722 mW of it leakage at 100 C, 3.197 mW in SLVT cells | `power-workloads`, run flow_21 after the ECO (doc/power.rst) |
-| ingest and alignment power | at most 45% of full load at SS | 33.04% (8.623 mW) | `power-workloads`, run flow_21 after the ECO |
-| workload power | reported | 28.293 mW of cells at TT at full load, SRAMs 2.210 mW (estimate); 26.101 mW clk_core cells at SS | `power-workloads`, run flow_21 after the ECO |
-| static IR drop, average | at most 2.4% at full load | VDD 0.67% (4.69 mV), VSS 0.68% (4.78 mV), fed at the 40 bumps of each supply | `signoff` ir, run flow_21 after the ECO |
-| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | open: at TT, FF and SS on run flow_25's global-routed database, SS worst, VDD 2.284%, VSS 2.148% (alignment window), passes; no routed final database judged at SS yet (run flow_21's routed figures, VSS 2.279%, are at FF alone); SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_25 after the setup repair on global routes |
-| hand-off views | read back within 1% of the block's timing | abstract passes; **152 `byp_out_data` clock-to-output figures at SS outside 1%, worst 1.989% (open)**, the output pins' capacitance counts the port wire twice; a probe without it leaves 3, the `scan_out` ports without a buffer chain | `make views`, run flow_21 after the ECO |
+| coverage | 90% of lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage, 729c907; passes again in run flow_25's run |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 729c907; passes again in run flow_25's run |
+| gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim, run flow_25, final from the route |
+| size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 202,266 cells counted by the command, passes (units below from run flow_21) | `signoff` size, run flow_25 |
+| die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 53.61% utilization after the repair on global routes | run flow_25 |
+| RTL against netlist | every register paired and equal | passes: every register paired and equal (104 of 69,097 compare points rest on 20,000 random cycles) | `signoff` rtl, run flow_25, final from the route |
+| clock structure | at most two gates between root and register | 0 to 2 gates, every flop; routed, extracted, the clk_core registers spread 568.9 to 908.7 ps at SS; worst enable slack **-23.0 ps (register gates, open)**, +1.2 (unit gates), +27.5 (SRAM) | `make clock-structure`, run flow_25, final from the route |
+| clock-pin slew | at most 60 ps at TT | **254.6 ps, 177 of 22,277 pins over (open)**: the worst are the 111 hop ingest registers on one tap buffer (BUFx4, 58.0 fF routed) | `make clock-structure`, run flow_25, final from the route; the command's clocks group did not end |
+| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | **clk_core 199.2 ps from the register mean at SS, 134.5 ps from their own mean (open)**, the hop ingest's registers on that tap; clk_byp 56.5 ps; by the project's script | `make clock-structure`, run flow_25, final from the route; the command's clocks group did not end |
+| setup, slow corner, routed | met in every mode | **-122.6 ps in func and bist, 128 endpoints, TNS -2.854 ns (open)**, `hop_data[84]` to the hop ingest's `tone_word[84]`, captured through that tap | `signoff` slack, run flow_25, final from the route |
+| hold, every corner, routed | met | **-44.9 ps at SS (7 endpoints), -36.5 ps at TT (7), -31.1 ps at FF (32) (open)**, the aperture store's descriptor into the covariance control, in every mode | `signoff` slack, run flow_25, final from the route |
+| slew, routed | at most 320 ps | **113 pins over at SS (46 at TT, 92 at FF), worst 1,372 ps (open)**, the `scan_out` ports, which have no buffer chain on this database | `signoff` electrical, run flow_25, final from the route |
+| bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +148.1, +470.2 and +293.8 ps at SS, hold +8.7, +57.4 and +51.5 ps at FF | `make bypass-segments`, run flow_21 after the ECO; not run on run flow_25 |
+| routing | no router marker, no open or short | the router ended with no marker on run flow_25; the command's routing group did not end. Run flow_21 after the ECO: passes every item, 1.788 m of signal wire | router report, run flow_25; `signoff` routing, run flow_21 after the ECO |
+| DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_25, final from the route |
+| LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_25, final from the route |
+| scan | every chain shifts | 16 chains, all pass on the final netlist (2,126 flops in the longest) | `check-scan-shift`, run flow_25, final from the route |
+| SLVT share | at most 35% of cells | 13.75% | `check-vt-share`, run flow_25, final from the route |
+| clock gating | at least 92% of clk_core flops, unit gates ahead of register gates | 99.81% | `check-clock-gates`, run flow_25, final from the route |
+| idle power | at most 15% of full load, clk_core cells at SS | **22.38% (open)**: 6.020 of 26.892 mW, 5.190 mW of it leakage at 100 C, 3.214 mW in SLVT cells | `power-workloads`, run flow_25, final from the route |
+| ingest and alignment power | at most 45% of full load at SS | 33.78% (9.083 mW) | `power-workloads`, run flow_25, final from the route |
+| workload power | reported | 28.688 mW of cells at TT at full load, SRAMs 2.210 mW (estimate); 26.892 mW clk_core cells at SS | `power-workloads`, run flow_25, final from the route |
+| static IR drop, average | at most 2.4% at full load | VDD 0.67% (4.69 mV), VSS 0.68% (4.78 mV), fed at the 40 bumps of each supply | `signoff` ir, run flow_21 after the ECO; the group did not end on run flow_25 |
+| static IR drop, busiest windows | at most 3% at 1.25 x the window's power | passes at TT, FF and SS, each with its own busiest windows; SS worst: VDD 2.195%, VSS 2.209% (alignment window), routed and extracted; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_25, final from the route |
+| hand-off views | read back within 1% of the block's timing | abstract passes; **15 port figures at each corner outside 1% (open)**, the `scan_out` ports' clock-to-output, which have no buffer chain on this database (worst 9.0%) | `make views`, run flow_25, final from the route |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps, over the 184 of 200 random four-path channels whose paths matched: delays 5 to 160 ns at least 8 ns apart, amplitudes 0.3 to 1.0 (one at 1.0), angles -60 to +60 degrees, random hop carrier phases, hop timing offsets within +/-1 ns, peak 1,800, SNR against the mean power of the noiseless response (specification, Aligner, Delay accuracy) | runs/accuracy_study.rst |
 
 The SRAM power in these figures rests on the typical-only SRAM model, so
@@ -173,8 +145,8 @@ covariance lanes (tests/lanes/). CI (`.ci/run`) runs `make test` side by
 side with the flow through placement and its floorplan and constraint
 checks (`make flow-ci`), then the scan stitch and `signoff run --early` on
 the stitched database (`make early`, about 14 minutes). The flow at full size keeps CI near an
-hour, over the 20 minutes aimed at: 49.8 minutes for `.ci/run` on a clean
-clone of commit 729c907 with an empty HOME, beside run flow_25.
+hour, over the 20 minutes aimed at: 65.3 minutes for `.ci/run` on a clean
+clone of commit ff5e42f with an empty HOME, beside run flow_25's fix stage.
 
 ## Tools
 
@@ -231,17 +203,25 @@ only generated files.
 - Constraints for the func, shift and bist modes.
 - The flow from RTL to GDS in make stages, each restarted when its inputs
   change, on the fixed outline.
-- Size: 201,048 cells without buffers and ties against the bar of 410,000.
+- Size: 202,266 cells counted by the command on run flow_25 against the bar of 410,000.
 - The clock structure: at most two gates between a root and any register,
   the tree balanced across gating levels, every gate placed by query at
   its sinks or at its SRAM's clock pin; after the tree all clock-pin slews
   are under 60 ps at TT and the port registers of every interface within
   their limit of the mean (run flow_19, placement parasitics).
-- On run flow_21 after its ECO (runs/flow_21_signoff.rst), the command's lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, drc, rtl, power, parasitics, corners, placement, crossings, lvs, exceptions, constrained, grid, ir, macros, routing and goals checks pass;
-  the bypass bus's three segments meet setup
-  and hold, and the clock-gate, SLVT, four-state, scan-shift and
-  SRAM-enable checks pass. Every `scan_out` port is within the output
-  slew limit after the ECO's buffer chains.
+- On run flow_25's final database from the route (the mended RTL), the
+  command's lock, design, bench, size, structure, coverage, equiv,
+  mutants, gatesim, drc, rtl, lvs, crossings, power, parasitics,
+  placement, corners and grid groups pass; its exceptions, clocks, sdc,
+  constrained, ir, macros and routing groups had not ended when the run
+  was killed (runs/flow_25_mended_rtl.rst). On run flow_21 after its ECO
+  (the RTL before the mends, runs/flow_21_signoff.rst) the exceptions,
+  constrained, ir, macros, routing and goals groups passed as well, and
+  the bypass bus's three segments met setup and hold.
+- Static IR drop on the busiest windows at every corner on a routed,
+  extracted database of the mended RTL: SS is the worst corner, VDD
+  2.195% and VSS 2.209% against 3%, on run flow_25's final database from
+  the route (SRAM figures estimates).
 - The whole sign-off run on run flow_09 (runs/flow_09_signoff.rst): design,
   bench, coverage, mutants, gatesim, structure, equiv, placement, grid,
   crossings, macros, power, ir, exceptions, sdc, constrained and the
@@ -252,63 +232,42 @@ only generated files.
   hand-off views with their read-back.
 - Integration notes (doc/integration.rst) and the workload power document
   (doc/power.rst).
-- Setup and hold on the routed database: on run flow_24 the command's
-  slack check passes every setup and hold item in every mode and corner
-  (setup +6.8 ps, hold +11.7 ps worst) and the slack row has left
-  signoff/pending (runs/flow_24_swap.rst). The fix stage after the ECO
-  repaired on the ECO's extracted parasitics with only the changed nets
-  routed globally again, so 57% of the nets kept their wires (41%
-  through the ECO's full route), and four flavour swaps on the routed
-  wires took the last 12.6 ps (runs/flow_23_fix.rst). The whole command
-  has not yet judged this database.
-- Hand-off views on run flow_22: `make views` builds the abstract, the
-  netlist, the GDS, a Liberty view and SPEF for SS, TT and FF and the SDC
-  of each mode, and reads them back; the abstract links, and all 2,128
-  port figures of each Liberty view agree with the block's own timing
-  within 1% (runs/flow_22_eco.rst), and again on run flow_23
-  (runs/flow_23_fix.rst). The output pins carry no
-  capacitance and every output port whose driver lies over 80 um from
-  its pin has a buffer chain (commit c2b1233).
-
 ## Open
 
 Every open item stands in signoff/pending with its figure.
 
-- The layout of the mended RTL (commit 8cc9ba5): run flow_25 reached the
-  repair on global routes, where the hop store's unit gate (ICGx1) drove
-  a global route of 136 um to loads 3 and 22 um away, with a 357 ps
-  transition, and left 853 hold misses (worst -146.9 ps) that the hold
-  repair did not clear in an hour. The stage now gives ICGx5 to each
-  clock gate whose output net routes over 40 um (commit 1445c48); with it
-  the hold repair reached +10.0 ps with 1,010 buffers
-  (runs/flow_25_mended_rtl.rst). The detailed route, ECO, fix stage,
-  final database and the whole sign-off run on this RTL have not run.
-- Static IR on the busiest windows at SS: measured only on run flow_25's
-  global-routed database (VDD 2.284%, VSS 2.148%, passes), not yet on a
-  routed final database.
-
-- Slew: 48 pins over 320 ps at SS on run flow_24 by the command's
-  electrical check (5 at TT, 5 at FF), worst 380.1 ps in hop SRAM 7's
-  wrapper; by the flow's report 37 of the 48 are in the path estimator, 6
-  in the hop store, 4 in the reset synchronizers and 1 in the aperture
-  store; 208 pins, worst 451.8 ps, on run flow_22 (runs/flow_24_swap.rst).
-- Clocks after routing (run flow_21 after its ECO): the `clk_core` port
-  registers lie 131.9 ps from the mean at SS by the command's measure (8
-  of 211 over 52 ps; the worst `u_aperture_store/sr_data[82]`), 61.5 ps
-  from the register mean by the project's script, against 66.6 ps routed
-  before the ECO; 8 clock pins over 60 ps at TT, worst 84.6 ps, two of
-  them in the register file on one clone's leaf net; the worst unit-gate
-  enable slack is -65.6 ps at the hop store's gate. The register file's
-  clock nets no longer loop since the gates are cloned by place
-  (runs/flow_21_gate_clones.rst). On run flow_22 the project's script
-  reads the 186 `clk_core` port registers (the scan ports, now without a
-  port budget, no longer among them) 60.5 ps from the register mean,
-  clock-pin slew at TT at most 55.4 ps and every gate level's enable
-  slack positive (+1.7 ps worst); the command's clock audit did not run
-  on it. On run flow_23 the script reads 61.1 ps from the register mean
-  (42.7 ps from their own mean), clock-pin slew at most 55.4 ps and
-  every enable slack positive (+10.1 ps worst); the command's audits on
-  it were stopped before they ended (runs/flow_23_fix.rst).
+- The whole sign-off run on the mended RTL: on run flow_25's final
+  database from the route the command was killed when the machine ran
+  out of memory, 1 h 43 min in, with a trial of the fix stage and the
+  local CI run beside it; seven groups had not ended and there is no
+  verdict (runs/flow_25_mended_rtl.rst). A whole run needs the machine to
+  itself.
+- The fix stage on the route of the mended RTL (commit 8d98276) is
+  running; its figures are not yet measured.
+- Setup and hold on the route of the mended RTL, before any fix: setup
+  -122.6 ps at SS (128 endpoints), from `hop_data[84]` into the hop
+  ingest's registers, whose 111 clock pins hang on one BUFx4 tap
+  (58.0 fF routed, 248 ps at the pins); hold -44.9 ps at SS, -31.1 ps at
+  FF. On the RTL before the mends the fix stage after the ECO met both
+  (run flow_24: setup +6.8 ps, hold +11.7 ps by the command's slack
+  check, runs/flow_24_swap.rst).
+- Slew: 113 pins over 320 ps at SS on run flow_25's final database from
+  the route (46 at TT, 92 at FF), worst `scan_out[9]` at 1,372 ps, since
+  that database has no port buffer chains; run flow_24 after the fix
+  stage: 48 pins at SS, worst 380.1 ps in hop SRAM 7's wrapper.
+- Clocks after routing: on run flow_25's final database from the route
+  the project's script reads 177 clock pins over 60 ps at TT (worst
+  254.6 ps, the hop ingest's tap), the `clk_core` port registers 199.2 ps
+  from the register mean at SS and a worst register-gate enable slack of
+  -23.0 ps. The tree stage hangs the late port registers on one chain of
+  BUFx4 taps whose last buffer drives them all (flow/cts.tcl), which the
+  placement estimate hid. Run flow_21 after its ECO, by the command: port
+  registers 131.9 ps from the mean at SS, clock-pin slew 84.6 ps at TT;
+  run flow_23 by the script: 61.1 ps and 55.4 ps.
+- Hand-off views: on run flow_25's final database from the route 15 port
+  figures at each corner lie outside 1%, the `scan_out` ports'
+  clock-to-output, which have no buffer chain there (worst 9.0%); all
+  2,128 agreed on runs flow_22 and flow_23 with the chains.
 - The command's sdc check failed on run flow_21 on the scan ports in func
   and bist, whose budget was zero against the mean clock arrival. The
   scan ports carry no traffic outside shift, and the constraints now
@@ -318,44 +277,40 @@ Every open item stands in signoff/pending with its figure.
   commit afeddbb: on the placed database the chains do not yet exist and
   the four scan-port exceptions match no path). The audits of a whole run
   on a routed database with these constraints have not yet finished.
-- The command's record check fails: runs/signoff.csv holds run flow_19's
-  figures from its `--record` run, and this run's cell area, excepted
-  endpoints, power and setup slack differ from them beyond their
-  tolerance; the closing run must be made with `--record`.
-- Idle power at SS is 21.31% of full load against 15%: 4.722 mW of the
-  idle window's 5.563 mW is leakage at 100 C, 3.197 mW of it in SLVT
-  cells, which are 13.83% of the cells after the setup repair on global
-  routes (doc/power.rst). The closing run needs fewer SLVT cells from
-  that repair, not only a swap after it. Run flow_22: 20.86% (5.509 of
-  26.404 mW); run flow_23: 20.88% (5.514 of 26.405 mW).
+- The command's record check: runs/signoff.csv holds run flow_19's
+  figures from its `--record` run; run flow_25's whole run was started
+  with `--record` but was killed before it wrote the file.
+- Idle power at SS is 22.38% of full load against 15% on run flow_25's
+  final database from the route: 5.190 mW of the idle window's 6.020 mW
+  is leakage at 100 C, 3.214 mW of it in SLVT cells, which are 13.75% of
+  the cells. The closing run needs fewer SLVT cells from the setup repair
+  on global routes, not only a swap after it (doc/power.rst). Run flow_21
+  after its ECO: 21.31%; run flow_23: 20.88%.
 - Naming: the placement stage's setup repair cloned the hop ingest's unit
   gate under a top-level name that holds the hierarchy's separator, so
   sessions that read the SPEF find neither the clone nor its net and time
   that net without its wire (runs/flow_21_eco.rst).
 - Run time: `make signoff` from an empty build folder has not run in one
-  piece. Adding up the measured stages gives about 11 hours with the fix
-  stage (about 80 minutes) against the seven hours allowed for a rebuild
-  (runs/make_signoff_time.rst);
-  on this run the ECO took 111 minutes and the command's whole run
-  took 3 h 55 min on 10 jobs beside the own checks, make signoff 4 h 05 min from the ECO's database.
+  piece. With the ECO out of the chain (commit 8d98276) the flow to the
+  final database is the flow to the route (about four hours on run
+  flow_25, the repair on global routes with its hold repair included),
+  the fix stage and the final stage; the command's whole run took 3 h
+  55 min on run flow_21, so make signoff comes to about 9.5 hours, more
+  than a session (runs/make_signoff_time.rst).
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
-- CI takes about an hour against the 20 minutes aimed at: 63.9 minutes on
-  a clean clone of commit 24b12ad with an empty HOME, beside the
-  command's timing groups on run flow_24 (synthesis, placement at full
-  size, the stitch and the early run are its chain).
+- CI takes about an hour against the 20 minutes aimed at: 65.3 minutes
+  for `.ci/run` on a clean clone of commit ff5e42f with an empty HOME,
+  beside the fix stage's repair on run flow_25 (synthesis, placement at
+  full size, the stitch and the early run are its chain).
 
-Figures in this file come from the runs each row names: run flow_21 after
-its ECO (RTL of commit 740a8f7, the flow of commit 5281120 to the route
-from an empty build folder, the ECO stages of commit 8a6605b), judged by
-`make signoff` at commit 8a6605b (runs/flow_21_signoff.rst); run flow_21
-before its ECO for the figures that say so (runs/flow_21_gate_clones.rst);
-the whole sign-off run of commit 65e6676 on run flow_09 for the rows it
-names; run flow_22 for the figures that say so (runs/flow_22_eco.rst);
-runs flow_23 and flow_24 (the fix stage of commit 24b12ad with
-flow/eco_swap.tcl of the commit that records them) for the figures that
-say so (runs/flow_23_fix.rst, runs/flow_24_swap.rst);
-run flow_25 (the mended RTL of commit 8cc9ba5, through the repair on
-global routes) for the figures that say so (runs/flow_25_mended_rtl.rst);
-and `make test` at commit 729c907 (in its CI run) for the bench. The layout
-picture is run flow_23's final database.
+Figures in this file come from the runs each row names: run flow_25 (the
+mended RTL of commit 8cc9ba5, the flow of commit 1445c48 to the route
+from an empty build folder), its final database from the route judged by
+`make signoff FINAL_FROM=route` at commit 91a8131 until the command was
+killed, the four-state netlist check run again by hand at commit ff5e42f
+(runs/flow_25_mended_rtl.rst); run flow_21 after its ECO
+(RTL of commit 740a8f7, judged by `make signoff` at commit 8a6605b,
+runs/flow_21_signoff.rst) for the rows that say so; runs flow_22 to
+flow_24 for the figures that say so; and `make test` at commit 729c907
+for the bench figures. The layout picture is run flow_25's final database from the route.
