@@ -159,6 +159,24 @@ puts $out "\nFixes: $new new cells, $resized resized or moved, $swapped flavour 
 close $out
 set_routing_layers -signal [join $routing(signal) -] -clock [join $routing(clock) -]
 global_route -end_incremental -congestion_report_file $report_dir/6_5_fix_congestion.rpt
+
+# Every other signal net loses its old wire too and keeps its guide. With
+# the untouched nets' wires kept, run flow_25's fix route stopped in its
+# third iteration with DRT-1231 on an untouched scan pin
+# (u_cov_engine/u_window/window[7][18] SI) beside new hold buffers; the
+# router routes every net from its guide in any case.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+set out [open $report a]
+puts $out "Old wires taken out of $cleared further nets, their guides kept"
+close $out
 global_connect
 
 # The next session (flow/eco_route.tcl) routes it in detail

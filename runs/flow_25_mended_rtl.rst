@@ -286,7 +286,8 @@ Fix stage on the route
 
 The fix stage of commit 8d98276 (``FIX_FROM=route``) ran on the route by
 the Makefile recipe's own commands, with its detailed route held until
-the local CI run had ended. Its repair (16:04 to 16:23 UTC) sized 25
+the local CI run had ended. Its repair (16:04 to 16:23 UTC; 16 minutes in the repair session,
+10.5 GB at its peak) sized 25
 clock drivers for slew over 60 ps at SS, which alone took setup from
 -175.1 to about -18 ps at the repair's first count; after the slew,
 setup and hold repair the session read setup -4.1 ps and hold +15.0 ps
@@ -295,4 +296,39 @@ chains of 58 buffers and 309 SRAM inputs chains of 853 buffers: 3,075
 new cells, 152 resized or moved, 350 flavour swaps in place, 5,669 nets
 routed globally again.
 
-PLACEHOLDER_FIX
+The detailed route of the fix stage (``flow/eco_route.tcl``, 14 threads)
+started at 16:43 and stopped after 24.5 minutes (33.4 GB at its peak) in
+its third iteration, with 28,873 violations after the first and 4,684
+after the second::
+
+   [ERROR DRT-1231] Pin u_cov_engine/u_window/window\[7\]\[18\]$_DFF_P_/SI does not have access point
+
+That register did not move: it stands at (339.714, 129.870) um, flipped,
+in the route and in the repair's database alike. Within a few um of it the
+repair placed two new hold buffers (``hold54800`` two sites to its west in
+its row, ``u_cov_engine/u_window/hold54094`` in the row below), and every
+other cell nearby is unchanged. The fix stage kept the detailed wires of
+every net it did not touch, and the kit's closing notes report DRT-1231
+after an ECO on untouched nets, cleared by taking those nets' wires out
+as well. The stage (commit of this record) now takes out the old wires of
+every signal net after the incremental global route and keeps their
+guides, since the router routes every net from its guide in any case.
+That change has not yet run. There is therefore no fix database, no final
+database from it and no figure after the fix; the session ended with the
+repair's database (build/flow/6_5_0_fix_grt.odb) kept for the next run.
+
+Time
+----
+
+========================================= ================================
+part                                      time
+========================================= ================================
+detailed route                            60 minutes (51 min 53 s in the
+                                          router), 32.0 GB
+markers, final database, GDS              8 minutes (14:07 to 14:15)
+the command's whole run, until killed     1 h 43 min (14:15 to 15:58)
+own checks beside it                      about 1 h 40 min
+fix stage: extraction and repair          19 minutes
+fix stage: detailed route, until stopped  24.5 minutes, 33.4 GB
+local CI run of commit ff5e42f            65.3 minutes, beside the above
+========================================= ================================

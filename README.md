@@ -168,7 +168,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make markers` | the detailed route's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
-| `make fix` | on the detailed route (`FIX_FROM=eco`: on the ECO's database): clock drivers sized for the routed wires, repair of slew, setup and hold on extracted parasitics, buffer chains on long output-port and SRAM-input wires, new and resized cells legalized around locked ones, only their nets routed globally again, then the detailed route from the kept guides and its last markers cleared; last, setup misses repaired by flavour swaps alone on the routed wires |
+| `make fix` | on the detailed route (`FIX_FROM=eco`: on the ECO's database): clock drivers sized for the routed wires, repair of slew, setup and hold on extracted parasitics, buffer chains on long output-port and SRAM-input wires, new and resized cells legalized around locked ones, only their nets routed globally again and every old signal wire taken out, then the detailed route from the guides and its last markers cleared; last, setup misses repaired by flavour swaps alone on the routed wires |
 | `make eco` | outside the chain since commit 8d98276 (it ran in the chain up to commit 57969bc, runs flow_19 to flow_22): extraction, clock drivers sized, repair on extracted parasitics, port and SRAM-input buffer chains, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the last markers cleared |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS, from the fix stage (`FINAL_FROM=route`: from the detailed route after `make markers`) |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
@@ -234,7 +234,7 @@ only generated files.
   (doc/power.rst).
 ## Open
 
-Every open item stands in signoff/pending with its figure.
+The command's open items stand in signoff/pending with their figures.
 
 - The whole sign-off run on the mended RTL: on run flow_25's final
   database from the route the command was killed when the machine ran
@@ -242,8 +242,15 @@ Every open item stands in signoff/pending with its figure.
   local CI run beside it; seven groups had not ended and there is no
   verdict (runs/flow_25_mended_rtl.rst). A whole run needs the machine to
   itself.
-- The fix stage on the route of the mended RTL (commit 8d98276) is
-  running; its figures are not yet measured.
+- The fix stage on the route of the mended RTL (commit 8d98276): its
+  repair sized 25 clock drivers, took setup from -175.1 to -4.1 ps and
+  hold to +15.0 ps on the route's extracted parasitics (new nets on
+  estimates), and added the port and SRAM-input buffer chains (911
+  buffers); its detailed route then stopped in the third iteration with
+  DRT-1231 (no access point on an untouched scan pin beside two new hold
+  buffers). The stage now takes out every old signal wire and keeps the
+  guides before its detailed route; that has not yet run, so no database
+  after the fix exists (runs/flow_25_mended_rtl.rst).
 - Setup and hold on the route of the mended RTL, before any fix: setup
   -122.6 ps at SS (128 endpoints), from `hop_data[84]` into the hop
   ingest's registers, whose 111 clock pins hang on one BUFx4 tap
@@ -261,7 +268,10 @@ Every open item stands in signoff/pending with its figure.
   from the register mean at SS and a worst register-gate enable slack of
   -23.0 ps. The tree stage hangs the late port registers on one chain of
   BUFx4 taps whose last buffer drives them all (flow/cts.tcl), which the
-  placement estimate hid. Run flow_21 after its ECO, by the command: port
+  placement estimate hid; the fix stage's clock-driver sizing mends that
+  after routing, but the repair on global routes has by then buffered the
+  hop inputs for hold against the late clock. Sizing the last tap for its
+  load in the tree stage has not been made. Run flow_21 after its ECO, by the command: port
   registers 131.9 ps from the mean at SS, clock-pin slew 84.6 ps at TT;
   run flow_23 by the script: 61.1 ps and 55.4 ps.
 - Hand-off views: on run flow_25's final database from the route 15 port
