@@ -310,7 +310,7 @@ its row, ``u_cov_engine/u_window/hold54094`` in the row below), and every
 other cell nearby is unchanged. The fix stage kept the detailed wires of
 every net it did not touch, and the kit's closing notes report DRT-1231
 after an ECO on untouched nets, cleared by taking those nets' wires out
-as well. The stage (commit of this record) now takes out the old wires of
+as well. The stage (commit 79da506) now takes out the old wires of
 every signal net after the incremental global route and keeps their
 guides, since the router routes every net from its guide in any case.
 That change has not yet run. There is therefore no fix database, no final

@@ -248,8 +248,8 @@ The command's open items stand in signoff/pending with their figures.
   estimates), and added the port and SRAM-input buffer chains (911
   buffers); its detailed route then stopped in the third iteration with
   DRT-1231 (no access point on an untouched scan pin beside two new hold
-  buffers). The stage now takes out every old signal wire and keeps the
-  guides before its detailed route; that has not yet run, so no database
+  buffers). Since commit 79da506 the stage takes out every old signal wire
+  and keeps the guides before its detailed route; that has not yet run, so no database
   after the fix exists (runs/flow_25_mended_rtl.rst).
 - Setup and hold on the route of the mended RTL, before any fix: setup
   -122.6 ps at SS (128 endpoints), from `hop_data[84]` into the hop
