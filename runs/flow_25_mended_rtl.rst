@@ -313,9 +313,21 @@ after an ECO on untouched nets, cleared by taking those nets' wires out
 as well. The stage (commit 79da506) now takes out the old wires of
 every signal net after the incremental global route and keeps their
 guides, since the router routes every net from its guide in any case.
-That change has not yet run. There is therefore no fix database, no final
-database from it and no figure after the fix; the session ended with the
-repair's database (build/flow/6_5_0_fix_grt.odb) kept for the next run.
+The change ran at 17:23 on the repair's database: the same loop in a
+session of its own took out the old wires of 231,984 further nets and
+wrote the database back (build/flow/6_5_0_fix_grt.odb; the loop and its
+report line are those of flow/eco_fix.tcl at commit 79da506, so the
+database is what the committed stage writes). The detailed route then
+started from the guides alone, with 92,009 violations after its first
+iteration (the route stage: 83,414), 21,635 after the second, 17,635
+after the third, which it passed without DRT-1231, and 4,169 after the
+fourth, 3,427 after the fifth and 3,227 after the sixth, against 529 and
+288 after the fifth and sixth in the route stage. It converged more
+slowly than the route stage, and the session ended while it was in its
+seventh iteration, at 18:35, so no fix database was written and there is
+no figure after the fix. The cause of the slow convergence has not been
+examined; the repair's database with the wires taken out stays in the
+build folder.
 
 Time
 ----
@@ -330,5 +342,6 @@ the command's whole run, until killed     1 h 43 min (14:15 to 15:58)
 own checks beside it                      about 1 h 40 min
 fix stage: extraction and repair          19 minutes
 fix stage: detailed route, until stopped  24.5 minutes, 33.4 GB
+fix stage: detailed route from guides     over 71 minutes, unfinished
 local CI run of commit ff5e42f            65.3 minutes, beside the above
 ========================================= ================================
