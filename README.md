@@ -249,8 +249,11 @@ The command's open items stand in signoff/pending with their figures.
   buffers); its detailed route then stopped in the third iteration with
   DRT-1231 (no access point on an untouched scan pin beside two new hold
   buffers). Since commit 79da506 the stage takes out every old signal wire
-  and keeps the guides before its detailed route; that has not yet run, so no database
-  after the fix exists (runs/flow_25_mended_rtl.rst).
+  and keeps the guides before its detailed route; with that the router
+  passed the third iteration without DRT-1231 but still had 3,227
+  violations after the sixth (the route stage: 288), and the session
+  ended before it finished, so no database after the fix exists
+  (runs/flow_25_mended_rtl.rst).
 - Setup and hold on the route of the mended RTL, before any fix: setup
   -122.6 ps at SS (128 endpoints), from `hop_data[84]` into the hop
   ingest's registers, whose 111 clock pins hang on one BUFx4 tap
