@@ -1,5 +1,5 @@
 Run flow_25: the mended RTL from an empty build folder to the route and a partial sign-off
-=========================================================================================
+==========================================================================================
 
 Run flow_25 is ``make route`` (8 threads) from an empty build folder on the
 RTL of commit 8cc9ba5, which mends the block exponent and the two handshake
