@@ -643,17 +643,13 @@ clock periods. The closing edges of ``hop_ready``, ``reg_ack`` and
 ``byp_out_valid``, the first transfers on the register port and the bypass
 bus, the ``mbist_en`` edges and the BIST counts (15,366, and 15,369 through a
 core reset) came out as stated. The closing edges of ``res_valid`` and
-``mbist_done`` are read from the RTL and were not run. In 4,800 core resets
-of 1 to 80 ``clk_core`` cycles at ten clock phase pairs, the core loaded its
-configuration after R12 to R39, and ``hop_ready`` follows one edge later.
-The earliest of those loads took a word sent before the reset, which the
-configuration handshake no longer allows, so the first load now comes later
-than R12. That range has not been measured again.
-The 80-cycle bound is our worst case by analysis (a reset that the register
-domain does not see, with a configuration word in flight). A configuration
-write took 12.1 to 33.1 ns to reach the core, and a status change at most
-60 ns to reach the register copy. The stale status after a core reset was
-seen in reads up to 109 ns after R1, and the first status word after a
-register reset arrived at R11. The top-level testbench checks the closed
+``mbist_done`` are read from the RTL and were not run. For the first
+configuration load after a core reset we give only the bounds in the Resets
+table. The 80-cycle bound there is our worst case by analysis (a reset that
+the register domain does not see, with a configuration word in flight). A
+configuration write took 12.1 to 33.1 ns to reach the core, and a status
+change at most 60 ns to reach the register copy. The stale status after a
+core reset was seen in reads up to 109 ns after R1, and the first status
+word after a register reset arrived at R11. The top-level testbench checks the closed
 ports, the bypass latency, the register ordering and the resets of one
 domain alone in its own runs, listed in the verification document.

@@ -113,8 +113,9 @@ Schedule
 At two lanes the covariance engine is the bottleneck and the sustained set
 period is 15,978 cycles: 15,927 cycles of covariance, the solver's 48-cycle
 copy of the matrix and the hand-over to the next set. The period for each
-``LANES`` value is the mean spacing of the first tones of sets 1 to 4 in the
-workload run of the top-level testbench:
+``LANES`` value, for four-path sets at six sweeps (the reset CTRL), is the
+mean spacing of the first tones of sets 1 to 4 in the workload run of the
+top-level testbench:
 
 ====== ============== ==================================================
 LANES  set period     set by
@@ -127,15 +128,20 @@ LANES  set period     set by
 
 At three and four lanes a set holds its aperture buffer from its admission
 to the end of its angle step, which is more than two covariance periods, so
-each set waits for the buffer of the set two before it. The one-lane figure
-is derived from the covariance cycle count, because the workload run misses
-its time limit there. One lane also misses the fix latency goal (over 41,000
-cycles in that run).
+each set waits for the buffer of the set two before it, and shorter and
+longer spacings alternate. A four-path set makes one Jacobi run, so each
+further sweep adds 946 cycles to every two consecutive spacings after set 2,
+and slightly more at eight sweeps, where a finished covariance also waits
+for the solver. At four lanes and eight sweeps the sets from set 2 on follow
+each other at the solver's time, about 10,900 cycles apart. The one-lane
+figure is derived from the covariance cycle count, because the workload run
+misses its time limit there. One lane also misses the fix latency goal (over
+41,000 cycles in that run).
 
 The fix latency runs from the transfer of a set's last tone to the transfer
 of its last result word, with ``res_ready`` high. It is at most 26,000
-cycles at up to six sweeps (the reset CTRL), and each further sweep adds 946
-cycles.
+cycles at two to four lanes and up to six sweeps (the reset CTRL), and each
+further sweep adds 946 cycles.
 
 A set's first tone is admitted only when all of these hold:
 
