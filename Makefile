@@ -32,11 +32,12 @@ SOURCES_place := $(FLOW)/5_1_global.odb flow/place_detail.tcl flow/settings.tcl 
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_stitch := $(FLOW)/5_place.odb flow/scan_stitch.tcl flow/clone_gates.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/report_sram.tcl flow/cts.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+SOURCES_cts := $(FLOW)/5_2_stitch.odb flow/report_sram.tcl flow/cts.tcl flow/clock_drivers.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_grt := $(FLOW)/6_1_cts.odb flow/report_sram.tcl flow/grt.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/vt_swap.tcl flow/settings.tcl flow/settings_late.tcl \
+SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_repair.tcl flow/vt_swap.tcl \
+  flow/settings_eco.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
 SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/clock_drivers.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \

@@ -473,9 +473,21 @@ puts [join $rehang_log "\n"]
 detailed_placement
 estimate_parasitics -placement
 
+# Clock drivers by their load
+# A tap chain ends in one buffer that drives every register hung on it. In
+# run flow_25 the hop ingest's 111 port registers hung on one BUFx4 (58 fF),
+# whose 198 to 248 ps transition at SS made them about 70 ps later than the
+# other registers after routing. Drivers of clock nets over eco(clock_slew)
+# take the largest cell of their kind here already, not only after routing.
+source flow/clock_drivers.tcl
+set clock_drivers_sized [size_clock_drivers $eco(clock_slew)]
+puts "clock drivers sized for slew over $eco(clock_slew) ps: $clock_drivers_sized"
+estimate_parasitics -placement
+
 write_db [file rootname $stage_out]_tree.odb
 set out [open $report_dir/6_1_cts_pre_repair.rpt w]
 puts $out "SRAM clock gates moved one tree level up: $hung"
+puts $out "Clock drivers sized for slew over $eco(clock_slew) ps: $clock_drivers_sized"
 puts $out "Late unit gates and early ungated registers:\n[join $rehang_log "\n"]"
 close $out
 report_clock_skew -setup >> $report_dir/6_1_cts_pre_repair.rpt

@@ -104,6 +104,27 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_design.rpt
 
+# Long SRAM-input and output-port wires
+# Buffer chains split them here, so that the detailed route routes them
+# with everything else. In run flow_25 the fix stage added them after the
+# route (853 SRAM-input and 58 port buffers, beside the SRAM pin edges),
+# and its detailed route of the whole block converged far more slowly
+# than the route stage's (3,227 violations after six iterations, against
+# 288). The rules are those of the fix stage (flow/settings_eco.tcl), which
+# then finds nothing to do.
+source flow/settings_eco.tcl
+source flow/port_buffers.tcl
+source flow/macro_buffers.tcl
+set chain_report $report_dir/6_2_chains.rpt
+close [open $chain_report w]
+estimate_parasitics -global_routing
+global_route -start_incremental
+set port_buffers [buffer_long_ports $eco(port_slew) $eco(port_buffer_step) $eco(port_buffer_cell) $chain_report]
+set macro_buffers [buffer_long_macro_pins $eco(macro_pin_reach) $eco(macro_buffer_step) $eco(macro_buffer_cell) $chain_report]
+puts "chains: $port_buffers port buffers, $macro_buffers SRAM-input buffers"
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_congestion_chains.rpt
+
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns $place(repair_tns) -max_passes $place(repair_passes)
 global_route -start_incremental

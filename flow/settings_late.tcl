@@ -78,8 +78,9 @@ set eco(vt_swap_rounds) {SL L 100 L R 250 L R 180 L R 130 L R 100}
 # Setup WNS that a leakage round may cost where WNS is already missed (ps);
 # a met WNS must stay met
 set eco(swap_wns_tolerance) 1.0
-# Clock nets whose worst load slew at SS is over this, extracted, get the
-# largest driver of their kind in the ECO (ps)
+# Clock nets whose worst load slew at SS is over this get the largest driver
+# of their kind, on placement estimates after the tree and extracted in the
+# ECO and fix stages (ps)
 set eco(clock_slew) 60
 # A cell whose pin lies at a router marker against a supply wire moves until
 # that pin lies this far beside the marker (um, flow/eco_drc.tcl)
