@@ -133,7 +133,8 @@ longer spacings alternate. A four-path set makes one Jacobi run, so each
 further sweep adds 946 cycles to every two consecutive spacings after set 2,
 and slightly more at eight sweeps, where a finished covariance also waits
 for the solver. At four lanes and eight sweeps the sets from set 2 on follow
-each other at the solver's time, about 10,900 cycles apart. The one-lane
+each other at the solver's time, about 10,900 cycles apart (run record
+Set period at more sweeps). The one-lane
 figure is derived from the covariance cycle count, because the workload run
 misses its time limit there. One lane also misses the fix latency goal (over
 41,000 cycles in that run).

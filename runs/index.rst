@@ -494,3 +494,7 @@ database.
    * - :doc:`make_signoff_time`
      - runs flow_15 to flow_19 and their checks
      - ``make signoff`` adds up to about 10.5 hours against seven
+   * - :doc:`set_period_sweeps`
+     - top-level testbench at two to four lanes, six to eight sweeps
+     - each further sweep adds 946 cycles to every two consecutive set
+       spacings at three and four lanes, slightly more at eight sweeps
