@@ -4,7 +4,8 @@ Set period at more sweeps
 The set period table of the block specification holds for four-path sets
 at six sweeps, the reset CTRL. To state what a further sweep adds at three
 and four lanes, we ran the workload run of the top-level testbench on the
-RTL of this record's commit at two, three and four lanes (built as
+RTL of commit 5bec489, with a first form of the next commit's
+register-reset handshake mend, which changes no schedule, at two, three and four lanes (built as
 ``tests/lanes/run.sh`` builds it) and at six, seven and eight sweeps. The
 testbench was a copy, outside the repository, that writes CTRL with the
 sweep count raised before the first set and compares the results with the
