@@ -1,7 +1,8 @@
-# Settings of the ECO on the routed database that no earlier stage reads
-# (the ECO's other settings are in flow/settings_late.tcl)
+# Settings of the buffer chains (read on the global routes, flow/grt_repair.tcl)
+# and of the ECO and fix stage on the routed database (their other settings
+# are in flow/settings_late.tcl)
 
-# Output ports whose extracted slew at SS is over eco(port_slew) ps get a
+# Output ports whose slew at SS is over eco(port_slew) ps get a
 # buffer chain on their wire, one eco(port_buffer_cell) every
 # eco(port_buffer_step) um (flow/port_buffers.tcl). The output limit is the
 # cells' 320 ps; the chains start below it, since the ECO routes every net
@@ -42,3 +43,10 @@ set eco(fix_hold_margin) 15
 # this margin (ps); its wires do not move, so the margin only covers the
 # parasitics of the swapped cells' own pins
 set eco(swap_setup_margin) 5
+
+# Cells within this reach of a cell that the fix stage adds, resizes or
+# moves give up their nets' detailed wires (um, flow/eco_fix.tcl): two new
+# hold buffers within a micron of an untouched flop left its scan pin
+# without an access point in run flow_25; at 2 um, 3,000 hold buffers of
+# that run's route would have taken the wires of 68,436 nets
+set eco(neighbour_reach) 1.0
