@@ -406,7 +406,9 @@ last rose. Either reset makes the register side send its copy again, and a
 write made before that word is answered waits for it. The core reset's end
 is seen two to three ``clk_reg`` edges late, and that word's answer takes two
 more. In any case the write is in use within three ``clk_reg`` cycles and
-three ``clk_core`` cycles after W. Configuration takes effect only between
+three ``clk_core`` cycles after W, unless a reset of either domain begins
+before then: the core loads nothing while it is in reset, and a register
+domain reset returns the copy to the reset values. Configuration takes effect only between
 sets. A set uses what the core had loaded when it was admitted (see Hop
 stream), so a write made in the middle of a set applies from a later set.
 CTRL and THRESHOLD are separate writes and can reach the core in separate
@@ -583,10 +585,14 @@ Core reset alone
 Register domain reset alone
   ``reg_ack`` falls, and CTRL, THRESHOLD, ERRORS and the status copy return
   to their reset values. The core keeps ``cfg_loaded`` and carries on with
-  its sets. It switches to the reset configuration either during the reset
-  or at the latest three ``clk_core`` cycles after edge R3, and each set
-  admitted after the switch uses it, while sets admitted before keep their
-  own. The hop and result streams and the bypass bus are not affected.
+  its sets. It switches to the reset configuration when the register side
+  sends it again after the reset, at the latest three ``clk_core`` cycles
+  after edge R3, and each set admitted after the switch uses it, while sets
+  admitted before keep their own. After a reset of one ``clk_reg`` edge in
+  which a word went out at E2 (which is R1, for a write accepted at E1), the
+  resend waits for that word's answer, and the switch comes at the latest
+  three ``clk_core`` cycles after R4. The hop and result streams and the bypass
+  bus are not affected.
 
 Bypass reset alone
   ``byp_out_valid`` falls and the words in the two stages are dropped.

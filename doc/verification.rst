@@ -97,7 +97,8 @@ closed ports         ``hop_ready`` and ``res_valid`` low after E3 of a core
                      the pin rises
 hop stream           inside a set (first tone taken, core out of reset, no
                      BIST) every offered tone is taken; after a core reset
-                     the first tone is taken between R9 and R81
+                     the first tone is taken between R9 and R81, unless the
+                     register domain was still in reset at R1
 register port        a request is taken at the first edge with the port open
                      and acknowledged in the cycle after it; ``reg_ack`` is
                      never high for two cycles nor without ``reg_req``
@@ -114,10 +115,12 @@ end of run           seven ``clk_reg`` cycles after the last result word,
                      core reset, STATUS reads 0x1 (``config_loaded`` only)
 timing of changes    sets are offered three ``clk_reg`` cycles after a
                      CTRL or THRESHOLD write, the bound of the interface
-                     specification, except one set each in ``bypass``,
-                     ``reset_core`` and ``reset_reg``, which goes in at the
-                     tighter bound of a lone write (see below)
-watchdog             about twice the run's simulated length (40 to 300 us),
+                     specification, except one set each in ``bypass`` and
+                     ``reset_core`` and two in ``reset_reg``, which go in at
+                     the tighter bound of a lone write, and four sets in
+                     ``reset_reg`` that go in at the bound of the switch
+                     after a register reset (see below)
+watchdog             about twice the run's simulated length (40 to 700 us),
                      and a time-out on every wait
 ==================== ========================================================
 
@@ -145,7 +148,28 @@ start-up in each run: ``bypass`` writes CTRL at once (W at 137.9 ns),
 ``reset_core`` one cycle later (147.9 ns), ``reset_reg`` five cycles later
 after a THRESHOLD write (187.9 ns). ``reset_core`` makes the check a second
 time when it writes the reset CTRL back, four cycles after its THRESHOLD
-write.
+write, and ``reset_reg`` when it writes CTRL at E1 of a long register reset.
+
+After a register reset alone the core switches to the reset configuration
+at the latest three ``clk_core`` cycles after R3 (Resets, Register domain
+reset alone). ``reset_reg`` places a set in the same way at R3 + 3.125 ns
+after three register resets with the core idle and CTRL = 0x530 (covariance
+and solver off) in use before them, so that a set which took the old value
+comes back as a skipped header instead of the reset configuration's result.
+One reset is long, and two span exactly two ``clk_reg`` edges, one
+configuration word apart, so that the handshake's toggle stands at 1 in one
+of them and at 0 in the other.
+
+A one-edge register reset with a CTRL write accepted at E1 is the exception.
+The written word goes out at E2, which is R1, and is answered only after R3,
+so the reset configuration goes out at R4, as the specification states
+for this case. The bench offers the set at R4 + 3.125 ns and expects
+the reset configuration there, but a skipped header (the written value) is
+printed and does not fail the run. In ``reset_reg`` the set used the reset
+configuration. A probe of the core's configuration register, in a copy of
+the bench outside the repository, saw the written word loaded 2.1 ns after
+R1 and the reset word 2.341 ns after R4, the third ``clk_core`` edge after
+it, and the same set offered at R3 + 3.125 ns came skipped.
 
 Runs
 ----
@@ -159,7 +183,10 @@ pass and every result word matches the model. The last parts of
 resets and the short register resets) came with the mends of the block
 exponent and of the two handshake toggles. On the RTL before those mends
 each of the three runs fails on its own part (8, 20 and 16 errors), and it
-passes after them.
+passes after them. The joint resets of ``reset_core`` and the register reset
+switch of ``reset_reg`` came with the hold of configuration loads during a
+register reset in ``reg_core_port``, and their figures are from the runs on
+that RTL, where the two runs took 351 and 189 us of simulated time.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +266,31 @@ passes after them.
        accepted while ``rst_core_n`` is low, at a different point of the low
        time in each round, with set 3 waiting at the port. The first set
        after each reset must be skipped, its first tone taken between R9
-       and R81.
+       and R81. Last, 12 rounds of all three resets together while set 9 is
+       being taken: ``rst_reg_n`` falls 0 to 19.9 ns before ``rst_core_n``
+       rises, at six ``clk_reg`` phases, and stays low for 104 to 289 ns,
+       each timing once after one configuration word since the last
+       register reset and once after two. ``hop_ready`` must be low at
+       every ``clk_core`` edge up to the second after R3 of the register
+       reset and high within 80 cycles of R3, and set 9 offered after a
+       CTRL write must then be skipped. Four more such rounds take a CTRL
+       write of 0x530 at E1 of the register reset. In two of them the core
+       reset is short (20 and 18.5 ns), so the register side does not yet
+       see it at E2 and sends the written word into it, and ``hop_ready`` is
+       checked from the close of the core port on. In the first and
+       third the toggle stands at 1 at E3, which comes after R7 of the core
+       reset, past the core's own hold, while the register side still sees
+       the core in reset. Set 9 offered after each of these, with no new
+       write, must give its result under the reset configuration, and CTRL
+       must read 0x533.
      - D2 (odd and even writes), D3, core reset with every unit busy, a
-       write during a short core reset
+       write during a short core reset, all three resets together, a write
+       at E1 of a register reset that meets a core reset
      - first tones after the four resets taken at R28, R28, R31 and R34;
-       first tones 13.459 and 13.553 ns after the CTRL writes
+       first tones 13.459 and 13.553 ns after the CTRL writes; in the joint
+       resets E3 of the register reset after R2 to R23 of the core reset
+       (R7, R7, R7 and R13 in the rounds with a write at E1), ``hop_ready``
+       high 4 ``clk_core`` edges after R3 every time
    * - ``+test=reset_reg``
      - THRESHOLD 0x200 and CTRL skip written, the set offered at the bound
        of the CTRL write, ``rst_reg_n`` pulsed at word 1,000 of it. A CTRL
@@ -255,10 +302,19 @@ passes after them.
        across one or two ``clk_reg`` edges six times, two of them three
        edges after the one before. Reads back to back from R3 to R15 must
        show STATUS 0x01 and SET_COUNT 0 up to R11 and the core's values
-       (0x11, 4) from R13, and ERRORS 0 at R17.
-     - D2, register reset alone, short register resets
+       (0x11, 4) from R13, and ERRORS 0 at R17. Last, the switch to the
+       reset configuration with the core idle (see Configuration bound): a
+       long register reset with a CTRL write of 0x530 at E1, set 7 offered
+       at the bound of that write and skipped, and set 8 at R3 + 3.125 ns,
+       then sets 9 and 4 at R3 + 3.125 ns of two-edge resets, all three with
+       the reset configuration's result, and set 1 at R4 + 3.125 ns of a
+       one-edge reset with a CTRL write at E1, reported if it comes skipped.
+     - D2, register reset alone, short register resets, the switch to the
+       reset configuration and a write at E1 of a register reset
      - pass; the four-path set 25,769 cycles after its last tone; first
-       tone 14.097 ns after the CTRL write
+       tones 14.097 and 13.717 ns after the CTRL writes, 3.349 to 3.887 ns
+       after R3 and 3.383 ns after R4; the one-edge set used the reset
+       configuration
    * - ``+test=bypass``
      - Random bypass words (70% valid, 100% around each release) with two
        bypass resets alone (at 0.3/0.9 ns and 0.01/0.62 ns from the edge),
@@ -361,9 +417,12 @@ A check counts only once it has been seen to fail. We applied one change at a
 time to scratch copies of the repository taken between revisions 0be83fb and
 701b8b9, with the bench of that time, and ran the runs named. Runs marked
 with assertions off used ``+verilator+noassert``, so that the bench and not an
-RTL assertion had to find the fault. The last two rows were run at acb70cc
+RTL assertion had to find the fault. The next two rows were run at acb70cc
 with the configuration bound in the bench, the first of them on a changed
-copy of ``rtl/``.
+copy of ``rtl/``. The last six were run with the bench of the joint resets
+and the register reset switch, on copies of ``reg_block`` and
+``reg_core_port`` changed from the RTL that holds off configuration loads
+during a register reset.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +476,37 @@ copy of ``rtl/``.
      - bypass, reset_core, reset_reg
      - all fail the bench's own placement check (first tone 16.165 to
        16.679 ns after W)
+   * - ``reg_core_port`` without the hold of loads during a register reset
+     - reset_core, reset_reg
+     - reset_core fails with 6 errors, ``hop_ready`` high while
+       ``rst_reg_n`` is low in joint rounds 0, 4, 6 and 10 and in the two
+       write rounds with the toggle at 1 at E3; reset_reg passes
+   * - ``reg_block`` clears the toggle in every register reset, not only
+       while it sees the core in reset
+     - reset_core, reset_reg
+     - reset_reg fails (8 errors): the set at R3 + 3.125 ns of the
+       two-edge reset with the toggle at 1 comes skipped, because the
+       reset word goes out at R4; reset_core passes
+   * - both changes above, which is the RTL before the hold was added
+     - reset_core, reset_reg
+     - reset_core fails with 7 errors, the first ``hop_ready`` high at R24
+       of the core reset with ``rst_reg_n`` low; reset_reg passes, because
+       the core takes the cleared toggle as the reset word during the reset
+   * - ``reg_core_port`` holds off loads from the first cycle that sees a
+       register reset, and ``reg_block`` clears the toggle in every
+       register reset
+     - reset_core, reset_reg
+     - reset_reg fails (18 errors): the CTRL write at E1 of the long reset
+       never reaches the core, and set 7 offered at its bound gives a
+       four-path result instead of a skipped header; reset_core passes
+   * - ``reg_block`` keeps CTRL through a register reset
+     - reset_core, reset_reg
+     - both fail; reset_core first at the first joint round with a write at
+       E1, where set 9 comes skipped instead of with its one-path result
+   * - the bench offers the one-edge reset's set at R3 + 3.125 ns instead
+       of R4 + 3.125 ns (unmodified RTL)
+     - reset_reg
+     - the set comes skipped, is reported, and the run passes
 
 The bench also met a real fault. At revision 4b5838c the path words of
 ``workload``, ``backpressure``, ``stalls``, ``reset_core`` and ``reset_reg``
@@ -504,6 +594,15 @@ Open points
 * The unknown-output checks cannot fire under Verilator. The four-state
   check after reset is the project's Icarus run.
 * Scan (``test_mode``, ``scan_en``) is held at 0 and not exercised here.
+* A one-edge register reset with a CTRL write at E1 switches the core to the
+  reset configuration up to three ``clk_core`` cycles after R4, not R3. The
+  interface specification does not state this case yet, so the bench reports
+  a skipped set there and does not fail the run.
+* In the joint resets the bench takes a CTRL write accepted at E1 of the
+  register reset as lost with the register copy, following the Resets
+  section, and expects the reset configuration. Configuration transfer gives
+  its bound of three ``clk_reg`` and three ``clk_core`` cycles after W with
+  no exception for a reset that begins after W.
 * Accuracy is not held to a bar. The bench checks the RTL against the model
   bit for bit, and ``tests/cases/accuracy.txt`` only records the model's
   errors against the channel truth.

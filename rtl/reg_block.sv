@@ -177,10 +177,12 @@ module reg_block (
   assign core_needs_cfg = cfg_idle & cfg_idle_q & ~core_loaded;
   assign cfg_send       = cfg_pending & cfg_idle & ~link_rst;
 
-  // Only this side's reset clears the toggle. The core side would take a
-  // toggle cleared in a short core reset as a new word once its own hold ends.
+  // The toggle moves only with a send, except in a reset of this side while
+  // it also sees the core in reset, which gives it a known value after the
+  // reset at power-up. The core side takes a toggle moved then as it stands
+  // and loads nothing, because it holds off loads during either reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && core_in_reset) begin
       cfg_toggle <= 1'b0;
     end else if (cfg_send) begin
       cfg_toggle <= ~cfg_toggle;

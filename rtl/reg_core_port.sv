@@ -2,9 +2,10 @@
 // A new configuration toggle from the register side loads the 23-bit word
 // into cfg_desc and raises cfg_loaded. cfg_loaded stays low from a core reset
 // until a word arrives, and the register side resends while it sees it low.
-// During a core reset, and for the three cycles a toggle needs to cross, the
-// toggle is taken as it stands and nothing is loaded, so the first word after
-// a reset is always one that the register side sent after it. Status (set count, index
+// During a core reset, and for the three cycles a toggle needs to cross,
+// the toggle is taken as it stands and nothing is loaded, so the first word
+// after a reset is always one that the register side sent after it. The
+// same hold covers a register-side reset, four cycles late at both ends. Status (set count, index
 // error count, busy, BIST result) is sent back whenever it changes, and again
 // after either side leaves reset.
 module reg_core_port (
@@ -32,6 +33,7 @@ module reg_core_port (
   logic        status_echo_sync;
   logic        link_rst;
   logic [2:0]  reset_tail;
+  logic [3:0]  reg_reset_late;
   logic        cfg_hold;
   logic        cfg_arrival;
 
@@ -74,7 +76,7 @@ module reg_core_port (
 
   // A register-side reset clears the status handshake on this side too.
   assign link_rst    = rst | reg_in_reset;
-  assign cfg_hold    = rst | (|reset_tail);
+  assign cfg_hold    = rst | (|reset_tail) | reg_reset_late[3];
   assign cfg_arrival = ~cfg_hold & (cfg_toggle_sync != cfg_echo);
 
   // Status snapshot
@@ -85,7 +87,7 @@ module reg_core_port (
   assign error_reference = fresh ? 4'd0 : status_word[19:16];
 
   // Unit clock
-  assign unit_enable = link_rst | (|reset_tail) | (settle != 6'd0) | (cfg_toggle_sync != cfg_echo) | set_sent
+  assign unit_enable = link_rst | (|reset_tail) | (|reg_reset_late) | (settle != 6'd0) | (cfg_toggle_sync != cfg_echo) | set_sent
                      | set_index_error | status_send;
 
   clock_gate u_gate (
@@ -97,9 +99,14 @@ module reg_core_port (
 
   // Configuration receive. The echo follows the toggle while the word is held
   // off too, so a toggle that moved before the reset ended never loads.
+  // The register side can send a word in the clk_reg cycle in which its reset
+  // rises, and can move the toggle one clk_reg cycle (over nine core cycles)
+  // later at the earliest, so its reset holds off loads only four cycles
+  // after it is seen here, and for four cycles after it ends.
   always_ff @(posedge gated_clk) begin
-    reset_tail <= {reset_tail[1:0], rst};
-    cfg_echo   <= cfg_toggle_sync;
+    reset_tail     <= {reset_tail[1:0], rst};
+    reg_reset_late <= {reg_reset_late[2:0], reg_in_reset};
+    cfg_echo       <= cfg_toggle_sync;
   end
 
   always_ff @(posedge gated_clk) begin

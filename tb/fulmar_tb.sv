@@ -159,10 +159,11 @@ module fulmar_tb;
   bit     hop_closed = 1'b0;
   longint release_gap;
 
-  // A set offered at the bound of a configuration write
-  real    reg_accept_ns = 0.0;
+  // A set offered at the bound of a configuration write or a register reset
+  real    bound_from_ns = 0.0;
   real    bound_ns      = 0.0;
   bit     bound_armed   = 1'b0;
+  string  bound_from    = "";
 
   always @(posedge clk_core) begin : hop_driver
     // inside an admitted set every offered tone is taken
@@ -185,10 +186,10 @@ module fulmar_tb;
           release_armed = 1'b0;
         end
         if (bound_armed) begin
-          $display("first tone taken %0.3f ns after the edge that accepted the write (%0.3f ns), bound %0.3f ns",
-                   $realtime - reg_accept_ns, reg_accept_ns, bound_ns - reg_accept_ns);
+          $display("first tone taken %0.3f ns after %s (%0.3f ns), bound %0.3f ns",
+                   $realtime - bound_from_ns, bound_from, bound_from_ns, bound_ns - bound_from_ns);
           if ($realtime < bound_ns || $realtime > bound_ns + core_period + 0.01) begin
-            fail("first tone not taken at the first clk_core edge after the bound of the configuration write");
+            fail($sformatf("first tone not taken at the first clk_core edge after the bound from %s", bound_from));
           end
           bound_armed = 1'b0;
         end
@@ -250,12 +251,19 @@ module fulmar_tb;
       reg_wr(addr, data);
       begin
         do @(posedge clk_reg); while (!reg_req);
-        reg_accept_ns = $realtime;
-        bound_ns      = reg_accept_ns + REG_PERIOD + 3.0 * core_period;
-        bound_armed   = 1'b1;
-        offer(set, 0, bound_ns - core_period + 0.005);
+        offer_at_bound(set, "the edge that accepted the write", REG_PERIOD + 3.0 * core_period);
       end
     join
+  endtask
+
+  // The set's first tone is taken at the first clk_core edge at least delay
+  // ns after now, the clk_reg edge named by from.
+  task automatic offer_at_bound(int set, string from, real delay);
+    bound_from_ns = $realtime;
+    bound_from    = from;
+    bound_ns      = bound_from_ns + delay;
+    bound_armed   = 1'b1;
+    offer(set, 0, bound_ns - core_period + 0.005);
   endtask
 
   task automatic wait_hop_word(int word);
@@ -287,6 +295,12 @@ module fulmar_tb;
                      word[19:8], word[7:0]);
   endfunction
 
+  // One set whose configuration the specification does not fix yet may come
+  // skipped instead. Its skipped header is reported and not failed, and the
+  // words expected after it are passed over.
+  int open_set = -1;
+  bit open_set_skipped = 1'b0;
+
   function automatic void check_result(logic [63:0] got);
     logic [63:0] want;
     if (expect_index >= expect_count) begin
@@ -294,7 +308,13 @@ module fulmar_tb;
       return;
     end
     want = expect_mem[expect_index];
-    if (got !== want) begin
+    if (result_sets == open_set && result_word == 0 && want[57] == 1'b0
+        && got === {want[63:62], 3'd0, want[58], 1'b1, want[56:32], 32'd0}) begin
+      $display("result set %0d came skipped (%s), expected %s", result_sets, describe(got), describe(want));
+      open_set_skipped = 1'b1;
+      expect_index += int'(want[61:59]);
+      want = got;
+    end else if (got !== want) begin
       fail($sformatf("result set %0d word %0d: got %016h (%s), expected %016h (%s)",
                      result_sets, result_word, got, describe(got), want, describe(want)));
     end
@@ -424,6 +444,7 @@ module fulmar_tb;
   int reg_low   = 0;
   int reg_high  = 0;
   bit reg_ack_q = 1'b0;
+  bit write_at_e1 = 1'b0;
 
   always @(posedge clk_core) begin : core_ports
     core_low  <= rst_core_n ? 0 : core_low + 1;
@@ -460,6 +481,9 @@ module fulmar_tb;
       if (reg_ack === 1'b1 && reg_ack_q) fail("reg_ack high for two cycles");
     end
     reg_ack_q = reg_ack === 1'b1;
+
+    // a write request waiting at E1 of a register reset is taken there
+    if (!rst_reg_n && reg_low == 0) write_at_e1 = reg_req && reg_write && reg_ack !== 1'b1;
   end
 
   // The pin changes offset ns after a rising edge of its clock.
@@ -811,6 +835,7 @@ module fulmar_tb;
     wait_results(5, SET_PERIOD + 20000);
     end_checks(1);
     short_core_resets(5);
+    joint_resets(21);
   endtask
 
   // Register reset alone while a set is ingested. Sets admitted later must
@@ -850,6 +875,88 @@ module fulmar_tb;
     wait_results(2, SET_PERIOD + 30000);
     end_checks(2);
     short_reg_resets(2);
+    register_reset_switch(5);
+  endtask
+
+  // Register resets alone with the core idle, each followed by a set offered
+  // at the bound of the switch to the reset configuration, three clk_core
+  // cycles after R3. CTRL skip is in use before the switch, so a set that
+  // took the old configuration comes skipped. The first reset is long and
+  // takes the CTRL write at E1, whose own set, offered at the bound of the
+  // write, must come skipped. Two resets span two edges, one configuration
+  // word apart, so that the handshake's toggle stands at 1 in one of them and
+  // at 0 in the other.
+  task automatic register_reset_switch(int done);
+    real fall [2] = '{4.6, 8.1};
+    real rise [2] = '{2.7, 6.4};
+    int  set  [2] = '{9, 4};
+
+    @(posedge clk_reg);
+    fork
+      write_then_offer(CTRL, CTRL_SKIP, 7);
+      begin
+        #7.3;
+        rst_reg_n = 1'b0;
+      end
+    join
+    if (!write_at_e1) fail("the CTRL write was not taken at E1 of the long register reset");
+    // held until the skipped set has passed and the next one can go in at once
+    wait_results(done + 1, 10000);
+    wait_admission();
+    reg_reset_pin(1'b1, 2.2);
+    repeat (3) @(posedge clk_reg);
+    offer_at_bound(8, "R3 of the register reset", 3.0 * core_period);
+    reg_expect(CTRL, CTRL_RESET);
+
+    foreach (fall[i]) begin
+      if (i == 1) begin
+        reg_wr(THRESHOLD, 32'h0000_0200);
+        reg_idle(4);
+      end
+      reg_wr(CTRL, CTRL_SKIP);
+      reg_idle(4);
+      wait_admission();
+      reg_reset_pin(1'b0, fall[i]);
+      @(posedge clk_reg);
+      reg_reset_pin(1'b1, rise[i]);
+      repeat (3) @(posedge clk_reg);
+      offer_at_bound(set[i], "R3 of the register reset", 3.0 * core_period);
+    end
+
+    // A one-edge reset with a CTRL write at E1. The written word goes out at
+    // R1 and is answered only after R3, so the reset configuration goes out
+    // at R4. The set offered three clk_core cycles after R4 is reported, not
+    // failed, if it comes skipped, because the specification gives no bound
+    // for this case.
+    wait_admission();
+    @(posedge clk_reg);
+    fork
+      reg_wr(CTRL, CTRL_SKIP);
+      begin
+        #6.2;
+        rst_reg_n = 1'b0;
+        @(posedge clk_reg);
+        #3.3;
+        rst_reg_n = 1'b1;
+        repeat (4) @(posedge clk_reg);
+        open_set = done + 4;
+        offer_at_bound(1, "R4 of a one-edge register reset", 3.0 * core_period);
+      end
+    join
+    if (!write_at_e1) fail("the CTRL write was not taken at E1 of the one-edge register reset");
+    wait_results(done + 5, 2 * SET_PERIOD + 30000);
+    if (open_set_skipped) begin
+      $display("one-edge register reset with a CTRL write at E1: the set offered at R4 + 3 clk_core came skipped");
+    end else begin
+      $display("one-edge register reset with a CTRL write at E1: the set offered at R4 + 3 clk_core used the reset configuration");
+    end
+    end_checks(done + 5);
+    reg_expect(CTRL, CTRL_RESET);
+  endtask
+
+  // The previous set has been taken and the next one would be admitted now
+  task automatic wait_admission();
+    while (offer_set.size() > 0 || hop_ready !== 1'b1) @(posedge clk_core);
   endtask
 
   // Short core resets, each with a CTRL write that switches covariance off
@@ -898,6 +1005,155 @@ module fulmar_tb;
       reg_expect(CTRL, CTRL_NO_COV);
     end
     end_checks(1);
+  endtask
+
+  // All three resets together while set 9 is being taken. rst_core_n rises
+  // rise_at ns after a clk_reg edge, and rst_reg_n falls lead ns before that
+  // and stays low for reg_low ns. Each timing runs after one and after two
+  // configuration words since the last register reset, so that the
+  // handshake's toggle stands at 1 and at 0. hop_ready must be low at every
+  // clk_core edge up to the second after R3 of the register reset, before
+  // which no word sent after that reset can have arrived, and the set offered
+  // after a CTRL write must be skipped.
+  bit     register_wait = 1'b0;
+  longint register_open = 0;
+
+  // One error for each reset, at the first edge. A short core reset may not
+  // have closed the port yet when rst_reg_n falls.
+  always @(posedge clk_core) begin : joint_reset_monitor
+    if (register_wait && hop_ready === 1'b1 && (rst_core_n || core_low >= CORE_CLOSED)) begin
+      fail($sformatf("hop_ready high at R%0d of the core reset, before the register side can have sent a word after its own reset (rst_reg_n %b)",
+                     core_cycle - core_release + 1, rst_reg_n));
+      register_wait = 1'b0;
+    end
+  end
+
+  task automatic joint_resets(int done);
+    real rise_at  [6] = '{0.4, 6.0, 2.5, 8.8, 7.9, 3.7};
+    real lead     [6] = '{0.5, 0.0, 9.7, 15.3, 19.6, 19.9};
+    real core_low [6] = '{194.8, 150.0, 120.6, 176.2, 163.4, 140.4};
+    real reg_low  [6] = '{288.7, 104.3, 213.9, 150.8, 247.1, 131.5};
+
+    // Rounds with a CTRL write accepted at E1 of the register reset. In the
+    // first two the core reset is short, so the register side does not yet
+    // see it at E2 and sends the written word into it. In the first and third
+    // the toggle stands at 1 at E3, which comes after the core's own hold has
+    // ended but while the register side still sees the core in reset.
+    real write_rise_at  [4] = '{2.0, 2.9, 3.0, 6.8};
+    real write_lead     [4] = '{15.0, 16.0, 13.5, 10.0};
+    real write_core_low [4] = '{20.0, 18.5, 131.2, 158.7};
+    real write_reg_low  [4] = '{75.0, 96.4, 142.0, 117.3};
+    bit  write_second   [4] = '{1'b1, 1'b0, 1'b0, 1'b1};
+
+    for (int round = 0; round < 2 * $size(lead); round++) begin
+      int timing = round / 2;
+      joint_reset(done, round, rise_at[timing], lead[timing], core_low[timing], reg_low[timing],
+                  round % 2 == 1, 1'b0);
+    end
+    foreach (write_lead[i]) begin
+      joint_reset(done, 2 * $size(lead) + i, write_rise_at[i], write_lead[i], write_core_low[i],
+                  write_reg_low[i], write_second[i], 1'b1);
+    end
+    end_checks(1);
+  endtask
+
+  task automatic joint_reset(int done, int round, real rise_at, real lead, real core_low, real reg_low,
+                             bit second_word, bit e1_write);
+    real    start;
+    longint reg_e3_cycle;
+
+    // A register reset inside a core reset and released first, so that one
+    // word goes out as the core leaves reset. Set 9 waits at the closed port.
+    @(posedge clk_reg);
+    fork
+      begin
+        #0.3;
+        set_core_reset(1'b0);
+        #100.0;
+        set_core_reset(1'b1);
+      end
+      begin
+        #5.0;
+        rst_reg_n = 1'b0;
+        #60.0;
+        rst_reg_n = 1'b1;
+      end
+      begin
+        #0.3;
+        repeat (10) @(posedge clk_core);
+        offer(9);
+      end
+    join
+    wait_config_loaded();
+    reg_idle(4);
+    if (second_word) begin
+      reg_wr(CTRL, CTRL_RESET);
+      reg_idle(4);
+    end
+    wait_hop_word(300 + 40 * round);
+
+    // Joint reset
+    @(posedge clk_reg);
+    start = 20.0 * REG_PERIOD + rise_at - core_low;
+    fork
+      begin
+        #(start);
+        set_core_reset(1'b0);
+        rst_byp_n = 1'b0;
+        #(core_low);
+        set_core_reset(1'b1);
+        rst_byp_n = 1'b1;
+        // the bound of R81 holds only with the register domain out of reset
+        release_armed = 1'b0;
+      end
+      begin
+        #(start + core_low - lead);
+        rst_reg_n     = 1'b0;
+        register_wait = 1'b1;
+        #(reg_low);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        #(start + core_low - lead);
+        repeat (3) @(posedge clk_reg);
+        reg_e3_cycle = core_cycle;
+      end
+      // requested from the edge before E1, so that it is taken at E1
+      if (e1_write) begin
+        #(start + core_low - lead - REG_PERIOD);
+        @(posedge clk_reg);
+        reg_wr(CTRL, CTRL_SKIP);
+      end
+    join
+    if (e1_write && !write_at_e1) fail($sformatf("the CTRL write of joint reset %0d was not taken at E1", round));
+
+    // R3 is the first edge at which the register side can send
+    repeat (3) @(posedge clk_reg);
+    register_open = core_cycle;
+    repeat (2) @(posedge clk_core);
+    #0.01;
+    register_wait = 1'b0;
+    while (hop_ready !== 1'b1 && core_cycle - register_open < 80) @(negedge clk_core);
+    if (hop_ready !== 1'b1) begin
+      fail($sformatf("hop_ready still low 80 clk_core cycles after R3 of the register reset in joint reset %0d", round));
+    end else begin
+      $display("joint reset %0d: rst_reg_n fell %0.1f ns before rst_core_n rose, E3 of the register reset after R%0d of the core reset, hop_ready high after clk_core edge %0d from R3 of the register reset",
+               round, lead, reg_e3_cycle - core_release, core_cycle - register_open);
+    end
+
+    // The write at E1 goes with the register reset, so the first set uses
+    // the reset configuration.
+    if (e1_write) begin
+      offer(9);
+      wait_results(done + round + 1, SET_PERIOD + 20000);
+      reg_expect(CTRL, CTRL_RESET);
+    end else begin
+      reg_wr(CTRL, CTRL_SKIP);
+      reg_idle(3);
+      offer(9);
+      wait_results(done + round + 1, SET_PERIOD + 20000);
+      reg_expect(CTRL, CTRL_SKIP);
+    end
   endtask
 
   // rst_reg_n low across exactly one or two clk_reg edges, then reads
@@ -1051,7 +1307,8 @@ module fulmar_tb;
     case (test)
       "regport", "bypass": limit_us = 40.0;
       "bist":              limit_us = 60.0;
-      "reset_reg":         limit_us = 150.0;
+      "reset_reg":         limit_us = 400.0;
+      "reset_core":        limit_us = 700.0;
       "idle":              limit_us = 110.0;
       "ingest":            limit_us = 150.0;
       "stalls":            limit_us = 200.0;

@@ -194,11 +194,13 @@ Core reset alone
   reset is marked fresh.
 
 Register reset alone
-  CTRL, THRESHOLD and ``cfg_word`` return to their reset values and
-  ``cfg_toggle`` to zero, and the whole configuration is sent again once the
+  CTRL, THRESHOLD and ``cfg_word`` return to their reset values,
+  ``cfg_toggle`` stands, and the whole configuration is sent again once the
   reset ends. The core keeps ``cfg_loaded`` high and keeps processing sets
-  with the configuration it has. It loads the reset values either when the
-  toggle falls or when the resend arrives. The core side clears its
+  with the configuration it has. While the core side sees the register
+  reset, and for three cycles after, it takes the toggle as it stands and
+  loads nothing, as after its own reset, so it loads the reset values when
+  the resend arrives. The core side clears its
   ``status_toggle`` while it sees the register reset, and sends a status
   word 63 core cycles after it sees the end of it, so SET_COUNT and STATUS
   are correct again within about 100 ns. The cleared toggle can reach
@@ -208,8 +210,12 @@ Register reset alone
   first word are not reported (see below).
 
 Both resets
-  Each side follows its own rule. The configuration ends as the reset values
-  on both sides.
+  Each side follows its own rule, and ``reg_block`` clears ``cfg_toggle``
+  only in a reset of its own while it also sees the core in reset, which
+  gives the toggle a known value at power-up. The core side holds off loads
+  until both resets have ended, so ``hop_ready`` rises only after it has
+  loaded a word that ``reg_block`` sent after its reset. The configuration
+  ends as the reset values on both sides.
 
 In every reset case the testbench waits for the link to settle and then
 checks that ``cfg_desc`` equals the copy that CTRL and THRESHOLD read back.
@@ -372,7 +378,11 @@ synchronizer adds, so that bits which change together arrive a cycle apart.
   every request taken;
 * that every load on the core side carries a word the host programmed in
   the previous 400 ns, that the first load after a core reset was sent after
-  it, and that nothing loads in reset or in the cycle after it;
+  it, that nothing loads in reset or in the cycle after it, and that no load
+  takes a toggle moved by a register reset instead of a send;
+* that after a register reset alone, with nothing in flight, the core holds
+  the reset word three ``clk_core`` cycles after the first ``clk_reg`` edge
+  out of reset;
 * that no transfer starts while the register side sees the core in reset,
   and that one transfer reloads the core after a core reset seen once;
 * that each word is stable for a whole receiving period before the edge
@@ -388,7 +398,8 @@ core resets with no traffic after them, reads in a long core reset with the
 status toggle at either value, sixteen index errors inside one status round
 trip, ERRORS clears that meet an index error in the same cycle, 96 register
 resets timed against a status word, a register reset alone in mid-traffic,
-and the latency measurements. A random part of 200 to 400 steps then mixes
+48 register resets whose pin falls 38 to 1 ns before the end of a 40 ns core
+reset with both toggle values, and the latency measurements. A random part of 200 to 400 steps then mixes
 writes, reads and clears with core resets of 1 to 8 ns and of 20 to 400 ns,
 register resets, and both. Over the six runs there were 411 long and 632
 short core resets with ``cfg_toggle`` at 0 and 1 in each, and 1,009
@@ -408,12 +419,7 @@ hop SRAM 5 and in aperture SRAM 0, where ``mbist_fail`` must rise.
 ``tb_bypass_pipe`` checks latency, order, that a data stage loads only on a
 valid word, and resets in mid-traffic.
 
-Of the 24 mutants in ``mutants.tsv``, 23 make their bench fail. The survivor
-is ``no_settle_after_reset``, which lets the core side send a status word at
-once after a reset instead of 63 cycles later. The case it guards needs an
-echo of a toggle that a register reset cleared to arrive after the core side
-has already sent again, and none of the runs produced it, so this wait is
-not covered by a test. Two edits were left out of the table because they
+Each of the 28 mutants in ``mutants.tsv`` makes its bench fail. Two edits were left out of the table because they
 cannot change behaviour: clearing ``cfg_echo`` in a core reset (the three
 hold cycles after the reset overwrite it), and making the register side skip
 status words while it sees the core in reset (the core side sends nothing

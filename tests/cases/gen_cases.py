@@ -36,9 +36,10 @@ RUNS = {
     "regport": [(6, 0, SKIP, 1)],
     "reset_core": [(0, 0, SKIP, 0), (1, 0, SKIP, 0), (2, 0, ONE_PATH, 0),
                    (9, 0, fulmar.DEFAULT_CONFIG, 0), (4, 0, fulmar.DEFAULT_CONFIG, 0)]
-                  + [(3, 0, COV_OFF, 0)] * 16,
+                  + [(3, 0, COV_OFF, 0)] * 16 + [(9, 0, SKIP, 0)] * 12 + [(9, 0, fulmar.DEFAULT_CONFIG, 0)] * 4,
     "reset_reg": [(3, 0, SKIP, 0), (5, 1, fulmar.DEFAULT_CONFIG, 0)]
-                 + [(s, s + 2, fulmar.DEFAULT_CONFIG, 0) for s in range(3)],
+                 + [(s, s + 2, fulmar.DEFAULT_CONFIG, 0) for s in range(3)]
+                 + [(7, 5, SKIP, 0)] + [(s, q, fulmar.DEFAULT_CONFIG, 0) for s, q in ((8, 6), (9, 7), (4, 8), (1, 9))],
     "bypass": [(0, 0, SKIP, 0)],
 }
 

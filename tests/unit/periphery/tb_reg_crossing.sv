@@ -357,9 +357,11 @@ module tb_reg_crossing;
   end
 
   // A send is a toggle change on an edge that ends a cycle outside link reset.
+  // Any other change is the register side's reset clearing the toggle.
   logic    link_rst_mid = 1'b1;
   logic    toggle_before = 1'b0;
   realtime last_send = 0.0;
+  bit      toggle_sent = 1'b1;
 
   // A core reset that the register side starts to see only after the watch
   // began clears the toggle once more and needs its own resend.
@@ -374,6 +376,7 @@ module tb_reg_crossing;
 
   always @(posedge clk_reg) begin
     #1;
+    if (cfg_toggle !== toggle_before) toggle_sent = !link_rst_mid;
     if (cfg_toggle !== toggle_before && !link_rst_mid) begin
       last_send = $realtime - 1.0;
       if (reload_watch) reload_sends++;
@@ -416,6 +419,11 @@ module tb_reg_crossing;
   realtime last_status_send = 0.0;
   logic    reg_rst_seen = 1'b1;
 
+  // Send time of the first status word taken after the last register reset.
+  // Index errors counted before it are not reported.
+  realtime first_word_send = 0.0;
+  bit      word_since_reg_reset = 1'b0;
+
   always @(posedge clk_core) begin
     if (u_core.status_send) last_status_send = $realtime;
   end
@@ -423,6 +431,11 @@ module tb_reg_crossing;
   always @(negedge clk_reg) begin
     if (reg_rst_seen && !rst_reg) last_reg_release = $realtime;
     reg_rst_seen = rst_reg;
+    if (rst_reg) word_since_reg_reset = 1'b0;
+    if (u_reg.status_arrival && !word_since_reg_reset) begin
+      first_word_send      = last_status_send;
+      word_since_reg_reset = 1'b1;
+    end
     if (u_reg.status_arrival && last_status_send < last_reg_release) begin
       error($sformatf("status word sent at %0.3f ns taken after the register reset that ended at %0.3f ns",
                       last_status_send / 1000.0, last_reg_release / 1000.0));
@@ -463,14 +476,62 @@ module tb_reg_crossing;
     end
   end
 
+  // The core loads only a word that the register side sent, never on a
+  // toggle that a register reset cleared.
   always @(posedge clk_core) begin
     if (cfg_taking) begin
       words_taken++;
+      if (!toggle_sent) error("core loaded on a toggle cleared by the register side's reset");
       if (cfg_word_change > $realtime - 2.0 * CORE_HALF) begin
         error($sformatf("cfg_word changed %0.3f ns before the core side took it", ($realtime - cfg_word_change) / 1000.0));
       end
     end
   end
+
+  // Switch to the reset word after a register reset alone that found the
+  // handshake idle, with nothing to send. The core must hold the reset word
+  // by the clk_core edge after the first one at least three clk_core cycles
+  // past the register side's first edge out of reset, the edge by which a set
+  // taking its first tone then would load its configuration.
+  int      switch_checks [2] = '{0, 0};
+  realtime core_reset_last = 0.0;
+  logic    switch_rst_q = 1'b1;
+  bit      switch_quiet = 1'b0;
+  bit      switch_toggle = 1'b0;
+  realtime switch_start = 0.0;
+
+  always @(posedge clk_core) begin
+    if (rst_core || u_reg.core_in_reset) core_reset_last = $realtime;
+  end
+
+  always @(negedge clk_reg) begin
+    if (rst_reg && !switch_rst_q) begin
+      switch_quiet  = u_reg.cfg_idle && !u_reg.cfg_pending && cfg_loaded;
+      switch_toggle = cfg_toggle;
+      switch_start  = $realtime;
+    end
+    if (!rst_reg && switch_rst_q && switch_quiet) begin
+      fork
+        check_switch(switch_toggle, switch_start, $realtime + reg_half);
+      join_none
+    end
+    switch_rst_q = rst_reg;
+  end
+
+  task automatic check_switch(bit toggle, realtime start, realtime first_edge);
+    realtime bound = first_edge + 6.0 * CORE_HALF;
+    @(posedge clk_core);
+    while ($realtime < bound) @(posedge clk_core);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    if (core_reset_last >= start - 4.0 * reg_half) return;
+    checks++;
+    switch_checks[toggle]++;
+    if (cfg_desc[38:16] !== CFG_DEFAULT) begin
+      error($sformatf("core holds %h, not the reset word, three clk_core cycles after a register reset alone (toggle %0d at the reset)",
+                      cfg_desc[38:16], toggle));
+    end
+  endtask
 
   // Unit clock activity of the core side
   int gated_edges = 0;
@@ -592,11 +653,15 @@ module tb_reg_crossing;
     expect_reg(8'h14, {16'd0, 16'(sets_since_reset)}, {label, ": SET_COUNT"});
 
     // ERRORS is decided only where no clear or reset came close to an error.
+    // A core reset right after a register reset can delay the core's first
+    // status word well past the register reset, so the errors before that
+    // word stay undecided.
     must_set = 1'b0;
     may_set  = 1'b0;
     foreach (error_times[i]) begin
       realtime t = error_times[i];
       if (t > last_clear && t > last_rreset_end + WINDOW && t > last_rreset_start
+          && word_since_reg_reset && t > first_word_send
           && !(last_creset_start > t && last_creset_start < t + WINDOW)) begin
         must_set = 1'b1;
       end else if (t > last_rreset_start - WINDOW && t > last_clear - WINDOW) begin
@@ -874,6 +939,29 @@ module tb_reg_crossing;
     reg_reset(50_000.0);
     settle_and_check("register reset alone");
 
+    // Register reset falling 38 to 1 ns before the end of a core reset, with
+    // the toggle at 1 and at 0. Where the register side still sees the core
+    // in reset at the first edge of its own reset, it clears the toggle,
+    // possibly after the core's own hold has ended.
+    for (int step = 0; step < 24; step++) begin
+      for (int toggle = 0; toggle < 2; toggle++) begin
+        traffic = 1'b0;
+        if (cfg_toggle !== 1'(toggle)) begin
+          write_reg(8'h08, 32'(500 + step));
+          #200_000;
+        end
+        host_idle_align();
+        fork
+          core_reset(40_000.0);
+          begin
+            #(2_000.0 + step * 1_600.0);
+            reg_reset(45_000.0);
+          end
+        join
+        settle_and_check($sformatf("register reset at the end of a core reset, step %0d, toggle %0d", step, toggle));
+      end
+    end
+
     // Latency figures from an idle link
     for (int n = 0; n < 20; n++) begin
       measure_cfg_latency(16'(n * 997));
@@ -935,7 +1023,10 @@ module tb_reg_crossing;
     $display("words taken with their stability checked %0d", words_taken);
     $display("core reloads checked for a single transfer %0d, clears meeting an index error %0d, late crossing bits %b",
              reloads_checked, clear_meets_event, late_mask[6:0]);
+    $display("switches to the reset word checked after register resets alone, toggle 0/1: %0d/%0d",
+             switch_checks[0], switch_checks[1]);
     if (reloads_checked < 20) error("too few core reloads checked");
+    if (switch_checks[0] < 10 || switch_checks[1] < 10) error("too few switches to the reset word checked");
     if (core_resets_parity[0][0] == 0 || core_resets_parity[0][1] == 0
         || core_resets_parity[1][0] == 0 || core_resets_parity[1][1] == 0) begin
       error("a reset parity case was never reached");
