@@ -229,9 +229,9 @@ position.
 The scan chains are stitched by location, so most of them end in the east
 half of the core, far from their ``scan_out`` pins near the south-west
 corner; a chain's last register drives a wire of up to about 500 um. The
-fix stage on the routed database (and before it the ECO, which does the
-same) gives every output port whose extracted slew at
-the slow corner is over 250 ps a chain of BUFx4f buffers, one every 80 um
+stage that repairs on global routes (since commit cd81cb7; before, the
+fix stage and the ECO on the routed database) gives every output port
+whose slew at the slow corner is over 250 ps a chain of BUFx4f buffers, one every 80 um
 from its pin along the south edge and then in to the driver, each before
 one load only (``flow/port_buffers.tcl``). On run flow_21 the ten
 ``scan_out`` ports over the 320 ps output limit, routed (worst 1,384.9 ps),
@@ -241,10 +241,13 @@ The hop SRAMs' write muxes are placed where their sources meet, near the
 hop stream gap, so the write data of the eastern hop SRAMs runs up to
 about 140 um to its pins (run flow_21: 296 macro inputs over 60 um from
 their drivers, the worst setup path ending in a 104 um wire of 124 ps).
-The fix stage (and the ECO) gives every SRAM input whose driver lies more than 60 um away a
-chain of BUFx4f buffers no more than 40 um apart, the first beside the
-pin (``flow/macro_buffers.tcl``); on run flow_22 that took 841 buffers
-and 15.8 ps of slew at the worst path's pin (runs/flow_22_eco.rst).
+The same stage gives every SRAM input whose driver lies more than 60 um
+away a chain of BUFx4f buffers no more than 40 um apart, the first beside
+the pin (``flow/macro_buffers.tcl``); on run flow_22's ECO that took 841
+buffers and 15.8 ps of slew at the worst path's pin (runs/flow_22_eco.rst),
+on run flow_26's global routes 1,557. The chains now go in before the
+detailed route, since run flow_25's fix stage, which added them after it,
+converged far more slowly in its detailed route than the route stage.
 
 The ECO (``flow/eco.tcl``, ``make eco``) routes the whole design globally
 and in detail again after its repair, and the new guides move most wires,
@@ -252,12 +255,15 @@ which undid that repair on run flow_22 (setup +25.0 to -68.7 ps, hold +9.8
 to -56.4 ps at SS). The fix stage (``flow/eco_fix.tcl``, ``make fix``)
 repairs without that: it sizes clock drivers for the routed wires as the
 ECO does, repairs slew, setup (by flavour and size) and hold on the
-extracted parasitics to 10 and 15 ps, adds the port and SRAM-input buffer
-chains, legalizes the new and resized cells around locked ones, and routes
-only their nets globally again, incrementally, so every other net keeps
-its guide. The detailed router routes every net from its guide, and from
-the same guides it gives most nets their old wires (run flow_23: 57%
-identical, 38.6 mm of 1,810.7 mm changed). Last, the remaining setup
+extracted parasitics to 10 and 15 ps, adds any port and SRAM-input buffer
+chains still due, legalizes the new and resized cells around locked ones,
+and routes only their nets globally again, incrementally, so every other
+net keeps its guide. It takes out the old wires of those nets and of the
+nets of every cell within 1 um of a changed one, because on run flow_25 a
+flop beside two new hold buffers kept a wire that left its scan pin
+without an access point (DRT-1231). From the same guides the router gave
+most nets their old wires on run flow_23 (57% identical, 38.6 mm of
+1,810.7 mm changed). Last, the remaining setup
 misses are repaired by flavour swaps alone, which keep every wire
 (``flow/eco_swap.tcl``). On run flow_22's ECO database this took setup at
 SS from -68.7 to -12.6 ps after the fix route and to +6.8 ps after the

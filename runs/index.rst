@@ -303,6 +303,19 @@ built. Area is the standard cell area from the run's own report.
      - 0
      - 0 router markers; the command's drc passes
      - 31,772 (end of the repair on global routes)
+   * - :doc:`flow_26_register_reset`
+     - the register-reset mend from an empty build folder, clock drivers
+       sized after the tree and buffer chains on the global routes; the
+       repair on global routes (unfinished when recorded)
+     - 219,511 (synthesis)
+     - -186.6 after the setup repair on global routes (aperture SRAM
+       write data)
+     - not recorded
+     - -7,132 (same point)
+     - -179.0 ps (same point, before the hold repair)
+     - 0
+     - not run
+     - 31,547 (after the tree)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

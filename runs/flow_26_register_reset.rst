@@ -1,0 +1,111 @@
+Run flow_26: the register-reset mend from an empty build folder
+================================================================
+
+Run flow_26 is ``make route`` (8 threads) from an empty build folder
+(build/ linked to /var/cache/fulmar-build26) on the RTL of commit
+409712d, which holds the core's configuration loads during a register
+reset, with the flow of commits cd81cb7 and 6c5bbd1. Those flow commits
+make two changes against run flow_25:
+
+* The tree stage sizes the drivers of clock nets whose worst load slew is
+  over 60 ps at SS on placement estimates (``size_clock_drivers``, which
+  the fix stage already ran on extracted parasitics). In run flow_25 the
+  hop ingest's 111 port registers hung on one BUFx4 tap (58 fF, 198 to
+  248 ps of slew at SS after routing) and came about 70 ps late.
+* The SRAM-input and output-port buffer chains go in on the global routes,
+  before the setup and hold repair and the detailed route, instead of in
+  the fix stage after the route. In run flow_25 the fix stage added 911
+  such buffers beside the SRAM pin edges, and its detailed route converged
+  far more slowly than the route stage's.
+
+A probe of the second change on run flow_25's global-route database (the
+stage's commands up to its setup repair, in a session of its own) inserted
+58 port and 848 SRAM-input buffers and ended its setup repair at -46.6 ps,
+as the stage had without them.
+
+Stages
+------
+
+Figures from build/flow/reports, setup at SS with 5% OCV, the SRAM derate
+and 3% uncertainty, propagated clocks from the tree on. The first
+synthesis ran on a first form of the mend and was stopped and started
+again at 20:20 UTC on the committed one; the times count from there.
+
+=============================== ========== ====================================
+stage                           minutes    result
+=============================== ========== ====================================
+synthesis, floorplan, grid,     11         219,511 cells (``make synth``
+scan swap                                  report)
+global placement                28         overflow 0.195 at iteration 415;
+                                           setup -367.0 ps before repair
+detailed placement and repair   5          setup -13.4 ps, TNS -17.7 ps;
+                                           utilization 51.10%
+scan stitch                     2          16 chains, 22,271 flops listed
+tree, taps and repair           36         13 clock drivers sized; setup
+                                           -76.9 ps (BIST address into an
+                                           aperture SRAM's write data), hold
+                                           +9.7 ps; utilization 53.34%
+global route                    21         no overflow, 2,338,920 um; setup
+                                           -313.7 ps, hold -150.0 ps
+chains and setup repair on      77         15 ports, 58 buffers; 543 SRAM
+global routes                              inputs, 1,557 buffers; setup
+                                           -186.6 ps after the repair (TNS
+                                           -7,132 ps), hold -179.0 ps
+=============================== ========== ====================================
+
+After the tree the port registers sat where they should: the clk_core
+port registers' mean arrival at SS was 667.2 ps against 671.0 ps for all
+clk_core flops (run flow_25: 790.5 against 721.0 ps), and only four of 186
+needed a new tap chain (run flow_25: 181, the hop ingest's 111 among
+them).
+
+The SRAM inputs
+---------------
+
+The placement of this run put the aperture store's write-data logic far
+from the aperture SRAMs, and the repair on global routes could not bring
+those paths back. The chains went on 543 SRAM inputs with 1,557 buffers,
+against 309 inputs and 848 buffers on run flow_25's placement. The 20
+worst setup endpoints after the repair are all aperture SRAM write-data
+pins, for example::
+
+   u_aperture_store/g_aperture[1].u_sram/u_mem/wd_in[55]   -186.55 (VIOLATED)
+   u_aperture_store/g_aperture[0].u_sram/u_mem/wd_in[83]   -175.73 (VIOLATED)
+
+The worst runs from ``u_mbist/bist_pattern[1]`` through three buffers
+across the core (257 ps from its clock pin), the write-data logic of
+aperture SRAM 1 (428 ps, five buffers among its gates) and a BUFx16f wire
+buffer with the chain of four at the pin (313 ps), and arrives at 1,711.8 ps
+against a macro clock at 552.1 ps, 162 ps earlier than the BIST register's
+714.0 ps. In run flow_25 the aperture inputs were not among the worst
+paths at this stage (worst -46.6 ps in the Jacobi core). The cause is the
+placement of the aperture store's logic, not the chains; placing it
+nearer its macros (a region or a macro-to-logic weight) has not been
+tried.
+
+Not yet run
+-----------
+
+The hold repair and the rest of the stage were still running when this
+record was written; the detailed route, the final database, the fix stage
+and the command's whole run on this RTL have not run.
+
+Time
+----
+
+========================================= ================================
+part                                      time (UTC, 2026-12-25)
+========================================= ================================
+synthesis to the stitched database        20:20 to 21:08
+tree stage                                21:09 to 21:44
+global route                              21:44 to 22:05
+chains and setup repair on global routes  22:06 to about 23:20
+local ``make test`` on a clean clone of   18.3 minutes, beside the tree
+commit 409712d                            stage: lock, design, bench,
+                                          coverage and mutants pass
+``make flow-ci early`` on this build      about 15 minutes: floorplan and
+                                          flow checks pass, the bad input
+                                          fails as it must, the early run
+                                          passes lock, placement,
+                                          exceptions, sdc and constrained
+========================================= ================================

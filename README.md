@@ -11,7 +11,8 @@ macros.
 ![Run flow_25, final from the route](runs/layout_flow_25_route_final.png)
 
 Run flow_25's final database, written straight from the detailed route of
-the mended RTL, cells without fill. The SRAM row is along
+the RTL of commit 8cc9ba5 (before the register-reset mend), cells without
+fill. The SRAM row is along
 the north edge; cells are coloured by unit: hop ingest orange, aligner
 blue, pencil solver magenta, covariance engine green, SRAM stores yellow,
 result_tx pink, register block brown, bypass red (the stage columns at the
@@ -28,28 +29,35 @@ doc/plan/. The port and register behaviour is in
 
 ## Targets and results
 
-The block is not signed off. The RTL changed last at commit 8cc9ba5 (three
-mends with their failing tests, see RTL freeze). Run flow_25
-(runs/flow_25_mended_rtl.rst) took that RTL from an empty build folder to
-a detailed route with no router marker, with the flow of commit 1445c48.
-`make signoff FINAL_FROM=route` (commit 91a8131) wrote the final database
-straight from that route, with no ECO and no fix stage, and started the
-command's whole run on it with the own checks beside it. The machine ran
-out of memory 1 h 43 min into that run, after a trial of the fix stage and
-the local CI run had been started beside it, and the command was killed
-before its exceptions, clocks, sdc, constrained, ir, macros and routing
-groups ended; it gave no verdict. The table gives the groups that ended
-and the own checks on that final database ("run flow_25, final from the
+The block is not signed off. The RTL changed last at commit 409712d (the
+configuration hold during a register reset, see RTL freeze). Run flow_26
+(runs/flow_26_register_reset.rst) is taking that RTL from an empty build
+folder through the flow of commit 6c5bbd1; it had reached the repair on
+global routes, with setup at -186.6 ps on the aperture SRAMs' write data,
+when these figures were written, and no routed database, fix stage or
+whole run of the command exists for this RTL yet.
+
+The layout rows of the table therefore come from run flow_25
+(runs/flow_25_mended_rtl.rst), whose RTL (commit 8cc9ba5) differs from
+the current one only in the register-reset handshake of `reg_block` and
+`reg_core_port`: its final database written straight from the detailed
+route, judged by `make signoff FINAL_FROM=route` (commit 91a8131) until
+the command was killed 1 h 43 min in, when the machine ran out of memory
+with a trial of the fix stage and the local CI run beside it. Its
+exceptions, clocks, sdc, constrained, ir, macros and routing groups had
+not ended and it gave no verdict. The table gives the groups that ended
+and the own checks on that database ("run flow_25, final from the
 route"); rows that no check of run flow_25 judged keep the figures of run
-flow_21 after its ECO (the RTL before the mends; runs/flow_21_signoff.rst,
-whose whole run ended `SIGNOFF FAIL`) and say so.
+flow_21 after its ECO (the RTL before both mends;
+runs/flow_21_signoff.rst, whose whole run ended `SIGNOFF FAIL`) and say
+so. The function, coverage and mutant rows are of the current RTL.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `signoff` bench, run flow_25's run; `make test`, commit 729c907 |
-| throughput | fix within 26,000 cycles of the last tone, at up to six sweeps (the reset CTRL), each further sweep adding 946 cycles; from the transfer of the set's last tone to the transfer of its last result word, with res_ready high | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 729c907 |
-| coverage | 90% of lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage, 729c907; passes again in run flow_25's run |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants, 729c907; passes again in run flow_25's run |
+| function | result words equal the bit-accurate model | all 12 bench runs pass, every result word equal | `signoff` bench in `make test` on a clean clone of commit 409712d |
+| throughput | fix within 26,000 cycles of the last tone, at two to four lanes and up to six sweeps (the reset CTRL), each further sweep adding 946 cycles; from the transfer of the set's last tone to the transfer of its last result word, with res_ready high | 25,813 cycles, worst of five back-to-back four-path sets | bench run `workload`, 729c907 |
+| coverage | 90% of lines and branches | 99.6% lines, 98.5% branches | `signoff` coverage in `make test`, 409712d |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants in `make test`, 409712d |
 | gate-level simulation | every bench run passes on the synthesized and final netlists | 24 of 24 runs pass | `signoff` gatesim, run flow_25, final from the route |
 | size | about 51,000 cells estimated; planned size corrected to 205,000, bar 410,000 | 202,266 cells counted by the command, passes (units below from run flow_21) | `signoff` size, run flow_25 |
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 53.61% utilization after the repair on global routes | run flow_25 |
@@ -133,6 +141,12 @@ its commit and in runs/:
   after a register reset. Each has a part of a bench run (`stalls`,
   `reset_core`, `reset_reg`) that fails on the RTL before it and passes
   after (doc/verification.rst, Runs).
+- 409712d: the register side clears its configuration toggle only in a
+  reset of its own while it sees the core in reset too, and the core side
+  holds off configuration loads during a register reset, so `hop_ready`
+  stays low until the register domain is out of reset and a word sent
+  after it has been loaded. The joint resets of the `reset_core` run fail
+  on the RTL before it (7 errors) and pass after it.
 
 ## Test command
 
@@ -147,6 +161,10 @@ checks (`make flow-ci`), then the scan stitch and `signoff run --early` on
 the stitched database (`make early`, about 14 minutes). The flow at full size keeps CI near an
 hour, over the 20 minutes aimed at: 65.3 minutes for `.ci/run` on a clean
 clone of commit ff5e42f with an empty HOME, beside run flow_25's fix stage.
+On commit 409712d `make test` alone took 18.3 minutes on a clean clone
+with an empty HOME, beside run flow_26's tree stage, and `make flow-ci
+early` passed on run flow_26's placed and stitched databases; the whole
+`.ci/run` was not run locally on it.
 
 ## Tools
 
@@ -165,10 +183,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make stitch` | scan chains stitched by location, one clock domain each |
 | `make cts` | clock gates placed at their sinks, the balanced clock trees, clock-wire buffers, then slew, setup and hold repair |
 | `make groute` | pin access and global route |
-| `make grt` | scan port buffers, then slew, capacitance, setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
+| `make grt` | scan port buffers, slew and capacitance repair, buffer chains on long output-port and SRAM-input wires, then setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make markers` | the detailed route's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
-| `make fix` | on the detailed route (`FIX_FROM=eco`: on the ECO's database): clock drivers sized for the routed wires, repair of slew, setup and hold on extracted parasitics, buffer chains on long output-port and SRAM-input wires, new and resized cells legalized around locked ones, only their nets routed globally again and every old signal wire taken out, then the detailed route from the guides and its last markers cleared; last, setup misses repaired by flavour swaps alone on the routed wires |
+| `make fix` | on the detailed route (`FIX_FROM=eco`: on the ECO's database): clock drivers sized for the routed wires, repair of slew, setup and hold on extracted parasitics, buffer chains on long output-port and SRAM-input wires where the global-route stage left any, new and resized cells legalized around locked ones, only their nets routed globally again and the old wires of their nets and of the nets of cells within 1 um of them taken out, then the detailed route and its last markers cleared; last, setup misses repaired by flavour swaps alone on the routed wires |
 | `make eco` | outside the chain since commit 8d98276 (it ran in the chain up to commit 57969bc, runs flow_19 to flow_22): extraction, clock drivers sized, repair on extracted parasitics, port and SRAM-input buffer chains, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the last markers cleared |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS, from the fix stage (`FINAL_FROM=route`: from the detailed route after `make markers`) |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
@@ -236,6 +254,18 @@ only generated files.
 
 The command's open items stand in signoff/pending with their figures.
 
+- The layout of the current RTL (commit 409712d): run flow_26 from an
+  empty build folder had reached the repair on global routes when these
+  figures were written. After its setup repair the worst setup was
+  -186.6 ps at SS, every one of the 20 worst endpoints an aperture SRAM
+  write-data pin (from the BIST pattern registers through the aperture
+  store's write-data logic, which the placement put far from its
+  macros), against -46.6 ps at the same point of run flow_25; the
+  chains went on 543 SRAM inputs with 1,557 buffers, against 309 and
+  848 on run flow_25's placement. Placing that logic nearer its macros
+  has not been tried. The detailed route, the final database and the
+  command's whole run on this RTL are still to run
+  (runs/flow_26_register_reset.rst).
 - The whole sign-off run on the mended RTL: on run flow_25's final
   database from the route the command was killed when the machine ran
   out of memory, 1 h 43 min in, with a trial of the fix stage and the
@@ -253,7 +283,10 @@ The command's open items stand in signoff/pending with their figures.
   passed the third iteration without DRT-1231 but still had 3,227
   violations after the sixth (the route stage: 288), and the session
   ended before it finished, so no database after the fix exists
-  (runs/flow_25_mended_rtl.rst).
+  (runs/flow_25_mended_rtl.rst). Since commit cd81cb7 the chains go in
+  on the global routes before the detailed route, and since commit
+  6c5bbd1 the fix stage takes out only the wires of the nets of cells
+  within 1 um of a changed cell; neither has run on a routed database.
 - Setup and hold on the route of the mended RTL, before any fix: setup
   -122.6 ps at SS (128 endpoints), from `hop_data[84]` into the hop
   ingest's registers, whose 111 clock pins hang on one BUFx4 tap
@@ -269,12 +302,13 @@ The command's open items stand in signoff/pending with their figures.
   the project's script reads 177 clock pins over 60 ps at TT (worst
   254.6 ps, the hop ingest's tap), the `clk_core` port registers 199.2 ps
   from the register mean at SS and a worst register-gate enable slack of
-  -23.0 ps. The tree stage hangs the late port registers on one chain of
-  BUFx4 taps whose last buffer drives them all (flow/cts.tcl), which the
-  placement estimate hid; the fix stage's clock-driver sizing mends that
-  after routing, but the repair on global routes has by then buffered the
-  hop inputs for hold against the late clock. Sizing the last tap for its
-  load in the tree stage has not been made. Run flow_21 after its ECO, by the command: port
+  -23.0 ps. The tree stage hung the late port registers on one chain of
+  BUFx4 taps whose last buffer drove them all (flow/cts.tcl). Since
+  commit cd81cb7 the tree stage sizes clock drivers by their load on
+  placement estimates as well; on run flow_26 it sized 13, and after the
+  tree the clk_core port registers' mean arrival at SS was 667.2 ps
+  against 671.0 ps for all clk_core flops (placement parasitics; no
+  routed figure yet). Run flow_21 after its ECO, by the command: port
   registers 131.9 ps from the mean at SS, clock-pin slew 84.6 ps at TT;
   run flow_23 by the script: 61.1 ps and 55.4 ps.
 - Hand-off views: on run flow_25's final database from the route 15 port
@@ -325,5 +359,9 @@ killed, the four-state netlist check run again by hand at commit ff5e42f
 (runs/flow_25_mended_rtl.rst); run flow_21 after its ECO
 (RTL of commit 740a8f7, judged by `make signoff` at commit 8a6605b,
 runs/flow_21_signoff.rst) for the rows that say so; runs flow_22 to
-flow_24 for the figures that say so; and `make test` at commit 729c907
-for the bench figures. The layout picture is run flow_25's final database from the route.
+flow_24 for the figures that say so; run flow_26 (the RTL of commit
+409712d, runs/flow_26_register_reset.rst) for the figures that say so;
+`make test` on a clean clone of commit 409712d with an empty HOME for
+the function, coverage and mutant rows, and `make test` at commit
+729c907 for the throughput row. The layout picture is run flow_25's
+final database from the route (the RTL before commit 409712d).
