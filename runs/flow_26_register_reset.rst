@@ -47,10 +47,11 @@ tree, taps and repair           36         13 clock drivers sized; setup
                                            +9.7 ps; utilization 53.34%
 global route                    21         no overflow, 2,338,920 um; setup
                                            -313.7 ps, hold -150.0 ps
-chains and setup repair on      77         15 ports, 58 buffers; 543 SRAM
+chains and setup repair on      68         15 ports, 58 buffers; 543 SRAM
 global routes                              inputs, 1,557 buffers; setup
                                            -186.6 ps after the repair (TNS
                                            -7,132 ps), hold -179.0 ps
+hold repair on global routes    over 42    stopped, see below
 =============================== ========== ====================================
 
 After the tree the port registers sat where they should: the clk_core
@@ -81,14 +82,39 @@ against a macro clock at 552.1 ps, 162 ps earlier than the BIST register's
 paths at this stage (worst -46.6 ps in the Jacobi core). The cause is the
 placement of the aperture store's logic, not the chains; placing it
 nearer its macros (a region or a macro-to-logic weight) has not been
-tried.
+tried. At detailed placement the aperture store's cells had their centre
+at x = 296.2 um against 311.9 um in run flow_25 (its SRAMs at 323.5 and
+355.2 um), and the BIST engine's at 101.5 against 84.5 um.
 
-Not yet run
------------
+The hold misses
+---------------
 
-The hold repair and the rest of the stage were still running when this
-record was written; the detailed route, the final database, the fix stage
-and the command's whole run on this RTL have not run.
+At the same point hold was -179.0 ps (TNS -86,181 ps), and the worst 30
+endpoints are all in the hop store: scan inputs of its read registers and
+the write-data pins of hop SRAM 3. The hop store's registers are clocked
+late. At FF, ``u_aligner/u_correlator/half_low[120]`` is clocked at
+350.1 ps and ``u_hop_store/hr_data[13]``, which it feeds through the
+scan chain, at 530.7 ps (hold -124.2 ps at FF). The hop store's unit
+gate, already an ICGx5, hangs on the tree through the tap chain that the
+tree stage built for it (``u_hop_store/u_gate/u_icg``: registers 39.2 ps
+after the mean on placement estimates, moved to ``net44532``). The chain
+was laid on the straight line from its driver ``wire44552`` at
+(187.3, 155.0) um to the gate at (186.6, 188.5) um, but legalization
+placed its two BUFx4 taps at (216.3, 169.0) and (208.8, 179.0), up to
+29 um east of that line, next to the SRAM row. The branch then reads
+60.4 ps into the first tap, 71.7 ps through the gate (32 fF) and 66.6 ps
+through the first buffer below it at FF, against 18 to 20 ps for each
+stage of the aligner's chain. The tree stage judged the chain on
+placement estimates and did not see this. A check of each tap's
+displacement after legalization, or a second look at the unit gates'
+register arrivals on global-route parasitics before the hold repair, has
+not been written.
+
+The stage's hold repair ran from 23:15 and had not ended at 23:57,
+when it was stopped so that the local CI run of commit 88be525 could have
+the machine; no database after the hold repair exists. The detailed
+route, the final database, the fix stage and the command's whole run on
+this RTL have not run.
 
 Time
 ----
@@ -99,7 +125,8 @@ part                                      time (UTC, 2026-12-25)
 synthesis to the stitched database        20:20 to 21:08
 tree stage                                21:09 to 21:44
 global route                              21:44 to 22:05
-chains and setup repair on global routes  22:06 to about 23:20
+chains and setup repair on global routes  22:06 to 23:14 (chains to 22:53)
+hold repair on global routes              23:15 to 23:57, stopped
 local ``make test`` on a clean clone of   18.3 minutes, beside the tree
 commit 409712d                            stage: lock, design, bench,
                                           coverage and mutants pass

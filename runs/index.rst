@@ -306,13 +306,14 @@ built. Area is the standard cell area from the run's own report.
    * - :doc:`flow_26_register_reset`
      - the register-reset mend from an empty build folder, clock drivers
        sized after the tree and buffer chains on the global routes; the
-       repair on global routes (unfinished when recorded)
+       repair on global routes, stopped in its hold repair
      - 219,511 (synthesis)
      - -186.6 after the setup repair on global routes (aperture SRAM
        write data)
      - not recorded
      - -7,132 (same point)
-     - -179.0 ps (same point, before the hold repair)
+     - -179.0 ps (same point, before the hold repair; the hop store's
+       registers clocked late)
      - 0
      - not run
      - 31,547 (after the tree)

@@ -32,9 +32,10 @@ doc/plan/. The port and register behaviour is in
 The block is not signed off. The RTL changed last at commit 409712d (the
 configuration hold during a register reset, see RTL freeze). Run flow_26
 (runs/flow_26_register_reset.rst) is taking that RTL from an empty build
-folder through the flow of commit 6c5bbd1; it had reached the repair on
-global routes, with setup at -186.6 ps on the aperture SRAMs' write data,
-when these figures were written, and no routed database, fix stage or
+folder through the flow of commit 6c5bbd1. It reached the repair on
+global routes, with setup at -186.6 ps on the aperture SRAMs' write data
+and hold at -179.0 ps on the hop store's late-clocked registers, and its
+hold repair was stopped unfinished; no routed database, fix stage or
 whole run of the command exists for this RTL yet.
 
 The layout rows of the table therefore come from run flow_25
@@ -263,9 +264,14 @@ The command's open items stand in signoff/pending with their figures.
   macros), against -46.6 ps at the same point of run flow_25; the
   chains went on 543 SRAM inputs with 1,557 buffers, against 309 and
   848 on run flow_25's placement. Placing that logic nearer its macros
-  has not been tried. The detailed route, the final database and the
-  command's whole run on this RTL are still to run
-  (runs/flow_26_register_reset.rst).
+  has not been tried. Hold was -179.0 ps at the same point: the hop
+  store's registers are clocked up to 180 ps after the aligner's at FF,
+  because the two taps that the tree stage laid for the hop store's unit
+  gate were legalized up to 29 um off their line, beside the SRAM row,
+  which the tree stage's placement estimate did not show. The stage's
+  hold repair was stopped unfinished after 42 minutes. The detailed
+  route, the final database and the command's whole run on this RTL are
+  still to run (runs/flow_26_register_reset.rst).
 - The whole sign-off run on the mended RTL: on run flow_25's final
   database from the route the command was killed when the machine ran
   out of memory, 1 h 43 min in, with a trial of the fix stage and the
