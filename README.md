@@ -163,9 +163,9 @@ the stitched database (`make early`, about 14 minutes). The flow at full size ke
 hour, over the 20 minutes aimed at: 65.3 minutes for `.ci/run` on a clean
 clone of commit ff5e42f with an empty HOME, beside run flow_25's fix stage.
 On commit 409712d `make test` alone took 18.3 minutes on a clean clone
-with an empty HOME, beside run flow_26's tree stage, and `make flow-ci
-early` passed on run flow_26's placed and stitched databases; the whole
-`.ci/run` was not run locally on it.
+with an empty HOME, beside run flow_26's tree stage. `.ci/run` passed on
+a clean clone of commit 88be525 with an empty HOME in 56.0 minutes, with
+the machine otherwise idle.
 
 ## Tools
 
@@ -352,9 +352,10 @@ The command's open items stand in signoff/pending with their figures.
   than a session (runs/make_signoff_time.rst).
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
-- CI takes about an hour against the 20 minutes aimed at: 65.3 minutes
-  for `.ci/run` on a clean clone of commit ff5e42f with an empty HOME,
-  beside the fix stage's repair on run flow_25 (synthesis, placement at
+- CI takes about an hour against the 20 minutes aimed at: 56.0 minutes
+  for `.ci/run` on a clean clone of commit 88be525 with an empty HOME
+  (65.3 minutes on commit ff5e42f beside the fix stage's repair on run
+  flow_25) (synthesis, placement at
   full size, the stitch and the early run are its chain).
 
 Figures in this file come from the runs each row names: run flow_25 (the
