@@ -197,10 +197,10 @@ Register reset alone
   CTRL, THRESHOLD and ``cfg_word`` return to their reset values,
   ``cfg_toggle`` stands, and the whole configuration is sent again once the
   reset ends. The core keeps ``cfg_loaded`` high and keeps processing sets
-  with the configuration it has. While the core side sees the register
-  reset, and for three cycles after, it takes the toggle as it stands and
-  loads nothing, as after its own reset, so it loads the reset values when
-  the resend arrives. The core side clears its
+  with the configuration it has. From four cycles after the core side sees
+  the register reset until four cycles after it sees the end, it takes the
+  toggle as it stands and loads nothing, so a word sent at E2 still loads,
+  and the reset values load when the resend arrives. The core side clears its
   ``status_toggle`` while it sees the register reset, and sends a status
   word 63 core cycles after it sees the end of it, so SET_COUNT and STATUS
   are correct again within about 100 ns. The cleared toggle can reach
