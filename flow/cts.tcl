@@ -34,6 +34,48 @@ puts "SRAM clock gates: [llength $sram_gates]"
 # (flow/clone_gates.tcl, sourced by flow/scan_stitch.tcl); the loop below
 # puts each clone at the centre of its own part.
 
+# Clock cells out of the SRAM row
+# The pair channels are 15 um wide and 84 um deep, and a clock wire from
+# one of them to cells elsewhere crosses a macro on the upper layers. In run
+# flow_26 the mean of the hop store gate's sinks, pulled west by the
+# wrappers of hop SRAMs 0 and 1, put the gate in the channel of hop SRAMs 2
+# and 3 while most of its registers sat in the hop gap east of SRAM 3; on
+# global routes the wires between the gate, its taps and its first tree
+# buffer ran three times their placement estimate, and the hop store's
+# registers were clocked up to 180 ps after the aligner's at FF. A clock
+# cell that would stand in a pair channel or on a macro goes to the row's
+# southern edge below that point instead; the hop gap is open logic area
+# and keeps its cells.
+proc row_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# The location {x y} of a cell's lower left corner, moved below the row if
+# the cell would overlap a pair channel or a macro
+proc out_of_row {x y width height} {
+  set gap [expr {round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach box $::row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+      return [list $x [expr {min($y, $y0 - $height - $gap)}]]
+    }
+  }
+  return [list $x $y]
+}
+set ::row_boxes [row_boxes]
+
 # Clock gates at the centre of their sinks
 # Each gate's subtree starts at the gate, so a gate that the placer left at
 # one side of its registers lengthens every path below it. SRAM gates stay
@@ -57,7 +99,8 @@ foreach inst [$block getInsts] {
   if {$sinks == 0} continue
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  $inst setLocation [expr {round($sum_x / $sinks - $width / 2.0)}] [expr {round($sum_y / $sinks - $height / 2.0)}]
+  $inst setLocation {*}[out_of_row [expr {round($sum_x / $sinks - $width / 2.0)}] \
+    [expr {round($sum_y / $sinks - $height / 2.0)}] $width $height]
   incr moved
 }
 
@@ -235,7 +278,8 @@ proc hang_clock_pins {clock_iterms input tap_master step} {
     set tap_net [odb::dbNet_create $block ${name}_net]
     $tap_net setSigType CLOCK
     set fraction [expr {double($index) / $taps}]
-    $tap setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $tap setLocation {*}[out_of_row [expr {round($x0 + ($x1 - $x0) * $fraction)}] \
+      [expr {round($y0 + ($y1 - $y0) * $fraction)}] [[$tap getMaster] getWidth] [[$tap getMaster] getHeight]]
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect $from_net
     [$tap findITerm Y] connect $tap_net
@@ -425,7 +469,7 @@ proc delay_early_registers {clock limit delay_master delay} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
       set buffer_net [odb::dbNet_create $block ${name}_net]
       $buffer_net setSigType CLOCK
-      $buffer setLocation $x $y
+      $buffer setLocation {*}[out_of_row $x $y [[$buffer getMaster] getWidth] [[$buffer getMaster] getHeight]]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $from_net
       [$buffer findITerm Y] connect $buffer_net
@@ -456,6 +500,45 @@ proc delay_early_registers {clock limit delay_master delay} {
 # clock-pin slews up to 173 ps at the typical corner. Long clock wires get
 # buffers.
 repair_clock_nets -max_wire_length $cts(clock_wire_length)
+
+# Tree and wire buffers that the builder or the wire repair put in a pair
+# channel or on a macro go below the row, unless they drive a cell in that
+# channel (the wires up to the SRAM gates at the channel's north end).
+# Returns the number moved.
+proc clock_buffers_out_of_row {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [out_of_row $x $y $width $height] new_x new_y
+    if {$new_y == $y} continue
+    set serves_row 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lassign [out_of_row $load_x $load_y 1 1] other_x other_y
+      if {$other_y != $load_y} { set serves_row 1 }
+    }
+    if {$serves_row} continue
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  return $moved
+}
+# A chain of buffers in a channel leaves it from its far end, one buffer a
+# round.
+set row_moved 0
+for {set round 0} {$round < 32} {incr round} {
+  set count [clock_buffers_out_of_row]
+  if {$count == 0} break
+  incr row_moved $count
+}
+puts "clock buffers moved out of the SRAM row: $row_moved"
 detailed_placement
 estimate_parasitics -placement
 
@@ -487,6 +570,7 @@ estimate_parasitics -placement
 write_db [file rootname $stage_out]_tree.odb
 set out [open $report_dir/6_1_cts_pre_repair.rpt w]
 puts $out "SRAM clock gates moved one tree level up: $hung"
+puts $out "Clock buffers moved out of the SRAM row: $row_moved"
 puts $out "Clock drivers sized for slew over $eco(clock_slew) ps: $clock_drivers_sized"
 puts $out "Late unit gates and early ungated registers:\n[join $rehang_log "\n"]"
 close $out
