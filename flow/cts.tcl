@@ -141,6 +141,22 @@ if {[info exists ::env(CTS_OPTIONS)]} {
 }
 clock_tree_synthesis {*}$cts(options) -root_buf $cts(root_buf) -buf_list $cts(buf_list)
 
+# The builder moves each gate to the centre of its sinks again: in a trial
+# on run flow_26's placement it put the hop store's unit gate on hop SRAM 3,
+# from where the legalizer took it into the channel beside. Gates that it
+# left in the row go below it, as above.
+set gates_out_of_row 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[lsearch -exact $sram_gates $inst] >= 0} continue
+  lassign [$inst getLocation] x y
+  lassign [out_of_row $x $y [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] new_x new_y
+  if {$new_y == $y} continue
+  $inst setLocation $new_x $new_y
+  incr gates_out_of_row
+}
+puts "clock gates moved out of the SRAM row after the tree: $gates_out_of_row"
+
 # Port budgets count from the tree's mean arrival once the tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -570,6 +586,7 @@ estimate_parasitics -placement
 write_db [file rootname $stage_out]_tree.odb
 set out [open $report_dir/6_1_cts_pre_repair.rpt w]
 puts $out "SRAM clock gates moved one tree level up: $hung"
+puts $out "Clock gates moved out of the SRAM row after the tree: $gates_out_of_row"
 puts $out "Clock buffers moved out of the SRAM row: $row_moved"
 puts $out "Clock drivers sized for slew over $eco(clock_slew) ps: $clock_drivers_sized"
 puts $out "Late unit gates and early ungated registers:\n[join $rehang_log "\n"]"
