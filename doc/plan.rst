@@ -345,6 +345,19 @@ at the north end of the pin edge, 84 um from the logic, and is sized
 ICGx5 there. After the tree, the SRAM gates take their clock from one
 buffer level higher, as before.
 
+No other clock cell stands in a pair channel or on a macro: a gate, tap
+or delay buffer whose place falls there goes to the row's southern edge
+below that point, and so does a gate that the tree builder, which moves
+each gate to the centre of its sinks again, left in the row, and a tree or
+wire buffer that drives nothing in its channel. A clock wire from a
+channel to cells elsewhere crosses a macro on the upper layers and runs
+far longer on global routes than the placement estimate: in run flow_26
+the hop store's gate stood in the channel of hop SRAMs 2 and 3, its wires
+ran three times their estimate, and its registers arrived 186.6 ps after
+the ``clk_core`` register mean at SS on global routes, against 14.2 ps on
+placement estimates (runs/flow_27_gates_out_of_row.rst). The hop gap is
+open logic area and keeps its cells.
+
 A balanced tree clocks a unit gate about 375 ps ahead of its registers,
 which is the depth of the gate's own subtree. The gate's enable is
 therefore launched by registers at the leaf latency and must arrive that

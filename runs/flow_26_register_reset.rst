@@ -110,6 +110,12 @@ displacement after legalization, or a second look at the unit gates'
 register arrivals on global-route parasitics before the hold repair, has
 not been written.
 
+A later probe found that the taps were not the main cause: the centre
+of the hop store's gate's sinks lies on hop SRAM 3, where both the tree
+stage and, again, the tree builder put the gate, and the legalizer then
+put it into the channel beside, from where its wires crossed the macro on global routes
+at three times their placement estimate (runs/flow_27_gates_out_of_row.rst).
+
 The stage's hold repair ran from 23:15 and had not ended at 23:57,
 when it was stopped so that the local CI run of commit 88be525 could have
 the machine; no database after the hold repair exists. The detailed

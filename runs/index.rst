@@ -317,6 +317,20 @@ built. Area is the standard cell area from the run's own report.
      - 0
      - not run
      - 31,547 (after the tree)
+   * - :doc:`flow_27_gates_out_of_row`
+     - run flow_26's stitched database through a tree stage that keeps
+       clock cells out of the SRAM row, the global route and the repair
+       on global routes; detailed route started
+     - 234,879 standard cells without taps (end of the repair on global
+       routes)
+     - -128.7 (end of the repair on global routes, global-route
+       parasitics; aperture SRAM write data)
+     - +142.6 (same point, the stage report on placement estimates)
+     - -7,227 (same point)
+     - -13.3 ps (same point)
+     - 0
+     - not run
+     - 32,070 (end of the repair on global routes)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

@@ -31,11 +31,14 @@ doc/plan/. The port and register behaviour is in
 
 The block is not signed off. The RTL changed last at commit 409712d (the
 configuration hold during a register reset, see RTL freeze). Run flow_26
-(runs/flow_26_register_reset.rst) is taking that RTL from an empty build
-folder through the flow of commit 6c5bbd1. It reached the repair on
-global routes, with setup at -186.6 ps on the aperture SRAMs' write data
-and hold at -179.0 ps on the hop store's late-clocked registers, and its
-hold repair was stopped unfinished; no routed database, fix stage or
+(runs/flow_26_register_reset.rst) took that RTL from an empty build
+folder to the repair on global routes, where the hop store's registers
+came up to 180 ps late. Run flow_27 (runs/flow_27_gates_out_of_row.rst)
+took run flow_26's stitched database through the tree stage of commit
+955759d, which keeps clock cells out of the SRAM row, and through the
+repair on global routes: setup -128.7 ps (aperture SRAM write data),
+hold -13.3 ps, on global-route parasitics. Its detailed route was
+running when these figures were written; no fix stage, final database or
 whole run of the command exists for this RTL yet.
 
 The layout rows of the table therefore come from run flow_25
@@ -255,23 +258,20 @@ only generated files.
 
 The command's open items stand in signoff/pending with their figures.
 
-- The layout of the current RTL (commit 409712d): run flow_26 from an
-  empty build folder had reached the repair on global routes when these
-  figures were written. After its setup repair the worst setup was
-  -186.6 ps at SS, every one of the 20 worst endpoints an aperture SRAM
-  write-data pin (from the BIST pattern registers through the aperture
-  store's write-data logic, which the placement put far from its
-  macros), against -46.6 ps at the same point of run flow_25; the
-  chains went on 543 SRAM inputs with 1,557 buffers, against 309 and
-  848 on run flow_25's placement. Placing that logic nearer its macros
-  has not been tried. Hold was -179.0 ps at the same point: the hop
-  store's registers are clocked up to 180 ps after the aligner's at FF,
-  because the two taps that the tree stage laid for the hop store's unit
-  gate were legalized up to 29 um off their line, beside the SRAM row,
-  which the tree stage's placement estimate did not show. The stage's
-  hold repair was stopped unfinished after 42 minutes. The detailed
-  route, the final database and the command's whole run on this RTL are
-  still to run (runs/flow_26_register_reset.rst).
+- The layout of the current RTL (commit 409712d): run flow_27 ended the
+  repair on global routes with setup -128.7 ps at SS and hold -13.3 ps on
+  global-route parasitics, the worst setup endpoints aperture SRAM
+  write-data pins, fed from BIST registers across the core while the
+  aperture SRAMs are clocked one tree level early (566 ps against 742 ps
+  at the worst path's register after the tree); the aperture SRAMs'
+  reads have over 500 ps to spare, and a later clock for them has not
+  been tried. The hop store's registers still arrive 80.9 ps after the
+  `clk_core` register mean on mean at SS on global routes (up to
+  231.3 ps), against 186.6 ps in run flow_26: the tree builder's branches
+  of the hop store's gate cross the macros between the hop gap, the
+  channels' north ends and the wrappers west of the row. The detailed
+  route, the fix stage, the final database and the command's whole run on
+  this RTL are still to run to the end (runs/flow_27_gates_out_of_row.rst).
 - The whole sign-off run on the mended RTL: on run flow_25's final
   database from the route the command was killed when the machine ran
   out of memory, 1 h 43 min in, with a trial of the fix stage and the
@@ -366,8 +366,9 @@ killed, the four-state netlist check run again by hand at commit ff5e42f
 (runs/flow_25_mended_rtl.rst); run flow_21 after its ECO
 (RTL of commit 740a8f7, judged by `make signoff` at commit 8a6605b,
 runs/flow_21_signoff.rst) for the rows that say so; runs flow_22 to
-flow_24 for the figures that say so; run flow_26 (the RTL of commit
-409712d, runs/flow_26_register_reset.rst) for the figures that say so;
+flow_24 for the figures that say so; runs flow_26 and flow_27 (the RTL of commit
+409712d, runs/flow_26_register_reset.rst and
+runs/flow_27_gates_out_of_row.rst) for the figures that say so;
 `make test` on a clean clone of commit 409712d with an empty HOME for
 the function, coverage and mutant rows, and `make test` at commit
 729c907 for the throughput row. The layout picture is run flow_25's
