@@ -3,8 +3,8 @@ Run flow_27: clock cells kept out of the SRAM row
 
 Run flow_27 takes run flow_26's stitched database (the RTL of commit
 409712d, build/ linked to /var/cache/fulmar-build26, 8 threads) through
-the tree stage again with the flow of commit 9a67f18 and the change after
-it, and on through the global route and the repair on global routes.
+the tree stage again with the flow of commit 955759d, and on through the
+global route, the repair on global routes and the detailed route.
 Synthesis, placement and the stitch are run flow_26's, unchanged.
 
 The cause of run flow_26's hold misses
@@ -115,10 +115,41 @@ aperture SRAM read +523.3 ps after the tree), so the early SRAM clock
 that the plan gives every SRAM costs these write paths without a need on
 the aperture side; no run has tried a later clock for the aperture SRAMs.
 
+runs/layout_flow_27_grt.png is this database, coloured by unit as in the
+README.
+
 Detailed route
 --------------
 
-``make route NUM_CORES=8`` started at 06:31 UTC on the stage's database.
+``make route NUM_CORES=8`` (14 threads for the router) ran from 06:31 to
+07:20 UTC on the stage's database. The router took 43 min 21 s with a
+peak of 33.3 GB: 82,360 violations after its first iteration, 830 after
+the fourth, 0 at the end, no antenna violation; 1,929,700 um of wire and
+2,715,872 vias (run flow_25: 1,777,462 um of signal wire, 2,657,263 vias).
+
+A probe extracted the routed database with the stage's own script
+(``flow/extract.tcl``, into a folder outside the build) and timed it with
+the flow's constraints and that SPEF at both corners (``flow/timing.tcl``,
+propagated clocks):
+
+=============================== ==========================================
+figure                          routed, extracted
+=============================== ==========================================
+setup, worst                    -150.3 ps,
+                                ``u_aperture_store/g_aperture[1]``
+                                write data ``wd_in[51]``; next
+                                ``u_pencil_solver/u_paths/u_mac/s1_ae[0]``
+                                at -146.0 ps
+setup, TNS                      -7,883.0 ps
+``clk_byp`` setup               +82.5 ps
+hold, worst                     -10.4 ps (a Jacobi matrix register; hop
+                                SRAM 1's ``addr_in[2]`` -10.2 ps)
+hold, TNS                       -79.5 ps
+=============================== ==========================================
+
+The fix stage (repair on extracted parasitics and a detailed route of the
+changed nets), the final database and the command's whole run on this
+route have not run yet.
 
 Time
 ----
@@ -131,7 +162,8 @@ its global route                          02:42 to 03:01
 tree stage                                03:18 to 04:06
 global route                              04:06 to 04:27
 repair on global routes                   04:28 to 06:28
-detailed route                            from 06:31
+detailed route                            06:31 to 07:20
+extraction and timing probe               07:28 to 07:36
 ========================================= ================================
 
 Register arrivals after the unit gates, in ps after the clk_core register

@@ -320,7 +320,8 @@ built. Area is the standard cell area from the run's own report.
    * - :doc:`flow_27_gates_out_of_row`
      - run flow_26's stitched database through a tree stage that keeps
        clock cells out of the SRAM row, the global route and the repair
-       on global routes; detailed route started
+       on global routes, the detailed route (0 markers; extracted by a
+       probe: setup -150.3 ps, hold -10.4 ps)
      - 234,879 standard cells without taps (end of the repair on global
        routes)
      - -128.7 (end of the repair on global routes, global-route
@@ -329,7 +330,7 @@ built. Area is the standard cell area from the run's own report.
      - -7,227 (same point)
      - -13.3 ps (same point)
      - 0
-     - not run
+     - 0 router markers
      - 32,070 (end of the repair on global routes)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)

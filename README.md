@@ -36,10 +36,12 @@ folder to the repair on global routes, where the hop store's registers
 came up to 180 ps late. Run flow_27 (runs/flow_27_gates_out_of_row.rst)
 took run flow_26's stitched database through the tree stage of commit
 955759d, which keeps clock cells out of the SRAM row, and through the
-repair on global routes: setup -128.7 ps (aperture SRAM write data),
-hold -13.3 ps, on global-route parasitics. Its detailed route was
-running when these figures were written; no fix stage, final database or
-whole run of the command exists for this RTL yet.
+repair on global routes (setup -128.7 ps, hold -13.3 ps on global-route
+parasitics) and the detailed route: no router marker, and on a probe's
+extracted parasitics setup -150.3 ps (aperture SRAM write data) and hold
+-10.4 ps. No fix stage, final database or whole run of the command
+exists for this RTL yet, so the layout rows below are still run
+flow_25's.
 
 The layout rows of the table therefore come from run flow_25
 (runs/flow_25_mended_rtl.rst), whose RTL (commit 8cc9ba5) differs from
@@ -269,9 +271,10 @@ The command's open items stand in signoff/pending with their figures.
   `clk_core` register mean on mean at SS on global routes (up to
   231.3 ps), against 186.6 ps in run flow_26: the tree builder's branches
   of the hop store's gate cross the macros between the hop gap, the
-  channels' north ends and the wrappers west of the row. The detailed
-  route, the fix stage, the final database and the command's whole run on
-  this RTL are still to run to the end (runs/flow_27_gates_out_of_row.rst).
+  channels' north ends and the wrappers west of the row. Its detailed
+  route ended with no marker; extracted, setup was -150.3 ps and hold
+  -10.4 ps. The fix stage, the final database and the command's whole
+  run on this RTL are still to run (runs/flow_27_gates_out_of_row.rst).
 - The whole sign-off run on the mended RTL: on run flow_25's final
   database from the route the command was killed when the machine ran
   out of memory, 1 h 43 min in, with a trial of the fix stage and the
