@@ -147,9 +147,15 @@ hold, worst                     -10.4 ps (a Jacobi matrix register; hop
 hold, TNS                       -79.5 ps
 =============================== ==========================================
 
-The fix stage (repair on extracted parasitics and a detailed route of the
-changed nets), the final database and the command's whole run on this
-route have not run yet.
+The second path runs from the path estimator's sequencer register
+``op_a[5]`` through the register file's read select: an INVx3 with 15
+loads (33.2 fF, 180.7 ps of slew), two placement buffers, an OR5x2, a
+BUFx10 with 23 loads (61.8 fF) and an OR4x1 with 257.2 ps of slew at its
+output: 1,091.1 ps from the launching clock pin to the capture pin at SS,
+against 945.1 ps from the launch to the required time (the capturing
+register is clocked 84.1 ps earlier). The fix stage (repair on extracted parasitics and a
+detailed route of the changed nets), the final database and the
+command's whole run on this route have not run yet.
 
 Time
 ----
