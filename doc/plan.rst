@@ -259,9 +259,13 @@ extracted parasitics to 10 and 15 ps, adds any port and SRAM-input buffer
 chains still due, legalizes the new and resized cells around locked ones,
 and routes only their nets globally again, incrementally, so every other
 net keeps its guide. It takes out the old wires of those nets and of the
-nets of every cell within 1 um of a changed one, because on run flow_25 a
-flop beside two new hold buffers kept a wire that left its scan pin
-without an access point (DRT-1231). From the same guides the router gave
+nets of every cell within 1 um of a changed one. The router can still stop
+on a pin of a net that kept its wires, for want of an access point
+(DRT-1231); the detailed route (``flow/eco_route.sh``) then runs again on
+the same input, with the wires of the nets of every cell within 1 um of
+each pin so named taken out as well, up to twice, and a last time
+with every signal wire taken out; the stage fails if the router stops in
+that session too. From the same guides the router gave
 most nets their old wires on run flow_23 (57% identical, 38.6 mm of
 1,810.7 mm changed). Last, the remaining setup
 misses are repaired by flavour swaps alone, which keep every wire

@@ -114,13 +114,10 @@ close $out
 
 # Every signal wire is taken out, and the design is routed globally again
 # in full, as in the global-route stage, so that the router starts from
-# guides that fit together. Rerouting only the touched nets stopped run
-# flow_19's second ECO attempt in the router's second iteration with
-# DRT-1231 (a pin of an untouched scan net without an access point); and
-# with the touched nets alone routed globally again, incrementally, the
-# third attempt's router started from 116,835 violations (the route stage
-# had 80,986) with seven times as many shorts, and still had 26,763 after
-# five iterations, when it was stopped.
+# guides that fit together: with only the touched nets routed globally
+# again, incrementally, and every wire taken out, run flow_19's ECO router
+# started from 116,835 violations (the route stage: 80,986) with seven
+# times as many shorts, and still had 26,763 after five iterations.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

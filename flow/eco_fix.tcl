@@ -23,6 +23,7 @@
 
 source flow/settings_late.tcl
 source flow/settings_eco.tcl
+source flow/wires.tcl
 set stage_in [expr {[info exists ::env(STAGE_IN)] ? $::env(STAGE_IN) : "build/flow/6_3_route.odb"}]
 set stage_out [expr {[info exists ::env(STAGE_OUT)] ? $::env(STAGE_OUT) : "build/flow/6_5_0_fix_grt.odb"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/flow/reports"}]
@@ -163,56 +164,11 @@ set_routing_layers -signal [join $routing(signal) -] -clock [join $routing(clock
 global_route -end_incremental -congestion_report_file $report_dir/6_5_fix_congestion.rpt
 
 # Nets of the cells beside a changed cell lose their old wires too and keep
-# their guides. With only the touched nets' wires taken out, run flow_25's
-# fix route stopped in its third iteration with DRT-1231 on an untouched
-# scan pin (u_cov_engine/u_window/window[7][18] SI) with two new hold
-# buffers within a micron of it; with every old wire taken out it converged
-# far more slowly than the route stage and did not finish in 71 minutes.
-# Each cell within eco(neighbour_reach) um of a new, resized or moved cell
-# gives up the wires of its signal nets.
-set reach [expr {round($eco(neighbour_reach) * [$block getDbUnitsPerMicron])}]
-set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
-array unset bins
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
-      lappend bins($bx,$by) $inst
-    }
-  }
-}
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
-    for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-      if {![info exists bins($bx,$by)]} continue
-      foreach other $bins($bx,$by) {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-          if {[dict exists $touched [$net getId]]} continue
-          dict set neighbours [$net getId] $net
-        }
-      }
-    }
-  }
-}
-set cleared 0
-dict for {id net} $neighbours {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+# their guides: each cell within eco(neighbour_reach) um of a new, resized
+# or moved cell gives up the wires of its signal nets (flow/wires.tcl).
+# Where the router still stops on a pin without an access point (DRT-1231),
+# the route session takes out more wires and routes again (flow/route.sh).
+set cleared [wire_take_out [wire_nets_near $block $changed $eco(neighbour_reach)]]
 set out [open $report a]
 puts $out "Old wires taken out of $cleared nets of cells within $eco(neighbour_reach) um of a changed cell, their guides kept"
 close $out

@@ -45,8 +45,8 @@ set eco(fix_hold_margin) 15
 set eco(swap_setup_margin) 5
 
 # Cells within this reach of a cell that the fix stage adds, resizes or
-# moves give up their nets' detailed wires (um, flow/eco_fix.tcl): two new
-# hold buffers within a micron of an untouched flop left its scan pin
-# without an access point in run flow_25; at 2 um, 3,000 hold buffers of
-# that run's route would have taken the wires of 68,436 nets
+# moves give up their nets' detailed wires (um, flow/eco_fix.tcl), and so
+# do the cells within it of a pin that the router named as without an
+# access point (flow/eco_route.tcl). At 2 um, the 3,000 hold buffers of run
+# flow_25's fix stage would have taken the wires of 68,436 nets.
 set eco(neighbour_reach) 1.0

@@ -192,7 +192,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`, default
 | `make grt` | scan port buffers, slew and capacitance repair, buffer chains on long output-port and SRAM-input wires, then setup and hold repair on global-route parasitics, each rerouted incrementally, and last a threshold-voltage swap by slack for leakage |
 | `make route` | fill, then detailed route (`ROUTE_END_ITERATION=1` stops the router after two iterations, as in run flow_09) |
 | `make markers` | the detailed route's last markers against supply wires cleared by moving the cell at the marker and routing its nets again |
-| `make fix` | on the detailed route (`FIX_FROM=eco`: on the ECO's database): clock drivers sized for the routed wires, repair of slew, setup and hold on extracted parasitics, buffer chains on long output-port and SRAM-input wires where the global-route stage left any, new and resized cells legalized around locked ones, only their nets routed globally again and the old wires of their nets and of the nets of cells within 1 um of them taken out, then the detailed route and its last markers cleared; last, setup misses repaired by flavour swaps alone on the routed wires |
+| `make fix` | on the detailed route (`FIX_FROM=eco`: on the ECO's database): clock drivers sized for the routed wires, repair of slew, setup and hold on extracted parasitics, buffer chains on long output-port and SRAM-input wires where the global-route stage left any, new and resized cells legalized around locked ones, only their nets routed globally again and the old wires of their nets and of the nets of cells within 1 um of them taken out, then the detailed route (run again, with the wires around each pin it names taken out, while the router stops on a pin without an access point) and its last markers cleared; last, setup misses repaired by flavour swaps alone on the routed wires |
 | `make eco` | outside the chain since commit 8d98276 (it ran in the chain up to commit 57969bc, runs flow_19 to flow_22): extraction, clock drivers sized, repair on extracted parasitics, port and SRAM-input buffer chains, the whole design routed globally and then in detail again, a leakage swap on the routed wires, and the last markers cleared |
 | `make final` | final database, netlist, DEF, SPEF and reports, then the GDS, from the fix stage (`FINAL_FROM=route`: from the detailed route after `make markers`) |
 | `make flow-ci` | the placed design with its floorplan and flow checks, and the floorplan check seen to fail on a bypass register moved out of its column |
