@@ -230,9 +230,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 UNIT_TESTS := datapath aligner cov solver paths periphery
 
-.PHONY: test test-bench test-units test-lanes cases signoff early
+.PHONY: test test-bench test-units test-lanes test-flow-scripts cases signoff early
 
-test: test-bench test-units test-lanes
+test: test-bench test-units test-lanes test-flow-scripts
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
@@ -242,6 +242,10 @@ test-units:
 
 test-lanes:
 	bash tests/lanes/run.sh
+
+# The fix stage's route driver against a stand-in for openroad
+test-flow-scripts:
+	bash tests/flow/eco_route_driver.sh
 
 cases:
 	python3 tests/cases/gen_cases.py

@@ -160,8 +160,12 @@ its commit and in runs/:
 
 It runs the `signoff` command on the RTL (`signoff run
 signoff/fulmar_dae.toml --only lock,design,bench,coverage,mutants`), every unit
-testbench under tests/unit/, and the top-level bench at three and four
-covariance lanes (tests/lanes/). CI (`.ci/run`) runs `make test` side by
+testbench under tests/unit/, the top-level bench at three and four
+covariance lanes (tests/lanes/), and the fix stage's route driver
+(`flow/eco_route.sh`) against a stand-in for `openroad` that stops with
+the router's DRT-1231 message (tests/flow/); that test fails on a copy of
+the driver with one session fewer that clears around the named pins, and
+on one that looks for another message number. CI (`.ci/run`) runs `make test` side by
 side with the flow through placement and its floorplan and constraint
 checks (`make flow-ci`), then the scan stitch and `signoff run --early` on
 the stitched database (`make early`, about 14 minutes). The flow at full size keeps CI near an
@@ -281,21 +285,24 @@ The command's open items stand in signoff/pending with their figures.
   local CI run beside it; seven groups had not ended and there is no
   verdict (runs/flow_25_mended_rtl.rst). A whole run needs the machine to
   itself.
-- The fix stage on the route of the mended RTL (commit 8d98276): its
-  repair sized 25 clock drivers, took setup from -175.1 to -4.1 ps and
-  hold to +15.0 ps on the route's extracted parasitics (new nets on
-  estimates), and added the port and SRAM-input buffer chains (911
-  buffers); its detailed route then stopped in the third iteration with
-  DRT-1231 (no access point on an untouched scan pin beside two new hold
-  buffers). Since commit 79da506 the stage takes out every old signal wire
-  and keeps the guides before its detailed route; with that the router
-  passed the third iteration without DRT-1231 but still had 3,227
-  violations after the sixth (the route stage: 288), and the session
-  ended before it finished, so no database after the fix exists
-  (runs/flow_25_mended_rtl.rst). Since commit cd81cb7 the chains go in
-  on the global routes before the detailed route, and since commit
-  6c5bbd1 the fix stage takes out only the wires of the nets of cells
-  within 1 um of a changed cell; neither has run on a routed database.
+- The fix stage on the route of the current RTL: `make signoff` on a
+  clean checkout of commit 0355d67 stopped in the fix stage's detailed
+  route, 14 minutes into the router, with DRT-1231 (no access point on
+  `u_aligner/u_cordic/u_prerotate/out_y[56]$_DFF_P_/SE`, a pin of a net
+  that kept its wires from the route stage). The stage's route now runs
+  again on the same input while the router stops so (`flow/eco_route.sh`:
+  the wires around each named pin taken out, twice at most, then every
+  signal wire). That driver has run only against a stand-in for
+  `openroad` that prints the router's message (tests/flow/), not on a
+  routed database:
+  run flow_28 rebuilt the route from an empty build folder on a new
+  machine (the same figures as runs flow_26 and flow_27 at every stage),
+  and stopped there, before the fix stage
+  (runs/flow_28_fix_route.rst). No database after the fix stage exists
+  for this RTL. On run flow_25 (the RTL before commit 409712d) the fix
+  stage's repair took setup from -175.1 to -4.1 ps and hold to +15.0 ps
+  on extracted parasitics (new nets on estimates), and its detailed route
+  did not finish (runs/flow_25_mended_rtl.rst).
 - Setup and hold on the route of the mended RTL, before any fix: setup
   -122.6 ps at SS (128 endpoints), from `hop_data[84]` into the hop
   ingest's registers, whose 111 clock pins hang on one BUFx4 tap
