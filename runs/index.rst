@@ -332,6 +332,23 @@ built. Area is the standard cell area from the run's own report.
      - 0
      - 0 router markers
      - 32,070 (end of the repair on global routes)
+   * - :doc:`flow_28_fix_route`
+     - the stages of run flow_27 rebuilt from an empty build folder (the
+       same figures at every stage) to the detailed route (0 markers);
+       the fix stage's repair (setup -150.3 to -116.4 ps, hold -10.4 to
+       +15.0 ps on extracted parasitics, new nets on estimates), its
+       first route session stopped by DRT-1231, the second, clear of it,
+       stopped in its first iteration with the run
+     - 234,879 standard cells without taps (end of the repair on global
+       routes)
+     - -128.7 (end of the repair on global routes, global-route
+       parasitics)
+     - +142.6 (same point, the stage report on placement estimates)
+     - -7,227 (same point)
+     - -13.3 ps (same point)
+     - 0
+     - 0 router markers
+     - 32,070 (end of the repair on global routes)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091

@@ -39,9 +39,17 @@ took run flow_26's stitched database through the tree stage of commit
 repair on global routes (setup -128.7 ps, hold -13.3 ps on global-route
 parasitics) and the detailed route: no router marker, and on a probe's
 extracted parasitics setup -150.3 ps (aperture SRAM write data) and hold
--10.4 ps. No fix stage, final database or whole run of the command
-exists for this RTL yet, so the layout rows below are still run
-flow_25's.
+-10.4 ps. `make signoff` on that flow (commit 0355d67) stopped in the
+fix stage's detailed route with DRT-1231; the fix stage's route now runs
+again with more wires taken out while the router stops so (commit
+0859af9). Run flow_28 (runs/flow_28_fix_route.rst) rebuilt the route
+from an empty build folder with the same figures as runs flow_26 and
+flow_27; in its fix stage the first route session stopped with DRT-1231
+on the same pin and the driver routed again with the wires around it
+taken out, which passed the point of the first stop; the run was stopped
+in that session's first router iteration. No fix-stage database, final database or whole
+run of the command exists for this RTL yet, so the layout rows below are
+still run flow_25's.
 
 The layout rows of the table therefore come from run flow_25
 (runs/flow_25_mended_rtl.rst), whose RTL (commit 8cc9ba5) differs from
@@ -287,22 +295,22 @@ The command's open items stand in signoff/pending with their figures.
   itself.
 - The fix stage on the route of the current RTL: `make signoff` on a
   clean checkout of commit 0355d67 stopped in the fix stage's detailed
-  route, 14 minutes into the router, with DRT-1231 (no access point on
+  route with DRT-1231 (no access point on
   `u_aligner/u_cordic/u_prerotate/out_y[56]$_DFF_P_/SE`, a pin of a net
   that kept its wires from the route stage). The stage's route now runs
   again on the same input while the router stops so (`flow/eco_route.sh`:
   the wires around each named pin taken out, twice at most, then every
-  signal wire). That driver has run only against a stand-in for
-  `openroad` that prints the router's message (tests/flow/), not on a
-  routed database:
-  run flow_28 rebuilt the route from an empty build folder on a new
-  machine (the same figures as runs flow_26 and flow_27 at every stage),
-  and stopped there, before the fix stage
-  (runs/flow_28_fix_route.rst). No database after the fix stage exists
-  for this RTL. On run flow_25 (the RTL before commit 409712d) the fix
-  stage's repair took setup from -175.1 to -4.1 ps and hold to +15.0 ps
-  on extracted parasitics (new nets on estimates), and its detailed route
-  did not finish (runs/flow_25_mended_rtl.rst).
+  signal wire). Run flow_28 rebuilt the route from an empty build folder
+  (the same figures as runs flow_26 and flow_27 at every stage) and ran
+  the fix stage on it: the repair took setup from -150.3 to -116.4 ps
+  and hold from -10.4 to +15.0 ps on extracted parasitics (new nets on
+  estimates); the first route session stopped with DRT-1231 on the same
+  pin, and the driver started a second session with the wires of 83 nets
+  around that register taken out. That session passed the point of the
+  first stop without DRT-1231 (90% of its first iteration, 67,857
+  violations) and was stopped there, before its route ended. No database
+  after the fix stage, final database or whole run of the command exists
+  for this RTL (runs/flow_28_fix_route.rst).
 - Setup and hold on the route of the mended RTL, before any fix: setup
   -122.6 ps at SS (128 endpoints), from `hop_data[84]` into the hop
   ingest's registers, whose 111 clock pins hang on one BUFx4 tap
@@ -356,10 +364,11 @@ The command's open items stand in signoff/pending with their figures.
 - Run time: `make signoff` from an empty build folder has not run in one
   piece. With the ECO out of the chain (commit 8d98276) the flow to the
   final database is the flow to the route (about four hours on run
-  flow_25, the repair on global routes with its hold repair included),
-  the fix stage and the final stage; the command's whole run took 3 h
-  55 min on run flow_21, so make signoff comes to about 9.5 hours, more
-  than a session (runs/make_signoff_time.rst).
+  flow_25; 5 h 33 min from an empty build folder on run flow_28, 2 h
+  40 min of it in the repair on global routes), the fix stage and the
+  final stage; the command's whole run took 3 h 55 min on run flow_21,
+  so make signoff comes to about 10 hours (runs/make_signoff_time.rst,
+  runs/flow_28_fix_route.rst).
 - Mutant survivors: four of 30 over all modules and three of 20 in control
   still survive; doc/verification.rst gives the reason for each.
 - CI takes about an hour against the 20 minutes aimed at: 56.0 minutes
@@ -378,7 +387,9 @@ killed, the four-state netlist check run again by hand at commit ff5e42f
 runs/flow_21_signoff.rst) for the rows that say so; runs flow_22 to
 flow_24 for the figures that say so; runs flow_26 and flow_27 (the RTL of commit
 409712d, runs/flow_26_register_reset.rst and
-runs/flow_27_gates_out_of_row.rst) for the figures that say so;
+runs/flow_27_gates_out_of_row.rst, and run flow_28, the same stages
+rebuilt by the flow of commit 0859af9, runs/flow_28_fix_route.rst) for
+the figures that say so;
 `make test` on a clean clone of commit 409712d with an empty HOME for
 the function, coverage and mutant rows, and `make test` at commit
 729c907 for the throughput row. The layout picture is run flow_25's
