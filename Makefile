@@ -40,7 +40,7 @@ SOURCES_grt_repair := $(FLOW)/6_2_1_groute.odb flow/report_sram.tcl flow/grt_rep
   flow/settings_eco.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings.tcl flow/settings_late.tcl \
   flow/timing.tcl flow/report.tcl flow/area.tcl $(wildcard constraints/*.sdc constraints/*.tcl)
 SOURCES_route := $(FLOW)/6_2_grt.odb flow/route.tcl flow/settings.tcl flow/settings_late.tcl
-SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/clock_drivers.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.sh flow/eco_route.tcl flow/wires.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl \
+SOURCES_eco := $(FLOW)/6_3_route.odb flow/extract.tcl flow/eco.tcl flow/clock_drivers.tcl flow/port_buffers.tcl flow/macro_buffers.tcl flow/settings_eco.tcl flow/eco_route.sh flow/eco_route.tcl flow/wires.tcl flow/eco_leakage.tcl flow/eco_drc.tcl flow/vt_swap.tcl flow/keep_wires.tcl \
   flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 # The fix stage takes the detailed route; with FIX_FROM = eco it takes the
@@ -56,8 +56,10 @@ endif
 SOURCES_fix_repair := $(FIX_INPUT) flow/extract.tcl flow/eco_fix.tcl flow/wires.tcl flow/clock_drivers.tcl flow/port_buffers.tcl \
   flow/macro_buffers.tcl flow/settings_eco.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
-SOURCES_fix := $(FLOW)/6_5_0_fix_grt.odb flow/eco_route.sh flow/eco_route.tcl flow/wires.tcl flow/extract.tcl flow/eco_drc.tcl \
-  flow/eco_swap.tcl flow/settings_eco.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
+SOURCES_fix_route := $(FLOW)/6_5_0_fix_grt.odb flow/eco_route.sh flow/eco_route.tcl flow/wires.tcl \
+  flow/settings_eco.tcl flow/settings.tcl flow/settings_late.tcl
+SOURCES_fix := $(FLOW)/6_5_0_fix_route.odb flow/extract.tcl flow/eco_drc.tcl flow/eco_swap.tcl flow/keep_wires.tcl \
+  flow/settings_eco.tcl flow/settings.tcl flow/settings_late.tcl flow/timing.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 # The final stage takes the fix stage's database; with FINAL_FROM = route it
 # takes the detailed route itself once its last markers are cleared, with no
@@ -93,7 +95,8 @@ $(STAMPS)/grt_repair.sum: $(FLOW)/6_2_1_groute.odb
 $(STAMPS)/route.sum: $(FLOW)/6_2_grt.odb
 $(STAMPS)/eco.sum: $(FLOW)/6_3_route.odb
 $(STAMPS)/fix_repair.sum: $(FIX_INPUT)
-$(STAMPS)/fix.sum: $(FLOW)/6_5_0_fix_grt.odb
+$(STAMPS)/fix_route.sum: $(FLOW)/6_5_0_fix_grt.odb
+$(STAMPS)/fix.sum: $(FLOW)/6_5_0_fix_route.odb
 $(STAMPS)/markers.sum: $(FLOW)/6_3_route.odb
 $(STAMPS)/final.sum: $(FINAL_INPUT)
 
@@ -169,6 +172,7 @@ $(FLOW)/6_4_eco.odb: $(STAMPS)/eco.sum
 	bash flow/eco_route.sh $(FLOW)/6_4_0_eco_grt.odb $(FLOW)/6_4_1_eco_route.odb 6_4_eco $(FLOW)/logs/6_4_1_eco_route.log
 	STAGE_IN=$(FLOW)/6_4_1_eco_route.odb $(OPENROAD) -log $(FLOW)/logs/6_4_1_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_leakage.log flow/eco_leakage.tcl
+	STAGE_IN=$(FLOW)/6_4_1_eco_route.odb STAGE_OUT=$(FLOW)/6_4_2_eco_swap.odb $(OPENROAD) -log $(FLOW)/logs/6_4_keep_wires.log flow/keep_wires.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_4_eco_drc.log flow/eco_drc.tcl
 
 # Fixes on the detailed route (or the ECO's database): clock drivers, repair
@@ -176,17 +180,21 @@ $(FLOW)/6_4_eco.odb: $(STAMPS)/eco.sum
 # routed globally again (6_5_0_fix_grt.odb); then the detailed route
 # (again with more wires taken out while the router stops on a pin without
 # an access point), any marker against a supply net cleared as in the ECO,
-# and the last setup misses by flavour swaps on the routed wires
+# and the last setup misses by flavour swaps on the routed wires, held to
+# their input: no cell moved or resized, no wire lost
 $(FLOW)/6_5_0_fix_grt.odb: $(STAMPS)/fix_repair.sum
 	STAGE_IN=$(FIX_INPUT) $(OPENROAD) -log $(FLOW)/logs/6_5_extract_in.log flow/extract.tcl
 	STAGE_IN=$(FIX_INPUT) $(OPENROAD) -log $(FLOW)/logs/6_5_0_fix.log flow/eco_fix.tcl
 
+$(FLOW)/6_5_0_fix_route.odb: $(STAMPS)/fix_route.sum
+	bash flow/eco_route.sh $(FLOW)/6_5_0_fix_grt.odb $@ 6_5_fix $(FLOW)/logs/6_5_0_fix_route.log
+
 $(FLOW)/6_5_fix.odb: $(STAMPS)/fix.sum
-	bash flow/eco_route.sh $(FLOW)/6_5_0_fix_grt.odb $(FLOW)/6_5_0_fix_route.odb 6_5_fix $(FLOW)/logs/6_5_0_fix_route.log
 	STAGE_IN=$(FLOW)/6_5_0_fix_route.odb STAGE_OUT=$(FLOW)/6_5_1_fix_drc.odb MARKERS_IN=$(FLOW)/reports/6_5_fix_drc.rpt \
 	  MARKERS_OUT=$(FLOW)/reports/6_5_fix_drc_fix.rpt $(OPENROAD) -log $(FLOW)/logs/6_5_fix_drc.log flow/eco_drc.tcl
 	STAGE_IN=$(FLOW)/6_5_1_fix_drc.odb $(OPENROAD) -log $(FLOW)/logs/6_5_1_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(FLOW)/logs/6_5_swap.log flow/eco_swap.tcl
+	STAGE_IN=$(FLOW)/6_5_1_fix_drc.odb STAGE_OUT=$@ $(OPENROAD) -log $(FLOW)/logs/6_5_keep_wires.log flow/keep_wires.tcl
 
 # Final database, netlist and DEF, then the GDS streamed by the flow's KLayout script
 $(FLOW)/6_final.odb: $(STAMPS)/final.sum

@@ -267,13 +267,19 @@ each pin so named taken out as well, up to twice, and a last time
 with every signal wire taken out; the stage fails if the router stops in
 that session too. From the same guides the router gave
 most nets their old wires on run flow_23 (57% identical, 38.6 mm of
-1,810.7 mm changed). Last, the remaining setup
-misses are repaired by flavour swaps alone, which keep every wire
-(``flow/eco_swap.tcl``). On run flow_22's ECO database this took setup at
-SS from -68.7 to -12.6 ps after the fix route and to +6.8 ps after the
-swap, hold to a pass in every mode and corner by the command, and the
-pins over the slew limit at SS from 208 to 48 (runs/flow_23_fix.rst,
-runs/flow_24_swap.rst). Since commit 8d98276 the fix stage reads the
+1,810.7 mm changed). On run flow_22's ECO database the fix stage took
+setup at SS from -68.7 to -12.6 ps after the fix route
+(runs/flow_23_fix.rst). Last, the remaining setup misses are repaired by
+flavour swaps alone (``flow/eco_swap.tcl``). Each round takes the worst
+path to every endpoint within 5 ps of a miss and moves each logic cell on
+it one flavour faster (RVT to LVT, LVT to SLVT) with ``replace_cell``,
+which keeps the cell's footprint and pins and so every wire; a round that
+leaves setup or hold worse is taken back. We do not use the resizer's
+swap sequence here, because on run flow_28 it also sized 52 cells up in
+place and took the wires off the 644 nets of the cells it changed.
+``flow/keep_wires.tcl`` then holds the result to its input: the stage
+fails if a cell moved or changed its footprint, or a net lost its wire.
+Since commit 8d98276 the fix stage reads the
 detailed route itself, and the ECO is outside the chain (``FIX_FROM=eco``
 runs the fix stage after it, as runs flow_23 and flow_24 did).
 
