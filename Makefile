@@ -266,15 +266,18 @@ early: $(FLOW)/5_2_stitch.odb
 
 # Whole sign-off: every stage to GDS, then the command and the project's own
 # checks on the final netlist and database side by side, since the
-# command's audits at the end of its run leave most cores idle. Every part
-# runs; the target fails if any of them failed.
+# command's audits at the end of its run leave most cores idle. The IR
+# check on the busiest windows waits for the command: its parallel sessions
+# (three power runs, then six grid runs) beside the command's timing runs
+# used up the machine's 47 GB, and the kernel killed the command (run
+# flow_28). Every part runs; the target fails if any of them failed.
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW)/6_final.v CHECK_VT_INPUT=$(FLOW)/6_final.odb \
   XPROP_NETLIST=$(FLOW)/6_final.v CLOCK_ODB=$(FLOW)/6_final.odb CLOCK_SPEF=$(FLOW)/6_final.spef \
   CLOCK_REPORT=$(FLOW)/reports/clock_structure_final.rpt
 # Threads of each own check while the command runs beside them
 OWN_CORES ?= 3
 OWN_FINAL := check-clock-gates check-vt-share check-xprop check-xprop-netlist \
-  check-scan-shift power-workloads check-sram-enable clock-structure views check-ir-windows
+  check-scan-shift power-workloads check-sram-enable clock-structure views
 
 signoff: $(FLOW)/6_final.gds
 	status=0; \
@@ -284,6 +287,7 @@ signoff: $(FLOW)/6_final.gds
 	  $(MAKE) --no-print-directory $(FINAL_CHECKS) NUM_CORES=$(OWN_CORES) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	wait $$command || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) check-ir-windows || { echo "own check check-ir-windows failed"; status=1; }; \
 	cat build/signoff_full.log; \
 	exit $$status
 
