@@ -15,11 +15,10 @@ domain at the targets' corner:
 * idle, with the clocks running and no hops, at most 15% of full load.
 
 All figures below come from ``make power-workloads`` on the routed block of
-run flow_21 after its ECO (final database and netlist, the final stage's
-extraction for both corners), run by ``make signoff`` at commit 8a6605b
-(runs/flow_21_signoff.rst); the figures of run flow_19 after its ECO
-and of run flow_09 are given beside them where they differ. The activity is the gate-level simulation of that
-netlist by the check itself. The method is described with the project's own
+run flow_28 (final database and netlist after the fix stage, the final
+stage's extraction for both corners), run by ``make signoff`` at commit
+ce3b78b (runs/flow_28_fix_route.rst). The activity is the gate-level
+simulation of that netlist by the check itself. The method is described with the project's own
 checks (section Workload power).
 
 Windows
@@ -91,9 +90,8 @@ The targets' corner is SS. The kit's SS Liberty files of the flow's list
 ``PVT_0P63V_100C``, which is the specification's 0.63 V and 100 C. The TT
 files give 0.7 V and 25 C. ``fakeram_256x128`` has a typical view only (0.7
 V, 25 C), which is read at both corners. The kit's RC rules have one
-corner, and the three sign-off SPEF files of run flow_09 are identical, so
-only the Liberty differs between the two columns; run flow_21 read its one
-extracted SPEF at both. The clock frequency and
+corner, so only the Liberty differs between the two columns, and the check
+reads the one extracted SPEF at both. The clock frequency and
 the activity are the same at both corners.
 
 Split
@@ -104,9 +102,9 @@ or as data, in the functional constraints. A cell reached by ``clk_core``
 alone counts as ``clk_core``, and likewise for the two other clocks. A cell
 reached by two clocks is counted as mixed (59 cells, and the 20 that the
 log lists are all in ``u_reg_block``, behind the status word that crosses
-from ``clk_core``). Run flow_21 after its ECO counts 219,973 ``clk_core``
-cells, 7,719 ``clk_byp`` and 395 ``clk_reg``. A cell that no clock reaches is
-counted as unclocked (311,554 cells, 0.064 mW at SS). Most of them are the fill and decap cells
+from ``clk_core``). Run flow_28 counts 224,677 ``clk_core``
+cells, 7,982 ``clk_byp`` and 416 ``clk_reg``. A cell that no clock reaches is
+counted as unclocked (335,015 cells, 0.064 mW at SS). Most of them are the fill and decap cells
 of the route stage, with the tap and tie cells and any cell held constant
 by the case analysis on the test pins. The domains and the SRAMs add up
 to every instance, and their power to the tool's total within 0.1%.
@@ -120,7 +118,7 @@ counts in the ratios.
 Results
 -------
 
-Power in mW, run flow_21 after its ECO. SRAM figures are estimates.
+Power in mW, run flow_28. SRAM figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -135,49 +133,49 @@ Power in mW, run flow_21 after its ECO. SRAM figures are estimates.
      - SRAM, 4 / 0.2 mW (estimate)
    * - SS
      - full load
-     - 26.101
-     - 0.193
-     - 0.013
+     - 27.403
+     - 0.264
+     - 0.016
      - 0.064
      - 2.210
      - 3.353
    * - SS
      - ingest and alignment
-     - 8.623
-     - 0.193
-     - 0.013
+     - 9.497
+     - 0.264
+     - 0.016
      - 0.064
      - 2.028
      - 3.079
    * - SS
      - idle
-     - 5.563
-     - 0.193
-     - 0.013
+     - 6.302
+     - 0.264
+     - 0.016
      - 0.064
      - 1.289
      - 2.000
    * - TT
      - full load
-     - 28.085
-     - 0.191
-     - 0.012
+     - 28.807
+     - 0.221
+     - 0.013
      - 0.006
      - 2.210
      - 3.353
    * - TT
      - ingest and alignment
-     - 5.698
-     - 0.191
-     - 0.012
+     - 5.955
+     - 0.221
+     - 0.013
      - 0.006
      - 2.028
      - 3.079
    * - TT
      - idle
-     - 1.703
-     - 0.191
-     - 0.012
+     - 1.800
+     - 0.221
+     - 0.013
      - 0.006
      - 1.289
      - 2.000
@@ -188,50 +186,37 @@ The ratios of ``clk_core`` cell power to full load:
    :header-rows: 1
 
    * - workload
-     - SS, run flow_21 after the ECO (judged)
-     - TT, the same (for reference)
-     - SS, run flow_19 after its ECO
-     - SS, run flow_09
+     - SS (judged)
+     - TT (for reference)
      - limit
      - result
    * - ingest and alignment
-     - 33.04%
-     - 20.29%
-     - 29.45%
-     - 36.69%
+     - 34.66%
+     - 20.67%
      - 45%
      - pass
    * - idle
-     - 21.31%
-     - 6.06%
-     - 17.52%
-     - 26.96%
+     - 23.00%
+     - 6.25%
      - 15%
      - **miss**
 
-Idle misses its limit at the targets' corner by 6.31 points, more than
-on run flow_19. At SS the ``clk_core`` cells leak 4.722 mW in the idle
-window against 0.840 mW of internal and switching power; SLVT cells leak
-3.197 mW of it, LVT 1.226 and RVT 0.300. At full load the same cells leak
-3.644 mW, because leakage depends on the states the logic holds. SLVT
-cells are 13.83% of the cells on this netlist against 4.61% on run
-flow_19 after its ECO: the setup repair on global routes took setup from
--74.6 to -14.0 ps largely by moving cells to the fastest flavour, and the
-swap after it (SLVT to LVT above 120 ps of slack) took the block's
-leakage at SS only from 6.154 to 4.672 mW (runs/flow_21_gate_clones.rst).
-The ECO's leakage swap on the routed wires kept one of its five rounds
-(LVT to RVT above 250 ps, 4.680 to 4.314 mW); its SLVT to LVT round above
-100 ps would have saved 0.34 mW more and was undone, since it left TNS
-307 ps worse with WNS unchanged (runs/flow_21_eco.rst). With full load as
-it is, the idle cells would have to leak at most 3.08 mW instead of
-4.72 mW at 100 C, so the closing run needs fewer SLVT cells from the
-repair on global routes, not only a swap after it. The netlist also
-misses setup at SS by 101.9 ps (runs/flow_21_eco.rst).
+Idle misses its limit at the targets' corner by 8.00 points. At SS the
+``clk_core`` cells leak 5.465 mW in the idle window against 0.837 mW of
+internal and switching power; SLVT cells leak 3.448 mW of it, LVT 1.791
+and RVT 0.226. At full load the same cells leak 4.280 mW, because leakage
+depends on the states the logic holds. SLVT cells are 14.08% of the cells
+on this netlist. The setup repair on global routes reaches its slack
+largely by moving cells to the fastest flavour, and the swap after it
+(SLVT to LVT above a slack threshold) gives back only part of that
+leakage. With full load as it is, the idle cells would have to leak at
+most 3.27 mW instead of 5.47 mW at 100 C, so the closing run needs fewer
+SLVT cells from the repair on global routes, not only a swap after it.
+The netlist also misses setup at SS by 156.1 ps.
 
 The ``clk_byp`` and ``clk_reg`` cells draw nearly the same in all three
 windows, since the bypass bus carries no traffic in any of the bench's
-runs. ``clk_byp`` cells draw 0.193 mW at SS in run flow_21 after its ECO
-(0.261 mW in run flow_19 after its ECO) against 0.117 mW in run flow_09: its tree now carries the chain of delay buffers that
+runs. ``clk_byp`` cells draw 0.264 mW at SS: its tree carries the chain of delay buffers that
 brings the ungated valid registers to the register mean, and the stage
 columns' clock wires cross the die (plan, Clocking).
 
@@ -239,7 +224,7 @@ Not covered
 -----------
 
 The simulation has no delays, so glitch power is missing. Each workload is
-one window of one set period. The netlist of run flow_21 after its ECO
-misses setup at SS by 101.9 ps, so it does not run at 960 MHz at that
+one window of one set period. The netlist of run flow_28
+misses setup at SS by 156.1 ps, so it does not run at 960 MHz at that
 corner, and its power is computed at the nominal clock all the same. The
 SRAM figures are estimates, and the SS column uses the typical SRAM view.

@@ -334,21 +334,17 @@ built. Area is the standard cell area from the run's own report.
      - 32,070 (end of the repair on global routes)
    * - :doc:`flow_28_fix_route`
      - the stages of run flow_27 rebuilt from an empty build folder (the
-       same figures at every stage) to the detailed route (0 markers);
-       the fix stage's repair (setup -150.3 to -116.4 ps, hold -10.4 to
-       +15.0 ps on extracted parasitics, new nets on estimates), its
-       first route session stopped by DRT-1231, the second, clear of it,
-       stopped in its first iteration with the run
-     - 234,879 standard cells without taps (end of the repair on global
-       routes)
-     - -128.7 (end of the repair on global routes, global-route
-       parasitics)
-     - +142.6 (same point, the stage report on placement estimates)
-     - -7,227 (same point)
-     - -13.3 ps (same point)
+       same figures at every stage), the fix stage (its route in two
+       sessions, the first stopped by DRT-1231), the final database and
+       GDS; the command's whole run was killed for memory after 19 groups
+     - 237,210 standard cells without taps, fill and decap (final)
+     - -156.1 (the command's slack check, final; aperture SRAM write data)
+     - +75.3 (``make bypass-segments``, input to stage 1)
+     - -6,113 (the command's slack check)
+     - met at SS, TT and FF (the same check)
      - 0
-     - 0 router markers
-     - 32,070 (end of the repair on global routes)
+     - 0 router markers; the command's DRC passes
+     - 31,977 without taps and fill (final)
    * - :doc:`rtl_register_pairing`
      - floorplan, for the rtl check (PASS, every register paired)
      - 219,091
@@ -404,6 +400,12 @@ the last one with ``--record``.
        recorded figures; slack (-101.9 ps setup, -52.1 ps hold at SS),
        clocks and electrical open
 
+   * - :doc:`flow_28_fix_route`
+     - run flow_28 (final database and GDS), whole run in ``make signoff``,
+       killed for memory after 80 minutes; the other groups by ``--only``
+     - no verdict: 19 groups ended (slack and electrical open, the rest
+       pass, LVS among them); the eight other groups had not ended when this row was written
+
 Hand-off views
 --------------
 
@@ -437,6 +439,12 @@ Runs of ``make views``, which writes the views and reads them back.
        ``byp_out_data`` clock-to-output (152, 136 and 123 ports, worst
        1.989%), so ``make views`` fails; without the output pins'
        capacitance 3 figures miss at SS, the unbuffered ``scan_out`` ports
+
+   * - :doc:`flow_28_fix_route`
+     - run flow_28 (final database)
+     - abstract passes; every port figure within 1% at FF, one outside at
+       SS and TT (``scan_out[15]`` clock-to-output from ``clk_reg``,
+       1.276% and 1.120%), so ``make views`` fails
 
 Model studies
 -------------
@@ -487,6 +495,12 @@ Runs of ``make power-workloads`` on a routed database.
        21.31% (miss; 4.722 of its 5.563 mW is leakage, 3.197 mW in SLVT
        cells); at TT 20.29% and 6.06%
 
+   * - :doc:`flow_28_fix_route`
+     - run flow_28 (final database)
+     - at SS, ``clk_core`` cells: ingest 34.66% of full load (pass), idle
+       23.00% (miss; 5.465 of its 6.302 mW is leakage, 3.448 mW in SLVT
+       cells); at TT 20.67% and 6.25%
+
 Static IR drop on the busiest windows
 -------------------------------------
 
@@ -515,6 +529,11 @@ Runs of ``make check-ir-windows`` on a routed database.
      - run flow_21 after its ECO
      - PASS at FF, 1.25 times the window power (estimates): VDD 2.219% and
        1.742%, VSS 2.279% and 1.758% in the alignment and solver windows
+
+   * - :doc:`flow_28_fix_route`
+     - run flow_28 (final database)
+     - PASS at TT, FF and SS, 1.25 times the window power (estimates); SS
+       worst: VDD 2.332%, VSS 2.240% in the alignment window
 
 Studies
 -------
