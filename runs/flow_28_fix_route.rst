@@ -248,7 +248,11 @@ signoff``. The eight groups were then run alone on the machine with
 crossings,exceptions,clocks,sdc,constrained,ir,macros,routing -j 12
 --out build/signoff/rest`` from 21:46::
 
-   (no group had ended when this record was written)
+   PASS  crossings    11 of 11 items passed, 2958 s
+   PASS  macros       7 of 7 items passed, 3704 s
+
+The ir, routing, clocks, exceptions, sdc and constrained groups had not
+ended when this record was written, 87 minutes into that run.
 
 The failing items of the whole run::
 

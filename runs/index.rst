@@ -404,7 +404,7 @@ the last one with ``--record``.
      - run flow_28 (final database and GDS), whole run in ``make signoff``,
        killed for memory after 80 minutes; the other groups by ``--only``
      - no verdict: 19 groups ended (slack and electrical open, the rest
-       pass, LVS among them); the eight other groups had not ended when this row was written
+       pass, LVS among them); of the eight others by ``--only``, crossings and macros pass and six had not ended after 87 minutes
 
 Hand-off views
 --------------

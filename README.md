@@ -36,7 +36,7 @@ run and the project's own checks ("run flow_28" below). The whole run did
 not end: the kernel killed it for want of memory after 80 minutes, when
 19 of its groups had ended, so it gave no verdict and wrote no record.
 Its other eight groups were then run alone with `--only` on the same
-database (which had not ended when this file was written). A miss stands in the table in bold, with its
+database (crossings and macros pass; ir, routing, clocks, exceptions, sdc and constrained had not ended after 87 minutes, when this file was written). A miss stands in the table in bold, with its
 figure, and in the Open list.
 
 | target | specification | measured | from |
@@ -50,13 +50,13 @@ figure, and in the Open list.
 | die | at most 88,100 um2 | 374.112 x 235.440 um, 88,081 um2, fixed in the flow settings; 53.96% utilization after the repair on global routes | flow report, run flow_28 |
 | RTL against netlist | every register paired and equal | passes: every register paired and equal (101 of 69,109 compare points rest on 20,000 random cycles) | `signoff` rtl, run flow_28 |
 | clock structure | at most two gates between root and register | 0 to 2 gates, every flop; routed, extracted, the clk_core registers spread 570.7 to 856.8 ps at SS; worst enable slack +9.7 ps (register gates), +30.7 (unit gates), +15.7 (SRAM) | `make clock-structure`, run flow_28 |
-| clock-pin slew | at most 60 ps at TT | 59.0 ps at the worst pin, 0 of 22,281 pins over (the hop store's read-select registers) | `make clock-structure`, run flow_28; the command's clocks group has not ended on this database |
-| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | **clk_core 53.5 ps from the register mean at SS (open)**, 61.8 ps from their own mean; clk_byp 49.7 ps; clk_reg 2.4 ps; by the project's script | `make clock-structure`, run flow_28; the command's clocks group has not ended on this database |
+| clock-pin slew | at most 60 ps at TT | 59.0 ps at the worst pin, 0 of 22,281 pins over (the hop store's read-select registers) | `make clock-structure`, run flow_28; the command's clocks group had not ended on this database |
+| port registers | within 5% of the period of the mean (52 ps clk_core, 62.5 ps clk_byp) | **clk_core 53.5 ps from the register mean at SS (open)**, 61.8 ps from their own mean; clk_byp 49.7 ps; clk_reg 2.4 ps; by the project's script | `make clock-structure`, run flow_28; the command's clocks group had not ended on this database |
 | setup, slow corner, routed | met in every mode | **-156.1 ps in func and bist, 87 endpoints, TNS -6.113 ns (open)**, the BIST mode synchronizer to aperture SRAM 0's write data (`wd_in[74]`) | `signoff` slack, run flow_28 |
 | hold, every corner, routed | met | met in every mode at SS, TT and FF | `signoff` slack, run flow_28 |
 | slew, routed | at most 320 ps | **84 pins over at SS (53 at TT, 65 at FF), worst 420.8 ps (open)**, in the path estimator's register file | `signoff` electrical, run flow_28 |
 | bypass segments | each within its budget, one whole clk_byp cycle west to east | setup +75.3, +499.7 and +340.6 ps at SS, hold +20.3, +51.7 and +29.2 ps at FF | `make bypass-segments`, run flow_28 |
-| routing | no router marker, no open or short | the router ended with no marker and no antenna violation; the command's routing group has not ended on this database | router report and `signoff` routing, run flow_28 |
+| routing | no router marker, no open or short | the router ended with no marker and no antenna violation; the command's routing group had not ended on this database | router report and `signoff` routing, run flow_28 |
 | DRC | the kit's deck clean | passes on the 183 of 912 windows the command draws; 18 rules that stock blocks break too are not judged | `signoff` drc, run flow_28 |
 | LVS | no short, no open | passes: no short, no open net (metal and vias traced; the kit has no LVS deck) | `signoff` lvs, run flow_28 |
 | scan | every chain shifts | 16 chains, all pass on the final netlist (2,415 flops in the longest) | `check-scan-shift`, run flow_28 |
@@ -65,7 +65,7 @@ figure, and in the Open list.
 | idle power | at most 15% of full load, clk_core cells at SS | **23.00% (open)**: 6.302 of 27.403 mW, 5.465 mW of it leakage at 100 C, 3.448 mW in SLVT cells | `power-workloads`, run flow_28 |
 | ingest and alignment power | at most 45% of full load at SS | 34.66% (9.497 mW) | `power-workloads`, run flow_28 |
 | workload power | reported | 29.044 mW of cells at TT at full load, SRAMs 2.210 mW (estimate); 27.403 mW clk_core cells at SS | `power-workloads`, run flow_28 |
-| static IR drop, average | at most 2.4% at full load | not measured: the command's ir group has not ended on this database | `signoff` ir, run flow_28 |
+| static IR drop, average | at most 2.4% at full load | not measured: the command's ir group had not ended on this database | `signoff` ir, run flow_28 |
 | static IR drop, busiest windows | at most 3% at 1.25 x the window's power | passes at TT, FF and SS, each with its own busiest windows; SS worst: VDD 2.332%, VSS 2.240% (alignment window), routed and extracted; SRAMs at 4 / 0.2 mW, estimate | `check-ir-windows`, run flow_28 |
 | hand-off views | read back within 1% of the block's timing | abstract passes; 2,128 port figures at each corner, all within 1% at FF; **one outside 1% at SS and TT (open)**, `scan_out[15]` clock-to-output from `clk_reg` (1.276% at SS, 1.120% at TT) | `make views`, run flow_28 |
 | delay accuracy | stated in the specification | common delay offset 143 ps rms at 30 dB, down from 408 ps, over the 184 of 200 random four-path channels whose paths matched: delays 5 to 160 ns at least 8 ns apart, amplitudes 0.3 to 1.0 (one at 1.0), angles -60 to +60 degrees, random hop carrier phases, hop timing offsets within +/-1 ns, peak 1,800, SNR against the mean power of the noiseless response (specification, Aligner, Delay accuracy) | runs/accuracy_study.rst |
@@ -217,7 +217,7 @@ only generated files.
   stage to the GDS.
 - On run flow_28 the command's lock, design, bench, size, structure,
   coverage, equiv, mutants, gatesim, drc, placement, rtl, power, lvs,
-  parasitics, corners and grid groups pass.
+  parasitics, corners and grid groups pass. In the run of the remaining groups crossings and macros pass.
 - The clock structure on run flow_28's final database, by the project's
   script: at most two gates between a root and any register, every
   clock-pin slew under 60 ps at TT, every clock gate's enable met, and
@@ -252,7 +252,7 @@ Every figure below is of run flow_28.
   all in the path estimator's register file (`u_registers`).
 - Port registers: the `clk_core` port registers lie up to 53.5 ps from
   the register mean at SS against 52 ps, by the project's script
-  (61.8 ps from their own mean). The command's clocks group has not ended on this database.
+  (61.8 ps from their own mean). The command's clocks group had not ended on this database.
 - Idle power at SS is 23.00% of full load against 15%: 5.465 mW of the
   idle window's 6.302 mW is leakage at 100 C, 3.448 mW of it in SLVT
   cells, which are 14.08% of the cells (doc/power.rst).
@@ -264,7 +264,7 @@ Every figure below is of run flow_28.
   kernel killed it for want of memory 80 minutes in, beside the project's
   IR check, which `make signoff` now runs after the command (commit
   2a8eae5). The eight groups that had not ended were run with `--only`
-  (which had not ended when this file was written); goals and record need a whole run and have not run.
+  (crossings and macros pass; ir, routing, clocks, exceptions, sdc and constrained had not ended after 87 minutes); goals and record need a whole run and have not run.
 - The fix stage's flavour swap is held to its input by
   `flow/keep_wires.tcl`, which fails on the database of the resizer's
   swap (52 cells of another footprint, 644 nets without their wire) and
